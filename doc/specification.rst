@@ -1,0 +1,727 @@
+Coincidence processor specification
+===================================
+
+The coincidence processor receives singles from 16 detector sectors over 32
+LVDS lanes, corrects each single with its crystal's time offset and energy
+window, books it by coarse time into its sector's bin store and pairs it with
+singles of the opposite sectors. Pairs leave as UDP list mode over RGMII
+gigabit Ethernet. The same port carries the register protocol. The device is
+an LFE5U-85F, speed grade 8, in the CABGA554 package.
+
+This document is normative for the RTL, the Python model (``model/``) and the
+testbench. Where a rule is given here, the RTL and the model must both follow
+it exactly. The port-level view is in ``interface.rst``, the pin and clock plan
+in ``pins.rst`` and the design review in ``design_review.rst``.
+
+Time
+----
+
+Time is counted in coarse bins of 5 ns. Each single also carries a 7-bit fine
+time in steps of 5 ns / 128 (39.0625 ps), so a full time stamp in fine steps is
+``coarse * 128 + fine``.
+
+A slice is 20 bins (100 ns), which is exactly 9 cycles of the 90 MHz engine
+clock. Slice ``n`` holds bins ``20n`` to ``20n + 19``. The front ends run from
+the 100 MHz reference that the board sends, so every clock in the system is
+frequency locked and only phases differ. One reference cycle is 2 bins and 4
+lane bits.
+
+Constants used below:
+
+============  =======  ================================================
+Name          Value    Meaning
+============  =======  ================================================
+``C``         28       slices between the end of a slice and its closing
+``W_MAX``     10       slices a seed may wait after its slice is searchable
+``FE_AGE``    240      bins (1.2 us) a single may wait at the front end
+``FE_DELAY``  40       bins (200 ns) from a single's time to its lane queue
+``MARK_BINS`` 16384    bins between start marks (81.92 us)
+``D_MIN``     4        smallest delayed offset in bins
+``D_MAX``     160      largest delayed offset in bins
+``W_LIMIT``   64       largest prompt half-window in fine steps
+============  =======  ================================================
+
+The derivation of ``C``, ``W_MAX`` and ``D_MAX`` is given under
+`Sizes and margins`_.
+
+Single word
+-----------
+
+A single is 48 bits, sent most significant byte first.
+
+========  =========  =====================================================
+Bits      Field      Meaning
+========  =========  =====================================================
+47:32     coarse     coarse time, low 16 bits of the front end's bin count
+31:25     fine       fine time, 0 to 127
+24:16     crystal    crystal number in the sector, 0 to 511
+15:4      energy     raw energy, 12 bits
+3:1       doi        depth of interaction
+0         spare      sent as 0, ignored
+========  =========  =====================================================
+
+The module of a crystal is ``crystal >> 6`` (8 modules of 64 crystals).
+
+Lane code
+---------
+
+Each sector sends on two lanes at 400 Mb/s with the standard 8b/10b code
+(running disparity starts negative). Lanes ``2s`` and ``2s + 1`` belong to
+sector ``s``. Sectors 0 to 7 arrive on the left side (lanes 0 to 15) and
+sectors 8 to 15 on the right side (lanes 16 to 31). Bits are sent in the usual
+8b/10b order, ``a`` first.
+
+Four control characters are used.
+
+=========  ==========================================================
+Character  Use
+=========  ==========================================================
+K28.5      idle, sent whenever no frame or mark is being sent
+K27.7      start of frame (SOF)
+K29.7      end of frame (EOF)
+K28.1      start mark
+=========  ==========================================================
+
+A frame is ``SOF``, then ``n`` singles of 6 bytes each (``n`` is 1 to 4), then
+the CRC-16 in two bytes (high byte first), then ``EOF``, which is ``6n + 4``
+symbols. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no
+reflection and no final XOR, computed over the ``6n`` single bytes, most
+significant bit first (the CRC of the ASCII string ``123456789`` is 0x29B1).
+
+A start mark is ``K28.1`` followed by four data bytes: the mark number high
+byte, the mark number low byte, the delay ``D`` and a CRC-8 over those three
+bytes (polynomial 0x07, initial value 0, no reflection). Mark number ``M`` is
+the front end's bin count divided by ``MARK_BINS``, modulo 65,536. Mark ``M``
+is due at bin ``M * MARK_BINS``, which is lane bit ``2 * M * MARK_BINS`` from
+the front end's time zero. The mark's first symbol starts at the first symbol
+boundary at or after that bit, and ``D`` is the number of bits from the due
+bit to that boundary (0 to 9).
+
+Front end behaviour
+-------------------
+
+The front ends are not part of this design, but the link is owned at both ends
+and the testbench's sector emulators follow these rules exactly, as does the
+model's lane encoder.
+
+1. A single with time stamp ``t`` (in bins) enters the queue of one of its
+   sector's lanes at bin ``t + FE_DELAY``. It joins the lane whose queue will
+   be empty first (the lane whose current transmission ends first, then the
+   shorter queue, then lane 0). Singles enter in time-stamp order. Singles
+   with equal time stamps enter in the order of their 48-bit words.
+2. At every symbol boundary where a lane is not sending a frame or a mark, and
+   its queue is not empty, the lane starts a frame with the first
+   ``min(4, queue length)`` singles, provided the whole frame ends before the
+   first symbol of the next mark. Otherwise it sends K28.5.
+3. Before a frame is formed, every queued single whose time stamp is more than
+   ``FE_AGE`` bins older than the frame's first symbol is discarded. Such
+   singles never reach the board and are counted by the model as front-end
+   losses.
+4. Marks are sent at their due symbol boundary as described above.
+5. On a sync command (global or addressed to its sector) the front end loads
+   its bin count with the command's value at the execution cycle and
+   discards its lane queues. Its symbol phase is not changed.
+
+Command stream
+--------------
+
+The board sends two LVDS pairs to the front ends, both driven by ODDR cells on
+``out_clk``. The reference pair carries the 100 MHz reference (1 then 0 in
+each cycle). The command pair carries one bit per ``out_clk`` cycle, both halves
+of the ODDR equal. The line idles at 0.
+
+A command frame is 49 bits, most significant first: a start bit 1, the opcode
+(3 bits), the sector (4 bits), the value (32 bits) and a CRC-8 (polynomial
+0x07, initial value 0) over the 40 bits of opcode, sector and value taken as
+five bytes, then a stop bit 0. At least 16 idle cycles separate frames.
+
+======  ================  ===============================================
+Opcode  Command           Value
+======  ================  ===============================================
+1       global sync       bin count loaded by every front end (0 at run start)
+2       addressed sync    bin count loaded by the addressed sector only
+======  ================  ===============================================
+
+The execution cycle is 16 ``out_clk`` cycles after the cycle that carries the
+last CRC bit. At the execution cycle the front end's bin count takes the
+value, and it advances by 2 every reference cycle after that.
+
+The board keeps its own bin count ``T_out`` in the ``out_clk`` domain, built
+from triplicated registers. At run start it sends a global sync with value 0
+and sets ``T_out`` to 0 at the execution cycle. An addressed sync carries the
+value that ``T_out`` will hold at its execution cycle, so a front end brought
+back by an addressed sync has exactly the time of the others. Only the
+``out_clk`` counter times an addressed sync, never a value that crossed from
+another clock domain.
+
+At the execution cycle of a global sync, ``out_clk`` also sends a time-zero
+pulse to both word-clock domains and to the engine.
+
+Link receiver
+-------------
+
+Each lane goes through these states.
+
+==========  ==============================================================
+State       Meaning
+==========  ==============================================================
+TRAIN       the DELAYF tap is being chosen
+ALIGN       the comma position is being found
+WAIT_MARK   the lane decodes symbols and waits for a mark that passes
+READY       the lane has passed a mark and forwards frames
+==========  ==============================================================
+
+Training scans 32 DELAYF settings (tap 0, 4, ..., 124). At each setting it
+looks for commas and counts code and disparity errors over 320 word-clock
+cycles, so a scan takes 10,240 word cycles (102.4 us). The tap chosen is the
+middle of the longest run of settings that saw at least one comma and no error.
+If no setting passes, the scan repeats. ALIGN requires four commas (K28.5 or
+K28.1) at the same bit position, then the lane enters WAIT_MARK.
+
+A lane leaves READY or WAIT_MARK for TRAIN on a code error, a disparity error
+or a comma at a new bit position. It leaves READY for WAIT_MARK on a CRC error,
+a malformed frame (a frame of other than 10, 16, 22 or 28 symbols, SOF inside
+a frame, K28.1 inside a frame, a data symbol outside a frame) or a mark that
+fails its check.
+
+Mark check
+~~~~~~~~~~
+
+Each side keeps a bit counter ``A`` in its word-clock domain that is cleared by
+the time-zero pulse and advances by 4 every word cycle. The arrival bit of a
+mark is the value of ``A`` for the first bit of its K28.1 symbol. Each lane
+has a latency ``L`` in bits and a valid flag.
+
+* A mark whose CRC-8 fails, or whose ``D`` is above 9, fails.
+* If ``L`` is not valid, the first well-formed mark after the global sync sets
+  ``L = arrival - D - 2 * M * MARK_BINS`` and passes. ``L`` is cleared at every
+  global sync and at a reset of the side.
+* Otherwise the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must be -1, 0
+  or +1 bit, or the mark fails.
+
+Subtracting ``D`` removes the symbol phase of the front end, so a front end
+that is one bin (2 bits) or more off its time fails every mark, while a
+correct front end passes every mark whatever its symbol phase. The host can
+read and write ``L`` (``LANE_LATENCY``), so a lane that missed the first mark
+after a global sync can be given its latency.
+
+Sector join and masking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A sector is joined after both lanes have passed the same mark number ``M``
+with no error on either lane since then. Frames that start after mark ``M`` on
+their lane are forwarded from then on. The two lanes of one sector must arrive
+within 100 ns of each other, which is far less than the 375 ns between a
+mark's first symbol and the end of the shortest frame after it.
+
+The sector is masked as soon as either lane shows any error listed above. A
+frame whose CRC check completed before the error was already forwarded and is
+kept. Every frame that has not completed on either lane is discarded, and no
+frame is forwarded until the sector joins again. A lost lane therefore masks
+its whole sector and never lets half of a sector's singles through.
+
+When a lane of a joined or joining sector fails a mark check on its time (not
+on its CRC), the board sends an addressed sync to that sector, at most once
+per mark period and only while ``AUTO_SYNC`` is set. The sector rejoins at the
+first mark after that which both lanes pass.
+
+Singles of a joined sector enter the sector's crossing FIFO in the order in
+which their frames complete, and within a frame in frame order. The FIFO holds
+512 singles in two EBRs, each word protected by a (56, 48) SECDED code.
+
+Engine time base
+----------------
+
+The engine keeps the real-time slice number ``R`` (32 bits, triplicated) and
+the cycle in the slice ``k`` (0 to 8). The time-zero pulse sets ``R = 0`` and
+``k = 0``. The engine may lag the front ends' time by up to one slice, which
+the closing delay absorbs.
+
+The 16-bit coarse time of a single is extended to the absolute bin count
+``T_abs`` nearest to ``20 R``, that is the value congruent to ``coarse`` modulo
+65,536 in the range ``20R - 32768`` to ``20R + 32767``.
+
+Crystal correction
+------------------
+
+Each sector has a 512-word correction table indexed by crystal, one 512x36 EBR
+with 29 data bits and 7 SECDED check bits per word.
+
+=======  =============  ===============================================
+Bits     Field          Meaning
+=======  =============  ===============================================
+8:0      offset         time offset in fine steps, two's complement
+18:9     energy_low     lowest accepted ``energy[11:2]``
+28:19    energy_high    highest accepted ``energy[11:2]``
+=======  =============  ===============================================
+
+The table content after configuration is offset 0, energy_low 0 and
+energy_high 1023 for every crystal. A reset does not change it.
+
+For a single with extended coarse time ``T_abs`` and fine time ``f``, the
+corrected time is ``t = T_abs * 128 + f + offset``. Its corrected bin is
+``T = t >> 7`` and its corrected fine time is ``t & 127``. A single is
+rejected by energy (counted in ``ENERGY_REJECTS``) unless
+``energy_low <= energy[11:2] <= energy_high``. Its energy code is
+``energy[11:6]``. The corrected single's slice is ``T div 20``.
+
+A single whose slice ``n`` has already closed when it reaches the booking
+stage (``R >= n + 1 + C``), or whose corrected time is negative, is dropped
+and counted in ``LATE_SINGLES``. With the front-end rules above this never
+happens.
+
+Bin store
+---------
+
+Each sector has a bin store of 1,024 bins of two slots. A bin belongs to the
+absolute bin ``T`` that was last booked into it. Its index is ``x = T mod
+1024`` and its epoch is ``(T >> 10) mod 8``. Even bins live in EBR 0 (slot 0)
+and EBR 1 (slot 1), odd bins in EBR 2 (slot 0) and EBR 3 (slot 1), at
+address ``x >> 1``, so one read of each EBR returns two neighbouring bins with
+both slots.
+
+A slot is a (36, 29) SECDED codeword with these data bits.
+
+=======  ==========  ======================================
+Bits     Field       Meaning
+=======  ==========  ======================================
+0        valid
+3:1      epoch       epoch of the bin when booked
+10:4     fine        corrected fine time
+19:11    crystal
+22:20    doi
+28:23    energy      energy code
+=======  ==========  ======================================
+
+A slot is live for a read of absolute bin ``T`` when it is valid, decodes
+without an uncorrectable error and its epoch equals ``(T >> 10) mod 8``. A
+slot with an uncorrectable error is treated as empty and counted in
+``ECC_UNCORRECTABLE``.
+
+Booking
+~~~~~~~
+
+Booking a single into bin ``T`` reads the bin, takes its live slots, adds the
+new single and sorts them by the key (fine, crystal, doi, energy), fine time
+most significant. The two smallest are written back to slot 0 and slot 1 in
+that order, with the epoch of ``T``. An unused slot is written as all-zero data
+(valid clear). If three singles competed, the largest is lost and counted in
+``OVERFLOW_DROPS`` of the sector. The content of a bin therefore depends only
+on the set of singles booked into it, never on their order.
+
+Port schedule
+~~~~~~~~~~~~~
+
+Port A of the four EBRs of a store serves booking and the sweep on a fixed
+pattern of the 9 cycles of every slice.
+
+=====  ===================  =====  ===================
+Cycle  Operation            Cycle  Operation
+=====  ===================  =====  ===================
+0      booking 0 read       5      sweep 1 read
+1      sweep 0 read         6      booking 1 write
+2      booking 0 write      7      sweep 1 write
+3      sweep 0 write        8      host test access
+4      booking 1 read
+=====  ===================  =====  ===================
+
+A store can book two singles in every slice, which is more than the 1.14 a
+slice that a sector's two lanes can carry. Read data is available in the
+cycle after the read. A booking read and its write never overlap another
+booking, so bookings need no forwarding. A sweep write-back is cancelled for a
+side (even or odd EBRs) when the booking write between its read and its write
+went to the same side and address, because that write already holds the newer
+content. A booking read always sees the previous sweep write.
+
+Port B serves the search reads. A store ``p`` of 8 to 15 is read by two search
+lanes, lane ``(p - 8, p)`` in engine cycles with an even absolute cycle number
+and lane ``(p - 7, p)`` in odd cycles. A store of 0 to 7 is read by one search
+lane, ``(p + 9 mod 16, p)``, in every cycle.
+
+Sweep and clearing
+~~~~~~~~~~~~~~~~~~
+
+The sweep visits two addresses of every store in every slice, in increasing
+order, so a pass over the 512 addresses takes 256 slices (25.6 us, five store
+wraps). For the bin ``x`` visited at slice ``R``, let ``T_c`` be the largest
+absolute bin not above ``20R + 42`` with ``T_c mod 1024 = x``. The sweep keeps
+valid slots whose epoch is that of ``T_c`` or one less (modulo 8), corrects
+single-bit errors in them and clears every other slot. It never changes what a
+search or a booking can see, because a search never reads a bin more than
+1,024 bins behind the booking front.
+
+At run start a clearing sweep writes an empty slot to every address of every
+store through both ports (256 cycles) while booking is held and all seed
+queues and crossing FIFOs are flushed. Slots left from a previous run carry
+valid epochs, and the all-zero word is a valid codeword, so the clearing cannot
+be skipped. An addressed sync never holds booking, clears a store or flushes a
+queue.
+
+Seed rule and search
+--------------------
+
+Every sector seeds its partner at ``+7`` (modulo 16), and sectors 0 to 7 also
+seed their partner at ``+8``. This gives 24 sector pairs, each searched from
+exactly one side. Stores 8 to 15 are read by two search lanes and stores 0 to
+7 by one. A search lane is named ``(s, p)`` for seed sector ``s`` and partner
+sector ``p``.
+
+Matcher ``m`` (0 to 7) holds the three lanes ``(m, m + 7)``, ``(m, m + 8)`` and
+``(m + 8, m + 15 mod 16)``.
+
+Every accepted single (energy passed, not late) of sector ``s`` is a seed in
+each lane of ``s``, whether or not it found room in its own bin. Each lane
+keeps its seeds in arrival order. A seed of slice ``n`` becomes searchable
+when ``R >= n + 2 + C``, when slice ``n + 1`` has closed. A seed that reaches the
+head of its lane after ``R > n + 2 + C + W_MAX`` is dropped and counted in
+``SEED_DROPS``. With the front-end rules this cannot happen (see `Sizes and
+margins`_), so the pairs never depend on arrival order or cycle timing.
+
+Windows
+~~~~~~~
+
+A seed with corrected bin ``T`` and fine time ``f`` makes one prompt read and,
+when ``DELAYED_ENABLE`` is set, one delayed read in its lane. The reference
+bin is ``T_r = T`` for the prompt read and ``T_r = T - D`` for the delayed
+read, where ``D`` is ``DELAYED_OFFSET`` in bins. The read covers bins
+``T_r - 1`` and ``T_r`` when ``f < 64``, and ``T_r`` and ``T_r + 1`` otherwise.
+
+A live partner slot in bin ``T_p`` with fine time ``f_p`` is a candidate
+when all of these hold:
+
+* ``|dt| <= W``, where ``dt = (T_p * 128 + f_p) - (T_r * 128 + f)`` and ``W``
+  is ``PROMPT_WINDOW`` (0 to 64);
+* ``ENERGY_SUM_LOW <= energy_seed + energy_partner <= ENERGY_SUM_HIGH``;
+* bit ``(crystal_seed >> 6) * 8 + (crystal_partner >> 6)`` of the 64-bit
+  ``MODULE_MASK`` is set.
+
+Because ``W <= 64``, the two bins always hold every partner within the window.
+The delayed window lies entirely before the seed, so its bins are closed when
+the seed is searched.
+
+Multiples
+~~~~~~~~~
+
+The candidates of one read form a cluster (at most four). The
+``MULTIPLES_POLICY`` register decides what leaves.
+
+======  ==========  ======================================================
+Value   Policy      Output
+======  ==========  ======================================================
+0       keep all    every candidate, multiple flag set when there are two
+                    or more
+1       reject      the candidate only when it is alone, otherwise nothing
+                    (the cluster is counted in ``CLUSTERS_REJECTED``)
+2       best        the candidate with the smallest ``|dt|``, then the
+                    smallest ``dt``, partner crystal, partner doi and slot
+                    position (bin ``T_r - 1`` or ``T_r`` first, slot 0 first),
+                    multiple flag set when there were two or more
+======  ==========  ======================================================
+
+Output words
+------------
+
+The output stream is a sequence of 64-bit words. Bits 63:56 are the (64, 56)
+SECDED check bits over bits 55:0. Bit 55 is 0 for a pair.
+
+=======  ============  ===============================================
+Bits     Field         Meaning
+=======  ============  ===============================================
+55       type          0
+54:51    sector_a      seed sector
+50:47    sector_b      partner sector
+46:38    crystal_a
+37:29    crystal_b
+28:26    doi_a
+25:23    doi_b
+22:15    dt            two's complement, -64 to 64
+14       delayed       1 for a delayed-window pair
+13       multiple      cluster had two or more candidates
+12:0     slice         seed's slice ``T div 20``, modulo 8192
+=======  ============  ===============================================
+
+A word with bit 55 set is a time mark or a status word, selected by bits
+54:52.
+
+=====  ===========  ========================================================
+Kind   Word         Bits 51:0
+=====  ===========  ========================================================
+0      time mark    bits 47:0 hold the slice number
+1      status       bits 51:44 hold the status number, bits 31:0 the value
+=====  ===========  ========================================================
+
+The event merge takes pairs from the prompt and the delayed resolver and emits
+a time mark each time the searchable slice (``R - 2 - C``) reaches a multiple of
+1,024. Each time mark is followed by the status words.
+
+======  =========================================================
+Number  Value
+======  =========================================================
+0       pairs dropped at the full pair FIFO since run start
+1       late singles, all sectors
+2       overflow drops, all sectors
+3       seed drops
+4       joined sectors (bit per sector)
+5       clusters rejected
+======  =========================================================
+
+The order of pairs within a slice is free, and pairs of neighbouring slices
+may interleave. A pair belongs to the slice congruent to its slice field
+modulo 8,192 within 4,096 slices of the last time mark. The testbench and the
+model compare the pairs slice by slice as multisets.
+
+The output side never stalls the engine. When the pair FIFO (512 words,
+``engine_clk`` to ``sys_clk``) is full, a pair is dropped and counted in
+``PAIR_FIFO_DROPS``.
+
+List mode
+---------
+
+List-mode words leave in UDP datagrams to ``LIST_IP``/``LIST_PORT`` from UDP
+port 5001. The payload is an 8-byte header followed by up to 182 words of 8
+bytes, each most significant byte first.
+
+=======  ======  ==================================================
+Bytes    Field   Meaning
+=======  ======  ==================================================
+0-1      magic   0x4C4D
+2-3      count   number of words, 1 to 182
+4-7      frame   frame sequence number, from 0 after a ``sys_clk`` reset
+=======  ======  ==================================================
+
+A datagram is sent when it holds 182 words or 20 us after its first word.
+Frames are Ethernet II with IPv4 (no options, TTL 64, no fragmentation) and
+UDP with a zero checksum. The board answers ARP requests for ``LOCAL_IP``.
+Received frames with a bad FCS, another destination or another protocol are
+ignored.
+
+SDRAM burst buffer
+------------------
+
+Pairs bypass the SDRAM only while one occupancy count, which covers the write
+staging, the SDRAM and the read FIFO, is zero, so no pair overtakes another.
+The SDRAM is 64 MB of 32-bit SDR memory at 125 MHz.
+
+Register protocol
+-----------------
+
+Register requests arrive as UDP datagrams on port 5000 and are answered to
+the sender's address and port. A request and its answer are 16 bytes.
+
+=======  =========  ===================================================
+Bytes    Field      Meaning
+=======  =========  ===================================================
+0-1      magic      0x5247
+2-3      sequence   chosen by the host
+4-5      boot       the board's boot number as the host last saw it
+6        operation  request: 1 read, 2 write; answer: status
+7        reserved   0
+8-9      address    register address
+10-11    reserved   0
+12-15    data       write data, or the read or written value in the answer
+=======  =========  ===================================================
+
+========  ==============  ===============================================
+Status    Name            Meaning
+========  ==============  ===============================================
+0         OK              executed
+1         BUSY            the target domain is in reset or has no clock
+2         STALE_BOOT      boot number differs, not executed
+3         BAD_ADDRESS     no such register
+4         BAD_VALUE       value out of range or write while running
+5         BAD_REQUEST     bad magic or operation
+========  ==============  ===============================================
+
+The answer carries the current boot number. The boot number starts at 1 after
+configuration and increments at every reset of the ``sys_clk`` domain. The
+board keeps the sequence number and answer of the last executed request. A
+request with that sequence number and the same content is answered from this
+cache and not executed again. BUSY and STALE_BOOT answers are not cached, so a
+retry executes.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 16-bit word addresses, data is 32 bits. The domain column names
+the clock domain that executes the access.
+
+=============  ===================  ======  =======  ============================
+Address        Name                 Access  Domain   Content
+=============  ===================  ======  =======  ============================
+0x0000         BOARD_ID             R       sys      0x43505231
+0x0001         BOOT_NUMBER          R       sys      boot number
+0x0002         CLOCK_STATUS         R       sys      lock bits: 0 engine, 1 left,
+                                                     2 right, 3 sys
+0x0003         SOFT_RESET           W       sys      bit 0 engine, 1 left, 2 right,
+                                                     3 out, 4 rx (one pulse each)
+0x0010         RUN_CONTROL          W       engine   1 start run, 2 stop run
+0x0011         RUN_STATE            R       engine   0 idle, 1 clearing,
+                                                     2 syncing, 3 running
+0x0012         SECTOR_SYNC          W       out      sector 0 to 15, addressed sync
+0x0013         AUTO_SYNC            RW      engine   bit 0, default 1
+0x0014         SECTOR_JOINED        R       engine   bit per sector
+0x0015         SLICE_NOW            R       engine   ``R``
+0x0020         PROMPT_WINDOW        RW      engine   0 to 64, default 64
+0x0021         DELAYED_OFFSET       RW      engine   4 to 160, default 40
+0x0022         DELAYED_ENABLE       RW      engine   bit 0, default 1
+0x0023         ENERGY_SUM           RW      engine   bits 6:0 low, 14:8 high,
+                                                     low <= high, default 0 and 127
+0x0024         MODULE_MASK_LOW      RW      engine   mask bits 31:0, default all ones
+0x0025         MODULE_MASK_HIGH     RW      engine   mask bits 63:32, default all ones
+0x0026         MULTIPLES_POLICY     RW      engine   0 to 2, default 0
+0x0030         CORRECTION_ADDRESS   RW      engine   bits 12:9 sector, 8:0 crystal
+0x0031         CORRECTION_DATA      RW      engine   correction word at that address
+0x0040-0x005F  LANE_LATENCY         RW      left or  lane ``L``: bits 15:0 latency,
+                                            right    bit 31 valid
+0x0060-0x006F  SINGLES_ACCEPTED     R       engine   per sector
+0x0070-0x007F  LATE_SINGLES         R       engine   per sector
+0x0080-0x008F  OVERFLOW_DROPS       R       engine   per sector
+0x0090-0x009F  ENERGY_REJECTS       R       engine   per sector
+0x00A0         PAIRS_PROMPT         R       engine   pairs emitted
+0x00A1         PAIRS_DELAYED        R       engine
+0x00A2         PAIR_FIFO_DROPS      R       engine
+0x00A3         SEED_DROPS           R       engine
+0x00A4         CLUSTERS_REJECTED    R       engine
+0x00A5         ECC_CORRECTED        R       engine   all engine memories
+0x00A6         ECC_UNCORRECTABLE    R       engine
+0x00B0-0x00CF  LANE_ERRORS          R       left or  errors per lane
+                                            right
+0x0100         LOCAL_MAC_HIGH       RW      sys      default 0x0200
+0x0101         LOCAL_MAC_LOW        RW      sys      default 0x00000001
+0x0102         LOCAL_IP             RW      sys      default 0xC0A8010A
+0x0103         LIST_MAC_HIGH        RW      sys
+0x0104         LIST_MAC_LOW         RW      sys
+0x0105         LIST_IP              RW      sys
+0x0106         LIST_PORT            RW      sys      default 5002
+0x0107         LIST_ENABLE          RW      sys      bit 0, default 0
+=============  ===================  ======  =======  ============================
+
+Configuration registers of the engine (0x0020 to 0x0026) can be written only
+while the run state is idle. A write during a run, or of a value outside its
+range, is answered BAD_VALUE and changes nothing. Counters are cleared at run
+start and never on read. A correction word write is allowed at any time and
+takes effect for singles corrected after it.
+
+Control state and upsets
+------------------------
+
+Control state is every register whose upset can change more than one data
+word: state machines, counters, pointers, the time bases (``R``, ``T_out``, the
+side bit counters), configuration registers, lane latencies and taps, and reset
+synchronizers. Every such register is a ``tmr_reg`` cell, three copies with one
+voter each, every copy reloading its own voter's output, so a single upset is
+corrected on the next clock. The central control keeps its copies in three
+separate regions of the die at least two tiles apart.
+
+Data state is protected by SECDED: bin-store slots, correction words, crossing
+FIFO words and pair words. The correction tables are scrubbed by one read per
+16 engine cycles, so every word is checked every 8,192 cycles (91 us), far
+inside the 10 ms bound. A scrub write-back is cancelled when a host write
+reached the same word between the scrub's read and its write. Bin stores are
+scrubbed by the sweep every 25.6 us. FIFO words are corrected on every read.
+
+Resets
+------
+
+Each clock domain can be reset alone, by its PLL losing lock or by
+``SOFT_RESET``. Every crossing puts both of its sides into reset together and
+releases them together, and no port accepts a transfer while the logic behind
+it is in reset.
+
+=============  ===============================================================
+Domain         Effect of a reset of this domain alone
+=============  ===============================================================
+engine         run state to idle, seeds, booking queues, pair FIFO write side
+               and the sector FIFOs (both sides) are emptied, counters cleared.
+               Bin stores and correction tables keep their content. Register
+               accesses to the engine are answered BUSY until it is out of reset.
+word side      lanes of that side return to TRAIN, their ``L`` become invalid
+               and the side's sector FIFOs (both sides) are emptied. The side's
+               sectors stay masked until a global sync or until the host writes
+               ``L``.
+out            command frames in progress are abandoned and ``T_out`` becomes
+               invalid until the next global sync, so addressed syncs are
+               refused (BAD_VALUE). The reference output does not stop.
+sys            boot number increments, list-mode frame sequence restarts at 0,
+               the replay cache is emptied, the pair FIFO (both sides) is
+               emptied and counted as dropped.
+rx             the receive path and its FIFO to ``sys_clk`` (both sides) are
+               emptied. A request in flight is lost, and the host retries.
+=============  ===============================================================
+
+SECDED code
+-----------
+
+All codes are Hsiao codes with ``k`` data bits and ``r`` check bits. Data
+column ``j`` of the parity-check matrix is the ``j``-th ``r``-bit vector of
+weight exactly three in increasing numerical order. Check bit ``i`` is the
+XOR of the data bits whose column has bit ``i`` set. The codeword is the check
+bits above the data bits. A zero syndrome is clean, a syndrome equal to a data
+column corrects that data bit, a syndrome of weight one is a check-bit error
+and any other syndrome is uncorrectable. The sizes used are (36, 29), (56, 48)
+and (64, 56).
+
+Sizes and margins
+-----------------
+
+Lane load. A frame of four singles is 28 symbols (700 ns) for 24 bytes of
+singles, so a lane carries at most 5.71 million singles a second and a sector
+11.4 million, which is 1.14 singles a slice. At 8 million singles a second a
+sector's two lanes are 70 % busy. Marks take 5 symbols of every 32,768 bits.
+
+Closing delay. A single reaches its lane queue ``FE_DELAY`` (200 ns) after its
+time and leaves it within ``FE_AGE`` (1.2 us). Its frame takes at most 700 ns,
+the receiver, crossing FIFO and correction up to 200 ns, and a burst of eight
+singles that complete together on both lanes waits up to four slices (400 ns)
+for booking. The engine lags the front ends by at most one slice. This is 2.8
+us, so ``C = 28`` slices.
+
+Seed wait. A seed lane gets at least 4.5 reads a slice and needs one or two
+reads a seed. The singles of one sector whose time stamps fall in ``j``
+consecutive slices must all be sent within ``j + 14`` slices, which bounds them
+to ``1.14 (j + 14)``. They need at most ``2.28 (j + 14)`` reads, which a lane
+delivers within ``j + W`` slices when ``4.5 (j + W) >= 2.28 (j + 14)``, that is
+for every ``j >= 1`` when ``W >= 6.6``. ``W_MAX = 10`` leaves margin for the
+read pipeline, so a seed can never be dropped while the front ends follow
+their rules.
+
+Delayed offset. A seed of slice ``n`` is read at the latest at slice ``R = n + 2
++ C + W_MAX``. The booking front is then at most bin ``20 (R + 2) + 2``. The
+oldest bin the read needs is ``20n - D - 1``, which is still in the store while
+``20n - D - 1 + 1024`` lies above the booking front, so ``D <= 180``.
+``D_MAX = 160`` keeps 20 bins of margin.
+
+Epoch aliasing. A slot's epoch repeats after eight wraps (40.96 us). The sweep
+visits every bin every five wraps (25.6 us) and clears every slot more than one
+wrap old, so no slot lives to see its epoch again.
+
+Store load. Port A uses 8 of 9 cycles. On port B the busiest stores (8 to 15)
+see 3.2 reads a slice at 8 million singles a second per sector out of 9.
+
+EBR count. Crossing FIFOs 32, correction tables 16, bin stores 64, pair FIFO 2,
+resolver buffers and Ethernet buffers up to 12. This is about 126 of 208.
+
+Ethernet. 12 million pairs a second fill 65,934 datagrams of 182 words. With
+74 bytes of preamble, headers, FCS and gap per datagram, the line carries
+806 Mb/s, 81 % of 1 Gb/s.
+
+SDRAM. Writing 20 million and reading 12 million pairs a second is 32 million
+64-bit words, 2.05 Gb/s, against about 2.8 Gb/s usable at 125 MHz on 32 bits.
+64 MB holds 8.4 million pairs, one second of the 8 million a second excess.
+
+Rejoin. After a link returns, training takes 102.4 us and alignment a few
+microseconds. The lane then waits at most one mark period (81.92 us) for a
+mark. A link that returns just after a mark passes the second mark after it,
+at most 164 us later. A front end that lost its time fails its first mark,
+gets an addressed sync and passes the next mark, at most 246 us after it
+returned. Both are far inside 1 ms.
+
+Model boundaries
+----------------
+
+The Python model computes the accepted singles and the pairs from the
+singles' contents alone, following the rules above. It does not model cycle
+timing, because no loss depends on it. The testbench checks that
+``LATE_SINGLES``, ``SEED_DROPS`` and ``PAIR_FIFO_DROPS`` stay zero in every
+comparison, because a non-zero count would mean that timing had entered the
+result.
