@@ -193,11 +193,28 @@ mark is the value of ``A`` for the first bit of its K28.1 symbol. Each lane
 has a latency ``L`` in bits and a valid flag.
 
 * A mark whose CRC-8 fails, or whose ``D`` is above 9, fails.
-* If ``L`` is not valid, the first well-formed mark after the global sync sets
-  ``L = arrival - D - 2 * M * MARK_BINS`` and passes. ``L`` is cleared at every
-  global sync and at a reset of the side.
-* Otherwise the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must be -1, 0
-  or +1 bit, or the mark fails.
+* If ``L`` is not valid, a well-formed mark sets ``L = arrival - D - 2 * M *
+  MARK_BINS`` and passes, provided calibration is enabled for the lane, the
+  mark arrives at least 2 us (800 bits) after the latest sync to its sector was
+  executed, and the result lies in 0 to 4,095. Otherwise it fails.
+* If ``L`` is valid, the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must
+  be -1, 0 or +1 bit, or the mark fails.
+
+``L`` is cleared at every global sync and at a reset of the side. Calibration
+is enabled for every lane at a global sync and for the lanes of a sector at an
+addressed sync to it, and it is disabled again by any error on the lane while
+``L`` is not valid. A lane whose ``L`` is not valid and which has seen an error
+requests an addressed sync to its sector (when ``AUTO_SYNC`` is set), so that
+it can calibrate on the next mark. The guard of 2 us keeps a mark sent before
+the sync, on the old time, from being taken for calibration. To learn which
+syncs were executed, each side receives a pulse per sector from the
+``out_clk`` domain at the execution cycle of every sync.
+
+The mark check relies on one property of the front end, which the link
+protocol model assumes: a front end that loses its time (by a reset or a
+power cycle) restarts its serializer, so its lanes show code errors before
+any frame with the wrong time. A front end whose time changed while its lanes
+kept running would be caught only at its next mark, up to 81.92 us later.
 
 Subtracting ``D`` removes the symbol phase of the front end, so a front end
 that is one bin (2 bits) or more off its time fails every mark, while a
@@ -209,7 +226,9 @@ Sector join and masking
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A sector is joined after both lanes have passed the same mark number ``M``
-with no error on either lane since then. Frames that start after mark ``M`` on
+with no error on either lane since then. At the time-zero pulse of a global
+sync every sector leaves the joined state and every lane in READY returns to
+WAIT_MARK, so no frame sent before the sync is forwarded. Frames that start after mark ``M`` on
 their lane are forwarded from then on. The two lanes of one sector must arrive
 within 100 ns of each other, which is far less than the 375 ns between a
 mark's first symbol and the end of the shortest frame after it.
@@ -232,8 +251,11 @@ which their frames complete, and within a frame in frame order. The FIFO holds
 Engine time base
 ----------------
 
-The engine keeps the real-time slice number ``R`` (32 bits, triplicated) and
-the cycle in the slice ``k`` (0 to 8). The time-zero pulse sets ``R = 0`` and
+The engine keeps the real-time slice number ``R`` (48 bits, triplicated) and
+the cycle in the slice ``k`` (0 to 8). Inside the datapath a corrected single
+is identified by its slice number modulo 65,536 and its bin modulo 8,192, which
+is all that the bin address, the epoch, the closing test and the slice field
+need, because ``20 * 2048`` is a multiple of 8,192. The time-zero pulse sets ``R = 0`` and
 ``k = 0``. The engine may lag the front ends' time by up to one slice, which
 the closing delay absorbs.
 
@@ -305,7 +327,8 @@ Booking a single into bin ``T`` reads the bin, takes its live slots, adds the
 new single and sorts them by the key (fine, crystal, doi, energy), fine time
 most significant. The two smallest are written back to slot 0 and slot 1 in
 that order, with the epoch of ``T``. An unused slot is written as all-zero data
-(valid clear). If three singles competed, the largest is lost and counted in
+(valid clear). Slots of the previous wrap are dropped by the first booking of
+the new wrap, which is safe because no search reaches that far back. If three singles competed, the largest is lost and counted in
 ``OVERFLOW_DROPS`` of the sector. The content of a bin therefore depends only
 on the set of singles booked into it, never on their order.
 
@@ -715,6 +738,36 @@ mark. A link that returns just after a mark passes the second mark after it,
 at most 164 us later. A front end that lost its time fails its first mark,
 gets an addressed sync and passes the next mark, at most 246 us after it
 returned. Both are far inside 1 ms.
+
+Protocol models
+---------------
+
+Two Murphi models are checked with rumur by ``make model``. Both run in a few
+minutes on 15 threads, and each is also run once with a planted fault, which
+it must report.
+
+The link model (``formal/murphi/link.m``) holds one sector with its two lanes,
+lane queues of two messages, mark numbers modulo 3 and at most two injected
+faults (symbol errors or a front-end restart with the wrong time), with
+global and addressed syncs at any time. A message that a receiver state does
+not expect is an error. It checks that no frame with the wrong time or from
+an earlier run is forwarded, that a joined sector has both lanes ready, that
+no mark is skipped unnoticed, and that the sector can always join again. It
+found that a lane calibrating on the first mark after a global sync accepts a
+front end that restarted with the wrong time before that mark, which led to
+the calibration rule above. It leaves out cycle timing, lane skew, the
+training algorithm and CRC detail (a corrupted symbol is always detected).
+
+The bank model (``formal/murphi/bank.m``) runs the port-A schedule cycle by
+cycle on one side of a store with two addresses, three keys and epochs
+modulo 4, with booking, the sweep and its cancel rule, store wraps, the
+clearing at run start, and a correction-table word with its scrub and host
+writes. It checks that every bin holds the two smallest singles booked in its
+wrap, that the sweep keeps the previous wrap readable until the bin is booked
+again, and that a host write is never undone. It showed that booking drops
+the previous wrap of a bin, which the specification now states. It leaves out
+SECDED (upsets), port B, and the length of a sweep pass against the epoch
+width, which is derived under `Sizes and margins`_.
 
 Model boundaries
 ----------------

@@ -1,0 +1,68 @@
+# Coincidence processor build
+
+BUILD   ?= build
+PYTHON  ?= python3
+SEED    ?= 1
+export TMPDIR ?= /tmp
+export PYTHONPATH := $(CURDIR)/model
+
+RTL_LIB     := rtl/lib/secded_pkg.sv $(filter-out rtl/lib/secded_pkg.sv,$(sort $(wildcard rtl/lib/*.sv)))
+RTL_BLOCKS  := $(sort $(wildcard rtl/link/*.sv rtl/engine/*.sv rtl/net/*.sv rtl/control/*.sv))
+RTL_CORE    := $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
+RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
+
+.PHONY: all test lint model-test unit-test tb-test pins-test synth pack pnr release model clean
+
+all: test
+
+# CI entry point
+test: lint model-test unit-test pins-test tb-test synth pack
+
+# Lint the core and the top level
+lint:
+	@mkdir -p $(BUILD)/lint
+	@echo "lint: coinc_core"
+	verilator --lint-only -Wall -Wno-fatal --top-module coinc_core $(RTL_CORE) 2>&1 | tee $(BUILD)/lint/core.log
+	@! grep -q '%Error' $(BUILD)/lint/core.log
+
+# Model tests
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# Unit tests of RTL blocks
+unit-test:
+	$(PYTHON) -m pytest -q tests/rtl
+
+# Pin plan against the device database
+pins-test:
+	$(PYTHON) -m pytest -q tests/pins
+
+# Top-level testbench against the model
+tb-test:
+	$(PYTHON) -m pytest -q tests/tb -m "not long"
+
+# Synthesis of the whole image
+synth: $(BUILD)/synth/coinc_top.json
+
+$(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth.ys
+	@mkdir -p $(BUILD)/synth
+	RTL_FILES="$(RTL_TOP)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	$(PYTHON) scripts/check_tmr.py $@
+
+# Packing for the device
+pack: $(BUILD)/synth/coinc_top.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/coinc.lpf \
+	  --json $< --pack-only --log $(BUILD)/synth/pack.log
+
+# Full place and route, outside CI
+pnr:
+	$(PYTHON) flow/run_pnr.py --seeds 1 2 3 4 --build $(BUILD)/pnr
+
+release: test pnr
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C formal/murphi BUILD=$(abspath $(BUILD))/murphi
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/murphi

@@ -1,0 +1,341 @@
+-- Bin-store bank pipeline
+
+const
+  NADDR: 2;
+  NKEY: 3;
+  NEPOCH: 4;
+  NVALUE: 3;
+
+type
+  addr_t: 0..NADDR-1;
+  key_t: 0..NKEY-1;
+  epoch_t: 0..NEPOCH-1;
+  cycle_t: 0..8;
+  value_t: 0..NVALUE-1;
+  slot_t: record
+    valid: boolean;
+    epoch: epoch_t;
+    key: key_t;
+  end;
+  bin_t: array [0..1] of slot_t;
+  expect_t: record
+    count: 0..2;
+    first: key_t;
+    second: key_t;
+  end;
+  pending_t: record
+    active: boolean;
+    addr: addr_t;
+    key: key_t;
+    data: bin_t;
+  end;
+  sweep_t: record
+    active: boolean;
+    addr: addr_t;
+    data: bin_t;
+    cancelled: boolean;
+  end;
+
+var
+  cycle: cycle_t;
+  wrap: epoch_t;
+  bins: array [addr_t] of bin_t;
+  expected: array [addr_t] of expect_t;
+  previous: array [addr_t] of expect_t;
+  visited: array [addr_t] of boolean;
+  booking: pending_t;
+  sweep: sweep_t;
+  sweep_next: addr_t;
+  clearing: boolean;
+  table_word: value_t;
+  table_expected: value_t;
+  scrub_active: boolean;
+  scrub_value: value_t;
+  scrub_cancelled: boolean;
+
+function live(s: slot_t; e: epoch_t): boolean;
+begin
+  return s.valid & s.epoch = e;
+end;
+
+procedure clear_slot(var s: slot_t);
+begin
+  s.valid := false;
+  undefine s.epoch;
+  undefine s.key;
+end;
+
+procedure expect_insert(var x: expect_t; k: key_t);
+begin
+  if x.count = 0 then
+    x.count := 1;
+    x.first := k;
+  elsif x.count = 1 then
+    x.count := 2;
+    if k < x.first then
+      x.second := x.first;
+      x.first := k;
+    else
+      x.second := k;
+    endif;
+  else
+    if k < x.first then
+      x.second := x.first;
+      x.first := k;
+    elsif k < x.second then
+      x.second := k;
+    endif;
+  endif;
+end;
+
+procedure expect_clear(var x: expect_t);
+begin
+  x.count := 0;
+  undefine x.first;
+  undefine x.second;
+end;
+
+-- content of a bin as a booking or search in epoch e sees it
+function matches(b: bin_t; e: epoch_t; x: expect_t): boolean;
+var n: 0..2;
+begin
+  n := 0;
+  if live(b[0], e) then n := n + 1; endif;
+  if live(b[1], e) then n := n + 1; endif;
+  if n != x.count then return false; endif;
+  if n >= 1 & !(live(b[0], e) & b[0].key = x.first) then return false; endif;
+  if n = 2 & !(live(b[1], e) & b[1].key = x.second) then return false; endif;
+  return true;
+end;
+
+-- merge the live slots read with the new single, keep the two smallest
+procedure book_write(a: addr_t; k: key_t; data: bin_t);
+var x: expect_t;
+begin
+  expect_clear(x);
+  for s: 0..1 do
+    if live(data[s], wrap) then
+      expect_insert(x, data[s].key);
+    endif;
+  endfor;
+  expect_insert(x, k);
+  for s: 0..1 do
+    clear_slot(bins[a][s]);
+  endfor;
+  bins[a][0].valid := true;
+  bins[a][0].epoch := wrap;
+  bins[a][0].key := x.first;
+  if x.count = 2 then
+    bins[a][1].valid := true;
+    bins[a][1].epoch := wrap;
+    bins[a][1].key := x.second;
+  endif;
+  expect_insert(expected[a], k);
+end;
+
+-- keep slots of this wrap and the one before, clear the rest
+procedure sweep_write(a: addr_t; data: bin_t);
+begin
+  for s: 0..1 do
+    if live(data[s], wrap) | live(data[s], (wrap + NEPOCH - 1) % NEPOCH) then
+      bins[a][s] := data[s];
+    else
+      clear_slot(bins[a][s]);
+    endif;
+  endfor;
+  visited[a] := true;
+end;
+
+startstate
+begin
+  cycle := 0;
+  wrap := 0;
+  for a: addr_t do
+    for s: 0..1 do
+      clear_slot(bins[a][s]);
+    endfor;
+    expect_clear(expected[a]);
+    expect_clear(previous[a]);
+    visited[a] := false;
+  endfor;
+  booking.active := false;
+  undefine booking.addr;
+  undefine booking.key;
+  undefine booking.data;
+  sweep.active := false;
+  undefine sweep.addr;
+  undefine sweep.data;
+  undefine sweep.cancelled;
+  sweep_next := 0;
+  clearing := false;
+  table_word := 0;
+  table_expected := 0;
+  scrub_active := false;
+  undefine scrub_value;
+  undefine scrub_cancelled;
+end;
+
+-- booking reads, cycles 0 and 4
+ruleset a: addr_t; k: key_t do
+  rule "booking read"
+    (cycle = 0 | cycle = 4) & !clearing
+  ==>
+    booking.active := true;
+    booking.addr := a;
+    booking.key := k;
+    booking.data := bins[a];
+    cycle := cycle + 1;
+  end;
+end;
+
+rule "no booking"
+  cycle = 0 | cycle = 4
+==>
+  cycle := cycle + 1;
+end;
+
+-- sweep reads, cycles 1 and 5
+rule "sweep read"
+  cycle = 1 | cycle = 5
+==>
+  if !clearing then
+    sweep.active := true;
+    sweep.addr := sweep_next;
+    sweep.data := bins[sweep_next];
+    sweep.cancelled := false;
+    sweep_next := (sweep_next + 1) % NADDR;
+  endif;
+  cycle := cycle + 1;
+end;
+
+-- booking writes, cycles 2 and 6
+rule "booking write"
+  cycle = 2 | cycle = 6
+==>
+  if booking.active then
+    book_write(booking.addr, booking.key, booking.data);
+    if !matches(bins[booking.addr], wrap, expected[booking.addr]) then
+      error "booking lost or kept the wrong single";
+    endif;
+    if sweep.active & sweep.addr = booking.addr then
+      sweep.cancelled := true;
+    endif;
+    booking.active := false;
+    undefine booking.addr;
+    undefine booking.key;
+    undefine booking.data;
+  endif;
+  cycle := cycle + 1;
+end;
+
+-- sweep write-backs, cycles 3 and 7
+rule "sweep write"
+  cycle = 3 | cycle = 7
+==>
+  if sweep.active then
+    if !sweep.cancelled then
+      sweep_write(sweep.addr, sweep.data);
+    else
+      visited[sweep.addr] := true;
+    endif;
+    sweep.active := false;
+    undefine sweep.addr;
+    undefine sweep.data;
+    undefine sweep.cancelled;
+  endif;
+  cycle := cycle + 1;
+end;
+
+-- clearing sweep at run start: both ports clear every address, then time restarts
+rule "clearing writes"
+  cycle = 8 & clearing
+==>
+  for a: addr_t do
+    for s: 0..1 do
+      clear_slot(bins[a][s]);
+    endfor;
+    expect_clear(expected[a]);
+    expect_clear(previous[a]);
+    visited[a] := false;
+  endfor;
+  clearing := false;
+  wrap := 0;
+  cycle := 0;
+end;
+
+-- slice boundary
+rule "slice ends"
+  cycle = 8 & !clearing
+==>
+  cycle := 0;
+end;
+
+-- a wrap of the store passes only after the sweep has seen every address
+rule "store wraps"
+  cycle = 8 & !clearing & forall a: addr_t do visited[a] endforall
+==>
+  wrap := (wrap + 1) % NEPOCH;
+  for a: addr_t do
+    previous[a] := expected[a];
+    expect_clear(expected[a]);
+    visited[a] := false;
+  endfor;
+  cycle := 0;
+end;
+
+rule "run start"
+  cycle = 8 & !clearing
+==>
+  clearing := true;
+  booking.active := false;
+  undefine booking.addr;
+  undefine booking.key;
+  undefine booking.data;
+end;
+
+-- correction table: scrub read and write-back around host writes
+rule "scrub read"
+  !scrub_active
+==>
+  scrub_active := true;
+  scrub_value := table_word;
+  scrub_cancelled := false;
+end;
+
+rule "scrub write-back"
+  scrub_active
+==>
+  if !scrub_cancelled then
+    table_word := scrub_value;
+  endif;
+  scrub_active := false;
+  undefine scrub_value;
+  undefine scrub_cancelled;
+end;
+
+ruleset v: value_t do
+  rule "host writes table"
+    true
+  ==>
+    table_word := v;
+    table_expected := v;
+    if scrub_active then
+      scrub_cancelled := true;
+    endif;
+  end;
+end;
+
+invariant "every bin holds the two smallest singles of its wrap"
+  forall a: addr_t do
+    (booking.active & booking.addr = a) | matches(bins[a], wrap, expected[a])
+  endforall;
+
+-- booking in a new wrap may drop the wrap before, because no search reaches back that far
+invariant "the sweep keeps the previous wrap readable"
+  forall a: addr_t do
+    clearing | expected[a].count > 0 | (booking.active & booking.addr = a)
+      | matches(bins[a], (wrap + NEPOCH - 1) % NEPOCH, previous[a])
+  endforall;
+
+invariant "host write is never undone"
+  table_word = table_expected;

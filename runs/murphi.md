@@ -1,0 +1,22 @@
+# Protocol models
+
+Command: `make model` (rumur v2025.02.02-1, C compiled with `-O2 -mcx16`, 15 threads), at commit 6ae3061 plus the model files of this change.
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| link.m | 4,656,924 | 22,676,000 | 49 s | no error |
+| bank.m | 25,296,540 | 135,394,260 | 112 s | no error |
+| link.m, calibration guard removed | 121,600 | 385,504 | < 1 s | "misaligned frame forwarded", as required |
+| bank.m, sweep cancel removed | 182 | 439 | < 1 s | "every bin holds the two smallest singles of its wrap" failed, as required |
+
+The bank model took 47 s when the machine was idle and 112 s while other builds ran.
+
+## Findings
+
+The first link model let a lane calibrate its latency on the first mark after a global sync. Rumur found a trace in which the front end restarted with the wrong time after the sync and before that mark, so the lane calibrated on the wrong time and forwarded misaligned frames. The calibration rule now requires that the lane saw no error since the latest sync to its sector, and a lane that lost its chance asks for an addressed sync. Two other traces were faults of the model itself (an invariant that ignored marks passed after the join, and message ages kept modulo 3, which aliased).
+
+The bank model first flagged that booking a bin in a new wrap removes the slots of the wrap before. This is intended, because no search reads that far back, and the specification now says so.
+
+## Not checked
+
+Cycle timing and lane skew in the link model, SECDED and port B in the bank model, and the sweep pass length against the epoch width, which the specification derives instead.
