@@ -1,0 +1,299 @@
+Pins and clocks
+===============
+
+The coincidence processor sits in an LFE5U-85F, speed grade 8, CABGA554. The 32 detector
+lanes and the two front-end outputs use the left and right banks at 2.5 V. The SDRAM, the
+Ethernet PHY and its management interface fill banks 0 and 1 at 3.3 V, and the board reset,
+the PHY reset and the LEDs sit in bank 4 at 3.3 V. Bank 8 is left to configuration.
+``constraints/coinc.lpf`` holds every location, I/O standard and clock frequency, and
+``rtl/top/coinc_top.sv`` instantiates every I/O cell.
+
+Bank plan
+---------
+
+The pin count includes the complement pin of every LVDS pair.
+
+====  =====  ==============================  =====  ====  ========
+Bank  VCCIO  Standards                       Ports  Pins  Of
+====  =====  ==============================  =====  ====  ========
+0     3.3 V  LVCMOS33                        32     32    32
+1     3.3 V  LVCMOS33                        39     39    40
+2     2.5 V  LVDS, LVCMOS25                  9      17    32
+3     2.5 V  LVDS                            8      16    48
+4     3.3 V  LVCMOS33                        6      6     14
+6     2.5 V  LVDS                            10     20    48
+7     2.5 V  LVDS, LVCMOS25                  9      17    32
+8     none   none                            0      0     13
+All                                          113    147   259
+====  =====  ==============================  =====  ====  ========
+
+Bank 1 keeps one spare pin (A25). Banks 2, 3, 6 and 7 keep room for more lanes.
+
+Detector lanes
+~~~~~~~~~~~~~~
+
+Each lane is one LVDS input pair with on-die 100 ohm termination (``DIFFRESISTOR=100``), so
+the board needs no termination resistors. The LPF locates the true pin of the pair and the
+complement pin follows. Lane 2s is on the A/B pair and lane 2s+1 on the C/D pair of one I/O
+block, so the two lanes of a sector are adjacent and in one bank.
+
+======  ======  ====  ===============  =================
+Sector  Lanes   Bank  Lane 2s (P / N)  Lane 2s+1 (P / N)
+======  ======  ====  ===============  =================
+0       0, 1    7     D4 / D3          B1 / B3
+1       2, 3    7     D2 / E1          E3 / D1
+2       4, 5    7     F2 / F1          E4 / F3
+3       6, 7    7     J6 / K6          H4 / L5
+4       8, 9    6     P4 / P5          P6 / N4
+5       10, 11  6     R4 / T5          R6 / T4
+6       12, 13  6     V4 / U5          U6 / U4
+7       14, 15  6     W4 / V6          W5 / W6
+8       16, 17  2     D23 / D24        B26 / B24
+9       18, 19  2     D25 / E26        E24 / D26
+10      20, 21  2     F25 / F26        E23 / F24
+11      22, 23  2     J21 / K21        H23 / L22
+12      24, 25  3     P23 / P22        P21 / N23
+13      26, 27  3     R23 / T22        R21 / T23
+14      28, 29  3     V23 / U22        U21 / U23
+15      30, 31  3     W23 / V21        W22 / W21
+======  ======  ====  ===============  =================
+
+Clock inputs and front-end outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ====  =====  =========  ==========================================
+Port           Pin   Bank   Standard   Note
+=============  ====  =====  =========  ==========================================
+ref_clk_left   C2    7      LVCMOS25   ULC_GPLL0T_IN, dedicated input of PLL UL
+ref_clk_right  C25   2      LVCMOS25   URC_GPLL0T_IN, dedicated input of PLL UR
+ref_out        T3    6      LVDS       A/B pair, complement U3
+cmd_out        P2    6      LVDS       A/B pair, complement P1
+rgmii_rxc      D13   1      LVCMOS33   PCLKT1_0
+=============  ====  =====  =========  ==========================================
+
+The board buffers the 100 MHz oscillator to both reference pins. True LVDS output drivers
+exist only on the A/B pairs of the left and right banks.
+
+Top banks and bank 4
+~~~~~~~~~~~~~~~~~~~~
+
+====  ==========================================================  =====
+Bank  Signals                                                     Count
+====  ==========================================================  =====
+0     sdram_dq[31:0]                                              32
+1     RGMII (12), mdc, mdio, sdram_clk, cke, cs_n, ras_n, cas_n,  39
+      we_n, ba[1:0], dqm[3:0], addr[12:0]
+4     rst_n, phy_reset_n, led[3:0]                                6
+====  ==========================================================  =====
+
+Fast outputs (RGMII transmit, SDRAM) use ``DRIVE=8 SLEWRATE=FAST``, slow outputs
+``SLEWRATE=SLOW``. ``mdio`` and ``rst_n`` have pull-ups.
+
+Clock plan
+----------
+
+All four PLLs are used. Each receive side has its own PLL on the dedicated reference pin of
+that side, so a relock of one side never touches the other side or the front-end reference.
+
+=======================  =========  ===============================  ========================
+Clock                    Frequency  Source                           Domain
+=======================  =========  ===============================  ========================
+ref_clk_left/right       100 MHz    board, one pin per side          PLL reference only
+eclk_left/right          200 MHz    receive PLL CLKOP and ECLKSYNCB  IDDRX2F edge clock
+word_clk_left/right      100 MHz    CLKDIVF of the edge clock        lanes of that side
+sequence_clk_left/right  50 MHz     receive PLL CLKOS                restart sequencer
+engine_clk               90 MHz     engine PLL CLKOP                 engine and control
+sys_clk                  125 MHz    system PLL CLKOP                 SDRAM, RGMII transmit
+tx_clk_shifted           125 MHz    system PLL CLKOS, +90 degrees    ``rgmii_txc`` only
+sdram_clk_shifted        125 MHz    system PLL CLKOS3, +180 degrees  ``sdram_clk`` only
+out_clk                  100 MHz    system PLL CLKOS2                ``ref_out``, ``cmd_out``
+rx_clk                   125 MHz    PHY, ``rgmii_rxc``               Ethernet receive
+=======================  =========  ===============================  ========================
+
+PLL settings
+~~~~~~~~~~~~
+
+Every PLL feeds back from CLKOP, so f(out) = 100 MHz x CLKFB_DIV / CLKI_DIV for CLKOP,
+f(VCO) = f(CLKOP) x CLKOP_DIV must lie between 400 and 800 MHz, and each other output runs
+at f(VCO) / DIV. A phase offset of n VCO periods is set with CPHASE = DIV - 1 + n.
+
+===========  ========  =========  =======  =======  ============================================
+PLL          CLKI_DIV  CLKFB_DIV  PFD      VCO      Outputs (DIV, CPHASE)
+===========  ========  =========  =======  =======  ============================================
+left (UL)    1         2          100 MHz  600 MHz  CLKOP 200 MHz (3, 2), CLKOS 50 MHz (12, 11)
+right (UR)   1         2          100 MHz  600 MHz  CLKOP 200 MHz (3, 2), CLKOS 50 MHz (12, 11)
+engine (LL)  10        9          10 MHz   630 MHz  CLKOP 90 MHz (7, 6)
+system (LR)  4         5          25 MHz   500 MHz  CLKOP 125 MHz (4, 3), CLKOS 125 MHz (4, 4)
+                                                    CLKOS2 100 MHz (5, 4), CLKOS3 125 MHz (4, 5)
+===========  ========  =========  =======  =======  ============================================
+
+Every ``EHXPLLL`` instance carries ``ICP_CURRENT=12``, ``LPF_RESISTOR=8``,
+``MFG_ENABLE_FILTEROPAMP=1`` and ``MFG_GMCREF_SEL=2``. nextpnr writes zero for a missing one,
+and a PLL with zero charge pump current does not lock. If you add a PLL, copy these
+attributes and check the ``PLL0_*`` words in the text configuration.
+
+nextpnr places the receive PLLs at UL and UR next to their input pins and the engine and
+system PLLs at LL and LR. The engine PLL takes ``ref_clk_left`` and the system PLL takes
+``ref_clk_right`` through general routing down the side of the die, because each reference
+pin has a dedicated path into one PLL only.
+
+Edge clocks and the restart sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ECLKSYNCB per side drives the edge clock trees of both banks of that side. nextpnr
+promotes ``eclk_left`` to ECLK0 of banks 7 and 6 and reaches bank 6 through the dedicated
+neighbour connection (``JNEIGHBORECLK0``), not through fabric. One CLKDIVF per side divides
+that edge clock by two, and its output is the single word clock of all 16 lanes of the side.
+Two ECLKSYNCBs per side on one common stop signal would also place, but each synchronizes
+its stop on its own, so a restart could start the two banks one edge clock apart while they
+use one CLKDIVF.
+
+The sequencer runs on the 50 MHz CLKOS of the same PLL, which keeps running while the edge
+clock is stopped. It starts after lock or board reset and again on each rising edge of the
+core's restart request.
+
+=========  ===========  ====  =====  =================  ==============================
+Step       Cycles       STOP  RST    ``locked_left``    Purpose
+=========  ===========  ====  =====  =================  ==============================
+STOPPING   4            1     0      0                  stop the edge clock
+HOLD       16           1     1      0                  reset CLKDIVF and the IDDRX2F
+RELEASE    4            1     0      0                  leave reset with no clock
+START      8            0     0      0                  let the word clock settle
+RUN        until asked  0     0      1                  normal operation
+=========  ===========  ====  =====  =================  ==============================
+
+The core sees ``locked_left`` and ``locked_right`` asserted only in RUN, and the word clock
+of that side is stopped or unstable while they are low. A restart request must stay high for
+at least three sequencer cycles (60 ns) and is taken only in RUN. Holding it high does not
+repeat the restart.
+
+Interface timing
+----------------
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+``rgmii_txc`` and ``sdram_clk`` leave through ODDRX1F cells (D0 = 1, D1 = 0) on their shifted
+clocks, and their data leave through ODDRX1F cells on ``sys_clk``. Clock and data therefore
+share the same output path, and the PLL phase sets the skew at the pins.
+
+The RGMII transmit clock lags its data by 2.0 ns, which gives 2.0 ns setup and 2.0 ns hold at
+the PHY against the 1.0 ns that RGMII asks for. The PHY must have its internal transmit delay
+off and its receive delay on, so ``rgmii_rxc`` arrives centred on its data.
+
+The SDRAM clock lags commands and write data by 4.0 ns. With an assumed SDRAM setup of
+1.5 ns, hold of 0.8 ns and 0.2 ns board skew, the write margins are 2.3 ns setup and 3.0 ns
+hold. Read data return tAC after the SDRAM clock edge, which itself follows ``sys_clk`` by
+4.0 ns plus the output delay t(out) of the ODDRX1F path. Take a READ registered in the core on
+edge n, with CL = 3, an assumed tAC of 5.4 ns and tOH of 2.7 ns. The first word is then valid
+at the pins from 33.4 ns + t(out) to 38.7 ns + t(out) after edge n, so the input register
+samples it on edge n + 5 (40 ns) for any t(out) between 1.3 and 6.6 ns, before input setup and
+hold are taken off.
+
+SDRAM I/O registers
+~~~~~~~~~~~~~~~~~~~
+
+Commands and write data pass through an ODDRX1F used as a single-rate register (D0 = D1), and
+read data through the rising half of an IDDRX1F. Flip-flops with ``syn_useioff`` are not used
+because Yosys merges equal flip-flops (four ``dqm`` bits driven alike, for example), and a
+merged flip-flop cannot be packed into the I/O cells of several pins. The latencies seen by the
+core are:
+
+=====================  ===============================================================
+Path                   Latency
+=====================  ===============================================================
+command, write data    one ``sys_clk`` cycle from the core to the pins
+read data              sampled at the pin on one edge, at ``sdram_dq_in`` one edge later
+                       (as modelled in ``sim/ecp5/IDDRX1F.v``)
+``sdram_dq_oe``        one fabric register, arriving at the pins after the data
+=====================  ===============================================================
+
+Because the output enable is a fabric register, the core must raise ``sdram_dq_oe`` one cycle
+before the first write word.
+
+Front-end outputs
+~~~~~~~~~~~~~~~~~
+
+``ref_out`` is driven with the fixed pattern D0 = 1, D1 = 0 on ``out_clk``, so the reference
+keeps running through any core or receiver reset. The core's ``ref_out_bits`` are not used.
+``cmd_out`` sends ``cmd_out_bits[0]`` in the high half and ``cmd_out_bits[1]`` in the low half
+of ``out_clk``.
+
+Checks
+------
+
+Build
+~~~~~
+
+``read_slang`` needs the Yosys ECP5 cell declarations as a library to see the primitives and
+their parameters. The clocking module is ``coinc_clocking`` in ``rtl/top/clocking.sv``,
+because ``clocking`` is a SystemVerilog keyword. The build runs::
+
+    read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v <sources> --top coinc_top
+    synth_ecp5 -top coinc_top -json coinc_top.json
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/coinc.lpf \
+        --json coinc_top.json --textcfg coinc_top.config --report report.json
+    ecppack --compress coinc_top.config --bit coinc_top.bit
+
+``read_slang`` does not expand the ``+/`` prefix, so the library path is given in full. A clean
+run prints no nextpnr warning, and every clock in the report has a constraint.
+
+Pin check
+~~~~~~~~~
+
+Run the pin check from the repository root::
+
+    python3 scripts/check_pins.py
+    python3 -m pytest tests/pins
+
+The script reads the LPF, the port list of ``coinc_top`` and the Trellis ``iodb.json``, prints
+its progress and a per-bank table, and exits non-zero on any fault. The test feeds it every
+LPF in ``tests/cases/pins``, each with one planted fault.
+
+nextpnr refuses some of these faults and accepts others, so the script checks all of them:
+
+===============================  ==================================================
+Fault                            nextpnr 0.11
+===============================  ==================================================
+LVDS output on a B pin           refused (``cannot place differential IO``)
+LVDS output on a C pin           accepted
+LVDS input on a D pin            fails in routing (``No wire found for port SLIP``)
+LVCMOS33 in a 2.5 V bank         refused (``incompatible IO voltages``)
+IDDRX2F in a top bank            refused (``only supported for left and right IO``)
+one IOBUF for a whole bus        accepted silently, the bits stay LVCMOS33
+reference on a non-PLL pin       accepted, routed through fabric
+``rgmii_rxc`` on a non-PCLK pin  accepted, routed through fabric
+FREQUENCY NET on a missing net   warning only
+===============================  ==================================================
+
+Smoke test
+~~~~~~~~~~
+
+The Icarus smoke test instantiates ``coinc_top`` with a stand-in core and the models in
+``sim/ecp5``::
+
+    tb/top_smoke/run.sh
+
+It checks the period of every generated and forwarded clock to within 1 ps, the 2.0 ns and
+4.0 ns lags of ``rgmii_txc`` and ``sdram_clk``, the bit order of all 32 lanes (bit 0 is the
+earliest), a left-side restart with no word clock edge while the divider is in reset, and the
+bit order again after the restart. To see it fail, run it with the reversed gearbox model in
+``tests/cases/top_smoke``::
+
+    REPLACE_MODEL=tests/cases/top_smoke/IDDRX2F.v tb/top_smoke/run.sh
+
+The models are for simulation only. Synthesis uses the Yosys ECP5 cells. The DELAYF model
+steps 25 ps per tap and adds delay with DIRECTION low, and the IDDRX2F model does not model
+ALIGNWD.
+
+Open points
+-----------
+
+- nextpnr has no input or output delay constraints, so the RGMII and SDRAM pin timing above
+  is arithmetic on assumed figures and has not been run through a timer.
+- The engine and system PLL references travel through general routing, which adds jitter.
+  Two more reference pins (W2 in bank 6 and W25 in bank 3, both free) would give every PLL a
+  dedicated input.
+- The restart sequencer decodes its outputs again on every cycle, but it is not triplicated.
+- The skew of the neighbour edge clock connection into the second bank of a side is not
+  reported by nextpnr.

@@ -1,0 +1,56 @@
+"""Pin check against the real LPF and the planted faults."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts" / "check_pins.py"
+CASES = ROOT / "tests" / "cases" / "pins"
+
+BAD_CASES = {
+    "bank_voltage.lpf": "bank 6 mixes VCCIO levels",
+    "lvds_output_b_pin.lpf": "is not the A pin of an A/B pair",
+    "missing_port.lpf": "sdram_addr[12] has 0 LOCATE statements",
+    "duplicate_pin.lpf": "pin AB24 is already used by led[0]",
+    "lvds_input_b_pin.lpf": "lane[5]: LVDS on F3 (PIO D) is not the true pin",
+    "ref_clk_complement_pin.lpf": "ref_clk_left: pin C1 is not a PLL input",
+    "rxc_not_pclk.lpf": "rgmii_rxc: pin A25 is not a PCLK input",
+    "bank8_used.lpf": "which must stay free",
+    "bus_iobuf.lpf": "lane[0] has no IO_TYPE",
+    "unparsed_line.lpf": "unparsed statement",
+}
+
+
+def run_check(*arguments):
+    result = subprocess.run([sys.executable, str(SCRIPT), *arguments],
+                            capture_output=True, text=True, check=False)
+    print(result.stdout)
+    print(result.stderr)
+    return result
+
+
+def test_real_lpf_passes():
+    result = run_check()
+    assert result.returncode == 0
+    assert "PASS pin plan" in result.stdout
+
+
+def test_every_case_is_listed():
+    assert sorted(p.name for p in CASES.glob("*.lpf")) == sorted(BAD_CASES)
+
+
+@pytest.mark.parametrize("case", sorted(BAD_CASES))
+def test_bad_case_is_caught(case):
+    result = run_check("--lpf", str(CASES / case))
+    assert result.returncode == 1
+    assert BAD_CASES[case] in result.stdout
+    assert "PASS" not in result.stdout
+
+
+def test_missing_database_fails(tmp_path):
+    result = run_check("--iodb", str(tmp_path / "iodb.json"))
+    assert result.returncode != 0
+    assert "missing input" in result.stdout
