@@ -105,10 +105,12 @@ and the testbench's sector emulators follow these rules exactly, as does the
 model's lane encoder.
 
 1. A single with time stamp ``t`` (in bins) enters the queue of one of its
-   sector's lanes at bin ``t + FE_DELAY``. It joins the lane whose queue will
-   be empty first (the lane whose current transmission ends first, then the
-   shorter queue, then lane 0). Singles enter in time-stamp order. Singles
-   with equal time stamps enter in the order of their 48-bit words.
+   sector's lanes at bin ``t + FE_DELAY``. It joins the lane that will drain
+   first, lane 0 on a tie. A lane's drain time is the end of its current
+   transmission (frame, mark or idle symbol) plus ``6q + 4 * ceil(q / 4)``
+   symbols for the ``q`` singles already in its queue. Singles enter in
+   time-stamp order, and singles with equal time stamps in the order of their
+   48-bit words, so each lane carries its singles in time-stamp order.
 2. At every symbol boundary where a lane is not sending a frame or a mark, and
    its queue is not empty, the lane starts a frame with the first
    ``min(4, queue length)`` singles, provided the whole frame ends before the
@@ -245,7 +247,10 @@ per mark period and only while ``AUTO_SYNC`` is set. The sector rejoins at the
 first mark after that which both lanes pass.
 
 Singles of a joined sector enter the sector's crossing FIFO in the order in
-which their frames complete, and within a frame in frame order. The FIFO holds
+which their frames complete, and within a frame in frame order. The receiver
+replaces the spare bit 0 of each single with the number of its lane (0 or
+1), so that the engine can keep the singles of each lane in their own time
+order. The FIFO holds
 512 singles in two EBRs, each word protected by a (56, 48) SECDED code.
 
 Engine time base
@@ -393,9 +398,19 @@ Matcher ``m`` (0 to 7) holds the three lanes ``(m, m + 7)``, ``(m, m + 8)`` and
 ``(m + 8, m + 15 mod 16)``.
 
 Every accepted single (energy passed, not late) of sector ``s`` is a seed in
-each lane of ``s``, whether or not it found room in its own bin. Each lane
-keeps its seeds in arrival order. A seed of slice ``n`` becomes searchable
-when ``R >= n + 2 + C``, when slice ``n + 1`` has closed. A seed that reaches the
+each lane of ``s``, whether or not it found room in its own bin. The seeds of
+a sector are kept in two queues, one per link lane (bit 0 of the single), and
+each queue is in time order because each link lane carries its singles in
+time order. A seed of slice ``n`` becomes searchable when ``R >= n + 2 + C``,
+when slice ``n + 1`` has closed. A search lane takes the head of the two
+queues with the smaller corrected slice (link lane 0 on equal slices) once it
+is searchable, so seeds are served in slice order and an old seed never waits
+behind a young one. The two link lanes can deliver singles up to 14 slices
+apart, so a single queue in arrival order would make a seed wait up to 16
+slices and drop 0.33 % of seeds at the peak rate, depending on lane timing.
+A time offset can move a single by up to two bins, so the queue order can
+differ from the corrected order by one slice, which the margin in
+``W_MAX`` covers. A seed that reaches the
 head of its lane after ``R > n + 2 + C + W_MAX`` is dropped and counted in
 ``SEED_DROPS``. With the front-end rules this cannot happen (see `Sizes and
 margins`_), so the pairs never depend on arrival order or cycle timing.
@@ -689,8 +704,13 @@ Sizes and margins
 
 Lane load. A frame of four singles is 28 symbols (700 ns) for 24 bytes of
 singles, so a lane carries at most 5.71 million singles a second and a sector
-11.4 million, which is 1.14 singles a slice. At 8 million singles a second a
-sector's two lanes are 70 % busy. Marks take 5 symbols of every 32,768 bits.
+11.4 million, which is 1.14 singles a slice. A frame of one single takes 10
+symbols, so at 4 million singles a second a lane would be fully busy with
+single-single frames. Under load the queues grow and frames fill, and at 8
+million singles a second per sector the lanes settle at about 80 % busy.
+Marks take 5 symbols of every 32,768 bits. The front-end age limit discards a
+small fraction of singles at this load, which the peak-rate run reports
+separately from the processor's losses.
 
 Closing delay. A single reaches its lane queue ``FE_DELAY`` (200 ns) after its
 time and leaves it within ``FE_AGE`` (1.2 us). Its frame takes at most 700 ns,
