@@ -1,0 +1,20 @@
+"""Accepted singles of a sector"""
+
+
+def accepted(stream, join_mark=1, leave_bit=None):
+    completed = []
+    for number, lane in enumerate(stream.lanes):
+        join = next((first for mark, first, _ in lane.marks if mark == join_mark & 0xFFFF), None)
+        if join is None:
+            continue
+        for frame in lane.frames:
+            end = lane.end_bit(frame)
+            if frame.first_symbol <= join:
+                continue
+            if leave_bit is not None and end > leave_bit:
+                continue
+            completed.append((end, number, frame))
+
+    # frames enter the crossing FIFO in completion order
+    completed.sort(key=lambda entry: (entry[0], entry[1]))
+    return [single for _, _, frame in completed for single in frame.singles]
