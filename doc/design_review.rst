@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: rates, buffer depths, clock crossings, resources and pins. Each row below
+is a fault that a case showed, with its severity, the fix now in the
+specification, and the test or run that covers it. Rows D1 to D4 come from a
+second pass over the plan, and rows M1 to M3 from the protocol models and the
+peak-rate model run. Where a covering test or run does not exist yet, the row
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single booked in bin 100 at epoch 0 is kept by a sweep visit, and
+       the next visit of an eight-wrap pass comes after its epoch has come
+       round again (40.96 us), so later seeds pair with it.
+     - High
+     - Every bin is visited every five wraps (25.6 us) and slots more than
+       one wrap old are cleared. Booking drops stale slots.
+     - Model test of a single eight wraps old. Bank model (sweep keeps the
+       previous wrap, clears older ones). No RTL test of the sweep yet.
+   * - R2
+     - Two bookings into one bin two cycles apart: the second reads before
+       the first has written and erases it. A sweep write-back or a scrub
+       write-back undoes a booking or a host write in the same way.
+     - High
+     - Fixed port-A schedule in which bookings never overlap, and a sweep or
+       scrub write-back is cancelled when a write reached the same word
+       after its read.
+     - Bank model and its planted fault (cancel rule removed). Testbench case
+       ``r2_bins``.
+   * - R3
+     - Seeds near a queue limit are dropped or kept by arrival order, which
+       lane phase and drift change. Equal times had no tie-break.
+     - High
+     - Pairs depend on contents only: keys with full tie-breaks, bins keep
+       the two smallest, no seed can be dropped under the front-end rules.
+     - Model shuffle test. Testbench cases ``r3_phase_a`` and ``r3_phase_b``
+       against one expected set.
+   * - R4
+     - Pairs waiting in SDRAM write staging are overtaken by a later pair
+       that finds the SDRAM empty.
+     - Medium
+     - One occupancy count over staging, SDRAM and read FIFO, bypass only at
+       zero.
+     - Rule in the specification. The SDRAM buffer is not built, so there is
+       no test.
+   * - R5
+     - A delayed window after the seed reads bins that are still open.
+     - Medium
+     - The delayed window lies before the seed.
+     - Model test of the delayed window. Testbench case ``delayed``.
+   * - R6
+     - A window of 3 ns misses a partner in the third bin, and a late search
+       reads rebooked bins, both silently.
+     - High
+     - Prompt window at most 64 fine steps, delayed offset 4 to 160 bins, the
+       register interface refuses other values, and seed drops are counted.
+     - Model tests of the largest legal values and of refused values.
+       Testbench case ``r6_full_window`` and the refusal sequence.
+   * - R7
+     - Run 2 restarts time at epoch 0 and pairs with singles of run 1 still
+       in the stores.
+     - High
+     - Clearing sweep of every slot at run start, with booking held and
+       queues flushed.
+     - Bank model (clearing at run start). Testbench case ``r7_restart``.
+   * - R8
+     - A reset of one domain alone replays or loses a crossing transfer, or
+       empties the replay cache so that a retried write runs twice.
+     - High
+     - Both sides of every crossing enter and leave reset together, accesses
+       to a domain in reset are answered busy, and a boot number refuses
+       retries from before a reset.
+     - Testbench case ``r8_resets``.
+   * - R9
+     - The reference stops with one receiver PLL, a restarted front end can
+       never pass a mark, and marks 655 us apart leave too little time to
+       rejoin within 1 ms.
+     - High
+     - Outputs on ``out_clk``, marks every 81.92 us with their number,
+       addressed syncs, and a rejoin budget of at most 246 us.
+     - Rejoin calculation in the model tests. Testbench case ``r9_rejoin``.
+   * - R10
+     - Banks 0 and 1 were over-full and ref_clk had no dedicated PLL input.
+     - Medium
+     - ref_clk on a GPLL input on each side, slow signals on bank 4, 71 of
+       72 pins in banks 0 and 1.
+     - Pin check against the device database and its ten bad pin files.
+   * - R11
+     - The LUT estimates leave out triplication and SECDED, so the image may
+       approach 60,000 LUTs.
+     - Medium
+     - Unit figures re-derived from the synthesized cost of one TMR cell and
+       one corrector.
+     - ``runs/unit-costs.md`` and the out-of-context runs.
+   * - D1
+     - An addressed sync timed through a two-flop handshake can land one
+       ``out_clk`` cycle off, so the resynced sector is two bins off and its
+       true pairs fall outside the window.
+     - High
+     - Addressed syncs are timed by the triplicated bin count ``T_out`` on
+       ``out_clk`` and carry the value it holds at their execution cycle.
+     - Testbench case ``r9_rejoin`` (front end restarted with the wrong time
+       pairs again with its partners after the sync).
+   * - D2
+     - Marks start on symbol boundaries 0 to 20 ns after their bins, so a
+       front end 10 ns late passes three marks in five.
+     - High
+     - Each mark carries its delay ``D`` in bits, the receiver subtracts it
+       and accepts only an error of at most one bit.
+     - Testbench case ``r9_rejoin`` (wrong-time front end never joins before
+       its sync).
+   * - D3
+     - An addressed sync started the clearing sweep, so one restarting front
+       end stalled booking for all sectors and erased their stores.
+     - High
+     - Clearing runs only at run start and at a global sync. An addressed
+       sync never holds booking, clears a store or flushes a queue.
+     - Testbench case ``r9_rejoin`` (other sectors' pairs unchanged during
+       the resync).
+   * - D4
+     - A broken lane left its sector half joined, delivering about half of
+       its singles.
+     - High
+     - An error on either lane masks the whole sector, which joins again
+       only when both lanes pass the same mark.
+     - Testbench case ``lane_error``.
+   * - M1
+     - A lane calibrating its latency on the first mark after a global sync
+       accepts a front end that restarted with the wrong time before that
+       mark.
+     - High
+     - Calibration only on a mark sent after the latest sync with no lane
+       error since, and an addressed sync when that chance was lost.
+     - Link model and its planted fault. No testbench case yet.
+   * - M2
+     - One seed queue per sector in arrival order makes old seeds wait behind
+       young ones for up to 16 slices and drops 0.33 % of seeds at the peak
+       rate.
+     - High
+     - One seed queue per link lane, each in time order, served in slice
+       order.
+     - Peak-rate model run (``runs/model-peak-rate.md``).
+   * - M3
+     - The first front-end lane choice loaded lanes to about 80 % with
+       single-single frames and discarded 0.25 % of singles by age.
+     - Medium
+     - The front end picks the lane that will drain first.
+     - Peak-rate model run.
