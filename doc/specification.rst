@@ -707,7 +707,8 @@ singles, so a lane carries at most 5.71 million singles a second and a sector
 11.4 million, which is 1.14 singles a slice. A frame of one single takes 10
 symbols, so at 4 million singles a second a lane would be fully busy with
 single-single frames. Under load the queues grow and frames fill, and at 8
-million singles a second per sector the lanes settle at about 80 % busy.
+million singles a second per sector the lanes settle at about 88 % busy
+(peak-rate model run).
 Marks take 5 symbols of every 32,768 bits. The front-end age limit discards a
 small fraction of singles at this load, which the peak-rate run reports
 separately from the processor's losses.

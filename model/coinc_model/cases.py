@@ -75,7 +75,15 @@ def register_writes(config):
 
 
 def lane_errors(case):
-    return [event for event in case.get("events", []) if event["type"] == "lane_error"]
+    errors = [event for event in case.get("events", []) if event["type"] == "lane_error"]
+
+    # The rejoin mark is derived from a full training scan, so the corrupted symbol must be an
+    # invalid 10-bit code. A symbol that only breaks a CRC would let the sector join a mark earlier.
+    for event in errors:
+        if event.get("error") != "code":
+            raise ValueError(f"lane_error on lane {event['lane']} must give \"error\": \"code\" "
+                             f"(an invalid 10-bit code that makes the lane retrain)")
+    return errors
 
 
 def quiet_spans(case):
@@ -157,7 +165,7 @@ def write_phase(folder, phase, case, singles, config, writes):
     events = []
     for event in case.get("events", []):
         if event["type"] == "lane_error":
-            events.append(f"lane_error {event['lane']} {event['symbol']}")
+            events.append(f"lane_error {event['lane']} {event['symbol']} code")
             events.append(f"expect_joined {event['lane'] // 2} {event['rejoin_mark']}")
         else:
             raise ValueError(f"unknown event type {event['type']!r}")

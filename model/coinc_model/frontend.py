@@ -10,6 +10,7 @@ FE_AGE = 240
 FE_DELAY = 40
 MARK_BINS = 16384
 MARK_SYMBOLS = 5
+MARK_LENGTH = 10 * MARK_SYMBOLS
 
 
 @dataclass
@@ -51,96 +52,105 @@ def mark_start(number, phase):
     return boundary_at_or_after(2 * number * MARK_BINS, phase)
 
 
-class _LaneQueue:
-    __slots__ = ("phase", "free", "queue", "mark", "mark_begin", "mark_end")
-
-    def __init__(self, phase):
-        self.phase = phase
-        self.free = phase
-        self.queue = deque()
-        self.mark = 1
-        self.mark_begin = mark_start(1, phase)
-        self.mark_end = self.mark_begin + 10 * MARK_SYMBOLS
-
-    def skip_marks(self):
-        # move the next free boundary past any mark it falls in
-        while self.free >= self.mark_end:
-            self._next_mark()
-        if self.free >= self.mark_begin:
-            self.free = self.mark_end
-            self._next_mark()
-
-    def _next_mark(self):
-        self.mark += 1
-        self.mark_begin = mark_start(self.mark, self.phase)
-        self.mark_end = self.mark_begin + 10 * MARK_SYMBOLS
-
-    def available(self, bit):
-        begin = max(self.free, boundary_at_or_after(bit, self.phase))
-        mark, mark_begin = self.mark, self.mark_begin
-        while begin >= mark_begin + 10 * MARK_SYMBOLS:
-            mark += 1
-            mark_begin = mark_start(mark, self.phase)
-        if begin >= mark_begin:
-            begin = mark_begin + 10 * MARK_SYMBOLS
-        return begin
+def frame_symbols(count):
+    return 6 * count + 4
 
 
-class LaneEngine:
-    """Lane choice, frame formation and age discard for one sector."""
+def drain_symbols(queued):
+    # queued singles leave in frames of up to four
+    return 6 * queued + 4 * (-(-queued // 4))
 
-    def __init__(self, phases, stream_end_bits, on_frame, on_lost):
-        self.lanes = [_LaneQueue(phases[0]), _LaneQueue(phases[1])]
-        self.stream_end = stream_end_bits
-        self.on_frame = on_frame
-        self.on_lost = on_lost
 
-    def _advance(self, number, limit):
-        lane = self.lanes[number]
-        queue = lane.queue
-        end_limit = self.stream_end[number]
-        while queue and lane.free < limit:
-            start = lane.free
+def run_lanes(entries, phases, stream_end):
+    """Lane choice, frame formation and age discard for one sector.
+
+    entries holds (time, item) in entry order. Returns the frames as (lane,
+    first bit, end bit, items), the items lost by age and the items never sent.
+    """
+    frames, lost = [], []
+    age_bits = 2 * FE_AGE
+
+    # per lane: next decision boundary, end of the last transmission, next mark
+    free = list(phases)
+    ended = list(phases)
+    mark = [1, 1]
+    mark_begin = [mark_start(1, phase) for phase in phases]
+    queues = (deque(), deque())
+
+    def skip_marks(number):
+        phase = phases[number]
+        while free[number] >= mark_begin[number] + MARK_LENGTH:
+            mark[number] += 1
+            mark_begin[number] = mark_start(mark[number], phase)
+        if free[number] >= mark_begin[number]:
+            ended[number] = mark_begin[number]
+            free[number] = mark_begin[number] + MARK_LENGTH
+            mark[number] += 1
+            mark_begin[number] = mark_start(mark[number], phase)
+
+    def advance(number, limit):
+        queue = queues[number]
+        while queue and free[number] < limit:
+            start = free[number]
 
             # drop singles too old for this frame
-            while queue and start - 2 * queue[0][0] > 2 * FE_AGE:
-                self.on_lost(queue.popleft()[1])
+            while queue and start - 2 * queue[0][0] > age_bits:
+                lost.append(queue.popleft()[1])
             if not queue:
                 break
 
             count = min(4, len(queue))
-            end = start + 10 * (6 * count + 4)
-            if end <= lane.mark_begin and end <= end_limit:
-                items = [queue.popleft()[1] for _ in range(count)]
-                self.on_frame(number, start, end, items)
-                lane.free = end
+            end = start + 10 * frame_symbols(count)
+            if end <= mark_begin[number] and end <= stream_end[number]:
+                frames.append((number, start, end, [queue.popleft()[1] for _ in range(count)]))
+                free[number] = ended[number] = end
             else:
-                lane.free = start + 10
-            lane.skip_marks()
+                free[number] = ended[number] = start + 10
+            skip_marks(number)
 
-    def push(self, time, item):
+    def transmission_end(number, entry):
+        # a frame or idle symbol in progress, or the mark that follows it
+        if entry < free[number]:
+            return ended[number] if entry < ended[number] else free[number]
+
+        # idle lane, unless a mark is in progress
+        number_of_mark, begin = mark[number], mark_begin[number]
+        while entry >= begin + MARK_LENGTH:
+            number_of_mark += 1
+            begin = mark_start(number_of_mark, phases[number])
+        if entry >= begin:
+            return begin + MARK_LENGTH
+        return boundary_at_or_after(entry, phases[number])
+
+    zero, one = queues
+    limit = min(stream_end)
+    unsent = []
+    for time, item in entries:
         entry = 2 * (time + FE_DELAY)
-        self._advance(0, entry)
-        self._advance(1, entry)
+        if entry >= limit:
+            unsent.append(item)
+            continue
+        if zero and free[0] < entry:
+            advance(0, entry)
+        if one and free[1] < entry:
+            advance(1, entry)
 
-        # join the lane that can start a frame first
-        zero, one = self.lanes
-        key0 = (zero.available(entry), len(zero.queue), 0)
-        key1 = (one.available(entry), len(one.queue), 1)
-        lane = zero if key0 <= key1 else one
-        if not lane.queue:
-            lane.free = max(lane.free, boundary_at_or_after(entry, lane.phase))
-            lane.skip_marks()
-        lane.queue.append((time, item))
+        # join the lane that drains first, lane 0 on a tie
+        drain_zero = transmission_end(0, entry) + 10 * drain_symbols(len(zero))
+        drain_one = transmission_end(1, entry) + 10 * drain_symbols(len(one))
+        number = 0 if drain_zero <= drain_one else 1
+        queue = queues[number]
+        if not queue and free[number] < entry:
+            free[number] = ended[number] = boundary_at_or_after(entry, phases[number])
+            skip_marks(number)
+        queue.append((time, item))
 
-    def finish(self):
-        self._advance(0, self.stream_end[0])
-        self._advance(1, self.stream_end[1])
-        left = []
-        for lane in self.lanes:
-            left.extend(item for _, item in lane.queue)
-            lane.queue.clear()
-        return left
+    # send what is left before the stream ends
+    queued = []
+    for number in (0, 1):
+        advance(number, stream_end[number])
+        queued += [item for _, item in queues[number]]
+    return frames, lost, queued + unsent
 
 
 def entry_order(singles):
@@ -163,19 +173,10 @@ def encode_sector(singles, sector, end_bin, phases=(0, 0)):
     lanes = [Lane(phase=p) for p in phases]
     last = [last_symbol_index(end_bin, p) for p in phases]
     stream_end = [p + 10 * (k + 1) for p, k in zip(phases, last)]
-    lost = []
-
-    def on_frame(number, start, end, items):
+    frames, lost, unsent = run_lanes(((single.time, single) for single in ordered), phases, stream_end)
+    for number, start, end, items in frames:
         lane = lanes[number]
-        first = (start - lane.phase) // 10
-        lane.frames.append(Frame(number, first, (end - lane.phase) // 10 - 1, items))
-
-    # singles that would enter after the stream ends are never sent
-    engine = LaneEngine(phases, stream_end, on_frame, lost.append)
-    late = [s for s in ordered if 2 * (s.time + FE_DELAY) >= min(stream_end)]
-    for single in ordered[:len(ordered) - len(late)]:
-        engine.push(single.time, single)
-    unsent = engine.finish() + late
+        lane.frames.append(Frame(number, (start - lane.phase) // 10, (end - lane.phase) // 10 - 1, items))
 
     # fill symbols, marks first
     for number, lane in enumerate(lanes):

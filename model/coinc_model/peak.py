@@ -24,6 +24,7 @@ RECEIVE_BINS = 40
 READS_PER_SEED = 2
 BOOKINGS_PER_SLICE = 2
 TAIL_BINS = 2000
+PROCESSOR_TARGET = 0.001
 
 
 def progress(message):
@@ -116,28 +117,23 @@ def phases_of(seed, sector):
 
 def run_front_end(times, phases, end_bin):
     count = len(times)
+    stream_end = [p + 10 * (frontend.last_symbol_index(end_bin, p) + 1) for p in phases]
+    frames, discarded, _ = frontend.run_lanes(zip(times.tolist(), range(count)), phases, stream_end)
+
+    # spread the frames over their singles
+    sizes = np.array([len(items) for _, _, _, items in frames], dtype=np.int64)
+    sent = np.fromiter((index for _, _, _, items in frames for index in items), dtype=np.int64, count=int(sizes.sum()))
     end_bit = np.full(count, -1, dtype=np.int64)
     lane = np.zeros(count, dtype=np.int64)
     position = np.zeros(count, dtype=np.int64)
+    end_bit[sent] = np.repeat([end for _, _, end, _ in frames], sizes)
+    lane[sent] = np.repeat([number for number, _, _, _ in frames], sizes)
+    position[sent] = np.arange(len(sent)) - np.repeat(np.cumsum(sizes) - sizes, sizes)
     lost = np.zeros(count, dtype=bool)
-    stream_end = [p + 10 * (frontend.last_symbol_index(end_bin, p) + 1) for p in phases]
-    frames, discarded = [], []
-
-    engine = frontend.LaneEngine(phases, stream_end, lambda *frame: frames.append(frame), discarded.append)
-    limit = min(stream_end)
-    push = engine.push
-    for index, value in enumerate(times.tolist()):
-        if 2 * (value + frontend.FE_DELAY) >= limit:
-            break
-        push(value, index)
-    engine.finish()
-
-    for number, _, end, items in frames:
-        end_bit[items] = end
-        lane[items] = number
-        position[items] = np.arange(len(items))
     lost[discarded] = True
-    return end_bit, lane, position, lost
+    lengths = np.array([(number, end - start) for number, start, end, _ in frames], dtype=np.int64).reshape(-1, 2)
+    frame_bits = [int(lengths[lengths[:, 0] == number, 1].sum()) for number in (0, 1)]
+    return end_bit, lane, position, lost, frame_bits
 
 
 def bin_ranks(bins, keys):
@@ -161,7 +157,7 @@ def analyse_sector(job):
     slices = bins // SLICE_BINS
 
     # front end
-    end_bit, lane, position, lost = run_front_end(bins, phases_of(seed, sector), end_bin + TAIL_BINS)
+    end_bit, lane, position, lost, frame_bits = run_front_end(bins, phases_of(seed, sector), end_bin + TAIL_BINS)
     unsent = (end_bit < 0) & ~lost
     forwarded = np.nonzero(~lost & ~unsent)[0]
 
@@ -180,24 +176,37 @@ def analyse_sector(job):
     late = np.zeros(count, dtype=bool)
     late[arrival_order[margin < 0]] = True
 
-    # seed lanes, in content order and in arrival order
-    content_order = forwarded[np.lexsort((data["energy"][forwarded] >> 6, data["doi"][forwarded],
-                                          data["crystal"][forwarded], fine[forwarded], bins[forwarded]))]
+    # largest slice inversion in the crossing FIFO
+    arrived = slices[arrival_order]
+    inversion = int((np.maximum.accumulate(arrived) - arrived).max())
+
+    # seed queues, one per link lane, each in the order of its own frames
+    seeds = arrival_order[~late[arrival_order]]
+    queues = []
+    for link in (0, 1):
+        queue = seeds[lane[seeds] == link]
+        if np.any(np.diff(slices[queue]) < 0):
+            raise RuntimeError(f"sector {sector}: link lane {link} delivers its singles out of time order")
+        queues.append(queue)
+
+    # A search lane takes the queue head with the smaller slice, link lane 0 on equal slices. Every seed
+    # is booked before its slice closes, so both heads are present whenever a seed is searchable and
+    # the merge of the two sorted queues is a stable sort on (slice, link lane).
+    merged = np.concatenate(queues)
+    merged = merged[np.lexsort((np.repeat([0, 1], [len(q) for q in queues]), slices[merged]))]
+    eligible = slices[merged] + 2 + C
+
+    # port-B service of every search lane of this sector
     lanes, dropped = {}, {}
     for seed_sector, partner in search_lanes():
         if seed_sector != sector:
             continue
-        name = f"{sector}-{partner}"
-        figures = {"max_backlog": largest_backlog(slices[content_order] + 2 + C, sector, partner)}
-        for label, order in (("content", content_order), ("arrival", arrival_order)):
-            eligible = slices[order] + 2 + C
-            wait = fifo_heads(eligible, sector, partner) - eligible
-            flags = np.zeros(count, dtype=bool)
-            flags[order[wait > W_MAX]] = True
-            figures[f"max_wait_{label}"] = int(wait.max())
-            figures[f"drops_{label}"] = int(flags.sum())
-            dropped[(partner, label)] = flags
-        lanes[name] = figures
+        wait = fifo_heads(eligible, sector, partner) - eligible
+        flags = np.zeros(count, dtype=bool)
+        flags[merged[wait > W_MAX]] = True
+        lanes[f"{sector}-{partner}"] = {"max_backlog": largest_backlog(eligible, sector, partner),
+                                        "max_wait": int(wait.max()), "drops": int(flags.sum())}
+        dropped[partner] = flags
 
     # outcome of every true-pair single
     mine = data["pair"] >= 0
@@ -212,7 +221,8 @@ def analyse_sector(job):
         "booking_max_wait": int((booked - arrival).max()),
         "booking_max_backlog": int((number + 1 - np.searchsorted(booked, arrival)).max()),
         "booking_min_margin": int(margin.min()), "late": int(late.sum()),
-        "lanes": lanes, "seconds": round(time.time() - began, 1),
+        "lane_busy": [round(bits / (2 * (end_bin - start_bin)), 4) for bits in frame_bits],
+        "max_inversion": inversion, "lanes": lanes, "seconds": round(time.time() - began, 1),
     }
     return summary, outcome, (data if keep_data else None)
 
@@ -263,7 +273,7 @@ def classify(results, pairs):
     count = pairs["sector"].shape[1]
     fields = ("fe_lost", "kept", "late")
     state = {(role, name): np.zeros(count, dtype=bool) for role in (0, 1) for name in fields}
-    drops = {label: np.zeros(count, dtype=bool) for label in ("content", "arrival")}
+    drops = np.zeros(count, dtype=bool)
     present = np.zeros((2, count), dtype=bool)
     for summary, outcome, _ in results:
         for role in (0, 1):
@@ -273,18 +283,17 @@ def classify(results, pairs):
             for name in fields:
                 state[(role, name)][index] = outcome[name][mine]
             if role == 0:
-                for (partner, label), flags in outcome["dropped"].items():
-                    hit = index[(pairs["sector"][1, index] == partner) & flags[mine]]
-                    drops[label][hit] = True
+                for partner, flags in outcome["dropped"].items():
+                    drops[index[(pairs["sector"][1, index] == partner) & flags[mine]]] = True
     if not present.all():
         raise RuntimeError("a true-pair single is missing from the sector results")
 
     front_end = state[(0, "fe_lost")] | state[(1, "fe_lost")]
     overflow = ~front_end & ~state[(1, "kept")]
     late = ~front_end & ~overflow & (state[(0, "late")] | state[(1, "late")])
-    return {"front_end": front_end, "overflow": overflow, "late": late,
-            "seed_drop_content": ~front_end & ~overflow & ~late & drops["content"],
-            "seed_drop_arrival": ~front_end & ~overflow & ~late & drops["arrival"]}
+    seed_drop = ~front_end & ~overflow & ~late & drops
+    return {"front_end": front_end, "overflow": overflow, "late": late, "seed_drop": seed_drop,
+            "processor": overflow | late | seed_drop}
 
 
 def cross_check(seed, slices, workers):
@@ -338,8 +347,6 @@ def report(results, pairs, classes, args, seconds, check):
     reached = total - int(classes["front_end"].sum())
     losses = {}
     counts = {name: int(classes[name].sum()) for name in classes}
-    counts["processor_content"] = counts["overflow"] + counts["seed_drop_content"]
-    counts["processor_arrival"] = counts["overflow"] + counts["seed_drop_arrival"]
     for name, lost in counts.items():
         losses[name] = {"lost": lost, "fraction": lost / total, "upper_95": binomial_upper(lost, total)}
 
@@ -357,7 +364,11 @@ def report(results, pairs, classes, args, seconds, check):
         "booking": {s["sector"]: {key: s[key] for key in ("booking_max_per_slice", "booking_max_wait",
                                                            "booking_max_backlog", "booking_min_margin", "late")}
                     for s in summaries},
+        "lane_busy_mean": round(float(np.mean([s["lane_busy"] for s in summaries])), 4),
+        "lane_busy_max": max(max(s["lane_busy"]) for s in summaries),
+        "max_inversion": max(s["max_inversion"] for s in summaries),
         "lanes": lanes,
+        "target_met": losses["processor"]["upper_95"] < PROCESSOR_TARGET,
         "cross_check": check,
     }
 
@@ -372,10 +383,15 @@ def print_report(figures):
              f"backlog {max(b['booking_max_backlog'] for b in booking)}, "
              f"wait {max(b['booking_max_wait'] for b in booking)} slices, "
              f"smallest closing margin {min(b['booking_min_margin'] for b in booking)} slices")
+    progress(f"link lanes: {100 * figures['lane_busy_mean']:.1f} % busy on average, "
+             f"{100 * figures['lane_busy_max']:.1f} % at most, largest inversion {figures['max_inversion']} slices")
     lanes = figures["lanes"].values()
     progress(f"seed lanes: backlog {max(l['max_backlog'] for l in lanes)} reads, "
-             f"wait {max(l['max_wait_content'] for l in lanes)} slices in content order and "
-             f"{max(l['max_wait_arrival'] for l in lanes)} in arrival order against W_MAX {W_MAX}")
+             f"wait {max(l['max_wait'] for l in lanes)} slices against W_MAX {W_MAX}, "
+             f"{sum(l['drops'] for l in lanes)} seeds dropped")
+    upper = 100 * figures["losses"]["processor"]["upper_95"]
+    verdict = "met" if figures["target_met"] else "missed"
+    progress(f"processor loss target {verdict}: 95 % upper bound {upper:.4f} % against {100 * PROCESSOR_TARGET:g} %")
 
 
 def main(argv=None):
@@ -397,7 +413,7 @@ def main(argv=None):
     if args.out:
         Path(args.out).write_text(json.dumps(figures, indent=1) + "\n")
         progress(f"figures written to {args.out}")
-    return 0
+    return 0 if figures["target_met"] else 1
 
 
 if __name__ == "__main__":

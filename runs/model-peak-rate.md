@@ -1,55 +1,66 @@
 # Model peak-rate run
 
-The run drives all 16 sectors at 8 million singles a second (Poisson) for 0.5 s, with true pairs injected at 1 million a second over the 24 searched sector pairs. Partners lie within ±38 fine steps (±1.5 ns) of their seeds, the configuration is the default one, and every single passes its energy window. The singles go through the model's own front-end lane engine, so age discards, frame completion and arrival order follow the front-end rules of the specification.
+The run drives all 16 sectors at 8 million singles a second (Poisson) for 0.5 s, with true pairs injected at 1 million a second over the 24 searched sector pairs. Partners lie within ±38 fine steps (±1.5 ns) of their seeds, the configuration is the default one, and every single passes its energy window. The singles go through the model's own front-end lane code, which now chooses the lane that will drain first, as rule 1 of the front end requires. Each sector's seeds wait in two queues, one per link lane, and every search lane takes the head with the smaller slice and gets its reads on the port-B schedule.
 
 ```
-PYTHONPATH=model python3 -m coinc_model.peak --slices 5000000 --seed 1 --workers 15 --out build/model/peak_5M.json
+PYTHONPATH=model python3 -m coinc_model.peak --slices 5000000 --seed 1 --workers 15 --out build/model/peak_5M_queues.json
 ```
 
-The run was made at commit `d751880`, with the model files not yet committed. It took 252 s on 15 workers, most of it in the front-end loop (about 180 s per sector). Before the long run, the command checks its fast path against `encode_sector`, `accepted` and `process` on 4,000 slices:
+The run was made at commit `7263a17`, with the model changes not yet committed. It took 128 s on 15 workers (2 min 9 s wall time with start-up), about 75 s per sector. The first run took 252 s. The lane loop is now one function with local state, which halves the time. Before the long run, the command checks its fast path against `encode_sector`, `accepted` and `process` on 4,000 slices:
 
 ```
-peak: cross-check passed: 381 true pairs, 7 lost in both, 50987 singles through the full model
-peak: 499321 true pairs, 63996489 singles, 252.0 s
+peak: cross-check passed: 381 true pairs, 1 lost in both, 51054 singles through the full model
+peak: 499321 true pairs, 63996489 singles, 128.2 s
+peak: processor loss target met: 95 % upper bound 0.0303 % against 0.1 %
 ```
 
 ## Losses of true pairs
 
 A pair is counted in the first class that applies. Bounds are one-sided 95 % Clopper-Pearson bounds over all 499,321 true pairs.
 
-| Class | Lost | Fraction | 95 % upper bound | Target |
-|---|---|---|---|---|
-| Bin overflow (partner not kept) | 128 | 0.0256 % | 0.0297 % | |
-| Seed drops, lanes served by slice | 0 | 0 | 0.0006 % | |
-| Seed drops, lanes in arrival order | 1,621 | 0.325 % | 0.338 % | |
-| Processor, served by slice | 128 | 0.0256 % | 0.0297 % | under 0.1 %, met |
-| Processor, arrival order | 1,749 | 0.350 % | 0.364 % | under 0.1 %, missed |
-| Late singles | 0 | 0 | 0.0006 % | |
-| Front-end age discards | 2,487 | 0.498 % | 0.515 % | outside the budget |
+| Class | Lost | Fraction | 95 % upper bound |
+|---|---|---|---|
+| Front-end age discards | 579 | 0.116 % | 0.124 % |
+| Bin overflow (partner not kept) | 131 | 0.0262 % | 0.0303 % |
+| Late singles | 0 | 0 | 0.0006 % |
+| Seed drops | 0 | 0 | 0.0006 % |
+| Processor (overflow, late and seed drops) | 131 | 0.0262 % | 0.0303 % |
 
-Bin overflow meets the target with a wide margin and agrees with the 0.026 % of the architecture budget. The processor target is met only if a seed lane serves its searchable seeds in slice order. The specification keeps every lane in arrival order and drops a seed that reaches the head more than `W_MAX` slices after it became searchable. Under that rule the target is missed by a factor of 3.5.
+The processor loses 0.026 % of true pairs, and its 95 % upper bound of 0.030 % is under the 0.1 % target, so the target is met. All of it is bin overflow, which agrees with the 0.026 % of the architecture budget. No seed waited longer than 4 slices against `W_MAX` = 10. The largest backlog was 17 reads on lane (0, 8), which that lane clears within 4 slices at 4.5 grants a slice.
 
-## Cause of the seed drops
+| Figure | This run |
+|---|---|
+| Singles discarded by age at the front end | 35,630 of 64.0 million (0.056 %) |
+| Link lane load, mean and largest | 87.9 %, 90.6 % |
+| Largest slice inversion in a crossing FIFO | 14 slices |
+| Largest arrivals at one store in a slice | 8 |
+| Booking queue, largest backlog and wait | 8 singles, 3 slices |
+| Smallest margin between booking and closing | 4 slices |
+| Longest seed wait, all 24 search lanes | 4 slices |
+| Seeds dropped | 0 |
 
-The two lanes of a sector deliver singles out of time order. A lane that is still working through a queue of old singles can be overtaken by a fresh single on the other lane, because rule 1 of the front end chooses the lane whose current transmission ends first, whatever its queue holds. In the run a single arrived behind a single up to 14 slices younger. In arrival order the older seed then waits at the head of line until the younger one becomes searchable. The worst wait was 16 slices against `W_MAX` = 10. The read bandwidth itself is ample, and in slice order no lane waits more than 4 slices.
+## First run and what changed
 
-| Seed lane figure | Slice order | Arrival order |
+In the first run the seed lanes were kept in arrival order, as the specification then required. A lane still sending a queue of old singles could be overtaken by a fresh single on the other lane, so an old seed waited at the head of line for up to 16 slices and 0.33 % of seeds were dropped. The specification now keeps one time-ordered queue per link lane and serves the smaller slice first. It also chooses the lane by its drain time, which takes the queued singles into account.
+
+| Figure | First run | This run |
 |---|---|---|
-| Longest wait of a seed (slices) | 4 | 16 |
-| Seeds dropped, all 24 lanes | 0 | 317,267 |
+| Processor loss, seeds in arrival order | 0.350 % (upper 0.364 %) | not applicable |
+| Processor loss, specified seed service | 0.0256 % (upper 0.0297 %), served by slice | 0.0262 % (upper 0.0303 %), two queues |
+| Front-end age loss of true pairs | 0.498 % | 0.116 % |
+| Singles discarded by age | 0.251 % | 0.056 % |
+| Link lane load | 80 % | 87.9 % |
+| Longest seed wait | 16 slices (arrival order) | 4 slices |
+| Run time on 15 workers | 252 s | 128 s |
 
-In slice order the largest backlog of searchable reads was 17, on lane (0, 8), which its 4.5 grants a slice clear within 4 slices.
+The drain rule cuts the age discards by a factor of 4.5 and raises the lane load, because more singles leave at once in frames of one. The first run's 80 % came from a method that was not recorded. With this run's method (frame symbols over the traffic time), the committed lane rule gives 84.5 % on sectors 0 and 1 over 100,000 slices, against 87.9 % for the drain rule on the same singles. The specification's "about 80 % busy" under Sizes and margins is therefore low and should read about 88 %. The specification was not changed here. The largest inversion is still 14 slices, as the specification states.
 
-Such drops would also depend on the lanes' relative latency, which the model cannot see. The peak-rate testbench cases would then show non-zero `SEED_DROPS` (about 9 in `peak_short`), so the specification needs a decision here. The two fixes seen are to serve each lane by slice, as the architecture intended, or to raise `W_MAX` to about 17, which would cut `D_MAX` to about 20 bins by the store-depth rule. No specification constant was changed.
+## Checks of the new front-end rule
 
-## Front end
+The lane code was compared with a slot-by-slot simulation written directly from the front-end rules, on 12 random streams of 120,000 bins with bursts and random symbol phases. Frames and discards were identical. Changing the tie rule or the end of an idle symbol in the simulation made it disagree, as it must. The run also stops if a link lane delivers its singles out of time order, which was seen to fire when 1 % of the singles were moved to the other lane. These two checks are scratch scripts in the build folder and are not part of the repository.
 
-The front end discards 160,760 of 64.0 million singles (0.251 %) by age, so 0.50 % of true pairs never reach the board. This is outside the processor's budget but larger than the specification suggests. The lanes are about 80 % busy rather than the 70 % of the specification, because the first rule starts a frame with whatever is queued and most frames carry one single. A private trial on 4 sectors and 20,000 slices with the lane chosen by when its queue drains (current transmission plus queued frames) gave 0.080 % age discards and a largest inversion of 9 slices, against 0.235 % and 14 slices with the rule as written.
-
-## Booking
-
-Every store sees at most 8 arrivals in one slice (two four-single frames completing together), and the booking queue, served twice a slice, never held more than 8 singles or made one wait more than 3 slices. This is inside the 4 slices allowed in `C`. With 200 ns of receiver latency and no engine lag assumed, the smallest margin between a booking and its slice closing was 4 slices, so no single was late.
+A slice-by-slice service of the two seed queues on the 13 testbench cases gave at most 3 slices of wait and no seed drops, so the expected `SEED_DROPS` of 0 holds for them under the same timing estimate.
 
 ## Not checked
 
-The arrival order comes from frame completion in the front end's time plus a fixed 200 ns, without the lanes' individual latencies or the crossing FIFO. The booking and seed-lane figures therefore estimate timing and are not a cycle model. Energy windows, the energy-sum window and the module mask were left open, which is the worst case for bin overflow. Only seed 1 was run at full length.
+The arrival order comes from frame completion in the front end's time plus a fixed 200 ns, without the lanes' individual latencies or the crossing FIFO. The booking and seed figures therefore estimate timing and are not a cycle model. Both lanes of a sector run with the same symbol phase. No time offsets were loaded, so the one-slice difference between queue order and corrected order that `W_MAX` covers was not exercised. Energy windows, the energy-sum window and the module mask were left open, which is the worst case for bin overflow. Only seed 1 was run at full length. The front-end age loss of 0.116 % lies outside the processor's budget and has no target of its own.
