@@ -1,0 +1,814 @@
+Interfaces
+==========
+
+``coinc_top`` has 113 ports in six groups: the 32 detector lanes, the reference
+and command outputs to the front ends, the RGMII port to the Ethernet PHY, the
+PHY management and reset pins, the SDRAM and the board signals. The lanes and
+the front-end outputs are LVDS in the 2.5 V side banks, the reference clock
+inputs are LVCMOS25 beside them, and everything else is LVCMOS33. Pin
+locations, banks and the interface timing budgets are in ``pins.rst``. Formats
+that the specification defines (single word, lane code, command frame, register
+request, output words, list-mode datagram) are not repeated here.
+
+Where the specification leaves a choice open and the RTL has made it, the
+module that makes it is named. Where the two disagree, the point is listed
+under `Open points`_.
+
+Ports
+-----
+
+Detector lanes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 18 22 38
+
+   * - Port
+     - Dir
+     - Standard
+     - Clock
+     - What is seen
+   * - ``lane[31:0]``
+     - in
+     - LVDS, 100 ohm on die
+     - ``word_clk_left`` (lanes 0 to 15), ``word_clk_right`` (16 to 31),
+       sampled on the 200 MHz edge clock of the side
+     - 8b/10b at 400 Mb/s from the front ends. Lanes ``2s`` and ``2s + 1``
+       belong to sector ``s``.
+
+Front-end outputs
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 18 22 38
+
+   * - Port
+     - Dir
+     - Standard
+     - Clock
+     - What is seen
+   * - ``ref_out``
+     - out
+     - LVDS
+     - ``out_clk``
+     - 100 MHz, high in the first half of every ``out_clk`` cycle. It is a
+       constant pattern in the ODDR cell. It runs through all resets and
+       stops only while the system PLL is unlocked.
+   * - ``cmd_out``
+     - out
+     - LVDS
+     - ``out_clk``
+     - One command bit per 10 ns, changing with the rising edge of
+       ``ref_out``. Idles low.
+
+Ethernet PHY
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 18 22 38
+
+   * - Port
+     - Dir
+     - Standard
+     - Clock
+     - What is seen
+   * - ``rgmii_rxc``
+     - in
+     - LVCMOS33, PCLK pin
+     - becomes ``rx_clk``
+     - 125 MHz from the PHY, centred on the data (PHY receive delay on).
+   * - ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - in
+     - LVCMOS33
+     - ``rgmii_rxc``, both edges
+     - 1000 Mb/s only. Low nibble on the rising edge. ``rx_ctl`` carries
+       RX_DV on the rising edge and RX_DV xor RX_ER on the falling edge.
+   * - ``rgmii_txc``
+     - out
+     - LVCMOS33, fast
+     - ``tx_clk_shifted``
+     - 125 MHz, lagging the data by 2.0 ns (PHY transmit delay off).
+   * - ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - out
+     - LVCMOS33, fast
+     - ``sys_clk``, both edges
+     - Frames as described under `Ethernet`_. TX_ER stays low.
+   * - ``mdc``
+     - out
+     - LVCMOS33, slow
+     - none
+     - Held low. The PHY is not managed (``net_top``), so it must come up
+       at 1000 Mb/s full duplex from its straps.
+   * - ``mdio``
+     - inout
+     - LVCMOS33, pull-up
+     - none
+     - Never driven and not read.
+   * - ``phy_reset_n``
+     - out
+     - LVCMOS33, slow
+     - ``sys_clk``
+     - Low from ``rst_n`` until 125,000 ``sys_clk`` cycles (1 ms) after
+       the board reset is released, then high. No other reset pulses it.
+
+SDRAM
+~~~~~
+
+The burst buffer is not built yet (``net_top``), so the SDRAM pins hold the
+values below and pairs go straight from the pair FIFO to the list-mode framer.
+The pin timing for the finished buffer is in ``pins.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 18 16 30
+
+   * - Port
+     - Dir
+     - Standard
+     - Clock
+     - What is seen
+   * - ``sdram_clk``
+     - out
+     - LVCMOS33, fast
+     - ``sdram_clk_shifted``
+     - 125 MHz, always running
+   * - ``sdram_cke``
+     - out
+     - LVCMOS33, fast
+     - ``sys_clk``
+     - low
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - out
+     - LVCMOS33, fast
+     - ``sys_clk``
+     - high
+   * - ``sdram_ba[1:0]``, ``sdram_addr[12:0]``
+     - out
+     - LVCMOS33, fast
+     - ``sys_clk``
+     - zero
+   * - ``sdram_dqm[3:0]``
+     - out
+     - LVCMOS33, fast
+     - ``sys_clk``
+     - all ones
+   * - ``sdram_dq[31:0]``
+     - inout
+     - LVCMOS33, no pull
+     - ``sys_clk``
+     - high impedance, not read
+
+Board signals
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 18 22 38
+
+   * - Port
+     - Dir
+     - Standard
+     - Clock
+     - What is seen
+   * - ``ref_clk_left``, ``ref_clk_right``
+     - in
+     - LVCMOS25
+     - none
+     - 100 MHz from the board oscillator, one copy per side. Every clock of
+       the design and of the front ends derives from it.
+   * - ``rst_n``
+     - in
+     - LVCMOS33, pull-up
+     - asynchronous
+     - Low resets every domain (see `Resets`_).
+   * - ``led[3:0]``
+     - out
+     - LVCMOS33, slow
+     - ``sys_clk``
+     - High while the condition in the next table holds.
+
+The LEDs are driven by ``net_top``. Bits 0 and 2 stay lit for 17 to 34 ms after
+their event.
+
+===  ==================================================================
+LED  Lit while
+===  ==================================================================
+0    a frame was received or sent
+1    at least one sector is joined (not the run state)
+2    a received frame was discarded as bad (FCS, length, RX_ER or a
+     full receive FIFO)
+3    all four bits of ``CLOCK_STATUS`` are set and ``phy_reset_n`` is high
+===  ==================================================================
+
+Front-end link
+--------------
+
+Command stream
+~~~~~~~~~~~~~~
+
+``ref_out`` and ``cmd_out`` leave through identical ODDR cells on ``out_clk``
+in one bank, so each command bit starts at a rising edge of the reference and
+lasts one period. The front end should sample it at the falling edge of the
+reference, which lies in the middle of the bit, and the board must route the
+two pairs with matched lengths. The frame format and the opcodes are in the
+specification (Command stream). The following is what ``command_tx`` sends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - At the pins
+   * - Bit period
+     - 10 ns, one ``out_clk`` cycle
+   * - Frame
+     - 49 bits. Counting the start bit as bit 0, the last CRC bit is bit 47
+       and the stop bit is bit 48.
+   * - Gap
+     - 16 idle cycles after the stop bit when frames follow each other, more
+       otherwise
+   * - Execution cycle
+     - bit position 63, which is 16 cycles after the last CRC bit
+   * - Board time
+     - ``T_out`` is 0 at the execution cycle of a global sync. An addressed
+       sync carries ``T_out`` of its execution cycle, which is ``T_out`` of
+       its start bit plus 126.
+   * - Order
+     - A pending global sync goes first, then pending addressed syncs by
+       increasing sector. A frame in progress is always finished.
+
+A global sync is sent once at every run start (`Run control`_). An addressed
+sync is sent for a ``SECTOR_SYNC`` write and for a request from a link side.
+A side requests one when a lane of the sector fails a mark on its time while
+``AUTO_SYNC`` is set, at most once per 8,192 word-clock cycles (81.92 us) per
+sector (``sector_join``). Each sector has one pending flag, so requests for a
+sector that arrive before its frame starts produce one frame. While ``T_out``
+is invalid, addressed syncs are neither queued nor sent.
+
+Lane frames
+~~~~~~~~~~~
+
+Symbols, frames and start marks follow the specification (Lane code, Front end
+behaviour). Each lane must meet these conditions at the pins.
+
+* The lane must be clocked from ``ref_out``. The receiver has no clock
+  correction, and a lane at another frequency soon shows code errors.
+* Any constant phase is accepted. The DELAYF tap is chosen once, during
+  training, and slow drift is not followed. A drift that moves the eye off
+  the tap shows up as code errors, which mask the sector and start a new
+  training (102.4 us) before it can join again.
+* The latency of a lane (cable, front end and receiver) must stay within
+  one bit (2.5 ns) of the value found at calibration, because a mark is
+  checked against ``L`` with a tolerance of one bit.
+* The two lanes of a sector must arrive within 100 ns of each other.
+
+Singles of a sector are forwarded only while the sector is joined
+(``SECTOR_JOINED``). A sector joins when both lanes have passed the same mark
+number with no error on either lane since then, and leaves on any error on
+either lane.
+
+Ethernet
+--------
+
+Frames received
+~~~~~~~~~~~~~~~
+
+The board takes the first 64 bytes of each frame (``rgmii_rx``) and answers
+only these two kinds of frame. Everything else is dropped without an answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Frame
+     - Accepted when
+   * - ARP request
+     - Destination ``LOCAL_MAC`` or broadcast, Ethernet and IPv4 address
+       types, operation 1, target address ``LOCAL_IP``.
+   * - Register request
+     - Destination ``LOCAL_MAC`` (not broadcast), EtherType 0x0800, IPv4
+       with a 20-byte header, a correct header checksum, protocol 17, no
+       fragmentation, destination ``LOCAL_IP`` and total length of at least
+       44. UDP destination port 5000 and UDP length of at least 24. The UDP
+       checksum is not checked.
+
+Every accepted frame must also be at least 64 bytes long with a correct FCS
+and no RX_ER. Bytes beyond the 16-byte request are ignored.
+
+Frames sent
+~~~~~~~~~~~
+
+``ethernet_tx`` sends one frame at a time and cuts one short only on a
+``sys_clk`` reset. When it is free it takes an ARP reply first, then a
+register answer, then a list-mode datagram. An answer therefore waits for at
+most one list-mode datagram (12.3 us at 182 words). Every frame has a 7-byte
+preamble, a start delimiter, at least 60 bytes before the FCS and a 12-byte
+gap. IPv4 headers have identification 0, the don't-fragment flag, TTL 64 and
+no options, and UDP checksums are zero.
+
+The ARP reply goes to the sender's hardware address. A register answer goes
+to the source MAC, IP address and UDP port of its request, from UDP port 5000,
+and carries the request's own destination MAC and IP address as its source.
+List-mode datagrams go to ``LIST_MAC``, ``LIST_IP`` and ``LIST_PORT`` from
+port 5001. The board sends no ARP requests, so you must write
+``LIST_MAC`` yourself.
+
+Register protocol
+~~~~~~~~~~~~~~~~~
+
+The request and answer layout and the status codes are in the specification
+(Register protocol). The answer echoes the sequence number and the address,
+carries the current boot number in bytes 4 to 5, the status in byte 6 and
+zero in bytes 7, 10 and 11. Its data field holds the value read, or for a
+write the value given in the `Register map`_ below. For any status other
+than OK the data field is zero.
+
+``register_protocol`` handles one request at a time. It checks a request in
+this order, and the first rule that applies gives the answer.
+
+=====  ====================================================  ============
+Step   Condition                                             Answer
+=====  ====================================================  ============
+1      magic is not 0x5247, or operation is not 1 or 2       BAD_REQUEST
+2      boot number differs from the board's                  STALE_BOOT
+3      same sequence, operation, address and data as the     cached answer
+       last cached request
+4      address outside the ranges of all domains             BAD_ADDRESS
+5      owning domain in reset or without a clock             BUSY
+6      otherwise                                             executed
+=====  ====================================================  ============
+
+A request that reaches step 6 in the ``sys_clk`` domain is answered within a
+few cycles. A request for another domain crosses to it through
+``register_bridge``, and the answer returns within about 0.3 us, or BUSY is
+given 64 ``sys_clk`` cycles (512 ns) after the request was handed over. The
+answer frame starts as soon as the transmitter is free.
+
+List mode
+~~~~~~~~~
+
+Pairs, time marks and status words leave in the order in which they left the
+pair FIFO. ``list_framer`` fills one 182-word buffer while the other is sent.
+While ``LIST_ENABLE`` is 0 it reads the pair FIFO and discards the words, so
+they are not counted anywhere and the FIFO does not fill. Clearing
+``LIST_ENABLE`` stops the intake, and words already in a buffer still leave
+within 20 us. A change to ``LIST_MAC``, ``LIST_IP`` or ``LIST_PORT`` applies
+from the next datagram. When both buffers wait for the line, the pair FIFO
+fills and the engine drops words, which ``PAIR_FIFO_DROPS`` counts.
+
+Registers
+---------
+
+Register map
+~~~~~~~~~~~~
+
+The addresses, names and bit fields are in the specification (Register map).
+The table below adds what you see. The reset column gives the value after a
+reset and, in parentheses, the domain whose reset restores it.
+
+A write to a read-only register, a read of ``RUN_CONTROL`` and any address that
+falls in a domain's range but is not in the map are answered BAD_ADDRESS.
+Such an address is refused by its domain, so it is answered BUSY while that
+domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
+0x00A6, the left side 0x0040 to 0x004F and 0x00B0 to 0x00BF, the right side
+0x0050 to 0x005F and 0x00C0 to 0x00CF, and ``out`` 0x0012 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 54
+
+   * - Register
+     - Access
+     - Reset
+     - Observable behaviour
+   * - ``BOARD_ID``
+     - R
+     - constant
+     - Always 0x43505231.
+   * - ``BOOT_NUMBER``
+     - R
+     - 1 (``rst_n``)
+     - Increases by one when a ``sys_clk`` reset caused by the system PLL
+       ends (``net_top``). Wraps at 16 bits.
+   * - ``CLOCK_STATUS``
+     - R
+     - none
+     - Lock bits through a two-flop synchronizer. Bits 1 and 2 are high
+       only while the side's restart sequence is in RUN, so they also drop
+       during a ``SOFT_RESET`` of the side.
+   * - ``SOFT_RESET``
+     - W
+     - none
+     - The OK answer is sent even when bit 4 resets the receive path.
+       Each set bit holds its domain in reset for 512 ``sys_clk`` cycles
+       (4.1 us), and bits 1 and 2 also restart the side's edge clock.
+       Bits 31 to 5 must be zero, or BAD_VALUE. A read returns 0 with OK.
+   * - ``RUN_CONTROL``
+     - W
+     - none
+     - See `Run control`_. Values other than 1 and 2 are BAD_VALUE. The
+       answer data is the value written.
+   * - ``RUN_STATE``
+     - R
+     - 0 (engine)
+     - The state at the engine cycle that decoded the read.
+   * - ``SECTOR_SYNC``
+     - W
+     - none
+     - OK means the sync is queued, not sent. The answer data is the sector.
+       BAD_VALUE for a sector above 15 or while ``T_out`` is invalid, which
+       holds from configuration and from an ``out`` reset until the next
+       global sync. A read returns 0 with OK.
+   * - ``AUTO_SYNC``
+     - RW
+     - 1 (engine)
+     - Writable during a run. Reaches the link sides within three word-clock
+       cycles. Values above 1 are BAD_VALUE.
+   * - ``SECTOR_JOINED``
+     - R
+     - follows the sides
+     - The joined flags through a two-flop synchronizer, two engine cycles
+       behind the sides.
+   * - ``SLICE_NOW``
+     - R
+     - 0 (engine)
+     - Bits 31:0 of ``R`` at the decoding cycle. ``R`` advances every 9
+       engine cycles in all run states, is set to 0 by each time-zero
+       pulse and restarts from 0 after an engine reset.
+   * - ``PROMPT_WINDOW`` to ``MULTIPLES_POLICY``
+     - RW
+     - defaults (engine)
+     - Writable only while ``RUN_STATE`` is 0 (idle). A write during a run,
+       clearing or syncing is BAD_VALUE and changes nothing. An accepted
+       write applies from the next engine cycle, and so to the next run.
+       Reads return the value in force. ``ENERGY_SUM`` also refuses bit 7
+       or bits 31 to 15 set.
+   * - ``CORRECTION_ADDRESS``
+     - RW
+     - 0 (engine)
+     - Writable at any time. Values above 0x1FFF are BAD_VALUE. It does not
+       advance after a data access.
+   * - ``CORRECTION_DATA``
+     - RW
+     - not reset
+     - Accesses the word at ``CORRECTION_ADDRESS``, at any time. A write
+       with bits 31 to 29 set is BAD_VALUE. A write applies to each single
+       that enters correction after the write cycle, and the answer data is
+       the value written. A read returns the word after SECDED correction
+       and does not write it back.
+   * - ``LANE_LATENCY``
+     - RW
+     - invalid, 0 (side)
+     - Bits 30 to 16 of a write are ignored. The answer to a write carries
+       the value held before it (``link_side``). After a write with bit 31
+       clear, a lane that has not calibrated since the last global sync
+       calibrates on its next mark (``mark_check``). Any other lane fails
+       its marks, which masks its sector until a global sync or a write
+       with bit 31 set.
+   * - ``SINGLES_ACCEPTED`` to ``ENERGY_REJECTS``
+     - R
+     - 0 (engine)
+     - 32 bits, wrap. Cleared at run start. See `Counters and host reads`_.
+   * - ``PAIRS_PROMPT`` to ``ECC_UNCORRECTABLE``
+     - R
+     - 0 (engine)
+     - 32 bits, wrap. Cleared at run start. ``PAIRS_PROMPT`` and
+       ``PAIRS_DELAYED`` count pairs leaving the resolvers, including those
+       later dropped at the pair FIFO. ``PAIR_FIFO_DROPS`` counts each word
+       refused by the pair FIFO, time marks and status words included. The
+       ECC counters keep counting while idle, because the sweep and the
+       scrubs run in all states.
+   * - ``LANE_ERRORS``
+     - R
+     - 0 (side)
+     - 16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
+       (``lane_receiver``).
+   * - ``LOCAL_MAC_HIGH`` to ``LIST_ENABLE``
+     - RW
+     - defaults (sys)
+     - Apply from the cycle that executes the write. The answer to a change
+       of ``LOCAL_MAC`` or ``LOCAL_IP`` still comes from the old address,
+       and later requests must use the new one. ``LOCAL_MAC_HIGH``,
+       ``LIST_MAC_HIGH`` and ``LIST_PORT`` refuse values above 16 bits and
+       ``LIST_ENABLE`` values above 1.
+
+At 12 million pairs a second ``PAIRS_PROMPT`` can wrap after 6 minutes, and at
+8 million singles a second ``SINGLES_ACCEPTED`` wraps after about 9 minutes. To
+follow longer runs, read them more often than that and count the wraps
+yourself.
+
+Run control
+~~~~~~~~~~~
+
+A start write is acted on in the engine cycle that decodes it
+(``engine_control``), whatever the run state.
+
+1. ``RUN_STATE`` becomes 1 (clearing). The counters are cleared, booking is
+   held and the seed queues, search lanes, resolvers and sector FIFOs are
+   flushed. Singles that arrive meanwhile are discarded uncounted.
+2. The clearing sweep writes all slots of all stores in 256 engine cycles,
+   and ``RUN_STATE`` becomes 2 (syncing) about 2.9 us after the write.
+3. ``command_tx`` sends a global sync. ``RUN_STATE`` becomes 3 (running)
+   two to three engine cycles after its execution cycle, within 1.4 us of
+   entering the syncing state.
+
+``RUN_STATE`` therefore reads 3 within 4.5 us of the start. The sectors then
+join at the first or second start mark, which takes up to 164 us.
+
+A stop write sets ``RUN_STATE`` to 0 at once from any state. Booking, searching
+and the output stop, and seeds not yet searched (the last 30 slices or so) give
+no pairs. Counters keep their values, and words already in the list-mode
+buffers still leave. If you stop while syncing and the global sync frame has
+already started, it still executes, and its time-zero pulse resets ``R`` and
+``T_out`` and clears the ``L`` of all lanes.
+
+Requests that meet
+------------------
+
+Bin stores
+~~~~~~~~~~
+
+Port A of each store follows the fixed pattern of the specification (Port
+schedule). In ``sector_store`` the cycle numbers are the engine's slice cycle
+``k``, which a time-zero pulse sets to 0. A read in cycle ``k`` returns its data
+in cycle ``k + 1``, and the write of the same operation is in cycle ``k + 2``.
+Cycle 8 is unused, because no register reaches the bin stores. Port B carries
+only search reads, except during the clearing sweep. Of the two search lanes
+of a store 8 to 15, lane ``(p - 8, p)`` reads in even and lane ``(p - 7, p)`` in
+odd engine cycles, counted from the last time-zero pulse (``engine_pkg``). A
+store 0 to 7 has one search lane, which may read in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Two bookings into one bin
+     - They do not overlap (read 0, write 2, then read 4, write 6), so the
+       second read sees the first write. The bin holds the two smallest
+       keys of its live slots and both singles, whatever their order.
+   * - Booking write and a sweep write-back of the same address and side
+     - The sweep write-back of that side (even or odd EBRs) is cancelled,
+       and the booking content stays. The other side is written back as
+       usual.
+   * - Sweep write and a later booking read
+     - A booking read in cycle 4 sees the sweep write of cycle 3, and a
+       booking read in cycle 0 sees the sweep write of cycle 7 of the slice
+       before.
+   * - Port-A write and a search read of the same word in one cycle
+     - The port-A write data is forwarded, so the search sees the new word.
+       Only sweep write-backs can meet a search this way, and they keep
+       all slots that a search can find live.
+   * - Search read and a booking of the same bin
+     - Cannot happen, as shown below.
+   * - Two search lanes of one store
+     - Cannot meet, because they read in cycles of opposite parity.
+   * - Clearing sweep and any other access
+     - Booking, the sweep and the searches are held while it runs. Port A
+       clears addresses 0 to 255 and port B addresses 256 to 511.
+
+A search cannot meet a booking because the bins it reads are closed. A single
+of slice ``m`` is booked only while ``R <= m + C`` (``sector_store`` drops it as
+late otherwise), and its write lands in the slice that popped it. A seed of
+slice ``n`` is searched only once ``R >= n + 2 + C`` (``seed_buffer``). Its
+prompt read covers bins of slices ``n - 1`` to ``n + 1`` and its delayed read
+earlier bins, so the youngest bin it reads belongs to slice ``n + 1``, whose
+last booking was at ``R <= n + 1 + C``. The oldest bin it reads is not
+overwritten by a booking of a later wrap, because ``D_MAX`` keeps it inside
+the store (specification, Sizes and margins).
+
+Correction tables
+~~~~~~~~~~~~~~~~~
+
+``store_table`` scrubs one word every 16 engine cycles. It reads the word in
+phase 0 and writes back the corrected word in phase 3, only when it found a
+single-bit error. A host access is not made in phases 0 and 3, so it waits at
+most one cycle for its turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Host write and the scrub write-back of the same word
+     - A host write in phase 1 or 2 to the word being scrubbed cancels the
+       write-back, so the host value stays.
+   * - Host write and a lookup of the same crystal
+     - Lookups are held in the host's cycle, so the two cannot share a
+       cycle. A single accepted into correction before the write cycle uses
+       the old word, and one accepted after it uses the new word.
+   * - Host read and the scrub
+     - The read returns the corrected word and leaves the memory as it was.
+
+Counters and host reads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Counters are not cleared by a read. The engine totals (0x00A0 to 0x00A6) are
+triplicated registers, and a read returns their value at the decoding cycle.
+Events of the two cycles before it appear in a later read. The per-sector
+counters (0x0060 to 0x009F) live in one memory in ``counter_bank``. Events are
+collected per counter and added when a round-robin visit reaches it, every 64
+engine cycles. A read returns the memory word at one cycle, so it lacks the
+events of up to 68 engine cycles (0.76 us), which appear in a later read. The
+value read does not decrease within a run until it wraps.
+
+A start clears the engine totals at once and the per-sector counters in one
+pass of 64 engine cycles (0.71 us). The next request cannot reach the engine
+sooner than 1.1 us after the start was executed, because the answer and the
+next request each take more than 0.5 us on the line. A read after a start
+therefore does not return a value of the previous run. Events of the clearing
+and syncing states are only ECC events, since no single is accepted.
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Repeat with the same sequence number, operation, address and data
+       as the last cached request
+     - The cached status and data are returned and nothing is executed
+       again. A repeated read therefore returns the old value, so use a new
+       sequence number for each new read.
+   * - Same sequence number, different operation, address or data
+     - Treated as a new request. It is executed and replaces the cached
+       answer (``register_protocol``).
+   * - Repeat of an older request
+     - Executed again, because only the last answer is cached.
+   * - BUSY, STALE_BOOT and BAD_REQUEST answers
+     - Not cached, so a retry is checked and executed afresh. OK,
+       BAD_ADDRESS and BAD_VALUE answers are cached.
+   * - Request with another boot number
+     - STALE_BOOT, not executed. The answer carries the current boot
+       number, so you can retry with it.
+   * - Request arriving while the previous one executes
+     - Queued in the receive FIFO, which holds seven 64-byte frames, and
+       handled in arrival order after the previous answer has been sent.
+       A frame that finds the FIFO full is discarded without an answer.
+
+Run control and syncs
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Configuration write while ``RUN_STATE`` is not 0
+     - BAD_VALUE, no change (cached like any refused write)
+   * - ``SECTOR_SYNC`` while ``T_out`` is invalid
+     - BAD_VALUE, nothing queued
+   * - ``SECTOR_SYNC`` for a sector that already has a sync pending
+     - OK, and one frame is sent
+   * - Start while clearing, syncing or running
+     - Restart from step 1 of `Run control`_, with the counters cleared
+       again. If the interrupted start had already sent its global sync, a
+       second one follows the new clearing, and a time-zero pulse that
+       arrives while clearing only resets the time bases.
+   * - Stop while idle
+     - OK, no effect
+   * - Stop while syncing
+     - Idle at once. A global sync frame already started still executes.
+
+Resets
+------
+
+Each domain can be reset alone. ``SOFT_RESET`` reaches ``engine``, the two word
+sides, ``out`` and ``rx``. A ``sys`` reset comes only from ``rst_n`` or a lock
+loss of the system PLL, which also resets ``out`` and stops ``out_clk``. Every
+crossing enters and leaves reset on both sides together, so no transfer is
+replayed, lost halfway or duplicated.
+
+Domain resets at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Domain
+     - At the pins
+     - At the registers
+   * - engine
+     - ``ref_out`` and ``cmd_out`` carry on. Pairs, time marks and status
+       words stop, and datagrams already buffered still leave. Singles
+       queued in the sector FIFOs are lost.
+     - Engine addresses answer BUSY. Afterwards ``RUN_STATE`` is 0, the
+       engine counters are 0, and ``AUTO_SYNC``, the configuration
+       registers and ``CORRECTION_ADDRESS`` hold their defaults
+       (``engine_control``). Bin stores and correction tables keep their
+       content.
+   * - left or right
+     - The side's lanes retrain. When the reset came from ``SOFT_RESET`` or
+       a lock loss, the edge clock of the side restarts. The other side and
+       the outputs carry on.
+     - The side's addresses answer BUSY. Afterwards its ``LANE_LATENCY``
+       words read invalid and 0, its ``LANE_ERRORS`` read 0 and its
+       ``SECTOR_JOINED`` bits are 0. Its sectors stay masked until a global
+       sync or a ``LANE_LATENCY`` write with bit 31 set, and they request
+       no addressed sync meanwhile.
+   * - out
+     - ``cmd_out`` drops to 0 at once and a frame in progress is abandoned.
+       ``ref_out`` carries on. Link-side sync requests are dropped. If the
+       engine is syncing, the global sync is sent again when ``out`` leaves
+       reset (``command_tx``).
+     - ``SECTOR_SYNC`` answers BUSY, then BAD_VALUE until the next global
+       sync, which comes with the next run start.
+   * - sys
+     - ``rgmii_tx_ctl`` drops at once, cutting a frame in progress. No frame
+       is received or sent. ``ref_out`` stops while the system PLL is
+       unlocked.
+     - No answer during the reset. Afterwards the boot number has increased,
+       the replay cache is empty, the list-mode frame number starts at 0,
+       ``LOCAL_MAC_HIGH`` to ``LIST_ENABLE`` hold their defaults
+       (``register_protocol``), so list mode is off. The pair FIFO is
+       emptied and words offered during the reset count in
+       ``PAIR_FIFO_DROPS``.
+   * - rx
+     - Frames being received and those in the receive FIFO are lost.
+     - A request already taken by the parser is still answered, including
+       the ``SOFT_RESET`` write that caused the reset. Lost requests get no
+       answer, and you retry them.
+
+``rst_n`` resets all domains at once, sets the boot number to 1 and holds
+``phy_reset_n`` low for 1 ms.
+
+Accesses to a domain in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``register_bridge`` hands a request to the crossing only when the crossing is
+active. Otherwise, or when the answer does not return within 64 ``sys_clk``
+cycles, it answers BUSY. A timed-out crossing is put through its reset round,
+which discards a late answer, so no answer arrives after BUSY and the next
+request is not confused with the old one.
+
+A BUSY answer means that the request was not executed, or that it was executed
+just before its domain entered reset and the answer was lost. In the second
+case the reset returns whatever the write changed to its reset value, except
+for a ``CORRECTION_DATA`` write, whose repetition is harmless. You can
+therefore retry any BUSY request, with the same or a new sequence number.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a domain leaves reset, its register crossing becomes active a few cycles
+of each clock later, once the reset round of ``cdc_reset_bridge`` has ended. A
+request handed over before that is answered BUSY and not executed. From the
+first active cycle on, a request is executed once and answered normally. An
+access after a reset is not executed twice or answered late, which the reset
+tests must check.
+
+After a ``sys`` or ``rx`` reset, frames whose bytes reached the receive FIFO
+before its crossing was active are discarded as bad, and the first frame that
+starts after it is received normally. Because the boot number has changed
+after a ``sys`` reset, the first retry with the old number is answered
+STALE_BOOT, and the retry with the new number executes. After a side reset the
+first frames of its lanes are forwarded only after training, alignment and a
+mark.
+
+Open points
+-----------
+
+The RTL differs from the specification in these points.
+
+* ``rst_n`` sets the boot number back to 1 (``net_top``), while the
+  specification increments it at every ``sys_clk`` reset. A request retried
+  across a board reset with the old boot number 1 is executed again.
+* ``seed_buffer`` keeps one seed queue per sector in arrival order, with a
+  read pointer per search lane. The specification keeps one queue per link
+  lane, served in slice order. ``SEED_DROPS`` can then become non-zero at the
+  peak rate and pairs can depend on arrival timing.
+* A global sync does not take sectors out of the joined state
+  (``sector_join``), and READY lanes do not return to WAIT_MARK
+  (``lane_receiver``). Frames sent before the sync can then be forwarded
+  after time zero, and ``SECTOR_JOINED`` stays set across a run start.
+* ``mark_check`` enables calibration only at a global sync. It is not enabled
+  by an addressed sync and not disabled by a lane error, there is no 2 us
+  guard after a sync, and it accepts latencies from -32,768 to 32,767 bits
+  rather than 0 to 4,095.
+* ``LANE_ERRORS`` are not cleared at run start, although the specification
+  clears all counters then.
+* On an engine reset the pair FIFO is emptied on both sides, not only the
+  write side. On a ``sys`` reset the words lost from the pair FIFO and from
+  the list-mode buffers are not counted in ``PAIR_FIFO_DROPS``.
+* The SDRAM burst buffer is not built. Bursts above the Ethernet rate are
+  dropped at the pair FIFO and counted, instead of being parked.
+* ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` leave out the sector crossing
+  FIFOs, whose corrector flags are unused in ``sector_join``.
+* ``counter_bank`` does not keep a host read off the write-back of the same
+  counter. The block RAM does not define the read data when the other port
+  writes the same word in the same cycle (as noted in ``tdp_ram``), so about
+  one read in 64 could return a wrong value on the device. The simulation
+  model returns the old value.
+* The specification names cycle 8 of port A a host test access, but no
+  register reaches the bin stores and ``sector_store`` leaves the cycle
+  unused.
