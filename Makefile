@@ -44,9 +44,10 @@ tb-test:
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json
 
-$(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth.ys
+$(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth.tcl
 	@mkdir -p $(BUILD)/synth
-	RTL_FILES="$(RTL_TOP)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	@echo "synth: coinc_top"
+	RTL_FILES="$(RTL_TOP)" SYNTH_OUT=$@ yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	$(PYTHON) scripts/check_tmr.py $@
 
 # Packing for the device
