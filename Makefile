@@ -6,9 +6,10 @@ SEED    ?= 1
 export TMPDIR ?= /tmp
 export PYTHONPATH := $(CURDIR)/model
 
-RTL_LIB     := rtl/lib/secded_pkg.sv $(filter-out rtl/lib/secded_pkg.sv,$(sort $(wildcard rtl/lib/*.sv)))
-RTL_BLOCKS  := $(sort $(wildcard rtl/link/*.sv rtl/engine/*.sv rtl/net/*.sv rtl/control/*.sv))
-RTL_CORE    := $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
+RTL_PKGS    := rtl/lib/secded_pkg.sv $(filter-out rtl/lib/secded_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+RTL_LIB     := $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/lib/*.sv)))
+RTL_BLOCKS  := $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/link/*.sv rtl/engine/*.sv rtl/net/*.sv rtl/control/*.sv)))
+RTL_CORE    := $(RTL_PKGS) $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
 RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
 
 .PHONY: all test lint model-test unit-test tb-test pins-test synth pack pnr release model clean
@@ -22,7 +23,7 @@ test: lint model-test unit-test pins-test tb-test synth pack
 lint:
 	@mkdir -p $(BUILD)/lint
 	@echo "lint: coinc_core"
-	verilator --lint-only -Wall -Wno-fatal --top-module coinc_core $(RTL_CORE) 2>&1 | tee $(BUILD)/lint/core.log
+	verilator --lint-only -Wall -Wno-fatal -Wno-PINCONNECTEMPTY --top-module coinc_core $(RTL_CORE) 2>&1 | tee $(BUILD)/lint/core.log
 	@! grep -q '%Error' $(BUILD)/lint/core.log
 
 # Model tests

@@ -1,0 +1,226 @@
+// Coincidence processor core
+
+module coinc_core (
+  input  logic        rst_n_async,
+  input  logic        word_clk_left, word_clk_right,
+  input  logic        locked_left, locked_right,
+  output logic        restart_left, restart_right,
+  input  logic [3:0]  lane_bits [32],
+  output logic [31:0] delay_loadn, delay_move, delay_direction,
+  input  logic [31:0] delay_cflag,
+  input  logic        engine_clk, locked_engine,
+  input  logic        sys_clk, locked_sys,
+  input  logic        out_clk,
+  output logic [1:0]  ref_out_bits, cmd_out_bits,
+  input  logic        rx_clk,
+  input  logic [3:0]  rgmii_rxd_rise, rgmii_rxd_fall,
+  input  logic        rgmii_rx_ctl_rise, rgmii_rx_ctl_fall,
+  output logic [3:0]  rgmii_txd_rise, rgmii_txd_fall,
+  output logic        rgmii_tx_ctl_rise, rgmii_tx_ctl_fall,
+  output logic        mdc, mdio_out, mdio_oe, phy_reset_n,
+  input  logic        mdio_in,
+  output logic [12:0] sdram_addr,
+  output logic [1:0]  sdram_ba,
+  output logic        sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke,
+  output logic [3:0]  sdram_dqm,
+  output logic [31:0] sdram_dq_out,
+  output logic        sdram_dq_oe,
+  input  logic [31:0] sdram_dq_in,
+  output logic [3:0]  led
+);
+
+  // Domain resets
+  logic engine_reset, left_reset, right_reset, sys_reset, out_reset, rx_reset;
+  logic board_reset_sys;
+  logic [4:0] soft_reset;
+
+  reset_control resets (
+    .rst_n_async, .locked_left, .locked_right, .locked_engine, .locked_sys,
+    .engine_clk, .left_clk(word_clk_left), .right_clk(word_clk_right),
+    .sys_clk, .out_clk, .rx_clk,
+    .soft_reset,
+    .engine_reset, .left_reset, .right_reset, .sys_reset, .out_reset, .rx_reset,
+    .board_reset_sys, .restart_left, .restart_right
+  );
+
+  // Time zero to the word clocks and the engine
+  logic time_zero_out, time_zero_left, time_zero_right, time_zero_engine;
+
+  cdc_pulse time_zero_to_left (
+    .src_clk(out_clk), .src_reset(out_reset), .src_pulse(time_zero_out), .src_ready(),
+    .dst_clk(word_clk_left), .dst_reset(left_reset), .dst_pulse(time_zero_left)
+  );
+  cdc_pulse time_zero_to_right (
+    .src_clk(out_clk), .src_reset(out_reset), .src_pulse(time_zero_out), .src_ready(),
+    .dst_clk(word_clk_right), .dst_reset(right_reset), .dst_pulse(time_zero_right)
+  );
+  cdc_pulse time_zero_to_engine (
+    .src_clk(out_clk), .src_reset(out_reset), .src_pulse(time_zero_out), .src_ready(),
+    .dst_clk(engine_clk), .dst_reset(engine_reset), .dst_pulse(time_zero_engine)
+  );
+
+  // Engine levels to the other domains
+  logic global_sync_engine, global_sync_out;
+  logic auto_sync_engine, auto_sync_left, auto_sync_right;
+  logic run_active_engine, run_active_sys;
+
+  cdc_sync_bits #(.WIDTH(1)) global_sync_to_out (
+    .clk(out_clk), .reset(out_reset), .d(global_sync_engine), .q(global_sync_out)
+  );
+  cdc_sync_bits #(.WIDTH(1)) auto_sync_to_left (
+    .clk(word_clk_left), .reset(left_reset), .d(auto_sync_engine), .q(auto_sync_left)
+  );
+  cdc_sync_bits #(.WIDTH(1)) auto_sync_to_right (
+    .clk(word_clk_right), .reset(right_reset), .d(auto_sync_engine), .q(auto_sync_right)
+  );
+
+  // Addressed sync requests from the link sides
+  logic [7:0]  sync_request_left, sync_request_right;
+  logic [15:0] addressed_sync_out;
+
+  for (genvar sector = 0; sector < 8; sector++) begin : g_sync_request
+    cdc_pulse left_request (
+      .src_clk(word_clk_left), .src_reset(left_reset), .src_pulse(sync_request_left[sector]), .src_ready(),
+      .dst_clk(out_clk), .dst_reset(out_reset), .dst_pulse(addressed_sync_out[sector])
+    );
+    cdc_pulse right_request (
+      .src_clk(word_clk_right), .src_reset(right_reset), .src_pulse(sync_request_right[sector]), .src_ready(),
+      .dst_clk(out_clk), .dst_reset(out_reset), .dst_pulse(addressed_sync_out[sector + 8])
+    );
+  end
+
+  // Joined sectors to the engine
+  logic [7:0]  joined_left, joined_right;
+  logic [15:0] sector_joined_engine;
+
+  cdc_sync_bits #(.WIDTH(8)) joined_left_to_engine (
+    .clk(engine_clk), .reset(engine_reset), .d(joined_left), .q(sector_joined_engine[7:0])
+  );
+  cdc_sync_bits #(.WIDTH(8)) joined_right_to_engine (
+    .clk(engine_clk), .reset(engine_reset), .d(joined_right), .q(sector_joined_engine[15:8])
+  );
+
+  // Register targets
+  logic [3:0]  target_valid, target_write, target_done;
+  logic [15:0] target_address [4];
+  logic [31:0] target_wdata [4], target_rdata [4];
+  logic [2:0]  target_status [4];
+
+  // Receive sides
+  logic        flush;
+  logic [15:0] single_valid, single_ready;
+  logic [47:0] single_data [16];
+  logic [47:0] single_data_left [8], single_data_right [8];
+  logic [3:0]  lane_bits_left [16], lane_bits_right [16];
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_bits_left[lane]  = lane_bits[lane];
+      lane_bits_right[lane] = lane_bits[lane + 16];
+    end
+    for (int sector = 0; sector < 8; sector++) begin
+      single_data[sector]     = single_data_left[sector];
+      single_data[sector + 8] = single_data_right[sector];
+    end
+  end
+
+  link_side #(.SIDE(0)) left_side (
+    .word_clk(word_clk_left), .word_reset(left_reset),
+    .lane_bits(lane_bits_left),
+    .delay_loadn(delay_loadn[15:0]), .delay_move(delay_move[15:0]),
+    .delay_direction(delay_direction[15:0]), .delay_cflag(delay_cflag[15:0]),
+    .time_zero(time_zero_left), .auto_sync_enable(auto_sync_left),
+    .sync_request(sync_request_left), .sector_joined(joined_left),
+    .engine_clk, .engine_reset, .flush,
+    .single_valid(single_valid[7:0]), .single_ready(single_ready[7:0]),
+    .single_data(single_data_left),
+    .reg_valid(target_valid[1]), .reg_write(target_write[1]),
+    .reg_address(target_address[1]), .reg_wdata(target_wdata[1]),
+    .reg_done(target_done[1]), .reg_rdata(target_rdata[1]), .reg_status(target_status[1])
+  );
+
+  link_side #(.SIDE(1)) right_side (
+    .word_clk(word_clk_right), .word_reset(right_reset),
+    .lane_bits(lane_bits_right),
+    .delay_loadn(delay_loadn[31:16]), .delay_move(delay_move[31:16]),
+    .delay_direction(delay_direction[31:16]), .delay_cflag(delay_cflag[31:16]),
+    .time_zero(time_zero_right), .auto_sync_enable(auto_sync_right),
+    .sync_request(sync_request_right), .sector_joined(joined_right),
+    .engine_clk, .engine_reset, .flush,
+    .single_valid(single_valid[15:8]), .single_ready(single_ready[15:8]),
+    .single_data(single_data_right),
+    .reg_valid(target_valid[2]), .reg_write(target_write[2]),
+    .reg_address(target_address[2]), .reg_wdata(target_wdata[2]),
+    .reg_done(target_done[2]), .reg_rdata(target_rdata[2]), .reg_status(target_status[2])
+  );
+
+  // Engine
+  logic        pair_valid_engine, pair_ready_engine;
+  logic [63:0] pair_data_engine;
+
+  engine_top engine (
+    .clk(engine_clk), .reset(engine_reset),
+    .single_valid, .single_ready, .single_data,
+    .sector_joined(sector_joined_engine),
+    .sync_request(global_sync_engine), .time_zero(time_zero_engine),
+    .auto_sync_enable(auto_sync_engine), .flush,
+    .pair_valid(pair_valid_engine), .pair_data(pair_data_engine), .pair_ready(pair_ready_engine),
+    .reg_valid(target_valid[0]), .reg_write(target_write[0]),
+    .reg_address(target_address[0]), .reg_wdata(target_wdata[0]),
+    .reg_done(target_done[0]), .reg_rdata(target_rdata[0]), .reg_status(target_status[0])
+  );
+
+  // Pair FIFO to sys_clk
+  logic        pair_valid_sys, pair_ready_sys;
+  logic [63:0] pair_data_sys;
+  cdc_fifo #(.WIDTH(64), .ADDR_BITS(9)) pair_fifo (
+    .wr_clk(engine_clk), .wr_reset(engine_reset),
+    .wr_valid(pair_valid_engine), .wr_ready(pair_ready_engine), .wr_data(pair_data_engine),
+    .rd_clk(sys_clk), .rd_reset(sys_reset),
+    .rd_valid(pair_valid_sys), .rd_ready(pair_ready_sys), .rd_data(pair_data_sys),
+    .wr_active(), .rd_active()
+  );
+
+  // Command output
+  command_tx commands (
+    .clk(out_clk), .reset(out_reset),
+    .ref_bits(ref_out_bits), .cmd_bits(cmd_out_bits),
+    .global_sync_request(global_sync_out), .time_zero(time_zero_out),
+    .addressed_sync_request(addressed_sync_out),
+    .reg_valid(target_valid[3]), .reg_write(target_write[3]),
+    .reg_address(target_address[3]), .reg_wdata(target_wdata[3]),
+    .reg_done(target_done[3]), .reg_rdata(target_rdata[3]), .reg_status(target_status[3])
+  );
+
+  // Status to sys_clk
+  logic [3:0] clock_status;
+
+  assign run_active_engine = |sector_joined_engine;
+
+  cdc_sync_bits #(.WIDTH(5)) status_to_sys (
+    .clk(sys_clk), .reset(sys_reset),
+    .d({run_active_engine, locked_sys, locked_right, locked_left, locked_engine}),
+    .q({run_active_sys, clock_status})
+  );
+
+  // Ethernet, list mode and registers
+  net_top network (
+    .sys_clk, .sys_reset, .rx_clk, .rx_reset,
+    .rgmii_rxd_rise, .rgmii_rxd_fall, .rgmii_rx_ctl_rise, .rgmii_rx_ctl_fall,
+    .rgmii_txd_rise, .rgmii_txd_fall, .rgmii_tx_ctl_rise, .rgmii_tx_ctl_fall,
+    .mdc, .mdio_out, .mdio_oe, .phy_reset_n, .mdio_in,
+    .sdram_addr, .sdram_ba, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_cke,
+    .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in,
+    .led,
+    .board_reset(board_reset_sys),
+    .pair_valid(pair_valid_sys), .pair_ready(pair_ready_sys), .pair_data(pair_data_sys),
+    .soft_reset, .clock_status, .run_active(run_active_sys),
+    .engine_clk, .engine_reset,
+    .left_clk(word_clk_left), .left_reset,
+    .right_clk(word_clk_right), .right_reset,
+    .out_clk, .out_reset,
+    .target_valid, .target_write, .target_address, .target_wdata,
+    .target_done, .target_rdata, .target_status
+  );
+
+endmodule

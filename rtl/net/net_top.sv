@@ -1,0 +1,210 @@
+// Ethernet, list mode and registers
+
+// Frames are held byte 0 first, in wire order
+/* verilator lint_off ASCRANGE */
+
+module net_top #(
+  parameter int PHY_RESET_CYCLES = 125_000,
+  parameter int LED_PRESCALE     = 65_536,
+  parameter int LIST_TIMEOUT     = 2500,
+  parameter int BRIDGE_TIMEOUT   = 64
+) (
+  input  logic        sys_clk, sys_reset, rx_clk, rx_reset,
+  input  logic [3:0]  rgmii_rxd_rise, rgmii_rxd_fall, input logic rgmii_rx_ctl_rise, rgmii_rx_ctl_fall,
+  output logic [3:0]  rgmii_txd_rise, rgmii_txd_fall, output logic rgmii_tx_ctl_rise, rgmii_tx_ctl_fall,
+  output logic        mdc, mdio_out, mdio_oe, phy_reset_n, input logic mdio_in,
+  output logic [12:0] sdram_addr, output logic [1:0] sdram_ba,
+  output logic        sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke,
+  output logic [3:0]  sdram_dqm, output logic [31:0] sdram_dq_out, output logic sdram_dq_oe, input logic [31:0] sdram_dq_in,
+  output logic [3:0]  led,
+  input  logic        board_reset,
+  input  logic        pair_valid, output logic pair_ready, input logic [63:0] pair_data,
+  output logic [4:0]  soft_reset,
+  input  logic [3:0]  clock_status,
+  input  logic        run_active,
+  input  logic        engine_clk, engine_reset, left_clk, left_reset, right_clk, right_reset, out_clk, out_reset,
+  output logic [3:0]  target_valid, target_write,
+  output logic [15:0] target_address [4], output logic [31:0] target_wdata [4],
+  input  logic [3:0]  target_done, input logic [31:0] target_rdata [4], input logic [2:0] target_status [4]
+);
+
+  // Receive MAC
+  logic       rx_fifo_wr_valid, rx_fifo_wr_ready, rx_fifo_rd_valid, rx_fifo_rd_ready;
+  logic [9:0] rx_fifo_wr_data, rx_fifo_rd_data;
+  logic       rx_fifo_wr_active, rx_fifo_rd_active;
+
+  rgmii_rx receiver (
+    .clk(rx_clk), .reset(rx_reset),
+    .rxd_rise(rgmii_rxd_rise), .rxd_fall(rgmii_rxd_fall),
+    .rx_ctl_rise(rgmii_rx_ctl_rise), .rx_ctl_fall(rgmii_rx_ctl_fall),
+    .fifo_valid(rx_fifo_wr_valid), .fifo_ready(rx_fifo_wr_ready), .fifo_data(rx_fifo_wr_data)
+  );
+
+  cdc_fifo #(.WIDTH(10), .ADDR_BITS(9)) rx_fifo (
+    .wr_clk(rx_clk), .wr_reset(rx_reset),
+    .wr_valid(rx_fifo_wr_valid), .wr_ready(rx_fifo_wr_ready), .wr_data(rx_fifo_wr_data),
+    .rd_clk(sys_clk), .rd_reset(sys_reset),
+    .rd_valid(rx_fifo_rd_valid), .rd_ready(rx_fifo_rd_ready), .rd_data(rx_fifo_rd_data),
+    .wr_active(rx_fifo_wr_active), .rd_active(rx_fifo_rd_active)
+  );
+
+  // Parse frames
+  logic [0:57][7:0] request;
+  logic [47:0]      local_mac, list_mac;
+  logic [31:0]      local_ip, list_ip;
+  logic [15:0]      list_port;
+  logic             list_enable;
+  logic             arp_request, register_request, arp_sent, answer_sent;
+  logic             frame_received, frame_error;
+
+  frame_parser parser (
+    .clk(sys_clk), .reset(sys_reset),
+    .fifo_valid(rx_fifo_rd_valid), .fifo_ready(rx_fifo_rd_ready), .fifo_data(rx_fifo_rd_data),
+    .local_mac, .local_ip,
+    .header(request), .arp_request, .register_request,
+    .release_request(arp_sent || answer_sent),
+    .frame_received, .frame_error
+  );
+
+  // Boot number
+  // The board reset alone clears it, and every release of the sys_clk reset counts one
+  // boot, so the first boot after configuration is 1.
+  logic [15:0] boot_number;
+  logic        boot_pending;
+
+  tmr_reg #(.WIDTH(17), .RESET_VALUE(17'h10000)) boot_reg (
+    .clk(sys_clk), .reset(board_reset), .enable(1'b1),
+    .d(sys_reset ? {1'b1, boot_number} : {1'b0, boot_number + 16'(boot_pending)}),
+    .q({boot_pending, boot_number})
+  );
+
+  // Register protocol
+  logic [3:0]  bridge_valid, bridge_done, bridge_busy;
+  logic        bridge_write;
+  logic [15:0] bridge_address;
+  logic [31:0] bridge_wdata;
+  logic [31:0] bridge_rdata [4];
+  logic [2:0]  bridge_status [4];
+  logic        answer_valid;
+  logic [2:0]  answer_status;
+  logic [31:0] answer_data;
+
+  register_protocol registers (
+    .clk(sys_clk), .reset(sys_reset),
+    .register_request, .header(request),
+    .answer_valid, .answer_status, .answer_data, .answer_sent,
+    .boot_number, .clock_status, .soft_reset,
+    .local_mac, .list_mac, .local_ip, .list_ip, .list_port, .list_enable,
+    .bridge_valid, .bridge_write, .bridge_address, .bridge_wdata,
+    .bridge_done, .bridge_busy, .bridge_status, .bridge_rdata
+  );
+
+  // Bridges to the owning domains: 0 engine, 1 left, 2 right, 3 out
+  logic [3:0] domain_clk, domain_reset;
+
+  assign domain_clk   = {out_clk, right_clk, left_clk, engine_clk};
+  assign domain_reset = {out_reset, right_reset, left_reset, engine_reset};
+
+  for (genvar domain = 0; domain < 4; domain++) begin : g_bridge
+    register_bridge #(.TIMEOUT(BRIDGE_TIMEOUT)) bridge (
+      .sys_clk, .sys_reset,
+      .req_valid(bridge_valid[domain]), .req_write(bridge_write),
+      .req_address(bridge_address), .req_wdata(bridge_wdata),
+      .resp_valid(bridge_done[domain]), .resp_rdata(bridge_rdata[domain]),
+      .resp_status(bridge_status[domain]), .resp_busy(bridge_busy[domain]),
+      .target_clk(domain_clk[domain]), .target_reset(domain_reset[domain]),
+      .target_valid(target_valid[domain]), .target_write(target_write[domain]),
+      .target_address(target_address[domain]), .target_wdata(target_wdata[domain]),
+      .target_done(target_done[domain]), .target_rdata(target_rdata[domain]),
+      .target_status(target_status[domain])
+    );
+  end
+
+  // SDRAM burst buffer
+  // Not built yet: the pins stay inactive and pairs go straight to the framer. The buffer
+  // goes between the pair port and the framer's pair input.
+  logic        list_valid, list_ready;
+  logic [63:0] list_data;
+
+  assign list_valid = pair_valid;
+  assign list_data  = pair_data;
+  assign pair_ready = list_ready;
+
+  assign sdram_addr   = '0;
+  assign sdram_ba     = '0;
+  assign sdram_cs_n   = 1'b1;
+  assign sdram_ras_n  = 1'b1;
+  assign sdram_cas_n  = 1'b1;
+  assign sdram_we_n   = 1'b1;
+  assign sdram_cke    = 1'b0;
+  assign sdram_dqm    = '1;
+  assign sdram_dq_out = '0;
+  assign sdram_dq_oe  = 1'b0;
+
+  // List-mode frames
+  logic        frame_ready, frame_sent;
+  logic [7:0]  frame_count, word_index;
+  logic [31:0] frame_number;
+  logic [63:0] word_data;
+
+  list_framer #(.TIMEOUT_CYCLES(LIST_TIMEOUT)) framer (
+    .clk(sys_clk), .reset(sys_reset), .list_enable,
+    .pair_valid(list_valid), .pair_ready(list_ready), .pair_data(list_data),
+    .frame_ready, .frame_count, .frame_number, .word_index, .word_data, .frame_sent
+  );
+
+  // Transmit MAC
+  ethernet_tx transmitter (
+    .clk(sys_clk), .reset(sys_reset),
+    .local_mac, .list_mac, .local_ip, .list_ip, .list_port,
+    .request, .arp_request, .answer_valid, .answer_status, .answer_data, .boot_number,
+    .frame_ready, .frame_count, .frame_number, .word_index, .word_data,
+    .arp_sent, .answer_sent, .frame_sent,
+    .txd_rise(rgmii_txd_rise), .txd_fall(rgmii_txd_fall),
+    .tx_ctl_rise(rgmii_tx_ctl_rise), .tx_ctl_fall(rgmii_tx_ctl_fall)
+  );
+
+  // PHY management stays idle
+  assign mdc      = 1'b0;
+  assign mdio_out = 1'b0;
+  assign mdio_oe  = 1'b0;
+
+  // Release the PHY reset after the board reset
+  localparam int PHY_BITS = $clog2(PHY_RESET_CYCLES + 1);
+
+  logic [PHY_BITS-1:0] phy_count;
+
+  tmr_reg #(.WIDTH(PHY_BITS)) phy_reset_reg (
+    .clk(sys_clk), .reset(board_reset), .enable(phy_count != PHY_BITS'(PHY_RESET_CYCLES)),
+    .d(phy_count + 1'b1), .q(phy_count)
+  );
+
+  assign phy_reset_n = phy_count == PHY_BITS'(PHY_RESET_CYCLES);
+
+  // LEDs: 0 activity, 1 run, 2 receive errors, 3 clocks locked and PHY running
+  // Activity and errors light for 32 to 64 prescaler periods (about 17 to 34 ms).
+  localparam int PRESCALE_BITS = $clog2(LED_PRESCALE);
+
+  logic [PRESCALE_BITS-1:0] prescaler;
+  logic [5:0]               activity_count, error_count;
+  logic                     tick, activity;
+
+  assign tick     = prescaler == '0;
+  assign activity = frame_received || arp_sent || answer_sent || frame_sent;
+
+  tmr_reg #(.WIDTH(PRESCALE_BITS + 12)) led_reg (
+    .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+    .d({prescaler + 1'b1,
+        activity    ? 6'd63 : activity_count - 6'(tick && activity_count > 6'd31),
+        frame_error ? 6'd63 : error_count - 6'(tick && error_count > 6'd31)}),
+    .q({prescaler, activity_count, error_count})
+  );
+
+  assign led = {&clock_status && phy_reset_n, error_count[5], run_active, activity_count[5]};
+
+  // Unused inputs
+  logic unused;
+
+  assign unused = mdio_in ^ (^sdram_dq_in) ^ rx_fifo_wr_active ^ rx_fifo_rd_active;
+
+endmodule

@@ -1,0 +1,118 @@
+// RGMII receive MAC
+
+module rgmii_rx #(
+  parameter int FORWARD_BYTES = 64
+) (
+  input  logic       clk, reset,
+  input  logic [3:0] rxd_rise, rxd_fall,
+  input  logic       rx_ctl_rise, rx_ctl_fall,
+  output logic       fifo_valid,
+  input  logic       fifo_ready,
+  output logic [9:0] fifo_data
+);
+
+  // Residue of the CRC register after a frame and its correct FCS
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+  localparam int          MIN_FRAME   = 64;
+
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, FINISH, DISCARD} phase_t;
+
+  typedef struct packed {
+    phase_t     phase;
+    logic [6:0] length;
+    logic       error;
+    logic       overflow;
+    logic       fifo_valid;
+  } state_t;
+
+  state_t state, next;
+
+  tmr_reg #(.WIDTH($bits(state_t))) state_reg (
+    .clk, .reset, .enable(1'b1), .d(next), .q(state)
+  );
+
+  // Register the pins
+  logic [7:0] rx_byte;
+  logic       rx_valid, rx_error;
+
+  always_ff @(posedge clk) begin
+    rx_byte  <= {rxd_fall, rxd_rise};
+    rx_valid <= rx_ctl_rise;
+    rx_error <= rx_ctl_rise ^ rx_ctl_fall;
+  end
+
+  // Frame check sequence
+  logic [31:0] crc, crc_next;
+
+  ethernet_crc fcs (.crc, .data(rx_byte), .next(crc_next));
+
+  always_ff @(posedge clk) begin
+    if (state.phase != DATA) crc <= '1;
+    else if (rx_valid)       crc <= crc_next;
+  end
+
+  // Note entries the FIFO refused
+  logic lost;
+
+  always_ff @(posedge clk) lost <= state.fifo_valid && !fifo_ready;
+
+  // Frame state and FIFO entries
+  // Only the first FORWARD_BYTES bytes go to sys_clk, which holds every header the board
+  // answers and keeps the FIFO from filling behind a stalled parser. An entry is
+  // {start, end, byte}, and the end entry, written one cycle after the frame so that
+  // every refused entry has been noted, carries {overflow, good}.
+  logic good;
+
+  assign good = crc == CRC_RESIDUE && state.length >= 7'(MIN_FRAME) && !state.error
+                && !state.overflow && !lost;
+
+  logic [9:0] entry;
+
+  always_comb begin
+    next            = state;
+    next.fifo_valid = 1'b0;
+    entry           = {2'b00, rx_byte};
+
+    if (lost) next.overflow = 1'b1;
+
+    case (state.phase)
+      IDLE, PREAMBLE:
+        if (!rx_valid)                          next.phase = IDLE;
+        else if (rx_error)                      next.phase = DISCARD;
+        else if (rx_byte == 8'hD5) begin
+          next.phase    = DATA;
+          next.length   = '0;
+          next.error    = 1'b0;
+          next.overflow = 1'b0;
+        end
+        else if (rx_byte == 8'h55)              next.phase = PREAMBLE;
+        else                                    next.phase = DISCARD;
+
+      DATA:
+        if (rx_valid) begin
+          if (rx_error) next.error = 1'b1;
+          if (state.length != '1) next.length = state.length + 7'd1;
+          if (state.length < 7'(FORWARD_BYTES)) begin
+            next.fifo_valid = 1'b1;
+            entry           = {state.length == '0, 1'b0, rx_byte};
+          end
+        end else begin
+          next.phase = FINISH;
+        end
+
+      FINISH: begin
+        next.phase      = IDLE;
+        next.fifo_valid = 1'b1;
+        entry           = {2'b01, 6'd0, state.overflow || lost, good};
+      end
+
+      default:
+        if (!rx_valid) next.phase = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk) fifo_data <= entry;
+
+  assign fifo_valid = state.fifo_valid;
+
+endmodule
