@@ -1,0 +1,17 @@
+# Out-of-context synthesis of one matcher
+
+yosys -import
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set sources {}
+foreach file {
+    rtl/lib/secded_pkg.sv rtl/lib/tmr_vote.sv rtl/lib/tmr_reg.sv rtl/lib/sdp_ram.sv
+    rtl/lib/secded_decode.sv rtl/engine/engine_pkg.sv rtl/engine/seed_buffer.sv
+    rtl/engine/search_lane.sv rtl/engine/matcher.sv flow/ooc/matcher_ooc.sv
+} {
+    lappend sources [file join $root $file]
+}
+
+read_slang --best-effort-hierarchy {*}$sources --top matcher_ooc
+synth_ecp5 -nowidelut -top matcher_ooc -json $::env(OOC_BUILD)/matcher.json
+tee -o $::env(OOC_BUILD)/matcher.stat stat

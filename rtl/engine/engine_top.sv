@@ -1,0 +1,207 @@
+// Coincidence engine
+
+module engine_top
+    import engine_pkg::*;
+(
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic [15:0] single_valid,
+    output logic [15:0] single_ready,
+    input  logic [47:0] single_data [16],
+
+    input  logic [15:0] sector_joined,
+    output logic        sync_request,
+    input  logic        time_zero,
+    output logic        auto_sync_enable,
+    output logic        flush,
+
+    output logic        pair_valid,
+    output logic [63:0] pair_data,
+    input  logic        pair_ready,
+
+    input  logic        reg_valid,
+    input  logic        reg_write,
+    input  logic [15:0] reg_address,
+    input  logic [31:0] reg_wdata,
+    output logic        reg_done,
+    output logic [31:0] reg_rdata,
+    output logic [2:0]  reg_status
+);
+
+    // Control outputs
+    logic [47:0] slice_now, slice_search;
+    logic [3:0]  slice_cycle;
+    logic        slice_start, cycle_odd, running, clearing, hold;
+    config_t     config_value;
+    logic [31:0] status_value [6];
+
+    // Store signals
+    logic [15:0] clear_done;
+    logic [15:0] host_valid, host_done;
+    logic        host_write;
+    logic [8:0]  host_crystal;
+    logic [28:0] host_wdata;
+    logic [28:0] host_rdata [16];
+    logic [15:0] count_accepted, count_energy_reject, count_late, count_overflow;
+    logic [15:0] store_corrected, store_uncorrectable;
+    logic [15:0] store_read;
+    logic [12:0] store_bin [16];
+    logic [15:0] store_valid;
+    logic [3:0]  store_live [16];
+    logic [28:0] store_slot [16][4];
+
+    // Seed signals
+    logic [15:0] seed_valid;
+    seed_t       seed [16];
+    logic [15:0] buffer_drop, buffer_corrected, buffer_uncorrectable;
+
+    // Lane signals
+    logic [LANES-1:0] head_valid, head_searchable, head_stale, head_error, head_pop;
+    seed_t            head [LANES];
+    logic [LANES-1:0] lane_seed_drop;
+    logic [LANES-1:0] lane_read;
+    logic [12:0]      lane_bin [LANES];
+    logic [LANES-1:0] cluster_valid, cluster_pop;
+    cluster_t         cluster [LANES];
+    logic [1:0]       collected_valid, collected_ready;
+    cluster_t         collected;
+    logic [4:0]       collected_lane;
+
+    // Output signals
+    logic        prompt_valid, prompt_ready, prompt_pair;
+    logic        delayed_valid, delayed_ready, delayed_pair;
+    logic [63:0] prompt_word, delayed_word;
+    logic [1:0]  cluster_rejected;
+    logic        pair_dropped;
+
+    engine_control control (
+        .clk, .reset,
+        .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_done, .reg_rdata, .reg_status,
+        .clear_done, .time_zero, .sector_joined, .sync_request, .flush, .auto_sync_enable,
+        .slice_now, .slice_cycle, .slice_search, .slice_start, .cycle_odd,
+        .running, .clearing, .hold, .config_value,
+        .host_valid, .host_write, .host_crystal, .host_wdata, .host_done, .host_rdata,
+        .count_accepted, .count_energy_reject, .count_late, .count_overflow,
+        .ecc_corrected({buffer_corrected, store_corrected}),
+        .ecc_uncorrectable({buffer_uncorrectable, store_uncorrectable}),
+        .lane_seed_drop, .buffer_seed_drop(buffer_drop),
+        .prompt_pair, .delayed_pair, .cluster_rejected, .pair_dropped,
+        .status_value
+    );
+
+    for (genvar s = 0; s < SECTORS; s++) begin : gen_sector
+        localparam int COUNT = sector_lanes(s);
+
+        logic [COUNT-1:0] buffer_head_valid, buffer_searchable, buffer_stale, buffer_error, buffer_pop;
+        seed_t            buffer_head [COUNT];
+
+        sector_store #(.SECTOR(s), .CLOSE_SLICES(CLOSE_SLICES)) store (
+            .clk, .reset, .slice_now, .slice_cycle, .running, .clearing,
+            .clear_done(clear_done[s]),
+            .single_valid(single_valid[s]), .single_ready(single_ready[s]),
+            .single_data(single_data[s]),
+            .seed_valid(seed_valid[s]), .seed_slice(seed[s].slice), .seed_bin(seed[s].bin),
+            .seed_fine(seed[s].fine), .seed_crystal(seed[s].crystal), .seed_doi(seed[s].doi),
+            .seed_energy(seed[s].energy),
+            .search_read(store_read[s]), .search_bin(store_bin[s]),
+            .search_valid(store_valid[s]), .search_live(store_live[s]),
+            .search_slot(store_slot[s]),
+            .host_valid(host_valid[s]), .host_write, .host_crystal, .host_wdata,
+            .host_done(host_done[s]), .host_rdata(host_rdata[s]),
+            .count_accepted(count_accepted[s]), .count_energy_reject(count_energy_reject[s]),
+            .count_late(count_late[s]), .count_overflow(count_overflow[s]),
+            .count_ecc_corrected(store_corrected[s]),
+            .count_ecc_uncorrectable(store_uncorrectable[s])
+        );
+
+        seed_buffer #(.COUNT(COUNT)) buffer (
+            .clk, .reset, .hold, .slice_search(slice_search[15:0]), .cycle_odd,
+            .seed_valid(seed_valid[s]), .seed(seed[s]),
+            .head_valid(buffer_head_valid), .head(buffer_head),
+            .head_searchable(buffer_searchable), .head_stale(buffer_stale),
+            .head_error(buffer_error), .head_pop(buffer_pop),
+            .full_drop(buffer_drop[s]),
+            .ecc_corrected(buffer_corrected[s]), .ecc_uncorrectable(buffer_uncorrectable[s])
+        );
+
+        for (genvar i = 0; i < COUNT; i++) begin : gen_lane
+            localparam int LANE = sector_lane(s, i);
+            assign head_valid[LANE]      = buffer_head_valid[i];
+            assign head[LANE]            = buffer_head[i];
+            assign head_searchable[LANE] = buffer_searchable[i];
+            assign head_stale[LANE]      = buffer_stale[i];
+            assign head_error[LANE]      = buffer_error[i];
+            assign buffer_pop[i]         = head_pop[LANE];
+        end
+
+        // Share the search port between the lanes of this store. Each lane
+        // reads only in its own cycles, so the two requests never coincide.
+        localparam int FIRST = store_lane(s, 0);
+        localparam int SECOND = store_lane(s, 1);
+
+        if (SECOND < 0) begin : gen_one_reader
+            assign store_read[s] = lane_read[FIRST];
+            assign store_bin[s]  = lane_bin[FIRST];
+        end else begin : gen_two_readers
+            assign store_read[s] = lane_read[FIRST] || lane_read[SECOND];
+            assign store_bin[s]  = lane_read[FIRST] ? lane_bin[FIRST] : lane_bin[SECOND];
+        end
+    end
+
+    for (genvar m = 0; m < 8; m++) begin : gen_matcher
+        logic [2:0]  search_valid;
+        logic [3:0]  search_live [3];
+        logic [28:0] search_slot [3][4];
+
+        for (genvar j = 0; j < 3; j++) begin : gen_port
+            localparam int PARTNER = lane_partner(3 * m + j);
+            assign search_valid[j] = store_valid[PARTNER];
+            assign search_live[j]  = store_live[PARTNER];
+            assign search_slot[j]  = store_slot[PARTNER];
+        end
+
+        matcher #(.M(m)) lanes (
+            .clk, .reset, .hold, .cycle_odd, .config_value,
+            .head_valid(head_valid[3 * m +: 3]), .head(head[3 * m +: 3]),
+            .head_searchable(head_searchable[3 * m +: 3]), .head_stale(head_stale[3 * m +: 3]),
+            .head_error(head_error[3 * m +: 3]), .head_pop(head_pop[3 * m +: 3]),
+            .seed_drop(lane_seed_drop[3 * m +: 3]),
+            .search_read(lane_read[3 * m +: 3]), .search_bin(lane_bin[3 * m +: 3]),
+            .search_valid, .search_live, .search_slot,
+            .cluster_valid(cluster_valid[3 * m +: 3]), .cluster(cluster[3 * m +: 3]),
+            .cluster_pop(cluster_pop[3 * m +: 3])
+        );
+    end
+
+    cluster_collector collector (
+        .clk, .reset, .hold,
+        .cluster_valid, .cluster, .cluster_pop,
+        .out_valid(collected_valid), .out_cluster(collected), .out_lane(collected_lane),
+        .out_ready(collected_ready)
+    );
+
+    resolver #(.DELAYED(1'b0)) prompt_resolver (
+        .clk, .reset, .hold, .policy(config_value.policy),
+        .in_valid(collected_valid[0]), .in_cluster(collected), .in_lane(collected_lane),
+        .in_ready(collected_ready[0]),
+        .word_valid(prompt_valid), .word(prompt_word), .word_ready(prompt_ready),
+        .pair_emitted(prompt_pair), .cluster_rejected(cluster_rejected[0])
+    );
+
+    resolver #(.DELAYED(1'b1)) delayed_resolver (
+        .clk, .reset, .hold, .policy(config_value.policy),
+        .in_valid(collected_valid[1]), .in_cluster(collected), .in_lane(collected_lane),
+        .in_ready(collected_ready[1]),
+        .word_valid(delayed_valid), .word(delayed_word), .word_ready(delayed_ready),
+        .pair_emitted(delayed_pair), .cluster_rejected(cluster_rejected[1])
+    );
+
+    event_merge merge (
+        .clk, .reset, .hold, .slice_search, .slice_start, .status_value,
+        .prompt_valid, .prompt_word, .prompt_ready,
+        .delayed_valid, .delayed_word, .delayed_ready,
+        .pair_valid, .pair_data, .pair_ready, .pair_dropped
+    );
+
+endmodule
