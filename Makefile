@@ -12,7 +12,7 @@ RTL_BLOCKS  := $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/link/*.sv rtl/engi
 RTL_CORE    := $(RTL_PKGS) $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
 RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
 
-.PHONY: all test lint model-test unit-test tb-test pins-test synth pack pnr release model clean
+.PHONY: all test lint model-test unit-test tb-test pins-test synth pack pnr release model print-rtl clean
 
 all: test
 
@@ -65,6 +65,9 @@ release: test pnr
 # Protocol models, outside CI
 model:
 	$(MAKE) -C formal/murphi BUILD=$(abspath $(BUILD))/murphi
+
+print-rtl:
+	@echo $(RTL_TOP)
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/murphi

@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+"""Full-size place and route of the coincidence processor image."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
+LPF = ROOT / "constraints" / "coinc.lpf"
+
+# Clock targets in MHz, by the net names nextpnr reports
+TARGETS = {
+    "engine_clk": 90.0,
+    "sys_clk": 125.0,
+    "out_clk": 100.0,
+    "rx_clk": 125.0,
+    "word_clk_left": 100.0,
+    "word_clk_right": 100.0,
+}
+
+
+def log(message):
+    print(f"pnr: {message}", flush=True)
+
+
+def rtl_files():
+    """Source list in the order the Makefile uses."""
+    output = subprocess.run(["make", "-s", "-C", str(ROOT), "print-rtl"], capture_output=True,
+                            text=True, check=True).stdout.split()
+    if not output:
+        raise SystemExit("pnr: empty source list")
+    return output
+
+
+def content_stamp(paths, extra=""):
+    """Hash of the inputs' contents, so a stage reruns only when they change."""
+    digest = hashlib.sha256(extra.encode())
+    for path in paths:
+        digest.update(str(path).encode())
+        digest.update((ROOT / path).read_bytes())
+    return digest.hexdigest()
+
+
+def tool_versions():
+    yosys = subprocess.run(["yosys", "-V"], capture_output=True, text=True).stdout.strip()
+    nextpnr = subprocess.run(["nextpnr-ecp5", "--version"], capture_output=True,
+                             text=True).stderr.strip()
+    return yosys + nextpnr
+
+
+def synthesize(build, files):
+    netlist = build / "coinc_top.json"
+    stamp_file = build / "synth.stamp"
+    stamp = content_stamp(files + ["flow/synth.tcl"], tool_versions())
+    if netlist.exists() and stamp_file.exists() and stamp_file.read_text() == stamp:
+        log("synthesis inputs unchanged, netlist reused")
+        return netlist
+    log("synthesizing coinc_top")
+    build.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    env = dict(os.environ, RTL_FILES=" ".join(files), SYNTH_OUT=str(netlist), TMPDIR="/tmp")
+    subprocess.run(["yosys", "-q", "-l", str(build / "yosys.log"), "-c", "flow/synth.tcl"],
+                   cwd=ROOT, env=env, check=True)
+    subprocess.run([sys.executable, "scripts/check_tmr.py", str(netlist)], cwd=ROOT, check=True,
+                   stdout=subprocess.DEVNULL)
+    stamp_file.write_text(stamp)
+    log(f"synthesis took {time.time() - started:.0f} s")
+    return netlist
+
+
+def start_seed(build, netlist, seed, placer):
+    folder = build / f"seed{seed}"
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(LPF), "--json", str(netlist),
+               "--write", str(folder / "routed.json"), "--textcfg", str(folder / "coinc_top.config"),
+               "--report", str(folder / "report.json"), "--seed", str(seed),
+               "--placer", placer, "--pre-place", str(ROOT / "flow" / "regions.py"),
+               "--log", str(folder / "nextpnr.log")]
+    log(f"seed {seed}: starting nextpnr")
+    stdout = open(folder / "nextpnr.out", "w")
+    return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT)
+
+
+def parse_log(path):
+    """Clock results, utilization and the exit verdict from a nextpnr log."""
+    text = path.read_text(errors="replace") if path.exists() else ""
+    clocks = {}
+    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
+        clocks[match.group(1)] = {"achieved": float(match.group(2)), "verdict": match.group(3),
+                                  "target": float(match.group(4))}
+    utilization = {}
+    for match in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text):
+        utilization[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    hold = re.findall(r"(?i)hold.*violat.*", text)
+    return {"clocks": clocks, "utilization": utilization, "hold": hold,
+            "errors": re.findall(r"ERROR: .*", text)}
+
+
+def pack_bitstream(folder):
+    config = folder / "coinc_top.config"
+    if not config.exists():
+        return False
+    result = subprocess.run(["ecppack", "--compress", str(config), str(folder / "coinc_top.bit")],
+                            capture_output=True, text=True)
+    return result.returncode == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
+    parser.add_argument("--build", default=str(ROOT / "build" / "pnr"))
+    parser.add_argument("--placer", default="static")
+    parser.add_argument("--netlist", help="use this synthesized netlist")
+    arguments = parser.parse_args()
+
+    build = Path(arguments.build)
+    build.mkdir(parents=True, exist_ok=True)
+    if arguments.netlist:
+        netlist = Path(arguments.netlist)
+    else:
+        netlist = synthesize(build, rtl_files())
+
+    # Run every seed side by side, since nextpnr uses one core
+    started = time.time()
+    runs = {seed: start_seed(build, netlist, seed, arguments.placer) for seed in arguments.seeds}
+    results = {}
+    for seed, process in runs.items():
+        code = process.wait()
+        folder = build / f"seed{seed}"
+        result = parse_log(folder / "nextpnr.log")
+        result["exit_code"] = code
+        result["minutes"] = round((time.time() - started) / 60, 1)
+        result["bitstream"] = code == 0 and pack_bitstream(folder)
+        results[seed] = result
+        log(f"seed {seed}: exit {code}, {result['minutes']} min, bitstream {result['bitstream']}")
+        for clock, figures in sorted(result["clocks"].items()):
+            log(f"seed {seed}:   {clock:40s} {figures['achieved']:7.2f} MHz "
+                f"target {figures['target']:6.2f} {figures['verdict']}")
+
+    (build / "summary.json").write_text(json.dumps(results, indent=2))
+    met = [seed for seed, result in results.items()
+           if result["exit_code"] == 0 and result["clocks"]
+           and all(figures["verdict"] == "PASS" for figures in result["clocks"].values())]
+    log(f"seeds meeting every clock: {met or 'none'}")
+    return 0 if met else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

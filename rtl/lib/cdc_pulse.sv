@@ -1,0 +1,73 @@
+// Pulse crossing
+
+module cdc_pulse (
+    input  logic src_clk,
+    input  logic src_reset,
+    input  logic src_pulse,
+    output logic src_ready,
+    input  logic dst_clk,
+    input  logic dst_reset,
+    output logic dst_pulse
+);
+
+    logic src_active;
+    logic src_clear;
+    logic dst_active;
+    logic dst_clear;
+    logic pulse_toggle;
+    logic pulse_seen;
+    logic pulse_done;
+    logic ack_seen;
+
+    // Enter and leave reset with the far side
+    cdc_reset_bridge reset_bridge (
+        .a_clk(src_clk),
+        .a_reset(src_reset),
+        .a_active(src_active),
+        .a_clear(src_clear),
+        .b_clk(dst_clk),
+        .b_reset(dst_reset),
+        .b_active(dst_active),
+        .b_clear(dst_clear)
+    );
+
+    // Flip the toggle on each accepted pulse
+    // A pulse that arrives while src_ready is low is dropped, because the
+    // previous one has not yet been seen on the far side.
+    assign src_ready = src_active && (pulse_toggle == ack_seen);
+
+    tmr_reg #(.WIDTH(1)) pulse_toggle_reg (
+        .clk(src_clk),
+        .reset(src_clear),
+        .enable(src_pulse && src_ready),
+        .d(~pulse_toggle),
+        .q(pulse_toggle)
+    );
+
+    // Detect the toggle on the far side
+    cdc_sync_bits #(.WIDTH(1)) pulse_sync (
+        .clk(dst_clk),
+        .reset(1'b0),
+        .d(pulse_toggle),
+        .q(pulse_seen)
+    );
+
+    assign dst_pulse = dst_active && (pulse_seen != pulse_done);
+
+    tmr_reg #(.WIDTH(1)) pulse_done_reg (
+        .clk(dst_clk),
+        .reset(dst_clear),
+        .enable(dst_pulse),
+        .d(pulse_seen),
+        .q(pulse_done)
+    );
+
+    // Return the toggle as acknowledge
+    cdc_sync_bits #(.WIDTH(1)) ack_sync (
+        .clk(src_clk),
+        .reset(1'b0),
+        .d(pulse_done),
+        .q(ack_seen)
+    );
+
+endmodule

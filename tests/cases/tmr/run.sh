@@ -1,0 +1,49 @@
+#!/bin/bash
+# TMR netlist check cases
+
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cases=$root/tests/cases/tmr
+lib=$root/rtl/lib
+out=${TMR_CASE_DIR:-$root/build/lib/tmr-cases}
+mkdir -p "$out"
+export TMPDIR=${TMPDIR:-/tmp}
+
+for tool in yosys python3; do
+    if ! command -v $tool > /dev/null; then
+        echo "FAIL $tool not found"
+        exit 1
+    fi
+done
+
+failures=0
+
+run_case() {
+    local name=$1 expect=$2 slang_options=$3 register_file=$4
+    echo "== $name: synthesizing"
+    if ! yosys -q -l "$out/$name.log" -p "read_slang $slang_options $lib/tmr_vote.sv $register_file \
+            $lib/tmr_reset_sync.sv $cases/tmr_case_top.sv --top tmr_case_top; \
+            synth_ecp5 -top tmr_case_top -json $out/$name.json" > /dev/null; then
+        echo "FAIL $name: synthesis failed, see $out/$name.log"
+        failures=$((failures + 1))
+        return
+    fi
+    python3 "$root/scripts/check_tmr.py" "$out/$name.json" | sed 's/^/   /'
+    local status=${PIPESTATUS[0]}
+    if [ "$expect" = pass ] && [ "$status" -eq 0 ]; then
+        echo "ok   $name: check passed as expected"
+    elif [ "$expect" = fail ] && [ "$status" -eq 1 ]; then
+        echo "ok   $name: check failed as expected"
+    else
+        echo "FAIL $name: check exit status $status, expected to $expect"
+        failures=$((failures + 1))
+    fi
+}
+
+# Pass as intended, fail when read flat or built without keep attributes
+run_case library pass --best-effort-hierarchy "$lib/tmr_reg.sv"
+run_case library_flat fail "" "$lib/tmr_reg.sv"
+run_case no_keep fail --best-effort-hierarchy "$cases/tmr_reg_nokeep.sv"
+
+echo "tmr cases: $((3 - failures)) passed, $failures failed"
+[ "$failures" -eq 0 ]

@@ -1,0 +1,38 @@
+// TMR check case
+
+module tmr_case_top (
+    input  logic       clk,
+    input  logic       reset_async,
+    input  logic       enable,
+    input  logic [3:0] d,
+    output logic [3:0] q,
+    output logic [2:0] count
+);
+
+    logic reset;
+
+    tmr_reset_sync reset_sync (
+        .clk(clk),
+        .reset_async(reset_async),
+        .reset(reset)
+    );
+
+    // Register loaded on enable
+    tmr_reg #(.WIDTH(4), .RESET_VALUE(4'h9)) held (
+        .clk(clk),
+        .reset(reset),
+        .enable(enable),
+        .d(d),
+        .q(q)
+    );
+
+    // Counter loaded every cycle
+    tmr_reg #(.WIDTH(3)) counter (
+        .clk(clk),
+        .reset(reset),
+        .enable(1'b1),
+        .d(count + 3'd1),
+        .q(count)
+    );
+
+endmodule

@@ -1,0 +1,134 @@
+# Shared RTL library
+
+This library holds the cells that every unit of the coincidence processor builds on: triplicated registers and voters, the reset synchronizer, clock-domain crossings with a common reset handshake, inferred block RAMs and the SECDED codes. All modules are synthesizable SystemVerilog for `read_slang` and `synth_ecp5` and lint clean under `verilator --lint-only -Wall`.
+
+| Module | Parameters | Use |
+|---|---|---|
+| `tmr_reg` | `WIDTH`, `RESET_VALUE` | Control register with three copies and three voters |
+| `tmr_vote` | `WIDTH` | Kept majority voter for consumers that vote locally |
+| `tmr_reset_sync` | | Reset synchronizer, asserted at power-up and asynchronously, released after 3 clocks |
+| `cdc_sync_bits` | `WIDTH` | Triplicated two-flop synchronizer for slow levels and Gray codes, cleared by a synchronous `reset` |
+| `cdc_fifo` | `WIDTH`, `ADDR_BITS` | Asynchronous first-word-fall-through FIFO |
+| `cdc_handshake` | `WIDTH`, `ANSWER_WIDTH` | One request word across, one answer word back |
+| `cdc_pulse` | | Single pulse across, with a ready flag |
+| `reg_bridge` | `ADDR_BITS`, `TIMEOUT` | Register access from sys_clk into another domain |
+| `cdc_reset_bridge` | | Reset handshake used inside every crossing |
+| `sdp_ram` | `WIDTH`, `ADDR_BITS` | One write port, one registered read port, two clocks |
+| `tdp_ram` | `WIDTH`, `ADDR_BITS` | Two read-first read/write ports on one clock |
+| `secded_encode`, `secded_decode` | `K`, `R` | Hsiao SECDED for (36, 29), (56, 48) and (64, 56) |
+| `secded_pkg` | | Generated code functions, see below |
+
+## Synthesis
+
+You must read the library with `read_slang --best-effort-hierarchy`. The three voters of a `tmr_reg` are identical functions of the same three nets, so a flat netlist lets Yosys merge them into one LUT, and the copies then share one next-state net. `tmr_vote` carries `keep_hierarchy` to stop this, and `read_slang` passes that attribute on only when it keeps the hierarchy. The copies themselves carry `keep` and survive either way. A typical script is:
+
+```
+read_slang --best-effort-hierarchy rtl/lib/*.sv <unit files> --top <top>
+synth_ecp5 -top <top> -json <netlist>
+python3 scripts/check_tmr.py <netlist>
+```
+
+`synth_ecp5` flattens everything except the voters, which stay as one small module per instance (`tmr_vote$<path>`). nextpnr-ecp5 accepts this hierarchical JSON.
+
+`scripts/check_tmr.py` fails the build when a triplicated register lost a copy or a voter. It flattens the netlist itself, finds every group of nets named `copy0`, `copy1`, `copy2` (registers) or `chain0`, `chain1`, `chain2` (synchronizer pipelines), and checks that each bit has three distinct flip-flops, that at least three distinct cells read all three copies of a register bit and nothing else reads a copy, and that each pipeline ends in a voter. A bit that synthesis proved constant in all three copies has nothing left to upset and is only counted. The script prints one line per instance path and fails when it finds no triplicated group at all. `tests/cases/tmr/run.sh` shows it pass on the library and fail on a flat read and on a copy of `tmr_reg` without keep attributes.
+
+## Triplicated registers
+
+`tmr_reg` holds three copies. Each copy loads `d` when `enable` is high and otherwise reloads the output of its own voter, so a single upset in any copy is outvoted at once and repaired on the next clock. `reset` is synchronous and active high and loads `RESET_VALUE`. The copies also start at `RESET_VALUE`, which is where ECP5 flip-flops come up after configuration, so simulation and device agree before the first reset. `q` is the output of voter 0.
+
+After synthesis and after nextpnr packing the cells can be found by name and attribute.
+
+| Cell | Name | Attribute |
+|---|---|---|
+| Copy flip-flops | `<path>.copy<i>_TRELLIS_FF_Q[_n]` | `tmr_copy` = i, `keep` |
+| Voter LUTs | `<path>.voter<i>.voted_LUT4_Z[_n]` | |
+| Synchronizer flip-flops | `<path>.chain<i>_TRELLIS_FF_Q[_n]` | `tmr_copy` = i, `keep` |
+| Pipeline voter | `<path>.voter.voted_LUT4_Z[_n]` | |
+
+The suffix `_n` is given by Yosys and does not follow the bit index, so a placement script should follow the `Q` net (`<path>.copy<i>[bit]`) to the cell.
+
+A bit costs 6 LUT4 and 3 flip-flops (see `runs/unit-costs.md`). When `enable` is tied high, the three load multiplexers vanish, but voters 1 and 2 then feed nothing and still cost 2 LUT4 per bit, and the three copies share the next-state logic built from `q`.
+
+`tmr_reset_sync` and `cdc_sync_bits` are pipelines. Their three chains are not fed back, so an upset is flushed out within the chain length and is outvoted meanwhile. Only the last stage is voted.
+
+## Clock crossings
+
+Every crossing (`cdc_fifo`, `cdc_handshake`, `cdc_pulse` and so `reg_bridge`) contains a `cdc_reset_bridge`. A reset of either side alone takes both sides through one reset round, in which each side clears its pointers or toggles only while the other side is held. Each side shows the other a step count (mod 4, Gray coded) that only moves forward, so a delayed view of the far side can never be mistaken for an earlier round. Each side becomes active only after it has seen the other side leave the round, so both sides restart from the same empty state, and no word or request is replayed or duplicated. Words held in the FIFO at the reset are discarded.
+
+Each side follows these rules:
+
+- The local port is closed (`wr_ready`, `src_ready`, `rd_valid`, `dst_valid` low) in the cycle its own reset is sampled and as long as it lasts.
+- The far port closes within the synchronizer delay, one clock of the side being reset plus three clocks of the other side.
+- Both ports stay closed until the round ends, within about six clocks of each side after the last reset is released.
+- A reset held on one side keeps both ports closed until it is released.
+
+The step counts and synchronizers start from their power-up values (the reset value of each `tmr_reg`, zero in `cdc_sync_bits`), which the device also has after configuration. A four-state simulation therefore shows no unknown value in a crossing even before the first reset.
+
+The following paths cross clock domains. They carry no timing constraint in nextpnr, so their routed delays must be read from the report and kept below one period of the destination clock.
+
+| Path | From | To |
+|---|---|---|
+| Gray pointers and handshake states | voter outputs in the source domain | `<path>.chain<i>` first stage |
+| Request word | `<crossing>.request_word_reg` voter 0 | user logic sampling `dst_data` at `dst_valid` |
+| Answer word | `<crossing>.answer_word_reg` voter 0 | user logic sampling `src_answer` at `src_answer_valid` |
+
+The request and answer words are held stable for at least two destination clocks before they are used.
+
+### cdc_fifo
+
+| Port | Direction | Domain | Meaning |
+|---|---|---|---|
+| `wr_valid`, `wr_ready`, `wr_data` | in, out, in | `wr_clk` | Write transfer when both are high |
+| `rd_valid`, `rd_ready`, `rd_data` | out, in, out | `rd_clk` | First word falls through, transfer when both are high |
+| `wr_reset`, `rd_reset` | in | own clock | Synchronous, active high |
+| `wr_active`, `rd_active` | out | own clock | Side is out of the reset handshake |
+
+`ADDR_BITS` must be at least 2. The FIFO holds `2**ADDR_BITS` words in RAM plus one in the RAM output register. A 512-deep FIFO infers block RAM, and a FIFO with `ADDR_BITS` of 5 or less infers LUT RAM. A word wider than 36 bits needs two DP16KD, so a 56-bit or 64-bit FIFO uses two blocks at any depth. Only the Gray pointers are stored, as `tmr_reg`, and the RAM addresses are decoded from them.
+
+### cdc_handshake and cdc_pulse
+
+`src_ready` is high when the crossing is active and no request is outstanding. A request accepted with `src_valid` appears once at the destination as a one-cycle `dst_valid` with `dst_data`. The destination answers with a one-cycle `dst_answer_valid` (in the same cycle as `dst_valid` or later), and `src_answer_valid` then pulses once with `src_answer`. A `dst_answer_valid` without an outstanding request is ignored.
+
+`cdc_pulse` passes one pulse at a time. A `src_pulse` while `src_ready` is low is dropped, so you must count or hold pulses that can come faster than one round trip.
+
+### reg_bridge
+
+| Port | Direction | Domain | Meaning |
+|---|---|---|---|
+| `req_valid`, `req_write`, `req_address`, `req_wdata` | in | `sys_clk` | Access request, sampled when `req_valid` is high and no access is outstanding |
+| `resp_valid`, `resp_rdata`, `resp_busy` | out | `sys_clk` | One-cycle answer, `resp_rdata` is zero when busy |
+| `target_valid`, `target_write`, `target_address`, `target_wdata` | out | `target_clk` | One-cycle access in the target domain |
+| `target_done`, `target_rdata` | in | `target_clk` | One-cycle completion, also for writes |
+
+One access is outstanding at a time, and `req_valid` is ignored until `resp_valid` has been given. If the crossing is not active when the request arrives, it is not sent, and the access is answered busy after `TIMEOUT` cycles. A sent access that gets no answer within `TIMEOUT` cycles is answered busy and the source side of the crossing is reset one cycle later. That reset discards the late answer and keeps the target side inactive until its clock runs again, so a late answer is never taken for a newer request. The target must therefore answer well within `TIMEOUT` (64 sys_clk cycles by default), less the round trip of about three clocks of each side.
+
+A busy answer means that the outcome is unknown. A request that was already in the target synchronizer when the target clock stopped is carried out when the clock returns, after the busy answer has been given. The host must treat a busy write as possibly done.
+
+## Block RAM
+
+`sdp_ram` reads with a one-cycle registered output and an enable, and holds its output while `rd_enable` is low. A 512 x 36 instance maps to exactly one DP16KD in its 36-bit mode.
+
+`tdp_ram` has two read/write ports on one clock, each read-first. A 1024 x 18 instance maps to one DP16KD with both ports in READBEFOREWRITE mode, and a 512 x 36 instance needs two, because a DP16KD port is at most 18 bits wide in true dual-port mode. A port reading the word that the other port writes in the same cycle gets an unknown value, which the model shows as `x`. Both ports writing one word in one cycle leave it undefined in hardware.
+
+## SECDED
+
+The codes are Hsiao codes with `K` data bits and `R` check bits. Data column `j` of the parity-check matrix is the `j`-th `R`-bit vector of weight 3 in increasing numerical order, and check bit `i` has the unit vector with bit `i` set. Check bit `i` is the XOR of the data bits whose column has bit `i` set. The codeword is `{check[R-1:0], data[K-1:0]}`.
+
+The decoder recomputes the check bits and XORs them with the stored ones. A zero syndrome is clean. A syndrome equal to a data column flips that data bit, and a syndrome of weight 1 is a check-bit error with good data. Both raise `corrected`. Every other non-zero syndrome raises `uncorrectable`.
+
+| Size | `K` | `R` | Use |
+|---|---|---|---|
+| 36 bits | 29 | 7 | Bin-store slots, correction words |
+| 56 bits | 48 | 8 | Singles in the sector FIFOs |
+| 64 bits | 56 | 8 | Pair words |
+
+`secded_pkg` is generated. It contains, for each size `K`, the functions `secdedK_encode`, `secdedK_check`, `secdedK_syndrome` and `secdedK_flips`. `secded_encode` and `secded_decode` are combinational, so you can place pipeline registers around them where timing needs them. To change the package, edit `scripts/gen_secded.py` and run it.
+
+| Command | Action |
+|---|---|
+| `python3 scripts/gen_secded.py` | Write `rtl/lib/secded_pkg.sv` |
+| `python3 scripts/gen_secded.py --check` | Fail if the committed package differs from the generator output |
+| `python3 scripts/gen_secded.py --self-check` | Encode random words, flip every single bit and every pair of bits, and confirm correction and detection |
+| `python3 scripts/gen_secded.py --matrix 29` | Print the parity-check matrix, one row per check bit, codeword bit 0 first |
+
+The self-check also runs a broken code (one data column duplicated) and fails if that goes unnoticed.
