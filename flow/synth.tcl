@@ -6,8 +6,8 @@ set rtl_files $::env(RTL_FILES)
 set output $::env(SYNTH_OUT)
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
 
-# Read the design with the device primitives as black boxes
-read_slang --best-effort-hierarchy -v $cells {*}$rtl_files --top coinc_top
+# Read the design flat, with the device primitives as black boxes
+read_slang -D SYNTHESIS -v $cells -v flow/lut4_blackbox.v {*}$rtl_files --top coinc_top
 
 # Map to the device, keeping LUT4 counts comparable with the estimates
 synth_ecp5 -top coinc_top -nowidelut -json $output

@@ -1,9 +1,10 @@
 // Majority voter
 
-// Keep every voter as its own cell. Flattened, the three voters of a tmr_reg
-// are identical functions of the same nets and synthesis merges them into one.
-// The attribute reaches synth_ecp5 only when read_slang is given
-// --best-effort-hierarchy.
+// Every voter bit is its own kept LUT4 in synthesis (SYNTHESIS defined). Built
+// from plain logic, the three voters of a tmr_reg are identical functions of
+// the same nets and a flat synthesis merges them into one. Reading the
+// library hierarchically instead keeps thousands of voter modules, which
+// makes whole-image synthesis take hours.
 (* keep_hierarchy *)
 module tmr_vote #(
     parameter int WIDTH = 1
@@ -14,6 +15,14 @@ module tmr_vote #(
     output logic [WIDTH-1:0] voted
 );
 
+`ifdef SYNTHESIS
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+        (* keep *) LUT4 #(.INIT(16'hE8E8)) majority (
+            .A(a[i]), .B(b[i]), .C(c[i]), .D(1'b0), .Z(voted[i])
+        );
+    end
+`else
     assign voted = (a & b) | (b & c) | (a & c);
+`endif
 
 endmodule

@@ -19,9 +19,9 @@ done
 failures=0
 
 run_case() {
-    local name=$1 expect=$2 slang_options=$3 register_file=$4
+    local name=$1 expect=$2 slang_options=$3 register_file=$4 vote_file=${5:-$lib/tmr_vote.sv}
     echo "== $name: synthesizing"
-    if ! yosys -q -l "$out/$name.log" -p "read_slang $slang_options $lib/tmr_vote.sv $register_file \
+    if ! yosys -q -l "$out/$name.log" -p "read_slang $slang_options -v $root/flow/lut4_blackbox.v $vote_file $register_file \
             $lib/tmr_reset_sync.sv $cases/tmr_case_top.sv --top tmr_case_top; \
             synth_ecp5 -top tmr_case_top -json $out/$name.json" > /dev/null; then
         echo "FAIL $name: synthesis failed, see $out/$name.log"
@@ -41,9 +41,9 @@ run_case() {
 }
 
 # Pass as intended, fail when read flat or built without keep attributes
-run_case library pass --best-effort-hierarchy "$lib/tmr_reg.sv"
-run_case library_flat fail "" "$lib/tmr_reg.sv"
-run_case no_keep fail --best-effort-hierarchy "$cases/tmr_reg_nokeep.sv"
+run_case library pass "-D SYNTHESIS" "$lib/tmr_reg.sv"
+run_case plain_voters fail "-D SYNTHESIS" "$lib/tmr_reg.sv" "$cases/tmr_vote_plain.sv"
+run_case no_keep fail "-D SYNTHESIS" "$cases/tmr_reg_nokeep.sv"
 
 echo "tmr cases: $((3 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]

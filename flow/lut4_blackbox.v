@@ -1,0 +1,10 @@
+// LUT4 black box for read_slang
+
+(* blackbox *)
+module LUT4 #(
+    parameter [15:0] INIT = 16'h0000
+) (
+    input  A, B, C, D,
+    output Z
+);
+endmodule
