@@ -138,6 +138,12 @@ def main():
         result["exit_code"] = code
         result["minutes"] = round((time.time() - started) / 60, 1)
         result["bitstream"] = code == 0 and pack_bitstream(folder)
+        if (folder / "routed.json").exists():
+            check = subprocess.run([sys.executable, str(ROOT / "flow" / "check_placement.py"),
+                                    str(folder / "routed.json"), "--picture",
+                                    str(folder / "placement.png")], capture_output=True, text=True)
+            result["placement"] = check.stdout.strip().splitlines()
+            result["placement_ok"] = check.returncode == 0
         results[seed] = result
         log(f"seed {seed}: exit {code}, {result['minutes']} min, bitstream {result['bitstream']}")
         for clock, figures in sorted(result["clocks"].items()):

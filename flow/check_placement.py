@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+"""Placement checks of the triplicated control and a picture of the placement."""
+
+import argparse
+import collections
+import json
+import re
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+BEL = re.compile(r"X(\d+)/Y(\d+)/")
+COPY = re.compile(r"^(?P<path>.*)\.(?:copy|chain)(?P<index>[012])(?:_|\[|$)")
+CENTRAL = ("core.engine.control.", "core.commands.")
+MIN_SEPARATION = 2
+
+# Colours of the units in the picture
+UNITS = [
+    ("core.left_side.", (70, 130, 220)),
+    ("core.right_side.", (60, 180, 200)),
+    ("core.engine.gen_sector", (240, 160, 40)),
+    ("core.engine.control.", (220, 40, 40)),
+    ("core.engine.", (230, 220, 60)),
+    ("core.network.", (90, 190, 90)),
+    ("core.commands.", (200, 60, 200)),
+    ("core.", (150, 150, 150)),
+]
+
+
+def load_cells(path):
+    document = json.loads(Path(path).read_text())
+    modules = document["modules"]
+    top = next(name for name, module in modules.items()
+               if str(module.get("attributes", {}).get("top", "0")).strip("0") == "1")
+    cells = {}
+    for name, cell in modules[top]["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        match = BEL.match(bel)
+        if match:
+            cells[name] = (int(match.group(1)), int(match.group(2)), cell)
+    return cells
+
+
+def regions_from_script():
+    namespace = {}
+    source = (Path(__file__).resolve().parent / "regions.py").read_text()
+    start = source.index("REGIONS = [")
+    end = source.index("]", start) + 1
+    exec(source[start:end], namespace)
+    return namespace["REGIONS"]
+
+
+def copy_groups(cells):
+    """Flip-flop copies of every triplicated bit, keyed by register path and bit."""
+    groups = collections.defaultdict(lambda: [[], [], []])
+    for name, (x, y, cell) in cells.items():
+        match = COPY.match(name)
+        if not match or "FF" not in cell.get("type", "") and "SLICE" not in cell.get("type", ""):
+            continue
+        groups[match.group("path")][int(match.group("index"))].append((x, y))
+    return groups
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                           + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
+
+
+def draw(cells, regions, path, scale=4):
+    columns = max(x for x, _, _ in cells.values()) + 2
+    rows = max(y for _, y, _ in cells.values()) + 2
+    width, height = columns * scale, rows * scale
+    pixels = [[255] * (width * 3) for _ in range(height)]
+
+    def paint(x, y, colour):
+        for dy in range(scale - 1):
+            row = pixels[y * scale + dy]
+            for dx in range(scale - 1):
+                base = (x * scale + dx) * 3
+                row[base:base + 3] = colour
+
+    # Outline the control regions
+    for _, x0, y0, x1, y1 in regions:
+        for x in range(x0, x1 + 1):
+            for y in (y0, y1):
+                paint(x, y, (0, 0, 0))
+        for y in range(y0, y1 + 1):
+            for x in (x0, x1):
+                paint(x, y, (0, 0, 0))
+
+    # Colour cells by unit
+    for name, (x, y, _) in cells.items():
+        for prefix, colour in UNITS:
+            if name.startswith(prefix):
+                paint(x, y, colour)
+                break
+    write_png(path, width, height, pixels)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed")
+    parser.add_argument("--picture")
+    arguments = parser.parse_args()
+
+    cells = load_cells(arguments.routed)
+    if not cells:
+        print("placement: no placed cells found")
+        return 1
+    print(f"placement: {len(cells)} placed cells")
+    regions = regions_from_script()
+    failures = 0
+
+    # Check central copies against their regions
+    groups = copy_groups(cells)
+    central = {path: copies for path, copies in groups.items() if path.startswith(CENTRAL)}
+    outside = 0
+    for path, copies in central.items():
+        for index, places in enumerate(copies):
+            _, x0, y0, x1, y1 = regions[index]
+            outside += sum(1 for x, y in places if not (x0 <= x <= x1 and y0 <= y <= y1))
+    print(f"placement: central control: {len(central)} registers, {outside} copies outside their region")
+    if not central or outside:
+        failures += 1
+
+    # Check separation of the copies of every register
+    close = 0
+    total = 0
+    for path, copies in groups.items():
+        if any(not places for places in copies):
+            continue
+        for first in range(3):
+            for second in range(first + 1, 3):
+                distance = min(max(abs(ax - bx), abs(ay - by))
+                               for ax, ay in copies[first] for bx, by in copies[second])
+                total += 1
+                close += distance < MIN_SEPARATION
+    print(f"placement: all control: {len(groups)} registers, {close} of {total} copy pairs "
+          f"closer than {MIN_SEPARATION} tiles")
+    central_close = 0
+    for path, copies in central.items():
+        for first in range(3):
+            for second in range(first + 1, 3):
+                if min(max(abs(ax - bx), abs(ay - by)) for ax, ay in copies[first]
+                       for bx, by in copies[second]) < MIN_SEPARATION:
+                    central_close += 1
+    print(f"placement: central control copy pairs closer than {MIN_SEPARATION} tiles: {central_close}")
+    if central_close:
+        failures += 1
+
+    if arguments.picture:
+        draw(cells, regions, arguments.picture)
+        print(f"placement: picture written to {arguments.picture}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

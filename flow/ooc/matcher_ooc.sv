@@ -1,0 +1,123 @@
+// Matcher test block for out-of-context runs
+
+module matcher_ooc
+    import engine_pkg::*;
+(
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        hold,
+    input  logic [1:0]  seed_valid,
+    input  logic [1:0]  seed_lane,
+    input  logic [53:0] seed_data [2],
+    input  logic [15:0] slice_search,
+    input  config_t     config_value,
+    input  logic [28:0] slot_data,
+    input  logic [2:0]  cluster_pop,
+    output logic [2:0]  cluster_valid,
+    output logic [15:0] cluster_digest,
+    output logic [2:0]  seed_drop
+);
+
+    // Register every input so the block is timed from flip-flops
+    logic [1:0]  seed_valid_q, seed_lane_q;
+    seed_t       seed_q [2];
+    logic [15:0] slice_search_q;
+    config_t     config_q;
+    logic [28:0] slot_q;
+    logic [2:0]  pop_q;
+    logic        hold_q, cycle_odd;
+
+    always_ff @(posedge clk) begin
+        seed_valid_q   <= seed_valid;
+        seed_lane_q    <= seed_lane;
+        seed_q[0]      <= seed_data[0];
+        seed_q[1]      <= seed_data[1];
+        slice_search_q <= slice_search;
+        config_q       <= config_value;
+        slot_q         <= slot_data;
+        pop_q          <= cluster_pop;
+        hold_q         <= hold;
+        cycle_odd      <= reset ? 1'b0 : !cycle_odd;
+    end
+
+    // Seed buffers of sectors 0 and 8
+    logic [2:0] head_valid, head_searchable, head_stale, head_error, head_pop;
+    seed_t      head [3];
+    logic [1:0] full_drop, ecc_corrected, ecc_uncorrectable;
+
+    seed_buffer #(.COUNT(2)) buffer_low (
+        .clk, .reset, .hold(hold_q), .slice_search(slice_search_q), .cycle_odd,
+        .seed_valid(seed_valid_q[0]), .seed_lane(seed_lane_q[0]), .seed(seed_q[0]),
+        .head_valid(head_valid[1:0]), .head(head[0:1]),
+        .head_searchable(head_searchable[1:0]), .head_stale(head_stale[1:0]),
+        .head_error(head_error[1:0]), .head_pop(head_pop[1:0]),
+        .full_drop(full_drop[0]), .ecc_corrected(ecc_corrected[0]),
+        .ecc_uncorrectable(ecc_uncorrectable[0])
+    );
+
+    seed_buffer #(.COUNT(1)) buffer_high (
+        .clk, .reset, .hold(hold_q), .slice_search(slice_search_q), .cycle_odd,
+        .seed_valid(seed_valid_q[1]), .seed_lane(seed_lane_q[1]), .seed(seed_q[1]),
+        .head_valid(head_valid[2]), .head(head[2:2]),
+        .head_searchable(head_searchable[2]), .head_stale(head_stale[2]),
+        .head_error(head_error[2]), .head_pop(head_pop[2]),
+        .full_drop(full_drop[1]), .ecc_corrected(ecc_corrected[1]),
+        .ecc_uncorrectable(ecc_uncorrectable[1])
+    );
+
+    pair_candidate_t candidates [3];
+
+    // Stand-in stores answer two cycles after a read, with the slots
+    // corrected after the last register as in the real store
+    logic [2:0]  search_read, search_valid;
+    logic [12:0] search_bin [3];
+    logic [3:0]  search_live [3];
+    logic [28:0] search_slot [3][4];
+
+    for (genvar j = 0; j < 3; j++) begin : gen_store
+        logic [1:0]  read_pipe;
+        logic [12:0] bin_q;
+        logic [35:0] raw [4];
+
+        always_ff @(posedge clk) begin
+            read_pipe <= reset ? 2'b00 : {read_pipe[0], search_read[j]};
+            bin_q     <= search_bin[j];
+            for (int i = 0; i < 4; i++) begin
+                raw[i] <= {slot_q[6:0] ^ 7'(i), slot_q ^ {bin_q, 16'(i * 4099 + j)}};
+            end
+            search_live[j] <= slot_q[3:0] ^ bin_q[3:0];
+        end
+
+        for (genvar i = 0; i < 4; i++) begin : gen_correct
+            assign search_slot[j][i] = raw[i][28:0]
+                ^ secded_pkg::secded29_flips(secded_pkg::secded29_syndrome(raw[i]));
+        end
+
+        assign search_valid[j] = read_pipe[1];
+    end
+
+    matcher #(.M(0)) lanes (
+        .clk, .reset, .hold(hold_q), .cycle_odd, .config_value(config_q),
+        .head_valid, .head, .head_searchable, .head_stale, .head_error, .head_pop, .seed_drop,
+        .search_read, .search_bin, .search_valid, .search_live, .search_slot,
+        .candidate_valid(cluster_valid), .candidate(candidates), .candidate_pop(pop_q)
+    );
+
+    // Fold the clusters into a few outputs
+    localparam int FOLD_BITS = 3 * $bits(pair_candidate_t) + 6;
+    logic [FOLD_BITS-1:0] everything;
+    logic [15:0]          digest;
+
+    assign everything = {candidates[0], candidates[1], candidates[2],
+                         full_drop, ecc_corrected, ecc_uncorrectable};
+
+    always_comb begin
+        digest = '0;
+        for (int b = 0; b < FOLD_BITS; b++) digest[b % 16] ^= everything[b];
+    end
+
+    always_ff @(posedge clk) begin
+        cluster_digest <= digest;
+    end
+
+endmodule

@@ -1,0 +1,54 @@
+# Top-level testbench build
+
+ROOT     := $(abspath ../..)
+BUILD    ?= $(ROOT)/build/tb
+CORE     ?= real
+CORE_FILE ?= $(ROOT)/rtl/core/coinc_core.sv
+JOBS     ?= 8
+
+RTL_LIB    := $(ROOT)/rtl/lib/secded_pkg.sv $(filter-out %/secded_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/lib/*.sv)))
+RTL_BLOCKS := $(sort $(wildcard $(ROOT)/rtl/link/*.sv $(ROOT)/rtl/engine/*.sv $(ROOT)/rtl/net/*.sv $(ROOT)/rtl/control/*.sv))
+
+# Packages first, so that every block sees them
+ifeq ($(CORE),stub)
+RTL := $(BUILD)/stub/coinc_core.sv
+else
+RTL_ALL := $(RTL_LIB) $(RTL_BLOCKS)
+RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL)) $(CORE_FILE)
+endif
+
+SOURCES  := $(sort $(wildcard *.cpp))
+HEADERS  := $(wildcard *.h)
+TRACE    ?= 0
+SUFFIX   := $(CORE)$(if $(filter 1,$(TRACE)),_trace)
+OBJ      := $(BUILD)/obj_$(SUFFIX)
+BINARY   := $(BUILD)/coinc_tb_$(SUFFIX)
+
+VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) -O2 --x-assign unique --x-initial unique \
+  -Wall -Wno-fatal --top-module coinc_core -Mdir $(OBJ) -o $(BINARY) \
+  -CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+  $(if $(filter 1,$(TRACE)),--trace-fst --trace-structs)
+
+.PHONY: all selftest clean
+
+all: $(BINARY)
+
+# Warnings stay visible but never stop the build
+$(BINARY): $(RTL) $(SOURCES) $(HEADERS) Makefile
+	@mkdir -p $(OBJ)
+	@echo "verilate $(CORE) core into $(OBJ)"
+	verilator $(VERILATOR_FLAGS) $(RTL) $(abspath $(SOURCES)) 2>&1 | tee $(BUILD)/verilate_$(SUFFIX).log
+	@test -x $(BINARY)
+	@echo "$$(grep -c '^%Warning' $(BUILD)/verilate_$(SUFFIX).log) Verilator warnings, listed in $(BUILD)/verilate_$(SUFFIX).log"
+	@grep '^%Warning' $(BUILD)/verilate_$(SUFFIX).log | sed 's/^/  /' | head -40
+
+# Harness checks without the design
+selftest: $(BUILD)/coinc_selftest
+	$(BUILD)/coinc_selftest
+
+$(BUILD)/coinc_selftest: selftest/selftest.cpp codes.cpp common.cpp sector.cpp phy.cpp checker.cpp $(HEADERS)
+	@mkdir -p $(BUILD)
+	g++ -O2 -std=c++17 -Wall -I. -o $@ selftest/selftest.cpp codes.cpp common.cpp sector.cpp phy.cpp checker.cpp
+
+clean:
+	rm -rf $(BUILD)/obj_* $(BUILD)/coinc_tb_* $(BUILD)/coinc_selftest

@@ -1,0 +1,437 @@
+// Top-level testbench
+#include "bench.h"
+
+#include <algorithm>
+#include <sstream>
+#include <stdexcept>
+
+#include "Vcoinc_core.h"
+#include "codes.h"
+#include "verilated.h"
+#if VM_TRACE
+#include "verilated_fst_c.h"
+#endif
+
+const char *status_name(int status) {
+  switch (status) {
+    case OK: return "OK";
+    case BUSY: return "BUSY";
+    case STALE_BOOT: return "STALE_BOOT";
+    case BAD_ADDRESS: return "BAD_ADDRESS";
+    case BAD_VALUE: return "BAD_VALUE";
+    case BAD_REQUEST: return "BAD_REQUEST";
+    case NO_ANSWER: return "no answer";
+    default: return "unknown status";
+  }
+}
+
+Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED2705ull + 17) {
+  context_ = std::make_unique<VerilatedContext>();
+  if (settings.random_init) {
+    context_->randReset(2);
+    context_->randSeed(int(settings.seed & 0x7FFFFFFF));
+  }
+  dut_ = std::make_unique<Vcoinc_core>(context_.get());
+
+  // Clocks locked to the reference, rx_clk from the PHY's own oscillator
+  clocks_ = {
+      {WORD_LEFT, "word_clk_left", &dut_->word_clk_left, 5000.0, 1300},
+      {WORD_RIGHT, "word_clk_right", &dut_->word_clk_right, 5000.0, 6100},
+      {ENGINE, "engine_clk", &dut_->engine_clk, 50000.0 / 9.0, 700},
+      {SYS, "sys_clk", &dut_->sys_clk, 4000.0, 2300},
+      {OUT, "out_clk", &dut_->out_clk, 5000.0, 0},
+      {RX, "rx_clk", &dut_->rx_clk, 4000.0 / (1.0 + settings.rx_ppm * 1e-6), 4100},
+  };
+  for (Clock &clock : clocks_) {
+    clock.next = clock.time_of(0);
+    *clock.pin = 0;
+    if (clock.id == OUT) out_clock_ = &clock;
+  }
+
+  // Front ends and their cables
+  lanes_files.folder = settings.case_folder;
+  front_ends.resize(16);
+  lanes.resize(32);
+  cells.resize(32);
+  int shared_offset = settings.symbol_offset >= 0 ? settings.symbol_offset : 2 * int(rng.range(0, 4));
+  for (int sector = 0; sector < 16; sector++) {
+    FrontEnd &front_end = front_ends[sector];
+    front_end.sector = sector;
+    front_end.command_delay = settings.lane_delay_ps >= 0 ? settings.lane_delay_ps : rng.range(2000, 40000);
+    front_end.symbol_offset = settings.symbol_offset == -2 ? 2 * int(rng.range(0, 4)) : shared_offset;
+  }
+  for (int index = 0; index < 32; index++) {
+    Lane &lane = lanes[index];
+    FrontEnd &front_end = front_ends[index / 2];
+    lane.index = index;
+    lane.front_end = &front_end;
+    lane.files = settings.case_folder.empty() ? nullptr : &lanes_files;
+    lane.origin = out_clock_->phase + front_end.command_delay;
+    lane.return_delay = settings.lane_delay_ps >= 0 ? settings.lane_delay_ps
+                                                    : front_end.command_delay + rng.range(-1500, 1500);
+    lane.drift_rate = settings.drift_ppm * 1e-6 * (rng.bit() ? 1 : -1);
+    lane.drift_limit = settings.drift_limit_ps;
+    lane.drift_start = rng.uniform() * 4;
+  }
+
+  // Bench-only events
+  for (const std::string &line : settings.bench_events) {
+    std::istringstream fields(line);
+    std::string kind;
+    long long a = 0, b = 0, c = 0;
+    fields >> kind >> a >> b >> c;
+    if (kind == "lane_down" && a >= 0 && a < 32) {
+      lanes[a].down_bins.push_back({b, c});
+    } else if (kind == "lane_error" && a >= 0 && a < 32) {
+      lanes[a].error_symbols.push_back(b);
+    } else if (kind != "fe_restart") {
+      throw std::runtime_error("unknown bench event '" + line + "'");
+    }
+  }
+
+  dut_->rst_n_async = 0;
+  dut_->locked_left = dut_->locked_right = dut_->locked_engine = dut_->locked_sys = 0;
+  dut_->sdram_dq_in = 0;
+  dut_->mdio_in = 1;
+  dut_->delay_cflag = 0;
+  for (int index = 0; index < 32; index++) dut_->lane_bits[index] = 0;
+  dut_->eval();
+}
+
+Bench::~Bench() {
+  dut_->final();
+#if VM_TRACE
+  if (trace_) {
+    trace_->close();
+    delete trace_;
+  }
+#endif
+}
+
+void Bench::dump() {
+#if VM_TRACE
+  if (settings.trace.empty()) return;
+  if (!trace_ && now_ >= ps_t(settings.trace_from_us * 1e6)) {
+    Verilated::traceEverOn(true);
+    trace_ = new VerilatedFstC;
+    dut_->trace(trace_, 99);
+    trace_->open(settings.trace.c_str());
+    log_at(now_, "tracing to %s", settings.trace.c_str());
+  }
+  if (trace_) trace_->dump(uint64_t(now_));
+#endif
+}
+
+void Bench::at(ps_t time, std::function<void()> action) { actions_.insert({time, std::move(action)}); }
+
+void Bench::run_actions() {
+  if (in_action_) return;
+  while (!actions_.empty() && actions_.begin()->first <= now_) {
+    auto action = actions_.begin()->second;
+    actions_.erase(actions_.begin());
+    in_action_ = true;
+    action();
+    in_action_ = false;
+  }
+}
+
+void Bench::step() {
+  if (now_ > ps_t(settings.limit_us * 1e6))
+    throw std::runtime_error(format("simulation limit of %.0f us reached", settings.limit_us));
+
+  ps_t time = INT64_MAX;
+  for (Clock &clock : clocks_) time = std::min(time, clock.next);
+  now_ = time;
+  context_->time(uint64_t(time));
+
+  // Sample outputs for the rising clocks, then apply every edge at this time
+  Clock *rising[8];
+  int rising_count = 0;
+  bool changed = false;
+  for (Clock &clock : clocks_) {
+    if (clock.next != time) continue;
+    bool rise = !clock.level;
+    if (rise && !clock.running) {
+      clock.edge += 2;
+      clock.next = clock.time_of(clock.edge);
+      continue;
+    }
+    if (rise) {
+      sample_before_edge(clock);
+      rising[rising_count++] = &clock;
+    }
+    clock.level = rise;
+    *clock.pin = rise;
+    clock.edge++;
+    clock.next = clock.time_of(clock.edge);
+    changed = true;
+  }
+  if (!changed) return;
+  dut_->eval();
+  dump();
+
+  // Drive the inputs that change after a rising edge
+  for (int i = 0; i < rising_count; i++) {
+    drive_after_edge(*rising[i]);
+    rising[i]->cycles++;
+  }
+  if (rising_count) {
+    dut_->eval();
+    now_++;
+    dump();
+    now_--;
+  }
+  handle_commands();
+  handle_datagrams();
+}
+
+void Bench::sample_before_edge(Clock &clock) {
+  if (clock.id == WORD_LEFT || clock.id == WORD_RIGHT) {
+    int first = clock.id == WORD_LEFT ? 0 : 16;
+    for (int index = first; index < first + 16; index++) {
+      DelayCell &cell = cells[index];
+      int loadn = (dut_->delay_loadn >> index) & 1;
+      int move = (dut_->delay_move >> index) & 1;
+      int direction = (dut_->delay_direction >> index) & 1;
+      if (!loadn) cell.tap = 0;
+      else if (move && !cell.last_move) cell.tap = std::clamp(cell.tap + (direction ? -1 : 1), 0, 127);
+      cell.last_move = move;
+      cell.cflag = (!direction && cell.tap == 127) || (direction && cell.tap == 0);
+    }
+  } else if (clock.id == OUT) {
+    if (observing_) decoder.clock(clock.cycles, dut_->cmd_out_bits, now_);
+
+    // Restart an edge clock on request
+    int requests[2] = {dut_->restart_left, dut_->restart_right};
+    for (int side = 0; side < 2; side++) {
+      if (observing_ && requests[side] && !restart_seen_[side] && !restart_busy_[side]) {
+        std::string domain = side ? "right" : "left";
+        std::string clock_name = side ? "word_clk_right" : "word_clk_left";
+        restart_busy_[side] = true;
+        log_at(now_, "edge clock restart requested on the %s side", domain.c_str());
+        set_lock(domain, false);
+        stop_clock(clock_name, true);
+        at(now_ + 200000, [this, clock_name] { stop_clock(clock_name, false); });
+        at(now_ + 1000000, [this, side, domain] {
+          set_lock(domain, true);
+          restart_busy_[side] = false;
+        });
+      }
+      restart_seen_[side] = requests[side];
+    }
+  } else if (clock.id == SYS && observing_) {
+    phy.sample(dut_->rgmii_txd_rise, dut_->rgmii_txd_fall, dut_->rgmii_tx_ctl_rise, dut_->rgmii_tx_ctl_fall,
+               now_);
+  }
+}
+
+void Bench::drive_after_edge(Clock &clock) {
+  if (clock.id == WORD_LEFT) sample_lanes(0, now_);
+  else if (clock.id == WORD_RIGHT) sample_lanes(16, now_);
+  else if (clock.id == RX) {
+    uint8_t rise, fall, ctl_rise, ctl_fall;
+    phy.drive(rise, fall, ctl_rise, ctl_fall);
+    dut_->rgmii_rxd_rise = rise;
+    dut_->rgmii_rxd_fall = fall;
+    dut_->rgmii_rx_ctl_rise = ctl_rise;
+    dut_->rgmii_rx_ctl_fall = ctl_fall;
+  }
+}
+
+void Bench::sample_lanes(int first, ps_t edge) {
+  // Four samples per word cycle through each lane's delay line, earliest in bit 0
+  uint32_t cflags = dut_->delay_cflag;
+  for (int index = first; index < first + 16; index++) {
+    DelayCell &cell = cells[index];
+    int bits = 0;
+    for (int k = 0; k < 4; k++) {
+      ps_t sample = edge - REFERENCE_PS + k * BIT_PS - cell.tap * 25;
+      bits |= lanes[index].value_at(sample, rng) << k;
+    }
+    dut_->lane_bits[index] = bits;
+    cflags = (cflags & ~(1u << index)) | (uint32_t(cell.cflag) << index);
+  }
+  dut_->delay_cflag = cflags;
+}
+
+void Bench::handle_commands() {
+  while (commands_seen_ < decoder.commands.size()) {
+    const Command &command = decoder.commands[commands_seen_++];
+    int64_t bit = 4 * command.execution_cycle;
+    ps_t board_time = out_clock_->time_of(2 * command.execution_cycle);
+    if (command.opcode == 1) {
+      global_syncs++;
+      time_zero.push_back(board_time);
+      for (FrontEnd &front_end : front_ends) front_end.global_sync(bit, command.value);
+      log_at(now_, "global sync, value %u, executes at %.3f us", command.value, board_time / 1e6);
+
+      // Place bench restarts on the new time base
+      for (const std::string &line : settings.bench_events) {
+        std::istringstream fields(line);
+        std::string kind;
+        long long sector = 0, bin = 0, offset = 0;
+        fields >> kind >> sector >> bin >> offset;
+        if (kind != "fe_restart" || sector < 0 || sector > 15) continue;
+        FrontEnd &front_end = front_ends[sector];
+        const Epoch &epoch = front_end.epochs.back();
+        int64_t restart_bit = front_end.bit_of_bin(epoch, bin);
+        front_end.restart(restart_bit, bin + offset);
+        log_at(now_, "sector %lld front end will restart at bin %lld with its time %lld bins off", sector, bin,
+               offset);
+      }
+    } else if (command.opcode == 2) {
+      addressed_syncs++;
+      front_ends[command.sector].addressed_sync(bit, command.value);
+      log_at(now_, "addressed sync to sector %d, value %u, executes at %.3f us", command.sector, command.value,
+             board_time / 1e6);
+    } else {
+      decoder.errors.push_back(format("unknown command opcode %d", command.opcode));
+    }
+  }
+}
+
+void Bench::handle_datagrams() {
+  while (datagrams_seen_ < phy.datagrams.size()) {
+    const ListDatagram &datagram = phy.datagrams[datagrams_seen_++];
+    if (datagram.frame != next_frame) {
+      if (datagram.frame == 0 && allow_frame_restart) {
+        log_at(now_, "list-mode frame numbers restart at 0 after a sys_clk reset");
+        stream.resync();
+      } else {
+        duplicate_frames++;
+        stream.errors.push_back(format("%.3f us: list-mode frame %u, expected %u", datagram.at / 1e6,
+                                       datagram.frame, next_frame));
+      }
+    }
+    allow_frame_restart = false;
+    next_frame = datagram.frame + 1;
+    for (uint64_t word : datagram.words) stream.add(word, datagram.at);
+  }
+}
+
+void Bench::run_until(ps_t time) {
+  while (now_ < time) {
+    run_actions();
+    step();
+  }
+}
+
+void Bench::run_for(double microseconds) { run_until(now_ + ps_t(microseconds * 1e6)); }
+
+bool Bench::wait_for(const std::function<bool()> &done, double timeout_us) {
+  ps_t deadline = now_ + ps_t(timeout_us * 1e6);
+  while (!done()) {
+    if (now_ >= deadline) return false;
+    run_actions();
+    step();
+  }
+  return true;
+}
+
+Clock *find_clock(std::vector<Clock> &clocks, const std::string &name) {
+  for (Clock &clock : clocks)
+    if (name == clock.name) return &clock;
+  throw std::runtime_error("no clock " + name);
+}
+
+void Bench::stop_clock(const std::string &name, bool stopped) { find_clock(clocks_, name)->running = !stopped; }
+
+void Bench::set_lock(const std::string &domain, bool locked) {
+  if (domain == "left") dut_->locked_left = locked;
+  else if (domain == "right") dut_->locked_right = locked;
+  else if (domain == "engine") dut_->locked_engine = locked;
+  else if (domain == "sys") dut_->locked_sys = locked;
+  else if (domain == "reset") dut_->rst_n_async = locked;
+  else throw std::runtime_error("no lock " + domain);
+}
+
+void Bench::power_up() {
+  at(now_ + 1000000, [this] {
+    for (const char *domain : {"left", "right", "engine", "sys"}) set_lock(domain, true);
+  });
+  at(now_ + 1500000, [this] {
+    set_lock("reset", true);
+    observing_ = true;
+    log_at(now_, "locks asserted, reset released");
+  });
+}
+
+Reply Bench::send_raw(uint16_t sequence, uint16_t boot, int operation, uint16_t address, uint32_t data,
+                      double timeout_us) {
+  Reply reply;
+  size_t first = phy.answers.size();
+  phy.send_udp(phy.host_port, 5000, register_request(sequence, boot, operation, address, data));
+  const RegisterAnswer *found = nullptr;
+  wait_for(
+      [&] {
+        for (size_t i = first; i < phy.answers.size(); i++)
+          if (phy.answers[i].sequence == sequence) {
+            found = &phy.answers[i];
+            return true;
+          }
+        return false;
+      },
+      timeout_us);
+  if (!found) return reply;
+  reply.answer = *found;
+  reply.status = found->status;
+  reply.data = found->data;
+  reply.boot = found->boot;
+  if (found->address != address)
+    phy.errors.push_back(format("answer to sequence %u carries address 0x%04x, request had 0x%04x", sequence,
+                                found->address, address));
+  return reply;
+}
+
+Reply Bench::access(int operation, uint16_t address, uint32_t data, bool retry_busy, double timeout_us,
+                    int max_tries) {
+  Reply reply;
+  uint16_t sequence = next_sequence();
+  int tries = 0, busy = 0, stale = 0;
+  while (tries < max_tries) {
+    tries++;
+    reply = send_raw(sequence, boot_, operation, address, data, timeout_us);
+    reply.tries = tries;
+    if (reply.status == NO_ANSWER) {
+      log_at(now_, "no answer to %s of 0x%04x (sequence %u), try %d of %d", operation == 1 ? "read" : "write",
+             address, sequence, tries, max_tries);
+      continue;
+    }
+    if (reply.status == STALE_BOOT && stale++ < 3) {
+      log_at(now_, "boot number is %u, was %u", reply.boot, boot_);
+      boot_ = reply.boot;
+      sequence = next_sequence();
+      tries--;
+      continue;
+    }
+    boot_ = reply.boot;
+    if (reply.status == BUSY && retry_busy && busy++ < 100) {
+      tries--;
+      run_for(5);
+      continue;
+    }
+    return reply;
+  }
+  return reply;
+}
+
+uint32_t Bench::read(uint16_t address, bool *ok) {
+  Reply reply = access(1, address, 0);
+  bool good = reply.status == OK;
+  if (ok) *ok = good;
+  if (!good) {
+    log_at(now_, "read of 0x%04x answered %s", address, status_name(reply.status));
+    return 0xFFFFFFFF;
+  }
+  return reply.data;
+}
+
+bool Bench::write(uint16_t address, uint32_t data, int expect) {
+  Reply reply = access(2, address, data);
+  if (reply.status != expect) {
+    log_at(now_, "write of 0x%08x to 0x%04x answered %s, expected %s", data, address, status_name(reply.status),
+           status_name(expect));
+    return false;
+  }
+  return true;
+}

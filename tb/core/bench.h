@@ -1,0 +1,175 @@
+// Top-level testbench
+#pragma once
+#include <chrono>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "checker.h"
+#include "common.h"
+#include "phy.h"
+#include "sector.h"
+
+class Vcoinc_core;
+class VerilatedContext;
+class VerilatedFstC;
+
+struct Settings {
+  std::string test = "case";
+  std::string case_folder;
+  uint64_t seed = 1;
+  int symbol_offset = -1;
+  ps_t lane_delay_ps = -1;
+  double drift_ppm = 0;
+  double drift_limit_ps = 300;
+  double rx_ppm = 0;
+  double train_us = 115;
+  double drain_us = 30;
+  double limit_us = 4000;
+  int64_t end_bin = 0;
+  int64_t traffic_start_bin = 16500;
+  int64_t traffic_end_bin = 0;
+  bool expect_no_pairs = false;
+  int hammer_sector = -1;
+  std::string script;
+  std::string trace;
+  double trace_from_us = 0;
+  double watch_us = 0;
+  bool random_init = true;
+  std::vector<std::string> bench_events;
+};
+
+enum ClockId { WORD_LEFT, WORD_RIGHT, ENGINE, SYS, OUT, RX };
+
+struct Clock {
+  ClockId id;
+  const char *name;
+  unsigned char *pin;
+  double half_period;
+  ps_t phase;
+  int64_t edge = 0;
+  ps_t next = 0;
+  bool level = false;
+  bool running = true;
+  int64_t cycles = 0;
+
+  ps_t time_of(int64_t index) const { return phase + ps_t(index * half_period + 0.5); }
+};
+
+struct DelayCell {
+  int tap = 0;
+  int last_move = 0;
+  int cflag = 0;
+};
+
+enum Status { OK = 0, BUSY = 1, STALE_BOOT = 2, BAD_ADDRESS = 3, BAD_VALUE = 4, BAD_REQUEST = 5, NO_ANSWER = -1 };
+const char *status_name(int status);
+
+struct Reply {
+  int status = NO_ANSWER;
+  uint32_t data = 0;
+  uint16_t boot = 0;
+  int tries = 0;
+  RegisterAnswer answer;
+};
+
+class Bench {
+ public:
+  explicit Bench(const Settings &settings);
+  ~Bench();
+
+  // Simulation
+  ps_t now() const { return now_; }
+  void step();
+  void run_for(double microseconds);
+  void run_until(ps_t time);
+  bool wait_for(const std::function<bool()> &done, double timeout_us);
+  void at(ps_t time, std::function<void()> action);
+
+  // Clocks, locks and resets
+  void power_up();
+  void set_lock(const std::string &domain, bool locked);
+  void stop_clock(const std::string &name, bool stopped);
+
+  // Register protocol
+  Reply access(int operation, uint16_t address, uint32_t data, bool retry_busy = true, double timeout_us = 40,
+               int max_tries = 4);
+  uint32_t read(uint16_t address, bool *ok = nullptr);
+  bool write(uint16_t address, uint32_t data, int expect = OK);
+  Reply send_raw(uint16_t sequence, uint16_t boot, int operation, uint16_t address, uint32_t data,
+                 double timeout_us = 40);
+  uint16_t next_sequence() { return ++sequence_; }
+  uint16_t boot() const { return boot_; }
+
+  // Test steps shared by the sequences
+  bool bring_up();
+  void wait_training();
+  bool configure_case(bool list_enable = true);
+  bool start_run(int64_t *sync_count = nullptr);
+  void load_setup();
+  void load_expected();
+  ps_t zero() const { return time_zero.empty() ? now_ : time_zero.back(); }
+  ps_t bin_time(int64_t bin) const { return zero() + bin * 5000; }
+  ps_t case_end() const;
+  void schedule_case_events();
+  void feed_checks_until(ps_t end);
+  void compare_run(const ListStream::Run &run, bool subset, const std::string &label);
+  void read_counters();
+  void final_checks();
+  void dump_lanes();
+  void watch_joined(double interval_us);
+  int finish();
+
+  Settings settings;
+  Tally tally;
+  Rng rng;
+  Phy phy;
+  CommandDecoder decoder;
+  ListStream stream;
+  CaseLanes lanes_files;
+  CaseData expected;
+  bool expected_loaded = false;
+  std::vector<FrontEnd> front_ends;
+  std::vector<Lane> lanes;
+  std::vector<DelayCell> cells;
+  std::vector<ps_t> time_zero;
+  int64_t global_syncs = 0;
+  int64_t addressed_syncs = 0;
+  uint32_t next_frame = 0;
+  int sys_resets = 0;
+  int64_t duplicate_frames = 0;
+  bool allow_frame_restart = false;
+
+ private:
+  void sample_before_edge(Clock &clock);
+  void drive_after_edge(Clock &clock);
+  void sample_lanes(int first, ps_t edge);
+  void handle_commands();
+  void handle_datagrams();
+  void run_actions();
+  void dump();
+
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vcoinc_core> dut_;
+  VerilatedFstC *trace_ = nullptr;
+  std::vector<Clock> clocks_;
+  Clock *out_clock_ = nullptr;
+  ps_t now_ = 0;
+  std::chrono::steady_clock::time_point started_ = std::chrono::steady_clock::now();
+  uint16_t sequence_ = 0;
+  uint16_t boot_ = 0;
+  std::multimap<ps_t, std::function<void()>> actions_;
+  bool in_action_ = false;
+  bool observing_ = false;
+  uint32_t last_joined_ = 0xFFFFFFFF;
+  size_t commands_seen_ = 0;
+  size_t datagrams_seen_ = 0;
+  size_t answers_seen_ = 0;
+  int restart_seen_[2] = {0, 0};
+  bool restart_busy_[2] = {false, false};
+};
+
+// Named test sequences
+int run_test(Bench &bench);

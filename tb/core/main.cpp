@@ -1,0 +1,111 @@
+// Testbench entry point
+#include <cstring>
+#include <stdexcept>
+
+#include "bench.h"
+#include "verilated.h"
+
+namespace {
+
+void usage() {
+  printf(
+      "usage: coinc_tb [options]\n"
+      "  --test NAME            case, script, replay, restart_run, domain_resets, rejoin\n"
+      "  --case DIR             case folder holding p0 .. p8\n"
+      "  --script FILE          register script for --test script\n"
+      "  --seed N               bench random seed\n"
+      "  --symbol-offset N      front-end symbol offset (even), random (one for all) or mixed\n"
+      "  --lane-delay PS        cable delay, or random\n"
+      "  --drift-ppm X          lane phase drift rate\n"
+      "  --drift-limit-ps X     lane phase drift amplitude\n"
+      "  --rx-ppm X             PHY oscillator offset\n"
+      "  --train-us X           time given to lane training\n"
+      "  --drain-us X           time after the last expected slice\n"
+      "  --limit-us X           simulated time limit\n"
+      "  --end-bin N            last bin of the case files\n"
+      "  --traffic N M          first and last bin of the case traffic\n"
+      "  --expect-no-pairs      the case expects no pairs\n"
+      "  --hammer-sector N      write correction words of sector N during traffic\n"
+      "  --event LINE           bench event: lane_down LANE BIN BIN, fe_restart SECTOR BIN OFFSET,\n"
+      "                         lane_error LANE SYMBOL\n"
+      "  --no-random-init       start from zero instead of random state\n"
+      "  --trace FILE           FST waveform (build with TRACE=1)\n"
+      "  --watch-joined-us X    log SECTOR_JOINED changes, polled every X us\n"
+      "  --trace-from-us X      start of the waveform\n");
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+  Settings settings;
+  for (int i = 1; i < argc; i++) {
+    std::string option = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) throw std::runtime_error("missing value for " + option);
+      return argv[++i];
+    };
+    try {
+      if (option == "--test") settings.test = value();
+      else if (option == "--case") settings.case_folder = value();
+      else if (option == "--script") settings.script = value();
+      else if (option == "--seed") settings.seed = std::stoull(value());
+      else if (option == "--symbol-offset") {
+        std::string text = value();
+        settings.symbol_offset = text == "random" ? -1 : text == "mixed" ? -2 : std::stoi(text);
+        if (settings.symbol_offset > 8 || (settings.symbol_offset >= 0 && settings.symbol_offset % 2))
+          throw std::runtime_error("symbol offset must be even, 0 to 8");
+      } else if (option == "--lane-delay") {
+        std::string text = value();
+        settings.lane_delay_ps = text == "random" ? -1 : std::stoll(text);
+      } else if (option == "--drift-ppm") settings.drift_ppm = std::stod(value());
+      else if (option == "--drift-limit-ps") settings.drift_limit_ps = std::stod(value());
+      else if (option == "--rx-ppm") settings.rx_ppm = std::stod(value());
+      else if (option == "--train-us") settings.train_us = std::stod(value());
+      else if (option == "--drain-us") settings.drain_us = std::stod(value());
+      else if (option == "--limit-us") settings.limit_us = std::stod(value());
+      else if (option == "--end-bin") settings.end_bin = std::stoll(value());
+      else if (option == "--traffic") {
+        settings.traffic_start_bin = std::stoll(value());
+        settings.traffic_end_bin = std::stoll(value());
+      } else if (option == "--expect-no-pairs") settings.expect_no_pairs = true;
+      else if (option == "--hammer-sector") settings.hammer_sector = std::stoi(value());
+      else if (option == "--event") settings.bench_events.push_back(value());
+      else if (option == "--no-random-init") settings.random_init = false;
+      else if (option == "--trace") settings.trace = value();
+      else if (option == "--watch-joined-us") settings.watch_us = std::stod(value());
+      else if (option == "--trace-from-us") settings.trace_from_us = std::stod(value());
+      else if (option == "--help") {
+        usage();
+        return 0;
+      } else if (option.rfind("+verilator", 0) == 0) {
+        continue;
+      } else {
+        throw std::runtime_error("unknown option " + option);
+      }
+    } catch (const std::exception &error) {
+      fprintf(stderr, "coinc_tb: %s\n", error.what());
+      usage();
+      return 2;
+    }
+  }
+  if (settings.traffic_end_bin == 0) settings.traffic_end_bin = settings.end_bin;
+
+  int result = 1;
+  try {
+    Bench bench(settings);
+    printf("test %s, case %s, seed %llu\n", settings.test.c_str(),
+           settings.case_folder.empty() ? "none" : settings.case_folder.c_str(), (unsigned long long)settings.seed);
+    try {
+      result = run_test(bench);
+    } catch (const std::exception &error) {
+      log_at(bench.now(), "stopped: %s", error.what());
+      bench.tally.fail(error.what());
+      bench.final_checks();
+      result = bench.finish();
+    }
+  } catch (const std::exception &error) {
+    printf("FAIL %s\n0 passed, 1 failed\n", error.what());
+    result = 1;
+  }
+  return result;
+}

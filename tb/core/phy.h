@@ -1,0 +1,63 @@
+// RGMII PHY model
+#pragma once
+#include <deque>
+#include <string>
+#include <vector>
+
+#include "common.h"
+
+struct RegisterAnswer {
+  uint16_t sequence = 0;
+  uint16_t boot = 0;
+  int status = 0;
+  uint16_t address = 0;
+  uint32_t data = 0;
+  ps_t at = 0;
+  std::vector<uint8_t> payload;
+};
+
+struct ListDatagram {
+  uint32_t frame = 0;
+  std::vector<uint64_t> words;
+  ps_t at = 0;
+};
+
+class Phy {
+ public:
+  uint8_t host_mac[6] = {0x02, 0x00, 0x00, 0x00, 0x00, 0x02};
+  uint8_t board_mac[6] = {0x02, 0x00, 0x00, 0x00, 0x00, 0x01};
+  uint32_t host_ip = 0xC0A80101;
+  uint32_t board_ip = 0xC0A8010A;
+  uint16_t host_port = 6000;
+  uint16_t list_port = 5002;
+
+  // Towards the board
+  void send_udp(uint16_t source_port, uint16_t destination_port, const std::vector<uint8_t> &payload,
+                bool bad_fcs = false);
+  void send_arp_request();
+  void send_frame(std::vector<uint8_t> frame, bool bad_fcs = false);
+  void drive(uint8_t &rxd_rise, uint8_t &rxd_fall, uint8_t &ctl_rise, uint8_t &ctl_fall);
+  bool busy() const { return !line_.empty(); }
+  void flush_line() { line_.clear(); }
+
+  // From the board
+  void sample(int txd_rise, int txd_fall, int ctl_rise, int ctl_fall, ps_t now);
+  void decode_frame(const std::vector<uint8_t> &bytes, ps_t now);
+
+  std::vector<RegisterAnswer> answers;
+  std::vector<ListDatagram> datagrams;
+  std::vector<std::string> errors;
+  int arp_replies = 0;
+  int frames_received = 0;
+  int frames_sent = 0;
+
+ private:
+  std::deque<int> line_;
+  std::vector<uint8_t> frame_;
+  bool in_frame_ = false;
+  bool frame_error_ = false;
+};
+
+// Build a 16-byte register request
+std::vector<uint8_t> register_request(uint16_t sequence, uint16_t boot, int operation, uint16_t address,
+                                      uint32_t data, uint16_t magic = 0x5247);

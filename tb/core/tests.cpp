@@ -1,0 +1,474 @@
+// Test sequences
+#include <fstream>
+#include <sstream>
+
+#include "bench.h"
+
+namespace {
+
+// Count the time marks that must have arrived by slice_now
+int64_t marks_due(int64_t slice_now) { return slice_now < 30 ? 0 : (slice_now - 30) / 1024 + 1; }
+
+void check_marks(Bench &bench, const ListStream::Run &run, bool drops_allowed) {
+  bool ok = false;
+  uint32_t slice_now = bench.read(0x0015, &ok);
+  int64_t low = marks_due(int64_t(slice_now) - 250), high = marks_due(slice_now);
+  int64_t got = int64_t(run.marks.size());
+  bench.tally.check(ok && got >= low && got <= high,
+                    format("%lld time marks received, %lld to %lld due by slice %u", (long long)got,
+                           (long long)low, (long long)high, slice_now));
+
+  // Status words after each mark
+  std::vector<std::string> wrong;
+  for (size_t i = 0; i < run.status.size(); i++) {
+    const std::vector<uint32_t> &status = run.status[i];
+    if (status.size() != 6) {
+      wrong.push_back(format("mark %lld has %zu status words", (long long)run.marks[i], status.size()));
+      continue;
+    }
+    if ((status[0] && !drops_allowed) || status[1] || status[3])
+      wrong.push_back(format("mark %lld: pair FIFO drops %u, late singles %u, seed drops %u",
+                             (long long)run.marks[i], status[0], status[1], status[3]));
+  }
+  std::string text;
+  for (size_t i = 0; i < wrong.size() && i < 5; i++) text += "\n    " + wrong[i];
+  bench.tally.check(wrong.empty(), "status words follow every time mark with zero drops" + text);
+}
+
+int test_case(Bench &bench) {
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) {
+    bench.final_checks();
+    return bench.finish();
+  }
+  bench.load_expected();
+  bench.schedule_case_events();
+  if (bench.settings.watch_us > 0) bench.watch_joined(bench.settings.watch_us);
+  log_at(bench.now(), "playing the case until %.1f us", bench.case_end() / 1e6);
+  bench.feed_checks_until(bench.case_end());
+
+  bench.read_counters();
+  bool ok = false;
+  uint32_t joined = bench.read(0x0014, &ok);
+  bench.tally.check(ok && joined == 0xFFFF, format("every sector joined at the end (SECTOR_JOINED 0x%04x)", joined));
+  if (joined != 0xFFFF) bench.dump_lanes();
+  bench.tally.check(bench.stream.runs.size() == 1,
+                    format("list-mode stream holds one run (%zu)", bench.stream.runs.size()));
+  if (!bench.stream.runs.empty()) {
+    bench.compare_run(bench.stream.runs.back(), false, "run");
+    check_marks(bench, bench.stream.runs.back(), false);
+  } else {
+    bench.tally.fail("no time mark or pair received, nothing compared");
+  }
+  bench.final_checks();
+  return bench.finish();
+}
+
+// Register script: W ADDRESS DATA STATUS, R ADDRESS DATA, START, STOP
+int test_script(Bench &bench) {
+  std::ifstream in(bench.settings.script);
+  if (!in) {
+    bench.tally.fail("cannot read script " + bench.settings.script);
+    return bench.finish();
+  }
+  if (!bench.bring_up()) return bench.finish();
+  bench.wait_training();
+
+  std::string line;
+  int number = 0;
+  while (std::getline(in, line)) {
+    number++;
+    std::istringstream fields(line);
+    std::string kind;
+    if (!(fields >> kind) || kind[0] == '#') continue;
+    std::string address_text, data_text, status_text;
+    if (kind == "W" && fields >> address_text >> data_text >> status_text) {
+      uint16_t address = uint16_t(std::stoul(address_text, nullptr, 16));
+      uint32_t data = uint32_t(std::stoul(data_text, nullptr, 16));
+      Reply reply = bench.access(2, address, data);
+      bench.tally.check(status_name(reply.status) == status_text,
+                        format("write 0x%08x to 0x%04x answered %s, expected %s", data, address,
+                               status_name(reply.status), status_text.c_str()));
+    } else if (kind == "R" && fields >> address_text >> data_text) {
+      uint16_t address = uint16_t(std::stoul(address_text, nullptr, 16));
+      uint32_t data = uint32_t(std::stoul(data_text, nullptr, 16));
+      bool ok = false;
+      uint32_t value = bench.read(address, &ok);
+      bench.tally.check(ok && value == data,
+                        format("read of 0x%04x gives 0x%08x, expected 0x%08x", address, value, data));
+    } else if (kind == "START") {
+      bench.start_run();
+    } else if (kind == "STOP") {
+      bench.tally.check(bench.write(0x0010, 2), "RUN_CONTROL stop answered OK");
+    } else {
+      bench.tally.fail(format("%s:%d: cannot parse '%s'", bench.settings.script.c_str(), number, line.c_str()));
+    }
+  }
+  bench.final_checks();
+  return bench.finish();
+}
+
+int test_replay(Bench &bench) {
+  if (!bench.bring_up()) return bench.finish();
+  bench.wait_training();
+  bool ok = false;
+  uint32_t boot = bench.read(0x0001, &ok);
+  bench.tally.check(ok && boot == bench.boot(), format("BOOT_NUMBER %u matches the answers' boot number", boot));
+
+  // Repeated run start with one sequence number
+  uint16_t sequence = bench.next_sequence();
+  int64_t syncs = bench.global_syncs;
+  Reply first = bench.send_raw(sequence, bench.boot(), 2, 0x0010, 1);
+  bench.run_for(40);
+  bench.tally.check(first.status == OK && bench.global_syncs == syncs + 1,
+                    format("run start answered %s and sent %lld global syncs", status_name(first.status),
+                           (long long)(bench.global_syncs - syncs)));
+  Reply again = bench.send_raw(sequence, bench.boot(), 2, 0x0010, 1);
+  bench.run_for(40);
+  bench.tally.check(again.status == OK && again.answer.payload == first.answer.payload,
+                    format("repeated request answered from the cache (%s)", status_name(again.status)));
+  bench.tally.check(bench.global_syncs == syncs + 1,
+                    format("repeated run start not executed again (%lld global syncs)",
+                           (long long)(bench.global_syncs - syncs)));
+
+  // Same sequence number with other content is a new request
+  Reply stop = bench.send_raw(sequence, bench.boot(), 2, 0x0010, 2);
+  bench.run_for(10);
+  uint32_t state = bench.read(0x0011, &ok);
+  bench.tally.check(stop.status == OK && ok && state == 0,
+                    format("stop with a reused sequence number executed (%s, RUN_STATE %u)",
+                           status_name(stop.status), state));
+
+  // Stale boot numbers are refused
+  uint32_t window = bench.read(0x0020, &ok);
+  for (uint16_t stale : {uint16_t(bench.boot() - 1), uint16_t(bench.boot() + 5)}) {
+    uint16_t number = bench.next_sequence();
+    Reply refused = bench.send_raw(number, stale, 2, 0x0020, 17);
+    bench.tally.check(refused.status == STALE_BOOT && refused.boot == bench.boot(),
+                      format("write with boot %u answered %s carrying boot %u", stale, status_name(refused.status),
+                             refused.boot));
+    uint32_t after = bench.read(0x0020, &ok);
+    bench.tally.check(ok && after == window, format("PROMPT_WINDOW unchanged by it (%u)", after));
+
+    // A refused request is not cached, so its retry executes
+    Reply retry = bench.send_raw(number, bench.boot(), 2, 0x0020, window);
+    bench.tally.check(retry.status == OK, format("retry with the right boot answered %s", status_name(retry.status)));
+  }
+
+  // A sys_clk reset changes the boot number and empties the cache
+  uint16_t old_boot = bench.boot();
+  bench.set_lock("sys", false);
+  bench.run_for(3);
+  bench.set_lock("sys", true);
+  bench.allow_frame_restart = true;
+  bench.run_for(5);
+  Reply after_reset = bench.send_raw(sequence, old_boot, 2, 0x0010, 1, 60);
+  bench.run_for(40);
+  bench.tally.check(after_reset.status == STALE_BOOT && after_reset.boot == uint16_t(old_boot + 1),
+                    format("old request after a sys_clk reset answered %s with boot %u (was %u)",
+                           status_name(after_reset.status), after_reset.boot, old_boot));
+  bench.tally.check(bench.global_syncs == syncs + 1, "old run start not executed after the reset");
+  boot = bench.read(0x0001, &ok);
+  bench.tally.check(ok && boot == uint16_t(old_boot + 1), format("BOOT_NUMBER is now %u", boot));
+  bench.final_checks();
+  return bench.finish();
+}
+
+int test_restart_run(Bench &bench) {
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) return bench.finish();
+  bench.load_expected();
+  int64_t middle = (bench.settings.traffic_start_bin + bench.settings.traffic_end_bin) / 2;
+
+  // Stop in mid-traffic and start again
+  bench.run_until(bench.bin_time(middle));
+  log_at(bench.now(), "stopping the run in mid-traffic");
+  bench.tally.check(bench.write(0x0010, 2), "RUN_CONTROL stop answered OK");
+  bool idle = bench.wait_for([&] { return bench.read(0x0011) == 0; }, 40);
+  bench.tally.check(idle, "RUN_STATE returns to idle");
+  bench.run_for(10);
+  if (!bench.start_run()) return bench.finish();
+
+  // Start again while running
+  bench.run_until(bench.bin_time(middle));
+  int64_t syncs = bench.global_syncs;
+  Reply reply = bench.access(2, 0x0010, 1);
+  bench.tally.check(reply.status == OK || reply.status == BAD_VALUE,
+                    format("start while running answered %s", status_name(reply.status)));
+  if (reply.status == OK) {
+    bool synced = bench.wait_for([&] { return bench.global_syncs > syncs; }, 60);
+    log_at(bench.now(), "start while running %s", synced ? "restarted the run" : "sent no global sync");
+  }
+  bench.run_until(bench.case_end());
+
+  bench.read_counters();
+  bench.tally.check(int64_t(bench.stream.runs.size()) == bench.global_syncs,
+                    format("list-mode stream holds %zu runs for %lld global syncs", bench.stream.runs.size(),
+                           (long long)bench.global_syncs));
+  for (size_t i = 0; i < bench.stream.runs.size(); i++) {
+    bool last = i + 1 == bench.stream.runs.size();
+    bench.compare_run(bench.stream.runs[i], !last, format("run %zu", i + 1));
+  }
+  if (!bench.stream.runs.empty()) check_marks(bench, bench.stream.runs.back(), false);
+  bench.final_checks();
+  return bench.finish();
+}
+
+// Queue requests back to back and collect their answers
+std::vector<int> burst(Bench &bench, int count, int operation, uint16_t address, uint32_t data, uint16_t boot) {
+  std::vector<uint16_t> sequences;
+  size_t first = bench.phy.answers.size();
+  for (int i = 0; i < count; i++) {
+    sequences.push_back(bench.next_sequence());
+    bench.phy.send_udp(bench.phy.host_port, 5000,
+                       register_request(sequences.back(), boot, operation, address, data));
+  }
+  bench.wait_for([&] { return !bench.phy.busy(); }, 100);
+  bench.run_for(30);
+  std::vector<int> statuses;
+  for (uint16_t sequence : sequences) {
+    int status = NO_ANSWER;
+    for (size_t i = first; i < bench.phy.answers.size(); i++)
+      if (bench.phy.answers[i].sequence == sequence) status = bench.phy.answers[i].status;
+    statuses.push_back(status);
+  }
+  return statuses;
+}
+
+bool all_in(const std::vector<int> &statuses, std::initializer_list<int> allowed, std::string &text) {
+  bool ok = true;
+  for (int status : statuses) {
+    text += std::string(" ") + status_name(status);
+    bool found = false;
+    for (int other : allowed) found |= other == status;
+    ok &= found;
+  }
+  return ok;
+}
+
+int test_domain_resets(Bench &bench) {
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) return bench.finish();
+  bench.load_expected();
+
+  // Keep the latencies learned at mark 1
+  bench.run_until(bench.bin_time(MARK_BINS) + 10000000);
+  std::vector<uint32_t> latency(32);
+  bool ok = true;
+  for (int lane = 0; lane < 32 && ok; lane++) latency[lane] = bench.read(0x0040 + lane, &ok);
+  int valid = 0;
+  for (uint32_t value : latency) valid += value >> 31;
+  bench.tally.check(ok && valid == 32, format("%d of 32 lane latencies valid after mark 1", valid));
+  bench.run_until(bench.bin_time(bench.settings.traffic_start_bin) + 2000000);
+
+  // rx alone, by SOFT_RESET
+  log_at(bench.now(), "rx reset");
+  std::string text;
+  bench.tally.check(bench.write(0x0003, 1 << 4), "SOFT_RESET of rx answered OK");
+  std::vector<int> statuses = burst(bench, 6, 1, 0x0000, 0, bench.boot());
+  bench.tally.check(all_in(statuses, {OK, NO_ANSWER}, text), "requests across the rx reset answered OK or lost:" + text);
+  bench.tally.check(bench.read(0x0000) == 0x43505231, "BOARD_ID readable after the rx reset");
+
+  // out alone: addressed syncs must be refused until the next global sync
+  log_at(bench.now(), "out reset");
+  int64_t addressed = bench.addressed_syncs;
+  bench.tally.check(bench.write(0x0003, 1 << 3), "SOFT_RESET of out answered OK");
+  text.clear();
+  statuses = burst(bench, 6, 2, 0x0012, 15, bench.boot());
+  bench.tally.check(all_in(statuses, {BUSY, BAD_VALUE}, text), "SECTOR_SYNC across the out reset refused:" + text);
+  bench.tally.check(bench.addressed_syncs == addressed, "no addressed sync sent after the out reset");
+
+  // Each word side alone, by its lock
+  for (int side = 0; side < 2; side++) {
+    std::string domain = side ? "right" : "left";
+    std::string clock = side ? "word_clk_right" : "word_clk_left";
+    uint16_t probe = uint16_t(0x0040 + 16 * side);
+    log_at(bench.now(), "%s reset", domain.c_str());
+    bench.set_lock(domain, false);
+    bench.run_for(0.5);
+    bench.stop_clock(clock, true);
+    Reply during = bench.access(1, probe, 0, false, 60, 1);
+    bench.tally.check(during.status == BUSY,
+                      format("LANE_LATENCY of the %s side answered %s without its clock", domain.c_str(),
+                             status_name(during.status)));
+    bench.stop_clock(clock, false);
+    bench.at(bench.now() + 2000000, [&bench, domain] { bench.set_lock(domain, true); });
+    text.clear();
+    statuses = burst(bench, 8, 1, probe, 0, bench.boot());
+    bench.tally.check(all_in(statuses, {BUSY, OK}, text),
+                      "reads across the " + domain + " reset answered BUSY or OK:" + text);
+    uint32_t joined = bench.read(0x0014);
+    bench.tally.check(((joined >> (8 * side)) & 0xFF) == 0,
+                      format("%s sectors masked after the reset (SECTOR_JOINED 0x%04x)", domain.c_str(), joined));
+
+    // Give the latencies back so that the side can rejoin without a global sync
+    int written = 0;
+    for (int lane = 16 * side; lane < 16 * side + 16; lane++) written += bench.write(0x0040 + lane, latency[lane]);
+    bench.tally.check(written == 16, format("%d lane latencies written back on the %s side", written, domain.c_str()));
+  }
+
+  // Both sides rejoin at the first mark after training
+  int64_t trained_bin = (bench.now() + 110000000 - bench.zero()) / 5000;
+  int64_t mark = trained_bin / MARK_BINS + 1;
+  bench.run_until(bench.bin_time(mark * MARK_BINS) + 10000000);
+  uint32_t joined = bench.read(0x0014);
+  bench.tally.check(joined == 0xFFFF, format("every sector joined again by mark %lld (SECTOR_JOINED 0x%04x)",
+                                             (long long)mark, joined));
+  if (joined != 0xFFFF) bench.dump_lanes();
+
+  // sys alone, by its lock: the boot number changes and frames restart at 0
+  log_at(bench.now(), "sys reset");
+  uint16_t old_boot = bench.boot();
+  bench.set_lock("sys", false);
+  bench.allow_frame_restart = true;
+  bench.stream.resync();
+  bench.at(bench.now() + 3000000, [&bench] { bench.set_lock("sys", true); });
+  text.clear();
+  statuses = burst(bench, 8, 1, 0x0000, 0, old_boot);
+  bench.tally.check(all_in(statuses, {STALE_BOOT, NO_ANSWER}, text),
+                    "old-boot requests across the sys reset refused or lost:" + text);
+  uint32_t boot = bench.read(0x0001);
+  bench.tally.check(boot == uint16_t(old_boot + 1), format("boot number %u after the sys reset (was %u)", boot, old_boot));
+
+  // engine alone, by its lock: the run stops and the counters clear
+  log_at(bench.now(), "engine reset");
+  bench.set_lock("engine", false);
+  bench.run_for(0.5);
+  bench.stop_clock("engine_clk", true);
+  Reply during = bench.access(1, 0x0011, 0, false, 60, 1);
+  bench.tally.check(during.status == BUSY,
+                    format("RUN_STATE answered %s without the engine clock", status_name(during.status)));
+  bench.stop_clock("engine_clk", false);
+  bench.at(bench.now() + 2000000, [&bench] { bench.set_lock("engine", true); });
+  text.clear();
+  statuses = burst(bench, 8, 1, 0x0011, 0, bench.boot());
+  bench.tally.check(all_in(statuses, {BUSY, OK}, text), "reads across the engine reset answered BUSY or OK:" + text);
+  bool read_ok = false;
+  uint32_t state = bench.read(0x0011, &read_ok);
+  bench.tally.check(read_ok && state == 0, format("RUN_STATE idle after the engine reset (%u)", state));
+  uint32_t prompt = bench.read(0x00A0, &read_ok);
+  bench.tally.check(read_ok && prompt == 0, format("PAIRS_PROMPT cleared by the engine reset (%u)", prompt));
+  bench.run_for(bench.settings.drain_us);
+
+  // Whatever came out must be part of the expected result, once
+  if (bench.stream.runs.empty()) bench.tally.fail("no list-mode run received");
+  for (size_t i = 0; i < bench.stream.runs.size(); i++)
+    bench.compare_run(bench.stream.runs[i], true, format("run %zu", i + 1));
+  bench.tally.check(bench.duplicate_frames == 0,
+                    format("no repeated or skipped list-mode frame (%lld)", (long long)bench.duplicate_frames));
+  bench.final_checks();
+  return bench.finish();
+}
+
+int test_rejoin(Bench &bench) {
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) return bench.finish();
+  bench.load_expected();
+  bench.schedule_case_events();
+
+  // Events to follow: sector, start, return
+  struct Watch {
+    std::string what;
+    int sector;
+    ps_t start, back;
+    bool masked = false;
+    ps_t joined = -1;
+  };
+  std::vector<Watch> watches;
+  std::vector<int> restarted;
+  for (const std::string &line : bench.settings.bench_events) {
+    std::istringstream fields(line);
+    std::string kind;
+    long long a = 0, b = 0, c = 0;
+    fields >> kind >> a >> b >> c;
+    if (kind == "lane_down")
+      watches.push_back({line, int(a / 2), bench.bin_time(b), bench.bin_time(c)});
+    else if (kind == "fe_restart") {
+      watches.push_back({line, int(a), bench.bin_time(b), bench.bin_time(b)});
+      restarted.push_back(int(a));
+    }
+  }
+  bench.tally.check(!watches.empty(), format("%zu link events to follow", watches.size()));
+  ps_t first = INT64_MAX, last = 0;
+  for (Watch &watch : watches) {
+    first = std::min(first, watch.start);
+    last = std::max(last, watch.back);
+  }
+  bench.run_until(std::min(bench.case_end(), first - 5000000));
+
+  // Poll SECTOR_JOINED until every sector is back or 1 ms has passed
+  ps_t deadline = last + 1000000000;
+  size_t done = 0;
+  uint32_t last_joined = 0xFFFFFFFF;
+  while (bench.now() < deadline && done < watches.size()) {
+    bool ok = false;
+    uint32_t joined = bench.read(0x0014, &ok);
+    if (ok && joined != last_joined) log_at(bench.now(), "SECTOR_JOINED 0x%04x", joined);
+    last_joined = joined;
+    done = 0;
+    for (Watch &watch : watches) {
+      bool in = ok && ((joined >> watch.sector) & 1);
+      if (bench.now() >= watch.start && !in) watch.masked = true;
+      if (watch.masked && in && watch.joined < 0 && bench.now() >= watch.back) {
+        watch.joined = bench.now();
+        log_at(bench.now(), "sector %d joined again, %.1f us after '%s'", watch.sector,
+               (watch.joined - watch.back) / 1e6, watch.what.c_str());
+      }
+      done += watch.joined >= 0;
+    }
+    bench.run_for(2);
+  }
+  for (Watch &watch : watches) {
+    bench.tally.check(watch.masked, format("sector %d masked after '%s'", watch.sector, watch.what.c_str()));
+    bench.tally.check(watch.joined >= 0 && watch.joined - watch.back <= 1000000000,
+                      format("sector %d joined again within 1 ms of '%s' (%s)", watch.sector, watch.what.c_str(),
+                             watch.joined < 0 ? "never"
+                                              : format("%.1f us", (watch.joined - watch.back) / 1e6).c_str()));
+  }
+
+  bench.read_counters();
+
+  // Addressed syncs go to the restarted front ends only
+  std::vector<std::string> wrong;
+  for (const Command &command : bench.decoder.commands) {
+    if (command.opcode != 2) continue;
+    bool expected = false;
+    for (int sector : restarted) expected |= sector == command.sector;
+    if (!expected) wrong.push_back(format("addressed sync to sector %d", command.sector));
+  }
+  std::string text;
+  for (const std::string &line : wrong) text += "\n    " + line;
+  bench.tally.check(wrong.empty() && bench.addressed_syncs >= int64_t(restarted.size()),
+                    format("%lld addressed syncs, all to restarted sectors", (long long)bench.addressed_syncs) + text);
+
+  if (!bench.stream.runs.empty()) bench.compare_run(bench.stream.runs.back(), false, "run");
+  else bench.tally.fail("no list-mode run received");
+  bench.final_checks();
+  return bench.finish();
+}
+
+}  // namespace
+
+int run_test(Bench &bench) {
+  const std::string &test = bench.settings.test;
+  if (test == "case") return test_case(bench);
+  if (test == "script") return test_script(bench);
+  if (test == "replay") return test_replay(bench);
+  if (test == "restart_run") return test_restart_run(bench);
+  if (test == "domain_resets") return test_domain_resets(bench);
+  if (test == "rejoin") return test_rejoin(bench);
+  bench.tally.fail("unknown test " + test);
+  return bench.finish();
+}

@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner"""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "tb"
+MODEL = ROOT / "model"
+BUILD = ROOT / "build" / "tb"
+
+sys.path.insert(0, str(MODEL))
+
+# Tests that are more than one case file
+GROUPS = {
+    "policies": ["policies_best", "policies_reject"],
+    "r3": ["r3"],
+    "r6": ["r6_registers", "r6_full_window"],
+}
+CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6"]
+LONG_SET = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin"]
+
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+def log(message):
+    print(f"run_case: {message}", flush=True)
+
+
+def build_binary(core):
+    log(f"building the {core} testbench")
+    result = subprocess.run(["make", "-s", "-C", str(ROOT / "tb" / "core"), f"CORE={core}", f"BUILD={BUILD}"])
+    binary = BUILD / f"coinc_tb_{core}"
+    if result.returncode != 0 or not binary.exists():
+        raise RuntimeError(f"testbench build for the {core} core failed")
+    return binary
+
+
+def load_case(name):
+    path = CASES / f"{name}.json"
+    if not path.exists():
+        raise RuntimeError(f"no case file {path}")
+    return path, json.loads(path.read_text())
+
+
+def model_stamp(path):
+    digest = hashlib.sha256(path.read_bytes())
+    for source in sorted((MODEL / "coinc_model").glob("*.py")):
+        digest.update(source.read_bytes())
+    return digest.hexdigest()
+
+
+def build_case(name):
+    path, _ = load_case(name)
+    folder = BUILD / "cases" / name
+    stamp = folder / "stamp"
+    wanted = model_stamp(path)
+    if stamp.exists() and stamp.read_text() == wanted:
+        log(f"case {name} is up to date")
+        return folder
+
+    # Let the model write every phase folder
+    log(f"writing case {name} with the model")
+    began = time.time()
+    environment = dict(os.environ, PYTHONPATH=str(MODEL))
+    result = subprocess.run([sys.executable, "-m", "coinc_model.cases", str(path), str(folder)], env=environment)
+    if result.returncode != 0:
+        raise RuntimeError(f"the model could not write case {name}")
+    stamp.write_text(wanted)
+    log(f"case {name} written in {time.time() - began:.1f} s")
+    return folder
+
+
+def bench_flags(case, bench):
+    flags = ["--end-bin", str(case["end_bin"]),
+             "--traffic", str(case["traffic_start_bin"]), str(case["traffic_end_bin"])]
+    flags += ["--seed", str(bench.get("lane_delay_seed", case.get("seed", 1)))]
+    delay = bench.get("lane_delay_ps", "random")
+    flags += ["--lane-delay", str(delay)]
+    flags += ["--symbol-offset", str(bench.get("symbol_offset", "random"))]
+    flags += ["--drift-ppm", str(bench.get("drift_ppm", 0))]
+    flags += ["--rx-ppm", str(bench.get("rx_clk_ppm", 0))]
+    for key, option in (("drift_limit_ps", "--drift-limit-ps"), ("train_us", "--train-us"),
+                        ("drain_us", "--drain-us"), ("limit_us", "--limit-us"),
+                        ("hammer_sector", "--hammer-sector")):
+        if key in bench:
+            flags += [option, str(bench[key])]
+    for event in bench.get("events", []):
+        flags += ["--event", event]
+    if bench.get("expect_no_pairs"):
+        flags.append("--expect-no-pairs")
+    flags += ["--test", bench.get("test", "case")]
+    return flags
+
+
+EXTRA_FLAGS = []
+
+
+def run_binary(binary, flags, label):
+    flags = flags + EXTRA_FLAGS
+    log(f"{label}: {binary.name} {' '.join(flags)}")
+    began = time.time()
+    process = subprocess.Popen([str(binary)] + flags, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    summary = None
+    for line in process.stdout:
+        print(line, end="", flush=True)
+        match = SUMMARY.match(line.strip())
+        if match:
+            summary = (int(match.group(1)), int(match.group(2)))
+    code = process.wait()
+    wall = time.time() - began
+    if summary is None:
+        log(f"{label}: no summary line (exit code {code})")
+        summary = (0, 1)
+    ok = code == 0 and summary[1] == 0 and summary[0] > 0
+    log(f"{label}: {'passed' if ok else 'FAILED'}, {summary[0]} checks passed, {summary[1]} failed, "
+        f"{wall:.1f} s wall")
+    return ok, wall
+
+
+def register_script(folder):
+    """Out-of-range writes must be refused and leave the old value"""
+    from coinc_model.engine import Config
+
+    fields = {0x0020: "prompt_window", 0x0021: "delayed_offset", 0x0026: "policy"}
+    trials = {
+        0x0020: [32, 0, 64, 65, 100, 0xFFFFFFFF],
+        0x0021: [4, 160, 3, 161, 0, 1000],
+        0x0026: [1, 2, 0, 3, 7],
+    }
+    current = {0x0020: 64, 0x0021: 40, 0x0023: 127 << 8, 0x0026: 0}
+    lines = ["# writes answered from the model's Config.validate"]
+    for address, values in trials.items():
+        for value in values:
+            try:
+                Config(**{fields[address]: value}).validate()
+                status = "OK"
+                current[address] = value
+            except ValueError:
+                status = "BAD_VALUE"
+            lines.append(f"W {address:04X} {value:08X} {status}")
+            lines.append(f"R {address:04X} {current[address]:08X}")
+
+    # Energy sum: low in bits 6:0, high in bits 14:8
+    for low, high in ((10, 100), (0, 127), (50, 50), (51, 50), (0, 128), (128, 127), (127, 0)):
+        value = (low & 0x7F) | (high & 0x7F) << 8 if low < 128 and high < 128 else low | high << 8
+        try:
+            Config(energy_sum_low=low, energy_sum_high=high).validate()
+            status = "OK"
+            current[0x0023] = value
+        except ValueError:
+            status = "BAD_VALUE"
+        if low >= 128 or high >= 128:
+            continue
+        lines.append(f"W 0023 {value:08X} {status}")
+        lines.append(f"R 0023 {current[0x0023]:08X}")
+
+    # Configuration is refused while running
+    lines.append("START")
+    lines.append("W 0020 00000010 BAD_VALUE")
+    lines.append(f"R 0020 {current[0x0020]:08X}")
+    lines.append("W 0026 00000001 BAD_VALUE")
+    lines.append(f"R 0026 {current[0x0026]:08X}")
+    lines.append("STOP")
+    folder.mkdir(parents=True, exist_ok=True)
+    script = folder / "r6_registers.txt"
+    script.write_text("\n".join(lines) + "\n")
+    return script
+
+
+def run_named(binary, name):
+    """Run one test by name and return a list of (label, ok, wall)"""
+    if name == "r6_registers":
+        script = register_script(BUILD / "scripts")
+        return [(name,) + run_binary(binary, ["--test", "script", "--script", str(script), "--train-us", "5"], name)]
+    if name == "replay":
+        return [(name,) + run_binary(binary, ["--test", "replay", "--train-us", "5"], name)]
+    if name == "r3":
+        # One stimulus and one expected file under two phase and drift settings
+        results = []
+        folder = build_case("r3_phase_a")
+        for setting in ("r3_phase_a", "r3_phase_b"):
+            _, case = load_case(setting)
+            flags = ["--case", str(folder)] + bench_flags(case, case.get("bench", {}))
+            results.append((f"r3 {setting}",) + run_binary(binary, flags, f"r3 {setting}"))
+        return results
+    folder = build_case(name)
+    _, case = load_case(name)
+    flags = ["--case", str(folder)] + bench_flags(case, case.get("bench", {}))
+    return [(name,) + run_binary(binary, flags, name)]
+
+
+def expand(names):
+    expanded = []
+    for name in names:
+        if name == "ci":
+            expanded += expand(CI_SET)
+        elif name == "long":
+            expanded += expand(LONG_SET)
+        else:
+            expanded += GROUPS.get(name, [name])
+    return expanded
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Run top-level testbench cases against the core")
+    parser.add_argument("tests", nargs="+", help="case names, groups (policies, r3, r6), ci or long")
+    parser.add_argument("--core", default="real", choices=("real", "stub"))
+    parser.add_argument("--no-build", action="store_true", help="use the testbench binary as it is")
+    parser.add_argument("--zero-init", action="store_true",
+                        help="start the design from zero instead of random state (skips the reset check)")
+    args = parser.parse_args(argv)
+    if args.zero_init:
+        EXTRA_FLAGS.append("--no-random-init")
+
+    results = []
+    try:
+        binary = BUILD / f"coinc_tb_{args.core}" if args.no_build else build_binary(args.core)
+        for name in expand(args.tests):
+            try:
+                results += run_named(binary, name)
+            except RuntimeError as error:
+                log(f"{name}: {error}")
+                results.append((name, False, 0.0))
+    except RuntimeError as error:
+        log(str(error))
+        results.append(("build", False, 0.0))
+
+    log("results:")
+    for label, ok, wall in results:
+        log(f"  {label:28s} {'pass' if ok else 'FAIL'} {wall:8.1f} s")
+    passed = sum(1 for _, ok, _ in results if ok)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed", flush=True)
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

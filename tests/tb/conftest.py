@@ -1,0 +1,5 @@
+"""Top-level testbench markers"""
+
+
+def pytest_configure(config):
+    config.addinivalue_line("markers", "long: top-level sequences that take minutes, outside the CI set")

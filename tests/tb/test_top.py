@@ -1,0 +1,79 @@
+"""Top-level testbench against the model"""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tb"))
+sys.path.insert(0, str(ROOT / "model"))
+
+import run_case  # noqa: E402
+from coinc_model import code8b10b, crc, secded  # noqa: E402
+
+CI_TESTS = ["smoke", "peak_short", "policies_best", "policies_reject", "delayed", "r3", "r6_registers",
+            "r6_full_window"]
+LONG_TESTS = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin"]
+
+
+@pytest.fixture(scope="session")
+def selftest():
+    print("building the harness self-test", flush=True)
+    subprocess.run(["make", "-s", "-C", str(ROOT / "tb" / "core"), f"BUILD={run_case.BUILD}",
+                    str(run_case.BUILD / "coinc_selftest")], check=True)
+    return run_case.BUILD / "coinc_selftest"
+
+
+@pytest.fixture(scope="session")
+def binary():
+    return run_case.build_binary("real")
+
+
+def test_harness_selftest(selftest):
+    result = subprocess.run([str(selftest), str(run_case.BUILD / "selftest_case")], capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 0
+    assert result.stdout.strip().splitlines()[-1].endswith(" 0 failed")
+
+
+def test_harness_codes_match_model(selftest):
+    lines = subprocess.run([str(selftest), "--tables"], capture_output=True, text=True, check=True).stdout.split("\n")
+    compared = 0
+    for line in lines:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "8b10b":
+            symbol, rd, code, after = map(int, fields[1:])
+            assert code8b10b.encode(symbol & 0xFF, bool(symbol & 0x100), rd) == (code, after), line
+        elif fields[0] == "secded56":
+            data, word = map(int, fields[1:])
+            assert secded.encode(data, 56, 8) == word, line
+        elif fields[0] == "crc":
+            data, crc8, crc16 = map(int, fields[1:])
+            message = data.to_bytes(7, "little")[:6]
+            assert (crc.crc8(message), crc.crc16(message)) == (crc8, crc16), line
+        compared += 1
+    print(f"{compared} encodings agree with the model")
+    assert compared > 600
+
+
+def run(binary, name):
+    results = run_case.run_named(binary, name)
+    failed = [label for label, ok, _ in results if not ok]
+    for label, ok, wall in results:
+        print(f"{label}: {'pass' if ok else 'FAIL'} in {wall:.1f} s")
+    assert results and not failed, f"failed: {', '.join(failed)}"
+
+
+@pytest.mark.parametrize("name", CI_TESTS)
+def test_ci(binary, name):
+    run(binary, name)
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("name", LONG_TESTS)
+def test_long(binary, name):
+    run(binary, name)
