@@ -198,7 +198,9 @@ has a latency ``L`` in bits and a valid flag.
 * If ``L`` is not valid, a well-formed mark sets ``L = arrival - D - 2 * M *
   MARK_BINS`` and passes, provided calibration is enabled for the lane, the
   mark arrives at least 2 us (800 bits) after the latest sync to its sector was
-  executed, and the result lies in 0 to 4,095. Otherwise it fails.
+  executed, and the result lies in -1,024 to 3,071. Otherwise it fails. The
+  range is not centred on zero because the time-zero pulse can reach the side
+  later than a short cable returns the first bits.
 * If ``L`` is valid, the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must
   be -1, 0 or +1 bit, or the mark fails.
 
@@ -349,7 +351,7 @@ Cycle  Operation            Cycle  Operation
 0      booking 0 read       5      sweep 1 read
 1      sweep 0 read         6      booking 1 write
 2      booking 0 write      7      sweep 1 write
-3      sweep 0 write        8      host test access
+3      sweep 0 write        8      unused
 4      booking 1 read
 =====  ===================  =====  ===================
 
@@ -571,7 +573,10 @@ Status    Name            Meaning
 ========  ==============  ===============================================
 
 The answer carries the current boot number. The boot number starts at 1 after
-configuration and increments at every reset of the ``sys_clk`` domain. The
+configuration and increments at every reset of the ``sys_clk`` domain,
+including the one caused by the board reset pin. No reset returns it to 1,
+because a request retried across a reset with the old number would then be
+executed twice. The
 board keeps the sequence number and answer of the last executed request. A
 request with that sequence number and the same content is answered from this
 cache and not executed again. BUSY and STALE_BOOT answers are not cached, so a
@@ -609,8 +614,8 @@ Address        Name                 Access  Domain   Content
 0x0026         MULTIPLES_POLICY     RW      engine   0 to 2, default 0
 0x0030         CORRECTION_ADDRESS   RW      engine   bits 12:9 sector, 8:0 crystal
 0x0031         CORRECTION_DATA      RW      engine   correction word at that address
-0x0040-0x005F  LANE_LATENCY         RW      left or  lane ``L``: bits 15:0 latency,
-                                            right    bit 31 valid
+0x0040-0x005F  LANE_LATENCY         RW      left or  lane ``L``: bits 15:0 latency
+                                            right    (two's complement), bit 31 valid
 0x0060-0x006F  SINGLES_ACCEPTED     R       engine   per sector
 0x0070-0x007F  LATE_SINGLES         R       engine   per sector
 0x0080-0x008F  OVERFLOW_DROPS       R       engine   per sector
@@ -669,8 +674,8 @@ it is in reset.
 =============  ===============================================================
 Domain         Effect of a reset of this domain alone
 =============  ===============================================================
-engine         run state to idle, seeds, booking queues, pair FIFO write side
-               and the sector FIFOs (both sides) are emptied, counters cleared.
+engine         run state to idle, seeds, booking queues, the pair FIFO and the
+               sector FIFOs (both sides of each) are emptied, counters cleared.
                Bin stores and correction tables keep their content. Register
                accesses to the engine are answered BUSY until it is out of reset.
 word side      lanes of that side return to TRAIN, their ``L`` become invalid
