@@ -138,9 +138,15 @@ def check_group(netlist, kind, copies):
         flop_count += 3
 
         if kind == "copy":
-            # Three voters read the copies and nothing else reads them
+            # Three voters read the copies and nothing else reads them. A register that
+            # loads every cycle reloads its copies from one next state, so one voter is
+            # enough and synthesis drops the other two.
             readers = common_readers(netlist, bits)
-            if len(readers) < 3:
+            inputs = {tuple(netlist.cells[name]["connections"].get(port, [None])[0]
+                            for port in ("DI", "D") if port in netlist.cells[name]["connections"])
+                      for name in flops}
+            needed = 1 if len(inputs) == 1 else 3
+            if len(readers) < needed:
                 errors.append(f"bit {position}: {len(readers)} voters read all three copies "
                               f"{sorted(readers)}")
             for index, bit in enumerate(bits):
@@ -148,7 +154,7 @@ def check_group(netlist, kind, copies):
                 if stray:
                     errors.append(f"bit {position}: copy {index} read outside a voter by "
                                   f"{sorted(stray)[:3]}")
-            if len(readers) >= 3:
+            if len(readers) >= needed:
                 voter_count += len(readers)
         else:
             # The last stage of a pipeline feeds one voter

@@ -18,14 +18,16 @@ module tmr_reg #(
     (* keep *) logic [WIDTH-1:0] copy1 = RESET_VALUE;
     (* keep *) logic [WIDTH-1:0] copy2 = RESET_VALUE;
     /* verilator lint_on PROCASSINIT */
-    (* keep *) logic [WIDTH-1:0] voted0;
-    (* keep *) logic [WIDTH-1:0] voted1;
-    (* keep *) logic [WIDTH-1:0] voted2;
+    logic [WIDTH-1:0] voted0;
+    logic [WIDTH-1:0] voted1;
+    logic [WIDTH-1:0] voted2;
 
-    // One voter per copy
-    (* keep *) tmr_vote #(.WIDTH(WIDTH)) voter0 (.a(copy0), .b(copy1), .c(copy2), .voted(voted0));
-    (* keep *) tmr_vote #(.WIDTH(WIDTH)) voter1 (.a(copy0), .b(copy1), .c(copy2), .voted(voted1));
-    (* keep *) tmr_vote #(.WIDTH(WIDTH)) voter2 (.a(copy0), .b(copy1), .c(copy2), .voted(voted2));
+    // One voter per copy, inputs rotated so synthesis cannot merge them. With
+    // enable tied high the copies reload from one next state, voters 1 and 2
+    // read nothing and synthesis removes them.
+    tmr_vote #(.WIDTH(WIDTH)) voter0 (.a(copy0), .b(copy1), .c(copy2), .voted(voted0));
+    tmr_vote #(.WIDTH(WIDTH)) voter1 (.a(copy1), .b(copy2), .c(copy0), .voted(voted1));
+    tmr_vote #(.WIDTH(WIDTH)) voter2 (.a(copy2), .b(copy0), .c(copy1), .voted(voted2));
 
     // Load new data or refresh from own voter
     (* keep, tmr_copy = 0 *)

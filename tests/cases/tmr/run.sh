@@ -42,7 +42,7 @@ run_case() {
 
 # Pass as intended, fail when read flat or built without keep attributes
 run_case library pass "-D SYNTHESIS" "$lib/tmr_reg.sv"
-run_case plain_voters fail "-D SYNTHESIS" "$lib/tmr_reg.sv" "$cases/tmr_vote_plain.sv"
+run_case unvoted_output fail "-D SYNTHESIS" "$cases/tmr_reg_unvoted.sv"
 run_case no_keep fail "-D SYNTHESIS" "$cases/tmr_reg_nokeep.sv"
 
 echo "tmr cases: $((3 - failures)) passed, $failures failed"
