@@ -12,6 +12,9 @@ foreach file {
     lappend sources [file join $root $file]
 }
 
-read_slang --best-effort-hierarchy {*}$sources --top matcher_ooc
+set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+# Read flat like the whole image, voters as kept LUT4 cells
+read_slang -D SYNTHESIS -v $cells -v [file join $root flow lut4_blackbox.v] {*}$sources --top matcher_ooc
 synth_ecp5 -nowidelut -top matcher_ooc -json $::env(OOC_BUILD)/matcher.json
 tee -o $::env(OOC_BUILD)/matcher.stat stat

@@ -8,6 +8,9 @@ set package [file join $root rtl lib secded_pkg.sv]
 set lib [concat [list $package] [lsearch -all -inline -not -exact [lsort $lib] $package]]
 set net [lsort [glob [file join $root rtl net *.sv]]]
 
-read_slang --best-effort-hierarchy {*}$lib {*}$net --top net_top
+set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+# Read flat like the whole image, voters as kept LUT4 cells
+read_slang -D SYNTHESIS -v $cells -v [file join $root flow lut4_blackbox.v] {*}$lib {*}$net --top net_top
 synth_ecp5 -nowidelut -top net_top -json $::env(OOC_BUILD)/net_top.json
 tee -o $::env(OOC_BUILD)/net_top.stat stat

@@ -26,7 +26,24 @@ module counter_bank #(
     logic [INDEX_BITS:0]   clear_left;
     logic                  visiting;
 
-    assign visiting = !read_request;
+    // Host read slot. A read of the word being written back in the same
+    // cycle returns undefined data from the block RAM, so such a read waits
+    // one cycle. The next write-back goes to another counter.
+    logic                  write_enable;
+    logic [ADDR_BITS-1:0]  write_address;
+    logic                  host_read, host_waiting, collides;
+    logic [INDEX_BITS-1:0] host_index, waiting_index;
+
+    assign host_index = host_waiting ? waiting_index : read_index;
+    assign collides   = write_enable && write_address == ADDR_BITS'(host_index);
+    assign host_read  = (read_request || host_waiting) && !collides;
+    assign visiting   = !host_read;
+
+    tmr_reg #(.WIDTH(1 + INDEX_BITS)) host_wait_reg (
+        .clk, .reset, .enable(1'b1),
+        .d({(read_request || host_waiting) && collides, host_index}),
+        .q({host_waiting, waiting_index})
+    );
 
     tmr_reg #(.WIDTH(INDEX_BITS)) visit_reg (
         .clk, .reset, .enable(1'b1),
@@ -67,7 +84,7 @@ module counter_bank #(
 
     tmr_reg #(.WIDTH(3 + INDEX_BITS + PENDING_BITS)) stage1_reg (
         .clk, .reset, .enable(1'b1),
-        .d({visiting, read_request, clear_left != '0, visit, taken}),
+        .d({visiting, host_read, clear_left != '0, visit, taken}),
         .q({read1_visit, read1_host, read1_clear, read1_index, read1_taken})
     );
 
@@ -87,15 +104,13 @@ module counter_bank #(
     logic [55:0] read_word;
     logic [47:0] decoded;
     logic        corrected, uncorrectable;
-    logic        write_enable;
     logic [31:0] write_value;
-    logic [ADDR_BITS-1:0] write_address;
 
     sdp_ram #(.WIDTH(56), .ADDR_BITS(ADDR_BITS)) counter_memory (
         .wr_clk(clk), .wr_enable(write_enable), .wr_address(write_address),
         .wr_data(secded_pkg::secded48_encode({16'd0, write_value})),
         .rd_clk(clk), .rd_enable(1'b1),
-        .rd_address(ADDR_BITS'(read_request ? read_index : visit)), .rd_data(read_word)
+        .rd_address(ADDR_BITS'(visiting ? visit : host_index)), .rd_data(read_word)
     );
 
     // Register the memory output ahead of the decoder

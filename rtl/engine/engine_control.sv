@@ -81,11 +81,12 @@ module engine_control
         .q({slice_now, slice_cycle, cycle_odd})
     );
 
-    tmr_reg #(.WIDTH(48), .RESET_VALUE(-48'(2 + CLOSE_SLICES))) search_reg (
-        .clk, .reset, .enable(1'b1),
-        .d(time_zero ? -48'(2 + CLOSE_SLICES) : slice_search + 48'(slice_end)),
-        .q(slice_search)
-    );
+    // The searchable slice follows R at a fixed distance. It is recomputed
+    // from the voted R every cycle, so it needs no copies of its own.
+    always_ff @(posedge clk) begin
+        if (reset) slice_search <= -48'(2 + CLOSE_SLICES);
+        else       slice_search <= slice_next - 48'(2 + CLOSE_SLICES);
+    end
 
     assign slice_start = slice_cycle == 4'd0;
 
@@ -105,11 +106,18 @@ module engine_control
 
     assign capture = reg_valid && request_state == REQUEST_IDLE;
 
-    tmr_reg #(.WIDTH(1 + 16 + 32)) request_reg (
-        .clk, .reset, .enable(capture),
-        .d({reg_write, reg_address, reg_wdata}),
-        .q({request_write, request_address, request_wdata})
-    );
+    // The request lives for a few cycles only, so it is held in plain registers
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            request_write   <= 1'b0;
+            request_address <= '0;
+            request_wdata   <= '0;
+        end else if (capture) begin
+            request_write   <= reg_write;
+            request_address <= reg_address;
+            request_wdata   <= reg_wdata;
+        end
+    end
 
     // Run state and configuration
     run_state_t  run_state, run_state_next;

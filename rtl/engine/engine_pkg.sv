@@ -31,6 +31,20 @@ package engine_pkg;
         candidate_t [3:0] candidate;
     } cluster_t;
 
+    // One candidate of a cluster on its way to a resolver
+    typedef struct packed {
+        logic        delayed;
+        logic        multiple;
+        logic        last;
+        logic [1:0]  position;
+        logic [8:0]  seed_crystal;
+        logic [2:0]  seed_doi;
+        logic [12:0] slice;
+        logic [8:0]  crystal;
+        logic [2:0]  doi;
+        logic [7:0]  dt;
+    } pair_candidate_t;
+
     typedef struct packed {
         logic [6:0]  prompt_window;
         logic [7:0]  delayed_offset;

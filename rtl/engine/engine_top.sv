@@ -52,7 +52,7 @@ module engine_top
     logic [28:0] store_slot [16][4];
 
     // Seed signals
-    logic [15:0] seed_valid;
+    logic [15:0] seed_valid, seed_lane;
     seed_t       seed [16];
     logic [15:0] buffer_drop, buffer_corrected, buffer_uncorrectable;
 
@@ -62,10 +62,10 @@ module engine_top
     logic [LANES-1:0] lane_seed_drop;
     logic [LANES-1:0] lane_read;
     logic [12:0]      lane_bin [LANES];
-    logic [LANES-1:0] cluster_valid, cluster_pop;
-    cluster_t         cluster [LANES];
+    logic [LANES-1:0] candidate_valid, candidate_pop;
+    pair_candidate_t  candidate [LANES];
     logic [1:0]       collected_valid, collected_ready;
-    cluster_t         collected;
+    pair_candidate_t  collected;
     logic [4:0]       collected_lane;
 
     // Output signals
@@ -115,9 +115,16 @@ module engine_top
             .count_ecc_uncorrectable(store_uncorrectable[s])
         );
 
+        seed_lane_tracker lane_tracker (
+            .clk, .reset, .hold,
+            .single_accept(single_valid[s] && single_ready[s]), .single_lane(single_data[s][0]),
+            .energy_reject(count_energy_reject[s]), .seed_valid(seed_valid[s]),
+            .late(count_late[s]), .seed_lane(seed_lane[s])
+        );
+
         seed_buffer #(.COUNT(COUNT)) buffer (
             .clk, .reset, .hold, .slice_search(slice_search[15:0]), .cycle_odd,
-            .seed_valid(seed_valid[s]), .seed(seed[s]),
+            .seed_valid(seed_valid[s]), .seed_lane(seed_lane[s]), .seed(seed[s]),
             .head_valid(buffer_head_valid), .head(buffer_head),
             .head_searchable(buffer_searchable), .head_stale(buffer_stale),
             .head_error(buffer_error), .head_pop(buffer_pop),
@@ -169,21 +176,21 @@ module engine_top
             .seed_drop(lane_seed_drop[3 * m +: 3]),
             .search_read(lane_read[3 * m +: 3]), .search_bin(lane_bin[3 * m +: 3]),
             .search_valid, .search_live, .search_slot,
-            .cluster_valid(cluster_valid[3 * m +: 3]), .cluster(cluster[3 * m +: 3]),
-            .cluster_pop(cluster_pop[3 * m +: 3])
+            .candidate_valid(candidate_valid[3 * m +: 3]), .candidate(candidate[3 * m +: 3]),
+            .candidate_pop(candidate_pop[3 * m +: 3])
         );
     end
 
     cluster_collector collector (
         .clk, .reset, .hold,
-        .cluster_valid, .cluster, .cluster_pop,
-        .out_valid(collected_valid), .out_cluster(collected), .out_lane(collected_lane),
+        .candidate_valid, .candidate, .candidate_pop,
+        .out_valid(collected_valid), .out_candidate(collected), .out_lane(collected_lane),
         .out_ready(collected_ready)
     );
 
     resolver #(.DELAYED(1'b0)) prompt_resolver (
         .clk, .reset, .hold, .policy(config_value.policy),
-        .in_valid(collected_valid[0]), .in_cluster(collected), .in_lane(collected_lane),
+        .in_valid(collected_valid[0]), .in_candidate(collected), .in_lane(collected_lane),
         .in_ready(collected_ready[0]),
         .word_valid(prompt_valid), .word(prompt_word), .word_ready(prompt_ready),
         .pair_emitted(prompt_pair), .cluster_rejected(cluster_rejected[0])
@@ -191,7 +198,7 @@ module engine_top
 
     resolver #(.DELAYED(1'b1)) delayed_resolver (
         .clk, .reset, .hold, .policy(config_value.policy),
-        .in_valid(collected_valid[1]), .in_cluster(collected), .in_lane(collected_lane),
+        .in_valid(collected_valid[1]), .in_candidate(collected), .in_lane(collected_lane),
         .in_ready(collected_ready[1]),
         .word_valid(delayed_valid), .word(delayed_word), .word_ready(delayed_ready),
         .pair_emitted(delayed_pair), .cluster_rejected(cluster_rejected[1])

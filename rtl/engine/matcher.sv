@@ -25,9 +25,9 @@ module matcher
     input  logic [3:0]  search_live [3],
     input  logic [28:0] search_slot [3][4],
 
-    output logic [2:0]  cluster_valid,
-    output cluster_t    cluster [3],
-    input  logic [2:0]  cluster_pop
+    output logic [2:0]      candidate_valid,
+    output pair_candidate_t candidate [3],
+    input  logic [2:0]      candidate_pop
 );
 
     for (genvar j = 0; j < 3; j++) begin : gen_lane
@@ -39,7 +39,8 @@ module matcher
             .search_read(search_read[j]), .search_bin(search_bin[j]),
             .search_valid(search_valid[j]), .search_live(search_live[j]),
             .search_slot(search_slot[j]),
-            .cluster_valid(cluster_valid[j]), .cluster(cluster[j]), .cluster_pop(cluster_pop[j])
+            .candidate_valid(candidate_valid[j]), .candidate(candidate[j]),
+            .candidate_pop(candidate_pop[j])
         );
     end
 

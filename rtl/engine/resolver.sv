@@ -11,7 +11,7 @@ module resolver
     input  logic [1:0]               policy,
 
     input  logic                     in_valid,
-    input  cluster_t                 in_cluster,
+    input  pair_candidate_t          in_candidate,
     input  logic [$clog2(LANES)-1:0] in_lane,
     output logic                     in_ready,
 
@@ -38,125 +38,84 @@ module resolver
         return sectors;
     endfunction
 
-    // Apply the policy
-    logic [3:0]  valid;
-    logic [2:0]  candidates;
-    logic [3:0]  best;
-    logic [21:0] key [4];
-    logic        ahead [4][4];
-    logic [3:0]  emit;
-    logic        multiple, reject;
+    // Order of candidates under the best policy: smallest |dt|, then
+    // smallest dt, partner crystal, partner doi and slot position
+    function automatic logic [21:0] best_key(input logic [7:0] dt, input logic [8:0] crystal,
+                                             input logic [2:0] doi, input logic [1:0] position);
+        logic [6:0] magnitude;
+        magnitude = dt[7] ? 7'(-dt) : dt[6:0];
+        return {magnitude, !dt[7], crystal, doi, position};
+    endfunction
+
+    // Candidates of one cluster arrive in a row, the last one flagged
+    pair_candidate_t       best;
+    logic [INDEX_BITS-1:0] best_lane;
+    logic                  best_valid;
+    logic                  accept, better, emit;
+    pair_candidate_t       emitted;
+    logic [INDEX_BITS-1:0] emitted_lane;
+    logic                  output_valid;
+
+    assign in_ready = !output_valid || word_ready;
+    assign accept   = in_valid && in_ready;
+    assign better   = !best_valid
+                   || best_key(in_candidate.dt, in_candidate.crystal, in_candidate.doi, in_candidate.position)
+                    < best_key(best.dt, best.crystal, best.doi, best.position);
 
     always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            logic [7:0] dt;
-            logic [6:0] magnitude;
-            dt        = in_cluster.candidate[i].dt;
-            magnitude = dt[7] ? 7'(-dt) : dt[6:0];
-            valid[i]  = in_cluster.candidate[i].valid;
-            key[i]    = {magnitude, !dt[7], in_cluster.candidate[i].crystal,
-                         in_cluster.candidate[i].doi, 2'(i)};
-        end
-
-        // Keys are unique, so one comparison serves each pair
-        for (int i = 0; i < 4; i++) begin
-            ahead[i][i] = 1'b1;
-            for (int j = i + 1; j < 4; j++) begin
-                ahead[i][j] = key[i] < key[j];
-                ahead[j][i] = !ahead[i][j];
-            end
-        end
-
-        candidates = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
-
-        for (int i = 0; i < 4; i++) begin
-            best[i] = valid[i];
-            for (int j = 0; j < 4; j++) begin
-                if (valid[j] && !ahead[i][j]) best[i] = 1'b0;
-            end
-        end
-
-        multiple = candidates >= 3'd2;
-        reject   = 1'b0;
+        emitted      = in_candidate;
+        emitted_lane = in_lane;
         case (policy)
-            2'd1: begin
-                emit     = multiple ? 4'b0000 : valid;
-                reject   = multiple;
-                multiple = 1'b0;
+            2'd1:    emit = !in_candidate.multiple;
+            2'd2: begin
+                emit = in_candidate.last;
+                if (!better) begin
+                    emitted      = best;
+                    emitted_lane = best_lane;
+                end
             end
-            2'd2:    emit = best;
-            default: emit = valid;
+            default: emit = 1'b1;
         endcase
     end
 
-    // Selected cluster, one pair out per cycle
-    cluster_t              selected;
-    logic [INDEX_BITS-1:0] selected_lane;
-    logic                  selected_multiple;
-    logic                  select_valid;
-    logic [3:0]            select_mask;
-    logic [3:0]            remaining;
-    logic [3:0]            first;
-    logic                  take;
-    logic                  accept;
-    logic                  output_valid;
-    logic                  output_free;
-
-    assign first     = select_mask & -select_mask;
-    assign take      = select_valid && select_mask != '0 && output_free;
-    assign remaining = select_mask & ~first;
-    assign in_ready  = !select_valid || select_mask == '0 || (take && remaining == '0);
-    assign accept    = in_valid && in_ready;
-
+    // Keep the best candidate so far
     always_ff @(posedge clk) begin
-        if (accept) begin
-            selected          <= in_cluster;
-            selected_lane     <= in_lane;
-            selected_multiple <= multiple;
+        if (accept && better) begin
+            best      <= in_candidate;
+            best_lane <= in_lane;
         end
     end
 
-    tmr_reg #(.WIDTH(5)) select_reg (
+    tmr_reg #(.WIDTH(1)) best_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d({accept || (select_valid && !in_ready),
-            accept ? emit : (take ? remaining : select_mask)}),
-        .q({select_valid, select_mask})
+        .d(accept ? !in_candidate.last : best_valid), .q(best_valid)
     );
 
-    assign cluster_rejected = accept && reject;
+    assign cluster_rejected = accept && policy == 2'd1 && in_candidate.multiple && in_candidate.last;
+    assign pair_emitted     = accept && emit;
 
     // Form the pair word
-    candidate_t  chosen_candidate;
-    logic [7:0]  sectors;
     logic [55:0] pair;
 
-    always_comb begin
-        chosen_candidate = selected.candidate[0];
-        for (int i = 3; i >= 0; i--) begin
-            if (first[i]) chosen_candidate = selected.candidate[i];
+    always_ff @(posedge clk) begin
+        if (pair_emitted) begin
+            pair <= {1'b0, lane_sectors(emitted_lane), emitted.seed_crystal, emitted.crystal,
+                     emitted.seed_doi, emitted.doi, emitted.dt, DELAYED, emitted.multiple,
+                     emitted.slice};
         end
     end
 
-    logic unused_flags;
-    assign unused_flags = ^{selected.delayed, chosen_candidate.valid};
-
-    assign sectors = lane_sectors(selected_lane);
-    assign pair = {1'b0, sectors, selected.crystal, chosen_candidate.crystal,
-                   selected.doi, chosen_candidate.doi, chosen_candidate.dt,
-                   DELAYED, selected_multiple, selected.slice};
-
-    assign output_free  = !output_valid || word_ready;
-    assign pair_emitted = take;
-
-    always_ff @(posedge clk) begin
-        if (take) word <= secded_pkg::secded56_encode(pair);
-    end
+    assign word = secded_pkg::secded56_encode(pair);
 
     tmr_reg #(.WIDTH(1)) output_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d(take || (output_valid && !word_ready)), .q(output_valid)
+        .d(pair_emitted || (output_valid && !word_ready)), .q(output_valid)
     );
 
     assign word_valid = output_valid;
+
+    logic unused_fields;
+    assign unused_fields = ^{best.delayed, best.last, in_candidate.delayed,
+                             emitted.delayed, emitted.last, emitted.position};
 
 endmodule

@@ -25,9 +25,9 @@ module search_lane
     input  logic [3:0]  search_live,
     input  logic [28:0] search_slot [4],
 
-    output logic        cluster_valid,
-    output cluster_t    cluster,
-    input  logic        cluster_pop
+    output logic            candidate_valid,
+    output pair_candidate_t candidate,
+    input  logic            candidate_pop
 );
 
     logic clear;
@@ -52,8 +52,8 @@ module search_lane
 
     // Pipeline and queue state
     logic       phase;
-    logic [2:0] stage_valid;
-    logic       result_full, entry_full;
+    logic [3:0] stage_valid;
+    logic       result_full, spare_full, entry_full;
 
     // Grant of the next cycle
     logic grant_next;
@@ -66,11 +66,11 @@ module search_lane
     end
 
     // Reserve room for every read whose cluster is not yet held. A lane reads
-    // at most every other cycle, which gives 4.5 reads a slice and needs only
-    // the result and output registers.
+    // at most every other cycle, and three cluster registers keep that rate
+    // with the store's three-cycle latency.
     logic room, issue, last_read;
-    assign room = 3'(result_full) + 3'(entry_full)
-                + 3'(stage_valid[1]) + 3'(stage_valid[2]) < 3'd2;
+    assign room = 3'(result_full) + 3'(spare_full) + 3'(entry_full)
+                + 3'(stage_valid[1]) + 3'(stage_valid[2]) + 3'(stage_valid[3]) < 3'd3;
 
     assign issue = head_valid && !head_error && head_searchable
                 && !(head_stale && !phase)
@@ -116,7 +116,7 @@ module search_lane
     end
 
     // Read request and context pipeline
-    context_t context_pipe [3];
+    context_t context_pipe [4];
     bounds_t  bounds;
 
     always_ff @(posedge clk) begin
@@ -124,33 +124,46 @@ module search_lane
         context_pipe[0] <= issue_context;
         context_pipe[1] <= context_pipe[0];
         context_pipe[2] <= context_pipe[1];
+        context_pipe[3] <= context_pipe[2];
     end
 
     always_ff @(posedge clk) begin
         logic [9:0] center, window;
-        center = 10'(context_pipe[1].center);
+        center = 10'(context_pipe[2].center);
         window = 10'(config_value.prompt_window);
         bounds.fine_low_lower  <= center - window;
         bounds.fine_high_lower <= center + window;
         bounds.fine_low_upper  <= center - 10'd128 - window;
         bounds.fine_high_upper <= center - 10'd128 + window;
-        bounds.energy_low      <= 8'(config_value.energy_low) - 8'(context_pipe[1].energy);
-        bounds.energy_high     <= 8'(config_value.energy_high) - 8'(context_pipe[1].energy);
+        bounds.energy_low      <= 8'(config_value.energy_low) - 8'(context_pipe[2].energy);
+        bounds.energy_high     <= 8'(config_value.energy_high) - 8'(context_pipe[2].energy);
     end
 
-    tmr_reg #(.WIDTH(3)) stage_reg (
+    tmr_reg #(.WIDTH(4)) stage_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d({stage_valid[1:0], issue}), .q(stage_valid)
+        .d({stage_valid[2:0], issue}), .q(stage_valid)
     );
 
     assign search_read = stage_valid[0];
+
+    // Register the store's answer here. The store corrects its slots after
+    // its last register and may sit across the die.
+    logic        slot_valid;
+    logic [3:0]  slot_live;
+    logic [28:0] slot [4];
+
+    always_ff @(posedge clk) begin
+        slot_valid <= search_valid && !clear;
+        slot_live  <= search_live;
+        slot       <= search_slot;
+    end
 
     // Test the returned slots
     cluster_t  found;
     logic      found_hit;
     context_t  current;
 
-    assign current = context_pipe[2];
+    assign current = context_pipe[3];
 
     always_comb begin
         found.delayed = current.delayed;
@@ -164,9 +177,9 @@ module search_lane
             logic [9:0] window_low, window_high;
             logic       in_window, in_energy, in_mask;
 
-            fine      = search_slot[i][10:4];
-            crystal   = search_slot[i][19:11];
-            energy    = search_slot[i][28:23];
+            fine      = slot[i][10:4];
+            crystal   = slot[i][19:11];
+            energy    = slot[i][28:23];
             window_low  = (i >= 2) ? bounds.fine_low_upper : bounds.fine_low_lower;
             window_high = (i >= 2) ? bounds.fine_high_upper : bounds.fine_high_lower;
 
@@ -176,39 +189,83 @@ module search_lane
                      && $signed({2'b00, energy}) <= $signed(bounds.energy_high);
             in_mask   = current.module_row[crystal[8:6]];
 
-            found.candidate[i].valid   = search_live[i] && in_window && in_energy && in_mask;
+            found.candidate[i].valid   = slot_live[i] && in_window && in_energy && in_mask;
             found.candidate[i].crystal = crystal;
-            found.candidate[i].doi     = search_slot[i][22:20];
+            found.candidate[i].doi     = slot[i][22:20];
             found.candidate[i].dt      = 8'(fine) + ((i >= 2) ? 8'd128 : 8'd0) - current.center;
         end
     end
 
-    assign found_hit = stage_valid[2] && search_valid
+    assign found_hit = stage_valid[3] && slot_valid
                     && (found.candidate[0].valid || found.candidate[1].valid
                      || found.candidate[2].valid || found.candidate[3].valid);
 
-    // Hold a hit in the result register until the output entry is free
-    cluster_t result, entry;
-    logic     advance, load;
+    // Pass a hit through the result and spare registers to the entry,
+    // which hands out its candidates one at a time
+    cluster_t   result, spare, entry;
+    logic [3:0] entry_mask;
+    logic       entry_multiple;
+    logic       to_spare, to_entry, entry_done, load;
+
+    assign entry_done = entry_full && candidate_pop && candidate.last;
+    assign to_entry   = spare_full && (!entry_full || entry_done);
+    assign to_spare   = result_full && (!spare_full || to_entry);
 
     // Load the result register whenever it is free, so its enable does not
     // wait for the slot tests
-    assign advance = result_full && (!entry_full || cluster_pop);
-    assign load    = !result_full || advance;
+    assign load = !result_full || to_spare;
 
-    always_ff @(posedge clk) begin
-        if (load)    result <= found;
-        if (advance) entry  <= result;
+    logic [3:0] spare_valid;
+    logic [3:0] first;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) spare_valid[i] = spare.candidate[i].valid;
     end
 
-    tmr_reg #(.WIDTH(2)) queue_reg (
+    assign first = entry_mask & -entry_mask;
+
+    always_ff @(posedge clk) begin
+        if (load)     result <= found;
+        if (to_spare) spare  <= result;
+        if (to_entry) begin
+            entry          <= spare;
+            entry_multiple <= spare_valid != 4'b0001 && spare_valid != 4'b0010
+                           && spare_valid != 4'b0100 && spare_valid != 4'b1000;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (to_entry)                         entry_mask <= spare_valid;
+        else if (entry_full && candidate_pop) entry_mask <= entry_mask & ~first;
+    end
+
+    tmr_reg #(.WIDTH(3)) queue_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d({found_hit || (result_full && !advance), advance || (entry_full && !cluster_pop)}),
-        .q({result_full, entry_full})
+        .d({found_hit || (result_full && !to_spare),
+            to_spare || (spare_full && !to_entry),
+            to_entry || (entry_full && !entry_done)}),
+        .q({result_full, spare_full, entry_full})
     );
 
-    assign cluster_valid = entry_full;
-    assign cluster       = entry;
+    // Present the first remaining candidate
+    always_comb begin
+        candidate.position = 2'd0;
+        for (int i = 3; i >= 0; i--) begin
+            if (first[i]) candidate.position = 2'(i);
+        end
+
+        candidate.delayed      = entry.delayed;
+        candidate.multiple     = entry_multiple;
+        candidate.last         = (entry_mask & ~first) == 4'd0;
+        candidate.seed_crystal = entry.crystal;
+        candidate.seed_doi     = entry.doi;
+        candidate.slice        = entry.slice;
+        candidate.crystal      = entry.candidate[candidate.position].crystal;
+        candidate.doi          = entry.candidate[candidate.position].doi;
+        candidate.dt           = entry.candidate[candidate.position].dt;
+    end
+
+    assign candidate_valid = entry_full;
 
     logic unused_inputs;
     assign unused_inputs = ^{cycle_odd, config_value.policy, current.energy};

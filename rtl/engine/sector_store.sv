@@ -4,7 +4,7 @@ module sector_store
     import secded_pkg::*;
     import store_ecc_pkg::*;
 #(
-    // Not used inside the store. It names the instance in netlist and placement checks.
+    // Not used inside the store
     /* verilator lint_off UNUSEDPARAM */
     parameter int SECTOR = 0,
     /* verilator lint_on UNUSEDPARAM */

@@ -1,4 +1,4 @@
-// Slot code helpers
+// Slot code functions
 
 package store_ecc_pkg;
 

@@ -1,9 +1,9 @@
 // Slot syndrome and decode lines
 
-// Synthesis does not see the clock-to-out of the block RAM, so inside a flat
-// netlist it treats these paths as short and deepens them to save area. As its
-// own cell the module keeps its minimum depth of three LUTs.
-(* keep_hierarchy *)
+// Synthesis does not see the 4.3 ns clock-to-out of the block RAM, so it treats
+// the paths behind it as short and deepens them to save area. In synthesis the
+// trees and decoders are therefore built from kept LUT4 cells, three levels
+// deep, which a flat read of the image keeps as well.
 module store_syndrome
     import secded_pkg::*;
     import store_ecc_pkg::*;
@@ -14,39 +14,72 @@ module store_syndrome
     output logic [7:0]  bad_lines
 );
 
-    // Bits of group g of check bit i: the 4g-th to 4g+3-th bit that check bit covers
-    function automatic logic [35:0] group_mask(input int check, input int group);
-        logic [35:0] covered;
-        logic [6:0]  column;
-        logic [35:0] mask;
-        int          count;
-        for (int j = 0; j < 29; j++) begin
-            column     = secded29_check(29'(1) << j);
-            covered[j] = column[check];
-        end
-        covered[35:29] = 7'(1) << check;
-        mask  = '0;
-        count = 0;
+    // Index of the n-th bit that check bit i covers at bits 6 * (16 i + n), 36 past the end
+    function automatic logic [671:0] covered_bits();
+        logic [671:0] table_bits;
+        logic [6:0]   column;
+        int           count [7];
+        table_bits = {112{6'd36}};
+        for (int i = 0; i < 7; i++) count[i] = 0;
         for (int j = 0; j < 36; j++) begin
-            if (covered[j]) begin
-                if (count / 4 == group) mask[j] = 1'b1;
-                count++;
+            column = j < 29 ? secded29_check(29'(1) << j) : 7'(1) << (j - 29);
+            for (int i = 0; i < 7; i++) begin
+                if (column[i]) begin
+                    table_bits[6 * (16 * i + count[i]) +: 6] = 6'(j);
+                    count[i]++;
+                end
             end
         end
-        return mask;
+        return table_bits;
     endfunction
 
-    // Balanced parity trees. The partial sums are kept, or the trees are folded
-    // into each other and into the decoders.
-    for (genvar i = 0; i < 7; i++) begin : gen_check
-        (* keep *) logic [3:0] partial;
-        for (genvar g = 0; g < 4; g++) begin : gen_group
-            assign partial[g] = ^(codeword & group_mask(i, g));
+    localparam logic [671:0] COVERED = covered_bits();
+
+    logic [36:0] padded;
+    logic [3:0]  partial [7];
+
+    assign padded = {1'b0, codeword};
+
+`ifdef SYNTHESIS
+    // Parity of four bits, then of four partial sums
+    for (genvar i = 0; i < 7; i++) begin : g_check
+        for (genvar g = 0; g < 4; g++) begin : g_group
+            (* keep *) LUT4 #(.INIT(16'h6996)) parity (
+                .A(padded[COVERED[6 * (16 * i + 4 * g) +: 6]]), .B(padded[COVERED[6 * (16 * i + 4 * g + 1) +: 6]]),
+                .C(padded[COVERED[6 * (16 * i + 4 * g + 2) +: 6]]), .D(padded[COVERED[6 * (16 * i + 4 * g + 3) +: 6]]),
+                .Z(partial[i][g])
+            );
         end
-        assign syndrome[i] = ^partial;
+        (* keep *) LUT4 #(.INIT(16'h6996)) sum (
+            .A(partial[i][0]), .B(partial[i][1]), .C(partial[i][2]), .D(partial[i][3]), .Z(syndrome[i])
+        );
+    end
+
+    // One LUT per line
+    for (genvar x = 0; x < 16; x++) begin : g_low
+        (* keep *) LUT4 #(.INIT(16'(1) << x)) line (
+            .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(syndrome[3]), .Z(lines[x])
+        );
+    end
+    for (genvar h = 0; h < 8; h++) begin : g_high
+        (* keep *) LUT4 #(.INIT(16'(1) << h)) line (
+            .A(syndrome[4]), .B(syndrome[5]), .C(syndrome[6]), .D(1'b0), .Z(lines[16 + h])
+        );
+        (* keep *) LUT4 #(.INIT(UNCORRECTABLE[16 * h +: 16])) bad (
+            .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(syndrome[3]), .Z(bad_lines[h])
+        );
+    end
+`else
+    for (genvar i = 0; i < 7; i++) begin : g_check
+        for (genvar g = 0; g < 4; g++) begin : g_group
+            assign partial[i][g] = padded[COVERED[6 * (16 * i + 4 * g) +: 6]] ^ padded[COVERED[6 * (16 * i + 4 * g + 1) +: 6]]
+                                 ^ padded[COVERED[6 * (16 * i + 4 * g + 2) +: 6]] ^ padded[COVERED[6 * (16 * i + 4 * g + 3) +: 6]];
+        end
+        assign syndrome[i] = ^partial[i];
     end
 
     assign lines     = syndrome_lines(syndrome);
     assign bad_lines = syndrome_bad_lines(syndrome[3:0]);
+`endif
 
 endmodule

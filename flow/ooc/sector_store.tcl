@@ -1,0 +1,20 @@
+# Out-of-context synthesis of one sector store
+
+yosys -import
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set sources {}
+foreach file {
+    rtl/lib/secded_pkg.sv rtl/lib/tmr_vote.sv rtl/lib/tmr_reg.sv
+    rtl/engine/store_ecc_pkg.sv rtl/engine/store_syndrome.sv rtl/engine/store_bin_ram.sv
+    rtl/engine/store_table.sv rtl/engine/sector_store.sv
+} {
+    lappend sources [file join $root $file]
+}
+
+set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+# Read flat like the whole image, voters and syndrome trees as kept LUT4 cells
+read_slang -D SYNTHESIS -v $cells -v [file join $root flow lut4_blackbox.v] {*}$sources --top sector_store
+synth_ecp5 -nowidelut -top sector_store -json $::env(OOC_BUILD)/sector_store.json
+tee -o $::env(OOC_BUILD)/sector_store.stat stat

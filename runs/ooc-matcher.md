@@ -1,6 +1,6 @@
 # Out-of-context run of one matcher
 
-The test block `matcher_ooc` holds matcher 0 (lanes (0, 7), (0, 8) and (8, 15)), the seed buffers of sectors 0 and 8, and three stand-in stores that answer a search read two cycles later from registered data. Every input of the block is registered. The clock is constrained to 120 MHz, which leaves a third of margin on the 90 MHz engine clock.
+The test block `matcher_ooc` holds matcher 0 (lanes (0, 7), (0, 8) and (8, 15)), the seed buffers of sectors 0 and 8, and three stand-in stores. A stand-in store answers a search read two cycles later and corrects its registered slots with the (36, 29) decoder after the register, as the real store does, so the path from a store to its lanes is timed as in the full engine. Every other input of the block is registered. The clock is constrained to 120 MHz, a third above the 90 MHz engine clock.
 
 You run it from the repository root:
 
@@ -8,47 +8,47 @@ You run it from the repository root:
 flow/ooc/matcher.sh            # SEED=2 for another placer seed
 ```
 
-The script runs Yosys (`synth_ecp5 -nowidelut`, hierarchy kept for the voters) and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context`, and prints the figures with `flow/ooc/ooc_report.py`. It exits non-zero when the clock is missed. The runs below were made on commit 2661f3d with the engine files not yet committed.
+The script reads the design flat with the voters as kept LUT4 cells (`-D SYNTHESIS`), runs `synth_ecp5 -nowidelut` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context`. It exits non-zero when the clock is missed. The runs below were made on commit 8372d44 with the engine changes not yet committed.
 
 ## Result
 
-| Figure | Value |
-|---|---|
-| Achieved frequency, seed 1 | 137.6 MHz (target 120.0) |
-| Achieved frequency, seed 2 | 126.5 MHz (target 120.0) |
-| TRELLIS_COMB after packing | 2,648 |
-| LUT4 after synthesis | 1,600 |
-| CCU2C after synthesis | 377 |
-| TRELLIS_FF | 2,400 |
-| DP16KD | 4 |
-
-The block figures include the stand-in stores and the input registers (about 600 flip-flops and a few LUTs). The four EBRs are the two seed memories, each 512 words of 64 bits.
-
-```
-Info: Max frequency for clock 'clk': 137.59 MHz (PASS at 120.00 MHz)
-Info: 2.39 ns logic, 4.87 ns routing
-```
-
-The remaining critical path runs from the voted fetch pipeline of a seed buffer through the head flags into the issue decision of a lane.
-
-## Closing the clock
-
-| Run | Critical path | Achieved |
+| Figure | Before (2661f3d) | After |
 |---|---|---|
-| 1 | EBR output straight into the SECDED decoder of a seed buffer | 74.9 MHz |
-| 2 | store slot, dt adder, window comparator, result enable | 110.6 MHz |
-| 3 | seed buffer occupancy subtraction, then the write pointer adder | 111.6 MHz |
-| 4 | decoder `uncorrectable` flag, 11 LUT levels | 115.4 MHz |
-| 5 | fetch pipeline to lane issue | 137.6 MHz |
+| Achieved frequency, seed 1 | 137.6 MHz | 120.7 MHz |
+| Achieved frequency, seed 2 | 126.5 MHz | 117.4 MHz (missed) |
+| LUT4 after synthesis | 1,600 | 3,407 |
+| CCU2C after synthesis | 377 | 658 |
+| TRELLIS_FF | 2,400 | 3,939 |
+| DP16KD | 4 | 4 |
 
-The EBR clock-to-output delay is 4.3 ns, so the decoder could not follow it in the same cycle. The memory output is now registered before the decoder.
+The before column was synthesized with the voters kept as hierarchy, before the library moved to kept LUT4 cells, and with stand-in stores that registered corrected slots. It was not rerun with the present flow, so the two columns differ in flow as well as in design. `ooc_report.py` prints zero for the synthesis counts of a flat netlist, because the stat output has no hierarchy section. The counts above were read from `matcher.stat` by hand.
 
-The window test computed dt per slot and then compared it with the window, two carry chains in series, and the hit test also drove the enable of the 110-bit result register. The lane now derives the fine-time and energy bounds of each bin from the seed one stage ahead, so every slot needs one comparator, and the result register loads whenever it is free.
+```
+Info: Max frequency for clock 'clk': 120.67 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 117.41 MHz (FAIL at 120.00 MHz)
+```
 
-The full test subtracted the read pointer from the write pointer in the same cycle as the write. It now compares the occupancy one cycle late against one entry less.
+## Changes and their paths
 
-The library decoder finds `uncorrectable` by matching all 56 data columns. In the (64, 56) code every weight-3 syndrome is a data column, so the seed buffer classifies the word by the syndrome weight instead.
+Each search lane now registers the store's answer before its slot tests, so the store-to-lane route ends in a flip-flop. The lane sees a search latency of three cycles, and the grant schedule is unchanged. A third cluster register keeps the rate at one read every other cycle with the longer latency.
+
+The seed buffer keeps one queue per link lane and serves the older head. The first run missed at 119.3 MHz on the read pointer update, where the increment ran as a carry chain after the fetch decision. The increment is now formed in parallel and selected by the fetch decision.
+
+The path that remains on seed 2 runs from the cluster-register flags of a lane through the room test, the issue decision and the pop of a head queue to the enable of the head entry (8.5 ns).
+
+## Engine size
+
+Whole engine with stand-in stores, the same flat flow for both (`synth_ecp5 -nowidelut`):
+
+| Figure | Before (f1ac1dc engine files) | After |
+|---|---|---|
+| LUT4 | 21,697 | 28,719 |
+| CCU2C | 4,696 | 5,869 |
+| TRELLIS_FF | 24,002 | 33,328 |
+| DP16KD | 34 | 34 |
+
+Units synthesized alone give the split (LUT4 before and after): collector 2,393 and 1,205, resolver 255 and 197, control with counters 4,919 and 4,622, one search lane 217 and 303, one seed buffer of two lanes 578 and 1,053. The narrower cluster transfer and the plain request and searchable-slice registers save about 1,700 LUT4. The four head queues of a two-lane seed buffer and the extra lane registers cost about 8,700. The engine is therefore larger than before.
 
 ## Not covered
 
-The stand-in stores register their search outputs. The real store corrects its slots after its last register, so in the full engine the slot correction, the lane's comparators and the hit test share one cycle, and the route between a store and its lanes can span the die. That path is checked only in the full-chip run.
+Seed 2 misses 120 MHz. The engine grew, mainly in the head queues of the seed buffers. Neither was fixed in this run.
