@@ -40,15 +40,8 @@ module cdc_fifo #(
     logic                rd_fetch;
     logic                rd_pop;
     logic                out_valid;
-
-    function automatic logic [PTR_BITS-1:0] gray_to_binary(input logic [PTR_BITS-1:0] gray);
-        logic [PTR_BITS-1:0] binary;
-        binary[PTR_BITS-1] = gray[PTR_BITS-1];
-        for (int bit_index = PTR_BITS - 2; bit_index >= 0; bit_index--) begin
-            binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
-        end
-        return binary;
-    endfunction
+    logic                ram_write;
+    logic                ram_read;
 
     // Enter and leave reset with the far side
     cdc_reset_bridge reset_bridge (
@@ -63,13 +56,20 @@ module cdc_fifo #(
     );
 
     // Write pointer
-    // Only the Gray pointer is stored. The binary address is decoded from it,
-    // which costs less than a second triplicated register.
-    assign wr_binary      = gray_to_binary(wr_gray);
+    // The binary pointer is kept beside the Gray one, so the increment never
+    // waits for a Gray decode.
     assign wr_binary_next = wr_binary + 1'b1;
     assign wr_full  = (wr_gray ^ rd_gray_seen) == {2'b11, {(PTR_BITS - 2){1'b0}}};
     assign wr_ready = wr_active && !wr_full;
     assign wr_push  = wr_valid && wr_ready;
+
+    tmr_reg #(.WIDTH(PTR_BITS)) wr_binary_reg (
+        .clk(wr_clk),
+        .reset(wr_clear),
+        .enable(wr_push),
+        .d(wr_binary_next),
+        .q(wr_binary)
+    );
 
     tmr_reg #(.WIDTH(PTR_BITS)) wr_gray_reg (
         .clk(wr_clk),
@@ -97,12 +97,19 @@ module cdc_fifo #(
     // Read pointer and output word
     // The pointer counts words fetched into the RAM output register, so a
     // slot is returned to the writer as soon as its word has left the array.
-    assign rd_binary      = gray_to_binary(rd_gray);
     assign rd_binary_next = rd_binary + 1'b1;
     assign rd_empty = rd_gray == wr_gray_seen;
     assign rd_valid = rd_active && out_valid;
     assign rd_pop   = rd_valid && rd_ready;
     assign rd_fetch = rd_active && !rd_empty && (!out_valid || rd_ready);
+
+    tmr_reg #(.WIDTH(PTR_BITS)) rd_binary_reg (
+        .clk(rd_clk),
+        .reset(rd_clear),
+        .enable(rd_fetch),
+        .d(rd_binary_next),
+        .q(rd_binary)
+    );
 
     tmr_reg #(.WIDTH(PTR_BITS)) rd_gray_reg (
         .clk(rd_clk),
@@ -121,13 +128,21 @@ module cdc_fifo #(
     );
 
     // Storage
+    // The RAM enables leave out the handshake state, because the array sits
+    // far from the pointers. A write is harmless while the FIFO is not full,
+    // since it goes to the free slot that the next push writes again. A read
+    // only refills an output register whose word is not valid or is taken,
+    // and every reset round clears out_valid before the port opens again.
+    assign ram_write = wr_valid && !wr_full;
+    assign ram_read  = !out_valid || rd_ready;
+
     sdp_ram #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) storage (
         .wr_clk(wr_clk),
-        .wr_enable(wr_push),
+        .wr_enable(ram_write),
         .wr_address(wr_binary[ADDR_BITS-1:0]),
         .wr_data(wr_data),
         .rd_clk(rd_clk),
-        .rd_enable(rd_fetch),
+        .rd_enable(ram_read),
         .rd_address(rd_binary[ADDR_BITS-1:0]),
         .rd_data(rd_data)
     );

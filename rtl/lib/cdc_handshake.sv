@@ -19,6 +19,9 @@ module cdc_handshake #(
     input  logic [ANSWER_WIDTH-1:0] dst_answer
 );
 
+    localparam int LOAD_GROUPS = (WIDTH + 15) / 16;
+    localparam int GROUP_BITS = (WIDTH + LOAD_GROUPS - 1) / LOAD_GROUPS;
+
     logic                    src_active;
     logic                    src_clear;
     logic                    dst_active;
@@ -30,6 +33,7 @@ module cdc_handshake #(
     logic                    answer_seen;
     logic                    answer_done;
     logic                    dst_pending;
+    logic [LOAD_GROUPS-1:0]  src_idle;
     logic                    src_accept;
     logic                    dst_accept;
     logic [WIDTH-1:0]        request_word;
@@ -47,17 +51,33 @@ module cdc_handshake #(
         .b_clear(dst_clear)
     );
 
-    // Hold the request and flip its toggle
-    assign src_ready  = src_active && (request_toggle == answer_done);
+    // Follow src_data while idle, hold it from the accept on
+    // The load enable of the wide word comes straight from a register, one
+    // copy per group of about 16 bits, to keep the accept decode off its
+    // fanout. The word is not reset, because it is only read after a toggle.
+    assign src_ready  = src_active && src_idle[0];
     assign src_accept = src_valid && src_ready;
 
-    tmr_reg #(.WIDTH(WIDTH)) request_word_reg (
+    tmr_reg #(.WIDTH(LOAD_GROUPS), .RESET_VALUE('1)) src_idle_reg (
         .clk(src_clk),
         .reset(src_clear),
-        .enable(src_accept),
-        .d(src_data),
-        .q(request_word)
+        .enable(src_accept || src_answer_valid),
+        .d({LOAD_GROUPS{!src_accept}}),
+        .q(src_idle)
     );
+
+    for (genvar group = 0; group < LOAD_GROUPS; group++) begin : g_request_group
+        localparam int LOW = group * GROUP_BITS;
+        localparam int BITS = (WIDTH - LOW < GROUP_BITS) ? WIDTH - LOW : GROUP_BITS;
+
+        tmr_reg #(.WIDTH(BITS)) request_word_reg (
+            .clk(src_clk),
+            .reset(1'b0),
+            .enable(src_idle[group]),
+            .d(src_data[LOW +: BITS]),
+            .q(request_word[LOW +: BITS])
+        );
+    end
 
     tmr_reg #(.WIDTH(1)) request_toggle_reg (
         .clk(src_clk),
@@ -69,7 +89,8 @@ module cdc_handshake #(
 
     // Deliver the request once
     // The request word is read straight from the source register. It is
-    // stable from before the toggle flips until the answer returns.
+    // loaded on the edge that flips the toggle and held until the answer
+    // returns.
     cdc_sync_bits #(.WIDTH(1)) request_sync (
         .clk(dst_clk),
         .reset(1'b0),
@@ -101,7 +122,7 @@ module cdc_handshake #(
 
     tmr_reg #(.WIDTH(ANSWER_WIDTH)) answer_word_reg (
         .clk(dst_clk),
-        .reset(dst_clear),
+        .reset(1'b0),
         .enable(dst_accept),
         .d(dst_answer),
         .q(answer_word)

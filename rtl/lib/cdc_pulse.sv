@@ -10,6 +10,8 @@ module cdc_pulse (
     output logic dst_pulse
 );
 
+    localparam int WAITING_BITS = 2;
+
     logic src_active;
     logic src_clear;
     logic dst_active;
@@ -18,6 +20,9 @@ module cdc_pulse (
     logic pulse_seen;
     logic pulse_done;
     logic ack_seen;
+    logic src_idle;
+    logic launch;
+    logic [WAITING_BITS-1:0] waiting;
 
     // Enter and leave reset with the far side
     cdc_reset_bridge reset_bridge (
@@ -31,15 +36,26 @@ module cdc_pulse (
         .b_clear(dst_clear)
     );
 
-    // Flip the toggle on each accepted pulse
-    // A pulse that arrives while src_ready is low is dropped, because the
-    // previous one has not yet been seen on the far side.
-    assign src_ready = src_active && (pulse_toggle == ack_seen);
+    // Count pulses that arrive while one is in flight
+    // A pulse is only refused in reset or with three pulses waiting. The waiting
+    // ones leave one per round trip, in order.
+    assign src_idle  = pulse_toggle == ack_seen;
+    assign src_ready = src_active && (waiting != '1);
+    assign launch    = src_active && src_idle && (src_pulse || waiting != '0);
 
+    tmr_reg #(.WIDTH(WAITING_BITS)) waiting_reg (
+        .clk(src_clk),
+        .reset(src_clear),
+        .enable((src_pulse && src_ready) != launch),
+        .d(launch ? waiting - 1'b1 : waiting + 1'b1),
+        .q(waiting)
+    );
+
+    // Flip the toggle for each pulse sent
     tmr_reg #(.WIDTH(1)) pulse_toggle_reg (
         .clk(src_clk),
         .reset(src_clear),
-        .enable(src_pulse && src_ready),
+        .enable(launch),
         .d(~pulse_toggle),
         .q(pulse_toggle)
     );

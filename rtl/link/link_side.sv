@@ -103,9 +103,9 @@ module link_side #(
     sector_join sector (
       .word_clk, .word_reset,
       .lane_error(lane_error[2*s +: 2]), .mark_pass(mark_pass[2*s +: 2]),
-      .mark_number(mark_number[2*s +: 2]), .time_fail(time_fail[2*s +: 2]),
-      .frame_done(frame_done[2*s +: 2]), .frame_last(frame_last[2*s +: 2]),
-      .read_data(read_data[2*s +: 2]), .read_index(sector_index), .discard(sector_discard),
+      .mark_number({mark_number[2*s+1], mark_number[2*s]}), .time_fail(time_fail[2*s +: 2]),
+      .frame_done(frame_done[2*s +: 2]), .frame_last({frame_last[2*s+1], frame_last[2*s]}),
+      .read_data({read_data[2*s+1], read_data[2*s]}), .read_index(sector_index), .discard(sector_discard),
       .auto_sync_enable, .sync_request(sync_request[s]), .joined(sector_joined[s]),
       .engine_clk, .engine_reset, .flush,
       .single_valid(single_valid[s]), .single_ready(single_ready[s]), .single_data(single_data[s])

@@ -5,11 +5,11 @@ module sector_join (
   input  logic        word_reset,
   input  logic [1:0]  lane_error,
   input  logic [1:0]  mark_pass,
-  input  logic [15:0] mark_number [2],
+  input  logic [1:0][15:0] mark_number,
   input  logic [1:0]  time_fail,
   input  logic [1:0]  frame_done,
-  input  logic [1:0]  frame_last [2],
-  input  logic [47:0] read_data [2],
+  input  logic [1:0][1:0]  frame_last,
+  input  logic [1:0][47:0] read_data,
   output logic [1:0]  read_index,
   output logic        discard,
   input  logic        auto_sync_enable,
@@ -100,7 +100,8 @@ module sector_join (
     if (merge.draining) begin
       if (merge.index == (merge.lane ? merge.last_1 : merge.last_0)) begin
         merge_next.draining = 1'b0;
-        merge_next.pending[merge.lane] = 1'b0;
+        if (merge.lane) merge_next.pending[1] = 1'b0;
+        else merge_next.pending[0] = 1'b0;
       end else begin
         merge_next.index = merge.index + 2'd1;
       end

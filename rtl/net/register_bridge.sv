@@ -40,11 +40,19 @@ module register_bridge #(
     .q({pending, sent, abort, timer})
   );
 
+  // Register the answer flags
+  // The crossing's answer flag comes out of the reset handshake logic, and the
+  // four bridges are ORed far away in the protocol, so the answer leaves one
+  // cycle later from a register. The answer word holds until the next request.
+  tmr_reg #(.WIDTH(2)) response_reg (
+    .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+    .d({answered || expired, !answered}),
+    .q({resp_valid, resp_busy})
+  );
+
   // Data and status are zero unless answered, so several bridges can be ORed
-  assign resp_valid  = answered || expired;
-  assign resp_busy   = !answered;
-  assign resp_rdata  = answered ? answer[31:0] : '0;
-  assign resp_status = answered ? answer[34:32] : 3'd0;
+  assign resp_rdata  = resp_valid && !resp_busy ? answer[31:0] : '0;
+  assign resp_status = resp_valid && !resp_busy ? answer[34:32] : 3'd0;
 
   // Cross with a reset handshake
   // A timed-out access resets the sys side of the crossing, which drops a late answer

@@ -60,3 +60,76 @@ The remaining `sys_clk` path (8.0 ns, 1.3 ns of logic) runs inside a bridge, fro
 ## Not checked
 
 The whole image was not placed, so the routed delays of the crossings and the placement of the TMR copies are unknown here. Only seeds 1 and 2 were run. OOC timing leaves the ports unconstrained, and RGMII input and output timing is not covered.
+
+## Flat read and the crossing cells
+
+`flow/ooc/net_top.tcl` now reads the design flat, like the whole image (`read_slang -D SYNTHESIS` with `flow/lut4_blackbox.v`, voters as kept LUT4 cells). The runs below were made at commit `15ca488`, with the changes to `rtl/lib` and `rtl/net/register_bridge.sv` not yet committed. The baseline is the same flat read with the library of that commit. Both came before `9dd4109`, which drops the unused voters of registers that load every cycle, so the LUT4 counts are slightly high for the current `tmr_reg`.
+
+```
+flow/ooc/net_top.sh
+OOC_BUILD=build/ooc/net_top_seed2 SEED=2 flow/ooc/net_top.sh
+```
+
+With the flat read the worst `sys_clk` path of the baseline started in the register protocol, and the bridge paths came next. In `cdc_handshake` the accept was decoded from the reset handshake and drove the load enable of the 147 request flip-flops. The request word now follows `src_data` while the crossing is idle and is held from the accept on. Its load enable comes from a registered idle flag, one `tmr_reg` bit per group of about 16 bits. The request and answer words lost their reset, which they never needed. In `cdc_fifo` each side keeps a binary pointer beside the Gray one, and the RAM enables no longer wait for the reset handshake.
+
+After these two changes `rx_clk` met its target, but the worst `sys_clk` path ran from the step count of a bridge's reset handshake through the answer flag and the gating of the 35 answer bits to the protocol's response register, with 3.6 ns of routing across the die. `register_bridge` now gives `resp_valid` and `resp_busy` from a `tmr_reg`, one `sys_clk` cycle later, and gates the held answer word with them. The protocol waits for `resp_valid`, so only the access time grows by 8 ns.
+
+| Clock | Target | Baseline, flat | Library only | Final, seed 1 | Final, seed 2 |
+|---|---|---|---|---|---|
+| sys_clk | 165 MHz | 120.0 MHz | 118.5 MHz | 131.0 MHz | 123.9 MHz |
+| rx_clk | 165 MHz | 154.1 MHz | 167.0 MHz | 165.3 MHz | 152.7 MHz |
+| engine_clk | 117 MHz | 150.4 MHz | 121.9 MHz | 138.3 MHz | 119.3 MHz |
+| left_clk | 130 MHz | 144.3 MHz | 124.2 MHz | 139.9 MHz | 119.7 MHz |
+| right_clk | 130 MHz | 148.9 MHz | 135.0 MHz | 142.5 MHz | 125.1 MHz |
+| out_clk | 130 MHz | 141.5 MHz | 118.3 MHz | 134.2 MHz | 122.9 MHz |
+
+| Resource | Baseline, flat | Final |
+|---|---|---|
+| LUT4 after synthesis | 7,176 | 7,393 |
+| TRELLIS_COMB after placement | 7,832 | 8,029 |
+| Flip-flops | 4,659 | 4,791 |
+
+Seed 1 meets every target except `sys_clk`. Seed 2 misses `rx_clk` and three of the bridge target domains. Its worst `rx_clk` path is now the full flag of the receive FIFO, which Yosys built as a chain of five LUTs shared with the new RAM write enable, and which then feeds the pointer load enables. A registered full flag (and a registered empty flag on the read side) would remove it, at the cost of one cycle of `wr_ready` after the reader frees a slot.
+
+The target-side misses (the "library only" run and seed 2) are all the same path, in logic that did not change. It runs from the handshake state through `target_valid` to the answer accept, whose LUT is merged with the `target_done` input and placed up to 20 tiles away, because the target ports have no place in an out-of-context run. Registering the accept on the target side, as on the source side, would remove it.
+
+`sys_clk` still misses 165 MHz. Its worst path no longer touches a crossing. It runs from the protocol state register through the frame parser into the reset of the transmitter's header register.
+
+```
+ERROR: Max frequency for clock    'sys_clk': 131.04 MHz (FAIL at 165.02 MHz)
+Info:   clk-to-q  0.40  0.40 Source registers.state_reg.copy1_TRELLIS_FF_Q_159.Q
+Info:      setup  0.29  7.63 Source transmitter.header_TRELLIS_FF_Q_79.LSR
+Info: 1.94 ns logic, 5.69 ns routing
+```
+
+### Cells alone
+
+Each cell was synthesized flat with the same reading and placed with `nextpnr-ecp5 --out-of-context`, seed 1, both clocks at 165 MHz.
+
+| Cell | Parameters | Clock | Before | After |
+|---|---|---|---|---|
+| `cdc_fifo` | `WIDTH=64 ADDR_BITS=9` | wr_clk | 152.8 MHz | 181.3 MHz |
+| `cdc_fifo` | `WIDTH=64 ADDR_BITS=9` | rd_clk | 151.5 MHz | 197.4 MHz |
+| `cdc_handshake` | `WIDTH=49 ANSWER_WIDTH=35` | src_clk | 219.9 MHz | 254.0 MHz |
+| `cdc_handshake` | `WIDTH=49 ANSWER_WIDTH=35` | dst_clk | 202.3 MHz | 201.5 MHz |
+| `register_bridge` | | sys_clk | 196.5 MHz | 196.8 MHz |
+| `register_bridge` | | target_clk | 206.0 MHz | 180.7 MHz |
+
+With only the binary pointer added, the FIFO reached 162.4 MHz on `wr_clk`, limited by the write enable of the EBR, which then still came through `wr_active` and `wr_ready`. Alone, `cdc_handshake` and `register_bridge` met 165 MHz before the change, because their inputs are ports there and the accept path starts at a register only inside `net_top`.
+
+| Cell | Parameters | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|---|
+| `cdc_fifo` | `WIDTH=56 ADDR_BITS=9` | 236 | 354 | 231 | 291 |
+| `cdc_handshake` | `WIDTH=32` | 472 | 484 | 267 | 273 |
+| `cdc_pulse` | | 63 | 81 | 66 | 72 |
+| `register_bridge` | | 670 | 700 | 357 | 375 |
+
+The binary pointers cost about 120 LUT4 per FIFO, so the 18 crossing FIFOs of the image (16 sector FIFOs, the pair FIFO and the receive FIFO) grow by about 2,150 LUT4. `cdc_pulse` now counts up to three pulses that arrive while one is in flight, at 18 LUT4 per instance.
+
+### Function
+
+The library benches (`pytest tests/rtl`, 31 tests with their planted faults) and the top-level testbench (`make tb-test`, 10 tests) pass with the changed cells. Outside the repository, the smoke benches of the library author passed for `cdc_fifo` (six depths and clock ratios, 60 resets each), `reg_bridge` and `register_bridge` (three target clocks), and a new `cdc_pulse` bench that sends bursts of up to three pulses, overloads the crossing and resets either side in mid-traffic. That bench fails on the old `cdc_pulse`. A bounded model check of `cdc_handshake` (sby, yices, two free-running clocks, random resets, 17-bit request) passed to a depth of 40 steps. It checks that each request arrives once with its own word, that the word is still held when the answer is taken, that each answer returns once for the outstanding request, and that the ports are closed in reset. A copy whose request word loads every cycle fails it at step 6. Forty steps guarantee only about seven rising edges of each clock, so a request after a complete reset round is reached only with fast clocks. The model check of `cdc_reset_bridge` passed again to 160 steps.
+
+### Not checked
+
+Only seeds 1 and 2 were run. `flow/ooc/ooc_report.py` looks for the hierarchy totals of `stat`, which a flat netlist does not have, so its synthesis lines print 0. The LUT4 counts above were read from `net_top.stat`. nextpnr reports one critical path per clock, so the margin left on the crossing paths in `net_top` is known only to be smaller than that of the worst path. The routed delays of the crossings were not read.

@@ -69,7 +69,7 @@ The following paths cross clock domains. They carry no timing constraint in next
 | Path | From | To |
 |---|---|---|
 | Gray pointers and handshake states | voter outputs in the source domain | `<path>.chain<i>` first stage |
-| Request word | `<crossing>.request_word_reg` voter 0 | user logic sampling `dst_data` at `dst_valid` |
+| Request word | `<crossing>.g_request_group[<n>].request_word_reg` voter 0 | user logic sampling `dst_data` at `dst_valid` |
 | Answer word | `<crossing>.answer_word_reg` voter 0 | user logic sampling `src_answer` at `src_answer_valid` |
 
 The request and answer words are held stable for at least two destination clocks before they are used.
@@ -83,13 +83,17 @@ The request and answer words are held stable for at least two destination clocks
 | `wr_reset`, `rd_reset` | in | own clock | Synchronous, active high |
 | `wr_active`, `rd_active` | out | own clock | Side is out of the reset handshake |
 
-`ADDR_BITS` must be at least 2. The FIFO holds `2**ADDR_BITS` words in RAM plus one in the RAM output register. A 512-deep FIFO infers block RAM, and a FIFO with `ADDR_BITS` of 5 or less infers LUT RAM. A word wider than 36 bits needs two DP16KD, so a 56-bit or 64-bit FIFO uses two blocks at any depth. Only the Gray pointers are stored, as `tmr_reg`, and the RAM addresses are decoded from them.
+`ADDR_BITS` must be at least 2. The FIFO holds `2**ADDR_BITS` words in RAM plus one in the RAM output register. A 512-deep FIFO infers block RAM, and a FIFO with `ADDR_BITS` of 5 or less infers LUT RAM. A word wider than 36 bits needs two DP16KD, so a 56-bit or 64-bit FIFO uses two blocks at any depth.
+
+Each side keeps its pointer twice as `tmr_reg`, in binary for the RAM address and the increment, and in Gray code for the crossing. Decoding the Gray pointer in the increment path limited the FIFO to about 150 MHz. The RAM enables do not wait for the reset handshake, because the array is placed far from the pointer logic. The RAM is written whenever `wr_valid` is high and the FIFO is not full, which only ever overwrites the free slot that the next push writes again. The output register is reloaded whenever it holds no valid word or its word is taken. `rd_data` is therefore defined only while `rd_valid` is high.
 
 ### cdc_handshake and cdc_pulse
 
 `src_ready` is high when the crossing is active and no request is outstanding. A request accepted with `src_valid` appears once at the destination as a one-cycle `dst_valid` with `dst_data`. The destination answers with a one-cycle `dst_answer_valid` (in the same cycle as `dst_valid` or later), and `src_answer_valid` then pulses once with `src_answer`. A `dst_answer_valid` without an outstanding request is ignored.
 
-`cdc_pulse` passes one pulse at a time. A `src_pulse` while `src_ready` is low is dropped, so you must count or hold pulses that can come faster than one round trip.
+`dst_data` is held from `dst_valid` until the answer has returned to the source, so the destination can still read it in the cycle of `dst_answer_valid`. While no request is outstanding, the request word follows `src_data` and `dst_data` changes with it. Its load enable is a register (`src_idle`), one copy for every group of about 16 bits, so the accept decode never drives the wide word. `src_answer` is held until the next answer is taken at the destination.
+
+`cdc_pulse` passes one pulse per round trip (about three clocks of each side). Pulses that arrive while one is in flight are counted, up to three, and sent in turn. `src_ready` is high while the crossing is active and fewer than three pulses wait. A `src_pulse` while `src_ready` is low is dropped, which only happens in reset or when pulses keep coming faster than one per round trip. Pulses still waiting when a reset round starts are discarded with the rest of the crossing state.
 
 ### reg_bridge
 
@@ -102,7 +106,12 @@ The request and answer words are held stable for at least two destination clocks
 
 One access is outstanding at a time, and `req_valid` is ignored until `resp_valid` has been given. If the crossing is not active when the request arrives, it is not sent, and the access is answered busy after `TIMEOUT` cycles. A sent access that gets no answer within `TIMEOUT` cycles is answered busy and the source side of the crossing is reset one cycle later. That reset discards the late answer and keeps the target side inactive until its clock runs again, so a late answer is never taken for a newer request. The target must therefore answer well within `TIMEOUT` (64 sys_clk cycles by default), less the round trip of about three clocks of each side.
 
-A busy answer means that the outcome is unknown. A request that was already in the target synchronizer when the target clock stopped is carried out when the clock returns, after the busy answer has been given. The host must treat a busy write as possibly done.
+A busy answer means that the outcome is unknown, and the host must treat a busy write as possibly done. There are two cases in which a busy access is carried out:
+
+- The target clock runs but the target answers after the timeout. The access was carried out before the busy answer.
+- The target clock stopped after the first synchronizer stage had sampled the request toggle, and before the clock edge that takes the access (two target clocks in all). The clock then stayed stopped past the timeout. The access is taken on the first or second target clock edge after the clock restarts, long after the busy answer.
+
+The second case cannot be removed inside the crossing. The target side hears of the abort only through its own clock edges, so whatever it had decided before its clock stopped is carried out on the next edge. The abort does reach the target side before any later request, so such a late access is never answered and never taken for a newer one. In the bridge testbench, with the target clock stopped for 50 ns to 3 us about once in 60 accesses, up to two of about 3,000 accesses per run were carried out after their busy answer.
 
 ## Block RAM
 
