@@ -45,11 +45,11 @@ tb-test:
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json
 
-$(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth.tcl
+$(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth_units.py
 	@mkdir -p $(BUILD)/synth
-	@echo "synth: coinc_top"
-	RTL_FILES="$(RTL_TOP)" SYNTH_OUT=$@ yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	$(PYTHON) scripts/check_tmr.py $@
+	$(PYTHON) flow/synth_units.py --output $@ $(RTL_TOP)
+	$(PYTHON) scripts/check_tmr.py $@ > $(BUILD)/synth/check_tmr.log || (tail -20 $(BUILD)/synth/check_tmr.log; exit 1)
+	@tail -1 $(BUILD)/synth/check_tmr.log
 
 # Packing for the device
 pack: $(BUILD)/synth/coinc_top.json

@@ -58,16 +58,15 @@ def tool_versions():
 def synthesize(build, files):
     netlist = build / "coinc_top.json"
     stamp_file = build / "synth.stamp"
-    stamp = content_stamp(files + ["flow/synth.tcl"], tool_versions())
+    stamp = content_stamp(files + ["flow/synth_units.py"], tool_versions())
     if netlist.exists() and stamp_file.exists() and stamp_file.read_text() == stamp:
         log("synthesis inputs unchanged, netlist reused")
         return netlist
     log("synthesizing coinc_top")
     build.mkdir(parents=True, exist_ok=True)
     started = time.time()
-    env = dict(os.environ, RTL_FILES=" ".join(files), SYNTH_OUT=str(netlist), TMPDIR="/tmp")
-    subprocess.run(["yosys", "-q", "-l", str(build / "yosys.log"), "-c", "flow/synth.tcl"],
-                   cwd=ROOT, env=env, check=True)
+    subprocess.run([sys.executable, "flow/synth_units.py", "--output", str(netlist), *files],
+                   cwd=ROOT, check=True)
     subprocess.run([sys.executable, "scripts/check_tmr.py", str(netlist)], cwd=ROOT, check=True,
                    stdout=subprocess.DEVNULL)
     stamp_file.write_text(stamp)

@@ -67,22 +67,19 @@ def check_settings(build, checker):
             else:
                 checker.fault(f"pack command lacks {' '.join(option)}")
 
-    # Top module named in the synthesis script
-    synths = [words for words in commands if "yosys" in [Path(word).name for word in words]]
-    scripts = [words[words.index("-c") + 1] for words in synths if "-c" in words[:-1]]
-    if len(scripts) != 1:
-        checker.fault(f"expected one yosys -c <script> command in the synthesis recipe, found {len(scripts)}")
+    # Top module and settings named in the synthesis script
+    synths = [words for words in commands if any(Path(word).name == "synth_units.py" for word in words)]
+    if len(synths) != 1:
+        checker.fault(f"expected one flow/synth_units.py command in the synthesis recipe, found {len(synths)}")
         return
-    script = ROOT / scripts[0]
-    if not script.is_file():
-        checker.fault(f"synthesis script {scripts[0]} does not exist")
-        return
-    lines = [line.split("#", 1)[0].split() for line in script.read_text().splitlines()]
-    for command, option in (("read_slang", ["--top", "coinc_top"]), ("synth_ecp5", ["-top", "coinc_top"])):
-        if any(words and words[0] == command and has_option(words, option) for words in lines):
-            checker.ok(f"{command} names the top with {' '.join(option)}")
+    script = ROOT / "flow" / "synth_units.py"
+    text = script.read_text()
+    for needle in ("--top coinc_top", "synth_ecp5 -top coinc_top", "-nowidelut", "-D SYNTHESIS",
+                   "lut4_blackbox.v"):
+        if needle in text:
+            checker.ok(f"synthesis script uses {needle}")
         else:
-            checker.fault(f"{scripts[0]}: no {command} command with {' '.join(option)}")
+            checker.fault(f"flow/synth_units.py lacks {needle}")
 
 
 def cell_counts(netlist):
