@@ -12,12 +12,13 @@ RTL_BLOCKS  := $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/link/*.sv rtl/engi
 RTL_CORE    := $(RTL_PKGS) $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
 RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
 
-.PHONY: all test lint model-test unit-test tb-test pins-test synth pack pnr release model print-rtl clean
+.PHONY: all test lint model-test unit-test tool-test tb-test long-test pins-test synth pack fit-test \
+        faults-test pnr release model print-rtl clean
 
 all: test
 
 # CI entry point
-test: lint model-test unit-test pins-test tb-test synth pack
+test: lint model-test unit-test tool-test pins-test tb-test synth pack fit-test faults-test
 
 # Lint the core and the top level
 lint:
@@ -34,13 +35,23 @@ model-test:
 unit-test:
 	$(PYTHON) -m pytest -q tests/rtl
 
+# Checks of the project's own scripts, each shown failing on a bad input
+tool-test:
+	$(PYTHON) scripts/gen_secded.py --check
+	$(PYTHON) scripts/gen_secded.py --self-check
+	bash tests/cases/tmr/run.sh
+	$(PYTHON) scripts/check_flow.py
+
 # Pin plan against the device database
 pins-test:
 	$(PYTHON) -m pytest -q tests/pins
 
 # Top-level testbench against the model
 tb-test:
-	$(PYTHON) -m pytest -q tests/tb -m "not long"
+	$(PYTHON) -m pytest -q tests/tb -m "not long and not faults"
+
+long-test:
+	$(PYTHON) -m pytest -q tests/tb -m long
 
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json
@@ -55,6 +66,14 @@ $(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth_units.py
 pack: $(BUILD)/synth/coinc_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/coinc.lpf \
 	  --json $< --pack-only --log $(BUILD)/synth/pack.log
+
+# Device fit of the packed image
+fit-test: pack
+	BUILD=$(abspath $(BUILD)) $(PYTHON) -m pytest -q -rxX tests/flow
+
+# Planted faults, each of which a check must catch
+faults-test:
+	$(PYTHON) -m pytest -q tests/faults -m faults
 
 # Full place and route, outside CI
 pnr:

@@ -1,0 +1,41 @@
+"""Device fit of the whole image"""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+BUILD = Path(__import__("os").environ.get("BUILD", ROOT / "build"))
+
+
+def run_fit(log):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_fit.py"), str(log)],
+                            capture_output=True, text=True)
+    print(result.stdout)
+    return result.returncode
+
+
+def test_fit_check_rejects_overuse(tmp_path):
+    log = tmp_path / "pack.log"
+    rows = ["TRELLIS_COMB:  90000/  83640   107%", "TRELLIS_FF:  100/  83640     0%",
+            "TRELLIS_RAMW:  1/  10455     0%", "DP16KD:  1/    208     0%", "EHXPLLL:  1/  4  25%",
+            "TRELLIS_IO:  1/  365  0%", "IOLOGIC:  1/  224  0%", "SIOLOGIC:  1/  141  0%",
+            "CLKDIVF:  1/  4  25%", "ECLKSYNCB:  1/  10  10%", "DCCA:  1/  56  1%"]
+    log.write_text("Info: Device utilisation:\n" + "".join(f"Info: \t {row}\n" for row in rows))
+    assert run_fit(log) == 1
+
+
+def test_fit_check_refuses_a_log_without_table(tmp_path):
+    log = tmp_path / "pack.log"
+    log.write_text("Info: nothing here\n")
+    assert run_fit(log) == 2
+
+
+@pytest.mark.xfail(strict=True, reason="the image needs more logic cells, flip-flops and EBRs "
+                   "than the device has; see the README's known issues")
+def test_image_fits_the_device():
+    log = BUILD / "synth" / "pack.log"
+    assert log.is_file(), f"no pack log {log}; run make pack first"
+    assert run_fit(log) == 0
