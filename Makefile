@@ -13,7 +13,7 @@ RTL_CORE    := $(RTL_PKGS) $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
 RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
 
 .PHONY: all test lint model-test unit-test tool-test tb-test long-test pins-test synth pack fit-test \
-        faults-test pnr release model print-rtl clean
+        faults-test upset-test pnr release model print-rtl clean
 
 all: test
 
@@ -51,7 +51,11 @@ tb-test:
 	$(PYTHON) -m pytest -q tests/tb -m "not long and not faults"
 
 long-test:
-	$(PYTHON) -m pytest -q tests/tb -m long
+	$(PYTHON) -m pytest -q tests/tb -m "long and not faults"
+
+# Fault injection into every triplicated register and every RAM, outside CI
+upset-test:
+	$(PYTHON) -m pytest -q tests/tb -m faults
 
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json

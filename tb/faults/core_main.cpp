@@ -1,0 +1,3 @@
+// Core testbench entry point, renamed
+#define main core_main
+#include "main.cpp"
