@@ -390,9 +390,10 @@ domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
      - Always 0x43505231.
    * - ``BOOT_NUMBER``
      - R
-     - 1 (``rst_n``)
-     - Increases by one when a ``sys_clk`` reset caused by the system PLL
-       ends (``net_top``). Wraps at 16 bits.
+     - 1 after configuration
+     - Increases by one whenever a ``sys_clk`` reset ends, including the one
+       caused by ``rst_n``. No reset sets it back (``net_top``). Wraps at 16
+       bits.
    * - ``CLOCK_STATUS``
      - R
      - none
@@ -739,7 +740,7 @@ Domain resets at the ports
        the ``SOFT_RESET`` write that caused the reset. Lost requests get no
        answer, and you retry them.
 
-``rst_n`` resets all domains at once, sets the boot number to 1 and holds
+``rst_n`` resets all domains at once, increments the boot number and holds
 ``phy_reset_n`` low for 1 ms.
 
 Accesses to a domain in reset
@@ -780,13 +781,6 @@ Open points
 
 The RTL differs from the specification in these points.
 
-* ``rst_n`` sets the boot number back to 1 (``net_top``), while the
-  specification increments it at every ``sys_clk`` reset. A request retried
-  across a board reset with the old boot number 1 is executed again.
-* ``seed_buffer`` keeps one seed queue per sector in arrival order, with a
-  read pointer per search lane. The specification keeps one queue per link
-  lane, served in slice order. ``SEED_DROPS`` can then become non-zero at the
-  peak rate and pairs can depend on arrival timing.
 * A global sync does not take sectors out of the joined state
   (``sector_join``), and READY lanes do not return to WAIT_MARK
   (``lane_receiver``). Frames sent before the sync can then be forwarded

@@ -67,13 +67,14 @@ module net_top #(
   );
 
   // Boot number
-  // The board reset alone clears it, and every release of the sys_clk reset counts one
-  // boot, so the first boot after configuration is 1.
+  // No reset clears it, so a request retried across any reset meets a new number.
+  // It starts at its configuration value and every release of the sys_clk reset
+  // counts one boot, so the first boot after configuration is 1.
   logic [15:0] boot_number;
   logic        boot_pending;
 
   tmr_reg #(.WIDTH(17), .RESET_VALUE(17'h10000)) boot_reg (
-    .clk(sys_clk), .reset(board_reset), .enable(1'b1),
+    .clk(sys_clk), .reset(1'b0), .enable(1'b1),
     .d(sys_reset ? {1'b1, boot_number} : {1'b0, boot_number + 16'(boot_pending)}),
     .q({boot_pending, boot_number})
   );
