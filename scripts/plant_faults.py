@@ -29,7 +29,7 @@ LINE_RATIO = 0.6
 MATCH_RATIO = 0.75
 
 CHECKS = {
-    "rtl": "python3 tb/run_case.py smoke",
+    "rtl": "python3 tb/run_case.py ci",
     "constraints": "python3 scripts/check_pins.py && python3 -m pytest -q tests/pins",
     "flow": "python3 scripts/check_flow.py",
 }
