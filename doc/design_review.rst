@@ -100,8 +100,11 @@ says so.
        approach 60,000 LUTs.
      - Medium
      - Unit figures re-derived from the synthesized cost of one TMR cell and
-       one corrector.
-     - ``runs/unit-costs.md`` and the out-of-context runs.
+       one corrector. The first whole-image synthesis needs 163 % of the
+       device's logic cells, far beyond this estimate, and the image does
+       not fit yet.
+     - ``runs/unit-costs.md``, the out-of-context runs and
+       ``runs/synth-full-1.md``. Still open.
    * - D1
      - An addressed sync timed through a two-flop handshake can land one
        ``out_clk`` cycle off, so the resynced sector is two bins off and its
