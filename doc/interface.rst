@@ -781,28 +781,25 @@ Open points
 
 The RTL differs from the specification in these points.
 
-* A global sync does not take sectors out of the joined state
-  (``sector_join``), and READY lanes do not return to WAIT_MARK
-  (``lane_receiver``). Frames sent before the sync can then be forwarded
-  after time zero, and ``SECTOR_JOINED`` stays set across a run start.
-* ``mark_check`` enables calibration only at a global sync. It is not enabled
-  by an addressed sync and not disabled by a lane error, there is no 2 us
-  guard after a sync, and it accepts latencies from -32,768 to 32,767 bits
-  rather than 0 to 4,095.
+* The execution pulses of syncs are not yet wired from ``command_tx`` to the
+  link sides (``link_side`` input ``sync_executed`` is tied low and its
+  parameter ``SYNC_PULSES`` is 0). Calibration is therefore enabled only at a
+  global sync, and a lane error while ``L`` is not valid does not disable it,
+  so the case found by the link model (a front end that restarts with the
+  wrong time before the first mark after a global sync) is not guarded.
+* A mark that fails only because it arrived inside the 2 us guard, and a
+  frame or mark error inside the guard, neither disable calibration nor
+  request a sync (``mark_check``). Without this, a global sync in mid-traffic
+  requested addressed syncs to most sectors.
 * ``LANE_ERRORS`` are not cleared at run start, although the specification
-  clears all counters then.
-* On an engine reset the pair FIFO is emptied on both sides, not only the
-  write side. On a ``sys`` reset the words lost from the pair FIFO and from
-  the list-mode buffers are not counted in ``PAIR_FIFO_DROPS``.
+  clears all counters then. A ``LANE_LATENCY`` or ``LANE_ERRORS`` access waits
+  for its lane's turn in the shared mark check, up to 18 word-clock cycles.
+* On a ``sys`` reset the words lost from the pair FIFO and from the list-mode
+  buffers are not counted in ``PAIR_FIFO_DROPS``.
 * The SDRAM burst buffer is not built. Bursts above the Ethernet rate are
   dropped at the pair FIFO and counted, instead of being parked.
 * ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` leave out the sector crossing
-  FIFOs, whose corrector flags are unused in ``sector_join``.
-* ``counter_bank`` does not keep a host read off the write-back of the same
-  counter. The block RAM does not define the read data when the other port
-  writes the same word in the same cycle (as noted in ``tdp_ram``), so about
-  one read in 64 could return a wrong value on the device. The simulation
-  model returns the old value.
-* The specification names cycle 8 of port A a host test access, but no
-  register reaches the bin stores and ``sector_store`` leaves the cycle
-  unused.
+  FIFOs and the list-mode buffer.
+* A port-A write that meets a search read of the same word is passed to the
+  search through port B, which is inferred write-through, rather than by a
+  forwarding multiplexer. The search sees the same word either way.

@@ -177,7 +177,9 @@ Training scans 32 DELAYF settings (tap 0, 4, ..., 124). At each setting it
 looks for commas and counts code and disparity errors over 320 word-clock
 cycles, so a scan takes 10,240 word cycles (102.4 us). The tap chosen is the
 middle of the longest run of settings that saw at least one comma and no error.
-If no setting passes, the scan repeats. ALIGN requires four commas (K28.5 or
+If no setting passes, the scan repeats. The lanes of one side scan together on
+one shared setting counter, so a lane that enters TRAIN waits for the next scan
+to start, at most 102.4 us. ALIGN requires four commas (K28.5 or
 K28.1) at the same bit position, then the lane enters WAIT_MARK.
 
 A lane leaves READY or WAIT_MARK for TRAIN on a code error, a disparity error
@@ -758,12 +760,12 @@ SDRAM. Writing 20 million and reading 12 million pairs a second is 32 million
 64-bit words, 2.05 Gb/s, against about 2.8 Gb/s usable at 125 MHz on 32 bits.
 64 MB holds 8.4 million pairs, one second of the 8 million a second excess.
 
-Rejoin. After a link returns, training takes 102.4 us and alignment a few
-microseconds. The lane then waits at most one mark period (81.92 us) for a
-mark. A link that returns just after a mark passes the second mark after it,
-at most 164 us later. A front end that lost its time fails its first mark,
-gets an addressed sync and passes the next mark, at most 246 us after it
-returned. Both are far inside 1 ms.
+Rejoin. After a link returns, the lane waits at most 102.4 us for the next
+shared scan, training takes 102.4 us and alignment a few microseconds. The
+lane then waits at most one mark period (81.92 us) for a mark, so a returning
+link joins again within about 290 us. A front end that lost its time fails
+its first mark, gets an addressed sync and passes the next mark, within about
+370 us. Both are far inside 1 ms.
 
 Protocol models
 ---------------
