@@ -5,6 +5,7 @@ module command_tx (
   output logic [1:0]  ref_bits, cmd_bits,
   input  logic        global_sync_request,
   output logic        time_zero,
+  output logic [15:0] sync_executed,
   input  logic [15:0] addressed_sync_request,
   input  logic        reg_valid, reg_write, input logic [15:0] reg_address, input logic [31:0] reg_wdata,
   output logic        reg_done, output logic [31:0] reg_rdata, output logic [2:0] reg_status
@@ -53,7 +54,9 @@ module command_tx (
     logic        global_frame;
     logic [6:0]  step;
     logic [48:0] frame;
+    logic [3:0]  frame_sector;
     logic        time_zero;
+    logic [15:0] executed;
     logic        reg_done;
     logic [2:0]  reg_status;
   } state_t;
@@ -97,6 +100,7 @@ module command_tx (
 
     // Shift out the current frame
     next.time_zero = 1'b0;
+    next.executed  = '0;
 
     if (state.busy) begin
       next.frame = {state.frame[47:0], 1'b0};
@@ -106,6 +110,10 @@ module command_tx (
         next.t_out     = '0;
         next.t_valid   = 1'b1;
         next.time_zero = 1'b1;
+      end
+
+      if (!state.global_frame && state.step == 7'(EXECUTE_STEP - 1)) begin
+        next.executed[state.frame_sector] = 1'b1;
       end
 
       if (state.step == 7'(LAST_STEP)) next.busy = 1'b0;
@@ -122,6 +130,7 @@ module command_tx (
         next.frame          = command_frame(OP_GLOBAL_SYNC, 4'd0, 32'd0);
       end else if (state.addressed_pending != '0 && state.t_valid) begin
         next.addressed_pending[next_sector] = 1'b0;
+        next.frame_sector = next_sector;
         next.busy         = 1'b1;
         next.global_frame = 1'b0;
         next.step         = '0;
@@ -145,6 +154,7 @@ module command_tx (
 
   assign cmd_bits   = {2{state.frame[48]}};
   assign time_zero  = state.time_zero;
+  assign sync_executed = state.executed;
   assign reg_done   = state.reg_done;
   assign reg_status = state.reg_status;
 

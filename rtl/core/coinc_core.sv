@@ -59,6 +59,21 @@ module coinc_core (
     .dst_clk(engine_clk), .dst_reset(engine_reset), .dst_pulse(time_zero_engine)
   );
 
+  // Addressed sync executions to the link sides
+  logic [15:0] sync_executed_out;
+  logic [7:0]  sync_executed_left, sync_executed_right;
+
+  for (genvar sector = 0; sector < 8; sector++) begin : g_sync_executed
+    cdc_pulse left_executed (
+      .src_clk(out_clk), .src_reset(out_reset), .src_pulse(sync_executed_out[sector]), .src_ready(),
+      .dst_clk(word_clk_left), .dst_reset(left_reset), .dst_pulse(sync_executed_left[sector])
+    );
+    cdc_pulse right_executed (
+      .src_clk(out_clk), .src_reset(out_reset), .src_pulse(sync_executed_out[sector + 8]), .src_ready(),
+      .dst_clk(word_clk_right), .dst_reset(right_reset), .dst_pulse(sync_executed_right[sector])
+    );
+  end
+
   // Engine levels to the other domains
   logic global_sync_engine, global_sync_out;
   logic auto_sync_engine, auto_sync_left, auto_sync_right;
@@ -124,7 +139,7 @@ module coinc_core (
     end
   end
 
-  link_side #(.SIDE(0)) left_side (
+  link_side #(.SIDE(0), .SYNC_PULSES(1'b1)) left_side (
     .word_clk(word_clk_left), .word_reset(left_reset),
     .lane_bits(lane_bits_left),
     .delay_loadn(delay_loadn[15:0]), .delay_move(delay_move[15:0]),
@@ -136,10 +151,11 @@ module coinc_core (
     .single_data(single_data_left),
     .reg_valid(target_valid[1]), .reg_write(target_write[1]),
     .reg_address(target_address[1]), .reg_wdata(target_wdata[1]),
-    .reg_done(target_done[1]), .reg_rdata(target_rdata[1]), .reg_status(target_status[1])
+    .reg_done(target_done[1]), .reg_rdata(target_rdata[1]), .reg_status(target_status[1]),
+    .sync_executed(sync_executed_left)
   );
 
-  link_side #(.SIDE(1)) right_side (
+  link_side #(.SIDE(1), .SYNC_PULSES(1'b1)) right_side (
     .word_clk(word_clk_right), .word_reset(right_reset),
     .lane_bits(lane_bits_right),
     .delay_loadn(delay_loadn[31:16]), .delay_move(delay_move[31:16]),
@@ -151,7 +167,8 @@ module coinc_core (
     .single_data(single_data_right),
     .reg_valid(target_valid[2]), .reg_write(target_write[2]),
     .reg_address(target_address[2]), .reg_wdata(target_wdata[2]),
-    .reg_done(target_done[2]), .reg_rdata(target_rdata[2]), .reg_status(target_status[2])
+    .reg_done(target_done[2]), .reg_rdata(target_rdata[2]), .reg_status(target_status[2]),
+    .sync_executed(sync_executed_right)
   );
 
   // Engine
@@ -186,6 +203,7 @@ module coinc_core (
     .clk(out_clk), .reset(out_reset),
     .ref_bits(ref_out_bits), .cmd_bits(cmd_out_bits),
     .global_sync_request(global_sync_out), .time_zero(time_zero_out),
+    .sync_executed(sync_executed_out),
     .addressed_sync_request(addressed_sync_out),
     .reg_valid(target_valid[3]), .reg_write(target_write[3]),
     .reg_address(target_address[3]), .reg_wdata(target_wdata[3]),

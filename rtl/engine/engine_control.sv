@@ -416,6 +416,20 @@ module engine_control
         .d(to_host ? 16'(1) << correction_address[12:9] : 16'd0), .q(host_valid)
     );
 
+    // Pick the answer of the addressed store. An AND-OR over the stores that
+    // answer is cheaper than a 16-way multiplexer, and only the addressed
+    // store can pass the select.
+    logic [15:0] host_select;
+    logic [28:0] host_answer;
+
+    always_comb begin
+        host_answer = '0;
+        for (int i = 0; i < 16; i++) begin
+            host_select[i] = host_done[i] && correction_address[12:9] == 4'(i);
+            if (host_select[i]) host_answer |= host_rdata[i];
+        end
+    end
+
     // Answer
     logic done_next;
 
@@ -433,7 +447,7 @@ module engine_control
             reg_rdata  <= read_data;
         end else if (request_state == REQUEST_HOST) begin
             reg_status <= host_done[correction_address[12:9]] ? STATUS_OK : STATUS_BUSY;
-            reg_rdata  <= request_write ? request_wdata : {3'd0, host_rdata[correction_address[12:9]]};
+            reg_rdata  <= request_write ? request_wdata : {3'd0, host_answer};
         end else if (request_state == REQUEST_BANK) begin
             reg_status <= STATUS_OK;
             reg_rdata  <= bank_value;

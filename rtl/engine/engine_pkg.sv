@@ -16,15 +16,17 @@ package engine_pkg;
         logic [5:0]  energy;
     } seed_t;
 
+    // Partner fine time counts from the lower bin read
     typedef struct packed {
         logic       valid;
         logic [8:0] crystal;
         logic [2:0] doi;
-        logic [7:0] dt;
+        logic [6:0] fine;
     } candidate_t;
 
     typedef struct packed {
         logic             delayed;
+        logic [7:0]       center;
         logic [8:0]       crystal;
         logic [2:0]       doi;
         logic [12:0]      slice;

@@ -71,7 +71,7 @@ module engine_top
     // Output signals
     logic        prompt_valid, prompt_ready, prompt_pair;
     logic        delayed_valid, delayed_ready, delayed_pair;
-    logic [63:0] prompt_word, delayed_word;
+    logic [55:0] prompt_word, delayed_word;
     logic [1:0]  cluster_rejected;
     logic        pair_dropped;
 
@@ -103,7 +103,7 @@ module engine_top
             .single_data(single_data[s]),
             .seed_valid(seed_valid[s]), .seed_slice(seed[s].slice), .seed_bin(seed[s].bin),
             .seed_fine(seed[s].fine), .seed_crystal(seed[s].crystal), .seed_doi(seed[s].doi),
-            .seed_energy(seed[s].energy),
+            .seed_energy(seed[s].energy), .seed_lane(seed_lane[s]),
             .search_read(store_read[s]), .search_bin(store_bin[s]),
             .search_valid(store_valid[s]), .search_live(store_live[s]),
             .search_slot(store_slot[s]),
@@ -113,13 +113,6 @@ module engine_top
             .count_late(count_late[s]), .count_overflow(count_overflow[s]),
             .count_ecc_corrected(store_corrected[s]),
             .count_ecc_uncorrectable(store_uncorrectable[s])
-        );
-
-        seed_lane_tracker lane_tracker (
-            .clk, .reset, .hold,
-            .single_accept(single_valid[s] && single_ready[s]), .single_lane(single_data[s][0]),
-            .energy_reject(count_energy_reject[s]), .seed_valid(seed_valid[s]),
-            .late(count_late[s]), .seed_lane(seed_lane[s])
         );
 
         seed_buffer #(.COUNT(COUNT)) buffer (

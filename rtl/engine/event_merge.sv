@@ -9,10 +9,10 @@ module event_merge (
     input  logic [31:0] status_value [6],
 
     input  logic        prompt_valid,
-    input  logic [63:0] prompt_word,
+    input  logic [55:0] prompt_word,
     output logic        prompt_ready,
     input  logic        delayed_valid,
-    input  logic [63:0] delayed_word,
+    input  logic [55:0] delayed_word,
     output logic        delayed_ready,
 
     output logic        pair_valid,
@@ -80,10 +80,17 @@ module event_merge (
         .d(side_valid || take_prompt || take_delayed), .q(pair_valid)
     );
 
+    // Encode after the choice, so one encoder serves all three sources
+    logic [55:0] chosen;
+
+    always_comb begin
+        if (side_valid)       chosen = side_word;
+        else if (take_prompt) chosen = prompt_word;
+        else                  chosen = delayed_word;
+    end
+
     always_ff @(posedge clk) begin
-        if (side_valid)        pair_data <= secded_pkg::secded56_encode(side_word);
-        else if (take_prompt)  pair_data <= prompt_word;
-        else                   pair_data <= delayed_word;
+        pair_data <= secded_pkg::secded56_encode(chosen);
     end
 
     assign pair_dropped = pair_valid && !pair_ready;

@@ -16,7 +16,7 @@ module resolver
     output logic                     in_ready,
 
     output logic                     word_valid,
-    output logic [63:0]              word,
+    output logic [55:0]              word,
     input  logic                     word_ready,
 
     output logic                     pair_emitted,
@@ -94,18 +94,14 @@ module resolver
     assign cluster_rejected = accept && policy == 2'd1 && in_candidate.multiple && in_candidate.last;
     assign pair_emitted     = accept && emit;
 
-    // Form the pair word
-    logic [55:0] pair;
-
+    // Form the pair word. The event merge adds the check bits.
     always_ff @(posedge clk) begin
         if (pair_emitted) begin
-            pair <= {1'b0, lane_sectors(emitted_lane), emitted.seed_crystal, emitted.crystal,
+            word <= {1'b0, lane_sectors(emitted_lane), emitted.seed_crystal, emitted.crystal,
                      emitted.seed_doi, emitted.doi, emitted.dt, DELAYED, emitted.multiple,
                      emitted.slice};
         end
     end
-
-    assign word = secded_pkg::secded56_encode(pair);
 
     tmr_reg #(.WIDTH(1)) output_reg (
         .clk, .reset(clear), .enable(1'b1),

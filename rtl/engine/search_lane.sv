@@ -37,22 +37,20 @@ module search_lane
         logic        delayed;
         logic [7:0]  center;
         logic [5:0]  energy;
-        logic [7:0]  module_row;
         logic [8:0]  crystal;
         logic [2:0]  doi;
         logic [12:0] slice;
     } context_t;
 
-    // Bounds on the partner's fine time and energy code, one pair per bin
+    // Window on the partner's time above the lower bin, and energy bounds
     typedef struct packed {
-        logic [9:0]  fine_low_lower, fine_high_lower;
-        logic [9:0]  fine_low_upper, fine_high_upper;
-        logic [7:0]  energy_low, energy_high;
+        logic [7:0] fine_low, fine_high;
+        logic [7:0] energy_low, energy_high;
     } bounds_t;
 
     // Pipeline and queue state
     logic       phase;
-    logic [3:0] stage_valid;
+    logic [4:0] stage_valid;
     logic       result_full, spare_full, entry_full;
 
     // Grant of the next cycle
@@ -66,11 +64,12 @@ module search_lane
     end
 
     // Reserve room for every read whose cluster is not yet held. A lane reads
-    // at most every other cycle, and three cluster registers keep that rate
-    // with the store's three-cycle latency.
+    // at most every other cycle, so at most two reads are in stages 1 to 4,
+    // and three cluster registers keep that rate.
     logic room, issue, last_read;
     assign room = 3'(result_full) + 3'(spare_full) + 3'(entry_full)
-                + 3'(stage_valid[1]) + 3'(stage_valid[2]) + 3'(stage_valid[3]) < 3'd3;
+                + 3'(stage_valid[1]) + 3'(stage_valid[2]) + 3'(stage_valid[3])
+                + 3'(stage_valid[4]) < 3'd3;
 
     assign issue = head_valid && !head_error && head_searchable
                 && !(head_stale && !phase)
@@ -95,110 +94,130 @@ module search_lane
         .d(head_pop ? 1'b0 : (issue ? 1'b1 : phase)), .q(phase)
     );
 
-    // Choose the reference bin and the two bins read
-    logic [12:0] reference_bin, lower_bin;
+    // Choose the lower of the two bins read. One adder forms
+    // bin - offset - 1 + fine_high, with fine_high as the carry in.
+    logic [12:0] offset, lower_bin;
+    logic [13:0] lower_sum;
     logic        fine_high;
     context_t    issue_context;
 
-    assign fine_high     = head.fine[6];
-    assign reference_bin = phase ? head.bin - 13'(config_value.delayed_offset) : head.bin;
-    assign lower_bin     = fine_high ? reference_bin : reference_bin - 13'd1;
+    assign fine_high = head.fine[6];
+    assign offset    = phase ? 13'(config_value.delayed_offset) : 13'd0;
+    assign lower_sum = {head.bin, 1'b1} + {~offset, fine_high};
+    assign lower_bin = lower_sum[13:1];
 
     // A partner in bin T_p with fine time f_p has dt = f_p + 128 (T_p - lower_bin) - center
     always_comb begin
         issue_context.delayed    = phase;
         issue_context.center     = {!fine_high, head.fine};
         issue_context.energy     = head.energy;
-        issue_context.module_row = config_value.module_mask[head.crystal[8:6] * 8 +: 8];
         issue_context.crystal    = head.crystal;
         issue_context.doi        = head.doi;
         issue_context.slice      = head.slice[12:0];
     end
 
     // Read request and context pipeline
-    context_t context_pipe [4];
-    bounds_t  bounds;
+    context_t context_pipe [3];
 
     always_ff @(posedge clk) begin
         search_bin      <= lower_bin;
         context_pipe[0] <= issue_context;
         context_pipe[1] <= context_pipe[0];
         context_pipe[2] <= context_pipe[1];
-        context_pipe[3] <= context_pipe[2];
     end
 
-    always_ff @(posedge clk) begin
-        logic [9:0] center, window;
-        center = 10'(context_pipe[2].center);
-        window = 10'(config_value.prompt_window);
-        bounds.fine_low_lower  <= center - window;
-        bounds.fine_high_lower <= center + window;
-        bounds.fine_low_upper  <= center - 10'd128 - window;
-        bounds.fine_high_upper <= center - 10'd128 + window;
-        bounds.energy_low      <= 8'(config_value.energy_low) - 8'(context_pipe[2].energy);
-        bounds.energy_high     <= 8'(config_value.energy_high) - 8'(context_pipe[2].energy);
-    end
-
-    tmr_reg #(.WIDTH(4)) stage_reg (
+    tmr_reg #(.WIDTH(5)) stage_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d({stage_valid[2:0], issue}), .q(stage_valid)
+        .d({stage_valid[3:0], issue}), .q(stage_valid)
     );
 
     assign search_read = stage_valid[0];
 
-    // Register the store's answer here. The store corrects its slots after
-    // its last register and may sit across the die.
+    // Register the store's answer, its context and the bounds. The store
+    // corrects its slots after its last register and may sit across the die.
+    // They are held for the two test cycles of the read.
     logic        slot_valid;
     logic [3:0]  slot_live;
     logic [28:0] slot [4];
+    context_t    current;
+    bounds_t     bounds;
+    logic [7:0]  module_row;
 
+    // The center lies in 64 to 191 and the window is at most 64, so both
+    // bounds fit in 0 to 255
     always_ff @(posedge clk) begin
-        slot_valid <= search_valid && !clear;
-        slot_live  <= search_live;
-        slot       <= search_slot;
+        if (stage_valid[2]) begin
+            slot_valid <= search_valid;
+            slot_live  <= search_live;
+            slot       <= search_slot;
+            current    <= context_pipe[2];
+            module_row <= config_value.module_mask[context_pipe[2].crystal[8:6] * 8 +: 8];
+            bounds.fine_low    <= context_pipe[2].center - 8'(config_value.prompt_window);
+            bounds.fine_high   <= context_pipe[2].center + 8'(config_value.prompt_window);
+            bounds.energy_low  <= 8'(config_value.energy_low) - 8'(context_pipe[2].energy);
+            bounds.energy_high <= 8'(config_value.energy_high) - 8'(context_pipe[2].energy);
+        end
     end
 
-    // Test the returned slots
-    cluster_t  found;
-    logic      found_hit;
-    context_t  current;
+    // Test the lower bin in stage 3 and the upper bin in stage 4. A partner
+    // in the upper bin sits 128 fine steps above the lower bin, so a window
+    // test is two 7-bit compares and the top bits of the bounds.
+    logic       upper;
+    logic [1:0] pass, lower_pass;
 
-    assign current = context_pipe[3];
+    assign upper = stage_valid[4];
+
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            logic [6:0] fine;
+            logic [5:0] energy;
+            logic [2:0] module_number;
+            logic       above_low, below_high;
+            logic       in_window, in_energy, in_mask;
+
+            fine          = upper ? slot[2 + k][10:4] : slot[k][10:4];
+            energy        = upper ? slot[2 + k][28:23] : slot[k][28:23];
+            module_number = upper ? slot[2 + k][19:17] : slot[k][19:17];
+
+            above_low  = fine >= bounds.fine_low[6:0];
+            below_high = fine <= bounds.fine_high[6:0];
+            if (upper) begin
+                in_window = (!bounds.fine_low[7] || above_low) && bounds.fine_high[7] && below_high;
+            end else begin
+                in_window = !bounds.fine_low[7] && above_low && (bounds.fine_high[7] || below_high);
+            end
+            in_energy = $signed({2'b00, energy}) >= $signed(bounds.energy_low)
+                     && $signed({2'b00, energy}) <= $signed(bounds.energy_high);
+            in_mask   = module_row[module_number];
+
+            pass[k] = (upper ? slot_live[2 + k] : slot_live[k]) && in_window && in_energy && in_mask;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_valid[3]) lower_pass <= pass;
+    end
+
+    // Gather the cluster
+    cluster_t found;
+    logic     found_hit;
 
     always_comb begin
         found.delayed = current.delayed;
+        found.center  = current.center;
         found.crystal = current.crystal;
         found.doi     = current.doi;
         found.slice   = current.slice;
         for (int i = 0; i < 4; i++) begin
-            logic [6:0] fine;
-            logic [5:0] energy;
-            logic [8:0] crystal;
-            logic [9:0] window_low, window_high;
-            logic       in_window, in_energy, in_mask;
-
-            fine      = slot[i][10:4];
-            crystal   = slot[i][19:11];
-            energy    = slot[i][28:23];
-            window_low  = (i >= 2) ? bounds.fine_low_upper : bounds.fine_low_lower;
-            window_high = (i >= 2) ? bounds.fine_high_upper : bounds.fine_high_lower;
-
-            in_window = $signed({3'b000, fine}) >= $signed(window_low)
-                     && $signed({3'b000, fine}) <= $signed(window_high);
-            in_energy = $signed({2'b00, energy}) >= $signed(bounds.energy_low)
-                     && $signed({2'b00, energy}) <= $signed(bounds.energy_high);
-            in_mask   = current.module_row[crystal[8:6]];
-
-            found.candidate[i].valid   = slot_live[i] && in_window && in_energy && in_mask;
-            found.candidate[i].crystal = crystal;
+            found.candidate[i].valid   = (i >= 2) ? pass[i - 2] : lower_pass[i];
+            found.candidate[i].crystal = slot[i][19:11];
             found.candidate[i].doi     = slot[i][22:20];
-            found.candidate[i].dt      = 8'(fine) + ((i >= 2) ? 8'd128 : 8'd0) - current.center;
+            found.candidate[i].fine    = slot[i][10:4];
         end
     end
 
-    assign found_hit = stage_valid[3] && slot_valid
-                    && (found.candidate[0].valid || found.candidate[1].valid
-                     || found.candidate[2].valid || found.candidate[3].valid);
+    assign found_hit = upper && slot_valid && (found.candidate[0].valid || found.candidate[1].valid
+                                            || found.candidate[2].valid || found.candidate[3].valid);
 
     // Pass a hit through the result and spare registers to the entry,
     // which hands out its candidates one at a time
@@ -262,12 +281,13 @@ module search_lane
         candidate.slice        = entry.slice;
         candidate.crystal      = entry.candidate[candidate.position].crystal;
         candidate.doi          = entry.candidate[candidate.position].doi;
-        candidate.dt           = entry.candidate[candidate.position].dt;
+        candidate.dt           = {candidate.position[1], entry.candidate[candidate.position].fine}
+                               - entry.center;
     end
 
     assign candidate_valid = entry_full;
 
     logic unused_inputs;
-    assign unused_inputs = ^{cycle_odd, config_value.policy, current.energy};
+    assign unused_inputs = ^{cycle_odd, config_value.policy, current.energy, lower_sum[0]};
 
 endmodule

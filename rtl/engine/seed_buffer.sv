@@ -31,6 +31,12 @@ module seed_buffer
     localparam int POINTER_BITS = 8;
     localparam int QUEUES = 2 * COUNT;
 
+    // Pointers step through the 255 states of an LFSR instead of counting,
+    // so a step needs no carry chain. One address of each half is unused.
+    function automatic logic [7:0] step(input logic [7:0] pointer);
+        return {pointer[6:0], !(pointer[7] ^ pointer[5] ^ pointer[4] ^ pointer[3])};
+    endfunction
+
     logic clear;
     assign clear = reset || hold;
 
@@ -38,7 +44,7 @@ module seed_buffer
     function automatic logic [1:0] classify(input logic [15:0] slice, input logic [15:0] search);
         logic [15:0] age;
         age = search - slice;
-        return {!age[15] && age > 16'(WAIT_SLICES), !age[15]};
+        return {!age[15] && (age[14:4] != '0 || age[3:0] > 4'(WAIT_SLICES)), !age[15]};
     endfunction
 
     // Encode incoming seeds
@@ -60,11 +66,11 @@ module seed_buffer
     logic [1:0]              link_full;
     logic                    write_enable;
 
-    // Compare the occupancy one cycle late against a limit one below the
-    // last free slot, which keeps the subtraction out of the write path
+    // Flag a queue one step before it is full, because the flag is
+    // registered and one more seed can be written meanwhile
     for (genvar c = 0; c < QUEUES; c++) begin : gen_full
-        assign nearly_full[c] = (write_pointer[c % 2] - read_pointer[c])
-                             >= POINTER_BITS'((1 << POINTER_BITS) - 2);
+        assign nearly_full[c] = read_pointer[c] == step(write_pointer[c % 2])
+                             || read_pointer[c] == step(step(write_pointer[c % 2]));
     end
 
     tmr_reg #(.WIDTH(QUEUES)) full_reg (
@@ -82,7 +88,7 @@ module seed_buffer
     for (genvar q = 0; q < 2; q++) begin : gen_write_pointer
         tmr_reg #(.WIDTH(POINTER_BITS)) write_pointer_reg (
             .clk, .reset(clear), .enable(1'b1),
-            .d(write_pointer[q] + POINTER_BITS'(write_enable && write_link == 1'(q))),
+            .d(write_enable && write_link == 1'(q) ? step(write_pointer[q]) : write_pointer[q]),
             .q(write_pointer[q])
         );
     end
@@ -90,7 +96,7 @@ module seed_buffer
     // Fetch pipeline state
     logic             fetch1_valid, fetch2_valid, fetch3_valid;
     logic [1:0]       fetch1_queue, fetch2_queue, fetch3_queue;
-    logic [QUEUES-1:0] fetch, waiting, pending;
+    logic [QUEUES-1:0] fetch, waiting, pending, behind, room, room_next;
     logic [1:0]       queue_count [QUEUES];
 
     // Pick the search lane that owns this read slot
@@ -106,23 +112,30 @@ module seed_buffer
                          + 2'(fetch2_valid && fetch2_queue == 2'(c))
                          + 2'(fetch3_valid && fetch3_queue == 2'(c));
         assign waiting[c] = read_pointer[c] != write_pointer[c % 2];
-        assign pending[c] = waiting[c] || in_flight != 2'd0;
+        assign pending[c] = waiting[c] || in_flight != 2'd0 || behind[c];
 
-        // Link lane 0 goes first within a slot; it stops asking once its
-        // two head entries are full or in flight
+        // Link lane 0 goes first within a slot. A queue stops asking once
+        // its three head entries are full or in flight. The room is counted
+        // one cycle ahead without the pop, which comes late in the cycle, so
+        // it is freed one cycle after the pop and the count stays off the
+        // path to the memory address.
+        assign room_next[c] = 3'(queue_count[c]) + 3'(in_flight) + 3'(fetch[c]) < 3'd3;
+
         if (c % 2 == 0) begin : gen_first
-            assign fetch[c] = slot && waiting[c] && (3'(queue_count[c]) + 3'(in_flight)) < 3'd2;
+            assign fetch[c] = slot && waiting[c] && room[c];
         end else begin : gen_second
-            assign fetch[c] = slot && waiting[c] && (3'(queue_count[c]) + 3'(in_flight)) < 3'd2
-                           && !fetch[c - 1];
+            assign fetch[c] = slot && waiting[c] && room[c] && !fetch[c - 1];
         end
 
-        // Add before the fetch decision, so the carry chain runs in parallel
         tmr_reg #(.WIDTH(POINTER_BITS)) read_pointer_reg (
             .clk, .reset(clear), .enable(1'b1),
-            .d(fetch[c] ? read_pointer[c] + 1'b1 : read_pointer[c]), .q(read_pointer[c])
+            .d(fetch[c] ? step(read_pointer[c]) : read_pointer[c]), .q(read_pointer[c])
         );
     end
+
+    tmr_reg #(.WIDTH(QUEUES), .RESET_VALUE('1)) room_reg (
+        .clk, .reset(clear), .enable(1'b1), .d(room_next), .q(room)
+    );
 
     logic       read_enable;
     logic [1:0] read_queue;
@@ -202,75 +215,79 @@ module seed_buffer
         end
     end
 
-    // Two-entry head queue per search lane and link lane
-    logic [1:0]  push_class;
+    // Three-entry head queue per search lane and link lane. Seeds enter at
+    // the back and move forward one entry a cycle, so every entry has one
+    // source and needs no multiplexer. Three entries keep a seed behind the
+    // head while the next one is fetched. The middle entry refills only when
+    // it or the head is already empty, so a pop does not reach its enable.
     seed_t       queue_head [QUEUES];
-    logic [1:0]  queue_class [QUEUES];
-    logic [QUEUES-1:0] queue_error, queue_push, queue_pop;
-
-    assign push_class = classify(fetched.slice, slice_search);
+    logic [QUEUES-1:0] queue_present, queue_error, queue_take, queue_pop;
 
     for (genvar c = 0; c < QUEUES; c++) begin : gen_queue
-        seed_t      entry [2];
-        logic [1:0] entry_error;
-        logic [1:0] entry_class [2];
-        logic [1:0] live_class [2];
+        seed_t      entry [3];
+        logic [2:0] entry_error;
+        logic [2:0] full, take;
         logic       push, pop;
-        logic [1:0] count_next;
 
-        assign push = fetch3_valid && fetch3_queue == 2'(c);
-        assign pop  = queue_pop[c] && queue_count[c] != 2'd0;
-        assign count_next = queue_count[c] + 2'(push) - 2'(pop);
+        assign push    = fetch3_valid && fetch3_queue == 2'(c);
+        assign pop     = queue_pop[c] && full[0];
+        assign take[0] = full[1] && (!full[0] || pop);
+        assign take[1] = full[2] && (!full[1] || !full[0]);
+        assign take[2] = push;
 
-        assign live_class[0] = classify(entry[0].slice, slice_search);
-        assign live_class[1] = classify(entry[1].slice, slice_search);
-
-        tmr_reg #(.WIDTH(2)) count_reg (
-            .clk, .reset(clear), .enable(1'b1), .d(count_next), .q(queue_count[c])
+        tmr_reg #(.WIDTH(3)) entry_full_reg (
+            .clk, .reset(clear), .enable(1'b1),
+            .d({take[2] || (full[2] && !take[1]),
+                take[1] || (full[1] && !take[0]),
+                take[0] || (full[0] && !pop)}),
+            .q(full)
         );
 
-        // Shift on pop, append on push
         always_ff @(posedge clk) begin
-            if (pop) begin
-                entry[0]       <= (queue_count[c] == 2'd2) ? entry[1] : fetched;
-                entry_error[0] <= (queue_count[c] == 2'd2) ? entry_error[1] : fetched_error;
-                entry_class[0] <= (queue_count[c] == 2'd2) ? live_class[1] : push_class;
-            end else if (push && queue_count[c] == 2'd0) begin
-                entry[0]       <= fetched;
-                entry_error[0] <= fetched_error;
-                entry_class[0] <= push_class;
-            end else begin
-                entry_class[0] <= live_class[0];
+            if (take[0]) begin
+                entry[0]       <= entry[1];
+                entry_error[0] <= entry_error[1];
             end
-
-            if (push && count_next == 2'd2) begin
-                entry[1]       <= fetched;
-                entry_error[1] <= fetched_error;
-                entry_class[1] <= push_class;
-            end else begin
-                entry_class[1] <= live_class[1];
+            if (take[1]) begin
+                entry[1]       <= entry[2];
+                entry_error[1] <= entry_error[2];
+            end
+            if (take[2]) begin
+                entry[2]       <= fetched;
+                entry_error[2] <= fetched_error;
             end
         end
 
-        assign queue_push[c]  = push;
-        assign queue_head[c]  = entry[0];
-        assign queue_error[c] = entry_error[0];
-        assign queue_class[c] = entry_class[0];
+`ifndef SYNTHESIS
+        // Report a seed pushed onto a back entry that cannot move
+        always_ff @(posedge clk) begin
+            if (!clear && push && full[2] && !take[1]) $error("seed head queue %0d overrun", c);
+        end
+`endif
+
+        assign queue_count[c]   = 2'(full[0]) + 2'(full[1]) + 2'(full[2]);
+        assign queue_present[c] = full[0];
+        assign behind[c]        = full[1] || full[2];
+        assign queue_take[c]    = take[0];
+        assign queue_head[c]    = entry[0];
+        assign queue_error[c]   = entry_error[0];
     end
 
-    // Serve the older of the two link-lane heads. The choice is registered
-    // and is not used in the cycle after either head moved, so a head never
-    // changes under a choice made from the old one. A link lane whose next
-    // seed is still being fetched holds the choice back.
+    // Serve the older of the two link-lane heads. The choice and the classes
+    // of the heads are registered and are not used in the cycle after either
+    // head moved, so a head never changes under a choice made from the old
+    // one. A link lane whose next seed is still being fetched or moving up
+    // holds the choice back.
     for (genvar l = 0; l < COUNT; l++) begin : gen_choice
         localparam int FIRST = 2 * l;
         localparam int SECOND = 2 * l + 1;
 
         logic present0, present1, settled, second_older;
         logic choice_valid, choice_link, moved;
+        logic [1:0] class0, class1;
 
-        assign present0     = queue_count[FIRST] != 2'd0;
-        assign present1     = queue_count[SECOND] != 2'd0;
+        assign present0     = queue_present[FIRST];
+        assign present1     = queue_present[SECOND];
         assign settled      = (present0 || !pending[FIRST]) && (present1 || !pending[SECOND]);
         assign second_older = present1 && (!present0
                            || 1'((queue_head[SECOND].slice - queue_head[FIRST].slice) >> 15));
@@ -278,15 +295,22 @@ module seed_buffer
         tmr_reg #(.WIDTH(3)) choice_reg (
             .clk, .reset(clear), .enable(1'b1),
             .d({settled && (present0 || present1), second_older,
-                queue_push[FIRST] || queue_push[SECOND] || head_pop[l]}),
+                queue_take[FIRST] || queue_take[SECOND] || head_pop[l]}),
             .q({choice_valid, choice_link, moved})
         );
+
+        // Classify both heads in parallel, so the age test does not wait
+        // for the choice
+        always_ff @(posedge clk) begin
+            class0 <= classify(queue_head[FIRST].slice, slice_search);
+            class1 <= classify(queue_head[SECOND].slice, slice_search);
+        end
 
         assign head_valid[l]      = choice_valid && !moved;
         assign head[l]            = choice_link ? queue_head[SECOND] : queue_head[FIRST];
         assign head_error[l]      = choice_link ? queue_error[SECOND] : queue_error[FIRST];
-        assign head_searchable[l] = choice_link ? queue_class[SECOND][0] : queue_class[FIRST][0];
-        assign head_stale[l]      = choice_link ? queue_class[SECOND][1] : queue_class[FIRST][1];
+        assign head_searchable[l] = choice_link ? class1[0] : class0[0];
+        assign head_stale[l]      = choice_link ? class1[1] : class0[1];
         assign queue_pop[FIRST]   = head_pop[l] && !choice_link;
         assign queue_pop[SECOND]  = head_pop[l] && choice_link;
     end

@@ -12,14 +12,6 @@ package store_ecc_pkg;
         return hit;
     endfunction
 
-    // Repair a whole codeword, check bits included, so it can be written back as is
-    function automatic logic [35:0] slot_fix(input logic [35:0] codeword, input logic [6:0] syndrome);
-        logic [35:0] fixed;
-        fixed[28:0]  = codeword[28:0] ^ secded29_flips(syndrome);
-        fixed[35:29] = codeword[35:29] ^ (check_bit_error(syndrome) ? syndrome : 7'd0);
-        return fixed;
-    endfunction
-
     function automatic logic slot_corrected(input logic [6:0] syndrome);
         return secded29_flips(syndrome) != '0 || check_bit_error(syndrome);
     endfunction
@@ -28,11 +20,17 @@ package store_ecc_pkg;
         return syndrome != '0 && !slot_corrected(syndrome);
     endfunction
 
-    // One-hot lines of the two syndrome halves, so a flip needs one gate
+    // One-hot lines of the two syndrome halves, so a flip needs one gate. No
+    // column has the low half 15 or the high half 6 or 7, and every syndrome
+    // with a high half of 6 or 7 is uncorrectable, so line 15 is left empty
+    // and line 22 stands for both high halves.
     function automatic logic [23:0] syndrome_lines(input logic [6:0] syndrome);
         logic [23:0] lines;
-        for (int x = 0; x < 16; x++) lines[x] = syndrome[3:0] == 4'(x);
-        for (int x = 0; x < 8; x++) lines[16 + x] = syndrome[6:4] == 3'(x);
+        for (int x = 0; x < 15; x++) lines[x] = syndrome[3:0] == 4'(x);
+        for (int x = 0; x < 6; x++) lines[16 + x] = syndrome[6:4] == 3'(x);
+        lines[15] = 1'b0;
+        lines[22] = syndrome[6:5] == 2'b11;
+        lines[23] = 1'b0;
         return lines;
     endfunction
 
@@ -43,10 +41,17 @@ package store_ecc_pkg;
         return low[value[3:0]] && high[value[6:4]];
     endfunction
 
+    // Repair a whole codeword, check bits included, so it can be written back as is
+    function automatic logic [28:0] data_fix_lines(input logic [28:0] data, input logic [23:0] lines);
+        logic [28:0] fixed;
+        for (int j = 0; j < 29; j++)
+            fixed[j] = data[j] ^ line_match(lines, secded29_check(29'(1) << j));
+        return fixed;
+    endfunction
+
     function automatic logic [35:0] slot_fix_lines(input logic [35:0] codeword, input logic [23:0] lines);
         logic [35:0] fixed;
-        for (int j = 0; j < 29; j++)
-            fixed[j] = codeword[j] ^ line_match(lines, secded29_check(29'(1) << j));
+        fixed[28:0] = data_fix_lines(codeword[28:0], lines);
         for (int i = 0; i < 7; i++)
             fixed[29 + i] = codeword[29 + i] ^ line_match(lines, 7'(1) << i);
         return fixed;
@@ -78,7 +83,9 @@ package store_ecc_pkg;
 
     function automatic logic [7:0] syndrome_bad_lines(input logic [3:0] syndrome_low);
         logic [7:0] lines;
-        for (int h = 0; h < 8; h++) lines[h] = UNCORRECTABLE[{3'(h), syndrome_low}];
+        for (int h = 0; h < 6; h++) lines[h] = UNCORRECTABLE[{3'(h), syndrome_low}];
+        lines[6] = 1'b1;
+        lines[7] = 1'b0;
         return lines;
     endfunction
 

@@ -9,8 +9,9 @@ module store_table
 
     input  logic [8:0]  lookup_crystal,
     output logic        lookup_blocked,
-    output logic [35:0] read_codeword,
-    output logic [6:0]  read_syndrome,
+    output logic [28:0] lookup_word,
+    output logic        lookup_corrected,
+    output logic        lookup_bad,
 
     input  logic        host_valid,
     input  logic        host_write,
@@ -116,17 +117,34 @@ module store_table
         ram_rdata <= memory[read_address];
     end
 
-    // Register the read word with its syndrome
-    logic [6:0] ram_syndrome;
+    // Register the read word with its decode lines
+    logic [23:0] ram_lines;
+    logic [7:0]  ram_bad_lines;
+    logic [35:0] read_codeword;
+    logic [23:0] read_lines;
+    logic [7:0]  read_bad_lines;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    store_syndrome table_syndrome (.codeword(ram_rdata), .syndrome(ram_syndrome), .lines(), .bad_lines());
+    store_syndrome table_syndrome (.codeword(ram_rdata), .syndrome(), .lines(ram_lines), .bad_lines(ram_bad_lines));
     /* verilator lint_on PINCONNECTEMPTY */
 
     always_ff @(posedge clk) begin
-        read_codeword <= ram_rdata;
-        read_syndrome <= ram_syndrome;
+        read_codeword  <= ram_rdata;
+        read_lines     <= ram_lines;
+        read_bad_lines <= ram_bad_lines;
     end
+
+    // Correct the word once for the lookup, the scrub and the host
+    logic [35:0] read_fixed;
+    logic        read_corrected, read_bad;
+
+    assign read_fixed     = slot_fix_lines(read_codeword, read_lines);
+    assign read_bad       = bad_from_lines(read_lines[23:16], read_bad_lines);
+    assign read_corrected = !(read_lines[0] && read_lines[16]) && !read_bad;
+
+    assign lookup_word      = read_fixed[28:0];
+    assign lookup_corrected = read_corrected;
+    assign lookup_bad       = read_bad;
 
     // Check the scrub word and answer host reads
     logic scrub_check;
@@ -137,18 +155,18 @@ module store_table
 
     always_ff @(posedge clk) begin
         if (scrub_check) begin
-            scrub_word   <= slot_fix(read_codeword, read_syndrome);
-            scrub_repair <= slot_corrected(read_syndrome);
+            scrub_word   <= read_fixed;
+            scrub_repair <= read_corrected;
         end
-        if (host_check) host_rdata <= 29'(slot_fix(read_codeword, read_syndrome));
+        if (host_check) host_rdata <= read_fixed[28:0];
         if (reset) begin
             host_done         <= 1'b0;
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
         end else begin
             host_done         <= (host_go && request_write) || host_check;
-            ecc_corrected     <= (scrub_check || host_check) && slot_corrected(read_syndrome);
-            ecc_uncorrectable <= (scrub_check || host_check) && slot_uncorrectable(read_syndrome);
+            ecc_corrected     <= (scrub_check || host_check) && read_corrected;
+            ecc_uncorrectable <= (scrub_check || host_check) && read_bad;
         end
     end
 

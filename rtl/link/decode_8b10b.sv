@@ -122,8 +122,9 @@ module decode_8b10b (
   logic [7:0] data;
 
   tmr_reg #(.WIDTH(2)) disparity_reg (
-    .clk, .reset(reset || resync), .enable(code_valid),
-    .d({after_known, after_positive}), .q({disparity_known, disparity_positive})
+    .clk, .reset(reset || resync), .enable(1'b1),
+    .d(code_valid ? {after_known, after_positive} : {disparity_known, disparity_positive}),
+    .q({disparity_known, disparity_positive})
   );
 
   // Split into sub-blocks

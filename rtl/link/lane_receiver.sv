@@ -9,17 +9,23 @@ module lane_receiver (
   output logic        delay_direction,
   input  logic        delay_cflag,
   input  logic [4:0]  window,
-  input  logic [30:0] mark_base,
+  input  logic [4:0]  setting,
+  input  logic [5:0]  block,
+  input  logic        step,
   input  logic        time_zero,
-  input  logic        latency_write,
-  input  logic [16:0] latency_wdata,
-  output logic [15:0] latency,
-  output logic        latency_valid,
-  output logic [15:0] error_count,
-  output logic        lane_error,
-  output logic        mark_pass,
+  input  logic [1:0]  phase,
+  input  logic        guard_open,
+  output logic        mark_pending,
   output logic [15:0] mark_number,
-  output logic        time_fail,
+  output logic [4:0]  mark_skew,
+  output logic [1:0]  mark_stamp,
+  output logic        mark_guard,
+  input  logic        check_taken,
+  input  logic        check_pass,
+  input  logic        check_fail,
+  output logic        lane_error,
+  output logic        lane_fatal,
+  output logic        mark_pass,
   input  logic        discard,
   output logic        frame_done,
   output logic [1:0]  frame_last,
@@ -33,8 +39,6 @@ module lane_receiver (
 
   lane_state_t state, state_next;
   logic [1:0]  state_bits;
-  logic [4:0]  local_window;
-  logic [30:0] local_mark_base;
   logic        decoding;
   logic [3:0]  bits;
 
@@ -52,27 +56,17 @@ module lane_receiver (
   logic [15:0] parsed_number;
   logic [7:0]  mark_delay;
   logic [1:0]  mark_end;
-  logic        check_pass, check_fail, check_time_fail;
+  logic        well_formed, bad_mark, pending_next;
   logic        fatal, recoverable;
-  logic [15:0] count_next, passed_number;
   logic [1:0]  parsed_last;
 
   always_ff @(posedge clk) bits <= lane_bits;
-
-  // Take local copies of the shared window flags and mark base
-  // Both fan out across the die, so each lane re-registers them, and the
-  // flags stay triplicated because a false flag would end a tap setting.
-  tmr_reg #(.WIDTH(5)) window_reg (
-    .clk, .reset, .enable(1'b1), .d(window), .q(local_window)
-  );
-
-  always_ff @(posedge clk) local_mark_base <= mark_base;
 
   assign decoding = state == WAIT_MARK || state == READY;
 
   // Tap training
   lane_trainer trainer (
-    .clk, .reset, .active(state == TRAIN), .window(local_window),
+    .clk, .reset, .active(state == TRAIN), .window, .setting, .block, .step,
     .comma_here, .comma_elsewhere, .code_error, .disparity_error, .delay_cflag,
     .delay_loadn, .delay_move, .delay_direction,
     .relock(train_relock), .done(train_done)
@@ -100,17 +94,29 @@ module lane_receiver (
     .read_index, .read_data
   );
 
-  mark_check marks (
-    .clk, .reset, .time_zero, .mark_base(local_mark_base),
-    .mark_done, .mark_good, .mark_number(parsed_number), .mark_delay, .mark_end,
-    .latency_write, .latency_wdata,
-    .pass(check_pass), .fail(check_fail), .time_fail(check_time_fail), .pass_number(passed_number),
-    .latency, .latency_valid
+  // Hold a well-formed mark for the shared check
+  // A mark with a bad CRC-8 or D above 9 fails here at once. Well-formed
+  // marks are at least 12 cycles apart, far longer than the check's wait.
+  assign well_formed  = mark_done && mark_good && mark_delay <= 8'd9;
+  assign pending_next = well_formed || (mark_pending && !check_taken);
+
+  tmr_reg #(.WIDTH(1)) pending_reg (
+    .clk, .reset, .enable(1'b1), .d(pending_next), .q(mark_pending)
   );
+
+  always_ff @(posedge clk) begin
+    bad_mark <= mark_done && !well_formed && !reset;
+    if (well_formed) begin
+      mark_number <= parsed_number;
+      mark_skew   <= 5'(mark_end) - 5'(mark_delay);
+      mark_stamp  <= phase;
+      mark_guard  <= guard_open;
+    end
+  end
 
   // Lane state
   assign fatal = decoding && (code_error || disparity_error || comma_elsewhere);
-  assign recoverable  = decoding && (crc_error || malformed || check_fail);
+  assign recoverable = decoding && (crc_error || malformed || bad_mark || check_fail);
 
   always_comb begin
     state_next = state;
@@ -118,9 +124,9 @@ module lane_receiver (
       TRAIN:     if (train_done) state_next = ALIGN;
       ALIGN:     if (aligned) state_next = WAIT_MARK;
       WAIT_MARK: if (fatal) state_next = TRAIN;
-                 else if (check_pass) state_next = READY;
+                 else if (check_pass && !time_zero) state_next = READY;
       READY:     if (fatal) state_next = TRAIN;
-                 else if (recoverable) state_next = WAIT_MARK;
+                 else if (recoverable || time_zero) state_next = WAIT_MARK;
     endcase
   end
 
@@ -136,24 +142,16 @@ module lane_receiver (
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_error <= 1'b0;
+      lane_fatal <= 1'b0;
       mark_pass  <= 1'b0;
-      time_fail  <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       lane_error <= fatal || recoverable;
-      mark_pass  <= decoding && check_pass && !fatal;
-      time_fail  <= decoding && check_time_fail;
+      lane_fatal <= fatal;
+      mark_pass  <= decoding && check_pass && !fatal && !time_zero;
       frame_done <= decoding && frame_ok;
     end
-    frame_last  <= parsed_last;
-    mark_number <= passed_number;
+    frame_last <= parsed_last;
   end
-
-  // Count errors, saturating
-  assign count_next = error_count == 16'hFFFF ? error_count : error_count + 16'd1;
-
-  tmr_reg #(.WIDTH(16)) error_reg (
-    .clk, .reset, .enable(fatal || recoverable), .d(count_next), .q(error_count)
-  );
 
 endmodule

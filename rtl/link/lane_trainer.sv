@@ -5,6 +5,9 @@ module lane_trainer (
   input  logic       reset,
   input  logic       active,
   input  logic [4:0] window,
+  input  logic [4:0] setting,
+  input  logic [5:0] block,
+  input  logic       step,
   input  logic       comma_here,
   input  logic       comma_elsewhere,
   input  logic       code_error,
@@ -23,21 +26,20 @@ module lane_trainer (
 
   typedef struct packed {
     phase_t     phase;
-    logic [4:0] setting;
     logic       seen;
     logic       bad;
+    logic       in_run;
     logic [4:0] run_start;
-    logic [5:0] run_length;
+    logic       found;
     logic [4:0] best_start;
-    logic [5:0] best_length;
-    logic [6:0] pulses;
-    logic       pause;
+    logic [4:0] best_span;
   } train_t;
 
-  train_t state, next;
-  logic   window_first, window_step, window_relock, window_observe, window_last;
-  logic   observe, seen_now, bad_now, clean;
-  logic   loadn_next, move_next;
+  train_t     state, next;
+  logic       window_first, window_step, window_relock, window_observe, window_last;
+  logic       observe, seen_now, bad_now, clean;
+  logic       loadn_next, move_next;
+  logic [4:0] start_now, span_now;
 
   tmr_reg #(.WIDTH($bits(train_t))) state_reg (
     .clk, .reset, .enable(1'b1), .d(next), .q(state)
@@ -50,6 +52,8 @@ module lane_trainer (
   assign seen_now   = state.seen || (observe && comma_here);
   assign bad_now    = state.bad || (observe && (comma_elsewhere || code_error || disparity_error));
   assign clean      = seen_now && !bad_now;
+  assign start_now  = state.in_run ? state.run_start : setting;
+  assign span_now   = setting - start_now;
 
   always_comb begin
     next       = state;
@@ -60,69 +64,65 @@ module lane_trainer (
       IDLE:
         if (active) next.phase = WAIT;
 
-      // Start the scan on a window boundary
+      // Join the side's scan at its first setting
       WAIT:
-        if (window_last) begin
+        if (window_last && setting == 5'd31) begin
           next.phase       = SCAN;
-          next.setting     = '0;
           next.seen        = 1'b0;
           next.bad         = 1'b0;
-          next.run_length  = '0;
-          next.best_length = '0;
+          next.in_run      = 1'b0;
+          next.found       = 1'b0;
         end
 
       SCAN: begin
-        // Step the tap, from zero for the first setting
-        if (window_first && state.setting == '0) loadn_next = 1'b0;
-        if (window_step && state.setting != '0) move_next = 1'b1;
+        // Step the tap with the side's scan, from zero for the first setting
+        if (window_first && setting == '0) loadn_next = 1'b0;
+        if (window_step && setting != '0) move_next = 1'b1;
 
         next.seen = seen_now;
         next.bad  = bad_now;
 
         // Close the setting and extend or end the clean run
         if (window_last) begin
-          next.seen = 1'b0;
-          next.bad  = 1'b0;
+          next.seen   = 1'b0;
+          next.bad    = 1'b0;
+          next.in_run = clean;
           if (clean) begin
-            next.run_length = state.run_length + 6'd1;
-            if (state.run_length == '0) next.run_start = state.setting;
-            if (state.run_length + 6'd1 > state.best_length) begin
-              next.best_length = state.run_length + 6'd1;
-              next.best_start  = state.run_length == '0 ? state.setting : state.run_start;
+            next.run_start = start_now;
+            if (!state.found || span_now > state.best_span) begin
+              next.found      = 1'b1;
+              next.best_start = start_now;
+              next.best_span  = span_now;
             end
-          end else begin
-            next.run_length = '0;
           end
-          next.setting = state.setting + 5'd1;
-          if (state.setting == 5'd31) next.phase = DECIDE;
+
+          // Scan again at once when no setting passed
+          if (setting == 5'd31) begin
+            if (!next.found) begin
+              next.in_run = 1'b0;
+            end else begin
+              next.phase = DECIDE;
+            end
+          end
         end
 
         // A carry flag mid-scan means the tap count is lost
-        if (observe && state.setting != '0 && delay_cflag) next.phase = WAIT;
+        if (observe && setting != '0 && delay_cflag) next.phase = WAIT;
       end
 
-      // Take the middle of the longest clean run or scan again
-      DECIDE:
-        if (state.best_length == '0) begin
-          next.phase = WAIT;
-        end else begin
-          loadn_next   = 1'b0;
-          next.setting = state.best_start + 5'((state.best_length - 6'd1) >> 1);
-          next.pulses  = {state.best_start + 5'((state.best_length - 6'd1) >> 1), 2'b00};
-          next.pause   = 1'b1;
-          next.phase   = SET;
-        end
+      // Take the middle of the longest clean run
+      DECIDE: begin
+        loadn_next      = 1'b0;
+        next.best_start = state.best_start + (state.best_span >> 1);
+        next.phase      = SET;
+      end
 
-      // Step up to the chosen tap, one pulse every other cycle
+      // Step up to the chosen tap, four pulses in each 8-cycle block
       SET:
-        if (state.pause) begin
-          next.pause = 1'b0;
-        end else if (state.pulses != '0) begin
-          move_next   = 1'b1;
-          next.pulses = state.pulses - 7'd1;
-          next.pause  = 1'b1;
-        end else begin
+        if (block > {1'b0, state.best_start}) begin
           next.phase = DONE;
+        end else if (block != '0 && step) begin
+          move_next = 1'b1;
         end
 
       DONE: ;

@@ -1,7 +1,8 @@
 // Link receivers of one side
 
 module link_side #(
-  parameter int SIDE = 0
+  parameter int SIDE        = 0,
+  parameter bit SYNC_PULSES = 1'b0
 ) (
   input  logic        word_clk,
   input  logic        word_reset,
@@ -26,12 +27,17 @@ module link_side #(
   input  logic [31:0] reg_wdata,
   output logic        reg_done,
   output logic [31:0] reg_rdata,
-  output logic [2:0]  reg_status
+  output logic [2:0]  reg_status,
+  input  logic [7:0]  sync_executed = '0
 );
 
   // Bits from the K28.1 of a mark to the end of its CRC byte, and the four
-  // cycles from the pins to the mark check less the two mark_base registers
+  // cycles from the pins to the mark capture less the two mark_base registers
   localparam logic [30:0] MARK_OFFSET = 31'(-(49 + 4 * (4 - 2)));
+
+  // Calibration stays closed for 800 bits from a sync to a mark's first bit,
+  // plus the 16 cycles from that bit to the mark's capture in its lane
+  localparam logic [7:0] GUARD_CYCLES = 8'd215;
 
   localparam logic [11:0] LATENCY_PAGE = 12'h004 + 12'(SIDE);
   localparam logic [11:0] ERRORS_PAGE  = 12'h00B + 12'(SIDE);
@@ -43,13 +49,19 @@ module link_side #(
   logic [8:0]  window_cycle, window_cycle_next;
   logic [4:0]  window;
 
-  logic [15:0] latency [16];
-  logic [15:0] latency_valid;
-  logic [15:0] error_count [16];
+  logic [3:0][15:0]  slot_latency;
+  logic [3:0]        slot_latency_valid;
+  logic [15:0][15:0] mark_number;
+  logic [15:0][4:0]  mark_skew;
+  logic [15:0][1:0]  mark_stamp;
+  logic [15:0] error_count;
+  logic        errors_done;
   logic [15:0] latency_write;
   logic [16:0] request_value;
-  logic [15:0] lane_error, mark_pass, time_fail, frame_done, discard;
-  logic [15:0] mark_number [16];
+  logic [15:0] lane_error, lane_fatal, mark_pass, frame_done, discard;
+  logic [15:0] mark_pending, mark_guard, check_taken, check_pass, check_fail, sync_want;
+  logic [7:0]  guard_open;
+  logic [4:0]  setting;
   logic [1:0]  frame_last [16];
   logic [1:0]  read_index [16];
   logic [47:0] read_data [16];
@@ -79,19 +91,64 @@ module link_side #(
     .q(window)
   );
 
+  // Shared scan setting
+  // Every lane in training scans the 32 settings in step with the others,
+  // joining at setting 0. The first scan starts with the second window after
+  // a reset, as a lane's own scan did.
+  tmr_reg #(.WIDTH(5), .RESET_VALUE(5'd31)) setting_reg (
+    .clk(word_clk), .reset(word_reset), .enable(1'b1),
+    .d(window_cycle_next == 9'd0 ? setting + 5'd1 : setting), .q(setting)
+  );
+
+  // Sync guard per sector
+  // time_zero counts as a sync to every sector, so calibration after a
+  // global sync works even while sync_executed is tied low. Set SYNC_PULSES
+  // once the core drives sync_executed.
+  for (genvar s = 0; s < 8; s++) begin : g_guard
+    logic [7:0] guard, guard_next;
+
+    always_comb begin
+      guard_next = guard == '0 ? '0 : guard - 8'd1;
+      if (time_zero || sync_executed[s]) guard_next = GUARD_CYCLES;
+    end
+
+    tmr_reg #(.WIDTH(8)) guard_reg (
+      .clk(word_clk), .reset(word_reset), .enable(1'b1), .d(guard_next), .q(guard)
+    );
+
+    assign guard_open[s] = guard == '0;
+  end
+
   // Lanes
   for (genvar l = 0; l < 16; l++) begin : g_lane
     lane_receiver lane (
       .clk(word_clk), .reset(word_reset), .lane_bits(lane_bits[l]),
       .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]),
       .delay_direction(delay_direction[l]), .delay_cflag(delay_cflag[l]),
-      .window, .mark_base, .time_zero,
-      .latency_write(latency_write[l]), .latency_wdata(request_value),
-      .latency(latency[l]), .latency_valid(latency_valid[l]), .error_count(error_count[l]),
-      .lane_error(lane_error[l]), .mark_pass(mark_pass[l]), .mark_number(mark_number[l]),
-      .time_fail(time_fail[l]), .discard(discard[l]),
-      .frame_done(frame_done[l]), .frame_last(frame_last[l]),
+      .window, .setting, .block(window_cycle[8:3]), .step(!window_cycle[0]),
+      .time_zero, .phase(bit_count[3:2]), .guard_open(guard_open[l / 2]),
+      .mark_pending(mark_pending[l]), .mark_number(mark_number[l]), .mark_skew(mark_skew[l]),
+      .mark_stamp(mark_stamp[l]), .mark_guard(mark_guard[l]),
+      .check_taken(check_taken[l]), .check_pass(check_pass[l]), .check_fail(check_fail[l]),
+      .lane_error(lane_error[l]), .lane_fatal(lane_fatal[l]), .mark_pass(mark_pass[l]),
+      .discard(discard[l]), .frame_done(frame_done[l]), .frame_last(frame_last[l]),
       .read_index(read_index[l]), .read_data(read_data[l])
+    );
+  end
+
+  // Mark checks, one per two sectors
+  for (genvar c = 0; c < 4; c++) begin : g_check
+    mark_check #(.LANES(4), .SYNC_PULSES(SYNC_PULSES)) check (
+      .clk(word_clk), .reset(word_reset), .time_zero,
+      .sync_executed(sync_executed[2*c +: 2]), .mark_base, .phase(bit_count[3:2]),
+      .pending(mark_pending[4*c +: 4]), .pending_number(mark_number[4*c +: 4]),
+      .pending_skew(mark_skew[4*c +: 4]), .pending_stamp(mark_stamp[4*c +: 4]),
+      .pending_guard(mark_guard[4*c +: 4]), .guard_open(guard_open[2*c +: 2]),
+      .lane_error(lane_error[4*c +: 4]), .lane_fatal(lane_fatal[4*c +: 4]),
+      .latency_write(latency_write[4*c +: 4]), .latency_wdata(request_value),
+      .taken(check_taken[4*c +: 4]), .pass(check_pass[4*c +: 4]), .fail(check_fail[4*c +: 4]),
+      .sync_want(sync_want[4*c +: 4]),
+      .slot_latency(slot_latency[c]), .slot_latency_valid(slot_latency_valid[c])
     );
   end
 
@@ -103,7 +160,8 @@ module link_side #(
     sector_join sector (
       .word_clk, .word_reset,
       .lane_error(lane_error[2*s +: 2]), .mark_pass(mark_pass[2*s +: 2]),
-      .mark_number({mark_number[2*s+1], mark_number[2*s]}), .time_fail(time_fail[2*s +: 2]),
+      .mark_number({mark_number[2*s+1], mark_number[2*s]}), .sync_want(sync_want[2*s +: 2]),
+      .time_zero,
       .frame_done(frame_done[2*s +: 2]), .frame_last({frame_last[2*s+1], frame_last[2*s]}),
       .read_data({read_data[2*s+1], read_data[2*s]}), .read_index(sector_index), .discard(sector_discard),
       .auto_sync_enable, .sync_request(sync_request[s]), .joined(sector_joined[s]),
@@ -117,11 +175,14 @@ module link_side #(
   end
 
   // Registers
-  // The answer takes two cycles, so the lane values reach one mux from
-  // across the die in a cycle of their own. A write of L lands in the second
-  // cycle, and the answer carries the value held before it.
+  // A latency access waits for its lane's turn in the mark check, which
+  // reads L into a register that cycle. A write lands on the same edge, so
+  // the answer carries the value held before it. An error count is answered
+  // when the counter unit next visits the lane. Both answers come within
+  // 18 cycles.
   logic        latency_hit, errors_hit, request, request_write;
-  logic        request_latency, request_errors;
+  logic        request_latency, request_errors, errors_read;
+  logic        latency_waiting, latency_turn, latency_answer;
   logic [3:0]  request_lane;
   logic [14:0] unused_wdata;
 
@@ -130,28 +191,53 @@ module link_side #(
   assign errors_hit   = reg_address[15:4] == ERRORS_PAGE;
 
   always_ff @(posedge word_clk) begin
-    request         <= reg_valid && !word_reset;
-    request_write   <= reg_write;
-    request_latency <= latency_hit;
-    request_errors  <= errors_hit;
-    request_lane    <= reg_address[3:0];
-    request_value   <= {reg_wdata[31], reg_wdata[15:0]};
+    if (reg_valid) begin
+      request_write   <= reg_write;
+      request_latency <= latency_hit;
+      request_errors  <= errors_hit;
+      request_lane    <= reg_address[3:0];
+      request_value   <= {reg_wdata[31], reg_wdata[15:0]};
+    end
+    request <= reg_valid && !word_reset;
+  end
+
+  // Wait for the lane's turn
+  assign latency_turn = latency_waiting && bit_count[3:2] == request_lane[1:0];
+
+  always_ff @(posedge word_clk) begin
+    if (word_reset) begin
+      latency_waiting <= 1'b0;
+      latency_answer  <= 1'b0;
+    end else begin
+      if (request && request_latency) latency_waiting <= 1'b1;
+      if (latency_turn) latency_waiting <= 1'b0;
+      latency_answer <= latency_turn;
+    end
   end
 
   always_comb begin
     latency_write = '0;
-    if (request && request_write && request_latency && !word_reset) latency_write[request_lane] = 1'b1;
+    if (latency_turn && request_write && !word_reset) latency_write[request_lane] = 1'b1;
   end
 
+  assign errors_read = request && request_errors && !request_write && !request_latency;
+
+  error_counts errors (
+    .clk(word_clk), .reset(word_reset), .lane_error,
+    .read_valid(errors_read && !word_reset), .read_lane(request_lane),
+    .read_done(errors_done), .read_count(error_count)
+  );
+
+  // Answer
   always_ff @(posedge word_clk) begin
-    reg_done   <= request && !word_reset;
+    reg_done   <= ((request && !request_latency && !errors_read) || latency_answer || errors_done) && !word_reset;
     reg_rdata  <= '0;
     reg_status <= STATUS_BAD_ADDRESS;
-    if (request_latency) begin
-      reg_rdata  <= {latency_valid[request_lane], 15'd0, latency[request_lane]};
+    if (errors_done) begin
+      reg_rdata  <= {16'd0, error_count};
       reg_status <= STATUS_OK;
-    end else if (request_errors && !request_write) begin
-      reg_rdata  <= {16'd0, error_count[request_lane]};
+    end else if (latency_answer) begin
+      reg_rdata  <= {slot_latency_valid[request_lane[3:2]], 15'd0, slot_latency[request_lane[3:2]]};
       reg_status <= STATUS_OK;
     end
   end

@@ -6,7 +6,8 @@ module sector_join (
   input  logic [1:0]  lane_error,
   input  logic [1:0]  mark_pass,
   input  logic [1:0][15:0] mark_number,
-  input  logic [1:0]  time_fail,
+  input  logic [1:0]  sync_want,
+  input  logic        time_zero,
   input  logic [1:0]  frame_done,
   input  logic [1:0][1:0]  frame_last,
   input  logic [1:0][47:0] read_data,
@@ -62,7 +63,7 @@ module sector_join (
   logic        unused_wr_ready, unused_wr_active, unused_rd_active;
   logic        unused_corrected, unused_uncorrectable;
 
-  // Join on a common mark, mask on any error
+  // Join on a common mark, mask on any error or time zero
   // An error on one lane clears the passed mark of both, so both must pass a
   // mark after the error before the sector joins again.
   assign discard = |lane_error;
@@ -79,7 +80,7 @@ module sector_join (
     end
     if (&join_state.passed && join_state.number_0 == join_state.number_1)
       join_next.joined = 1'b1;
-    if (discard) begin
+    if (discard || time_zero) begin
       join_next.passed = '0;
       join_next.joined = 1'b0;
     end
@@ -92,7 +93,7 @@ module sector_join (
   assign joined = join_state.joined;
 
   // Queue completed frames in completion order, lane 0 first on a tie
-  assign accept = join_state.joined && !discard ? frame_done : 2'b00;
+  assign accept = join_state.joined && !discard && !time_zero ? frame_done : 2'b00;
 
   always_comb begin
     merge_next = merge;
@@ -194,7 +195,7 @@ module sector_join (
 
   // Ask for an addressed sync at most once per mark period
   always_comb begin
-    sync_next.request = auto_sync_enable && |time_fail && sync_state.holdoff == '0;
+    sync_next.request = auto_sync_enable && |sync_want && sync_state.holdoff == '0;
     sync_next.holdoff = sync_next.request ? MARK_PERIOD :
                         sync_state.holdoff == '0 ? '0 : sync_state.holdoff - 13'd1;
   end

@@ -49,8 +49,71 @@ In run 1 every lane compared the shared 9-bit training window counter with its o
 
 In run 2 the shared flags still crossed the die in one cycle and the relock pulse went straight into the decoder reset. For run 3 each lane keeps a triplicated copy of the window flags and a copy of the mark base, the relock is registered, and the register answer takes two cycles so the 16 lane values meet one mux in a cycle of their own. Run 3 left no path of the link logic at the top of either clock. Between runs 3 and 4 only the read changed (and the Icarus fixes of `sector_join`), and the flat netlist placed the sector merge state far from its lanes.
 
+## Area
+
+The side did not fit the image. Synthesized alone with the unit command below, it needed 20,231 LUT4 and 1,425 CCU2C, which is 23,081 logic cells (LUT4 plus two per CCU2C) against a target of 11,000. Most of it was per-lane logic that runs at a low rate: a 31-bit mark check in each lane for a mark every 81.92 us, a full training record in each lane, and 16-bit error counters whose enable cost five LUTs a bit.
+
+```
+yosys -q -l BUILD/unit.log -p "read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v \
+  -v flow/lut4_blackbox.v $(make -s print-rtl) --top link_side; \
+  synth_ecp5 -top link_side -nowidelut -json BUILD/unit.json; tee -o BUILD/unit.stat stat"
+python3 scripts/check_tmr.py BUILD/unit.json
+```
+
+The changes are these:
+
+* Each lane now only holds a well-formed mark (M, the end bit less D, a 2-bit arrival stamp and the guard state) until one of four shared checks takes it. A check serves the four lanes of two sectors in turn, one a cycle, so a mark waits one to four cycles. It keeps L, its valid flag and the calibration enable of its lanes, writes L through one bus at the lane's next turn, and subtracts M * 2^15 before L so that the test is one 31-bit compare. A mark with a bad CRC-8 or D above 9 still fails in the lane.
+* The lanes scan the 32 tap settings in step. The side keeps the setting next to the window counter, and each lane keeps only its phase, the run start and the best run so far (22 voted bits instead of 40).
+* The error counts live in a 16 x 23 LUT RAM with the check bits of the (36, 29) code. One unit visits a lane every cycle, corrects the stored count, adds the lane's pending errors (a voted 4-bit count) and writes it back, so every word is also scrubbed every 16 cycles. A read waits for the lane's visit.
+* A `LANE_LATENCY` access waits for its lane's turn in the mark check, which reads L into a register anyway, so the 16-to-1 multiplexer of L is gone. Both register kinds are answered within 18 cycles instead of 2.
+
+The two rules that were missing are now in the RTL. At the time-zero pulse every sector leaves the joined state and every READY lane returns to WAIT_MARK. Calibration is enabled at a global sync and, for the lanes of one sector, at a pulse on the new input `sync_executed` (last in the port list, default 0). An error while L is not valid requests an addressed sync when `auto_sync_enable` is set, and disables calibration when the new parameter `SYNC_PULSES` is set. Leave `SYNC_PULSES` at 0 until the core drives `sync_executed`, because nothing else enables calibration again before the next global sync. A sector keeps a voted 8-bit guard that is loaded with 215 cycles at every sync, which covers the 800 bits to a mark's first bit and the 16 cycles from that bit to the mark's capture. A new L must lie in -1,024 to 3,071.
+
+Two kinds of error leave calibration alone and request no sync: a mark that failed only because of the guard (or because a sync arrived during its check), and a frame or mark error while the guard is closed. Mark 0 is sent at the sync itself, and a global sync in mid-traffic cuts frames, so without these exceptions every global sync would call for an addressed sync to most sectors. Code and disparity errors always count, because a front end that restarts shows them.
+
+### Result
+
+Both figures come from the unit command above on commit b991a2d, before with `rtl/link` as committed and after with the changes described here. `rtl/link` and `rtl/lib` did not change between 817e4b7 and b991a2d.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 20,231 | 16,822 |
+| CCU2C | 1,425 | 637 |
+| Logic cells (LUT4 + 2 x CCU2C) | 23,081 | 18,096 |
+| TRELLIS_FF | 16,945 | 14,187 |
+| TRELLIS_DPR16X4 | 192 | 198 |
+| DP16KD | 16 | 16 |
+
+```
+check_tmr: 293 groups, 2855 bits, 0 failing
+```
+
+The steps were measured one after another.
+
+| Step | LUT4 | CCU2C | Logic cells |
+|---|---|---|---|
+| Shared mark checks, the two rules, error counts loading every cycle | 19,048 | 945 | 20,938 |
+| Lanes scanning in step, error counts in LUT RAM, one compare in the check | 17,334 | 749 | 18,832 |
+| `LANE_LATENCY` access through the check | 17,140 | 749 | 18,638 |
+| Scan record with a span instead of a length | 16,943 | 637 | 18,217 |
+| One L write bus per check, error exceptions | 16,822 | 637 | 18,096 |
+
+The shared check adds two to five cycles between a mark and the join. Two lanes of a sector 100 ns apart then leave about five cycles of margin before the first frame after the mark completes, against about ten before. A lane that starts training waits up to 102.4 us for the next scan, so the rejoin figures of the specification grow by that much (at most about 270 us after a link returns, and about 350 us for a front end that lost its time). Both stay inside 1 ms.
+
+### What was checked
+
+The CI set of the top-level testbench passes (`python3 tb/run_case.py ci`, 9 passed, 0 failed), and so do the long cases `lane_error` and `r9_rejoin`. `r8_resets` fails exactly as on the unchanged RTL: after each word-side reset the written-back latencies fail every mark and no sector joins by mark 6. `r7_restart` fails on both. On the unchanged RTL nine sectors accept one or two singles too many after the restart and the engine counts 1,193 seed drops. With the changes the run-3 comparison improves from 97 to 132 of 166 pairs, but six sectors still accept one or two singles too many and the engine counts 625 seed drops. The extra singles were not traced. They may come from frames that complete just before the time-zero pulse reaches the side and then cross to the engine after its own time zero. The netlist passes `scripts/check_tmr.py` and the side lints clean under `verilator --lint-only -Wall`.
+
+The mark check and the error counter were also run alone in testbenches that are not in the repository. They cover the guard, the range ends, the calibration enable and its exceptions, the +-1 bit tolerance, saturation, a flipped RAM bit and the clear after a reset, and each was seen to fail on a planted fault. `sync_executed` is not driven by the core, so the addressed-sync half of the calibration rule was only covered by that mark check testbench.
+
+### What failed
+
+A single trainer per half side, serving waiting lanes in turn, took 748 cells for all 16 lanes, but after a reset the lanes trained one after another. The smoke case starts its run 115 us after reset, and most sectors had not trained by then (`SECTOR_JOINED 0x2222`). The lanes now scan in step, which costs about 1,200 cells more.
+
+The first form of the calibration rule counted every error. In `r7_restart` the lane errors at the restart sync asked for addressed syncs to 13 sectors, and the testbench front ends stop their case traffic at an addressed sync, so those sectors delivered nothing. A SECDED corrector built from decoded syndrome nibbles was proved equal to `secded_decode` with `sat -prove` but saved nothing after ABC, so it was dropped.
+
 ## Not covered
 
-Only seed 1 was run to the end, and a seed-2 run of the earlier script failed in synthesis after the library change. Paths below the top path of each clock were not listed. The next step for the word clock is to register the read index and the frame length between the sector and its lanes.
+Only seed 1 was run to the end, and a seed-2 run of the earlier script failed in synthesis after the library change. Paths below the top path of each clock were not listed. The next step for the word clock is to register the read index and the frame length between the sector and its lanes. Place and route was not repeated after the area changes.
 
-The LUT count could be reduced without changing the behaviour in these ways, none of which was tried: one time-shared mark check per side instead of 16 (about 3,000 LUTs a side), 8-bit error counters, and a smaller trainer record. Treating the frame and mark CRC registers as data, not control, would save about 1,100 LUTs a side but departs from the review's list of control bits.
+The 11,000-cell target is not met. The largest remaining items per side are the eight sector crossing FIFOs (about 360 cells each, most of it the four pointers of `cdc_fifo`, which load through an enable at six LUTs a bit), the eight SECDED correctors (about 190 cells each) and the 16 lane front ends (comma alignment, 8b/10b decoder and frame parser, about 430 cells each). Always-loading pointers in `cdc_fifo` would save about 1,200 cells a side. The frame and mark CRC registers stay triplicated, because a flipped CRC bit masks the sector for a mark period.

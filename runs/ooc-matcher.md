@@ -8,9 +8,13 @@ You run it from the repository root:
 flow/ooc/matcher.sh            # SEED=2 for another placer seed
 ```
 
-The script reads the design flat with the voters as kept LUT4 cells (`-D SYNTHESIS`), runs `synth_ecp5 -nowidelut` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context`. It exits non-zero when the clock is missed. The runs below were made on commit 8372d44 with the engine changes not yet committed.
+The script reads the design flat with the voters as kept LUT4 cells (`-D SYNTHESIS`), runs `synth_ecp5 -nowidelut` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context`. It exits non-zero when the clock is missed.
 
-## Result
+## Timing run on 8372d44
+
+These runs were made on commit 8372d44 with the engine changes not yet committed.
+
+### Result
 
 | Figure | Before (2661f3d) | After |
 |---|---|---|
@@ -28,7 +32,7 @@ Info: Max frequency for clock 'clk': 120.67 MHz (PASS at 120.00 MHz)
 ERROR: Max frequency for clock 'clk': 117.41 MHz (FAIL at 120.00 MHz)
 ```
 
-## Changes and their paths
+### Changes and their paths
 
 Each search lane now registers the store's answer before its slot tests, so the store-to-lane route ends in a flip-flop. The lane sees a search latency of three cycles, and the grant schedule is unchanged. A third cluster register keeps the rate at one read every other cycle with the longer latency.
 
@@ -36,7 +40,7 @@ The seed buffer keeps one queue per link lane and serves the older head. The fir
 
 The path that remains on seed 2 runs from the cluster-register flags of a lane through the room test, the issue decision and the pop of a head queue to the enable of the head entry (8.5 ns).
 
-## Engine size
+### Engine size
 
 Whole engine with stand-in stores, the same flat flow for both (`synth_ecp5 -nowidelut`):
 
@@ -49,6 +53,85 @@ Whole engine with stand-in stores, the same flat flow for both (`synth_ecp5 -now
 
 Units synthesized alone give the split (LUT4 before and after): collector 2,393 and 1,205, resolver 255 and 197, control with counters 4,919 and 4,622, one search lane 217 and 303, one seed buffer of two lanes 578 and 1,053. The narrower cluster transfer and the plain request and searchable-slice registers save about 1,700 LUT4. The four head queues of a two-lane seed buffer and the extra lane registers cost about 8,700. The engine is therefore larger than before.
 
-## Not covered
+### Not covered
 
 Seed 2 misses 120 MHz. The engine grew, mainly in the head queues of the seed buffers. Neither was fixed in this run.
+
+## Area run on 817e4b7
+
+The engine core had to shrink to at most 20,000 logic cells (LUT4 plus two per CCU2C) with its port list and behaviour unchanged. The runs were made on commit 817e4b7 (`git rev-parse --short HEAD`) with the engine changes not yet committed. The core is measured with the 16 sector stores as black boxes:
+
+```
+yosys -p "read_slang -D SYNTHESIS --best-effort-hierarchy -v $(yosys-config --datdir)/ecp5/cells_bb.v \
+  -v flow/lut4_blackbox.v $(make -s print-rtl) --top engine_top; blackbox sector_store*; \
+  synth_ecp5 -top engine_top -nowidelut -json unit.json; stat"
+python3 scripts/check_tmr.py unit.json
+```
+
+The store must stay a module of its own to be turned into a black box, so the sources are read with `--best-effort-hierarchy`. A flat read leaves no `sector_store` module, and `blackbox sector_store` then only warns that the selection matched nothing and synthesizes the stores with the rest.
+
+### Result
+
+| Figure | Before (817e4b7) | After |
+|---|---|---|
+| LUT4 | 24,317 | 21,539 |
+| CCU2C | 5,864 | 2,400 |
+| Logic cells | 36,045 | 26,339 |
+| TRELLIS_FF | 31,515 | 34,587 |
+| DP16KD | 34 | 34 |
+| `check_tmr.py` | 307 groups, 0 failing | 323 groups, 0 failing |
+| Matcher block, seed 1 | 117.43 MHz (missed) | 109.33 MHz (missed) |
+| Matcher block, seed 2 | 120.93 MHz | 104.73 MHz (missed) |
+| Matcher block, seed 3 | 127.32 MHz | 112.91 MHz (missed) |
+| Matcher block LUT4, CCU2C, FF | 3,109, 658, 3,939 | 2,785, 228, 4,218 |
+
+Units synthesized alone with the same flow give the split in logic cells:
+
+| Unit | Before | After |
+|---|---|---|
+| Seed buffer of two lanes | 1,312 | 825 |
+| Seed buffer of one lane | 816 | 537 |
+| Matcher (three search lanes) | 1,550 | 1,076 |
+| Engine control with counters | 4,513 | 4,387 |
+| Resolver | 219 | 175 |
+| Event merge | 457 | 439 |
+| Cluster collector | 1,217 | 1,222 |
+
+The top-level testbench (`tb/run_case.py ci`) ended with 9 passed, 0 failed, and the engine smoke test passed, both on a copy of 817e4b7 with the new engine files and again on a copy of the working tree with the sector store that was being changed at the time. The counts above come from the copy of 817e4b7.
+
+### Changes
+
+The seed buffer kept two head entries for each search lane and link lane, which shifted on a pop and were both classified against the searchable slice in every cycle. A head queue now holds three entries. A seed enters at the back and moves forward one entry a cycle, so every entry has a single source and needs no multiplexer. Only the front entry of each queue is classified, and the two-way choice between the link lanes is made again in every cycle as before. The middle entry refills only when it or the front is already empty, so a pop does not reach its enable. A drain test of the seed buffer alone (a bench in the build folder, not in the repository), with each lane reading a head once or twice on its own parity as the search lanes do, gave these periods:
+
+| Seed buffer | Reads a seed | Before | After |
+|---|---|---|---|
+| Two lanes | 2 | 6.0 cycles | 4.0 cycles |
+| Two lanes | 1 | 5.0 cycles | 3.3 cycles |
+| One lane | 2 | 4.0 cycles | 4.0 cycles |
+| One lane | 1 | 3.0 cycles | 3.3 cycles |
+
+A two-lane buffer therefore gave a parity lane 3 reads a slice before, short of the 4.5 that the seed-wait margin in the specification assumes, and now gives 4.5. A one-entry head queue was worked through on paper and rejected. A refill takes six cycles from the pop, which would give a seed period of eight cycles, or 1.1 seeds a slice against the 1.14 that a sector's lanes deliver. A variant with two entries per link lane and one head register per search lane saved about 800 logic cells and 1,600 flip-flops more, and passed the top-level testbench, but it was dropped. It loads the head before the seed is searchable, so an older seed that arrives later on the other link lane waits behind it. An order test (young seed on link lane 0, older seed on link lane 1 100 cycles later) served the young seed first, where the committed design and the one before serve the older seed first. With link lanes up to 14 slices apart, such a seed could pass its deadline.
+
+The seed memory pointers step through the 255 states of an 8-bit LFSR, so a step needs no carry chain, and the full test compares the read pointer with the write pointer one and two steps on. One address in each half of the memory is unused. The room for a fetch is counted one cycle ahead without the pop, so a slot is fetched again one cycle after its pop. A simulation check reports a seed pushed onto a back entry that cannot move. It fired on a planted copy whose middle entry refilled only when it was empty.
+
+A search lane reads at most every other cycle, so it now tests the two slots of the lower bin in the stage after the answer and the two slots of the upper bin in the next stage. It carries two slot testers instead of four, and a read takes one more cycle, which the room test counts. The window test compares the partner's fine time with the seed's center minus and plus the window, both 8-bit, in 7-bit compares and the top bits, instead of four 10-bit bounds. The cluster keeps the partner's fine time and the seed's center, and `dt` is formed once for the candidate handed out. The lower bin read is one adder with the fine-time bit as carry in. The row of the module mask is selected when the answer is registered, so the context pipeline does not carry it.
+
+The resolvers pass their 56 data bits to the event merge, which encodes after its choice, so one (64, 56) encoder serves all three sources. The correction word read answer is picked with an AND-OR over the answering stores instead of a 16-way multiplexer.
+
+Control state stays in `tmr_reg`: queue entry flags, the link choice, fetch room, pointers, stage flags and cluster flags. Queue entries, the lane context and cluster registers are data words that live for a few cycles and are not protected. Seeds in the memory keep their (64, 56) code.
+
+### Not met or not covered
+
+The engine core is 26,339 logic cells against the 20,000 target, so the target is not met. Most of it sits in parts that the present structure needs: 16 seed buffers (about 10,900 cells, of which about 3,600 are SECDED encoders and decoders), 24 search lanes (about 8,600), engine control with the counter bank (about 4,400) and the 24-way cluster collector (about 1,200). Sharing one slot tester between the two parity lanes of a matcher was not done. With the half-rate slot test, a shared tester would need all four slot tests and a 121-bit multiplexer for the two stores' answers, which costs about what it saves. Sharing the collector port of two lanes and pairing lanes by store rather than by matcher would change the matcher ports and the OOC test block. The next steps are moving the nine engine totals into the counter bank and sharing one seed memory and decoder between the buffers of sectors m and m + 8.
+
+The third head entry and the longer lane pipeline added about 3,100 flip-flops. The core now has more flip-flops than logic cells, so it fills about 17,300 slices by its flip-flops, against about 18,000 slices by its logic cells before. The full image is over its flip-flop count as well as its LUT count, so the flip-flops need the same attention. The rejected variant above would have saved 1,600 of them.
+
+The matcher block is slower than before on all three seeds and misses 120 MHz on each, though it stays above the 90 MHz engine clock. The path is the one that the earlier run left open. It runs from the link choice or the phase of a lane through the issue decision and the pop to the move of the second head entry into the front, which enables 55 flip-flops and the flags (9.15 ns on seed 1, 7.13 ns of it routing). An intermediate state with the module-mask row still selected at issue reached 118.29 MHz on seed 1, so part of the loss may be placement spread. The next step is to register the pop, with a fourth head entry to hold the rate, which costs flip-flops again.
+
+```
+ERROR: Max frequency for clock 'clk': 109.33 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 104.73 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 112.91 MHz (FAIL at 120.00 MHz)
+```
+
+The seed slice field stays 16 bits. Under overload a seed can wait behind a full queue of 254 seeds, and a smaller modulus would then let an old seed pass for a young one. The fault-injection campaign was not run on the new engine.

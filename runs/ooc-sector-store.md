@@ -55,3 +55,53 @@ The late test subtracted the head's slice from `R` and compared the result with 
 ## Not done
 
 The remaining path is the EBR output through three LUT levels into a register. Moving the decode lines behind the register would make the merge and the search output one level deeper, and that was not tried. Only seeds 1 to 4 were run. The block was not timed inside the full image. The synthesis counts of `ooc_report.py` read zero for this flat netlist, because its `stat` has no hierarchy section, so the table above takes them from `sector_store.stat`.
+
+## Area reduction
+
+The first whole-image synthesis did not fit the device, and the 16 stores took 2,886 logic cells each (LUT4 plus two per CCU2C). Most of it was correction logic on 36-bit slots. The store was reworked with its ports, port schedule and results unchanged, and a `seed_lane` output was added, which carries bit 0 of the single through the store's own pipeline. It replaces `seed_lane_tracker`, which copied the store's latency and energy-reject stage into the engine (about 53 cells and 59 flip-flops per sector).
+
+The search port no longer forwards port-A writes with a multiplexer behind the RAM. When a port-A write meets the word that port B addresses in the same cycle, the write is made through port B instead. Port B is inferred in `WRITETHROUGH` mode, so the search reads the new word as before, and port A stays `READBEFOREWRITE` for the booking. The search registers hold only the 29 data bits and the decode lines, and the registered syndromes are gone, because the clean and uncorrectable flags come from the lines.
+
+The correction table corrects its read word once, for the lookup, the scrub and the host read, where it had three correctors before. Its syndrome cell now also drives the decode lines that were built and not used.
+
+The booking no longer compares slot 0 with slot 1. A booking writes both slots of a bin with one epoch and in key order, the sweep keeps or clears both, and a single-bit upset is corrected before the comparison, so a live slot 1 never holds a smaller key than a live slot 0. This removes two of the six 25-bit comparators. The booking and sweep selects are folded into one select per block and source, and the write data is built from two kept LUT4 levels per bit, because synthesis otherwise spread the select terms into every bit and used about 2.9 LUTs a bit for the merge.
+
+The ingress computes the bin as `(coarse + carry) mod 8192` and divides `T - 20 R + 20 * 2048` by 20 with a digit recurrence (four quotient bits a stage, three stages) instead of three constant multiplications. Because the bias is 2048 slices, the slice is `R` plus the quotient with its top bit inverted, and a single is below zero only when `R < 2048` and that sum is negative. The pipeline is 8 stages instead of 9. The syndrome cells leave out the decode lines that no column uses (low half 15, high halves 6 and 7 merged into one line), and rows of at most 12 bits use three partial parities.
+
+The pipeline stages, the search and port-A capture registers and the booking queue are plain flip-flops and LUT RAM, because each word lives a few cycles and an upset changes at most that word. The clearing state, queue pointers, port phases, scrub counter and ECC event counts stay `tmr_reg`.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 2,368 | 1,942 |
+| CCU2C | 259 | 159 |
+| Logic cells (LUT4 + 2 x CCU2C) | 2,886 | 2,260 |
+| TRELLIS_FF | 2,066 | 1,660 |
+| TRELLIS_DPR16X4 | 17 | 17 |
+| DP16KD | 9 | 9 |
+| TRELLIS_COMB after packing (seed 1) | 3,122 | 2,456 |
+| Achieved frequency (seed 1) | 111.2 MHz | 111.8 MHz |
+
+The synthesis figures come from this command, run in a copy of commit b991a2d, once as committed and once with the reworked store files:
+
+```
+yosys -q -l BUILD/unit.log -p "read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v \
+  -v flow/lut4_blackbox.v $(make -s print-rtl) --top sector_store; \
+  synth_ecp5 -top sector_store -nowidelut -json BUILD/unit.json; tee -o BUILD/unit.stat stat"
+```
+
+The packed figures come from `flow/ooc/sector_store.sh` with seed 1 on the same two copies. The new critical path runs from the clearing state through the sweep keep test and the block select into the RAM write data.
+
+```
+ooc: clk            111.8 MHz (target 120.0) MISSED
+ooc: TRELLIS_COMB 2456
+routing  1.84  8.76 Net a_wdata[123] (46,8) -> (37,22)
+check_tmr: 7 groups, 49 bits, 0 failing
+```
+
+`python3 tb/run_case.py ci` passed (9 passed, 0 failed) on a copy of b991a2d with only the store files, the tracker removal and its wiring in `engine_top` applied. In the fault campaign (`tb/faults/campaign.py memories split`) on the same copy, `store_bin_ram` alone passed with `ECC_CORRECTED` 33,818 and `store_table` alone passed. The `sector_store` register arrays alone gave every pair correct and `ECC_UNCORRECTABLE` 3, which is the finding already recorded for the `s2_` arrays in `runs/fault-injection.md`. The runs over every array fail as they did before the change.
+
+## Still open
+
+The target of 1,700 logic cells a store is missed by 560. What remains is mostly set by the port schedule, which reads and writes all four slots of an address in every sweep cycle, and by the fixed search latency. Port A needs four syndrome cells (61 LUT4 each), three LUT4 a written bit (correction, slot select, single) and four 25-bit comparators, about 780 cells. Port B needs four syndrome cells and two LUT4 an output bit (correction, lower and upper swap), about 490. The correction table takes about 270. A single shared corrector per port, with an extra cycle for a second upset in one read, would save an estimated 200 cells, but the schedule has only cycle 8 free and the search answers in exactly two cycles, so that needs a change to the specification first.
+
+The nine EBRs are the minimum for the bin store as specified. A search reads four slots (144 bits) in any cycle and a sweep read takes another 144 bits from port A in the same cycle. A DP16KD gives at most 36 read bits a cycle (two 18-bit ports, or one 36-bit read port in pseudo dual-port mode), so the two ports need at least eight blocks. A single 1024x18 block per slot would return half a slot a cycle on each port. The 120 MHz margin target is still missed, and only seed 1 was run after the change.
