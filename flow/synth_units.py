@@ -109,9 +109,21 @@ def main():
     merged = json.loads((build / "coinc_top.json").read_text())
     for unit in units:
         document = json.loads((build / (file_name(unit) + ".json")).read_text())
-        module = document["modules"][unit]
-        module.get("attributes", {}).pop("top", None)
-        merged["modules"][unit] = module
+        for name, module in document["modules"].items():
+            blackbox = str(module.get("attributes", {}).get("blackbox", "0")).strip("0") == "1"
+            if blackbox and name in merged["modules"]:
+                continue
+            module.get("attributes", {}).pop("top", None)
+            merged["modules"][name] = module
+    # Internal cells that nextpnr takes as they are: pad tristates and scope records
+    passed = {"$_TBUF_", "$scopeinfo"}
+    missing = sorted({cell["type"] for module in merged["modules"].values()
+                      if str(module.get("attributes", {}).get("blackbox", "0")).strip("0") != "1"
+                      for cell in module.get("cells", {}).values()
+                      if "$" in cell["type"] and cell["type"] not in merged["modules"]
+                      and cell["type"] not in passed})
+    if missing:
+        raise SystemExit(f"synth: cell types without a module: {missing[:5]}")
     unresolved = [name for name, module in merged["modules"].items()
                   if str(module.get("attributes", {}).get("blackbox", "0")).strip("0") == "1"
                   and name.split("$")[0] in ("link_side", "sector_store", "engine_top", "net_top")]

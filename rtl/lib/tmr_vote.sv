@@ -7,7 +7,6 @@
 // order, so tmr_reg rotates the inputs of its voters. Reading the library
 // hierarchically instead keeps thousands of voter modules, which makes
 // whole-image synthesis take hours.
-(* keep_hierarchy *)
 module tmr_vote #(
     parameter int WIDTH = 1
 ) (

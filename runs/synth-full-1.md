@@ -41,6 +41,10 @@ The per-unit figures come from synthesizing each unit alone with the same settin
 
 The requirements' unit estimates (47,200 LUTs in all) leave out triplication and SECDED, as finding R11 of the design review foresaw, but the image is more than twice even the 60,000 LUTs that R11 expected. Triplication costs 6 LUT4 and 3 flip-flops per bit with a load enable and 1 LUT4 (after change 9dd4109) without one, and the image holds 11,314 triplicated bits. Each sector store decodes eight SECDED words per cycle (about 119 LUT4 each). The link receivers keep about 200 triplicated bits per lane. The true dual-port bin stores take two DP16KD per 512x36 block.
 
+## Correction
+
+This netlist lacked the voter modules of the units. `tmr_vote` still carried `keep_hierarchy`, so every unit netlist held its voters as submodules, and the join took only the unit module itself. The pack counts above therefore leave out most voters, and nextpnr later refused the netlist on the first unknown cell type. The TMR check passed because it took the undefined voter instances as voter cells. `runs/synth-full-2.md` has the corrected flow and counts.
+
 ## Fix
 
 Area reductions of the link sides, the sector stores and the engine core started after this run, with targets of 11,000, 1,700 and 20,000 logic cells. Placement was not attempted on this netlist, because nextpnr cannot place 163 % of the device.

@@ -20,17 +20,15 @@ This library holds the cells that every unit of the coincidence processor builds
 
 ## Synthesis
 
-You must read the library with `read_slang --best-effort-hierarchy`. The three voters of a `tmr_reg` are identical functions of the same three nets, so a flat netlist lets Yosys merge them into one LUT, and the copies then share one next-state net. `tmr_vote` carries `keep_hierarchy` to stop this, and `read_slang` passes that attribute on only when it keeps the hierarchy. The copies themselves carry `keep` and survive either way. A typical script is:
+Define `SYNTHESIS` and read `flow/lut4_blackbox.v` as a library file. Each voter bit is then one LUT4 instance, and the three voters of a `tmr_reg` have their inputs wired in rotated order, so synthesis cannot merge them even in a flat netlist. When `enable` is tied high, the copies reload from one next state and voters 1 and 2 read nothing, so synthesis removes them. The copies carry `keep` and always survive. The whole image is synthesized unit by unit with `flow/synth_units.py`, which reads the design with `--best-effort-hierarchy` only to find the unit instances and flattens each unit. A typical script for one unit is:
 
 ```
-read_slang --best-effort-hierarchy rtl/lib/*.sv <unit files> --top <top>
-synth_ecp5 -top <top> -json <netlist>
+read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v -v flow/lut4_blackbox.v <files> --top <top>
+synth_ecp5 -top <top> -nowidelut -json <netlist>
 python3 scripts/check_tmr.py <netlist>
 ```
 
-`synth_ecp5` flattens everything except the voters, which stay as one small module per instance (`tmr_vote$<path>`). nextpnr-ecp5 accepts this hierarchical JSON.
-
-`scripts/check_tmr.py` fails the build when a triplicated register lost a copy or a voter. It flattens the netlist itself, finds every group of nets named `copy0`, `copy1`, `copy2` (registers) or `chain0`, `chain1`, `chain2` (synchronizer pipelines), and checks that each bit has three distinct flip-flops, that at least three distinct cells read all three copies of a register bit and nothing else reads a copy, and that each pipeline ends in a voter. A bit that synthesis proved constant in all three copies has nothing left to upset and is only counted. The script prints one line per instance path and fails when it finds no triplicated group at all. `tests/cases/tmr/run.sh` shows it pass on the library and fail on a flat read and on a copy of `tmr_reg` without keep attributes.
+`scripts/check_tmr.py` fails the build when a triplicated register lost a copy or a voter. It flattens the netlist itself, finds every group of nets named `copy0`, `copy1`, `copy2` (registers) or `chain0`, `chain1`, `chain2` (synchronizer pipelines), and checks that each bit has three distinct flip-flops, that enough distinct cells read all three copies of a register bit (three, or one where the copies reload from one next state) and nothing else reads a copy, and that each pipeline ends in a voter. It prints one line per instance path. `tests/cases/tmr/run.sh` shows it pass on the library and fail on a register read past its voter and on a copy of `tmr_reg` without keep attributes.
 
 ## Triplicated registers
 
@@ -41,13 +39,13 @@ After synthesis and after nextpnr packing the cells can be found by name and att
 | Cell | Name | Attribute |
 |---|---|---|
 | Copy flip-flops | `<path>.copy<i>_TRELLIS_FF_Q[_n]` | `tmr_copy` = i, `keep` |
-| Voter LUTs | `<path>.voter<i>.voted_LUT4_Z[_n]` | |
+| Voter LUTs | `<path>.voter<i>.g_bit[<bit>].majority` | |
 | Synchronizer flip-flops | `<path>.chain<i>_TRELLIS_FF_Q[_n]` | `tmr_copy` = i, `keep` |
-| Pipeline voter | `<path>.voter.voted_LUT4_Z[_n]` | |
+| Pipeline voter | `<path>.voter.g_bit[<bit>].majority` | |
 
 The suffix `_n` is given by Yosys and does not follow the bit index, so a placement script should follow the `Q` net (`<path>.copy<i>[bit]`) to the cell.
 
-A bit costs 6 LUT4 and 3 flip-flops (see `runs/unit-costs.md`). When `enable` is tied high, the three load multiplexers vanish, but voters 1 and 2 then feed nothing and still cost 2 LUT4 per bit, and the three copies share the next-state logic built from `q`.
+A bit with a load enable costs 6 LUT4 and 3 flip-flops (see `runs/unit-costs.md`). When `enable` is tied high, the load multiplexers vanish, voters 1 and 2 are removed, and the bit costs 1 LUT4 and 3 flip-flops besides the next-state logic built from `q`.
 
 `tmr_reset_sync` and `cdc_sync_bits` are pipelines. Their three chains are not fed back, so an upset is flushed out within the chain length and is outvoted meanwhile. Only the last stage is voted.
 
