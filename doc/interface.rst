@@ -800,6 +800,13 @@ The RTL differs from the specification in these points.
   dropped at the pair FIFO and counted, instead of being parked.
 * ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` leave out the sector crossing
   FIFOs and the list-mode buffer.
+* The list-mode buffer corrects every word as it is sent, but its corrections
+  are not counted. ``ECC_CORRECTED`` belongs to the engine and counts in
+  ``engine_clk``, while the buffer sits in ``net_top`` on ``sys_clk``, so the
+  right counter is a ``sys`` register of its own (for example
+  ``LIST_ECC_CORRECTED``). It needs a new address and a count path from
+  ``list_framer`` to ``register_protocol``, which neither port list has yet.
+  An uncorrectable word is sent as it was stored, so the host sees it.
 * A port-A write that meets a search read of the same word is passed to the
   search through port B, which is inferred write-through, rather than by a
   forwarding multiplexer. The search sees the same word either way.

@@ -57,20 +57,16 @@ module counter_bank #(
         .q(clear_left)
     );
 
-    // Pending events, handed over when their counter is visited. An upset
-    // here changes one counter word only, so these are plain registers.
+    // Pending events, handed over when their counter is visited
     logic [PENDING_BITS-1:0] pending [COUNTERS];
     logic [PENDING_BITS-1:0] taken;
 
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < COUNTERS; c++) begin
-            if (reset || clear) begin
-                pending[c] <= '0;
-            end else begin
-                pending[c] <= ((visiting && visit == INDEX_BITS'(c)) ? '0 : pending[c])
-                            + PENDING_BITS'(event_pulse[c]);
-            end
-        end
+    for (genvar c = 0; c < COUNTERS; c++) begin : gen_pending
+        tmr_reg #(.WIDTH(PENDING_BITS)) pending_reg (
+            .clk, .reset(reset || clear), .enable(1'b1),
+            .d(((visiting && visit == INDEX_BITS'(c)) ? '0 : pending[c]) + PENDING_BITS'(event_pulse[c])),
+            .q(pending[c])
+        );
     end
 
     // Read-modify-write pipeline

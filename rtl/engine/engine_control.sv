@@ -179,24 +179,34 @@ module engine_control
 
     // Register the event pulses, then count them
     logic [63:0] sector_events;
+    logic [5:0]  event_sum [TOTALS];
     logic [5:0]  increment [TOTALS];
     logic [5:0]  increment_next [TOTALS];
     logic [31:0] total [TOTALS];
     logic        counters_clear;
 
     always_ff @(posedge clk) begin
-        sector_events     <= {count_energy_reject, count_overflow, count_late, count_accepted};
-        increment_next[PAIRS_PROMPT]      <= 6'(prompt_pair);
-        increment_next[PAIRS_DELAYED]     <= 6'(delayed_pair);
-        increment_next[PAIR_FIFO_DROPS]   <= 6'(pair_dropped);
-        increment_next[SEED_DROPS]        <= ones({lane_seed_drop, buffer_seed_drop})
-                                           + ones({32'd0, buffer_seed_drop[7:0]});
-        increment_next[CLUSTERS_REJECTED] <= 6'(cluster_rejected[0]) + 6'(cluster_rejected[1]);
-        increment_next[ECC_CORRECTED]     <= ones({7'd0, bank_corrected, ecc_corrected});
-        increment_next[ECC_UNCORRECTABLE] <= ones({7'd0, bank_uncorrectable, ecc_uncorrectable});
-        increment_next[LATE_TOTAL]        <= ones({24'd0, count_late});
-        increment_next[OVERFLOW_TOTAL]    <= ones({24'd0, count_overflow});
-        increment <= increment_next;
+        sector_events <= {count_energy_reject, count_overflow, count_late, count_accepted};
+    end
+
+    always_comb begin
+        event_sum[PAIRS_PROMPT]      = 6'(prompt_pair);
+        event_sum[PAIRS_DELAYED]     = 6'(delayed_pair);
+        event_sum[PAIR_FIFO_DROPS]   = 6'(pair_dropped);
+        event_sum[SEED_DROPS]        = ones({lane_seed_drop, buffer_seed_drop}) + ones({32'd0, buffer_seed_drop[7:0]});
+        event_sum[CLUSTERS_REJECTED] = 6'(cluster_rejected[0]) + 6'(cluster_rejected[1]);
+        event_sum[ECC_CORRECTED]     = ones({7'd0, bank_corrected, ecc_corrected});
+        event_sum[ECC_UNCORRECTABLE] = ones({7'd0, bank_uncorrectable, ecc_uncorrectable});
+        event_sum[LATE_TOTAL]        = ones({24'd0, count_late});
+        event_sum[OVERFLOW_TOTAL]    = ones({24'd0, count_overflow});
+    end
+
+    // Triplicate both stages, because an increment upset moves a total for good
+    for (genvar c = 0; c < TOTALS; c++) begin : gen_increment
+        tmr_reg #(.WIDTH(12)) increment_reg (
+            .clk, .reset, .enable(1'b1),
+            .d({event_sum[c], increment_next[c]}), .q({increment_next[c], increment[c]})
+        );
     end
 
     for (genvar c = 0; c < TOTALS; c++) begin : gen_total

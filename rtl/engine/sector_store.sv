@@ -626,19 +626,9 @@ module sector_store
 
     logic        s2_valid, s2_read, s2_lower_odd;
     logic [2:0]  s2_epoch_side [2];
-    logic [28:0] s2_raw [4];
+    logic [35:0] s2_word [4];
     logic [23:0] s2_lines [4];
     logic [7:0]  s2_bad_lines [4];
-    logic [23:0] b_lines [4];
-    logic [7:0]  b_bad_lines [4];
-
-    for (genvar e = 0; e < 4; e++) begin : gen_b_syndrome
-        /* verilator lint_off PINCONNECTEMPTY */
-        store_syndrome port_b_syndrome (
-            .codeword(b_rdata[e]), .syndrome(), .lines(b_lines[e]), .bad_lines(b_bad_lines[e])
-        );
-        /* verilator lint_on PINCONNECTEMPTY */
-    end
 
     always_ff @(posedge clk) begin
         s2_valid         <= s1_valid && !reset;
@@ -646,11 +636,18 @@ module sector_store
         s2_lower_odd     <= s1_lower_odd;
         s2_epoch_side[0] <= s1_lower_odd ? s1_epoch_upper : s1_epoch_lower;
         s2_epoch_side[1] <= s1_lower_odd ? s1_epoch_lower : s1_epoch_upper;
-        for (int e = 0; e < 4; e++) begin
-            s2_raw[e]       <= b_rdata[e][28:0];
-            s2_lines[e]     <= b_lines[e];
-            s2_bad_lines[e] <= b_bad_lines[e];
-        end
+        for (int e = 0; e < 4; e++) s2_word[e] <= b_rdata[e];
+    end
+
+    // Decode the registered codeword. With the lines registered beside the
+    // word, one upset in either made a clean slot look uncorrectable or
+    // left a data bit wrong.
+    for (genvar e = 0; e < 4; e++) begin : gen_b_syndrome
+        /* verilator lint_off PINCONNECTEMPTY */
+        store_syndrome port_b_syndrome (
+            .codeword(s2_word[e]), .syndrome(), .lines(s2_lines[e]), .bad_lines(s2_bad_lines[e])
+        );
+        /* verilator lint_on PINCONNECTEMPTY */
     end
 
     // Correct the search words and order them as lower and upper bin
@@ -662,7 +659,7 @@ module sector_store
     always_comb begin
         for (int e = 0; e < 4; e++) begin
             logic [28:0] fixed;
-            fixed                = data_fix_lines(s2_raw[e], s2_lines[e]);
+            fixed                = data_fix_lines(s2_word[e][28:0], s2_lines[e]);
             search_fixed[e]      = fixed;
             search_bad[e]        = s2_read && bad_from_lines(s2_lines[e][23:16], s2_bad_lines[e]);
             search_repaired[e]   = s2_read && !(s2_lines[e][0] && s2_lines[e][16])

@@ -300,11 +300,13 @@ module seed_buffer
         );
 
         // Classify both heads in parallel, so the age test does not wait
-        // for the choice
-        always_ff @(posedge clk) begin
-            class0 <= classify(queue_head[FIRST].slice, slice_search);
-            class1 <= classify(queue_head[SECOND].slice, slice_search);
-        end
+        // for the choice. The classes are triplicated, because an upset in
+        // one drops a seed as stale.
+        tmr_reg #(.WIDTH(4)) class_reg (
+            .clk, .reset(clear), .enable(1'b1),
+            .d({classify(queue_head[SECOND].slice, slice_search), classify(queue_head[FIRST].slice, slice_search)}),
+            .q({class1, class0})
+        );
 
         assign head_valid[l]      = choice_valid && !moved;
         assign head[l]            = choice_link ? queue_head[SECOND] : queue_head[FIRST];

@@ -79,10 +79,28 @@ module list_framer #(
     end
   end
 
+  logic [63:0] read_word, read_word_q;
+
   sdp_ram #(.WIDTH(64), .ADDR_BITS(9)) buffer (
     .wr_clk(clk), .wr_enable(store), .wr_address({state.fill, state.fill_count}), .wr_data(pair_data),
-    .rd_clk(clk), .rd_enable(1'b1), .rd_address({state.send, word_index}), .rd_data(word_data)
+    .rd_clk(clk), .rd_enable(1'b1), .rd_address({state.send, word_index}), .rd_data(read_word)
   );
+
+  // Correct the word on its way out
+  // The transmitter loads a word at least seven cycles after it moved the
+  // index, so the two registers here add no wait. An uncorrectable word is
+  // sent as it was stored.
+  logic [7:0] syndrome, check_flips;
+
+  always_comb begin
+    syndrome = secded_pkg::secded56_syndrome(read_word_q);
+    for (int i = 0; i < 8; i++) check_flips[i] = syndrome == 8'(1) << i;
+  end
+
+  always_ff @(posedge clk) begin
+    read_word_q <= read_word;
+    word_data   <= read_word_q ^ {check_flips, secded_pkg::secded56_flips(syndrome)};
+  end
 
   assign frame_ready  = state.closed[state.send];
   assign frame_count  = state.send ? state.count_1 : state.count_0;

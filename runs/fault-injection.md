@@ -1,92 +1,106 @@
 # Fault injection on the top-level testbench
 
-The campaign was run at commit `817e4b7` with uncommitted RTL edits in the working tree (engine, link and library files that were being changed at the time), so you should repeat it on a clean checkout before a release. The testbench is `tb/faults` and the command was:
+The campaign of `tb/faults` was rerun on commit `094c649`, once as committed and once with the fixes below in `rtl/engine` and `rtl/net`, which are not yet committed. Both testbenches were built from copies of the tree, so edits being made elsewhere at the time did not enter either build. The commands were:
 
 ```
-tb/faults/campaign.py --jobs 10
+make -C tb/faults BUILD=<build>/before RTL_DIR=<copy of 094c649>/rtl
+make -C tb/faults BUILD=<build>/after RTL_DIR=<copy with the fixes>/rtl
+tb/faults/campaign.py memories split --binary <build>/before/coinc_faults_tb --jobs 12
+tb/faults/campaign.py registers negative memories split --binary <build>/after/coinc_faults_tb --jobs 12
 ```
 
-A second pass ran each group of arrays alone with `--fault-mode ram --fault-only <path>` on `smoke`, to name the array behind each failure. The `split` set (one module at a time, without the `ECC_CORRECTED` check for plain register arrays) was then repeated on a testbench built from the committed RTL of `8f5a5e1`:
-
-```
-tb/faults/campaign.py split --binary build/faults_tb/head/coinc_faults_tb --jobs 9
-```
-
-It gave the same findings, with `frame_check` and `search_lane` passing and the other five modules failing as listed below.
+To name the array behind a failure, single arrays were then run alone on `peak_short` with `--fault-mode ram --fault-only <path> --fault-no-ecc-rise` (for example `store.s2_`, `store.queue_slice`, `store.port_`).
 
 ## Targets
 
-The testbench found the targets over VPI and printed these counts.
+| Class | Before | After |
+|---|---|---|
+| `tmr_reg` | 1,289 registers, 9,203 bits a copy | 1,386 registers, 9,791 bits a copy |
+| `cdc_sync_bits` | 235 registers, 1,498 bits a copy | same |
+| `tmr_reset_sync` | 7 registers, 21 bits a copy | same |
+| Memory arrays and register arrays | 385 arrays, 60,498 words | 350 arrays, 60,288 words |
 
-| Class | Module | Instances | Bits |
-|---|---|---|---|
-| Triplicated register | `tmr_reg` | 1,157 | 10,019 a copy |
-| Triplicated register | `cdc_sync_bits` | 171 | 1,274 a copy |
-| Triplicated register | `tmr_reset_sync` | 7 | 21 a copy |
-| RAM | `sdp_ram` (seed buffers, sector FIFOs, pair FIFO, framer, rx FIFO, counter bank) | 36 | 18,432 words, 1,082,368 bits |
-| RAM | `store_bin_ram` | 64 | 32,768 words, 1,179,648 bits |
-| RAM | `store_table` | 16 | 8,192 words, 294,912 bits |
-| Register array | `sector_store` queues and pipeline | 240 | 896 words, 16,320 bits |
-| Register array | `seed_buffer` (`queue_count`, `entry_class`) | 64 | 144 words, 288 bits |
-| Register array | `frame_check` (`buffer`) | 32 | 128 words, 6,144 bits |
-| Register array | `search_lane` (`slot`) | 24 | 96 words, 2,784 bits |
-| Register array | `counter_bank` (`pending`) | 1 | 64 words, 384 bits |
-| Register array | `engine_control` (`increment`, `increment_next`) | 2 | 18 words, 108 bits |
-
-No `tdp_ram` is instantiated in `coinc_core`.
+The arrays that left the target list are `engine_control` (`increment`, `increment_next`), `counter_bank` (`pending`) and the `s2_lines` and `s2_bad_lines` arrays of `sector_store`, which are now triplicated or combinational.
 
 ## Results
 
-Each run took 125 to 190 s of wall time with ten runs side by side on 15 cores. The whole campaign took 440 s, the second pass about 170 s and the repeated `split` set 256 s.
-
-| Run | Flips | Result |
+| Run | Before | After |
 |---|---|---|
-| smoke, copy 0, 1 and 2 inverted at mid-traffic | 11,314 bits each | pass, 31 checks |
-| peak_short, copy 0, 1 and 2 inverted at mid-traffic | 11,314 bits each | pass, 31 checks |
-| smoke, one random bit of each register, copy 0, 1 and 2 | 1,335 each | pass, 31 checks |
-| smoke, copies 0 and 1 of `engine.control.time_reg` (negative) | 106 | fails as it must, 9 checks |
-| smoke, one bit in every word of every array | 60,738 | fail, 14 checks |
-| peak_short, one bit in every word of every array | 60,738 | fail, 15 checks |
-| smoke, one bit a microsecond in random words | 100 | fail, `CLUSTERS_REJECTED` |
-| smoke, `store_bin_ram` alone | 32,768 | pass, `ECC_CORRECTED` 33,814 |
-| smoke, `store_table` alone | 8,192 | pass, `ECC_CORRECTED` 8,496 |
-| smoke, seed memories alone | 8,192 | pass, `ECC_CORRECTED` 12 |
-| smoke, counter memory alone | 512 | pass, `ECC_CORRECTED` 60 |
-| smoke, sector FIFOs, pair FIFO, rx FIFO alone | 8,192, 512, 512 | data pass, `ECC_CORRECTED` stays 0 |
+| smoke and peak_short, copy 0, 1 or 2 inverted (6 runs) | not run | pass, 11,310 bits each |
+| smoke, one random bit of each register in copy 0, 1 or 2 (3 runs) | not run | pass, 1,628 bits each |
+| smoke, two copies of `engine.control.time_reg` (negative) | not run | fails as it must, 9 checks |
+| smoke, one bit in every word of every array | fail, 14 checks | pass, `ECC_CORRECTED` 41,814 |
+| peak_short, one bit in every word of every array | fail, 15 checks | fail, 10 checks |
+| smoke, one bit a microsecond | fail, `OVERFLOW_DROPS` | pass |
+| smoke, `sdp_ram` alone | fail, list-mode word not clean | pass, `ECC_CORRECTED` 68 |
+| smoke, `store_bin_ram`, `store_table`, `frame_check`, `search_lane` alone | pass | pass |
+| smoke, `sector_store` alone | fail, `ECC_UNCORRECTABLE` 3 | pass |
+| smoke, `counter_bank` alone | fail, 5 checks | no array left, fails on 0 flips |
+| smoke, `engine_control` alone | fail, 8 checks | no array left, fails on 0 flips |
+| smoke, `seed_buffer` alone | no array found, fails on 0 flips | no array found, fails on 0 flips |
 
-The negative run inverted the time base in two copies at 251.8 us, and the checks reported it:
+The split runs of `counter_bank`, `engine_control` and `seed_buffer` now fail only because the module holds no array that the scanner opens, and a run without flips must fail. These three should be taken out of the `split` set, since their state is covered by the register runs. `python3 tb/run_case.py ci --no-build`, on a core testbench built from the same copy with the fixes, passed (9 passed, 0 failed).
 
 ```
-FAIL counter PAIRS_PROMPT as expected
-FAIL LATE_SINGLES is 0 in every sector (total 419)
-FAIL list-mode stream holds one run (2)
+campaign: smoke ram every word: passed (33 passed, 0 failed), as expected, 79 s
+campaign: smoke ram sector_store: passed (32 passed, 0 failed), as expected, 114 s
+campaign: peak_short ram every word: failed (23 passed, 10 failed), UNEXPECTED, 70 s
 ```
-
-Every triplicated register survived an upset of a whole copy and of single bits, and the bin stores, correction tables, seed memories and counter memory corrected every flip that was read.
 
 ## Findings
 
-The following single-bit upsets were not masked.
+| Array | Before | After |
+|---|---|---|
+| `engine.control.increment`, `increment_next` | totals wrong, `SEED_DROPS` 34, `PAIR_FIFO_DROPS` 40 | masked, `tmr_reg` |
+| `engine.control.sector_counters.pending` | `LATE_SINGLES` 247, four sector counters wrong | masked, `tmr_reg` |
+| `seed_buffer` entry classes | array gone, classes now held in `class0` and `class1` (not a target) | triplicated, covered by the register runs |
+| `sector_store` `s2_` search registers | `ECC_UNCORRECTABLE` 1 to 6, one pair missing and one extra at peak_short | masked |
+| `network.framer.buffer.memory` | words sent with a correctable error, not counted | corrected as sent, still not counted |
+| `sector_store` `queue_slice`, `queue_bin`, `queue_negative` | fail at peak_short | fail at peak_short, open |
+| `sector_store` `port_raw`, `port_lines`, `port_bad_lines` | pass on smoke, not run alone on peak_short | `ECC_UNCORRECTABLE` 3 at peak_short, open |
+| `frame_check` `buffer` (link side) | fail at peak_short | fail at peak_short, open |
 
-| Array | What broke |
-|---|---|
-| `engine.control.increment`, `increment_next` (9 x 6, plain flip-flops) | totals wrong, `SEED_DROPS` 34, `PAIR_FIFO_DROPS` 40, `ECC_UNCORRECTABLE` 40, pair counters |
-| `engine.control.sector_counters.pending` (64 x 6, plain flip-flops) | `SINGLES_ACCEPTED`, `OVERFLOW_DROPS`, `ENERGY_REJECTS` and `LATE_SINGLES` (247) wrong |
-| `engine.gen_sector[i].buffer.gen_queue[i].entry_class` (2 x 2) | `SEED_DROPS` 1 and a drop in the status words |
-| `engine.gen_sector[i].store.s2_raw`, `s2_syndrome` and the other `s2_` arrays | `ECC_UNCORRECTABLE` 1 with every pair correct |
-| `network.framer.buffer.memory` (512 x 64, `sdp_ram`) | list-mode words sent with a correctable error, not counted in `ECC_CORRECTED` |
+The earlier record only ran single arrays on `smoke`, where the booking queue, the port-A capture and the frame buffer rarely hold a live word. On `peak_short` they fail with the committed RTL as well, so they are not caused by the fixes.
 
-The `framer` failure is an example of the last row:
+## Causes and fixes
+
+The engine totals were counted from two stages of plain registers, and a counter bank held 64 pending event counts in plain registers. An upset in either changed a total for good. Both are now `tmr_reg` cells with the same next state.
+
+The seed buffer no longer has an entry class array, but the class of each link-lane head was a plain register that is read when the head is chosen. An upset there drops a seed as stale, so both classes of each search lane are now one `tmr_reg`.
+
+The search stage of the bin store registered 29 data bits beside the decode lines and the uncorrectable lines of the same word. One upset in the lines made a clean slot uncorrectable, and one in the data left a wrong bit that no line pointed at. The stage now registers the whole 36-bit codeword and decodes it after the register, so one upset there is one correctable bit. The syndrome cell moves behind the register and 21 flip-flops a slot are saved.
+
+The list-mode buffer sent its words without decoding them. The framer now registers the read word, corrects it with the (64, 56) syndrome and registers it again. The transmitter loads a word at least seven cycles after it moved the index, so the two stages cost no time. `ECC_CORRECTED` is an engine counter, and a count from `sys_clk` needs a port on `list_framer` and `register_protocol`, so the count is listed under the open points of `doc/interface.rst`.
+
+## Cost
+
+The figures come from `synth_ecp5 -nowidelut` of each module alone, before and after (the seed buffer with one search lane), and for the store from `flow/ooc/sector_store.sh` with seed 1. A logic cell is a LUT4 or half a CCU2C.
+
+| Fix | Instances | LUT4 | Flip-flops | Whole image |
+|---|---|---|---|---|
+| `pending` in `counter_bank` | 1 | +720 | +768 | +720 LUT4, +768 FF |
+| `increment` in `engine_control` | 1 | +191, CCU2C -39 | +197 | +113 logic cells, +197 FF |
+| Head classes in `seed_buffer` | 24 search lanes | +5 | +8 | +120 LUT4, +192 FF |
+| Search stage of `sector_store` | 16 | +18 | -84 | +288 LUT4, -1,344 FF |
+| Correction in `list_framer` | 1 | +161 | +128 | +161 LUT4, +128 FF |
+| Total | | | | about +1,400 logic cells, -59 FF |
+
+The pending counts are the expensive part, because each of 384 bits needs its voter as a kept LUT4 and its adder can no longer be merged into the flip-flop's input logic. The store run after the change reached 110.0 MHz (111.8 MHz before) on its 120 MHz target, with the critical path still in the booking write data.
 
 ```
-269.490 us: word e43ff1ef5b7580e2 sectors 7-15 ... prompt slice field 1250 ecc=corrected is corrected
+ooc: clk            110.0 MHz (target 120.0) MISSED
+ooc: TRELLIS_COMB 2474
+ooc: TRELLIS_FF   1576
 ```
 
-The first three are control state held in unprotected flip-flop arrays. The `s2_` pipeline holds a stored word and its syndrome in separate registers, so an upset in either one is decoded as a double error. The framer buffer forwards pair words without decoding them.
+`flow/ooc/net_top.sh` with seed 1 and the corrected framer gave `sys_clk` 137.5 MHz on its 165 MHz target, with the critical path in the transmitter state and not in the framer. It was not run before the change.
 
-## Not covered
+## Open and not covered
 
-- The sector FIFO, pair FIFO and rx FIFO runs passed, but `ECC_CORRECTED` did not rise, so the flipped words were overwritten before they were read. These runs show no failure, and they do not show correction either. A run that flips words between write and read is still needed.
-- The rate run hit 100 random words in about 100 us, so most arrays received no upset in it.
-- The checks are the case checks of `smoke` and `peak_short` plus the ECC counters. An upset in a register that those cases never use (the SDRAM path, for example) is masked only in the sense that nothing observable broke.
-- Every flip lands between two clock edges of the simulation, never on a clock edge or within a set-up window.
+- The search output now has the syndrome cell (three LUT levels) between its register and the matchers. The out-of-context run does not time the store outputs, and the change was not timed in the whole image.
+- The booking queue keeps the slice, bin and sign of each waiting single in plain LUT RAM. An upset there books a single late or in the wrong bin. A check on read would sit in the late test, which is already on the store's critical path, and three copies cost about 120 LUT4 a store (about 1,900 in all), so this is not fixed.
+- The port-A capture registers the word beside its lines, like the search stage did. One upset can report a clean slot as uncorrectable, or drop a slot in the sweep. Decoding behind the register puts three LUT levels on the booking path, which is the store's critical path, so this is not fixed.
+- The link-side frame buffer holds singles before they are encoded, and upsets in it change singles at peak_short. This belongs to the link side and was not changed here.
+- The head entries of the seed buffer are of type `seed_t` and are not opened by `public_state.py`, so they were never flipped. They hold decoded seeds without a code.
+- Pulse registers that are not arrays (for example `sector_events` in `engine_control`) are not targets. An upset there changes one count by one.
+- Every flip lands between two clock edges, never on an edge or within a set-up window. The peak-rate model run and the full-length cases were not repeated.
