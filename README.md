@@ -65,7 +65,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Lost sector masks alone and rejoins | met in simulation | `lane_error` and `r9_rejoin` pass (`make long-test`) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`) |
 | Every upset in control state masked | met in simulation | every bit of any one copy of 1,335 triplicated registers inverted in mid-traffic: output still word for word (`runs/fault-injection.md`) |
-| Every RAM word corrected | partly met | bin stores, correction tables, seed and counter memories mask one bit per word; five groups of arrays do not (`runs/fault-injection.md`) |
+| Every RAM word corrected | partly met | bin stores, correction tables, seed and counter memories mask one bit per word; three groups of arrays do not (`runs/fault-injection.md`) |
 | Copies survive synthesis | met | 1,531 triplicated registers, 10,722 bits, three copies and their voters each (`runs/synth-full-2.md`) |
 | Image fits the LFE5U-85F | **not met** | 140 % of logic cells, 116 % of flip-flops, 103 % of EBRs (`runs/synth-full-2.md`) |
 | Every clock met with real I/O | **not met** | the image has not been placed; unit runs in `runs/ooc-*.md` |
@@ -80,7 +80,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 1. **The image does not fit the device.** After the first area cuts it needs 117,365 logic cells (140 %), 97,028 flip-flops (116 %) and 215 EBRs (103 %) of the LFE5U-85F (`runs/synth-full-2.md`). Triplication (10,722 bits, 6 LUT4 per bit where a register has a load enable), the per-lane front ends, the crossing FIFOs, eight SECDED syndrome cells per sector store, the seed buffers and the 24 search lanes drive the size. The requirements estimate 47,200 LUTs. `make fit-test` keeps the check in CI as an expected failure.
 2. **The whole image has not been placed and routed**, so no clock has a full-device figure, hold is unchecked, the clock crossings have no routed delays and the control copies have not been seen in their regions. `runs/pnr-attempt-1.md` records the attempt on the oversized netlist.
 3. **Unit timing short of a third of margin.** Out of context at a third above their clocks: sector store 111.8 MHz against 120 (`runs/ooc-sector-store.md`), matcher 109.3, 104.7 and 112.9 MHz on seeds 1 to 3 against 120 (`runs/ooc-matcher.md`), link side 106.4 MHz word clock against 133 (`runs/ooc-link-side.md`, before the area cuts), net_top sys_clk 131.0 and 123.9 MHz on seeds 1 and 2 against 165, which on seed 2 is below the 125 MHz clock itself (`runs/ooc-net-top.md`).
-4. **Unmasked single-bit upsets in five groups of arrays** (`runs/fault-injection.md`, before the area cuts): the engine control's counter increment registers, the counter bank's pending register, the seed buffers' entry class array, the sector store's pipeline registers (one upset is counted as uncorrectable although every pair is right) and the list-mode buffer, whose corrected words are not counted. The campaign was not repeated after the area cuts.
+4. **Unmasked single-bit upsets in three groups of arrays** (`runs/fault-injection.md`, rerun after the area cuts): the sector stores' booking queue fields (LUT RAM), the stores' port-A capture registers (one upset is counted as uncorrectable) and a link frame buffer (`frame_check`) still break the peak_short run when one bit of every word is flipped. The list-mode buffer now corrects its words, but its corrections are not counted anywhere. Every triplicated register upset is masked, and the smoke run with one bit flipped in every word of every array passes.
 5. **Testbench sequences that fail** (`make long-test`): `r7_restart` (after a start while running, six sectors accept one or two singles too many and 34 of 166 pairs of the last run are missing) and `r8_resets` (after a side reset with the lane latencies written back by the host, no sector joins again by mark 6). Neither cause has been traced.
 6. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
 7. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
