@@ -60,7 +60,7 @@ The remaining path is the EBR output through three LUT levels into a register. M
 
 The first whole-image synthesis did not fit the device, and the 16 stores took 2,886 logic cells each (LUT4 plus two per CCU2C). Most of it was correction logic on 36-bit slots. The store was reworked with its ports, port schedule and results unchanged, and a `seed_lane` output was added, which carries bit 0 of the single through the store's own pipeline. It replaces `seed_lane_tracker`, which copied the store's latency and energy-reject stage into the engine (about 53 cells and 59 flip-flops per sector).
 
-The search port no longer forwards port-A writes with a multiplexer behind the RAM. When a port-A write meets the word that port B addresses in the same cycle, the write is made through port B instead. Port B is inferred in `WRITETHROUGH` mode, so the search reads the new word as before, and port A stays `READBEFOREWRITE` for the booking. The search registers hold only the 29 data bits and the decode lines, and the registered syndromes are gone, because the clean and uncorrectable flags come from the lines.
+The search port no longer forwards port-A writes with a multiplexer behind the RAM. When a port-A write meets the word that port B addresses in the same cycle, the write is made through port B instead. Port B is inferred in `WRITETHROUGH` mode, so the search reads the new word as before, and port A stays `READBEFOREWRITE` for the booking. In this run the search registers held only the 29 data bits and the decode lines. A later change for fault masking (`runs/fault-injection.md`) registers the whole 36-bit codeword and decodes it after the register instead, so that one upset in the register stays one correctable bit; that version reached 110.0 MHz on seed 1.
 
 The correction table corrects its read word once, for the lookup, the scrub and the host read, where it had three correctors before. Its syndrome cell now also drives the decode lines that were built and not used.
 
