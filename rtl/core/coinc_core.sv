@@ -59,6 +59,38 @@ module coinc_core (
     .dst_clk(engine_clk), .dst_reset(engine_reset), .dst_pulse(time_zero_engine)
   );
 
+  // Time beacon to the word clocks
+  // A side that was reset may have lost word cycles while its clock was
+  // stopped, and a written-back L only holds if A is the same as before. So
+  // out_clk counts on from time zero through its own resets, and every 1,024
+  // cycles it sends a beacon over a crossing of the same kind as the time-zero
+  // pulse, from which a side reloads A after its reset. The beacon number is
+  // held stable for the 1,024 cycles around its pulse.
+  logic        beacon_reset, beacon_valid, beacon_out, beacon_left, beacon_right;
+  logic [9:0]  beacon_cycle;
+  logic [18:0] beacon_number;
+
+  tmr_reset_sync beacon_sync (.clk(out_clk), .reset_async(~rst_n_async | ~locked_sys), .reset(beacon_reset));
+
+  tmr_reg #(.WIDTH(30)) beacon_reg (
+    .clk(out_clk), .reset(beacon_reset), .enable(1'b1),
+    .d({beacon_valid || time_zero_out,
+        time_zero_out ? 10'd1 : beacon_cycle + 10'd1,
+        time_zero_out ? 19'd0 : beacon_number + 19'(beacon_cycle == 10'd1023)}),
+    .q({beacon_valid, beacon_cycle, beacon_number})
+  );
+
+  assign beacon_out = beacon_valid && !time_zero_out && beacon_cycle == '0;
+
+  cdc_pulse beacon_to_left (
+    .src_clk(out_clk), .src_reset(out_reset), .src_pulse(beacon_out), .src_ready(),
+    .dst_clk(word_clk_left), .dst_reset(left_reset), .dst_pulse(beacon_left)
+  );
+  cdc_pulse beacon_to_right (
+    .src_clk(out_clk), .src_reset(out_reset), .src_pulse(beacon_out), .src_ready(),
+    .dst_clk(word_clk_right), .dst_reset(right_reset), .dst_pulse(beacon_right)
+  );
+
   // Addressed sync executions to the link sides
   logic [15:0] sync_executed_out;
   logic [7:0]  sync_executed_left, sync_executed_right;
@@ -121,8 +153,21 @@ module coinc_core (
   logic [31:0] target_wdata [4], target_rdata [4];
   logic [2:0]  target_status [4];
 
+  // Crossing FIFO flush
+  // Hold the flush 16 engine cycles past its end. Singles written on the word
+  // side just before time zero need a few cycles to cross and would
+  // otherwise reach the engine after its own time zero.
+  logic       flush, link_flush;
+  logic [4:0] flush_hold;
+
+  tmr_reg #(.WIDTH(5)) flush_hold_reg (
+    .clk(engine_clk), .reset(engine_reset), .enable(1'b1),
+    .d(flush ? 5'd16 : flush_hold - 5'(flush_hold != '0)), .q(flush_hold)
+  );
+
+  assign link_flush = flush || flush_hold != '0;
+
   // Receive sides
-  logic        flush;
   logic [15:0] single_valid, single_ready;
   logic [47:0] single_data [16];
   logic [47:0] single_data_left [8], single_data_right [8];
@@ -146,13 +191,13 @@ module coinc_core (
     .delay_direction(delay_direction[15:0]), .delay_cflag(delay_cflag[15:0]),
     .time_zero(time_zero_left), .auto_sync_enable(auto_sync_left),
     .sync_request(sync_request_left), .sector_joined(joined_left),
-    .engine_clk, .engine_reset, .flush,
+    .engine_clk, .engine_reset, .flush(link_flush),
     .single_valid(single_valid[7:0]), .single_ready(single_ready[7:0]),
     .single_data(single_data_left),
     .reg_valid(target_valid[1]), .reg_write(target_write[1]),
     .reg_address(target_address[1]), .reg_wdata(target_wdata[1]),
     .reg_done(target_done[1]), .reg_rdata(target_rdata[1]), .reg_status(target_status[1]),
-    .sync_executed(sync_executed_left)
+    .sync_executed(sync_executed_left), .beacon(beacon_left), .beacon_number
   );
 
   link_side #(.SIDE(1), .SYNC_PULSES(1'b1)) right_side (
@@ -162,13 +207,13 @@ module coinc_core (
     .delay_direction(delay_direction[31:16]), .delay_cflag(delay_cflag[31:16]),
     .time_zero(time_zero_right), .auto_sync_enable(auto_sync_right),
     .sync_request(sync_request_right), .sector_joined(joined_right),
-    .engine_clk, .engine_reset, .flush,
+    .engine_clk, .engine_reset, .flush(link_flush),
     .single_valid(single_valid[15:8]), .single_ready(single_ready[15:8]),
     .single_data(single_data_right),
     .reg_valid(target_valid[2]), .reg_write(target_write[2]),
     .reg_address(target_address[2]), .reg_wdata(target_wdata[2]),
     .reg_done(target_done[2]), .reg_rdata(target_rdata[2]), .reg_status(target_status[2]),
-    .sync_executed(sync_executed_right)
+    .sync_executed(sync_executed_right), .beacon(beacon_right), .beacon_number
   );
 
   // Engine

@@ -28,7 +28,9 @@ module link_side #(
   output logic        reg_done,
   output logic [31:0] reg_rdata,
   output logic [2:0]  reg_status,
-  input  logic [7:0]  sync_executed = '0
+  input  logic [7:0]  sync_executed = '0,
+  input  logic        beacon = 1'b0,
+  input  logic [18:0] beacon_number = '0
 );
 
   // Bits from the K28.1 of a mark to the end of its CRC byte, and the four
@@ -67,8 +69,19 @@ module link_side #(
   logic [47:0] read_data [16];
 
   // Side bit counter A
+  // A side reset can stop the word clock, so A is taken from the next beacon
+  // after it. The beacon crosses like time zero, so it reloads A with exactly
+  // the count it would have reached.
+  logic time_lost;
+
+  tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) time_lost_reg (
+    .clk(word_clk), .reset(word_reset), .enable(1'b1),
+    .d(time_lost && !time_zero && !beacon), .q(time_lost)
+  );
+
   tmr_reg #(.WIDTH(31)) bit_count_reg (
-    .clk(word_clk), .reset(time_zero), .enable(1'b1), .d(bit_count + 31'd4), .q(bit_count)
+    .clk(word_clk), .reset(time_zero), .enable(1'b1),
+    .d(beacon && time_lost ? {beacon_number, 12'd0} : bit_count + 31'd4), .q(bit_count)
   );
 
   always_ff @(posedge word_clk) mark_base <= bit_count + MARK_OFFSET;

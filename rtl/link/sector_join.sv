@@ -123,6 +123,12 @@ module sector_join (
     if (accept == 2'b11) merge_next.older = 1'b0;
     else if (accept[0]) merge_next.older = merge.pending[1];
     else if (accept[1]) merge_next.older = !merge.pending[0];
+
+    // Drop frames still queued at time zero, because they carry the old time
+    if (time_zero) begin
+      merge_next.pending  = '0;
+      merge_next.draining = 1'b0;
+    end
   end
 
   tmr_reg #(.WIDTH($bits(merge_t))) merge_reg (
@@ -132,16 +138,17 @@ module sector_join (
   assign read_index = merge.index;
 
   // Encode and write; a single is dropped when the FIFO is full or in reset
+  // Time zero also empties the two stages ahead of the FIFO.
   always_ff @(posedge word_clk) begin
-    single_valid_word <= merge.draining && !word_reset;
+    single_valid_word <= merge.draining && !word_reset && !time_zero;
     single_word       <= merge.lane ? read_data[1] : read_data[0];
-    codeword_valid    <= single_valid_word && !word_reset;
+    codeword_valid    <= single_valid_word && !word_reset && !time_zero;
     codeword          <= secded_pkg::secded48_encode(single_word);
   end
 
   cdc_fifo #(.WIDTH(56), .ADDR_BITS(9)) fifo (
     .wr_clk(word_clk), .wr_reset(word_reset),
-    .wr_valid(codeword_valid), .wr_ready(unused_wr_ready), .wr_data(codeword),
+    .wr_valid(codeword_valid && !time_zero), .wr_ready(unused_wr_ready), .wr_data(codeword),
     .rd_clk(engine_clk), .rd_reset(engine_reset),
     .rd_valid, .rd_ready, .rd_data,
     .wr_active(unused_wr_active), .rd_active(unused_rd_active)
