@@ -192,7 +192,14 @@ Mark check
 ~~~~~~~~~~
 
 Each side keeps a bit counter ``A`` in its word-clock domain that is cleared by
-the time-zero pulse and advances by 4 every word cycle. The arrival bit of a
+the time-zero pulse and advances by 4 every word cycle. A triplicated counter
+in the ``out_clk`` domain also starts at time zero and sends a beacon to both
+sides every 1,024 cycles, with the beacon number held steady between beacons.
+After a reset of its side, which stops the word clock, a side reloads ``A``
+from the first beacon (beacon number times 4,096), so latencies written back
+by the host stay valid. The beacon counter runs through ``out`` resets but is
+lost with the system PLL or the board reset, and a side reset after that
+cannot restore ``A`` before the next global sync. The arrival bit of a
 mark is the value of ``A`` for the first bit of its K28.1 symbol. Each lane
 has a latency ``L`` in bits and a valid flag.
 

@@ -358,7 +358,9 @@ module engine_control
         answer = request_state == REQUEST_DECODE && !to_host && !to_bank;
     end
 
-    assign counters_clear = start;
+    // Clear through the whole clearing state, because a single popped in the start
+    // cycle is still counted in the cycle after it.
+    assign counters_clear = start || clearing;
 
     // Run sequencer
     always_comb begin
