@@ -62,7 +62,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), all to bin overflow, none to bank conflicts or late singles (`runs/model-peak-rate.md`, 0.5 s at 8 M singles/s per sector) |
 | RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`) |
-| Lost sector masks alone and rejoins, resets and restarts | met in simulation | `lane_error`, `r9_rejoin`, `r7_restart` and `r8_resets` pass (`make long-test`; the replay and R2 sequences were not rerun after the last changes) |
+| Lost sector masks alone and rejoins, resets and restarts | met in simulation | all six long sequences pass: `lane_error`, `r9_rejoin`, `r7_restart`, `r8_resets`, `replay`, `r2_bins` (`make long-test`) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`) |
 | Every upset in control state masked | met in simulation | every bit of any one copy of 1,335 triplicated registers inverted in mid-traffic: output still word for word (`runs/fault-injection.md`) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed and counter memories mask one bit per word; three groups of arrays do not (`runs/fault-injection.md`) |
