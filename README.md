@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took about 16 minutes on this machine at commit f7157d3. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took about 14 minutes on this machine at commit 91b2eab. It runs:
 
 | Target | What it runs |
 |---|---|
@@ -56,7 +56,7 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The RTL figures are from commit 9cc951c.
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 91b2eab (`make test` in a fresh clone, about 14 minutes) passed and gave the synthesis and fit figures marked CI.
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -66,8 +66,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`) |
 | Every upset in control state masked | met in simulation | every bit of any one copy of 1,335 triplicated registers inverted in mid-traffic: output still word for word (`runs/fault-injection.md`) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed and counter memories mask one bit per word; three groups of arrays do not (`runs/fault-injection.md`) |
-| Copies survive synthesis | met | 1,531 triplicated registers, 10,722 bits, three copies and their voters each (`runs/synth-full-2.md`) |
-| Image fits the LFE5U-85F | **not met** | 140 % of logic cells, 116 % of flip-flops, 103 % of EBRs (`runs/synth-full-2.md`) |
+| Copies survive synthesis | met | 1,655 triplicated registers, 11,398 bits, three copies and their voters each (CI) |
+| Image fits the LFE5U-85F | **not met** | 118,741 logic cells (142 %), 97,233 flip-flops (116 %), 215 EBRs (103 %) (CI); 140 %, 116 % and 103 % before the last fixes (`runs/synth-full-2.md`) |
 | Every clock met with real I/O | **not met** | the image has not been placed; unit runs in `runs/ooc-*.md` |
 | Copies in three separate regions | not checked | regions constrained (`flow/regions.py`), no placed image to check |
 | Pin plan | met | 147 pins, every port with pin, standard and a bank of the right voltage (`make pins-test`, `doc/pins.rst`) |
@@ -77,7 +77,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **The image does not fit the device.** After the first area cuts it needs 117,365 logic cells (140 %), 97,028 flip-flops (116 %) and 215 EBRs (103 %) of the LFE5U-85F (`runs/synth-full-2.md`). Triplication (10,722 bits, 6 LUT4 per bit where a register has a load enable), the per-lane front ends, the crossing FIFOs, eight SECDED syndrome cells per sector store, the seed buffers and the 24 search lanes drive the size. The requirements estimate 47,200 LUTs. `make fit-test` keeps the check in CI as an expected failure.
+1. **The image does not fit the device.** At commit 91b2eab it needs 118,741 logic cells (142 %), 97,233 flip-flops (116 %) and 215 EBRs (103 %) of the LFE5U-85F (CI run; `runs/synth-full-2.md` for the breakdown after the first area cuts). Triplication (11,398 bits, 6 LUT4 per bit where a register has a load enable), the per-lane front ends, the crossing FIFOs, eight SECDED syndrome cells per sector store, the seed buffers and the 24 search lanes drive the size. The requirements estimate 47,200 LUTs. `make fit-test` keeps the check in CI as an expected failure.
 2. **The whole image has not been placed and routed**, so no clock has a full-device figure, hold is unchecked, the clock crossings have no routed delays and the control copies have not been seen in their regions. `runs/pnr-attempt-1.md` records the attempt on the oversized netlist.
 3. **Unit timing short of a third of margin.** Out of context at a third above their clocks: sector store 111.8 MHz against 120 (`runs/ooc-sector-store.md`), matcher 109.3, 104.7 and 112.9 MHz on seeds 1 to 3 against 120 (`runs/ooc-matcher.md`), link side 106.4 MHz word clock against 133 (`runs/ooc-link-side.md`, before the area cuts), net_top sys_clk 131.0 and 123.9 MHz on seeds 1 and 2 against 165, which on seed 2 is below the 125 MHz clock itself (`runs/ooc-net-top.md`).
 4. **Unmasked single-bit upsets in three groups of arrays** (`runs/fault-injection.md`, rerun after the area cuts): the sector stores' booking queue fields (LUT RAM), the stores' port-A capture registers (one upset is counted as uncorrectable) and a link frame buffer (`frame_check`) still break the peak_short run when one bit of every word is flipped. The list-mode buffer now corrects its words, but its corrections are not counted anywhere. Every triplicated register upset is masked, and the smoke run with one bit flipped in every word of every array passes.
