@@ -167,6 +167,78 @@ of that side is stopped or unstable while they are low. A restart request must s
 at least three sequencer cycles (60 ns) and is taken only in RUN. Holding it high does not
 repeat the restart.
 
+Clock crossings
+---------------
+
+Every signal that changes clock domain goes through one of the library's crossing cells
+(``rtl/lib``), each with the reset handshake of its two sides. No path between two domains is
+timed by nextpnr, so the routed delay of each crossing must be read from the report of a placed
+image and bounded there. That has not been done yet, because the image does not fit the device.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From and to
+     - Cell
+     - Count
+   * - Sector FIFOs
+     - word clocks to engine
+     - ``cdc_fifo``
+     - 16
+   * - Pair FIFO
+     - engine to sys_clk
+     - ``cdc_fifo``
+     - 1
+   * - Receive FIFO
+     - rx_clk to sys_clk
+     - ``cdc_fifo``
+     - 1
+   * - Register bridges
+     - sys_clk to engine, word clocks and out_clk, and back
+     - ``register_bridge``
+     - 4
+   * - Time-zero pulse
+     - out_clk to word clocks and engine
+     - ``cdc_pulse``
+     - 3
+   * - Addressed sync requests
+     - word clocks to out_clk
+     - ``cdc_pulse``
+     - 16
+   * - Sync executions
+     - out_clk to word clocks
+     - ``cdc_pulse``
+     - 16
+   * - Time beacon
+     - out_clk to word clocks
+     - ``cdc_pulse``
+     - 2
+   * - Global sync request
+     - engine to out_clk
+     - ``cdc_sync_bits``
+     - 1
+   * - Automatic sync enable
+     - engine to word clocks
+     - ``cdc_sync_bits``
+     - 2
+   * - Joined sectors
+     - word clocks to engine
+     - ``cdc_sync_bits``
+     - 2
+   * - Lock and run status
+     - several domains to sys_clk
+     - ``cdc_sync_bits``
+     - 1
+   * - Domain resets
+     - board pin, locks and soft resets to each domain
+     - ``tmr_reset_sync``
+     - 7
+
+The beacon number (19 bits) is not synchronized. It is held for 1,024 ``out_clk`` cycles around
+each beacon pulse and sampled only after the pulse has crossed, so its bound is that the routed
+delay of each bit stays well below 1,024 cycles, which a placed image must confirm.
+
 Interface timing
 ----------------
 

@@ -82,7 +82,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 3. **Unit timing short of a third of margin.** Out of context at a third above their clocks: sector store 111.8 MHz against 120 (`runs/ooc-sector-store.md`), matcher 109.3, 104.7 and 112.9 MHz on seeds 1 to 3 against 120 (`runs/ooc-matcher.md`), link side 106.4 MHz word clock against 133 (`runs/ooc-link-side.md`, before the area cuts), net_top sys_clk 131.0 and 123.9 MHz on seeds 1 and 2 against 165, which on seed 2 is below the 125 MHz clock itself (`runs/ooc-net-top.md`).
 4. **Unmasked single-bit upsets in three groups of arrays** (`runs/fault-injection.md`, rerun after the area cuts): the sector stores' booking queue fields (LUT RAM), the stores' port-A capture registers (one upset is counted as uncorrectable) and a link frame buffer (`frame_check`) still break the peak_short run when one bit of every word is flipped. The list-mode buffer now corrects its words, but its corrections are not counted anywhere. Every triplicated register upset is masked, and the smoke run with one bit flipped in every word of every array passes.
 5. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
-6. **Clock crossings are not yet listed with routed delays.** The crossings are the sector FIFOs, the pair and receive FIFOs, the register bridges, the time-zero, sync-request and sync-execution pulses, the beacon with its held 19-bit number, and the status synchronizers. Their bounds need a placed image.
+6. **Clock crossings have no routed delays.** They are listed with their cells in `doc/pins.rst` ("Clock crossings"), but their bounds, including the held 19-bit beacon number, need a placed image.
 7. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 8. **Release checks not yet run**: line coverage of the testbench, the smoke test on the synthesized netlist, the four-state Icarus run after reset, full-length rate runs in Verilator, and four place-and-route seeds.
 9. **Front-end age loss**: at the peak rate the front-end rules discard 0.056 % of singles, 0.116 % of true pairs, before they reach the board (`runs/model-peak-rate.md`). This lies outside the processor's 0.1 % budget and has no target of its own.
