@@ -87,6 +87,17 @@ def is_flop(cell_type):
         or cell_type in ("$dff", "$dffe", "$sdff", "$sdffe", "$adff", "$adffe")
 
 
+# Device cells a voter or a copy reader can be
+KNOWN_CELLS = {"LUT4", "TRELLIS_FF", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_DPR16X4", "DP16KD",
+               "PDPW16KD", "TRELLIS_IO", "ODDRX1F", "IDDRX1F", "ODDRX2F", "IDDRX2F", "DELAYF"}
+
+
+def known_cell(netlist, name):
+    """True for device primitives and Yosys internal cells, false for undefined modules."""
+    kind = netlist.cells[name]["type"]
+    return kind in KNOWN_CELLS or kind.startswith("$")
+
+
 def single_driver(netlist, bit):
     if isinstance(bit, str):
         return None, f"constant {bit}"
@@ -138,6 +149,13 @@ def check_group(netlist, kind, copies):
         flop_count += 3
 
         if kind == "copy":
+            # A reader of unknown type may be a module lost from the netlist, not a voter
+            readers_all = {name for bit in bits for name, _port in netlist.loads.get(bit, [])}
+            unknown = sorted(name for name in readers_all if not known_cell(netlist, name))
+            if unknown:
+                errors.append(f"bit {position}: copies read by cells of unknown type {unknown[:3]}")
+                continue
+
             # Three voters read the copies and nothing else reads them. A register that
             # loads every cycle reloads its copies from one next state, so one voter is
             # enough and synthesis drops the other two.

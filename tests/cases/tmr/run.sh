@@ -45,5 +45,23 @@ run_case library pass "-D SYNTHESIS" "$lib/tmr_reg.sv"
 run_case unvoted_output fail "-D SYNTHESIS" "$cases/tmr_reg_unvoted.sv"
 run_case no_keep fail "-D SYNTHESIS" "$cases/tmr_reg_nokeep.sv"
 
-echo "tmr cases: $((3 - failures)) passed, $failures failed"
+# Rename the voter cells of the good netlist to an undefined module, as a lost submodule would be
+echo "== lost_voter_module: renaming voter cells"
+python3 - "$out/library.json" "$out/lost_voter_module.json" <<'PY'
+import json, sys
+document = json.load(open(sys.argv[1]))
+for module in document["modules"].values():
+    for name, cell in module.get("cells", {}).items():
+        if ".voter" in name and cell["type"] == "LUT4":
+            cell["type"] = "tmr_vote_lost"
+json.dump(document, open(sys.argv[2], "w"))
+PY
+if python3 "$root/scripts/check_tmr.py" "$out/lost_voter_module.json" > "$out/lost_voter_module.log"; then
+    echo "FAIL lost_voter_module: check passed, expected to fail"
+    failures=$((failures + 1))
+else
+    echo "ok   lost_voter_module: check failed as expected"
+fi
+
+echo "tmr cases: $((4 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]

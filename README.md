@@ -89,6 +89,5 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 10. **Register bridge late execution**: a register write answered BUSY because its target clock stopped can still execute when the clock returns (`rtl/lib/README.md`). The host must treat a BUSY write as possibly done.
 11. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error. All lanes of a side scan together, so a returning lane waits up to 102.4 us for the next scan (rejoin within about 290 us).
 12. **Calibration guard departs from the specification's wording**: a mark that fails only because it fell inside the 2 us guard after a sync, and a frame or mark error inside the guard, neither disable calibration nor request a sync (`doc/interface.rst`, open points).
-13. **The TMR check trusts undefined cells**: `scripts/check_tmr.py` counts an instance of a module missing from the netlist as a voter. `flow/synth_units.py` now refuses such a netlist, which is how the first joined netlist's missing voters were found (`runs/synth-full-1.md`).
-14. **The link model assumes** that a front end which loses its time restarts its serializer, so its lanes show code errors before any frame with the wrong time (specification, "Mark check").
-15. **Data words in flight are left unprotected** where they live a few cycles: the store and engine pipelines, head queues, lane frame buffers and the received request header.
+13. **The link model assumes** that a front end which loses its time restarts its serializer, so its lanes show code errors before any frame with the wrong time (specification, "Mark check").
+14. **Data words in flight are left unprotected** where they live a few cycles: the store and engine pipelines, head queues, lane frame buffers and the received request header.

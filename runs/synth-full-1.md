@@ -43,7 +43,7 @@ The requirements' unit estimates (47,200 LUTs in all) leave out triplication and
 
 ## Correction
 
-This netlist lacked the voter modules of the units. `tmr_vote` still carried `keep_hierarchy`, so every unit netlist held its voters as submodules, and the join took only the unit module itself. The pack counts above therefore leave out most voters, and nextpnr later refused the netlist on the first unknown cell type. The TMR check passed because it took the undefined voter instances as voter cells. `runs/synth-full-2.md` has the corrected flow and counts.
+This netlist lacked the voter modules of the units. `tmr_vote` still carried `keep_hierarchy`, so every unit netlist held its voters as submodules, and the join took only the unit module itself. The pack counts above therefore leave out most voters, and nextpnr later refused the netlist on the first unknown cell type. The TMR check passed because it took the undefined voter instances as voter cells. It now fails on a copy read by a cell of unknown type (1,009 of 1,335 groups on this netlist), and `tests/cases/tmr/run.sh` shows that on a small netlist. `runs/synth-full-2.md` has the corrected flow and counts.
 
 ## Fix
 
