@@ -64,7 +64,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`) |
 | Lost sector masks alone and rejoins, resets and restarts | met in simulation | all six long sequences pass: `lane_error`, `r9_rejoin`, `r7_restart`, `r8_resets`, `replay`, `r2_bins` (`make long-test`) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`) |
-| Every upset in control state masked | met in simulation | every bit of any one copy of 1,335 triplicated registers inverted in mid-traffic: output still word for word (`runs/fault-injection.md`) |
+| Every upset in control state masked | met in simulation | every bit of any one copy of every triplicated register inverted in mid-traffic leaves the output word for word, in the first campaign (1,335 registers) and in its rerun after the area cuts; the last core and link changes were not rerun (`runs/fault-injection.md`) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed and counter memories mask one bit per word; three groups of arrays do not (`runs/fault-injection.md`) |
 | Copies survive synthesis | met | 1,655 triplicated registers, 11,398 bits, three copies and their voters each (CI) |
 | Image fits the LFE5U-85F | **not met** | 118,741 logic cells (142 %), 97,233 flip-flops (116 %), 215 EBRs (103 %) (CI); 140 %, 116 % and 103 % before the last fixes (`runs/synth-full-2.md`) |
