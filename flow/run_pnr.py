@@ -26,6 +26,10 @@ TARGETS = {
 }
 
 
+# Limit for the whole set of seeds, in seconds
+TIME_LIMIT = 4 * 3600
+
+
 def log(message):
     print(f"pnr: {message}", flush=True)
 
@@ -97,9 +101,14 @@ def parse_log(path):
     utilization = {}
     for match in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text):
         utilization[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-    hold = re.findall(r"(?i)hold.*violat.*", text)
-    return {"clocks": clocks, "utilization": utilization, "hold": hold,
-            "errors": re.findall(r"ERROR: .*", text)}
+    hold = [int(count) for count in re.findall(r"(\d+) Hold/min time violations", text)]
+    crossings = []
+    for match in re.finditer(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)':"
+                             r"(.*?)Info: ([0-9.]+) ns logic, ([0-9.]+) ns routing", text, re.S):
+        crossings.append({"from": match.group(1), "to": match.group(2),
+                          "delay_ns": round(float(match.group(4)) + float(match.group(5)), 2)})
+    return {"clocks": clocks, "utilization": utilization, "hold_violations": sum(hold),
+            "crossings": crossings, "errors": re.findall(r"ERROR: .*", text)}
 
 
 def pack_bitstream(folder):
@@ -131,12 +140,20 @@ def main():
     runs = {seed: start_seed(build, netlist, seed, arguments.placer) for seed in arguments.seeds}
     results = {}
     for seed, process in runs.items():
-        code = process.wait()
+        remaining = max(60, TIME_LIMIT - (time.time() - started))
+        try:
+            code = process.wait(timeout=remaining)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            code = process.wait()
+            log(f"seed {seed}: stopped at the {TIME_LIMIT // 60} minute limit")
         folder = build / f"seed{seed}"
         result = parse_log(folder / "nextpnr.log")
         result["exit_code"] = code
         result["minutes"] = round((time.time() - started) / 60, 1)
-        result["bitstream"] = code == 0 and pack_bitstream(folder)
+        # A run that misses a clock still writes its configuration, which is
+        # packed so that the record can say whether the image packs
+        result["bitstream"] = pack_bitstream(folder)
         if (folder / "routed.json").exists():
             check = subprocess.run([sys.executable, str(ROOT / "flow" / "check_placement.py"),
                                     str(folder / "routed.json"), "--picture",
@@ -152,7 +169,8 @@ def main():
     (build / "summary.json").write_text(json.dumps(results, indent=2))
     met = [seed for seed, result in results.items()
            if result["exit_code"] == 0 and result["clocks"]
-           and all(figures["verdict"] == "PASS" for figures in result["clocks"].values())]
+           and all(figures["verdict"] == "PASS" for figures in result["clocks"].values())
+           and result["hold_violations"] == 0]
     log(f"seeds meeting every clock: {met or 'none'}")
     return 0 if met else 1
 
