@@ -45,25 +45,15 @@ module matcher_ooc
     seed_t      head [3];
     logic [1:0] full_drop, ecc_corrected, ecc_uncorrectable;
 
-    seed_buffer #(.COUNT(2)) buffer_low (
-        .clk, .reset, .hold(hold_q), .slice_search(slice_search_q), .cycle_odd,
-        .seed_valid(seed_valid_q[0]), .seed_lane(seed_lane_q[0]), .seed(seed_q[0]),
-        .head_valid(head_valid[1:0]), .head(head[0:1]),
-        .head_searchable(head_searchable[1:0]), .head_stale(head_stale[1:0]),
-        .head_error(head_error[1:0]), .head_pop(head_pop[1:0]),
-        .full_drop(full_drop[0]), .ecc_corrected(ecc_corrected[0]),
-        .ecc_uncorrectable(ecc_uncorrectable[0])
+    seed_buffer buffer (
+        .clk, .reset, .hold(hold_q), .slice_search(slice_search_q[12:0]),
+        .seed_valid(seed_valid_q), .seed_lane(seed_lane_q), .seed(seed_q),
+        .head_valid, .head, .head_searchable, .head_stale, .head_error, .head_pop,
+        .full_drop, .ecc_corrected(ecc_corrected[0]), .ecc_uncorrectable(ecc_uncorrectable[0])
     );
 
-    seed_buffer #(.COUNT(1)) buffer_high (
-        .clk, .reset, .hold(hold_q), .slice_search(slice_search_q), .cycle_odd,
-        .seed_valid(seed_valid_q[1]), .seed_lane(seed_lane_q[1]), .seed(seed_q[1]),
-        .head_valid(head_valid[2]), .head(head[2:2]),
-        .head_searchable(head_searchable[2]), .head_stale(head_stale[2]),
-        .head_error(head_error[2]), .head_pop(head_pop[2]),
-        .full_drop(full_drop[1]), .ecc_corrected(ecc_corrected[1]),
-        .ecc_uncorrectable(ecc_uncorrectable[1])
-    );
+    assign ecc_corrected[1]     = 1'b0;
+    assign ecc_uncorrectable[1] = 1'b0;
 
     pair_candidate_t candidates [3];
 

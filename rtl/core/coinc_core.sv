@@ -95,16 +95,14 @@ module coinc_core (
   logic [15:0] sync_executed_out;
   logic [7:0]  sync_executed_left, sync_executed_right;
 
-  for (genvar sector = 0; sector < 8; sector++) begin : g_sync_executed
-    cdc_pulse left_executed (
-      .src_clk(out_clk), .src_reset(out_reset), .src_pulse(sync_executed_out[sector]), .src_ready(),
-      .dst_clk(word_clk_left), .dst_reset(left_reset), .dst_pulse(sync_executed_left[sector])
-    );
-    cdc_pulse right_executed (
-      .src_clk(out_clk), .src_reset(out_reset), .src_pulse(sync_executed_out[sector + 8]), .src_ready(),
-      .dst_clk(word_clk_right), .dst_reset(right_reset), .dst_pulse(sync_executed_right[sector])
-    );
-  end
+  cdc_pulse #(.WIDTH(8)) left_executed (
+    .src_clk(out_clk), .src_reset(out_reset), .src_pulse(sync_executed_out[7:0]), .src_ready(),
+    .dst_clk(word_clk_left), .dst_reset(left_reset), .dst_pulse(sync_executed_left)
+  );
+  cdc_pulse #(.WIDTH(8)) right_executed (
+    .src_clk(out_clk), .src_reset(out_reset), .src_pulse(sync_executed_out[15:8]), .src_ready(),
+    .dst_clk(word_clk_right), .dst_reset(right_reset), .dst_pulse(sync_executed_right)
+  );
 
   // Engine levels to the other domains
   logic global_sync_engine, global_sync_out;
@@ -125,16 +123,14 @@ module coinc_core (
   logic [7:0]  sync_request_left, sync_request_right;
   logic [15:0] addressed_sync_out;
 
-  for (genvar sector = 0; sector < 8; sector++) begin : g_sync_request
-    cdc_pulse left_request (
-      .src_clk(word_clk_left), .src_reset(left_reset), .src_pulse(sync_request_left[sector]), .src_ready(),
-      .dst_clk(out_clk), .dst_reset(out_reset), .dst_pulse(addressed_sync_out[sector])
-    );
-    cdc_pulse right_request (
-      .src_clk(word_clk_right), .src_reset(right_reset), .src_pulse(sync_request_right[sector]), .src_ready(),
-      .dst_clk(out_clk), .dst_reset(out_reset), .dst_pulse(addressed_sync_out[sector + 8])
-    );
-  end
+  cdc_pulse #(.WIDTH(8)) left_request (
+    .src_clk(word_clk_left), .src_reset(left_reset), .src_pulse(sync_request_left), .src_ready(),
+    .dst_clk(out_clk), .dst_reset(out_reset), .dst_pulse(addressed_sync_out[7:0])
+  );
+  cdc_pulse #(.WIDTH(8)) right_request (
+    .src_clk(word_clk_right), .src_reset(right_reset), .src_pulse(sync_request_right), .src_ready(),
+    .dst_clk(out_clk), .dst_reset(out_reset), .dst_pulse(addressed_sync_out[15:8])
+  );
 
   // Joined sectors to the engine
   logic [7:0]  joined_left, joined_right;

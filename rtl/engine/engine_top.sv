@@ -91,11 +91,6 @@ module engine_top
     );
 
     for (genvar s = 0; s < SECTORS; s++) begin : gen_sector
-        localparam int COUNT = sector_lanes(s);
-
-        logic [COUNT-1:0] buffer_head_valid, buffer_searchable, buffer_stale, buffer_error, buffer_pop;
-        seed_t            buffer_head [COUNT];
-
         sector_store #(.SECTOR(s), .CLOSE_SLICES(CLOSE_SLICES)) store (
             .clk, .reset, .slice_now, .slice_cycle, .running, .clearing,
             .clear_done(clear_done[s]),
@@ -115,24 +110,21 @@ module engine_top
             .count_ecc_uncorrectable(store_uncorrectable[s])
         );
 
-        seed_buffer #(.COUNT(COUNT)) buffer (
-            .clk, .reset, .hold, .slice_search(slice_search[15:0]), .cycle_odd,
-            .seed_valid(seed_valid[s]), .seed_lane(seed_lane[s]), .seed(seed[s]),
-            .head_valid(buffer_head_valid), .head(buffer_head),
-            .head_searchable(buffer_searchable), .head_stale(buffer_stale),
-            .head_error(buffer_error), .head_pop(buffer_pop),
-            .full_drop(buffer_drop[s]),
-            .ecc_corrected(buffer_corrected[s]), .ecc_uncorrectable(buffer_uncorrectable[s])
-        );
+        // Sectors m and m + 8 share the seed buffer of matcher m
+        if (s < 8) begin : gen_buffer
+            seed_buffer buffer (
+                .clk, .reset, .hold, .slice_search(slice_search[12:0]),
+                .seed_valid({seed_valid[s + 8], seed_valid[s]}),
+                .seed_lane({seed_lane[s + 8], seed_lane[s]}), .seed('{seed[s], seed[s + 8]}),
+                .head_valid(head_valid[3 * s +: 3]), .head(head[3 * s +: 3]),
+                .head_searchable(head_searchable[3 * s +: 3]), .head_stale(head_stale[3 * s +: 3]),
+                .head_error(head_error[3 * s +: 3]), .head_pop(head_pop[3 * s +: 3]),
+                .full_drop({buffer_drop[s + 8], buffer_drop[s]}),
+                .ecc_corrected(buffer_corrected[s]), .ecc_uncorrectable(buffer_uncorrectable[s])
+            );
 
-        for (genvar i = 0; i < COUNT; i++) begin : gen_lane
-            localparam int LANE = sector_lane(s, i);
-            assign head_valid[LANE]      = buffer_head_valid[i];
-            assign head[LANE]            = buffer_head[i];
-            assign head_searchable[LANE] = buffer_searchable[i];
-            assign head_stale[LANE]      = buffer_stale[i];
-            assign head_error[LANE]      = buffer_error[i];
-            assign buffer_pop[i]         = head_pop[LANE];
+            assign buffer_corrected[s + 8]     = 1'b0;
+            assign buffer_uncorrectable[s + 8] = 1'b0;
         end
 
         // Share the search port between the lanes of this store. Each lane

@@ -1,171 +1,163 @@
-// Seed buffer of one sector
+// Seed buffer of one matcher
 
 module seed_buffer
     import engine_pkg::*;
-#(
-    parameter int COUNT = 1
-) (
-    input  logic             clk,
-    input  logic             reset,
-    input  logic             hold,
-    input  logic [15:0]      slice_search,
-    input  logic             cycle_odd,
+(
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        hold,
+    input  logic [12:0] slice_search,
 
-    input  logic             seed_valid,
-    input  logic             seed_lane,
-    input  seed_t            seed,
+    // Sector m (index 0) and sector m + 8 (index 1)
+    input  logic [1:0]  seed_valid,
+    input  logic [1:0]  seed_lane,
+    input  seed_t       seed [2],
 
-    output logic [COUNT-1:0] head_valid,
-    output seed_t            head [COUNT],
-    output logic [COUNT-1:0] head_searchable,
-    output logic [COUNT-1:0] head_stale,
-    output logic [COUNT-1:0] head_error,
-    input  logic [COUNT-1:0] head_pop,
+    // Lanes (m, m + 7), (m, m + 8) and (m + 8, m + 15)
+    output logic [2:0]  head_valid,
+    output seed_t       head [3],
+    output logic [2:0]  head_searchable,
+    output logic [2:0]  head_stale,
+    output logic [2:0]  head_error,
+    input  logic [2:0]  head_pop,
 
-    output logic             full_drop,
-    output logic             ecc_corrected,
-    output logic             ecc_uncorrectable
+    output logic [1:0]  full_drop,
+    output logic        ecc_corrected,
+    output logic        ecc_uncorrectable
 );
 
-    // Each link lane owns half of the memory
-    localparam int POINTER_BITS = 8;
-    localparam int QUEUES = 2 * COUNT;
+    // Keep the slice modulo 8192 only. A seed is booked at most 1,639 slices
+    // ahead of R, and it waits at most until every seed ahead of it is
+    // searchable plus the drain of two queues, so its age against the
+    // searchable slice stays inside -2048 to 2047 and the short compare
+    // gives the same result as the full slice number.
+    typedef struct packed {
+        logic        error;
+        logic [12:0] slice;
+        logic [12:0] bin;
+        logic [6:0]  fine;
+        logic [8:0]  crystal;
+        logic [2:0]  doi;
+        logic [5:0]  energy;
+    } entry_t;
 
-    // Pointers step through the 255 states of an LFSR instead of counting,
-    // so a step needs no carry chain. One address of each half is unused.
-    function automatic logic [7:0] step(input logic [7:0] pointer);
-        return {pointer[6:0], !(pointer[7] ^ pointer[5] ^ pointer[4] ^ pointer[3])};
+    // Queue 2g + l holds the seeds of sector g on link lane l
+    localparam int POINTER_BITS = 6;
+
+    // Pointers step through the 63 states of an LFSR, so a step needs no
+    // carry chain. One address of each queue is unused.
+    function automatic logic [5:0] step(input logic [5:0] pointer);
+        return {pointer[4:0], !(pointer[5] ^ pointer[4])};
+    endfunction
+
+    function automatic logic stale_at(input logic [12:0] age);
+        return !age[12] && (age[11:4] != '0 || age[3:0] > 4'(WAIT_SLICES));
+    endfunction
+
+    function automatic logic [50:0] pack(input seed_t value);
+        return {value.slice[12:0], value.bin, value.fine, value.crystal, value.doi, value.energy};
     endfunction
 
     logic clear;
     assign clear = reset || hold;
 
-    // Classify a seed against the searchable slice
-    function automatic logic [1:0] classify(input logic [15:0] slice, input logic [15:0] search);
-        logic [15:0] age;
-        age = search - slice;
-        return {!age[15] && (age[14:4] != '0 || age[3:0] > 4'(WAIT_SLICES)), !age[15]};
-    endfunction
+    // Write side
 
-    // Encode incoming seeds
-    logic        write_valid;
-    logic        write_link;
-    logic [63:0] write_word;
+    // Sector m + 8 writes one cycle after its seed arrives, because both
+    // stores book on the same slice cycles
+    logic        late_valid;
+    logic        late_lane;
+    logic [50:0] late_data;
+    logic        write_first, write_second, late_lost;
 
-    always_ff @(posedge clk) begin
-        write_word <= secded_pkg::secded56_encode({2'b00, seed});
-        write_link <= seed_lane;
-        if (clear) write_valid <= 1'b0;
-        else       write_valid <= seed_valid;
-    end
+    assign write_first  = seed_valid[0];
+    assign write_second = late_valid && !seed_valid[0];
+    assign late_lost    = late_valid && seed_valid[0] && seed_valid[1];
 
-    // Write pointers, one per link lane
-    logic [POINTER_BITS-1:0] write_pointer [2];
-    logic [POINTER_BITS-1:0] read_pointer [QUEUES];
-    logic [QUEUES-1:0]       nearly_full, queue_full;
-    logic [1:0]              link_full;
-    logic                    write_enable;
-
-    // Flag a queue one step before it is full, because the flag is
-    // registered and one more seed can be written meanwhile
-    for (genvar c = 0; c < QUEUES; c++) begin : gen_full
-        assign nearly_full[c] = read_pointer[c] == step(write_pointer[c % 2])
-                             || read_pointer[c] == step(step(write_pointer[c % 2]));
-    end
-
-    tmr_reg #(.WIDTH(QUEUES)) full_reg (
-        .clk, .reset(clear), .enable(1'b1), .d(nearly_full), .q(queue_full)
+    tmr_reg #(.WIDTH(2)) late_reg (
+        .clk, .reset(clear), .enable(1'b1),
+        .d({seed_valid[1] || (late_valid && seed_valid[0]), seed_valid[1] ? seed_lane[1] : late_lane}),
+        .q({late_valid, late_lane})
     );
 
-    always_comb begin
-        link_full = '0;
-        for (int c = 0; c < QUEUES; c++) link_full[c % 2] |= queue_full[c];
+    always_ff @(posedge clk) begin
+        if (seed_valid[1]) late_data <= pack(seed[1]);
     end
 
-    assign write_enable = write_valid && !link_full[write_link];
-    assign full_drop    = write_valid && link_full[write_link];
+    logic [POINTER_BITS-1:0] write_pointer [4];
+    logic [POINTER_BITS-1:0] read_pointer [4];
+    logic [3:0]              queue_full;
+    logic [1:0]              write_queue;
+    logic                    write_valid, write_enable;
+    logic [50:0]             write_data;
 
-    for (genvar q = 0; q < 2; q++) begin : gen_write_pointer
+    assign write_valid = write_first || write_second;
+    assign write_queue = write_first ? {1'b0, seed_lane[0]} : {1'b1, late_lane};
+    assign write_data  = write_first ? pack(seed[0]) : late_data;
+
+    for (genvar q = 0; q < 4; q++) begin : gen_full
+        assign queue_full[q] = read_pointer[q] == step(write_pointer[q]);
+    end
+
+    assign write_enable = write_valid && !queue_full[write_queue];
+
+    always_ff @(posedge clk) begin
+        if (clear) full_drop <= '0;
+        else       full_drop <= {late_lost || (write_second && queue_full[write_queue]),
+                                 write_first && queue_full[write_queue]};
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : gen_write_pointer
         tmr_reg #(.WIDTH(POINTER_BITS)) write_pointer_reg (
             .clk, .reset(clear), .enable(1'b1),
-            .d(write_enable && write_link == 1'(q) ? step(write_pointer[q]) : write_pointer[q]),
+            .d(write_enable && write_queue == 2'(q) ? step(write_pointer[q]) : write_pointer[q]),
             .q(write_pointer[q])
         );
     end
 
-    // Fetch pipeline state
-    logic             fetch1_valid, fetch2_valid, fetch3_valid;
-    logic [1:0]       fetch1_queue, fetch2_queue, fetch3_queue;
-    logic [QUEUES-1:0] fetch, waiting, pending, behind, room, room_next;
-    logic [1:0]       queue_count [QUEUES];
+    // Fetch the front of each queue, sector m first, link lane 0 first
 
-    // Pick the search lane that owns this read slot
-    logic slot_lane;
-    assign slot_lane = (COUNT == 2) ? cycle_odd : 1'b0;
+    logic [3:0] front_full, in_flight, waiting, request, grant;
+    logic [3:0] fetch1, fetch2;
 
-    for (genvar c = 0; c < QUEUES; c++) begin : gen_fetch
-        logic [1:0] in_flight;
-        logic       slot;
+    for (genvar q = 0; q < 4; q++) begin : gen_request
+        assign waiting[q]   = read_pointer[q] != write_pointer[q];
+        assign in_flight[q] = fetch1[q] || fetch2[q];
+        assign request[q]   = waiting[q] && !front_full[q] && !in_flight[q];
+    end
 
-        assign slot = (COUNT == 1) || (slot_lane == 1'(c / 2));
-        assign in_flight = 2'(fetch1_valid && fetch1_queue == 2'(c))
-                         + 2'(fetch2_valid && fetch2_queue == 2'(c))
-                         + 2'(fetch3_valid && fetch3_queue == 2'(c));
-        assign waiting[c] = read_pointer[c] != write_pointer[c % 2];
-        assign pending[c] = waiting[c] || in_flight != 2'd0 || behind[c];
+    assign grant = request & -request;
 
-        // Link lane 0 goes first within a slot. A queue stops asking once
-        // its three head entries are full or in flight. The room is counted
-        // one cycle ahead without the pop, which comes late in the cycle, so
-        // it is freed one cycle after the pop and the count stays off the
-        // path to the memory address.
-        assign room_next[c] = 3'(queue_count[c]) + 3'(in_flight) + 3'(fetch[c]) < 3'd3;
-
-        if (c % 2 == 0) begin : gen_first
-            assign fetch[c] = slot && waiting[c] && room[c];
-        end else begin : gen_second
-            assign fetch[c] = slot && waiting[c] && room[c] && !fetch[c - 1];
-        end
-
+    for (genvar q = 0; q < 4; q++) begin : gen_read_pointer
         tmr_reg #(.WIDTH(POINTER_BITS)) read_pointer_reg (
             .clk, .reset(clear), .enable(1'b1),
-            .d(fetch[c] ? step(read_pointer[c]) : read_pointer[c]), .q(read_pointer[c])
+            .d(grant[q] ? step(read_pointer[q]) : read_pointer[q]), .q(read_pointer[q])
         );
     end
 
-    tmr_reg #(.WIDTH(QUEUES), .RESET_VALUE('1)) room_reg (
-        .clk, .reset(clear), .enable(1'b1), .d(room_next), .q(room)
-    );
-
     logic       read_enable;
-    logic [1:0] read_queue;
-    logic [8:0] read_address;
+    logic [7:0] read_address;
 
     always_comb begin
-        read_queue   = '0;
         read_address = '0;
-        for (int c = 0; c < QUEUES; c++) begin
-            if (fetch[c]) begin
-                read_queue   = 2'(c);
-                read_address = {1'(c % 2), read_pointer[c]};
-            end
+        for (int q = 0; q < 4; q++) begin
+            if (grant[q]) read_address = {2'(q), read_pointer[q]};
         end
     end
 
-    assign read_enable = fetch != '0;
+    assign read_enable = grant != '0;
 
-    tmr_reg #(.WIDTH(9)) fetch_reg (
-        .clk, .reset(clear), .enable(1'b1),
-        .d({read_enable, read_queue, fetch1_valid, fetch1_queue, fetch2_valid, fetch2_queue}),
-        .q({fetch1_valid, fetch1_queue, fetch2_valid, fetch2_queue, fetch3_valid, fetch3_queue})
+    tmr_reg #(.WIDTH(8)) fetch_reg (
+        .clk, .reset(clear), .enable(1'b1), .d({grant, fetch1}), .q({fetch1, fetch2})
     );
 
     // Seed memory
     logic [63:0] read_word;
 
-    sdp_ram #(.WIDTH(64), .ADDR_BITS(9)) seed_memory (
+    sdp_ram #(.WIDTH(64), .ADDR_BITS(8)) seed_memory (
         .wr_clk(clk), .wr_enable(write_enable),
-        .wr_address({write_link, write_pointer[write_link]}), .wr_data(write_word),
+        .wr_address({write_queue, write_pointer[write_queue]}),
+        .wr_data(secded_pkg::secded56_encode({5'd0, write_data})),
         .rd_clk(clk), .rd_enable(read_enable), .rd_address(read_address), .rd_data(read_word)
     );
 
@@ -177,16 +169,14 @@ module seed_buffer
         read_word_q <= read_word;
     end
 
-    // Correct and register the fetched word. Every weight-3 syndrome is a
-    // data column of the (64, 56) code, so the syndrome weight alone tells a
-    // correctable word from an uncorrectable one, which is much shallower
-    // than matching all 56 columns.
+    // Correct the fetched word. Every weight-3 syndrome is a data column of
+    // the (64, 56) code, so the syndrome weight alone tells a correctable
+    // word from an uncorrectable one.
     logic [7:0]  syndrome;
     logic [55:0] decoded;
     logic [3:0]  weight;
     logic        corrected, uncorrectable;
-    seed_t       fetched;
-    logic        fetched_error;
+    entry_t      fetched;
 
     always_comb begin
         syndrome = secded_pkg::secded56_syndrome(read_word_q);
@@ -195,126 +185,126 @@ module seed_buffer
         for (int i = 0; i < 8; i++) weight += 4'(syndrome[i]);
         corrected     = weight == 4'd1 || weight == 4'd3;
         uncorrectable = syndrome != '0 && !corrected;
+        fetched       = {uncorrectable, decoded[50:0]};
     end
 
     logic unused_spare;
-    assign unused_spare = ^decoded[55:54];
-
-    always_ff @(posedge clk) begin
-        fetched       <= decoded[53:0];
-        fetched_error <= uncorrectable;
-    end
+    assign unused_spare = ^decoded[55:51];
 
     always_ff @(posedge clk) begin
         if (clear) begin
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
         end else begin
-            ecc_corrected     <= fetch2_valid && corrected;
-            ecc_uncorrectable <= fetch2_valid && uncorrectable;
+            ecc_corrected     <= fetch2 != '0 && corrected;
+            ecc_uncorrectable <= fetch2 != '0 && uncorrectable;
         end
     end
 
-    // Three-entry head queue per search lane and link lane. Seeds enter at
-    // the back and move forward one entry a cycle, so every entry has one
-    // source and needs no multiplexer. Three entries keep a seed behind the
-    // head while the next one is fetched. The middle entry refills only when
-    // it or the head is already empty, so a pop does not reach its enable.
-    seed_t       queue_head [QUEUES];
-    logic [QUEUES-1:0] queue_present, queue_error, queue_take, queue_pop;
+    // One front entry per queue
+    entry_t     front [4];
+    logic [3:0] front_take;
 
-    for (genvar c = 0; c < QUEUES; c++) begin : gen_queue
-        seed_t      entry [3];
-        logic [2:0] entry_error;
-        logic [2:0] full, take;
-        logic       push, pop;
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 4; q++) begin
+            if (fetch2[q]) front[q] <= fetched;
+        end
+    end
 
-        assign push    = fetch3_valid && fetch3_queue == 2'(c);
-        assign pop     = queue_pop[c] && full[0];
-        assign take[0] = full[1] && (!full[0] || pop);
-        assign take[1] = full[2] && (!full[1] || !full[0]);
-        assign take[2] = push;
+    tmr_reg #(.WIDTH(4)) front_full_reg (
+        .clk, .reset(clear), .enable(1'b1),
+        .d(fetch2 | (front_full & ~front_take)), .q(front_full)
+    );
 
-        tmr_reg #(.WIDTH(3)) entry_full_reg (
-            .clk, .reset(clear), .enable(1'b1),
-            .d({take[2] || (full[2] && !take[1]),
-                take[1] || (full[1] && !take[0]),
-                take[0] || (full[0] && !pop)}),
-            .q(full)
-        );
+    // Move the older front of a sector to its head once it is searchable
+    // and the other link lane has shown its front, so an older seed still in
+    // the memory is never passed. A word that failed its check goes first
+    // and is popped at once. Both lanes of sector m share one head, which
+    // is reloaded in the cycle that the last of them pops it.
+    entry_t     head_entry [2];
+    logic [1:0] head_full, head_free;
+    logic [1:0] head_done;
+    logic [1:0] head_stale_flag;
+
+    assign head_free[0] = head_full[0] && (head_done[0] || head_pop[0]) && (head_done[1] || head_pop[1]);
+    assign head_free[1] = head_full[1] && head_pop[2];
+
+    for (genvar g = 0; g < 2; g++) begin : gen_head
+        localparam int FIRST = 2 * g;
+        localparam int SECOND = 2 * g + 1;
+
+        logic        settled, second_older, chosen_ready, load;
+        logic [12:0] age0, age1, age_head;
+        // Only the sign of the difference is used
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [12:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign settled = (front_full[FIRST] || (!waiting[FIRST] && !in_flight[FIRST]))
+                      && (front_full[SECOND] || (!waiting[SECOND] && !in_flight[SECOND]));
+
+        assign age0       = slice_search - front[FIRST].slice;
+        assign age1       = slice_search - front[SECOND].slice;
+        assign age_head   = slice_search - head_entry[g].slice;
+        assign difference = front[SECOND].slice - front[FIRST].slice;
+
+        assign second_older = front_full[SECOND]
+                           && (!front_full[FIRST]
+                               || (!front[FIRST].error && (front[SECOND].error || difference[12])));
+
+        assign chosen_ready = second_older ? front[SECOND].error || !age1[12]
+                                           : front_full[FIRST] && (front[FIRST].error || !age0[12]);
+
+        assign load               = (!head_full[g] || head_free[g]) && settled && chosen_ready;
+        assign front_take[FIRST]  = load && !second_older;
+        assign front_take[SECOND] = load && second_older;
 
         always_ff @(posedge clk) begin
-            if (take[0]) begin
-                entry[0]       <= entry[1];
-                entry_error[0] <= entry_error[1];
-            end
-            if (take[1]) begin
-                entry[1]       <= entry[2];
-                entry_error[1] <= entry_error[2];
-            end
-            if (take[2]) begin
-                entry[2]       <= fetched;
-                entry_error[2] <= fetched_error;
-            end
+            if (load) head_entry[g] <= second_older ? front[SECOND] : front[FIRST];
         end
+
+        // The stale flag is triplicated, because an upset drops a seed
+        tmr_reg #(.WIDTH(2)) head_reg (
+            .clk, .reset(clear), .enable(1'b1),
+            .d({load || (head_full[g] && !head_free[g]),
+                load ? (second_older ? stale_at(age1) : stale_at(age0)) : stale_at(age_head)}),
+            .q({head_full[g], head_stale_flag[g]})
+        );
+
+        if (g == 0) begin : gen_done
+            tmr_reg #(.WIDTH(2)) done_reg (
+                .clk, .reset(clear), .enable(1'b1),
+                .d(load ? 2'b00 : head_done | head_pop[1:0]), .q(head_done)
+            );
+        end
+    end
+
+    // Present the heads to the lanes
+    for (genvar j = 0; j < 3; j++) begin : gen_lane
+        localparam int G = j / 2;
+
+        assign head_valid[j]      = head_full[G] && !(G == 0 && head_done[j % 2]);
+        assign head_searchable[j] = 1'b1;
+        assign head_stale[j]      = head_stale_flag[G];
+        assign head_error[j]      = head_entry[G].error;
+
+        always_comb begin
+            head[j].slice   = {3'd0, head_entry[G].slice};
+            head[j].bin     = head_entry[G].bin;
+            head[j].fine    = head_entry[G].fine;
+            head[j].crystal = head_entry[G].crystal;
+            head[j].doi     = head_entry[G].doi;
+            head[j].energy  = head_entry[G].energy;
+        end
+    end
 
 `ifndef SYNTHESIS
-        // Report a seed pushed onto a back entry that cannot move
-        always_ff @(posedge clk) begin
-            if (!clear && push && full[2] && !take[1]) $error("seed head queue %0d overrun", c);
-        end
+    // Report a pop without a head and a seed of sector m + 8 that waited
+    // behind a second seed of sector m
+    always_ff @(posedge clk) begin
+        if (!clear && (head_pop & ~head_valid) != '0) $error("seed head popped while not shown");
+        if (!clear && late_lost) $error("seed of the second sector lost behind the first");
+    end
 `endif
-
-        assign queue_count[c]   = 2'(full[0]) + 2'(full[1]) + 2'(full[2]);
-        assign queue_present[c] = full[0];
-        assign behind[c]        = full[1] || full[2];
-        assign queue_take[c]    = take[0];
-        assign queue_head[c]    = entry[0];
-        assign queue_error[c]   = entry_error[0];
-    end
-
-    // Serve the older of the two link-lane heads. The choice and the classes
-    // of the heads are registered and are not used in the cycle after either
-    // head moved, so a head never changes under a choice made from the old
-    // one. A link lane whose next seed is still being fetched or moving up
-    // holds the choice back.
-    for (genvar l = 0; l < COUNT; l++) begin : gen_choice
-        localparam int FIRST = 2 * l;
-        localparam int SECOND = 2 * l + 1;
-
-        logic present0, present1, settled, second_older;
-        logic choice_valid, choice_link, moved;
-        logic [1:0] class0, class1;
-
-        assign present0     = queue_present[FIRST];
-        assign present1     = queue_present[SECOND];
-        assign settled      = (present0 || !pending[FIRST]) && (present1 || !pending[SECOND]);
-        assign second_older = present1 && (!present0
-                           || 1'((queue_head[SECOND].slice - queue_head[FIRST].slice) >> 15));
-
-        tmr_reg #(.WIDTH(3)) choice_reg (
-            .clk, .reset(clear), .enable(1'b1),
-            .d({settled && (present0 || present1), second_older,
-                queue_take[FIRST] || queue_take[SECOND] || head_pop[l]}),
-            .q({choice_valid, choice_link, moved})
-        );
-
-        // Classify both heads in parallel, so the age test does not wait
-        // for the choice. The classes are triplicated, because an upset in
-        // one drops a seed as stale.
-        tmr_reg #(.WIDTH(4)) class_reg (
-            .clk, .reset(clear), .enable(1'b1),
-            .d({classify(queue_head[SECOND].slice, slice_search), classify(queue_head[FIRST].slice, slice_search)}),
-            .q({class1, class0})
-        );
-
-        assign head_valid[l]      = choice_valid && !moved;
-        assign head[l]            = choice_link ? queue_head[SECOND] : queue_head[FIRST];
-        assign head_error[l]      = choice_link ? queue_error[SECOND] : queue_error[FIRST];
-        assign head_searchable[l] = choice_link ? class1[0] : class0[0];
-        assign head_stale[l]      = choice_link ? class1[1] : class0[1];
-        assign queue_pop[FIRST]   = head_pop[l] && !choice_link;
-        assign queue_pop[SECOND]  = head_pop[l] && choice_link;
-    end
 
 endmodule

@@ -45,7 +45,6 @@ module ethernet_tx (
     phase_t      phase;
     kind_t       kind;
     logic [10:0] count;
-    logic [10:0] last;
     logic        payload;
     logic [7:0]  word_index;
     logic        arp_sent;
@@ -162,9 +161,10 @@ module ethernet_tx (
   end
 
   // Frame sequence
+  // Frames shorter than MIN_FRAME bytes are padded, so their last byte is MIN_FRAME - 1.
   logic last_data;
 
-  assign last_data = state.count == state.last;
+  assign last_data = state.count == (state.kind == LIST ? list_last : 11'(MIN_FRAME - 1));
 
   always_comb begin
     next             = state;
@@ -177,7 +177,6 @@ module ethernet_tx (
 
     case (state.phase)
       // Choose the next frame, answers first
-      // Frames shorter than MIN_FRAME bytes are padded, so their last byte is MIN_FRAME - 1.
       IDLE: begin
         next.count      = '0;
         next.word_index = '0;
@@ -185,15 +184,12 @@ module ethernet_tx (
         if (arp_request) begin
           next.phase = PREAMBLE;
           next.kind  = ARP;
-          next.last  = 11'(MIN_FRAME - 1);
         end else if (answer_valid) begin
           next.phase = PREAMBLE;
           next.kind  = ANSWER;
-          next.last  = 11'(MIN_FRAME - 1);
         end else if (list_ready) begin
           next.phase = PREAMBLE;
           next.kind  = LIST;
-          next.last  = list_last;
         end
       end
 

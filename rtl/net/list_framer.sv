@@ -79,17 +79,23 @@ module list_framer #(
     end
   end
 
+  // Double buffer in two EBRs
+  // The buffer being sent is never written, so a read and a write of one
+  // word in the same cycle cannot matter. no_rw_check keeps Yosys from
+  // building a bypass for that case, about 140 flip-flops and 80 LUTs.
+  (* no_rw_check *) logic [63:0] buffer [512];
   logic [63:0] read_word, read_word_q;
 
-  sdp_ram #(.WIDTH(64), .ADDR_BITS(9)) buffer (
-    .wr_clk(clk), .wr_enable(store), .wr_address({state.fill, state.fill_count}), .wr_data(pair_data),
-    .rd_clk(clk), .rd_enable(1'b1), .rd_address({state.send, word_index}), .rd_data(read_word)
-  );
+  always_ff @(posedge clk) begin
+    if (store) buffer[{state.fill, state.fill_count}] <= pair_data;
+  end
+
+  always_ff @(posedge clk) read_word <= buffer[{state.send, word_index}];
 
   // Correct the word on its way out
-  // The transmitter loads a word at least seven cycles after it moved the
-  // index, so the two registers here add no wait. An uncorrectable word is
-  // sent as it was stored.
+  // The transmitter loads a word eight cycles after it moved the index, so
+  // the two read registers add no wait, and the corrected word goes straight
+  // into its shift register. An uncorrectable word is sent as it was stored.
   logic [7:0] syndrome, check_flips;
 
   always_comb begin
@@ -97,10 +103,9 @@ module list_framer #(
     for (int i = 0; i < 8; i++) check_flips[i] = syndrome == 8'(1) << i;
   end
 
-  always_ff @(posedge clk) begin
-    read_word_q <= read_word;
-    word_data   <= read_word_q ^ {check_flips, secded_pkg::secded56_flips(syndrome)};
-  end
+  always_ff @(posedge clk) read_word_q <= read_word;
+
+  assign word_data = read_word_q ^ {check_flips, secded_pkg::secded56_flips(syndrome)};
 
   assign frame_ready  = state.closed[state.send];
   assign frame_count  = state.send ? state.count_1 : state.count_0;

@@ -80,12 +80,11 @@ module net_top #(
   );
 
   // Register protocol
-  logic [3:0]  bridge_valid, bridge_done, bridge_busy;
-  logic        bridge_write;
+  logic [3:0]  bridge_valid;
+  logic        bridge_write, bridge_done, bridge_busy;
   logic [15:0] bridge_address;
-  logic [31:0] bridge_wdata;
-  logic [31:0] bridge_rdata [4];
-  logic [2:0]  bridge_status [4];
+  logic [31:0] bridge_wdata, bridge_rdata;
+  logic [2:0]  bridge_status;
   logic        answer_valid;
   logic [2:0]  answer_status;
   logic [31:0] answer_data;
@@ -100,26 +99,18 @@ module net_top #(
     .bridge_done, .bridge_busy, .bridge_status, .bridge_rdata
   );
 
-  // Bridges to the owning domains: 0 engine, 1 left, 2 right, 3 out
-  logic [3:0] domain_clk, domain_reset;
-
-  assign domain_clk   = {out_clk, right_clk, left_clk, engine_clk};
-  assign domain_reset = {out_reset, right_reset, left_reset, engine_reset};
-
-  for (genvar domain = 0; domain < 4; domain++) begin : g_bridge
-    register_bridge #(.TIMEOUT(BRIDGE_TIMEOUT)) bridge (
-      .sys_clk, .sys_reset,
-      .req_valid(bridge_valid[domain]), .req_write(bridge_write),
-      .req_address(bridge_address), .req_wdata(bridge_wdata),
-      .resp_valid(bridge_done[domain]), .resp_rdata(bridge_rdata[domain]),
-      .resp_status(bridge_status[domain]), .resp_busy(bridge_busy[domain]),
-      .target_clk(domain_clk[domain]), .target_reset(domain_reset[domain]),
-      .target_valid(target_valid[domain]), .target_write(target_write[domain]),
-      .target_address(target_address[domain]), .target_wdata(target_wdata[domain]),
-      .target_done(target_done[domain]), .target_rdata(target_rdata[domain]),
-      .target_status(target_status[domain])
-    );
-  end
+  // Crossings to the owning domains: 0 engine, 1 left, 2 right, 3 out
+  register_bridge #(.DOMAINS(4), .TIMEOUT(BRIDGE_TIMEOUT)) bridge (
+    .sys_clk, .sys_reset,
+    .req_valid(bridge_valid), .req_write(bridge_write),
+    .req_address(bridge_address), .req_wdata(bridge_wdata),
+    .resp_valid(bridge_done), .resp_busy(bridge_busy),
+    .resp_status(bridge_status), .resp_rdata(bridge_rdata),
+    .target_clk({out_clk, right_clk, left_clk, engine_clk}),
+    .target_reset({out_reset, right_reset, left_reset, engine_reset}),
+    .target_valid, .target_write, .target_address, .target_wdata,
+    .target_done, .target_rdata, .target_status
+  );
 
   // SDRAM burst buffer
   // Not built yet: the pins stay inactive and pairs go straight to the framer. The buffer
@@ -175,12 +166,12 @@ module net_top #(
 
   logic [PHY_BITS-1:0] phy_count;
 
-  tmr_reg #(.WIDTH(PHY_BITS)) phy_reset_reg (
-    .clk(sys_clk), .reset(board_reset), .enable(phy_count != PHY_BITS'(PHY_RESET_CYCLES)),
-    .d(phy_count + 1'b1), .q(phy_count)
-  );
-
   assign phy_reset_n = phy_count == PHY_BITS'(PHY_RESET_CYCLES);
+
+  tmr_reg #(.WIDTH(PHY_BITS)) phy_reset_reg (
+    .clk(sys_clk), .reset(board_reset), .enable(1'b1),
+    .d(phy_count + PHY_BITS'(!phy_reset_n)), .q(phy_count)
+  );
 
   // LEDs: 0 activity, 1 run, 2 receive errors, 3 clocks locked and PHY running
   // Activity and errors light for 32 to 64 prescaler periods (about 17 to 34 ms).
@@ -193,13 +184,18 @@ module net_top #(
   assign tick     = prescaler == '0;
   assign activity = frame_received || arp_sent || answer_sent || frame_sent;
 
-  tmr_reg #(.WIDTH(PRESCALE_BITS + 12)) led_reg (
-    .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
-    .d({prescaler + 1'b1,
-        activity    ? 6'd63 : activity_count - 6'(tick && activity_count > 6'd31),
-        frame_error ? 6'd63 : error_count - 6'(tick && error_count > 6'd31)}),
-    .q({prescaler, activity_count, error_count})
-  );
+  // The LED counters steer no data, so they are plain registers
+  always_ff @(posedge sys_clk) begin
+    if (sys_reset) begin
+      prescaler      <= '0;
+      activity_count <= '0;
+      error_count    <= '0;
+    end else begin
+      prescaler      <= prescaler + 1'b1;
+      activity_count <= activity ? 6'd63 : activity_count - 6'(tick && activity_count > 6'd31);
+      error_count    <= frame_error ? 6'd63 : error_count - 6'(tick && error_count > 6'd31);
+    end
+  end
 
   assign led = {&clock_status && phy_reset_n, error_count[5], run_active, activity_count[5]};
 

@@ -1,69 +1,172 @@
-// Register crossing with answer status
+// Register crossings to the owning domains
 
 module register_bridge #(
+  parameter int DOMAINS = 4,
   parameter int TIMEOUT = 64
 ) (
-  input  logic        sys_clk, sys_reset,
-  input  logic        req_valid, req_write,
-  input  logic [15:0] req_address,
-  input  logic [31:0] req_wdata,
-  output logic        resp_valid, resp_busy,
-  output logic [31:0] resp_rdata,
-  output logic [2:0]  resp_status,
-  input  logic        target_clk, target_reset,
-  output logic        target_valid, target_write,
-  output logic [15:0] target_address,
-  output logic [31:0] target_wdata,
-  input  logic        target_done,
-  input  logic [31:0] target_rdata,
-  input  logic [2:0]  target_status
+  input  logic               sys_clk, sys_reset,
+
+  // one access at a time, the request word held until resp_valid
+  input  logic [DOMAINS-1:0] req_valid,
+  input  logic               req_write,
+  input  logic [15:0]        req_address,
+  input  logic [31:0]        req_wdata,
+  output logic               resp_valid, resp_busy,
+  output logic [2:0]         resp_status,
+  output logic [31:0]        resp_rdata,
+
+  input  logic [DOMAINS-1:0] target_clk, target_reset,
+  output logic [DOMAINS-1:0] target_valid, target_write,
+  output logic [15:0]        target_address [DOMAINS],
+  output logic [31:0]        target_wdata [DOMAINS],
+  input  logic [DOMAINS-1:0] target_done,
+  input  logic [31:0]        target_rdata [DOMAINS],
+  input  logic [2:0]         target_status [DOMAINS]
 );
 
-  localparam int TIMER_BITS = $clog2(TIMEOUT + 1);
+  localparam int TIMER_BITS  = $clog2(TIMEOUT + 1);
+  localparam int TARGET_BITS = DOMAINS > 1 ? $clog2(DOMAINS) : 1;
 
-  logic                  pending, sent, abort, start, answered, expired, source_ready, answer_valid;
-  logic [TIMER_BITS-1:0] timer;
-  logic [34:0]           answer;
+  if (TIMEOUT < 8) begin : g_timeout_check
+    $error("register_bridge needs a TIMEOUT of at least 8");
+  end
+
+  logic [DOMAINS-1:0] source_ready, answer_valid, abort_domain;
+  logic [35:0]        answer_word [DOMAINS];
+
+  // Capture the request parity
+  // The word is held by the protocol from before the issue. Its parity is
+  // taken at the issue and the toggle flips one cycle later, so both are
+  // steady when the target looks. A target takes the access only if the word
+  // it sees still matches, so an upset in the held word ends busy.
+  logic pending, request_parity;
+
+  always_ff @(posedge sys_clk) begin
+    if (|req_valid) request_parity <= ^{req_write, req_address, req_wdata};
+  end
 
   // Track the outstanding access
-  // The protocol issues a request only when the previous one has been answered.
-  assign start    = req_valid;
-  assign answered = pending && sent && answer_valid;
+  // An access to a crossing that is not active is not sent and ends busy at
+  // the timeout. A sent access that times out resets the sys side of its
+  // crossing one cycle later, which drops a late answer.
+  logic                   start, sent, abort, answered, expired, launched;
+  logic [TARGET_BITS-1:0] target, start_target;
+  logic [TIMER_BITS-1:0]  timer;
+
+  always_comb begin
+    start_target = '0;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (req_valid[domain]) start_target = TARGET_BITS'(domain);
+    end
+  end
+
+  assign start    = |req_valid;
+  assign launched = |(req_valid & source_ready);
+  assign answered = pending && sent && answer_valid[target];
   assign expired  = pending && timer == TIMER_BITS'(TIMEOUT - 1);
 
-  tmr_reg #(.WIDTH(3 + TIMER_BITS)) access_reg (
+  tmr_reg #(.WIDTH(3 + TARGET_BITS + TIMER_BITS)) access_reg (
     .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
     .d({start || (pending && !answered && !expired),
-        start ? source_ready : sent,
+        start ? launched : sent,
         expired && sent && !answered,
+        start ? start_target : target,
         start ? '0 : timer + TIMER_BITS'(pending)}),
-    .q({pending, sent, abort, timer})
+    .q({pending, sent, abort, target, timer})
   );
 
-  // Register the answer flags
-  // The crossing's answer flag comes out of the reset handshake logic, and the
-  // four bridges are ORed far away in the protocol, so the answer leaves one
-  // cycle later from a register. The answer word holds until the next request.
-  tmr_reg #(.WIDTH(2)) response_reg (
+  always_comb begin
+    abort_domain = '0;
+    abort_domain[target] = abort;
+  end
+
+  // Take the answer word
+  // The word is checked one cycle after it is taken, and a word that fails
+  // its parity is answered busy.
+  logic        response_ready, response_refused, response_intact;
+  logic [35:0] response_word;
+
+  always_ff @(posedge sys_clk) begin
+    if (answered) response_word <= answer_word[target];
+  end
+
+  assign response_intact = !(^response_word);
+
+  tmr_reg #(.WIDTH(4)) response_reg (
     .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
-    .d({answered || expired, !answered}),
-    .q({resp_valid, resp_busy})
+    .d({answered || expired, !answered, response_ready, response_refused || (response_ready && !response_intact)}),
+    .q({response_ready, response_refused, resp_valid, resp_busy})
   );
 
-  // Data and status are zero unless answered, so several bridges can be ORed
-  assign resp_rdata  = resp_valid && !resp_busy ? answer[31:0] : '0;
-  assign resp_status = resp_valid && !resp_busy ? answer[34:32] : 3'd0;
+  assign resp_status = response_word[34:32];
+  assign resp_rdata  = response_word[31:0];
 
-  // Cross with a reset handshake
-  // A timed-out access resets the sys side of the crossing, which drops a late answer
-  // and keeps the target side idle until its clock runs again.
-  cdc_handshake #(.WIDTH(49), .ANSWER_WIDTH(35)) crossing (
-    .src_clk(sys_clk), .src_reset(sys_reset || abort),
-    .src_valid(start), .src_ready(source_ready), .src_data({req_write, req_address, req_wdata}),
-    .src_answer_valid(answer_valid), .src_answer(answer),
-    .dst_clk(target_clk), .dst_reset(target_reset),
-    .dst_valid(target_valid), .dst_data({target_write, target_address, target_wdata}),
-    .dst_answer_valid(target_done), .dst_answer({target_status, target_rdata})
-  );
+  // One crossing per domain
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_domain
+    logic source_active, source_clear, target_active, target_clear;
+    logic request_launch, request_toggle, request_seen, request_done, request_intact;
+    logic answer_toggle, answer_seen, answer_done, answer_launch;
+    logic target_pending, target_accept;
+    logic [35:0] held_answer;
+
+    // Enter and leave reset with the target side
+    cdc_reset_bridge reset_bridge (
+      .a_clk(sys_clk), .a_reset(sys_reset || abort_domain[domain]),
+      .a_active(source_active), .a_clear(source_clear),
+      .b_clk(target_clk[domain]), .b_reset(target_reset[domain]),
+      .b_active(target_active), .b_clear(target_clear)
+    );
+
+    // Flip the request toggle a cycle after the issue and take the answer
+    assign source_ready[domain] = source_active;
+    assign answer_valid[domain] = source_active && answer_seen != answer_done;
+
+    tmr_reg #(.WIDTH(3)) source_reg (
+      .clk(sys_clk), .reset(source_clear), .enable(1'b1),
+      .d({req_valid[domain] && source_active,
+          request_toggle ^ request_launch,
+          answer_valid[domain] ? answer_seen : answer_done}),
+      .q({request_launch, request_toggle, answer_done})
+    );
+
+    cdc_sync_bits #(.WIDTH(1)) answer_sync (
+      .clk(sys_clk), .reset(1'b0), .d(answer_toggle), .q(answer_seen)
+    );
+
+    // Deliver the request once
+    // The request word is read straight from the protocol's held copy.
+    cdc_sync_bits #(.WIDTH(1)) request_sync (
+      .clk(target_clk[domain]), .reset(1'b0), .d(request_toggle), .q(request_seen)
+    );
+
+    always_ff @(posedge target_clk[domain]) begin
+      request_intact <= !(^{req_write, req_address, req_wdata, request_parity});
+    end
+
+    assign target_valid[domain]   = target_active && request_seen != request_done && request_intact;
+    assign target_write[domain]   = req_write;
+    assign target_address[domain] = req_address;
+    assign target_wdata[domain]   = req_wdata;
+
+    // Hold the answer and flip its toggle one cycle later
+    assign target_accept = target_active && target_done[domain] && (target_pending || target_valid[domain]);
+
+    always_ff @(posedge target_clk[domain]) begin
+      if (target_accept) begin
+        held_answer <= {^{target_status[domain], target_rdata[domain]}, target_status[domain], target_rdata[domain]};
+      end
+    end
+
+    assign answer_word[domain] = held_answer;
+
+    tmr_reg #(.WIDTH(4)) target_reg (
+      .clk(target_clk[domain]), .reset(target_clear), .enable(1'b1),
+      .d({target_valid[domain] ? request_seen : request_done,
+          target_valid[domain] || target_accept ? !target_accept : target_pending,
+          target_accept,
+          answer_toggle ^ answer_launch}),
+      .q({request_done, target_pending, answer_launch, answer_toggle})
+    );
+  end
 
 endmodule

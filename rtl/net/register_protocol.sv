@@ -28,10 +28,10 @@ module register_protocol (
   output logic              bridge_write,
   output logic [15:0]       bridge_address,
   output logic [31:0]       bridge_wdata,
-  input  logic [3:0]        bridge_done,
-  input  logic [3:0]        bridge_busy,
-  input  logic [2:0]        bridge_status [4],
-  input  logic [31:0]       bridge_rdata [4]
+  input  logic              bridge_done,
+  input  logic              bridge_busy,
+  input  logic [2:0]        bridge_status,
+  input  logic [31:0]       bridge_rdata
 );
 
   localparam logic [15:0] MAGIC    = 16'h5247;
@@ -48,7 +48,6 @@ module register_protocol (
   typedef enum logic [2:0] {IDLE, DECODE, EXECUTE, WAIT, STORE, ANSWER} phase_t;
 
   typedef struct packed {
-    logic        valid;
     logic [15:0] sequence_number;
     logic        write;
     logic [15:0] address;
@@ -79,14 +78,13 @@ module register_protocol (
     logic        boot_ok;
     logic        cache_hit;
     route_t      route;
-    logic [1:0]  target;
     logic        cacheable;
     logic [3:0]  issue;
     logic [2:0]  local_status;
+    logic [8:0]  local_write;
     logic [2:0]  status;
-    logic [31:0] data;
     logic [4:0]  soft_reset;
-    cache_t      cache;
+    logic        cache_valid;
   } state_t;
 
   state_t  state, next;
@@ -169,40 +167,34 @@ module register_protocol (
     end
   end
 
-  // Register the bridge answers
-  // Only one access is outstanding, and an idle bridge drives zero data and status.
-  logic        response_done, response_busy;
-  logic [2:0]  response_status;
-  logic [31:0] response_data;
+  // Answer data and the replay cache
+  // Both are data words of a single access, so they are held in plain
+  // flip-flops. The cache carries a parity bit, and a cache whose parity fails
+  // is taken as empty.
+  logic [31:0] data, answer;
+  cache_t      cache;
+  logic        cache_parity, cache_intact, cache_match, store;
 
-  tmr_reg #(.WIDTH(1)) response_reg (
-    .clk, .reset, .enable(1'b1), .d(|bridge_done), .q(response_done)
-  );
-
-  always_ff @(posedge clk) begin
-    response_busy   <= |(bridge_done & bridge_busy);
-    response_status <= bridge_status[0] | bridge_status[1] | bridge_status[2] | bridge_status[3];
-    response_data   <= bridge_rdata[0] | bridge_rdata[1] | bridge_rdata[2] | bridge_rdata[3];
-  end
-
-  // Register the local read
-  // The address and settings do not change while a request is held.
-  logic [2:0]  local_status_q;
-  logic [31:0] local_data_q;
+  assign answer = state.status == OK ? data : '0;
+  assign store  = state.phase == STORE && state.cacheable;
 
   always_ff @(posedge clk) begin
-    local_status_q <= local_status;
-    local_data_q   <= local_data;
+    if (state.phase == IDLE || state.phase == DECODE)           data <= local_data;
+    else if (state.phase == EXECUTE && state.cache_hit)         data <= cache.answer;
+    else if (state.phase == WAIT && bridge_done)                data <= bridge_rdata;
   end
 
-  logic        cache_match;
-  logic [31:0] answer;
+  always_ff @(posedge clk) begin
+    if (store) begin
+      cache        <= '{sequence_number: sequence_number, write: write, address: address,
+                        data: wdata, status: state.status, answer: answer};
+      cache_parity <= ^{sequence_number, write, address, wdata, state.status, answer};
+    end
+  end
 
-  assign answer = state.status == OK ? state.data : '0;
-
-  assign cache_match = state.cache.valid && state.cache.sequence_number == sequence_number
-                       && state.cache.write == write && state.cache.address == address
-                       && state.cache.data == wdata;
+  assign cache_intact = !(^{cache, cache_parity});
+  assign cache_match  = state.cache_valid && cache_intact && cache.sequence_number == sequence_number
+                        && cache.write == write && cache.address == address && cache.data == wdata;
 
   always_comb begin
     next            = state;
@@ -214,16 +206,29 @@ module register_protocol (
       IDLE:
         if (register_request) next.phase = DECODE;
 
-      // Register the checks and the local read
+      // Register the checks and the local access
       DECODE: begin
         next.phase        = EXECUTE;
         next.request_ok   = magic == MAGIC && (operation == 8'd1 || operation == 8'd2);
         next.boot_ok      = boot == boot_number;
         next.cache_hit    = cache_match;
         next.route        = route;
-        next.target       = route[1:0];
-        next.local_status = local_status_q;
-        next.data         = local_data_q;
+        next.local_status = local_status;
+        next.local_write  = '0;
+        if (next.request_ok && next.boot_ok && route == ROUTE_SYS && write && local_status == OK) begin
+          case (address)
+            16'h0003: next.local_write[8] = 1'b1;
+            16'h0100: next.local_write[0] = 1'b1;
+            16'h0101: next.local_write[1] = 1'b1;
+            16'h0102: next.local_write[2] = 1'b1;
+            16'h0103: next.local_write[3] = 1'b1;
+            16'h0104: next.local_write[4] = 1'b1;
+            16'h0105: next.local_write[5] = 1'b1;
+            16'h0106: next.local_write[6] = 1'b1;
+            16'h0107: next.local_write[7] = 1'b1;
+            default: ;
+          endcase
+        end
       end
 
       // Answer at once or hand over to a bridge
@@ -237,50 +242,45 @@ module register_protocol (
         end else if (!state.boot_ok) begin
           next.status = STALE_BOOT;
         end else if (state.cache_hit) begin
-          next.status = state.cache.status;
-          next.data   = state.cache.answer;
+          next.status = cache.status;
         end else if (state.route == ROUTE_NONE) begin
           next.status = BAD_ADDRESS;
         end else if (state.route == ROUTE_SYS) begin
           next.status = state.local_status;
-          if (write && state.local_status == OK) begin
-            case (address)
-              16'h0003: next.soft_reset               = wdata[4:0];
-              16'h0100: settings_next.local_mac_high  = wdata[15:0];
-              16'h0101: settings_next.local_mac_low   = wdata;
-              16'h0102: settings_next.local_ip        = wdata;
-              16'h0103: settings_next.list_mac_high   = wdata[15:0];
-              16'h0104: settings_next.list_mac_low    = wdata;
-              16'h0105: settings_next.list_ip         = wdata;
-              16'h0106: settings_next.list_port       = wdata[15:0];
-              16'h0107: settings_next.list_enable     = wdata[0];
-              default: ;
-            endcase
-          end
         end else begin
-          next.phase               = WAIT;
-          next.issue[state.target] = 1'b1;
+          next.phase                   = WAIT;
+          next.issue[state.route[1:0]] = 1'b1;
+        end
+
+        // Write the sys registers
+        // The write was decoded with its checks in DECODE, so only the cache
+        // hit is left to test here, which keeps the config load enables short.
+        if (!state.cache_hit) begin
+          if (state.local_write[8]) next.soft_reset              = wdata[4:0];
+          if (state.local_write[0]) settings_next.local_mac_high = wdata[15:0];
+          if (state.local_write[1]) settings_next.local_mac_low  = wdata;
+          if (state.local_write[2]) settings_next.local_ip       = wdata;
+          if (state.local_write[3]) settings_next.list_mac_high  = wdata[15:0];
+          if (state.local_write[4]) settings_next.list_mac_low   = wdata;
+          if (state.local_write[5]) settings_next.list_ip        = wdata;
+          if (state.local_write[6]) settings_next.list_port      = wdata[15:0];
+          if (state.local_write[7]) settings_next.list_enable    = wdata[0];
         end
       end
 
       // Wait for the owning domain
       // The bridge answers busy after its timeout, so this wait always ends.
       WAIT:
-        if (response_done) begin
+        if (bridge_done) begin
           next.phase     = STORE;
-          next.status    = response_busy ? BUSY : response_status;
-          next.data      = response_data;
-          next.cacheable = !response_busy;
+          next.status    = bridge_busy ? BUSY : bridge_status;
+          next.cacheable = !bridge_busy;
         end
 
-      // Clear the data of refused accesses and remember executed answers
+      // Remember executed answers
       STORE: begin
         next.phase = ANSWER;
-        next.data  = answer;
-        if (state.cacheable) begin
-          next.cache = '{valid: 1'b1, sequence_number: sequence_number, write: write, address: address,
-                         data: wdata, status: state.status, answer: answer};
-        end
+        if (state.cacheable) next.cache_valid = 1'b1;
       end
 
       default:
@@ -296,7 +296,7 @@ module register_protocol (
 
   assign answer_valid  = state.phase == ANSWER;
   assign answer_status = state.status;
-  assign answer_data   = state.data;
+  assign answer_data   = answer;
 
   // Headers and reserved bytes are checked by the parser or ignored
   logic unused;
