@@ -148,7 +148,7 @@ def main():
                 counts[kind] = counts.get(kind, 0) + instances[name]
     summary = output.with_suffix(".stat")
     summary.write_text("".join(f"{kind} {count}\n" for kind, count in sorted(counts.items())))
-    for kind in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "EHXPLLL"):
+    for kind in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4", "EHXPLLL"):
         log(f"{kind:16s} {counts.get(kind, 0)}")
 
 

@@ -28,7 +28,7 @@ for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW"):
 # LUT4 and carry counts after synthesis
 stat = open(stat_path).read()
 section = stat[stat.rfind("design hierarchy"):]
-for cell in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4"):
+for cell in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4"):
     match = re.search(rf"^\s+(\d+)\s+{cell}\s*$", section, re.M)
     print(f"ooc: synthesis {cell:16s} {match.group(1) if match else 0}")
 

@@ -165,6 +165,16 @@ module link_side #(
     );
   end
 
+  // Sector FIFO reset handshake
+  // All eight sector FIFOs share word_reset and engine_reset, so one bridge
+  // serves them all.
+  logic fifo_word_active, fifo_word_clear, fifo_engine_active, fifo_engine_clear;
+
+  cdc_reset_bridge fifo_bridge (
+    .a_clk(word_clk), .a_reset(word_reset), .a_active(fifo_word_active), .a_clear(fifo_word_clear),
+    .b_clk(engine_clk), .b_reset(engine_reset), .b_active(fifo_engine_active), .b_clear(fifo_engine_clear)
+  );
+
   // Sectors
   for (genvar s = 0; s < 8; s++) begin : g_sector
     logic sector_discard;
@@ -179,6 +189,8 @@ module link_side #(
       .read_data({read_data[2*s+1], read_data[2*s]}), .read_index(sector_index), .discard(sector_discard),
       .auto_sync_enable, .sync_request(sync_request[s]), .joined(sector_joined[s]),
       .engine_clk, .engine_reset, .flush,
+      .word_active(fifo_word_active), .word_clear(fifo_word_clear),
+      .engine_active(fifo_engine_active), .engine_clear(fifo_engine_clear),
       .single_valid(single_valid[s]), .single_ready(single_ready[s]), .single_data(single_data[s])
     );
 

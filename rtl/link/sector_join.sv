@@ -18,18 +18,19 @@ module sector_join (
   output logic        joined,
   input  logic        engine_clk,
   input  logic        engine_reset,
+  input  logic        word_active,
+  input  logic        word_clear,
+  input  logic        engine_active,
+  input  logic        engine_clear,
   input  logic        flush,
   output logic        single_valid,
   input  logic        single_ready,
   output logic [47:0] single_data
 );
 
-  localparam logic [12:0] MARK_PERIOD = 13'd8191;
-
   typedef struct packed {
     logic [1:0]  passed;
-    logic [15:0] number_0;
-    logic [15:0] number_1;
+    logic [15:0] number;
     logic        joined;
   } join_t;
 
@@ -52,33 +53,34 @@ module sector_join (
   merge_t      merge, merge_next;
   sync_t       sync_state, sync_next;
   logic [1:0]  accept;
-  logic        single_valid_word, codeword_valid;
-  logic [47:0] single_word;
-  logic [55:0] codeword, rd_data;
-  logic        rd_valid, rd_ready, take;
-  logic [47:0] corrected_data, hold_data;
-  logic [55:0] stage_codeword;
-  logic        stage_valid, out_valid, hold_valid, advance, stage_moves, to_hold;
-  logic        stage_valid_next, out_valid_next, hold_valid_next;
+  logic [55:0] rd_data;
+  logic        rd_valid, rd_ready;
+  logic [47:0] corrected_data;
+  logic        out_valid, advance;
   logic        unused_wr_ready, unused_wr_active, unused_rd_active;
-  logic        unused_corrected, unused_uncorrectable;
+  logic [1:0]  unused_spare;
 
   // Join on a common mark, mask on any error or time zero
-  // An error on one lane clears the passed mark of both, so both must pass a
-  // mark after the error before the sector joins again.
-  assign discard = |lane_error;
+  // An error on one lane clears the passed marks of both lanes. Only the
+  // latest mark number is kept, and a pass with another number restarts the
+  // pair, so both flags set means that both lanes passed that number. The
+  // shared mark check passes one lane a cycle. Should both lanes pass in one
+  // cycle, lane 1 alone counts, which can only delay a join.
+  logic [15:0] pass_number;
+  logic        pass_matches;
+
+  assign discard      = |lane_error;
+  assign pass_number  = mark_pass[1] ? mark_number[1] : mark_number[0];
+  assign pass_matches = pass_number == join_state.number;
 
   always_comb begin
     join_next = join_state;
-    if (mark_pass[0]) begin
-      join_next.passed[0] = 1'b1;
-      join_next.number_0  = mark_number[0];
+    if (|mark_pass) begin
+      if (!pass_matches) join_next.passed = '0;
+      join_next.passed[mark_pass[1]] = 1'b1;
+      join_next.number = pass_number;
     end
-    if (mark_pass[1]) begin
-      join_next.passed[1] = 1'b1;
-      join_next.number_1  = mark_number[1];
-    end
-    if (&join_state.passed && join_state.number_0 == join_state.number_1)
+    if (&join_state.passed)
       join_next.joined = 1'b1;
     if (discard || time_zero) begin
       join_next.passed = '0;
@@ -137,74 +139,72 @@ module sector_join (
 
   assign read_index = merge.index;
 
-  // Encode and write; a single is dropped when the FIFO is full or in reset
-  // Time zero also empties the two stages ahead of the FIFO.
+  // Take the single out of its lane and tag the lane
+  // Time zero also empties this stage, because the word carries the old time.
+  logic        word_valid;
+  logic [47:0] word;
+
+  assign unused_spare = {read_data[1][0], read_data[0][0]};
+
   always_ff @(posedge word_clk) begin
-    single_valid_word <= merge.draining && !word_reset && !time_zero;
-    single_word       <= merge.lane ? read_data[1] : read_data[0];
-    codeword_valid    <= single_valid_word && !word_reset && !time_zero;
-    codeword          <= secded_pkg::secded48_encode(single_word);
+    word_valid <= merge.draining && !word_reset && !time_zero;
+    word       <= {merge.lane ? read_data[1][47:1] : read_data[0][47:1], merge.lane};
   end
 
-  cdc_fifo #(.WIDTH(56), .ADDR_BITS(9)) fifo (
+  // Encode and write
+  // The RAM input registers hold the codeword, so the encoder sits between
+  // two registers. A single is dropped when the FIFO is full or in reset. The
+  // reset handshake of the FIFO comes from the side, which runs one for all
+  // its sectors.
+  cdc_fifo #(
+    .WIDTH(56), .ADDR_BITS(9), .BINARY_POINTER(1'b0), .OUTPUT_REGISTER(1'b1), .SHARED_BRIDGE(1'b1)
+  ) fifo (
     .wr_clk(word_clk), .wr_reset(word_reset),
-    .wr_valid(codeword_valid && !time_zero), .wr_ready(unused_wr_ready), .wr_data(codeword),
+    .wr_valid(word_valid && !time_zero), .wr_ready(unused_wr_ready),
+    .wr_data(secded_pkg::secded48_encode(word)),
     .rd_clk(engine_clk), .rd_reset(engine_reset),
     .rd_valid, .rd_ready, .rd_data,
-    .wr_active(unused_wr_active), .rd_active(unused_rd_active)
+    .wr_active(unused_wr_active), .rd_active(unused_rd_active),
+    .shared_wr_active(word_active), .shared_wr_clear(word_clear),
+    .shared_rd_active(engine_active), .shared_rd_clear(engine_clear)
   );
 
-  // Correct on the engine side
-  secded_decode #(.K(48), .R(8)) corrector (
-    .codeword(stage_codeword), .data(corrected_data),
-    .corrected(unused_corrected), .uncorrectable(unused_uncorrectable)
-  );
+  // Correct the RAM output register
+  single_corrector corrector (.codeword(rd_data), .data(corrected_data));
 
-  // Register the codeword, correct it, and register the result with a skid word
-  // The EBR output has no register of its own, so the corrector gets a stage,
-  // and single_ready only reaches local flops.
-  assign rd_ready = !hold_valid || flush;
-  assign take     = rd_valid && rd_ready && !flush;
+  // Hold the corrected single
+  // single_ready reaches the FIFO read logic, which is safe because the
+  // store drives it from its own flip-flops.
   assign advance  = !out_valid || single_ready;
+  assign rd_ready = advance || flush;
 
-  assign stage_moves = stage_valid && (advance || !hold_valid);
-  assign to_hold     = stage_valid && (advance ? hold_valid : !hold_valid);
-
-  always_comb begin
-    stage_valid_next = take || (stage_valid && !stage_moves);
-    out_valid_next   = out_valid;
-    hold_valid_next  = hold_valid;
-    if (advance) begin
-      out_valid_next  = hold_valid || stage_valid;
-      hold_valid_next = hold_valid && stage_valid;
-    end else begin
-      hold_valid_next = hold_valid || stage_valid;
-    end
-    if (flush) begin
-      stage_valid_next = 1'b0;
-      out_valid_next   = 1'b0;
-      hold_valid_next  = 1'b0;
-    end
-  end
-
-  tmr_reg #(.WIDTH(3)) output_reg (
+  tmr_reg #(.WIDTH(1)) output_reg (
     .clk(engine_clk), .reset(engine_reset), .enable(1'b1),
-    .d({stage_valid_next, out_valid_next, hold_valid_next}), .q({stage_valid, out_valid, hold_valid})
+    .d(!flush && (advance ? rd_valid : out_valid)), .q(out_valid)
   );
 
   always_ff @(posedge engine_clk) begin
-    if (take) stage_codeword <= rd_data;
-    if (advance) single_data <= hold_valid ? hold_data : corrected_data;
-    if (to_hold) hold_data <= corrected_data;
+    if (advance) single_data <= corrected_data;
   end
 
   assign single_valid = out_valid && !flush;
 
   // Ask for an addressed sync at most once per mark period
+  // The holdoff is a 13-bit LFSR instead of a counter, which needs neither a
+  // carry chain nor a decrement. It is zero when idle, starts one step after
+  // all ones and stops at all ones, so it stays busy for exactly 8,191 cycles.
+  localparam logic [12:0] HOLDOFF_LAST  = '1;
+  localparam logic [12:0] HOLDOFF_START = 13'h1ffe;
+
+  logic holdoff_feedback;
+
+  assign holdoff_feedback = ^{sync_state.holdoff[12], sync_state.holdoff[3:2], sync_state.holdoff[0]};
+
   always_comb begin
     sync_next.request = auto_sync_enable && |sync_want && sync_state.holdoff == '0;
-    sync_next.holdoff = sync_next.request ? MARK_PERIOD :
-                        sync_state.holdoff == '0 ? '0 : sync_state.holdoff - 13'd1;
+    if (sync_next.request) sync_next.holdoff = HOLDOFF_START;
+    else if (sync_state.holdoff == HOLDOFF_LAST) sync_next.holdoff = '0;
+    else sync_next.holdoff = {sync_state.holdoff[11:0], holdoff_feedback};
   end
 
   tmr_reg #(.WIDTH($bits(sync_t))) sync_reg (
@@ -212,5 +212,81 @@ module sector_join (
   );
 
   assign sync_request = sync_state.request;
+
+endmodule
+
+
+// Single word corrector
+
+/* verilator lint_off DECLFILENAME */
+module single_corrector (
+  input  logic [55:0] codeword,
+  output logic [47:0] data
+);
+/* verilator lint_on DECLFILENAME */
+
+  // The syndrome is split into groups of 3, 3 and 2 bits, each decoded to
+  // one-hot lines, so every data bit needs one LUT for its flip and the
+  // shared lines cost 19 LUTs. Column j is the j-th byte of weight three, as
+  // in secded_pkg.
+  function automatic logic [47:0][7:0] columns();
+    logic [47:0][7:0] result;
+    int count;
+    result = '0;
+    count  = 0;
+    for (int value = 0; value < 256 && count < 48; value++) begin
+      if ($countones(value) == 3) begin
+        result[count] = 8'(value);
+        count++;
+      end
+    end
+    return result;
+  endfunction
+
+  localparam logic [47:0][7:0] COLUMNS = columns();
+
+  logic [7:0] syndrome;
+  logic [7:0] low_line, middle_line;
+  logic [2:0] high_line;
+
+  assign syndrome = secded_pkg::secded48_syndrome(codeword);
+
+`ifdef SYNTHESIS
+  // Keep the lines as LUT4 cells, because synthesis otherwise folds the
+  // whole syndrome compare into every data bit
+  for (genvar value = 0; value < 8; value++) begin : g_line
+    (* keep *) LUT4 #(.INIT(16'(1) << value)) low (
+      .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(1'b0), .Z(low_line[value])
+    );
+    (* keep *) LUT4 #(.INIT(16'(1) << value)) middle (
+      .A(syndrome[3]), .B(syndrome[4]), .C(syndrome[5]), .D(1'b0), .Z(middle_line[value])
+    );
+  end
+
+  for (genvar value = 0; value < 3; value++) begin : g_high
+    (* keep *) LUT4 #(.INIT(16'(1) << value)) high (
+      .A(syndrome[6]), .B(syndrome[7]), .C(1'b0), .D(1'b0), .Z(high_line[value])
+    );
+  end
+
+  for (genvar j = 0; j < 48; j++) begin : g_flip
+    (* keep *) LUT4 #(.INIT(16'h6AAA)) flip (
+      .A(codeword[j]), .B(low_line[COLUMNS[j][2:0]]), .C(middle_line[COLUMNS[j][5:3]]),
+      .D(high_line[COLUMNS[j][7:6]]), .Z(data[j])
+    );
+  end
+`else
+  always_comb begin
+    for (int value = 0; value < 8; value++) begin
+      low_line[value]    = syndrome[2:0] == 3'(value);
+      middle_line[value] = syndrome[5:3] == 3'(value);
+    end
+    for (int value = 0; value < 3; value++) high_line[value] = syndrome[7:6] == 2'(value);
+    for (int j = 0; j < 48; j++) begin
+      data[j] = codeword[j]
+              ^ (low_line[COLUMNS[j][2:0]] & middle_line[COLUMNS[j][5:3]] & high_line[COLUMNS[j][7:6]]);
+    end
+  end
+`endif
 
 endmodule

@@ -35,8 +35,8 @@ MEMORY_RUNS = [
     ("smoke ram 1 per us", "smoke", ["--fault-mode", "ram_rate", "--fault-interval-us", "1"], True),
 ]
 # One memory-holding module at a time, to name the array behind a failure
-MEMORY_MODULES = ["sdp_ram", "store_bin_ram", "store_table", "frame_check", "search_lane", "sector_store"]
-ECC_MODULES = {"sdp_ram", "store_bin_ram", "store_table"}
+MEMORY_MODULES = ["sdp_ram", "cdc_fifo", "store_bin_ram", "store_table", "frame_check", "search_lane", "sector_store"]
+ECC_MODULES = {"sdp_ram", "cdc_fifo", "store_bin_ram", "store_table"}
 SPLIT_RUNS = [(f"smoke ram {module}", "smoke", ["--fault-mode", "ram", "--fault-only", module] +
                ([] if module in ECC_MODULES else ["--fault-no-ecc-rise"]), True)
               for module in MEMORY_MODULES]

@@ -4,7 +4,10 @@
 
 module cdc_fifo_check #(
     parameter int WIDTH = 40,
-    parameter int ADDR_BITS = 2
+    parameter int ADDR_BITS = 2,
+    parameter bit BINARY_POINTER = 1'b1,
+    parameter bit OUTPUT_REGISTER = 1'b0,
+    parameter bit SHARED_BRIDGE = 1'b0
 ) (
     input logic    wr_clk,
     input logic    rd_clk,
@@ -17,7 +20,7 @@ module cdc_fifo_check #(
     input realtime rd_period
 );
 
-    localparam int CAPACITY = (1 << ADDR_BITS) + 1;
+    localparam int CAPACITY = (1 << ADDR_BITS) + 1 + int'(OUTPUT_REGISTER);
 
     logic             wr_valid = 1'b0;
     logic             wr_ready;
@@ -28,10 +31,23 @@ module cdc_fifo_check #(
     logic             wr_active;
     logic             rd_active;
 
-    cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) dut (
+    logic shared_wr_active;
+    logic shared_wr_clear;
+    logic shared_rd_active;
+    logic shared_rd_clear;
+
+    // Run the reset handshake outside the FIFO, as a link side does
+    cdc_reset_bridge bridge (
+        .a_clk(wr_clk), .a_reset(wr_reset), .a_active(shared_wr_active), .a_clear(shared_wr_clear),
+        .b_clk(rd_clk), .b_reset(rd_reset), .b_active(shared_rd_active), .b_clear(shared_rd_clear)
+    );
+
+    cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .BINARY_POINTER(BINARY_POINTER),
+               .OUTPUT_REGISTER(OUTPUT_REGISTER), .SHARED_BRIDGE(SHARED_BRIDGE)) dut (
         .wr_clk, .wr_reset, .wr_valid, .wr_ready, .wr_data,
         .rd_clk, .rd_reset, .rd_valid, .rd_ready, .rd_data,
-        .wr_active, .rd_active
+        .wr_active, .rd_active,
+        .shared_wr_active, .shared_wr_clear, .shared_rd_active, .shared_rd_clear
     );
 
     int errors = 0;
@@ -59,7 +75,9 @@ module cdc_fifo_check #(
     bit quiet = 1'b0;
 
     task automatic fail(input string message);
-        if (errors < 12) $display("FAIL cdc_fifo ADDR_BITS=%0d at %0t ps: %s", ADDR_BITS, $realtime, message);
+        if (errors < 12)
+            $display("FAIL cdc_fifo ADDR_BITS=%0d BINARY_POINTER=%0d OUTPUT_REGISTER=%0d SHARED_BRIDGE=%0d at %0t ps: %s",
+                     ADDR_BITS, BINARY_POINTER, OUTPUT_REGISTER, SHARED_BRIDGE, $realtime, message);
         errors++;
     endtask
 
@@ -209,6 +227,9 @@ module tb_cdc_fifo;
     cdc_fifo_check #(.WIDTH(40), .ADDR_BITS(2)) fifo_small (.*);
     cdc_fifo_check #(.WIDTH(20), .ADDR_BITS(4)) fifo_lut (.*);
     cdc_fifo_check #(.WIDTH(56), .ADDR_BITS(9)) fifo_block (.*);
+    cdc_fifo_check #(.WIDTH(40), .ADDR_BITS(2), .BINARY_POINTER(1'b0), .OUTPUT_REGISTER(1'b1)) fifo_small_staged (.*);
+    cdc_fifo_check #(.WIDTH(56), .ADDR_BITS(9), .BINARY_POINTER(1'b0), .OUTPUT_REGISTER(1'b1),
+                     .SHARED_BRIDGE(1'b1)) fifo_block_staged (.*);
 
     initial begin
         void'($value$plusargs("wr_period=%f", wr_period));
@@ -223,7 +244,8 @@ module tb_cdc_fifo;
     initial forever #(rd_period / 2.0) rd_clk = ~rd_clk;
 
     function automatic int total_errors();
-        return fifo_small.errors + fifo_lut.errors + fifo_block.errors;
+        return fifo_small.errors + fifo_lut.errors + fifo_block.errors
+             + fifo_small_staged.errors + fifo_block_staged.errors;
     endfunction
 
     task automatic wait_both(input int cycles);
@@ -236,6 +258,8 @@ module tb_cdc_fifo;
         fifo_small.quiet = value;
         fifo_lut.quiet = value;
         fifo_block.quiet = value;
+        fifo_small_staged.quiet = value;
+        fifo_block_staged.quiet = value;
     endtask
 
     // Reset one side for a number of its clocks
@@ -259,7 +283,9 @@ module tb_cdc_fifo;
     task automatic check_reopen();
         #(12.0 * (wr_period + rd_period));
         if (!fifo_small.wr_active || !fifo_small.rd_active || !fifo_lut.wr_active || !fifo_lut.rd_active
-                || !fifo_block.wr_active || !fifo_block.rd_active) begin
+                || !fifo_block.wr_active || !fifo_block.rd_active
+                || !fifo_small_staged.wr_active || !fifo_small_staged.rd_active
+                || !fifo_block_staged.wr_active || !fifo_block_staged.rd_active) begin
             $display("FAIL cdc_fifo at %0t ps: a side is still inactive 12 clocks after the resets ended", $realtime);
             fifo_small.errors++;
         end
@@ -301,12 +327,17 @@ module tb_cdc_fifo;
         fifo_small.check_full();
         fifo_lut.check_full();
         fifo_block.check_full();
+        fifo_small_staged.check_full();
+        fifo_block_staged.check_full();
         drain();
         fifo_small.check_empty();
         fifo_lut.check_empty();
         fifo_block.check_empty();
+        fifo_small_staged.check_empty();
+        fifo_block_staged.check_empty();
         writer_idle = 1'b0;
-        $display("cdc_fifo: %0d words read, %0d errors", fifo_small.read_count + fifo_lut.read_count + fifo_block.read_count, total_errors());
+        $display("cdc_fifo: %0d words read, %0d errors", fifo_small.read_count + fifo_lut.read_count + fifo_block.read_count
+                 + fifo_small_staged.read_count + fifo_block_staged.read_count, total_errors());
 
         $display("cdc_fifo: resets of each side in mid-traffic");
         for (int round = 0; round < 60; round++) begin
@@ -350,6 +381,8 @@ module tb_cdc_fifo;
             fifo_small.check_nothing_to_read();
             fifo_lut.check_nothing_to_read();
             fifo_block.check_nothing_to_read();
+            fifo_small_staged.check_nothing_to_read();
+            fifo_block_staged.check_nothing_to_read();
             set_quiet(1'b1);
             writer_idle = 1'b0;
         end
@@ -362,17 +395,25 @@ module tb_cdc_fifo;
         fifo_small.check_empty();
         fifo_lut.check_empty();
         fifo_block.check_empty();
+        fifo_small_staged.check_empty();
+        fifo_block_staged.check_empty();
 
-        $display("cdc_fifo: %0d/%0d/%0d words read, write rounds %0d/%0d/%0d, read rounds %0d/%0d/%0d, %0d errors",
+        $display("cdc_fifo: %0d/%0d/%0d/%0d/%0d words read, write rounds %0d/%0d/%0d/%0d/%0d, read rounds %0d/%0d/%0d/%0d/%0d, %0d errors",
                  fifo_small.read_count, fifo_lut.read_count, fifo_block.read_count,
+                 fifo_small_staged.read_count, fifo_block_staged.read_count,
                  fifo_small.write_rounds, fifo_lut.write_rounds, fifo_block.write_rounds,
-                 fifo_small.read_rounds, fifo_lut.read_rounds, fifo_block.read_rounds, total_errors());
-        if (fifo_small.write_rounds != fifo_small.read_rounds || fifo_block.write_rounds != fifo_block.read_rounds) begin
+                 fifo_small_staged.write_rounds, fifo_block_staged.write_rounds,
+                 fifo_small.read_rounds, fifo_lut.read_rounds, fifo_block.read_rounds,
+                 fifo_small_staged.read_rounds, fifo_block_staged.read_rounds, total_errors());
+        if (fifo_small.write_rounds != fifo_small.read_rounds || fifo_block.write_rounds != fifo_block.read_rounds
+                || fifo_small_staged.write_rounds != fifo_small_staged.read_rounds
+                || fifo_block_staged.write_rounds != fifo_block_staged.read_rounds) begin
             $display("FAIL cdc_fifo: write and read sides went through different numbers of reset rounds");
             fifo_small.errors++;
         end
         if (total_errors() == 0 && fifo_small.read_count > 10000 && fifo_block.read_count > 10000
-                && fifo_small.write_rounds >= 60)
+                && fifo_small_staged.read_count > 10000 && fifo_block_staged.read_count > 10000
+                && fifo_small.write_rounds >= 60 && fifo_small_staged.write_rounds >= 60)
             $display("PASS tb_cdc_fifo");
         else
             $display("FAIL tb_cdc_fifo: %0d errors", total_errors());

@@ -85,6 +85,12 @@ FAULTS = [
           "flips[2] = syndrome == 7'b0001101;", "flips[2] = syndrome == 7'b0001110;"),
     Fault("fifo_pointer_bit", "cdc_fifo", "125_to_90", "cdc_fifo.sv",
           ".d(wr_gray),", ".d(wr_gray ^ PTR_BITS'(1)),"),
+    Fault("fifo_gray_decode", "cdc_fifo", "90_to_125", "cdc_fifo.sv",
+          "result[i] = result[i + 1] ^ value[i];", "result[i] = value[i + 1] ^ value[i];"),
+    Fault("fifo_output_register_not_held", "cdc_fifo", "100_to_90", "cdc_fifo.sv",
+          "if (ram_shift) rd_data <= array_data;", "rd_data <= array_data;"),
+    Fault("fifo_shared_clear_ignored", "cdc_fifo", "200_to_90", "cdc_fifo.sv",
+          "assign wr_clear      = shared_wr_clear;", "assign wr_clear      = 1'b0;"),
     Fault("fifo_far_side_not_cleared", "cdc_fifo", "125_to_90", "cdc_reset_bridge.sv",
           "assign a_clear     = a_caught_up && a_odd && !a_reset;", "assign a_clear     = 1'b0;"),
     Fault("handshake_takes_any_answer", "cdc_handshake", "125_to_90", "cdc_handshake.sv",
@@ -258,6 +264,70 @@ def test_bench(results, bench, run_name):
 def test_planted_fault_is_caught(results, fault):
     status, message = results["fault", fault]
     assert status == "fail", f"{fault} was not caught ({status}):\n{message}"
+
+
+# Harness for the corrector proof, with the function of the device LUT4
+CORRECTOR_PAIR = """\
+module corrector_pair (
+    input  logic [55:0] codeword,
+    output logic        differ
+);
+    logic [47:0] expected;
+    logic [47:0] actual;
+    logic        corrected;
+    logic        uncorrectable;
+
+    secded_decode #(.K(48), .R(8)) decoder (.codeword, .data(expected), .corrected, .uncorrectable);
+    single_corrector corrector (.codeword, .data(actual));
+
+    assign differ = expected != actual;
+endmodule
+
+module LUT4 #(parameter logic [15:0] INIT = 16'h0000) (input logic A, B, C, D, output logic Z);
+    assign Z = INIT[{D, C, B, A}];
+endmodule
+"""
+
+
+def prove_corrector(join_file, define, work):
+    """Run a SAT proof that single_corrector equals secded_decode on every codeword."""
+    if shutil.which("yosys") is None:
+        return False, "yosys not found"
+    work.mkdir(parents=True, exist_ok=True)
+    harness = work / "corrector_pair.sv"
+    harness.write_text(CORRECTOR_PAIR)
+    script = (f"read_slang {define} {LIBRARY / 'secded_pkg.sv'} {LIBRARY / 'secded_decode.sv'} {join_file} "
+              f"{harness} --top corrector_pair; hierarchy -top corrector_pair; proc; "
+              f"flatten; opt; tee -o {work / 'sat.log'} sat -prove differ 0 -verify corrector_pair")
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", script], cwd=work, capture_output=True, text=True,
+                                timeout=RUN_TIMEOUT, env={**os.environ, "TMPDIR": "/tmp"})
+    except subprocess.TimeoutExpired:
+        return False, "proof timed out"
+    report = (work / "sat.log").read_text() if (work / "sat.log").exists() else ""
+    return result.returncode == 0 and "SUCCESS!" in report, (result.stdout + result.stderr)[-2000:]
+
+
+@pytest.mark.parametrize("define", ["-U SYNTHESIS", "-D SYNTHESIS"])
+def test_sector_corrector_matches_decoder(pytestconfig, define):
+    # The sector join corrects with its own nibble lines, which must equal the library decoder
+    join_file = ROOT / "rtl" / "link" / "sector_join.sv"
+    name = define.split()[0].strip("-")
+    proved, message = prove_corrector(join_file, define, BUILD / "corrector" / name)
+    say(pytestconfig, f"corrector proof {define}: {'passed' if proved else 'failed'}")
+    assert proved, message
+
+    # The same proof must fail with one flip LUT or one line changed
+    planted = {"-D SYNTHESIS": ("16'h6AAA", "16'h6A2A"),
+               "-U SYNTHESIS": ("syndrome[2:0] == 3'(value);", "syndrome[2:0] == 3'(value + 1);")}[define]
+    text = join_file.read_text()
+    assert text.count(planted[0]) == 1, f"planted fault line {planted[0]} not found once"
+    bad_file = BUILD / "corrector" / f"{name}_planted" / "sector_join.sv"
+    bad_file.parent.mkdir(parents=True, exist_ok=True)
+    bad_file.write_text(text.replace(*planted))
+    proved, _ = prove_corrector(bad_file, define, bad_file.parent)
+    say(pytestconfig, f"corrector proof {define} with a planted fault: {'passed' if proved else 'failed'}")
+    assert not proved, "the proof did not catch a planted corrector fault"
 
 
 def test_secded_reference_rule():
