@@ -51,6 +51,15 @@ module engine_top
     logic [3:0]  store_live [16];
     logic [28:0] store_slot [16][4];
 
+    // Shared store signals
+    logic        store_idle, clear_active, stores_cleared, common_select, sweep_check, entry_small;
+    logic [15:0] twenty_r, entry_slice, close_slice;
+    logic [8:0]  common_address, shared_read_address, shared_write_address;
+    logic [2:0]  sweep_epoch [2];
+    logic        scrub_read, scrub_check, scrub_write, host_at_scrub;
+    logic [3:0]  delay_write, delay_read_entry, delay_read_bin;
+    logic [35:0] host_word;
+
     // Seed signals
     logic [15:0] seed_valid, seed_lane;
     seed_t       seed [16];
@@ -90,10 +99,26 @@ module engine_top
         .status_value
     );
 
+    // Compute the slice values and the clearing once for every store
+    store_common #(.CLOSE_SLICES(CLOSE_SLICES)) common (
+        .clk, .reset, .slice_now, .slice_cycle, .clearing,
+        .store_idle, .clear_active, .clear_done(stores_cleared), .common_select, .common_address,
+        .twenty_r, .entry_slice, .entry_small, .close_slice,
+        .sweep_check, .sweep_epoch,
+        .scrub_read, .scrub_check, .scrub_write, .shared_read_address, .shared_write_address, .host_at_scrub,
+        .delay_write, .delay_read_entry, .delay_read_bin, .host_crystal, .host_wdata, .host_word
+    );
+
+    assign clear_done = {16{stores_cleared}};
+
     for (genvar s = 0; s < SECTORS; s++) begin : gen_sector
-        sector_store #(.SECTOR(s), .CLOSE_SLICES(CLOSE_SLICES)) store (
-            .clk, .reset, .slice_now, .slice_cycle, .running, .clearing,
-            .clear_done(clear_done[s]),
+        sector_store #(.SECTOR(s)) store (
+            .clk, .reset, .slice_cycle, .running,
+            .store_idle, .clear_active, .common_select, .common_address,
+            .twenty_r, .entry_slice, .entry_small, .close_slice,
+            .sweep_check, .sweep_epoch,
+            .scrub_read, .scrub_check, .scrub_write, .shared_read_address, .shared_write_address, .host_at_scrub,
+            .delay_write, .delay_read_entry, .delay_read_bin,
             .single_valid(single_valid[s]), .single_ready(single_ready[s]),
             .single_data(single_data[s]),
             .seed_valid(seed_valid[s]), .seed_slice(seed[s].slice), .seed_bin(seed[s].bin),
@@ -102,7 +127,7 @@ module engine_top
             .search_read(store_read[s]), .search_bin(store_bin[s]),
             .search_valid(store_valid[s]), .search_live(store_live[s]),
             .search_slot(store_slot[s]),
-            .host_valid(host_valid[s]), .host_write, .host_crystal, .host_wdata,
+            .host_valid(host_valid[s]), .host_write, .host_word,
             .host_done(host_done[s]), .host_rdata(host_rdata[s]),
             .count_accepted(count_accepted[s]), .count_energy_reject(count_energy_reject[s]),
             .count_late(count_late[s]), .count_overflow(count_overflow[s]),

@@ -6,17 +6,32 @@ module sector_store
 #(
     // Not used inside the store
     /* verilator lint_off UNUSEDPARAM */
-    parameter int SECTOR = 0,
+    parameter int SECTOR = 0
     /* verilator lint_on UNUSEDPARAM */
-    parameter int CLOSE_SLICES = 28
 ) (
     input  logic        clk,
     input  logic        reset,
-    input  logic [47:0] slice_now,
     input  logic [3:0]  slice_cycle,
     input  logic        running,
-    input  logic        clearing,
-    output logic        clear_done,
+    input  logic        store_idle,
+    input  logic        clear_active,
+    input  logic [15:0] twenty_r,
+    input  logic [15:0] entry_slice,
+    input  logic        entry_small,
+    input  logic [15:0] close_slice,
+    input  logic        sweep_check,
+    input  logic        common_select,
+    input  logic [8:0]  common_address,
+    input  logic [2:0]  sweep_epoch [2],
+    input  logic        scrub_read,
+    input  logic        scrub_check,
+    input  logic        scrub_write,
+    input  logic [8:0]  shared_read_address,
+    input  logic [8:0]  shared_write_address,
+    input  logic        host_at_scrub,
+    input  logic [3:0]  delay_write,
+    input  logic [3:0]  delay_read_entry,
+    input  logic [3:0]  delay_read_bin,
     input  logic        single_valid,
     output logic        single_ready,
     // Energy bits 1:0 are not used
@@ -38,8 +53,7 @@ module sector_store
     output logic [28:0] search_slot [4],
     input  logic        host_valid,
     input  logic        host_write,
-    input  logic [8:0]  host_crystal,
-    input  logic [28:0] host_wdata,
+    input  logic [35:0] host_word,
     output logic        host_done,
     output logic [28:0] host_rdata,
     output logic        count_accepted,
@@ -52,41 +66,6 @@ module sector_store
 
     localparam int QUEUE_DEPTH = 4;
     localparam int STAGES = 8;
-
-    localparam logic [1:0] CLEAR_IDLE = 2'd0;
-    localparam logic [1:0] CLEAR_RUN  = 2'd1;
-    localparam logic [1:0] CLEAR_DONE = 2'd2;
-
-    // Run the clearing sweep
-
-    logic [1:0] clear_state, clear_state_next;
-    logic [7:0] clear_count, clear_count_next;
-    logic       store_idle;
-    logic       clear_active;
-
-    always_comb begin
-        clear_state_next = clear_state;
-        clear_count_next = '0;
-        case (clear_state)
-            CLEAR_IDLE: if (clearing) clear_state_next = CLEAR_RUN;
-            CLEAR_RUN: begin
-                clear_count_next = clear_count + 8'd1;
-                if (clear_count == 8'd255) clear_state_next = CLEAR_DONE;
-            end
-            CLEAR_DONE: if (!clearing) clear_state_next = CLEAR_IDLE;
-            default: clear_state_next = CLEAR_IDLE;
-        endcase
-    end
-
-    tmr_reg #(.WIDTH(10)) clear_reg (
-        .clk, .reset, .enable(1'b1),
-        .d({clear_state_next, clear_count_next}),
-        .q({clear_state, clear_count})
-    );
-
-    assign store_idle   = clear_state == CLEAR_IDLE && !clearing;
-    assign clear_active = clear_state == CLEAR_RUN;
-    assign clear_done   = clear_state == CLEAR_DONE;
 
     // Accept singles while the queue has room for everything in flight
 
@@ -116,39 +95,31 @@ module sector_store
 
     store_table correction_table (
         .clk, .reset,
+        .scrub_read, .scrub_check, .scrub_write, .shared_read_address, .shared_write_address, .host_at_scrub,
         .lookup_crystal(single_data[24:16]),
         .lookup_blocked(table_blocked),
         .lookup_word(table_word),
         .lookup_corrected(table_corrected),
         .lookup_bad(table_bad),
-        .host_valid, .host_write, .host_crystal, .host_wdata, .host_done, .host_rdata,
+        .host_valid, .host_write, .host_word, .host_done, .host_rdata,
         .ecc_corrected(table_ecc_corrected),
         .ecc_uncorrectable(table_ecc_uncorrectable)
     );
 
-    // Take 20 R with the single
+    // Take the single. Fields that only pass through wait in LUT RAM, one
+    // slot per cycle, and are read back in stage 7.
     logic        p1_valid;
     logic [15:0] p1_coarse;
     logic [6:0]  p1_fine;
-    logic [8:0]  p1_crystal;
-    logic [2:0]  p1_doi;
     logic [9:0]  p1_energy;
-    logic        p1_lane;
-    logic [15:0] p1_twenty_r;
-    logic [15:0] p1_r_low;
-    logic        p1_r_small;
+    logic [18:0] entry_fields [16];
 
     always_ff @(posedge clk) begin
-        p1_valid    <= accept && !reset;
-        p1_coarse   <= single_data[47:32];
-        p1_fine     <= single_data[31:25];
-        p1_crystal  <= single_data[24:16];
-        p1_energy   <= single_data[15:6];
-        p1_doi      <= single_data[3:1];
-        p1_lane     <= single_data[0];
-        p1_twenty_r <= {slice_now[11:0], 4'd0} + {slice_now[13:0], 2'd0};
-        p1_r_low    <= slice_now[15:0];
-        p1_r_small  <= slice_now[47:11] == '0;
+        p1_valid   <= accept && !reset;
+        p1_coarse  <= single_data[47:32];
+        p1_fine    <= single_data[31:25];
+        p1_energy  <= single_data[15:6];
+        entry_fields[delay_write] <= {single_data[15:10], single_data[3:1], single_data[24:16], single_data[0]};
     end
 
     // Subtract 20 R and bias the distance by 2^15, so it is never negative
@@ -156,19 +127,14 @@ module sector_store
     logic [15:0] p2_distance;
     logic [12:0] p2_coarse;
     logic [6:0]  p2_fine;
-    logic [8:0]  p2_crystal;
-    logic [2:0]  p2_doi;
     logic [9:0]  p2_energy;
-    logic        p2_lane;
-    logic [15:0] p2_r_low;
-    logic        p2_r_small;
 
     always_ff @(posedge clk) begin
         p2_valid    <= p1_valid && !flush;
-        p2_distance <= (p1_coarse - p1_twenty_r) ^ 16'h8000;
+        p2_distance <= (p1_coarse - twenty_r) ^ 16'h8000;
         p2_coarse   <= p1_coarse[12:0];
-        {p2_fine, p2_crystal, p2_doi, p2_energy, p2_lane, p2_r_low, p2_r_small} <=
-            {p1_fine, p1_crystal, p1_doi, p1_energy, p1_lane, p1_r_low, p1_r_small};
+        p2_fine     <= p1_fine;
+        p2_energy   <= p1_energy;
     end
 
     // Add the offset and check the energy window
@@ -184,12 +150,6 @@ module sector_store
     logic [12:0] p3_coarse;
     logic [2:0]  p3_carry;
     logic [6:0]  p3_fine;
-    logic [8:0]  p3_crystal;
-    logic [2:0]  p3_doi;
-    logic [5:0]  p3_energy_code;
-    logic        p3_lane;
-    logic [15:0] p3_r_low;
-    logic        p3_r_small;
 
     always_ff @(posedge clk) begin
         p3_valid           <= p2_valid && !flush;
@@ -198,9 +158,8 @@ module sector_store
         p3_energy_ok       <= p2_energy >= table_word[18:9] && p2_energy <= table_word[28:19];
         p3_carry           <= fine_sum[9:7];
         p3_fine            <= fine_sum[6:0];
-        p3_energy_code     <= p2_energy[9:4];
-        {p3_distance, p3_coarse, p3_crystal, p3_doi, p3_lane, p3_r_low, p3_r_small} <=
-            {p2_distance, p2_coarse, p2_crystal, p2_doi, p2_lane, p2_r_low, p2_r_small};
+        p3_distance        <= p2_distance;
+        p3_coarse          <= p2_coarse;
     end
 
     // Add the bin carry. The sum is T - 20 R + 20 * 2048, which lies between
@@ -214,21 +173,12 @@ module sector_store
 
     logic        p4_valid;
     logic [14:0] p4_division;
-    logic [12:0] p4_bin;
-    logic [6:0]  p4_fine;
-    logic [8:0]  p4_crystal;
-    logic [2:0]  p4_doi;
-    logic [5:0]  p4_energy_code;
-    logic        p4_lane;
-    logic [15:0] p4_r_low;
-    logic        p4_r_small;
+    logic [19:0] bin_fields [16];
 
     always_ff @(posedge clk) begin
         p4_valid    <= p3_valid && !p3_table_bad && p3_energy_ok && !flush;
         p4_division <= biased_time[16:2];
-        p4_bin      <= p3_coarse + {{10{p3_carry[2]}}, p3_carry};
-        {p4_fine, p4_crystal, p4_doi, p4_energy_code, p4_lane, p4_r_low, p4_r_small} <=
-            {p3_fine, p3_crystal, p3_doi, p3_energy_code, p3_lane, p3_r_low, p3_r_small};
+        bin_fields[delay_write] <= {p3_coarse + {{10{p3_carry[2]}}, p3_carry}, p3_fine};
     end
 
     // Divide the quarter by 5, four quotient bits a stage. The top three
@@ -247,17 +197,9 @@ module sector_store
         return {remainder, bits};
     endfunction
 
-    logic        p5_valid, p6_valid, p7_valid;
+    logic        p5_valid, p6_valid, p7_valid, p8_valid;
     logic [14:0] p5_division, p6_division;
     logic [11:0] p7_quotient;
-    logic [12:0] p5_bin, p6_bin, p7_bin;
-    logic [6:0]  p5_fine, p6_fine, p7_fine;
-    logic [8:0]  p5_crystal, p6_crystal, p7_crystal;
-    logic [2:0]  p5_doi, p6_doi, p7_doi;
-    logic [5:0]  p5_energy_code, p6_energy_code, p7_energy_code;
-    logic        p5_lane, p6_lane, p7_lane;
-    logic [15:0] p5_r_low, p6_r_low, p7_r_low;
-    logic        p5_r_small, p6_r_small, p7_r_small;
     // The last remainder is not needed
     /* verilator lint_off UNUSEDSIGNAL */
     logic [14:0] last_division;
@@ -269,51 +211,55 @@ module sector_store
         p5_valid    <= p4_valid && !flush;
         p6_valid    <= p5_valid && !flush;
         p7_valid    <= p6_valid && !flush;
+        p8_valid    <= p7_valid && !flush;
         p5_division <= divide_four(p4_division);
         p6_division <= divide_four(p5_division);
         p7_quotient <= last_division[11:0];
-        {p5_bin, p5_fine, p5_crystal, p5_doi, p5_energy_code, p5_lane, p5_r_low, p5_r_small} <=
-            {p4_bin, p4_fine, p4_crystal, p4_doi, p4_energy_code, p4_lane, p4_r_low, p4_r_small};
-        {p6_bin, p6_fine, p6_crystal, p6_doi, p6_energy_code, p6_lane, p6_r_low, p6_r_small} <=
-            {p5_bin, p5_fine, p5_crystal, p5_doi, p5_energy_code, p5_lane, p5_r_low, p5_r_small};
-        {p7_bin, p7_fine, p7_crystal, p7_doi, p7_energy_code, p7_lane, p7_r_low, p7_r_small} <=
-            {p6_bin, p6_fine, p6_crystal, p6_doi, p6_energy_code, p6_lane, p6_r_low, p6_r_small};
-    end
-
-    // Form the slice number and the slot codeword. The quotient is 2048 above
-    // the slice distance, so flipping its top bit gives the signed distance.
-    logic        p8_valid;
-    logic [15:0] p8_slice;
-    logic [12:0] p8_bin;
-    logic        p8_lane;
-    logic        p8_r_small;
-    logic [35:0] p8_word;
-
-    always_ff @(posedge clk) begin
-        p8_valid   <= p7_valid && !flush;
-        p8_slice   <= p7_r_low + {{5{!p7_quotient[11]}}, p7_quotient[10:0]};
-        p8_bin     <= p7_bin;
-        p8_lane    <= p7_lane;
-        p8_r_small <= p7_r_small;
-        p8_word    <= secded29_encode({p7_energy_code, p7_doi, p7_crystal, p7_fine, p7_bin[12:10], 1'b1});
     end
 
     assign stage_valid = {p8_valid, p7_valid, p6_valid, p5_valid, p4_valid, p3_valid, p2_valid, p1_valid};
 
-    // Queue the singles for booking
+    // Read the passed fields back
+    logic [12:0] p7_bin;
+    logic [6:0]  p7_fine;
+    logic [8:0]  p7_crystal;
+    logic [2:0]  p7_doi;
+    logic [5:0]  p7_energy_code;
+    logic        p7_lane;
 
-    logic [15:0] queue_slice    [QUEUE_DEPTH];
-    logic [12:0] queue_bin      [QUEUE_DEPTH];
-    logic        queue_negative [QUEUE_DEPTH];
-    logic        queue_lane     [QUEUE_DEPTH];
-    logic [35:0] queue_word     [QUEUE_DEPTH];
-    logic [2:0]  write_pointer, read_pointer;
+    assign {p7_energy_code, p7_doi, p7_crystal, p7_lane} = entry_fields[delay_read_entry];
+    assign {p7_bin, p7_fine}                             = bin_fields[delay_read_bin];
+
+    // Form the slice number. The quotient is 2048 above the slice distance,
+    // so flipping its top bit gives the signed distance. A slice below zero
+    // can only come with R below 2048, where the slice is exact in 16 bits.
+    logic [15:0] entry_slice_number;
+
+    assign entry_slice_number = entry_slice + {{5{!p7_quotient[11]}}, p7_quotient[10:0]};
+
+    // Queue the singles for booking. Stage 8 keeps only its valid bit. Its
+    // single was written to the queue a cycle earlier, to the slot after the
+    // one that the single then in stage 8 filled, so a push only moves the
+    // pointer. The pointers count to eight and the queue never holds more
+    // than four, so that slot is always free.
+    typedef struct packed {
+        logic [15:0] slice;
+        logic [12:0] bin;
+        logic        negative;
+        logic        lane;
+        logic [24:0] fields;
+    } queue_entry_t;
+
+    queue_entry_t queue [8];
+    queue_entry_t head;
+    logic [2:0]  write_pointer, read_pointer, entry_pointer;
     logic        push, pop;
 
     assign queue_count = write_pointer - read_pointer;
 
     // A full queue only meets a push after an upset, and the single is dropped
-    assign push = p8_valid && queue_count != 3'(QUEUE_DEPTH) && !flush;
+    assign push          = p8_valid && queue_count != 3'(QUEUE_DEPTH) && !flush;
+    assign entry_pointer = write_pointer + {2'd0, push};
 
     tmr_reg #(.WIDTH(6)) queue_reg (
         .clk, .reset, .enable(1'b1),
@@ -321,20 +267,15 @@ module sector_store
         .q({write_pointer, read_pointer})
     );
 
-    // A slice below zero can only come with R below 2048, where the slice is exact in 16 bits
     always_ff @(posedge clk) begin
-        if (push) begin
-            queue_slice[write_pointer[1:0]]    <= p8_slice;
-            queue_bin[write_pointer[1:0]]      <= p8_bin;
-            queue_negative[write_pointer[1:0]] <= p8_r_small && p8_slice[15];
-            queue_lane[write_pointer[1:0]]     <= p8_lane;
-            queue_word[write_pointer[1:0]]     <= p8_word;
-        end
+        if (p7_valid)
+            queue[entry_pointer] <= '{slice: entry_slice_number, bin: p7_bin,
+                                      negative: entry_small && entry_slice_number[15], lane: p7_lane,
+                                      fields: {p7_energy_code, p7_doi, p7_crystal, p7_fine}};
     end
 
     logic [15:0] head_slice;
     logic [12:0] head_bin;
-    logic [15:0] close_slice;
     // Only the sign of the margin is used
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] head_margin;
@@ -342,15 +283,12 @@ module sector_store
     logic        head_late;
     logic        booking_slot;
 
-    // Hold R - C - 1 for the next cycle. A single is late when this is not below its slice.
-    always_ff @(posedge clk) begin
-        close_slice <= slice_now[15:0] + {15'd0, slice_cycle == 4'd8} - 16'(CLOSE_SLICES + 1);
-    end
-
-    assign head_slice  = queue_slice[read_pointer[1:0]];
-    assign head_bin    = queue_bin[read_pointer[1:0]];
+    // A single is late when R - C - 1 is not below its slice
+    assign head        = queue[read_pointer];
+    assign head_slice  = head.slice;
+    assign head_bin    = head.bin;
     assign head_margin = close_slice - head_slice;
-    assign head_late   = queue_negative[read_pointer[1:0]] || !head_margin[15];
+    assign head_late   = head.negative || !head_margin[15];
 
     assign booking_slot = slice_cycle == 4'd0 || slice_cycle == 4'd4;
     assign pop          = booking_slot && queue_count != '0 && running && store_idle;
@@ -360,17 +298,17 @@ module sector_store
     logic        book_lane;
     logic [15:0] book_slice;
     logic [12:0] book_bin;
-    logic [35:0] book_word;
-    logic        book_read, book_merge, sweep_read, sweep_check;
+    logic [28:0] book_word;
+    logic        book_read, book_merge;
     logic        book_accept;
 
     always_ff @(posedge clk) begin
         if (pop) begin
             book_late  <= head_late;
-            book_lane  <= queue_lane[read_pointer[1:0]];
+            book_lane  <= head.lane;
             book_slice <= head_slice;
             book_bin   <= head_bin;
-            book_word  <= queue_word[read_pointer[1:0]];
+            book_word  <= {head.fields, head_bin[12:10], 1'b1};
         end
     end
 
@@ -402,14 +340,10 @@ module sector_store
 
     // Sequence port A
 
-    logic sweep_slot;
-
-    assign sweep_slot = (slice_cycle == 4'd1 || slice_cycle == 4'd5) && store_idle;
-
-    tmr_reg #(.WIDTH(4)) phase_reg (
+    tmr_reg #(.WIDTH(2)) phase_reg (
         .clk, .reset, .enable(1'b1),
-        .d({pop, book_accept && store_idle, sweep_slot, sweep_read && store_idle}),
-        .q({book_read, book_merge, sweep_read, sweep_check})
+        .d({pop, book_accept && store_idle}),
+        .q({book_read, book_merge})
     );
 
     logic [35:0] a_rdata   [4];
@@ -427,94 +361,133 @@ module sector_store
         /* verilator lint_on PINCONNECTEMPTY */
     end
 
-    // Capture port A reads for the booking and the sweep
-    logic [35:0] port_raw [4];
-    logic [23:0] port_lines [4];
-    logic [7:0]  port_bad_lines [4];
+    // Correct port A reads before capturing them for the booking and the
+    // sweep. The uncorrectable flag is captured as four partial terms, each
+    // over two upper syndrome lines, so its capture is no deeper than the fix.
+    logic [35:0] port_fixed [4];
+    logic [3:0]  port_bad_terms [4];
+    logic [3:0]  port_clean;
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 4; e++) begin
-            port_raw[e]       <= a_rdata[e];
-            port_lines[e]     <= a_lines[e];
-            port_bad_lines[e] <= a_bad_lines[e];
+            port_fixed[e]     <= slot_fix_lines(a_rdata[e], a_lines[e]);
+            for (int g = 0; g < 4; g++)
+                port_bad_terms[e][g] <= (a_lines[e][16 + 2 * g +: 2] & a_bad_lines[e][2 * g +: 2]) != '0;
+            port_clean[e]     <= a_lines[e][0] && a_lines[e][16];
         end
     end
 
-    logic [35:0] port_fixed [4];
-    logic [3:0]  port_bad;
-    logic [3:0]  port_repaired;
+    logic [3:0] port_bad;
+    logic [3:0] port_repaired;
 
     always_comb begin
         for (int e = 0; e < 4; e++) begin
-            port_fixed[e]    = slot_fix_lines(port_raw[e], port_lines[e]);
-            port_bad[e]      = bad_from_lines(port_lines[e][23:16], port_bad_lines[e]);
-            port_repaired[e] = !(port_lines[e][0] && port_lines[e][16]) && !port_bad[e];
+            port_bad[e]      = port_bad_terms[e] != '0;
+            port_repaired[e] = !port_clean[e] && !port_bad[e];
         end
     end
 
-    // Take merge-cycle copies of the booking
+    // Encode the single for the merge cycle. The queue holds its data bits
+    // only, because a word waits there for a few cycles.
     logic [35:0] book_single;
     logic [1:0]  book_merge_side;
 
     always_ff @(posedge clk) begin
-        book_single        <= book_accept && store_idle ? book_word : '0;
+        book_single        <= book_accept && store_idle ? secded29_encode(book_word) : '0;
         book_merge_side[0] <= book_accept && store_idle && !book_bin[0];
         book_merge_side[1] <= book_accept && store_idle && book_bin[0];
     end
+
+    // Compare the single with both slots of the booked side. In synthesis the
+    // side select sits in the LUT of each carry cell, which then adds the
+    // slot key to the inverted single key, so one chain serves both sides.
+    // Its carry out is set when the single is below the slot.
+    logic [24:0] single_key;
+    logic [24:0] slot_keys [4];
+    logic [1:0]  single_before;
+
+    always_comb begin
+        single_key = slot_key(book_word[28:4]);
+        for (int e = 0; e < 4; e++) slot_keys[e] = slot_key(port_fixed[e][28:4]);
+    end
+
+`ifdef SYNTHESIS
+    function automatic logic [15:0] compare_init();
+        logic [15:0] init;
+        for (int i = 0; i < 16; i++) init[i] = !(i[0] ^ (i[1] ? i[3] : i[2]));
+        return init;
+    endfunction
+
+    localparam logic [15:0] COMPARE_INIT = compare_init();
+
+    for (genvar s = 0; s < 2; s++) begin : gen_compare
+        logic [13:0] carry;
+        logic [12:0] sum;
+
+        assign carry[0] = 1'b0;
+
+        for (genvar c = 0; c < 13; c++) begin : gen_cell
+            localparam int HIGH = c < 12 ? 2 * c + 1 : 2 * c;
+
+            // The upper half of the last cell passes the carry out as its sum
+            /* verilator lint_off PINCONNECTEMPTY */
+            CCU2C #(
+                .INIT0(COMPARE_INIT), .INIT1(c < 12 ? COMPARE_INIT : 16'h0000),
+                .INJECT1_0("NO"), .INJECT1_1("NO")
+            ) carry_cell (
+                .CIN(carry[c]),
+                .A0(single_key[2 * c]), .B0(book_bin[0]), .C0(slot_keys[s][2 * c]), .D0(slot_keys[2 + s][2 * c]),
+                .A1(single_key[HIGH]), .B1(book_bin[0]), .C1(slot_keys[s][HIGH]), .D1(slot_keys[2 + s][HIGH]),
+                .S0(), .S1(sum[c]), .COUT(carry[c + 1])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+
+        assign single_before[s] = sum[12];
+    end
+`else
+    always_comb begin
+        for (int s = 0; s < 2; s++)
+            single_before[s] = key_less(single_key, book_bin[0] ? slot_keys[2 + s] : slot_keys[s]);
+    end
+`endif
 
     // Merge the booking on each side, keeping the two smallest of the live
     // slots and the single. Booking writes both slots of a bin with one epoch
     // in key order, and the sweep keeps or clears them together, so slot 0
     // never holds a larger key than a live slot 1 and the two are not compared.
+    // The side that is not booked has no live slots, so one comparison
+    // serves both sides.
     logic [2:0] first_select [2];
     logic [2:0] second_select [2];
     logic [1:0] book_live [2];
 
     always_comb begin
         for (int side = 0; side < 2; side++) begin
-            logic single_before_a, single_before_b;
             logic a_ahead, b_ahead;
             for (int s = 0; s < 2; s++)
                 book_live[side][s] = book_merge_side[side] && port_fixed[2 * side + s][0]
                                   && !port_bad[2 * side + s]
                                   && port_fixed[2 * side + s][3:1] == book_word[3:1];
 
-            single_before_a = key_less(slot_key(book_word[28:4]), slot_key(port_fixed[2 * side][28:4]));
-            single_before_b = key_less(slot_key(book_word[28:4]), slot_key(port_fixed[2 * side + 1][28:4]));
-
             // Select bit 0 is slot 0, 1 slot 1, 2 the single
-            a_ahead = book_live[side][0] && !single_before_a;
-            b_ahead = book_live[side][1] && !single_before_b;
+            a_ahead = book_live[side][0] && !single_before[0];
+            b_ahead = book_live[side][1] && !single_before[1];
             first_select[side][0]  = a_ahead;
             first_select[side][1]  = b_ahead && !book_live[side][0];
             first_select[side][2]  = !a_ahead && !b_ahead;
-            second_select[side][0] = book_live[side][0] && single_before_a;
-            second_select[side][1] = book_live[side][1] && (single_before_b ^ book_live[side][0]);
+            second_select[side][0] = book_live[side][0] && single_before[0];
+            second_select[side][1] = book_live[side][1] && (single_before[1] ^ book_live[side][0]);
             second_select[side][2] = a_ahead ^ b_ahead;
         end
     end
 
-    // Find the epochs the sweep keeps and the sides it must not write back
-    logic [12:0] sweep_front;
-    logic [8:0]  sweep_address;
-    logic [2:0]  sweep_epoch [2];
-    logic [1:0]  sweep_cancel;
-
-    // Take the address one cycle ahead of the sweep read, in the same slice.
-    // The front of side 1 is behind its bin when the front of side 0 is, or
-    // when both share the address and the front is even.
-    logic front_behind, front_level;
-
-    assign front_behind = sweep_front[9:1] < sweep_address;
-    assign front_level  = sweep_front[9:1] == sweep_address;
+    // Find the sides the sweep must not write back
+    logic [1:0] sweep_cancel;
 
     always_ff @(posedge clk) begin
-        sweep_front <= p1_twenty_r[12:0] + 13'd42;
-        if (slice_cycle == 4'd0 || slice_cycle == 4'd4) sweep_address <= {slice_now[7:0], slice_cycle == 4'd4};
-        sweep_epoch[0] <= sweep_front[12:10] - {2'd0, front_behind};
-        sweep_epoch[1] <= sweep_front[12:10] - {2'd0, front_behind || (front_level && !sweep_front[0])};
         for (int side = 0; side < 2; side++)
-            sweep_cancel[side] <= book_merge && book_bin[0] == side[0] && book_bin[9:1] == sweep_address;
+            sweep_cancel[side] <= book_merge && book_bin[0] == side[0] && book_bin[9:1] == common_address;
     end
 
     // Keep current and previous epochs, only in the sweep write cycle and not while clearing
@@ -546,10 +519,9 @@ module sector_store
     // Drive port A
     always_comb begin
         for (int side = 0; side < 2; side++) begin
-            if (clear_active)                   a_address[side] = {1'b0, clear_count};
-            else if (book_merge)                a_address[side] = book_bin[9:1];
-            else if (sweep_check || sweep_slot) a_address[side] = sweep_address;
-            else                                a_address[side] = head_bin[9:1];
+            if (book_merge)         a_address[side] = book_bin[9:1];
+            else if (common_select) a_address[side] = common_address;
+            else                    a_address[side] = head_bin[9:1];
         end
         for (int e = 0; e < 4; e++) begin
             a_write[e] = clear_active
@@ -587,8 +559,8 @@ module sector_store
     logic [2:0]  upper_epoch;
 
     assign upper_epoch  = search_bin[12:10] + {2'd0, search_bin[9:0] == 10'h3ff};
-    assign b_address[0] = clear_active ? {1'b1, clear_count} : search_bin[9:1] + {8'd0, search_bin[0]};
-    assign b_address[1] = clear_active ? {1'b1, clear_count} : search_bin[9:1];
+    assign b_address[0] = clear_active ? {1'b1, common_address[7:0]} : search_bin[9:1] + {8'd0, search_bin[0]};
+    assign b_address[1] = clear_active ? {1'b1, common_address[7:0]} : search_bin[9:1];
 
     // A port A write to the word that port B reads goes through port B
     // instead, whose write-through output then gives the search the new word.
@@ -626,7 +598,6 @@ module sector_store
 
     logic        s2_valid, s2_read, s2_lower_odd;
     logic [2:0]  s2_epoch_side [2];
-    logic [35:0] s2_word [4];
     logic [23:0] s2_lines [4];
     logic [7:0]  s2_bad_lines [4];
 
@@ -636,16 +607,15 @@ module sector_store
         s2_lower_odd     <= s1_lower_odd;
         s2_epoch_side[0] <= s1_lower_odd ? s1_epoch_upper : s1_epoch_lower;
         s2_epoch_side[1] <= s1_lower_odd ? s1_epoch_lower : s1_epoch_upper;
-        for (int e = 0; e < 4; e++) s2_word[e] <= b_rdata[e];
     end
 
-    // Decode the registered codeword. With the lines registered beside the
-    // word, one upset in either made a clean slot look uncorrectable or
-    // left a data bit wrong.
+    // Decode the word from the block's output register. With decode lines
+    // registered beside the word, one upset in either made a clean slot look
+    // uncorrectable or left a data bit wrong.
     for (genvar e = 0; e < 4; e++) begin : gen_b_syndrome
         /* verilator lint_off PINCONNECTEMPTY */
         store_syndrome port_b_syndrome (
-            .codeword(s2_word[e]), .syndrome(), .lines(s2_lines[e]), .bad_lines(s2_bad_lines[e])
+            .codeword(b_rdata[e]), .syndrome(), .lines(s2_lines[e]), .bad_lines(s2_bad_lines[e])
         );
         /* verilator lint_on PINCONNECTEMPTY */
     end
@@ -659,15 +629,16 @@ module sector_store
     always_comb begin
         for (int e = 0; e < 4; e++) begin
             logic [28:0] fixed;
-            fixed                = data_fix_lines(s2_word[e][28:0], s2_lines[e]);
+            fixed                = data_fix_lines(b_rdata[e][28:0], s2_lines[e]);
             search_fixed[e]      = fixed;
             search_bad[e]        = s2_read && bad_from_lines(s2_lines[e][23:16], s2_bad_lines[e]);
             search_repaired[e]   = s2_read && !(s2_lines[e][0] && s2_lines[e][16])
                                 && !bad_from_lines(s2_lines[e][23:16], s2_bad_lines[e]);
             search_block_live[e] = s2_read && fixed[0] && !search_bad[e] && fixed[3:1] == s2_epoch_side[e / 2];
         end
+        // Valid and epoch leave only as the live bits
         for (int i = 0; i < 4; i++) begin
-            search_slot[i] = search_fixed[i ^ (s2_lower_odd ? 2 : 0)];
+            search_slot[i] = {search_fixed[i ^ (s2_lower_odd ? 2 : 0)][28:4], 4'd0};
             search_live[i] = search_block_live[i ^ (s2_lower_odd ? 2 : 0)];
         end
     end

@@ -6,6 +6,12 @@ module store_table
 (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scrub_read,
+    input  logic        scrub_check,
+    input  logic        scrub_write,
+    input  logic [8:0]  shared_read_address,
+    input  logic [8:0]  shared_write_address,
+    input  logic        host_at_scrub,
 
     input  logic [8:0]  lookup_crystal,
     output logic        lookup_blocked,
@@ -15,8 +21,7 @@ module store_table
 
     input  logic        host_valid,
     input  logic        host_write,
-    input  logic [8:0]  host_crystal,
-    input  logic [28:0] host_wdata,
+    input  logic [35:0] host_word,
     output logic        host_done,
     output logic [28:0] host_rdata,
 
@@ -27,85 +32,54 @@ module store_table
     // Offset 0, energy window 0 to 1023
     localparam logic [35:0] DEFAULT_WORD = secded29_encode({10'd1023, 10'd0, 9'd0});
 
-    localparam logic [3:0] SCRUB_READ  = 4'd0;
-    localparam logic [3:0] SCRUB_CHECK = 4'd2;
-    localparam logic [3:0] SCRUB_WRITE = 4'd3;
-
-    // Step the scrub address every 16 cycles
-    logic [8:0] scrub_address;
-    logic [3:0] scrub_phase;
-
-    tmr_reg #(.WIDTH(13)) scrub_reg (
-        .clk, .reset, .enable(1'b1),
-        .d({scrub_address, scrub_phase} + 13'd1),
-        .q({scrub_address, scrub_phase})
-    );
-
-    // Hold the host request until the port is free
+    // Hold the host request until the port is free. The request fields are
+    // used as they arrive, because the engine holds them until host_done.
     logic       host_pending;
     logic       host_go;
     logic [1:0] host_read_stage;
-    logic       request_write;
-    logic [8:0] request_crystal;
-    logic [28:0] request_wdata;
 
-    assign host_go = host_pending && scrub_phase != SCRUB_READ && scrub_phase != SCRUB_WRITE;
+    assign host_go = host_pending && !scrub_read && !scrub_write;
 
     tmr_reg #(.WIDTH(3)) host_reg (
         .clk, .reset, .enable(1'b1),
-        .d({host_valid || (host_pending && !host_go), host_read_stage[0], host_go && !request_write}),
+        .d({host_valid || (host_pending && !host_go), host_read_stage[0], host_go && !host_write}),
         .q({host_pending, host_read_stage[1], host_read_stage[0]})
     );
 
-    always_ff @(posedge clk) begin
-        if (host_valid) begin
-            request_write   <= host_write;
-            request_crystal <= host_crystal;
-            request_wdata   <= host_wdata;
-        end
-    end
-
     // Lookups stay off the write cycles so a read never meets a write to its word
-    assign lookup_blocked = host_go || scrub_phase == SCRUB_READ || scrub_phase == SCRUB_WRITE;
+    assign lookup_blocked = host_go || scrub_read || scrub_write;
 
     // Cancel the write-back when the host wrote the word after the scrub read it
     logic scrub_cancel;
     logic host_hits_scrub;
 
-    assign host_hits_scrub = host_go && request_write && request_crystal == scrub_address;
+    assign host_hits_scrub = host_go && host_write && host_at_scrub;
 
     tmr_reg #(.WIDTH(1)) cancel_reg (
         .clk, .reset, .enable(1'b1),
-        .d(scrub_phase != SCRUB_READ && (scrub_cancel || host_hits_scrub)),
+        .d(!scrub_read && (scrub_cancel || host_hits_scrub)),
         .q(scrub_cancel)
     );
 
-    // Select the port users
+    // Select the port users. The scrub and the host never share a cycle, so
+    // their addresses are chosen once for every table.
     logic        write_enable;
     logic [8:0]  write_address;
     logic [35:0] write_data;
     logic [8:0]  read_address;
-    logic [35:0] scrub_word;
+    logic [35:0] held_word;
     logic        scrub_repair;
 
-    always_comb begin
-        if (scrub_phase == SCRUB_READ) read_address = scrub_address;
-        else if (host_go)              read_address = request_crystal;
-        else                           read_address = lookup_crystal;
+    assign read_address  = scrub_read || host_go ? shared_read_address : lookup_crystal;
+    assign write_address = shared_write_address;
+    assign write_enable  = host_go ? host_write : scrub_write && scrub_repair && !scrub_cancel;
+    assign write_data    = host_go ? host_word : held_word;
 
-        if (host_go) begin
-            write_enable  = request_write;
-            write_address = request_crystal;
-            write_data    = secded29_encode(request_wdata);
-        end else begin
-            write_enable  = scrub_phase == SCRUB_WRITE && scrub_repair && !scrub_cancel;
-            write_address = scrub_address;
-            write_data    = scrub_word;
-        end
-    end
-
-    // Load the default word at configuration
-    logic [35:0] memory [512];
+    // Load the default word at configuration. A word read in the cycle of a
+    // write to it is never used (lookups are blocked then, and a host write
+    // reads nothing back), so the read-old-data rule is dropped. With it
+    // Yosys adds a bypass multiplexer behind the block.
+    (* no_rw_check *) logic [35:0] memory [512];
     logic [35:0] ram_rdata;
 
     initial begin
@@ -146,25 +120,23 @@ module store_table
     assign lookup_corrected = read_corrected;
     assign lookup_bad       = read_bad;
 
-    // Check the scrub word and answer host reads
-    logic scrub_check;
+    // Check the scrub word and answer host reads. A host check never falls
+    // on the scrub check, and the scrub writes its word back in the cycle
+    // after, so both can share one holding register.
     logic host_check;
 
-    assign scrub_check = scrub_phase == SCRUB_CHECK;
-    assign host_check  = host_read_stage[1];
+    assign host_check = host_read_stage[1];
+    assign host_rdata = held_word[28:0];
 
     always_ff @(posedge clk) begin
-        if (scrub_check) begin
-            scrub_word   <= read_fixed;
-            scrub_repair <= read_corrected;
-        end
-        if (host_check) host_rdata <= read_fixed[28:0];
+        if (scrub_check || host_check) held_word <= read_fixed;
+        if (scrub_check) scrub_repair <= read_corrected;
         if (reset) begin
             host_done         <= 1'b0;
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
         end else begin
-            host_done         <= (host_go && request_write) || host_check;
+            host_done         <= (host_go && host_write) || host_check;
             ecc_corrected     <= (scrub_check || host_check) && read_corrected;
             ecc_uncorrectable <= (scrub_check || host_check) && read_bad;
         end
