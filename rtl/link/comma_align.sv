@@ -17,7 +17,7 @@ module comma_align (
   logic [8:0]  history;
   logic [12:0] window;
   logic [3:0]  fill, fill_next, comma_fill;
-  logic        locked, locked_next;
+  logic        locked;
   logic [2:0]  count, count_next;
   logic        comma_found, comma_matches, symbol_found;
   logic [1:0]  comma_index, symbol_index;
@@ -54,35 +54,39 @@ module comma_align (
   end
 
   // Lock on the first comma, then count repeats at that position
+  // The search is locked whenever the count is not zero.
+  assign locked = count != '0;
+
   always_comb begin
-    fill_next   = symbol_found ? fill - 4'd6 : fill + 4'd4;
-    locked_next = locked;
-    count_next  = count;
+    fill_next  = symbol_found ? fill - 4'd6 : fill + 4'd4;
+    count_next = count;
     if (relock) begin
-      locked_next = 1'b0;
-      count_next  = '0;
+      count_next = '0;
     end else if (comma_found) begin
       if (!locked || (follow && !comma_matches)) begin
-        fill_next   = comma_fill;
-        locked_next = 1'b1;
-        count_next  = 3'd1;
+        fill_next  = comma_fill;
+        count_next = 3'd1;
       end else if (comma_matches && count != 3'd4) begin
         count_next = count + 3'd1;
       end
     end
   end
 
-  tmr_reg #(.WIDTH(8)) align_reg (
+  tmr_reg #(.WIDTH(7)) align_reg (
     .clk, .reset, .enable(1'b1),
-    .d({fill_next, locked_next, count_next}), .q({fill, locked, count})
+    .d({fill_next, count_next}), .q({fill, count})
   );
 
   assign aligned = count == 3'd4;
 
+  // Hold each symbol until the next, because the shared decoder may take it
+  // one cycle late
   always_ff @(posedge clk) begin
     code_valid      <= locked && symbol_found && !relock;
-    code            <= symbol;
-    code_end        <= symbol_index;
+    if (symbol_found) begin
+      code     <= symbol;
+      code_end <= symbol_index;
+    end
     comma_here      <= comma_found && !relock && (!locked || comma_matches);
     comma_elsewhere <= comma_found && !relock && locked && !comma_matches;
   end

@@ -1,29 +1,32 @@
-// 8b/10b decoder
+// 8b/10b decoder of one sector
 
 module decode_8b10b (
   input  logic       clk,
   input  logic       reset,
-  input  logic       resync,
-  input  logic       code_valid,
-  input  logic [9:0] code,
-  input  logic [1:0] code_end,
-  output logic       symbol_valid,
+  input  logic       turn,
+  input  logic [1:0] resync,
+  input  logic [1:0] code_valid,
+  input  logic [1:0][9:0] code,
+  input  logic [1:0][1:0] code_end,
+  output logic [1:0] symbol_valid,
   output logic       symbol_control,
   output logic [7:0] symbol_data,
   output logic [1:0] symbol_end,
-  output logic       code_error,
-  output logic       disparity_error
+  output logic       symbol_late,
+  output logic [1:0] code_error
 );
 
   // Sub-block classes by the running disparity they need
   // NEUTRAL_N and NEUTRAL_P are the balanced forms of D.7 and D.x.3, which the
   // encoder picks by running disparity, so the wrong one counts as an error.
-  localparam logic [2:0] ANY       = 3'd0;
-  localparam logic [2:0] PLUS      = 3'd1;
-  localparam logic [2:0] MINUS     = 3'd2;
-  localparam logic [2:0] NEUTRAL_N = 3'd3;
-  localparam logic [2:0] NEUTRAL_P = 3'd4;
-  localparam logic [2:0] INVALID   = 3'd7;
+  // Bit 0 of a class is set where a positive disparity is wrong, bit 1 where a
+  // negative one is, and bit 2 where the sub-block flips the disparity.
+  localparam logic [2:0] ANY       = 3'b000;
+  localparam logic [2:0] PLUS      = 3'b101;
+  localparam logic [2:0] MINUS     = 3'b110;
+  localparam logic [2:0] NEUTRAL_N = 3'b001;
+  localparam logic [2:0] NEUTRAL_P = 3'b010;
+  localparam logic [2:0] INVALID   = 3'b011;
 
   typedef struct packed {
     logic [2:0] kind;
@@ -106,12 +109,15 @@ module decode_8b10b (
     endcase
   endfunction
 
-  function automatic logic disparity_wrong(input logic [2:0] kind, input logic positive);
-    return ((kind == PLUS || kind == NEUTRAL_N) && positive) ||
-           ((kind == MINUS || kind == NEUTRAL_P) && !positive);
+  function automatic logic disparity_wrong(input logic [1:0] needs, input logic positive);
+    return positive ? needs[0] : needs[1];
   endfunction
 
   logic       disparity_known, disparity_positive;
+  logic [1:0] take, late, serve;
+  logic [1:0][1:0] lane_disparity;
+  logic [9:0] word;
+  logic [1:0] word_end;
   sub_block_t six, four;
   logic       six_flips, four_flips;
   logic       middle_known, middle_positive, after_known, after_positive;
@@ -121,67 +127,86 @@ module decode_8b10b (
   logic       control, code_bad, disparity_bad;
   logic [7:0] data;
 
-  tmr_reg #(.WIDTH(2)) disparity_reg (
-    .clk, .reset(reset || resync), .enable(1'b1),
-    .d(code_valid ? {after_known, after_positive} : {disparity_known, disparity_positive}),
-    .q({disparity_known, disparity_positive})
-  );
+  // Serve lane 0 in even and lane 1 in odd cycles
+  // A lane delivers a code at most every second cycle and holds it in its
+  // output register until the next one, so a code that arrives in the other
+  // lane's cycle is decoded one cycle late and marked so. The mark check
+  // takes the late cycle off the arrival.
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [1:0] state;
+
+    assign serve[l] = turn == 1'(l);
+    assign take[l]  = serve[l] && (code_valid[l] || late[l]);
+
+    always_ff @(posedge clk) late[l] <= code_valid[l] && !serve[l] && !reset && !resync[l];
+
+    tmr_reg #(.WIDTH(2)) disparity_reg (
+      .clk, .reset(reset || resync[l]), .enable(1'b1),
+      .d(take[l] ? {after_known, after_positive} : state), .q(state)
+    );
+
+    assign lane_disparity[l] = state;
+
+    always_ff @(posedge clk) begin
+      symbol_valid[l] <= take[l] && !reset && !resync[l];
+      code_error[l]   <= take[l] && !reset && !resync[l] && (code_bad || disparity_bad);
+    end
+  end
+
+  assign word     = code[turn];
+  assign word_end = code_end[turn];
+  assign {disparity_known, disparity_positive} = lane_disparity[turn];
 
   // Split into sub-blocks
-  assign six  = decode_six(code[9:4]);
-  assign four = decode_four(code[3:0]);
-  assign six_flips  = six.kind == PLUS || six.kind == MINUS;
-  assign four_flips = four.kind == PLUS || four.kind == MINUS;
+  assign six  = decode_six(word[9:4]);
+  assign four = decode_four(word[3:0]);
+  assign six_flips  = six.kind[2];
+  assign four_flips = four.kind[2];
 
   // Track running disparity through both sub-blocks
   assign middle_known    = disparity_known || six_flips;
-  assign middle_positive = six_flips ? six.kind == PLUS : disparity_positive;
+  assign middle_positive = six_flips ? six.kind[0] : disparity_positive;
   assign after_known     = middle_known || four_flips;
-  assign after_positive  = four_flips ? four.kind == PLUS : middle_positive;
+  assign after_positive  = four_flips ? four.kind[0] : middle_positive;
 
-  assign disparity_bad = (disparity_known && disparity_wrong(six.kind, disparity_positive)) ||
-                         (middle_known && disparity_wrong(four.kind, middle_positive));
+  assign disparity_bad = (disparity_known && disparity_wrong(six.kind[1:0], disparity_positive)) ||
+                         (middle_known && disparity_wrong(four.kind[1:0], middle_positive));
 
   // Classify the y = 7 forms
-  assign alternate  = code[3:0] == 4'b0111 || code[3:0] == 4'b1000;
-  assign primary    = code[3:0] == 4'b1110 || code[3:0] == 4'b0001;
+  assign alternate  = word[3:0] == 4'b0111 || word[3:0] == 4'b1000;
+  assign primary    = word[3:0] == 4'b1110 || word[3:0] == 4'b0001;
   assign low_a7_set  = six.value == 5'd17 || six.value == 5'd18 || six.value == 5'd20;
   assign high_a7_set = six.value == 5'd11 || six.value == 5'd13 || six.value == 5'd14;
-  assign k28  = code[9:4] == 6'b001111 || code[9:4] == 6'b110000;
+  assign k28  = word[9:4] == 6'b001111 || word[9:4] == 6'b110000;
   assign k_x7 = alternate && (six.value == 5'd23 || six.value == 5'd27 ||
                               six.value == 5'd29 || six.value == 5'd30);
   assign control = k28 || k_x7;
 
   // K28 after 110000 swaps the balanced codes of y = 1, 2, 5 and 6
-  always_comb begin
-    high_value = four.value[2:0];
-    if (k28 && !middle_positive && (high_value == 3'd1 || high_value == 3'd2 ||
-                                    high_value == 3'd5 || high_value == 3'd6))
-      high_value = 3'd7 - high_value;
-  end
+  // Every other K28 is rejected below, so the swap is applied to all of them.
+  assign high_value = word[9:4] == 6'b110000 ? ~four.value[2:0] : four.value[2:0];
 
   assign data = {high_value, six.value};
 
   // Reject illegal forms and the control symbols the link never sends
   always_comb begin
     code_bad = six.kind == INVALID || four.kind == INVALID;
-    if (alternate && !control && !(low_a7_set && code[3:0] == 4'b0111) &&
-        !(high_a7_set && code[3:0] == 4'b1000))
+    if (alternate && !control && !(low_a7_set && word[3:0] == 4'b0111) &&
+        !(high_a7_set && word[3:0] == 4'b1000))
       code_bad = 1'b1;
-    if (primary && (k28 || (low_a7_set && code[3:0] == 4'b1110) ||
-                    (high_a7_set && code[3:0] == 4'b0001)))
+    if (primary && (k28 || (low_a7_set && word[3:0] == 4'b1110) ||
+                    (high_a7_set && word[3:0] == 4'b0001)))
       code_bad = 1'b1;
     if (control && data != 8'h3C && data != 8'hBC && data != 8'hFB && data != 8'hFD)
       code_bad = 1'b1;
   end
 
+  // Shared symbol outputs, qualified per lane by symbol_valid
   always_ff @(posedge clk) begin
-    symbol_valid    <= code_valid && !reset && !resync;
-    symbol_control  <= control;
-    symbol_data     <= data;
-    symbol_end      <= code_end;
-    code_error      <= code_valid && !reset && !resync && code_bad;
-    disparity_error <= code_valid && !reset && !resync && disparity_bad;
+    symbol_control <= control;
+    symbol_data    <= data;
+    symbol_end     <= word_end;
+    symbol_late    <= late[turn];
   end
 
 endmodule

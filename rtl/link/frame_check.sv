@@ -1,25 +1,28 @@
-// Frame and mark parser
+// Frame and mark parser of one sector
 
 module frame_check (
   input  logic        clk,
   input  logic        reset,
-  input  logic        enable,
-  input  logic        symbol_valid,
+  input  logic        turn,
+  input  logic [1:0]  enable,
+  input  logic [1:0]  symbol_valid,
   input  logic        symbol_control,
   input  logic [7:0]  symbol_data,
   input  logic [1:0]  symbol_end,
+  input  logic        symbol_late,
   input  logic        discard,
-  output logic        frame_done,
-  output logic [1:0]  frame_last,
-  output logic        crc_error,
-  output logic        malformed,
-  output logic        mark_done,
-  output logic        mark_good,
-  output logic [15:0] mark_number,
-  output logic [7:0]  mark_delay,
-  output logic [1:0]  mark_end,
-  input  logic [1:0]  read_index,
-  output logic [47:0] read_data
+  input  logic [1:0]  mark_hold,
+  output logic [1:0]  frame_done,
+  output logic [1:0][1:0]  frame_last,
+  output logic [1:0]  crc_error,
+  output logic [1:0]  malformed,
+  output logic [1:0]  mark_done,
+  output logic [1:0]  mark_good,
+  output logic [1:0][15:0] mark_number,
+  output logic [1:0][3:0]  mark_delay,
+  output logic [1:0][2:0]  mark_end,
+  input  logic [1:0][1:0]  read_index,
+  output logic [1:0][47:0] read_data
 );
 
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -31,13 +34,16 @@ module frame_check (
     HUNT, IDLE, FRAME, MARK
   } parse_t;
 
+  // keep also records whether a mark may load the held mark bytes
   typedef struct packed {
     parse_t      parse;
     logic [4:0]  count;
     logic        keep;
     logic [15:0] crc;
-    logic [7:0]  mark_crc;
   } frame_t;
+
+  localparam frame_t FRAME_RESET = '{parse: HUNT, count: '0, keep: 1'b0, crc: 16'hFFFF};
+  localparam int     FRAME_BITS  = $bits(frame_t);
 
   function automatic logic [15:0] crc16_step(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] value = crc;
@@ -53,33 +59,82 @@ module frame_check (
     return value;
   endfunction
 
-  frame_t      state, next;
+  // Residue of a good mark when the CRC-8 starts from all ones
+  function automatic logic [7:0] mark_residue();
+    logic [7:0] value = 8'hFF;
+    for (int k = 0; k < 4; k++) value = crc8_step(value, 8'h00);
+    return value;
+  endfunction
+
+  localparam logic [7:0] MARK_RESIDUE = mark_residue();
+
+  frame_t      state, next, written;
+  logic [15:0] crc, crc_d;
+  logic        crc_start, cut, discard_before;
+  logic        slot, slot_next;
+  logic        lane, hold, delay_ok;
+  logic [1:0]  lane_slot, lane_delay_ok;
   logic [15:0] crc_next;
   logic [7:0]  mark_crc_next;
-  logic [39:0] partial;
-  logic [7:0]  mark_high, mark_low;
-  logic [47:0] buffer [4];
-  logic        write_single;
+  logic        data_byte, mark_byte;
+  logic [5:0]  byte_select;
   logic [1:0]  write_index;
   logic        done_next, crc_error_next, malformed_next, mark_done_next, mark_good_next;
   logic [1:0]  last_next;
 
-  tmr_reg #(.WIDTH($bits(frame_t))) state_reg (
-    .clk, .reset(reset || !enable), .enable(1'b1), .d(next), .q(state)
+  // Parse one lane a cycle, the one that may have a symbol
+  // The shared decoder gives the two lanes symbols in alternate cycles, so
+  // one parser serves both. The state of each lane is held three times in
+  // a word of LUT RAM, voted on the read and written back every second
+  // cycle, which scrubs it.
+  logic [3*FRAME_BITS-1:0] states [2];
+  logic [3*FRAME_BITS-1:0] stored;
+
+  assign lane   = !turn;
+  assign stored = states[lane];
+
+  tmr_vote #(.WIDTH(FRAME_BITS)) state_voter (
+    .a(stored[FRAME_BITS-1:0]), .b(stored[2*FRAME_BITS-1:FRAME_BITS]), .c(stored[3*FRAME_BITS-1:2*FRAME_BITS]),
+    .voted(state)
   );
 
-  assign crc_next      = crc16_step(state.crc, symbol_data);
-  assign mark_crc_next = crc8_step(state.mark_crc, symbol_data);
+  assign crc      = state.crc;
+  assign slot     = lane_slot[lane];
+  assign hold     = mark_hold[lane];
+  assign delay_ok = lane_delay_ok[lane];
 
-  // Byte 5 of each single completes it
+  // Apply a discard of the cycle before as well, when the lane was idle. A
+  // frame that starts then can never be forwarded, because the sector must
+  // pass a new mark on both lanes first.
+  always_ff @(posedge clk) discard_before <= discard;
+
+  assign cut = discard || discard_before;
+
+  // Run the CRC-8 of a mark in the low byte of the CRC-16 register
+  // Both start from all ones at SOF and at K28.1.
+  assign crc_start = symbol_valid[lane] && symbol_control && (state.parse == HUNT || state.parse == IDLE) &&
+                     (symbol_data == K27_7 || symbol_data == K28_1);
+
+  assign crc_next      = crc16_step(crc, symbol_data);
+  assign mark_crc_next = crc8_step(crc[7:0], symbol_data);
+
+  // Place each byte of a single in its own byte lane
   always_comb begin
-    write_single = 1'b0;
-    write_index  = '0;
+    byte_select = '0;
+    write_index = '0;
     case (state.count)
-      5'd5:  begin write_single = 1'b1; write_index = 2'd0; end
-      5'd11: begin write_single = 1'b1; write_index = 2'd1; end
-      5'd17: begin write_single = 1'b1; write_index = 2'd2; end
-      5'd23: begin write_single = 1'b1; write_index = 2'd3; end
+      5'd0, 5'd6,  5'd12, 5'd18: byte_select = 6'b000001;
+      5'd1, 5'd7,  5'd13, 5'd19: byte_select = 6'b000010;
+      5'd2, 5'd8,  5'd14, 5'd20: byte_select = 6'b000100;
+      5'd3, 5'd9,  5'd15, 5'd21: byte_select = 6'b001000;
+      5'd4, 5'd10, 5'd16, 5'd22: byte_select = 6'b010000;
+      5'd5, 5'd11, 5'd17, 5'd23: byte_select = 6'b100000;
+      default: ;
+    endcase
+    case (state.count)
+      5'd6,  5'd7,  5'd8,  5'd9,  5'd10, 5'd11: write_index = 2'd1;
+      5'd12, 5'd13, 5'd14, 5'd15, 5'd16, 5'd17: write_index = 2'd2;
+      5'd18, 5'd19, 5'd20, 5'd21, 5'd22, 5'd23: write_index = 2'd3;
       default: ;
     endcase
   end
@@ -97,27 +152,28 @@ module frame_check (
 
   always_comb begin
     next           = state;
+    crc_d          = crc;
+    slot_next      = slot;
     done_next      = 1'b0;
     crc_error_next = 1'b0;
     malformed_next = 1'b0;
     mark_done_next = 1'b0;
     mark_good_next = 1'b0;
 
-    if (discard) next.keep = 1'b0;
+    if (cut && state.parse == FRAME) next.keep = 1'b0;
 
-    if (symbol_valid) begin
+    if (symbol_valid[lane]) begin
       case (state.parse)
         // Skip the tail of a frame cut by the start of parsing
         HUNT, IDLE:
           if (symbol_control && symbol_data == K27_7) begin
             next.parse = FRAME;
             next.count = '0;
-            next.crc   = 16'hFFFF;
-            next.keep  = !discard;
+            next.keep  = !cut;
           end else if (symbol_control && symbol_data == K28_1) begin
-            next.parse    = MARK;
-            next.count    = '0;
-            next.mark_crc = '0;
+            next.parse = MARK;
+            next.count = '0;
+            next.keep  = !hold;
           end else if (symbol_control && symbol_data == K28_5) begin
             next.parse = IDLE;
           end else if (state.parse == IDLE) begin
@@ -126,16 +182,18 @@ module frame_check (
             next.parse = IDLE;
           end
 
+        // A good frame moves the writes to the other half of the buffer
         FRAME:
           if (!symbol_control && state.count != 5'd26) begin
             next.count = state.count + 5'd1;
-            next.crc   = crc_next;
+            crc_d      = crc_next;
           end else if (symbol_control && symbol_data == K29_7) begin
             next.parse = IDLE;
             if (state.count == 5'd8 || state.count == 5'd14 ||
                 state.count == 5'd20 || state.count == 5'd26) begin
-              done_next      = state.crc == '0 && next.keep;
-              crc_error_next = state.crc != '0;
+              done_next      = crc == '0 && next.keep;
+              crc_error_next = crc != '0;
+              slot_next      = slot ^ done_next;
             end else begin
               malformed_next = 1'b1;
             end
@@ -145,54 +203,89 @@ module frame_check (
           end
 
         // Take M, D and the CRC-8; a control symbol ends the mark as failed
+        // A mark that arrives while the previous one is still being checked
+        // keeps the held bytes and fails.
         MARK:
           if (symbol_control) begin
             next.parse     = IDLE;
             mark_done_next = 1'b1;
           end else begin
-            next.count    = state.count + 5'd1;
-            next.mark_crc = mark_crc_next;
+            next.count = state.count + 5'd1;
+            crc_d[7:0] = mark_crc_next;
             if (state.count == 5'd3) begin
               next.parse     = IDLE;
               mark_done_next = 1'b1;
-              mark_good_next = mark_crc_next == '0;
+              mark_good_next = mark_crc_next == MARK_RESIDUE && delay_ok && state.keep;
             end
           end
 
       endcase
     end
+
+    next.crc = crc_start ? 16'hFFFF : crc_d;
   end
 
-  // Assemble singles, most significant byte first
-  always_ff @(posedge clk) begin
-    if (symbol_valid && !symbol_control) begin
-      partial <= {partial[31:0], symbol_data};
-      if (state.parse == FRAME && write_single) buffer[write_index] <= {partial, symbol_data};
-      if (state.parse == MARK && state.count == 5'd0) mark_high <= symbol_data;
-      if (state.parse == MARK && state.count == 5'd1) mark_low <= symbol_data;
-      if (state.parse == MARK && state.count == 5'd2) mark_delay <= symbol_data;
-    end
-  end
+  assign written = reset || !enable[lane] ? FRAME_RESET : next;
 
-  assign read_data   = buffer[read_index];
-  assign mark_number = {mark_high, mark_low};
+  always_ff @(posedge clk) states[lane] <= {3{written}};
 
-  always_ff @(posedge clk) begin
-    if (reset || !enable) begin
-      frame_done <= 1'b0;
-      crc_error  <= 1'b0;
-      malformed  <= 1'b0;
-      mark_done  <= 1'b0;
-      mark_good  <= 1'b0;
-    end else begin
-      frame_done <= done_next;
-      crc_error  <= crc_error_next;
-      malformed  <= malformed_next;
-      mark_done  <= mark_done_next;
-      mark_good  <= mark_good_next;
+  assign data_byte = !symbol_control && state.parse == FRAME;
+  assign mark_byte = !symbol_control && state.parse == MARK && state.keep;
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic       mine;
+    logic [7:0] mark_high, mark_low;
+
+    assign mine = symbol_valid[l];
+
+    // Keep the buffer half through a lane error, because the sector may
+    // still read the frame that completed before it
+    tmr_reg #(.WIDTH(1)) slot_reg (
+      .clk, .reset, .enable(1'b1), .d(mine ? slot_next : lane_slot[l]), .q(lane_slot[l])
+    );
+
+    // Store singles, most significant byte first
+    // Each byte lane has two frames of four singles, and the sector reads
+    // the frame that completed last while the next one is written.
+    for (genvar b = 0; b < 6; b++) begin : g_byte
+      logic [7:0] memory [8];
+
+      always_ff @(posedge clk) begin
+        if (mine && data_byte && byte_select[b]) memory[{lane_slot[l], write_index}] <= symbol_data;
+      end
+
+      assign read_data[l][47 - 8 * b -: 8] = memory[{!lane_slot[l], read_index[l]}];
     end
-    frame_last <= last_next;
-    mark_end   <= symbol_end;
+
+    // Hold the bytes of the last mark
+    always_ff @(posedge clk) begin
+      if (mine && mark_byte && state.count == 5'd0) mark_high <= symbol_data;
+      if (mine && mark_byte && state.count == 5'd1) mark_low <= symbol_data;
+      if (mine && mark_byte && state.count == 5'd2) begin
+        mark_delay[l]    <= symbol_data[3:0];
+        lane_delay_ok[l] <= symbol_data <= 8'd9;
+      end
+      if (mine && mark_byte && state.count == 5'd3) mark_end[l] <= {symbol_late, symbol_end};
+    end
+
+    assign mark_number[l] = {mark_high, mark_low};
+
+    always_ff @(posedge clk) begin
+      if (reset || !enable[l]) begin
+        frame_done[l] <= 1'b0;
+        crc_error[l]  <= 1'b0;
+        malformed[l]  <= 1'b0;
+        mark_done[l]  <= 1'b0;
+        mark_good[l]  <= 1'b0;
+      end else begin
+        frame_done[l] <= mine && done_next;
+        crc_error[l]  <= mine && crc_error_next;
+        malformed[l]  <= mine && malformed_next;
+        mark_done[l]  <= mine && mark_done_next;
+        mark_good[l]  <= mine && mark_good_next;
+      end
+      if (mine && done_next) frame_last[l] <= last_next;
+    end
   end
 
 endmodule

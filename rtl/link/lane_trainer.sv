@@ -1,145 +1,123 @@
-// DELAYF tap training
+// DELAYF tap scan of one side
 
-module lane_trainer (
-  input  logic       clk,
-  input  logic       reset,
-  input  logic       active,
-  input  logic [4:0] window,
-  input  logic [4:0] setting,
-  input  logic [5:0] block,
-  input  logic       step,
-  input  logic       comma_here,
-  input  logic       comma_elsewhere,
-  input  logic       code_error,
-  input  logic       disparity_error,
-  input  logic       delay_cflag,
-  output logic       delay_loadn,
-  output logic       delay_move,
-  output logic       delay_direction,
-  output logic       relock,
-  output logic       done
+module lane_trainer #(
+  parameter int LANES = 16
+) (
+  input  logic             clk,
+  input  logic [4:0]       window,
+  input  logic [4:0]       setting,
+  input  logic [3:0]       visit,
+  input  logic [LANES-1:0] scanning,
+  input  logic [LANES-1:0] stepping,
+  input  logic [LANES-1:0] seen,
+  input  logic [LANES-1:0] bad,
+  output logic             scan_load,
+  output logic             scan_step,
+  output logic             scan_observe,
+  output logic             scan_clear,
+  output logic             scan_relock,
+  output logic             scan_moved,
+  output logic             decide,
+  output logic             set_done
 );
 
-  typedef enum logic [2:0] {
-    IDLE, WAIT, SCAN, DECIDE, SET, DONE
-  } phase_t;
-
+  // Run of clean settings, kept per lane in the scan memory
+  // After the scan best_start counts the settings still to be stepped.
   typedef struct packed {
-    phase_t     phase;
-    logic       seen;
-    logic       bad;
     logic       in_run;
     logic [4:0] run_start;
     logic       found;
     logic [4:0] best_start;
     logic [4:0] best_span;
-  } train_t;
+  } run_t;
 
-  train_t     state, next;
-  logic       window_first, window_step, window_relock, window_observe, window_last;
-  logic       observe, seen_now, bad_now, clean;
-  logic       loadn_next, move_next;
-  logic [4:0] start_now, span_now;
+  localparam int RUN_BITS = $bits(run_t);
 
-  tmr_reg #(.WIDTH($bits(train_t))) state_reg (
-    .clk, .reset, .enable(1'b1), .d(next), .q(state)
+  logic       window_first, window_step, window_relock, window_observe, window_clear;
+  logic       evaluate;
+  logic [4:0] evaluated;
+
+  // Decode the window for the lanes
+  // A carry flag counts only after the first setting, where the tap moves.
+  assign {window_first, window_step, window_relock, window_observe, window_clear} = window;
+
+  assign scan_load    = window_first && setting == '0;
+  assign scan_step    = window_step && setting != '0;
+  assign scan_observe = window_observe;
+  assign scan_clear   = window_clear;
+  assign scan_relock  = window_relock;
+  assign scan_moved   = window_observe && setting != '0;
+
+  // Visit one lane a cycle
+  // decide and set_done are meant for the visited lane. The lanes observe from cycle 16 of each setting, so in cycles 0 to 15
+  // the seen and bad flags of the last setting are still held and a
+  // scanning lane is scored. A lane stepping to its tap is visited every 16
+  // cycles. Every visit writes the voted record back, which also scrubs the
+  // memory.
+  logic [3*RUN_BITS-1:0] memory [16];
+  logic [3*RUN_BITS-1:0] stored;
+  run_t       record, record_next;
+  logic       lane_seen, lane_bad, lane_scanning, lane_setting, clean;
+  logic [4:0] start_now, span_now, chosen;
+
+  assign evaluate  = !window_observe;
+  assign evaluated = setting - 5'd1;
+  assign stored    = memory[visit];
+
+  tmr_vote #(.WIDTH(RUN_BITS)) record_voter (
+    .a(stored[RUN_BITS-1:0]), .b(stored[2*RUN_BITS-1:RUN_BITS]), .c(stored[3*RUN_BITS-1:2*RUN_BITS]),
+    .voted(record)
   );
-
-  assign {window_first, window_step, window_relock, window_observe, window_last} = window;
-
-  assign observe    = state.phase == SCAN && window_observe;
-  assign relock     = state.phase == SCAN && window_relock;
-  assign seen_now   = state.seen || (observe && comma_here);
-  assign bad_now    = state.bad || (observe && (comma_elsewhere || code_error || disparity_error));
-  assign clean      = seen_now && !bad_now;
-  assign start_now  = state.in_run ? state.run_start : setting;
-  assign span_now   = setting - start_now;
 
   always_comb begin
-    next       = state;
-    loadn_next = 1'b1;
-    move_next  = 1'b0;
-
-    case (state.phase)
-      IDLE:
-        if (active) next.phase = WAIT;
-
-      // Join the side's scan at its first setting
-      WAIT:
-        if (window_last && setting == 5'd31) begin
-          next.phase       = SCAN;
-          next.seen        = 1'b0;
-          next.bad         = 1'b0;
-          next.in_run      = 1'b0;
-          next.found       = 1'b0;
-        end
-
-      SCAN: begin
-        // Step the tap with the side's scan, from zero for the first setting
-        if (window_first && setting == '0) loadn_next = 1'b0;
-        if (window_step && setting != '0) move_next = 1'b1;
-
-        next.seen = seen_now;
-        next.bad  = bad_now;
-
-        // Close the setting and extend or end the clean run
-        if (window_last) begin
-          next.seen   = 1'b0;
-          next.bad    = 1'b0;
-          next.in_run = clean;
-          if (clean) begin
-            next.run_start = start_now;
-            if (!state.found || span_now > state.best_span) begin
-              next.found      = 1'b1;
-              next.best_start = start_now;
-              next.best_span  = span_now;
-            end
-          end
-
-          // Scan again at once when no setting passed
-          if (setting == 5'd31) begin
-            if (!next.found) begin
-              next.in_run = 1'b0;
-            end else begin
-              next.phase = DECIDE;
-            end
-          end
-        end
-
-        // A carry flag mid-scan means the tap count is lost
-        if (observe && setting != '0 && delay_cflag) next.phase = WAIT;
+    lane_seen     = 1'b0;
+    lane_bad      = 1'b0;
+    lane_scanning = 1'b0;
+    lane_setting  = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (visit == 4'(l)) begin
+        lane_seen     = seen[l];
+        lane_bad      = bad[l];
+        lane_scanning = scanning[l];
+        lane_setting  = stepping[l];
       end
-
-      // Take the middle of the longest clean run
-      DECIDE: begin
-        loadn_next      = 1'b0;
-        next.best_start = state.best_start + (state.best_span >> 1);
-        next.phase      = SET;
-      end
-
-      // Step up to the chosen tap, four pulses in each 8-cycle block
-      SET:
-        if (block > {1'b0, state.best_start}) begin
-          next.phase = DONE;
-        end else if (block != '0 && step) begin
-          move_next = 1'b1;
-        end
-
-      DONE: ;
-
-      default:
-        next.phase = IDLE;
-    endcase
-
-    if (!active) next.phase = IDLE;
+    end
   end
 
-  tmr_reg #(.WIDTH(2)) delay_reg (
-    .clk, .reset, .enable(1'b1),
-    .d({loadn_next, move_next}), .q({delay_loadn, delay_move})
-  );
+  assign clean = lane_seen && !lane_bad;
 
-  assign delay_direction = 1'b0;
-  assign done = state.phase == DONE;
+  // Extend or end the clean run, starting afresh at setting 0
+  always_comb begin
+    record_next = record;
+    if (evaluate && evaluated == '0 && lane_scanning) begin
+      record_next.in_run = 1'b0;
+      record_next.found  = 1'b0;
+    end
+    start_now = record_next.in_run ? record_next.run_start : evaluated;
+    span_now  = evaluated - start_now;
+
+    if (evaluate && lane_scanning) begin
+      record_next.in_run = clean;
+      if (clean) begin
+        record_next.run_start = start_now;
+        if (!record_next.found || span_now > record_next.best_span) begin
+          record_next.found      = 1'b1;
+          record_next.best_start = start_now;
+          record_next.best_span  = span_now;
+        end
+      end
+    end
+
+    // Take the middle of the longest clean run after the last setting
+    chosen = record_next.best_start + (record_next.best_span >> 1);
+    decide = evaluate && lane_scanning && evaluated == 5'd31 && record_next.found;
+    if (decide) record_next.best_start = chosen;
+
+    // Count down the settings to step
+    set_done = record.best_start == '0;
+    if (lane_setting && !set_done) record_next.best_start = record.best_start - 5'd1;
+  end
+
+  always_ff @(posedge clk) memory[visit] <= {3{record_next}};
 
 endmodule

@@ -51,19 +51,35 @@ module link_side #(
   logic [8:0]  window_cycle, window_cycle_next;
   logic [4:0]  window;
 
-  logic [3:0][15:0]  slot_latency;
-  logic [3:0]        slot_latency_valid;
+  logic [1:0][15:0]  slot_latency;
+  logic [1:0]        slot_latency_valid;
+  logic [1:0]        host_turn;
   logic [15:0][15:0] mark_number;
-  logic [15:0][4:0]  mark_skew;
-  logic [15:0][1:0]  mark_stamp;
+  logic [15:0][3:0]  mark_delay;
+  logic [15:0][2:0]  mark_end;
+  logic [15:0][9:0]  code;
+  logic [15:0][1:0]  code_end;
+  logic [15:0]       code_valid, relock, symbol_valid, decoding, mark_hold;
+  logic [15:0]       frame_ok, crc_error, malformed, mark_done, mark_good;
+  logic [7:0]        symbol_control, symbol_late;
+  logic [7:0][7:0]   symbol_data;
+  logic [7:0][1:0]   symbol_end;
+  logic [15:0][2:0]  mark_stamp;
   logic [15:0] error_count;
   logic        errors_done;
-  logic [15:0] latency_write;
   logic [16:0] request_value;
-  logic [15:0] lane_error, lane_fatal, mark_pass, frame_done, discard;
+  logic [15:0] lane_error, lane_fatal, mark_pass, frame_done;
+  logic [7:0]  discard;
   logic [15:0] mark_pending, mark_guard, check_taken, check_pass, check_fail, sync_want;
-  logic [7:0]  guard_open;
+  logic [15:0] scanning, stepping, seen, bad, code_error;
+  logic        scan_load, scan_step, scan_observe, scan_clear, scan_relock, scan_moved, decide, set_done;
+  logic [7:0]  guard_open, guard_open_before;
   logic [4:0]  setting;
+  logic        latency_hit, errors_hit, request, request_write;
+  logic        request_latency, request_errors, errors_read;
+  logic        latency_waiting, latency_turn, latency_answer;
+  logic [3:0]  request_lane;
+  logic [14:0] unused_wdata;
   logic [1:0]  frame_last [16];
   logic [1:0]  read_index [16];
   logic [47:0] read_data [16];
@@ -89,8 +105,10 @@ module link_side #(
   // Shared training window
   // Each tap setting gets 320 cycles: four tap steps in cycles 0 to 7, a
   // relock of the comma search at cycle 11 and counting from cycle 16, so the
-  // tap move and symbols decoded before it never count. The cycle flags are
-  // decoded once here, a cycle ahead, to keep compares off the lane paths.
+  // tap move and symbols decoded before it never count. The trainer scores
+  // the closed setting of each lane in cycles 0 to 15 and clears the flags
+  // at cycle 15. The cycle flags are decoded once here, a cycle ahead, to
+  // keep compares off the lane paths.
   assign window_cycle_next = window_cycle == 9'd319 ? 9'd0 : window_cycle + 9'd1;
 
   tmr_reg #(.WIDTH(9)) window_reg (
@@ -100,7 +118,7 @@ module link_side #(
   tmr_reg #(.WIDTH(5), .RESET_VALUE(5'b11000)) window_flag_reg (
     .clk(word_clk), .reset(word_reset), .enable(1'b1),
     .d({window_cycle_next == 9'd0, window_cycle_next < 9'd8 && !window_cycle_next[0],
-        window_cycle_next == 9'd11, window_cycle_next >= 9'd16, window_cycle_next == 9'd319}),
+        window_cycle_next == 9'd11, window_cycle_next >= 9'd16, window_cycle_next == 9'd15}),
     .q(window)
   );
 
@@ -120,47 +138,88 @@ module link_side #(
   for (genvar s = 0; s < 8; s++) begin : g_guard
     logic [7:0] guard, guard_next;
 
+    // Count one cycle further, so the guard can also be read as it was a
+    // cycle before, for a mark whose last byte was decoded late
     always_comb begin
       guard_next = guard == '0 ? '0 : guard - 8'd1;
-      if (time_zero || sync_executed[s]) guard_next = GUARD_CYCLES;
+      if (time_zero || sync_executed[s]) guard_next = GUARD_CYCLES + 8'd1;
     end
 
     tmr_reg #(.WIDTH(8)) guard_reg (
       .clk(word_clk), .reset(word_reset), .enable(1'b1), .d(guard_next), .q(guard)
     );
 
-    assign guard_open[s] = guard == '0;
+    assign guard_open[s]        = guard[7:1] == '0;
+    assign guard_open_before[s] = guard == '0;
   end
+
+  // Tap scan, shared by the lanes of the side
+  lane_trainer #(.LANES(16)) trainer (
+    .clk(word_clk), .window, .setting, .visit(window_cycle[3:0]),
+    .scanning, .stepping, .seen, .bad,
+    .scan_load, .scan_step, .scan_observe, .scan_clear, .scan_relock, .scan_moved, .decide, .set_done
+  );
+
+  assign delay_direction = '0;
 
   // Lanes
   for (genvar l = 0; l < 16; l++) begin : g_lane
-    lane_receiver lane (
+    lane_receiver #(.LANE(l)) lane (
       .clk(word_clk), .reset(word_reset), .lane_bits(lane_bits[l]),
-      .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]),
-      .delay_direction(delay_direction[l]), .delay_cflag(delay_cflag[l]),
-      .window, .setting, .block(window_cycle[8:3]), .step(!window_cycle[0]),
-      .time_zero, .phase(bit_count[3:2]), .guard_open(guard_open[l / 2]),
-      .mark_pending(mark_pending[l]), .mark_number(mark_number[l]), .mark_skew(mark_skew[l]),
-      .mark_stamp(mark_stamp[l]), .mark_guard(mark_guard[l]),
+      .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]), .delay_cflag(delay_cflag[l]),
+      .visit(window_cycle[3:0]), .scan_load, .scan_step, .scan_observe, .scan_clear, .scan_relock,
+      .scan_moved, .decide, .set_done,
+      .scanning(scanning[l]), .stepping(stepping[l]), .seen(seen[l]), .bad(bad[l]),
+      .code_valid(code_valid[l]), .code(code[l]), .code_end(code_end[l]), .relock(relock[l]),
+      .code_error(code_error[l]), .decoding(decoding[l]), .mark_hold(mark_hold[l]),
+      .frame_ok(frame_ok[l]), .crc_error(crc_error[l]), .malformed(malformed[l]),
+      .mark_done(mark_done[l]), .mark_good(mark_good[l]),
+      .time_zero, .phase(bit_count[4:2]), .guard_open(guard_open[l / 2]),
+      .guard_open_before(guard_open_before[l / 2]), .mark_late(mark_end[l][2]),
+      .mark_pending(mark_pending[l]), .mark_stamp(mark_stamp[l]), .mark_guard(mark_guard[l]),
       .check_taken(check_taken[l]), .check_pass(check_pass[l]), .check_fail(check_fail[l]),
       .lane_error(lane_error[l]), .lane_fatal(lane_fatal[l]), .mark_pass(mark_pass[l]),
-      .discard(discard[l]), .frame_done(frame_done[l]), .frame_last(frame_last[l]),
-      .read_index(read_index[l]), .read_data(read_data[l])
+      .frame_done(frame_done[l])
     );
   end
 
-  // Mark checks, one per two sectors
-  for (genvar c = 0; c < 4; c++) begin : g_check
-    mark_check #(.LANES(4), .SYNC_PULSES(SYNC_PULSES)) check (
+  // Decoders and parsers, one per sector
+  for (genvar s = 0; s < 8; s++) begin : g_decode
+    decode_8b10b decoder (
+      .clk(word_clk), .reset(word_reset), .turn(window_cycle[0]), .resync(relock[2*s +: 2]),
+      .code_valid(code_valid[2*s +: 2]), .code(code[2*s +: 2]), .code_end(code_end[2*s +: 2]),
+      .symbol_valid(symbol_valid[2*s +: 2]), .symbol_control(symbol_control[s]),
+      .symbol_data(symbol_data[s]), .symbol_end(symbol_end[s]), .symbol_late(symbol_late[s]),
+      .code_error(code_error[2*s +: 2])
+    );
+
+    frame_check parser (
+      .clk(word_clk), .reset(word_reset), .turn(window_cycle[0]), .enable(decoding[2*s +: 2]),
+      .symbol_valid(symbol_valid[2*s +: 2]), .symbol_control(symbol_control[s]),
+      .symbol_data(symbol_data[s]), .symbol_end(symbol_end[s]), .symbol_late(symbol_late[s]),
+      .discard(discard[s]), .mark_hold(mark_hold[2*s +: 2]),
+      .frame_done(frame_ok[2*s +: 2]), .frame_last({frame_last[2*s+1], frame_last[2*s]}),
+      .crc_error(crc_error[2*s +: 2]), .malformed(malformed[2*s +: 2]),
+      .mark_done(mark_done[2*s +: 2]), .mark_good(mark_good[2*s +: 2]),
+      .mark_number(mark_number[2*s +: 2]), .mark_delay(mark_delay[2*s +: 2]), .mark_end(mark_end[2*s +: 2]),
+      .read_index({read_index[2*s+1], read_index[2*s]}), .read_data({read_data[2*s+1], read_data[2*s]})
+    );
+  end
+
+  // Mark checks, one per four sectors
+  for (genvar c = 0; c < 2; c++) begin : g_check
+    mark_check #(.LANES(8), .SYNC_PULSES(SYNC_PULSES)) check (
       .clk(word_clk), .reset(word_reset), .time_zero,
-      .sync_executed(sync_executed[2*c +: 2]), .mark_base, .phase(bit_count[3:2]),
-      .pending(mark_pending[4*c +: 4]), .pending_number(mark_number[4*c +: 4]),
-      .pending_skew(mark_skew[4*c +: 4]), .pending_stamp(mark_stamp[4*c +: 4]),
-      .pending_guard(mark_guard[4*c +: 4]), .guard_open(guard_open[2*c +: 2]),
-      .lane_error(lane_error[4*c +: 4]), .lane_fatal(lane_fatal[4*c +: 4]),
-      .latency_write(latency_write[4*c +: 4]), .latency_wdata(request_value),
-      .taken(check_taken[4*c +: 4]), .pass(check_pass[4*c +: 4]), .fail(check_fail[4*c +: 4]),
-      .sync_want(sync_want[4*c +: 4]),
+      .sync_executed(sync_executed[4*c +: 4]), .mark_base, .phase(bit_count[4:2]),
+      .pending(mark_pending[8*c +: 8]), .pending_number(mark_number[8*c +: 8]),
+      .pending_delay(mark_delay[8*c +: 8]), .pending_end(mark_end[8*c +: 8]),
+      .pending_stamp(mark_stamp[8*c +: 8]),
+      .pending_guard(mark_guard[8*c +: 8]), .guard_open(guard_open[4*c +: 4]),
+      .lane_error(lane_error[8*c +: 8]), .lane_fatal(lane_fatal[8*c +: 8]),
+      .host_waiting(latency_waiting && request_lane[3] == 1'(c)), .host_write(request_write),
+      .host_lane(request_lane[2:0]), .host_value(request_value), .host_turn(host_turn[c]),
+      .taken(check_taken[8*c +: 8]), .pass(check_pass[8*c +: 8]), .fail(check_fail[8*c +: 8]),
+      .sync_want(sync_want[8*c +: 8]),
       .slot_latency(slot_latency[c]), .slot_latency_valid(slot_latency_valid[c])
     );
   end
@@ -194,7 +253,7 @@ module link_side #(
       .single_valid(single_valid[s]), .single_ready(single_ready[s]), .single_data(single_data[s])
     );
 
-    assign discard[2*s +: 2]  = {2{sector_discard}};
+    assign discard[s]          = sector_discard;
     assign read_index[2*s]     = sector_index;
     assign read_index[2*s + 1] = sector_index;
   end
@@ -204,12 +263,7 @@ module link_side #(
   // reads L into a register that cycle. A write lands on the same edge, so
   // the answer carries the value held before it. An error count is answered
   // when the counter unit next visits the lane. Both answers come within
-  // 18 cycles.
-  logic        latency_hit, errors_hit, request, request_write;
-  logic        request_latency, request_errors, errors_read;
-  logic        latency_waiting, latency_turn, latency_answer;
-  logic [3:0]  request_lane;
-  logic [14:0] unused_wdata;
+  // 18 cycles, or 26 when a calibration takes the latency write port.
 
   assign unused_wdata = reg_wdata[30:16];
   assign latency_hit  = reg_address[15:4] == LATENCY_PAGE;
@@ -227,7 +281,7 @@ module link_side #(
   end
 
   // Wait for the lane's turn
-  assign latency_turn = latency_waiting && bit_count[3:2] == request_lane[1:0];
+  assign latency_turn = |host_turn;
 
   always_ff @(posedge word_clk) begin
     if (word_reset) begin
@@ -240,15 +294,10 @@ module link_side #(
     end
   end
 
-  always_comb begin
-    latency_write = '0;
-    if (latency_turn && request_write && !word_reset) latency_write[request_lane] = 1'b1;
-  end
-
   assign errors_read = request && request_errors && !request_write && !request_latency;
 
   error_counts errors (
-    .clk(word_clk), .reset(word_reset), .lane_error,
+    .clk(word_clk), .reset(word_reset), .lane_error, .visit(window_cycle[3:0]),
     .read_valid(errors_read && !word_reset), .read_lane(request_lane),
     .read_done(errors_done), .read_count(error_count)
   );
@@ -262,7 +311,7 @@ module link_side #(
       reg_rdata  <= {16'd0, error_count};
       reg_status <= STATUS_OK;
     end else if (latency_answer) begin
-      reg_rdata  <= {slot_latency_valid[request_lane[3:2]], 15'd0, slot_latency[request_lane[3:2]]};
+      reg_rdata  <= {slot_latency_valid[request_lane[3]], 15'd0, slot_latency[request_lane[3]]};
       reg_status <= STATUS_OK;
     end
   end

@@ -1,7 +1,7 @@
 // Shared start mark check
 
 module mark_check #(
-  parameter int LANES       = 4,
+  parameter int LANES       = 8,
   parameter bit SYNC_PULSES = 1'b0
 ) (
   input  logic        clk,
@@ -9,17 +9,21 @@ module mark_check #(
   input  logic        time_zero,
   input  logic [LANES/2-1:0] sync_executed,
   input  logic [30:0] mark_base,
-  input  logic [1:0]  phase,
+  input  logic [$clog2(LANES)-1:0] phase,
   input  logic [LANES-1:0] pending,
   input  logic [LANES-1:0][15:0] pending_number,
-  input  logic [LANES-1:0][4:0] pending_skew,
-  input  logic [LANES-1:0][1:0] pending_stamp,
+  input  logic [LANES-1:0][3:0] pending_delay,
+  input  logic [LANES-1:0][2:0] pending_end,
+  input  logic [LANES-1:0][$clog2(LANES)-1:0] pending_stamp,
   input  logic [LANES-1:0] pending_guard,
   input  logic [LANES/2-1:0] guard_open,
   input  logic [LANES-1:0] lane_error,
   input  logic [LANES-1:0] lane_fatal,
-  input  logic [LANES-1:0] latency_write,
-  input  logic [16:0] latency_wdata,
+  input  logic        host_waiting,
+  input  logic        host_write,
+  input  logic [$clog2(LANES)-1:0] host_lane,
+  input  logic [16:0] host_value,
+  output logic        host_turn,
   output logic [LANES-1:0] taken,
   output logic [LANES-1:0] pass,
   output logic [LANES-1:0] fail,
@@ -31,103 +35,147 @@ module mark_check #(
   localparam int SLOT_BITS = $clog2(LANES);
 
   typedef struct packed {
-    logic [15:0] latency;
-    logic        valid;
-    logic        enabled;
-  } latency_t;
+    logic valid;
+    logic enabled;
+  } flags_t;
 
-  latency_t              lane_state [LANES];
-  logic [SLOT_BITS-1:0]  slot, slot_1, slot_2, slot_3;
+  flags_t                flags [LANES];
+  logic [SLOT_BITS-1:0]  slot, slot_1, slot_2, slot_3, result_slot, excused_slot;
   logic                  valid_1, valid_2, valid_3;
-  logic [30:0]           base_1;
   logic [15:0]           number_1;
   logic [6:0]            adjust_1;
-  logic [15:0]           latency_1, latency_2;
-  logic                  latency_valid_1, latency_valid_2;
-  logic                  enabled_1, enabled_2, open_1, open_2;
-  logic [30:0]           measured_2, measured_3, error_3;
-  logic                  latency_valid_3, enabled_3, open_3;
+  logic [15:0]           latency_read, latency_2;
+  logic                  latency_valid_2, latency_valid_3;
+  logic                  enabled_2, enabled_3, open_1, open_2, open_3;
+  logic [30:0]           measured_2, error_3;
+  logic [15:0]           calibration_3;
+  logic                  fits_3;
   logic                  resync, guarded_now, on_time, fits, calibrated, pass_now, time_fail_now;
-  logic [2:0]            age;
-  logic                  calibrate_4, host_write;
-  logic [15:0]           calibration_4, write_value;
+  logic                  valid_at_3, calibrate_now, host_write_now;
+  logic                  result_pass, result_fail, result_guarded, excused_any;
+  logic [SLOT_BITS:0]    age;
 
   // A sync drops the calibration of every mark in flight, and time zero
   // drops the marks, because A and the front end's time have both moved.
   assign resync = time_zero || |sync_executed;
 
   // Serve one lane a cycle, in turn
-  assign slot = SLOT_BITS'(phase);
+  assign slot = phase;
 
   always_comb begin
     taken = '0;
     taken[slot] = pending[slot];
   end
 
-  // Take the record and the lane's L
-  // A mark waits one to LANES cycles, counted from its stamp, and the base
-  // is moved back by that wait plus the cycle the lane spends capturing it.
-  assign age = 3'((phase - pending_stamp[slot] - 2'd1) & 2'(LANES - 1)) + 3'd1;
+  // Take the record
+  // A mark waits one to LANES cycles, counted from its stamp. The base is
+  // moved back by that wait, by the cycle the lane spends capturing the mark,
+  // by the cycle between this stage and the sum, which reads mark_base
+  // directly, and by the cycle of a late decode (bit 2 of the end).
+  logic [SLOT_BITS-1:0] waited;
+
+  assign waited = phase - pending_stamp[slot] - 1'b1;
+  assign age    = {1'b0, waited} + 1'b1;
 
   always_ff @(posedge clk) begin
-    valid_1         <= pending[slot] && !reset && !time_zero;
-    slot_1          <= slot;
-    base_1          <= mark_base;
-    number_1        <= pending_number[slot];
-    adjust_1        <= {{2{pending_skew[slot][4]}}, pending_skew[slot]} - {2'b00, age, 2'b00} - 7'd4;
-    latency_1       <= lane_state[slot].latency;
-    latency_valid_1 <= lane_state[slot].valid;
-    enabled_1       <= lane_state[slot].enabled;
-    open_1          <= pending_guard[slot] && guard_open[slot / 2] && !resync;
+    valid_1  <= pending[slot] && !reset && !time_zero;
+    slot_1   <= slot;
+    number_1 <= pending_number[slot];
+    adjust_1 <= 7'(pending_end[slot][1:0]) - 7'({pending_end[slot][2], 2'b00}) - 7'(pending_delay[slot]) -
+                7'({age, 2'b00}) - 7'd8;
+    open_1   <= pending_guard[slot] && guard_open[slot / 2] && !resync;
   end
 
+  // Lane latencies
+  // L is held three times in each word of a LUT RAM and voted on every read.
+  // The lane of stage 1 is read every cycle and written back voted, so every
+  // word is scrubbed every LANES cycles. A calibration writes its own lane
+  // instead, and a host write takes the place of the scrub at its lane.
+  logic [47:0]          memory [LANES];
+  logic [47:0]          stored;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic [15:0]          write_value;
+
+  assign stored = memory[slot_1];
+
+  tmr_vote #(.WIDTH(16)) latency_voter (
+    .a(stored[15:0]), .b(stored[31:16]), .c(stored[47:32]), .voted(latency_read)
+  );
+
+  always_comb begin
+    write_slot  = slot_1;
+    write_value = latency_read;
+    if (calibrate_now) begin
+      write_slot  = slot_3;
+      write_value = calibration_3;
+    end else if (host_write_now) begin
+      write_value = host_value[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) memory[write_slot] <= {3{write_value}};
+
+  // Host access at the lane's turn in stage 1, unless a calibration writes
+  assign host_turn      = host_waiting && slot_1 == host_lane && !calibrate_now;
+  assign host_write_now = host_turn && host_write;
+
   // Take D and M * 2^15 off the arrival bit
+  // The low sum sets bit 15 when adding the negative adjust borrows from the
+  // high half.
+  logic [15:0] low_sum;
+
+  assign low_sum = {1'b0, mark_base[14:0]} + {{9{adjust_1[6]}}, adjust_1};
+
   always_ff @(posedge clk) begin
     valid_2         <= valid_1 && !reset && !time_zero;
     slot_2          <= slot_1;
-    measured_2      <= base_1 + {{24{adjust_1[6]}}, adjust_1} - {number_1, 15'd0};
-    latency_2       <= latency_1;
-    latency_valid_2 <= latency_valid_1;
-    enabled_2       <= enabled_1;
+    measured_2      <= {mark_base[30:15] - number_1 - {15'd0, low_sum[15]}, low_sum[14:0]};
+    latency_2       <= latency_read;
+    latency_valid_2 <= flags[slot_1].valid;
+    enabled_2       <= flags[slot_1].enabled;
     open_2          <= open_1 && !resync;
   end
 
-  assign slot_latency       = latency_1;
-  assign slot_latency_valid = latency_valid_1;
+  assign slot_latency       = latency_2;
+  assign slot_latency_valid = latency_valid_2;
 
   // Compare with L
+  // A new L must lie in -1,024 to 3,071
+  assign fits = (measured_2[30:12] == '0 && measured_2[11:10] != 2'b11) || measured_2[30:10] == '1;
+
   always_ff @(posedge clk) begin
     valid_3         <= valid_2 && !reset && !time_zero;
     slot_3          <= slot_2;
     error_3         <= measured_2 - {{15{latency_2[15]}}, latency_2};
-    measured_3      <= measured_2;
+    fits_3          <= fits;
+    calibration_3   <= measured_2[15:0];
     latency_valid_3 <= latency_valid_2;
     enabled_3       <= enabled_2;
     open_3          <= open_2 && !resync;
   end
 
   // Accept an error of -1, 0 or +1 bit, modulo 2^31
-  // A new L must lie in -1,024 to 3,071
   assign on_time = error_3[30:1] == '0 || error_3 == '1;
-  assign fits    = (measured_3[30:12] == '0 && measured_3[11:10] != 2'b11) || measured_3[30:10] == '1;
 
-  assign calibrated    = valid_3 && !latency_valid_3 && enabled_3 && open_3 && fits;
-  assign pass_now      = valid_3 && (latency_valid_3 ? on_time : enabled_3 && open_3 && fits);
+  assign calibrated    = valid_3 && !latency_valid_3 && enabled_3 && open_3 && fits_3;
+  assign pass_now      = valid_3 && (latency_valid_3 ? on_time : enabled_3 && open_3 && fits_3);
   assign guarded_now   = valid_3 && !latency_valid_3 && !open_3;
   assign time_fail_now = valid_3 && latency_valid_3 && !on_time;
 
-  // Write L at the lane's next turn
-  // Host writes also come only at the lane's turn, so each check needs one
-  // write bus, and a host write in the same cycle wins over calibration.
+  assign valid_at_3    = flags[slot_3].valid;
+  assign calibrate_now = calibrated && !valid_at_3 && !reset && !time_zero;
+
+  // Results, one lane a cycle
   always_ff @(posedge clk) begin
-    calibrate_4   <= calibrated && !reset && !time_zero;
-    calibration_4 <= measured_3[15:0];
+    result_pass    <= !reset && !time_zero && pass_now;
+    result_fail    <= !reset && !time_zero && valid_3 && !pass_now;
+    result_guarded <= !reset && !time_zero && guarded_now;
+    result_slot    <= slot_3;
+    excused_any    <= result_guarded;
+    excused_slot   <= result_slot;
   end
 
-  assign host_write  = |latency_write;
-  assign write_value = host_write ? latency_wdata[15:0] : calibration_4;
-
-  // Keep L, its valid flag and the calibration enable per lane
+  // Keep the valid flag and the calibration enable per lane
   // Two kinds of error leave calibration enabled and ask for no sync: a mark
   // failed only by the guard or by a sync during its check (its error comes
   // back from the lane one cycle after the fail), and a frame or mark error
@@ -136,19 +184,20 @@ module mark_check #(
   // frame the sync cut. Code errors always count, because a front end that
   // restarts shows them.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    latency_t next;
-    logic     guarded, excused, counted, calibrate;
+    flags_t next;
+    logic   excused, counted, calibrate, host_here;
 
-    assign counted   = lane_error[l] && !excused && !lane_state[l].valid && (lane_fatal[l] || guard_open[l / 2]);
-    assign calibrate = calibrate_4 && slot == SLOT_BITS'(l) && !lane_state[l].valid;
+    assign excused   = excused_any && excused_slot == SLOT_BITS'(l);
+    assign counted   = lane_error[l] && !excused && !flags[l].valid && (lane_fatal[l] || guard_open[l / 2]);
+    assign calibrate = calibrate_now && slot_3 == SLOT_BITS'(l);
+    assign host_here = host_write_now && host_lane == SLOT_BITS'(l);
 
     always_comb begin
-      next = lane_state[l];
+      next = flags[l];
 
       // Disable calibration only where addressed syncs are seen, because
       // nothing else would enable it again before a global sync
       if (counted && SYNC_PULSES) next.enabled = 1'b0;
-      if (calibrate || latency_write[l]) next.latency = write_value;
       if (calibrate) begin
         next.valid   = 1'b1;
         next.enabled = 1'b0;
@@ -158,19 +207,18 @@ module mark_check #(
         next.valid   = 1'b0;
         next.enabled = 1'b1;
       end
-      if (latency_write[l]) next.valid = latency_wdata[16];
+      if (host_here) next.valid = host_value[16];
     end
 
-    tmr_reg #(.WIDTH($bits(latency_t))) latency_reg (
-      .clk, .reset, .enable(1'b1), .d(next), .q(lane_state[l])
+    tmr_reg #(.WIDTH($bits(flags_t))) flags_reg (
+      .clk, .reset, .enable(1'b1), .d(next), .q(flags[l])
     );
 
+    assign pass[l] = result_pass && result_slot == SLOT_BITS'(l);
+    assign fail[l] = result_fail && result_slot == SLOT_BITS'(l);
+
     always_ff @(posedge clk) begin
-      pass[l]      <= !reset && !time_zero && pass_now && slot_3 == SLOT_BITS'(l);
-      fail[l]      <= !reset && !time_zero && valid_3 && !pass_now && slot_3 == SLOT_BITS'(l);
-      guarded      <= !reset && !time_zero && guarded_now && slot_3 == SLOT_BITS'(l);
-      excused      <= guarded;
-      sync_want[l] <= !reset && ((time_fail_now && slot_3 == SLOT_BITS'(l)) || (counted && lane_state[l].enabled));
+      sync_want[l] <= !reset && ((time_fail_now && slot_3 == SLOT_BITS'(l)) || (counted && flags[l].enabled));
     end
   end
 
