@@ -23,29 +23,17 @@ module command_tx (
   // after the stop bit.
   localparam int LAST_STEP      = 64;
   localparam int EXECUTE_STEP   = 63;
-  localparam int FRAME_CYCLES   = LAST_STEP + 1;
 
   // Reference runs from a constant, so no reset can stop it
   assign ref_bits = 2'b01;
 
-  function automatic logic [7:0] crc8(input logic [39:0] message);
-    logic [7:0] crc;
-    crc = '0;
-    for (int i = 39; i >= 0; i--) begin
-      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ message[i]) ? 8'h07 : 8'h00);
-    end
-    return crc;
-  endfunction
-
-  // Opcode, sector and value are 39 bits. The CRC takes them as a 40-bit number with a
-  // leading zero, which gives the same CRC as the 39 bits alone because it starts from 0.
-  function automatic logic [48:0] command_frame(input logic [2:0] opcode, input logic [3:0] sector,
-                                                input logic [31:0] value);
-    return {1'b1, opcode, sector, value, crc8({1'b0, opcode, sector, value}), 1'b0};
-  endfunction
+  // First steps of the sector, value and CRC fields. The opcode starts at
+  // step 1 and the stop bit is step 48.
+  localparam int SECTOR_STEP = 4;
+  localparam int VALUE_STEP  = 8;
+  localparam int CRC_STEP    = 40;
 
   typedef struct packed {
-    logic [31:0] t_out;
     logic        t_valid;
     logic        request_seen;
     logic        global_pending;
@@ -53,18 +41,29 @@ module command_tx (
     logic        busy;
     logic        global_frame;
     logic [6:0]  step;
-    logic [48:0] frame;
     logic [3:0]  frame_sector;
+    logic [7:0]  crc;
     logic        time_zero;
-    logic [15:0] executed;
+    logic        executed;
     logic        reg_done;
     logic [2:0]  reg_status;
+    logic        line;
   } state_t;
 
-  state_t state, next;
+  state_t      state, next;
+  logic [31:0] t_out;
+  logic        t_restart;
 
   tmr_reg #(.WIDTH($bits(state_t))) state_reg (
     .clk, .reset, .enable(1'b1), .d(next), .q(state)
+  );
+
+  // Advance the board time, and load zero at the execution cycle of a global
+  // sync through the reset of the flip-flops
+  assign t_restart = reset || (state.busy && state.global_frame && state.step == 7'(EXECUTE_STEP - 1));
+
+  tmr_reg #(.WIDTH(32)) time_reg (
+    .clk, .reset(t_restart), .enable(1'b1), .d(t_out + 32'd2), .q(t_out)
   );
 
   // Lowest pending sector
@@ -77,16 +76,44 @@ module command_tx (
     end
   end
 
+  // Build the frame bits as they go out. The frame is not stored: an
+  // addressed sync carries the time that T_out will hold at the execution
+  // cycle, which is T_out now plus two for every step still to come, so it
+  // stays the same through the frame, and the CRC is shifted in as the bits
+  // go out. The value is sent in steps 8 to 39, where 2 * (EXECUTE_STEP -
+  // step) is the inverted step shifted left.
+  logic [31:0] frame_value;
+
+  assign frame_value = state.global_frame ? 32'd0 : t_out + {25'd0, ~state.step[5:0], 1'b0};
+
+  function automatic logic in_message(input logic [6:3] step);
+    return !step[6] && !(step[5] && step[4:3] != '0);
+  endfunction
+
+  function automatic logic in_crc(input logic [6:4] step);
+    return !step[6] && !(step[5] && step[4]);
+  endfunction
+
+  function automatic logic message_bit(input logic [6:0] step, input logic global_frame, input logic [3:0] sector,
+                                       input logic [31:0] value);
+    logic [2:0] opcode;
+    opcode = global_frame ? OP_GLOBAL_SYNC : OP_ADDRESSED_SYNC;
+    if (step[6:2] == '0) return opcode[2'(SECTOR_STEP - 1 - int'(step))];
+    if (step[6:3] == '0) return sector[2'(VALUE_STEP - 1 - int'(step))];
+    return value[5'(CRC_STEP - 1 - int'(step))];
+  endfunction
+
+  logic [6:0] step_after;
+
+  assign step_after = state.step + 7'd1;
+
   logic register_write, sector_in_range;
 
   assign register_write  = reg_valid && reg_write && reg_address == SECTOR_SYNC;
-  assign sector_in_range = reg_wdata < 32'd16;
+  assign sector_in_range = reg_wdata[31:4] == '0;
 
   always_comb begin
     next = state;
-
-    // Advance the board time
-    next.t_out = state.t_out + 32'd2;
 
     // Collect requests
     next.request_seen = global_sync_request;
@@ -98,45 +125,58 @@ module command_tx (
       next.addressed_pending[reg_wdata[3:0]] = 1'b1;
     end
 
-    // Shift out the current frame
+    // Step through the current frame
     next.time_zero = 1'b0;
-    next.executed  = '0;
+    next.executed  = 1'b0;
 
     if (state.busy) begin
-      next.frame = {state.frame[47:0], 1'b0};
-      next.step  = state.step + 7'd1;
+      next.step = step_after;
+
+      // Shift the CRC, with feedback over the message bits on the line
+      next.crc = {state.crc[6:0], 1'b0};
+      if (state.step != '0 && in_message(state.step[6:3]) && (state.crc[7] ^ state.line)) begin
+        next.crc = {state.crc[6:0], 1'b0} ^ 8'h07;
+      end
 
       if (state.global_frame && state.step == 7'(EXECUTE_STEP - 1)) begin
-        next.t_out     = '0;
         next.t_valid   = 1'b1;
         next.time_zero = 1'b1;
       end
 
-      if (!state.global_frame && state.step == 7'(EXECUTE_STEP - 1)) begin
-        next.executed[state.frame_sector] = 1'b1;
-      end
+      if (!state.global_frame && state.step == 7'(EXECUTE_STEP - 1)) next.executed = 1'b1;
 
       if (state.step == 7'(LAST_STEP)) next.busy = 1'b0;
     end
 
     // Start the next frame, global syncs first
-    // An addressed sync carries the time that T_out will hold at its execution cycle.
     if (!state.busy || state.step == 7'(LAST_STEP)) begin
       if (state.global_pending) begin
         next.global_pending = 1'b0;
         next.busy           = 1'b1;
         next.global_frame   = 1'b1;
+        next.frame_sector   = '0;
         next.step           = '0;
-        next.frame          = command_frame(OP_GLOBAL_SYNC, 4'd0, 32'd0);
+        next.crc            = '0;
       end else if (state.addressed_pending != '0 && state.t_valid) begin
         next.addressed_pending[next_sector] = 1'b0;
         next.frame_sector = next_sector;
         next.busy         = 1'b1;
         next.global_frame = 1'b0;
         next.step         = '0;
-        next.frame        = command_frame(OP_ADDRESSED_SYNC, next_sector,
-                                          state.t_out + 32'(2 * (FRAME_CYCLES - 1)));
+        next.crc          = '0;
       end
+    end
+
+    // Register the line bit of the next step. Within a frame the next step is
+    // this step plus one, the value stays the same, and the next CRC bit is
+    // bit 6 of the CRC now.
+    next.line = 1'b0;
+    if (next.busy && next.step == '0) begin
+      next.line = 1'b1;
+    end else if (state.busy && in_message(step_after[6:3])) begin
+      next.line = message_bit(step_after, state.global_frame, state.frame_sector, frame_value);
+    end else if (state.busy && in_crc(step_after[6:4])) begin
+      next.line = state.crc[6];
     end
 
     // Answer register accesses in the next cycle
@@ -149,13 +189,14 @@ module command_tx (
   // Echo the written sector, reads return 0
   always_ff @(posedge clk) begin
     if (reset)          reg_rdata <= '0;
-    else if (reg_valid) reg_rdata <= reg_write && reg_address == SECTOR_SYNC && sector_in_range ? reg_wdata : '0;
+    else if (reg_valid) reg_rdata <= {28'd0, reg_write && reg_address == SECTOR_SYNC && sector_in_range
+                                             ? reg_wdata[3:0] : 4'd0};
   end
 
-  assign cmd_bits   = {2{state.frame[48]}};
-  assign time_zero  = state.time_zero;
-  assign sync_executed = state.executed;
-  assign reg_done   = state.reg_done;
-  assign reg_status = state.reg_status;
+  assign cmd_bits      = {2{state.line}};
+  assign time_zero     = state.time_zero;
+  assign sync_executed = state.executed ? 16'(1) << state.frame_sector : 16'd0;
+  assign reg_done      = state.reg_done;
+  assign reg_status    = state.reg_status;
 
 endmodule

@@ -1,116 +1,127 @@
-// Per-sector event counters
+// Event counter bank
 
 module counter_bank #(
-    parameter int COUNTERS = 64,
-    parameter int PENDING_BITS = 6
+    parameter int PULSES = 64,
+    parameter int TWICE = 48,
+    parameter int FAST_BITS = 4,
+    parameter int SLOW_BITS = 6,
+    parameter int TOTALS = 7,
+    parameter int INCREMENT_BITS = 6,
+    parameter int TOTAL_BITS [TOTALS] = '{8, 8, 8, 13, 9, 13, 13},
+    localparam int COUNTERS = PULSES + TOTALS,
+    localparam int INDEX_BITS = $clog2(COUNTERS)
 ) (
-    input  logic                        clk,
-    input  logic                        reset,
-    input  logic                        clear,
-    input  logic [COUNTERS-1:0]         event_pulse,
+    input  logic                      clk,
+    input  logic                      reset,
+    input  logic                      clear,
+    input  logic [PULSES-1:0]         event_pulse,
+    input  logic [INCREMENT_BITS-1:0] increment [TOTALS],
 
-    input  logic                        read_request,
-    input  logic [$clog2(COUNTERS)-1:0] read_index,
-    output logic                        read_done,
-    output logic [31:0]                 read_value,
+    input  logic                      read_request,
+    input  logic [INDEX_BITS-1:0]     read_index,
+    output logic                      read_done,
+    output logic [31:0]               read_value,
 
-    output logic                        ecc_corrected,
-    output logic                        ecc_uncorrectable
+    output logic                      update_valid,
+    output logic [INDEX_BITS-1:0]     update_index,
+    output logic [31:0]               update_value,
+
+    output logic                      ecc_corrected,
+    output logic                      ecc_uncorrectable
 );
 
-    localparam int INDEX_BITS = $clog2(COUNTERS);
-    localparam int ADDR_BITS = 9;
+    localparam int TAKEN_BITS = 13;
+    localparam int SLOT_BITS = $clog2(PULSES) + 1;
+    localparam int READ_AHEAD = 2;
 
-    // Visit state
-    logic [INDEX_BITS-1:0] visit;
-    logic [INDEX_BITS:0]   clear_left;
-    logic                  visiting;
-
-    // Host read slot. A read of the word being written back in the same
-    // cycle returns undefined data from the block RAM, so such a read waits
-    // one cycle. The next write-back goes to another counter.
-    logic                  write_enable;
-    logic [ADDR_BITS-1:0]  write_address;
-    logic                  host_read, host_waiting, collides;
-    logic [INDEX_BITS-1:0] host_index, waiting_index;
-
-    assign host_index = host_waiting ? waiting_index : read_index;
-    assign collides   = write_enable && write_address == ADDR_BITS'(host_index);
-    assign host_read  = (read_request || host_waiting) && !collides;
-    assign visiting   = !host_read;
-
-    tmr_reg #(.WIDTH(1 + INDEX_BITS)) host_wait_reg (
-        .clk, .reset, .enable(1'b1),
-        .d({(read_request || host_waiting) && collides, host_index}),
-        .q({host_waiting, waiting_index})
-    );
-
-    tmr_reg #(.WIDTH(INDEX_BITS)) visit_reg (
-        .clk, .reset, .enable(1'b1),
-        .d(visiting ? visit + 1'b1 : visit), .q(visit)
-    );
-
-    tmr_reg #(.WIDTH(INDEX_BITS + 1), .RESET_VALUE((INDEX_BITS + 1)'(COUNTERS))) clear_reg (
-        .clk, .reset, .enable(1'b1),
-        .d(clear ? (INDEX_BITS + 1)'(COUNTERS)
-                 : (visiting && clear_left != '0) ? clear_left - 1'b1 : clear_left),
-        .q(clear_left)
-    );
-
-    // Pending events, handed over when their counter is visited
-    logic [PENDING_BITS-1:0] pending [COUNTERS];
-    logic [PENDING_BITS-1:0] taken;
-
-    for (genvar c = 0; c < COUNTERS; c++) begin : gen_pending
-        tmr_reg #(.WIDTH(PENDING_BITS)) pending_reg (
-            .clk, .reset(reset || clear), .enable(1'b1),
-            .d(((visiting && visit == INDEX_BITS'(c)) ? '0 : pending[c]) + PENDING_BITS'(event_pulse[c])),
-            .q(pending[c])
-        );
+    if (2 ** (SLOT_BITS - 1) != PULSES || TWICE + TOTALS > PULSES) begin : gen_check
+        $error("counter_bank needs a power of two of pulse counters and room for the totals");
     end
 
-    // Read-modify-write pipeline
-    logic                    read1_visit, read1_host, read1_clear;
-    logic                    read2_visit, read2_host, read2_clear;
-    logic                    read3_visit, read3_clear;
-    logic [INDEX_BITS-1:0]   read1_index, read2_index, read3_index;
-    logic [PENDING_BITS-1:0] read1_taken, read2_taken, read3_taken;
+    // Visit one slot a cycle and never stall. A round of 2 * PULSES slots
+    // visits every pulse counter in the first half, and the first TWICE of
+    // them again in the second half, followed by the totals. The small
+    // counter of a visited counter is registered, its word was read two slots
+    // earlier, and the new value is written back two slots later. A word is
+    // read again at the earliest PULSES slots later, so no write is ever in
+    // flight for a word that is read.
+    function automatic logic [INDEX_BITS:0] slot_counter(input logic [SLOT_BITS-1:0] slot);
+        logic [SLOT_BITS-2:0] position;
+        position = slot[SLOT_BITS-2:0];
+        if (!slot[SLOT_BITS-1] || int'(position) < TWICE) return {1'b0, INDEX_BITS'(position)};
+        if (int'(position) < TWICE + TOTALS)               return {1'b0, INDEX_BITS'(int'(position) - TWICE + PULSES)};
+        return {1'b1, INDEX_BITS'(0)};
+    endfunction
 
-    assign taken = pending[visit];
+    logic [SLOT_BITS-1:0]  slot;
+    logic [1:0]            primed;
+    logic [INDEX_BITS-1:0] visit, added, read_address, write_address;
+    logic                  visit_idle, take;
 
-    tmr_reg #(.WIDTH(3 + INDEX_BITS + PENDING_BITS)) stage1_reg (
+    tmr_reg #(.WIDTH(SLOT_BITS + 2)) slot_reg (
         .clk, .reset, .enable(1'b1),
-        .d({visiting, host_read, clear_left != '0, visit, taken}),
-        .q({read1_visit, read1_host, read1_clear, read1_index, read1_taken})
+        .d({slot + 1'b1, primed[0], 1'b1}), .q({slot, primed})
     );
 
-    tmr_reg #(.WIDTH(3 + INDEX_BITS + PENDING_BITS)) stage2_reg (
-        .clk, .reset, .enable(1'b1),
-        .d({read1_visit, read1_host, read1_clear, read1_index, read1_taken}),
-        .q({read2_visit, read2_host, read2_clear, read2_index, read2_taken})
+    assign {visit_idle, visit} = slot_counter(slot);
+    assign added               = slot_counter(slot - 1'b1)[INDEX_BITS-1:0];
+    assign write_address       = slot_counter(slot - SLOT_BITS'(2))[INDEX_BITS-1:0];
+    assign read_address        = slot_counter(slot + SLOT_BITS'(READ_AHEAD))[INDEX_BITS-1:0];
+    assign take                = primed[1] && !visit_idle;
+
+    // Clear one full round after the clear request ends
+    logic [SLOT_BITS:0] clear_left;
+
+    tmr_reg #(.WIDTH(SLOT_BITS + 1), .RESET_VALUE((SLOT_BITS + 1)'(2 * PULSES))) clear_reg (
+        .clk, .reset(reset || clear), .enable(1'b1),
+        .d((primed[1] && clear_left != '0) ? clear_left - 1'b1 : clear_left), .q(clear_left)
     );
 
-    tmr_reg #(.WIDTH(2 + INDEX_BITS + PENDING_BITS)) stage3_reg (
-        .clk, .reset, .enable(1'b1),
-        .d({read2_visit, read2_clear, read2_index, read2_taken}),
-        .q({read3_visit, read3_clear, read3_index, read3_taken})
-    );
+    // Count events in small free-running counters. The low bits of every
+    // memory word hold the value of its small counter at the last visit, so
+    // the events since then are the difference modulo the counter's size, and
+    // the counter needs no reset when it is visited.
+    logic [TAKEN_BITS-1:0] pending [COUNTERS];
+    logic [TAKEN_BITS-1:0] pending_mask [COUNTERS];
+
+    for (genvar c = 0; c < PULSES; c++) begin : gen_pulse
+        localparam int BITS = c < TWICE ? FAST_BITS : SLOW_BITS;
+
+        logic [BITS-1:0] count;
+
+        tmr_reg #(.WIDTH(BITS)) pending_reg (
+            .clk, .reset(reset || clear), .enable(1'b1), .d(count + BITS'(event_pulse[c])), .q(count)
+        );
+
+        assign pending[c]      = TAKEN_BITS'(count);
+        assign pending_mask[c] = TAKEN_BITS'({BITS{1'b1}});
+    end
+
+    for (genvar t = 0; t < TOTALS; t++) begin : gen_total
+        localparam int BITS = TOTAL_BITS[t];
+
+        logic [BITS-1:0] count;
+
+        tmr_reg #(.WIDTH(BITS)) pending_reg (
+            .clk, .reset(reset || clear), .enable(1'b1), .d(count + BITS'(increment[t])), .q(count)
+        );
+
+        assign pending[PULSES + t]      = TAKEN_BITS'(count);
+        assign pending_mask[PULSES + t] = TAKEN_BITS'({BITS{1'b1}});
+    end
 
     // Counter memory
-    logic [55:0] read_word;
+    logic [55:0] read_word, read_word_q;
     logic [47:0] decoded;
     logic        corrected, uncorrectable;
-    logic [31:0] write_value;
+    logic [31:0] current, write_value;
+    logic        write_enable;
 
-    sdp_ram #(.WIDTH(56), .ADDR_BITS(ADDR_BITS)) counter_memory (
+    sdp_ram #(.WIDTH(56), .ADDR_BITS(INDEX_BITS)) counter_memory (
         .wr_clk(clk), .wr_enable(write_enable), .wr_address(write_address),
         .wr_data(secded_pkg::secded48_encode({16'd0, write_value})),
-        .rd_clk(clk), .rd_enable(1'b1),
-        .rd_address(ADDR_BITS'(visiting ? visit : host_index)), .rd_data(read_word)
+        .rd_clk(clk), .rd_enable(1'b1), .rd_address(read_address), .rd_data(read_word)
     );
-
-    // Register the memory output ahead of the decoder
-    logic [55:0] read_word_q;
 
     always_ff @(posedge clk) begin
         read_word_q <= read_word;
@@ -120,9 +131,6 @@ module counter_bank #(
         .codeword(read_word_q), .data(decoded), .corrected, .uncorrectable
     );
 
-    // Add the handed events and write back
-    logic [31:0] current;
-
     logic unused_spare;
     assign unused_spare = ^decoded[47:32];
 
@@ -130,26 +138,58 @@ module counter_bank #(
         current <= decoded[31:0];
     end
 
+    // Add the events since the last visit and write back. The first visit of
+    // a counter in the round after a clear takes the small counter as it is.
+    // A counter visited twice a round has its first visit in the first half.
+    logic [TAKEN_BITS-1:0] taken, events;
+    logic                  fresh, added_valid, added_fresh;
+
+    assign fresh = clear_left > (SLOT_BITS + 1)'(PULSES) || (clear_left != '0 && int'(visit) >= TWICE);
+
     always_ff @(posedge clk) begin
-        write_value   <= (read3_clear ? 32'd0 : current) + 32'(read3_taken);
-        write_address <= ADDR_BITS'(read3_index);
+        taken <= pending[visit];
     end
 
-    tmr_reg #(.WIDTH(1)) write_reg (
-        .clk, .reset, .enable(1'b1), .d(read3_visit), .q(write_enable)
+    tmr_reg #(.WIDTH(3)) add_reg (
+        .clk, .reset, .enable(1'b1),
+        .d({take, fresh, added_valid}), .q({added_valid, added_fresh, write_enable})
     );
 
-    // Answer host reads
+    assign events = (taken - current[TAKEN_BITS-1:0]) & pending_mask[added];
+
     always_ff @(posedge clk) begin
-        read_value <= decoded[31:0];
+        write_value <= added_fresh ? 32'(taken) : current + 32'(events);
+    end
+
+    assign update_valid = write_enable;
+    assign update_index = write_address;
+    assign update_value = write_value;
+
+    // Answer a host read when its counter comes round
+    logic waiting, hit, hit_added;
+
+    assign hit = take && (read_request || waiting) && visit == read_index;
+
+    tmr_reg #(.WIDTH(1)) wait_reg (
+        .clk, .reset, .enable(1'b1), .d((read_request || waiting) && !hit), .q(waiting)
+    );
+
+    // Return the value that is written back, which holds every event up to
+    // the visit and is never a value from before a clear
+    assign read_value = write_value;
+
+    // Answer the read and count the corrections of this memory
+    always_ff @(posedge clk) begin
         if (reset) begin
+            hit_added         <= 1'b0;
             read_done         <= 1'b0;
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
         end else begin
-            read_done         <= read2_host;
-            ecc_corrected     <= read2_visit && corrected && !read2_clear;
-            ecc_uncorrectable <= read2_visit && uncorrectable && !read2_clear;
+            hit_added         <= hit;
+            read_done         <= hit_added;
+            ecc_corrected     <= primed[1] && !visit_idle && corrected && clear_left == '0;
+            ecc_uncorrectable <= primed[1] && !visit_idle && uncorrectable && clear_left == '0;
         end
     end
 

@@ -69,23 +69,26 @@ module engine_control
     // Time base
     logic [47:0] slice_next;
     logic [3:0]  cycle_next;
-    logic        slice_end;
+    logic        slice_end, time_restart;
 
-    assign slice_end  = slice_cycle == 4'd8;
-    assign cycle_next = (time_zero || slice_end) ? 4'd0 : slice_cycle + 4'd1;
-    assign slice_next = time_zero ? 48'd0 : slice_now + 48'(slice_end);
+    assign slice_end    = slice_cycle == 4'd8;
+    assign cycle_next   = slice_end ? 4'd0 : slice_cycle + 4'd1;
+    assign slice_next   = slice_now + 48'(slice_end);
+    assign time_restart = reset || time_zero;
 
+    // Restart through the reset of the flip-flops, so the time-zero pulse
+    // needs no multiplexer in front of them
     tmr_reg #(.WIDTH(48 + 4 + 1)) time_reg (
-        .clk, .reset, .enable(1'b1),
-        .d({slice_next, cycle_next, time_zero ? 1'b0 : !cycle_odd}),
+        .clk, .reset(time_restart), .enable(1'b1),
+        .d({slice_next, cycle_next, !cycle_odd}),
         .q({slice_now, slice_cycle, cycle_odd})
     );
 
     // The searchable slice follows R at a fixed distance. It is recomputed
     // from the voted R every cycle, so it needs no copies of its own.
     always_ff @(posedge clk) begin
-        if (reset) slice_search <= -48'(2 + CLOSE_SLICES);
-        else       slice_search <= slice_next - 48'(2 + CLOSE_SLICES);
+        if (time_restart) slice_search <= -48'(2 + CLOSE_SLICES);
+        else              slice_search <= slice_next - 48'(2 + CLOSE_SLICES);
     end
 
     assign slice_start = slice_cycle == 4'd0;
@@ -121,16 +124,14 @@ module engine_control
 
     // Run state and configuration
     run_state_t  run_state, run_state_next;
-    logic [15:0] cleared, cleared_next;
     config_t     config_next;
     logic        auto_sync_next;
     logic [12:0] correction_address, correction_address_next;
 
     logic [1:0] run_state_bits;
 
-    tmr_reg #(.WIDTH(2 + 16)) run_reg (
-        .clk, .reset, .enable(1'b1),
-        .d({run_state_next, cleared_next}), .q({run_state_bits, cleared})
+    tmr_reg #(.WIDTH(2)) run_reg (
+        .clk, .reset, .enable(1'b1), .d(run_state_next), .q(run_state_bits)
     );
 
     assign run_state = run_state_t'(run_state_bits);
@@ -161,9 +162,10 @@ module engine_control
     localparam int CLUSTERS_REJECTED = 4;
     localparam int ECC_CORRECTED = 5;
     localparam int ECC_UNCORRECTABLE = 6;
-    localparam int LATE_TOTAL = 7;
-    localparam int OVERFLOW_TOTAL = 8;
-    localparam int TOTALS = 9;
+    localparam int TOTALS = 7;
+    localparam int SECTOR_COUNTERS = 64;
+    localparam int LATE_FIRST = 16;
+    localparam int OVERFLOW_FIRST = 32;
 
     function automatic logic [5:0] ones(input logic [39:0] bits);
         logic [5:0] sum;
@@ -176,18 +178,11 @@ module engine_control
     logic        bank_done;
     logic [31:0] bank_value;
     logic        bank_corrected, bank_uncorrectable;
-
-    // Register the event pulses, then count them
-    logic [63:0] sector_events;
+    logic        bank_update;
+    logic [6:0]  bank_index, bank_update_index;
+    logic [31:0] bank_update_value;
     logic [5:0]  event_sum [TOTALS];
-    logic [5:0]  increment [TOTALS];
-    logic [5:0]  increment_next [TOTALS];
-    logic [31:0] total [TOTALS];
     logic        counters_clear;
-
-    always_ff @(posedge clk) begin
-        sector_events <= {count_energy_reject, count_overflow, count_late, count_accepted};
-    end
 
     always_comb begin
         event_sum[PAIRS_PROMPT]      = 6'(prompt_pair);
@@ -197,40 +192,68 @@ module engine_control
         event_sum[CLUSTERS_REJECTED] = 6'(cluster_rejected[0]) + 6'(cluster_rejected[1]);
         event_sum[ECC_CORRECTED]     = ones({7'd0, bank_corrected, ecc_corrected});
         event_sum[ECC_UNCORRECTABLE] = ones({7'd0, bank_uncorrectable, ecc_uncorrectable});
-        event_sum[LATE_TOTAL]        = ones({24'd0, count_late});
-        event_sum[OVERFLOW_TOTAL]    = ones({24'd0, count_overflow});
     end
 
-    // Triplicate both stages, because an increment upset moves a total for good
-    for (genvar c = 0; c < TOTALS; c++) begin : gen_increment
-        tmr_reg #(.WIDTH(12)) increment_reg (
-            .clk, .reset, .enable(1'b1),
-            .d({event_sum[c], increment_next[c]}), .q({increment_next[c], increment[c]})
-        );
-    end
+    // Sector counters first, then the totals. The accepted, late and overflow
+    // counters of the sectors are visited twice in a round of the bank.
+    assign bank_index = 7'(request_address - 16'h0060);
 
-    for (genvar c = 0; c < TOTALS; c++) begin : gen_total
-        tmr_reg #(.WIDTH(32)) total_reg (
-            .clk, .reset, .enable(1'b1),
-            .d(counters_clear ? 32'd0 : total[c] + 32'(increment[c])), .q(total[c])
-        );
-    end
-
-    assign status_value[0] = total[PAIR_FIFO_DROPS];
-    assign status_value[1] = total[LATE_TOTAL];
-    assign status_value[2] = total[OVERFLOW_TOTAL];
-    assign status_value[3] = total[SEED_DROPS];
-    assign status_value[4] = {16'd0, sector_joined};
-    assign status_value[5] = total[CLUSTERS_REJECTED];
-
-    // Per-sector counters
-
-    counter_bank #(.COUNTERS(64)) sector_counters (
-        .clk, .reset, .clear(counters_clear), .event_pulse(sector_events),
-        .read_request(bank_request), .read_index(6'(request_address - 16'h0060)),
+    counter_bank #(
+        .PULSES(SECTOR_COUNTERS), .TWICE(48), .FAST_BITS(4), .SLOW_BITS(6),
+        .TOTALS(TOTALS), .INCREMENT_BITS(6), .TOTAL_BITS('{8, 8, 8, 13, 9, 13, 13})
+    ) sector_counters (
+        .clk, .reset, .clear(counters_clear),
+        .event_pulse({count_energy_reject, count_overflow, count_late, count_accepted}),
+        .increment(event_sum),
+        .read_request(bank_request), .read_index(bank_index),
         .read_done(bank_done), .read_value(bank_value),
+        .update_valid(bank_update), .update_index(bank_update_index), .update_value(bank_update_value),
         .ecc_corrected(bank_corrected), .ecc_uncorrectable(bank_uncorrectable)
     );
+
+    // Copy the totals of the status words as they are written back, and sum
+    // the late and overflow counters of all sectors on the way. Every copy is
+    // renewed on each pass of the bank, so an upset lasts one pass.
+    logic [31:0] group_sum, group_total;
+
+    assign group_total = group_sum + bank_update_value;
+
+    // Start each sum from zero through the reset of its flip-flops. The last
+    // counter before each group is written in the cycle before the group.
+    always_ff @(posedge clk) begin
+        if (bank_update && (bank_update_index == 7'(LATE_FIRST - 1) || bank_update_index == 7'(OVERFLOW_FIRST - 1)))
+            group_sum <= '0;
+        else if (bank_update)
+            group_sum <= group_total;
+    end
+
+    logic [31:0] status_drops, status_late, status_overflow, status_seed, status_clusters;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            status_drops    <= '0;
+            status_late     <= '0;
+            status_overflow <= '0;
+            status_seed     <= '0;
+            status_clusters <= '0;
+        end else if (bank_update) begin
+            case (bank_update_index)
+                7'(SECTOR_COUNTERS + PAIR_FIFO_DROPS):   status_drops    <= bank_update_value;
+                7'(SECTOR_COUNTERS + SEED_DROPS):        status_seed     <= bank_update_value;
+                7'(SECTOR_COUNTERS + CLUSTERS_REJECTED): status_clusters <= bank_update_value;
+                7'(LATE_FIRST + 15):                     status_late     <= group_total;
+                7'(OVERFLOW_FIRST + 15):                 status_overflow <= group_total;
+                default: ;
+            endcase
+        end
+    end
+
+    assign status_value[0] = status_drops;
+    assign status_value[1] = status_late;
+    assign status_value[2] = status_overflow;
+    assign status_value[3] = status_seed;
+    assign status_value[4] = {16'd0, sector_joined};
+    assign status_value[5] = status_clusters;
 
     // Decode the request
     logic [2:0]  status;
@@ -239,6 +262,18 @@ module engine_control
     logic        idle;
 
     assign idle = run_state == IDLE;
+
+    // Range checks as plain logic, because a compare with a constant would
+    // otherwise become a carry chain
+    logic above_one, above_two, above_window, offset_bad, above_address, config_address;
+
+    assign above_one      = request_wdata[31:1] != '0;
+    assign above_two      = request_wdata[31:2] != '0 || request_wdata[1:0] == 2'd3;
+    assign above_window   = request_wdata[31:7] != '0 || (request_wdata[6] && request_wdata[5:0] != '0);
+    assign offset_bad     = request_wdata[31:8] != '0 || request_wdata[7:2] == '0
+                         || (request_wdata[7] && (request_wdata[6] || (request_wdata[5] && request_wdata[4:0] != '0)));
+    assign above_address  = request_wdata[31:13] != '0;
+    assign config_address = request_address[15:3] == 13'h0004 && request_address[2:0] != 3'd7;
 
     always_comb begin
         status       = STATUS_OK;
@@ -251,7 +286,7 @@ module engine_control
         auto_sync_next          = auto_sync_enable;
         correction_address_next = correction_address;
 
-        if (request_address >= 16'h0020 && request_address <= 16'h0026 && request_write && !idle) begin
+        if (config_address && request_write && !idle) begin
             status = STATUS_BAD_VALUE;
         end
 
@@ -267,7 +302,7 @@ module engine_control
                 read_data = 32'(run_state);
             end
             16'h0013: begin
-                if (request_write && request_wdata > 32'd1) status = STATUS_BAD_VALUE;
+                if (request_write && above_one) status = STATUS_BAD_VALUE;
                 else if (request_write) auto_sync_next = request_wdata[0];
                 else read_data = 32'(auto_sync_enable);
             end
@@ -280,17 +315,17 @@ module engine_control
                 read_data = slice_now[31:0];
             end
             16'h0020: begin
-                if (request_write && request_wdata > 32'd64) status = STATUS_BAD_VALUE;
+                if (request_write && above_window) status = STATUS_BAD_VALUE;
                 if (status == STATUS_OK && request_write) config_next.prompt_window = request_wdata[6:0];
                 if (!request_write) read_data = 32'(config_value.prompt_window);
             end
             16'h0021: begin
-                if (request_write && (request_wdata < 32'd4 || request_wdata > 32'd160)) status = STATUS_BAD_VALUE;
+                if (request_write && offset_bad) status = STATUS_BAD_VALUE;
                 if (status == STATUS_OK && request_write) config_next.delayed_offset = request_wdata[7:0];
                 if (!request_write) read_data = 32'(config_value.delayed_offset);
             end
             16'h0022: begin
-                if (request_write && request_wdata > 32'd1) status = STATUS_BAD_VALUE;
+                if (request_write && above_one) status = STATUS_BAD_VALUE;
                 if (status == STATUS_OK && request_write) config_next.delayed_enable = request_wdata[0];
                 if (!request_write) read_data = 32'(config_value.delayed_enable);
             end
@@ -313,12 +348,12 @@ module engine_control
                 if (!request_write) read_data = config_value.module_mask[63:32];
             end
             16'h0026: begin
-                if (request_write && request_wdata > 32'd2) status = STATUS_BAD_VALUE;
+                if (request_write && above_two) status = STATUS_BAD_VALUE;
                 if (status == STATUS_OK && request_write) config_next.policy = request_wdata[1:0];
                 if (!request_write) read_data = 32'(config_value.policy);
             end
             16'h0030: begin
-                if (request_write && request_wdata > 32'h1FFF) status = STATUS_BAD_VALUE;
+                if (request_write && above_address) status = STATUS_BAD_VALUE;
                 else if (request_write) correction_address_next = request_wdata[12:0];
                 else read_data = 32'(correction_address);
             end
@@ -326,15 +361,8 @@ module engine_control
                 if (request_write && request_wdata[31:29] != '0) status = STATUS_BAD_VALUE;
                 else to_host = 1'b1;
             end
-            16'h00A0: read_data = total[PAIRS_PROMPT];
-            16'h00A1: read_data = total[PAIRS_DELAYED];
-            16'h00A2: read_data = total[PAIR_FIFO_DROPS];
-            16'h00A3: read_data = total[SEED_DROPS];
-            16'h00A4: read_data = total[CLUSTERS_REJECTED];
-            16'h00A5: read_data = total[ECC_CORRECTED];
-            16'h00A6: read_data = total[ECC_UNCORRECTABLE];
             default: begin
-                if (request_address >= 16'h0060 && request_address <= 16'h009F) to_bank = 1'b1;
+                if (request_address >= 16'h0060 && request_address <= 16'h00A6) to_bank = 1'b1;
                 else status = STATUS_BAD_ADDRESS;
             end
         endcase
@@ -362,21 +390,17 @@ module engine_control
     // cycle is still counted in the cycle after it.
     assign counters_clear = start || clearing;
 
-    // Run sequencer
+    // Run sequencer. Every store holds clear_done until clearing ends, so the
+    // stores that finished need not be remembered here.
     always_comb begin
         run_state_next = run_state;
-        cleared_next   = cleared;
         if (start) begin
             run_state_next = CLEARING;
-            cleared_next   = '0;
         end else if (stop) begin
             run_state_next = IDLE;
         end else begin
             case (run_state)
-                CLEARING: begin
-                    cleared_next = cleared | clear_done;
-                    if ((cleared | clear_done) == '1) run_state_next = SYNCING;
-                end
+                CLEARING: if (clear_done == '1) run_state_next = SYNCING;
                 SYNCING: if (time_zero) run_state_next = RUNNING;
                 default: ;
             endcase
@@ -390,8 +414,7 @@ module engine_control
     assign host_expired = host_timer == 6'd63;
 
     tmr_reg #(.WIDTH(6)) host_timer_reg (
-        .clk, .reset, .enable(1'b1),
-        .d(request_state == REQUEST_HOST ? host_timer + 6'd1 : 6'd0), .q(host_timer)
+        .clk, .reset(reset || request_state != REQUEST_HOST), .enable(1'b1), .d(host_timer + 6'd1), .q(host_timer)
     );
 
     // Request sequencer
@@ -415,30 +438,31 @@ module engine_control
 
     assign request_state = request_state_t'(request_state_bits);
 
-    // Correction table access
+    // Correction table access. The request and the address stay put until
+    // the store answers, so they go to the stores without another register.
+    logic host_go;
+
+    assign host_write   = request_write;
+    assign host_crystal = correction_address[8:0];
+    assign host_wdata   = request_wdata[28:0];
+    assign host_valid   = host_go ? 16'(1) << correction_address[12:9] : 16'd0;
+
     always_ff @(posedge clk) begin
-        host_write   <= request_write;
-        host_crystal <= correction_address[8:0];
-        host_wdata   <= request_wdata[28:0];
         bank_request <= !reset && to_bank;
     end
 
-    tmr_reg #(.WIDTH(16)) host_reg (
-        .clk, .reset, .enable(1'b1),
-        .d(to_host ? 16'(1) << correction_address[12:9] : 16'd0), .q(host_valid)
+    tmr_reg #(.WIDTH(1)) host_reg (
+        .clk, .reset, .enable(1'b1), .d(to_host), .q(host_go)
     );
 
-    // Pick the answer of the addressed store. An AND-OR over the stores that
-    // answer is cheaper than a 16-way multiplexer, and only the addressed
-    // store can pass the select.
-    logic [15:0] host_select;
+    // Pick the answer of the store that answers. Only the addressed store was
+    // asked, so an AND-OR over the done flags replaces a 16-way multiplexer.
     logic [28:0] host_answer;
 
     always_comb begin
         host_answer = '0;
         for (int i = 0; i < 16; i++) begin
-            host_select[i] = host_done[i] && correction_address[12:9] == 4'(i);
-            if (host_select[i]) host_answer |= host_rdata[i];
+            if (host_done[i]) host_answer |= host_rdata[i];
         end
     end
 
