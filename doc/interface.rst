@@ -468,7 +468,9 @@ domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
        clear, a lane that has not calibrated since the last global sync
        calibrates on its next mark (``mark_check``). Any other lane fails
        its marks, which masks its sector until a global sync or a write
-       with bit 31 set.
+       with bit 31 set. An access waits for its lane's turn in the mark
+       check, which comes every 8 word cycles and is passed over when a
+       calibration writes in that cycle.
    * - ``SINGLES_ACCEPTED`` to ``ENERGY_REJECTS``
      - R
      - 0 (engine)
@@ -486,7 +488,10 @@ domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
      - R
      - 0 (side)
      - 16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
-       (``lane_receiver``).
+       (``error_counts``). A read waits for the visit of its lane's
+       counter, which comes every 16 word cycles. A side answers every
+       access within 18 word cycles, or 26 when a calibration takes the
+       latency write port (``link_side``).
    * - ``LOCAL_MAC_HIGH`` to ``LIST_ENABLE``
      - RW
      - defaults (sys)
@@ -553,7 +558,7 @@ store 0 to 7 has one search lane, which may read in any cycle.
        second read sees the first write. The bin holds the two smallest
        keys of its live slots and both singles, whatever their order.
    * - Booking write and a sweep write-back of the same address and side
-     - The sweep write-back of that side (even or odd EBRs) is cancelled,
+     - The sweep write-back of that side (even or odd memories) is cancelled,
        and the booking content stays. The other side is written back as
        usual.
    * - Sweep write and a later booking read
@@ -585,10 +590,14 @@ the store (specification, Sizes and margins).
 Correction tables
 ~~~~~~~~~~~~~~~~~
 
-``store_table`` scrubs one word every 16 engine cycles. It reads the word in
-phase 0 and writes back the corrected word in phase 3, only when it found a
-single-bit error. A host access is not made in phases 0 and 3, so it waits at
-most one cycle for its turn.
+The table scrub, stepped by ``store_common`` for all sixteen tables, takes one
+word every 16 engine cycles. It reads the word in phase 0 and writes back the
+corrected word in phase 3, only when it found a single-bit error. A host
+access is not made in phases 0 and 3, so it waits at most one cycle for its
+turn. The engine holds ``host_write``, ``host_crystal`` and ``host_wdata`` from
+the cycle of ``host_valid`` until ``host_done``, because the tables read them
+without a copy of their own. The table write word is encoded once for all
+sixteen tables.
 
 .. list-table::
    :header-rows: 1
@@ -644,6 +653,9 @@ Register requests
        answer (``register_protocol``).
    * - Repeat of an older request
      - Executed again, because only the last answer is cached.
+   * - Repeat of the last cached request after an upset in the cache
+     - Executed again, because a cache that fails its parity check is
+       treated as empty (``register_protocol``).
    * - BUSY, STALE_BOOT and BAD_REQUEST answers
      - Not cached, so a retry is checked and executed afresh. OK,
        BAD_ADDRESS and BAD_VALUE answers are cached.
@@ -752,11 +764,20 @@ cycles, it answers BUSY. A timed-out crossing is put through its reset round,
 which discards a late answer, so no answer arrives after BUSY and the next
 request is not confused with the old one.
 
-A BUSY answer means that the request was not executed, or that it was executed
-just before its domain entered reset and the answer was lost. In the second
+A request or answer word that fails its parity check is also answered BUSY.
+The target checks the request word against the parity bit taken at the issue
+and takes no access whose word fails, so a failed request is never executed
+and ends at the timeout. A failed answer belongs to an executed access.
+
+A BUSY answer therefore means that the request was not executed, that it was
+executed just before its domain entered reset and the answer was lost, or that
+it was executed and its answer word was upset on the way back. In the second
 case the reset returns whatever the write changed to its reset value, except
-for a ``CORRECTION_DATA`` write, whose repetition is harmless. You can
-therefore retry any BUSY request, with the same or a new sequence number.
+for a ``CORRECTION_DATA`` write, whose repetition is harmless. In the third
+case the write stays in effect, so you must take a BUSY write as possibly
+done. Repeating a configuration write is harmless, but a repeated
+``RUN_CONTROL`` start restarts the run, a repeated ``SOFT_RESET`` resets its
+domains again and a repeated ``SECTOR_SYNC`` can send a second sync.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -781,25 +802,25 @@ Open points
 
 The RTL differs from the specification in these points.
 
-* The execution pulses of syncs are not yet wired from ``command_tx`` to the
-  link sides (``link_side`` input ``sync_executed`` is tied low and its
-  parameter ``SYNC_PULSES`` is 0). Calibration is therefore enabled only at a
-  global sync, and a lane error while ``L`` is not valid does not disable it,
-  so the case found by the link model (a front end that restarts with the
-  wrong time before the first mark after a global sync) is not guarded.
+* A write whose answer word fails its parity check was executed but is
+  answered BUSY and not cached, so a retry executes it a second time. The
+  specification's replay rule (Register protocol) keeps a retried write from
+  running twice only when its first answer arrived.
 * A mark that fails only because it arrived inside the 2 us guard, and a
   frame or mark error inside the guard, neither disable calibration nor
   request a sync (``mark_check``). Without this, a global sync in mid-traffic
   requested addressed syncs to most sectors.
 * ``LANE_ERRORS`` are not cleared at run start, although the specification
-  clears all counters then. A ``LANE_LATENCY`` or ``LANE_ERRORS`` access waits
-  for its lane's turn in the shared mark check, up to 18 word-clock cycles.
+  clears all counters then.
 * On a ``sys`` reset the words lost from the pair FIFO and from the list-mode
   buffers are not counted in ``PAIR_FIFO_DROPS``.
 * The SDRAM burst buffer is not built. Bursts above the Ethernet rate are
   dropped at the pair FIFO and counted, instead of being parked.
 * ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` leave out the sector crossing
-  FIFOs and the list-mode buffer.
+  FIFOs and the list-mode buffer. The corrector of a sector FIFO
+  (``single_corrector`` in ``sector_join``) flips a data bit only for a
+  single-bit syndrome and raises no flag, so a word with two upsets leaves
+  the FIFO uncorrected and unnoticed.
 * The list-mode buffer corrects every word as it is sent, but its corrections
   are not counted. ``ECC_CORRECTED`` belongs to the engine and counts in
   ``engine_clk``, while the buffer sits in ``net_top`` on ``sys_clk``, so the

@@ -171,7 +171,8 @@ Clock crossings
 ---------------
 
 Every signal that changes clock domain goes through one of the library's crossing cells
-(``rtl/lib``), each with the reset handshake of its two sides. No path between two domains is
+(``rtl/lib``) or through ``register_bridge`` (``rtl/net``), which is built from them, and each
+crossing has the reset handshake of its two sides. No path between two domains is
 timed by nextpnr, so the routed delay of each crossing must be read from the report of a placed
 image and bounded there. That has not been done yet, because the image does not fit the device.
 
@@ -186,6 +187,10 @@ image and bounded there. That has not been done yet, because the image does not 
      - word clocks to engine
      - ``cdc_fifo``
      - 16
+   * - Sector FIFO reset handshake
+     - word clocks and engine, both ways
+     - ``cdc_reset_bridge`` (``link_side.fifo_bridge``)
+     - 2
    * - Pair FIFO
      - engine to sys_clk
      - ``cdc_fifo``
@@ -194,9 +199,9 @@ image and bounded there. That has not been done yet, because the image does not 
      - rx_clk to sys_clk
      - ``cdc_fifo``
      - 1
-   * - Register bridges
+   * - Register crossings
      - sys_clk to engine, word clocks and out_clk, and back
-     - ``register_bridge``
+     - one ``register_bridge``, one crossing per domain
      - 4
    * - Time-zero pulse
      - out_clk to word clocks and engine
@@ -204,12 +209,12 @@ image and bounded there. That has not been done yet, because the image does not 
      - 3
    * - Addressed sync requests
      - word clocks to out_clk
-     - ``cdc_pulse``
-     - 16
+     - ``cdc_pulse``, 8 channels (``core.left_request``, ``core.right_request``)
+     - 2
    * - Sync executions
      - out_clk to word clocks
-     - ``cdc_pulse``
-     - 16
+     - ``cdc_pulse``, 8 channels (``core.left_executed``, ``core.right_executed``)
+     - 2
    * - Time beacon
      - out_clk to word clocks
      - ``cdc_pulse``
@@ -229,11 +234,36 @@ image and bounded there. That has not been done yet, because the image does not 
    * - Lock and run status
      - several domains to sys_clk
      - ``cdc_sync_bits``
-     - 1
+     - 2
    * - Domain resets
-     - board pin, locks and soft resets to each domain
+     - board pin, locks and soft resets to each domain, and the beacon counter's reset
      - ``tmr_reset_sync``
-     - 7
+     - 8
+
+The eight sector FIFOs of a side share one reset handshake (``link_side.fifo_bridge``), because
+they have the same two resets. Each of its outputs drives all eight FIFOs of the side. The eight
+channels of a ``cdc_pulse`` share its reset handshake, and each channel keeps its own toggle,
+synchronizers and count of waiting pulses.
+
+The register words are not synchronized. They are held steady while a toggle crosses, and each
+path below must be bounded in the routed delays like the synchronized ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From
+     - To
+   * - Request word
+     - ``network.parser.header``, held until the answer is sent
+     - target logic at ``target_valid``, and through a 50-input parity tree into
+       ``network.bridge.g_domain[n].request_intact``
+   * - Request parity
+     - ``network.bridge.request_parity`` (sys_clk)
+     - ``network.bridge.g_domain[n].request_intact``
+   * - Answer word
+     - ``network.bridge.g_domain[n].held_answer`` (target clock)
+     - ``network.bridge.response_word``, then a parity check into ``resp_busy``
 
 The beacon number (19 bits) is not synchronized. It is held for 1,024 ``out_clk`` cycles around
 each beacon pulse and sampled only after the pulse has crossed, so its bound is that the routed

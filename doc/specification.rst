@@ -179,8 +179,11 @@ cycles, so a scan takes 10,240 word cycles (102.4 us). The tap chosen is the
 middle of the longest run of settings that saw at least one comma and no error.
 If no setting passes, the scan repeats. The lanes of one side scan together on
 one shared setting counter, so a lane that enters TRAIN waits for the next scan
-to start, at most 102.4 us. ALIGN requires four commas (K28.5 or
-K28.1) at the same bit position, then the lane enters WAIT_MARK.
+to start, at most 102.4 us. The lanes of a side are scored in turn in the
+first 16 cycles of each setting. After the last setting a lane steps from tap
+0 to the chosen tap by one setting every 16 word cycles, which takes at most
+5.12 us. ALIGN requires four commas (K28.5 or K28.1) at the same bit position,
+then the lane enters WAIT_MARK.
 
 A lane leaves READY or WAIT_MARK for TRAIN on a code error, a disparity error
 or a comma at a new bit position. It leaves READY for WAIT_MARK on a CRC error,
@@ -201,7 +204,10 @@ by the host stay valid. The beacon counter runs through ``out`` resets but is
 lost with the system PLL or the board reset, and a side reset after that
 cannot restore ``A`` before the next global sync. The arrival bit of a
 mark is the value of ``A`` for the first bit of its K28.1 symbol. Each lane
-has a latency ``L`` in bits and a valid flag.
+has a latency ``L`` in bits and a valid flag. Each side has two checks, each
+serving the eight lanes of four sectors in turn, one lane a word cycle. A mark
+that completes before the check has answered the previous mark of its lane
+fails.
 
 * A mark whose CRC-8 fails, or whose ``D`` is above 9, fails.
 * If ``L`` is not valid, a well-formed mark sets ``L = arrival - D - 2 * M *
@@ -239,12 +245,12 @@ Sector join and masking
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A sector is joined after both lanes have passed the same mark number ``M``
-with no error on either lane since then. At the time-zero pulse of a global
-sync every sector leaves the joined state and every lane in READY returns to
-WAIT_MARK, so no frame sent before the sync is forwarded. Frames that start after mark ``M`` on
-their lane are forwarded from then on. The two lanes of one sector must arrive
-within 100 ns of each other, which is far less than the 375 ns between a
-mark's first symbol and the end of the shortest frame after it.
+with no error on either lane since then. Only the number of the latest pass is
+kept, so a pass with another number starts the pair again. At the time-zero
+pulse of a global sync every sector leaves the joined state and every lane in
+READY returns to WAIT_MARK, so no frame sent before the sync is forwarded.
+Frames that start after mark ``M`` on their lane are forwarded from then on. The two lanes of one sector must arrive
+within 100 ns of each other (see `Sizes and margins`_).
 
 The sector is masked as soon as either lane shows any error listed above. A
 frame whose CRC check completed before the error was already forwarded and is
@@ -261,8 +267,10 @@ Singles of a joined sector enter the sector's crossing FIFO in the order in
 which their frames complete, and within a frame in frame order. The receiver
 replaces the spare bit 0 of each single with the number of its lane (0 or
 1), so that the engine can keep the singles of each lane in their own time
-order. The FIFO holds
-512 singles in two EBRs, each word protected by a (56, 48) SECDED code.
+order. The FIFO holds 514 singles, 512 in two PDPW16KD blocks and two in the
+block output registers, each word protected by a (56, 48) SECDED code. The
+eight sector FIFOs of a side enter and leave reset together through one shared
+reset handshake.
 
 Engine time base
 ----------------
@@ -313,10 +321,11 @@ Bin store
 
 Each sector has a bin store of 1,024 bins of two slots. A bin belongs to the
 absolute bin ``T`` that was last booked into it. Its index is ``x = T mod
-1024`` and its epoch is ``(T >> 10) mod 8``. Even bins live in EBR 0 (slot 0)
-and EBR 1 (slot 1), odd bins in EBR 2 (slot 0) and EBR 3 (slot 1), at
-address ``x >> 1``, so one read of each EBR returns two neighbouring bins with
-both slots.
+1024`` and its epoch is ``(T >> 10) mod 8``. Even bins live in memory 0 (slot
+0) and memory 1 (slot 1), odd bins in memory 2 (slot 0) and memory 3 (slot 1),
+at address ``x >> 1``, so one read of each memory returns two neighbouring bins
+with both slots. Each memory is a true dual-port 512x36 RAM of two DP16KD
+blocks, because a DP16KD port is at most 18 bits wide in that mode.
 
 A slot is a (36, 29) SECDED codeword with these data bits.
 
@@ -351,7 +360,7 @@ on the set of singles booked into it, never on their order.
 Port schedule
 ~~~~~~~~~~~~~
 
-Port A of the four EBRs of a store serves booking and the sweep on a fixed
+Port A of the four memories of a store serves booking and the sweep on a fixed
 pattern of the 9 cycles of every slice.
 
 =====  ===================  =====  ===================
@@ -368,7 +377,7 @@ A store can book two singles in every slice, which is more than the 1.14 a
 slice that a sector's two lanes can carry. Read data is available in the
 cycle after the read. A booking read and its write never overlap another
 booking, so bookings need no forwarding. A sweep write-back is cancelled for a
-side (even or odd EBRs) when the booking write between its read and its write
+side (even or odd memories) when the booking write between its read and its write
 went to the same side and address, because that write already holds the newer
 content. A booking read always sees the previous sweep write.
 
@@ -425,6 +434,14 @@ differ from the corrected order by one slice, which the margin in
 head of its lane after ``R > n + 2 + C + W_MAX`` is dropped and counted in
 ``SEED_DROPS``. With the front-end rules this cannot happen (see `Sizes and
 margins`_), so the pairs never depend on arrival order or cycle timing.
+
+Matcher ``m`` keeps the seeds of sectors ``m`` and ``m + 8`` in one memory of
+two EBRs, with one queue of 62 seeds per sector and link lane and one front
+register per queue. Each seed is a (64, 56) codeword with its slice kept
+modulo 8,192. The two search lanes of a sector 0 to 7 take its seeds from one
+shared head, which passes to the next seed once both lanes have searched or
+dropped it. A seed that finds its queue full is dropped and counted in
+``SEED_DROPS`` once for each lane of its sector.
 
 Windows
 ~~~~~~~
@@ -574,7 +591,9 @@ Bytes    Field      Meaning
 Status    Name            Meaning
 ========  ==============  ===============================================
 0         OK              executed
-1         BUSY            the target domain is in reset or has no clock
+1         BUSY            the target domain is in reset or has no clock,
+                          or the request or its answer failed its parity
+                          check
 2         STALE_BOOT      boot number differs, not executed
 3         BAD_ADDRESS     no such register
 4         BAD_VALUE       value out of range or write while running
@@ -588,8 +607,9 @@ because a request retried across a reset with the old number would then be
 executed twice. The
 board keeps the sequence number and answer of the last executed request. A
 request with that sequence number and the same content is answered from this
-cache and not executed again. BUSY and STALE_BOOT answers are not cached, so a
-retry executes.
+cache and not executed again. The cached request and answer carry a parity
+bit. A cache that fails its parity is treated as empty, so the request is
+executed. BUSY and STALE_BOOT answers are not cached, so a retry executes.
 
 Register map
 ~~~~~~~~~~~~
@@ -659,18 +679,42 @@ Control state and upsets
 
 Control state is every register whose upset can change more than one data
 word: state machines, counters, pointers, the time bases (``R``, ``T_out``, the
-side bit counters), configuration registers, lane latencies and taps, and reset
-synchronizers. Every such register is a ``tmr_reg`` cell, three copies with one
-voter each, every copy reloading its own voter's output, so a single upset is
-corrected on the next clock. The central control keeps its copies in three
-separate regions of the die at least two tiles apart.
+side bit counters), configuration registers and reset synchronizers. Every
+such register is a ``tmr_reg`` cell, three copies with one voter each, every
+copy reloading its own voter's output, so a single upset is corrected on the
+next clock. The central control keeps its copies in three separate regions of
+the die at least two tiles apart.
+
+Lane latencies, the training scan record of each lane, the parser state of
+each lane and the ``LANE_ERRORS`` counts are kept in LUT RAM words that hold
+three copies of the value. Every read votes the copies, and every word is
+written back voted at least every 16 word cycles, so a single upset is
+outvoted on every read and repaired within 16 word cycles. Errors gathered for a lane
+between two visits of its counter are held in plain registers for at most 16
+cycles, because an upset there changes one count. The LED counters steer no
+data and are plain registers.
+
+A register access is a data word in flight. The target domain reads the
+request word from the request held for the answer and checks it against a
+parity bit taken when the access was issued. The answer word is held in the
+target domain with its own parity bit and checked in the ``sys_clk`` domain. A
+word that fails its check is not used, and the access is answered BUSY. The
+cached request and answer of the register protocol carry a parity bit of
+their own.
 
 Data state is protected by SECDED: bin-store slots, correction words, crossing
-FIFO words and pair words. The correction tables are scrubbed by one read per
-16 engine cycles, so every word is checked every 8,192 cycles (91 us), far
-inside the 10 ms bound. A scrub write-back is cancelled when a host write
+FIFO words, seed words and pair words. The correction tables are scrubbed by
+one read per 16 engine cycles, so every word is checked every 8,192 cycles
+(91 us), far inside the 10 ms bound. A scrub write-back is cancelled when a host write
 reached the same word between the scrub's read and its write. Bin stores are
-scrubbed by the sweep every 25.6 us. FIFO words are corrected on every read.
+scrubbed by the sweep every 25.6 us. FIFO and seed words are corrected on
+every read.
+
+Some data is held without a code for a few cycles between two protected
+stores: the frame bytes of each lane (LUT RAM), the fields that pass through
+the correction pipeline of a store (LUT RAM), the booking queue entries, and
+the seed fronts and heads, which hold a seed until it is searched. An upset
+there changes one single or the pairs of one seed.
 
 Resets
 ------
@@ -734,14 +778,25 @@ singles that complete together on both lanes waits up to four slices (400 ns)
 for booking. The engine lags the front ends by at most one slice. This is 2.8
 us, so ``C = 28`` slices.
 
-Seed wait. A seed lane gets at least 4.5 reads a slice and needs one or two
-reads a seed. The singles of one sector whose time stamps fall in ``j``
-consecutive slices must all be sent within ``j + 14`` slices, which bounds them
-to ``1.14 (j + 14)``. They need at most ``2.28 (j + 14)`` reads, which a lane
-delivers within ``j + W`` slices when ``4.5 (j + W) >= 2.28 (j + 14)``, that is
-for every ``j >= 1`` when ``W >= 6.6``. ``W_MAX = 10`` leaves margin for the
-read pipeline, so a seed can never be dropped while the front ends follow
-their rules.
+Seed wait. The seed buffer hands each search lane a new seed at most every
+four engine cycles while seeds wait, which is 2.25 seeds a slice. A seed needs
+one or two reads, and a lane gets at least 4.5 reads a slice, so the reads
+keep up with the hand-out. The singles of one sector whose time stamps fall in
+``j`` consecutive slices must all be sent within ``j + 14`` slices, which
+bounds them to ``1.14 (j + 14)``. A lane takes them within ``j + W`` slices
+when ``2.25 (j + W) >= 1.14 (j + 14)``, that is for every ``j >= 1`` when
+``W >= 6.6``. ``W_MAX = 10`` leaves margin for the read pipeline, so a seed can
+never be dropped while the front ends follow their rules.
+
+Seed queues. A link lane carries at most 0.57 singles a slice. A seed of slice
+``n`` is queued no earlier than slice ``n`` and leaves by slice ``n + 2 + C +
+W_MAX = n + 40``, so a queue holds seeds of at most 40 consecutive slices.
+Their singles are sent within ``40 + 14 = 54`` slices, so a queue holds at most
+``0.57 * 54``, about 31 seeds, against its 62. The coarse time is extended to
+within 32,768 bins of ``20 R`` and the offset moves a single by at most two
+bins, so a seed lies at most 1,639 slices ahead of ``R``. The age of a queued
+seed against the searchable slice therefore stays inside -2,048 to 2,047, and
+its slice is kept modulo 8,192.
 
 Delayed offset. A seed of slice ``n`` is read at the latest at slice ``R = n + 2
 + C + W_MAX``. The booking front is then at most bin ``20 (R + 2) + 2``. The
@@ -756,8 +811,12 @@ wrap old, so no slot lives to see its epoch again.
 Store load. Port A uses 8 of 9 cycles. On port B the busiest stores (8 to 15)
 see 3.2 reads a slice at 8 million singles a second per sector out of 9.
 
-EBR count. Crossing FIFOs 32, correction tables 16, bin stores 64, pair FIFO 2,
-resolver buffers and Ethernet buffers up to 12. This is about 126 of 208.
+EBR count. The sector FIFOs take 16 x 2 = 32 PDPW16KD, because a 56-bit word
+needs two 36-bit blocks. The bin stores take 16 x 8 = 128 DP16KD (see `Bin
+store`_). The correction tables
+take 16, the seed memories 8 x 2 = 16, the per-sector counters 2, the pair
+FIFO 2, the receive FIFO 1 and the list-mode buffer 2. This is 32 + 128 + 16 +
+16 + 2 + 2 + 1 + 2 = 199 of 208 blocks, of which 32 are PDPW16KD.
 
 Ethernet. 12 million pairs a second fill 65,934 datagrams of 182 words. With
 74 bytes of preamble, headers, FCS and gap per datagram, the line carries
@@ -768,11 +827,20 @@ SDRAM. Writing 20 million and reading 12 million pairs a second is 32 million
 64 MB holds 8.4 million pairs, one second of the 8 million a second excess.
 
 Rejoin. After a link returns, the lane waits at most 102.4 us for the next
-shared scan, training takes 102.4 us and alignment a few microseconds. The
-lane then waits at most one mark period (81.92 us) for a mark, so a returning
-link joins again within about 290 us. A front end that lost its time fails
-its first mark, gets an addressed sync and passes the next mark, within about
-370 us. Both are far inside 1 ms.
+shared scan, training takes 102.4 us, stepping to the chosen tap at most
+5.12 us and alignment a few microseconds. The lane then waits at most one mark
+period (81.92 us) for a mark, so a returning link joins again within
+102.4 + 102.4 + 5.12 + 81.92 = 291.84 us plus the alignment, about 295 us. A
+front end that lost its time fails its first mark, gets an addressed sync and
+passes the next mark, one mark period later, within about 375 us. Both are far
+inside 1 ms.
+
+Lane skew. A lane's pass reaches its sector at most 14 word cycles after the
+last byte of its mark, and the shortest frame after a mark ends 25 cycles (10
+symbols) after that byte. A second lane that arrives 100 ns (10 cycles) later
+passes at most 24 cycles after the first lane's mark, and the sector joins
+with about one cycle to spare before that frame completes, so 100 ns of skew
+is the limit.
 
 Protocol models
 ---------------

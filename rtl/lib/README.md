@@ -8,11 +8,11 @@ This library holds the cells that every unit of the coincidence processor builds
 | `tmr_vote` | `WIDTH` | Kept majority voter for consumers that vote locally |
 | `tmr_reset_sync` | | Reset synchronizer, asserted at power-up and asynchronously, released after 3 clocks |
 | `cdc_sync_bits` | `WIDTH` | Triplicated two-flop synchronizer for slow levels and Gray codes, cleared by a synchronous `reset` |
-| `cdc_fifo` | `WIDTH`, `ADDR_BITS` | Asynchronous first-word-fall-through FIFO |
-| `cdc_handshake` | `WIDTH`, `ANSWER_WIDTH` | One request word across, one answer word back |
-| `cdc_pulse` | | Single pulse across, with a ready flag |
-| `reg_bridge` | `ADDR_BITS`, `TIMEOUT` | Register access from sys_clk into another domain |
-| `cdc_reset_bridge` | | Reset handshake used inside every crossing |
+| `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE` | Asynchronous first-word-fall-through FIFO |
+| `cdc_handshake` | `WIDTH`, `ANSWER_WIDTH` | One request word across, one answer word back (not used by the image) |
+| `cdc_pulse` | `WIDTH` | `WIDTH` pulse channels across on one reset handshake, each with a ready flag |
+| `reg_bridge` | `ADDR_BITS`, `TIMEOUT` | Register access from sys_clk into another domain (not used by the image) |
+| `cdc_reset_bridge` | | Reset handshake used inside every crossing, or shared by FIFOs on the same two resets |
 | `sdp_ram` | `WIDTH`, `ADDR_BITS` | One write port, one registered read port, two clocks |
 | `tdp_ram` | `WIDTH`, `ADDR_BITS` | Two read-first read/write ports on one clock |
 | `secded_encode`, `secded_decode` | `K`, `R` | Hsiao SECDED for (36, 29), (56, 48) and (64, 56) |
@@ -51,7 +51,7 @@ A bit with a load enable costs 6 LUT4 and 3 flip-flops (see `runs/unit-costs.md`
 
 ## Clock crossings
 
-Every crossing (`cdc_fifo`, `cdc_handshake`, `cdc_pulse` and so `reg_bridge`) contains a `cdc_reset_bridge`. A reset of either side alone takes both sides through one reset round, in which each side clears its pointers or toggles only while the other side is held. Each side shows the other a step count (mod 4, Gray coded) that only moves forward, so a delayed view of the far side can never be mistaken for an earlier round. Each side becomes active only after it has seen the other side leave the round, so both sides restart from the same empty state, and no word or request is replayed or duplicated. Words held in the FIFO at the reset are discarded.
+Every crossing (`cdc_fifo`, `cdc_handshake`, `cdc_pulse` and so `reg_bridge`) contains a `cdc_reset_bridge`. A FIFO built with `SHARED_BRIDGE` takes this handshake from a bridge outside it, as the eight sector FIFOs of a link side do. A reset of either side alone takes both sides through one reset round, in which each side clears its pointers or toggles only while the other side is held. Each side shows the other a step count (mod 4, Gray coded) that only moves forward, so a delayed view of the far side can never be mistaken for an earlier round. Each side becomes active only after it has seen the other side leave the round, so both sides restart from the same empty state, and no word or request is replayed or duplicated. Words held in the FIFO at the reset are discarded.
 
 Each side follows these rules:
 
@@ -72,6 +72,14 @@ The following paths cross clock domains. They carry no timing constraint in next
 
 The request and answer words are held stable for at least two destination clocks before they are used.
 
+The image reaches its register targets through `register_bridge` in `rtl/net`, which keeps one access tracker for all four domains and one small crossing per domain, built from `cdc_reset_bridge` and `cdc_sync_bits`. It carries no copy of the request word. The request and answer words are checked by parity instead, and their paths also cross domains:
+
+| Path | From | To |
+|---|---|---|
+| Request word | `network.parser.header`, held until the answer is sent | target logic at `target_valid`, and `network.bridge.g_domain[<n>].request_intact` |
+| Request parity | `network.bridge.request_parity` | `network.bridge.g_domain[<n>].request_intact` |
+| Answer word | `network.bridge.g_domain[<n>].held_answer` | `network.bridge.response_word` |
+
 ### cdc_fifo
 
 | Port | Direction | Domain | Meaning |
@@ -80,10 +88,13 @@ The request and answer words are held stable for at least two destination clocks
 | `rd_valid`, `rd_ready`, `rd_data` | out, in, out | `rd_clk` | First word falls through, transfer when both are high |
 | `wr_reset`, `rd_reset` | in | own clock | Synchronous, active high |
 | `wr_active`, `rd_active` | out | own clock | Side is out of the reset handshake |
+| `shared_wr_active`, `shared_wr_clear`, `shared_rd_active`, `shared_rd_clear` | in | own clock | Handshake from an outside `cdc_reset_bridge`, used only with `SHARED_BRIDGE` |
 
-`ADDR_BITS` must be at least 2. The FIFO holds `2**ADDR_BITS` words in RAM plus one in the RAM output register. A 512-deep FIFO infers block RAM, and a FIFO with `ADDR_BITS` of 5 or less infers LUT RAM. A word wider than 36 bits needs two DP16KD, so a 56-bit or 64-bit FIFO uses two blocks at any depth.
+`ADDR_BITS` must be at least 2. Without `OUTPUT_REGISTER` the FIFO holds `2**ADDR_BITS` words in RAM plus one in the RAM output register. A 512-deep FIFO infers block RAM, and a FIFO with `ADDR_BITS` of 5 or less infers LUT RAM. A word wider than 36 bits needs two DP16KD, so a 56-bit or 64-bit FIFO uses two blocks at any depth.
 
-Each side keeps its pointer twice as `tmr_reg`, in binary for the RAM address and the increment, and in Gray code for the crossing. Decoding the Gray pointer in the increment path limited the FIFO to about 150 MHz. The RAM enables do not wait for the reset handshake, because the array is placed far from the pointer logic. The RAM is written whenever `wr_valid` is high and the FIFO is not full, which only ever overwrites the free slot that the next push writes again. The output register is reloaded whenever it holds no valid word or its word is taken. `rd_data` is therefore defined only while `rd_valid` is high.
+Every pointer is a `tmr_reg` that loads each cycle. With `BINARY_POINTER` set (the default) each side also keeps a binary copy for the RAM address and the increment, which keeps the Gray decode out of the increment path above about 125 MHz. Without it, the binary address is decoded from the Gray pointer. With `OUTPUT_REGISTER` the FIFO instantiates PDPW16KD blocks with `REGMODE` "OUTREG", so it holds `2**ADDR_BITS` words plus two in the block, and `ADDR_BITS` must be at most 9. The simulation model has the same two output stages. With `SHARED_BRIDGE` the FIFO takes its handshake from the `shared_*` ports, driven by one `cdc_reset_bridge` for FIFOs on the same two resets.
+
+The RAM enables do not wait for the reset handshake, because the array is placed far from the pointer logic. The RAM is written whenever `wr_valid` is high and the FIFO is not full, which only ever overwrites the free slot that the next push writes again. The output register is reloaded whenever it holds no valid word or its word is taken, and with `OUTPUT_REGISTER` the array output stage moves on into it under the same rule. `rd_data` is therefore defined only while `rd_valid` is high.
 
 ### cdc_handshake and cdc_pulse
 
@@ -91,9 +102,11 @@ Each side keeps its pointer twice as `tmr_reg`, in binary for the RAM address an
 
 `dst_data` is held from `dst_valid` until the answer has returned to the source, so the destination can still read it in the cycle of `dst_answer_valid`. While no request is outstanding, the request word follows `src_data` and `dst_data` changes with it. Its load enable is a register (`src_idle`), one copy for every group of about 16 bits, so the accept decode never drives the wide word. `src_answer` is held until the next answer is taken at the destination.
 
-`cdc_pulse` passes one pulse per round trip (about three clocks of each side). Pulses that arrive while one is in flight are counted, up to three, and sent in turn. `src_ready` is high while the crossing is active and fewer than three pulses wait. A `src_pulse` while `src_ready` is low is dropped, which only happens in reset or when pulses keep coming faster than one per round trip. Pulses still waiting when a reset round starts are discarded with the rest of the crossing state.
+`cdc_pulse` has `WIDTH` channels (one by default) that share one reset handshake, and each channel keeps its own toggle, synchronizers, waiting count and done flag. A channel passes one pulse per round trip (about three clocks of each side). Pulses that arrive while one is in flight are counted, up to three, and sent in turn. `src_ready[i]` is high while the crossing is active and fewer than three pulses wait on channel `i`. A `src_pulse[i]` while `src_ready[i]` is low is dropped, which only happens in reset or when pulses keep coming faster than one per round trip. Pulses still waiting when a reset round starts are discarded with the rest of the crossing state.
 
 ### reg_bridge
+
+The image does not use `reg_bridge` or `cdc_handshake`. They stay in the library with their testbenches.
 
 | Port | Direction | Domain | Meaning |
 |---|---|---|---|
@@ -127,7 +140,7 @@ The decoder recomputes the check bits and XORs them with the stored ones. A zero
 |---|---|---|---|
 | 36 bits | 29 | 7 | Bin-store slots, correction words |
 | 56 bits | 48 | 8 | Singles in the sector FIFOs |
-| 64 bits | 56 | 8 | Pair words |
+| 64 bits | 56 | 8 | Pair words, seeds in the seed buffers |
 
 `secded_pkg` is generated. It contains, for each size `K`, the functions `secdedK_encode`, `secdedK_check`, `secdedK_syndrome` and `secdedK_flips`. `secded_encode` and `secded_decode` are combinational, so you can place pipeline registers around them where timing needs them. To change the package, edit `scripts/gen_secded.py` and run it.
 
