@@ -78,13 +78,14 @@ def synthesize(build, files):
     return netlist
 
 
-def start_seed(build, netlist, seed, placer):
+def start_seed(build, netlist, seed, placer, router, threads):
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
     command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(LPF), "--json", str(netlist),
                "--write", str(folder / "routed.json"), "--textcfg", str(folder / "coinc_top.config"),
                "--report", str(folder / "report.json"), "--seed", str(seed),
-               "--placer", placer, "--pre-place", str(ROOT / "flow" / "regions.py"),
+               "--placer", placer, "--router", router, "--threads", str(threads),
+               "--pre-place", str(ROOT / "flow" / "regions.py"),
                "--log", str(folder / "nextpnr.log")]
     log(f"seed {seed}: starting nextpnr")
     stdout = open(folder / "nextpnr.out", "w")
@@ -125,6 +126,8 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
     parser.add_argument("--build", default=str(ROOT / "build" / "pnr"))
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--router", default="router2")
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--netlist", help="use this synthesized netlist")
     arguments = parser.parse_args()
 
@@ -137,7 +140,8 @@ def main():
 
     # Run every seed side by side, since nextpnr uses one core
     started = time.time()
-    runs = {seed: start_seed(build, netlist, seed, arguments.placer) for seed in arguments.seeds}
+    runs = {seed: start_seed(build, netlist, seed, arguments.placer, arguments.router, arguments.threads)
+            for seed in arguments.seeds}
     results = {}
     for seed, process in runs.items():
         remaining = max(60, TIME_LIMIT - (time.time() - started))
