@@ -23,9 +23,10 @@ GROUPS = {
     "policies": ["policies_best", "policies_reject"],
     "r3": ["r3"],
     "r6": ["r6_registers", "r6_full_window"],
+    "skew": ["skew_smoke", "skew_join", "skew_rejoin", "skew_peak"],
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6"]
-LONG_SET = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin"]
+LONG_SET = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
@@ -84,6 +85,8 @@ def bench_flags(case, bench):
     flags += ["--seed", str(bench.get("lane_delay_seed", case.get("seed", 1)))]
     delay = bench.get("lane_delay_ps", "random")
     flags += ["--lane-delay", str(delay)]
+    for sector, skew in sorted(bench.get("lane_skew_ps", {}).items(), key=lambda entry: int(entry[0])):
+        flags += ["--lane-skew", str(sector), str(skew)]
     flags += ["--symbol-offset", str(bench.get("symbol_offset", "random"))]
     flags += ["--drift-ppm", str(bench.get("drift_ppm", 0))]
     flags += ["--rx-ppm", str(bench.get("rx_clk_ppm", 0))]
@@ -211,7 +214,7 @@ def expand(names):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run top-level testbench cases against the core")
-    parser.add_argument("tests", nargs="+", help="case names, groups (policies, r3, r6), ci or long")
+    parser.add_argument("tests", nargs="+", help="case names, groups (policies, r3, r6, skew), ci or long")
     parser.add_argument("--core", default="real", choices=("real", "stub"))
     parser.add_argument("--no-build", action="store_true", help="use the testbench binary as it is")
     parser.add_argument("--zero-init", action="store_true",

@@ -74,6 +74,16 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
     lane.drift_start = rng.uniform() * 4;
   }
 
+  // Skew the lanes of chosen sectors
+  // The later lane is set from the earlier one after every draw, so the rest of the bench matches the unskewed case.
+  for (const auto &[sector, skew] : settings.lane_skew_ps) {
+    Lane &first = lanes[2 * sector], &second = lanes[2 * sector + 1];
+    if (skew >= 0) second.return_delay = first.return_delay + skew;
+    else first.return_delay = second.return_delay - skew;
+    printf("sector %d: lane 0 returns after %.3f ns, lane 1 after %.3f ns\n", sector, first.return_delay / 1e3,
+           second.return_delay / 1e3);
+  }
+
   // Bench-only events
   for (const std::string &line : settings.bench_events) {
     std::istringstream fields(line);

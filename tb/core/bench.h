@@ -22,6 +22,7 @@ struct Settings {
   uint64_t seed = 1;
   int symbol_offset = -1;
   ps_t lane_delay_ps = -1;
+  std::map<int, ps_t> lane_skew_ps;
   double drift_ppm = 0;
   double drift_limit_ps = 300;
   double rx_ppm = 0;

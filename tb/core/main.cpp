@@ -16,6 +16,7 @@ void usage() {
       "  --seed N               bench random seed\n"
       "  --symbol-offset N      front-end symbol offset (even), random (one for all) or mixed\n"
       "  --lane-delay PS        cable delay, or random\n"
+      "  --lane-skew SECTOR PS  lane 1 of SECTOR returns PS after lane 0 (lane 0 later when negative)\n"
       "  --drift-ppm X          lane phase drift rate\n"
       "  --drift-limit-ps X     lane phase drift amplitude\n"
       "  --rx-ppm X             PHY oscillator offset\n"
@@ -57,6 +58,10 @@ int main(int argc, char **argv) {
       } else if (option == "--lane-delay") {
         std::string text = value();
         settings.lane_delay_ps = text == "random" ? -1 : std::stoll(text);
+      } else if (option == "--lane-skew") {
+        int sector = std::stoi(value());
+        if (sector < 0 || sector > 15) throw std::runtime_error("lane skew sector must be 0 to 15");
+        settings.lane_skew_ps[sector] = std::stoll(value());
       } else if (option == "--drift-ppm") settings.drift_ppm = std::stod(value());
       else if (option == "--drift-limit-ps") settings.drift_limit_ps = std::stod(value());
       else if (option == "--rx-ppm") settings.rx_ppm = std::stod(value());

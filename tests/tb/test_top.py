@@ -15,7 +15,8 @@ from coinc_model import code8b10b, crc, secded  # noqa: E402
 
 CI_TESTS = ["smoke", "peak_short", "policies_best", "policies_reject", "delayed", "r3", "r6_registers",
             "r6_full_window"]
-LONG_TESTS = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin"]
+LONG_TESTS = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew_smoke", "skew_join",
+              "skew_rejoin", "skew_peak"]
 
 
 @pytest.fixture(scope="session")
@@ -77,3 +78,21 @@ def test_ci(binary, name):
 @pytest.mark.parametrize("name", LONG_TESTS)
 def test_long(binary, name):
     run(binary, name)
+
+
+@pytest.mark.long
+def test_skew_beyond_limit_fails(binary):
+    # Run skew_rejoin with four times its skew, which must lose the frame that follows the rejoin mark
+    folder = run_case.build_case("skew_rejoin")
+    _, case = run_case.load_case("skew_rejoin")
+    bench = dict(case["bench"])
+    bench["lane_skew_ps"] = {sector: 4 * skew for sector, skew in bench["lane_skew_ps"].items()}
+    flags = ["--case", str(folder)] + run_case.bench_flags(case, bench)
+    print(f"running skew_rejoin with 400 ns of lane skew: {' '.join(flags)}", flush=True)
+    result = subprocess.run([str(binary)] + flags, capture_output=True, text=True, timeout=600)
+    print(result.stdout)
+    summary = [run_case.SUMMARY.match(line.strip()) for line in result.stdout.splitlines()]
+    summary = [match for match in summary if match]
+    assert summary, "no summary line"
+    assert result.returncode != 0 and int(summary[-1].group(2)) > 0
+    assert "SINGLES_ACCEPTED[11] is" in result.stdout, "the loss is not the one of sector 11"
