@@ -49,8 +49,13 @@ module comma_align (
   assign symbol_index  = 2'(4'd9 - fill);
 
   // Put the first bit received in code[9]
+  // A symbol is taken only with fill at 6 to 9, so bit 0 of fill picks the
+  // odd part of the start and bit 3 the even part
+  logic [11:0] half;
+
   always_comb begin
-    for (int m = 0; m < 10; m++) symbol[9-m] = window[32'(symbol_index) + m];
+    for (int i = 0; i < 12; i++) half[i] = fill[0] ? window[i] : window[i + 1];
+    for (int m = 0; m < 10; m++) symbol[9-m] = fill[3] ? half[m] : half[m + 2];
   end
 
   // Lock on the first comma, then count repeats at that position

@@ -30,10 +30,10 @@ module error_counts (
   );
 
   // Collect errors per lane between visits
-  // A lane shows at most one error a symbol and a few mark failures, so
-  // fewer than 15 arrive in the 16 cycles between visits. A pending count
-  // lives at most 16 cycles and an upset in it changes one count, so these
-  // registers are not triplicated.
+  // A lane shows at most one error a symbol and one mark failure, so at
+  // most nine arrive in the 16 cycles between visits and the count cannot
+  // wrap. A pending count lives at most 16 cycles and an upset in it changes
+  // one count, so these registers are not triplicated.
   for (genvar l = 0; l < 16; l++) begin : g_lane
     logic [3:0] kept;
 
@@ -41,7 +41,7 @@ module error_counts (
 
     always_ff @(posedge clk) begin
       if (reset) pending[l] <= '0;
-      else       pending[l] <= lane_error[l] && kept != 4'd15 ? kept + 4'd1 : kept;
+      else       pending[l] <= kept + 4'(lane_error[l]);
     end
   end
 

@@ -21,8 +21,9 @@ module frame_check (
   output logic [1:0][15:0] mark_number,
   output logic [1:0][3:0]  mark_delay,
   output logic [1:0][2:0]  mark_end,
-  input  logic [1:0][1:0]  read_index,
-  output logic [1:0][47:0] read_data
+  input  logic        read_lane,
+  input  logic [1:0]  read_index,
+  output logic [47:0] read_data
 );
 
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -84,18 +85,20 @@ module frame_check (
 
   // Parse one lane a cycle, the one that may have a symbol
   // The shared decoder gives the two lanes symbols in alternate cycles, so
-  // one parser serves both. The state of each lane is held three times in
-  // a word of LUT RAM, voted on the read and written back every second
-  // cycle, which scrubs it.
-  logic [3*FRAME_BITS-1:0] states [2];
-  logic [3*FRAME_BITS-1:0] stored;
+  // one parser serves both. The two lane states rotate through two
+  // triplicated registers, state for the lane served in this cycle and
+  // waiting for the other one. This holds only because both reset to the
+  // same value and turn toggles every cycle from reset.
+  frame_t waiting;
 
-  assign lane   = !turn;
-  assign stored = states[lane];
+  assign lane = !turn;
 
-  tmr_vote #(.WIDTH(FRAME_BITS)) state_voter (
-    .a(stored[FRAME_BITS-1:0]), .b(stored[2*FRAME_BITS-1:FRAME_BITS]), .c(stored[3*FRAME_BITS-1:2*FRAME_BITS]),
-    .voted(state)
+  tmr_reg #(.WIDTH(FRAME_BITS), .RESET_VALUE(FRAME_RESET)) state_reg (
+    .clk, .reset, .enable(1'b1), .d(waiting), .q(state)
+  );
+
+  tmr_reg #(.WIDTH(FRAME_BITS), .RESET_VALUE(FRAME_RESET)) waiting_reg (
+    .clk, .reset, .enable(1'b1), .d(written), .q(waiting)
   );
 
   assign crc      = state.crc;
@@ -225,12 +228,32 @@ module frame_check (
     next.crc = crc_start ? 16'hFFFF : crc_d;
   end
 
-  assign written = reset || !enable[lane] ? FRAME_RESET : next;
-
-  always_ff @(posedge clk) states[lane] <= {3{written}};
+  assign written = !enable[lane] ? FRAME_RESET : next;
 
   assign data_byte = !symbol_control && state.parse == FRAME;
   assign mark_byte = !symbol_control && state.parse == MARK && state.keep;
+
+  // Store singles, most significant byte first
+  // Each byte lane holds two frames of four singles for each lane, and the
+  // sector reads the frame that completed last on one lane while the next
+  // one is written. Only the served lane writes and only the draining lane
+  // is read, so the two lanes share one word of 16 per byte lane.
+  logic       read_slot;
+  logic [3:0] write_address, read_address;
+
+  assign read_slot     = !lane_slot[read_lane];
+  assign write_address = {lane, slot, write_index};
+  assign read_address  = {read_lane, read_slot, read_index};
+
+  for (genvar b = 0; b < 6; b++) begin : g_byte
+    logic [7:0] memory [16];
+
+    always_ff @(posedge clk) begin
+      if (symbol_valid[lane] && data_byte && byte_select[b]) memory[write_address] <= symbol_data;
+    end
+
+    assign read_data[47 - 8 * b -: 8] = memory[read_address];
+  end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic       mine;
@@ -243,19 +266,6 @@ module frame_check (
     tmr_reg #(.WIDTH(1)) slot_reg (
       .clk, .reset, .enable(1'b1), .d(mine ? slot_next : lane_slot[l]), .q(lane_slot[l])
     );
-
-    // Store singles, most significant byte first
-    // Each byte lane has two frames of four singles, and the sector reads
-    // the frame that completed last while the next one is written.
-    for (genvar b = 0; b < 6; b++) begin : g_byte
-      logic [7:0] memory [8];
-
-      always_ff @(posedge clk) begin
-        if (mine && data_byte && byte_select[b]) memory[{lane_slot[l], write_index}] <= symbol_data;
-      end
-
-      assign read_data[l][47 - 8 * b -: 8] = memory[{!lane_slot[l], read_index[l]}];
-    end
 
     // Hold the bytes of the last mark
     always_ff @(posedge clk) begin

@@ -51,9 +51,8 @@ module link_side #(
   logic [8:0]  window_cycle, window_cycle_next;
   logic [4:0]  window;
 
-  logic [1:0][15:0]  slot_latency;
-  logic [1:0]        slot_latency_valid;
-  logic [1:0]        host_turn;
+  logic [15:0]       slot_latency;
+  logic              slot_latency_valid;
   logic [15:0][15:0] mark_number;
   logic [15:0][3:0]  mark_delay;
   logic [15:0][2:0]  mark_end;
@@ -64,13 +63,14 @@ module link_side #(
   logic [7:0]        symbol_control, symbol_late;
   logic [7:0][7:0]   symbol_data;
   logic [7:0][1:0]   symbol_end;
-  logic [15:0][2:0]  mark_stamp;
+  logic [15:0][3:0]  mark_stamp;
   logic [15:0] error_count;
   logic        errors_done;
   logic [16:0] request_value;
   logic [15:0] lane_error, lane_fatal, mark_pass, frame_done;
   logic [7:0]  discard;
   logic [15:0] mark_pending, mark_guard, check_taken, check_pass, check_fail, sync_want;
+  logic [15:0] check_number, pass_number;
   logic [15:0] scanning, stepping, seen, bad, code_error;
   logic        scan_load, scan_step, scan_observe, scan_clear, scan_relock, scan_moved, decide, set_done;
   logic [7:0]  guard_open, guard_open_before;
@@ -81,8 +81,9 @@ module link_side #(
   logic [3:0]  request_lane;
   logic [14:0] unused_wdata;
   logic [1:0]  frame_last [16];
-  logic [1:0]  read_index [16];
-  logic [47:0] read_data [16];
+  logic [7:0]  read_lane;
+  logic [1:0]  read_index [8];
+  logic [47:0] read_data [8];
 
   // Side bit counter A
   // A side reset can stop the word clock, so A is taken from the next beacon
@@ -174,7 +175,7 @@ module link_side #(
       .code_error(code_error[l]), .decoding(decoding[l]), .mark_hold(mark_hold[l]),
       .frame_ok(frame_ok[l]), .crc_error(crc_error[l]), .malformed(malformed[l]),
       .mark_done(mark_done[l]), .mark_good(mark_good[l]),
-      .time_zero, .phase(bit_count[4:2]), .guard_open(guard_open[l / 2]),
+      .time_zero, .phase(bit_count[5:2]), .guard_open(guard_open[l / 2]),
       .guard_open_before(guard_open_before[l / 2]), .mark_late(mark_end[l][2]),
       .mark_pending(mark_pending[l]), .mark_stamp(mark_stamp[l]), .mark_guard(mark_guard[l]),
       .check_taken(check_taken[l]), .check_pass(check_pass[l]), .check_fail(check_fail[l]),
@@ -202,27 +203,25 @@ module link_side #(
       .crc_error(crc_error[2*s +: 2]), .malformed(malformed[2*s +: 2]),
       .mark_done(mark_done[2*s +: 2]), .mark_good(mark_good[2*s +: 2]),
       .mark_number(mark_number[2*s +: 2]), .mark_delay(mark_delay[2*s +: 2]), .mark_end(mark_end[2*s +: 2]),
-      .read_index({read_index[2*s+1], read_index[2*s]}), .read_data({read_data[2*s+1], read_data[2*s]})
+      .read_lane(read_lane[s]), .read_index(read_index[s]), .read_data(read_data[s])
     );
   end
 
-  // Mark checks, one per four sectors
-  for (genvar c = 0; c < 2; c++) begin : g_check
-    mark_check #(.LANES(8), .SYNC_PULSES(SYNC_PULSES)) check (
-      .clk(word_clk), .reset(word_reset), .time_zero,
-      .sync_executed(sync_executed[4*c +: 4]), .mark_base, .phase(bit_count[4:2]),
-      .pending(mark_pending[8*c +: 8]), .pending_number(mark_number[8*c +: 8]),
-      .pending_delay(mark_delay[8*c +: 8]), .pending_end(mark_end[8*c +: 8]),
-      .pending_stamp(mark_stamp[8*c +: 8]),
-      .pending_guard(mark_guard[8*c +: 8]), .guard_open(guard_open[4*c +: 4]),
-      .lane_error(lane_error[8*c +: 8]), .lane_fatal(lane_fatal[8*c +: 8]),
-      .host_waiting(latency_waiting && request_lane[3] == 1'(c)), .host_write(request_write),
-      .host_lane(request_lane[2:0]), .host_value(request_value), .host_turn(host_turn[c]),
-      .taken(check_taken[8*c +: 8]), .pass(check_pass[8*c +: 8]), .fail(check_fail[8*c +: 8]),
-      .sync_want(sync_want[8*c +: 8]),
-      .slot_latency(slot_latency[c]), .slot_latency_valid(slot_latency_valid[c])
-    );
-  end
+  // Mark check, shared by the lanes of the side
+  mark_check #(.LANES(16), .SYNC_PULSES(SYNC_PULSES)) check (
+    .clk(word_clk), .reset(word_reset), .time_zero,
+    .sync_executed, .mark_base, .phase(bit_count[5:2]),
+    .pending(mark_pending), .pending_number(mark_number), .pending_delay(mark_delay),
+    .pending_end(mark_end), .pending_stamp(mark_stamp), .pending_guard(mark_guard), .guard_open,
+    .lane_error, .lane_fatal,
+    .host_waiting(latency_waiting), .host_write(request_write), .host_lane(request_lane),
+    .host_value(request_value), .host_turn(latency_turn),
+    .taken(check_taken), .pass(check_pass), .fail(check_fail), .sync_want,
+    .pass_number(check_number), .slot_latency, .slot_latency_valid
+  );
+
+  // Delay the number of a passed mark like the lane's pass report
+  always_ff @(posedge word_clk) pass_number <= check_number;
 
   // Sector FIFO reset handshake
   // All eight sector FIFOs share word_reset and engine_reset, so one bridge
@@ -237,15 +236,14 @@ module link_side #(
   // Sectors
   for (genvar s = 0; s < 8; s++) begin : g_sector
     logic sector_discard;
-    logic [1:0] sector_index;
 
     sector_join sector (
       .word_clk, .word_reset,
       .lane_error(lane_error[2*s +: 2]), .mark_pass(mark_pass[2*s +: 2]),
-      .mark_number({mark_number[2*s+1], mark_number[2*s]}), .sync_want(sync_want[2*s +: 2]),
+      .pass_number, .sync_want(sync_want[2*s +: 2]),
       .time_zero,
       .frame_done(frame_done[2*s +: 2]), .frame_last({frame_last[2*s+1], frame_last[2*s]}),
-      .read_data({read_data[2*s+1], read_data[2*s]}), .read_index(sector_index), .discard(sector_discard),
+      .read_data(read_data[s]), .read_lane(read_lane[s]), .read_index(read_index[s]), .discard(sector_discard),
       .auto_sync_enable, .sync_request(sync_request[s]), .joined(sector_joined[s]),
       .engine_clk, .engine_reset, .flush,
       .word_active(fifo_word_active), .word_clear(fifo_word_clear),
@@ -253,9 +251,7 @@ module link_side #(
       .single_valid(single_valid[s]), .single_ready(single_ready[s]), .single_data(single_data[s])
     );
 
-    assign discard[s]          = sector_discard;
-    assign read_index[2*s]     = sector_index;
-    assign read_index[2*s + 1] = sector_index;
+    assign discard[s] = sector_discard;
   end
 
   // Registers
@@ -263,7 +259,7 @@ module link_side #(
   // reads L into a register that cycle. A write lands on the same edge, so
   // the answer carries the value held before it. An error count is answered
   // when the counter unit next visits the lane. Both answers come within
-  // 18 cycles, or 26 when a calibration takes the latency write port.
+  // 19 cycles, or 35 when a calibration takes the latency write port.
 
   assign unused_wdata = reg_wdata[30:16];
   assign latency_hit  = reg_address[15:4] == LATENCY_PAGE;
@@ -281,8 +277,6 @@ module link_side #(
   end
 
   // Wait for the lane's turn
-  assign latency_turn = |host_turn;
-
   always_ff @(posedge word_clk) begin
     if (word_reset) begin
       latency_waiting <= 1'b0;
@@ -311,7 +305,7 @@ module link_side #(
       reg_rdata  <= {16'd0, error_count};
       reg_status <= STATUS_OK;
     end else if (latency_answer) begin
-      reg_rdata  <= {slot_latency_valid[request_lane[3]], 15'd0, slot_latency[request_lane[3]]};
+      reg_rdata  <= {slot_latency_valid, 15'd0, slot_latency};
       reg_status <= STATUS_OK;
     end
   end

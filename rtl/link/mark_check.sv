@@ -1,7 +1,7 @@
 // Shared start mark check
 
 module mark_check #(
-  parameter int LANES       = 8,
+  parameter int LANES       = 16,
   parameter bit SYNC_PULSES = 1'b0
 ) (
   input  logic        clk,
@@ -28,6 +28,7 @@ module mark_check #(
   output logic [LANES-1:0] pass,
   output logic [LANES-1:0] fail,
   output logic [LANES-1:0] sync_want,
+  output logic [15:0] pass_number,
   output logic [15:0] slot_latency,
   output logic        slot_latency_valid
 );
@@ -42,8 +43,8 @@ module mark_check #(
   flags_t                flags [LANES];
   logic [SLOT_BITS-1:0]  slot, slot_1, slot_2, slot_3, result_slot, excused_slot;
   logic                  valid_1, valid_2, valid_3;
-  logic [15:0]           number_1;
-  logic [6:0]            adjust_1;
+  logic [15:0]           number_1, number_2, number_3;
+  logic [7:0]            adjust_1;
   logic [15:0]           latency_read, latency_2;
   logic                  latency_valid_2, latency_valid_3;
   logic                  enabled_2, enabled_3, open_1, open_2, open_3;
@@ -81,8 +82,8 @@ module mark_check #(
     valid_1  <= pending[slot] && !reset && !time_zero;
     slot_1   <= slot;
     number_1 <= pending_number[slot];
-    adjust_1 <= 7'(pending_end[slot][1:0]) - 7'({pending_end[slot][2], 2'b00}) - 7'(pending_delay[slot]) -
-                7'({age, 2'b00}) - 7'd8;
+    adjust_1 <= 8'(pending_end[slot][1:0]) - 8'({pending_end[slot][2], 2'b00}) - 8'(pending_delay[slot]) -
+                8'({age, 2'b00}) - 8'd8;
     open_1   <= pending_guard[slot] && guard_open[slot / 2] && !resync;
   end
 
@@ -124,11 +125,12 @@ module mark_check #(
   // high half.
   logic [15:0] low_sum;
 
-  assign low_sum = {1'b0, mark_base[14:0]} + {{9{adjust_1[6]}}, adjust_1};
+  assign low_sum = {1'b0, mark_base[14:0]} + {{8{adjust_1[7]}}, adjust_1};
 
   always_ff @(posedge clk) begin
     valid_2         <= valid_1 && !reset && !time_zero;
     slot_2          <= slot_1;
+    number_2        <= number_1;
     measured_2      <= {mark_base[30:15] - number_1 - {15'd0, low_sum[15]}, low_sum[14:0]};
     latency_2       <= latency_read;
     latency_valid_2 <= flags[slot_1].valid;
@@ -146,6 +148,7 @@ module mark_check #(
   always_ff @(posedge clk) begin
     valid_3         <= valid_2 && !reset && !time_zero;
     slot_3          <= slot_2;
+    number_3        <= number_2;
     error_3         <= measured_2 - {{15{latency_2[15]}}, latency_2};
     fits_3          <= fits;
     calibration_3   <= measured_2[15:0];
@@ -171,6 +174,7 @@ module mark_check #(
     result_fail    <= !reset && !time_zero && valid_3 && !pass_now;
     result_guarded <= !reset && !time_zero && guarded_now;
     result_slot    <= slot_3;
+    pass_number    <= number_3;
     excused_any    <= result_guarded;
     excused_slot   <= result_slot;
   end

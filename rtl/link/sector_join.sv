@@ -5,12 +5,13 @@ module sector_join (
   input  logic        word_reset,
   input  logic [1:0]  lane_error,
   input  logic [1:0]  mark_pass,
-  input  logic [1:0][15:0] mark_number,
+  input  logic [15:0] pass_number,
   input  logic [1:0]  sync_want,
   input  logic        time_zero,
   input  logic [1:0]  frame_done,
   input  logic [1:0][1:0]  frame_last,
-  input  logic [1:0][47:0] read_data,
+  input  logic [47:0] read_data,
+  output logic        read_lane,
   output logic [1:0]  read_index,
   output logic        discard,
   input  logic        auto_sync_enable,
@@ -58,19 +59,18 @@ module sector_join (
   logic [47:0] corrected_data;
   logic        out_valid, advance;
   logic        unused_wr_ready, unused_wr_active, unused_rd_active;
-  logic [1:0]  unused_spare;
+  logic        unused_spare;
 
   // Join on a common mark, mask on any error or time zero
   // An error on one lane clears the passed marks of both lanes. Only the
   // latest mark number is kept, and a pass with another number restarts the
   // pair, so both flags set means that both lanes passed that number. The
-  // shared mark check passes one lane a cycle. Should both lanes pass in one
-  // cycle, lane 1 alone counts, which can only delay a join.
-  logic [15:0] pass_number;
-  logic        pass_matches;
+  // shared mark check passes one lane a cycle and sends the number of that
+  // mark with the pass. Should both lanes pass in one cycle, lane 1 alone
+  // counts, which can only delay a join.
+  logic pass_matches;
 
   assign discard      = |lane_error;
-  assign pass_number  = mark_pass[1] ? mark_number[1] : mark_number[0];
   assign pass_matches = pass_number == join_state.number;
 
   always_comb begin
@@ -137,6 +137,7 @@ module sector_join (
     .clk(word_clk), .reset(word_reset), .enable(1'b1), .d(merge_next), .q(merge)
   );
 
+  assign read_lane  = merge.lane;
   assign read_index = merge.index;
 
   // Take the single out of its lane and tag the lane
@@ -144,11 +145,11 @@ module sector_join (
   logic        word_valid;
   logic [47:0] word;
 
-  assign unused_spare = {read_data[1][0], read_data[0][0]};
+  assign unused_spare = read_data[0];
 
   always_ff @(posedge word_clk) begin
     word_valid <= merge.draining && !word_reset && !time_zero;
-    word       <= {merge.lane ? read_data[1][47:1] : read_data[0][47:1], merge.lane};
+    word       <= {read_data[47:1], merge.lane};
   end
 
   // Encode and write
