@@ -29,9 +29,12 @@ module sector_store
     input  logic [8:0]  shared_read_address,
     input  logic [8:0]  shared_write_address,
     input  logic        host_at_scrub,
+    // The pass-through fields wait in flip-flops, so the delay slots are not used
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]  delay_write,
     input  logic [3:0]  delay_read_entry,
     input  logic [3:0]  delay_read_bin,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        single_valid,
     output logic        single_ready,
     // Energy bits 1:0 are not used
@@ -106,20 +109,21 @@ module sector_store
         .ecc_uncorrectable(table_ecc_uncorrectable)
     );
 
-    // Take the single. Fields that only pass through wait in LUT RAM, one
-    // slot per cycle, and are read back in stage 7.
+    // Take the single. Fields that only pass through are shifted along to
+    // stage 7 in flip-flops, which cost no LUT, unlike LUT RAM.
     logic        p1_valid;
     logic [15:0] p1_coarse;
     logic [6:0]  p1_fine;
     logic [9:0]  p1_energy;
-    logic [18:0] entry_fields [16];
+    logic [18:0] entry_fields [7];
 
     always_ff @(posedge clk) begin
-        p1_valid   <= accept && !reset;
-        p1_coarse  <= single_data[47:32];
-        p1_fine    <= single_data[31:25];
-        p1_energy  <= single_data[15:6];
-        entry_fields[delay_write] <= {single_data[15:10], single_data[3:1], single_data[24:16], single_data[0]};
+        p1_valid        <= accept && !reset;
+        p1_coarse       <= single_data[47:32];
+        p1_fine         <= single_data[31:25];
+        p1_energy       <= single_data[15:6];
+        entry_fields[0] <= {single_data[15:10], single_data[3:1], single_data[24:16], single_data[0]};
+        for (int i = 1; i < 7; i++) entry_fields[i] <= entry_fields[i - 1];
     end
 
     // Subtract 20 R and bias the distance by 2^15, so it is never negative
@@ -173,12 +177,13 @@ module sector_store
 
     logic        p4_valid;
     logic [14:0] p4_division;
-    logic [19:0] bin_fields [16];
+    logic [19:0] bin_fields [4];
 
     always_ff @(posedge clk) begin
-        p4_valid    <= p3_valid && !p3_table_bad && p3_energy_ok && !flush;
-        p4_division <= biased_time[16:2];
-        bin_fields[delay_write] <= {p3_coarse + {{10{p3_carry[2]}}, p3_carry}, p3_fine};
+        p4_valid      <= p3_valid && !p3_table_bad && p3_energy_ok && !flush;
+        p4_division   <= biased_time[16:2];
+        bin_fields[0] <= {p3_coarse + {{10{p3_carry[2]}}, p3_carry}, p3_fine};
+        for (int i = 1; i < 4; i++) bin_fields[i] <= bin_fields[i - 1];
     end
 
     // Divide the quarter by 5, four quotient bits a stage. The top three
@@ -227,8 +232,8 @@ module sector_store
     logic [5:0]  p7_energy_code;
     logic        p7_lane;
 
-    assign {p7_energy_code, p7_doi, p7_crystal, p7_lane} = entry_fields[delay_read_entry];
-    assign {p7_bin, p7_fine}                             = bin_fields[delay_read_bin];
+    assign {p7_energy_code, p7_doi, p7_crystal, p7_lane} = entry_fields[6];
+    assign {p7_bin, p7_fine}                             = bin_fields[3];
 
     // Form the slice number. The quotient is 2048 above the slice distance,
     // so flipping its top bit gives the signed distance. A slice below zero
@@ -350,30 +355,28 @@ module sector_store
     logic [35:0] a_wdata   [4];
     logic [3:0]  a_write;
     logic [8:0]  a_address [2];
-    logic [23:0] a_lines [4];
-    logic [7:0]  a_bad_lines [4];
+    logic [15:0] a_lines [4];
+    logic [3:0]  a_odd;
 
     for (genvar e = 0; e < 4; e++) begin : gen_a_syndrome
         /* verilator lint_off PINCONNECTEMPTY */
         store_syndrome port_a_syndrome (
-            .codeword(a_rdata[e]), .syndrome(), .lines(a_lines[e]), .bad_lines(a_bad_lines[e])
+            .codeword(a_rdata[e]), .syndrome(), .lines(a_lines[e]), .odd(a_odd[e])
         );
         /* verilator lint_on PINCONNECTEMPTY */
     end
 
     // Correct port A reads before capturing them for the booking and the
-    // sweep. The uncorrectable flag is captured as four partial terms, each
-    // over two upper syndrome lines, so its capture is no deeper than the fix.
+    // sweep, with the syndrome parity and the clean test beside them
     logic [35:0] port_fixed [4];
-    logic [3:0]  port_bad_terms [4];
+    logic [3:0]  port_odd;
     logic [3:0]  port_clean;
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 4; e++) begin
-            port_fixed[e]     <= slot_fix_lines(a_rdata[e], a_lines[e]);
-            for (int g = 0; g < 4; g++)
-                port_bad_terms[e][g] <= (a_lines[e][16 + 2 * g +: 2] & a_bad_lines[e][2 * g +: 2]) != '0;
-            port_clean[e]     <= a_lines[e][0] && a_lines[e][16];
+            port_fixed[e] <= slot_fix_lines(a_rdata[e], a_lines[e]);
+            port_odd[e]   <= a_odd[e];
+            port_clean[e] <= clean_from_lines(a_lines[e]);
         end
     end
 
@@ -382,8 +385,8 @@ module sector_store
 
     always_comb begin
         for (int e = 0; e < 4; e++) begin
-            port_bad[e]      = port_bad_terms[e] != '0;
-            port_repaired[e] = !port_clean[e] && !port_bad[e];
+            port_bad[e]      = uncorrectable_from(port_odd[e], port_clean[e]);
+            port_repaired[e] = port_odd[e];
         end
     end
 
@@ -456,8 +459,10 @@ module sector_store
     // slots and the single. Booking writes both slots of a bin with one epoch
     // in key order, and the sweep keeps or clears them together, so slot 0
     // never holds a larger key than a live slot 1 and the two are not compared.
-    // The side that is not booked has no live slots, so one comparison
-    // serves both sides.
+    // For the same reason slot 1 is live without slot 0 only after an
+    // uncorrectable error in slot 0. Booking then takes the bin as empty, so
+    // slot 0 is only ever written from itself or the single. The side that
+    // is not booked has no live slots, so one comparison serves both sides.
     logic [2:0] first_select [2];
     logic [2:0] second_select [2];
     logic [1:0] book_live [2];
@@ -469,13 +474,15 @@ module sector_store
                 book_live[side][s] = book_merge_side[side] && port_fixed[2 * side + s][0]
                                   && !port_bad[2 * side + s]
                                   && port_fixed[2 * side + s][3:1] == book_word[3:1];
+            book_live[side][1] &= book_live[side][0];
 
             // Select bit 0 is slot 0, 1 slot 1, 2 the single
             a_ahead = book_live[side][0] && !single_before[0];
             b_ahead = book_live[side][1] && !single_before[1];
             first_select[side][0]  = a_ahead;
-            first_select[side][1]  = b_ahead && !book_live[side][0];
-            first_select[side][2]  = !a_ahead && !b_ahead;
+            // Slot 1 never moves to slot 0
+            first_select[side][1]  = 1'b0;
+            first_select[side][2]  = !a_ahead;
             second_select[side][0] = book_live[side][0] && single_before[0];
             second_select[side][1] = book_live[side][1] && (single_before[1] ^ book_live[side][0]);
             second_select[side][2] = a_ahead ^ b_ahead;
@@ -490,14 +497,15 @@ module sector_store
             sweep_cancel[side] <= book_merge && book_bin[0] == side[0] && book_bin[9:1] == common_address;
     end
 
-    // Keep current and previous epochs, only in the sweep write cycle and not while clearing
+    // Keep current and previous epochs, only in the sweep write cycle. The
+    // clearing holds the sweep, so the two never meet.
     logic [3:0] sweep_keep;
 
     always_comb begin
         for (int e = 0; e < 4; e++) begin
             logic [2:0] epoch;
             epoch = port_fixed[e][3:1];
-            sweep_keep[e] = sweep_check && !clear_active && port_fixed[e][0] && !port_bad[e]
+            sweep_keep[e] = sweep_check && port_fixed[e][0] && !port_bad[e]
                          && (epoch == sweep_epoch[e / 2] || epoch == sweep_epoch[e / 2] - 3'd1);
         end
     end
@@ -516,13 +524,18 @@ module sector_store
         end
     end
 
+    // Take the head address in the cycle before each booking read. It serves
+    // the read and the write of that booking, because the head single was
+    // written to the queue at least one cycle before it can be popped.
+    logic [8:0] booking_address;
+
+    always_ff @(posedge clk) begin
+        if (slice_cycle == 4'd8 || slice_cycle == 4'd3) booking_address <= head_bin[9:1];
+    end
+
     // Drive port A
     always_comb begin
-        for (int side = 0; side < 2; side++) begin
-            if (book_merge)         a_address[side] = book_bin[9:1];
-            else if (common_select) a_address[side] = common_address;
-            else                    a_address[side] = head_bin[9:1];
-        end
+        for (int side = 0; side < 2; side++) a_address[side] = common_select ? common_address : booking_address;
         for (int e = 0; e < 4; e++) begin
             a_write[e] = clear_active
                       || (book_merge && book_bin[0] == e[1])
@@ -530,18 +543,25 @@ module sector_store
         end
     end
 
-    // Build the write data from two kept LUT levels per bit. Left to itself,
-    // synthesis folds the select terms into every bit and needs a third level.
+    // Build the write data from kept LUTs, one per bit of slot 0 and two per
+    // bit of slot 1. Left to itself, synthesis folds the select terms into
+    // every bit and needs a third level.
 `ifdef SYNTHESIS
     for (genvar e = 0; e < 4; e++) begin : gen_write_data
         for (genvar j = 0; j < 36; j++) begin : gen_bit
-            logic slot_term;
-            (* keep *) LUT4 #(.INIT(16'hF888)) pick (
-                .A(port_fixed[e][j]), .B(take_own[e]), .C(port_fixed[e ^ 1][j]), .D(take_other[e]), .Z(slot_term)
-            );
-            (* keep *) LUT4 #(.INIT(16'hEAEA)) merge (
-                .A(slot_term), .B(book_single[j]), .C(take_single[e]), .D(1'b0), .Z(a_wdata[e][j])
-            );
+            if (e % 2 == 0) begin : g_first
+                (* keep *) LUT4 #(.INIT(16'hF888)) merge (
+                    .A(port_fixed[e][j]), .B(take_own[e]), .C(book_single[j]), .D(take_single[e]), .Z(a_wdata[e][j])
+                );
+            end else begin : g_second
+                logic slot_term;
+                (* keep *) LUT4 #(.INIT(16'hF888)) pick (
+                    .A(port_fixed[e][j]), .B(take_own[e]), .C(port_fixed[e ^ 1][j]), .D(take_other[e]), .Z(slot_term)
+                );
+                (* keep *) LUT4 #(.INIT(16'hEAEA)) merge (
+                    .A(slot_term), .B(book_single[j]), .C(take_single[e]), .D(1'b0), .Z(a_wdata[e][j])
+                );
+            end
         end
     end
 `else
@@ -596,17 +616,20 @@ module sector_store
         s1_epoch_upper <= upper_epoch;
     end
 
+    // The even blocks hold the upper bin when the lower one is odd, and the
+    // odd blocks the lower bin. Otherwise both bins share an epoch, so each
+    // side takes one epoch without a select.
     logic        s2_valid, s2_read, s2_lower_odd;
     logic [2:0]  s2_epoch_side [2];
-    logic [23:0] s2_lines [4];
-    logic [7:0]  s2_bad_lines [4];
+    logic [15:0] s2_lines [4];
+    logic [3:0]  s2_odd;
 
     always_ff @(posedge clk) begin
         s2_valid         <= s1_valid && !reset;
         s2_read          <= s1_read && !reset;
         s2_lower_odd     <= s1_lower_odd;
-        s2_epoch_side[0] <= s1_lower_odd ? s1_epoch_upper : s1_epoch_lower;
-        s2_epoch_side[1] <= s1_lower_odd ? s1_epoch_lower : s1_epoch_upper;
+        s2_epoch_side[0] <= s1_epoch_upper;
+        s2_epoch_side[1] <= s1_epoch_lower;
     end
 
     // Decode the word from the block's output register. With decode lines
@@ -615,7 +638,7 @@ module sector_store
     for (genvar e = 0; e < 4; e++) begin : gen_b_syndrome
         /* verilator lint_off PINCONNECTEMPTY */
         store_syndrome port_b_syndrome (
-            .codeword(b_rdata[e]), .syndrome(), .lines(s2_lines[e]), .bad_lines(s2_bad_lines[e])
+            .codeword(b_rdata[e]), .syndrome(), .lines(s2_lines[e]), .odd(s2_odd[e])
         );
         /* verilator lint_on PINCONNECTEMPTY */
     end
@@ -631,9 +654,8 @@ module sector_store
             logic [28:0] fixed;
             fixed                = data_fix_lines(b_rdata[e][28:0], s2_lines[e]);
             search_fixed[e]      = fixed;
-            search_bad[e]        = s2_read && bad_from_lines(s2_lines[e][23:16], s2_bad_lines[e]);
-            search_repaired[e]   = s2_read && !(s2_lines[e][0] && s2_lines[e][16])
-                                && !bad_from_lines(s2_lines[e][23:16], s2_bad_lines[e]);
+            search_bad[e]        = s2_read && uncorrectable_from(s2_odd[e], clean_from_lines(s2_lines[e]));
+            search_repaired[e]   = s2_read && s2_odd[e];
             search_block_live[e] = s2_read && fixed[0] && !search_bad[e] && fixed[3:1] == s2_epoch_side[e / 2];
         end
         // Valid and epoch leave only as the live bits

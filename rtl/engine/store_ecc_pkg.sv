@@ -4,52 +4,69 @@ package store_ecc_pkg;
 
     import secded_pkg::*;
 
-    // Compares only, a subtraction here would be put on a carry chain
-    function automatic logic check_bit_error(input logic [6:0] syndrome);
-        logic hit;
-        hit = 1'b0;
-        for (int i = 0; i < 7; i++) hit |= syndrome == 7'(1) << i;
-        return hit;
+    // One-hot lines of three syndrome groups, bits {6, 5, 0}, {2, 1} and
+    // {4, 3}, so a flip needs one LUT of the data bit and three lines. No
+    // column sets both bits 5 and 6, so lines 6 and 7 are never used, which
+    // makes this grouping the one with the fewest lines.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic [2:0] first_group(input logic [6:0] value);
+        return {value[6], value[5], value[0]};
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    function automatic logic slot_corrected(input logic [6:0] syndrome);
-        return secded29_flips(syndrome) != '0 || check_bit_error(syndrome);
-    endfunction
-
-    function automatic logic slot_uncorrectable(input logic [6:0] syndrome);
-        return syndrome != '0 && !slot_corrected(syndrome);
-    endfunction
-
-    // One-hot lines of the two syndrome halves, so a flip needs one gate. No
-    // column has the low half 15 or the high half 6 or 7, and every syndrome
-    // with a high half of 6 or 7 is uncorrectable, so line 15 is left empty
-    // and line 22 stands for both high halves.
-    function automatic logic [23:0] syndrome_lines(input logic [6:0] syndrome);
-        logic [23:0] lines;
-        for (int x = 0; x < 15; x++) lines[x] = syndrome[3:0] == 4'(x);
-        for (int x = 0; x < 6; x++) lines[16 + x] = syndrome[6:4] == 3'(x);
-        lines[15] = 1'b0;
-        lines[22] = syndrome[6:5] == 2'b11;
-        lines[23] = 1'b0;
+    function automatic logic [15:0] syndrome_lines(input logic [6:0] syndrome);
+        logic [15:0] lines;
+        for (int x = 0; x < 8; x++) lines[x] = first_group(syndrome) == 3'(x);
+        for (int x = 0; x < 4; x++) lines[8 + x] = syndrome[2:1] == 2'(x);
+        for (int x = 0; x < 4; x++) lines[12 + x] = syndrome[4:3] == 2'(x);
         return lines;
     endfunction
 
-    function automatic logic line_match(input logic [23:0] lines, input logic [6:0] value);
-        logic [15:0] low;
-        logic [7:0]  high;
-        {high, low} = lines;
-        return low[value[3:0]] && high[value[6:4]];
+    function automatic logic line_match(input logic [15:0] lines, input logic [6:0] value);
+        return lines[{1'b0, first_group(value)}] && lines[{2'b10, value[2:1]}] && lines[{2'b11, value[4:3]}];
+    endfunction
+
+    // Lines that a column or the clean test reads
+    function automatic logic [15:0] used_lines();
+        logic [15:0] used;
+        logic [6:0]  column;
+        used = 16'h1101;
+        for (int j = 0; j < 36; j++) begin
+            column = j < 29 ? secded29_check(29'(1) << j) : 7'(1) << (j - 29);
+            used[{1'b0, first_group(column)}] = 1'b1;
+            used[{2'b10, column[2:1]}]       = 1'b1;
+            used[{2'b11, column[4:3]}]       = 1'b1;
+        end
+        return used;
+    endfunction
+
+    // Only the kept line cells of synthesis read it
+    /* verilator lint_off UNUSEDPARAM */
+    localparam logic [15:0] USED_LINES = used_lines();
+    /* verilator lint_on UNUSEDPARAM */
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic clean_from_lines(input logic [15:0] lines);
+        return lines[0] && lines[8] && lines[12];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Every column has odd weight, so a single error always gives an odd
+    // syndrome and a double error an even one. An even syndrome other than
+    // zero is therefore taken as uncorrectable, without a column table.
+    function automatic logic uncorrectable_from(input logic odd, input logic clean);
+        return !odd && !clean;
     endfunction
 
     // Repair a whole codeword, check bits included, so it can be written back as is
-    function automatic logic [28:0] data_fix_lines(input logic [28:0] data, input logic [23:0] lines);
+    function automatic logic [28:0] data_fix_lines(input logic [28:0] data, input logic [15:0] lines);
         logic [28:0] fixed;
         for (int j = 0; j < 29; j++)
             fixed[j] = data[j] ^ line_match(lines, secded29_check(29'(1) << j));
         return fixed;
     endfunction
 
-    function automatic logic [35:0] slot_fix_lines(input logic [35:0] codeword, input logic [23:0] lines);
+    function automatic logic [35:0] slot_fix_lines(input logic [35:0] codeword, input logic [15:0] lines);
         logic [35:0] fixed;
         fixed[28:0] = data_fix_lines(codeword[28:0], lines);
         for (int i = 0; i < 7; i++)
@@ -69,28 +86,6 @@ package store_ecc_pkg;
         /* verilator lint_on UNUSEDSIGNAL */
         difference = {1'b0, left} - {1'b0, right};
         return difference[25];
-    endfunction
-
-    // Uncorrectable flag split by the upper syndrome half. Bit h is the flag for
-    // syndrome {h, syndrome[3:0]}, so the flag is one AND-OR over the upper lines.
-    function automatic logic [127:0] uncorrectable_table();
-        logic [127:0] table_bits;
-        for (int v = 0; v < 128; v++) table_bits[v] = slot_uncorrectable(7'(v));
-        return table_bits;
-    endfunction
-
-    localparam logic [127:0] UNCORRECTABLE = uncorrectable_table();
-
-    function automatic logic [7:0] syndrome_bad_lines(input logic [3:0] syndrome_low);
-        logic [7:0] lines;
-        for (int h = 0; h < 6; h++) lines[h] = UNCORRECTABLE[{3'(h), syndrome_low}];
-        lines[6] = 1'b1;
-        lines[7] = 1'b0;
-        return lines;
-    endfunction
-
-    function automatic logic bad_from_lines(input logic [7:0] high_lines, input logic [7:0] bad_lines);
-        return (high_lines & bad_lines) != '0;
     endfunction
 
 endpackage

@@ -11,96 +11,120 @@ module store_syndrome
     input  logic [35:0] codeword,
     // Not used by the store, but the flat store maps about 20 LUT4 larger without it
     output logic [6:0]  syndrome,
-    output logic [23:0] lines,
-    output logic [7:0]  bad_lines
+    output logic [15:0] lines,
+    output logic        odd
 );
 
-    // Index of the n-th bit that check bit i covers at bits 6 * (16 i + n), 36 past the end
-    function automatic logic [671:0] covered_bits();
-        logic [671:0] table_bits;
-        logic [6:0]   column;
-        int           count [7];
-        table_bits = {112{6'd36}};
-        for (int i = 0; i < 7; i++) count[i] = 0;
-        for (int j = 0; j < 36; j++) begin
-            column = j < 29 ? secded29_check(29'(1) << j) : 7'(1) << (j - 29);
-            for (int i = 0; i < 7; i++) begin
-                if (column[i]) begin
-                    table_bits[6 * (16 * i + count[i]) +: 6] = 6'(j);
-                    count[i]++;
-                end
+    // First-level parity groups of the (36, 29) code, bit 36 reads as 0.
+    // Eight of them lie inside two check rows and serve both, which saves
+    // eight LUTs against groups taken row by row.
+    localparam int GROUPS = 17;
+    localparam int GROUP_BITS [GROUPS][4] = '{
+        '{11, 12, 15, 18}, '{0, 1, 10, 20}, '{21, 22, 25, 28}, '{8, 9, 19, 36},
+        '{3, 14, 24, 36}, '{4, 6, 17, 27}, '{2, 7, 13, 23}, '{5, 16, 26, 36},
+        '{4, 11, 21, 29}, '{8, 12, 22, 30}, '{0, 2, 3, 5}, '{6, 9, 31, 36},
+        '{1, 15, 25, 32}, '{7, 18, 28, 33}, '{10, 13, 14, 16}, '{17, 19, 34, 36},
+        '{20, 23, 24, 26}
+    };
+
+    // Inputs of each row sum, a group or RAW plus a codeword bit
+    localparam int RAW = 64;
+    localparam int ROW_TERMS [7][4] = '{
+        '{1, 6, 7, 8}, '{1, 4, 5, 9}, '{0, 2, 10, 11}, '{3, 4, 6, 12},
+        '{3, 5, 7, 13}, '{0, 14, 15, RAW + 36}, '{2, 16, RAW + 27, RAW + 35}
+    };
+
+    // Check the tables against the code columns while elaborating
+    function automatic logic [36:0] term_bits(input int term);
+        logic [36:0] bits;
+        bits = '0;
+        if (term >= RAW) bits[term - RAW] = 1'b1;
+        else for (int n = 0; n < 4; n++) bits[GROUP_BITS[term][n]] ^= 1'b1;
+        return bits;
+    endfunction
+
+    function automatic bit tables_match();
+        logic [36:0] row;
+        logic [6:0]  column;
+        for (int i = 0; i < 7; i++) begin
+            row = '0;
+            for (int n = 0; n < 4; n++) row ^= term_bits(ROW_TERMS[i][n]);
+            for (int j = 0; j < 36; j++) begin
+                column = j < 29 ? secded29_check(29'(1) << j) : 7'(1) << (j - 29);
+                if (row[j] != column[i]) return 1'b0;
             end
         end
-        return table_bits;
+        return 1'b1;
     endfunction
 
-    function automatic int covered_count(input int row);
-        int count;
-        count = 0;
-        for (int j = 0; j < 36; j++)
-            if (((j < 29 ? secded29_check(29'(1) << j) : 7'(1) << (j - 29)) & (7'(1) << row)) != '0) count++;
-        return count;
-    endfunction
+    if (!tables_match()) begin : g_bad_tables
+        $fatal(1, "store_syndrome: parity groups do not match the (36, 29) columns");
+    end
 
-    localparam logic [671:0] COVERED = covered_bits();
-
-    logic [36:0] padded;
-    logic [3:0]  partial [7];
+    logic [36:0]       padded;
+    logic [GROUPS-1:0] partial;
+    logic [3:0]        sum_inputs [7];
 
     assign padded = {1'b0, codeword};
 
+    always_comb begin
+        for (int i = 0; i < 7; i++)
+            for (int n = 0; n < 4; n++)
+                sum_inputs[i][n] = ROW_TERMS[i][n] >= RAW ? padded[ROW_TERMS[i][n] - RAW] : partial[ROW_TERMS[i][n]];
+    end
+
 `ifdef SYNTHESIS
-    // Parity of four bits, then of the partial sums. Rows 5 and 6 cover
-    // fewer than 13 bits and need only three groups.
+    // Parity of four bits, then of the four row inputs
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        (* keep *) LUT4 #(.INIT(16'h6996)) parity (
+            .A(padded[GROUP_BITS[g][0]]), .B(padded[GROUP_BITS[g][1]]),
+            .C(padded[GROUP_BITS[g][2]]), .D(padded[GROUP_BITS[g][3]]), .Z(partial[g])
+        );
+    end
+
     for (genvar i = 0; i < 7; i++) begin : g_check
-        localparam int GROUPS = (covered_count(i) + 3) / 4;
-        for (genvar g = 0; g < GROUPS; g++) begin : g_group
-            (* keep *) LUT4 #(.INIT(16'h6996)) parity (
-                .A(padded[COVERED[6 * (16 * i + 4 * g) +: 6]]), .B(padded[COVERED[6 * (16 * i + 4 * g + 1) +: 6]]),
-                .C(padded[COVERED[6 * (16 * i + 4 * g + 2) +: 6]]), .D(padded[COVERED[6 * (16 * i + 4 * g + 3) +: 6]]),
-                .Z(partial[i][g])
-            );
-        end
-        for (genvar g = GROUPS; g < 4; g++) begin : g_empty
-            assign partial[i][g] = 1'b0;
-        end
         (* keep *) LUT4 #(.INIT(16'h6996)) sum (
-            .A(partial[i][0]), .B(partial[i][1]), .C(partial[i][2]), .D(partial[i][3]), .Z(syndrome[i])
+            .A(sum_inputs[i][0]), .B(sum_inputs[i][1]), .C(sum_inputs[i][2]), .D(sum_inputs[i][3]), .Z(syndrome[i])
         );
     end
 
-    // One LUT per line that a column or the clean test uses
-    for (genvar x = 0; x < 15; x++) begin : g_low
-        (* keep *) LUT4 #(.INIT(16'(1) << x)) line (
-            .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(syndrome[3]), .Z(lines[x])
-        );
-    end
-    for (genvar h = 0; h < 6; h++) begin : g_high
-        (* keep *) LUT4 #(.INIT(16'(1) << h)) line (
-            .A(syndrome[4]), .B(syndrome[5]), .C(syndrome[6]), .D(1'b0), .Z(lines[16 + h])
-        );
-        (* keep *) LUT4 #(.INIT(UNCORRECTABLE[16 * h +: 16])) bad (
-            .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(syndrome[3]), .Z(bad_lines[h])
-        );
-    end
-    (* keep *) LUT4 #(.INIT(16'h8888)) upper_line (
-        .A(syndrome[5]), .B(syndrome[6]), .C(1'b0), .D(1'b0), .Z(lines[22])
-    );
-    assign lines[15]    = 1'b0;
-    assign lines[23]    = 1'b0;
-    assign bad_lines[6] = 1'b1;
-    assign bad_lines[7] = 1'b0;
-`else
-    for (genvar i = 0; i < 7; i++) begin : g_check
-        for (genvar g = 0; g < 4; g++) begin : g_group
-            assign partial[i][g] = padded[COVERED[6 * (16 * i + 4 * g) +: 6]] ^ padded[COVERED[6 * (16 * i + 4 * g + 1) +: 6]]
-                                 ^ padded[COVERED[6 * (16 * i + 4 * g + 2) +: 6]] ^ padded[COVERED[6 * (16 * i + 4 * g + 3) +: 6]];
+    // One LUT per used line, then the syndrome parity
+    for (genvar x = 0; x < 8; x++) begin : g_first
+        if (USED_LINES[x]) begin : g_used
+            (* keep *) LUT4 #(.INIT(16'(1) << x)) line (
+                .A(syndrome[0]), .B(syndrome[5]), .C(syndrome[6]), .D(1'b0), .Z(lines[x])
+            );
+        end else begin : g_unused
+            assign lines[x] = 1'b0;
         end
-        assign syndrome[i] = ^partial[i];
+    end
+    for (genvar x = 0; x < 4; x++) begin : g_pairs
+        (* keep *) LUT4 #(.INIT(16'(1) << x)) second_line (
+            .A(syndrome[1]), .B(syndrome[2]), .C(1'b0), .D(1'b0), .Z(lines[8 + x])
+        );
+        (* keep *) LUT4 #(.INIT(16'(1) << x)) third_line (
+            .A(syndrome[3]), .B(syndrome[4]), .C(1'b0), .D(1'b0), .Z(lines[12 + x])
+        );
     end
 
-    assign lines     = syndrome_lines(syndrome);
-    assign bad_lines = syndrome_bad_lines(syndrome[3:0]);
+    logic low_parity;
+
+    (* keep *) LUT4 #(.INIT(16'h6996)) low_sum (
+        .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(syndrome[3]), .Z(low_parity)
+    );
+    (* keep *) LUT4 #(.INIT(16'h6996)) odd_sum (
+        .A(low_parity), .B(syndrome[4]), .C(syndrome[5]), .D(syndrome[6]), .Z(odd)
+    );
+`else
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++)
+            partial[g] = ^{padded[GROUP_BITS[g][0]], padded[GROUP_BITS[g][1]],
+                           padded[GROUP_BITS[g][2]], padded[GROUP_BITS[g][3]]};
+        for (int i = 0; i < 7; i++) syndrome[i] = ^sum_inputs[i];
+    end
+
+    assign lines = syndrome_lines(syndrome);
+    assign odd   = ^syndrome;
 `endif
 
 endmodule

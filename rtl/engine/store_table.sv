@@ -92,20 +92,21 @@ module store_table
     end
 
     // Register the read word with its decode lines
-    logic [23:0] ram_lines;
-    logic [7:0]  ram_bad_lines;
+    logic [15:0] ram_lines;
+    logic        ram_odd;
     logic [35:0] read_codeword;
-    logic [23:0] read_lines;
-    logic [7:0]  read_bad_lines;
+    logic [15:0] read_lines;
+    logic        read_odd, read_clean;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    store_syndrome table_syndrome (.codeword(ram_rdata), .syndrome(), .lines(ram_lines), .bad_lines(ram_bad_lines));
+    store_syndrome table_syndrome (.codeword(ram_rdata), .syndrome(), .lines(ram_lines), .odd(ram_odd));
     /* verilator lint_on PINCONNECTEMPTY */
 
     always_ff @(posedge clk) begin
-        read_codeword  <= ram_rdata;
-        read_lines     <= ram_lines;
-        read_bad_lines <= ram_bad_lines;
+        read_codeword <= ram_rdata;
+        read_lines    <= ram_lines;
+        read_odd      <= ram_odd;
+        read_clean    <= clean_from_lines(ram_lines);
     end
 
     // Correct the word once for the lookup, the scrub and the host
@@ -113,8 +114,8 @@ module store_table
     logic        read_corrected, read_bad;
 
     assign read_fixed     = slot_fix_lines(read_codeword, read_lines);
-    assign read_bad       = bad_from_lines(read_lines[23:16], read_bad_lines);
-    assign read_corrected = !(read_lines[0] && read_lines[16]) && !read_bad;
+    assign read_bad       = uncorrectable_from(read_odd, read_clean);
+    assign read_corrected = read_odd;
 
     assign lookup_word      = read_fixed[28:0];
     assign lookup_corrected = read_corrected;
