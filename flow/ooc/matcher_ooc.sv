@@ -59,7 +59,7 @@ module matcher_ooc
 
     // Stand-in stores answer two cycles after a read, with the slots
     // corrected after the last register as in the real store
-    logic [2:0]  search_read, search_valid;
+    logic [2:0]  search_read, search_valid, search_lower_odd;
     logic [12:0] search_bin [3];
     logic [3:0]  search_live [3];
     logic [28:0] search_slot [3][4];
@@ -83,14 +83,15 @@ module matcher_ooc
                 ^ secded_pkg::secded29_flips(secded_pkg::secded29_syndrome(raw[i]));
         end
 
-        assign search_valid[j] = read_pipe[1];
+        assign search_valid[j]     = read_pipe[1];
+        assign search_lower_odd[j] = bin_q[0];
     end
 
     matcher #(.M(0)) lanes (
         .clk, .reset, .hold(hold_q), .cycle_odd, .config_value(config_q),
         .head_valid, .head, .head_searchable, .head_stale, .head_error, .head_pop, .seed_drop,
-        .search_read, .search_bin, .search_valid, .search_live, .search_slot,
-        .candidate_valid(cluster_valid), .candidate(candidates), .candidate_pop(pop_q)
+        .search_read, .search_bin, .search_valid, .search_live, .search_slot, .search_lower_odd,
+        .candidate_valid(cluster_valid), .candidate(candidates), .candidate_grant(pop_q)
     );
 
     // Fold the clusters into a few outputs

@@ -16,29 +16,11 @@ package engine_pkg;
         logic [5:0]  energy;
     } seed_t;
 
-    // Partner fine time counts from the lower bin read
-    typedef struct packed {
-        logic       valid;
-        logic [8:0] crystal;
-        logic [2:0] doi;
-        logic [6:0] fine;
-    } candidate_t;
-
-    typedef struct packed {
-        logic             delayed;
-        logic [7:0]       center;
-        logic [8:0]       crystal;
-        logic [2:0]       doi;
-        logic [12:0]      slice;
-        candidate_t [3:0] candidate;
-    } cluster_t;
-
-    // One candidate of a cluster on its way to a resolver
+    // One candidate of a read on its way to a resolver. The last candidate
+    // of a read is flagged, so a resolver sees the read's cluster in one piece.
     typedef struct packed {
         logic        delayed;
-        logic        multiple;
         logic        last;
-        logic [1:0]  position;
         logic [8:0]  seed_crystal;
         logic [2:0]  seed_doi;
         logic [12:0] slice;
@@ -66,6 +48,39 @@ package engine_pkg;
         module_mask:    '1,
         policy:         2'd0
     };
+
+    // Seed fields that the slot tests of a search lane need when the store
+    // answers, and the bounds formed from them
+    typedef struct packed {
+        logic [6:0] fine;
+        logic [5:0] energy;
+        logic [2:0] module_number;
+    } search_seed_t;
+
+    typedef struct packed {
+        logic [7:0] fine_low;
+        logic [7:0] fine_high;
+        logic [7:0] energy_low;
+        logic [7:0] energy_high;
+        logic [7:0] module_row;
+    } search_bounds_t;
+
+    // The center lies in 64 to 191 and the window is at most 64, so both
+    // fine bounds fit in 0 to 255. The energy bounds are signed. The row of
+    // the module mask is picked by the caller.
+    function automatic search_bounds_t search_bounds(input logic [6:0] fine, input logic [5:0] energy,
+                                                     input logic [6:0] window, input logic [6:0] energy_low,
+                                                     input logic [6:0] energy_high, input logic [7:0] module_row);
+        search_bounds_t bounds;
+        logic [7:0]     center;
+        center             = {!fine[6], fine};
+        bounds.fine_low    = center - 8'(window);
+        bounds.fine_high   = center + 8'(window);
+        bounds.energy_low  = 8'(energy_low) - 8'(energy);
+        bounds.energy_high = 8'(energy_high) - 8'(energy);
+        bounds.module_row  = module_row;
+        return bounds;
+    endfunction
 
     // Grant modes of a store's search port
     localparam int GRANT_EVERY = 0;

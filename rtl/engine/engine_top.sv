@@ -50,6 +50,7 @@ module engine_top
     logic [15:0] store_valid;
     logic [3:0]  store_live [16];
     logic [28:0] store_slot [16][4];
+    logic [15:0] store_lower_odd;
 
     // Shared store signals
     logic        store_idle, clear_active, stores_cleared, common_select, sweep_check, entry_small;
@@ -71,7 +72,7 @@ module engine_top
     logic [LANES-1:0] lane_seed_drop;
     logic [LANES-1:0] lane_read;
     logic [12:0]      lane_bin [LANES];
-    logic [LANES-1:0] candidate_valid, candidate_pop;
+    logic [LANES-1:0] candidate_valid, candidate_grant;
     pair_candidate_t  candidate [LANES];
     logic [1:0]       collected_valid, collected_ready;
     pair_candidate_t  collected;
@@ -126,7 +127,7 @@ module engine_top
             .seed_energy(seed[s].energy), .seed_lane(seed_lane[s]),
             .search_read(store_read[s]), .search_bin(store_bin[s]),
             .search_valid(store_valid[s]), .search_live(store_live[s]),
-            .search_slot(store_slot[s]),
+            .search_slot(store_slot[s]), .search_lower_odd(store_lower_odd[s]),
             .host_valid(host_valid[s]), .host_write, .host_word,
             .host_done(host_done[s]), .host_rdata(host_rdata[s]),
             .count_accepted(count_accepted[s]), .count_energy_reject(count_energy_reject[s]),
@@ -170,12 +171,14 @@ module engine_top
         logic [2:0]  search_valid;
         logic [3:0]  search_live [3];
         logic [28:0] search_slot [3][4];
+        logic [2:0]  search_lower_odd;
 
         for (genvar j = 0; j < 3; j++) begin : gen_port
             localparam int PARTNER = lane_partner(3 * m + j);
             assign search_valid[j] = store_valid[PARTNER];
             assign search_live[j]  = store_live[PARTNER];
             assign search_slot[j]  = store_slot[PARTNER];
+            assign search_lower_odd[j] = store_lower_odd[PARTNER];
         end
 
         matcher #(.M(m)) lanes (
@@ -185,15 +188,15 @@ module engine_top
             .head_error(head_error[3 * m +: 3]), .head_pop(head_pop[3 * m +: 3]),
             .seed_drop(lane_seed_drop[3 * m +: 3]),
             .search_read(lane_read[3 * m +: 3]), .search_bin(lane_bin[3 * m +: 3]),
-            .search_valid, .search_live, .search_slot,
+            .search_valid, .search_live, .search_slot, .search_lower_odd,
             .candidate_valid(candidate_valid[3 * m +: 3]), .candidate(candidate[3 * m +: 3]),
-            .candidate_pop(candidate_pop[3 * m +: 3])
+            .candidate_grant(candidate_grant[3 * m +: 3])
         );
     end
 
     cluster_collector collector (
         .clk, .reset, .hold,
-        .candidate_valid, .candidate, .candidate_pop,
+        .candidate_valid, .candidate, .candidate_grant,
         .out_valid(collected_valid), .out_candidate(collected), .out_lane(collected_lane),
         .out_ready(collected_ready)
     );

@@ -36,29 +36,42 @@ module event_merge (
         .clk, .reset(clear), .enable(1'b1), .d(step_next), .q(step)
     );
 
-    // Build the side word
+    // Build the side word, a time mark in step 1 and status words 0 to 5 in
+    // steps 2 to 7. Each step selects its source with its own term, which
+    // costs less than a multiplexer on the status number.
     logic        side_valid;
-    logic [55:0] side_word;
-    logic [2:0]  status_number;
-
-    assign status_number = step - 3'd2;
+    logic [55:0] side_word, side_next;
 
     tmr_reg #(.WIDTH(1)) side_reg (
         .clk, .reset(clear), .enable(1'b1), .d(step != 3'd0), .q(side_valid)
     );
 
-    logic [31:0] status;
+    // Pick the low word by the step with the slice multiplexers
+    logic [31:0] low_word;
+
+    for (genvar b = 0; b < 32; b++) begin : gen_low
+        logic [7:0] column;
+
+        assign column[0] = 1'b0;
+        assign column[1] = slice_search[b];
+        for (genvar i = 0; i < 6; i++) begin : gen_status
+            assign column[i + 2] = status_value[i][b];
+        end
+
+        pick8 low_bit (.data(column), .select(step), .picked(low_word[b]));
+    end
 
     always_comb begin
-        status = status_value[0];
-        for (int i = 1; i < 6; i++) begin
-            if (status_number == 3'(i)) status = status_value[i];
+        side_next = '0;
+        if (step == 3'd1) side_next = {1'b1, 3'd0, 4'd0, slice_search[47:32], 32'd0};
+        for (int i = 0; i < 6; i++) begin
+            if (step == 3'(i + 2)) side_next |= {1'b1, 3'd1, 5'd0, 3'(i), 44'd0};
         end
+        side_next[31:0] = low_word;
     end
 
     always_ff @(posedge clk) begin
-        if (step == 3'd1) side_word <= {1'b1, 3'd0, 4'd0, slice_search};
-        else              side_word <= {1'b1, 3'd1, 5'd0, status_number, 12'd0, status};
+        side_word <= side_next;
     end
 
     // Alternate between the resolvers

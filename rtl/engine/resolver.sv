@@ -39,79 +39,73 @@ module resolver
     endfunction
 
     // Order of candidates under the best policy: smallest |dt|, then
-    // smallest dt, partner crystal, partner doi and slot position
-    function automatic logic [21:0] best_key(input logic [7:0] dt, input logic [8:0] crystal,
-                                             input logic [2:0] doi, input logic [1:0] position);
-        logic [6:0] magnitude;
-        magnitude = dt[7] ? 7'(-dt) : dt[6:0];
-        return {magnitude, !dt[7], crystal, doi, position};
+    // smallest dt, partner crystal and partner doi. Candidates that tie on
+    // all four form the same pair word, so the slot position is left out and
+    // the earlier one is kept. The rank puts |dt| above the sign without a
+    // negation, because the inverted bits of a negative dt are |dt| - 1.
+    function automatic logic [7:0] dt_rank(input logic [7:0] dt);
+        return {dt[6:0] ^ {7{dt[7]}}, dt[7]};
     endfunction
 
-    // Candidates of one cluster arrive in a row, the last one flagged
-    pair_candidate_t       best;
-    logic [INDEX_BITS-1:0] best_lane;
-    logic                  best_valid;
-    logic                  accept, better, emit;
-    pair_candidate_t       emitted;
-    logic [INDEX_BITS-1:0] emitted_lane;
-    logic                  output_valid;
+    // Candidates of one cluster arrive in a row, the last one flagged. The
+    // cluster is a multiple when a candidate follows another or is not last.
+    // A candidate to be emitted, or the best one so far, waits in the held
+    // register, and the word is formed from there.
+    pair_candidate_t       held;
+    logic [7:0]            held_rank, in_rank;
+    logic [INDEX_BITS-1:0] held_lane;
+    logic                  held_multiple;
+    logic                  best_valid, pending, output_valid;
+    logic                  accept, better, emit, take, multiple, move;
 
-    assign in_ready = !output_valid || word_ready;
+    assign move     = pending && (!output_valid || word_ready);
+    assign in_ready = !pending || move;
     assign accept   = in_valid && in_ready;
+    assign multiple = best_valid || !in_candidate.last;
+    assign in_rank  = dt_rank(in_candidate.dt);
     assign better   = !best_valid
-                   || best_key(in_candidate.dt, in_candidate.crystal, in_candidate.doi, in_candidate.position)
-                    < best_key(best.dt, best.crystal, best.doi, best.position);
+                   || {in_rank, in_candidate.crystal, in_candidate.doi} < {held_rank, held.crystal, held.doi};
 
     always_comb begin
-        emitted      = in_candidate;
-        emitted_lane = in_lane;
         case (policy)
-            2'd1:    emit = !in_candidate.multiple;
-            2'd2: begin
-                emit = in_candidate.last;
-                if (!better) begin
-                    emitted      = best;
-                    emitted_lane = best_lane;
-                end
-            end
+            2'd1:    emit = !multiple;
+            2'd2:    emit = in_candidate.last;
             default: emit = 1'b1;
         endcase
+        take = accept && (policy == 2'd2 ? better : emit);
     end
 
-    // Keep the best candidate so far
     always_ff @(posedge clk) begin
-        if (accept && better) begin
-            best      <= in_candidate;
-            best_lane <= in_lane;
+        if (take) begin
+            held      <= in_candidate;
+            held_rank <= in_rank;
+            held_lane <= in_lane;
         end
+        if (accept && emit) held_multiple <= multiple;
     end
 
-    tmr_reg #(.WIDTH(1)) best_reg (
+    tmr_reg #(.WIDTH(3)) state_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d(accept ? !in_candidate.last : best_valid), .q(best_valid)
+        .d({accept ? !in_candidate.last : best_valid,
+            (accept && emit) || (pending && !move),
+            move || (output_valid && !word_ready)}),
+        .q({best_valid, pending, output_valid})
     );
 
-    assign cluster_rejected = accept && policy == 2'd1 && in_candidate.multiple && in_candidate.last;
+    assign cluster_rejected = accept && policy == 2'd1 && multiple && in_candidate.last;
     assign pair_emitted     = accept && emit;
 
     // Form the pair word. The event merge adds the check bits.
     always_ff @(posedge clk) begin
-        if (pair_emitted) begin
-            word <= {1'b0, lane_sectors(emitted_lane), emitted.seed_crystal, emitted.crystal,
-                     emitted.seed_doi, emitted.doi, emitted.dt, DELAYED, emitted.multiple,
-                     emitted.slice};
+        if (move) begin
+            word <= {1'b0, lane_sectors(held_lane), held.seed_crystal, held.crystal,
+                     held.seed_doi, held.doi, held.dt, DELAYED, held_multiple, held.slice};
         end
     end
-
-    tmr_reg #(.WIDTH(1)) output_reg (
-        .clk, .reset(clear), .enable(1'b1),
-        .d(pair_emitted || (output_valid && !word_ready)), .q(output_valid)
-    );
 
     assign word_valid = output_valid;
 
     logic unused_fields;
-    assign unused_fields = ^{best.delayed, best.last, in_candidate.delayed,
-                             emitted.delayed, emitted.last, emitted.position};
+    assign unused_fields = ^{held.delayed, held.last, in_candidate.delayed};
 
 endmodule

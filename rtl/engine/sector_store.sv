@@ -54,6 +54,7 @@ module sector_store
     output logic        search_valid,
     output logic [3:0]  search_live,
     output logic [28:0] search_slot [4],
+    output logic        search_lower_odd,
     input  logic        host_valid,
     input  logic        host_write,
     input  logic [35:0] host_word,
@@ -658,12 +659,15 @@ module sector_store
             search_repaired[e]   = s2_read && s2_odd[e];
             search_block_live[e] = s2_read && fixed[0] && !search_bad[e] && fixed[3:1] == s2_epoch_side[e / 2];
         end
-        // Valid and epoch leave only as the live bits
+        // Valid and epoch leave only as the live bits. The words leave in
+        // EBR order, and the lane finds the lower bin from its parity.
         for (int i = 0; i < 4; i++) begin
-            search_slot[i] = {search_fixed[i ^ (s2_lower_odd ? 2 : 0)][28:4], 4'd0};
-            search_live[i] = search_block_live[i ^ (s2_lower_odd ? 2 : 0)];
+            search_slot[i] = {search_fixed[i][28:4], 4'd0};
+            search_live[i] = search_block_live[i];
         end
     end
+
+    assign search_lower_odd = s2_lower_odd;
 
     assign search_valid = s2_valid;
 
