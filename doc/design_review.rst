@@ -6,8 +6,12 @@ it: rates, buffer depths, clock crossings, resources and pins. Each row below
 is a fault that a case showed, with its severity, the fix now in the
 specification, and the test or run that covers it. Rows D1 to D4 come from a
 second pass over the plan, and rows M1 to M3 from the protocol models and the
-peak-rate model run. Where a covering test or run does not exist yet, the row
-says so.
+peak-rate model run. Rows A1 to A12 come from a review of the changes that
+made the image fit the device (shared decoders, parsers and mark checks in the
+link sides, voted LUT RAM words, the shared seed buffer, the counter bank, the
+parity-checked register words). That review worked from the requirements and
+the changed plan only. Where a covering test or run does not exist yet, or a
+fault is still open, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +163,96 @@ says so.
      - Medium
      - The front end picks the lane that will drain first.
      - Peak-rate model run.
+   * - A1
+     - A correction-table write waits up to 16 cycles for its port slot
+       while the table reads the request fields from a plain register. One
+       upset of the crystal or data field writes a valid codeword of the
+       wrong word, which the scrub then keeps. A sys reset in the wait
+       writes crystal 0 with zeros.
+     - High
+     - The bridge copies the request word and its parity at the issue into
+       registers that no reset clears. The engine takes a parity bit of its
+       copy and checks it in the cycle the write is issued, and a failed
+       write is dropped and answered BUSY.
+     - ``tests/rtl/test_engine_units.py`` (every request bit upset in the
+       wait, a sys reset swept over 240 instants). The link sides still hold
+       their request fields without a check (known issues).
+   * - A2
+     - A held mark waits up to 16 cycles for the shared check in plain
+       registers. An upset of D (3 to 7) writes L four bits off and valid, so
+       every later mark fails on its time and the lane never recalibrates.
+     - High
+     - Open. The held record needs a check of its own before it is used for
+       calibration (known issues).
+     - None yet.
+   * - A3
+     - Lane latencies, scan records and lane error counts keep their three
+       copies in one LUT RAM word, so one clustered upset can flip two copies
+       of a bit.
+     - High
+     - Open. The copies must move to three memories that can be placed
+       apart (known issues).
+     - None yet.
+   * - A4
+     - A seed front or head holds a seed in plain registers for about 30
+       slices. An upset of slice bit 10 blocks the queue for 1,024 slices
+       and loses about 600 seeds.
+     - High
+     - Parity over every front, head and the one-cycle late-write register.
+       A seed that fails is popped first and counted in
+       ``ECC_UNCORRECTABLE``, so an upset costs one seed.
+     - ``tests/rtl/test_seed_buffer.py``, ``tests/tb/test_seed_upsets.py``.
+   * - A5
+     - The lane skew limit ignores the symbol phase ``D`` of the two lanes.
+       With D 0 and 9 and 100 ns of skew the second pass reaches the sector
+       26.25 word cycles after the first lane's mark ends, against 25.
+     - Medium
+     - Open. A frame completed while its sector waits for the other lane's
+       pass must wait in its buffer half (known issues).
+     - Long cases ``skew_*``; ``skew_rejoin`` fails since the 16-lane mark
+       check (known issues).
+   * - A6
+     - Frame bytes and the store's booking queue sit in LUT RAM without a
+       check, so an upset after the CRC passed forwards a wrong single.
+     - Medium
+     - None. They live a few cycles and an upset changes one single. The
+       exposure is listed in the known issues.
+     - Upset campaign ``peak_short ram every word`` fails on them.
+   * - A7
+     - The requirements count five RAMs per store, but a 512 x 36 block
+       with two ports needs two DP16KD, so a store takes nine.
+     - Medium
+     - The image count is 199 of 208 blocks, with the seed memories of two
+       sectors shared (``Sizes and margins``).
+     - Pack report of every synthesis run.
+   * - A8
+     - An engine reset might leave counter words stale while the pending
+       counters restart at zero.
+     - Medium
+     - No fault in the RTL: an engine reset restarts the clearing round.
+     - ``tests/rtl/test_engine_units.py`` (a read in the first cycle after
+       the reset at every round phase).
+   * - A9
+     - ``PAIR_FIFO_DROPS`` has an 8-bit pending counter, and a sys reset can
+       count 512 words at once.
+     - Medium
+     - The pending counter is 10 bits. Every total's width is derived from
+       its worst case per round (``Sizes and margins``).
+     - ``tests/rtl/test_engine_units.py`` (a burst of 1,020 drops).
+   * - A10
+     - Status words 1 and 2 are sums built over a round and can be 2.84 us
+       old, not 1.5 us.
+     - Medium
+     - The stated age is corrected in the interface document.
+     - None.
+   * - A11
+     - An answer that fails its parity belongs to an executed write, and the
+       retry executes it again (``SECTOR_SYNC``, ``RUN_CONTROL``).
+     - Medium
+     - None yet. A BUSY write must be taken as possibly done (known issues).
+     - None.
+   * - A12
+     - Corrections in the sector FIFOs are missing from ``ECC_CORRECTED``.
+     - Low
+     - Open (known issues).
+     - Upset campaign ``smoke ram cdc_fifo`` fails on it.

@@ -7,7 +7,7 @@ module counter_bank #(
     parameter int SLOW_BITS = 6,
     parameter int TOTALS = 7,
     parameter int INCREMENT_BITS = 6,
-    parameter int TOTAL_BITS [TOTALS] = '{8, 8, 8, 13, 9, 13, 13},
+    parameter int TOTAL_BITS [TOTALS] = '{8, 8, 10, 13, 9, 13, 13},
     localparam int COUNTERS = PULSES + TOTALS,
     localparam int INDEX_BITS = $clog2(COUNTERS)
 ) (

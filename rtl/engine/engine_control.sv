@@ -196,11 +196,14 @@ module engine_control
 
     // Sector counters first, then the totals. The accepted, late and overflow
     // counters of the sectors are visited twice in a round of the bank.
+    // A total must not see 2 ** bits events in one round of 128 cycles. The
+    // pair FIFO drops take 10 bits because a sys reset empties up to 512
+    // words, which count as dropped on top of one drop a cycle.
     assign bank_index = 7'(request_address - 16'h0060);
 
     counter_bank #(
         .PULSES(SECTOR_COUNTERS), .TWICE(48), .FAST_BITS(4), .SLOW_BITS(6),
-        .TOTALS(TOTALS), .INCREMENT_BITS(6), .TOTAL_BITS('{8, 8, 8, 13, 9, 13, 13})
+        .TOTALS(TOTALS), .INCREMENT_BITS(6), .TOTAL_BITS('{8, 8, 10, 13, 9, 13, 13})
     ) sector_counters (
         .clk, .reset, .clear(counters_clear),
         .event_pulse({count_energy_reject, count_overflow, count_late, count_accepted}),
@@ -440,9 +443,19 @@ module engine_control
 
     // Correction table access. The request and the address stay put until
     // the store answers, so they go to the stores without another register.
-    logic host_go;
+    // The plain request fields can be upset while the store waits for its
+    // port, so their parity is taken in the decode cycle and checked in every
+    // cycle after it. A write that fails the check becomes a read and the
+    // access is answered BUSY.
+    logic host_go, request_parity, request_intact;
 
-    assign host_write   = request_write;
+    always_ff @(posedge clk) begin
+        if (request_state == REQUEST_DECODE) request_parity <= ^{request_write, request_wdata[28:0]};
+    end
+
+    assign request_intact = request_parity == ^{request_write, request_wdata[28:0]};
+
+    assign host_write   = request_write && request_intact;
     assign host_crystal = correction_address[8:0];
     assign host_wdata   = request_wdata[28:0];
     assign host_valid   = host_go ? 16'(1) << correction_address[12:9] : 16'd0;
@@ -482,7 +495,7 @@ module engine_control
             reg_status <= status;
             reg_rdata  <= read_data;
         end else if (request_state == REQUEST_HOST) begin
-            reg_status <= host_done[correction_address[12:9]] ? STATUS_OK : STATUS_BUSY;
+            reg_status <= host_done[correction_address[12:9]] && request_intact ? STATUS_OK : STATUS_BUSY;
             reg_rdata  <= request_write ? request_wdata : {3'd0, host_answer};
         end else if (request_state == REQUEST_BANK) begin
             reg_status <= STATUS_OK;

@@ -68,6 +68,7 @@ module seed_buffer
     logic        late_valid;
     logic        late_lane;
     logic [50:0] late_data;
+    logic        late_parity;
     logic        write_first, write_second, late_lost;
 
     assign write_first  = seed_valid[0];
@@ -81,7 +82,10 @@ module seed_buffer
     );
 
     always_ff @(posedge clk) begin
-        if (seed_valid[1]) late_data <= pack(seed[1]);
+        if (seed_valid[1]) begin
+            late_data   <= pack(seed[1]);
+            late_parity <= ^pack(seed[1]);
+        end
     end
 
     logic [POINTER_BITS-1:0] write_pointer [4];
@@ -151,13 +155,25 @@ module seed_buffer
         .clk, .reset(clear), .enable(1'b1), .d({grant, fetch1}), .q({fetch1, fetch2})
     );
 
+    // Poison a late word that changed in its register. Every data column of
+    // the code has weight 3, so the check bits XOR to the data parity, and
+    // two inverted check bits make the word read back as uncorrectable.
+    logic [63:0] write_word;
+    logic        late_changed;
+
+    always_comb begin
+        write_word   = secded_pkg::secded56_encode({5'd0, write_data});
+        late_changed = write_second && (^write_word[63:56] != late_parity);
+        write_word[57:56] ^= {2{late_changed}};
+    end
+
     // Seed memory
     logic [63:0] read_word;
 
     sdp_ram #(.WIDTH(64), .ADDR_BITS(8)) seed_memory (
         .wr_clk(clk), .wr_enable(write_enable),
         .wr_address({write_queue, write_pointer[write_queue]}),
-        .wr_data(secded_pkg::secded56_encode({5'd0, write_data})),
+        .wr_data(write_word),
         .rd_clk(clk), .rd_enable(read_enable), .rd_address(read_address), .rd_data(read_word)
     );
 
@@ -177,6 +193,7 @@ module seed_buffer
     logic [3:0]  weight;
     logic        corrected, uncorrectable;
     entry_t      fetched;
+    logic        fetched_parity, fetched_slice_parity;
 
     always_comb begin
         syndrome = secded_pkg::secded56_syndrome(read_word_q);
@@ -186,10 +203,22 @@ module seed_buffer
         corrected     = weight == 4'd1 || weight == 4'd3;
         uncorrectable = syndrome != '0 && !corrected;
         fetched       = {uncorrectable, decoded[50:0]};
+
+        // Take the word parity from the check bits, not from a 52-input
+        // tree. Every data column has weight 3, so the decoded parity is the
+        // check-bit parity, corrected by the syndrome parity and by the one
+        // flip of a weight-3 syndrome. The spare bits decode to 0 unless the
+        // word is uncorrectable, and then they are left as read.
+        fetched_parity = ^read_word_q[63:56] ^ weight[0] ^ (weight == 4'd3)
+                       ^ (uncorrectable && ^read_word_q[55:51]) ^ uncorrectable;
+        fetched_slice_parity = ^{fetched.error, fetched.slice};
     end
 
     logic unused_spare;
     assign unused_spare = ^decoded[55:51];
+
+    // Count the fetched words and the heads that fail their check
+    logic [1:0] head_free, head_failed;
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -197,18 +226,29 @@ module seed_buffer
             ecc_uncorrectable <= 1'b0;
         end else begin
             ecc_corrected     <= fetch2 != '0 && corrected;
-            ecc_uncorrectable <= fetch2 != '0 && uncorrectable;
+            ecc_uncorrectable <= (fetch2 != '0 && uncorrectable) || (head_free & head_failed) != '0;
         end
     end
 
-    // One front entry per queue
-    entry_t     front [4];
-    logic [3:0] front_take;
+    // One front entry per queue, with a parity bit over the word and one
+    // over the error flag and slice, which are read in every cycle
+    logic [53:0] front [4];
+    logic [3:0]  front_take;
+    logic [3:0]  front_failed, front_error;
+    entry_t      front_entry [4];
 
     always_ff @(posedge clk) begin
         for (int q = 0; q < 4; q++) begin
-            if (fetch2[q]) front[q] <= fetched;
+            if (fetch2[q]) front[q] <= {fetched_slice_parity, fetched_parity, fetched};
         end
+    end
+
+    // Check the slice of every front, so an upset there costs one seed and
+    // never holds its queue
+    for (genvar q = 0; q < 4; q++) begin : gen_front_check
+        assign front_entry[q]  = front[q][51:0];
+        assign front_failed[q] = ^{front[q][53], front_entry[q].error, front_entry[q].slice};
+        assign front_error[q]  = front_entry[q].error || front_failed[q];
     end
 
     tmr_reg #(.WIDTH(4)) front_full_reg (
@@ -221,10 +261,11 @@ module seed_buffer
     // the memory is never passed. A word that failed its check goes first
     // and is popped at once. Both lanes of sector m share one head, which
     // is reloaded in the cycle that the last of them pops it.
-    entry_t     head_entry [2];
-    logic [1:0] head_full, head_free;
-    logic [1:0] head_done;
-    logic [1:0] head_stale_flag;
+    logic [53:0] head_entry [2];
+    entry_t      head_word [2];
+    logic [1:0]  head_full;
+    logic [1:0]  head_done;
+    logic [1:0]  head_stale_flag;
 
     assign head_free[0] = head_full[0] && (head_done[0] || head_pop[0]) && (head_done[1] || head_pop[1]);
     assign head_free[1] = head_full[1] && head_pop[2];
@@ -243,25 +284,31 @@ module seed_buffer
         assign settled = (front_full[FIRST] || (!waiting[FIRST] && !in_flight[FIRST]))
                       && (front_full[SECOND] || (!waiting[SECOND] && !in_flight[SECOND]));
 
-        assign age0       = slice_search - front[FIRST].slice;
-        assign age1       = slice_search - front[SECOND].slice;
-        assign age_head   = slice_search - head_entry[g].slice;
-        assign difference = front[SECOND].slice - front[FIRST].slice;
+        assign age0       = slice_search - front_entry[FIRST].slice;
+        assign age1       = slice_search - front_entry[SECOND].slice;
+        assign age_head   = slice_search - head_word[g].slice;
+        assign difference = front_entry[SECOND].slice - front_entry[FIRST].slice;
 
         assign second_older = front_full[SECOND]
                            && (!front_full[FIRST]
-                               || (!front[FIRST].error && (front[SECOND].error || difference[12])));
+                               || (!front_error[FIRST] && (front_error[SECOND] || difference[12])));
 
-        assign chosen_ready = second_older ? front[SECOND].error || !age1[12]
-                                           : front_full[FIRST] && (front[FIRST].error || !age0[12]);
+        assign chosen_ready = second_older ? front_error[SECOND] || !age1[12]
+                                           : front_full[FIRST] && (front_error[FIRST] || !age0[12]);
 
         assign load               = (!head_full[g] || head_free[g]) && settled && chosen_ready;
         assign front_take[FIRST]  = load && !second_older;
         assign front_take[SECOND] = load && second_older;
 
+        // Carry the word parity into the head, and mark a head whose front
+        // failed its check
         always_ff @(posedge clk) begin
-            if (load) head_entry[g] <= second_older ? front[SECOND] : front[FIRST];
+            if (load) head_entry[g] <= second_older ? {front_failed[SECOND], front[SECOND][52:0]}
+                                                    : {front_failed[FIRST], front[FIRST][52:0]};
         end
+
+        assign head_word[g]   = head_entry[g][51:0];
+        assign head_failed[g] = head_entry[g][53] || ^head_entry[g][52:0];
 
         // The stale flag is triplicated, because an upset drops a seed
         tmr_reg #(.WIDTH(2)) head_reg (
@@ -286,15 +333,15 @@ module seed_buffer
         assign head_valid[j]      = head_full[G] && !(G == 0 && head_done[j % 2]);
         assign head_searchable[j] = 1'b1;
         assign head_stale[j]      = head_stale_flag[G];
-        assign head_error[j]      = head_entry[G].error;
+        assign head_error[j]      = head_word[G].error || head_failed[G];
 
         always_comb begin
-            head[j].slice   = {3'd0, head_entry[G].slice};
-            head[j].bin     = head_entry[G].bin;
-            head[j].fine    = head_entry[G].fine;
-            head[j].crystal = head_entry[G].crystal;
-            head[j].doi     = head_entry[G].doi;
-            head[j].energy  = head_entry[G].energy;
+            head[j].slice   = {3'd0, head_word[G].slice};
+            head[j].bin     = head_word[G].bin;
+            head[j].fine    = head_word[G].fine;
+            head[j].crystal = head_word[G].crystal;
+            head[j].doi     = head_word[G].doi;
+            head[j].energy  = head_word[G].energy;
         end
     end
 

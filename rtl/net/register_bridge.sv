@@ -34,15 +34,27 @@ module register_bridge #(
   logic [DOMAINS-1:0] source_ready, answer_valid, abort_domain;
   logic [35:0]        answer_word [DOMAINS];
 
-  // Capture the request parity
-  // The word is held by the protocol from before the issue. Its parity is
-  // taken at the issue and the toggle flips one cycle later, so both are
-  // steady when the target looks. A target takes the access only if the word
-  // it sees still matches, so an upset in the held word ends busy.
-  logic pending, request_parity;
+  // Capture the request word and its parity
+  // The word is copied at the issue into registers that no reset clears,
+  // because a sys reset clears the protocol's word while a target may be
+  // taking it. The toggle flips one cycle after the issue, so the copy is
+  // steady when the target looks. A target takes the access only if the copy
+  // it sees still matches its parity, so an upset in the copy ends busy.
+  // Start the copy at zero, the power-up value of the flip-flops.
+  logic        pending;
+  /* verilator lint_off PROCASSINIT */
+  logic        request_parity = 1'b0, request_write = 1'b0;
+  logic [15:0] request_address = '0;
+  logic [31:0] request_wdata = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge sys_clk) begin
-    if (|req_valid) request_parity <= ^{req_write, req_address, req_wdata};
+    if (|req_valid) begin
+      request_parity  <= ^{req_write, req_address, req_wdata};
+      request_write   <= req_write;
+      request_address <= req_address;
+      request_wdata   <= req_wdata;
+    end
   end
 
   // Track the outstanding access
@@ -134,19 +146,18 @@ module register_bridge #(
     );
 
     // Deliver the request once
-    // The request word is read straight from the protocol's held copy.
     cdc_sync_bits #(.WIDTH(1)) request_sync (
       .clk(target_clk[domain]), .reset(1'b0), .d(request_toggle), .q(request_seen)
     );
 
     always_ff @(posedge target_clk[domain]) begin
-      request_intact <= !(^{req_write, req_address, req_wdata, request_parity});
+      request_intact <= !(^{request_write, request_address, request_wdata, request_parity});
     end
 
     assign target_valid[domain]   = target_active && request_seen != request_done && request_intact;
-    assign target_write[domain]   = req_write;
-    assign target_address[domain] = req_address;
-    assign target_wdata[domain]   = req_wdata;
+    assign target_write[domain]   = request_write;
+    assign target_address[domain] = request_address;
+    assign target_wdata[domain]   = request_wdata;
 
     // Hold the answer and flip its toggle one cycle later
     assign target_accept = target_active && target_done[domain] && (target_pending || target_valid[domain]);

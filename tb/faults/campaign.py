@@ -29,10 +29,13 @@ NEGATIVE_RUNS = [
     ("smoke time_reg two copies", "smoke",
      ["--fault-mode", "double", "--fault-target", "engine.control.time_reg"], False),
 ]
+# The seed fronts and heads only detect upsets, so tests/tb/test_seed_upsets.py
+# covers them with a rule of its own and the memory runs leave them out
 MEMORY_RUNS = [
-    ("smoke ram every word", "smoke", ["--fault-mode", "ram"], True),
-    ("peak_short ram every word", "peak_short", ["--fault-mode", "ram"], True),
-    ("smoke ram 1 per us", "smoke", ["--fault-mode", "ram_rate", "--fault-interval-us", "1"], True),
+    ("smoke ram every word", "smoke", ["--fault-mode", "ram", "--fault-exclude", "seed_buffer"], True),
+    ("peak_short ram every word", "peak_short", ["--fault-mode", "ram", "--fault-exclude", "seed_buffer"], True),
+    ("smoke ram 1 per us", "smoke", ["--fault-mode", "ram_rate", "--fault-interval-us", "1",
+                                     "--fault-exclude", "seed_buffer"], True),
 ]
 # One memory-holding module at a time, to name the array behind a failure
 MEMORY_MODULES = ["sdp_ram", "cdc_fifo", "store_bin_ram", "store_table", "frame_check", "search_lane", "sector_store"]

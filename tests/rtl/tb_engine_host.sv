@@ -1,0 +1,149 @@
+// Engine correction write testbench
+
+module tb_engine_host;
+    import engine_pkg::*;
+
+    logic        clk = 1'b0;
+    logic        reset = 1'b1;
+    logic        reg_valid = 1'b0;
+    logic        reg_write = 1'b0;
+    logic [15:0] reg_address = '0;
+    logic [31:0] reg_wdata = '0;
+    logic        reg_done;
+    logic [31:0] reg_rdata;
+    logic [2:0]  reg_status;
+
+    logic [15:0] host_valid;
+    logic        host_write;
+    logic [8:0]  host_crystal;
+    logic [28:0] host_wdata;
+    logic [15:0] host_done = '0;
+    logic [28:0] host_rdata [16];
+
+    logic [47:0] slice_now, slice_search;
+    logic [3:0]  slice_cycle;
+    logic        slice_start, cycle_odd, running, clearing, hold, sync_request, flush, auto_sync_enable;
+    config_t     config_value;
+    logic [31:0] status_value [6];
+
+    int errors = 0;
+    int upset_bit = -1;
+    int port_wait = 12;
+    logic [28:0] written_word;
+    logic [8:0]  written_crystal;
+    int          writes = 0;
+
+    always #5 clk = !clk;
+
+    engine_control dut (
+        .clk, .reset,
+        .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_done, .reg_rdata, .reg_status,
+        .clear_done('1), .time_zero(1'b0), .sector_joined('0), .sync_request, .flush, .auto_sync_enable,
+        .slice_now, .slice_cycle, .slice_search, .slice_start, .cycle_odd,
+        .running, .clearing, .hold, .config_value,
+        .host_valid, .host_write, .host_crystal, .host_wdata, .host_done, .host_rdata,
+        .count_accepted('0), .count_energy_reject('0), .count_late('0), .count_overflow('0),
+        .ecc_corrected('0), .ecc_uncorrectable('0), .lane_seed_drop('0), .buffer_seed_drop('0),
+        .prompt_pair(1'b0), .delayed_pair(1'b0), .cluster_rejected('0), .pair_dropped(1'b0),
+        .status_value
+    );
+
+    // Model one correction table that waits for its port slot and then
+    // issues the write or the read in one cycle, as the store does
+    initial begin
+        for (int s = 0; s < 16; s++) host_rdata[s] = 29'h0ABCDEF;
+        forever begin
+            @(posedge clk);
+            if (host_valid != '0) begin
+                repeat (port_wait) @(posedge clk);
+                if (host_write) begin
+                    written_word    = host_wdata;
+                    written_crystal = host_crystal;
+                    writes++;
+                    host_done <= 16'd1 << 3;
+                    @(posedge clk);
+                    host_done <= '0;
+                end else begin
+                    @(posedge clk);
+                    host_done <= 16'd1 << 3;
+                    @(posedge clk);
+                    host_done <= '0;
+                end
+            end
+        end
+    end
+
+    // Flip one request bit while the table waits, as an upset would
+    initial begin
+        forever begin
+            @(posedge clk);
+            if (upset_bit >= 0 && host_valid != '0) begin
+                repeat (4) @(posedge clk);
+                if (upset_bit == 29) #1 dut.request_write = !dut.request_write;
+                else                 #1 dut.request_wdata[upset_bit] = !dut.request_wdata[upset_bit];
+            end
+        end
+    end
+
+    task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                          output logic [2:0] status);
+        int waited;
+        reg_valid   <= 1'b1;
+        reg_write   <= write;
+        reg_address <= address;
+        reg_wdata   <= data;
+        @(posedge clk);
+        reg_valid <= 1'b0;
+        waited = 0;
+        while (!reg_done && waited < 200) begin
+            @(posedge clk);
+            waited++;
+        end
+        status = reg_done ? reg_status : 3'd7;
+        @(posedge clk);
+    endtask
+
+    logic [2:0] status;
+
+    initial begin
+        repeat (4) @(posedge clk);
+        reset <= 1'b0;
+        repeat (4) @(posedge clk);
+
+        // Write a correction word with no upset
+        $display("engine host: clean correction write");
+        access(1'b1, 16'h0030, 32'((3 << 9) | 17), status);
+        access(1'b1, 16'h0031, 32'h0123_4567, status);
+        if (status != 3'd0 || writes != 1 || written_word != 29'h0123_4567 || written_crystal != 9'd17) begin
+            $display("FAIL clean write: status %0d, %0d writes, word %h, crystal %0d",
+                     status, writes, written_word, written_crystal);
+            errors++;
+        end else $display("ok   clean write answered OK and written once");
+
+        // Upset every data bit and then the write bit while the table waits
+        for (int bit_index = 0; bit_index < 30; bit_index++) begin
+            writes    = 0;
+            upset_bit = bit_index;
+            access(1'b1, 16'h0031, 32'h0123_4567, status);
+            upset_bit = -1;
+            if (writes != 0 || status != 3'd1) begin
+                $display("FAIL upset of request bit %0d: status %0d, %0d writes, word %h",
+                         bit_index, status, writes, written_word);
+                errors++;
+            end else $display("ok   upset of request bit %0d: no write, answered BUSY", bit_index);
+        end
+
+        // Repair the data with a clean write, which must still pass
+        writes = 0;
+        access(1'b1, 16'h0031, 32'h0765_4321, status);
+        if (status != 3'd0 || writes != 1 || written_word != 29'h0765_4321) begin
+            $display("FAIL write after upsets: status %0d, %0d writes, word %h", status, writes, written_word);
+            errors++;
+        end else $display("ok   write after upsets answered OK");
+
+        if (errors == 0) $display("PASS tb_engine_host");
+        else $display("FAIL tb_engine_host: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
