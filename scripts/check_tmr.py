@@ -9,6 +9,8 @@ import re
 import sys
 
 GROUP_PATTERN = re.compile(r"^(?P<prefix>(?:.*\.)?)(?P<kind>copy|chain)(?P<index>[012])$")
+RAM_PATTERN = re.compile(r"^(?P<prefix>(?:.*\.)?)copy(?P<index>[012])_ram\.(?P<part>.+)$")
+RAM_CELLS = ("TRELLIS_DPR16X4",)
 
 
 class Netlist:
@@ -190,6 +192,38 @@ def check_group(netlist, kind, copies):
     return width, constant_count, flop_count, voter_count, errors
 
 
+def check_memory(netlist, copies):
+    """Return (read bits, voters, errors) for one triplicated LUT RAM."""
+    errors = []
+    parts = [set(cells) for cells in copies]
+    if parts[0] != parts[1] or parts[0] != parts[2]:
+        return 0, 0, [f"copies differ in cells: {[len(part) for part in parts]}"]
+    read_bits = 0
+    voters = set()
+    for part in sorted(parts[0]):
+        outputs = [netlist.cells[cells[part]]["connections"].get("DO", []) for cells in copies]
+        for position in range(min(len(bits) for bits in outputs)):
+            bits = [output[position] for output in outputs]
+            loads = [{name for name, _port in netlist.loads.get(bit, [])} for bit in bits]
+            if not any(loads):
+                continue
+            read_bits += 1
+            common = common_readers(netlist, bits)
+            unknown = sorted(name for name in set.union(*loads) if not known_cell(netlist, name))
+            if unknown:
+                errors.append(f"{part} bit {position}: copies read by cells of unknown type {unknown[:3]}")
+            elif not common:
+                errors.append(f"{part} bit {position}: no voter reads all three copies")
+            for index, names in enumerate(loads):
+                stray = names - common
+                if stray:
+                    errors.append(f"{part} bit {position}: copy {index} read outside a voter by {sorted(stray)[:3]}")
+            voters |= common
+    if not read_bits:
+        errors.append("no copy is read")
+    return read_bits, len(voters), errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check triplicated registers in a Yosys JSON netlist")
     parser.add_argument("netlist")
@@ -217,8 +251,34 @@ def main():
         if match:
             groups[(match["prefix"], match["kind"])][int(match["index"])] = bits
 
+    # Collect triplicated LUT RAMs by cell name
+    memories = collections.defaultdict(lambda: [{}, {}, {}])
+    for name, cell in netlist.cells.items():
+        match = RAM_PATTERN.match(name)
+        if match and cell["type"] in RAM_CELLS:
+            memories[match["prefix"]][int(match["index"])][match["part"]] = name
+
     failures = 0
     total_bits = 0
+    for prefix, copies in sorted(memories.items()):
+        path = prefix.rstrip(".") or "(top)"
+        missing = [index for index, cells in enumerate(copies) if not cells]
+        if missing:
+            print(f"FAIL {path} memory: copy{missing} not in the netlist")
+            failures += 1
+            continue
+        read_bits, voters, errors = check_memory(netlist, copies)
+        summary = f"{len(copies[0])} cells a copy, {read_bits} read bits, {voters} voters"
+        if errors:
+            failures += 1
+            print(f"FAIL {path} memory: {summary}")
+            for error in errors[:8]:
+                print(f"     {error}")
+            if len(errors) > 8:
+                print(f"     ... {len(errors) - 8} more")
+        else:
+            print(f"ok   {path} memory: {summary}")
+
     for (prefix, kind), members in sorted(groups.items()):
         path = prefix.rstrip(".") or "(top)"
         label = "register" if kind == "copy" else "pipeline"
@@ -246,6 +306,7 @@ def main():
     if len(groups) < arguments.min_groups:
         print(f"FAIL found {len(groups)} triplicated groups, expected at least {arguments.min_groups}")
         failures += 1
+    print(f"check_tmr: {len(memories)} triplicated LUT RAMs")
     print(f"check_tmr: {len(groups)} groups, {total_bits} bits, {failures} failing")
     return 1 if failures else 0
 

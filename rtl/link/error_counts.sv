@@ -14,8 +14,6 @@ module error_counts (
   logic [15:0][3:0] pending;
   logic [3:0]       slot_1, slot_2;
   logic             clearing, clear_1, valid_2;
-  logic [47:0]      memory [16];
-  logic [47:0]      stored;
   logic [15:0]      voted, count_1, total_1, total_2;
   logic [3:0]       added_1;
   logic [16:0]      sum_1;
@@ -46,12 +44,11 @@ module error_counts (
   end
 
   // Read the stored count and the errors to add
-  // Each word holds the count three times and is voted on the read. Every
-  // count is written back at each visit, which scrubs it every 16 cycles.
-  assign stored = memory[visit];
-
-  tmr_vote #(.WIDTH(16)) count_voter (
-    .a(stored[15:0]), .b(stored[31:16]), .c(stored[47:32]), .voted(voted)
+  // Every count is written back voted at each visit, which scrubs it every
+  // 16 cycles.
+  tmr_lutram #(.WIDTH(16), .DEPTH(16)) count_ram (
+    .clk, .write(valid_2), .write_address(slot_2), .write_data(total_2),
+    .read_address(visit), .read_data(voted)
   );
 
   always_ff @(posedge clk) begin
@@ -69,11 +66,6 @@ module error_counts (
     valid_2 <= !reset;
     slot_2  <= slot_1;
     total_2 <= total_1;
-  end
-
-  // Write back
-  always_ff @(posedge clk) begin
-    if (valid_2) memory[slot_2] <= {3{total_2}};
   end
 
   // Answer a read at the lane's next write-back

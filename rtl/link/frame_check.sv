@@ -21,6 +21,7 @@ module frame_check (
   output logic [1:0][15:0] mark_number,
   output logic [1:0][3:0]  mark_delay,
   output logic [1:0][2:0]  mark_end,
+  output logic [1:0]  mark_parity,
   input  logic        read_lane,
   input  logic [1:0]  read_index,
   output logic [47:0] read_data
@@ -73,8 +74,8 @@ module frame_check (
   logic [15:0] crc, crc_d;
   logic        crc_start, cut, discard_before;
   logic        slot, slot_next;
-  logic        lane, hold, delay_ok;
-  logic [1:0]  lane_slot, lane_delay_ok;
+  logic        lane, hold;
+  logic [1:0]  lane_slot;
   logic [15:0] crc_next;
   logic [7:0]  mark_crc_next;
   logic        data_byte, mark_byte;
@@ -104,12 +105,13 @@ module frame_check (
   assign crc      = state.crc;
   assign slot     = lane_slot[lane];
   assign hold     = mark_hold[lane];
-  assign delay_ok = lane_delay_ok[lane];
 
   // Apply a discard of the cycle before as well, when the lane was idle. A
   // frame that starts then can never be forwarded, because the sector must
   // pass a new mark on both lanes first.
-  always_ff @(posedge clk) discard_before <= discard;
+  tmr_reg #(.WIDTH(1)) discard_reg (
+    .clk, .reset, .enable(1'b1), .d(discard), .q(discard_before)
+  );
 
   assign cut = discard || discard_before;
 
@@ -215,10 +217,13 @@ module frame_check (
           end else begin
             next.count = state.count + 5'd1;
             crc_d[7:0] = mark_crc_next;
+
+            // Refuse D above 9 in the triplicated state, not in a held flag
+            if (state.count == 5'd2 && symbol_data > 8'd9) next.keep = 1'b0;
             if (state.count == 5'd3) begin
               next.parse     = IDLE;
               mark_done_next = 1'b1;
-              mark_good_next = mark_crc_next == MARK_RESIDUE && delay_ok && state.keep;
+              mark_good_next = mark_crc_next == MARK_RESIDUE && state.keep;
             end
           end
 
@@ -232,6 +237,14 @@ module frame_check (
 
   assign data_byte = !symbol_control && state.parse == FRAME;
   assign mark_byte = !symbol_control && state.parse == MARK && state.keep;
+
+  // Parity of the held mark bytes
+  // The record waits up to 16 cycles for the shared check, which checks this
+  // parity when it takes the mark. D is above 9 only in a mark that fails, so
+  // the parity of the whole D byte is that of its four held bits.
+  logic byte_parity;
+
+  assign byte_parity = state.count == 5'd3 ? ^{symbol_late, symbol_end} : ^symbol_data;
 
   // Store singles, most significant byte first
   // Each byte lane holds two frames of four singles for each lane, and the
@@ -255,9 +268,27 @@ module frame_check (
     assign read_data[47 - 8 * b -: 8] = memory[read_address];
   end
 
+  // Hold the bytes of the last mark of each lane with their parity
+  // Bits 23:8 are M, 7:4 D, 3 the late flag, 2:1 the end and 0 the parity.
+  (* ram_style = "logic" *) logic [23:0] mark_record [2];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (symbol_valid[l] && mark_byte) begin
+        case (state.count)
+          5'd0:    mark_record[l][23:16] <= symbol_data;
+          5'd1:    mark_record[l][15:8]  <= symbol_data;
+          5'd2:    mark_record[l][7:4]   <= symbol_data[3:0];
+          5'd3:    mark_record[l][3:1]   <= {symbol_late, symbol_end};
+          default: ;
+        endcase
+        mark_record[l][0] <= (state.count != 5'd0 && mark_record[l][0]) ^ byte_parity;
+      end
+    end
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic       mine;
-    logic [7:0] mark_high, mark_low;
+    logic mine;
 
     assign mine = symbol_valid[l];
 
@@ -267,18 +298,10 @@ module frame_check (
       .clk, .reset, .enable(1'b1), .d(mine ? slot_next : lane_slot[l]), .q(lane_slot[l])
     );
 
-    // Hold the bytes of the last mark
-    always_ff @(posedge clk) begin
-      if (mine && mark_byte && state.count == 5'd0) mark_high <= symbol_data;
-      if (mine && mark_byte && state.count == 5'd1) mark_low <= symbol_data;
-      if (mine && mark_byte && state.count == 5'd2) begin
-        mark_delay[l]    <= symbol_data[3:0];
-        lane_delay_ok[l] <= symbol_data <= 8'd9;
-      end
-      if (mine && mark_byte && state.count == 5'd3) mark_end[l] <= {symbol_late, symbol_end};
-    end
-
-    assign mark_number[l] = {mark_high, mark_low};
+    assign mark_number[l] = mark_record[l][23:8];
+    assign mark_delay[l]  = mark_record[l][7:4];
+    assign mark_end[l]    = mark_record[l][3:1];
+    assign mark_parity[l] = mark_record[l][0];
 
     always_ff @(posedge clk) begin
       if (reset || !enable[l]) begin

@@ -42,6 +42,7 @@ module lane_receiver #(
   output logic        mark_pending,
   output logic [3:0]  mark_stamp,
   output logic        mark_guard,
+  output logic        mark_seal,
   input  logic        check_taken,
   input  logic        check_pass,
   input  logic        check_fail,
@@ -122,11 +123,17 @@ module lane_receiver #(
   assign mark_pending = mark_state == MARK_PENDING;
   assign mark_hold    = mark_state != MARK_IDLE;
 
+  // Keep a parity of the stamp and the guard with them
+  logic guard_taken;
+
+  assign guard_taken = mark_late ? guard_open_before : guard_open;
+
   always_ff @(posedge clk) begin
     bad_mark <= mark_done && !well_formed && !reset;
     if (well_formed) begin
       mark_stamp <= phase;
-      mark_guard <= mark_late ? guard_open_before : guard_open;
+      mark_guard <= guard_taken;
+      mark_seal  <= ^{phase, guard_taken};
     end
   end
 

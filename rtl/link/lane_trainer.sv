@@ -54,19 +54,16 @@ module lane_trainer #(
   // scanning lane is scored. A lane stepping to its tap is visited every 16
   // cycles. Every visit writes the voted record back, which also scrubs the
   // memory.
-  logic [3*RUN_BITS-1:0] memory [16];
-  logic [3*RUN_BITS-1:0] stored;
   run_t       record, record_next;
   logic       lane_seen, lane_bad, lane_scanning, lane_setting, clean;
   logic [4:0] start_now, span_now, chosen;
 
   assign evaluate  = !window_observe;
   assign evaluated = setting - 5'd1;
-  assign stored    = memory[visit];
 
-  tmr_vote #(.WIDTH(RUN_BITS)) record_voter (
-    .a(stored[RUN_BITS-1:0]), .b(stored[2*RUN_BITS-1:RUN_BITS]), .c(stored[3*RUN_BITS-1:2*RUN_BITS]),
-    .voted(record)
+  tmr_lutram #(.WIDTH(RUN_BITS), .DEPTH(16)) record_ram (
+    .clk, .write(1'b1), .write_address(visit), .write_data(record_next),
+    .read_address(visit), .read_data(record)
   );
 
   always_comb begin
@@ -117,7 +114,5 @@ module lane_trainer #(
     set_done = record.best_start == '0;
     if (lane_setting && !set_done) record_next.best_start = record.best_start - 5'd1;
   end
-
-  always_ff @(posedge clk) memory[visit] <= {3{record_next}};
 
 endmodule

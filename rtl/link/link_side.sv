@@ -64,6 +64,7 @@ module link_side #(
   logic [7:0][7:0]   symbol_data;
   logic [7:0][1:0]   symbol_end;
   logic [15:0][3:0]  mark_stamp;
+  logic [15:0]       mark_parity, mark_seal;
   logic [15:0] error_count;
   logic        errors_done;
   logic [16:0] request_value;
@@ -178,6 +179,7 @@ module link_side #(
       .time_zero, .phase(bit_count[5:2]), .guard_open(guard_open[l / 2]),
       .guard_open_before(guard_open_before[l / 2]), .mark_late(mark_end[l][2]),
       .mark_pending(mark_pending[l]), .mark_stamp(mark_stamp[l]), .mark_guard(mark_guard[l]),
+      .mark_seal(mark_seal[l]),
       .check_taken(check_taken[l]), .check_pass(check_pass[l]), .check_fail(check_fail[l]),
       .lane_error(lane_error[l]), .lane_fatal(lane_fatal[l]), .mark_pass(mark_pass[l]),
       .frame_done(frame_done[l])
@@ -203,6 +205,7 @@ module link_side #(
       .crc_error(crc_error[2*s +: 2]), .malformed(malformed[2*s +: 2]),
       .mark_done(mark_done[2*s +: 2]), .mark_good(mark_good[2*s +: 2]),
       .mark_number(mark_number[2*s +: 2]), .mark_delay(mark_delay[2*s +: 2]), .mark_end(mark_end[2*s +: 2]),
+      .mark_parity(mark_parity[2*s +: 2]),
       .read_lane(read_lane[s]), .read_index(read_index[s]), .read_data(read_data[s])
     );
   end
@@ -213,6 +216,7 @@ module link_side #(
     .sync_executed, .mark_base, .phase(bit_count[5:2]),
     .pending(mark_pending), .pending_number(mark_number), .pending_delay(mark_delay),
     .pending_end(mark_end), .pending_stamp(mark_stamp), .pending_guard(mark_guard), .guard_open,
+    .pending_parity(mark_parity), .pending_seal(mark_seal),
     .lane_error, .lane_fatal,
     .host_waiting(latency_waiting), .host_write(request_write), .host_lane(request_lane),
     .host_value(request_value), .host_turn(latency_turn),

@@ -16,6 +16,8 @@ module mark_check #(
   input  logic [LANES-1:0][2:0] pending_end,
   input  logic [LANES-1:0][$clog2(LANES)-1:0] pending_stamp,
   input  logic [LANES-1:0] pending_guard,
+  input  logic [LANES-1:0] pending_parity,
+  input  logic [LANES-1:0] pending_seal,
   input  logic [LANES/2-1:0] guard_open,
   input  logic [LANES-1:0] lane_error,
   input  logic [LANES-1:0] lane_fatal,
@@ -43,6 +45,7 @@ module mark_check #(
   flags_t                flags [LANES];
   logic [SLOT_BITS-1:0]  slot, slot_1, slot_2, slot_3, result_slot, excused_slot;
   logic                  valid_1, valid_2, valid_3;
+  logic                  intact_1, intact_2, intact_3;
   logic [15:0]           number_1, number_2, number_3;
   logic [7:0]            adjust_1;
   logic [15:0]           latency_read, latency_2;
@@ -68,7 +71,7 @@ module mark_check #(
     taken[slot] = pending[slot];
   end
 
-  // Take the record
+  // Take the record and check its two parity bits together
   // A mark waits one to LANES cycles, counted from its stamp. The base is
   // moved back by that wait, by the cycle the lane spends capturing the mark,
   // by the cycle between this stage and the sum, which reads mark_base
@@ -85,22 +88,20 @@ module mark_check #(
     adjust_1 <= 8'(pending_end[slot][1:0]) - 8'({pending_end[slot][2], 2'b00}) - 8'(pending_delay[slot]) -
                 8'({age, 2'b00}) - 8'd8;
     open_1   <= pending_guard[slot] && guard_open[slot / 2] && !resync;
+    intact_1 <= !(^{pending_number[slot], pending_delay[slot], pending_end[slot], pending_parity[slot],
+                    pending_stamp[slot], pending_guard[slot], pending_seal[slot]});
   end
 
   // Lane latencies
-  // L is held three times in each word of a LUT RAM and voted on every read.
   // The lane of stage 1 is read every cycle and written back voted, so every
   // word is scrubbed every LANES cycles. A calibration writes its own lane
   // instead, and a host write takes the place of the scrub at its lane.
-  logic [47:0]          memory [LANES];
-  logic [47:0]          stored;
   logic [SLOT_BITS-1:0] write_slot;
   logic [15:0]          write_value;
 
-  assign stored = memory[slot_1];
-
-  tmr_vote #(.WIDTH(16)) latency_voter (
-    .a(stored[15:0]), .b(stored[31:16]), .c(stored[47:32]), .voted(latency_read)
+  tmr_lutram #(.WIDTH(16), .DEPTH(LANES)) latency_ram (
+    .clk, .write(1'b1), .write_address(write_slot), .write_data(write_value),
+    .read_address(slot_1), .read_data(latency_read)
   );
 
   always_comb begin
@@ -113,8 +114,6 @@ module mark_check #(
       write_value = host_value[15:0];
     end
   end
-
-  always_ff @(posedge clk) memory[write_slot] <= {3{write_value}};
 
   // Host access at the lane's turn in stage 1, unless a calibration writes
   assign host_turn      = host_waiting && slot_1 == host_lane && !calibrate_now;
@@ -136,6 +135,7 @@ module mark_check #(
     latency_valid_2 <= flags[slot_1].valid;
     enabled_2       <= flags[slot_1].enabled;
     open_2          <= open_1 && !resync;
+    intact_2        <= intact_1;
   end
 
   assign slot_latency       = latency_2;
@@ -155,15 +155,17 @@ module mark_check #(
     latency_valid_3 <= latency_valid_2;
     enabled_3       <= enabled_2;
     open_3          <= open_2 && !resync;
+    intact_3        <= intact_2;
   end
 
   // Accept an error of -1, 0 or +1 bit, modulo 2^31
   assign on_time = error_3[30:1] == '0 || error_3 == '1;
 
-  assign calibrated    = valid_3 && !latency_valid_3 && enabled_3 && open_3 && fits_3;
-  assign pass_now      = valid_3 && (latency_valid_3 ? on_time : enabled_3 && open_3 && fits_3);
-  assign guarded_now   = valid_3 && !latency_valid_3 && !open_3;
-  assign time_fail_now = valid_3 && latency_valid_3 && !on_time;
+  // A record that fails its parity fails like a mark with a bad CRC-8
+  assign calibrated    = valid_3 && intact_3 && !latency_valid_3 && enabled_3 && open_3 && fits_3;
+  assign pass_now      = valid_3 && intact_3 && (latency_valid_3 ? on_time : enabled_3 && open_3 && fits_3);
+  assign guarded_now   = valid_3 && intact_3 && !latency_valid_3 && !open_3;
+  assign time_fail_now = valid_3 && intact_3 && latency_valid_3 && !on_time;
 
   assign valid_at_3    = flags[slot_3].valid;
   assign calibrate_now = calibrated && !valid_at_3 && !reset && !time_zero;

@@ -38,13 +38,24 @@ MEMORY_RUNS = [
                                      "--fault-exclude", "seed_buffer"], True),
 ]
 # One memory-holding module at a time, to name the array behind a failure
-MEMORY_MODULES = ["sdp_ram", "cdc_fifo", "store_bin_ram", "store_table", "frame_check", "search_lane", "sector_store"]
+MEMORY_MODULES = ["sdp_ram", "cdc_fifo", "store_bin_ram", "store_table", "frame_check", "search_lane", "sector_store",
+                  "tmr_lutram"]
 ECC_MODULES = {"sdp_ram", "cdc_fifo", "store_bin_ram", "store_table"}
 SPLIT_RUNS = [(f"smoke ram {module}", "smoke", ["--fault-mode", "ram", "--fault-only", module] +
                ([] if module in ECC_MODULES else ["--fault-no-ecc-rise"]), True)
               for module in MEMORY_MODULES]
-SETS = {"registers": REGISTER_RUNS, "negative": NEGATIVE_RUNS, "memories": MEMORY_RUNS, "split": SPLIT_RUNS}
-DEFAULT_SETS = ["registers", "negative", "memories", "split"]
+# Held mark records of every lane upset at one instant while a mark waits for
+# its check, at the calibrating mark 1 (no traffic, every sector must join
+# again) and at mark 2 (every sector must be back at mark 3, before traffic)
+MARK_RUNS = [
+    (f"{case} record seed {seed}", case,
+     ["--fault-mode", "ram", "--fault-only", "mark_record", "--fault-no-ecc-rise", "--fault-at", at,
+      "--fault-seed", str(seed)], True)
+    for case, at in (("upset_calibration", "-3.3576"), ("upset_mark", "-1.7194")) for seed in (1, 2)
+]
+SETS = {"registers": REGISTER_RUNS, "negative": NEGATIVE_RUNS, "memories": MEMORY_RUNS, "split": SPLIT_RUNS,
+        "marks": MARK_RUNS}
+DEFAULT_SETS = ["registers", "negative", "memories", "split", "marks"]
 
 
 def log(message):

@@ -43,6 +43,7 @@ struct Memory {
   std::string module;
   std::vector<vpiHandle> words;
   int width = 0;
+  int copy = -1;
 };
 
 struct Counts {
@@ -141,6 +142,10 @@ class Injector {
   }
 
  private:
+  static bool single_copy(const Memory &memory, size_t index) {
+    return memory.copy < 0 || int(index % 3) == memory.copy;
+  }
+
   bool memory_mode() const { return faults.mode == "ram" || faults.mode == "ram_rate"; }
 
   void walk(vpiHandle scope, const std::string &path, const std::string &module) {
@@ -157,6 +162,9 @@ class Injector {
         Memory memory;
         memory.path = full;
         memory.module = module;
+        if (name.size() == 9 && name.rfind("copy", 0) == 0 && name.compare(5, 4, "_ram") == 0 && name[4] >= '0' &&
+            name[4] <= '2')
+          memory.copy = name[4] - '0';
         collect_words(variable, memory);
         if (!memory.words.empty()) memories_.push_back(memory);
       } else if ((type == vpiReg || type == vpiBitVar) && is_copy_name(name, &copy)) {
@@ -288,12 +296,16 @@ class Injector {
         }
       });
     } else if (faults.mode == "ram") {
+      // Upset each word of a triplicated LUT RAM in one copy only, taking the
+      // copies in turn, because two copies of one word would defeat its voter
       for (const Memory &memory : memories_)
-        if (selected(memory.path, memory.module)) planned_ += int64_t(memory.words.size());
+        if (selected(memory.path, memory.module))
+          for (size_t index = 0; index < memory.words.size(); index++) planned_ += single_copy(memory, index);
       bench_.at(middle, [this] {
         for (const Memory &memory : memories_) {
           if (!selected(memory.path, memory.module)) continue;
-          for (vpiHandle word : memory.words) flip(word, memory.width, {int(rng_.range(0, memory.width - 1))});
+          for (size_t index = 0; index < memory.words.size(); index++)
+            if (single_copy(memory, index)) flip(memory.words[index], memory.width, {int(rng_.range(0, memory.width - 1))});
         }
         log_at(bench_.now(), "flipped one bit in each of %zu memory words", touched_.size());
       });

@@ -4,8 +4,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-import pytest
-
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = Path(__import__("os").environ.get("BUILD", ROOT / "build"))
 
@@ -33,8 +31,6 @@ def test_fit_check_refuses_a_log_without_table(tmp_path):
     assert run_fit(log) == 2
 
 
-@pytest.mark.xfail(strict=True, reason="the image needs more logic cells, flip-flops and EBRs "
-                   "than the device has; see the README's known issues")
 def test_image_fits_the_device():
     log = BUILD / "synth" / "pack.log"
     assert log.is_file(), f"no pack log {log}; run make pack first"

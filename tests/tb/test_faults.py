@@ -20,7 +20,7 @@ def built():
     return campaign.BINARY
 
 
-@pytest.mark.parametrize("name", ["registers", "negative", "memories", "split"])
+@pytest.mark.parametrize("name", ["registers", "negative", "memories", "split", "marks"])
 def test_campaign(built, name):
     print(f"fault-injection set {name}", flush=True)
     assert campaign.main([name, "--no-build"]) == 0

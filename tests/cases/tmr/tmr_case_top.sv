@@ -6,7 +6,9 @@ module tmr_case_top (
     input  logic       enable,
     input  logic [3:0] d,
     output logic [3:0] q,
-    output logic [2:0] count
+    output logic [2:0] count,
+    input  logic [3:0] address,
+    output logic [3:0] word
 );
 
     logic reset;
@@ -33,6 +35,16 @@ module tmr_case_top (
         .enable(1'b1),
         .d(count + 3'd1),
         .q(count)
+    );
+
+    // LUT RAM scrubbed through its voter
+    tmr_lutram #(.WIDTH(4), .DEPTH(16)) memory (
+        .clk(clk),
+        .write(enable),
+        .write_address(address),
+        .write_data(d ^ word),
+        .read_address(address),
+        .read_data(word)
     );
 
 endmodule
