@@ -104,11 +104,13 @@ fault is still open, the row says so.
        approach 60,000 LUTs.
      - Medium
      - Unit figures re-derived from the synthesized cost of one TMR cell and
-       one corrector. The first whole-image synthesis needs 163 % of the
-       device's logic cells, far beyond this estimate, and the image does
-       not fit yet.
-     - ``runs/unit-costs.md``, the out-of-context runs and
-       ``runs/synth-full-1.md``. Still open.
+       one corrector. The first whole-image synthesis needed 163 % of the
+       device's logic cells. After three area rounds the image packs into
+       90 % of them (72,621 LUT positions), still above the 47,200 LUT
+       estimate.
+     - ``runs/unit-costs.md``, the out-of-context runs,
+       ``runs/synth-full-1.md`` to ``runs/synth-full-3.md``. The LUT
+       estimate is not met.
    * - D1
      - An addressed sync timed through a two-flop handshake can land one
        ``out_clk`` cycle off, so the resynced sector is two bins off and its
@@ -182,17 +184,21 @@ fault is still open, the row says so.
        registers. An upset of D (3 to 7) writes L four bits off and valid, so
        every later mark fails on its time and the lane never recalibrates.
      - High
-     - Open. The held record needs a check of its own before it is used for
-       calibration (known issues).
-     - None yet.
+     - The held record carries two parity bits, one in the parser and one
+       in the lane, which the mark check tests when it takes the mark. A
+       record that fails fails the mark like a CRC-8 error, so it neither
+       calibrates ``L`` nor requests a sync.
+     - Upset campaign set ``marks`` (cases ``upset_calibration`` and
+       ``upset_mark``).
    * - A3
      - Lane latencies, scan records and lane error counts keep their three
        copies in one LUT RAM word, so one clustered upset can flip two copies
        of a bit.
      - High
-     - Open. The copies must move to three memories that can be placed
-       apart (known issues).
-     - None yet.
+     - The three copies live in three LUT RAMs of one ``tmr_lutram``, read
+       through one voter, so they share no cell and can be placed apart.
+     - ``scripts/check_tmr.py`` and its case ``ram_two_copies`` in
+       ``tests/cases/tmr/run.sh``, which must fail.
    * - A4
      - A seed front or head holds a seed in plain registers for about 30
        slices. An upset of slice bit 10 blocks the queue for 1,024 slices
@@ -243,7 +249,9 @@ fault is still open, the row says so.
      - Status words 1 and 2 are sums built over a round and can be 2.84 us
        old, not 1.5 us.
      - Medium
-     - The stated age is corrected in the interface document.
+     - No fault in the RTL, which renews the sums of words 1 and 2 every
+       64 cycles, so every status word is at most 1.5 us old as the
+       interface document states.
      - None.
    * - A11
      - An answer that fails its parity belongs to an executed write, and the

@@ -468,9 +468,9 @@ domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
        clear, a lane that has not calibrated since the last global sync
        calibrates on its next mark (``mark_check``). Any other lane fails
        its marks, which masks its sector until a global sync or a write
-       with bit 31 set. An access waits for its lane's turn in the mark
-       check, which comes every 8 word cycles and is passed over when a
-       calibration writes in that cycle.
+       with bit 31 set. An access waits for its lane's turn in the shared
+       mark check, which comes every 16 word cycles and is passed over when
+       a calibration writes in that cycle.
    * - ``SINGLES_ACCEPTED`` to ``ENERGY_REJECTS``
      - R
      - 0 (engine)
@@ -488,10 +488,10 @@ domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
      - R
      - 0 (side)
      - 16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
-       (``error_counts``). A read waits for the visit of its lane's
-       counter, which comes every 16 word cycles. A side answers every
-       access within 18 word cycles, or 26 when a calibration takes the
-       latency write port (``link_side``).
+       (``error_counts``). A read waits for the lane's next count update,
+       which comes every 16 word cycles. A side answers every access within
+       19 word cycles, or 35 when a calibration takes the latency write port
+       at the lane's turn (``link_side``).
    * - ``LOCAL_MAC_HIGH`` to ``LIST_ENABLE``
      - RW
      - defaults (sys)
@@ -596,8 +596,12 @@ corrected word in phase 3, only when it found a single-bit error. A host
 access is not made in phases 0 and 3, so it waits at most one cycle for its
 turn. The engine holds ``host_write``, ``host_crystal`` and ``host_wdata`` from
 the cycle of ``host_valid`` until ``host_done``, because the tables read them
-without a copy of their own. The table write word is encoded once for all
-sixteen tables.
+without a copy of their own. The crystal comes from the triplicated
+``CORRECTION_ADDRESS``. The engine takes a parity bit over the write flag and
+the 29 data bits in the decode cycle and checks it in every cycle after it.
+``host_write`` is held low while the check fails, so an upset in the wait
+turns the write into a read, and the access is answered BUSY. The table write
+word is encoded once for all sixteen tables.
 
 .. list-table::
    :header-rows: 1
@@ -618,21 +622,27 @@ sixteen tables.
 Counters and host reads
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Counters are not cleared by a read. The engine totals (0x00A0 to 0x00A6) are
-triplicated registers, and a read returns their value at the decoding cycle.
-Events of the two cycles before it appear in a later read. The per-sector
-counters (0x0060 to 0x009F) live in one memory in ``counter_bank``. Events are
-collected per counter and added when a round-robin visit reaches it, every 64
-engine cycles. A read returns the memory word at one cycle, so it lacks the
-events of up to 68 engine cycles (0.76 us), which appear in a later read. The
-value read does not decrease within a run until it wraps.
+Counters are not cleared by a read. Every counter from 0x0060 to 0x00A6 is
+held in one SECDED-protected memory in ``counter_bank``. Events are counted in
+small triplicated counters and added to the memory word when the bank visits
+the counter. The bank visits one counter every engine cycle in a fixed round
+of 128 cycles. The accepted, late and overflow counters of each sector are
+visited every 64 cycles, and the energy-reject counters and the engine totals
+once a round. A read waits for the next visit of its counter, at most 128
+engine cycles (1.42 us), and returns the value written at that visit, which
+holds every event up to the cycle before it. The value read does not decrease
+within a run until it wraps.
 
-A start clears the engine totals at once and the per-sector counters in one
-pass of 64 engine cycles (0.71 us). The next request cannot reach the engine
-sooner than 1.1 us after the start was executed, because the answer and the
-next request each take more than 0.5 us on the line. A read after a start
-therefore does not return a value of the previous run. Events of the clearing
-and syncing states are only ECC events, since no single is accepted.
+A start holds the small counters at zero through the clearing state and
+rewrites every word, so a read after a start never returns a value of the
+previous run, and a read during the clearing state returns 0. Events of the
+clearing and syncing states are only ECC events, since no single is accepted.
+
+Status words 0, 1, 2, 3 and 5 carry the totals as written back in the last
+round of the counter bank. Words 1 and 2 are the sums of the late and the
+overflow counters of all sectors, taken as the 16 counters of each group are
+written back one after the other. Every status value is renewed at least once
+a round, so it is at most 1.5 us older than the time mark it follows.
 
 Register requests
 ~~~~~~~~~~~~~~~~~
@@ -765,9 +775,10 @@ which discards a late answer, so no answer arrives after BUSY and the next
 request is not confused with the old one.
 
 A request or answer word that fails its parity check is also answered BUSY.
-The target checks the request word against the parity bit taken at the issue
-and takes no access whose word fails, so a failed request is never executed
-and ends at the timeout. A failed answer belongs to an executed access.
+The target checks the bridge's copy of the request word, taken when the
+access starts and kept through a ``sys`` reset, against its parity bit, and
+takes no access whose word fails, so a failed request is never executed and
+ends at the timeout. A failed answer belongs to an executed access.
 
 A BUSY answer therefore means that the request was not executed, that it was
 executed just before its domain entered reset and the answer was lost, or that
@@ -812,6 +823,17 @@ The RTL differs from the specification in these points.
   requested addressed syncs to most sectors.
 * ``LANE_ERRORS`` are not cleared at run start, although the specification
   clears all counters then.
+* The shared mark check serves the 16 lanes of a side in turn, so a mark waits
+  up to 16 word cycles for it, and a lane's pass can reach its sector later
+  than the 14 word cycles after its mark that the specification's skew limit
+  of 100 ns needs (Sizes and margins). A frame that completes on the first
+  lane while its sector waits for the second lane's pass is lost, and the
+  long case ``skew_rejoin`` fails on sector 11.
+* The link sides copy the request fields of a ``LANE_LATENCY`` write
+  (``request_write``, ``request_lane``, ``request_value``) into plain
+  registers and hold them up to 35 word cycles without the parity check that
+  the specification asks of a target that holds a request (Control state and
+  upsets).
 * On a ``sys`` reset the words lost from the pair FIFO and from the list-mode
   buffers are not counted in ``PAIR_FIFO_DROPS``.
 * The SDRAM burst buffer is not built. Bursts above the Ethernet rate are

@@ -174,7 +174,7 @@ Every signal that changes clock domain goes through one of the library's crossin
 (``rtl/lib``) or through ``register_bridge`` (``rtl/net``), which is built from them, and each
 crossing has the reset handshake of its two sides. No path between two domains is
 timed by nextpnr, so the routed delay of each crossing must be read from the report of a placed
-image and bounded there. That has not been done yet, because the image does not fit the device.
+image and bounded there. That has not been done yet.
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +255,12 @@ path below must be bounded in the routed delays like the synchronized ones.
      - From
      - To
    * - Request word
-     - ``network.parser.header``, held until the answer is sent
+     - ``network.bridge.request_write``, ``request_address``, ``request_wdata``
+       (sys_clk, copied when the access starts, no reset)
      - target logic at ``target_valid``, and through a 50-input parity tree into
        ``network.bridge.g_domain[n].request_intact``
    * - Request parity
-     - ``network.bridge.request_parity`` (sys_clk)
+     - ``network.bridge.request_parity`` (sys_clk, copied with the word, no reset)
      - ``network.bridge.g_domain[n].request_intact``
    * - Answer word
      - ``network.bridge.g_domain[n].held_answer`` (target clock)

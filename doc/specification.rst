@@ -204,12 +204,13 @@ by the host stay valid. The beacon counter runs through ``out`` resets but is
 lost with the system PLL or the board reset, and a side reset after that
 cannot restore ``A`` before the next global sync. The arrival bit of a
 mark is the value of ``A`` for the first bit of its K28.1 symbol. Each lane
-has a latency ``L`` in bits and a valid flag. Each side has two checks, each
-serving the eight lanes of four sectors in turn, one lane a word cycle. A mark
-that completes before the check has answered the previous mark of its lane
-fails.
+has a latency ``L`` in bits and a valid flag. Each side has one check, which
+serves its 16 lanes in turn, one lane a word cycle, so a mark waits up to 16
+word cycles for it. A mark that completes before the check has answered the
+previous mark of its lane fails.
 
-* A mark whose CRC-8 fails, or whose ``D`` is above 9, fails.
+* A mark whose CRC-8 fails, whose ``D`` is above 9, or whose held record fails
+  its parity, fails.
 * If ``L`` is not valid, a well-formed mark sets ``L = arrival - D - 2 * M *
   MARK_BINS`` and passes, provided calibration is enabled for the lane, the
   mark arrives at least 2 us (800 bits) after the latest sync to its sector was
@@ -357,6 +358,10 @@ the new wrap, which is safe because no search reaches that far back. If three si
 ``OVERFLOW_DROPS`` of the sector. The content of a bin therefore depends only
 on the set of singles booked into it, never on their order.
 
+Slot 1 counts as live for booking only while slot 0 is live. The two differ
+only after an uncorrectable error in slot 0, and booking then takes the bin as
+empty.
+
 Port schedule
 ~~~~~~~~~~~~~
 
@@ -479,10 +484,14 @@ Value   Policy      Output
 1       reject      the candidate only when it is alone, otherwise nothing
                     (the cluster is counted in ``CLUSTERS_REJECTED``)
 2       best        the candidate with the smallest ``|dt|``, then the
-                    smallest ``dt``, partner crystal, partner doi and slot
-                    position (bin ``T_r - 1`` or ``T_r`` first, slot 0 first),
+                    smallest ``dt``, partner crystal and partner doi,
                     multiple flag set when there were two or more
 ======  ==========  ======================================================
+
+Candidates equal in all four keys of the best policy give the same pair word,
+so which of them is kept cannot be seen. Under the keep-all policy the
+candidates of a cluster leave in the order of the memories that hold them
+(memory 0 to 3), which is one case of the free order within a slice.
 
 Output words
 ------------
@@ -685,25 +694,42 @@ copy reloading its own voter's output, so a single upset is corrected on the
 next clock. The central control keeps its copies in three separate regions of
 the die at least two tiles apart.
 
-Lane latencies, the training scan record of each lane, the parser state of
-each lane and the ``LANE_ERRORS`` counts are kept in LUT RAM words that hold
-three copies of the value. Every read votes the copies, and every word is
-written back voted at least every 16 word cycles, so a single upset is
-outvoted on every read and repaired within 16 word cycles. Errors gathered for a lane
-between two visits of its counter are held in plain registers for at most 16
-cycles, because an upset there changes one count. The LED counters steer no
-data and are plain registers.
+Lane latencies, the training scan record of each lane and the
+``LANE_ERRORS`` counts are kept in ``tmr_lutram`` memories, three LUT RAMs
+with one copy each, so the copies share no cell and can be placed apart like
+those of a ``tmr_reg``. Every read votes the copies, and every word is written
+back voted at least every 16 word cycles, so a single upset is outvoted on
+every read and repaired within 16 word cycles. The parser state of the two
+lanes of a sector is held in two ``tmr_reg`` cells that swap every cycle.
+Errors gathered for a lane between two visits of its counter are held in plain
+registers for at most 16 cycles, because an upset there changes one count. The
+LED counters steer no data and are plain registers.
 
-A register access is a data word in flight. The target domain reads the
-request word from the request held for the answer and checks it against a
-parity bit taken when the access was issued. The answer word is held in the
-target domain with its own parity bit and checked in the ``sys_clk`` domain. A
-word that fails its check is not used, and the access is answered BUSY. The
-cached request and answer of the register protocol carry a parity bit of
-their own.
+The mark record of a lane (``M``, the four bits of ``D``, the late flag and the
+symbol end in the parser, the stamp and the guard in the lane) waits up to 16
+word cycles for the shared mark check. It is kept with two parity bits, which
+the check tests when it takes the mark. A record that fails its parity fails
+the mark like a CRC-8 error, so it neither calibrates ``L`` nor requests a
+sync on its time. The discard of the cycle before is a ``tmr_reg``.
+
+A register access is a data word in flight. The bridge copies the request
+word and its parity, when the access starts, into registers that no reset
+clears. A target takes an access only if this copy matches its parity. A
+target that holds the request while it waits copies it, takes a parity bit of
+the copy and checks it again in the cycle the write is made. A write that
+fails this check is not made, and the access is answered BUSY. The answer word is held
+in the target domain with its own parity bit and checked in the ``sys_clk``
+domain. A word that fails its check is not used, and the access is answered
+BUSY. The cached request and answer of the register protocol carry a parity
+bit of their own.
 
 Data state is protected by SECDED: bin-store slots, correction words, crossing
-FIFO words, seed words and pair words. The correction tables are scrubbed by
+FIFO words, seed words, pair words and the event counter words. The counter
+words live in a SECDED memory that is rewritten every 128 engine cycles
+(1.42 us), and events not yet added are held in triplicated counters. The
+status word copies and the sums of the late and overflow counters that feed
+them are plain registers renewed every round of the counter bank, because an
+upset there changes one status word. The correction tables are scrubbed by
 one read per 16 engine cycles, so every word is checked every 8,192 cycles
 (91 us), far inside the 10 ms bound. A scrub write-back is cancelled when a host write
 reached the same word between the scrub's read and its write. Bin stores are
@@ -712,9 +738,19 @@ every read.
 
 Some data is held without a code for a few cycles between two protected
 stores: the frame bytes of each lane (LUT RAM), the fields that pass through
-the correction pipeline of a store (LUT RAM), the booking queue entries, and
-the seed fronts and heads, which hold a seed until it is searched. An upset
-there changes one single or the pairs of one seed.
+the correction pipeline of a store (shift registers), the booking queue
+entries and the seeds held in the search lanes. An upset there changes one
+single or the pairs of one seed.
+
+The seed fronts and heads, which hold a seed until it is searched, carry a
+parity bit over the seed. A front carries a second one over its slice and
+error flag, which is checked in every cycle because the front order and the
+searchable test read them. A seed that fails its check is handled like a seed
+word that fails its SECDED check: it goes to the head first, its search lanes
+drop it at once, and it is counted once in ``ECC_UNCORRECTABLE``. A seed of
+sector ``m + 8`` that changes in the register that delays its write by one
+cycle is written as an uncorrectable word. One upset in these registers
+therefore costs at most one seed.
 
 Resets
 ------
@@ -756,6 +792,13 @@ bits above the data bits. A zero syndrome is clean, a syndrome equal to a data
 column corrects that data bit, a syndrome of weight one is a check-bit error
 and any other syndrome is uncorrectable. The sizes used are (36, 29), (56, 48)
 and (64, 56).
+
+The bin stores and the correction tables decode the (36, 29) code by the
+weight of the syndrome, because every column has odd weight. A syndrome of
+odd weight counts as a corrected error and flips the bit whose column it
+equals, if there is one. A syndrome of even weight other than zero is
+uncorrectable. This agrees with the rule above for every single and double
+error.
 
 Sizes and margins
 -----------------
@@ -814,9 +857,38 @@ see 3.2 reads a slice at 8 million singles a second per sector out of 9.
 EBR count. The sector FIFOs take 16 x 2 = 32 PDPW16KD, because a 56-bit word
 needs two 36-bit blocks. The bin stores take 16 x 8 = 128 DP16KD (see `Bin
 store`_). The correction tables
-take 16, the seed memories 8 x 2 = 16, the per-sector counters 2, the pair
+take 16, the seed memories 8 x 2 = 16, the counter bank 2, the pair
 FIFO 2, the receive FIFO 1 and the list-mode buffer 2. This is 32 + 128 + 16 +
 16 + 2 + 2 + 1 + 2 = 199 of 208 blocks, of which 32 are PDPW16KD.
+
+Counter bank. The bank visits one counter every engine cycle in a fixed
+round of 128 cycles. The accepted, late and overflow counters of each sector
+are visited twice a round, 64 cycles apart, and the energy-reject counters and
+the totals once. A sector books at most two singles a slice (cycles 0 and 4),
+so it raises at most 15 booking events in 64 engine cycles, which its 4-bit
+pending counters hold. It receives at most eight singles per 63 cycles plus a
+short backlog, which is well under the 63 energy rejects in 128 cycles that a
+6-bit pending counter holds. The counts are exact only while a sector rejects
+at most 63 singles in a round. Every total is visited once in 128 engine
+cycles, and its pending counter must hold the events of one round.
+
+======================  ====================  ===============  ============
+Total                   Events a cycle        Events a round   Pending bits
+======================  ====================  ===============  ============
+``PAIRS_PROMPT``        1                     128              8
+``PAIRS_DELAYED``       1                     128              8
+``PAIR_FIFO_DROPS``     1, and 512 at a       640              10
+                        ``sys`` reset
+``SEED_DROPS``          48                    6,144            13
+``CLUSTERS_REJECTED``   2                     256              9
+``ECC_CORRECTED``       33                    4,224            13
+``ECC_UNCORRECTABLE``   33                    4,224            13
+======================  ====================  ===============  ============
+
+A seed drop is counted once per search lane (24 lanes) and once per lane of
+its sector for a full queue (16 sectors, of which 0 to 7 count twice). The
+ECC totals are bounded by the 33 event inputs of the bank, which are the 16
+stores, the 8 seed buffers, 8 inputs tied to zero and the counter memory.
 
 Ethernet. 12 million pairs a second fill 65,934 datagrams of 182 words. With
 74 bytes of preamble, headers, FCS and gap per datagram, the line carries
@@ -835,12 +907,12 @@ front end that lost its time fails its first mark, gets an addressed sync and
 passes the next mark, one mark period later, within about 375 us. Both are far
 inside 1 ms.
 
-Lane skew. A lane's pass reaches its sector at most 14 word cycles after the
-last byte of its mark, and the shortest frame after a mark ends 25 cycles (10
-symbols) after that byte. A second lane that arrives 100 ns (10 cycles) later
-passes at most 24 cycles after the first lane's mark, and the sector joins
-with about one cycle to spare before that frame completes, so 100 ns of skew
-is the limit.
+Lane skew. The shortest frame after a mark ends 25 word cycles (10 symbols)
+after the last byte of the mark. A second lane that arrives 100 ns (10 cycles)
+later must still pass before that frame of the first lane completes, so a
+lane's pass must reach its sector at most 14 word cycles after the last byte
+of its mark. The sector then joins with about one cycle to spare, so 100 ns of
+skew is the limit.
 
 Protocol models
 ---------------

@@ -6,6 +6,7 @@ This library holds the cells that every unit of the coincidence processor builds
 |---|---|---|
 | `tmr_reg` | `WIDTH`, `RESET_VALUE` | Control register with three copies and three voters |
 | `tmr_vote` | `WIDTH` | Kept majority voter for consumers that vote locally |
+| `tmr_lutram` | `WIDTH`, `DEPTH` | Shallow memory with three LUT RAM copies read through one voter |
 | `tmr_reset_sync` | | Reset synchronizer, asserted at power-up and asynchronously, released after 3 clocks |
 | `cdc_sync_bits` | `WIDTH` | Triplicated two-flop synchronizer for slow levels and Gray codes, cleared by a synchronous `reset` |
 | `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE` | Asynchronous first-word-fall-through FIFO |
@@ -28,7 +29,7 @@ synth_ecp5 -top <top> -nowidelut -json <netlist>
 python3 scripts/check_tmr.py <netlist>
 ```
 
-`scripts/check_tmr.py` fails the build when a triplicated register lost a copy or a voter. It flattens the netlist itself, finds every group of nets named `copy0`, `copy1`, `copy2` (registers) or `chain0`, `chain1`, `chain2` (synchronizer pipelines), and checks that each bit has three distinct flip-flops, that enough distinct cells read all three copies of a register bit (three, or one where the copies reload from one next state) and nothing else reads a copy, and that each pipeline ends in a voter. It prints one line per instance path. `tests/cases/tmr/run.sh` shows it pass on the library and fail on a register read past its voter and on a copy of `tmr_reg` without keep attributes.
+`scripts/check_tmr.py` fails the build when a triplicated register or memory lost a copy or a voter. It flattens the netlist itself, finds every group of nets named `copy0`, `copy1`, `copy2` (registers) or `chain0`, `chain1`, `chain2` (synchronizer pipelines), and checks that each bit has three distinct flip-flops, that enough distinct cells read all three copies of a register bit (three, or one where the copies reload from one next state) and nothing else reads a copy, and that each pipeline ends in a voter. It also finds the LUT RAM cells (`TRELLIS_DPR16X4`) named `copy0_ram`, `copy1_ram` and `copy2_ram` of every `tmr_lutram`, and checks that the three copies have the same cells, that a voter reads every read bit of all three and that nothing else reads a copy. It prints one line per instance path. `tests/cases/tmr/run.sh` shows it pass on the library and fail on a register read past its voter, on a copy of `tmr_reg` without keep attributes and on a `tmr_lutram` that keeps only two copies (case `ram_two_copies`).
 
 ## Triplicated registers
 
@@ -46,6 +47,8 @@ After synthesis and after nextpnr packing the cells can be found by name and att
 The suffix `_n` is given by Yosys and does not follow the bit index, so a placement script should follow the `Q` net (`<path>.copy<i>[bit]`) to the cell.
 
 A bit with a load enable costs 6 LUT4 and 3 flip-flops (see `runs/unit-costs.md`). When `enable` is tied high, the load multiplexers vanish, voters 1 and 2 are removed, and the bit costs 1 LUT4 and 3 flip-flops besides the next-state logic built from `q`.
+
+`tmr_lutram` keeps each copy of a shallow memory in its own LUT RAM (`copy0_ram`, `copy1_ram`, `copy2_ram`, each with `tmr_copy` = i), so the copies share no cell and a placement constraint can keep them apart like those of a `tmr_reg`. Every write goes to all three copies, and the read is combinational through one `tmr_vote`. The memory does not repair itself, so the user must write every word back from the voted read often enough. The link sides do this for the lane latencies, the training scan records and the `LANE_ERRORS` counts, each at least every 16 word cycles.
 
 `tmr_reset_sync` and `cdc_sync_bits` are pipelines. Their three chains are not fed back, so an upset is flushed out within the chain length and is outvoted meanwhile. Only the last stage is voted.
 
@@ -72,12 +75,12 @@ The following paths cross clock domains. They carry no timing constraint in next
 
 The request and answer words are held stable for at least two destination clocks before they are used.
 
-The image reaches its register targets through `register_bridge` in `rtl/net`, which keeps one access tracker for all four domains and one small crossing per domain, built from `cdc_reset_bridge` and `cdc_sync_bits`. It carries no copy of the request word. The request and answer words are checked by parity instead, and their paths also cross domains:
+The image reaches its register targets through `register_bridge` in `rtl/net`, which keeps one access tracker for all four domains and one small crossing per domain, built from `cdc_reset_bridge` and `cdc_sync_bits`. It copies the request word and its parity, when the access starts, into one set of plain registers for all domains, which no reset clears, because a `sys` reset clears the protocol's word while a target may still be taking it. The request and answer words are checked by parity, and their paths also cross domains:
 
 | Path | From | To |
 |---|---|---|
-| Request word | `network.parser.header`, held until the answer is sent | target logic at `target_valid`, and `network.bridge.g_domain[<n>].request_intact` |
-| Request parity | `network.bridge.request_parity` | `network.bridge.g_domain[<n>].request_intact` |
+| Request word | `network.bridge.request_write`, `request_address`, `request_wdata`, copied when the access starts | target logic at `target_valid`, and `network.bridge.g_domain[<n>].request_intact` |
+| Request parity | `network.bridge.request_parity`, copied with the word | `network.bridge.g_domain[<n>].request_intact` |
 | Answer word | `network.bridge.g_domain[<n>].held_answer` | `network.bridge.response_word` |
 
 ### cdc_fifo
