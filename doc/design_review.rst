@@ -175,10 +175,12 @@ fault is still open, the row says so.
      - The bridge copies the request word and its parity at the issue into
        registers that no reset clears. The engine takes a parity bit of its
        copy and checks it in the cycle the write is issued, and a failed
-       write is dropped and answered BUSY.
+       write is dropped and answered BUSY. The link sides check a held
+       latency request the same way.
      - ``tests/rtl/test_engine_units.py`` (every request bit upset in the
-       wait, a sys reset swept over 240 instants). The link sides still hold
-       their request fields without a check (known issues).
+       wait, a sys reset swept over 240 instants) and
+       ``tests/rtl/test_link_units.py`` (every held latency request bit
+       upset).
    * - A2
      - A held mark waits up to 16 cycles for the shared check in plain
        registers. An upset of D (3 to 7) writes L four bits off and valid, so
@@ -213,10 +215,12 @@ fault is still open, the row says so.
        With D 0 and 9 and 100 ns of skew the second pass reaches the sector
        26.25 word cycles after the first lane's mark ends, against 25.
      - Medium
-     - Open. A frame completed while its sector waits for the other lane's
-       pass must wait in its buffer half (known issues).
-     - Long cases ``skew_*``; ``skew_rejoin`` fails since the 16-lane mark
-       check (known issues).
+     - A frame completed while its sector waits for the other lane's pass
+       waits in its buffer half and is forwarded when the sector joins, which
+       leaves 13 word cycles of margin at 100 ns and a 9-bit phase
+       difference (``Sizes and margins``).
+     - Long cases ``skew_*``, with ``skew_limit`` at 122.5 ns for the phase
+       difference, and ``tests/rtl/test_link_units.py``.
    * - A6
      - Frame bytes and the store's booking queue sit in LUT RAM without a
        check, so an upset after the CRC passed forwards a wrong single.

@@ -464,7 +464,9 @@ domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
      - RW
      - invalid, 0 (side)
      - Bits 30 to 16 of a write are ignored. The answer to a write carries
-       the value held before it (``link_side``). After a write with bit 31
+       the value held before it (``link_side``). A request whose held fields
+       fail their parity at the lane's turn is not written and is answered
+       BUSY. After a write with bit 31
        clear, a lane that has not calibrated since the last global sync
        calibrates on its next mark (``mark_check``). Any other lane fails
        its marks, which masks its sector until a global sync or a write
@@ -823,17 +825,6 @@ The RTL differs from the specification in these points.
   requested addressed syncs to most sectors.
 * ``LANE_ERRORS`` are not cleared at run start, although the specification
   clears all counters then.
-* The shared mark check serves the 16 lanes of a side in turn, so a mark waits
-  up to 16 word cycles for it, and a lane's pass can reach its sector later
-  than the 14 word cycles after its mark that the specification's skew limit
-  of 100 ns needs (Sizes and margins). A frame that completes on the first
-  lane while its sector waits for the second lane's pass is lost, and the
-  long case ``skew_rejoin`` fails on sector 11.
-* The link sides copy the request fields of a ``LANE_LATENCY`` write
-  (``request_write``, ``request_lane``, ``request_value``) into plain
-  registers and hold them up to 35 word cycles without the parity check that
-  the specification asks of a target that holds a request (Control state and
-  upsets).
 * On a ``sys`` reset the words lost from the pair FIFO and from the list-mode
   buffers are not counted in ``PAIR_FIFO_DROPS``.
 * The SDRAM burst buffer is not built. Bursts above the Ethernet rate are

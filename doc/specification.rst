@@ -250,8 +250,16 @@ with no error on either lane since then. Only the number of the latest pass is
 kept, so a pass with another number starts the pair again. At the time-zero
 pulse of a global sync every sector leaves the joined state and every lane in
 READY returns to WAIT_MARK, so no frame sent before the sync is forwarded.
-Frames that start after mark ``M`` on their lane are forwarded from then on. The two lanes of one sector must arrive
-within 100 ns of each other (see `Sizes and margins`_).
+Frames that start after mark ``M`` on their lane are forwarded from then on.
+A frame that completes on a lane that has passed ``M`` before the other
+lane's pass of ``M`` reaches the sector waits in its buffer half. It is
+forwarded in completion order when the sector joins on ``M``, and discarded
+if an error, time zero, a pass with another number or a new pass of its own
+lane comes first. If a second frame completes on the waiting lane, or a frame
+completes while frames from before the masking are still being forwarded,
+the waiting frames are discarded and the sector joins at the next mark that
+both lanes pass. The two lanes of one sector must arrive within 100 ns of each
+other (see `Sizes and margins`_).
 
 The sector is masked as soon as either lane shows any error listed above. A
 frame whose CRC check completed before the error was already forwarded and is
@@ -721,7 +729,9 @@ fails this check is not made, and the access is answered BUSY. The answer word i
 in the target domain with its own parity bit and checked in the ``sys_clk``
 domain. A word that fails its check is not used, and the access is answered
 BUSY. The cached request and answer of the register protocol carry a parity
-bit of their own.
+bit of their own. The link sides take a parity bit over a held latency request
+(write flag, lane and value) when they capture it and check it at the lane's
+turn, and a request that fails is not written and is answered BUSY.
 
 Data state is protected by SECDED: bin-store slots, correction words, crossing
 FIFO words, seed words, pair words and the event counter words. The counter
@@ -907,12 +917,15 @@ front end that lost its time fails its first mark, gets an addressed sync and
 passes the next mark, one mark period later, within about 375 us. Both are far
 inside 1 ms.
 
-Lane skew. The shortest frame after a mark ends 25 word cycles (10 symbols)
-after the last byte of the mark. A second lane that arrives 100 ns (10 cycles)
-later must still pass before that frame of the first lane completes, so a
-lane's pass must reach its sector at most 14 word cycles after the last byte
-of its mark. The sector then joins with about one cycle to spare, so 100 ns of
-skew is the limit.
+Lane skew. A lane's pass reaches its sector at most 16 word cycles after the
+last byte of its mark, and the shortest frame after a mark ends 25 cycles (10
+symbols) after that byte. A second lane that arrives 100 ns (10 cycles) later,
+with a symbol phase ``D`` 9 bits (2.25 cycles) later, passes at most 28.25
+cycles after the first lane's mark, so the sector joins by cycle 30.25. A frame
+that completed on the first lane waits in its buffer half, and its singles are
+read by cycle 36. The next frame on that lane ends no earlier than cycle 50 and
+only then moves the read half, which leaves 13 cycles (130 ns) of margin. A
+larger skew makes the sector wait for the next mark instead of losing a frame.
 
 Protocol models
 ---------------

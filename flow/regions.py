@@ -1,8 +1,7 @@
 # Control regions for nextpnr-ecp5 (--pre-place)
 #
-# The three copies of every triplicated register of the central control, with
-# the voter that reloads each copy, are kept in three separate regions of the
-# die. The regions are 16 columns wide, sit side by side in the middle rows and
+# The three copies of every triplicated register of the central control are
+# kept in three separate regions of the die. The regions are 16 columns wide, sit side by side in the middle rows and
 # leave four empty columns between them, so no tile holds two copies.
 
 CENTRAL = ("core.engine.control.", "core.commands.")
@@ -29,10 +28,13 @@ def copy_index(cell_name, attrs):
     return None
 
 
-# Constrain copies and their voters
+# Constrain the flip-flops of every copy
+# Logic cells are left free. A next-state LUT feeds all three copies and is
+# packed with one of them, and synthesis names some such LUTs after voter 0,
+# so a name-based region for logic can contradict the region of its flip-flop.
 counts = [0, 0, 0]
 for cell_name, cell in ctx.cells:
-    if not cell_name.startswith(CENTRAL):
+    if not cell_name.startswith(CENTRAL) or str(cell.type) != "TRELLIS_FF":
         continue
     index = copy_index(cell_name, cell.attrs)
     if index is None:

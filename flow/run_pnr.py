@@ -78,13 +78,14 @@ def synthesize(build, files):
     return netlist
 
 
-def start_seed(build, netlist, seed, placer, router, threads):
+def start_seed(build, netlist, seed, placer, router, threads, parallel_refine):
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
     command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(LPF), "--json", str(netlist),
                "--write", str(folder / "routed.json"), "--textcfg", str(folder / "coinc_top.config"),
                "--report", str(folder / "report.json"), "--seed", str(seed),
                "--placer", placer, "--router", router, "--threads", str(threads),
+               *(["--parallel-refine"] if parallel_refine else []),
                "--pre-place", str(ROOT / "flow" / "regions.py"),
                "--log", str(folder / "nextpnr.log")]
     log(f"seed {seed}: starting nextpnr")
@@ -128,6 +129,7 @@ def main():
     parser.add_argument("--placer", default="static")
     parser.add_argument("--router", default="router2")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--parallel-refine", action="store_true")
     parser.add_argument("--netlist", help="use this synthesized netlist")
     arguments = parser.parse_args()
 
@@ -140,7 +142,8 @@ def main():
 
     # Run every seed side by side, since nextpnr uses one core
     started = time.time()
-    runs = {seed: start_seed(build, netlist, seed, arguments.placer, arguments.router, arguments.threads)
+    runs = {seed: start_seed(build, netlist, seed, arguments.placer, arguments.router, arguments.threads,
+                             arguments.parallel_refine)
             for seed in arguments.seeds}
     results = {}
     for seed, process in runs.items():

@@ -23,7 +23,7 @@ GROUPS = {
     "policies": ["policies_best", "policies_reject"],
     "r3": ["r3"],
     "r6": ["r6_registers", "r6_full_window"],
-    "skew": ["skew_smoke", "skew_join", "skew_rejoin", "skew_peak"],
+    "skew": ["skew_smoke", "skew_join", "skew_rejoin", "skew_limit", "skew_peak"],
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6"]
 LONG_SET = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew"]

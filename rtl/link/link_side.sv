@@ -45,6 +45,7 @@ module link_side #(
   localparam logic [11:0] ERRORS_PAGE  = 12'h00B + 12'(SIDE);
 
   localparam logic [2:0] STATUS_OK          = 3'd0;
+  localparam logic [2:0] STATUS_BUSY        = 3'd1;
   localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd3;
 
   logic [30:0] bit_count, mark_base;
@@ -79,6 +80,7 @@ module link_side #(
   logic        latency_hit, errors_hit, request, request_write;
   logic        request_latency, request_errors, errors_read;
   logic        latency_waiting, latency_turn, latency_answer;
+  logic        request_parity, request_intact, answer_intact;
   logic [3:0]  request_lane;
   logic [14:0] unused_wdata;
   logic [1:0]  frame_last [16];
@@ -218,7 +220,7 @@ module link_side #(
     .pending_end(mark_end), .pending_stamp(mark_stamp), .pending_guard(mark_guard), .guard_open,
     .pending_parity(mark_parity), .pending_seal(mark_seal),
     .lane_error, .lane_fatal,
-    .host_waiting(latency_waiting), .host_write(request_write), .host_lane(request_lane),
+    .host_waiting(latency_waiting), .host_write(request_write && request_intact), .host_lane(request_lane),
     .host_value(request_value), .host_turn(latency_turn),
     .taken(check_taken), .pass(check_pass), .fail(check_fail), .sync_want,
     .pass_number(check_number), .slot_latency, .slot_latency_valid
@@ -276,9 +278,16 @@ module link_side #(
       request_errors  <= errors_hit;
       request_lane    <= reg_address[3:0];
       request_value   <= {reg_wdata[31], reg_wdata[15:0]};
+      request_parity  <= ^{reg_write, reg_address[3:0], reg_wdata[31], reg_wdata[15:0]};
     end
     request <= reg_valid && !word_reset;
   end
+
+  // Check the held request while it waits
+  // The plain request fields wait up to 35 cycles for the lane's turn, so
+  // their parity is taken at capture and checked at the turn. A request that
+  // fails the check writes nothing and is answered BUSY.
+  assign request_intact = request_parity == ^{request_write, request_lane, request_value};
 
   // Wait for the lane's turn
   always_ff @(posedge word_clk) begin
@@ -290,6 +299,7 @@ module link_side #(
       if (latency_turn) latency_waiting <= 1'b0;
       latency_answer <= latency_turn;
     end
+    answer_intact <= request_intact;
   end
 
   assign errors_read = request && request_errors && !request_write && !request_latency;
@@ -310,7 +320,7 @@ module link_side #(
       reg_status <= STATUS_OK;
     end else if (latency_answer) begin
       reg_rdata  <= {slot_latency_valid, 15'd0, slot_latency};
-      reg_status <= STATUS_OK;
+      reg_status <= answer_intact ? STATUS_OK : STATUS_BUSY;
     end
   end
 

@@ -40,6 +40,7 @@ module sector_join (
     logic [1:0] last_0;
     logic [1:0] last_1;
     logic       older;
+    logic       held;
     logic       draining;
     logic       lane;
     logic [1:0] index;
@@ -68,10 +69,21 @@ module sector_join (
   // shared mark check passes one lane a cycle and sends the number of that
   // mark with the pass. Should both lanes pass in one cycle, lane 1 alone
   // counts, which can only delay a join.
-  logic pass_matches;
+  logic pass_matches, conflict, refuse, abandon;
 
   assign discard      = |lane_error;
   assign pass_matches = pass_number == join_state.number;
+
+  // Hold frames of a lane that passed while its sector waits for the other
+  // A frame that completes after its lane's pass can end before the other
+  // lane's pass of the same mark reaches the sector, so it waits in its
+  // buffer half for the join. A second frame on that lane, or a frame while
+  // frames of the joined state still drain, would overwrite or mix with it,
+  // so the pair starts again at the next mark instead of losing a frame.
+  // Held frames are dropped once their lane loses its pass or passes again.
+  assign conflict = |(frame_done & join_state.passed) && |merge.pending;
+  assign refuse   = discard || time_zero || (!join_state.joined && conflict);
+  assign abandon  = merge.held && !join_state.joined && |(merge.pending & (~join_state.passed | mark_pass));
 
   always_comb begin
     join_next = join_state;
@@ -82,6 +94,8 @@ module sector_join (
     end
     if (&join_state.passed)
       join_next.joined = 1'b1;
+    if (conflict && !join_state.joined)
+      join_next.passed = '0;
     if (discard || time_zero) begin
       join_next.passed = '0;
       join_next.joined = 1'b0;
@@ -95,7 +109,7 @@ module sector_join (
   assign joined = join_state.joined;
 
   // Queue completed frames in completion order, lane 0 first on a tie
-  assign accept = join_state.joined && !discard && !time_zero ? frame_done : 2'b00;
+  assign accept = refuse ? 2'b00 : frame_done & (join_state.passed | {2{join_state.joined}});
 
   always_comb begin
     merge_next = merge;
@@ -108,7 +122,7 @@ module sector_join (
       end else begin
         merge_next.index = merge.index + 2'd1;
       end
-    end else if (|merge.pending) begin
+    end else if (|merge.pending && !merge.held) begin
       merge_next.draining = 1'b1;
       merge_next.lane     = &merge.pending ? merge.older : merge.pending[1];
       merge_next.index    = '0;
@@ -126,9 +140,14 @@ module sector_join (
     else if (accept[0]) merge_next.older = merge.pending[1];
     else if (accept[1]) merge_next.older = !merge.pending[0];
 
+    // Release held frames at the join, drop them when the pair fails
+    merge_next.held = !join_state.joined && !abandon && (merge.held || |accept);
+    if (abandon) merge_next.pending = '0;
+
     // Drop frames still queued at time zero, because they carry the old time
     if (time_zero) begin
       merge_next.pending  = '0;
+      merge_next.held     = 1'b0;
       merge_next.draining = 1'b0;
     end
   end

@@ -16,7 +16,7 @@ from coinc_model import code8b10b, crc, secded  # noqa: E402
 CI_TESTS = ["smoke", "peak_short", "policies_best", "policies_reject", "delayed", "r3", "r6_registers",
             "r6_full_window"]
 LONG_TESTS = ["lane_error", "replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew_smoke", "skew_join",
-              "skew_rejoin", "skew_peak"]
+              "skew_rejoin", "skew_limit", "skew_peak"]
 
 
 @pytest.fixture(scope="session")
@@ -82,7 +82,8 @@ def test_long(binary, name):
 
 @pytest.mark.long
 def test_skew_beyond_limit_fails(binary):
-    # Run skew_rejoin with four times its skew, which must lose the frame that follows the rejoin mark
+    # Run skew_rejoin with four times its skew. The error on lane 23 then reaches the lane after the
+    # shared scan has started, so sector 11 misses the join at mark 3 and must lose its singles
     folder = run_case.build_case("skew_rejoin")
     _, case = run_case.load_case("skew_rejoin")
     bench = dict(case["bench"])

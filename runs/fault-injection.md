@@ -104,3 +104,25 @@ ooc: TRELLIS_FF   1576
 - The head entries of the seed buffer are of type `seed_t` and are not opened by `public_state.py`, so they were never flipped. They hold decoded seeds without a code.
 - Pulse registers that are not arrays (for example `sector_events` in `engine_control`) are not targets. An upset there changes one count by one.
 - Every flip lands between two clock edges, never on an edge or within a set-up window. The peak-rate model run and the full-length cases were not repeated.
+
+## Rerun after the second and third area rounds
+
+The campaign was run again on the RTL of commit a2f8ad7 (the documents of d2c94a0 change nothing in it), with the sets that exist now:
+
+```
+python3 tb/faults/campaign.py registers negative marks memories split --jobs 4
+```
+
+It took 14 minutes of wall time. 23 of 25 runs ended as expected.
+
+| Set | Runs | Result |
+|---|---|---|
+| registers (every copy 0, 1 or 2 inverted in smoke and peak_short, random bits) | 9 | all pass |
+| negative (two copies of `time_reg`) | 1 | fails, as it must |
+| marks (every held mark record upset at calibration and at a later mark, two seeds each) | 4 | all pass |
+| memories | 3 | smoke and the 1 per us run pass, `peak_short ram every word` fails 10 checks |
+| split (one memory module at a time, smoke) | 8 | 7 pass, `smoke ram cdc_fifo` fails |
+
+The seed fronts and heads detect but do not correct, so the memory runs leave them out and `tests/tb/test_seed_upsets.py` judges them by its own rule (each upset costs at most its own counted seed). That test was run on its own change, not on this commit.
+
+`smoke ram cdc_fifo` fails because the sector FIFOs correct their words but `ECC_CORRECTED` does not count those corrections (`ECC_CORRECTED rose to 0`). The pairs are unchanged. `peak_short ram every word` fails as it did before these rounds. The remaining exposures are plain data held for a few cycles: the store's booking queue (LUT RAM), the link frame byte buffers (LUT RAM), the store pipeline's shift registers and booking registers, the search lanes' answer, spare and entry registers, and stages 1 to 3 of the mark check.
