@@ -28,19 +28,19 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took about 14 minutes on this machine at commit 91b2eab. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took 11 minutes on this machine at commit 1fc7339. It runs:
 
 | Target | What it runs |
 |---|---|
 | `make lint` | Verilator lint of `coinc_core` with all warnings |
-| `make model-test` | 292 unit tests of the Python model, written from the specification |
-| `make unit-test` | 31 unit tests of the RTL library, with 12 planted faults each caught |
-| `make tool-test` | the SECDED generator's self-check, the TMR check on good and bad registers, the synthesis and pack flow check |
+| `make model-test` | 291 unit tests of the Python model, written from the specification, and one skipped test (known issues) |
+| `make unit-test` | 46 unit tests of the RTL library and of engine units, each with its planted faults caught |
+| `make tool-test` | the SECDED generator's self-check, the TMR check on good and bad registers and LUT RAMs, the synthesis and pack flow check |
 | `make pins-test` | pin plan against the Trellis database, with ten bad pin files that must fail |
 | `make tb-test` | the top-level Verilator testbench against the model, word for word (CI set) |
 | `make synth` | whole-image synthesis unit by unit, and the TMR netlist check |
 | `make pack` | nextpnr packing of the whole image for the device |
-| `make fit-test` | device fit from the pack log, an expected failure while the image does not fit |
+| `make fit-test` | device fit from the pack log, and the fit check on two bad logs |
 | `make faults-test` | planted faults in copies of the design, the constraints and the flow, each of which a check must catch |
 
 Outside CI:
@@ -48,46 +48,52 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | the two Murphi models with rumur (`apt-get install rumur`), and one planted fault in each |
-| `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9) |
-| `make upset-test` | fault injection into every triplicated register and every RAM word |
+| `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9, lane skew) |
+| `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
 | `make pnr` | full place and route on four seeds side by side, bitstreams, placement checks and pictures |
 
 Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 91b2eab (`make test` in a fresh clone, about 14 minutes) passed and gave the synthesis and fit figures marked CI.
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 1fc7339 (`make test` in a fresh clone with an empty HOME, 11 minutes) passed and gave the figures marked CI.
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), all to bin overflow, none to bank conflicts or late singles (`runs/model-peak-rate.md`, 0.5 s at 8 M singles/s per sector) |
-| RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`) |
-| Lost sector masks alone and rejoins, resets and restarts | met in simulation | all six long sequences pass: `lane_error`, `r9_rejoin`, `r7_restart`, `r8_resets`, `replay`, `r2_bins` (`make long-test`) |
-| Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`) |
-| Every upset in control state masked | met in simulation | every bit of any one copy of every triplicated register inverted in mid-traffic leaves the output word for word, in the first campaign (1,335 registers) and in its rerun after the area cuts; the last core and link changes were not rerun (`runs/fault-injection.md`) |
-| Every RAM word corrected | partly met | bin stores, correction tables, seed and counter memories mask one bit per word; three groups of arrays do not (`runs/fault-injection.md`) |
-| Copies survive synthesis | met | 1,655 triplicated registers, 11,398 bits, three copies and their voters each (CI) |
-| Image fits the LFE5U-85F | **not met** | 118,741 logic cells (142 %), 97,233 flip-flops (116 %), 215 EBRs (103 %) (CI); 140 %, 116 % and 103 % before the last fixes (`runs/synth-full-2.md`) |
-| Every clock met with real I/O | **not met** | the image has not been placed; unit runs in `runs/ooc-*.md` |
-| Copies in three separate regions | not checked | regions constrained (`flow/regions.py`), no placed image to check |
+| Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), all to bin overflow, none to bank conflicts or late singles (`runs/model-peak-rate.md`, 0.5 s at 8 M singles/s per sector). The model does not model the seed buffer's limits (known issues) |
+| RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`, CI at 1fc7339) |
+| Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 1fc7339) |
+| Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`); not rerun after the link changes, which the models do not describe at that level |
+| Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, rerun at a2f8ad7; the link changes of 1fc7339 were not rerun) |
+| Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, and FIFO corrections are not counted (`runs/fault-injection.md`) |
+| Copies survive synthesis | met | 1,144 triplicated registers with 6,684 bits and 6 triplicated LUT RAMs, three copies and their voters each (CI) |
+| Image fits the LFE5U-85F | met | 76,192 logic cells (91 %), 56,391 flip-flops (67 %), 199 EBRs (95 %), 72,833 LUT positions (87 %) (CI, `runs/synth-full-3.md`) |
+| Image within the 47,200 LUT estimate | **not met** | 72,833 LUT positions (CI) |
+| Whole image placed and routed once | **not met** | placed on two of four seeds in about 33 minutes; router2 had not removed the overuse when this was written (`runs/pnr-full-1.md`, netlist of e04985d) |
+| Every clock met with real I/O | **not met** | estimates after placement: engine_clk 45.9 and 46.8 MHz against 90, word clocks 48.3 to 54.7 against 100, out_clk 50.5 and 57.2 against 100, sys_clk 88.1 and 88.5 against 125, rgmii_rxc 121.1 and 128.0 against 125 (seeds 4 and 3, `runs/pnr-full-1.md`) |
+| Copies in three separate regions | partly met | the 636 flip-flops of each copy of the central control are constrained to their own region (`flow/regions.py`); COPY_CHECK; other copies are placed freely (known issues) |
 | Pin plan | met | 147 pins, every port with pin, standard and a bank of the right voltage (`make pins-test`, `doc/pins.rst`) |
-| Planted faults caught | met | F001, F003, F004, F005 and F006 caught, F002 equivalent (`make faults-test`, `tests/faults/faults.tsv`) |
+| Planted faults caught | met | F001, F003, F004, F005 and F006 caught, F002 equivalent (`make faults-test`, CI) |
 | SDRAM burst buffer | not built | |
 | Per-crystal rate counters | not built | |
 
 ## Known issues
 
-1. **The image does not fit the device.** At commit 91b2eab it needs 118,741 logic cells (142 %), 97,233 flip-flops (116 %) and 215 EBRs (103 %) of the LFE5U-85F (CI run; `runs/synth-full-2.md` for the breakdown after the first area cuts). Triplication (11,398 bits, 6 LUT4 per bit where a register has a load enable), the per-lane front ends, the crossing FIFOs, eight SECDED syndrome cells per sector store, the seed buffers and the 24 search lanes drive the size. The requirements estimate 47,200 LUTs. `make fit-test` keeps the check in CI as an expected failure.
-2. **The whole image has not been placed and routed**, so no clock has a full-device figure, hold is unchecked, the clock crossings have no routed delays and the control copies have not been seen in their regions. `runs/pnr-attempt-1.md` records the attempt on the oversized netlist.
-3. **Unit timing short of a third of margin.** Out of context at a third above their clocks: sector store 111.8 MHz against 120 (`runs/ooc-sector-store.md`), matcher 109.3, 104.7 and 112.9 MHz on seeds 1 to 3 against 120 (`runs/ooc-matcher.md`), link side 106.4 MHz word clock against 133 (`runs/ooc-link-side.md`, before the area cuts), net_top sys_clk 131.0 and 123.9 MHz on seeds 1 and 2 against 165, which on seed 2 is below the 125 MHz clock itself (`runs/ooc-net-top.md`).
-4. **Unmasked single-bit upsets in three groups of arrays** (`runs/fault-injection.md`, rerun after the area cuts): the sector stores' booking queue fields (LUT RAM), the stores' port-A capture registers (one upset is counted as uncorrectable) and a link frame buffer (`frame_check`) still break the peak_short run when one bit of every word is flipped. The list-mode buffer now corrects its words, but its corrections are not counted anywhere. Every triplicated register upset is masked, and the smoke run with one bit flipped in every word of every array passes.
-5. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
-6. **Clock crossings have no routed delays.** They are listed with their cells in `doc/pins.rst` ("Clock crossings"), but their bounds, including the held 19-bit beacon number, need a placed image.
-7. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
-8. **Release checks not yet run**: line coverage of the testbench, the smoke test on the synthesized netlist, the four-state Icarus run after reset, full-length rate runs in Verilator, and four place-and-route seeds.
-9. **Front-end age loss**: at the peak rate the front-end rules discard 0.056 % of singles, 0.116 % of true pairs, before they reach the board (`runs/model-peak-rate.md`). This lies outside the processor's 0.1 % budget and has no target of its own.
-10. **Register bridge late execution**: a register write answered BUSY because its target clock stopped can still execute when the clock returns (`rtl/lib/README.md`). The host must treat a BUSY write as possibly done.
-11. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error. All lanes of a side scan together, so a returning lane waits up to 102.4 us for the next scan (rejoin within about 290 us).
-12. **Calibration guard departs from the specification's wording**: a mark that fails only because it fell inside the 2 us guard after a sync, and a frame or mark error inside the guard, neither disable calibration nor request a sync (`doc/interface.rst`, open points).
-13. **The link model assumes** that a front end which loses its time restarts its serializer, so its lanes show code errors before any frame with the wrong time (specification, "Mark check").
-14. **Data words in flight are left unprotected** where they live a few cycles: the store and engine pipelines, head queues, lane frame buffers and the received request header.
+1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 72,833 LUT positions (87 % of the device) at 1fc7339 (CI, `runs/synth-full-3.md`). Three area rounds took it from 142 % to 91 % of the logic cells. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,684 bits), two link sides of 11,700 LUT positions and 24 search lanes. The estimate is not met.
+2. **The whole image has not been routed.** It places on two of four seeds, but at 89 % of the logic cells the static placer cannot reach its 70 % target density, the router starts with about 170,000 overused wires and had not converged when this was written, so no clock has a routed figure, hold is unchecked, the clock crossings have no routed delays and no bitstream exists (`runs/pnr-full-1.md`). After placement every clock except the receive and sequence clocks is estimated at about half its target or less.
+3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: sector store 111.5 MHz against 120 after the first store change (`runs/ooc-sector-store.md` and the change's own run), matcher 116.5 MHz against 120 after the first search-lane change, link side 106.4 MHz word clock against 133 (`runs/ooc-link-side.md`, before the area rounds), net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165. None was rerun on the final RTL.
+4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
+5. **Corrections are not counted everywhere.** The sector FIFOs and the list-mode buffer correct their words, but `ECC_CORRECTED` does not count those corrections, so the upset run `smoke ram cdc_fifo` fails.
+6. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
+7. **Only the central control is kept in three regions.** The copies of the engine control and the command transmitter are constrained to three regions (`flow/regions.py`). The copies elsewhere (link sides, stores, seed buffers, search lanes, network, and the three memories of each `tmr_lutram`) are placed freely, so a clustered upset across neighbouring slices could defeat their voters. The requirements ask for three regions for the voted copies.
+8. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
+9. **Release checks not yet run**: line coverage of the testbench, the smoke test on the synthesized netlist, the four-state Icarus run after reset and full-length rate runs in Verilator.
+10. **The model does not model the seed buffer's limits** (one seed every four engine cycles per lane, the shared head of a sector's two lanes, 62 seeds per queue), so its seed-drop figure can be lower than the RTL's. `SEED_DROPS` stayed 0 in every testbench case.
+11. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule it names is checked in the link protocol model (design review row M1) and the `r9_rejoin` case exercises it.
+12. **Front-end age loss**: at the peak rate the front-end rules discard 0.056 % of singles, 0.116 % of true pairs, before they reach the board (`runs/model-peak-rate.md`). This lies outside the processor's 0.1 % budget and has no target of its own.
+13. **A BUSY write may have been done.** A write answered BUSY because its target clock stopped can still execute when the clock returns, and a write whose answer word fails its parity was executed, so a retry executes it again (design review row A11). The host must treat a BUSY write as possibly done.
+14. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error. All lanes of a side scan together, so a returning lane waits up to 102.4 us for the next scan (rejoin within about 295 us).
+15. **Calibration guard departs from the specification's wording**: a mark that fails only because it fell inside the 2 us guard after a sync, and a frame or mark error inside the guard, neither disable calibration nor request a sync (`doc/interface.rst`, open points).
+16. **The link model assumes** that a front end which loses its time restarts its serializer, so its lanes show code errors before any frame with the wrong time (specification, "Mark check"). The Murphi models were not rerun after the link's decoders, parsers and mark checks were shared.
+17. **`LANE_ERRORS` are not cleared at run start**, and the words lost from the pair FIFO at a `sys` reset are not counted in `PAIR_FIFO_DROPS` (`doc/interface.rst`, open points).
+18. **The lane skew cases cannot set a different symbol phase per lane**, so the 9-bit phase difference of the skew margin is stood in for by 22.5 ns more skew (`skew_limit`).

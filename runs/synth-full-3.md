@@ -16,6 +16,7 @@ python3 scripts/check_fit.py build/synth/pack.log
 | 81e91aa | counter bank in one scrubbed memory, slimmer engine control and command transmitter | 85,418 (102 %) | 88,861 (106 %) | 52,936 (63 %) | 199 |
 | e04985d | link side without shallow LUT RAM, cheaper store decoders, search lanes without LUT RAM | 71,436 (85 %) | 74,799 (89 %) | 56,107 (67 %) | 199 |
 | a2f8ad7 | parity on held requests, seed fronts and mark records, voted LUT RAM in three memories | 72,621 (86 %) | 75,988 (90 %) | 56,337 (67 %) | 199 |
+| 1fc7339 | frames held until the join, parity on held latency requests (CI run) | 72,833 (87 %) | 76,192 (91 %) | 56,391 (67 %) | 199 |
 
 The 199 blocks are 167 DP16KD and 32 PDPW16KD (the sector FIFOs, packed as DP16KD). The TMR check at a2f8ad7 found 1,144 triplicated registers with 6,668 bits and 6 triplicated LUT RAMs, none failing. Synthesis took 241 s of wall time.
 
@@ -31,7 +32,7 @@ The 199 blocks are 167 DP16KD and 32 PDPW16KD (the sector FIFOs, packed as DP16K
 
 The first area round had left the image at 140 % of the logic cells. Most of the rest came from logic built once per lane, per store or per search lane that runs at a fraction of its clock, from triplicated state that was the same in every instance, and from LUT RAM. A DPR16X4 costs six LUT positions (four RAM LUTs and two for its write port), so a two-entry LUT RAM costs more than two registers and a multiplexer. The changes shared the slow logic (one 8b/10b decoder and one frame parser per sector, one tap scan and one mark check per side, one seed buffer per matcher, one bridge for all register domains, one copy of the store's slice values), moved counters into one scrubbed memory, and replaced shallow LUT RAM and wide capture registers by flip-flops or the EBR output registers. Flip-flops fell from 116 % to 67 % on the way and were then traded back for LUT positions where that was cheaper.
 
-The parity fixes of a2f8ad7 came from a review of these changes (rows A1 to A4 of `doc/design_review.rst`) and cost about 1,200 LUT positions.
+The parity fixes of a2f8ad7 and 1fc7339 came from a review of these changes (rows A1 to A4 of `doc/design_review.rst`) and cost about 1,400 LUT positions. At 1fc7339 the TMR check found 1,144 triplicated registers with 6,684 bits and 6 triplicated LUT RAMs, none failing.
 
 ## Not covered
 
