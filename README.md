@@ -64,14 +64,14 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`, CI at 1fc7339) |
 | Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 1fc7339) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`); not rerun after the link changes, which the models do not describe at that level |
-| Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, rerun at a2f8ad7; the link changes of 1fc7339 were not rerun) |
+| Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 1fc7339, 14 of 14 as expected) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, and FIFO corrections are not counted (`runs/fault-injection.md`) |
 | Copies survive synthesis | met | 1,144 triplicated registers with 6,684 bits and 6 triplicated LUT RAMs, three copies and their voters each (CI) |
 | Image fits the LFE5U-85F | met | 76,192 logic cells (91 %), 56,391 flip-flops (67 %), 199 EBRs (95 %), 72,833 LUT positions (87 %) (CI, `runs/synth-full-3.md`) |
 | Image within the 47,200 LUT estimate | **not met** | 72,833 LUT positions (CI) |
 | Whole image placed and routed once | **not met** | placed on two of four seeds in about 33 minutes; router2 had not removed the overuse when this was written (`runs/pnr-full-1.md`, netlist of e04985d) |
 | Every clock met with real I/O | **not met** | estimates after placement: engine_clk 45.9 and 46.8 MHz against 90, word clocks 48.3 to 54.7 against 100, out_clk 50.5 and 57.2 against 100, sys_clk 88.1 and 88.5 against 125, rgmii_rxc 121.1 and 128.0 against 125 (seeds 4 and 3, `runs/pnr-full-1.md`) |
-| Copies in three separate regions | partly met | the 636 flip-flops of each copy of the central control are constrained to their own region (`flow/regions.py`); COPY_CHECK; other copies are placed freely (known issues) |
+| Copies in three separate regions | **not met** | the 636 flip-flops of each copy of the central control are constrained to their own region (`flow/regions.py`), but on the seed-3 placement 544 of them lie outside it and 23 copy pairs sit closer than 2 tiles; the other copies are placed freely (`flow/check_placement.py`, `runs/pnr-full-1.md`) |
 | Pin plan | met | 147 pins, every port with pin, standard and a bank of the right voltage (`make pins-test`, `doc/pins.rst`) |
 | Planted faults caught | met | F001, F003, F004, F005 and F006 caught, F002 equivalent (`make faults-test`, CI) |
 | SDRAM burst buffer | not built | |
@@ -85,7 +85,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
 5. **Corrections are not counted everywhere.** The sector FIFOs and the list-mode buffer correct their words, but `ECC_CORRECTED` does not count those corrections, so the upset run `smoke ram cdc_fifo` fails.
 6. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
-7. **Only the central control is kept in three regions.** The copies of the engine control and the command transmitter are constrained to three regions (`flow/regions.py`). The copies elsewhere (link sides, stores, seed buffers, search lanes, network, and the three memories of each `tmr_lutram`) are placed freely, so a clustered upset across neighbouring slices could defeat their voters. The requirements ask for three regions for the voted copies.
+7. **The copies are not kept in three regions.** The flip-flops of the engine control and the command transmitter copies are constrained to three regions (`flow/regions.py`), but the static placer left 544 of them a few columns outside their region on the seed-3 placement (`runs/pnr-full-1.md`). The copies elsewhere (link sides, stores, seed buffers, search lanes, network, and the three memories of each `tmr_lutram`) are placed freely, so a clustered upset across neighbouring slices could defeat their voters. The requirements ask for three regions for the voted copies.
 8. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 9. **Release checks not yet run**: line coverage of the testbench, the smoke test on the synthesized netlist, the four-state Icarus run after reset and full-length rate runs in Verilator.
 10. **The model does not model the seed buffer's limits** (one seed every four engine cycles per lane, the shared head of a sector's two lanes, 62 seeds per queue), so its seed-drop figure can be lower than the RTL's. `SEED_DROPS` stayed 0 in every testbench case.

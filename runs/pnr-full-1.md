@@ -38,6 +38,22 @@ The clock estimates after placement, before routing:
 | rgmii_rxc | 125 | 128.02 | 121.14 |
 | sequence clocks (left, right) | 50 | 298.78, 175.72 | 268.89, 245.16 |
 
+## Placement check
+
+Seed 3 was placed again without routing to write the placed netlist (`--no-route --write`, the same placement and the same estimates), and `flow/check_placement.py` was run on it. The check fails:
+
+```
+placement: central control: 86 registers, 544 copies outside their region
+placement: all control: 1128 registers, 2915 of 3384 copy pairs closer than 2 tiles
+placement: central control copy pairs closer than 2 tiles: 23
+```
+
+The copies that miss their region sit a few columns beyond its edge (for example copy 0 of `core.engine.control.time_reg` at column 56 against a region of columns 34 to 49), so the static placer did not hold the region constraints through its legalisation. The copies outside the central control are not constrained at all, and most of their pairs sit within two tiles of each other.
+
+![Placement of seed 3](pnr-full-1-placement.png)
+
+The picture shows the link sides at the left and right edges (blue and cyan), the sector stores (orange) and the rest of the engine (yellow) in the middle, the network side at the top right (green), and the central control (red) spread over the middle of the die, because only its flip-flops are constrained.
+
 ## Routing
 
 Router2 started on seeds 3 and 4 about 33 minutes after the start, at several minutes an iteration:
@@ -61,8 +77,8 @@ The image fits the device by cell count, but at 89 % of the logic cells the plac
 
 ## Other attempts
 
-The HeAP placer on seed 1, with the region fix, spent 40 minutes in its first legalisation ("Running main analytical placer") without a report and was stopped. Seeds 1 and 2 with `--parallel-refine` (`build/pnr3`), and seed 5 with router1 (`build/pnr4`), were still running when this record was written.
+The HeAP placer on seed 1, with the region fix, spent 40 minutes in its first legalisation ("Running main analytical placer") without a report and was stopped. Seeds 1 and 2 started again with `--parallel-refine` (`build/pnr3`) were still in strict legalisation after 55 minutes. Seed 5 with `--parallel-refine` and router1 (`build/pnr4`) placed in about 25 minutes, with estimates of 37.3 MHz for engine_clk, 47.2 and 63.0 MHz for the word clocks, 65.3 MHz for out_clk, 93.5 MHz for sys_clk and 144.3 MHz for rgmii_rxc. Router1 was working through a queue of about 285,000 arcs, falling by a few hundred per thousand iterations, when this record was written, 35 minutes into routing.
 
 ## Not checked
 
-Routed timing, hold, the routed delays of the clock crossings listed in `doc/pins.rst`, the bitstream and the separation of the central control copies on a placed netlist were not obtained from this run.
+Routed timing, hold, the routed delays of the clock crossings listed in `doc/pins.rst` and the bitstream were not obtained from this run.
