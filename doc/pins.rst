@@ -389,6 +389,38 @@ The models are for simulation only. Synthesis uses the Yosys ECP5 cells. The DEL
 steps 25 ps per tap and adds delay with DIRECTION low, and the IDDRX2F model does not model
 ALIGNWD.
 
+Floorplan
+---------
+
+The three copies of every triplicated register are kept apart on the die, so an upset that
+reaches several neighbouring slices can change only one copy of a register. The central
+control (``core.engine.control`` and ``core.commands``) keeps its copies in three blocks in the
+middle of the die, with four free columns between them.
+
+===========  =======  =====  ====
+Region       Columns  Rows   Copy
+===========  =======  =====  ====
+tmr_region0  34-49    30-65  0
+tmr_region1  54-69    30-65  1
+tmr_region2  74-89    30-65  2
+===========  =======  =====  ====
+
+Every other triplicated register (lane receivers, sector joins, stores, seed buffers, search
+lanes, network, crossings and resets) keeps its copies in three sets of column stripes, so
+each unit has all three regions within a few columns of its own logic. The stripes repeat
+every nine columns from column 2: two columns for copy 0, one free column, two columns for
+copy 1, one free column, two columns for copy 2 and one free column. Two copies therefore
+never sit closer than two tiles.
+
+The regions apply to the flip-flops of the copies. The voters and next-state LUTs sit
+beside the logic that reads them. ``flow/regions.py`` gives the central blocks to the placer.
+The placer does not hold regions exactly, and its refinement stalled when the stripes were
+given to it as well, so ``flow/hold_regions.py`` runs before routing and moves every copy
+flip-flop found outside its region to the nearest site inside it that the slice accepts. A
+flip-flop fed through DI moves with its LUT, and a site already taken by a plain flip-flop is
+traded. ``flow/check_placement.py`` then checks every copy flip-flop against its region and
+the distance between the copies of every register, and fails on any miss.
+
 Open points
 -----------
 

@@ -699,8 +699,10 @@ word: state machines, counters, pointers, the time bases (``R``, ``T_out``, the
 side bit counters), configuration registers and reset synchronizers. Every
 such register is a ``tmr_reg`` cell, three copies with one voter each, every
 copy reloading its own voter's output, so a single upset is corrected on the
-next clock. The central control keeps its copies in three separate regions of
-the die at least two tiles apart.
+next clock. The copies of the central control sit in three separate blocks of
+the die, and the copies of every other ``tmr_reg`` in three sets of column
+stripes, so two copies are never closer than two tiles (``doc/pins.rst``,
+"Floorplan").
 
 Lane latencies, the training scan record of each lane and the
 ``LANE_ERRORS`` counts are kept in ``tmr_lutram`` memories, three LUT RAMs

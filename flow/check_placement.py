@@ -11,10 +11,10 @@ import zlib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from tmr_regions import CENTRAL, CENTRAL_REGIONS, copy_index, in_region
 
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 COPY = re.compile(r"^(?P<path>.*)\.(?:copy|chain)(?P<index>[012])(?:_|\[|$)")
-CENTRAL = ("core.engine.control.", "core.commands.")
 MIN_SEPARATION = 2
 
 # Colours of the units in the picture
@@ -42,15 +42,6 @@ def load_cells(path):
         if match:
             cells[name] = (int(match.group(1)), int(match.group(2)), cell)
     return cells
-
-
-def regions_from_script():
-    namespace = {}
-    source = (Path(__file__).resolve().parent / "regions.py").read_text()
-    start = source.index("REGIONS = [")
-    end = source.index("]", start) + 1
-    exec(source[start:end], namespace)
-    return namespace["REGIONS"]
 
 
 def copy_groups(cells):
@@ -118,20 +109,28 @@ def main():
         print("placement: no placed cells found")
         return 1
     print(f"placement: {len(cells)} placed cells")
-    regions = regions_from_script()
     failures = 0
 
-    # Check central copies against their regions
+    # Check every copy flip-flop against its region
+    outside = {"central": 0, "local": 0}
+    constrained = {"central": 0, "local": 0}
+    for name, (x, y, cell) in cells.items():
+        if cell.get("type") != "TRELLIS_FF":
+            continue
+        index = copy_index(name, cell.get("attributes", {}))
+        if index is None:
+            continue
+        kind = "central" if name.startswith(CENTRAL) else "local"
+        constrained[kind] += 1
+        outside[kind] += not in_region(name, index, x, y)
+    for kind in ("central", "local"):
+        print(f"placement: {kind} control: {constrained[kind]} copy flip-flops, "
+              f"{outside[kind]} outside their region")
+        if not constrained[kind] or outside[kind]:
+            failures += 1
+
     groups = copy_groups(cells)
     central = {path: copies for path, copies in groups.items() if path.startswith(CENTRAL)}
-    outside = 0
-    for path, copies in central.items():
-        for index, places in enumerate(copies):
-            _, x0, y0, x1, y1 = regions[index]
-            outside += sum(1 for x, y in places if not (x0 <= x <= x1 and y0 <= y <= y1))
-    print(f"placement: central control: {len(central)} registers, {outside} copies outside their region")
-    if not central or outside:
-        failures += 1
 
     # Check separation of the copies of every register
     close = 0
@@ -147,6 +146,8 @@ def main():
                 close += distance < MIN_SEPARATION
     print(f"placement: all control: {len(groups)} registers, {close} of {total} copy pairs "
           f"closer than {MIN_SEPARATION} tiles")
+    if close:
+        failures += 1
     central_close = 0
     for path, copies in central.items():
         for first in range(3):
@@ -159,7 +160,7 @@ def main():
         failures += 1
 
     if arguments.picture:
-        draw(cells, regions, arguments.picture)
+        draw(cells, CENTRAL_REGIONS, arguments.picture)
         print(f"placement: picture written to {arguments.picture}")
     return 1 if failures else 0
 

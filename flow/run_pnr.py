@@ -78,7 +78,7 @@ def synthesize(build, files):
     return netlist
 
 
-def start_seed(build, netlist, seed, placer, router, threads, parallel_refine):
+def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, timing_driven, alt_weights):
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
     command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(LPF), "--json", str(netlist),
@@ -86,7 +86,10 @@ def start_seed(build, netlist, seed, placer, router, threads, parallel_refine):
                "--report", str(folder / "report.json"), "--seed", str(seed),
                "--placer", placer, "--router", router, "--threads", str(threads),
                *(["--parallel-refine"] if parallel_refine else []),
+               *([] if timing_driven else ["--no-tmdriv"]),
+               *(["--router2-alt-weights"] if alt_weights else []),
                "--pre-place", str(ROOT / "flow" / "regions.py"),
+               "--pre-route", str(ROOT / "flow" / "hold_regions.py"),
                "--log", str(folder / "nextpnr.log")]
     log(f"seed {seed}: starting nextpnr")
     stdout = open(folder / "nextpnr.out", "w")
@@ -131,6 +134,10 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--parallel-refine", action="store_true")
     parser.add_argument("--netlist", help="use this synthesized netlist")
+    parser.add_argument("--no-timing-driven", action="store_true",
+                        help="place and route for wire length and congestion alone")
+    parser.add_argument("--alt-weights", action="store_true",
+                        help="router2 with its alternate congestion weights")
     arguments = parser.parse_args()
 
     build = Path(arguments.build)
@@ -143,7 +150,7 @@ def main():
     # Run every seed side by side, since nextpnr uses one core
     started = time.time()
     runs = {seed: start_seed(build, netlist, seed, arguments.placer, arguments.router, arguments.threads,
-                             arguments.parallel_refine)
+                             arguments.parallel_refine, not arguments.no_timing_driven, arguments.alt_weights)
             for seed in arguments.seeds}
     results = {}
     for seed, process in runs.items():
