@@ -830,9 +830,9 @@ The RTL differs from the specification in these points.
 * The SDRAM burst buffer is not built. Bursts above the Ethernet rate are
   dropped at the pair FIFO and counted, instead of being parked.
 * ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` leave out the sector crossing
-  FIFOs and the list-mode buffer. The corrector of a sector FIFO
-  (``single_corrector`` in ``sector_join``) flips a data bit only for a
-  single-bit syndrome and raises no flag, so a word with two upsets leaves
+  FIFOs and the list-mode buffer. The correctors of the sector FIFOs
+  (``single_corrector``, one in ``link_side`` for every four sectors) flip a
+  data bit only for a single-bit syndrome and raise no flag, so a word with two upsets leaves
   the FIFO uncorrected and unnoticed.
 * The list-mode buffer corrects every word as it is sent, but its corrections
   are not counted. ``ECC_CORRECTED`` belongs to the engine and counts in

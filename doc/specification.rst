@@ -269,8 +269,10 @@ its whole sector and never lets half of a sector's singles through.
 
 When a lane of a joined or joining sector fails a mark check on its time (not
 on its CRC), the board sends an addressed sync to that sector, at most once
-per mark period and only while ``AUTO_SYNC`` is set. The sector rejoins at the
-first mark after that which both lanes pass.
+per mark period and only while ``AUTO_SYNC`` is set. A mark period of this
+rule starts where the side's bit counter ``A`` modulo 32,768 is 16,384,
+half-way between marks, so a mark failed on both lanes asks once. The sector
+rejoins at the first mark after that which both lanes pass.
 
 Singles of a joined sector enter the sector's crossing FIFO in the order in
 which their frames complete, and within a frame in frame order. The receiver
@@ -704,8 +706,9 @@ the die, and the copies of every other ``tmr_reg`` in three sets of column
 stripes, so two copies are never closer than two tiles (``doc/pins.rst``,
 "Floorplan").
 
-Lane latencies, the training scan record of each lane and the
-``LANE_ERRORS`` counts are kept in ``tmr_lutram`` memories, three LUT RAMs
+Lane latencies, the training scan record of each lane, the number of the
+latest mark pass of each sector and the ``LANE_ERRORS`` counts are kept in
+``tmr_lutram`` memories, three LUT RAMs
 with one copy each, so the copies share no cell and can be placed apart like
 those of a ``tmr_reg``. Every read votes the copies, and every word is written
 back voted at least every 16 word cycles, so a single upset is outvoted on
@@ -807,10 +810,13 @@ and (64, 56).
 
 The bin stores and the correction tables decode the (36, 29) code by the
 weight of the syndrome, because every column has odd weight. A syndrome of
-odd weight counts as a corrected error and flips the bit whose column it
-equals, if there is one. A syndrome of even weight other than zero is
+odd weight counts as a corrected error. A check bit is flipped when the
+syndrome equals its column, and a data bit when the syndrome has all three
+bits of its column set. A syndrome of even weight other than zero is
 uncorrectable. This agrees with the rule above for every single and double
-error.
+error. An uncorrectable syndrome, or one of weight five or seven, which takes
+three or more errors, can flip further data bits, and such a word is wrong
+under either rule.
 
 Sizes and margins
 -----------------
@@ -872,6 +878,10 @@ store`_). The correction tables
 take 16, the seed memories 8 x 2 = 16, the counter bank 2, the pair
 FIFO 2, the receive FIFO 1 and the list-mode buffer 2. This is 32 + 128 + 16 +
 16 + 2 + 2 + 1 + 2 = 199 of 208 blocks, of which 32 are PDPW16KD.
+
+Multipliers. Each sector store divides its slice count by 5 as a multiply by
+52,429 and a shift by 18 in one MULT18X18D, exact for every value below 2^15,
+so the image uses 16 of the 156 multipliers.
 
 Counter bank. The bank visits one counter every engine cycle in a fixed
 round of 128 cycles. The accepted, late and overflow counters of each sector

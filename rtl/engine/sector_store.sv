@@ -69,7 +69,7 @@ module sector_store
 );
 
     localparam int QUEUE_DEPTH = 4;
-    localparam int STAGES = 8;
+    localparam int STAGES = 6;
 
     // Accept singles while the queue has room for everything in flight
 
@@ -111,12 +111,12 @@ module sector_store
     );
 
     // Take the single. Fields that only pass through are shifted along to
-    // stage 7 in flip-flops, which cost no LUT, unlike LUT RAM.
+    // stage 5 in flip-flops, which cost no LUT, unlike LUT RAM.
     logic        p1_valid;
     logic [15:0] p1_coarse;
     logic [6:0]  p1_fine;
     logic [9:0]  p1_energy;
-    logic [18:0] entry_fields [7];
+    logic [18:0] entry_fields [5];
 
     always_ff @(posedge clk) begin
         p1_valid        <= accept && !reset;
@@ -124,7 +124,7 @@ module sector_store
         p1_fine         <= single_data[31:25];
         p1_energy       <= single_data[15:6];
         entry_fields[0] <= {single_data[15:10], single_data[3:1], single_data[24:16], single_data[0]};
-        for (int i = 1; i < 7; i++) entry_fields[i] <= entry_fields[i - 1];
+        for (int i = 1; i < 5; i++) entry_fields[i] <= entry_fields[i - 1];
     end
 
     // Subtract 20 R and bias the distance by 2^15, so it is never negative
@@ -178,74 +178,58 @@ module sector_store
 
     logic        p4_valid;
     logic [14:0] p4_division;
-    logic [19:0] bin_fields [4];
+    logic [19:0] bin_fields [2];
 
     always_ff @(posedge clk) begin
         p4_valid      <= p3_valid && !p3_table_bad && p3_energy_ok && !flush;
         p4_division   <= biased_time[16:2];
         bin_fields[0] <= {p3_coarse + {{10{p3_carry[2]}}, p3_carry}, p3_fine};
-        for (int i = 1; i < 4; i++) bin_fields[i] <= bin_fields[i - 1];
+        bin_fields[1] <= bin_fields[0];
     end
 
-    // Divide the quarter by 5, four quotient bits a stage. The top three
-    // dividend bits are already the first remainder, because the quarter is
-    // below 5 * 4096.
-    function automatic logic [14:0] divide_four(input logic [14:0] state);
-        logic [2:0]  remainder;
-        logic [11:0] bits;
-        logic [3:0]  partial;
-        {remainder, bits} = state;
-        for (int i = 0; i < 4; i++) begin
-            partial   = {remainder, bits[11]};
-            bits      = {bits[10:0], partial >= 4'd5};
-            remainder = partial >= 4'd5 ? 3'(partial - 4'd5) : partial[2:0];
-        end
-        return {remainder, bits};
-    endfunction
+    // Divide the quarter by 5 in a multiplier block. The quarter is below
+    // 2^15, for which the product with ceil(2^18 / 5) shifted down by 18 is
+    // exactly the quotient.
+    localparam logic [15:0] FIFTH = 16'd52429;
 
-    logic        p5_valid, p6_valid, p7_valid, p8_valid;
-    logic [14:0] p5_division, p6_division;
-    logic [11:0] p7_quotient;
-    // The last remainder is not needed
+    logic        p5_valid, p6_valid;
+    logic [11:0] p5_quotient;
+    // Only the quotient bits of the product are used
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [14:0] last_division;
+    logic [30:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign last_division = divide_four(p6_division);
+    assign product = p4_division * FIFTH;
 
     always_ff @(posedge clk) begin
         p5_valid    <= p4_valid && !flush;
         p6_valid    <= p5_valid && !flush;
-        p7_valid    <= p6_valid && !flush;
-        p8_valid    <= p7_valid && !flush;
-        p5_division <= divide_four(p4_division);
-        p6_division <= divide_four(p5_division);
-        p7_quotient <= last_division[11:0];
+        p5_quotient <= product[29:18];
     end
 
-    assign stage_valid = {p8_valid, p7_valid, p6_valid, p5_valid, p4_valid, p3_valid, p2_valid, p1_valid};
+    assign stage_valid = {p6_valid, p5_valid, p4_valid, p3_valid, p2_valid, p1_valid};
 
     // Read the passed fields back
-    logic [12:0] p7_bin;
-    logic [6:0]  p7_fine;
-    logic [8:0]  p7_crystal;
-    logic [2:0]  p7_doi;
-    logic [5:0]  p7_energy_code;
-    logic        p7_lane;
+    logic [12:0] p5_bin;
+    logic [6:0]  p5_fine;
+    logic [8:0]  p5_crystal;
+    logic [2:0]  p5_doi;
+    logic [5:0]  p5_energy_code;
+    logic        p5_lane;
 
-    assign {p7_energy_code, p7_doi, p7_crystal, p7_lane} = entry_fields[6];
-    assign {p7_bin, p7_fine}                             = bin_fields[3];
+    assign {p5_energy_code, p5_doi, p5_crystal, p5_lane} = entry_fields[4];
+    assign {p5_bin, p5_fine}                             = bin_fields[1];
 
     // Form the slice number. The quotient is 2048 above the slice distance,
     // so flipping its top bit gives the signed distance. A slice below zero
     // can only come with R below 2048, where the slice is exact in 16 bits.
     logic [15:0] entry_slice_number;
 
-    assign entry_slice_number = entry_slice + {{5{!p7_quotient[11]}}, p7_quotient[10:0]};
+    assign entry_slice_number = entry_slice + {{5{!p5_quotient[11]}}, p5_quotient[10:0]};
 
-    // Queue the singles for booking. Stage 8 keeps only its valid bit. Its
+    // Queue the singles for booking. Stage 6 keeps only its valid bit. Its
     // single was written to the queue a cycle earlier, to the slot after the
-    // one that the single then in stage 8 filled, so a push only moves the
+    // one that the single then in stage 6 filled, so a push only moves the
     // pointer. The pointers count to eight and the queue never holds more
     // than four, so that slot is always free.
     typedef struct packed {
@@ -264,7 +248,7 @@ module sector_store
     assign queue_count = write_pointer - read_pointer;
 
     // A full queue only meets a push after an upset, and the single is dropped
-    assign push          = p8_valid && queue_count != 3'(QUEUE_DEPTH) && !flush;
+    assign push          = p6_valid && queue_count != 3'(QUEUE_DEPTH) && !flush;
     assign entry_pointer = write_pointer + {2'd0, push};
 
     tmr_reg #(.WIDTH(6)) queue_reg (
@@ -274,10 +258,10 @@ module sector_store
     );
 
     always_ff @(posedge clk) begin
-        if (p7_valid)
-            queue[entry_pointer] <= '{slice: entry_slice_number, bin: p7_bin,
-                                      negative: entry_small && entry_slice_number[15], lane: p7_lane,
-                                      fields: {p7_energy_code, p7_doi, p7_crystal, p7_fine}};
+        if (p5_valid)
+            queue[entry_pointer] <= '{slice: entry_slice_number, bin: p5_bin,
+                                      negative: entry_small && entry_slice_number[15], lane: p5_lane,
+                                      fields: {p5_energy_code, p5_doi, p5_crystal, p5_fine}};
     end
 
     logic [15:0] head_slice;
@@ -352,19 +336,18 @@ module sector_store
         .q({book_read, book_merge})
     );
 
-    logic [35:0] a_rdata   [4];
-    logic [35:0] a_wdata   [4];
-    logic [3:0]  a_write;
-    logic [8:0]  a_address [2];
-    logic [15:0] a_lines [4];
-    logic [3:0]  a_odd;
+    logic [35:0]   a_rdata   [4];
+    logic [35:0]   a_wdata   [4];
+    logic [3:0]    a_write;
+    logic [8:0]    a_address [2];
+    logic [6:0]    a_syndrome [4];
+    weight_lines_t a_lines [4];
+    logic [3:0]    a_odd;
 
     for (genvar e = 0; e < 4; e++) begin : gen_a_syndrome
-        /* verilator lint_off PINCONNECTEMPTY */
         store_syndrome port_a_syndrome (
-            .codeword(a_rdata[e]), .syndrome(), .lines(a_lines[e]), .odd(a_odd[e])
+            .codeword(a_rdata[e]), .syndrome(a_syndrome[e]), .lines(a_lines[e]), .odd(a_odd[e])
         );
-        /* verilator lint_on PINCONNECTEMPTY */
     end
 
     // Correct port A reads before capturing them for the booking and the
@@ -375,9 +358,9 @@ module sector_store
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 4; e++) begin
-            port_fixed[e] <= slot_fix_lines(a_rdata[e], a_lines[e]);
+            port_fixed[e] <= slot_fix(a_rdata[e], a_syndrome[e], a_lines[e]);
             port_odd[e]   <= a_odd[e];
-            port_clean[e] <= clean_from_lines(a_lines[e]);
+            port_clean[e] <= clean_from(a_lines[e]);
         end
     end
 
@@ -392,15 +375,19 @@ module sector_store
     end
 
     // Encode the single for the merge cycle. The queue holds its data bits
-    // only, because a word waits there for a few cycles.
+    // only, because a word waits there for a few cycles, and the booking
+    // register holds them through the merge.
+    logic [6:0]  book_check;
     logic [35:0] book_single;
     logic [1:0]  book_merge_side;
 
     always_ff @(posedge clk) begin
-        book_single        <= book_accept && store_idle ? secded29_encode(book_word) : '0;
+        book_check         <= secded29_check(book_word);
         book_merge_side[0] <= book_accept && store_idle && !book_bin[0];
         book_merge_side[1] <= book_accept && store_idle && book_bin[0];
     end
+
+    assign book_single = {book_check, book_word};
 
     // Compare the single with both slots of the booked side. In synthesis the
     // side select sits in the LUT of each carry cell, which then adds the
@@ -490,12 +477,25 @@ module sector_store
         end
     end
 
-    // Find the sides the sweep must not write back
+    // Take the head address in the cycle before each booking read. It serves
+    // the read and the write of that booking, because the head single was
+    // written to the queue at least one cycle before it can be popped.
+    logic [8:0] booking_address;
+
+    always_ff @(posedge clk) begin
+        if (slice_cycle == 4'd8 || slice_cycle == 4'd3) booking_address <= head_bin[9:1];
+    end
+
+    // Find the sides the sweep must not write back. The booking address
+    // still holds the address of the single being merged.
     logic [1:0] sweep_cancel;
+    logic       booking_at_sweep;
+
+    assign booking_at_sweep = booking_address == common_address;
 
     always_ff @(posedge clk) begin
         for (int side = 0; side < 2; side++)
-            sweep_cancel[side] <= book_merge && book_bin[0] == side[0] && book_bin[9:1] == common_address;
+            sweep_cancel[side] <= book_merge && booking_at_sweep && book_bin[0] == side[0];
     end
 
     // Keep current and previous epochs, only in the sweep write cycle. The
@@ -511,8 +511,7 @@ module sector_store
         end
     end
 
-    // Fold the booking and sweep selects into one per block and source. The
-    // single is zero outside the merge cycle, so its select needs no gate.
+    // Fold the booking and sweep selects into one per block and source
     logic [3:0] take_own, take_other, take_single;
 
     always_comb begin
@@ -521,17 +520,8 @@ module sector_store
             select         = e % 2 == 0 ? first_select[e / 2] : second_select[e / 2];
             take_own[e]    = select[e % 2] || sweep_keep[e];
             take_other[e]  = select[1 - e % 2];
-            take_single[e] = select[2];
+            take_single[e] = select[2] && book_merge_side[e / 2];
         end
-    end
-
-    // Take the head address in the cycle before each booking read. It serves
-    // the read and the write of that booking, because the head single was
-    // written to the queue at least one cycle before it can be popped.
-    logic [8:0] booking_address;
-
-    always_ff @(posedge clk) begin
-        if (slice_cycle == 4'd8 || slice_cycle == 4'd3) booking_address <= head_bin[9:1];
     end
 
     // Drive port A
@@ -620,10 +610,11 @@ module sector_store
     // The even blocks hold the upper bin when the lower one is odd, and the
     // odd blocks the lower bin. Otherwise both bins share an epoch, so each
     // side takes one epoch without a select.
-    logic        s2_valid, s2_read, s2_lower_odd;
-    logic [2:0]  s2_epoch_side [2];
-    logic [15:0] s2_lines [4];
-    logic [3:0]  s2_odd;
+    logic          s2_valid, s2_read, s2_lower_odd;
+    logic [2:0]    s2_epoch_side [2];
+    logic [6:0]    s2_syndrome [4];
+    weight_lines_t s2_lines [4];
+    logic [3:0]    s2_odd;
 
     always_ff @(posedge clk) begin
         s2_valid         <= s1_valid && !reset;
@@ -635,13 +626,12 @@ module sector_store
 
     // Decode the word from the block's output register. With decode lines
     // registered beside the word, one upset in either made a clean slot look
-    // uncorrectable or left a data bit wrong.
+    // uncorrectable or left a data bit wrong. The search takes data bits
+    // only, so the single-bit tests are left out.
     for (genvar e = 0; e < 4; e++) begin : gen_b_syndrome
-        /* verilator lint_off PINCONNECTEMPTY */
-        store_syndrome port_b_syndrome (
-            .codeword(b_rdata[e]), .syndrome(), .lines(s2_lines[e]), .odd(s2_odd[e])
+        store_syndrome #(.CHECK_LINES(1'b0)) port_b_syndrome (
+            .codeword(b_rdata[e]), .syndrome(s2_syndrome[e]), .lines(s2_lines[e]), .odd(s2_odd[e])
         );
-        /* verilator lint_on PINCONNECTEMPTY */
     end
 
     // Correct the search words and order them as lower and upper bin
@@ -653,9 +643,9 @@ module sector_store
     always_comb begin
         for (int e = 0; e < 4; e++) begin
             logic [28:0] fixed;
-            fixed                = data_fix_lines(b_rdata[e][28:0], s2_lines[e]);
+            fixed                = data_fix(b_rdata[e][28:0], s2_syndrome[e]);
             search_fixed[e]      = fixed;
-            search_bad[e]        = s2_read && uncorrectable_from(s2_odd[e], clean_from_lines(s2_lines[e]));
+            search_bad[e]        = s2_read && uncorrectable_from(s2_odd[e], clean_from(s2_lines[e]));
             search_repaired[e]   = s2_read && s2_odd[e];
             search_block_live[e] = s2_read && fixed[0] && !search_bad[e] && fixed[3:1] == s2_epoch_side[e / 2];
         end

@@ -77,16 +77,16 @@ module store_common
     assign twenty_next = {slice_now[11:0], 4'd0} + {slice_now[13:0], 2'd0};
     assign close_next  = slice_now[15:0] + {15'd0, slice_cycle == 4'd8} - 16'(CLOSE_SLICES + 1);
 
-    // Give the single in stage 7 the R with which it entered, seven cycles
+    // Give the single in stage 5 the R with which it entered, five cycles
     // back. Singles enter only while running, which begins at the time-zero
     // edge, so R has only counted up since then. It stepped once in those
-    // cycles exactly when the cycle in the slice is 5 or less here, one cycle
+    // cycles exactly when the cycle in the slice is 3 or less here, one cycle
     // before the value is used.
     logic        slice_step;
     logic [15:0] entry_next;
     logic        small_next;
 
-    assign slice_step = slice_cycle <= 4'd5;
+    assign slice_step = slice_cycle <= 4'd3;
     assign entry_next = slice_now[15:0] - {15'd0, slice_step};
     assign small_next = slice_now[47:11] == '0
                      || (slice_step && slice_now[47:11] == 37'd1 && slice_now[10:0] == '0);

@@ -4,50 +4,26 @@ package store_ecc_pkg;
 
     import secded_pkg::*;
 
-    // One-hot lines of three syndrome groups, bits {6, 5, 0}, {2, 1} and
-    // {4, 3}, so a flip needs one LUT of the data bit and three lines. No
-    // column sets both bits 5 and 6, so lines 6 and 7 are never used, which
-    // makes this grouping the one with the fewest lines.
-    /* verilator lint_off UNUSEDSIGNAL */
-    function automatic logic [2:0] first_group(input logic [6:0] value);
-        return {value[6], value[5], value[0]};
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Zero and single-bit tests of the syndrome halves, bits 3:0 and 6:4
+    typedef struct packed {
+        logic       low_zero;
+        logic       high_zero;
+        logic [3:0] low_single;
+        logic [2:0] high_single;
+    } weight_lines_t;
 
-    function automatic logic [15:0] syndrome_lines(input logic [6:0] syndrome);
-        logic [15:0] lines;
-        for (int x = 0; x < 8; x++) lines[x] = first_group(syndrome) == 3'(x);
-        for (int x = 0; x < 4; x++) lines[8 + x] = syndrome[2:1] == 2'(x);
-        for (int x = 0; x < 4; x++) lines[12 + x] = syndrome[4:3] == 2'(x);
+    function automatic weight_lines_t weight_lines(input logic [6:0] syndrome);
+        weight_lines_t lines;
+        lines.low_zero  = syndrome[3:0] == '0;
+        lines.high_zero = syndrome[6:4] == '0;
+        for (int i = 0; i < 4; i++) lines.low_single[i] = syndrome[3:0] == 4'(1) << i;
+        for (int i = 0; i < 3; i++) lines.high_single[i] = syndrome[6:4] == 3'(1) << i;
         return lines;
     endfunction
 
-    function automatic logic line_match(input logic [15:0] lines, input logic [6:0] value);
-        return lines[{1'b0, first_group(value)}] && lines[{2'b10, value[2:1]}] && lines[{2'b11, value[4:3]}];
-    endfunction
-
-    // Lines that a column or the clean test reads
-    function automatic logic [15:0] used_lines();
-        logic [15:0] used;
-        logic [6:0]  column;
-        used = 16'h1101;
-        for (int j = 0; j < 36; j++) begin
-            column = j < 29 ? secded29_check(29'(1) << j) : 7'(1) << (j - 29);
-            used[{1'b0, first_group(column)}] = 1'b1;
-            used[{2'b10, column[2:1]}]       = 1'b1;
-            used[{2'b11, column[4:3]}]       = 1'b1;
-        end
-        return used;
-    endfunction
-
-    // Only the kept line cells of synthesis read it
-    /* verilator lint_off UNUSEDPARAM */
-    localparam logic [15:0] USED_LINES = used_lines();
-    /* verilator lint_on UNUSEDPARAM */
-
     /* verilator lint_off UNUSEDSIGNAL */
-    function automatic logic clean_from_lines(input logic [15:0] lines);
-        return lines[0] && lines[8] && lines[12];
+    function automatic logic clean_from(input weight_lines_t lines);
+        return lines.low_zero && lines.high_zero;
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -58,19 +34,28 @@ package store_ecc_pkg;
         return !odd && !clean;
     endfunction
 
-    // Repair a whole codeword, check bits included, so it can be written back as is
-    function automatic logic [28:0] data_fix_lines(input logic [28:0] data, input logic [15:0] lines);
+    // A data bit flips when the syndrome holds all three bits of its column,
+    // so each flip is one LUT of the data bit and three syndrome bits. For a
+    // single error this is the bit in error. Other bits can flip only for an
+    // uncorrectable syndrome or for three or more errors in the word.
+    function automatic logic [28:0] data_fix(input logic [28:0] data, input logic [6:0] syndrome);
         logic [28:0] fixed;
-        for (int j = 0; j < 29; j++)
-            fixed[j] = data[j] ^ line_match(lines, secded29_check(29'(1) << j));
+        logic [6:0]  column;
+        for (int j = 0; j < 29; j++) begin
+            column   = secded29_check(29'(1) << j);
+            fixed[j] = data[j] ^ ((syndrome & column) == column);
+        end
         return fixed;
     endfunction
 
-    function automatic logic [35:0] slot_fix_lines(input logic [35:0] codeword, input logic [15:0] lines);
+    // Repair a whole codeword, check bits included, so it can be written back
+    // as is. A check bit needs the exact syndrome of its column.
+    function automatic logic [35:0] slot_fix(input logic [35:0] codeword, input logic [6:0] syndrome,
+                                             input weight_lines_t lines);
         logic [35:0] fixed;
-        fixed[28:0] = data_fix_lines(codeword[28:0], lines);
-        for (int i = 0; i < 7; i++)
-            fixed[29 + i] = codeword[29 + i] ^ line_match(lines, 7'(1) << i);
+        fixed[28:0] = data_fix(codeword[28:0], syndrome);
+        for (int i = 0; i < 4; i++) fixed[29 + i] = codeword[29 + i] ^ (lines.low_single[i] && lines.high_zero);
+        for (int i = 0; i < 3; i++) fixed[33 + i] = codeword[33 + i] ^ (lines.high_single[i] && lines.low_zero);
         return fixed;
     endfunction
 

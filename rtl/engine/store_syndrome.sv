@@ -1,18 +1,21 @@
-// Slot syndrome and decode lines
+// Slot syndrome and weight lines
 
 // Synthesis does not see the 4.3 ns clock-to-out of the block RAM, so it treats
 // the paths behind it as short and deepens them to save area. In synthesis the
-// trees and decoders are therefore built from kept LUT4 cells, three levels
-// deep, which a flat read of the image keeps as well.
+// trees and tests are therefore built from kept LUT4 cells, two levels for the
+// syndrome and one for the weight lines, which a flat read of the image keeps
+// as well.
 module store_syndrome
     import secded_pkg::*;
     import store_ecc_pkg::*;
-(
-    input  logic [35:0] codeword,
-    // Not used by the store, but the flat store maps about 20 LUT4 larger without it
-    output logic [6:0]  syndrome,
-    output logic [15:0] lines,
-    output logic        odd
+#(
+    // Build the single-bit tests, which only a check-bit repair reads
+    parameter bit CHECK_LINES = 1'b1
+) (
+    input  logic [35:0]   codeword,
+    output logic [6:0]    syndrome,
+    output weight_lines_t lines,
+    output logic          odd
 );
 
     // First-level parity groups of the (36, 29) code, bit 36 reads as 0.
@@ -88,23 +91,28 @@ module store_syndrome
         );
     end
 
-    // One LUT per used line, then the syndrome parity
-    for (genvar x = 0; x < 8; x++) begin : g_first
-        if (USED_LINES[x]) begin : g_used
-            (* keep *) LUT4 #(.INIT(16'(1) << x)) line (
-                .A(syndrome[0]), .B(syndrome[5]), .C(syndrome[6]), .D(1'b0), .Z(lines[x])
+    // Zero tests of both halves, then the single-bit tests
+    (* keep *) LUT4 #(.INIT(16'h0001)) low_zero (
+        .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(syndrome[3]), .Z(lines.low_zero)
+    );
+    (* keep *) LUT4 #(.INIT(16'h0001)) high_zero (
+        .A(syndrome[4]), .B(syndrome[5]), .C(syndrome[6]), .D(1'b0), .Z(lines.high_zero)
+    );
+
+    if (CHECK_LINES) begin : g_single
+        for (genvar i = 0; i < 4; i++) begin : g_low
+            (* keep *) LUT4 #(.INIT(16'(1) << (1 << i))) line (
+                .A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]), .D(syndrome[3]), .Z(lines.low_single[i])
             );
-        end else begin : g_unused
-            assign lines[x] = 1'b0;
         end
-    end
-    for (genvar x = 0; x < 4; x++) begin : g_pairs
-        (* keep *) LUT4 #(.INIT(16'(1) << x)) second_line (
-            .A(syndrome[1]), .B(syndrome[2]), .C(1'b0), .D(1'b0), .Z(lines[8 + x])
-        );
-        (* keep *) LUT4 #(.INIT(16'(1) << x)) third_line (
-            .A(syndrome[3]), .B(syndrome[4]), .C(1'b0), .D(1'b0), .Z(lines[12 + x])
-        );
+        for (genvar i = 0; i < 3; i++) begin : g_high
+            (* keep *) LUT4 #(.INIT(16'(1) << (1 << i))) line (
+                .A(syndrome[4]), .B(syndrome[5]), .C(syndrome[6]), .D(1'b0), .Z(lines.high_single[i])
+            );
+        end
+    end else begin : g_no_single
+        assign lines.low_single  = '0;
+        assign lines.high_single = '0;
     end
 
     logic low_parity;
@@ -123,8 +131,15 @@ module store_syndrome
         for (int i = 0; i < 7; i++) syndrome[i] = ^sum_inputs[i];
     end
 
-    assign lines = syndrome_lines(syndrome);
-    assign odd   = ^syndrome;
+    always_comb begin
+        lines = weight_lines(syndrome);
+        if (!CHECK_LINES) begin
+            lines.low_single  = '0;
+            lines.high_single = '0;
+        end
+    end
+
+    assign odd = ^syndrome;
 `endif
 
 endmodule

@@ -91,30 +91,30 @@ module store_table
         ram_rdata <= memory[read_address];
     end
 
-    // Register the read word with its decode lines
-    logic [15:0] ram_lines;
-    logic        ram_odd;
-    logic [35:0] read_codeword;
-    logic [15:0] read_lines;
-    logic        read_odd, read_clean;
+    // Register the read word with its syndrome and weight lines
+    logic [6:0]    ram_syndrome;
+    weight_lines_t ram_lines;
+    logic          ram_odd;
+    logic [35:0]   read_codeword;
+    logic [6:0]    read_syndrome;
+    weight_lines_t read_lines;
+    logic          read_odd;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    store_syndrome table_syndrome (.codeword(ram_rdata), .syndrome(), .lines(ram_lines), .odd(ram_odd));
-    /* verilator lint_on PINCONNECTEMPTY */
+    store_syndrome table_syndrome (.codeword(ram_rdata), .syndrome(ram_syndrome), .lines(ram_lines), .odd(ram_odd));
 
     always_ff @(posedge clk) begin
         read_codeword <= ram_rdata;
+        read_syndrome <= ram_syndrome;
         read_lines    <= ram_lines;
         read_odd      <= ram_odd;
-        read_clean    <= clean_from_lines(ram_lines);
     end
 
     // Correct the word once for the lookup, the scrub and the host
     logic [35:0] read_fixed;
     logic        read_corrected, read_bad;
 
-    assign read_fixed     = slot_fix_lines(read_codeword, read_lines);
-    assign read_bad       = uncorrectable_from(read_odd, read_clean);
+    assign read_fixed     = slot_fix(read_codeword, read_syndrome, read_lines);
+    assign read_bad       = uncorrectable_from(read_odd, clean_from(read_lines));
     assign read_corrected = read_odd;
 
     assign lookup_word      = read_fixed[28:0];

@@ -7,7 +7,7 @@ module comma_align (
   input  logic       relock,
   input  logic       follow,
   output logic       code_valid,
-  output logic [9:0] code,
+  output logic [12:0] code,
   output logic [1:0] code_end,
   output logic       comma_here,
   output logic       comma_elsewhere,
@@ -21,7 +21,6 @@ module comma_align (
   logic [2:0]  count, count_next;
   logic        comma_found, comma_matches, symbol_found;
   logic [1:0]  comma_index, symbol_index;
-  logic [9:0]  symbol;
 
   // Keep the last nine bits, oldest in bit 0
   assign window = {lane_bits, history};
@@ -47,16 +46,6 @@ module comma_align (
   assign comma_fill    = comma_index == 2'd0 ? 4'd0 : 4'd10 - 4'(comma_index);
   assign symbol_found  = fill >= 4'd6;
   assign symbol_index  = 2'(4'd9 - fill);
-
-  // Put the first bit received in code[9]
-  // A symbol is taken only with fill at 6 to 9, so bit 0 of fill picks the
-  // odd part of the start and bit 3 the even part
-  logic [11:0] half;
-
-  always_comb begin
-    for (int i = 0; i < 12; i++) half[i] = fill[0] ? window[i] : window[i + 1];
-    for (int m = 0; m < 10; m++) symbol[9-m] = fill[3] ? half[m] : half[m + 2];
-  end
 
   // Lock on the first comma, then count repeats at that position
   // The search is locked whenever the count is not zero.
@@ -84,12 +73,13 @@ module comma_align (
 
   assign aligned = count == 3'd4;
 
-  // Hold each symbol until the next, because the shared decoder may take it
-  // one cycle late
+  // Hold the window of each symbol until the next, because the shared
+  // decoder may take it one cycle late. The symbol starts at window bit
+  // code_end, and the decoder of the sector selects it.
   always_ff @(posedge clk) begin
     code_valid      <= locked && symbol_found && !relock;
     if (symbol_found) begin
-      code     <= symbol;
+      code     <= window;
       code_end <= symbol_index;
     end
     comma_here      <= comma_found && !relock && (!locked || comma_matches);

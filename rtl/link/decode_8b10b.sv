@@ -6,7 +6,7 @@ module decode_8b10b (
   input  logic       turn,
   input  logic [1:0] resync,
   input  logic [1:0] code_valid,
-  input  logic [1:0][9:0] code,
+  input  logic [1:0][12:0] code,
   input  logic [1:0][1:0] code_end,
   output logic [1:0] symbol_valid,
   output logic       symbol_control,
@@ -153,8 +153,17 @@ module decode_8b10b (
     end
   end
 
-  assign word     = code[turn];
+  // Take the symbol out of the held window, first bit received in word[9]
+  logic [12:0] window;
+  logic [11:0] half;
+
+  assign window   = code[turn];
   assign word_end = code_end[turn];
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) half[i] = word_end[0] ? window[i + 1] : window[i];
+    for (int m = 0; m < 10; m++) word[9-m] = word_end[1] ? half[m + 2] : half[m];
+  end
   assign {disparity_known, disparity_positive} = lane_disparity[turn];
 
   // Split into sub-blocks

@@ -23,7 +23,7 @@ module lane_receiver #(
   output logic        seen,
   output logic        bad,
   output logic        code_valid,
-  output logic [9:0]  code,
+  output logic [12:0] code,
   output logic [1:0]  code_end,
   output logic        relock,
   input  logic        code_error,

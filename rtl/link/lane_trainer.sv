@@ -22,9 +22,10 @@ module lane_trainer #(
 );
 
   // Run of clean settings, kept per lane in the scan memory
+  // run_start is the setting after the last one that was not clean, so it
+  // is where the run of the next setting starts if that setting is clean.
   // After the scan best_start counts the settings still to be stepped.
   typedef struct packed {
-    logic       in_run;
     logic [4:0] run_start;
     logic       found;
     logic [4:0] best_start;
@@ -56,7 +57,8 @@ module lane_trainer #(
   // memory.
   run_t       record, record_next;
   logic       lane_seen, lane_bad, lane_scanning, lane_setting, clean;
-  logic [4:0] start_now, span_now, chosen;
+  logic       first, found_now, better, step;
+  logic [4:0] start_now, span_now, chosen_new, chosen_old;
 
   assign evaluate  = !window_observe;
   assign evaluated = setting - 5'd1;
@@ -84,31 +86,33 @@ module lane_trainer #(
   assign clean = lane_seen && !lane_bad;
 
   // Extend or end the clean run, starting afresh at setting 0
+  // The sums and compares use only the stored record and the setting, so
+  // the lane flags, which come through a 16-way select, only pick among
+  // their results.
+  assign first      = evaluated == '0;
+  assign start_now  = first ? '0 : record.run_start;
+  assign found_now  = !first && record.found;
+  assign span_now   = evaluated - start_now;
+  assign better     = !found_now || span_now > record.best_span;
+  assign chosen_new = start_now + (span_now >> 1);
+  assign chosen_old = record.best_start + (record.best_span >> 1);
+  assign step       = evaluate && lane_scanning;
+
   always_comb begin
     record_next = record;
-    if (evaluate && evaluated == '0 && lane_scanning) begin
-      record_next.in_run = 1'b0;
-      record_next.found  = 1'b0;
-    end
-    start_now = record_next.in_run ? record_next.run_start : evaluated;
-    span_now  = evaluated - start_now;
-
-    if (evaluate && lane_scanning) begin
-      record_next.in_run = clean;
-      if (clean) begin
-        record_next.run_start = start_now;
-        if (!record_next.found || span_now > record_next.best_span) begin
-          record_next.found      = 1'b1;
-          record_next.best_start = start_now;
-          record_next.best_span  = span_now;
-        end
+    if (step) begin
+      record_next.found     = found_now;
+      record_next.run_start = clean ? start_now : evaluated + 5'd1;
+      if (clean && better) begin
+        record_next.found      = 1'b1;
+        record_next.best_start = start_now;
+        record_next.best_span  = span_now;
       end
     end
 
     // Take the middle of the longest clean run after the last setting
-    chosen = record_next.best_start + (record_next.best_span >> 1);
-    decide = evaluate && lane_scanning && evaluated == 5'd31 && record_next.found;
-    if (decide) record_next.best_start = chosen;
+    decide = step && evaluated == 5'd31 && (clean || found_now);
+    if (decide) record_next.best_start = clean && better ? chosen_new : chosen_old;
 
     // Count down the settings to step
     set_done = record.best_start == '0;

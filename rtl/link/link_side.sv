@@ -34,8 +34,9 @@ module link_side #(
 );
 
   // Bits from the K28.1 of a mark to the end of its CRC byte, and the four
-  // cycles from the pins to the mark capture less the two mark_base registers
-  localparam logic [30:0] MARK_OFFSET = 31'(-(49 + 4 * (4 - 2)));
+  // cycles from the pins to the mark capture less the check stage that
+  // reads A
+  localparam logic [8:0] MARK_OFFSET = 9'(-(49 + 4 * (4 - 1)));
 
   // Calibration stays closed for 800 bits from a sync to a mark's first bit,
   // plus the 16 cycles from that bit to the mark's capture in its lane
@@ -48,7 +49,7 @@ module link_side #(
   localparam logic [2:0] STATUS_BUSY        = 3'd1;
   localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd3;
 
-  logic [30:0] bit_count, mark_base;
+  logic [30:0] bit_count;
   logic [8:0]  window_cycle, window_cycle_next;
   logic [4:0]  window;
 
@@ -57,7 +58,7 @@ module link_side #(
   logic [15:0][15:0] mark_number;
   logic [15:0][3:0]  mark_delay;
   logic [15:0][2:0]  mark_end;
-  logic [15:0][9:0]  code;
+  logic [15:0][12:0] code;
   logic [15:0][1:0]  code_end;
   logic [15:0]       code_valid, relock, symbol_valid, decoding, mark_hold;
   logic [15:0]       frame_ok, crc_error, malformed, mark_done, mark_good;
@@ -72,7 +73,7 @@ module link_side #(
   logic [15:0] lane_error, lane_fatal, mark_pass, frame_done;
   logic [7:0]  discard;
   logic [15:0] mark_pending, mark_guard, check_taken, check_pass, check_fail, sync_want;
-  logic [15:0] check_number, pass_number;
+  logic        check_matches, pass_matches;
   logic [15:0] scanning, stepping, seen, bad, code_error;
   logic        scan_load, scan_step, scan_observe, scan_clear, scan_relock, scan_moved, decide, set_done;
   logic [7:0]  guard_open, guard_open_before;
@@ -104,7 +105,15 @@ module link_side #(
     .d(beacon && time_lost ? {beacon_number, 12'd0} : bit_count + 31'd4), .q(bit_count)
   );
 
-  always_ff @(posedge word_clk) mark_base <= bit_count + MARK_OFFSET;
+  // Mark period tick for the sync requests
+  // The tick falls half a period after A passes a multiple of 2^15 bits,
+  // where no lane's mark arrives, because latencies lie in -1,024 to 3,071
+  // bits.
+  logic period_tick;
+
+  tmr_reg #(.WIDTH(1)) period_tick_reg (
+    .clk(word_clk), .reset(word_reset), .enable(1'b1), .d(bit_count[14:2] == 13'h0FFF), .q(period_tick)
+  );
 
   // Shared training window
   // Each tap setting gets 320 cycles: four tap steps in cycles 0 to 7, a
@@ -213,9 +222,9 @@ module link_side #(
   end
 
   // Mark check, shared by the lanes of the side
-  mark_check #(.LANES(16), .SYNC_PULSES(SYNC_PULSES)) check (
+  mark_check #(.LANES(16), .SYNC_PULSES(SYNC_PULSES), .BASE_OFFSET(MARK_OFFSET)) check (
     .clk(word_clk), .reset(word_reset), .time_zero,
-    .sync_executed, .mark_base, .phase(bit_count[5:2]),
+    .sync_executed, .mark_base(bit_count), .phase(bit_count[5:2]),
     .pending(mark_pending), .pending_number(mark_number), .pending_delay(mark_delay),
     .pending_end(mark_end), .pending_stamp(mark_stamp), .pending_guard(mark_guard), .guard_open,
     .pending_parity(mark_parity), .pending_seal(mark_seal),
@@ -223,11 +232,11 @@ module link_side #(
     .host_waiting(latency_waiting), .host_write(request_write && request_intact), .host_lane(request_lane),
     .host_value(request_value), .host_turn(latency_turn),
     .taken(check_taken), .pass(check_pass), .fail(check_fail), .sync_want,
-    .pass_number(check_number), .slot_latency, .slot_latency_valid
+    .pass_matches(check_matches), .slot_latency, .slot_latency_valid
   );
 
-  // Delay the number of a passed mark like the lane's pass report
-  always_ff @(posedge word_clk) pass_number <= check_number;
+  // Delay the number compare of a pass like the lane's pass report
+  always_ff @(posedge word_clk) pass_matches <= check_matches;
 
   // Sector FIFO reset handshake
   // All eight sector FIFOs share word_reset and engine_reset, so one bridge
@@ -239,6 +248,21 @@ module link_side #(
     .b_clk(engine_clk), .b_reset(engine_reset), .b_active(fifo_engine_active), .b_clear(fifo_engine_clear)
   );
 
+  // Correctors, one for each group of four sectors
+  // The sectors of a group take the corrector in turn, one engine cycle in
+  // four. A store books at most two singles a slice, and a turn comes 2.25
+  // times a slice. An upset of the turn count only moves the turns within
+  // the group, so it is a plain register.
+  logic [1:0]  engine_turn;
+  logic [55:0] codeword [8];
+  logic [47:0] corrected [2];
+
+  always_ff @(posedge engine_clk) engine_turn <= engine_reset ? 2'd0 : engine_turn + 2'd1;
+
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    single_corrector corrector (.codeword(codeword[4*g + 32'(engine_turn)]), .data(corrected[g]));
+  end
+
   // Sectors
   for (genvar s = 0; s < 8; s++) begin : g_sector
     logic sector_discard;
@@ -246,14 +270,15 @@ module link_side #(
     sector_join sector (
       .word_clk, .word_reset,
       .lane_error(lane_error[2*s +: 2]), .mark_pass(mark_pass[2*s +: 2]),
-      .pass_number, .sync_want(sync_want[2*s +: 2]),
+      .pass_matches, .sync_want(sync_want[2*s +: 2]),
       .time_zero,
       .frame_done(frame_done[2*s +: 2]), .frame_last({frame_last[2*s+1], frame_last[2*s]}),
       .read_data(read_data[s]), .read_lane(read_lane[s]), .read_index(read_index[s]), .discard(sector_discard),
-      .auto_sync_enable, .sync_request(sync_request[s]), .joined(sector_joined[s]),
+      .auto_sync_enable, .period_tick, .sync_request(sync_request[s]), .joined(sector_joined[s]),
       .engine_clk, .engine_reset, .flush,
       .word_active(fifo_word_active), .word_clear(fifo_word_clear),
       .engine_active(fifo_engine_active), .engine_clear(fifo_engine_clear),
+      .engine_turn(engine_turn == 2'(s % 4)), .codeword(codeword[s]), .corrected(corrected[s / 4]),
       .single_valid(single_valid[s]), .single_ready(single_ready[s]), .single_data(single_data[s])
     );
 

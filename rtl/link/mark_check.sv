@@ -2,7 +2,8 @@
 
 module mark_check #(
   parameter int LANES       = 16,
-  parameter bit SYNC_PULSES = 1'b0
+  parameter bit SYNC_PULSES = 1'b0,
+  parameter logic [8:0] BASE_OFFSET = '0
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -30,7 +31,7 @@ module mark_check #(
   output logic [LANES-1:0] pass,
   output logic [LANES-1:0] fail,
   output logic [LANES-1:0] sync_want,
-  output logic [15:0] pass_number,
+  output logic        pass_matches,
   output logic [15:0] slot_latency,
   output logic        slot_latency_valid
 );
@@ -47,12 +48,12 @@ module mark_check #(
   logic                  valid_1, valid_2, valid_3;
   logic                  intact_1, intact_2, intact_3;
   logic [15:0]           number_1, number_2, number_3;
-  logic [7:0]            adjust_1;
+  logic [8:0]            adjust_1;
   logic [15:0]           latency_read, latency_2;
   logic                  latency_valid_2, latency_valid_3;
   logic                  enabled_2, enabled_3, open_1, open_2, open_3;
   logic [30:0]           measured_2, error_3;
-  logic [15:0]           calibration_3;
+  logic [15:0]           calibration_3, last_number;
   logic                  fits_3;
   logic                  resync, guarded_now, on_time, fits, calibrated, pass_now, time_fail_now;
   logic                  valid_at_3, calibrate_now, host_write_now;
@@ -75,7 +76,8 @@ module mark_check #(
   // A mark waits one to LANES cycles, counted from its stamp. The base is
   // moved back by that wait, by the cycle the lane spends capturing the mark,
   // by the cycle between this stage and the sum, which reads mark_base
-  // directly, and by the cycle of a late decode (bit 2 of the end).
+  // directly, and by the cycle of a late decode (bit 2 of the end). The
+  // constant offset of mark_base rides in the same sum.
   logic [SLOT_BITS-1:0] waited;
 
   assign waited = phase - pending_stamp[slot] - 1'b1;
@@ -85,8 +87,8 @@ module mark_check #(
     valid_1  <= pending[slot] && !reset && !time_zero;
     slot_1   <= slot;
     number_1 <= pending_number[slot];
-    adjust_1 <= 8'(pending_end[slot][1:0]) - 8'({pending_end[slot][2], 2'b00}) - 8'(pending_delay[slot]) -
-                8'({age, 2'b00}) - 8'd8;
+    adjust_1 <= 9'(pending_end[slot][1:0]) - 9'({pending_end[slot][2], 2'b00}) - 9'(pending_delay[slot]) -
+                9'({age, 2'b00}) - 9'd8 + BASE_OFFSET;
     open_1   <= pending_guard[slot] && guard_open[slot / 2] && !resync;
     intact_1 <= !(^{pending_number[slot], pending_delay[slot], pending_end[slot], pending_parity[slot],
                     pending_stamp[slot], pending_guard[slot], pending_seal[slot]});
@@ -124,7 +126,7 @@ module mark_check #(
   // high half.
   logic [15:0] low_sum;
 
-  assign low_sum = {1'b0, mark_base[14:0]} + {{8{adjust_1[7]}}, adjust_1};
+  assign low_sum = {1'b0, mark_base[14:0]} + {{7{adjust_1[8]}}, adjust_1};
 
   always_ff @(posedge clk) begin
     valid_2         <= valid_1 && !reset && !time_zero;
@@ -170,13 +172,29 @@ module mark_check #(
   assign valid_at_3    = flags[slot_3].valid;
   assign calibrate_now = calibrated && !valid_at_3 && !reset && !time_zero;
 
+  // Number of the latest pass of each sector
+  // The sector joins only on two passes of one number, so the check compares
+  // each pass with the one before it in the same sector and sends the result
+  // instead of the number. Both lanes of a sector meet one word, and every
+  // word is written back voted twice in LANES cycles.
+  logic [SLOT_BITS-2:0] sector_3;
+  logic                 record_pass;
+
+  assign sector_3    = slot_3[SLOT_BITS-1:1];
+  assign record_pass = !reset && !time_zero && pass_now;
+
+  tmr_lutram #(.WIDTH(16), .DEPTH(LANES / 2)) number_ram (
+    .clk, .write(1'b1), .write_address(sector_3), .write_data(record_pass ? number_3 : last_number),
+    .read_address(sector_3), .read_data(last_number)
+  );
+
   // Results, one lane a cycle
   always_ff @(posedge clk) begin
-    result_pass    <= !reset && !time_zero && pass_now;
+    result_pass    <= record_pass;
     result_fail    <= !reset && !time_zero && valid_3 && !pass_now;
     result_guarded <= !reset && !time_zero && guarded_now;
     result_slot    <= slot_3;
-    pass_number    <= number_3;
+    pass_matches   <= number_3 == last_number;
     excused_any    <= result_guarded;
     excused_slot   <= result_slot;
   end

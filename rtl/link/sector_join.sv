@@ -5,7 +5,7 @@ module sector_join (
   input  logic        word_reset,
   input  logic [1:0]  lane_error,
   input  logic [1:0]  mark_pass,
-  input  logic [15:0] pass_number,
+  input  logic        pass_matches,
   input  logic [1:0]  sync_want,
   input  logic        time_zero,
   input  logic [1:0]  frame_done,
@@ -15,6 +15,7 @@ module sector_join (
   output logic [1:0]  read_index,
   output logic        discard,
   input  logic        auto_sync_enable,
+  input  logic        period_tick,
   output logic        sync_request,
   output logic        joined,
   input  logic        engine_clk,
@@ -24,15 +25,17 @@ module sector_join (
   input  logic        engine_active,
   input  logic        engine_clear,
   input  logic        flush,
+  input  logic        engine_turn,
+  output logic [55:0] codeword,
+  input  logic [47:0] corrected,
   output logic        single_valid,
   input  logic        single_ready,
   output logic [47:0] single_data
 );
 
   typedef struct packed {
-    logic [1:0]  passed;
-    logic [15:0] number;
-    logic        joined;
+    logic [1:0] passed;
+    logic       joined;
   } join_t;
 
   typedef struct packed {
@@ -47,8 +50,8 @@ module sector_join (
   } merge_t;
 
   typedef struct packed {
-    logic        request;
-    logic [12:0] holdoff;
+    logic request;
+    logic held;
   } sync_t;
 
   join_t       join_state, join_next;
@@ -57,22 +60,20 @@ module sector_join (
   logic [1:0]  accept;
   logic [55:0] rd_data;
   logic        rd_valid, rd_ready;
-  logic [47:0] corrected_data;
-  logic        out_valid, advance;
+  logic        out_valid, refill;
   logic        unused_wr_ready, unused_wr_active, unused_rd_active;
   logic        unused_spare;
 
   // Join on a common mark, mask on any error or time zero
-  // An error on one lane clears the passed marks of both lanes. Only the
-  // latest mark number is kept, and a pass with another number restarts the
-  // pair, so both flags set means that both lanes passed that number. The
-  // shared mark check passes one lane a cycle and sends the number of that
-  // mark with the pass. Should both lanes pass in one cycle, lane 1 alone
-  // counts, which can only delay a join.
-  logic pass_matches, conflict, refuse, abandon;
+  // An error on one lane clears the passed marks of both lanes. A pass with
+  // another number than the sector's pass before it restarts the pair, so
+  // both flags set means that both lanes passed one number. The shared mark
+  // check passes one lane a cycle, keeps the number of the latest pass of
+  // each sector and sends the compare with the pass. Should both lanes pass
+  // in one cycle, lane 1 alone counts, which can only delay a join.
+  logic conflict, refuse, abandon;
 
-  assign discard      = |lane_error;
-  assign pass_matches = pass_number == join_state.number;
+  assign discard = |lane_error;
 
   // Hold frames of a lane that passed while its sector waits for the other
   // A frame that completes after its lane's pass can end before the other
@@ -90,7 +91,6 @@ module sector_join (
     if (|mark_pass) begin
       if (!pass_matches) join_next.passed = '0;
       join_next.passed[mark_pass[1]] = 1'b1;
-      join_next.number = pass_number;
     end
     if (&join_state.passed)
       join_next.joined = 1'b1;
@@ -160,27 +160,24 @@ module sector_join (
   assign read_index = merge.index;
 
   // Take the single out of its lane and tag the lane
-  // Time zero also empties this stage, because the word carries the old time.
+  // Time zero drops the word, because it carries the old time.
   logic        word_valid;
   logic [47:0] word;
 
   assign unused_spare = read_data[0];
-
-  always_ff @(posedge word_clk) begin
-    word_valid <= merge.draining && !word_reset && !time_zero;
-    word       <= {read_data[47:1], merge.lane};
-  end
+  assign word_valid   = merge.draining && !word_reset && !time_zero;
+  assign word         = {read_data[47:1], merge.lane};
 
   // Encode and write
-  // The RAM input registers hold the codeword, so the encoder sits between
-  // two registers. A single is dropped when the FIFO is full or in reset. The
-  // reset handshake of the FIFO comes from the side, which runs one for all
-  // its sectors.
+  // The frame buffer is read straight into the encoder, and the RAM input
+  // registers hold the codeword. A single is dropped when the FIFO is full or
+  // in reset. The reset handshake of the FIFO comes from the side, which runs
+  // one for all its sectors.
   cdc_fifo #(
     .WIDTH(56), .ADDR_BITS(9), .BINARY_POINTER(1'b0), .OUTPUT_REGISTER(1'b1), .SHARED_BRIDGE(1'b1)
   ) fifo (
     .wr_clk(word_clk), .wr_reset(word_reset),
-    .wr_valid(word_valid && !time_zero), .wr_ready(unused_wr_ready),
+    .wr_valid(word_valid), .wr_ready(unused_wr_ready),
     .wr_data(secded_pkg::secded48_encode(word)),
     .rd_clk(engine_clk), .rd_reset(engine_reset),
     .rd_valid, .rd_ready, .rd_data,
@@ -189,42 +186,34 @@ module sector_join (
     .shared_rd_active(engine_active), .shared_rd_clear(engine_clear)
   );
 
-  // Correct the RAM output register
-  single_corrector corrector (.codeword(rd_data), .data(corrected_data));
-
   // Hold the corrected single
-  // single_ready reaches the FIFO read logic, which is safe because the
-  // store drives it from its own flip-flops.
-  assign advance  = !out_valid || single_ready;
-  assign rd_ready = advance || flush;
+  // Four sectors share one corrector and take turns at it, so a sector
+  // refills its output register only in its own engine cycle. The engine can
+  // still take the held single in any cycle. single_ready reaches the FIFO
+  // read logic, which is safe because the store drives it from its own
+  // flip-flops.
+  assign codeword = rd_data;
+  assign refill   = engine_turn && (!out_valid || single_ready);
+  assign rd_ready = refill || flush;
 
   tmr_reg #(.WIDTH(1)) output_reg (
     .clk(engine_clk), .reset(engine_reset), .enable(1'b1),
-    .d(!flush && (advance ? rd_valid : out_valid)), .q(out_valid)
+    .d(!flush && (refill ? rd_valid : out_valid && !single_ready)), .q(out_valid)
   );
 
   always_ff @(posedge engine_clk) begin
-    if (advance) single_data <= corrected_data;
+    if (refill) single_data <= corrected;
   end
 
   assign single_valid = out_valid && !flush;
 
   // Ask for an addressed sync at most once per mark period
-  // The holdoff is a 13-bit LFSR instead of a counter, which needs neither a
-  // carry chain nor a decrement. It is zero when idle, starts one step after
-  // all ones and stops at all ones, so it stays busy for exactly 8,191 cycles.
-  localparam logic [12:0] HOLDOFF_LAST  = '1;
-  localparam logic [12:0] HOLDOFF_START = 13'h1ffe;
-
-  logic holdoff_feedback;
-
-  assign holdoff_feedback = ^{sync_state.holdoff[12], sync_state.holdoff[3:2], sync_state.holdoff[0]};
-
+  // The side ticks once a mark period, half a period away from the marks, so
+  // a request holds the next one off until the period has ended. Both lanes
+  // failing one mark therefore ask once.
   always_comb begin
-    sync_next.request = auto_sync_enable && |sync_want && sync_state.holdoff == '0;
-    if (sync_next.request) sync_next.holdoff = HOLDOFF_START;
-    else if (sync_state.holdoff == HOLDOFF_LAST) sync_next.holdoff = '0;
-    else sync_next.holdoff = {sync_state.holdoff[11:0], holdoff_feedback};
+    sync_next.request = auto_sync_enable && |sync_want && !sync_state.held;
+    sync_next.held    = sync_next.request || (sync_state.held && !period_tick);
   end
 
   tmr_reg #(.WIDTH($bits(sync_t))) sync_reg (

@@ -8,7 +8,8 @@ module tb_sector_join;
   logic        engine_reset = 1'b1;
   logic [1:0]  lane_error = '0;
   logic [1:0]  mark_pass = '0;
-  logic [15:0] pass_number = '0;
+  logic        pass_matches = 1'b0;
+  int          last_number = 0;
   logic        time_zero = 1'b0;
   logic [1:0]  frame_done = '0;
   logic [1:0][1:0] frame_last = '0;
@@ -34,12 +35,24 @@ module tb_sector_join;
     .b_clk(engine_clk), .b_reset(engine_reset), .b_active(engine_active), .b_clear(engine_clear)
   );
 
+  // Give the sector the corrector one engine cycle in four, as the side does
+  logic [1:0]  engine_count = '0;
+  logic        engine_turn;
+  logic [55:0] codeword;
+  logic [47:0] corrected;
+
+  always @(posedge engine_clk) engine_count <= engine_count + 2'd1;
+
+  assign engine_turn = engine_count == 2'd0;
+
+  single_corrector corrector (.codeword, .data(corrected));
+
   sector_join dut (
-    .word_clk, .word_reset, .lane_error, .mark_pass, .pass_number, .sync_want('0), .time_zero,
+    .word_clk, .word_reset, .lane_error, .mark_pass, .pass_matches, .sync_want('0), .time_zero,
     .frame_done, .frame_last, .read_data, .read_lane, .read_index, .discard,
-    .auto_sync_enable(1'b0), .sync_request, .joined,
+    .auto_sync_enable(1'b0), .period_tick(1'b0), .sync_request, .joined,
     .engine_clk, .engine_reset, .word_active, .word_clear, .engine_active, .engine_clear, .flush(1'b0),
-    .single_valid, .single_ready(1'b1), .single_data
+    .engine_turn, .codeword, .corrected, .single_valid, .single_ready(1'b1), .single_data
   );
 
   // Model the frame buffer, which shows the frame that completed last on the
@@ -65,11 +78,13 @@ module tb_sector_join;
     end
   end
 
-  // Drive one cycle of the lane reports, between clock edges
+  // Drive one cycle of the lane reports, between clock edges, with the
+  // compare against the sector's pass before, as the mark check sends it
   task automatic pass(input int lane, input int number);
     @(negedge word_clk);
     mark_pass = 2'(1 << lane);
-    pass_number = 16'(number);
+    pass_matches = number == last_number;
+    last_number = number;
     @(negedge word_clk);
     mark_pass = '0;
   endtask
