@@ -32,6 +32,16 @@ UNITS = [
 
 def load_cells(path):
     document = json.loads(Path(path).read_text())
+    if "placement" in document:
+        # Placement written by hold_regions.py before routing
+        cells = {}
+        for name, (bel, kind, copy) in document["placement"].items():
+            match = BEL.match(bel)
+            if match:
+                attributes = {"tmr_copy": copy} if copy is not None else {}
+                cells[name] = (int(match.group(1)), int(match.group(2)),
+                               {"type": kind, "attributes": attributes})
+        return cells
     modules = document["modules"]
     top = next(name for name, module in modules.items()
                if str(module.get("attributes", {}).get("top", "0")).strip("0") == "1")

@@ -6,13 +6,18 @@
 # flip-flop where the site is taken. A flip-flop fed through DI moves together
 # with its LUT, which must sit in the same slice position.
 
+import json
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
-from tmr_regions import copy_index, in_region
+from tmr_regions import copy_index, in_region, is_central
 
 SEARCH_RADII = (4, 10, 24)
+
+# Set HOLD_LOCAL_REGIONS=0 to hold the central blocks alone, which measures
+# what the stripes cost the router. The placement check then fails.
+HOLD_LOCAL = os.environ.get("HOLD_LOCAL_REGIONS", "1") != "0"
 
 try:
     STRENGTH = STRENGTH_STRONG
@@ -38,7 +43,7 @@ for cell_name, cell in ctx.cells:
     if str(cell.type) != "TRELLIS_FF" or not cell.bel:
         continue
     index = copy_index(cell_name, cell.attrs)
-    if index is None:
+    if index is None or not (HOLD_LOCAL or is_central(cell_name)):
         continue
     x, y = tile_of(cell.bel)
     if not in_region(cell_name, index, x, y):
@@ -165,3 +170,15 @@ print(f"hold_regions: {len(outside)} copy flip-flops outside their region, {move
       f"{len(stuck) - chained} without a free site)")
 for cell_name in stuck[:20]:
     print(f"hold_regions: left outside: {cell_name}")
+
+# Write the placement handed to the router, for the placement check
+report = os.environ.get("HOLD_PLACEMENT")
+if report:
+    placement = {}
+    for cell_name, cell in ctx.cells:
+        if cell.bel:
+            copy = lookup(cell.attrs, "tmr_copy")
+            placement[cell_name] = [cell.bel, str(cell.type), None if copy is None else str(copy)]
+    with open(report, "w") as output:
+        json.dump({"placement": placement}, output)
+    print(f"hold_regions: placement of {len(placement)} cells written to {report}")

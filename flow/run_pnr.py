@@ -93,7 +93,8 @@ def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, t
                "--log", str(folder / "nextpnr.log")]
     log(f"seed {seed}: starting nextpnr")
     stdout = open(folder / "nextpnr.out", "w")
-    return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT)
+    environment = dict(os.environ, HOLD_PLACEMENT=str(folder / "placement.json"))
+    return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT, env=environment)
 
 
 def parse_log(path):
@@ -138,8 +139,12 @@ def main():
                         help="place and route for wire length and congestion alone")
     parser.add_argument("--alt-weights", action="store_true",
                         help="router2 with its alternate congestion weights")
+    parser.add_argument("--central-regions-only", action="store_true",
+                        help="hold the central blocks alone, to measure what the stripes cost")
     arguments = parser.parse_args()
 
+    if arguments.central_regions_only:
+        os.environ["HOLD_LOCAL_REGIONS"] = "0"
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
     if arguments.netlist:
@@ -168,9 +173,13 @@ def main():
         # A run that misses a clock still writes its configuration, which is
         # packed so that the record can say whether the image packs
         result["bitstream"] = pack_bitstream(folder)
-        if (folder / "routed.json").exists():
+        # Check the routed placement, or the one handed to the router when routing failed
+        placed = folder / "routed.json"
+        if not placed.exists():
+            placed = folder / "placement.json"
+        if placed.exists():
             check = subprocess.run([sys.executable, str(ROOT / "flow" / "check_placement.py"),
-                                    str(folder / "routed.json"), "--picture",
+                                    str(placed), "--picture",
                                     str(folder / "placement.png")], capture_output=True, text=True)
             result["placement"] = check.stdout.strip().splitlines()
             result["placement_ok"] = check.returncode == 0

@@ -85,3 +85,14 @@ def test_check_rejects_copies_side_by_side(tmp_path):
 
 def test_check_refuses_an_unplaced_design(tmp_path):
     assert run_check(placed_design(tmp_path, {})) == 1
+
+
+def test_check_reads_the_placement_left_for_the_router(tmp_path):
+    placement = {name: [cell["attributes"]["NEXTPNR_BEL"], cell["type"], cell["attributes"]["tmr_copy"]]
+                 for name, cell in good_cells().items()}
+    path = tmp_path / "placement.json"
+    path.write_text(json.dumps({"placement": placement}))
+    assert run_check(path, "0 outside their region") == 0
+    placement["core.left_side.g_lane[0].lane.state_reg.copy2_TRELLIS_FF_Q"][0] = "X10/Y40/SLICEA.FF0"
+    path.write_text(json.dumps({"placement": placement}))
+    assert run_check(path, "1 outside their region") == 1
