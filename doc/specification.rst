@@ -180,7 +180,9 @@ middle of the longest run of settings that saw at least one comma and no error.
 If no setting passes, the scan repeats. The lanes of one side scan together on
 one shared setting counter, so a lane that enters TRAIN waits for the next scan
 to start, at most 102.4 us. The lanes of a side are scored in turn in the
-first 16 cycles of each setting. After the last setting a lane steps from tap
+first 16 cycles of each setting. The trainer answers a lane two word cycles
+after it reads the lane's flags, so a lane leaves the scan, and takes each
+step towards its tap, two cycles after its turn. After the last setting a lane steps from tap
 0 to the chosen tap by one setting every 16 word cycles, which takes at most
 5.12 us. ALIGN requires four commas (K28.5 or K28.1) at the same bit position,
 then the lane enters WAIT_MARK.
@@ -719,8 +721,11 @@ registers for at most 16 cycles, because an upset there changes one count. The
 LED counters steer no data and are plain registers.
 
 The mark record of a lane (``M``, the four bits of ``D``, the late flag and the
-symbol end in the parser, the stamp and the guard in the lane) waits up to 16
-word cycles for the shared mark check. It is kept with two parity bits, which
+symbol end in the parser, the wait stamp and the guard in the lane) waits up
+to 16 word cycles for the shared mark check. The wait stamp is the number of
+cycles beyond the first that the mark will wait for the check, which the lane
+knows because the check serves lane ``l`` when bits 5:2 of ``A`` equal ``l``.
+The record is kept with two parity bits, which
 the check tests when it takes the mark. A record that fails its parity fails
 the mark like a CRC-8 error, so it neither calibrates ``L`` nor requests a
 sync on its time. The discard of the cycle before is a ``tmr_reg``.

@@ -39,10 +39,11 @@ module cdc_fifo #(
         return value ^ (value >> 1);
     endfunction
 
+    // Reduce each bit on its own, because the chained form maps to a serial
+    // XOR path through the whole pointer
     function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] value);
         logic [PTR_BITS-1:0] result;
-        result[PTR_BITS-1] = value[PTR_BITS-1];
-        for (int i = PTR_BITS - 2; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+        for (int i = 0; i < PTR_BITS; i++) result[i] = ^(value >> i);
         return result;
     endfunction
 

@@ -182,31 +182,46 @@ module decode_8b10b (
                          (middle_known && disparity_wrong(four.kind[1:0], middle_positive));
 
   // Classify the y = 7 forms
-  assign alternate  = word[3:0] == 4'b0111 || word[3:0] == 4'b1000;
-  assign primary    = word[3:0] == 4'b1110 || word[3:0] == 4'b0001;
-  assign low_a7_set  = six.value == 5'd17 || six.value == 5'd18 || six.value == 5'd20;
-  assign high_a7_set = six.value == 5'd11 || six.value == 5'd13 || six.value == 5'd14;
-  assign k28  = word[9:4] == 6'b001111 || word[9:4] == 6'b110000;
-  assign k_x7 = alternate && (six.value == 5'd23 || six.value == 5'd27 ||
-                              six.value == 5'd29 || six.value == 5'd30);
+  // Every class is matched on the code bits rather than on the decoded
+  // values, which keeps the error flag a few LUT levels behind the select.
+  logic [5:0] abcdei;
+  logic [3:0] fghj;
+  logic       k28_allowed, k_x7_refused;
+
+  assign abcdei = word[9:4];
+  assign fghj   = word[3:0];
+
+  assign alternate   = fghj == 4'b0111 || fghj == 4'b1000;
+  assign primary     = fghj == 4'b1110 || fghj == 4'b0001;
+  assign low_a7_set  = abcdei == 6'b100011 || abcdei == 6'b010011 || abcdei == 6'b001011;
+  assign high_a7_set = abcdei == 6'b110100 || abcdei == 6'b101100 || abcdei == 6'b011100;
+  assign k28  = abcdei == 6'b001111 || abcdei == 6'b110000;
+  assign k_x7 = alternate && (abcdei == 6'b111010 || abcdei == 6'b000101 || abcdei == 6'b110110 ||
+                              abcdei == 6'b001001 || abcdei == 6'b101110 || abcdei == 6'b010001 ||
+                              abcdei == 6'b011110 || abcdei == 6'b100001);
   assign control = k28 || k_x7;
 
   // K28 after 110000 swaps the balanced codes of y = 1, 2, 5 and 6
   // Every other K28 is rejected below, so the swap is applied to all of them.
-  assign high_value = word[9:4] == 6'b110000 ? ~four.value[2:0] : four.value[2:0];
+  assign high_value = abcdei == 6'b110000 ? ~four.value[2:0] : four.value[2:0];
 
   assign data = {high_value, six.value};
 
   // Reject illegal forms and the control symbols the link never sends
+  // K28.1 and K28.5 are the only K28 codes, and K27.7 and K29.7 the only
+  // K.x.7 codes, that the link sends.
+  assign k28_allowed  = (abcdei == 6'b001111 && (fghj == 4'b1001 || fghj == 4'b1010)) ||
+                        (abcdei == 6'b110000 && (fghj == 4'b0110 || fghj == 4'b0101));
+  assign k_x7_refused = alternate && (abcdei == 6'b111010 || abcdei == 6'b000101 ||
+                                      abcdei == 6'b011110 || abcdei == 6'b100001);
+
   always_comb begin
     code_bad = six.kind == INVALID || four.kind == INVALID;
-    if (alternate && !control && !(low_a7_set && word[3:0] == 4'b0111) &&
-        !(high_a7_set && word[3:0] == 4'b1000))
+    if (alternate && !control && !(low_a7_set && fghj == 4'b0111) && !(high_a7_set && fghj == 4'b1000))
       code_bad = 1'b1;
-    if (primary && (k28 || (low_a7_set && word[3:0] == 4'b1110) ||
-                    (high_a7_set && word[3:0] == 4'b0001)))
+    if (primary && (k28 || (low_a7_set && fghj == 4'b1110) || (high_a7_set && fghj == 4'b0001)))
       code_bad = 1'b1;
-    if (control && data != 8'h3C && data != 8'hBC && data != 8'hFB && data != 8'hFD)
+    if ((k28 && !k28_allowed) || k_x7_refused)
       code_bad = 1'b1;
   end
 

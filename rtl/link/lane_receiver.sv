@@ -35,7 +35,7 @@ module lane_receiver #(
   input  logic        mark_done,
   input  logic        mark_good,
   input  logic        time_zero,
-  input  logic [3:0]  phase,
+  input  logic [3:0]  wait_cycles,
   input  logic        guard_open,
   input  logic        guard_open_before,
   input  logic        mark_late,
@@ -131,21 +131,22 @@ module lane_receiver #(
   always_ff @(posedge clk) begin
     bad_mark <= mark_done && !well_formed && !reset;
     if (well_formed) begin
-      mark_stamp <= phase;
+      mark_stamp <= wait_cycles;
       mark_guard <= guard_taken;
-      mark_seal  <= ^{phase, guard_taken};
+      mark_seal  <= ^{wait_cycles, guard_taken};
     end
   end
 
   // Lane state
   // The shared scan visits one lane a cycle and tells the visited lane
-  // when to leave the scan and when its tap is reached. A lane steps four
-  // taps in the eight cycles after each of its visits.
+  // when to leave the scan and when its tap is reached. The answer comes two
+  // cycles after the trainer picks the lane's flags. A lane steps four taps
+  // in the eight cycles after each answer.
   assign fatal = decoding && (code_error || comma_elsewhere);
   assign recoverable = decoding && (crc_error || malformed || bad_mark || check_fail);
 
-  assign visited = visit == 4'(LANE);
-  assign offset  = visit - 4'(LANE);
+  assign visited = visit == 4'(LANE + 2);
+  assign offset  = visit - 4'(LANE + 2);
   assign pulse   = offset == 4'd1 || offset == 4'd3 || offset == 4'd5 || offset == 4'd7;
 
   always_comb begin

@@ -77,7 +77,7 @@ module link_side #(
   logic [15:0] scanning, stepping, seen, bad, code_error;
   logic        scan_load, scan_step, scan_observe, scan_clear, scan_relock, scan_moved, decide, set_done;
   logic [7:0]  guard_open, guard_open_before;
-  logic [4:0]  setting;
+  logic [4:0]  last_setting;
   logic        latency_hit, errors_hit, request, request_write;
   logic        request_latency, request_errors, errors_read;
   logic        latency_waiting, latency_turn, latency_answer;
@@ -100,9 +100,21 @@ module link_side #(
     .d(time_lost && !time_zero && !beacon), .q(time_lost)
   );
 
+  logic [30:0] bit_count_next;
+
+  assign bit_count_next = beacon && time_lost ? {beacon_number, 12'd0} : bit_count + 31'd4;
+
   tmr_reg #(.WIDTH(31)) bit_count_reg (
-    .clk(word_clk), .reset(time_zero), .enable(1'b1),
-    .d(beacon && time_lost ? {beacon_number, 12'd0} : bit_count + 31'd4), .q(bit_count)
+    .clk(word_clk), .reset(time_zero), .enable(1'b1), .d(bit_count_next), .q(bit_count)
+  );
+
+  // Copy the phase for the mark check
+  // The check selects one of 16 lane records with bits 5:2 of A ahead of a
+  // sum, so it keeps its own copy of them, loaded and reset exactly like A.
+  logic [3:0] check_phase;
+
+  tmr_reg #(.WIDTH(4)) check_phase_reg (
+    .clk(word_clk), .reset(time_zero), .enable(1'b1), .d(bit_count_next[5:2]), .q(check_phase)
   );
 
   // Mark period tick for the sync requests
@@ -138,10 +150,12 @@ module link_side #(
   // Shared scan setting
   // Every lane in training scans the 32 settings in step with the others,
   // joining at setting 0. The first scan starts with the second window after
-  // a reset, as a lane's own scan did.
-  tmr_reg #(.WIDTH(5), .RESET_VALUE(5'd31)) setting_reg (
+  // a reset, as a lane's own scan did. The register holds the setting before
+  // the current one, which is the one the trainer scores, so its sums need
+  // no decrement.
+  tmr_reg #(.WIDTH(5), .RESET_VALUE(5'd30)) setting_reg (
     .clk(word_clk), .reset(word_reset), .enable(1'b1),
-    .d(window_cycle_next == 9'd0 ? setting + 5'd1 : setting), .q(setting)
+    .d(window_cycle_next == 9'd0 ? last_setting + 5'd1 : last_setting), .q(last_setting)
   );
 
   // Sync guard per sector
@@ -166,9 +180,20 @@ module link_side #(
     assign guard_open_before[s] = guard == '0;
   end
 
+  // Decode the wait of a mark captured now, per lane
+  // The mark check serves lane l when bit_count[5:2] is l, so a mark captured
+  // in this cycle waits l - 1 - bit_count[5:2] cycles (modulo 16) beyond the
+  // first. Decoding it here for every lane keeps a subtract off the select in
+  // the check.
+  logic [15:0][3:0] mark_wait;
+
+  for (genvar l = 0; l < 16; l++) begin : g_wait
+    assign mark_wait[l] = 4'(l - 1) - bit_count[5:2];
+  end
+
   // Tap scan, shared by the lanes of the side
   lane_trainer #(.LANES(16)) trainer (
-    .clk(word_clk), .window, .setting, .visit(window_cycle[3:0]),
+    .clk(word_clk), .reset(word_reset), .window, .last_setting, .visit(window_cycle[3:0]),
     .scanning, .stepping, .seen, .bad,
     .scan_load, .scan_step, .scan_observe, .scan_clear, .scan_relock, .scan_moved, .decide, .set_done
   );
@@ -187,7 +212,7 @@ module link_side #(
       .code_error(code_error[l]), .decoding(decoding[l]), .mark_hold(mark_hold[l]),
       .frame_ok(frame_ok[l]), .crc_error(crc_error[l]), .malformed(malformed[l]),
       .mark_done(mark_done[l]), .mark_good(mark_good[l]),
-      .time_zero, .phase(bit_count[5:2]), .guard_open(guard_open[l / 2]),
+      .time_zero, .wait_cycles(mark_wait[l]), .guard_open(guard_open[l / 2]),
       .guard_open_before(guard_open_before[l / 2]), .mark_late(mark_end[l][2]),
       .mark_pending(mark_pending[l]), .mark_stamp(mark_stamp[l]), .mark_guard(mark_guard[l]),
       .mark_seal(mark_seal[l]),
@@ -198,9 +223,18 @@ module link_side #(
   end
 
   // Decoders and parsers, one per sector
+  // Each sector keeps its own copy of the lane turn, because the shared
+  // window count is too far from most decoders for a select that starts a
+  // long decode.
   for (genvar s = 0; s < 8; s++) begin : g_decode
+    logic turn;
+
+    tmr_reg #(.WIDTH(1)) turn_reg (
+      .clk(word_clk), .reset(word_reset), .enable(1'b1), .d(window_cycle_next[0]), .q(turn)
+    );
+
     decode_8b10b decoder (
-      .clk(word_clk), .reset(word_reset), .turn(window_cycle[0]), .resync(relock[2*s +: 2]),
+      .clk(word_clk), .reset(word_reset), .turn, .resync(relock[2*s +: 2]),
       .code_valid(code_valid[2*s +: 2]), .code(code[2*s +: 2]), .code_end(code_end[2*s +: 2]),
       .symbol_valid(symbol_valid[2*s +: 2]), .symbol_control(symbol_control[s]),
       .symbol_data(symbol_data[s]), .symbol_end(symbol_end[s]), .symbol_late(symbol_late[s]),
@@ -208,7 +242,7 @@ module link_side #(
     );
 
     frame_check parser (
-      .clk(word_clk), .reset(word_reset), .turn(window_cycle[0]), .enable(decoding[2*s +: 2]),
+      .clk(word_clk), .reset(word_reset), .turn, .enable(decoding[2*s +: 2]),
       .symbol_valid(symbol_valid[2*s +: 2]), .symbol_control(symbol_control[s]),
       .symbol_data(symbol_data[s]), .symbol_end(symbol_end[s]), .symbol_late(symbol_late[s]),
       .discard(discard[s]), .mark_hold(mark_hold[2*s +: 2]),
@@ -224,9 +258,9 @@ module link_side #(
   // Mark check, shared by the lanes of the side
   mark_check #(.LANES(16), .SYNC_PULSES(SYNC_PULSES), .BASE_OFFSET(MARK_OFFSET)) check (
     .clk(word_clk), .reset(word_reset), .time_zero,
-    .sync_executed, .mark_base(bit_count), .phase(bit_count[5:2]),
+    .sync_executed, .mark_base(bit_count), .phase(check_phase),
     .pending(mark_pending), .pending_number(mark_number), .pending_delay(mark_delay),
-    .pending_end(mark_end), .pending_stamp(mark_stamp), .pending_guard(mark_guard), .guard_open,
+    .pending_end(mark_end), .pending_wait(mark_stamp), .pending_guard(mark_guard), .guard_open,
     .pending_parity(mark_parity), .pending_seal(mark_seal),
     .lane_error, .lane_fatal,
     .host_waiting(latency_waiting), .host_write(request_write && request_intact), .host_lane(request_lane),

@@ -15,7 +15,7 @@ module mark_check #(
   input  logic [LANES-1:0][15:0] pending_number,
   input  logic [LANES-1:0][3:0] pending_delay,
   input  logic [LANES-1:0][2:0] pending_end,
-  input  logic [LANES-1:0][$clog2(LANES)-1:0] pending_stamp,
+  input  logic [LANES-1:0][$clog2(LANES)-1:0] pending_wait,
   input  logic [LANES-1:0] pending_guard,
   input  logic [LANES-1:0] pending_parity,
   input  logic [LANES-1:0] pending_seal,
@@ -58,7 +58,6 @@ module mark_check #(
   logic                  resync, guarded_now, on_time, fits, calibrated, pass_now, time_fail_now;
   logic                  valid_at_3, calibrate_now, host_write_now;
   logic                  result_pass, result_fail, result_guarded, excused_any;
-  logic [SLOT_BITS:0]    age;
 
   // A sync drops the calibration of every mark in flight, and time zero
   // drops the marks, because A and the front end's time have both moved.
@@ -73,25 +72,27 @@ module mark_check #(
   end
 
   // Take the record and check its two parity bits together
-  // A mark waits one to LANES cycles, counted from its stamp. The base is
-  // moved back by that wait, by the cycle the lane spends capturing the mark,
-  // by the cycle between this stage and the sum, which reads mark_base
-  // directly, and by the cycle of a late decode (bit 2 of the end). The
-  // constant offset of mark_base rides in the same sum.
-  logic [SLOT_BITS-1:0] waited;
+  // A mark waits one to LANES cycles. Its lane stamps the wait less one
+  // when it captures the mark, because the lane knows the slot it is served
+  // in, so no subtract follows the select here. The base is moved back by
+  // that wait, by the cycle the lane spends capturing the mark, by the cycle
+  // between this stage and the sum, which reads mark_base directly, and by
+  // the cycle of a late decode (bit 2 of the end). The constant offset of
+  // mark_base rides in the same sum.
+  logic [8:0] wait_term;
+  logic [5:0] mark_term;
 
-  assign waited = phase - pending_stamp[slot] - 1'b1;
-  assign age    = {1'b0, waited} + 1'b1;
+  assign wait_term = BASE_OFFSET - 9'd12 - 9'({pending_wait[slot], 2'b00});
+  assign mark_term = {{3{pending_end[slot][2]}}, pending_end[slot]} - 6'(pending_delay[slot]);
 
   always_ff @(posedge clk) begin
     valid_1  <= pending[slot] && !reset && !time_zero;
     slot_1   <= slot;
     number_1 <= pending_number[slot];
-    adjust_1 <= 9'(pending_end[slot][1:0]) - 9'({pending_end[slot][2], 2'b00}) - 9'(pending_delay[slot]) -
-                9'({age, 2'b00}) - 9'd8 + BASE_OFFSET;
+    adjust_1 <= wait_term + {{3{mark_term[5]}}, mark_term};
     open_1   <= pending_guard[slot] && guard_open[slot / 2] && !resync;
     intact_1 <= !(^{pending_number[slot], pending_delay[slot], pending_end[slot], pending_parity[slot],
-                    pending_stamp[slot], pending_guard[slot], pending_seal[slot]});
+                    pending_wait[slot], pending_guard[slot], pending_seal[slot]});
   end
 
   // Lane latencies

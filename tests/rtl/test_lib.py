@@ -86,7 +86,7 @@ FAULTS = [
     Fault("fifo_pointer_bit", "cdc_fifo", "125_to_90", "cdc_fifo.sv",
           ".d(wr_gray),", ".d(wr_gray ^ PTR_BITS'(1)),"),
     Fault("fifo_gray_decode", "cdc_fifo", "90_to_125", "cdc_fifo.sv",
-          "result[i] = result[i + 1] ^ value[i];", "result[i] = value[i + 1] ^ value[i];"),
+          "result[i] = ^(value >> i);", "result[i] = ^(value >> (i + 1));"),
     Fault("fifo_output_register_not_held", "cdc_fifo", "100_to_90", "cdc_fifo.sv",
           "if (ram_shift) rd_data <= array_data;", "rd_data <= array_data;"),
     Fault("fifo_shared_clear_ignored", "cdc_fifo", "200_to_90", "cdc_fifo.sv",

@@ -50,7 +50,7 @@ Outside CI:
 | `make model` | the two Murphi models with rumur (`apt-get install rumur`), and one planted fault in each |
 | `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9, lane skew) |
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
-| `make pnr` | full place and route on four seeds side by side, bitstreams, placement checks and pictures |
+| `make pnr` | full place and route on four seeds side by side, placed for wire length and routed with router2's alternate weights, with the region hold before routing, bitstreams, placement checks and pictures |
 
 Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
@@ -66,12 +66,12 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`); not rerun after the link changes, which the models do not describe at that level |
 | Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 1fc7339, 14 of 14 as expected) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, and FIFO corrections are not counted (`runs/fault-injection.md`) |
-| Copies survive synthesis | met | 1,144 triplicated registers with 6,684 bits and 6 triplicated LUT RAMs, three copies and their voters each (CI) |
-| Image fits the LFE5U-85F | met | 76,192 logic cells (91 %), 56,391 flip-flops (67 %), 199 EBRs (95 %), 72,833 LUT positions (87 %) (CI, `runs/synth-full-3.md`) |
-| Image within the 47,200 LUT estimate | **not met** | 72,833 LUT positions (CI) |
-| Whole image placed and routed once | **not met** | placed on two of four seeds in about 33 minutes; router2 had not removed the overuse when this was written (`runs/pnr-full-1.md`, netlist of e04985d) |
-| Every clock met with real I/O | **not met** | estimates after placement: engine_clk 45.9 and 46.8 MHz against 90, word clocks 48.3 to 54.7 against 100, out_clk 50.5 and 57.2 against 100, sys_clk 88.1 and 88.5 against 125, rgmii_rxc 121.1 and 128.0 against 125 (seeds 4 and 3, `runs/pnr-full-1.md`) |
-| Copies in three separate regions | **not met** | the 636 flip-flops of each copy of the central control are constrained to their own region (`flow/regions.py`), but on the seed-3 placement 544 of them lie outside it and 23 copy pairs sit closer than 2 tiles; the other copies are placed freely (`flow/check_placement.py`, `runs/pnr-full-1.md`) |
+| Copies survive synthesis | met | 1,168 triplicated registers with 6,272 bits and 8 triplicated LUT RAMs, three copies and their voters each (CI) |
+| Image fits the LFE5U-85F | met | 72,414 logic cells (86 %), 52,143 flip-flops (62 %), 199 EBRs (95 %), 16 of 156 multipliers, 69,051 LUT positions (82 %) (CI, `runs/synth-full-4.md`) |
+| Image within the 47,200 LUT estimate | **not met** | 69,051 LUT positions (CI) |
+| Whole image placed and routed once | **not met** | every seed tried placed in 25 to 35 minutes without timing, but no run routed: router2's overuse fell to 72,870 wires by iteration 7 with every copy in its region and to 54,813 by iteration 5 with the central blocks alone (seed 1 of 371a18a, `runs/pnr-full-2.md`) |
+| Every clock met with real I/O | **not met** | estimates after placement: engine_clk 38.5 MHz against 90, word clocks 34.3 and 45.7 against 100, out_clk 41.2 against 100, sys_clk 81.7 against 125, rgmii_rxc 109.7 against 125 (seed 1 of 371a18a placed without timing, `runs/pnr-full-2.md`); the timing-driven placements of `runs/pnr-full-1.md` gave 46.8 MHz for engine_clk |
+| Copies in three separate regions | **partly met** | the central control copies sit in three blocks and every other copy in three sets of column stripes (`doc/pins.rst`, "Floorplan"); after the hold of `flow/hold_regions.py` all 1,914 central copy flip-flops and all but 114 of the 16,794 others lie in their regions, and 33 of 3,438 copy pairs sit closer than 2 tiles (seed 1 of 371a18a, `flow/check_placement.py`, `runs/pnr-full-2.md`) |
 | Pin plan | met | 147 pins, every port with pin, standard and a bank of the right voltage (`make pins-test`, `doc/pins.rst`) |
 | Planted faults caught | met | F001, F003, F004, F005 and F006 caught, F002 equivalent (`make faults-test`, CI) |
 | SDRAM burst buffer | not built | |
@@ -79,13 +79,13 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 72,833 LUT positions (87 % of the device) at 1fc7339 (CI, `runs/synth-full-3.md`). Three area rounds took it from 142 % to 91 % of the logic cells. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,684 bits), two link sides of 11,700 LUT positions and 24 search lanes. The estimate is not met.
-2. **The whole image has not been routed.** It places on two of four seeds, but at 89 % of the logic cells the static placer cannot reach its 70 % target density, the router starts with about 170,000 overused wires and had not converged when this was written, so no clock has a routed figure, hold is unchecked, the clock crossings have no routed delays and no bitstream exists (`runs/pnr-full-1.md`). After placement every clock except the receive and sequence clocks is estimated at about half its target or less.
-3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: sector store 111.5 MHz against 120 after the first store change (`runs/ooc-sector-store.md` and the change's own run), matcher 116.5 MHz against 120 after the first search-lane change, link side 106.4 MHz word clock against 133 (`runs/ooc-link-side.md`, before the area rounds), net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165. None was rerun on the final RTL.
+1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 69,051 LUT positions (82 % of the device) (CI, `runs/synth-full-4.md`). Four area rounds took it from 142 % to 86 % of the logic cells. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,272 bits), two link sides of about 10,700 LUT positions and 24 search lanes. The fourth round aimed at a quarter off the stores, the link sides and the search lanes and reached 7.5 % and 8.3 % on the first two, and a change of the search lanes and seed buffers that saved 2.8 % was not taken. The estimate is not met.
+2. **The whole image has not been routed.** Every seed tried places, but at 86 % of the logic cells and 95 % of the EBRs the upper middle of the die needs more short routes and tile inputs than it has. Router2 timing-driven diverges after about five iterations, and without timing and with its alternate weights its overuse falls slowly and had not reached zero on any run (best 54,813 wires with the central blocks alone, 72,870 with every copy held, `runs/pnr-full-2.md`). Router1 was too slow to finish. No clock has a routed figure, hold is unchecked, the clock crossings have no routed delays and no bitstream exists. After placement every clock except the receive and sequence clocks is estimated at less than half its target. Three different attempts (timing-driven router2, router2 without timing with both weight sets, router1) and two area rounds have missed this, so it stays open with these figures.
+3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: link side 94.9 and 99.0 MHz word clock and 104.3 and 103.4 MHz engine clock against 133 on seeds 1 and 2 after the trainer change, so the word clock misses 100 MHz as well on seed 1 (`runs/ooc-link-side.md`; the `cdc_fifo` change that followed was tried only on a copy, where it reached 100.6 and 100.4 MHz), sector store 115.9 MHz against 120 at 371a18a, matcher 116.5 MHz against 120 after the first search-lane change, net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165.
 4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
 5. **Corrections are not counted everywhere.** The sector FIFOs and the list-mode buffer correct their words, but `ECC_CORRECTED` does not count those corrections, so the upset run `smoke ram cdc_fifo` fails.
 6. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
-7. **The copies are not kept in three regions.** The flip-flops of the engine control and the command transmitter copies are constrained to three regions (`flow/regions.py`), but the static placer left 544 of them a few columns outside their region on the seed-3 placement (`runs/pnr-full-1.md`). The copies elsewhere (link sides, stores, seed buffers, search lanes, network, and the three memories of each `tmr_lutram`) are placed freely, so a clustered upset across neighbouring slices could defeat their voters. The requirements ask for three regions for the voted copies.
+7. **Not every copy sits in its region.** nextpnr does not hold regions exactly, and with the local stripes as regions its placers stall, so `flow/hold_regions.py` moves stray copy flip-flops before routing. On seed 1 of 371a18a it leaves 114 of 16,794 local copy flip-flops outside their stripes, because no accepting site lay within 24 tiles, and 33 copy pairs closer than 2 tiles (`runs/pnr-full-2.md`). The three memories of each `tmr_lutram` and the voters are not constrained. Holding the stripes costs router2 about 20,000 overused wires on that placement.
 8. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 9. **Release checks not yet run**: line coverage of the testbench, the smoke test on the synthesized netlist, the four-state Icarus run after reset and full-length rate runs in Verilator.
 10. **The model does not model the seed buffer's limits** (one seed every four engine cycles per lane, the shared head of a sector's two lanes, 62 seeds per queue), so its seed-drop figure can be lower than the RTL's. `SEED_DROPS` stayed 0 in every testbench case.

@@ -117,3 +117,22 @@ The first form of the calibration rule counted every error. In `r7_restart` the 
 Only seed 1 was run to the end, and a seed-2 run of the earlier script failed in synthesis after the library change. Paths below the top path of each clock were not listed. The next step for the word clock is to register the read index and the frame length between the sector and its lanes. Place and route was not repeated after the area changes.
 
 The 11,000-cell target is not met. The largest remaining items per side are the eight sector crossing FIFOs (about 360 cells each, most of it the four pointers of `cdc_fifo`, which load through an enable at six LUTs a bit), the eight SECDED correctors (about 190 cells each) and the 16 lane front ends (comma alignment, 8b/10b decoder and frame parser, about 430 cells each). Always-loading pointers in `cdc_fifo` would save about 1,200 cells a side. The frame and mark CRC registers stay triplicated, because a flipped CRC bit masks the sector for a mark period.
+
+## Word clock, trainer and mark check (371a18a and after)
+
+After the fourth area round the side reached 85.1 MHz on the word clock on seed 1 and 82.2 MHz on seed 2, both short of the 100 MHz clock. The worst word path ran from the setting voter through the trainer's sums and compares over the 16-way lane select into the write data of the scan record (11.75 ns on seed 1), and the worst engine path ran through the Gray-to-binary chain of a `cdc_fifo` read pointer (10.31 ns).
+
+```
+flow/ooc/link_side.sh              # SEED=2 for the second seed
+```
+
+The trainer now registers the flags of the visited lane and updates the record one cycle later, keeps the run length instead of the run start so the compare reads the memory directly, and answers the lane two cycles after its turn. The side keeps its previous setting, so the trainer needs no decrement, gives every sector its own copy of the parser turn and the mark check its own copy of the bit phase, and decodes the mark wait of every lane once. The lanes stamp their wait for the check instead of the phase, and the decoder matches its control classes on the code bits. `from_gray` in `cdc_fifo` reduces every bit on its own instead of through a chain.
+
+| | Seed 1 word / engine (MHz) | Seed 2 word / engine (MHz) |
+|---|---|---|
+| 371a18a | 85.1 / 97.0 | 82.2 / 93.4 |
+| trainer, mark check and decoder changes | 94.9 / 104.3 | 99.0 / 103.4 |
+
+With the `cdc_fifo` change as well, tried in a copy of the source, the side reached 100.6 and 100.4 MHz on the word clock and 110.2 and 107.2 MHz on the engine clock, and the next word paths were the trainer update (9.94 ns) and the mark check's stage-1 sum (9.96 ns). The committed tree was not run through this flow again. The side grew by 1.06 % in LUT positions (10,687 to 10,800) and by 0.77 % in flip-flops. Seeds 3 and 4 were not run, and the 133 MHz target is still missed.
+
+Old and new trainers chose the same taps over 16 lanes and 11 scans on six seeds, and old and new decoders gave the same outputs over 2 million random cycles, in testbenches that are not in the repository, each seen to fail on a planted fault. `ooc_report.py` prints zero for the synthesis counts of the flat netlist, so the counts above come from the unit synthesis.

@@ -14,9 +14,10 @@ python3 scripts/check_fit.py build/synth/pack.log
 | 1fc7339 | before this round (CI run) | 72,833 (87 %) | 76,192 (91 %) | 56,391 (67 %) | 199 | 0 |
 | e7d1740 | store change alone | 70,982 (84 %) | 74,341 (88 %) | 54,183 (64 %) | 199 | 16 |
 | e7d1740 | link change alone | 70,796 (84 %) | 74,175 (88 %) | 54,249 (64 %) | 199 | 0 |
-| this commit | both | 68,851 (82 %) | 72,230 (86 %) | 52,041 (62 %) | 199 | 16 |
+| 371a18a | both | 68,851 (82 %) | 72,230 (86 %) | 52,041 (62 %) | 199 | 16 |
+| next commit | link word-clock timing (`runs/ooc-link-side.md`) | 69,051 (82 %) | 72,414 (86 %) | 52,143 (62 %) | 199 | 16 |
 
-The TMR check of the merged netlist found 1,146 triplicated registers with 6,238 bits, none failing.
+The TMR check of the merged netlist of 371a18a found 1,146 triplicated registers with 6,238 bits, and after the timing change 1,168 with 6,272 bits, none failing.
 
 | Unit | LUT positions before | after | Flip-flops before | after |
 |---|---|---|---|---|
