@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took 11 minutes on this machine at commit 1fc7339. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took 10 minutes on this machine at commit 2b29047. It runs:
 
 | Target | What it runs |
 |---|---|
@@ -56,20 +56,20 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 1fc7339 (`make test` in a fresh clone with an empty HOME, 11 minutes) passed and gave the figures marked CI.
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 2b29047 (`make test` in a fresh clone with an empty HOME, 10 minutes) passed and gave the figures marked CI.
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), all to bin overflow, none to bank conflicts or late singles (`runs/model-peak-rate.md`, 0.5 s at 8 M singles/s per sector). The model does not model the seed buffer's limits (known issues) |
-| RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`, CI at 1fc7339) |
-| Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 1fc7339) |
+| RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`, CI at 2b29047) |
+| Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 2b29047) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`); not rerun after the link changes, which the models do not describe at that level |
-| Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 1fc7339, 14 of 14 as expected) |
+| Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 2b29047, 14 of 14 as expected) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, and FIFO corrections are not counted (`runs/fault-injection.md`) |
 | Copies survive synthesis | met | 1,168 triplicated registers with 6,272 bits and 8 triplicated LUT RAMs, three copies and their voters each (CI) |
 | Image fits the LFE5U-85F | met | 72,414 logic cells (86 %), 52,143 flip-flops (62 %), 199 EBRs (95 %), 16 of 156 multipliers, 69,051 LUT positions (82 %) (CI, `runs/synth-full-4.md`) |
 | Image within the 47,200 LUT estimate | **not met** | 69,051 LUT positions (CI) |
-| Whole image placed and routed once | **not met** | every seed tried placed in 25 to 35 minutes without timing, but no run routed: router2's overuse fell to 72,870 wires by iteration 7 with every copy in its region and to 54,813 by iteration 5 with the central blocks alone (seed 1 of 371a18a, `runs/pnr-full-2.md`) |
+| Whole image placed and routed once | **not met** | every seed tried placed in about 20 to 35 minutes without timing, but no run routed: router2's overuse fell to 72,870 wires by iteration 7 with every copy in its region and to 54,813 by iteration 5 with the central blocks alone (seed 1 of 371a18a, `runs/pnr-full-2.md`) |
 | Every clock met with real I/O | **not met** | estimates after placement: engine_clk 38.5 MHz against 90, word clocks 34.3 and 45.7 against 100, out_clk 41.2 against 100, sys_clk 81.7 against 125, rgmii_rxc 109.7 against 125 (seed 1 of 371a18a placed without timing, `runs/pnr-full-2.md`); the timing-driven placements of `runs/pnr-full-1.md` gave 46.8 MHz for engine_clk |
 | Copies in three separate regions | **partly met** | the central control copies sit in three blocks and every other copy in three sets of column stripes (`doc/pins.rst`, "Floorplan"); after the hold of `flow/hold_regions.py` all 1,914 central copy flip-flops and all but 114 of the 16,794 others lie in their regions, and 33 of 3,438 copy pairs sit closer than 2 tiles (seed 1 of 371a18a, `flow/check_placement.py`, `runs/pnr-full-2.md`) |
 | Pin plan | met | 147 pins, every port with pin, standard and a bank of the right voltage (`make pins-test`, `doc/pins.rst`) |

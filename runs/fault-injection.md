@@ -128,3 +128,5 @@ The seed fronts and heads detect but do not correct, so the memory runs leave th
 `smoke ram cdc_fifo` fails because the sector FIFOs correct their words but `ECC_CORRECTED` does not count those corrections (`ECC_CORRECTED rose to 0`). The pairs are unchanged. `peak_short ram every word` fails as it did before these rounds. The remaining exposures are plain data held for a few cycles: the store's booking queue (LUT RAM), the link frame byte buffers (LUT RAM), the store pipeline's shift registers and booking registers, the search lanes' answer, spare and entry registers, and stages 1 to 3 of the mark check.
 
 After the link changes of commit 1fc7339 (frames held until the join, parity on held latency requests), the register, negative and mark sets were run again (`python3 tb/faults/campaign.py registers negative marks --jobs 4`, 6 minutes): 14 of 14 ended as expected. The memory and split sets were not rerun on that commit.
+
+After the fourth area round and the link timing change (commit 2b29047), the register, negative and mark sets were run again (`python3 tb/faults/campaign.py --jobs 3 registers negative marks`, 6 minutes): 14 of 14 ended as expected. The memory and split sets were not rerun on that commit.

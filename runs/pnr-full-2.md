@@ -51,7 +51,7 @@ The fourth area round took the image to 68,851 LUT positions (82 %) and 72,230 l
 | every copy held (13,395 of 13,503 moved) | 91,819 | 84,532 | 79,673 | 76,862 | 74,937 | 73,550 | 72,870 |
 | central blocks alone (403 moved) | 78,520 | 66,770 | 60,334 | 56,693 | 54,813 | | |
 
-The stripes cost the router about 20,000 overused wires. With default weights and every copy held (seed 3) the overuse was 143,203, 105,291, 89,441 and 84,766 over the first four iterations.
+The stripes cost the router about 20,000 overused wires. The run with every copy held was stopped after ten iterations at 72,382. The run with the central blocks alone kept falling by about 500 to 1,500 wires an iteration, to 49,811 at iteration 11 (about 1 hour 30 minutes after the start), and seeds 2 and 3 with the same settings followed it (54,597 at iteration 8 and 58,152 at iteration 7). With default weights and every copy held (seed 3) the overuse was 143,203, 105,291, 89,441 and 84,766 over the first four iterations.
 
 The clock estimates after placement of seed 1, before routing:
 
