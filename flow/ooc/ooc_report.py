@@ -26,8 +26,14 @@ for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW"):
     print(f"ooc: {cell:12s} {used}")
 
 # LUT4 and carry counts after synthesis
+# A flat netlist has no hierarchy section, so its one module section is read.
 stat = open(stat_path).read()
-section = stat[stat.rfind("design hierarchy"):]
+start = stat.rfind("design hierarchy")
+if start < 0:
+    start = stat.rfind("=== ")
+section = stat[start:] if start >= 0 else ""
+if not re.search(r"^\s+\d+\s+cells\s*$", section, re.M):
+    sys.exit(f"ooc: no cell counts found in {stat_path}")
 for cell in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4"):
     match = re.search(rf"^\s+(\d+)\s+{cell}\s*$", section, re.M)
     print(f"ooc: synthesis {cell:16s} {match.group(1) if match else 0}")

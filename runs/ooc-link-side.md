@@ -135,4 +135,4 @@ The trainer now registers the flags of the visited lane and updates the record o
 
 With the `cdc_fifo` change as well, tried in a copy of the source, the side reached 100.6 and 100.4 MHz on the word clock and 110.2 and 107.2 MHz on the engine clock, and the next word paths were the trainer update (9.94 ns) and the mark check's stage-1 sum (9.96 ns). The committed tree was not run through this flow again. The side grew by 1.06 % in LUT positions (10,687 to 10,800) and by 0.77 % in flip-flops. Seeds 3 and 4 were not run, and the 133 MHz target is still missed.
 
-Old and new trainers chose the same taps over 16 lanes and 11 scans on six seeds, and old and new decoders gave the same outputs over 2 million random cycles, in testbenches that are not in the repository, each seen to fail on a planted fault. `ooc_report.py` prints zero for the synthesis counts of the flat netlist, so the counts above come from the unit synthesis.
+Old and new trainers chose the same taps over 16 lanes and 11 scans on six seeds, and old and new decoders gave the same outputs over 2 million random cycles, in testbenches that are not in the repository, each seen to fail on a planted fault. `ooc_report.py` printed zero for the synthesis counts of the flat netlist in these runs, so the counts above come from the unit synthesis. It now reads the module section of a flat netlist and fails when it finds no counts.
