@@ -80,7 +80,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 ## Known issues
 
 1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 69,051 LUT positions (82 % of the device) (CI, `runs/synth-full-4.md`). Four area rounds took it from 142 % to 86 % of the logic cells. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,272 bits), two link sides of about 10,700 LUT positions and 24 search lanes. The fourth round aimed at a quarter off the stores, the link sides and the search lanes and reached 7.5 % and 8.3 % on the first two, and a change of the search lanes and seed buffers that saved 2.8 % was not taken. The estimate is not met.
-2. **The whole image has not been routed.** Every seed tried places, but at 86 % of the logic cells and 95 % of the EBRs the upper middle of the die needs more short routes and tile inputs than it has. Router2 timing-driven diverges after about five iterations, and without timing and with its alternate weights its overuse falls slowly and had not reached zero on any run (best 54,813 wires with the central blocks alone, 72,870 with every copy held, `runs/pnr-full-2.md`). Router1 was too slow to finish. No clock has a routed figure, hold is unchecked, the clock crossings have no routed delays and no bitstream exists. After placement every clock except the receive and sequence clocks is estimated at less than half its target. Three different attempts (timing-driven router2, router2 without timing with both weight sets, router1) and two area rounds have missed this, so it stays open with these figures.
+2. **The whole image has not been routed.** Every seed tried places, but at 86 % of the logic cells and 95 % of the EBRs the upper middle of the die needs more short routes and tile inputs than it has. Router2 timing-driven diverges after about five iterations, and without timing and with its alternate weights its overuse falls slowly and had not reached zero on any run (best 54,813 wires with the central blocks alone, 72,870 with every copy held, `runs/pnr-full-2.md`). Router1 was too slow to finish. `make pnr` therefore places and routes without timing, which lowers the clock estimates (engine_clk 38.5 MHz against 46.8 MHz from a timing-driven placement), and the timing-driven static placer also stalled in strict legalisation with the central blocks on some seeds. No clock has a routed figure, hold is unchecked, the clock crossings have no routed delays and no bitstream exists. After placement every clock except the receive and sequence clocks is estimated at less than half its target. Three different attempts (timing-driven router2, router2 without timing with both weight sets, router1) and two area rounds have missed this, so it stays open with these figures.
 3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: link side 94.9 and 99.0 MHz word clock and 104.3 and 103.4 MHz engine clock against 133 on seeds 1 and 2 after the trainer change, so the word clock misses 100 MHz as well on seed 1 (`runs/ooc-link-side.md`; the `cdc_fifo` change that followed was tried only on a copy, where it reached 100.6 and 100.4 MHz), sector store 115.9 MHz against 120 at 371a18a, matcher 116.5 MHz against 120 after the first search-lane change, net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165.
 4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
 5. **Corrections are not counted everywhere.** The sector FIFOs and the list-mode buffer correct their words, but `ECC_CORRECTED` does not count those corrections, so the upset run `smoke ram cdc_fifo` fails.
