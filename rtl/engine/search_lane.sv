@@ -92,22 +92,30 @@ module search_lane
                 && grant_next && room && !stage_valid[0];
     assign last_read = phase || !config_value.delayed_enable;
 
+    // A seed is taken from the head in the cycle after its prompt read
+    // issues, and its delayed read uses the same copy. The delayed read pops
+    // the head as it issues. Without a delayed read the pop waits for that
+    // cycle, so the head still shows the seed when it is taken.
+    logic pop_pending;
+
     always_comb begin
         seed_drop = 1'b0;
         head_pop  = 1'b0;
-        if (head_valid && head_error) begin
+        if (pop_pending) begin
+            head_pop = 1'b1;
+        end else if (head_valid && head_error) begin
             head_pop = 1'b1;
         end else if (head_valid && !phase && head_stale) begin
             head_pop  = 1'b1;
             seed_drop = 1'b1;
-        end else if (issue && last_read) begin
+        end else if (issue && phase) begin
             head_pop = 1'b1;
         end
     end
 
-    tmr_reg #(.WIDTH(1)) phase_reg (
+    tmr_reg #(.WIDTH(2)) phase_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d(head_pop ? 1'b0 : (issue ? 1'b1 : phase)), .q(phase)
+        .d({head_pop ? 1'b0 : (issue ? 1'b1 : phase), issue && !phase && last_read}), .q({phase, pop_pending})
     );
 
     // Choose the lower of the two bins read, bin - offset - 1 + fine_high
@@ -129,47 +137,56 @@ module search_lane
 
     assign search_read = stage_valid[0];
 
-    // Hold the seed at issue and once more at stage 1, because the next
-    // read can issue two cycles later. These are data words in flight.
-    seed_word_t issue_seed, late_seed;
-    logic [5:0] issue_energy, late_energy;
+    // Take the seed at stage 0 of its prompt read. This is a data word in
+    // flight. A head that fails its check in that cycle marks the copy, and
+    // the read's cluster is then dropped, because the seed may have changed
+    // after the read issued. The delayed flag of each read travels beside it.
+    typedef struct packed {
+        logic [12:0] slice;
+        logic [8:0]  crystal;
+        logic [2:0]  doi;
+        logic [6:0]  fine;
+        logic [5:0]  energy;
+    } read_word_t;
+
+    read_word_t read_seed;
+    logic       read_failed, read_delayed, late_delayed;
 
     always_ff @(posedge clk) begin
-        if (issue) begin
-            issue_seed   <= '{delayed: phase, slice: head.slice[12:0], crystal: head.crystal,
-                              doi: head.doi, fine: head.fine};
-            issue_energy <= head.energy;
+        if (stage_valid[0] && !read_delayed) begin
+            read_seed   <= '{slice: head.slice[12:0], crystal: head.crystal, doi: head.doi, fine: head.fine,
+                             energy: head.energy};
+            read_failed <= head_error;
         end
-        if (stage_valid[1]) begin
-            late_seed   <= issue_seed;
-            late_energy <= issue_energy;
-        end
+        if (issue)          read_delayed <= phase;
+        if (stage_valid[1]) late_delayed <= read_delayed;
     end
 
     // The matcher forms the bounds of the answering read, shared by the two
     // lanes that read in cycles of opposite parity
     assign answer_due  = stage_valid[2];
-    assign answer_seed = '{fine: late_seed.fine, energy: late_energy, module_number: late_seed.crystal[8:6]};
+    assign answer_seed = '{fine: read_seed.fine, energy: read_seed.energy, module_number: read_seed.crystal[8:6]};
 
     // Register the store's answer, the seed and the bounds. The store
     // corrects its words after its last register and may sit across the die.
     // The answer register is tested in stages 3 and 4 and may then hold the
-    // cluster until the spare register is free.
+    // cluster until the spare register is free. The store's live bits are
+    // zero unless it answered a read, so no valid flag is kept.
     seed_word_t       answer_word;
-    logic             answer_odd;
+    logic             answer_odd, answer_failed;
     slot_word_t [3:0] answer_slot;
-    logic             answer_valid;
     logic [3:0]       answer_live;
     logic [5:0]       answer_energy [4];
     search_bounds_t   bounds;
 
     always_ff @(posedge clk) begin
         if (stage_valid[2]) begin
-            answer_word  <= late_seed;
-            answer_odd   <= search_lower_odd;
-            answer_valid <= search_valid;
-            answer_live  <= search_live;
-            bounds       <= answer_bounds;
+            answer_word   <= '{delayed: late_delayed, slice: read_seed.slice, crystal: read_seed.crystal,
+                               doi: read_seed.doi, fine: read_seed.fine};
+            answer_odd    <= search_lower_odd;
+            answer_failed <= read_failed;
+            answer_live   <= search_live;
+            bounds        <= answer_bounds;
             for (int i = 0; i < 4; i++) begin
                 answer_slot[i] <= '{crystal: search_slot[i][19:11], doi: search_slot[i][22:20],
                                     fine: search_slot[i][10:4]};
@@ -238,7 +255,7 @@ module search_lane
     logic       found_hit, to_spare, to_entry, entry_done, load_spare;
 
     assign found_mask = {pass, even_pass};
-    assign found_hit  = odd_stage && answer_valid && found_mask != 4'd0;
+    assign found_hit  = odd_stage && !answer_failed && found_mask != 4'd0;
     assign first      = entry.mask & -entry.mask;
     assign entry_done = entry_full && candidate_pop && (entry.mask & ~first) == 4'd0;
     assign to_entry   = spare_full && (!entry_full || entry_done);
@@ -332,7 +349,7 @@ module search_lane
     assign candidate_valid = entry_full;
 
     logic unused_inputs;
-    assign unused_inputs = ^{cycle_odd, config_value.policy, config_value.prompt_window,
+    assign unused_inputs = ^{cycle_odd, search_valid, config_value.policy, config_value.prompt_window,
                              config_value.energy_low, config_value.energy_high, config_value.module_mask,
                              head.slice[15:13],
                              search_slot[0][3:0], search_slot[1][3:0], search_slot[2][3:0],
@@ -390,7 +407,7 @@ module select_subtract #(
     end
 
     assign difference = sum[WIDTH-1:0];
-    assign carry_out  = CARRY_OUT ? sum[WIDTH] : 1'b0;
+    assign carry_out  = CARRY_OUT && sum[BITS-1];
 `else
     logic [WIDTH:0] total;
 

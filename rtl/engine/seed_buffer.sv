@@ -50,8 +50,21 @@ module seed_buffer
         return {pointer[4:0], !(pointer[5] ^ pointer[4])};
     endfunction
 
-    function automatic logic stale_at(input logic [12:0] age);
-        return !age[12] && (age[11:4] != '0 || age[3:0] > 4'(WAIT_SLICES));
+    function automatic logic stale_at(input logic [11:0] age);
+        return !age[11] && (age[10:4] != '0 || age[3:0] > 4'(WAIT_SLICES));
+    endfunction
+
+    // Column of data bit j, the j-th byte of weight 3 in increasing order
+    function automatic logic [7:0] data_column(input int index);
+        int found;
+        found = 0;
+        for (int value = 0; value < 256; value++) begin
+            if ($countones(value) == 3) begin
+                if (found == index) return 8'(value);
+                found++;
+            end
+        end
+        return '0;
     endfunction
 
     function automatic logic [50:0] pack(input seed_t value);
@@ -61,32 +74,26 @@ module seed_buffer
     logic clear;
     assign clear = reset || hold;
 
+    logic unused_slice;
+    assign unused_slice = slice_search[12];
+
     // Write side
 
     // Sector m + 8 writes one cycle after its seed arrives, because both
-    // stores book on the same slice cycles
-    logic        late_valid;
-    logic        late_lane;
-    logic [50:0] late_data;
-    logic        late_parity;
-    logic        write_first, write_second, late_lost;
+    // stores book on the same slice cycles. Its store holds the seed fields
+    // until its next booking, at least two cycles after the seed, so they
+    // are taken from the store again at the write.
+    logic late_valid;
+    logic write_first, write_second, late_lost;
 
     assign write_first  = seed_valid[0];
     assign write_second = late_valid && !seed_valid[0];
     assign late_lost    = late_valid && seed_valid[0] && seed_valid[1];
 
-    tmr_reg #(.WIDTH(2)) late_reg (
+    tmr_reg #(.WIDTH(1)) late_reg (
         .clk, .reset(clear), .enable(1'b1),
-        .d({seed_valid[1] || (late_valid && seed_valid[0]), seed_valid[1] ? seed_lane[1] : late_lane}),
-        .q({late_valid, late_lane})
+        .d(seed_valid[1] || (late_valid && seed_valid[0])), .q(late_valid)
     );
-
-    always_ff @(posedge clk) begin
-        if (seed_valid[1]) begin
-            late_data   <= pack(seed[1]);
-            late_parity <= ^pack(seed[1]);
-        end
-    end
 
     logic [POINTER_BITS-1:0] write_pointer [4];
     logic [POINTER_BITS-1:0] read_pointer [4];
@@ -96,8 +103,8 @@ module seed_buffer
     logic [50:0]             write_data;
 
     assign write_valid = write_first || write_second;
-    assign write_queue = write_first ? {1'b0, seed_lane[0]} : {1'b1, late_lane};
-    assign write_data  = write_first ? pack(seed[0]) : late_data;
+    assign write_queue = write_first ? {1'b0, seed_lane[0]} : {1'b1, seed_lane[1]};
+    assign write_data  = pack(write_first ? seed[0] : seed[1]);
 
     for (genvar q = 0; q < 4; q++) begin : gen_full
         assign queue_full[q] = read_pointer[q] == step(write_pointer[q]);
@@ -155,17 +162,9 @@ module seed_buffer
         .clk, .reset(clear), .enable(1'b1), .d({grant, fetch1}), .q({fetch1, fetch2})
     );
 
-    // Poison a late word that changed in its register. Every data column of
-    // the code has weight 3, so the check bits XOR to the data parity, and
-    // two inverted check bits make the word read back as uncorrectable.
     logic [63:0] write_word;
-    logic        late_changed;
 
-    always_comb begin
-        write_word   = secded_pkg::secded56_encode({5'd0, write_data});
-        late_changed = write_second && (^write_word[63:56] != late_parity);
-        write_word[57:56] ^= {2{late_changed}};
-    end
+    assign write_word = secded_pkg::secded56_encode({5'd0, write_data});
 
     // Seed memory
     logic [63:0] read_word;
@@ -187,9 +186,11 @@ module seed_buffer
 
     // Correct the fetched word. Every weight-3 syndrome is a data column of
     // the (64, 56) code, so the syndrome weight alone tells a correctable
-    // word from an uncorrectable one.
-    logic [7:0]  syndrome;
-    logic [55:0] decoded;
+    // word from an uncorrectable one. A data bit flips when the syndrome has
+    // weight 3 and holds the three bits of its column, so each bit takes one
+    // LUT after the shared weight test.
+    logic [7:0]  syndrome, marked;
+    logic [50:0] decoded;
     logic [3:0]  weight;
     logic        corrected, uncorrectable;
     entry_t      fetched;
@@ -197,12 +198,20 @@ module seed_buffer
 
     always_comb begin
         syndrome = secded_pkg::secded56_syndrome(read_word_q);
-        decoded  = read_word_q[55:0] ^ secded_pkg::secded56_flips(syndrome);
         weight   = '0;
         for (int i = 0; i < 8; i++) weight += 4'(syndrome[i]);
+        marked = syndrome & {8{weight == 4'd3}};
+    end
+
+    for (genvar j = 0; j < 51; j++) begin : gen_correct
+        localparam logic [7:0] COLUMN = data_column(j);
+        assign decoded[j] = read_word_q[j] ^ ((marked & COLUMN) == COLUMN);
+    end
+
+    always_comb begin
         corrected     = weight == 4'd1 || weight == 4'd3;
         uncorrectable = syndrome != '0 && !corrected;
-        fetched       = {uncorrectable, decoded[50:0]};
+        fetched       = {uncorrectable, decoded};
 
         // Take the word parity from the check bits, not from a 52-input
         // tree. Every data column has weight 3, so the decoded parity is the
@@ -213,9 +222,6 @@ module seed_buffer
                        ^ (uncorrectable && ^read_word_q[55:51]) ^ uncorrectable;
         fetched_slice_parity = ^{fetched.error, fetched.slice};
     end
-
-    logic unused_spare;
-    assign unused_spare = ^decoded[55:51];
 
     // Count the fetched words and the heads that fail their check
     logic [1:0] head_free, head_failed;
@@ -230,25 +236,41 @@ module seed_buffer
         end
     end
 
-    // One front entry per queue, with a parity bit over the word and one
-    // over the error flag and slice, which are read in every cycle
-    logic [53:0] front [4];
+    // One front per queue. Its slice, error flag and their parity bit stay
+    // in flip-flops, because the front order and the searchable test read
+    // them in every cycle. The other fields and the word parity wait in a
+    // LUT RAM of each sector, which is read only for the front that moves to
+    // the head.
+    typedef struct packed {
+        logic        parity;
+        logic [12:0] bin;
+        logic [6:0]  fine;
+        logic [8:0]  crystal;
+        logic [2:0]  doi;
+        logic [5:0]  energy;
+    } front_body_t;
+
+    logic [14:0] front [4];
     logic [3:0]  front_take;
     logic [3:0]  front_failed, front_error;
-    entry_t      front_entry [4];
+    logic [12:0] front_slice [4];
+    front_body_t fetched_body;
+
+    assign fetched_body = '{parity: fetched_parity, bin: fetched.bin, fine: fetched.fine, crystal: fetched.crystal,
+                            doi: fetched.doi, energy: fetched.energy};
 
     always_ff @(posedge clk) begin
         for (int q = 0; q < 4; q++) begin
-            if (fetch2[q]) front[q] <= {fetched_slice_parity, fetched_parity, fetched};
+            if (fetch2[q]) front[q] <= {fetched_slice_parity, fetched.error, fetched.slice};
         end
     end
 
     // Check the slice of every front, so an upset there costs one seed and
     // never holds its queue
     for (genvar q = 0; q < 4; q++) begin : gen_front_check
-        assign front_entry[q]  = front[q][51:0];
-        assign front_failed[q] = ^{front[q][53], front_entry[q].error, front_entry[q].slice};
-        assign front_error[q]  = front_entry[q].error || front_failed[q];
+        assign front_slice[q]  = front[q][12:0];
+        assign front_failed[q] = ^front[q];
+        assign front_error[q]  = front[q][13] || front_failed[q];
     end
 
     tmr_reg #(.WIDTH(4)) front_full_reg (
@@ -275,7 +297,8 @@ module seed_buffer
         localparam int SECOND = 2 * g + 1;
 
         logic        settled, second_older, chosen_ready, load;
-        logic [12:0] age0, age1, age_head;
+        // The ages lie in -2048 to 2047, so 12 bits hold them exactly
+        logic [11:0] chosen_less, age_chosen, age_head;
         // Only the sign of the difference is used
         /* verilator lint_off UNUSEDSIGNAL */
         logic [12:0] difference;
@@ -284,27 +307,49 @@ module seed_buffer
         assign settled = (front_full[FIRST] || (!waiting[FIRST] && !in_flight[FIRST]))
                       && (front_full[SECOND] || (!waiting[SECOND] && !in_flight[SECOND]));
 
-        assign age0       = slice_search - front_entry[FIRST].slice;
-        assign age1       = slice_search - front_entry[SECOND].slice;
-        assign age_head   = slice_search - head_word[g].slice;
-        assign difference = front_entry[SECOND].slice - front_entry[FIRST].slice;
+        assign age_head   = slice_search[11:0] - head_word[g].slice[11:0];
+        assign difference = front_slice[SECOND] - front_slice[FIRST];
 
         assign second_older = front_full[SECOND]
                            && (!front_full[FIRST]
                                || (!front_error[FIRST] && (front_error[SECOND] || difference[12])));
 
-        assign chosen_ready = second_older ? front_error[SECOND] || !age1[12]
-                                           : front_full[FIRST] && (front_error[FIRST] || !age0[12]);
+        // Only the older front is tested, so one chain takes its age with the
+        // choice folded into its cells. The chain forms front - search - 1,
+        // whose inverse is the age. It follows the order chain, which puts one
+        // chain more on the load path than two ages formed side by side.
+        select_subtract #(.WIDTH(12), .CARRY_OUT(1'b0)) chosen_chain (
+            .select(second_older), .first(front_slice[FIRST][11:0]), .second(front_slice[SECOND][11:0]),
+            .subtrahend(slice_search[11:0]), .carry_in(1'b0), .difference(chosen_less), .carry_out()
+        );
+
+        assign age_chosen   = ~chosen_less;
+        assign chosen_ready = second_older ? front_error[SECOND] || !age_chosen[11]
+                                           : front_full[FIRST] && (front_error[FIRST] || !age_chosen[11]);
 
         assign load               = (!head_full[g] || head_free[g]) && settled && chosen_ready;
         assign front_take[FIRST]  = load && !second_older;
         assign front_take[SECOND] = load && second_older;
 
+        // Write the fetched fields at the link lane of the fetch, which is
+        // one queue at most in any cycle
+        front_body_t body [2];
+        front_body_t chosen;
+
+        always_ff @(posedge clk) begin
+            if (fetch2[FIRST] || fetch2[SECOND]) body[fetch2[SECOND]] <= fetched_body;
+        end
+
+        assign chosen = body[second_older];
+
         // Carry the word parity into the head, and mark a head whose front
         // failed its check
         always_ff @(posedge clk) begin
-            if (load) head_entry[g] <= second_older ? {front_failed[SECOND], front[SECOND][52:0]}
-                                                    : {front_failed[FIRST], front[FIRST][52:0]};
+            if (load) begin
+                head_entry[g] <= {second_older ? front_failed[SECOND] : front_failed[FIRST], chosen.parity,
+                                  second_older ? front[SECOND][13:0] : front[FIRST][13:0],
+                                  chosen.bin, chosen.fine, chosen.crystal, chosen.doi, chosen.energy};
+            end
         end
 
         assign head_word[g]   = head_entry[g][51:0];
@@ -314,7 +359,7 @@ module seed_buffer
         tmr_reg #(.WIDTH(2)) head_reg (
             .clk, .reset(clear), .enable(1'b1),
             .d({load || (head_full[g] && !head_free[g]),
-                load ? (second_older ? stale_at(age1) : stale_at(age0)) : stale_at(age_head)}),
+                load ? stale_at(age_chosen) : stale_at(age_head)}),
             .q({head_full[g], head_stale_flag[g]})
         );
 

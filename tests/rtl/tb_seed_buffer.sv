@@ -22,9 +22,10 @@ module tb_seed_buffer;
 
     always #5 clk = ~clk;
 
-    // Word layout of a front or head entry
+    // Word layout of a head entry, and the slice of a front
     localparam int SLICE_LOW = 38;
     localparam int BIN_LOW = 25;
+    localparam int FRONT_SLICE_LOW = 0;
 
     int errors = 0;
     int checks = 0;
@@ -122,27 +123,13 @@ module tb_seed_buffer;
             errors++;
         end
 
-        // Upset the slice in the late-write register
-        $display("tb_seed_buffer: late-write register upset");
-        restart();
-        @(negedge clk);
-        seed_valid = 2'b11;
-        seed[0]    = make_seed(88, 1770);
-        seed[1]    = make_seed(89, 1781);
-        @(posedge clk);
-        #1 dut.late_data[SLICE_LOW + 10] = ~dut.late_data[SLICE_LOW + 10];
-        @(negedge clk);
-        seed_valid = '0;
-        wait_cycles(30);
-        expect_counts("late-write slice upset", 1, 1, 1);
-
         // Upset the slice of a waiting front, with a second seed queued behind it
         $display("tb_seed_buffer: front slice upset");
         restart();
         send(2'b01, make_seed(95, 1900), make_seed(0, 0));
         send(2'b01, make_seed(96, 1920), make_seed(0, 0));
         wait_cycles(10);
-        dut.front[0][SLICE_LOW + 10] = ~dut.front[0][SLICE_LOW + 10];
+        dut.front[0][FRONT_SLICE_LOW + 10] = ~dut.front[0][FRONT_SLICE_LOW + 10];
         slice_search = 13'd100;
         wait_cycles(40);
         expect_counts("front slice upset", 1, 1, 1);

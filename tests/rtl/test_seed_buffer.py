@@ -9,8 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "rtltests" / "seed_buffer"
-SOURCES = ["lib/secded_pkg.sv", "engine/engine_pkg.sv", "engine/seed_buffer.sv", "lib/sdp_ram.sv",
-           "lib/tmr_reg.sv", "lib/tmr_vote.sv"]
+SOURCES = ["lib/secded_pkg.sv", "engine/engine_pkg.sv", "engine/seed_buffer.sv", "engine/search_lane.sv",
+           "lib/sdp_ram.sv", "lib/tmr_reg.sv", "lib/tmr_vote.sv"]
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
