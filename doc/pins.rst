@@ -392,8 +392,42 @@ ALIGNWD.
 Floorplan
 ---------
 
+Block RAMs
+~~~~~~~~~~
+
+Every block RAM is locked to its site before placement (``flow/floorplan.py``, applied by
+``flow/regions.py``), and the placer then gathers each unit's logic around its memories.
+Without the lock the placer spread the nine block RAMs of one store over up to 60 columns and
+three EBR rows. The device has four EBR rows (rows 22, 46, 70 and 82) of 52 sites, counted
+from the left.
+
+=======  =========  ==========  =============  ===================  ========  ========
+Segment  Row 22     Rows 46-82  Row 22         Row 46               Row 70    Row 82
+=======  =========  ==========  =============  ===================  ========  ========
+A        4-13       4-13        store 0        store 8              store 7   store 15
+B        14-23      14-23       store 1        store 9              store 6   store 14
+C        24-33      28-37       store 2        store 10             store 5   store 13
+D        34-43      38-47       store 3        store 11             store 4   store 12
+Shared   44-47      24-27       network        pair FIFO, counters  free      free
+Left     0-3        0-3         FIFOs 0-3      FIFOs 4-7            8-11      12-15
+Right    48-51      48-51       FIFOs 0-3      FIFOs 4-7            8-11      12-15
+=======  =========  ==========  =============  ===================  ========  ========
+
+The FIFOs are numbered two a sector within each link side (sector ``k`` of the side holds
+FIFOs ``2k`` and ``2k + 1``). A pair is a low sector ``p`` and its partner ``p + 8``, which share the seed buffer of matcher
+``p``. Each store takes the ten sites of its segment: its correction table, the two halves of
+each of its four blocks in order, and one of the two memories of its pair's seed buffer (the
+low sector takes the first, the high sector the second). Matcher ``m`` takes the seeds of
+pair ``m`` and reads stores ``m - 1``, ``m + 7`` and ``m + 8``, so the pairs form a ring in
+which each matcher joins two neighboring pairs. Pairs 0 to 3 run from left to right across
+the upper two rows and pairs 4 to 7 from right to left across the lower two, so every matcher
+lies between neighboring segments.
+
+Copies
+~~~~~~
+
 The three copies of every triplicated register are kept apart on the die, so an upset that
-reaches several neighbouring slices can change only one copy of a register. The central
+reaches several neighboring slices can change only one copy of a register. The central
 control (``core.engine.control`` and ``core.commands``) keeps its copies in three blocks in the
 middle of the die, with four free columns between them.
 

@@ -11,6 +11,7 @@ import zlib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from floorplan import ebr_tile
 from tmr_regions import CENTRAL, CENTRAL_REGIONS, copy_index, in_region
 
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
@@ -138,6 +139,21 @@ def main():
               f"{outside[kind]} outside their region")
         if not constrained[kind] or outside[kind]:
             failures += 1
+
+    # Check every block RAM against its floorplan site
+    memories = 0
+    misplaced = []
+    for name, (x, y, cell) in cells.items():
+        if cell.get("type") not in ("DP16KD", "PDPW16KD"):
+            continue
+        memories += 1
+        if ebr_tile(name) != (x, y):
+            misplaced.append(name)
+    print(f"placement: block RAMs: {memories}, {len(misplaced)} off their floorplan sites")
+    for name in misplaced[:5]:
+        print(f"placement:     {name}")
+    if not memories or misplaced:
+        failures += 1
 
     groups = copy_groups(cells)
     central = {path: copies for path, copies in groups.items() if path.startswith(CENTRAL)}

@@ -11,6 +11,10 @@ import sys
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 from tmr_regions import CENTRAL_REGIONS, copy_index, is_central
 
+# Set PLACE_CENTRAL_REGIONS=0 to place the central control freely, which
+# measures what its blocks cost the router. The placement check then fails.
+CENTRAL_BLOCKS = os.environ.get("PLACE_CENTRAL_REGIONS", "1") != "0"
+
 # Create the central blocks
 for name, x0, y0, x1, y1 in CENTRAL_REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -26,9 +30,41 @@ for cell_name, cell in ctx.cells:
     index = copy_index(cell_name, cell.attrs)
     if index is None:
         continue
-    ctx.constrainCellToRegion(cell_name, CENTRAL_REGIONS[index][0])
+    if CENTRAL_BLOCKS:
+        ctx.constrainCellToRegion(cell_name, CENTRAL_REGIONS[index][0])
     counts[index] += 1
 
-print("regions: central control flip-flops per copy region:", counts)
+print("regions: central control flip-flops per copy region:", counts,
+      "" if CENTRAL_BLOCKS else "(not constrained)")
 if min(counts) == 0:
     raise RuntimeError("regions: no triplicated central control cell found")
+
+# Lock every block RAM to its site of the floorplan
+from floorplan import EBR_ROWS, SITE_COLUMNS, ebr_site
+
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        sites[(location.y, location.x)] = bel
+row_sites = {y: sorted(x for (row, x) in sites if row == y) for y in EBR_ROWS}
+if sorted({row for row, _ in sites}) != list(EBR_ROWS) or any(
+        tuple(columns) != SITE_COLUMNS for columns in row_sites.values()):
+    raise RuntimeError("regions: the device's block RAM sites differ from the floorplan")
+
+locked = 0
+unplaced = []
+for cell_name, cell in ctx.cells:
+    if str(cell.type) not in ("DP16KD", "PDPW16KD"):
+        continue
+    site = ebr_site(cell_name)
+    if site is None:
+        unplaced.append(cell_name)
+        continue
+    row = EBR_ROWS[site[0]]
+    ctx.bindBel(sites[(row, row_sites[row][site[1]])], cell, STRENGTH_USER)
+    locked += 1
+
+print("regions: block RAMs locked to the floorplan:", locked)
+if unplaced:
+    raise RuntimeError(f"regions: block RAMs outside the floorplan: {unplaced[:4]}")

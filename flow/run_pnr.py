@@ -78,7 +78,8 @@ def synthesize(build, files):
     return netlist
 
 
-def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, timing_driven, alt_weights):
+def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, timing_driven, alt_weights,
+               copy_regions):
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
     command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(LPF), "--json", str(netlist),
@@ -89,11 +90,13 @@ def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, t
                *([] if timing_driven else ["--no-tmdriv"]),
                *(["--router2-alt-weights"] if alt_weights else []),
                "--pre-place", str(ROOT / "flow" / "regions.py"),
-               "--pre-route", str(ROOT / "flow" / "hold_regions.py"),
+               *([] if copy_regions == "none" else ["--pre-route", str(ROOT / "flow" / "hold_regions.py")]),
                "--log", str(folder / "nextpnr.log")]
     log(f"seed {seed}: starting nextpnr")
     stdout = open(folder / "nextpnr.out", "w")
-    environment = dict(os.environ, HOLD_PLACEMENT=str(folder / "placement.json"))
+    environment = dict(os.environ, HOLD_PLACEMENT=str(folder / "placement.json"),
+                       PLACE_CENTRAL_REGIONS="0" if copy_regions == "none" else "1",
+                       HOLD_LOCAL_REGIONS="1" if copy_regions == "all" else "0")
     return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT, env=environment)
 
 
@@ -139,12 +142,11 @@ def main():
                         help="place and route for wire length and congestion alone")
     parser.add_argument("--alt-weights", action="store_true",
                         help="router2 with its alternate congestion weights")
-    parser.add_argument("--central-regions-only", action="store_true",
-                        help="hold the central blocks alone, to measure what the stripes cost")
+    parser.add_argument("--copy-regions", choices=("all", "central", "none"), default="all",
+                        help="copies held in their regions: every copy, the central blocks alone, "
+                             "or none (the placement check then fails)")
     arguments = parser.parse_args()
 
-    if arguments.central_regions_only:
-        os.environ["HOLD_LOCAL_REGIONS"] = "0"
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
     if arguments.netlist:
@@ -155,7 +157,8 @@ def main():
     # Run every seed side by side, since nextpnr uses one core
     started = time.time()
     runs = {seed: start_seed(build, netlist, seed, arguments.placer, arguments.router, arguments.threads,
-                             arguments.parallel_refine, not arguments.no_timing_driven, arguments.alt_weights)
+                             arguments.parallel_refine, not arguments.no_timing_driven, arguments.alt_weights,
+                             arguments.copy_regions)
             for seed in arguments.seeds}
     results = {}
     for seed, process in runs.items():

@@ -8,12 +8,25 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "flow"))
 
+from floorplan import ebr_tile  # noqa: E402
 from tmr_regions import CENTRAL_REGIONS, STRIPE_PERIOD, stripe_copy  # noqa: E402
+
+MEMORIES = {
+    "core.engine.gen_sector[5].store.correction_table.memory.0.0": "DP16KD",
+    "core.engine.gen_sector[12].store.gen_block[2].block.gen_half[1].memory": "DP16KD",
+    "core.engine.gen_sector[3].gen_buffer.buffer.seed_memory.memory.0.1": "DP16KD",
+    "core.right_side.g_sector[4].sector.fifo.gen_output.gen_block[1].block": "PDPW16KD",
+    "core.engine.control.sector_counters.counter_memory.memory.0.0": "DP16KD",
+}
 
 
 def flip_flop(x, y, copy, slot=0):
     return {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": f"X{x}/Y{y}/SLICEA.FF{slot}",
                                                  "tmr_copy": f"{copy:032b}"}}
+
+
+def block_ram(kind, x, y):
+    return {"type": kind, "attributes": {"NEXTPNR_BEL": f"X{x}/Y{y}/EBR0"}}
 
 
 def placed_design(tmp_path, cells):
@@ -30,6 +43,8 @@ def good_cells():
         cells[f"core.engine.control.time_reg.copy{copy}_TRELLIS_FF_Q"] = flip_flop(x0 + 1, y0 + 1, copy)
     for copy, x in enumerate((2, 5, 8)):
         cells[f"core.left_side.g_lane[0].lane.state_reg.copy{copy}_TRELLIS_FF_Q"] = flip_flop(x, 40, copy)
+    for name, kind in MEMORIES.items():
+        cells[name] = block_ram(kind, *ebr_tile(name))
     return cells
 
 
@@ -58,7 +73,24 @@ def test_every_copy_has_a_stripe_in_each_period():
 
 
 def test_check_accepts_copies_in_their_regions(tmp_path):
-    assert run_check(placed_design(tmp_path, good_cells())) == 0
+    assert run_check(placed_design(tmp_path, good_cells()), "block RAMs: 5, 0 off their floorplan sites") == 0
+
+
+def test_check_rejects_a_block_ram_off_its_site(tmp_path):
+    cells = good_cells()
+    name = "core.engine.gen_sector[12].store.gen_block[2].block.gen_half[1].memory"
+    x, y = ebr_tile(name)
+    cells[name] = block_ram("DP16KD", x, y - 12)
+    assert run_check(placed_design(tmp_path, cells), "block RAMs: 5, 1 off their floorplan sites") == 1
+    cells[name] = block_ram("DP16KD", x, y)
+    name = "core.right_side.g_sector[4].sector.fifo.gen_output.gen_block[1].block"
+    cells[name] = block_ram("PDPW16KD", *ebr_tile("core.right_side.g_sector[4].sector.fifo.gen_output.gen_block[0].block"))
+    assert run_check(placed_design(tmp_path, cells), "block RAMs: 5, 1 off their floorplan sites") == 1
+
+
+def test_check_refuses_a_design_without_block_rams(tmp_path):
+    cells = {name: cell for name, cell in good_cells().items() if name not in MEMORIES}
+    assert run_check(placed_design(tmp_path, cells), "block RAMs: 0, 0 off their floorplan sites") == 1
 
 
 def test_check_rejects_a_local_copy_in_a_free_column(tmp_path):
@@ -88,7 +120,7 @@ def test_check_refuses_an_unplaced_design(tmp_path):
 
 
 def test_check_reads_the_placement_left_for_the_router(tmp_path):
-    placement = {name: [cell["attributes"]["NEXTPNR_BEL"], cell["type"], cell["attributes"]["tmr_copy"]]
+    placement = {name: [cell["attributes"]["NEXTPNR_BEL"], cell["type"], cell["attributes"].get("tmr_copy")]
                  for name, cell in good_cells().items()}
     path = tmp_path / "placement.json"
     path.write_text(json.dumps({"placement": placement}))
