@@ -82,6 +82,20 @@ def ebr_site(name):
     return None
 
 
+# Multiplier rows beside the EBR rows of the stores
+MULTIPLIER_ROWS = {22: 10, 46: 34, 70: 58, 82: 58}
+
+
+def multiplier_target(name):
+    """Tile (x, y) that a store's multiplier should take: the DSP row next to
+    its EBR row, below the middle of its segment. None for other cells."""
+    match = re.match(r"core\.engine\.gen_sector\[(1[0-5]|[0-9])\]\.store\.", name)
+    if match is None:
+        return None
+    x, y = ebr_tile(f"core.engine.gen_sector[{match.group(1)}].store.gen_block[1].block.gen_half[1].memory")
+    return x, MULTIPLIER_ROWS[y]
+
+
 def ebr_tile(name):
     """Tile (x, y) of a block RAM cell's site, or None if unknown."""
     site = ebr_site(name)

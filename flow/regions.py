@@ -40,7 +40,7 @@ if min(counts) == 0:
     raise RuntimeError("regions: no triplicated central control cell found")
 
 # Lock every block RAM to its site of the floorplan
-from floorplan import EBR_ROWS, SITE_COLUMNS, ebr_site
+from floorplan import EBR_ROWS, SITE_COLUMNS, ebr_site, multiplier_target
 
 sites = {}
 for bel in ctx.getBels():
@@ -68,3 +68,29 @@ for cell_name, cell in ctx.cells:
 print("regions: block RAMs locked to the floorplan:", locked)
 if unplaced:
     raise RuntimeError(f"regions: block RAMs outside the floorplan: {unplaced[:4]}")
+
+# Lock every store's multiplier to the nearest free site of its DSP row
+multipliers = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D":
+        location = ctx.getBelLocation(bel)
+        multipliers.setdefault(location.y, []).append((location.x, location.z, bel))
+
+taken = set()
+locked = 0
+for cell_name, cell in ctx.cells:
+    if str(cell.type) != "MULT18X18D":
+        continue
+    target = multiplier_target(cell_name)
+    if target is None:
+        raise RuntimeError(f"regions: multiplier outside the floorplan: {cell_name}")
+    x, y = target
+    free = [site for site in multipliers.get(y, []) if site[2] not in taken]
+    if not free:
+        raise RuntimeError(f"regions: no free multiplier site in row {y} for {cell_name}")
+    site = min(free, key=lambda item: (abs(item[0] - x), item[1]))
+    ctx.bindBel(site[2], cell, STRENGTH_USER)
+    taken.add(site[2])
+    locked += 1
+
+print("regions: store multipliers locked beside their stores:", locked)
