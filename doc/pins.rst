@@ -452,8 +452,14 @@ The placer does not hold regions exactly, and its refinement stalled when the st
 given to it as well, so ``flow/hold_regions.py`` runs before routing and moves every copy
 flip-flop found outside its region to the nearest site inside it that the slice accepts. A
 flip-flop fed through DI moves with its LUT, and a site already taken by a plain flip-flop is
-traded. ``flow/check_placement.py`` then checks every copy flip-flop against its region and
-the distance between the copies of every register, and fails on any miss.
+traded. ``flow/check_placement.py`` then checks every copy flip-flop against its region, the
+distance between the copies of every register and every block RAM against its site, and
+fails on any miss.
+
+``flow/run_pnr.py --copy-regions`` selects how much of this is used: ``all`` (the central blocks
+and the stripes), ``central`` (the central blocks alone) or ``none``. ``make pnr`` uses ``none``,
+because the image has so far routed only with the copies placed freely, and its placement check
+therefore fails.
 
 Open points
 -----------

@@ -116,7 +116,8 @@ def parse_log(path):
                              r"(.*?)Info: ([0-9.]+) ns logic, ([0-9.]+) ns routing", text, re.S):
         crossings.append({"from": match.group(1), "to": match.group(2),
                           "delay_ns": round(float(match.group(4)) + float(match.group(5)), 2)})
-    return {"clocks": clocks, "utilization": utilization, "hold_violations": sum(hold),
+    # nextpnr-ecp5 prints no hold analysis, so a missing count stays unknown, never zero
+    return {"clocks": clocks, "utilization": utilization, "hold_violations": sum(hold) if hold else None,
             "crossings": crossings, "errors": re.findall(r"ERROR: .*", text)}
 
 

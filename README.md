@@ -50,7 +50,7 @@ Outside CI:
 | `make model` | the two Murphi models with rumur (`apt-get install rumur`), and one planted fault in each |
 | `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9, lane skew) |
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
-| `make pnr` | full place and route on four seeds side by side, placed for wire length and routed with router2's alternate weights, with the region hold before routing, bitstreams, placement checks and pictures |
+| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed for wire length without copy regions and routed with router1, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions) |
 
 Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
@@ -62,16 +62,17 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), all to bin overflow, none to bank conflicts or late singles (`runs/model-peak-rate.md`, 0.5 s at 8 M singles/s per sector). The model does not model the seed buffer's limits (known issues) |
 | RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`, CI at 2b29047) |
-| Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 2b29047) |
+| Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 2b29047; `make long-test` at 9519f51, 12 passed with the skew-beyond-limit case) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`); not rerun after the link changes, which the models do not describe at that level |
-| Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 2b29047, 14 of 14 as expected) |
+| Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 2b29047, 14 of 14 as expected, and with the seed upset cases at 9519f51) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, and FIFO corrections are not counted (`runs/fault-injection.md`) |
 | Copies survive synthesis | met | 1,168 triplicated registers with 6,272 bits and 8 triplicated LUT RAMs, three copies and their voters each (CI) |
-| Image fits the LFE5U-85F | met | 72,414 logic cells (86 %), 52,143 flip-flops (62 %), 199 EBRs (95 %), 16 of 156 multipliers, 69,051 LUT positions (82 %) (CI, `runs/synth-full-4.md`) |
-| Image within the 47,200 LUT estimate | **not met** | 69,051 LUT positions (CI) |
-| Whole image placed and routed once | **not met** | every seed tried placed in about 20 to 35 minutes without timing, but no run routed: router2's overuse fell to 72,870 wires by iteration 7 with every copy in its region and to 54,813 by iteration 5 with the central blocks alone (seed 1 of 371a18a, `runs/pnr-full-2.md`) |
-| Every clock met with real I/O | **not met** | estimates after placement: engine_clk 38.5 MHz against 90, word clocks 34.3 and 45.7 against 100, out_clk 41.2 against 100, sys_clk 81.7 against 125, rgmii_rxc 109.7 against 125 (seed 1 of 371a18a placed without timing, `runs/pnr-full-2.md`); the timing-driven placements of `runs/pnr-full-1.md` gave 46.8 MHz for engine_clk |
-| Copies in three separate regions | **partly met** | the central control copies sit in three blocks and every other copy in three sets of column stripes (`doc/pins.rst`, "Floorplan"); after the hold of `flow/hold_regions.py` all 1,914 central copy flip-flops and all but 114 of the 16,794 others lie in their regions, and 33 of 3,438 copy pairs sit closer than 2 tiles (seed 1 of 371a18a, `flow/check_placement.py`, `runs/pnr-full-2.md`) |
+| Image fits the LFE5U-85F | met | 72,056 logic cells (86 %), 49,639 flip-flops (59 %), 199 EBRs (95 %), 16 of 156 multipliers, 68,757 LUT positions (82 %) (`make pnr` at a8de09b, `runs/pnr-full-3.md`) |
+| Image within the 47,200 LUT estimate | **not met** | 68,757 LUT positions (a8de09b) |
+| Whole image placed and routed once | met | all four seeds of `make pnr` at a8de09b placed and routed in 69 to 71 minutes side by side, router1 in 3,394 to 3,489 s, and every bitstream packed (`runs/pnr-full-3.md`); the copies were not held in their regions in this run |
+| Every clock met with real I/O | **not met** | routed, placed and routed without timing: engine_clk 49.0 to 51.0 MHz against 90, word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100, sys_clk 78.9 to 84.0 against 125, rgmii_rxc 115.5 to 135.8 against 125 (met on seeds 2 to 4), sequence clocks 173 to 272 against 50 (four seeds at a8de09b, `runs/pnr-full-3.md`); hold is not analysed |
+| Clock crossings bounded in the routed delays | **not met** | every crossing below one destination period except engine_clk to sys_clk (8.33 ns against 8.0) and sys_clk to out_clk (11.17 ns against 10.0) (worst of four seeds at a8de09b, `runs/pnr-full-3.md`) |
+| Copies in three separate regions | **not met in the routed image** | the flow keeps three central blocks and three sets of column stripes (`doc/pins.rst`, "Floorplan"), and `flow/check_placement.py` checks them, but the routed run places the copies freely: on seed 1, 1,563 of 1,914 central and 13,249 of 16,944 other copy flip-flops lie outside their regions and 3,345 of 3,504 copy pairs sit closer than 2 tiles (a8de09b, `runs/pnr-full-3.md`). With the regions held, the image placed but did not route (`runs/pnr-full-2.md`) |
 | Pin plan | met | 147 pins, every port with pin, standard and a bank of the right voltage (`make pins-test`, `doc/pins.rst`) |
 | Planted faults caught | met | F001, F003, F004, F005 and F006 caught, F002 equivalent (`make faults-test`, CI) |
 | SDRAM burst buffer | not built | |
@@ -79,13 +80,13 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 69,051 LUT positions (82 % of the device) (CI, `runs/synth-full-4.md`). Four area rounds took it from 142 % to 86 % of the logic cells. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,272 bits), two link sides of about 10,700 LUT positions and 24 search lanes. The fourth round aimed at a quarter off the stores, the link sides and the search lanes and reached 7.5 % and 8.3 % on the first two, and a change of the search lanes and seed buffers that saved 2.8 % was not taken. The estimate is not met.
-2. **The whole image has not been routed.** Every seed tried places, but at 86 % of the logic cells and 95 % of the EBRs the upper middle of the die needs more short routes and tile inputs than it has. Router2 timing-driven diverges after about five iterations, and without timing and with its alternate weights its overuse falls slowly and had not reached zero on any run (best 54,813 wires with the central blocks alone, 72,870 with every copy held, `runs/pnr-full-2.md`). Router1 was too slow to finish. `make pnr` therefore places and routes without timing, which lowers the clock estimates (engine_clk 38.5 MHz against 46.8 MHz from a timing-driven placement), and the timing-driven static placer also stalled in strict legalisation with the central blocks on some seeds. No clock has a routed figure, hold is unchecked, the clock crossings have no routed delays and no bitstream exists. After placement every clock except the receive and sequence clocks is estimated at less than half its target. Three different attempts (timing-driven router2, router2 without timing with both weight sets, router1) and two area rounds have missed this, so it stays open with these figures.
+1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 68,757 LUT positions (82 % of the device) at a8de09b (`runs/pnr-full-3.md`). Four area rounds took it from 142 % to 86 % of the logic cells, and the change of the search lanes and seed buffers in 9519f51 saved 2,504 flip-flops but only 294 LUT positions. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,288 bits), two link sides of about 10,700 LUT positions and 24 search lanes. The estimate is not met.
+2. **No clock meets its target in the routed image.** The image routes only when placed and routed for wire length: at 86 % of the logic cells and 95 % of the EBRs, the EBR rows around the stores need every short route. `make pnr` therefore places without timing and routes with router1 (`runs/pnr-full-3.md`), and engine_clk reaches 49.0 to 51.0 MHz against 90, the word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100 and sys_clk 78.9 to 84.0 against 125. Before the block RAM floorplan, timing-driven router2 diverged, router2 without timing stalled and router1 did not finish (`runs/pnr-full-2.md`). Timing-driven placement and routing have not been tried on the floorplan. nextpnr-ecp5 prints no hold analysis, so hold is unchecked, and two clock crossings exceed one destination period (engine_clk to sys_clk 8.33 ns, sys_clk to out_clk 11.17 ns).
 3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: link side 94.9 and 99.0 MHz word clock and 104.3 and 103.4 MHz engine clock against 133 on seeds 1 and 2 after the trainer change, so the word clock misses 100 MHz as well on seed 1 (`runs/ooc-link-side.md`; the `cdc_fifo` change that followed was tried only on a copy, where it reached 100.6 and 100.4 MHz), sector store 115.9 MHz against 120 at 371a18a, matcher 116.5 MHz against 120 after the first search-lane change, net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165.
 4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
 5. **Corrections are not counted everywhere.** The sector FIFOs and the list-mode buffer correct their words, but `ECC_CORRECTED` does not count those corrections, so the upset run `smoke ram cdc_fifo` fails.
 6. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
-7. **Not every copy sits in its region.** nextpnr does not hold regions exactly, and with the local stripes as regions its placers stall, so `flow/hold_regions.py` moves stray copy flip-flops before routing. On seed 1 of 371a18a it leaves 114 of 16,794 local copy flip-flops outside their stripes, because no accepting site lay within 24 tiles, and 33 copy pairs closer than 2 tiles (`runs/pnr-full-2.md`). The three memories of each `tmr_lutram` and the voters are not constrained. Holding the stripes costs router2 about 20,000 overused wires on that placement.
+7. **The copies are not in their regions in the routed image.** The routed run of `make pnr` places the copies freely, and on seed 1 3,345 of 3,504 copy pairs sit closer than 2 tiles (`runs/pnr-full-3.md`). With the central blocks held, router2's overuse at iteration 5 was about 30 % higher, three smaller blocks stalled the placer in strict legalisation, and a router1 run of a centrally held placement had not finished when the record was written. Before the floorplan, holding the column stripes as well cost router2 about 20,000 more overused wires, and `flow/hold_regions.py` left 114 of 16,794 local copy flip-flops outside their stripes (`runs/pnr-full-2.md`). The three memories of each `tmr_lutram` and the voters are not constrained.
 8. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 9. **Release checks not yet run**: line coverage of the testbench, the smoke test on the synthesized netlist, the four-state Icarus run after reset and full-length rate runs in Verilator.
 10. **The model does not model the seed buffer's limits** (one seed every four engine cycles per lane, the shared head of a sector's two lanes, 62 seeds per queue), so its seed-drop figure can be lower than the RTL's. `SEED_DROPS` stayed 0 in every testbench case.
@@ -97,3 +98,4 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 16. **The link model assumes** that a front end which loses its time restarts its serializer, so its lanes show code errors before any frame with the wrong time (specification, "Mark check"). The Murphi models were not rerun after the link's decoders, parsers and mark checks were shared.
 17. **`LANE_ERRORS` are not cleared at run start**, and the words lost from the pair FIFO at a `sys` reset are not counted in `PAIR_FIFO_DROPS` (`doc/interface.rst`, open points).
 18. **The lane skew cases cannot set a different symbol phase per lane**, so the 9-bit phase difference of the skew margin is stood in for by 22.5 ns more skew (`skew_limit`).
+19. **A late seed takes its fields from the store's booking registers.** Since 9519f51 the seed of sector `m + 8` is written to the seed memory from its store's plain booking registers one cycle after it arrives, so an upset there in that cycle enters the seed memory as a valid codeword, like the booking upsets of item 4. The seed buffer test of the removed late-write register went with it.

@@ -130,3 +130,5 @@ The seed fronts and heads detect but do not correct, so the memory runs leave th
 After the link changes of commit 1fc7339 (frames held until the join, parity on held latency requests), the register, negative and mark sets were run again (`python3 tb/faults/campaign.py registers negative marks --jobs 4`, 6 minutes): 14 of 14 ended as expected. The memory and split sets were not rerun on that commit.
 
 After the fourth area round and the link timing change (commit 2b29047), the register, negative and mark sets were run again (`python3 tb/faults/campaign.py --jobs 3 registers negative marks`, 6 minutes): 14 of 14 ended as expected. The memory and split sets were not rerun on that commit.
+
+After the change of the search lanes and seed buffers (commit 9519f51), every set was run again through pytest (`python3 -m pytest -q tests/tb/test_faults.py tests/tb/test_seed_upsets.py`, about 10 minutes). The register, negative and mark sets and both seed upset cases passed. The memory and split sets ended as before: `peak_short ram every word` fails 10 checks, as many as before (six of them event counters), and `smoke ram cdc_fifo` fails on `ECC_CORRECTED rose to 0`.
