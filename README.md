@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took 10 minutes on this machine at commit 2b29047. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took 10 minutes on this machine at commit 238d7c7. It runs:
 
 | Target | What it runs |
 |---|---|
@@ -56,18 +56,18 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 2b29047 (`make test` in a fresh clone with an empty HOME, 10 minutes) passed and gave the figures marked CI.
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 238d7c7 (`make test` in a fresh clone with an empty HOME, 10 minutes) passed and gave the figures marked CI.
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), all to bin overflow, none to bank conflicts or late singles (`runs/model-peak-rate.md`, 0.5 s at 8 M singles/s per sector). The model does not model the seed buffer's limits (known issues) |
-| RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`, CI at 2b29047) |
+| RTL matches the model word for word | met on the CI set | smoke, peak_short, both multiples policies, delayed window, R3 under two bench settings, R6 register refusals and full window: 9 of 9 pass (`make tb-test`, CI) |
 | Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 2b29047; `make long-test` at 9519f51, 12 passed with the skew-beyond-limit case) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`); not rerun after the link changes, which the models do not describe at that level |
 | Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 2b29047, 14 of 14 as expected, and with the seed upset cases at 9519f51) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, and FIFO corrections are not counted (`runs/fault-injection.md`) |
-| Copies survive synthesis | met | 1,168 triplicated registers with 6,272 bits and 8 triplicated LUT RAMs, three copies and their voters each (CI) |
-| Image fits the LFE5U-85F | met | 72,056 logic cells (86 %), 49,639 flip-flops (59 %), 199 EBRs (95 %), 16 of 156 multipliers, 68,757 LUT positions (82 %) (`make pnr` at a8de09b, `runs/pnr-full-3.md`) |
+| Copies survive synthesis | met | 1,168 triplicated registers with 6,288 bits and 8 triplicated LUT RAMs, three copies and their voters each (CI) |
+| Image fits the LFE5U-85F | met | 72,056 logic cells (86 %), 49,639 flip-flops (59 %), 199 EBRs (95 %), 16 of 156 multipliers, 68,757 LUT positions (82 %) (CI, and the same netlist in `make pnr` at a8de09b, `runs/pnr-full-3.md`) |
 | Image within the 47,200 LUT estimate | **not met** | 68,757 LUT positions (a8de09b) |
 | Whole image placed and routed once | met | all four seeds of `make pnr` at a8de09b placed and routed in 69 to 71 minutes side by side, router1 in 3,394 to 3,489 s, and every bitstream packed (`runs/pnr-full-3.md`); the copies were not held in their regions in this run |
 | Every clock met with real I/O | **not met** | routed, placed and routed without timing: engine_clk 49.0 to 51.0 MHz against 90, word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100, sys_clk 78.9 to 84.0 against 125, rgmii_rxc 115.5 to 135.8 against 125 (met on seeds 2 to 4), sequence clocks 173 to 272 against 50 (four seeds at a8de09b, `runs/pnr-full-3.md`); hold is not analysed |
