@@ -484,8 +484,11 @@ domain is in reset. The engine range is 0x0010 to 0x0039 and 0x0060 to
        ``PAIRS_DELAYED`` count pairs leaving the resolvers, including those
        later dropped at the pair FIFO. ``PAIR_FIFO_DROPS`` counts each word
        refused by the pair FIFO, time marks and status words included. The
-       ECC counters keep counting while idle, because the sweep and the
-       scrubs run in all states.
+       ECC counters cover the bin stores, correction tables, seed memories,
+       counter memory and sector FIFOs. A sector FIFO word is counted once,
+       in the cycle the engine takes it, and words emptied by a flush are
+       not counted. The ECC counters keep counting while idle, because the
+       sweep and the scrubs run in all states.
    * - ``LANE_ERRORS``
      - R
      - 0 (side)
@@ -829,12 +832,8 @@ The RTL differs from the specification in these points.
   buffers are not counted in ``PAIR_FIFO_DROPS``.
 * The SDRAM burst buffer is not built. Bursts above the Ethernet rate are
   dropped at the pair FIFO and counted, instead of being parked.
-* ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` leave out the sector crossing
-  FIFOs and the list-mode buffer. The correctors of the sector FIFOs
-  (``single_corrector``, one in ``link_side`` for every four sectors) flip a
-  data bit only for a single-bit syndrome and raise no flag, so a word with two upsets leaves
-  the FIFO uncorrected and unnoticed.
-* The list-mode buffer corrects every word as it is sent, but its corrections
+* ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` leave out the list-mode
+  buffer. The buffer corrects every word as it is sent, but its corrections
   are not counted. ``ECC_CORRECTED`` belongs to the engine and counts in
   ``engine_clk``, while the buffer sits in ``net_top`` on ``sys_clk``, so the
   right counter is a ``sys`` register of its own (for example

@@ -281,7 +281,10 @@ which their frames complete, and within a frame in frame order. The receiver
 replaces the spare bit 0 of each single with the number of its lane (0 or
 1), so that the engine can keep the singles of each lane in their own time
 order. The FIFO holds 514 singles, 512 in two PDPW16KD blocks and two in the
-block output registers, each word protected by a (56, 48) SECDED code. The
+block output registers, each word protected by a (56, 48) SECDED code. A word
+is decoded when the engine takes it from the FIFO and counted then, once, in
+``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``. An uncorrectable word goes on as
+it was read. Words emptied by a flush or a reset are not counted. The
 eight sector FIFOs of a side enter and leave reset together through one shared
 reset handshake.
 
@@ -675,7 +678,8 @@ Address        Name                 Access  Domain   Content
 0x00A2         PAIR_FIFO_DROPS      R       engine
 0x00A3         SEED_DROPS           R       engine
 0x00A4         CLUSTERS_REJECTED    R       engine
-0x00A5         ECC_CORRECTED        R       engine   all engine memories
+0x00A5         ECC_CORRECTED        R       engine   engine memories and sector
+                                                     FIFOs
 0x00A6         ECC_UNCORRECTABLE    R       engine
 0x00B0-0x00CF  LANE_ERRORS          R       left or  errors per lane
                                             right
@@ -908,14 +912,15 @@ Total                   Events a cycle        Events a round   Pending bits
                         ``sys`` reset
 ``SEED_DROPS``          48                    6,144            13
 ``CLUSTERS_REJECTED``   2                     256              9
-``ECC_CORRECTED``       33                    4,224            13
-``ECC_UNCORRECTABLE``   33                    4,224            13
+``ECC_CORRECTED``       37                    4,736            13
+``ECC_UNCORRECTABLE``   37                    4,736            13
 ======================  ====================  ===============  ============
 
 A seed drop is counted once per search lane (24 lanes) and once per lane of
 its sector for a full queue (16 sectors, of which 0 to 7 count twice). The
-ECC totals are bounded by the 33 event inputs of the bank, which are the 16
-stores, the 8 seed buffers, 8 inputs tied to zero and the counter memory.
+ECC totals are bounded by the 37 event inputs of the bank, which are the 16
+stores, the 8 seed buffers, 8 inputs tied to zero, the 4 correctors of the
+sector FIFOs (one for every four sectors) and the counter memory.
 
 Ethernet. 12 million pairs a second fill 65,934 datagrams of 182 words. With
 74 bytes of preamble, headers, FCS and gap per datagram, the line carries

@@ -166,6 +166,8 @@ module coinc_core (
   // Receive sides
   logic [15:0] single_valid, single_ready;
   logic [47:0] single_data [16];
+  logic [1:0]  fifo_corrected_left, fifo_corrected_right;
+  logic [1:0]  fifo_uncorrectable_left, fifo_uncorrectable_right;
   logic [47:0] single_data_left [8], single_data_right [8];
   logic [3:0]  lane_bits_left [16], lane_bits_right [16];
 
@@ -190,6 +192,7 @@ module coinc_core (
     .engine_clk, .engine_reset, .flush(link_flush),
     .single_valid(single_valid[7:0]), .single_ready(single_ready[7:0]),
     .single_data(single_data_left),
+    .ecc_corrected(fifo_corrected_left), .ecc_uncorrectable(fifo_uncorrectable_left),
     .reg_valid(target_valid[1]), .reg_write(target_write[1]),
     .reg_address(target_address[1]), .reg_wdata(target_wdata[1]),
     .reg_done(target_done[1]), .reg_rdata(target_rdata[1]), .reg_status(target_status[1]),
@@ -206,6 +209,7 @@ module coinc_core (
     .engine_clk, .engine_reset, .flush(link_flush),
     .single_valid(single_valid[15:8]), .single_ready(single_ready[15:8]),
     .single_data(single_data_right),
+    .ecc_corrected(fifo_corrected_right), .ecc_uncorrectable(fifo_uncorrectable_right),
     .reg_valid(target_valid[2]), .reg_write(target_write[2]),
     .reg_address(target_address[2]), .reg_wdata(target_wdata[2]),
     .reg_done(target_done[2]), .reg_rdata(target_rdata[2]), .reg_status(target_status[2]),
@@ -219,6 +223,8 @@ module coinc_core (
   engine_top engine (
     .clk(engine_clk), .reset(engine_reset),
     .single_valid, .single_ready, .single_data,
+    .fifo_corrected({fifo_corrected_right, fifo_corrected_left}),
+    .fifo_uncorrectable({fifo_uncorrectable_right, fifo_uncorrectable_left}),
     .sector_joined(sector_joined_engine),
     .sync_request(global_sync_engine), .time_zero(time_zero_engine),
     .auto_sync_enable(auto_sync_engine), .flush,

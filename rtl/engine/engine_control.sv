@@ -42,8 +42,8 @@ module engine_control
     input  logic [15:0] count_energy_reject,
     input  logic [15:0] count_late,
     input  logic [15:0] count_overflow,
-    input  logic [31:0] ecc_corrected,
-    input  logic [31:0] ecc_uncorrectable,
+    input  logic [35:0] ecc_corrected,
+    input  logic [35:0] ecc_uncorrectable,
     input  logic [23:0] lane_seed_drop,
     input  logic [15:0] buffer_seed_drop,
     input  logic        prompt_pair,
@@ -190,8 +190,8 @@ module engine_control
         event_sum[PAIR_FIFO_DROPS]   = 6'(pair_dropped);
         event_sum[SEED_DROPS]        = ones({lane_seed_drop, buffer_seed_drop}) + ones({32'd0, buffer_seed_drop[7:0]});
         event_sum[CLUSTERS_REJECTED] = 6'(cluster_rejected[0]) + 6'(cluster_rejected[1]);
-        event_sum[ECC_CORRECTED]     = ones({7'd0, bank_corrected, ecc_corrected});
-        event_sum[ECC_UNCORRECTABLE] = ones({7'd0, bank_uncorrectable, ecc_uncorrectable});
+        event_sum[ECC_CORRECTED]     = ones({3'd0, bank_corrected, ecc_corrected});
+        event_sum[ECC_UNCORRECTABLE] = ones({3'd0, bank_uncorrectable, ecc_uncorrectable});
     end
 
     // Sector counters first, then the totals. The accepted, late and overflow

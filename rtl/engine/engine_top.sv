@@ -9,6 +9,8 @@ module engine_top
     input  logic [15:0] single_valid,
     output logic [15:0] single_ready,
     input  logic [47:0] single_data [16],
+    input  logic [3:0]  fifo_corrected,
+    input  logic [3:0]  fifo_uncorrectable,
 
     input  logic [15:0] sector_joined,
     output logic        sync_request,
@@ -93,8 +95,8 @@ module engine_top
         .running, .clearing, .hold, .config_value,
         .host_valid, .host_write, .host_crystal, .host_wdata, .host_done, .host_rdata,
         .count_accepted, .count_energy_reject, .count_late, .count_overflow,
-        .ecc_corrected({buffer_corrected, store_corrected}),
-        .ecc_uncorrectable({buffer_uncorrectable, store_uncorrectable}),
+        .ecc_corrected({fifo_corrected, buffer_corrected, store_corrected}),
+        .ecc_uncorrectable({fifo_uncorrectable, buffer_uncorrectable, store_uncorrectable}),
         .lane_seed_drop, .buffer_seed_drop(buffer_drop),
         .prompt_pair, .delayed_pair, .cluster_rejected, .pair_dropped,
         .status_value

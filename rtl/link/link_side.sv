@@ -21,6 +21,8 @@ module link_side #(
   output logic [7:0]  single_valid,
   input  logic [7:0]  single_ready,
   output logic [47:0] single_data [8],
+  output logic [1:0]  ecc_corrected,
+  output logic [1:0]  ecc_uncorrectable,
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [15:0] reg_address,
@@ -290,11 +292,26 @@ module link_side #(
   logic [1:0]  engine_turn;
   logic [55:0] codeword [8];
   logic [47:0] corrected [2];
+  logic [1:0]  group_corrected, group_uncorrectable;
+  logic [7:0]  single_taken;
 
   always_ff @(posedge engine_clk) engine_turn <= engine_reset ? 2'd0 : engine_turn + 2'd1;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
-    single_corrector corrector (.codeword(codeword[4*g + 32'(engine_turn)]), .data(corrected[g]));
+    single_corrector corrector (
+      .codeword(codeword[4*g + 32'(engine_turn)]), .data(corrected[g]),
+      .corrected(group_corrected[g]), .uncorrectable(group_uncorrectable[g])
+    );
+  end
+
+  // Count a word as its sector takes it
+  // Only the sector whose turn it is can take a word, so the flags of the
+  // group's corrector belong to that word.
+  always_ff @(posedge engine_clk) begin
+    for (int g = 0; g < 2; g++) begin
+      ecc_corrected[g]     <= !engine_reset && |single_taken[4*g +: 4] && group_corrected[g];
+      ecc_uncorrectable[g] <= !engine_reset && |single_taken[4*g +: 4] && group_uncorrectable[g];
+    end
   end
 
   // Sectors
@@ -313,7 +330,8 @@ module link_side #(
       .word_active(fifo_word_active), .word_clear(fifo_word_clear),
       .engine_active(fifo_engine_active), .engine_clear(fifo_engine_clear),
       .engine_turn(engine_turn == 2'(s % 4)), .codeword(codeword[s]), .corrected(corrected[s / 4]),
-      .single_valid(single_valid[s]), .single_ready(single_ready[s]), .single_data(single_data[s])
+      .single_valid(single_valid[s]), .single_ready(single_ready[s]), .single_data(single_data[s]),
+      .single_taken(single_taken[s])
     );
 
     assign discard[s] = sector_discard;

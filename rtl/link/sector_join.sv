@@ -30,7 +30,8 @@ module sector_join (
   input  logic [47:0] corrected,
   output logic        single_valid,
   input  logic        single_ready,
-  output logic [47:0] single_data
+  output logic [47:0] single_data,
+  output logic        single_taken
 );
 
   typedef struct packed {
@@ -207,6 +208,12 @@ module sector_join (
 
   assign single_valid = out_valid && !flush;
 
+  // Mark the word that enters the output register
+  // A head word can wait under the corrector for many turns, so the side
+  // counts its corrections only in the cycle it is taken. Words thrown away
+  // by a flush are not counted.
+  assign single_taken = refill && rd_valid && !flush;
+
   // Ask for an addressed sync at most once per mark period
   // The side ticks once a mark period, half a period away from the marks, so
   // a request holds the next one off until the period has ended. Both lanes
@@ -230,7 +237,9 @@ endmodule
 /* verilator lint_off DECLFILENAME */
 module single_corrector (
   input  logic [55:0] codeword,
-  output logic [47:0] data
+  output logic [47:0] data,
+  output logic        corrected,
+  output logic        uncorrectable
 );
 /* verilator lint_on DECLFILENAME */
 
@@ -254,11 +263,34 @@ module single_corrector (
 
   localparam logic [47:0][7:0] COLUMNS = columns();
 
+  function automatic logic [255:0] column_set();
+    logic [255:0] result;
+    result = '0;
+    for (int j = 0; j < 48; j++) result[COLUMNS[j]] = 1'b1;
+    return result;
+  endfunction
+
+  localparam logic [255:0] COLUMN_SET = column_set();
+
   logic [7:0] syndrome;
   logic [7:0] low_line, middle_line;
   logic [2:0] high_line;
 
   assign syndrome = secded_pkg::secded48_syndrome(codeword);
+
+  // Flag the word
+  // A syndrome of weight 1 is a check-bit error and a data column a data-bit
+  // error. The eight weight-3 values that are no column of the (56, 48) code
+  // take three errors, so they count as uncorrectable.
+  logic [3:0] weight;
+
+  always_comb begin
+    weight = '0;
+    for (int i = 0; i < 8; i++) weight += 4'(syndrome[i]);
+  end
+
+  assign corrected     = weight == 4'd1 || COLUMN_SET[syndrome];
+  assign uncorrectable = syndrome != '0 && !corrected;
 
 `ifdef SYNTHESIS
   // Keep the lines as LUT4 cells, because synthesis otherwise folds the

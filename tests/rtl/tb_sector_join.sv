@@ -18,7 +18,7 @@ module tb_sector_join;
   logic [1:0]  read_index;
   logic        discard, sync_request, joined;
   logic        word_active, word_clear, engine_active, engine_clear;
-  logic        single_valid;
+  logic        single_valid, single_ready, single_taken;
   logic [47:0] single_data;
 
   int errors = 0;
@@ -40,20 +40,93 @@ module tb_sector_join;
   logic        engine_turn;
   logic [55:0] codeword;
   logic [47:0] corrected;
+  logic        flag_corrected, flag_uncorrectable;
 
   always @(posedge engine_clk) engine_count <= engine_count + 2'd1;
 
   assign engine_turn = engine_count == 2'd0;
 
-  single_corrector corrector (.codeword, .data(corrected));
+  // Flip data bit 47, which every single leaves at 0, ahead of the corrector
+  // while upset is set. While stall is set, take a single in one engine cycle
+  // of seven only, so a single waits over a turn.
+  logic       upset = 1'b0;
+  logic       stall = 1'b0;
+  logic [2:0] stall_count = '0;
+
+  always @(posedge engine_clk) stall_count <= stall_count == 3'd6 ? 3'd0 : stall_count + 3'd1;
+
+  assign single_ready = !stall || stall_count == 3'd0;
+
+  single_corrector corrector (
+    .codeword(codeword ^ {8'd0, upset, 47'd0}), .data(corrected),
+    .corrected(flag_corrected), .uncorrectable(flag_uncorrectable)
+  );
 
   sector_join dut (
     .word_clk, .word_reset, .lane_error, .mark_pass, .pass_matches, .sync_want('0), .time_zero,
     .frame_done, .frame_last, .read_data, .read_lane, .read_index, .discard,
     .auto_sync_enable(1'b0), .period_tick(1'b0), .sync_request, .joined,
     .engine_clk, .engine_reset, .word_active, .word_clear, .engine_active, .engine_clear, .flush(1'b0),
-    .engine_turn, .codeword, .corrected, .single_valid, .single_ready(1'b1), .single_data
+    .engine_turn, .codeword, .corrected, .single_valid, .single_ready, .single_data, .single_taken
   );
+
+  // Count the singles delivered and the flags at each take
+  int delivered = 0;
+  int flagged_corrected = 0;
+  int flagged_uncorrectable = 0;
+
+  always @(posedge engine_clk) begin
+    if (single_valid && single_ready) delivered++;
+    if (single_taken && flag_corrected) flagged_corrected++;
+    if (single_taken && flag_uncorrectable) flagged_uncorrectable++;
+  end
+
+  // Compare the corrector's flags with the library decoder
+  logic [55:0] probe;
+  logic [47:0] probe_data, reference_data;
+  logic        probe_corrected, probe_uncorrectable, reference_corrected, reference_uncorrectable;
+  int          probe_errors = 0;
+  int          probes = 0;
+  logic        probes_done = 1'b0;
+
+  single_corrector probe_corrector (
+    .codeword(probe), .data(probe_data), .corrected(probe_corrected), .uncorrectable(probe_uncorrectable)
+  );
+
+  secded_decode #(.K(48), .R(8)) reference (
+    .codeword(probe), .data(reference_data), .corrected(reference_corrected),
+    .uncorrectable(reference_uncorrectable)
+  );
+
+  task automatic probe_flips(input logic [55:0] flips);
+    logic [47:0] word;
+    word = 48'({$urandom, $urandom});
+    probe = secded_pkg::secded48_encode(word) ^ flips;
+    #1;
+    probes++;
+    if (probe_corrected != reference_corrected || probe_uncorrectable != reference_uncorrectable
+        || ($countones(flips) == 1 && probe_data != word)) begin
+      if (probe_errors < 5)
+        $display("FAIL corrector flips %h: corrected %0d uncorrectable %0d, decoder %0d %0d",
+                 flips, probe_corrected, probe_uncorrectable, reference_corrected, reference_uncorrectable);
+      probe_errors++;
+    end
+  endtask
+
+  initial begin
+    $display("sector join: corrector flags against the decoder");
+    probe_flips('0);
+    for (int a = 0; a < 56; a++) begin
+      probe_flips(56'(1) << a);
+      for (int b = a + 1; b < 56; b++) begin
+        probe_flips((56'(1) << a) | (56'(1) << b));
+        for (int c = b + 1; c < 56; c++) probe_flips((56'(1) << a) | (56'(1) << b) | (56'(1) << c));
+      end
+    end
+    if (probe_errors == 0) $display("ok   corrector flags match the decoder for %0d words", probes);
+    errors += probe_errors;
+    probes_done = 1'b1;
+  end
 
   // Model the frame buffer, which shows the frame that completed last on the
   // read lane. A single reads as its frame number, lane and index, and bit 0
@@ -64,7 +137,7 @@ module tb_sector_join;
   logic [1:0] index_before = 2'd3;
 
   always @(posedge engine_clk) begin
-    if (single_valid) begin
+    if (single_valid && single_ready) begin
       if (single_data[0] != single_data[3]) begin
         $display("FAIL single %h tagged with the wrong lane", single_data);
         errors++;
@@ -257,6 +330,39 @@ module tb_sector_join;
     frame(0, 24, 4);
     expect_frames("four held singles read before the next frame", '{8'd23, 8'd24}, 1'b1);
 
+    // Upset every word under the corrector while the engine stalls. Each
+    // single must be counted once, as it is taken, however many turns it
+    // waits and however long the FIFO stays empty.
+    $display("sector join: corrections counted once per single");
+    stall = 1'b1;
+    wait_cycles(20);
+    upset = 1'b1;
+    delivered = 0;
+    flagged_corrected = 0;
+    wait_cycles(40);
+    frame(0, 25, 4);
+    frame(1, 26, 4);
+    frame(0, 27, 3);
+    wait_cycles(20);
+    frame(1, 28, 4);
+    wait_cycles(200);
+    expect_frames("singles corrected under stalls", '{8'd25, 8'd26, 8'd27, 8'd28}, 1'b1);
+    wait_cycles(40);
+    if (delivered != 15 || flagged_corrected != delivered) begin
+      $display("FAIL %0d singles delivered and %0d corrections counted, expected 15 each",
+               delivered, flagged_corrected);
+      errors++;
+    end else begin
+      $display("ok   %0d singles delivered and %0d corrections counted", delivered, flagged_corrected);
+    end
+    upset = 1'b0;
+    stall = 1'b0;
+    if (flagged_uncorrectable != 0) begin
+      $display("FAIL %0d uncorrectable words counted", flagged_uncorrectable);
+      errors++;
+    end
+
+    wait (probes_done);
     if (errors == 0) $display("PASS tb_sector_join");
     else $display("FAIL tb_sector_join: %0d errors", errors);
     $finish;
