@@ -266,5 +266,8 @@ fault is still open, the row says so.
    * - A12
      - Corrections in the sector FIFOs are missing from ``ECC_CORRECTED``.
      - Low
-     - Open (known issues).
-     - Upset campaign ``smoke ram cdc_fifo`` fails on it.
+     - Each group corrector flags a correctable or an uncorrectable word, and the side counts a
+       word once, when its sector takes it.
+     - Sector join unit test (flags against ``secded_decode``, two planted faults). The upset
+       run ``smoke ram cdc_fifo`` still fails, because no word waits in a FIFO array at its
+       upset instant.

@@ -65,7 +65,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Lost sector masks alone and rejoins, resets and restarts | met in simulation | all 11 long sequences pass: `lane_error`, `replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin` and the lane skew cases `skew_smoke`, `skew_join`, `skew_rejoin`, `skew_limit`, `skew_peak` at 100 ns (`python3 tb/run_case.py long` at 2b29047; `make long-test` at 9519f51, 12 passed with the skew-beyond-limit case) |
 | Link protocol and bank pipeline model-checked | met | 4.7 M and 25.3 M states, no error, each planted fault caught (`runs/murphi.md`); not rerun after the link changes, which the models do not describe at that level |
 | Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 2b29047, 14 of 14 as expected, and with the seed upset cases at 9519f51) |
-| Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, and FIFO corrections are not counted (`runs/fault-injection.md`) |
+| Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, the list-mode buffer's corrections are not counted, and `smoke ram cdc_fifo` finds no FIFO word to upset (`runs/fault-injection.md`) |
 | Copies survive synthesis | met | 1,168 triplicated registers with 6,288 bits and 8 triplicated LUT RAMs, three copies and their voters each (CI) |
 | Image fits the LFE5U-85F | met | 72,056 logic cells (86 %), 49,639 flip-flops (59 %), 199 EBRs (95 %), 16 of 156 multipliers, 68,757 LUT positions (82 %) (CI, and the same netlist in `make pnr` at a8de09b, `runs/pnr-full-3.md`) |
 | Image within the 47,200 LUT estimate | **not met** | 68,757 LUT positions (a8de09b) |
@@ -84,7 +84,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 2. **No clock meets its target in the routed image.** The image routes only when placed and routed for wire length: at 86 % of the logic cells and 95 % of the EBRs, the EBR rows around the stores need every short route. `make pnr` therefore places without timing and routes with router1 (`runs/pnr-full-3.md`), and engine_clk reaches 49.0 to 51.0 MHz against 90, the word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100 and sys_clk 78.9 to 84.0 against 125. Before the block RAM floorplan, timing-driven router2 diverged, router2 without timing stalled and router1 did not finish (`runs/pnr-full-2.md`). Timing-driven placement and routing have not been tried on the floorplan. nextpnr-ecp5 prints no hold analysis, so hold is unchecked, and two clock crossings exceed one destination period (engine_clk to sys_clk 8.33 ns, sys_clk to out_clk 11.17 ns).
 3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: link side 94.9 and 99.0 MHz word clock and 104.3 and 103.4 MHz engine clock against 133 on seeds 1 and 2 after the trainer change, so the word clock misses 100 MHz as well on seed 1 (`runs/ooc-link-side.md`; the `cdc_fifo` change that followed was tried only on a copy, where it reached 100.6 and 100.4 MHz), sector store 115.9 MHz against 120 at 371a18a, matcher 116.5 MHz against 120 after the first search-lane change, net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165.
 4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
-5. **Corrections are not counted everywhere.** The sector FIFOs and the list-mode buffer correct their words, but `ECC_CORRECTED` does not count those corrections, so the upset run `smoke ram cdc_fifo` fails.
+5. **List-mode buffer corrections are not counted, and `smoke ram cdc_fifo` fails.** Since 8c37d59 the sector FIFO corrections are counted in `ECC_CORRECTED` and `ECC_UNCORRECTABLE`, but the list-mode buffer's are not. The upset run `smoke ram cdc_fifo` flips every word of the sector FIFO arrays at one instant, and in the smoke case no word waits in an array then (a word stays there 2 to 3 engine cycles), so `ECC_CORRECTED` stays 0 and the run fails. The same upset on `peak_short` (`--fault-only cdc_fifo` at 0.25, 0.5 and 0.75 of the run) counted 6, 2 and 3 corrections.
 6. **Not built**: the SDRAM burst buffer (pins idle, pairs go straight to list mode, so bursts above the Ethernet rate are dropped at the pair FIFO and counted) and the per-crystal rate counters.
 7. **The copies are not in their regions in the routed image.** The routed run of `make pnr` places the copies freely, and on seed 1 3,345 of 3,504 copy pairs sit closer than 2 tiles (`runs/pnr-full-3.md`). With the central blocks held, router2's overuse at iteration 5 was about 30 % higher, three smaller blocks stalled the placer in strict legalisation, and a router1 run of a centrally held placement had not finished when the record was written. Before the floorplan, holding the column stripes as well cost router2 about 20,000 more overused wires, and `flow/hold_regions.py` left 114 of 16,794 local copy flip-flops outside their stripes (`runs/pnr-full-2.md`). The three memories of each `tmr_lutram` and the voters are not constrained.
 8. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
