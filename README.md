@@ -28,13 +28,13 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took 10 minutes on this machine at commit 238d7c7. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. It passes with an empty HOME and took 9 minutes on this machine at commit 4bff78a. It runs:
 
 | Target | What it runs |
 |---|---|
 | `make lint` | Verilator lint of `coinc_core` with all warnings |
 | `make model-test` | 291 unit tests of the Python model, written from the specification, and one skipped test (known issues) |
-| `make unit-test` | 46 unit tests of the RTL library and of engine units, each with its planted faults caught |
+| `make unit-test` | 55 unit tests of the RTL library and of link and engine units, each with its planted faults caught |
 | `make tool-test` | the SECDED generator's self-check, the TMR check on good and bad registers and LUT RAMs, the synthesis and pack flow check |
 | `make pins-test` | pin plan against the Trellis database, with ten bad pin files that must fail |
 | `make tb-test` | the top-level Verilator testbench against the model, word for word (CI set) |
@@ -56,7 +56,7 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 238d7c7 (`make test` in a fresh clone with an empty HOME, 10 minutes) passed and gave the figures marked CI.
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The CI run at commit 4bff78a (`make test` in a fresh clone with an empty HOME, 9 minutes) passed and gave the figures marked CI.
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -67,8 +67,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Every upset in control state masked | met in simulation | every copy of every triplicated register inverted in mid-traffic, random bits, and every held mark record upset: all pass (`runs/fault-injection.md`, every set at a2f8ad7; the register, negative and mark sets again at 2b29047, 14 of 14 as expected, and with the seed upset cases at 9519f51) |
 | Every RAM word corrected | partly met | bin stores, correction tables, seed, counter, FIFO and voted LUT RAM words mask one bit per word; `peak_short ram every word` still fails on plain data held a few cycles, the list-mode buffer's corrections are not counted, and `smoke ram cdc_fifo` finds no FIFO word to upset (`runs/fault-injection.md`) |
 | Copies survive synthesis | met | 1,168 triplicated registers with 6,288 bits and 8 triplicated LUT RAMs, three copies and their voters each (CI) |
-| Image fits the LFE5U-85F | met | 72,056 logic cells (86 %), 49,639 flip-flops (59 %), 199 EBRs (95 %), 16 of 156 multipliers, 68,757 LUT positions (82 %) (CI, and the same netlist in `make pnr` at a8de09b, `runs/pnr-full-3.md`) |
-| Image within the 47,200 LUT estimate | **not met** | 68,757 LUT positions (a8de09b) |
+| Image fits the LFE5U-85F | met | 72,183 logic cells (86 %), 49,647 flip-flops (59 %), 199 EBRs (95 %), 16 of 156 multipliers, 68,892 LUT positions (82 %) (CI); the routed netlist of a8de09b had 72,056 logic cells and 68,757 LUT positions (`runs/pnr-full-3.md`) |
+| Image within the 47,200 LUT estimate | **not met** | 68,892 LUT positions (CI) |
 | Whole image placed and routed once | met | all four seeds of `make pnr` at a8de09b placed and routed in 69 to 71 minutes side by side, router1 in 3,394 to 3,489 s, and every bitstream packed (`runs/pnr-full-3.md`); the copies were not held in their regions in this run |
 | Every clock met with real I/O | **not met** | routed, placed and routed without timing: engine_clk 49.0 to 51.0 MHz against 90, word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100, sys_clk 78.9 to 84.0 against 125, rgmii_rxc 115.5 to 135.8 against 125 (met on seeds 2 to 4), sequence clocks 173 to 272 against 50 (four seeds at a8de09b, `runs/pnr-full-3.md`); hold is not analysed |
 | Clock crossings bounded in the routed delays | **not met** | every crossing below one destination period except engine_clk to sys_clk (8.33 ns against 8.0) and sys_clk to out_clk (11.17 ns against 10.0) (worst of four seeds at a8de09b, `runs/pnr-full-3.md`) |
@@ -80,7 +80,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 68,757 LUT positions (82 % of the device) at a8de09b (`runs/pnr-full-3.md`). Four area rounds took it from 142 % to 86 % of the logic cells, and the change of the search lanes and seed buffers in 9519f51 saved 2,504 flip-flops but only 294 LUT positions. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,288 bits), two link sides of about 10,700 LUT positions and 24 search lanes. The estimate is not met.
+1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 68,892 LUT positions (82 % of the device) (CI). Four area rounds took it from 142 % to 86 % of the logic cells, and the change of the search lanes and seed buffers in 9519f51 saved 2,504 flip-flops but only 294 LUT positions. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,288 bits), two link sides of about 10,700 LUT positions and 24 search lanes. The estimate is not met.
 2. **No clock meets its target in the routed image.** The image routes only when placed and routed for wire length: at 86 % of the logic cells and 95 % of the EBRs, the EBR rows around the stores need every short route. `make pnr` therefore places without timing and routes with router1 (`runs/pnr-full-3.md`), and engine_clk reaches 49.0 to 51.0 MHz against 90, the word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100 and sys_clk 78.9 to 84.0 against 125. Before the block RAM floorplan, timing-driven router2 diverged, router2 without timing stalled and router1 did not finish (`runs/pnr-full-2.md`). Timing-driven placement and routing have not been tried on the floorplan. nextpnr-ecp5 prints no hold analysis, so hold is unchecked, and two clock crossings exceed one destination period (engine_clk to sys_clk 8.33 ns, sys_clk to out_clk 11.17 ns).
 3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: link side 94.9 and 99.0 MHz word clock and 104.3 and 103.4 MHz engine clock against 133 on seeds 1 and 2 after the trainer change, so the word clock misses 100 MHz as well on seed 1 (`runs/ooc-link-side.md`; the `cdc_fifo` change that followed was tried only on a copy, where it reached 100.6 and 100.4 MHz), sector store 115.9 MHz against 120 at 371a18a, matcher 116.5 MHz against 120 after the first search-lane change, net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165.
 4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
