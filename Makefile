@@ -84,7 +84,7 @@ faults-test:
 # Place for wire length and route with router2's alternate weights, the
 # settings that got furthest in runs/pnr-full-2.md
 pnr:
-	$(PYTHON) flow/run_pnr.py --seeds 1 2 3 4 --no-timing-driven --router router1 --copy-regions none --build $(BUILD)/pnr
+	$(PYTHON) flow/run_pnr.py --seeds 1 2 3 4 --router router1 --copy-regions none --build $(BUILD)/pnr
 
 release: test pnr
 

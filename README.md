@@ -50,7 +50,7 @@ Outside CI:
 | `make model` | the two Murphi models with rumur (`apt-get install rumur`), and one planted fault in each |
 | `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9, lane skew) |
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
-| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed for wire length without copy regions and routed with router1, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions) |
+| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions) |
 
 Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
@@ -70,8 +70,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Image fits the LFE5U-85F | met | 72,183 logic cells (86 %), 49,647 flip-flops (59 %), 199 EBRs (95 %), 16 of 156 multipliers, 68,892 LUT positions (82 %) (CI); the routed netlist of a8de09b had 72,056 logic cells and 68,757 LUT positions (`runs/pnr-full-3.md`) |
 | Image within the 47,200 LUT estimate | **not met** | 68,892 LUT positions (CI) |
 | Whole image placed and routed once | met | all four seeds of `make pnr` at a8de09b placed and routed in 69 to 71 minutes side by side, router1 in 3,394 to 3,489 s, and every bitstream packed (`runs/pnr-full-3.md`); the copies were not held in their regions in this run |
-| Every clock met with real I/O | **not met** | routed, placed and routed without timing: engine_clk 49.0 to 51.0 MHz against 90, word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100, sys_clk 78.9 to 84.0 against 125, rgmii_rxc 115.5 to 135.8 against 125 (met on seeds 2 to 4), sequence clocks 173 to 272 against 50 (four seeds at a8de09b, `runs/pnr-full-3.md`); hold is not analysed |
-| Clock crossings bounded in the routed delays | **not met** | every crossing below one destination period except engine_clk to sys_clk (8.33 ns against 8.0) and sys_clk to out_clk (11.17 ns against 10.0) (worst of four seeds at a8de09b, `runs/pnr-full-3.md`) |
+| Every clock met with real I/O | **not met** | routed with timing: engine_clk 52.5 and 54.9 MHz against 90, word clocks 76.2 to 79.3 against 100, out_clk 91.1 and 98.8 against 100, sys_clk 95.8 and 98.6 against 125, rgmii_rxc 132.7 and 138.8 against 125 (met), sequence clocks 210 to 284 against 50 (two seeds, netlist of a8de09b, `runs/pnr-full-3.md`); without timing (`make pnr` at a8de09b, four seeds) engine_clk reached 49.0 to 51.0 MHz; hold is not analysed |
+| Clock crossings bounded in the routed delays | met in the timing-driven run | every crossing below one destination period on both seeds, the worst 9.04 ns into sequence_clk_left; without timing, engine_clk to sys_clk (8.33 ns against 8.0) and sys_clk to out_clk (11.17 ns against 10.0) exceeded it (`runs/pnr-full-3.md`) |
 | Copies in three separate regions | **not met in the routed image** | the flow keeps three central blocks and three sets of column stripes (`doc/pins.rst`, "Floorplan"), and `flow/check_placement.py` checks them, but the routed run places the copies freely: on seed 1, 1,563 of 1,914 central and 13,249 of 16,944 other copy flip-flops lie outside their regions and 3,345 of 3,504 copy pairs sit closer than 2 tiles (a8de09b, `runs/pnr-full-3.md`). With the regions held, the image placed but did not route (`runs/pnr-full-2.md`) |
 | Pin plan | met | 147 pins, every port with pin, standard and a bank of the right voltage (`make pins-test`, `doc/pins.rst`) |
 | Planted faults caught | met | F001, F003, F004, F005 and F006 caught, F002 equivalent (`make faults-test`, CI) |
@@ -81,7 +81,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 ## Known issues
 
 1. **The image is far above the requirements' 47,200 LUT estimate.** It needs 68,892 LUT positions (82 % of the device) (CI). Four area rounds took it from 142 % to 86 % of the logic cells, and the change of the search lanes and seed buffers in 9519f51 saved 2,504 flip-flops but only 294 LUT positions. What remains is mostly the price of the fixed rules: a (36,29) corrector on every port of every bin-store block (eight a store, 16 stores), triplicated control with one voter LUT a bit (6,288 bits), two link sides of about 10,700 LUT positions and 24 search lanes. The estimate is not met.
-2. **No clock meets its target in the routed image.** The image routes only when placed and routed for wire length: at 86 % of the logic cells and 95 % of the EBRs, the EBR rows around the stores need every short route. `make pnr` therefore places without timing and routes with router1 (`runs/pnr-full-3.md`), and engine_clk reaches 49.0 to 51.0 MHz against 90, the word clocks 56.7 to 62.5 against 100, out_clk 73.1 to 78.3 against 100 and sys_clk 78.9 to 84.0 against 125. Before the block RAM floorplan, timing-driven router2 diverged, router2 without timing stalled and router1 did not finish (`runs/pnr-full-2.md`). Timing-driven placement and routing have not been tried on the floorplan. nextpnr-ecp5 prints no hold analysis, so hold is unchecked, and two clock crossings exceed one destination period (engine_clk to sys_clk 8.33 ns, sys_clk to out_clk 11.17 ns).
+2. **No clock meets its target in the routed image.** The image routes with the block RAM floorplan, router1 and the copies placed freely. At 86 % of the logic cells and 95 % of the EBRs, the EBR rows around the stores need every short route. Placed and routed with timing (two seeds), engine_clk reaches 52.5 and 54.9 MHz against 90, the word clocks 76.2 to 79.3 against 100, out_clk 91.1 and 98.8 against 100 and sys_clk 95.8 and 98.6 against 125 (`runs/pnr-full-3.md`). `make pnr` now runs in that form, but its four seeds have not been run so; the four-seed record at a8de09b is without timing. Before the block RAM floorplan, timing-driven router2 diverged, router2 without timing stalled and router1 did not finish (`runs/pnr-full-2.md`). nextpnr-ecp5 prints no hold analysis, so hold is unchecked, and the unclocked inputs reach rgmii_rxc in 8.43 ns against its 8 ns period.
 3. **Unit timing short of a third of margin.** The out-of-context runs describe earlier RTL except where named: link side 94.9 and 99.0 MHz word clock and 104.3 and 103.4 MHz engine clock against 133 on seeds 1 and 2 after the trainer change, so the word clock misses 100 MHz as well on seed 1 (`runs/ooc-link-side.md`; the `cdc_fifo` change that followed was tried only on a copy, where it reached 100.6 and 100.4 MHz), sector store 115.9 MHz against 120 at 371a18a, matcher 116.5 MHz against 120 after the first search-lane change, net_top sys_clk 134.5 and 131.5 MHz on seeds 1 and 2 against 165.
 4. **Upsets in plain data held for a few cycles are not masked.** `peak_short ram every word` still fails 10 checks (`runs/fault-injection.md`, rerun at a2f8ad7): the store's booking queue (LUT RAM) and booking registers, the link frame byte buffers (LUT RAM), the store pipeline's shift registers, the search lanes' answer, spare and entry registers (the entry mask is plain), stages 1 to 3 of the mark check, `booking_address`, `waiting_lane` in `error_counts` and `request_address` during a counter read. A slice upset in the store's booking registers enters the seed memory as a valid codeword and can block a seed front like the fault of design review row A4. Every triplicated register upset, every held mark record upset and the smoke run with one bit flipped in every word of every array are masked.
 5. **List-mode buffer corrections are not counted, and `smoke ram cdc_fifo` fails.** Since 8c37d59 the sector FIFO corrections are counted in `ECC_CORRECTED` and `ECC_UNCORRECTABLE`, but the list-mode buffer's are not. The upset run `smoke ram cdc_fifo` flips every word of the sector FIFO arrays at one instant, and in the smoke case no word waits in an array then (a word stays there 2 to 3 engine cycles), so `ECC_CORRECTED` stays 0 and the run fails. The same upset on `peak_short` (`--fault-only cdc_fifo` at 0.25, 0.5 and 0.75 of the run) counted 6, 2 and 3 corrections.

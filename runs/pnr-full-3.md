@@ -92,9 +92,32 @@ The picture of seed 1 shows the link sides at the left and right edges (blue and
 
 ![Placement of seed 1 at a8de09b](pnr-full-3-placement.png)
 
+## Timing-driven run
+
+The same flow with timing-driven placement and routing also routed, on two seeds, with the netlist of the run above:
+
+```
+python3 flow/run_pnr.py --seeds 1 2 --router router1 --copy-regions none --netlist <build>/pnr/coinc_top.json
+```
+
+Each seed took 67 and 69 minutes, router1 2,687 and 2,675 s, and both bitstreams packed. Every clock came closer to its target:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Best without timing |
+|---|---|---|---|---|
+| engine_clk | 90 | 54.88 | 52.52 | 50.96 |
+| lane_word_clk[0] | 100 | 78.35 | 79.26 | 62.48 |
+| lane_word_clk[1] | 100 | 76.21 | 76.95 | 59.94 |
+| out_clk | 100 | 91.11 | 98.80 | 78.28 |
+| sys_clk | 125 | 95.78 | 98.56 | 83.97 |
+| rgmii_rxc | 125 | 132.70 | 138.79 | 135.81 |
+| sequence_clk_left | 50 | 273.97 | 284.17 | 272.26 |
+| sequence_clk_right | 50 | 209.78 | 264.90 | 197.63 |
+
+Every clock crossing stays below one destination period on both seeds, the worst at 9.04 ns into sequence_clk_left. Only the path from the unclocked inputs into rgmii_rxc exceeds its period (8.43 ns against 8.0), which is the receive interface and has no input delay constraint. `make pnr` now places and routes with timing, and its four seeds have not yet been run in that form.
+
 ## Not met and not checked
 
-- No clock meets its target. The run is placed and routed for wire length, and engine_clk reaches 49.0 to 51.0 MHz against 90.
+- No clock meets its target. engine_clk reaches 49.0 to 51.0 MHz against 90 without timing and 52.5 to 54.9 MHz with it.
 - The copies are not in their regions, so this image does not meet the rule that the copies sit in three separate regions.
-- Hold is not analysed, the two crossings above exceed one destination period, and the interface timing of the RGMII and SDRAM pins is not analysed.
-- Router1 was not run with the central blocks or the stripes held. A route of the centrally held placement was started and had not finished when this record was written.
+- Hold is not analysed, the two crossings above exceed one destination period in the run without timing, and the interface timing of the RGMII and SDRAM pins is not analysed.
+- Router1 has not completed a placement with copy regions. On a placement of 9519f51 with the central blocks, routed from the written placement without timing, it had about 60,000 arcs left with the central blocks held and about 100,000 with every copy held after about two hours, when this record was written.
