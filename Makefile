@@ -61,7 +61,7 @@ upset-test:
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json
 
-$(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth_units.py
+$(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth_units.py flow/carry_map.v flow/carry_ends.py
 	@mkdir -p $(BUILD)/synth
 	$(PYTHON) flow/synth_units.py --output $@ $(RTL_TOP)
 	$(PYTHON) scripts/check_tmr.py $@ > $(BUILD)/synth/check_tmr.log || (tail -20 $(BUILD)/synth/check_tmr.log; exit 1)

@@ -62,7 +62,7 @@ def tool_versions():
 def synthesize(build, files):
     netlist = build / "coinc_top.json"
     stamp_file = build / "synth.stamp"
-    stamp = content_stamp(files + ["flow/synth_units.py"], tool_versions())
+    stamp = content_stamp(files + ["flow/synth_units.py", "flow/carry_map.v", "flow/carry_ends.py"], tool_versions())
     if netlist.exists() and stamp_file.exists() and stamp_file.read_text() == stamp:
         log("synthesis inputs unchanged, netlist reused")
         return netlist

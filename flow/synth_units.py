@@ -19,6 +19,8 @@ import sys
 import time
 from pathlib import Path
 
+from carry_ends import open_carry_ends
+
 ROOT = Path(__file__).resolve().parent.parent
 DATDIR = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                         check=True).stdout.strip()
@@ -93,10 +95,13 @@ def main():
     for unit in units:
         boxes = "blackbox sector_store$*; " if unit.startswith("engine_top$") else ""
         jobs[unit] = (f"{read_command(arguments.files)}; hierarchy -top {unit}; {boxes}"
-                      f"synth_ecp5 -top {unit} -nowidelut -json {build / (file_name(unit) + '.json')}")
+                      f"synth_ecp5 -top {unit} -nowidelut -run :map_gates; techmap -map flow/carry_map.v; "
+                      f"synth_ecp5 -top {unit} -nowidelut -run map_gates: "
+                      f"-json {build / (file_name(unit) + '.json')}")
     boxes = "blackbox link_side$* engine_top$* net_top$*; " if units else ""
     jobs["coinc_top"] = (f"{read_command(arguments.files)}; {boxes}"
-                         f"synth_ecp5 -top coinc_top -nowidelut -json {build / 'coinc_top.json'}")
+                         f"synth_ecp5 -top coinc_top -nowidelut -run :map_gates; techmap -map flow/carry_map.v; "
+                         f"synth_ecp5 -top coinc_top -nowidelut -run map_gates: -json {build / 'coinc_top.json'}")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {pool.submit(run_yosys, script, build / (file_name(name) + ".log")): name
@@ -129,6 +134,10 @@ def main():
                   and name.split("$")[0] in ("link_side", "sector_store", "engine_top", "net_top")]
     if unresolved:
         raise SystemExit(f"synth: units left as black boxes: {unresolved}")
+    # Open the carry chain ends that would need feed cells
+    opened = open_carry_ends(merged)
+    log(f"{opened['carry in']} chain carry ins and {opened['carry out']} carry outs disconnected")
+
     output.write_text(json.dumps(merged))
     log(f"netlist written to {output} after {time.time() - started:.0f} s")
 
