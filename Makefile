@@ -82,8 +82,8 @@ faults-test:
 	$(PYTHON) scripts/plant_faults.py run
 
 # Full place and route, outside CI
-# Place for wire length and route with router2's alternate weights, the
-# settings that got furthest in runs/pnr-full-2.md
+# Place with timing on the block RAM floorplan and route with router1, the
+# settings that routed the image in runs/pnr-full-5.md
 pnr:
 	$(PYTHON) flow/run_pnr.py --seeds 1 2 3 4 --router router1 --copy-regions none --build $(BUILD)/pnr
 
