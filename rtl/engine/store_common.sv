@@ -91,11 +91,15 @@ module store_common
     assign small_next = slice_now[47:11] == '0
                      || (slice_step && slice_now[47:11] == 37'd1 && slice_now[10:0] == '0);
 
-    tmr_reg #(.WIDTH(16 + 16 + 16 + 1)) time_reg (
+    // Keep the two low bits of 20 R out of the register, because they are
+    // always 0 and synthesis may leave their copies without a voter
+    tmr_reg #(.WIDTH(14 + 16 + 16 + 1)) time_reg (
         .clk, .reset, .enable(1'b1),
-        .d({twenty_next, close_next, entry_next, small_next}),
-        .q({twenty_r, close_slice, entry_slice, entry_small})
+        .d({twenty_next[15:2], close_next, entry_next, small_next}),
+        .q({twenty_r[15:2], close_slice, entry_slice, entry_small})
     );
+
+    assign twenty_r[1:0] = 2'b00;
 
     // Step the sweep and find the epochs it keeps. The address is taken in
     // the cycle before the sweep read, for slice R in cycle 8 of the slice
@@ -114,14 +118,24 @@ module store_common
     assign front_behind = sweep_front[9:1] < sweep_address;
     assign front_level  = sweep_front[9:1] == sweep_address;
 
-    tmr_reg #(.WIDTH(13 + 9 + 3 + 3 + 2)) sweep_reg (
+    // The front is even, as 20 R is, so its bit 0 is not stored
+    logic [12:0] front_next;
+
+    assign front_next = twenty_r[12:0] + (slice_cycle == 4'd0 ? 13'd62 : 13'd42);
+
+    tmr_reg #(.WIDTH(12 + 9 + 3 + 3 + 2)) sweep_reg (
         .clk, .reset, .enable(1'b1),
-        .d({twenty_r[12:0] + (slice_cycle == 4'd0 ? 13'd62 : 13'd42), address_next,
+        .d({front_next[12:1], address_next,
             sweep_front[12:10] - {2'd0, front_behind},
             sweep_front[12:10] - {2'd0, front_behind || (front_level && !sweep_front[0])},
             sweep_fetch, sweep_read && store_idle}),
-        .q({sweep_front, sweep_address, sweep_epoch[0], sweep_epoch[1], sweep_read, sweep_check})
+        .q({sweep_front[12:1], sweep_address, sweep_epoch[0], sweep_epoch[1], sweep_read, sweep_check})
     );
+
+    assign sweep_front[0] = 1'b0;
+
+    logic unused_even_bits;
+    assign unused_even_bits = ^{twenty_next[1:0], front_next[0]};
 
     // Give the stores the clearing or sweep address
     assign common_address = clear_active ? clear_count : sweep_address;
