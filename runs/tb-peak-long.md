@@ -137,3 +137,21 @@ The run passes, and the RTL matches the model word for word at the peak rate. Th
 ## Not checked after the change
 
 One case seed and symbol phase 8 were run at the peak rate. The service leaves out the three reads in flight of a lane, the time its candidates take to leave and the fetch hold of an empty queue. None of these made a drop differ here, but a case that depends on them will fail with the drops listed. The model refuses a case in which a seed queue could fill, so full-queue drops are still never expected. The late delayed read now takes the whole 20-bin margin of `D_MAX` (specification, Sizes and margins, Delayed offset), and a lane that waits for room into the next slice would need `D <= 140`. No case tests a delayed read at `D_MAX` in the last slice of a seed's wait.
+
+## Rerun at 876c38b
+
+The booking-pop placement test of 49016b6 and the timing changes of 540de14 and 7892adc came after the run above, so the case was run again on the RTL of 876c38b with the same case files (the model's stamp was unchanged, so they were not written again):
+
+```
+python3 tb/run_case.py peak_long
+python3 tb/seed_service.py peak_long <log>
+```
+
+```
+PASS run: 1289077 slices agree, 0 differ (2803063 pairs matched, 0 missing, 0 extra)
+wall time 1412.5 s for 189984.1 us simulated
+43 passed, 0 failed
+seed_service: 16 drops in both, 0 in the RTL only, 0 in the model only
+```
+
+Every sector found symbol phase 8 again. The burst buffer held 287,984 words when the traffic ended and sent the whole stream of 2,816,041 words in 15,476 datagrams in order, and the SDRAM model refused no command. The testbench took 1,413 s.
