@@ -465,16 +465,35 @@ Build
 
 ``read_slang`` needs the Yosys ECP5 cell declarations as a library to see the primitives and
 their parameters. The clocking module is ``coinc_clocking`` in ``rtl/top/clocking.sv``,
-because ``clocking`` is a SystemVerilog keyword. The build runs::
+because ``clocking`` is a SystemVerilog keyword. ``make synth`` runs ``flow/synth_units.py``,
+which synthesizes the two link sides, the engine, the 16 stores, the network unit and the top
+level in separate Yosys processes and joins their netlists. Each process runs::
 
-    read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v <sources> --top coinc_top
-    synth_ecp5 -top coinc_top -json coinc_top.json
+    read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v <sources> --top coinc_top
+    synth_ecp5 -top <unit> -nowidelut -run :map_gates
+    techmap -map flow/carry_map.v
+    synth_ecp5 -top <unit> -nowidelut -run map_gates: -json <unit>.json
+
+``read_slang`` does not expand the ``+/`` prefix, so the library path is given in full.
+
+nextpnr-ecp5 puts a whole CCU2C in front of a carry chain whose first carry in has any net, a
+constant included, and another behind a chain whose last carry out has a net, even an unread
+one. With Yosys's own adder map that cost 1,770 CCU2C, 3,540 logic cells, at 876c38b.
+``flow/carry_map.v`` therefore makes each chain's carry in with the lower half of its first
+cell, whose LUT is 0 so that it ignores the carry arriving from the west, and taps the carry
+out from the half above the top bit. When the netlists are joined, ``flow/carry_ends.py``
+disconnects every constant carry in that the first half ignores and every last carry out
+that nothing reads. ``tests/flow/test_carry_map.py`` proves adder and comparator shapes equal
+to Yosys's gate mapping with the head's carry in left free. The hand-placed chains of the
+search lanes, the seed buffers and the stores fill their last cell, so a first half of their
+own would cost the same cell as the feed-in that nextpnr still puts in front of them. Only
+their unread carry outs are disconnected. The place and route step is::
+
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/coinc.lpf \
         --json coinc_top.json --textcfg coinc_top.config --report report.json
     ecppack --compress coinc_top.config --bit coinc_top.bit
 
-``read_slang`` does not expand the ``+/`` prefix, so the library path is given in full. A clean
-run prints no nextpnr warning, and every clock in the report has a constraint.
+A clean run prints no nextpnr warning, and every clock in the report has a constraint.
 
 Pin check
 ~~~~~~~~~
