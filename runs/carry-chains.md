@@ -11,8 +11,9 @@ At 876c38b the image packed into 83,508 of 83,640 logic cells. Of these, 3,540 w
 | 876c38b, stock flow (`make synth pack`) | 65,815 | 4,899 | | | 83,508 (99.8 %) |
 | 876c38b, chain ends opened only | 65,815 | 4,899 | 24 | 799 | 81,862 (97.9 %) |
 | 4727f4c, carry map and chain ends (`make synth pack`) | 66,037 | 5,198 | 566 | 875 | 81,406 (97.3 %) |
+| e1fcdff, the same with 3 constant register bits removed (synthesis of `flow/run_pnr.py`) | 66,018 | 5,196 | 566 | 875 | 81,383 (97.3 %) |
 
-The carry map adds one half a chain and 222 LUT4 in ABC's mapping, and removes 1,461 of the 1,770 feed cells. 309 remain, in front of the hand-placed chains of the search lanes, seed buffers and stores and a few chains whose carry in is a signal.
+The carry map adds one half a chain and 222 LUT4 in ABC's mapping, and removes 1,461 of the 1,770 feed cells. 309 remain in the packed netlist of e1fcdff, in front of the hand-placed chains of the search lanes, seed buffers and stores and a few chains whose carry in is a signal.
 
 ## Hand-placed chains, tried and dropped
 
