@@ -263,7 +263,8 @@ def write_table(counts, triplication, patterns, parts, source, commit, stream):
                  f"unit with `flow/synth_units.py` as `make synth` does. Do not edit by hand.\n\n")
     stream.write("Cells are assigned to the units of the requirements' table by their hierarchical names "
                  "(`flow/units.py`, listed under Assignment). LUT positions count a LUT4 as one, a CCU2C as two "
-                 "and a TRELLIS_DPR16X4 as six, as the packer does. EBRs are DP16KD and PDPW16KD blocks. "
+                 "and a TRELLIS_DPR16X4 as six, as the packer does, but leave out the carry feed cells that the "
+                 "packer adds (`runs/carry-chains.md`). EBRs are DP16KD and PDPW16KD blocks. "
                  "The triplicated figures come from the check in `scripts/check_tmr.py`: bits of "
                  "triplicated registers, the LUTs that read all three copies (voters) and the LUTs "
                  "that drive the copies' data inputs (loads). The estimates are the rows of the "
