@@ -10,6 +10,7 @@ mkdir -p "$OOC_BUILD"
 
 echo "link_side: synthesis"
 yosys -q -l "$OOC_BUILD/yosys.log" -c "$root/flow/ooc/link_side.tcl"
+python3 "$root/flow/carry_ends.py" "$OOC_BUILD/link_side.json" --output "$OOC_BUILD/link_side.json"
 
 echo "link_side: place and route, seed $seed"
 rm -f "$OOC_BUILD/report.json"

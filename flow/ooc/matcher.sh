@@ -10,6 +10,7 @@ mkdir -p "$OOC_BUILD"
 
 echo "matcher: synthesis"
 yosys -q -l "$OOC_BUILD/yosys.log" -c "$root/flow/ooc/matcher.tcl"
+python3 "$root/flow/carry_ends.py" "$OOC_BUILD/matcher.json" --output "$OOC_BUILD/matcher.json"
 
 echo "matcher: place and route, seed $seed"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed "$seed" \

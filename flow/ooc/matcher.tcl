@@ -18,5 +18,7 @@ set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 # Read flat like the whole image, voters as kept LUT4 cells. The carry cell's
 # black box is declared in store_bin_ram.sv, and the installed cells_bb.v has none.
 read_slang -D SYNTHESIS -v $cells -v [file join $root flow lut4_blackbox.v] {*}$sources --top matcher_ooc
-synth_ecp5 -nowidelut -top matcher_ooc -json $::env(OOC_BUILD)/matcher.json
+synth_ecp5 -nowidelut -top matcher_ooc -run :map_gates
+techmap -map [file join $root flow carry_map.v]
+synth_ecp5 -nowidelut -top matcher_ooc -run map_gates: -json $::env(OOC_BUILD)/matcher.json
 tee -o $::env(OOC_BUILD)/matcher.stat stat

@@ -11,6 +11,7 @@ rm -f "$OOC_BUILD/report.json"
 
 echo "ooc: synthesis"
 yosys -q -l "$OOC_BUILD/yosys.log" -c "$root/flow/ooc/net_top.tcl"
+python3 "$root/flow/carry_ends.py" "$OOC_BUILD/net_top.json" --output "$OOC_BUILD/net_top.json"
 
 # Keep going on a timing failure so that the figures are still printed
 echo "ooc: place and route, seed $seed"

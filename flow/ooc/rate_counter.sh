@@ -16,6 +16,7 @@ verilator --lint-only -Wall --top-module rate_counter \
 
 echo "rate_counter: synthesis"
 yosys -q -l "$OOC_BUILD/yosys.log" -c "$root/flow/ooc/rate_counter.tcl"
+python3 "$root/flow/carry_ends.py" "$OOC_BUILD/rate_counter.json" --output "$OOC_BUILD/rate_counter.json"
 
 # The clock is set by a pre-pack script, because an LPF would demand a site for every port
 echo "rate_counter: place and route, seed $seed"

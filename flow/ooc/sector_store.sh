@@ -17,6 +17,7 @@ verilator --lint-only -Wall --top-module sector_store \
 
 echo "sector_store: synthesis"
 yosys -q -l "$OOC_BUILD/yosys.log" -c "$root/flow/ooc/sector_store.tcl"
+python3 "$root/flow/carry_ends.py" "$OOC_BUILD/sector_store.json" --output "$OOC_BUILD/sector_store.json"
 
 # The clock is set by a pre-pack script, because an LPF would demand a site for every port
 echo "sector_store: place and route, seed $seed"

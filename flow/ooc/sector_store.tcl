@@ -16,5 +16,7 @@ set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
 # Read flat like the whole image, voters and syndrome trees as kept LUT4 cells
 read_slang -D SYNTHESIS -v $cells -v [file join $root flow lut4_blackbox.v] {*}$sources --top sector_store
-synth_ecp5 -nowidelut -top sector_store -json $::env(OOC_BUILD)/sector_store.json
+synth_ecp5 -nowidelut -top sector_store -run :map_gates
+techmap -map [file join $root flow carry_map.v]
+synth_ecp5 -nowidelut -top sector_store -run map_gates: -json $::env(OOC_BUILD)/sector_store.json
 tee -o $::env(OOC_BUILD)/sector_store.stat stat

@@ -19,6 +19,6 @@ The carry map adds one half a chain and 222 LUT4 in ABC's mapping, and removes 1
 
 The hand-placed chains (`select_subtract`, `partner_difference` and the store's key compare) were rewritten on a branch to start with a carry-making half as well. Every one of them already fills its last cell, so the new half cost one CCU2C a chain, the same cell as the feed-in it saved, and ABC added 132 LUT4. With the chain ends opened the image packed into 81,984 cells against 81,862 for the same RTL without the rewrite, and the matcher and store blocks out of context moved by about 3 MHz either way (matcher seeds 1 to 3: 101.6, 106.3, 107.5 MHz before, 104.4, 111.7, 102.8 after; store: 111.9 and 112.6 before, 109.6 and 109.2 after). The rewrite was not taken.
 
-## Not done
+## Out of context
 
-The out-of-context scripts in `flow/ooc/` still synthesize with the stock adder map and do not open chain ends, so their figures keep the feed cells.
+The scripts in `flow/ooc/` use the carry map and open the chain ends as well since this change. The out-of-context figures recorded before it (`runs/ooc-*.md`) were taken with the stock adder map and its feed cells.
