@@ -652,7 +652,12 @@ T7).
        flip-flops, and let ``flow/check_placement.py`` check their tiles and
        the distance between them. A planted case with two copies in
        neighbouring tiles must fail.
-     - open
+     - Partly. ``flow/check_placement.py`` checks the distance between the
+       LUT RAM copies of every voted memory and fails on a pair closer than
+       2 tiles or on an image without them
+       (``tests/flow/test_placement.py``,
+       ``test_check_rejects_lut_ram_copies_side_by_side``). No region holds
+       the LUT RAM copies, so the image still fails the check.
    * - T4
      - ``make pnr`` builds the image with ``--copy-regions none``, and its
        placement check fails (pin plan, "Copies"). In that image the packer

@@ -610,8 +610,9 @@ given to it as well, so ``flow/hold_regions.py`` runs before routing and moves e
 flip-flop found outside its region to the nearest site inside it that the slice accepts. A
 flip-flop fed through DI moves with its LUT, and a site already taken by a plain flip-flop is
 traded. ``flow/check_placement.py`` then checks every copy flip-flop against its region, the
-distance between the copies of every register and every block RAM against its site, and
-fails on any miss.
+distance between the copies of every register, the distance between the three LUT RAM copies
+of every voted memory (``tmr_lutram``) and every block RAM against its site, and fails on any
+miss. No region holds the LUT RAM copies yet, so only the check keeps them apart.
 
 Unit regions
 ~~~~~~~~~~~~

@@ -17,6 +17,7 @@ import unit_regions
 
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 COPY = re.compile(r"^(?P<path>.*)\.(?:copy|chain)(?P<index>[012])(?:_|\[|$)")
+LUTRAM_COPY = re.compile(r"^(?P<path>.*)\.copy(?P<index>[012])_ram\.")
 
 # Colours of the units in the picture
 UNITS = [
@@ -64,6 +65,31 @@ def copy_groups(cells):
             continue
         groups[match.group("path")][int(match.group("index"))].append((x, y))
     return groups
+
+
+def lutram_groups(cells):
+    """Tiles of the LUT RAM copies of every voted memory, keyed by memory path."""
+    groups = collections.defaultdict(lambda: [set(), set(), set()])
+    for name, (x, y, cell) in cells.items():
+        match = LUTRAM_COPY.match(name)
+        if match and cell.get("type") in ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_DPR16X4"):
+            groups[match.group("path")][int(match.group("index"))].add((x, y))
+    return groups
+
+
+def close_pairs(groups):
+    """Copy pairs of each group whose nearest cells lie closer than the separation."""
+    close = []
+    for path, copies in sorted(groups.items()):
+        if any(not places for places in copies):
+            continue
+        for first in range(3):
+            for second in range(first + 1, 3):
+                distance = min(max(abs(ax - bx), abs(ay - by))
+                               for ax, ay in copies[first] for bx, by in copies[second])
+                if distance < MIN_SEPARATION:
+                    close.append((path, first, second, distance))
+    return close
 
 
 def write_png(path, width, height, pixels):
@@ -251,6 +277,16 @@ def main():
           f"closer than {MIN_SEPARATION} tiles")
     if close:
         failures += 1
+    # Check separation of the LUT RAM copies of every voted memory
+    voted_rams = lutram_groups(cells)
+    ram_close = close_pairs(voted_rams)
+    print(f"placement: voted LUT RAMs: {len(voted_rams)} memories, {len(ram_close)} of {3 * len(voted_rams)} "
+          f"copy pairs closer than {MIN_SEPARATION} tiles")
+    for path, first, second, distance in ram_close[:5]:
+        print(f"placement:     {path}: copies {first} and {second} {distance} tiles apart")
+    if not voted_rams or ram_close:
+        failures += 1
+
     central_close = 0
     for path, copies in central.items():
         for first in range(3):

@@ -26,6 +26,11 @@ def flip_flop(x, y, copy, slot=0):
                                                  "tmr_copy": f"{copy:032b}"}}
 
 
+def lut_ram(x, y, part="DPRAM_COMB0"):
+    kind = "TRELLIS_RAMW" if part == "RAMW_SLICE" else "TRELLIS_COMB"
+    return {"type": kind, "attributes": {"NEXTPNR_BEL": f"X{x}/Y{y}/SLICEA.K0"}}
+
+
 def block_ram(kind, x, y):
     return {"type": kind, "attributes": {"NEXTPNR_BEL": f"X{x}/Y{y}/EBR0"}}
 
@@ -46,6 +51,9 @@ def good_cells():
         cells[f"core.left_side.g_lane[0].lane.state_reg.copy{copy}_TRELLIS_FF_Q"] = flip_flop(x, 40, copy)
     for name, kind in MEMORIES.items():
         cells[name] = block_ram(kind, *ebr_tile(name))
+    for copy, x in enumerate((20, 23, 26)):
+        for part in ("DPRAM_COMB0", "DPRAM_COMB3", "RAMW_SLICE"):
+            cells[f"core.left_side.check.latency_ram.copy{copy}_ram.0.1${part}"] = lut_ram(x, 30, part)
     return cells
 
 
@@ -200,6 +208,8 @@ def unit_design(tmp_path, clusters, copies, move=None):
     """Placed design with every copy flip-flop in its unit region, one of them moved if asked."""
     table = unit_regions.load(tmp_path / "copy_regions.json")
     cells = {name: block_ram(kind, *ebr_tile(name)) for name, kind in MEMORIES.items()}
+    for copy, x in enumerate((20, 23, 26)):
+        cells[f"core.left_side.check.latency_ram.copy{copy}_ram.0.1$DPRAM_COMB0"] = lut_ram(x, 30)
     slots = {}
     for name, copy in sorted(copies.items()):
         x0, y0, x1, y1 = clusters[table["registers"][unit_regions.register_key(name)]]["regions"][copy]
@@ -269,3 +279,15 @@ def test_check_draws_the_unit_regions(tmp_path):
     print(result.stdout)
     assert result.returncode == 0
     assert picture.read_bytes().startswith(b"\x89PNG")
+
+
+def test_check_rejects_lut_ram_copies_side_by_side(tmp_path):
+    cells = good_cells()
+    assert run_check(placed_design(tmp_path, cells), "voted LUT RAMs: 1 memories, 0 of 3 copy pairs") == 0
+    cells["core.left_side.check.latency_ram.copy1_ram.0.1$RAMW_SLICE"] = lut_ram(21, 31, "RAMW_SLICE")
+    assert run_check(placed_design(tmp_path, cells), "voted LUT RAMs: 1 memories, 1 of 3 copy pairs") == 1
+
+
+def test_check_refuses_a_design_without_voted_lut_rams(tmp_path):
+    cells = {name: cell for name, cell in good_cells().items() if "_ram." not in name}
+    assert run_check(placed_design(tmp_path, cells), "voted LUT RAMs: 0 memories") == 1
