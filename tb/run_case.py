@@ -162,6 +162,7 @@ def bench_flags(case, bench):
 
 
 EXTRA_FLAGS = []
+FIXED_BINARY = False
 
 
 def run_binary(binary, flags, label):
@@ -259,6 +260,8 @@ def run_named(binary, name):
     _, case = load_case(name)
     bench = case.get("bench", {})
     if "ring_words" in bench:
+        if FIXED_BINARY:
+            raise RuntimeError("the case builds its own ring variant, which --binary cannot replace")
         binary = ring_variant(bench["ring_words"])
     flags = ["--case", str(folder)] + bench_flags(case, bench)
     return [(name,) + run_binary(binary, flags, name)]
@@ -284,6 +287,7 @@ def main(argv=None):
     parser.add_argument("--sdram-extra-read-cycles", type=int, default=0,
                         help="return SDRAM read data this many cycles later than doc/pins.rst gives")
     parser.add_argument("--no-build", action="store_true", help="use the testbench binary as it is")
+    parser.add_argument("--binary", type=Path, help="run this testbench binary as it is, for example a coverage build")
     parser.add_argument("--zero-init", action="store_true",
                         help="start the design from zero instead of random state (skips the reset check)")
     args = parser.parse_args(argv)
@@ -297,7 +301,16 @@ def main(argv=None):
         global RTL_DIR
         if args.rtl:
             RTL_DIR = args.rtl.resolve()
-        binary = binary_folder(RTL_DIR) / f"coinc_tb_{args.core}" if args.no_build else build_binary(args.core, RTL_DIR)
+        if args.binary:
+            global FIXED_BINARY
+            FIXED_BINARY = True
+            binary = args.binary.resolve()
+            if not binary.is_file():
+                raise RuntimeError(f"no testbench binary {binary}")
+        elif args.no_build:
+            binary = binary_folder(RTL_DIR) / f"coinc_tb_{args.core}"
+        else:
+            binary = build_binary(args.core, RTL_DIR)
         for name in expand(args.tests):
             try:
                 results += run_named(binary, name)

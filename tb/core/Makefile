@@ -21,7 +21,14 @@ endif
 SOURCES  := $(sort $(wildcard *.cpp))
 HEADERS  := $(wildcard *.h)
 TRACE    ?= 0
-SUFFIX   := $(CORE)$(if $(filter 1,$(TRACE)),_trace)
+COVERAGE ?= 0
+SUFFIX   := $(CORE)$(if $(filter 1,$(TRACE)),_trace)$(if $(filter 1,$(COVERAGE)),_coverage)
+
+# Line coverage variant
+# The bound module's final block writes coverage.dat through DPI, because the
+# bench owns the Verilator context and never writes the data itself.
+COVERAGE_DIR     := $(ROOT)/tb/coverage
+COVERAGE_SOURCES := $(if $(filter 1,$(COVERAGE)),$(COVERAGE_DIR)/coverage_dump.sv $(COVERAGE_DIR)/coverage_write.cpp)
 OBJ      := $(BUILD)/obj_$(SUFFIX)
 BINARY   := $(BUILD)/coinc_tb_$(SUFFIX)
 
@@ -33,9 +40,10 @@ PUBLIC   := $(BUILD)/rate_access_$(SUFFIX).vlt
 VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) -O2 --x-assign unique --x-initial unique \
   -Wall -Wno-fatal --top-module coinc_core -Mdir $(OBJ) -o $(BINARY) --vpi $(PUBLIC) \
   -CFLAGS "-O2 -std=c++17 $(if $(filter real,$(CORE)),-DBRIDGE_UPSETS)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
-  $(if $(filter 1,$(TRACE)),--trace-fst --trace-structs)
+  $(if $(filter 1,$(TRACE)),--trace-fst --trace-structs) \
+  $(if $(filter 1,$(COVERAGE)),--coverage-line)
 
-.PHONY: all selftest sdram-selftest clean
+.PHONY: all selftest sdram-selftest clean print-rtl
 
 all: $(BINARY)
 
@@ -45,10 +53,10 @@ $(PUBLIC): $(RTL) rate_access.py ../faults/public_state.py
 
 # Warnings stay visible but never stop the build
 # The pair FIFO's ports are opened for the word-order checks
-$(BINARY): $(PUBLIC) probes.vlt $(RTL) $(SOURCES) $(HEADERS) taps.vlt Makefile
+$(BINARY): $(PUBLIC) probes.vlt $(RTL) $(SOURCES) $(HEADERS) taps.vlt Makefile $(COVERAGE_SOURCES)
 	@mkdir -p $(OBJ)
 	@echo "verilate $(CORE) core into $(OBJ)"
-	verilator $(VERILATOR_FLAGS) $(abspath taps.vlt) $(abspath probes.vlt) $(RTL) $(abspath $(SOURCES)) 2>&1 | tee $(BUILD)/verilate_$(SUFFIX).log
+	verilator $(VERILATOR_FLAGS) $(abspath taps.vlt) $(abspath probes.vlt) $(RTL) $(COVERAGE_SOURCES) $(abspath $(SOURCES)) 2>&1 | tee $(BUILD)/verilate_$(SUFFIX).log
 	@test -x $(BINARY)
 	@echo "$$(grep -c '^%Warning' $(BUILD)/verilate_$(SUFFIX).log) Verilator warnings, listed in $(BUILD)/verilate_$(SUFFIX).log"
 	@grep '^%Warning' $(BUILD)/verilate_$(SUFFIX).log | sed 's/^/  /' | head -40
@@ -71,3 +79,6 @@ $(BUILD)/sdram_selftest: selftest/sdram_selftest.cpp sdram.cpp common.cpp sdram.
 
 clean:
 	rm -rf $(BUILD)/obj_* $(BUILD)/coinc_tb_* $(BUILD)/coinc_selftest $(BUILD)/sdram_selftest
+
+print-rtl:
+	@echo $(filter %.sv,$(RTL))
