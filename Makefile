@@ -13,7 +13,7 @@ RTL_CORE    := $(RTL_PKGS) $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
 RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
 
 .PHONY: all test lint model-test unit-test tool-test tb-test long-test pins-test synth pack fit-test \
-        faults-test upset-test pnr release model sdram-burst print-rtl clean
+        faults-test upset-test coverage pnr release model sdram-burst print-rtl clean
 
 all: test
 
@@ -57,6 +57,11 @@ long-test:
 # Fault injection into every triplicated register and every RAM, outside CI
 upset-test:
 	$(PYTHON) -m pytest -q tests/tb -m faults
+
+# Line coverage of the testbench's CI set, outside CI
+coverage:
+	$(PYTHON) -m pytest -q tests/coverage
+	BUILD=$(abspath $(BUILD)) bash tb/coverage/run.sh
 
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json
