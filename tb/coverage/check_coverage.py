@@ -162,7 +162,7 @@ def main(argv=None):
         info = args.output / "merged.info"
         log(f"merging {len(data)} data files into {merged}")
         tool(["--write", merged] + data, args.output / "merge.log")
-        annotation = tool(["--annotate", args.output / "annotated", "--annotate-min", "1", merged],
+        annotation = tool(["--annotate", args.output / "annotated", "--annotate-all", "--annotate-min", "1", merged],
                           args.output / "annotate.log")
         tool(["--write-info", info, merged], args.output / "info.log")
         tool_total = None
