@@ -208,7 +208,8 @@ def main(argv=None):
         covered = sum(row[2] for row in rows)
         executed = sum(row[3] for row in rows)
         if (covered, total) != tool_total:
-            raise CheckError(f"line count {covered}/{total} differs from verilator_coverage {tool_total[0]}/{tool_total[1]}")
+            raise CheckError(f"line count {covered}/{total} differs from verilator_coverage "
+                             f"{tool_total[0]}/{tool_total[1]}")
 
         # Report per file
         report = [f"{'file':44s} {'lines':>6s} {'covered':>8s} {'%':>6s} {'executed':>9s} {'%':>6s}"]

@@ -1,0 +1,97 @@
+# Line coverage of the top-level testbench
+
+The CI set of the top-level testbench covers 1,660 of the 1,878 RTL lines that Verilator counts in `coinc_core`, or 88.39 %. The sign-off asks for 90 %, so the target is not met. Counted the usual lcov way, with a line executed when any of its points is hit, the figure is 92.1 % (1,729 lines), but the check uses Verilator's own figure, in which every point on a line must be hit. `tb/coverage/README.rst` gives the counting rules and the files.
+
+```
+JOBS=4 make coverage
+```
+
+The run was made at commit `d7cd15a`, whose RTL and testbench are those of `876c38b`, from an empty coverage build. The nine tests of `tests/coverage` passed, the coverage binary took 68 s to verilate and build, and the 24 runs of the CI set passed in about 4 minutes. The whole target took 5 min 20 s and exited with status 2.
+
+```
+check_coverage: 24 runs passed, each wrote its data file
+total                                          1878     1660   88.4      1729   92.1
+check_coverage: 4936 points on 1878 lines in 50 files, annotation in .../build/coverage/annotated
+check_coverage: FAIL line coverage 88.39 % (1660/1878) is below 90 %
+```
+
+## Results per file
+
+The 28 files not listed here are at 100 %. Ten compiled files carry no point (`tb/coverage/no_points.txt`).
+
+| File | Lines | Covered | % | Executed % |
+|---|---|---|---|---|
+| `control/command_tx.sv` | 65 | 63 | 96.9 | 100.0 |
+| `engine/counter_bank.sv` | 25 | 23 | 92.0 | 100.0 |
+| `engine/engine_control.sv` | 187 | 159 | 85.0 | 94.1 |
+| `engine/rate_common.sv` | 10 | 9 | 90.0 | 90.0 |
+| `engine/search_lane.sv` | 70 | 62 | 88.6 | 90.0 |
+| `engine/sector_store.sv` | 161 | 160 | 99.4 | 100.0 |
+| `engine/seed_buffer.sv` | 68 | 60 | 88.2 | 88.2 |
+| `engine/store_common.sv` | 15 | 14 | 93.3 | 93.3 |
+| `engine/store_syndrome.sv` | 29 | 10 | 34.5 | 44.8 |
+| `lib/cdc_fifo.sv` | 15 | 11 | 73.3 | 100.0 |
+| `lib/cdc_sync_bits.sv` | 12 | 9 | 75.0 | 100.0 |
+| `lib/pipe_stage.sv` | 5 | 1 | 20.0 | 80.0 |
+| `lib/sdp_ram.sv` | 4 | 3 | 75.0 | 100.0 |
+| `lib/tmr_reg.sv` | 12 | 6 | 50.0 | 100.0 |
+| `link/decode_8b10b.sv` | 94 | 30 | 31.9 | 31.9 |
+| `link/error_counts.sv` | 18 | 16 | 88.9 | 100.0 |
+| `link/frame_check.sv` | 133 | 116 | 87.2 | 91.0 |
+| `link/lane_receiver.sv` | 61 | 53 | 86.9 | 96.7 |
+| `link/mark_check.sv` | 33 | 30 | 90.9 | 100.0 |
+| `link/sector_join.sv` | 72 | 55 | 76.4 | 77.8 |
+| `net/register_protocol.sv` | 111 | 97 | 87.4 | 92.8 |
+| `net/rgmii_rx.sv` | 41 | 36 | 87.8 | 95.1 |
+| Total (50 files) | 1,878 | 1,660 | 88.39 | 92.07 |
+
+## Lines not covered
+
+The 218 lines fall into the groups below, judged from the annotated sources with `verilator_coverage --annotate-points`. Only the first group was reproduced on a small module (`tests/coverage/test_verilator_return.py`). The check sets none of them aside.
+
+| Cause | Lines | Where (source lines) |
+|---|---|---|
+| Case items and `if` branches that return from a function, which Verilator 5.046 never counts | 68 | `decode_8b10b` 39-87 and 94-108, `command_tx` 101-102, `counter_bank` 51-52 |
+| `from_gray` of `cdc_fifo`, zero in the `pair_fifo` and `rx_fifo` parameter sets although both FIFOs pass data, cause not traced | 4 | `cdc_fifo` 44-47 |
+| Constant functions that set a localparam and run only during elaboration | 43 | `sector_join` 246-266, `store_syndrome` 41-60, `seed_buffer` 59-68, `frame_check` 65-68 |
+| Arms fixed in one parameter set by a parameter or a tied input (reset tied low in `boot_reg` and `station_mac_reg`, enable tied or held high so the voter refresh arm is never taken, `CHECK_LINES`, read and subtract enables held high) | 14 | `tmr_reg` 35-48, `cdc_sync_bits` 22, 28, 34, `store_syndrome` 136-138, `sdp_ram` 24, `search_lane` 459 |
+| Default items of fully decoded state machines | 6 | `rate_common` 32, `store_common` 60, `engine_control` 526, `lane_receiver` 114, 202, `frame_check` 305 |
+| Register requests that the CI set never makes (bad `RUN_CONTROL` values, the auto sync register, out-of-range correction addresses, writes into the rate counter window, BUSY and UNKNOWN outcomes, local MAC and IP writes, malformed and unrouted requests) | 41 | `engine_control` 360-439, 608, 611, 614, `register_protocol` 182-185, 242-244, 261-268, 281-283 |
+| Link and receive error paths (malformed frames, control symbols in a mark, fatal lane errors, error counter saturation, receive errors and long frames) | 28 | `frame_check` 168-222, `lane_receiver` 112, 188, 197-201, `mark_check` 165, 167, 251, `error_counts` 63, 85, `rgmii_rx` 95-97, 111-112 |
+| Engine paths not reached (skid register of the pipe stages, pending and stale head pops, both sector lanes accepted in one cycle, the 63 limit of a store count) | 14 | `pipe_stage` 38-41, `search_lane` 106-112, `sector_join` 127, 139, `sector_store` 815 |
+
+The return items and the constant functions (111 lines) stay at zero whatever the stimulus. The fixed arms and the default items (20 lines) need an upset or another parameter set. The last three groups (83 lines) need stimulus that the CI set lacks, so register and error cases added to it can raise the figure.
+
+## Other runs
+
+These runs used the same coverage binary at commit `92a4d9a`, whose RTL and testbench sources equal those of `d7cd15a`, and are reported apart from the CI figure.
+
+| Runs | Result | Lines covered |
+|---|---|---|
+| CI set and ten long cases (`replay`, `r2_bins`, `r7_restart`, `r8_resets`, `r9_rejoin`, the five skew cases) | 34 of 34 passed, check FAIL | 1,667 (88.76 %) |
+| Fault-injection campaign, every set (`tb/faults/campaign.py --jobs 3`) | 28 of 28 as expected, 686 s | 1,540 alone (82.0 %), 1,666 with the CI set (88.71 %) |
+| All three merged with `verilator_coverage --write` | | 1,672 (89.03 %) |
+
+```
+COINC_COVERAGE_DIR=build/coverage_ci_long/runs python3 tb/run_case.py \
+  --binary build/tb/coinc_tb_real_coverage ci replay r2_bins r7_restart r8_resets r9_rejoin skew
+COINC_COVERAGE_DIR=build/coverage_upsets/runs python3 tb/faults/campaign.py \
+  --binary build/faults_cov/coinc_faults_tb --jobs 3
+```
+
+The long cases add `frame_check` 195 and 205-207, `lane_receiver` 201 and `rgmii_rx` 111-112. The upsets add `search_lane` 110-112, `sector_store` 815, `lane_receiver` 201 and `mark_check` 251. No committed target builds the fault-injection testbench with coverage. For this run it was built with `make -C tb/faults BUILD=build/faults_cov`, overriding `VERILATOR_FLAGS` with the file's own flags plus `--coverage-line` (and `-j 3`), `RTL` with the file's list plus `tb/coverage/coverage_dump.sv` and `SOURCES` with its list plus `tb/coverage/coverage_write.cpp`. Its runs were merged with `verilator_coverage` and counted by the check's parser, not by `make coverage`, because the campaign writes no runner log.
+
+## Check of the check
+
+The check was run on a copy of the 24 data files with every point of `rtl/net/sdram_controller.sv` removed (`grep -av rtl/net/sdram_controller.sv`). It exited with status 1.
+
+```
+check_coverage: 24 runs passed, each wrote its data file
+check_coverage: FAIL no coverage points in rtl/net/sdram_controller.sv
+```
+
+On the real data with `--threshold 88` it passed (`line coverage 88.39 % (1660/1878) meets 88 %`, status 0). `tests/coverage/test_check_coverage.py` trips the check with a threshold, a removed file, a missing tool, missing data, a failed run, an unparsed line and a stale entry of `no_points.txt`, and passes it on full coverage. None of these inputs stays in the tree.
+
+## Not run
+
+`peak_long` was not run with coverage, because its inputs take the model about an hour and 14 GB of memory to write. `buffer_full` builds its own ring variant of the testbench, which `--binary` cannot replace, so it was not run either. The two negative runs of `tests/tb/test_top.py` (one reset for `r8_engine`, a raised rate counter in `smoke`), the harness self-tests, the seed buffer upset cases of `tests/tb/test_seed_upsets.py` and the unit benches of `tests/rtl` are not in any figure. `rtl/io` and `rtl/top` lie outside `coinc_core` and outside this testbench.
