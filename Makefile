@@ -67,6 +67,12 @@ $(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth_units.py flow/carry_map.v f
 	$(PYTHON) scripts/check_tmr.py $@ > $(BUILD)/synth/check_tmr.log || (tail -20 $(BUILD)/synth/check_tmr.log; exit 1)
 	@tail -1 $(BUILD)/synth/check_tmr.log
 
+# Clock crossings of the synthesized image, apart from synth because the image still fails it
+.PHONY: crossing-check
+crossing-check: $(BUILD)/synth/coinc_top.json
+	@$(PYTHON) scripts/check_crossings.py $< > $(BUILD)/synth/check_crossings.log; status=$$?; \
+	  cat $(BUILD)/synth/check_crossings.log; exit $$status
+
 # Packing for the device
 pack: $(BUILD)/synth/coinc_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/coinc.lpf \

@@ -33,6 +33,7 @@ CLOCK_INPUTS = {"EHXPLLL": ("CLKI", "CLKFB"), "CLKDIVF": ("CLKI",), "ECLKSYNCB":
 # Pseudo domains of sources without a clock
 PIN = -1
 LOCK = -2
+NO_CLOCK = -3
 
 SCOPE_TYPE = re.compile(r"^([A-Za-z_][A-Za-z0-9_]*)")
 FLOP_SUFFIX = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
@@ -527,7 +528,8 @@ class Crossings:
         result = []
         for item in self.step_back(bit):
             if item[0] == "element":
-                result.append((self.elements[item[1]]["domain"], None))
+                domain = self.elements[item[1]]["domain"]
+                result.append((NO_CLOCK if domain is None else domain, None))
             elif item[0] == "pin":
                 result.append((PIN, None))
             elif item[0] == "lock":
@@ -766,13 +768,17 @@ def run(arguments):
     try:
         crossings.collect()
     except CheckError as error:
-        log(f"FAIL {error}")
+        for message in crossings.errors + [str(error)]:
+            log(f"FAIL {message}")
         return 1
     per_domain = collections.Counter(element["domain"] for element in crossings.elements)
     for domain, label in enumerate(crossings.domains):
         log(f"domain {label}: {per_domain[domain]} registers and memory ports")
     if not crossings.domains:
         crossings.errors.append("no clock source found")
+    if not netlist.scopes:
+        crossings.errors.append("the netlist has no scope records ($scopeinfo), so no library cell can be "
+                                "recognized (read the sources with read_slang --best-effort-hierarchy)")
 
     # Find every input that has a register of another domain in its fan-in
     log("tracing the fan-in of every register and memory port")
@@ -792,9 +798,10 @@ def run(arguments):
                         continue
                     foreign = sorted(item[1] for item in crossings.sources([bit]) if item[0] == "element"
                                      and crossings.elements[item[1]]["domain"] not in (own, None))
-                    details.append((number, pin, foreign))
+                    details.append((number, pin, bit, foreign))
     except CheckError as error:
-        log(f"FAIL {error}")
+        for message in crossings.errors + [str(error)]:
+            log(f"FAIL {message}")
         return 1
 
     # Add the block RAMs written in one domain and read in another
@@ -807,12 +814,12 @@ def run(arguments):
             writers = [number for number in numbers if crossings.elements[number]["label"]["writes"]
                        and crossings.elements[number]["domain"] != crossings.elements[reader]["domain"]]
             if writers:
-                details.append((reader, "array", writers))
+                details.append((reader, "array", None, writers))
     log(f"{len(details)} inputs and memory reads reach another domain, "
         f"{from_pins} inputs reach a pin or PLL lock output (not checked)")
 
     # Name the registers at both ends
-    named = {number for number, _pin, foreign in details for number in [number] + foreign}
+    named = {number for number, _pin, _bit, foreign in details for number in [number] + foreign}
     wanted = {netlist.cells[crossings.elements[number]["cell"]]["connections"].get("Q", ["x"])[0]
               for number in named if crossings.elements[number]["kind"] == "TRELLIS_FF"}
     names = crossings.bit_names(wanted)
@@ -825,7 +832,8 @@ def run(arguments):
     instances = collections.defaultdict(set)
     failures = collections.defaultdict(set)
     unlisted = collections.Counter()
-    for number, pin, foreign in details:
+    mixed = {}
+    for number, pin, bit, foreign in details:
         endpoint = crossings.elements[number]
         cache = []
 
@@ -850,6 +858,12 @@ def run(arguments):
             instances[pair].add(instance)
             if pair not in table and kind != "edge clock stop":
                 unlisted[(pair, kind)] += 1
+
+            # Refuse a synchronizer whose input combines registers of two domains
+            if kind.startswith(("cdc_sync_bits", "restart request")):
+                clocked = sorted(crossings.domains[domain] for domain in crossings.cone(bit) if domain >= 0)
+                if len(clocked) > 1:
+                    mixed[endpoint["name"]] = clocked
 
     # Report every clock pair
     pairs = sorted({pair for pair, _kind in counts} | set(table))
@@ -880,6 +894,8 @@ def run(arguments):
         elif count is not None and len(instances[pair]) != count:
             errors.append(f"{pair_name(pair)}: {len(instances[pair])} crossings in the netlist, "
                           f"the table counts {count}")
+    for name, clocked in sorted(mixed.items()):
+        errors.append(f"{name}: synchronizer input combines registers of {', '.join(clocked)}")
     for (pair, destination), sources in sorted(failures.items()):
         errors.append(f"{pair_name(pair)}: {destination} is not synchronized, it takes {compress(sources)}")
     for error in errors:
