@@ -689,9 +689,14 @@ T7).
      - Partly. The crossing table of the pin plan now lists all 26 clock
        pairs of the image, the sequencer crossings among them, and
        ``flow/crossings.py`` fails on a pair that the table lacks
-       (``tests/flow/test_crossings.py``). The netlist check of every
-       crossing flip-flop is not written, so a path without a synchronizer
-       inside a listed pair is still not found.
+       (``tests/flow/test_crossings.py``). ``scripts/check_crossings.py``
+       (``make crossing-check``) checks every crossing endpoint of the
+       netlist and fails on a planted raw path, a held word taken without
+       its flag and a synchronizer fed from two clocks
+       (``tests/flow/test_check_crossings.py``). At cdceced it fails on
+       the register status of ``core.commands``, which loads from the
+       request word in every cycle, so it is not yet part of ``make
+       synth``. No planted fault of ``make faults-test`` covers it.
    * - T6
      - The library guide (``rtl/lib/README.md``, "Clock crossings") still
        bounds a crossing path by one period of the destination clock, which

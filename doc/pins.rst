@@ -403,6 +403,50 @@ each beacon pulse and sampled only after the pulse has crossed, so its bound is 
 delay of each bit stays well below 1,024 cycles. Its paths belong to the ``out_clk`` to word
 clock pairs, so the check bounds them by 10 ns on every routed seed.
 
+Netlist check
+~~~~~~~~~~~~~
+
+You run ``make crossing-check`` to check the synthesized netlist against the rules above.
+``scripts/check_crossings.py`` traces the clock of every flip-flop, block RAM port and I/O
+register to a PLL output, a CLKDIVF, an ECLKSYNCB or a pin, and finds every input whose
+fan-in, through logic and LUT RAM reads, holds a register of another clock. Each of these
+crossing endpoints must be one of:
+
+- the first stage of a ``cdc_sync_bits`` chain whose input comes from one clock only, or a
+  ``tmr_reset_sync`` chain at its asynchronous set,
+- the read port of a ``cdc_fifo`` array,
+- a register that takes a held word of ``cdc_handshake`` or ``register_bridge`` and has a
+  synchronized flag of the same crossing in its own fan-in, or ``request_intact``,
+- the restart request, the gearbox reset or the beacon number described above,
+- the STOP input of an ECLKSYNCB, which the primitive synchronizes to the edge clock itself,
+  so that pair needs no row in the table.
+
+Any other endpoint fails, and so do a clock pair that the table lacks, a pair of the table
+without a crossing, a number of crossing instances that differs from the count column, an
+unknown cell type and a clock that does not come from one of those sources. Paths from pins
+and PLL lock outputs are counted but not checked.
+
+At cdceced ``make crossing-check`` finds every pair of the table with its crossing count,
+and 2,302 endpoints:
+
+=========================================  =========
+Kind                                       Endpoints
+=========================================  =========
+``cdc_sync_bits`` first stages             1,686
+``tmr_reset_sync`` sets                    63
+``cdc_fifo`` arrays                        35
+Held words and ``request_intact``          366
+Gearbox reset, restart request, beacon     150
+ECLKSYNCB stop                             2
+=========================================  =========
+
+It fails on bits 1 to 3 of ``core.commands.state_reg`` in all three copies. The command unit
+loads its register status from the bridge's request word in every ``out_clk`` cycle, not only
+at ``reg_valid``, so that register samples the word while it changes. The status is read one
+cycle after ``reg_valid``, when the word has been held for at least two cycles, but the netlist
+does not show this, so the check stays outside ``make synth`` until the status is loaded at
+``reg_valid`` only.
+
 Interface timing
 ----------------
 
