@@ -468,8 +468,8 @@ class Crossings:
         if bit in self.source_of_bit:
             return [("element", self.source_of_bit[bit])]
 
-        # Take a pad as the source, also where an output buffer drives it
-        if bit in self.netlist.ports:
+        # Take an input or bidirectional pad as the source, also where an output buffer drives it
+        if bit in self.netlist.ports and self.netlist.ports[bit][1] != "output":
             return [("pin", self.netlist.ports[bit][0])]
         driver = self.netlist.drivers.get(bit)
         if driver is None:
