@@ -98,19 +98,16 @@ class Netlist:
         self.join_aliases()
 
         self.drivers = {}
-        self.loads = collections.defaultdict(list)
         for name, cell in self.cells.items():
-            directions = cell["port_directions"]
             for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) != "output":
+                    continue
                 for bit in bits:
                     if isinstance(bit, str):
                         continue
-                    if directions.get(port) == "output":
-                        if bit in self.drivers:
-                            raise CheckError(f"bit {bit} has two drivers: {self.drivers[bit][0]} and {name}")
-                        self.drivers[bit] = (name, port)
-                    else:
-                        self.loads[bit].append((name, port))
+                    if bit in self.drivers:
+                        raise CheckError(f"bit {bit} has two drivers: {self.drivers[bit][0]} and {name}")
+                    self.drivers[bit] = (name, port)
 
     def hierarchical(self, cell_type):
         module = self.modules.get(cell_type)
