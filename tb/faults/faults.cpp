@@ -54,8 +54,10 @@ struct Counts {
 };
 
 bool is_copy_name(const std::string &name, int *copy) {
+  // Write stages of a voted LUT RAM are copies too
   if ((name == "copy0" || name == "copy1" || name == "copy2") ||
-      (name == "chain0" || name == "chain1" || name == "chain2")) {
+      (name == "chain0" || name == "chain1" || name == "chain2") ||
+      (name == "stage0" || name == "stage1" || name == "stage2")) {
     *copy = name.back() - '0';
     return true;
   }

@@ -50,7 +50,8 @@ def state_arrays(body):
 def main(paths):
     lines = ["`verilator_config",
              'public_flat_rw -module "*" -var "copy?"',
-             'public_flat_rw -module "*" -var "chain?"']
+             'public_flat_rw -module "*" -var "chain?"',
+             'public_flat_rw -module "tmr_lutram" -var "stage?"']
     total = 0
     for path in paths:
         text = strip_comments(Path(path).read_text())

@@ -443,3 +443,9 @@ Info:      setup  0.00  9.25 Source port_fixed[3]_TRELLIS_FF_Q_11.DI
 | held mark records, `upset_calibration` and `upset_mark`, seeds 1 and 2 | pass, 44 checks each |
 
 The write stages of the voted LUT RAMs are not named `copy*` or `chain*`, so these runs do not upset them; `tb_tmr_lutram` does.
+
+## LUT RAM write stages at ca585d6
+
+The write stages of the voted LUT RAMs (`stage0` to `stage2` of `tmr_lutram` with `WRITE_STAGE`) were upset only by `tb_tmr_lutram`, because the fault testbench took only registers named `copy*` and `chain*`. The testbench now takes `stage*` of `tmr_lutram` as copies too, so the register sets invert and upset them with every other copy: 4 write stages of 82 bits a copy, 10,855 bits a copy in all (1,476 registers).
+
+`python3 tb/faults/campaign.py registers negative marks --jobs 3` on the RTL of ca585d6 (the RTL of e1fcdff): 14 of 14 runs as expected in 101 s of wall time. The memory and split sets were not rerun.
