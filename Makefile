@@ -71,6 +71,8 @@ $(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth_units.py flow/carry_map.v f
 	$(PYTHON) flow/synth_units.py --output $@ $(RTL_TOP)
 	$(PYTHON) scripts/check_tmr.py $@ > $(BUILD)/synth/check_tmr.log || (tail -20 $(BUILD)/synth/check_tmr.log; exit 1)
 	@tail -1 $(BUILD)/synth/check_tmr.log
+	$(PYTHON) scripts/check_crossings.py $@ > $(BUILD)/synth/check_crossings.log || (tail -20 $(BUILD)/synth/check_crossings.log; exit 1)
+	@tail -1 $(BUILD)/synth/check_crossings.log
 
 # Clock crossings of the synthesized image, apart from synth because the image still fails it
 .PHONY: crossing-check

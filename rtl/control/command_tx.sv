@@ -180,10 +180,14 @@ module command_tx (
     end
 
     // Answer register accesses in the next cycle
-    next.reg_done   = reg_valid;
-    next.reg_status = STATUS_OK;
-    if (reg_address != SECTOR_SYNC)                              next.reg_status = STATUS_BAD_ADDRESS;
-    else if (reg_write && (!state.t_valid || !sector_in_range)) next.reg_status = STATUS_BAD_VALUE;
+    // The request word comes from sys_clk and is steady only while reg_valid
+    // is high, so the status is loaded in that cycle alone.
+    next.reg_done = reg_valid;
+    if (reg_valid) begin
+      next.reg_status = STATUS_OK;
+      if (reg_address != SECTOR_SYNC)                              next.reg_status = STATUS_BAD_ADDRESS;
+      else if (reg_write && (!state.t_valid || !sector_in_range)) next.reg_status = STATUS_BAD_VALUE;
+    end
   end
 
   // Echo the written sector, reads return 0

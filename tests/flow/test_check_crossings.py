@@ -189,8 +189,6 @@ def test_pin_plan_table_matches_the_routed_check():
     assert all(count > 0 for count in table.values())
 
 
-@pytest.mark.xfail(strict=True, reason="core.commands loads its register status from the bridge's request "
-                                       "word in every out_clk cycle, not only at reg_valid")
 def test_image_crossings():
     netlist = BUILD / "synth" / "coinc_top.json"
     assert netlist.is_file(), f"no netlist {netlist}; run make synth first"
