@@ -698,10 +698,10 @@ T7).
        (``make crossing-check``) checks every crossing endpoint of the
        netlist and fails on a planted raw path, a held word taken without
        its flag and a synchronizer fed from two clocks
-       (``tests/flow/test_check_crossings.py``). At cdceced it fails on
-       the register status of ``core.commands``, which loads from the
-       request word in every cycle, so it is not yet part of ``make
-       synth``. No planted fault of ``make faults-test`` covers it.
+       (``tests/flow/test_check_crossings.py``). ``make synth`` runs it. It
+       found the register status of ``core.commands`` loading from the
+       request word in every cycle, which now loads only at ``reg_valid``.
+       No planted fault of ``make faults-test`` covers it.
    * - T6
      - The library guide (``rtl/lib/README.md``, "Clock crossings") still
        bounds a crossing path by one period of the destination clock, which

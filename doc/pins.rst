@@ -426,8 +426,9 @@ without a crossing, a number of crossing instances that differs from the count c
 unknown cell type and a clock that does not come from one of those sources. Paths from pins
 and PLL lock outputs are counted but not checked.
 
-At cdceced ``make crossing-check`` finds every pair of the table with its crossing count,
-and 2,302 endpoints:
+``make synth`` runs the check after the TMR check, and ``make crossing-check`` runs it alone.
+At e52ab3e it finds every pair of the table with its crossing count, and 2,311 endpoints, none
+of them failing:
 
 =========================================  =========
 Kind                                       Endpoints
@@ -435,17 +436,14 @@ Kind                                       Endpoints
 ``cdc_sync_bits`` first stages             1,686
 ``tmr_reset_sync`` sets                    63
 ``cdc_fifo`` arrays                        35
-Held words and ``request_intact``          366
+Held words and ``request_intact``          375
 Gearbox reset, restart request, beacon     150
 ECLKSYNCB stop                             2
 =========================================  =========
 
-It fails on bits 1 to 3 of ``core.commands.state_reg`` in all three copies. The command unit
-loads its register status from the bridge's request word in every ``out_clk`` cycle, not only
-at ``reg_valid``, so that register samples the word while it changes. The status is read one
-cycle after ``reg_valid``, when the word has been held for at least two cycles, but the netlist
-does not show this, so the check stays outside ``make synth`` until the status is loaded at
-``reg_valid`` only.
+The command unit used to load its register status from the bridge's request word in every
+``out_clk`` cycle, and the check failed on it. It now loads the status only while
+``reg_valid`` is high, so the status register is a held-word endpoint like the others.
 
 Interface timing
 ----------------
