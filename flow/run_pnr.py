@@ -231,10 +231,19 @@ def main():
                         help="copies held in their regions: every copy, the central blocks alone, "
                              "every copy in the stripes with no central blocks, three regions beside "
                              "each unit given to the placer, or none (the placement check then fails)")
+    parser.add_argument("--time-limit", type=float, default=TIME_LIMIT / 60,
+                        help="minutes after which a seed still running is stopped")
+    parser.add_argument("--report-only", action="store_true",
+                        help="check and report the seed folders of an earlier run without running nextpnr")
     arguments = parser.parse_args()
 
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
+    if arguments.report_only:
+        results = {seed: report_seed(build, seed, exit_from_log(build / f"seed{seed}" / "nextpnr.log"),
+                                     None, arguments)
+                   for seed in arguments.seeds}
+        return summarize(build, results, arguments)
     if arguments.netlist:
         netlist = Path(arguments.netlist)
     else:
@@ -268,72 +277,89 @@ def main():
             for seed in arguments.seeds}
     results = {}
     for seed, process in runs.items():
-        remaining = max(60, TIME_LIMIT - (time.time() - started))
+        remaining = max(60, arguments.time_limit * 60 - (time.time() - started))
         try:
             code = process.wait(timeout=remaining)
         except subprocess.TimeoutExpired:
             process.kill()
             code = process.wait()
-            log(f"seed {seed}: stopped at the {TIME_LIMIT // 60} minute limit")
-        folder = build / f"seed{seed}"
-        try:
-            result = parse_log(folder / "nextpnr.log")
-        except ValueError as error:
-            result = {"clocks": {}, "hold_violations": None, "errors": [f"log not parsed: {error}"]}
-        result["exit_code"] = code
-        result["minutes"] = round((time.time() - started) / 60, 1)
-        # A run that misses a clock still writes its configuration, which is
-        # packed so that the record can say whether the image packs
-        result["bitstream"] = pack_bitstream(folder)
-        # Check the routed placement, or the one handed to the router when routing failed
-        placed = folder / "routed.json"
-        if not placed.exists():
-            placed = folder / "placement.json"
-        if placed.exists():
-            table = (["--regions", str(folder / "copy_regions.json")]
-                     if arguments.copy_regions == "units" else [])
-            check = subprocess.run([sys.executable, str(ROOT / "flow" / "check_placement.py"),
-                                    str(placed), *table, "--picture",
-                                    str(folder / "placement.png")], capture_output=True, text=True,
-                                   env=dict(os.environ, TMR_CENTRAL_BLOCKS="0" if arguments.copy_regions
-                                            == "stripes" else "1"))
-            result["placement"] = check.stdout.strip().splitlines()
-            result["placement_ok"] = check.returncode == 0
-            log(f"seed {seed}: placement check {'passes' if result['placement_ok'] else 'fails'}")
-            for line in result["placement"]:
-                log(f"seed {seed}:   {line}")
-        # Bound the routed delay of every clock crossing
-        if code == 0 or (folder / "routed.json").exists():
-            check = subprocess.run([sys.executable, str(ROOT / "flow" / "crossings.py"), str(folder / "nextpnr.log"),
-                                    "--output", str(folder / "crossings.md"),
-                                    *(["--no-image-crossings"] if arguments.no_floorplan else [])],
-                                   capture_output=True, text=True)
-            result["crossings_check"] = check.stdout.strip().splitlines()
-            result["crossings_ok"] = check.returncode == 0
-            if check.returncode != 0:
-                log(f"seed {seed}: crossing check failed")
-        # Keep the worst paths of every clock with the seed
-        if code == 0 or (folder / "routed.json").exists():
-            result["critical_paths"] = critical_paths(folder, arguments.clock)
-            if "error" in result["critical_paths"]:
-                log(f"seed {seed}: critical path report failed: {result['critical_paths']['error']}")
-        results[seed] = result
-        log(f"seed {seed}: exit {code}, {result['minutes']} min, bitstream {result['bitstream']}")
-        for clock, figures in sorted(result["clocks"].items()):
-            log(f"seed {seed}:   {clock:40s} {figures['achieved']:7.2f} MHz "
-                f"target {figures['target']:6.2f} {figures['verdict']}")
-        hold = result["hold_violations"]
-        log(f"seed {seed}:   hold violations {'not analysed' if hold is None else hold}")
-        for path in result.get("hold_paths", []):
-            log(f"seed {seed}:     hold {path['from']} -> {path['to']} slack {path['slack_ns']:.2f} ns")
-        for clock, figures in sorted(result.get("critical_paths", {}).items()):
-            if clock == "error" or not figures["paths"]:
-                continue
-            worst = figures["paths"][0]
-            hold = figures["hold"]["slack"] if figures.get("hold") else None
-            log(f"seed {seed}:   {clock:24s} worst {worst['delay']:6.2f} ns over {worst['distance']} tiles "
-                f"from {worst['start']}, least hold slack {hold} ns")
+            log(f"seed {seed}: stopped at the {arguments.time_limit:.0f} minute limit")
+        results[seed] = report_seed(build, seed, code, started, arguments)
+    return summarize(build, results, arguments)
 
+
+def exit_from_log(path):
+    """Exit status of a finished nextpnr run, read from its log."""
+    text = path.read_text(errors="replace") if path.exists() else ""
+    if "Program finished normally" in text:
+        return 0
+    return 1
+
+
+def report_seed(build, seed, code, started, arguments):
+    """Bitstream, placement, crossing and path checks of one seed's folder."""
+    folder = build / f"seed{seed}"
+    try:
+        result = parse_log(folder / "nextpnr.log")
+    except ValueError as error:
+        result = {"clocks": {}, "hold_violations": None, "errors": [f"log not parsed: {error}"]}
+    result["exit_code"] = code
+    result["minutes"] = round((time.time() - started) / 60, 1) if started else None
+    # A run that misses a clock still writes its configuration, which is
+    # packed so that the record can say whether the image packs
+    result["bitstream"] = pack_bitstream(folder)
+    # Check the routed placement, or the one handed to the router when routing failed
+    placed = folder / "routed.json"
+    if not placed.exists():
+        placed = folder / "placement.json"
+    if placed.exists():
+        table = (["--regions", str(folder / "copy_regions.json")]
+                 if arguments.copy_regions == "units" else [])
+        check = subprocess.run([sys.executable, str(ROOT / "flow" / "check_placement.py"),
+                                str(placed), *table, "--picture",
+                                str(folder / "placement.png")], capture_output=True, text=True,
+                               env=dict(os.environ, TMR_CENTRAL_BLOCKS="0" if arguments.copy_regions
+                                        == "stripes" else "1"))
+        result["placement"] = check.stdout.strip().splitlines()
+        result["placement_ok"] = check.returncode == 0
+        log(f"seed {seed}: placement check {'passes' if result['placement_ok'] else 'fails'}")
+        for line in result["placement"]:
+            log(f"seed {seed}:   {line}")
+    # Bound the routed delay of every clock crossing
+    if code == 0 or (folder / "routed.json").exists():
+        check = subprocess.run([sys.executable, str(ROOT / "flow" / "crossings.py"), str(folder / "nextpnr.log"),
+                                "--output", str(folder / "crossings.md"),
+                                *(["--no-image-crossings"] if arguments.no_floorplan else [])],
+                               capture_output=True, text=True)
+        result["crossings_check"] = check.stdout.strip().splitlines()
+        result["crossings_ok"] = check.returncode == 0
+        if check.returncode != 0:
+            log(f"seed {seed}: crossing check failed")
+    # Keep the worst paths of every clock with the seed
+    if code == 0 or (folder / "routed.json").exists():
+        result["critical_paths"] = critical_paths(folder, arguments.clock)
+        if "error" in result["critical_paths"]:
+            log(f"seed {seed}: critical path report failed: {result['critical_paths']['error']}")
+    log(f"seed {seed}: exit {code}, {result['minutes']} min, bitstream {result['bitstream']}")
+    for clock, figures in sorted(result["clocks"].items()):
+        log(f"seed {seed}:   {clock:40s} {figures['achieved']:7.2f} MHz "
+            f"target {figures['target']:6.2f} {figures['verdict']}")
+    hold = result["hold_violations"]
+    log(f"seed {seed}:   hold violations {'not analysed' if hold is None else hold}")
+    for path in result.get("hold_paths", []):
+        log(f"seed {seed}:     hold {path['from']} -> {path['to']} slack {path['slack_ns']:.2f} ns")
+    for clock, figures in sorted(result.get("critical_paths", {}).items()):
+        if clock == "error" or not figures["paths"]:
+            continue
+        worst = figures["paths"][0]
+        hold = figures["hold"]["slack"] if figures.get("hold") else None
+        log(f"seed {seed}:   {clock:24s} worst {worst['delay']:6.2f} ns over {worst['distance']} tiles "
+            f"from {worst['start']}, least hold slack {hold} ns")
+    return result
+
+
+def summarize(build, results, arguments):
+    """Write the summary and pass when one seed meets every clock and check."""
     (build / "summary.json").write_text(json.dumps(results, indent=2))
     met = [seed for seed, result in results.items()
            if result["exit_code"] == 0 and result["clocks"]
