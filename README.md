@@ -38,9 +38,9 @@ The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) a
 | `make tool-test` | the SECDED generator's self-check, the TMR check on good and bad registers and LUT RAMs, the synthesis and pack flow check |
 | `make pins-test` | pin plan against the Trellis database, with ten bad pin files that must fail |
 | `make tb-test` | the top-level Verilator testbench against the model, word for word (CI set) |
-| `make synth` | whole-image synthesis unit by unit, and the TMR netlist check |
+| `make synth` | whole-image synthesis unit by unit with the carry map, the TMR netlist check and the netlist check of every clock crossing |
 | `make pack` | nextpnr packing of the whole image for the device |
-| `make fit-test` | device fit from the pack log, the fit check on two bad logs, and the flow scripts' tests (critical paths, crossings, placement, hold) on small blocks and bad inputs |
+| `make fit-test` | device fit from the pack log, the fit check on two bad logs, and the flow scripts' tests (carry map, critical paths, crossings in the netlist and after routing, placement, hold) on small blocks and bad inputs |
 | `make faults-test` | planted faults in copies of the design, the constraints and the flow, each of which a check must catch |
 
 Outside CI:
@@ -50,6 +50,8 @@ Outside CI:
 | `make model` | the four Murphi models with rumur (`apt-get install rumur`), and one or two planted faults in each |
 | `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9, lane skew, 170 ms at the peak rate), about 70 minutes when the peak-rate inputs are first written |
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
+| `make coverage` | line coverage of the testbench's CI set, checked against 90 %, about 5 minutes |
+| `make crossing-check` | the netlist crossing check of `make synth` on its own |
 | `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions) |
 
 Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
@@ -74,6 +76,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Every clock met with real I/O | **not met** | at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Later images did not finish routing (`runs/pnr-full-6.md`) |
 | Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | `flow/crossings.py` requires exactly the 26 clock pairs of the crossing table and bounds each by the shorter period (`doc/pins.rst`, "Clock crossings"); in the placement estimates of 780c4f4 and 7892adc, `sys_clk` to `out_clk` (8.1 to 9.8 ns) and `rgmii_rxc` to `sys_clk` (8.0 to 9.0 ns) exceed their 8 ns bound |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); a third scheme, copies seated in bands beside their units, leaves 23 and 40 of 4,116 pairs closer than 2 tiles after placement and was not routed (`runs/pnr-regions-3.md`) |
+| Testbench line coverage of 90 % | **not met** | 88.39 % of the lines Verilator counts, CI set at the RTL of 876c38b (`make coverage`, `runs/coverage.md`) |
 | Pin plan | met | `make pins-test` |
 | Planted faults caught | met | all 7 active rows caught, F009 by `rate_upsets`; F002 and F008 equivalent (`make faults-test` at 9188748, `runs/planted-faults.md`) |
 
@@ -82,19 +85,20 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 1. **The image fills 99.8 % of the logic cells and no longer routes in time.** Packed, it takes 83,508 of 83,640 logic cells at 4bd5eb0, against the requirements' estimate of 47,200 LUTs. The area table of 775a74e counts 77,011 LUT positions, the link receivers 24,366, the bin stores 19,061 and the rate counters 4,920 among them (`runs/area-table.md`). The store's delay lines, the collector's candidate pick and the booking-pop test added about 3,000 cells since. At 98 % router1 still had 13,900 and 15,000 arcs left to route when it was stopped at the 4-hour limit, and at 99 % 30,300 to 40,400 after 2.75 hours (`runs/pnr-full-6.md`), where the image at 96 % routed in 2.2 hours (`runs/pnr-full-5.md`). The area must come down before the image can be closed.
 2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc) but its image did not finish routing (item 1).
 3. **Unit timing short of a third of margin** out of context: sector store 112.1 MHz against 120 (1bc5f5c, seed 1, `runs/store-placement-test.md`), matcher block 106.4, 104.8 and 101.9 MHz against 120 (c485718, `runs/ooc-matcher.md`), net_top sys_clk 123.9 to 130.2 MHz and rx_clk 135.1 to 146.5 MHz against 165, link side word clock 93.0 to 100.0 MHz against 133 (four seeds each, `runs/ooc-net-top.md`, `runs/ooc-link-side.md`). The limits are the store's read syndrome, the seed buffer head against the lanes' issue and the collector's grant loop, the SDRAM controller's next state and the IP header sum, the receive FIFO's full flag, and the mark check's first stage. The framer's ready still reaches the burst buffer's FIFO states in one cycle across about 100 tiles in the image.
-4. **Some state is left unprotected.** The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). A read register upset is written back as a valid codeword (row T2). The rate counters' counts in flight, forwarding source and last written address are plain, so an upset changes one count. The edge clock restart sequencer of each side (`eclk_restart`) is not triplicated, and an upset in it restarts the edge clock and retrains the side. The write stages of the voted LUT RAMs are upset only by `tb_tmr_lutram`, because the fault testbench flips registers named `copy*` and `chain*`. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line.
-5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme or placement check, so one clustered upset can hit two copies (design review row T3).
+4. **Some state is left unprotected.** The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). A read register upset is written back as a valid codeword (row T2). The rate counters' counts in flight, forwarding source and last written address are plain, so an upset changes one count. The edge clock restart sequencer of each side (`eclk_restart`) is not triplicated, and an upset in it restarts the edge clock and retrains the side. The write stages of the voted LUT RAMs are upset by the register sets of the campaign since f2f61d4, but the memory and split sets were not rerun with them. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line, and its flattener connects only the last outside net where one internal bit leaves a module on several port bits and leaves outputs tied to a constant undriven (149 joined nets and 323 constant outputs in the image), so it can miss a stray reader of a copy there.
+5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` now checks the distance between the three LUT RAM copies of every voted memory and fails the image on it.
 6. **The copies are not in their regions in a routed image** (design review row T4). Central blocks and column stripes given to the placer did not route (`runs/pnr-full-2.md`), and the stripes held after placement slowed router1 to 50,000 overused arcs against 12,000 and were stopped (`runs/pnr-full-4.md`). The third scheme gives each unit three copy bands beside it (`--copy-regions units`, `runs/pnr-regions-3.md`). With the bands given to the placer as regions, its strict legalisation did not finish in 35 and 145 minutes. With the copies seated in their bands before placement and no regions, placement finished in about a minute of legalisation with 36 and 52 copies outside their bands and 23 and 40 of 4,116 pairs closer than 2 tiles, so the check still fails, and that placement was not routed. `make pnr` runs without regions and its placement check fails.
-7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a plain two-flop synchronizer. No netlist check finds a crossing flip-flop without a synchronizer inside a listed clock pair (design review row T5).
+7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a plain two-flop synchronizer. `scripts/check_crossings.py`, run by `make synth`, now finds every crossing endpoint of the netlist and passes at e52ab3e (2,311 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 41 and `D_MAX` 160 meets `D <= 160` with nothing to spare; no case places a delayed read at `D_MAX` in a seed's last slice. A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
-10. **Release checks not yet run**: line coverage of the testbench, the smoke test on the synthesized netlist, the four-state Icarus run after reset, and `make long-test` at the current commit.
-11. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`.
-12. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
-13. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.
-14. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error, and a returning lane waits up to 102.4 us for the next scan.
-15. **Calibration guard departs from the specification's wording** (`doc/interface.rst`, open points).
-16. **The link model assumes** that a front end which loses its time restarts its serializer (specification, "Mark check").
-17. **`LANE_ERRORS` and `LIST_ECC` are not cleared at run start**, and the words lost at a `sys` reset from the pair FIFO, the burst buffer and the list-mode buffers are not counted (design review row L8, `doc/interface.rst`, open points).
-18. **The lane skew cases cannot set a different symbol phase per lane**, so the skew margin's phase difference is stood in for by 22.5 ns more skew (`skew_limit`).
-19. **A PAUSE that ends while `sys_clk` is in reset is lost**, and the PAUSE crossing is not in an upset run.
+10. **Line coverage of the testbench is 88.39 %** (1,660 of the 1,878 lines that Verilator 5.046 counts in `coinc_core`) against 90 %, on the CI set at the RTL of 876c38b (`make coverage`, `runs/coverage.md`). 111 of the missed lines are function return items and constant functions that this Verilator never counts, and 83 need register requests and link error cases that the CI set lacks. Verilator's line coverage leaves out plain continuous assignments and package functions.
+11. **Release checks not yet run**: the smoke test on the synthesized netlist, the four-state Icarus run after reset, and `make long-test` at the current commit.
+12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`.
+13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
+14. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.
+15. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error, and a returning lane waits up to 102.4 us for the next scan.
+16. **Calibration guard departs from the specification's wording** (`doc/interface.rst`, open points).
+17. **The link model assumes** that a front end which loses its time restarts its serializer (specification, "Mark check").
+18. **`LANE_ERRORS` and `LIST_ECC` are not cleared at run start**, and the words lost at a `sys` reset from the pair FIFO, the burst buffer and the list-mode buffers are not counted (design review row L8, `doc/interface.rst`, open points).
+19. **The lane skew cases cannot set a different symbol phase per lane**, so the skew margin's phase difference is stood in for by 22.5 ns more skew (`skew_limit`).
+20. **A PAUSE that ends while `sys_clk` is in reset is lost**, and the PAUSE crossing is not in an upset run.
