@@ -93,10 +93,27 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
     std::string kind;
     long long a = 0, b = 0, c = 0;
     fields >> kind >> a >> b >> c;
+    const std::vector<std::string> &requests = request_event_kinds();
     if (kind == "lane_down" && a >= 0 && a < 32) {
       lanes[a].down_bins.push_back({b, c});
     } else if (kind == "lane_error" && a >= 0 && a < 32) {
       lanes[a].error_symbols.push_back(b);
+    } else if (kind == "lane_symbols" && a >= 0 && a < 32) {
+      // lane_symbols LANE BIN SYMBOL..., in hex with 0x100 for a control character, X for an invalid code
+      std::istringstream symbols(line);
+      std::string word;
+      symbols >> word >> word >> word;
+      Lane::Injection injection;
+      injection.bin = b;
+      while (symbols >> word)
+        injection.symbols.push_back(word == "X" ? Lane::INVALID_CODE : int(std::stoul(word, nullptr, 16)));
+      for (int symbol : injection.symbols)
+        if (symbol < 0 || (symbol > 0x1FF && symbol != Lane::INVALID_CODE))
+          throw std::runtime_error("bad symbol in bench event '" + line + "'");
+      if (injection.symbols.empty()) throw std::runtime_error("bench event '" + line + "' gives no symbol");
+      lanes[a].injections.push_back(injection);
+    } else if (std::find(requests.begin(), requests.end(), kind) != requests.end()) {
+      request_event(line);
     } else if (kind != "fe_restart" && kind != "pause" && kind != "pause_behind_read" && kind != "buffer_read" &&
                kind != "buffer_hold" && kind != "buffer_peak" && kind != "sys_reset") {
       throw std::runtime_error("unknown bench event '" + line + "'");

@@ -179,6 +179,10 @@ class Bench {
   void dump_lanes();
   void watch_joined(double interval_us);
   void schedule_bench_steps();
+  static const std::vector<std::string> &request_event_kinds();
+  std::vector<std::pair<int64_t, std::function<void()>>> request_event(const std::string &line);
+  Reply send_request(const std::vector<uint8_t> &payload, uint16_t sequence, double timeout_us, int error_byte = -1);
+  void change_local_address(uint32_t high, uint32_t low, uint32_t ip);
   void read_buffer(const std::string &label, bool held);
   void write_peak(const std::string &label);
   void reset_sys_in_case();

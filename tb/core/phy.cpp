@@ -38,7 +38,7 @@ std::vector<uint8_t> register_request(uint16_t sequence, uint16_t boot, int oper
   return payload;
 }
 
-void Phy::send_frame(std::vector<uint8_t> frame, bool bad_fcs) {
+void Phy::send_frame(std::vector<uint8_t> frame, bool bad_fcs, int error_byte) {
   while (frame.size() < 60) frame.push_back(0);
   uint32_t fcs = codes::crc32_ethernet(frame.data(), frame.size());
   if (bad_fcs) fcs ^= 1;
@@ -47,6 +47,7 @@ void Phy::send_frame(std::vector<uint8_t> frame, bool bad_fcs) {
   for (int i = 0; i < 7; i++) line_.push_back(0x55);
   line_.push_back(0xD5);
   for (uint8_t byte : frame) line_.push_back(byte);
+  if (error_byte >= 0 && error_byte < 8 + int(frame.size())) line_[line_.size() - 8 - frame.size() + error_byte] |= 0x100;
   bytes_queued_ += 8 + int64_t(frame.size());
   for (int i = 0; i < 12; i++) line_.push_back(-1);
   bytes_queued_ += 12;
@@ -65,7 +66,7 @@ void Phy::send_pause(int quanta) {
 }
 
 void Phy::send_udp(uint16_t source_port, uint16_t destination_port, const std::vector<uint8_t> &payload,
-                   bool bad_fcs) {
+                   bool bad_fcs, int error_byte) {
   std::vector<uint8_t> frame(board_mac, board_mac + 6);
   frame.insert(frame.end(), host_mac, host_mac + 6);
   put16(frame, 0x0800);
@@ -92,7 +93,7 @@ void Phy::send_udp(uint16_t source_port, uint16_t destination_port, const std::v
   put16(frame, uint32_t(8 + payload.size()));
   put16(frame, 0);
   frame.insert(frame.end(), payload.begin(), payload.end());
-  send_frame(frame, bad_fcs);
+  send_frame(frame, bad_fcs, error_byte);
 }
 
 void Phy::send_arp_request() {
@@ -131,7 +132,7 @@ void Phy::drive(uint8_t &rxd_rise, uint8_t &rxd_fall, uint8_t &ctl_rise, uint8_t
     rxd_rise = byte & 15;
     rxd_fall = (byte >> 4) & 15;
     ctl_rise = 1;
-    ctl_fall = 1;
+    ctl_fall = (byte & 0x100) ? 0 : 1;
   }
 }
 
@@ -190,7 +191,7 @@ void Phy::decode_frame(const std::vector<uint8_t> &bytes, ps_t now) {
     errors.push_back(where + ": destination " + mac_text(p));
     return;
   }
-  if (!std::equal(board_mac, board_mac + 6, p + 6)) {
+  if (!std::equal(board_mac, board_mac + 6, p + 6) && !(accept_other && std::equal(other_mac, other_mac + 6, p + 6))) {
     errors.push_back(where + ": source " + mac_text(p + 6));
     return;
   }
@@ -222,7 +223,8 @@ void Phy::decode_frame(const std::vector<uint8_t> &bytes, ps_t now) {
                                     ip[9], total));
     return;
   }
-  if (get32(ip + 12) != board_ip || get32(ip + 16) != host_ip) {
+  bool from_board = get32(ip + 12) == board_ip || (accept_other && get32(ip + 12) == other_ip);
+  if (!from_board || get32(ip + 16) != host_ip) {
     errors.push_back(where + format(": addresses %08x to %08x", get32(ip + 12), get32(ip + 16)));
     return;
   }
@@ -251,6 +253,8 @@ void Phy::decode_frame(const std::vector<uint8_t> &bytes, ps_t now) {
     answer.data = get32(payload + 12);
     answer.at = now;
     answer.payload.assign(payload, payload + 16);
+    std::copy(p + 6, p + 12, answer.source_mac);
+    answer.source_ip = get32(ip + 12);
     answers.push_back(answer);
     return;
   }

@@ -14,6 +14,8 @@ struct RegisterAnswer {
   uint32_t data = 0;
   ps_t at = 0;
   std::vector<uint8_t> payload;
+  uint8_t source_mac[6] = {};
+  uint32_t source_ip = 0;
 };
 
 struct ListDatagram {
@@ -37,12 +39,17 @@ class Phy {
   uint16_t host_port = 6000;
   uint16_t list_port = 5002;
 
-  // Towards the board
+  // Source address also accepted while a change of LOCAL_MAC or LOCAL_IP executes
+  bool accept_other = false;
+  uint8_t other_mac[6] = {};
+  uint32_t other_ip = 0;
+
+  // Towards the board; error_byte counts from the first preamble byte and asserts RX_ER there
   void send_udp(uint16_t source_port, uint16_t destination_port, const std::vector<uint8_t> &payload,
-                bool bad_fcs = false);
+                bool bad_fcs = false, int error_byte = -1);
   void send_arp_request();
   void send_pause(int quanta);
-  void send_frame(std::vector<uint8_t> frame, bool bad_fcs = false);
+  void send_frame(std::vector<uint8_t> frame, bool bad_fcs = false, int error_byte = -1);
   void drive(uint8_t &rxd_rise, uint8_t &rxd_fall, uint8_t &ctl_rise, uint8_t &ctl_fall, ps_t now = 0);
   bool busy() const { return !line_.empty(); }
   void flush_line() {
@@ -64,6 +71,7 @@ class Phy {
   int frames_sent = 0;
 
  private:
+  // Bytes on the line, -1 between frames, with RX_ER in bit 8
   std::deque<int> line_;
   std::deque<std::pair<int64_t, int>> pause_ends_;
   int64_t bytes_queued_ = 0;

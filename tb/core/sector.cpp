@@ -196,6 +196,7 @@ void Lane::generate_symbol() {
   int64_t boundary = generated_;
   bool corrupt = false;
   int symbol = next_symbol(boundary, corrupt);
+  if (!injections.empty()) inject(boundary, symbol, corrupt);
   int code = codes::encode_8b10b(symbol, rd_);
   if (corrupt) {
     code = 0;
@@ -203,6 +204,29 @@ void Lane::generate_symbol() {
   }
   for (int i = 0; i < 10; i++) ring_[(boundary + i) & (ring_.size() - 1)] = (code >> (9 - i)) & 1;
   generated_ += 10;
+}
+
+void Lane::inject(int64_t boundary, int &symbol, bool &corrupt) {
+  const Epoch &epoch = front_end->epoch_at(boundary);
+  for (Injection &injection : injections) {
+    if (injection.sent == injection.symbols.size()) continue;
+
+    // Place the bin on the first time base that the front end has
+    if (injection.bit < 0) {
+      if (!epoch.time_valid) continue;
+      injection.bit = front_end->bit_of_bin(epoch, injection.bin);
+    }
+    if (boundary < injection.bit) continue;
+
+    // Replace idles only, so that no frame or mark of the case is cut
+    if (symbol != codes::K28_5 || corrupt)
+      injection_errors.push_back(format("lane %d: symbol %zu injected at bin %lld replaces 0x%03x, not an idle", index,
+                                        injection.sent, (long long)injection.bin, symbol));
+    int replacement = injection.symbols[injection.sent++];
+    corrupt = replacement == INVALID_CODE;
+    symbol = corrupt ? codes::K28_5 : replacement;
+    return;
+  }
 }
 
 int Lane::next_symbol(int64_t boundary, bool &corrupt) {

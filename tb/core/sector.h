@@ -87,6 +87,17 @@ class Lane {
   std::vector<int64_t> error_symbols;
   std::vector<std::pair<int64_t, int64_t>> down_bins;
 
+  // Symbols sent in place of idles from a bin on, INVALID_CODE for a code that 8b/10b never sends
+  static constexpr int INVALID_CODE = 0x3FF;
+  struct Injection {
+    int64_t bin = 0;
+    std::vector<int> symbols;
+    int64_t bit = -1;
+    size_t sent = 0;
+  };
+  std::vector<Injection> injections;
+  std::vector<std::string> injection_errors;
+
   ps_t delay(ps_t t) const;
   int value_at(ps_t t, Rng &rng);
   int bit(int64_t index);
@@ -97,6 +108,7 @@ class Lane {
 
  private:
   void generate_symbol();
+  void inject(int64_t boundary, int &symbol, bool &corrupt);
   int next_symbol(int64_t boundary, bool &corrupt);
   std::vector<uint8_t> ring_ = std::vector<uint8_t>(4096, 0);
   int64_t generated_ = -1;

@@ -373,6 +373,22 @@ void Bench::final_checks() {
               format("command frames well formed (%zu decoded)", decoder.commands.size()) +
                   first_lines(decoder.errors));
   tally.check(lanes_files.errors.empty(), "lane files read" + first_lines(lanes_files.errors));
+
+  // Injected symbols must stand in for idles, and every one must have been sent
+  std::vector<std::string> injected;
+  size_t injections = 0;
+  for (const Lane &lane : lanes) {
+    injected.insert(injected.end(), lane.injection_errors.begin(), lane.injection_errors.end());
+    for (const Lane::Injection &injection : lane.injections) {
+      injections++;
+      if (injection.sent < injection.symbols.size())
+        injected.push_back(format("lane %d: %zu of %zu symbols injected at bin %lld sent", lane.index, injection.sent,
+                                  injection.symbols.size(), (long long)injection.bin));
+    }
+  }
+  if (injections)
+    tally.check(injected.empty(), format("%zu symbol injections sent in place of idles", injections) +
+                                      first_lines(injected));
   // With drops the received stream misses marks and status words, and the engine's own stream is checked instead
   if (lossy()) {
     log_at(now_, "received stream: %zu gaps left by the drops or the sys reset", stream.errors.size());
@@ -419,6 +435,10 @@ void Bench::schedule_bench_steps() {
       at(bin_time(bin), [this, label] { write_peak(label); });
     } else if (kind == "sys_reset") {
       at(bin_time(bin), [this] { reset_sys_in_case(); });
+    } else {
+      const std::vector<std::string> &requests = request_event_kinds();
+      if (std::find(requests.begin(), requests.end(), kind) == requests.end()) continue;
+      for (auto &action : request_event(line)) at(bin_time(action.first), std::move(action.second));
     }
   }
 }
