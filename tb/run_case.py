@@ -29,7 +29,7 @@ GROUPS = {
     "buffer": ["buffer_park", "buffer_r4", "buffer_refresh", "buffer_reset", "pause_race"],
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6", "register_outcomes", "buffer", "lane_error",
-          "drift_fast", "resets", "rate_upsets"]
+          "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults"]
 LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew", "buffer_full", "peak_long"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

@@ -565,7 +565,18 @@ void Bench::upset_answer_word(int domain, int bit) {
   }
   throw std::runtime_error(format("no bridge domain %d", domain));
 }
+
+#define ENGINE_REQUEST(name) dut_->rootp->coinc_core__DOT__engine__DOT__control__DOT__##name
+
+int Bench::engine_request_state() { return ENGINE_REQUEST(request_state_bits); }
+
+void Bench::upset_engine_request(bool address) {
+  if (address) ENGINE_REQUEST(address_parity) ^= 1;
+  else ENGINE_REQUEST(request_parity) ^= 1;
+}
 #else
 bool Bench::answer_launching(int) { throw std::runtime_error("this core has no register bridge"); }
 void Bench::upset_answer_word(int, int) { throw std::runtime_error("this core has no register bridge"); }
+int Bench::engine_request_state() { throw std::runtime_error("this core has no engine request to watch"); }
+void Bench::upset_engine_request(bool) { throw std::runtime_error("this core has no engine request to upset"); }
 #endif

@@ -157,6 +157,11 @@ class Bench {
   // Answer word held by the register bridge for domain 0 engine, 1 left, 2 right or 3 out
   bool answer_launching(int domain);
   void upset_answer_word(int domain, int bit);
+
+  // Request state of the engine's register port (2 table, 3 counter bank, 4 rate counter), and an upset of the
+  // parity bit of its held address or of its held write
+  int engine_request_state();
+  void upset_engine_request(bool address);
   uint16_t boot() const { return boot_; }
 
   // Test steps shared by the sequences

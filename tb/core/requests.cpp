@@ -23,7 +23,7 @@ std::string describe_address(const uint8_t *mac, uint32_t ip) {
 
 const std::vector<std::string> &Bench::request_event_kinds() {
   static const std::vector<std::string> kinds = {"request", "local_address", "rx_error", "long_request",
-                                                 "lane_errors", "syncs"};
+                                                 "lane_errors", "syncs", "engine_upset"};
   return kinds;
 }
 
@@ -167,6 +167,45 @@ std::vector<std::pair<int64_t, std::function<void()>>> Bench::request_event(cons
       for (const Command &command : decoder.commands) sent += command.opcode == 2 && command.sector == sector;
       tally.check(sent == count, format("%d addressed syncs sent to sector %d by bin %lld, expected %d", sent, sector,
                                         bin, count));
+    }});
+    return actions;
+  }
+  // engine_upset BIN OP ADDRESS DATA STATUS: upset the engine's held request while its store answers
+  if (kind == "engine_upset") {
+    std::string operation_text, address_text, data_text, status_text;
+    fields >> operation_text >> address_text >> data_text >> status_text;
+    if (!fields || (operation_text != "read" && operation_text != "write"))
+      throw std::runtime_error("bench event '" + line + "' is not a full read or write");
+    int operation = operation_text == "read" ? 1 : 2;
+    uint16_t address = uint16_t(std::stoul(address_text, nullptr, 16));
+    uint32_t data = uint32_t(std::stoul(data_text, nullptr, 16));
+    int status = status_code(status_text);
+    int state = address == 0x0031 ? 2 : address >= 0x2000 && address < 0x4000 ? 4 : 3;
+    if (state == 3 && (address < 0x0060 || address > 0x00A6 || operation != 1))
+      throw std::runtime_error("bench event '" + line + "' names no table, counter or rate counter access");
+    actions.push_back({bin, [this, operation, address, data, status, state] {
+      // A table write is upset in its data parity, a counter or rate counter read in its address parity
+      uint16_t sequence = next_sequence();
+      size_t first = phy.answers.size();
+      phy.send_udp(phy.host_port, 5000, register_request(sequence, boot(), operation, address, data));
+      bool waiting = wait_for([&] { return engine_request_state() == state; }, 20);
+      if (waiting) upset_engine_request(state != 2);
+      Reply reply;
+      wait_for(
+          [&] {
+            for (size_t i = first; i < phy.answers.size(); i++)
+              if (phy.answers[i].sequence == sequence) {
+                reply.status = phy.answers[i].status;
+                reply.data = phy.answers[i].data;
+                return true;
+              }
+            return false;
+          },
+          40);
+      tally.check(waiting && reply.status == status && (status == OK || reply.data == 0),
+                  format("%s of 0x%04x upset in its held %s while the engine waits answered %s, expected %s",
+                         operation == 1 ? "read" : "write", address, state == 2 ? "write" : "address",
+                         status_name(reply.status), status_name(status)));
     }});
     return actions;
   }
