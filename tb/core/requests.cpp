@@ -120,19 +120,22 @@ std::vector<std::pair<int64_t, std::function<void()>>> Bench::request_event(cons
     return actions;
   }
 
-  // long_request BIN BYTES: a read padded to a UDP payload of BYTES is answered as usual
+  // long_request BIN BYTES [STATUS]: a read padded to a UDP payload of BYTES is answered as usual
   if (kind == "long_request") {
     int bytes = 0;
+    std::string status_text = "OK";
     fields >> bytes;
     if (!fields || bytes < 16 || bytes > 1400) throw std::runtime_error("bench event '" + line + "' needs 16 to 1400 bytes");
-    actions.push_back({bin, [this, bytes] {
+    fields >> status_text;
+    int status = status_code(status_text);
+    actions.push_back({bin, [this, bytes, status] {
       uint16_t sequence = next_sequence();
       std::vector<uint8_t> payload = register_request(sequence, boot(), 1, 0x0000, 0);
       for (int i = 16; i < bytes; i++) payload.push_back(uint8_t(0xA5 ^ i));
       Reply reply = send_request(payload, sequence, 40);
-      tally.check(reply.status == OK && reply.data == 0x43505231,
-                  format("read of BOARD_ID in a %d-byte UDP payload answered %s with 0x%08x", bytes,
-                         status_name(reply.status), reply.data));
+      tally.check(reply.status == status && (status != OK || reply.data == 0x43505231),
+                  format("read of BOARD_ID in a %d-byte UDP payload answered %s with 0x%08x, expected %s", bytes,
+                         status_name(reply.status), reply.data, status_name(status)));
     }});
     return actions;
   }

@@ -257,3 +257,54 @@ def test_seed_service_makes_the_drop(binary, tmp_path):
     disagreed = subprocess.run(tool + [str(log)], capture_output=True, text=True)
     print(disagreed.stdout)
     assert disagreed.returncode == 1 and "1 in the model only" in disagreed.stdout
+
+
+def run_edited(binary, name, edit):
+    # Run a case with its bench events changed by edit, which returns the new list
+    folder = run_case.build_case(name)
+    _, case = run_case.load_case(name)
+    bench = dict(case["bench"])
+    bench["events"] = edit(list(bench["events"]))
+    flags = ["--case", str(folder)] + run_case.bench_flags(case, bench)
+    print(f"running {name} with edited events: {' '.join(flags)}", flush=True)
+    result = subprocess.run([str(binary)] + flags, capture_output=True, text=True, timeout=600)
+    print(result.stdout)
+    return result
+
+
+def test_link_faults_need_their_errors(binary):
+    # Without the injected symbols no sector is masked, no lane counts an error and no sync is asked for
+    result = run_edited(binary, "link_faults", lambda events: [e for e in events if not e.startswith("lane_symbols")])
+    assert result.returncode != 0
+    for line in ("FAIL LANE_ERRORS of lane 6 went from 0 at bin 1000 to 0 at bin 150000, expected a rise of 3",
+                 "FAIL read of 0x0014 answered OK with 0x0000ffff, expected OK with 0x0000cb24",
+                 "FAIL 0 addressed syncs sent to sector 0 by bin 150000, expected 1"):
+        assert line in result.stdout, f"missing: {line}"
+
+
+def test_link_faults_refuse_a_cut_mark(binary):
+    # An injection that starts on a start mark would cut it, so the run must fail
+    result = run_edited(binary, "link_faults", lambda events: events + ["lane_symbols 22 65536 1FB 01 1FD"])
+    assert result.returncode != 0
+    assert "injected at bin 65536 replaces" in result.stdout
+
+
+def test_register_requests_check_their_answers(binary):
+    # Each kind of event given an outcome that the board must not give
+    wrong = {"request 2000 write 0010 3 BAD_VALUE 0": "request 2000 write 0010 3 OK",
+             "request 2000 read 0013 0 OK 1": "request 2000 read 0013 0 OK 0",
+             "request 2000 read 0000 0 BAD_REQUEST 0 5248": "request 2000 read 0000 0 OK 43505231 5248",
+             "rx_error 20000 3": "rx_error 20000 2000",
+             "long_request 22000 200": "long_request 22000 200 NONE",
+             "local_address 24000 0212 34567890 C0A80177": "local_address 24000 0200 00000001 C0A8010A",
+             "engine_upset 30000 read 00A0 0 BUSY": "engine_upset 30000 read 00A0 0 OK"}
+    result = run_edited(binary, "register_requests", lambda events: [wrong.get(e, e) for e in events])
+    assert result.returncode != 0
+    for line in ("FAIL write of 0x00000003 to 0x0010 answered BAD_VALUE",
+                 "FAIL read of 0x0013 answered OK with 0x00000001, expected OK with 0x00000000",
+                 "FAIL read of 0x0000 with magic 0x5248 answered BAD_REQUEST",
+                 "FAIL read with RX_ER on line byte 2000 got OK, expected no answer",
+                 "FAIL read of BOARD_ID in a 200-byte UDP payload answered OK",
+                 "FAIL read sent to the old MAC address got OK, expected no answer",
+                 "FAIL read of 0x00a0 upset in its held address while the engine waits answered BUSY, expected OK"):
+        assert line in result.stdout, f"missing: {line}"
