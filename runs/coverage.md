@@ -1,6 +1,57 @@
 # Line coverage of the top-level testbench
 
-The CI set of the top-level testbench covers 1,660 of the 1,878 RTL lines that Verilator counts in `coinc_core`, or 88.39 %. The sign-off asks for 90 %, so the target is not met. Counted the usual lcov way, with a line executed when any of its points is hit, the figure is 92.1 % (1,729 lines), but the check uses Verilator's own figure, in which every point on a line must be hit. `tb/coverage/README.rst` gives the counting rules and the files.
+The CI set of the top-level testbench covers 1,725 of the 1,878 RTL lines that Verilator counts in `coinc_core`, or 91.85 %, since the cases `register_requests` and `link_faults` joined it at commit `a51902f`. The sign-off asks for 90 %, so the target is now met. Counted the usual lcov way, with a line executed when any of its points is hit, the figure is 93.6 % (1,758 lines), but the check uses Verilator's own figure, in which every point on a line must be hit. `tb/coverage/README.rst` gives the counting rules and the files.
+
+## Register and link cases
+
+```
+JOBS=3 make coverage
+```
+
+The run was made at commit `a51902f`. The nine tests of `tests/coverage` passed, and the 26 runs of the CI set passed. The coverage binary had been built from the bench and RTL sources that `a51902f` holds, and `make` found it up to date, so the target took 4 min 48 s and exited with status 0. The two new runs took 9.8 s and 19.1 s on the coverage binary, and 4.6 s and 5.4 s on the normal one.
+
+```
+check_coverage: 26 runs passed, each wrote its data file
+total                                          1878     1725   91.9      1758   93.6
+check_coverage: line coverage 91.85 % (1725/1878) meets 90 %
+check_coverage: PASS
+```
+
+| File | Lines | Covered at `d7cd15a` | Covered at `a51902f` | % at `a51902f` |
+|---|---|---|---|---|
+| `engine/engine_control.sv` | 187 | 159 | 186 | 99.5 |
+| `engine/search_lane.sv` | 70 | 62 | 64 | 91.4 |
+| `link/error_counts.sv` | 18 | 16 | 17 | 94.4 |
+| `link/frame_check.sv` | 133 | 116 | 128 | 96.2 |
+| `link/lane_receiver.sv` | 61 | 53 | 56 | 91.8 |
+| `link/mark_check.sv` | 33 | 30 | 31 | 93.9 |
+| `net/register_protocol.sv` | 111 | 97 | 111 | 100.0 |
+| `net/rgmii_rx.sv` | 41 | 36 | 41 | 100.0 |
+| Total (50 files) | 1,878 | 1,660 (88.39 %) | 1,725 (91.85 %) | 91.85 |
+
+Every other file has the figure of the table under `Results per file`. The two `search_lane` lines (106 and 107) come from the traffic of the new cases, not from a register or link event.
+
+`register_requests` runs the smoke stimulus on sectors 1, 6, 9 and 14 and makes, during the run, the requests that no other case makes: reads of `RUN_CONTROL`, values other than 1 and 2, writes to `RUN_STATE`, `SECTOR_JOINED` and `SLICE_NOW`, `AUTO_SYNC` reads and writes, configuration writes while running, out-of-range `CORRECTION_ADDRESS` and `CORRECTION_DATA` values, writes into the counter and `RATE_COUNT` windows, addresses in no range and in a range but not in the map, a bad magic and bad operations, and the refused `sys` writes. It also drops a request with RX_ER in the preamble and one with RX_ER in the IPv4 header, answers a request in a 200-byte payload, moves `LOCAL_MAC` and `LOCAL_IP` and back, and upsets the engine's held request three times (BUSY for a counter read, a `RATE_COUNT` read and a table write). Every outcome is taken from `doc/interface.rst`. `link_faults` sends invalid codes before the first calibration and in READY, malformed frames and failing marks to one lane of every lane number on idle sectors, and checks the masking, the rejoin, the addressed syncs, the rise of `LANE_ERRORS` and a good frame discarded on the partner lane. `tb/core/README.rst` (Register and link events) lists the events and the outcomes. Both cases pass word for word against the model, with 122 and 82 checks. No outcome differed from the documents.
+
+The register group of `Lines not covered` gained all its 41 lines, the link group 22 of its 28 and the engine paths 2 of their 14. The lines left in the link group are these.
+
+| Lines | Why they stay at zero |
+|---|---|
+| `lane_receiver` 112 | a time-zero pulse while a mark waits for the check, needed in each of the 16 lane numbers |
+| `lane_receiver` 188 | a DELAYF carry flag in the middle of a scan, which the DELAYF model never raises, because the scan stops at tap 124 |
+| `lane_receiver` 197 | lanes 1 and 11 of a side never stayed in ALIGN past its first cycle, in any training of the CI set |
+| `mark_check` 165, 167 | a calibration or a host write of the lane that the stage before holds, which the round of one lane a cycle does not seem to allow (judged from the source, not proved) |
+| `error_counts` 63 | the saturation at 0xFFFF, which takes 65,535 errors of one lane |
+
+`engine_control` 526, the default item of the request state machine, is the one line left in that file. The UNKNOWN answers of a table or a rate counter that does not answer were never made. Their arms on lines 607 and 614 count as covered only because the status is evaluated in every cycle of the wait, before the done flag arrives.
+
+The interface (Command stream) names a mark failed on its time as the cause of a side's sync request, while the specification (Mark check) adds any error of a lane whose `L` is not valid. The RTL follows the specification, and `link_faults` expects its outcome (one addressed sync to each sector whose lanes erred before mark 1).
+
+Three runs in `tests/tb/test_top.py` show the new checks failing on a bad input. `link_faults` without its injections fails the `SECTOR_JOINED`, `LANE_ERRORS` and addressed sync checks, with one more injection over mark 4 of lane 22 it fails the idle check of the injection, and `register_requests` with seven wrong outcomes, given to its `request`, `rx_error`, `long_request`, `local_address` and `engine_upset` events, fails each of them. They passed in 13.5 s (`python3 -m pytest -q tests/tb/test_top.py -k "link_faults_need or cut_mark or check_their_answers"`, 3 passed).
+
+`JOBS=3 make tb-test` at `a51902f` passed 33 tests in 2 min 3 s, with the 24 deselected long and fault-injection tests not run. The long set and the upset campaign were not run again with coverage, so the figures under `Other runs` are still those of `d7cd15a`.
+
+## Run at `d7cd15a`
 
 ```
 JOBS=4 make coverage
