@@ -157,6 +157,11 @@ class Bench {
   // Answer word held by the register bridge for domain 0 engine, 1 left, 2 right or 3 out
   bool answer_launching(int domain);
   void upset_answer_word(int domain, int bit);
+
+  // Request state of the engine's register port (2 table, 3 counter bank, 4 rate counter), and an upset of the
+  // parity bit of its held address or of its held write
+  int engine_request_state();
+  void upset_engine_request(bool address);
   uint16_t boot() const { return boot_; }
 
   // Test steps shared by the sequences
@@ -179,6 +184,10 @@ class Bench {
   void dump_lanes();
   void watch_joined(double interval_us);
   void schedule_bench_steps();
+  static const std::vector<std::string> &request_event_kinds();
+  std::vector<std::pair<int64_t, std::function<void()>>> request_event(const std::string &line);
+  Reply send_request(const std::vector<uint8_t> &payload, uint16_t sequence, double timeout_us, int error_byte = -1);
+  void change_local_address(uint32_t high, uint32_t low, uint32_t ip);
   void read_buffer(const std::string &label, bool held);
   void write_peak(const std::string &label);
   void reset_sys_in_case();
