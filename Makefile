@@ -13,7 +13,7 @@ RTL_CORE    := $(RTL_PKGS) $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
 RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
 
 .PHONY: all test lint model-test unit-test tool-test tb-test long-test pins-test synth pack fit-test \
-        faults-test upset-test pnr release model sdram-burst print-rtl clean
+        faults-test upset-test netlist-smoke pnr release model sdram-burst print-rtl clean
 
 all: test
 
@@ -57,6 +57,10 @@ long-test:
 # Fault injection into every triplicated register and every RAM, outside CI
 upset-test:
 	$(PYTHON) -m pytest -q tests/tb -m faults
+
+# Smoke case on the synthesized core, outside CI
+netlist-smoke:
+	$(PYTHON) tb/netlist/run_netlist.py smoke --jobs 4
 
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json

@@ -13,6 +13,11 @@ RTL_BLOCKS := $(sort $(wildcard $(RTL_DIR)/link/*.sv $(RTL_DIR)/engine/*.sv $(RT
 # Packages first, so that every block sees them
 ifeq ($(CORE),stub)
 RTL := $(BUILD)/stub/coinc_core.sv
+else ifeq ($(CORE),netlist)
+# Synthesized core (tb/netlist/synth_core.py) behind the RTL ports, with the cell models
+NETLIST ?= $(ROOT)/build/netlist/coinc_core.v
+CELL_MODELS := $(shell yosys-config --datdir)/ecp5
+RTL := $(ROOT)/tb/netlist/coinc_core.sv $(NETLIST) $(ROOT)/tb/netlist/logic_cells.v $(ROOT)/tb/netlist/block_cells.v
 else
 RTL_ALL := $(RTL_LIB) $(RTL_BLOCKS)
 RTL := $(CURDIR)/register_bridge.vlt $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL)) $(CORE_FILE)
@@ -30,8 +35,19 @@ BINARY   := $(BUILD)/coinc_tb_$(SUFFIX)
 # the register and receive crossings that the reset tests watch (probes.vlt)
 PUBLIC   := $(BUILD)/rate_access_$(SUFFIX).vlt
 
+# The netlist has no RTL internals to probe, and its cell models raise lint
+# warnings by the thousand, so those are turned off for it alone
+ifeq ($(CORE),netlist)
+PUBLIC   := $(ROOT)/tb/netlist/rate_view.vlt
+PROBES   :=
+NETLIST_FLAGS := -I$(CELL_MODELS) +define+NO_INCLUDES -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN
+else
+PROBES   := $(abspath probes.vlt)
+NETLIST_FLAGS :=
+endif
+
 VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) -O2 --x-assign unique --x-initial unique \
-  -Wall -Wno-fatal --top-module coinc_core -Mdir $(OBJ) -o $(BINARY) --vpi $(PUBLIC) \
+  -Wall -Wno-fatal $(NETLIST_FLAGS) --top-module coinc_core -Mdir $(OBJ) -o $(BINARY) --vpi $(PUBLIC) \
   -CFLAGS "-O2 -std=c++17 $(if $(filter real,$(CORE)),-DBRIDGE_UPSETS)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
   $(if $(filter 1,$(TRACE)),--trace-fst --trace-structs)
 
@@ -39,16 +55,18 @@ VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) -O2 --x-assign unique --x-initi
 
 all: $(BINARY)
 
+ifneq ($(CORE),netlist)
 $(PUBLIC): $(RTL) rate_access.py ../faults/public_state.py
 	@mkdir -p $(BUILD)
 	python3 rate_access.py $(RTL) > $@
+endif
 
 # Warnings stay visible but never stop the build
 # The pair FIFO's ports are opened for the word-order checks
-$(BINARY): $(PUBLIC) probes.vlt $(RTL) $(SOURCES) $(HEADERS) taps.vlt Makefile
+$(BINARY): $(PUBLIC) $(PROBES) $(RTL) $(SOURCES) $(HEADERS) taps.vlt Makefile
 	@mkdir -p $(OBJ)
 	@echo "verilate $(CORE) core into $(OBJ)"
-	verilator $(VERILATOR_FLAGS) $(abspath taps.vlt) $(abspath probes.vlt) $(RTL) $(abspath $(SOURCES)) 2>&1 | tee $(BUILD)/verilate_$(SUFFIX).log
+	verilator $(VERILATOR_FLAGS) $(abspath taps.vlt) $(PROBES) $(RTL) $(abspath $(SOURCES)) 2>&1 | tee $(BUILD)/verilate_$(SUFFIX).log
 	@test -x $(BINARY)
 	@echo "$$(grep -c '^%Warning' $(BUILD)/verilate_$(SUFFIX).log) Verilator warnings, listed in $(BUILD)/verilate_$(SUFFIX).log"
 	@grep '^%Warning' $(BUILD)/verilate_$(SUFFIX).log | sed 's/^/  /' | head -40
