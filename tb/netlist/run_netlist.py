@@ -25,10 +25,10 @@ def log(message):
 
 
 def rtl_files():
-    # Take the image's sources without the pads and clocking around the core
+    # Take the sources of the whole image, because its units are synthesized as make synth does
     result = subprocess.run(["make", "-s", "-C", str(ROOT), "print-rtl"], capture_output=True, text=True)
-    files = [name for name in result.stdout.split() if not name.startswith(("rtl/io/", "rtl/top/"))]
-    if result.returncode != 0 or "rtl/core/coinc_core.sv" not in files:
+    files = result.stdout.split()
+    if result.returncode != 0 or "rtl/top/coinc_top.sv" not in files:
         raise RuntimeError(f"cannot list the core sources: {result.stderr.strip()}")
     return files
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Gate-level netlist of coinc_core for the testbench
 
-The core is synthesized as the image is (flow/synth_units.py): the same large
-units are run through synth_ecp5 -nowidelut in their own Yosys processes, the
-rest of the core with those units as black boxes, and the JSON netlists are
-joined. Only the top differs, coinc_core in place of coinc_top, so the logic
-around the core (pads, DDR cells, PLLs) is left out. The joined netlist is
-written as Verilog of ECP5 cells.
+The large units are synthesized with exactly the commands of the image
+(flow/synth_units.py), elaborated under coinc_top, so their netlists are the
+image's own. ABC's result depends on the names, so elaborating them under
+coinc_core would give a different mapping. The rest of the core is synthesized
+with coinc_core as the top and the units as black boxes, in place of the image's
+coinc_top, which leaves out the pads, DDR cells and PLLs around the core. The
+netlists are joined and written as Verilog of ECP5 cells.
 """
 
 import argparse
@@ -20,14 +21,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 
-from synth_units import DATDIR, file_name, run_yosys  # noqa: E402
+from synth_units import DATDIR, UNIT_PATTERNS, file_name, read_command, run_yosys  # noqa: E402
 
-UNIT_PATTERNS = [
-    r"^link_side\$coinc_core\.(left|right)_side$",
-    r"^sector_store\$coinc_core\.engine\.gen_sector\[\d+\]\.store$",
-    r"^engine_top\$coinc_core\.engine$",
-    r"^net_top\$coinc_core\.network$",
-]
 UNIT_COUNT = 2 + 16 + 1 + 1
 
 # Cell types that the testbench has a model for
@@ -39,7 +34,7 @@ def log(message):
     print(f"synth_core: {message}", flush=True)
 
 
-def read_command(files):
+def read_core(files):
     return (f"read_slang -D SYNTHESIS --best-effort-hierarchy -v {DATDIR}/ecp5/cells_bb.v "
             f"-v flow/lut4_blackbox.v {' '.join(files)} --top coinc_core")
 
@@ -73,7 +68,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True, help="Verilog netlist to write")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("files", nargs="+")
+    parser.add_argument("files", nargs="+", help="sources of the whole image, as make synth reads them")
     arguments = parser.parse_args()
 
     output = Path(arguments.output).resolve()
@@ -81,20 +76,20 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
-    # Elaborate once to learn the unit modules
+    # Elaborate the image once to learn the unit modules
     modules = list_modules(arguments.files, build)
     units = [name for name in modules if any(re.match(pattern, name) for pattern in UNIT_PATTERNS)]
     log(f"{len(modules)} modules elaborated, {len(units)} units synthesized apart")
     if len(units) != UNIT_COUNT:
         raise SystemExit(f"synth_core: expected {UNIT_COUNT} units, found {len(units)}: {units}")
 
-    # Synthesize each unit, and the core with the units as black boxes
+    # Synthesize each unit as the image does, and the core with the units as black boxes
     jobs = {}
     for unit in units:
         boxes = "blackbox sector_store$*; " if unit.startswith("engine_top$") else ""
         jobs[unit] = (f"{read_command(arguments.files)}; hierarchy -top {unit}; {boxes}"
                       f"synth_ecp5 -top {unit} -nowidelut -json {build / (file_name(unit) + '.json')}")
-    jobs["coinc_core"] = (f"{read_command(arguments.files)}; blackbox link_side$* engine_top$* net_top$*; "
+    jobs["coinc_core"] = (f"{read_core(arguments.files)}; blackbox link_side$* engine_top$* net_top$*; "
                           f"synth_ecp5 -top coinc_core -nowidelut -json {build / 'coinc_core.json'}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {pool.submit(run_yosys, script, build / (file_name(name) + ".log")): name
@@ -102,8 +97,13 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             log(f"{futures[future]}: {future.result():.0f} s")
 
-    # Join the netlists, each unit replacing its black box
+    # Join the netlists, each unit replacing its black box under its name in the image
     merged = json.loads((build / "coinc_core.json").read_text())
+    for module in merged["modules"].values():
+        for cell in module.get("cells", {}).values():
+            cell["type"] = cell["type"].replace("$coinc_core.", "$coinc_top.core.")
+    for name in [name for name in merged["modules"] if "$coinc_core." in name]:
+        del merged["modules"][name]
     for unit in units:
         document = json.loads((build / (file_name(unit) + ".json")).read_text())
         for name, module in document["modules"].items():
