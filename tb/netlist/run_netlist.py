@@ -2,7 +2,6 @@
 """Top-level testbench case on the synthesized core"""
 
 import argparse
-import os
 import re
 import shutil
 import subprocess
