@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Gate-level netlist of coinc_core for the testbench
-
-The large units are synthesized with exactly the commands of the image
-(flow/synth_units.py), elaborated under coinc_top, so their netlists are the
-image's own. ABC's result depends on the names, so elaborating them under
-coinc_core would give a different mapping. The rest of the core is synthesized
-with coinc_core as the top and the units as black boxes, in place of the image's
-coinc_top, which leaves out the pads, DDR cells and PLLs around the core. The
-netlists are joined and written as Verilog of ECP5 cells.
-"""
+"""Gate-level netlist of coinc_core for the testbench"""
 
 import argparse
 import concurrent.futures
@@ -83,7 +74,9 @@ def main():
     if len(units) != UNIT_COUNT:
         raise SystemExit(f"synth_core: expected {UNIT_COUNT} units, found {len(units)}: {units}")
 
-    # Synthesize each unit as the image does, and the core with the units as black boxes
+    # Synthesize each unit as the image does, and the core with the units as black boxes.
+    # The units keep their names under coinc_top, because ABC maps the same logic
+    # differently under other names, and these jobs must follow flow/synth_units.py.
     jobs = {}
     for unit in units:
         boxes = "blackbox sector_store$*; " if unit.startswith("engine_top$") else ""

@@ -1,0 +1,74 @@
+# Smoke case on the synthesized netlist
+
+The `smoke` case was run on the gate-level netlist of `coinc_core`, built as `tb/netlist/README.rst` describes. Its 20 units were synthesized with the image's own commands and its glue logic with `coinc_core` as the top. The bench and its checks were those of the RTL run, and the model's case files were the same.
+
+```
+make netlist-smoke                                    # at af8f7ff
+python3 tb/run_case.py smoke --no-build               # RTL, bench built with make -C tb/core CORE=real JOBS=1
+python3 flow/synth_units.py --jobs 1 --output build/image/coinc_top.json $(make -s print-rtl)
+```
+
+## Result
+
+The netlist passed all 41 checks. Its log matches the RTL run line for line, with every event at the same simulated time, and only the path of the rate counter arrays and the wall time differ.
+
+| Figure | RTL | Netlist |
+|---|---|---|
+| Checks passed, failed | 41, 0 | 41, 0 |
+| Pairs matched, missing, extra | 92, 0, 0 | 92, 0, 0 |
+| List-mode words, datagrams, Ethernet frames | 127, 9, 208 | 127, 9, 208 |
+| Rate counters that differ from the model | 0 of 8,192 | 0 of 8,192 |
+| Synthesis, 4 jobs | | 202 s |
+| Bench build | 171 s (1 job) | 1,275 s (4 jobs) |
+| Run, 596.7 us simulated | 3.1 s | 75.4 s |
+| Whole make target | | 25 min 53 s |
+
+```
+- Verilator: Built from 237.153 MB sources in 45 modules, into 338.842 MB in 275 C++ files needing 0.042 MB
+- Verilator: Walltime 1272.632 s (elab=30.742, cvt=418.748, bld=797.164); cpu 486.461 s on 4 threads; allocated 6448.750 MB
+PASS 8192 rate counters in the memories agree with the model (0 differ, 397 expected not zero, 0 words corrected on the read)
+PASS run: 86 slices agree, 0 differ (92 pairs matched, 0 missing, 0 extra)
+41 passed, 0 failed
+```
+
+The check takes 26 minutes, most of it in the bench build, so it stays outside CI.
+
+## Netlist against the image
+
+All 20 unit netlists (`build/netlist/units/*.json`) were byte for byte those of `flow/synth_units.py` at the same commit. A first version synthesized the units under `coinc_core` instead, and ABC then mapped the link sides and the network unit differently (left side 10,382 LUT4 against 10,408, network 473 CCU2C against 459), so the units now keep the image's names. Only the top-level module differs, because the image's also holds the pads, DDR cells and clocking of `coinc_top`.
+
+| Cell | Image | Netlist | Top-level module, image and netlist |
+|---|---|---|---|
+| LUT4 | 65,815 | 65,779 | 2,801 and 2,765 |
+| TRELLIS_FF | 65,591 | 65,560 | 4,195 and 4,164 |
+| CCU2C | 4,899 | 4,899 | 89 and 89 |
+| DP16KD, PDPW16KD | 55, 100 | 55, 100 | 2, 0 and 2, 0 |
+| TRELLIS_DPR16X4, MULT18X18D | 720, 32 | 720, 32 | 0 and 0 |
+| PFUMX, L6MUX21 | 872, 208 | 872, 208 | 0 and 0 |
+
+## Check of the check
+
+One `INIT` bit of the XOR that gives check bit 59 of every pair word in the event merge (`\merge.pair_data_TRELLIS_FF_Q_28_DI_LUT4_Z`, 16'h0ff0 to 16'h0fe0) was inverted in a copy of the netlist under `build/netlist/changed`, so the bit reads 0 where the XOR's inputs are 1 and 0. The case failed:
+
+```
+python3 tb/netlist/run_netlist.py smoke --netlist build/netlist/coinc_core.v --change-lut '\merge.pair_data_TRELLIS_FF_Q_28_DI_LUT4_Z' 4
+FAIL list mode sends the 113 words that entered the burst buffer in order (113 sent), first difference at word 9
+    word 9: in 340477f842878385 sectors 0-8 crystals 479-450 doi 0-5 dt 15 prompt slice field 901 ecc=corrected, out 3c0477f842878385 ...
+FAIL LIST_ECC is 0 (24 corrected, 0 uncorrectable)
+39 passed, 2 failed
+```
+
+The list framer corrects the 24 words with a wrong check bit as it loads them for sending, so all 92 pairs still matched the model. Only the word-order check and `LIST_ECC` caught the change. A synthesis error in a bit that the pair word's code covers would therefore pass the pair comparison, and you need those two checks to see it. This run was made on the first netlist, whose engine unit held the same cell with the same `INIT`.
+
+The runner was also seen to fail without its tools and without its netlist:
+
+```
+PATH=/usr/bin:/bin python3 tb/netlist/run_netlist.py smoke
+run_netlist: FAILED: missing tools: yosys, yosys-config
+python3 tb/netlist/run_netlist.py smoke --netlist build/netlist/missing.v
+run_netlist: FAILED: no netlist /var/cache/coinc-b5-netsmoke/netlist/missing.v
+```
+
+## Not checked
+
+The simulation has no delays, so it checks the logic of the netlist and not its timing or its clock crossings at routed delays. Every flip-flop starts at its set or reset value and every block at its `INITVAL`, so this run is not a reset check from random state, as the RTL run is. The bench reads the rate counter words through a read-only view of the block models, so `rate_upsets` cannot run on the netlist. The stall and seed watches, the reset probes and the answer-word upsets of `register_outcomes` need RTL signals and are not built. Only `smoke` was run, and it sends singles from 4 of the 16 sectors at a low rate. The block RAM and multiplier models are the project's own, and a read that meets a write to the same word on the other port returns the old word, where the device gives an undefined one.
