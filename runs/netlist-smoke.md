@@ -33,6 +33,13 @@ PASS run: 86 slices agree, 0 differ (92 pairs matched, 0 missing, 0 extra)
 
 The check takes 26 minutes, most of it in the bench build, so it stays outside CI.
 
+The pytest tests were run at `28022c1`, which differs from `af8f7ff` only in an unused import and the README. The smoke test passed again (41 of 41, synthesis 159 s, bench build 1,293 s, run 84.0 s), and the test of the changed LUT below passed because the case failed.
+
+```
+python3 -m pytest -q -s tests/tb/test_netlist.py
+2 passed in 2926.41s (0:48:46)
+```
+
 ## Netlist against the image
 
 All 20 unit netlists (`build/netlist/units/*.json`) were byte for byte those of `flow/synth_units.py` at the same commit. A first version synthesized the units under `coinc_core` instead, and ABC then mapped the link sides and the network unit differently (left side 10,382 LUT4 against 10,408, network 473 CCU2C against 459), so the units now keep the image's names. Only the top-level module differs, because the image's also holds the pads, DDR cells and clocking of `coinc_top`.
@@ -58,7 +65,7 @@ FAIL LIST_ECC is 0 (24 corrected, 0 uncorrectable)
 39 passed, 2 failed
 ```
 
-The list framer corrects the 24 words with a wrong check bit as it loads them for sending, so all 92 pairs still matched the model. Only the word-order check and `LIST_ECC` caught the change. A synthesis error in a bit that the pair word's code covers would therefore pass the pair comparison, and you need those two checks to see it. This run was made on the first netlist, whose engine unit held the same cell with the same `INIT`.
+The list framer corrects the 24 words with a wrong check bit as it loads them for sending, so all 92 pairs still matched the model. Only the word-order check and `LIST_ECC` caught the change. A synthesis error in a bit that the pair word's code covers would therefore pass the pair comparison, and you need those two checks to see it. The change was first run on the netlist whose units were synthesized under `coinc_core`, and then through the pytest tests on the final netlist, which holds the same cell with the same `INIT`. Both runs gave exactly these lines.
 
 The runner was also seen to fail without its tools and without its netlist:
 
