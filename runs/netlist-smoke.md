@@ -1,6 +1,6 @@
 # Smoke case on the synthesized netlist
 
-The `smoke` case was run on the gate-level netlist of `coinc_core`, built as `tb/netlist/README.rst` describes. Its 20 units were synthesized with the image's own commands and its glue logic with `coinc_core` as the top. The bench and its checks were those of the RTL run, and the model's case files were the same.
+The `smoke` case was run on the gate-level netlist of `coinc_core`, built as `tb/netlist/README.rst` describes. Its 20 units were synthesized with the image's own commands and its glue logic with `coinc_core` as the top. The bench and its checks were those of the RTL run, and the model's case files were the same. Every run used the RTL and cases of `876c38b`, which this branch leaves unchanged.
 
 ```
 make netlist-smoke                                    # at af8f7ff
@@ -78,4 +78,4 @@ run_netlist: FAILED: no netlist /var/cache/coinc-b5-netsmoke/netlist/missing.v
 
 ## Not checked
 
-The simulation has no delays, so it checks the logic of the netlist and not its timing or its clock crossings at routed delays. Every flip-flop starts at its set or reset value and every block at its `INITVAL`, so this run is not a reset check from random state, as the RTL run is. The bench reads the rate counter words through a read-only view of the block models, so `rate_upsets` cannot run on the netlist. The stall and seed watches, the reset probes and the answer-word upsets of `register_outcomes` need RTL signals and are not built. Only `smoke` was run, and it sends singles from 4 of the 16 sectors at a low rate. The block RAM and multiplier models are the project's own, and a read that meets a write to the same word on the other port returns the old word, where the device gives an undefined one.
+The simulation has no delays, so it checks the logic of the netlist and not its timing or its clock crossings at routed delays. Every flip-flop starts at its set or reset value and every block at its `INITVAL`, so this run is not a reset check from random state, as the RTL run is. The bench reads the rate counter words through a read-only view of the block models, so `rate_upsets` cannot run on the netlist. The stall and seed watches, the reset probes and the answer-word upsets of `register_outcomes` need RTL signals and are not built. Only `smoke` was run, and it sends singles from 4 of the 16 sectors at a low rate. The block RAM and multiplier models are the project's own, and a read that meets a write to the same word on the other port returns the old word, where the device gives an undefined one. The image flow of `876c38b` has no carry map and no carry-end step, so neither is in the netlist, and the check must be run again once `synth_core.py` takes them.
