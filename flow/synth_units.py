@@ -43,6 +43,12 @@ def read_command(files):
             f"-v flow/lut4_blackbox.v {' '.join(files)} --top coinc_top")
 
 
+def synth_script(top, output):
+    """Unit synthesis with the carry map, as the image's units are built."""
+    return (f"synth_ecp5 -top {top} -nowidelut -run :map_gates; techmap -map flow/carry_map.v; "
+            f"synth_ecp5 -top {top} -nowidelut -run map_gates: -json {output}")
+
+
 def run_yosys(script, log_file):
     started = time.time()
     result = subprocess.run(["yosys", "-q", "-l", str(log_file), "-p", script], cwd=ROOT,
@@ -95,9 +101,7 @@ def main():
     for unit in units:
         boxes = "blackbox sector_store$*; " if unit.startswith("engine_top$") else ""
         jobs[unit] = (f"{read_command(arguments.files)}; hierarchy -top {unit}; {boxes}"
-                      f"synth_ecp5 -top {unit} -nowidelut -run :map_gates; techmap -map flow/carry_map.v; "
-                      f"synth_ecp5 -top {unit} -nowidelut -run map_gates: "
-                      f"-json {build / (file_name(unit) + '.json')}")
+                      f"{synth_script(unit, build / (file_name(unit) + '.json'))}")
     boxes = "blackbox link_side$* engine_top$* net_top$*; " if units else ""
     jobs["coinc_top"] = (f"{read_command(arguments.files)}; {boxes}"
                          f"synth_ecp5 -top coinc_top -nowidelut -run :map_gates; techmap -map flow/carry_map.v; "
