@@ -259,9 +259,10 @@ specification (Command stream). The following is what ``command_tx`` sends.
 
 A global sync is sent once at every run start (`Run control`_). An addressed
 sync is sent for a ``SECTOR_SYNC`` write and for a request from a link side.
-A side requests one when a lane of the sector fails a mark on its time while
-``AUTO_SYNC`` is set, at most once per 8,192 word-clock cycles (81.92 us) per
-sector (``sector_join``). Each sector has one pending flag, so requests for a
+A side requests one while ``AUTO_SYNC`` is set when a lane of the sector fails
+a mark on its time, or sees any error while its latency ``L`` is not valid
+(specification, "Mark check"), at most once per 8,192 word-clock cycles
+(81.92 us) per sector (``sector_join``). Each sector has one pending flag, so requests for a
 sector that arrive before its frame starts produce one frame. While ``T_out``
 is invalid, addressed syncs are neither queued nor sent.
 
