@@ -76,7 +76,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Every clock met with real I/O | **not met** | at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Later images did not finish routing (`runs/pnr-full-6.md`) |
 | Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | `flow/crossings.py` requires exactly the 26 clock pairs of the crossing table and bounds each by the shorter period (`doc/pins.rst`, "Clock crossings"); in the placement estimates of 780c4f4 and 7892adc, `sys_clk` to `out_clk` (8.1 to 9.8 ns) and `rgmii_rxc` to `sys_clk` (8.0 to 9.0 ns) exceed their 8 ns bound |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); a third scheme, copies seated in bands beside their units, leaves 23 and 40 of 4,116 pairs closer than 2 tiles after placement and was not routed (`runs/pnr-regions-3.md`) |
-| Testbench line coverage of 90 % | **not met** | 88.39 % of the lines Verilator counts, CI set at the RTL of 876c38b (`make coverage`, `runs/coverage.md`) |
+| Testbench line coverage of 90 % | met | 91.85 % of the lines Verilator counts (1,725 of 1,878), CI set with `register_requests` and `link_faults` at a51902f (`make coverage`, `runs/coverage.md`) |
 | Pin plan | met | `make pins-test` |
 | Planted faults caught | met | all 7 active rows caught, F009 by `rate_upsets`; F002 and F008 equivalent (`make faults-test` at 9188748, `runs/planted-faults.md`) |
 
@@ -91,7 +91,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a plain two-flop synchronizer. `scripts/check_crossings.py`, run by `make synth`, now finds every crossing endpoint of the netlist and passes at e52ab3e (2,311 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 41 and `D_MAX` 160 meets `D <= 160` with nothing to spare; no case places a delayed read at `D_MAX` in a seed's last slice. A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
-10. **Line coverage of the testbench is 88.39 %** (1,660 of the 1,878 lines that Verilator 5.046 counts in `coinc_core`) against 90 %, on the CI set at the RTL of 876c38b (`make coverage`, `runs/coverage.md`). 111 of the missed lines are function return items and constant functions that this Verilator never counts, and 83 need register requests and link error cases that the CI set lacks. Verilator's line coverage leaves out plain continuous assignments and package functions.
+10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
 11. **Release checks not yet run**: the smoke test on the synthesized netlist, the four-state Icarus run after reset, and `make long-test` at the current commit.
 12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`.
 13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
