@@ -7,6 +7,7 @@ import sys
 import warnings
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -17,13 +18,17 @@ sys.path.insert(0, str(ROOT / "scripts"))
 
 import gen_secded  # noqa: E402
 import run_case  # noqa: E402
-from coinc_model import code8b10b, crc, secded  # noqa: E402
+from coinc_model import code8b10b, crc, frontend, secded, seeds  # noqa: E402
+from coinc_model.cases import PHASES, build_config, quiet_spans, sector_singles  # noqa: E402
+from coinc_model.engine import (C, D_MAX, SECTORS, SLICE_BINS, W_MAX, book, candidates, correct,  # noqa: E402
+                                process, read_bins, resolve, search_lanes)
 from coinc_model.formats import Pair, pair_word  # noqa: E402
+from coinc_model.stimulus import Generator  # noqa: E402
 
 CI_TESTS = ["smoke", "peak_short", "policies_best", "policies_reject", "delayed", "r3", "r6_registers",
             "r6_full_window", "register_outcomes", "buffer_park", "buffer_r4", "buffer_refresh",
             "buffer_reset", "pause_race", "lane_error", "drift_fast", "r8_engine", "r8_left", "r8_right", "r8_out",
-            "r8_sys", "r8_rx", "rate_upsets"]
+            "r8_sys", "r8_rx", "rate_upsets", "dmax_last_slice"]
 LONG_TESTS = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew_smoke", "skew_join",
               "skew_rejoin", "skew_limit", "skew_peak", "buffer_full", "peak_long"]
 
@@ -257,3 +262,164 @@ def test_seed_service_makes_the_drop(binary, tmp_path):
     disagreed = subprocess.run(tool + [str(log)], capture_output=True, text=True)
     print(disagreed.stdout)
     assert disagreed.returncode == 1 and "1 in the model only" in disagreed.stdout
+
+
+def serve_sector(keyed, sector, config):
+    """Cycles of every seed's reads in each lane of a sector, from the model's seed service.
+
+    The service returns only the cycle at which each seed was shown, so the reads are
+    placed again from it with the lane's grant pattern, as the service places them.
+    """
+    queues = ([], [])
+    for single, link, key in keyed:
+        status, item = correct(single, config)
+        if status == "ok":
+            queues[link].append((item.slice, (key, item)))
+    merged = seeds.merge_queues(queues)
+    if not merged:
+        return []
+    slices = np.fromiter((entry[0] for entry in merged), dtype=np.int64, count=len(merged))
+    lanes = [lane for lane in search_lanes() if lane[0] == sector]
+    waits, shown = seeds.serve_seeds(slices, slices + 2 + C, lanes, 2 if config.delayed_enable else 1)
+
+    served = []
+    for (_, partner), wait in zip(lanes, waits):
+        first_grant = seeds.grant_finder(sector, partner)
+        for index, (slice_number, _, (key, item)) in enumerate(merged):
+            if wait[index] < 0:
+                served.append((partner, key, item, None, None))
+                continue
+            prompt = first_grant(int(shown[index]) + 1)
+            assert prompt // seeds.SLICE_CYCLES - (slice_number + 2 + C) == wait[index], \
+                f"lane ({sector}, {partner}): prompt read placed in another slice than the service's"
+            delayed = first_grant(prompt + 2) if config.delayed_enable else None
+            served.append((partner, key, item, prompt, delayed))
+    return served
+
+
+def last_slice_reads(case, phase):
+    """Delayed reads that the model's seed service makes in the last slice of a seed's wait"""
+    assert not case.get("events"), "the check does not follow lane errors"
+    config = build_config(case)
+    generator = Generator(case)
+    generator.set_corrections(config.correction)
+    singles, _ = generator.generate(quiet=quiet_spans(case))
+
+    # forward and serve every sector as the case writer does
+    forwarded, drops, served, streams = [], set(), [], []
+    for sector in range(SECTORS):
+        stream = frontend.encode_sector(singles, sector, case["end_bin"], phases=(phase, phase))
+        streams.append(stream)
+        arrivals = sector_singles(stream, [], phase)
+        first = len(forwarded)
+        forwarded += [single for single, _ in arrivals]
+        keyed = [(single, link, first + number) for number, (single, link) in enumerate(arrivals)]
+        sector_drops = seeds.sector_drops(keyed, sector, config)
+        sector_served = serve_sector(keyed, sector, config)
+        assert {(partner, key) for partner, key, _, prompt, _ in sector_served if prompt is None} == sector_drops
+        drops |= sector_drops
+        served += sector_served
+    result = process(forwarded, config, drops)
+
+    # book each partner store and note when the front end finishes each single's frame
+    accepted = [[] for _ in range(SECTORS)]
+    for single in forwarded:
+        status, item = correct(single, config)
+        if status == "ok":
+            accepted[single.sector].append(item)
+    stores = [book(items)[0] for items in accepted]
+    frame_end = {}
+    for stream in streams:
+        for lane in stream.lanes:
+            for frame in lane.frames:
+                for single in frame.singles:
+                    frame_end[single] = lane.end_bit(frame) // 2
+
+    reads = []
+    for partner, key, item, prompt, delayed in served:
+        last_slice = item.slice + 3 + C + W_MAX
+        if delayed is None or delayed // seeds.SLICE_CYCLES != last_slice:
+            continue
+        reference = item.bin - config.delayed_offset
+        oldest = read_bins(reference, item.fine)[0]
+        chosen, _ = resolve(candidates(item, stores[partner], reference, config), config.policy)
+        words = [pair_word(Pair(item.sector, partner, item.single.crystal, other.single.crystal, item.single.doi,
+                                other.single.doi, dt, True, multiple, item.slice))
+                 for dt, other, multiple in chosen if other.bin == oldest]
+        aliases = [other for other in accepted[partner] if other.bin == oldest + 1024]
+        reads.append({
+            "lane": (item.sector, partner), "slice": item.slice, "bin": item.bin, "fine": item.fine,
+            "offset": config.delayed_offset, "last_slice": last_slice,
+            "prompt": divmod(prompt, seeds.SLICE_CYCLES), "delayed": divmod(delayed, seeds.SLICE_CYCLES),
+            "prompt_in_timeout_cycle": prompt - 1 == seeds.timeout_cycle(item.slice),
+            "oldest": oldest, "words": words,
+            "expected": all(result.pairs.get(item.slice, {}).get(word, 0) > 0 for word in words),
+            "alias_frame_end": min((frame_end[other.single] for other in aliases), default=None)})
+    return reads
+
+
+def describe(read):
+    text = (f"lane {read['lane']}: seed of slice {read['slice']} (bin {read['bin']}, fine {read['fine']}), "
+            f"prompt read in cycle {read['prompt'][1]} of slice {read['prompt'][0]}, delayed read at offset "
+            f"{read['offset']} in cycle {read['delayed'][1]} of slice {read['delayed'][0]} "
+            f"(n + {read['delayed'][0] - read['slice']}), oldest bin {read['oldest']} "
+            f"(20 n - {SLICE_BINS * read['slice'] - read['oldest']}), {len(read['words'])} pairs there")
+    if read["alias_frame_end"] is not None:
+        end = read["alias_frame_end"]
+        text += (f", bin {read['oldest'] + 1024} of sector {read['lane'][1]} sent by bin {end} "
+                 f"(slice {end // SLICE_BINS})")
+    return text
+
+
+def at_the_limit(read):
+    # The worst case of the specification: seed in bin 20 n with fine < 64, so the read reaches bin 20 n - D - 1
+    return (read["offset"] == D_MAX and read["prompt_in_timeout_cycle"] and read["words"] and read["expected"]
+            and read["oldest"] == SLICE_BINS * read["slice"] - D_MAX - 1 and read["alias_frame_end"] is not None)
+
+
+def check_last_slice_read(case):
+    for phase in PHASES:
+        reads = last_slice_reads(case, phase)
+        print(f"phase {phase}: {len(reads)} delayed reads in the last slice of a seed's wait", flush=True)
+        for read in reads:
+            print(f"  {'limit ' if at_the_limit(read) else ''}{describe(read)}", flush=True)
+        assert any(at_the_limit(read) for read in reads), \
+            f"phase {phase}: no delayed read at D_MAX in a seed's last slice reaches bin 20 n - D_MAX - 1"
+
+
+def test_last_slice_read_in_the_model():
+    _, case = run_case.load_case("dmax_last_slice")
+    check_last_slice_read(case)
+
+
+def test_last_slice_read_check_fails_without_the_burst():
+    # At two thirds of the pair rate no seed waits until its last slice
+    _, case = run_case.load_case("dmax_last_slice")
+    case["true_pair_rate"] = 20e6
+    with pytest.raises(AssertionError, match="no delayed read at D_MAX"):
+        check_last_slice_read(case)
+
+
+def test_last_slice_pair_missing_fails(binary, tmp_path):
+    # Remove the expected pairs of the last-slice reads; the RTL must then show them as extra
+    _, case = run_case.load_case("dmax_last_slice")
+    folder = tmp_path / "dmax_last_slice"
+    shutil.copytree(run_case.build_case("dmax_last_slice"), folder)
+    removed = 0
+    for phase in PHASES:
+        words = {f"pair {read['slice']} {word:016x}"
+                 for read in last_slice_reads(case, phase) if at_the_limit(read) for word in read["words"]}
+        expected = folder / f"p{phase}" / "expected.txt"
+        lines = expected.read_text().splitlines()
+        kept = [line for line in lines if line not in words]
+        removed += len(lines) - len(kept)
+        expected.write_text("\n".join(kept) + "\n")
+    assert removed, "no expected pair of a last-slice read was found to remove"
+
+    flags = ["--case", str(folder)] + run_case.bench_flags(case, case["bench"])
+    print(f"running dmax_last_slice without {removed} expected pairs: {' '.join(flags)}", flush=True)
+    result = subprocess.run([str(binary)] + flags, capture_output=True, text=True, timeout=600)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert re.search(r"FAIL run: \d+ slices agree, [1-9]\d* differ \(\d+ pairs matched, 0 missing, [1-9]\d* extra\)",
+                     result.stdout), "the removed pairs did not show as extra"
