@@ -89,7 +89,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` now checks the distance between the three LUT RAM copies of every voted memory and fails the image on it.
 6. **The copies are not in their regions in a routed image** (design review row T4). Central blocks and column stripes given to the placer did not route (`runs/pnr-full-2.md`), and the stripes held after placement slowed router1 to 50,000 overused arcs against 12,000 and were stopped (`runs/pnr-full-4.md`). The third scheme gives each unit three copy bands beside it (`--copy-regions units`, `runs/pnr-regions-3.md`). With the bands given to the placer as regions, its strict legalisation did not finish in 35 and 145 minutes. With the copies seated in their bands before placement and no regions, placement finished in about a minute of legalisation with 36 and 52 copies outside their bands and 23 and 40 of 4,116 pairs closer than 2 tiles, so the check still fails, and that placement was not routed. `make pnr` runs without regions and its placement check fails.
 7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a plain two-flop synchronizer. `scripts/check_crossings.py`, run by `make synth`, now finds every crossing endpoint of the netlist and passes at e52ab3e (2,311 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
-8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 41 and `D_MAX` 160 meets `D <= 160` with nothing to spare; no case places a delayed read at `D_MAX` in a seed's last slice. A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
+8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 41 and `D_MAX` 160 meets `D <= 160` with nothing to spare. The CI case `dmax_last_slice` makes that read at `D_MAX` with its partner in bin 20n - `D_MAX` - 1 and passes, but it would catch only a read late by more than about 20 slices, because no case under the front-end rules can reuse that bin before about slice n + 47. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
 11. **Release checks not yet run**: the smoke test on the synthesized netlist, the four-state Icarus run after reset, and `make long-test` at the current commit.
