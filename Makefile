@@ -18,7 +18,7 @@ RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv r
 all: test
 
 # CI entry point
-test: lint model-test unit-test tool-test pins-test tb-test synth pack fit-test faults-test
+test: lint model-test unit-test tool-test pins-test tb-test synth crossing-check pack fit-test faults-test
 
 # Lint the core and the top level
 lint:
@@ -75,14 +75,12 @@ $(BUILD)/synth/coinc_top.json: $(RTL_TOP) flow/synth_units.py flow/carry_map.v f
 	$(PYTHON) flow/synth_units.py --output $@ $(RTL_TOP)
 	$(PYTHON) scripts/check_tmr.py $@ > $(BUILD)/synth/check_tmr.log || (tail -20 $(BUILD)/synth/check_tmr.log; exit 1)
 	@tail -1 $(BUILD)/synth/check_tmr.log
-	$(PYTHON) scripts/check_crossings.py $@ > $(BUILD)/synth/check_crossings.log || (tail -20 $(BUILD)/synth/check_crossings.log; exit 1)
-	@tail -1 $(BUILD)/synth/check_crossings.log
 
 # Clock crossings of the synthesized image, apart from synth because the image still fails it
 .PHONY: crossing-check
 crossing-check: $(BUILD)/synth/coinc_top.json
 	@$(PYTHON) scripts/check_crossings.py $< > $(BUILD)/synth/check_crossings.log; status=$$?; \
-	  cat $(BUILD)/synth/check_crossings.log; exit $$status
+	  tail -25 $(BUILD)/synth/check_crossings.log; exit $$status
 
 # Packing for the device
 pack: $(BUILD)/synth/coinc_top.json

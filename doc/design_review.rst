@@ -698,7 +698,7 @@ T7).
        (``make crossing-check``) checks every crossing endpoint of the
        netlist and fails on a planted raw path, a held word taken without
        its flag and a synchronizer fed from two clocks
-       (``tests/flow/test_check_crossings.py``). ``make synth`` runs it. It
+       (``tests/flow/test_check_crossings.py``). ``make test`` runs it. It
        found the register status of ``core.commands`` loading from the
        request word in every cycle, which now loads only at ``reg_valid``.
        No planted fault of ``make faults-test`` covers it.

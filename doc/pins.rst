@@ -426,7 +426,8 @@ without a crossing, a number of crossing instances that differs from the count c
 unknown cell type and a clock that does not come from one of those sources. Paths from pins
 and PLL lock outputs are counted but not checked.
 
-``make synth`` runs the check after the TMR check, and ``make crossing-check`` runs it alone.
+``make crossing-check`` runs the check on the netlist of ``make synth``, and ``make test`` runs it
+after synthesis.
 At e52ab3e it finds every pair of the table with its crossing count, and 2,311 endpoints, none
 of them failing:
 

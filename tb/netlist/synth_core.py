@@ -119,6 +119,18 @@ def main():
     # Open the carry chain ends as the image flow does
     opened = open_carry_ends(merged)
     log(f"{opened['carry in']} chain carry ins and {opened['carry out']} carry outs disconnected")
+
+    # Give each opened carry out a wire of its own, because write_verilog
+    # refuses an output tied to x
+    for module in merged["modules"].values():
+        cells = module.get("cells", {})
+        bits = [bit for cell in cells.values() for port in cell["connections"].values()
+                for bit in port if isinstance(bit, int)]
+        spare = max(bits, default=1) + 1
+        for cell in cells.values():
+            if cell["type"] == "CCU2C" and cell["connections"].get("COUT") == ["x"]:
+                cell["connections"]["COUT"] = [spare]
+                spare += 1
     joined = build / "coinc_core_joined.json"
     joined.write_text(json.dumps(merged))
 

@@ -38,7 +38,8 @@ The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) a
 | `make tool-test` | the SECDED generator's self-check, the TMR check on good and bad registers and LUT RAMs, the synthesis and pack flow check |
 | `make pins-test` | pin plan against the Trellis database, with ten bad pin files that must fail |
 | `make tb-test` | the top-level Verilator testbench against the model, word for word (CI set) |
-| `make synth` | whole-image synthesis unit by unit with the carry map, the TMR netlist check and the netlist check of every clock crossing |
+| `make synth` | whole-image synthesis unit by unit with the carry map, and the TMR netlist check |
+| `make crossing-check` | the netlist check of every clock crossing endpoint against the crossing table |
 | `make pack` | nextpnr packing of the whole image for the device |
 | `make fit-test` | device fit from the pack log, the fit check on two bad logs, and the flow scripts' tests (carry map, critical paths, crossings in the netlist and after routing, placement, hold) on small blocks and bad inputs |
 | `make faults-test` | planted faults in copies of the design, the constraints and the flow, each of which a check must catch |
@@ -51,7 +52,6 @@ Outside CI:
 | `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9, lane skew, 170 ms at the peak rate), about 70 minutes when the peak-rate inputs are first written |
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
 | `make coverage` | line coverage of the testbench's CI set, checked against 90 %, about 5 minutes |
-| `make crossing-check` | the netlist crossing check of `make synth` on its own |
 | `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions) |
 
 Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
@@ -88,7 +88,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 4. **Some state is left unprotected.** The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). A read register upset is written back as a valid codeword (row T2). The rate counters' counts in flight, forwarding source and last written address are plain, so an upset changes one count. The edge clock restart sequencer of each side (`eclk_restart`) is not triplicated, and an upset in it restarts the edge clock and retrains the side. The write stages of the voted LUT RAMs are upset by the register sets of the campaign since f2f61d4, but the memory and split sets were not rerun with them. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line, and its flattener connects only the last outside net where one internal bit leaves a module on several port bits and leaves outputs tied to a constant undriven (149 joined nets and 323 constant outputs in the image), so it can miss a stray reader of a copy there.
 5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` now checks the distance between the three LUT RAM copies of every voted memory and fails the image on it.
 6. **The copies are not in their regions in a routed image** (design review row T4). Central blocks and column stripes given to the placer did not route (`runs/pnr-full-2.md`), and the stripes held after placement slowed router1 to 50,000 overused arcs against 12,000 and were stopped (`runs/pnr-full-4.md`). The third scheme gives each unit three copy bands beside it (`--copy-regions units`, `runs/pnr-regions-3.md`). With the bands given to the placer as regions, its strict legalisation did not finish in 35 and 145 minutes. With the copies seated in their bands before placement and no regions, placement finished in about a minute of legalisation with 36 and 52 copies outside their bands and 23 and 40 of 4,116 pairs closer than 2 tiles, so the check still fails, and that placement was not routed. `make pnr` runs without regions and its placement check fails.
-7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a plain two-flop synchronizer. `scripts/check_crossings.py`, run by `make synth`, now finds every crossing endpoint of the netlist and passes at e52ab3e (2,311 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
+7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a plain two-flop synchronizer. `scripts/check_crossings.py`, run by `make test` (`make crossing-check`), now finds every crossing endpoint of the netlist and passes at e52ab3e (2,311 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 41 and `D_MAX` 160 meets `D <= 160` with nothing to spare. The CI case `dmax_last_slice` makes that read at `D_MAX` with its partner in bin 20n - `D_MAX` - 1 and passes, but it would catch only a read late by more than about 20 slices, because no case under the front-end rules can reuse that bin before about slice n + 47. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
