@@ -126,6 +126,8 @@ def main():
         cells = module.get("cells", {})
         bits = [bit for cell in cells.values() for port in cell["connections"].values()
                 for bit in port if isinstance(bit, int)]
+        bits += [bit for net in module.get("netnames", {}).values() for bit in net["bits"] if isinstance(bit, int)]
+        bits += [bit for port in module.get("ports", {}).values() for bit in port["bits"] if isinstance(bit, int)]
         spare = max(bits, default=1) + 1
         for cell in cells.values():
             if cell["type"] == "CCU2C" and cell["connections"].get("COUT") == ["x"]:
