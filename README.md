@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 0d69701, in a fresh clone with an empty HOME, it passed in 10 minutes: model tests 333 and one skipped, unit tests 105, the tool checks, the testbench (28, the CI set of 24 cases among them), synthesis with the TMR check, pack and fit (73 flow tests and one expected failure) and the planted faults (all 7 caught). It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 12a9b98, in a fresh clone with an empty HOME, it passed in 9 minutes: model tests 333 and one skipped, unit tests 105, the tool checks, the testbench (37, the CI set of 27 cases among them), synthesis with the TMR check, the netlist crossing check (2,311 endpoints, none failing), pack (81,351 of 83,640 logic cells) and fit (100 flow tests and one expected failure) and the planted faults (all 7 caught). It runs:
 
 | Target | What it runs |
 |---|---|
