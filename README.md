@@ -58,7 +58,7 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The last routed figures come from `make pnr` at 775a74e (`runs/pnr-full-5.md`). The images of 780c4f4 and 7892adc, at 98 and 99 % of the logic cells, did not finish routing within the 4-hour limit (`runs/pnr-full-6.md`), so the timing changes since 775a74e (540de14, 7892adc) were timed out of context only.
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The last routed figures come from `make pnr` at 775a74e (`runs/pnr-full-5.md`). The images of 780c4f4 and 7892adc, at 98 and 99 % of the logic cells, did not finish routing within the 4-hour limit (`runs/pnr-full-6.md`), and neither did that of e1fcdff at 97 % (`runs/pnr-full-7.md`), so the timing changes since 775a74e (540de14, 7892adc) were timed out of context only.
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -71,8 +71,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Every upset in control state masked | met in simulation for the sets run, with exceptions | the whole upset campaign passes 28 of 28 at 6ec1a39, every register copy inverted (10,776 bits a copy) and one random bit in each (`runs/fault-injection.md`); the edge clock restart sequencers are not triplicated, and other exceptions are in the known issues |
 | Every RAM word corrected | met in simulation | `smoke ram every word` (43 checks) and `peak_short ram every word` (46), each flipping one bit in all 62,640 memory words, the split runs of each memory module and the held mark records pass at 6ec1a39 (`runs/fault-injection.md`); plain fields left between protected stores are in the known issues |
 | Copies survive synthesis | met | 1,476 groups, 10,858 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth` at 4bd5eb0) |
-| Image fits the LFE5U-85F | packs with no room; **does not route in time** | packed 83,508 of 83,640 logic cells (99.8 %), 155 of 208 EBRs, 32 multipliers (`make pack` at 4bd5eb0 in CI; 83,535 at 1bc5f5c, `runs/store-placement-test.md`); router1 did not finish within 4 hours at 98 and 99 % (`runs/pnr-full-6.md`) |
-| Image within the 47,200 LUT estimate | **not met** | 77,011 LUT positions at 775a74e (`runs/area-table.md`), and about 3,000 more packed logic cells since |
+| Image fits the LFE5U-85F | packs; **routing not finished** | packed 81,351 of 83,640 logic cells (97.3 %), 155 of 208 EBRs, 32 multipliers (`make pack` in CI at 12a9b98), after the carry map removed 1,461 of the 1,770 carry feed cells that nextpnr adds (`runs/carry-chains.md`); router1 on the netlist of e1fcdff is recorded in `runs/pnr-full-7.md` |
+| Image within the 47,200 LUT estimate | **not met** | 80,730 LUT positions in the netlist of e1fcdff (`runs/area-table.md`) |
 | Every clock met with real I/O | **not met** | at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Later images did not finish routing (`runs/pnr-full-6.md`) |
 | Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | `flow/crossings.py` requires exactly the 26 clock pairs of the crossing table and bounds each by the shorter period (`doc/pins.rst`, "Clock crossings"); in the placement estimates of 780c4f4 and 7892adc, `sys_clk` to `out_clk` (8.1 to 9.8 ns) and `rgmii_rxc` to `sys_clk` (8.0 to 9.0 ns) exceed their 8 ns bound |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); a third scheme, copies seated in bands beside their units, leaves 23 and 40 of 4,116 pairs closer than 2 tiles after placement and was not routed (`runs/pnr-regions-3.md`) |
@@ -82,7 +82,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **The image fills 99.8 % of the logic cells and no longer routes in time.** Packed, it takes 83,508 of 83,640 logic cells at 4bd5eb0, against the requirements' estimate of 47,200 LUTs. The area table of 775a74e counts 77,011 LUT positions, the link receivers 24,366, the bin stores 19,061 and the rate counters 4,920 among them (`runs/area-table.md`). The store's delay lines, the collector's candidate pick and the booking-pop test added about 3,000 cells since. At 98 % router1 still had 13,900 and 15,000 arcs left to route when it was stopped at the 4-hour limit, and at 99 % 30,300 to 40,400 after 2.75 hours (`runs/pnr-full-6.md`), where the image at 96 % routed in 2.2 hours (`runs/pnr-full-5.md`). The area must come down before the image can be closed.
+1. **The image fills 97.3 % of the logic cells and does not route in four hours.** Packed, it takes 81,351 of 83,640 logic cells at 12a9b98, against the requirements' estimate of 47,200 LUTs. The area table of e1fcdff counts 80,730 LUT positions, the link receivers 24,701, the bin stores 20,743 and the matchers 13,140 among them (`runs/area-table.md`). The carry map of 4727f4c removed about 2,100 logic cells of packer feed cells (`runs/carry-chains.md`), but router1 still works through the last arcs as slowly as at 98 % (`runs/pnr-full-7.md`), where the image at 96 % routed in 2.2 hours (`runs/pnr-full-5.md`). The area must come down further before the image can be closed; rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
 2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc) but its image did not finish routing (item 1).
 3. **Unit timing short of a third of margin** out of context: sector store 112.1 MHz against 120 (1bc5f5c, seed 1, `runs/store-placement-test.md`), matcher block 106.4, 104.8 and 101.9 MHz against 120 (c485718, `runs/ooc-matcher.md`), net_top sys_clk 123.9 to 130.2 MHz and rx_clk 135.1 to 146.5 MHz against 165, link side word clock 93.0 to 100.0 MHz against 133 (four seeds each, `runs/ooc-net-top.md`, `runs/ooc-link-side.md`). The limits are the store's read syndrome, the seed buffer head against the lanes' issue and the collector's grant loop, the SDRAM controller's next state and the IP header sum, the receive FIFO's full flag, and the mark check's first stage. The framer's ready still reaches the burst buffer's FIFO states in one cycle across about 100 tiles in the image.
 4. **Some state is left unprotected.** The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). A read register upset is written back as a valid codeword (row T2). The rate counters' counts in flight, forwarding source and last written address are plain, so an upset changes one count. The edge clock restart sequencer of each side (`eclk_restart`) is not triplicated, and an upset in it restarts the edge clock and retrains the side. The write stages of the voted LUT RAMs are upset by the register sets of the campaign since f2f61d4, but the memory and split sets were not rerun with them. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line, and its flattener connects only the last outside net where one internal bit leaves a module on several port bits and leaves outputs tied to a constant undriven (149 joined nets and 323 constant outputs in the image), so it can miss a stray reader of a copy there.

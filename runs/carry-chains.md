@@ -22,3 +22,13 @@ The hand-placed chains (`select_subtract`, `partner_difference` and the store's 
 ## Out of context
 
 The scripts in `flow/ooc/` use the carry map and open the chain ends as well since this change. The out-of-context figures recorded before it (`runs/ooc-*.md`) were taken with the stock adder map and its feed cells.
+
+## Other synthesis settings
+
+Three other settings were packed on the RTL of 876c38b and e1fcdff with the carry map and the chain ends opened. None packed into fewer cells, so none was taken. That `-noabc9` gave exactly the count of the flow was not looked into further.
+
+| Setting | RTL | Packed logic cells | The flow on the same RTL |
+|---|---|---|---|
+| wide LUTs allowed (no `-nowidelut`) | 876c38b | 83,956 | 81,406 |
+| `-noabc9` | e1fcdff | 81,383 | 81,383 |
+| `-noabc9 -abc2` | e1fcdff | 81,433 | 81,383 |
