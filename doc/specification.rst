@@ -1197,11 +1197,14 @@ running sum is corrected there and counted in ``ECC_CORRECTED``.
 
 The fields of a single that only pass through the correction pipeline of a
 store (energy code, depth, crystal and lane for five cycles, then the bin and
-fine time for two) wait in ``tmr_delay`` cells. Each is three delay chains
-without feedback, voted at the last stage, so an upset is outvoted before the
-single enters the booking queue, where a plain field would be written under a
-good parity bit. The epochs and the lower-bin parity of a search read wait the
-same way for its two cycles. The valid bits of the six pipeline stages, the
+fine time for two) wait in plain delay lines, each with a parity bit taken
+where the line starts. The parity bit of a queue entry is formed from those two
+bits and the parity of the fields computed in stage 5 (slice and negative
+flag), so an upset in a line fails the parity test of the booking registers.
+The single is then neither booked nor handed out as a seed, and it is counted
+in ``ECC_UNCORRECTABLE``. The epochs and the lower-bin parity of a search read
+wait for its two cycles in a ``tmr_delay`` cell, three delay chains without
+feedback voted at the last stage, so an upset there is outvoted. The valid bits of the six pipeline stages, the
 table and energy tests of stage 3, the read flags of a search, the seed flag
 and the merge sides of a booking are ``tmr_reg`` cells, because a flipped one
 books a stale or rejected single, hands out a seed twice, hides a live slot or

@@ -123,15 +123,22 @@ module sector_store
         p1_energy <= single_data[15:6];
     end
 
-    // Shift the fields that only pass through to stage 5 in three chains. A
-    // plain stage would hand an upset to the queue under a good parity bit.
+    // Shift the fields that only pass through to stage 5, with their parity.
+    // The parity goes into the queue entry's parity bit, so an upset in the
+    // line fails the booking test and the single is dropped and counted.
     logic [18:0] entry_fields;
+    logic        entry_parity;
+    logic [18:0] entry_taken;
 
-    tmr_delay #(.WIDTH(19), .STAGES(5)) entry_delay (
-        .clk,
-        .d({single_data[15:10], single_data[3:1], single_data[24:16], single_data[0]}),
-        .q(entry_fields)
-    );
+    assign entry_taken = {single_data[15:10], single_data[3:1], single_data[24:16], single_data[0]};
+
+    /* verilator lint_off PROCASSINIT */
+    logic [4:0][19:0] entry_line = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) entry_line <= {entry_line[3:0], {^entry_taken, entry_taken}};
+
+    assign {entry_parity, entry_fields} = entry_line[4];
 
     // Subtract 20 R and bias the distance by 2^15, so it is never negative
     logic        p2_valid;
@@ -184,12 +191,19 @@ module sector_store
 
     always_ff @(posedge clk) p4_division <= biased_time[16:2];
 
-    // Hold the bin and fine time in three chains to stage 5
-    tmr_delay #(.WIDTH(20), .STAGES(2)) bin_delay (
-        .clk,
-        .d({p3_coarse + {{10{p3_carry[2]}}, p3_carry}, p3_fine}),
-        .q(bin_fields)
-    );
+    // Hold the bin and fine time to stage 5 with their parity
+    logic [19:0] bin_taken;
+    logic        bin_parity;
+
+    assign bin_taken = {p3_coarse + {{10{p3_carry[2]}}, p3_carry}, p3_fine};
+
+    /* verilator lint_off PROCASSINIT */
+    logic [1:0][20:0] bin_line = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) bin_line <= {bin_line[0], {^bin_taken, bin_taken}};
+
+    assign {bin_parity, bin_fields} = bin_line[1];
 
     // Divide the quarter by 5 in a multiplier block. The quarter is below
     // 2^15, for which the product with ceil(2^18 / 5) shifted down by 18 is
@@ -273,8 +287,8 @@ module sector_store
 
     always_ff @(posedge clk) begin
         if (p5_valid)
-            queue[entry_pointer] <= '{parity: ^{entry_slice_number, p5_bin, entry_small && entry_slice_number[15],
-                                                p5_lane, p5_energy_code, p5_doi, p5_crystal, p5_fine},
+            queue[entry_pointer] <= '{parity: entry_parity ^ bin_parity
+                                                ^ (^{entry_slice_number, entry_small && entry_slice_number[15]}),
                                       slice: entry_slice_number, bin: p5_bin,
                                       negative: entry_small && entry_slice_number[15], lane: p5_lane,
                                       fields: {p5_energy_code, p5_doi, p5_crystal, p5_fine}};
