@@ -381,27 +381,19 @@ module tb_sector_store;
         $display("%s single: not booked, no seed, counted once, 2 seeds behind it served", kind);
     endtask
 
-    // Invert every stage of one chain of a delay line
-    task automatic flip_chain(input string line, input int chain);
-        case ($sformatf("%s%0d", line, chain))
-            "entry0":  store.entry_delay.chain0 = ~store.entry_delay.chain0;
-            "entry1":  store.entry_delay.chain1 = ~store.entry_delay.chain1;
-            "entry2":  store.entry_delay.chain2 = ~store.entry_delay.chain2;
-            "bin0":    store.bin_delay.chain0 = ~store.bin_delay.chain0;
-            "bin1":    store.bin_delay.chain1 = ~store.bin_delay.chain1;
-            "bin2":    store.bin_delay.chain2 = ~store.bin_delay.chain2;
-            "search0": store.search_delay.chain0 = ~store.search_delay.chain0;
-            "search1": store.search_delay.chain1 = ~store.search_delay.chain1;
-            default:   store.search_delay.chain2 = ~store.search_delay.chain2;
+    // Invert every stage of one chain of the search delay
+    task automatic flip_chain(input int chain);
+        case (chain)
+            0:       store.search_delay.chain0 = ~store.search_delay.chain0;
+            1:       store.search_delay.chain1 = ~store.search_delay.chain1;
+            default: store.search_delay.chain2 = ~store.search_delay.chain2;
         endcase
     endtask
 
-    // Offer three singles back to back and invert one chain of the entry
-    // delay while it holds all three, then the same chain of the bin delay
-    // while it holds two of them. Every seed and every booked slot must be
-    // the same as without the upset, also when the search read of each bin
-    // meets an inverted chain of the search delay.
-    task automatic upset_delay(input int chain);
+    // Book three singles back to back, then search each bin with one chain
+    // of the search delay inverted between the read and its answer. Every
+    // slot must read as booked, and nothing may be counted.
+    task automatic upset_search_delay(input int chain);
         longint     offered_bins [3];
         key_t       keys [3];
         int         crystals [3];
@@ -414,7 +406,7 @@ module tb_sector_store;
         uncorrectable_before = uncorrectable_events;
         for (int i = 0; i < 3; i++) begin
             int fine, doi, energy;
-            offered_bins[i]     = 20 * longint'(slice_now) + 3 + 5 * i;
+            offered_bins[i] = 20 * longint'(slice_now) + 3 + 5 * i;
             fine        = $urandom_range(0, 127);
             crystals[i] = $urandom_range(0, 511);
             doi         = $urandom_range(0, 7);
@@ -422,9 +414,6 @@ module tb_sector_store;
             keys[i]     = key_of(fine, crystals[i], doi, energy);
             offer(offered_bins[i], fine, crystals[i], doi, energy);
         end
-        flip_chain("entry", chain);
-        repeat (2) @(negedge clk);
-        flip_chain("bin", chain);
 
         // Compare the seeds in order as they leave
         seen = 0;
@@ -432,18 +421,18 @@ module tb_sector_store;
             @(negedge clk);
             if (seed_valid) begin
                 checks++;
-                if (seed_bin != 13'(offered_bins[seen]) || seed_crystal != 9'(crystals[seen]) || seed_lane
+                if (seed_bin != 13'(offered_bins[seen]) || seed_lane
                     || {seed_fine, seed_crystal, seed_doi, seed_energy} != keys[seen])
-                    fail($sformatf("chain %0d upset: seed %0d is bin %0d key %h, expected bin %0d key %h", chain, seen,
-                                   seed_bin, {seed_fine, seed_crystal, seed_doi, seed_energy},
+                    fail($sformatf("search chain %0d: seed %0d is bin %0d key %h, expected bin %0d key %h", chain,
+                                   seen, seed_bin, {seed_fine, seed_crystal, seed_doi, seed_energy},
                                    offered_bins[seen] % 8192, keys[seen]));
                 seen++;
             end
         end
         checks++;
-        if (seen != 3) fail($sformatf("chain %0d upset: %0d seeds for 3 singles", chain, seen));
+        if (seen != 3) fail($sformatf("search chain %0d: %0d seeds for 3 singles", chain, seen));
 
-        // Search each bin with the search delay upset between read and answer
+        // Search each bin with the chain upset between read and answer
         repeat (10) @(negedge clk);
         for (int i = 0; i < 3; i++) begin
             int first;
@@ -453,21 +442,118 @@ module tb_sector_store;
             search_bin  = 13'(offered_bins[i]);
             @(negedge clk);
             search_read = 1'b0;
-            flip_chain("search", chain);
+            flip_chain(chain);
             @(negedge clk);
             first = offered_bins[i] % 2 == 0 ? 0 : 2;
             checks++;
             if (!search_valid || !search_live[first] || search_live[first + 1]
                 || store_key(search_slot[first]) != keys[i])
-                fail($sformatf("chain %0d upset: bin %0d reads valid %b live %b key %h, expected key %h", chain,
-                               offered_bins[i] % 8192, search_valid, search_live, store_key(search_slot[first]), keys[i]));
+                fail($sformatf("search chain %0d upset: bin %0d reads valid %b live %b key %h, expected key %h",
+                               chain, offered_bins[i] % 8192, search_valid, search_live,
+                               store_key(search_slot[first]), keys[i]));
         end
         repeat (20) @(negedge clk);
         checks++;
         if (uncorrectable_events != uncorrectable_before)
-            fail($sformatf("chain %0d upset: counted as uncorrectable", chain));
+            fail($sformatf("search chain %0d upset: counted as uncorrectable", chain));
         if (errors == errors_before)
-            $display("chain %0d of the entry, bin and search delays upset: 3 seeds and 3 slots unchanged", chain);
+            $display("chain %0d of the search delay upset: 3 slots read unchanged, nothing counted", chain);
+    endtask
+
+    // Offer three singles back to back and flip one bit of the entry or the
+    // bin line while the middle one sits in the given stage of it. Entry line
+    // stage k is pipeline stage k + 1 and bin line stage k is stage k + 4.
+    // Bit 19 of the entry line and bit 20 of the bin line are the parity
+    // bits, and bits 19:7 of the bin line hold the bin.
+    task automatic upset_line(input string line, input int stage, input int bit_number);
+        longint      stamps [3];
+        longint      moved;
+        key_t        keys [3];
+        int          fines [3], crystals [3], dois [3], energies [3];
+        int          uncorrectable_before, errors_before, seen, lag;
+        string       place;
+        logic [3:0]  live;
+        logic [28:0] slots [4];
+
+        place = $sformatf("%s line stage %0d bit %0d", line, stage, bit_number);
+        single_valid = 1'b0;
+        repeat (30) @(negedge clk);
+        while (slice_cycle != 4'd0) @(negedge clk);
+        errors_before        = errors;
+        uncorrectable_before = uncorrectable_events;
+        for (int i = 0; i < 3; i++) begin
+            stamps[i]   = 20 * longint'(slice_now) + 2 + 6 * i;
+            fines[i]    = $urandom_range(0, 127);
+            crystals[i] = $urandom_range(0, 511);
+            dois[i]     = $urandom_range(0, 7);
+            energies[i] = $urandom_range(0, 63);
+            keys[i]     = key_of(fines[i], crystals[i], dois[i], energies[i]);
+        end
+        moved = line == "bin" && bit_number >= 7 && bit_number < 20 ? stamps[1] ^ (longint'(1) << (bit_number - 7))
+                                                                      : stamps[1];
+
+        // Offer the singles and flip the bit behind the middle one
+        offer(stamps[0], fines[0], crystals[0], dois[0], energies[0]);
+        offer(stamps[1], fines[1], crystals[1], dois[1], energies[1]);
+        lag = line == "entry" ? stage : 3 + stage;
+        fork
+            begin
+                repeat (lag) @(negedge clk);
+                checks++;
+                if (!store.stage_valid[lag]) fail($sformatf("%s: no single in the stage at the flip", place));
+                if (line == "entry")
+                    store.entry_line = store.entry_line ^ (100'(1) << (20 * stage + bit_number));
+                else
+                    store.bin_line = store.bin_line ^ (42'(1) << (21 * stage + bit_number));
+            end
+            offer(stamps[2], fines[2], crystals[2], dois[2], energies[2]);
+        join
+
+        // Follow the seeds, which must be the first and the last single
+        seen = 0;
+        for (int wait_cycles = 0; wait_cycles < 80; wait_cycles++) begin
+            @(negedge clk);
+            if (seed_valid) begin
+                int expected;
+                expected = seen == 0 ? 0 : 2;
+                checks++;
+                if (seen >= 2 || seed_bin != 13'(stamps[expected]) || seed_lane
+                    || {seed_fine, seed_crystal, seed_doi, seed_energy} != keys[expected])
+                    fail($sformatf("%s: seed of bin %0d lane %b key %h handed out", place, seed_bin, seed_lane,
+                                   {seed_fine, seed_crystal, seed_doi, seed_energy}));
+                seen++;
+            end
+        end
+        checks++;
+        if (seen != 2) fail($sformatf("%s: %0d of the 2 seeds around it left", place, seen));
+        checks++;
+        if (uncorrectable_events - uncorrectable_before != 1)
+            fail($sformatf("%s: counted %0d times as uncorrectable", place, uncorrectable_events - uncorrectable_before));
+
+        // Search the bins of the three singles, and the bin the flip moved to
+        for (int i = 0; i < 4; i++) begin
+            longint bin;
+            int     first;
+            if (i == 3 && moved == stamps[1]) break;
+            bin   = i < 3 ? stamps[i] : moved;
+            first = bin % 2 == 0 ? 0 : 2;
+            search(bin, live, slots);
+            checks++;
+            if (i == 1) begin
+                if (live[first] || live[first + 1])
+                    fail($sformatf("%s: bin %0d reads live %b key %h", place, bin % 8192, live,
+                                   store_key(slots[first])));
+            end else if (i == 3) begin
+                if ((live[first] && store_key(slots[first]) == keys[1])
+                    || (live[first + 1] && store_key(slots[first + 1]) == keys[1]))
+                    fail($sformatf("%s: booked into bin %0d", place, bin % 8192));
+            end else if (!live[first] || live[first + 1] || store_key(slots[first]) != keys[i]) begin
+                fail($sformatf("%s: bin %0d around it reads live %b key %h, expected key %h", place, bin % 8192,
+                               live, store_key(slots[first]), keys[i]));
+            end
+        end
+        if (errors == errors_before)
+            $display("%s: not booked, no seed, counted once, the 2 singles around it served", place);
     endtask
 
     // Invert copy 1 of every voted flag of the idle store in one cycle, with
@@ -689,10 +775,23 @@ module tb_sector_store;
 
         if (ecc_events != 0) fail($sformatf("%0d ECC events without an upset", ecc_events));
 
-        // Upset the queue and the booking registers
+        // Upset the search delay and the pass-through lines
         running = 1'b1;
         repeat (20) @(negedge clk);
-        for (int chain = 0; chain < 3; chain++) upset_delay(chain);
+        for (int chain = 0; chain < 3; chain++) upset_search_delay(chain);
+        upset_line("entry", 0, 19);
+        upset_line("entry", 4, 19);
+        upset_line("entry", 1, 18);
+        upset_line("entry", 2, 0);
+        upset_line("entry", 3, 5);
+        upset_line("entry", 4, 10);
+        upset_line("bin", 0, 20);
+        upset_line("bin", 1, 20);
+        upset_line("bin", 0, 3);
+        upset_line("bin", 1, 12);
+        upset_line("bin", 0, 7);
+
+        // Upset the voted flags, the queue and the booking registers
         upset_flags();
         search_meets_booking();
         upset_booking("queue", 0);

@@ -69,6 +69,14 @@ FAULTS = {
         "tb_sector_store", "engine/sector_store.sv",
         "for (int i = 0; i < 5; i++) corrected_sum += {3'd0, corrected_events[i]};",
         "corrected_sum = {3'd0, |corrected_events};"),
+    "queue_parity_skips_entry_line": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "queue[entry_pointer] <= '{parity: entry_parity ^ bin_parity",
+        "queue[entry_pointer] <= '{parity: (^entry_fields) ^ bin_parity"),
+    "queue_parity_skips_bin_line": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "queue[entry_pointer] <= '{parity: entry_parity ^ bin_parity",
+        "queue[entry_pointer] <= '{parity: entry_parity ^ (^bin_fields)"),
     "delay_voter_reads_chain0_twice": (
         "tb_sector_store", "lib/tmr_delay.sv",
         ".c(chain2[STAGES-1]),",
