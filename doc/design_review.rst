@@ -234,11 +234,12 @@ fault is still open, the row says so.
      - Medium
      - The frame buffer holds each single as a (56, 48) codeword, the
        booking queue and registers carry a parity bit that the booking write
-       and the seed test, and the store's pass-through fields wait in
-       ``tmr_delay`` cells (specification, "Control state and upsets").
+       and the seed test, and the store's pass-through fields wait in plain
+       delay lines whose parity bits, taken where each line starts, form the
+       queue entry's parity (specification, "Control state and upsets").
      - Upset campaign ``smoke ram every word`` and ``peak_short ram every
-       word``, ``tests/rtl/test_store_units.py`` (queue, booking register and
-       delay-line upsets).
+       word``, ``tests/rtl/test_store_units.py`` (queue, booking register,
+       entry and bin line and search delay upsets).
    * - A7
      - The requirements count five RAMs per store, but a 512 x 36 block
        with two ports needs two DP16KD, so a store takes nine.

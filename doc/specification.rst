@@ -1313,7 +1313,9 @@ The singles pass a valid-ready register slice between each link side and its
 store, and the pairs one between the pair FIFO and the network block, because
 a store can lie across the die from its link side. The slice of a single is
 cleared with the crossing FIFOs at run start. Each slice adds one engine or
-``sys_clk`` cycle to the path. The latency of the receiver, crossing FIFO and
+``sys_clk`` cycle to the path. The slice of a single takes a word only while it
+is empty, so it passes at most one single every two engine cycles, which is
+more than a store can book (two in a slice of 9 cycles). The latency of the receiver, crossing FIFO and
 correction against the 200 ns allowed under `Sizes and margins`_ is not
 measured, but every testbench case still sees ``LATE_SINGLES`` stay zero.
 

@@ -247,12 +247,14 @@ module coinc_core (
 
   // Register the singles on their way to the stores, which can lie across
   // the die from their link side. The slice is cleared with the crossing
-  // FIFOs, so no single from before a flush reaches a store after it.
+  // FIFOs, so no single from before a flush reaches a store after it. A
+  // store books at most two singles in a slice of nine cycles, so a slice
+  // that passes one single every two cycles needs no skid register.
   logic [15:0] engine_single_valid, engine_single_ready;
   logic [47:0] engine_single_data [16];
 
   for (genvar sector = 0; sector < 16; sector++) begin : g_single_stage
-    pipe_stage #(.WIDTH(48)) stage (
+    pipe_stage #(.WIDTH(48), .SKID(1'b0)) stage (
       .clk(engine_clk), .reset(sector < 8 ? engine_reset_left : engine_reset_right),
       .clear(link_flush),
       .in_valid(single_valid[sector]), .in_ready(single_ready[sector]),

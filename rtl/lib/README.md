@@ -55,7 +55,7 @@ With `WRITE_STAGE` set, the write (enable, address and data) is first registered
 
 `tmr_reset_sync` and `cdc_sync_bits` are pipelines. Their three chains are not fed back, so an upset is flushed out within the chain length and is outvoted meanwhile. Only the last stage is voted.
 
-`tmr_delay` holds data words for `STAGES` clocks in three such chains (`chain0` to `chain2`, each `STAGES` x `WIDTH` bits) and votes the last stage. It has no reset and no hold, so every word leaves after exactly `STAGES` clocks and an upset in one chain is gone by then. A voter at every stage would cost one LUT4 a bit and stage and would mask no single upset more, so a bit costs `2 x STAGES` flip-flops more than a plain delay line and one LUT4. The sector store holds its pass-through fields in it. The netlist check and the upset testbench treat the chains like those of `cdc_sync_bits`.
+`tmr_delay` holds data words for `STAGES` clocks in three such chains (`chain0` to `chain2`, each `STAGES` x `WIDTH` bits) and votes the last stage. It has no reset and no hold, so every word leaves after exactly `STAGES` clocks and an upset in one chain is gone by then. A voter at every stage would cost one LUT4 a bit and stage and would mask no single upset more, so a bit costs `2 x STAGES` flip-flops more than a plain delay line and one LUT4. The sector store holds the epochs of a search read in it. The netlist check and the upset testbench treat the chains like those of `cdc_sync_bits`.
 
 ## Clock crossings
 
