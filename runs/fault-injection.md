@@ -449,3 +449,21 @@ The write stages of the voted LUT RAMs are not named `copy*` or `chain*`, so the
 The write stages of the voted LUT RAMs (`stage0` to `stage2` of `tmr_lutram` with `WRITE_STAGE`) were upset only by `tb_tmr_lutram`, because the fault testbench took only registers named `copy*` and `chain*`. The testbench now takes `stage*` of `tmr_lutram` as copies too, so the register sets invert and upset them with every other copy: 4 write stages of 82 bits a copy, 10,855 bits a copy in all (1,476 registers).
 
 `python3 tb/faults/campaign.py registers negative marks --jobs 3` on the RTL of ca585d6 (the RTL of e1fcdff): 14 of 14 runs as expected in 101 s of wall time. The memory and split sets were not rerun.
+
+## Every set at 831684e
+
+`make upset-test` (`pytest -m faults`: the campaign sets registers, negative, memories, split and marks, and the seed buffer upsets) on the RTL of 831684e, in which the store's pass-through fields wait in plain delay lines with a parity bit and the singles' register slices have no skid register: 7 of 7 tests passed in 530 s with the build. The targets were 1,444 triplicated registers of 8,679 bits a copy (`tmr_reg` 7,221, `cdc_sync_bits` 1,128, `tmr_delay` 224, `tmr_lutram` write stages 82, `tmr_reset_sync` 24) and 238 memory arrays.
+
+| Run | Result |
+|---|---|
+| smoke and peak_short, copy 0, 1 and 2 inverted | pass, 44 and 45 checks |
+| smoke, one random bit in each copy | pass, 44 checks |
+| smoke `time_reg` two copies (negative) | fails as it must, 14 checks |
+| `smoke ram every word` | pass, 45 checks, 62,640 words flipped, `ECC_CORRECTED` 50,015 |
+| `peak_short ram every word` | pass, 46 checks, 62,640 words flipped |
+| `smoke ram 1 per us`, `peak_short ram frame_check` | pass |
+| split runs, one memory module at a time (10) | pass |
+| held mark records, seeds 1 and 2 | pass, 44 checks each |
+| seed buffer upsets, smoke and peak_short | pass, only the losses of the counted seeds |
+
+The store's entry and bin lines are packed vectors without copies, so no set flips them; the store bench flips them (`tests/rtl/test_store_units.py`).
