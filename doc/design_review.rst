@@ -738,3 +738,89 @@ T7).
        made in the text). The collector's simulation check compares its
        entry copies with the lanes' flags in every testbench case; no case
        aims at the reservation copy.
+
+Review of the store delay lines and the single slice
+----------------------------------------------------
+
+Two later changes were reviewed from the requirements and the specification
+only: the plain delay lines with parity bits that replaced the voted lines of
+the store's pass-through fields, and the register slice of the singles, which
+now passes one single every two engine cycles. For the lines the review found
+that every single upset of a data or parity bit fails the booking test, that
+the three parity parts cover exactly the 56 bits of a queue entry, and that a
+moved bin only meets the sweep's cancel compare, which keeps every visit. For
+the slice it found that a sector's peak rate (0.8 singles a slice, about 1.14
+at the link's limit) and a burst of eight leave every booking slot and the
+late margin unchanged, so the model needs no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A single waits in the store's booking queue, a LUT RAM with one
+       parity bit an entry, for up to about four slices in a burst. A flipped
+       crystal bit there fails the parity test at the pop, and the single is
+       dropped and counted in ``ECC_UNCORRECTABLE``, so its pairs are missing
+       against the model. The requirements ask that every RAM word be
+       corrected, and the other LUT RAMs are corrected or voted.
+     - High
+     - Hold each queue entry as a (64, 56) codeword, which fits the 56 bits
+       of an entry exactly, test the two line parities where the word is
+       encoded, and correct it at the pop.
+     - Open. An encoder and a corrector in each of the 16 stores would take
+       about 3,500 LUTs, which the image at 95.5 % of its logic cells
+       cannot hold. The upset campaign's ``ram every word`` runs flip the
+       queue words but pass, because they seldom meet a live entry.
+   * - D2
+     - The specification emptied the register slice and the crossing FIFOs at
+       run start, but said nothing of the store's six pipeline stages and its
+       booking queue behind the slice, so a single of the previous run could
+       wait out the clearing and be booked late or with an old time.
+     - Medium
+     - The store takes no single while the clearing runs, clears the valid
+       bits of its pipeline stages and empties its queue (this was already
+       the RTL's behaviour).
+     - Specification, "Sweep and clearing" (fix made in the text). The CI
+       cases start runs with traffic flowing and keep ``LATE_SINGLES`` at
+       zero; no case places a single in every stage at run start.
+   * - D3
+     - If a line's parity bit were taken from the output of its first stage,
+       an upset of that stage would be covered by a matching parity and the
+       single booked in a wrong bin.
+     - Low
+     - State that each parity bit is computed from the input that the first
+       stage takes, on the same edge.
+     - Specification, "Control state and upsets" (text).
+       ``tests/rtl/test_store_units.py`` flips the parity and a field bit
+       at stage 0 of each line.
+   * - D4
+     - The specification said that a flipped fine time, which only passes
+       through, leaves a single a few steps off. The corrected fine time now
+       waits in the bin line, where an upset drops the single.
+     - Low
+     - Name the raw fine time of stages 1 to 3 as the plain field, and the
+       corrected fine time as covered by the line parity.
+     - Specification, "Control state and upsets" (text).
+   * - D5
+     - A store can report up to six uncorrectable events in one cycle (four
+       slots, the table word and a failed booking), where the specification
+       said up to four and one.
+     - Low
+     - Correct the text. The 6-bit pending counter still holds the events
+       of one slice.
+     - Specification, "Sizes and margins" (text). No case makes all six in
+       one cycle.
+   * - D6
+     - A word-side reset empties the sector FIFOs but not the engine-side
+       register slice, so a single in the slice is still booked. The reset
+       table did not say so, and a reset test's expected count depends on it.
+     - Low
+     - State it in the reset table.
+     - Specification, "Resets" (text). The reset cases of the CI set compare
+       every pair and counter with the model.

@@ -467,7 +467,10 @@ word the same way.
 
 At run start a clearing sweep writes an empty slot to every address of every
 store through the write port (512 cycles) while booking, the sweep and the
-searches are held and all seed queues and crossing FIFOs are flushed. Slots left from a previous run carry
+searches are held and all seed queues and crossing FIFOs are flushed. While
+it runs, each store takes no single, clears the valid bits of its six pipeline
+stages and empties its booking queue, so no single of the previous run is
+booked after it. Slots left from a previous run carry
 valid epochs, and the all-zero word is a valid codeword, so the clearing cannot
 be skipped. An addressed sync never holds booking, clears a store or flushes a
 queue.
@@ -1197,8 +1200,9 @@ running sum is corrected there and counted in ``ECC_CORRECTED``.
 
 The fields of a single that only pass through the correction pipeline of a
 store (energy code, depth, crystal and lane for five cycles, then the bin and
-fine time for two) wait in plain delay lines, each with a parity bit taken
-where the line starts. The parity bit of a queue entry is formed from those two
+fine time for two) wait in plain delay lines, each with a parity bit computed
+from the same input that the first stage of the line takes and registered on
+the same edge. The parity bit of a queue entry is formed from those two
 bits and the parity of the fields computed in stage 5 (slice and negative
 flag), so an upset in a line fails the parity test of the booking registers.
 The single is then neither booked nor handed out as a seed, and it is counted
@@ -1268,8 +1272,10 @@ passes when it lands at most two slices ahead of ``R``. It is booked and
 seeded at the wrong time, and a seed moved later waits at the head of its
 queue for up to ``C + 2`` slices beyond its own slice, during which the seeds
 behind it can pass ``W_MAX`` and be dropped. A bin moved inside its slice, a
-flipped carry of the fine sum and a flipped fine time, which only passes
-through, leave one single a few steps off.
+flipped carry of the fine sum and a flipped raw fine time (stages 1 to 3,
+before the offset is added) leave one single a few steps off. A flipped
+corrected fine time waits in the bin line, so the single is dropped and
+counted.
 
 In the rate counters the clearing state and address, the scrub address and
 phase, the valid bits of the read-modify-write pipeline and the pending scrub
@@ -1314,10 +1320,13 @@ store, and the pairs one between the pair FIFO and the network block, because
 a store can lie across the die from its link side. The slice of a single is
 cleared with the crossing FIFOs at run start. Each slice adds one engine or
 ``sys_clk`` cycle to the path. The slice of a single takes a word only while it
-is empty, so it passes at most one single every two engine cycles, which is
-more than a store can book (two in a slice of 9 cycles). The latency of the receiver, crossing FIFO and
-correction against the 200 ns allowed under `Sizes and margins`_ is not
-measured, but every testbench case still sees ``LATE_SINGLES`` stay zero.
+is empty, so it passes at most one single every two engine cycles (4.5 in a
+slice of 9 cycles). A sector's link delivers at most about 1.14 singles a slice,
+energy rejects included, and a store books two, so the slice never limits the
+rate, and a burst of eight singles still leaves it before their booking
+slots. The latency of the receiver, crossing FIFO and correction against the
+200 ns allowed under `Sizes and margins`_ is not measured, but every testbench
+case still sees ``LATE_SINGLES`` stay zero.
 
 =============  ===============================================================
 Domain         Effect of a reset of this domain alone
@@ -1328,9 +1337,10 @@ engine         run state to idle, seeds, booking queues, the pair FIFO and the
                content. Register accesses to the engine are answered BUSY
                until it is out of reset.
 word side      lanes of that side return to TRAIN, their ``L`` become invalid
-               and the side's sector FIFOs (both sides) are emptied. The side's
-               sectors stay masked until a global sync or until the host writes
-               ``L``.
+               and the side's sector FIFOs (both sides) are emptied. A single
+               already in the register slice behind a FIFO is kept and booked.
+               The side's sectors stay masked until a global sync or until the
+               host writes ``L``.
 out            command frames in progress are abandoned and ``T_out`` becomes
                invalid until the next global sync, so addressed syncs are
                refused (BAD_VALUE). The reference output does not stop.
@@ -1514,13 +1524,16 @@ sector FIFOs (one for every four sectors), the 16 rate counter blocks and the
 counter memory. Each input carries at most one event a cycle.
 
 A store counts every slot with an error that a used read decodes, up to
-four from one bin-store read and one from its correction table in a cycle.
+four from one bin-store read and one from its correction table in a cycle,
+and a booking that fails its parity, placement or address test as one more
+uncorrectable event, so up to six uncorrectable events can arrive in one cycle.
 It adds them into a 6-bit pending counter for each of the two totals (a
 ``tmr_reg``), which passes one event a cycle to the bank and stops at 63.
 The store counts are exact while no more than 63 events of one kind wait,
 that is while, over every interval, a store decodes at most 63 more slots
 with an error than the interval has engine cycles. A store can decode up to
-32 slots and 9 table words with errors in one slice (9 cycles), so a burst
+32 slots and 9 table words with errors and fail 2 bookings in one slice (9
+cycles), so a burst
 of errors in most of its words can exceed this, and the excess is not
 counted.
 

@@ -248,8 +248,8 @@ module coinc_core (
   // Register the singles on their way to the stores, which can lie across
   // the die from their link side. The slice is cleared with the crossing
   // FIFOs, so no single from before a flush reaches a store after it. A
-  // store books at most two singles in a slice of nine cycles, so a slice
-  // that passes one single every two cycles needs no skid register.
+  // link delivers about one single a slice of nine cycles, so a slice that
+  // passes one single every two cycles needs no skid register.
   logic [15:0] engine_single_valid, engine_single_ready;
   logic [47:0] engine_single_data [16];
 
