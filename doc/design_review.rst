@@ -630,12 +630,31 @@ T7).
        seed of the partner sectors within the window until the sweep clears
        it, and no scrub corrects it.
      - Low
-     - Hold the (36, 29) codeword, check bits corrected too, in the read
-       register, and write back the held codeword for every slot that the
-       sweep keeps or the booking leaves in place. Encode only the slot that
-       the booking writes anew. An upset in the register then reaches the
-       store as a single-bit error, which the next read or visit corrects.
-     - open
+     - None needed, because the store already works this way. The read
+       register ``port_fixed`` holds the whole (36, 29) codeword as
+       ``slot_fix`` corrects it, check bits included. The write data takes
+       all 36 bits of ``port_fixed`` for a slot that the sweep keeps or that
+       a booking keeps in place or moves to slot 1, and only the booked
+       single (``book_single``) is encoded anew. An upset in the register
+       therefore reaches the block as a single-bit error, which the next
+       read or visit corrects. It still changes the decision taken from the
+       word in its cycle, so a flipped valid or epoch bit of a live slot can
+       clear the slot at a visit or let a booking overwrite it. That loses
+       one single, as the specification states for the read register.
+     - Closed by ``tests/rtl/test_store_units.py``: ``test_store_bench``
+       (``upset_empty_slot``, ``upset_kept_slot`` and ``upset_merged_slot``
+       in ``tb_sector_store``) and ``test_store_fault_is_caught`` for the
+       planted faults ``write_back_reencodes_held_word`` and
+       ``moved_slot_reencoded``. Bit 0 of an empty slot is flipped in the
+       write-back cycle of a visit that keeps epochs 0 and 1, once in each
+       of the four blocks. The visit keeps the slot and the block holds
+       ``0x000000001``, a search of the bin in epoch 0 finds no live slot
+       and counts one corrected error, and the next visit counts one more
+       and leaves the word empty. A data bit flipped in a slot that a visit
+       keeps, or that a booking keeps in place or moves, reads back with its
+       booked key and is counted once as corrected. The bench runs the
+       behavioural write data. The kept LUTs that build it in synthesis read
+       the same 36 bits of ``port_fixed`` but are not simulated.
    * - T3
      - The copy regions hold only flip-flops, and ``flow/check_placement.py``
        checks only flip-flops, so the three LUT RAMs of a ``tmr_lutram`` can

@@ -701,6 +701,277 @@ module tb_sector_store;
                      address, side, keep_first ? "current slot kept" : "no current slot");
     endtask
 
+    // Write one word of a block in the simulation array
+    task automatic set_block_word(input int block, input int address, input logic [35:0] word);
+        case (block)
+            0:       store.gen_block[0].block.memory[address] = word;
+            1:       store.gen_block[1].block.memory[address] = word;
+            2:       store.gen_block[2].block.memory[address] = word;
+            default: store.gen_block[3].block.memory[address] = word;
+        endcase
+    endtask
+
+    // Wait for the next sweep visit of an address and check that it finds
+    // exactly one corrected slot there and leaves the word as expected
+    task automatic next_visit(input string place, input int address, input int block, input logic [35:0] expected);
+        int corrected_before, uncorrectable_before, waited;
+
+        waited = 0;
+        while (!(sweep_fetch && common_address == 9'(address)) && waited < 9 * 260) begin
+            @(negedge clk);
+            waited++;
+        end
+        corrected_before     = corrected_events;
+        uncorrectable_before = uncorrectable_events;
+        repeat (20) @(negedge clk);
+        checks++;
+        if (waited >= 9 * 260)
+            fail($sformatf("%s: no later visit of address %0d", place, address));
+        else if (corrected_events - corrected_before != 1 || uncorrectable_events != uncorrectable_before
+                 || block_word(block, address) != expected)
+            fail($sformatf("%s: next visit counted %0d corrected, %0d uncorrectable and left %h, expected %h", place,
+                           corrected_events - corrected_before, uncorrectable_events - uncorrectable_before,
+                           block_word(block, address), expected));
+    endtask
+
+    // Flip the valid bit of an empty slot in the read register, in the
+    // write-back cycle of a sweep visit that keeps epochs 0 and 1, so the
+    // visit keeps the slot. The register holds the codeword with its check
+    // bits, so the slot must reach its block as a single-bit error, and the
+    // next search and the next visit must read it as empty and count one
+    // corrected error each.
+    task automatic upset_empty_slot(input int block);
+        int          address, side, waited, corrected_before, uncorrectable_before;
+        bit          emptied;
+        logic [3:0]  live;
+        logic [28:0] slots [4];
+        string       place;
+
+        single_valid = 1'b0;
+        repeat (30) @(negedge clk);
+        side  = block / 2;
+        place = $sformatf("valid bit of empty slot %0d at its sweep write-back", block % 2);
+
+        // Empty every word that a visit keeping epoch 0 reads
+        emptied = 1'b0;
+        waited  = 0;
+        forever begin
+            @(negedge clk);
+            waited++;
+            if (waited > 9 * 1000) begin
+                fail($sformatf("%s: no visit keeping epoch 0 on side %0d", place, side));
+                return;
+            end
+            if (sweep_fetch) begin
+                emptied = sweep_epoch[side] <= 3'd1;
+                address = int'(common_address);
+                if (emptied) for (int b = 0; b < 4; b++) set_block_word(b, address, '0);
+            end
+            if (sweep_check && emptied && sweep_epoch[side] <= 3'd1 && common_address == 9'(address)) break;
+        end
+
+        // Flip the bit while the register holds the slot for the write-back
+        checks++;
+        if (store.port_fixed[block] != '0 || store.port_clash[side] || store.read_cancel[side]) begin
+            fail($sformatf("%s: register holds %h, clash %b, cancel %b", place, store.port_fixed[block],
+                           store.port_clash, store.read_cancel));
+            return;
+        end
+        corrected_before          = corrected_events;
+        uncorrectable_before      = uncorrectable_events;
+        store.port_fixed[block] = store.port_fixed[block] ^ 36'h1;
+        #1;
+        checks++;
+        if (!store.sweep_keep[block] || !store.a_write[block])
+            fail($sformatf("%s: the visit does not keep the slot (keep %b, write %b)", place, store.sweep_keep,
+                           store.a_write));
+        @(negedge clk);
+        checks++;
+        if (block_word(block, address) != 36'h1)
+            fail($sformatf("%s: address %0d block %0d holds %h, expected 1 (valid bit in error)", place, address,
+                           block, block_word(block, address)));
+
+        // Search both bins of the word in epoch 0
+        search(2 * address, live, slots);
+        repeat (20) @(negedge clk);
+        checks++;
+        if (live != '0)
+            fail($sformatf("%s: bin %0d of epoch 0 reads live %b", place, 2 * address + side, live));
+        checks++;
+        if (corrected_events - corrected_before != 1 || uncorrectable_events != uncorrectable_before)
+            fail($sformatf("%s: search counted %0d corrected, %0d uncorrectable", place,
+                           corrected_events - corrected_before, uncorrectable_events - uncorrectable_before));
+
+        // The next visit clears the slot
+        next_visit(place, address, block, '0);
+        $display("%s at address %0d side %0d: stored with one bit in error, searched as empty, corrected twice",
+                 place, address, side);
+    endtask
+
+    // Book one single into a bin that the sweep visits in the slice after
+    // its booking, and flip one data bit of its slot in the read register in
+    // the visit's write-back cycle. The slot must reach its block with that
+    // bit in error, and the next search must read it live with the key it
+    // was booked with and count one corrected error.
+    task automatic upset_kept_slot(input int bit_number);
+        longint      now, target, bin;
+        int          address, block, waited, corrected_before, uncorrectable_before, errors_before;
+        int          fine, crystal, doi, energy;
+        logic [28:0] data;
+        logic [3:0]  live;
+        logic [28:0] slots [4];
+        string       place;
+
+        single_valid = 1'b0;
+        repeat (30) @(negedge clk);
+        errors_before = errors;
+        place = $sformatf("bit %0d of a kept slot at its sweep write-back", bit_number);
+
+        // Find an open bin of the address that the sweep visits two slices on
+        forever begin
+            @(negedge clk);
+            while (slice_cycle != 4'd0) @(negedge clk);
+            now    = longint'(slice_now);
+            target = now + 2;
+            bin    = 20 * now;
+            while (((bin % 1024) >> 1) != 2 * (target % 256) + bit_number % 2) bin--;
+            if (bin >= 20 * (now - CLOSE_SLICES + 3)) break;
+        end
+        address = int'((bin % 1024) >> 1);
+        block   = 2 * int'(bin % 2);
+        fine    = $urandom_range(0, 127);
+        crystal = $urandom_range(0, 511);
+        doi     = $urandom_range(0, 7);
+        energy  = $urandom_range(0, 63);
+        data    = {6'(energy), 3'(doi), 9'(crystal), 7'(fine), 3'(bin >> 10), 1'b1};
+        set_block_word(block, address, '0);
+        set_block_word(block + 1, address, '0);
+        offer(bin, fine, crystal, doi, energy);
+
+        // Wait for the visit of its word
+        waited = 0;
+        while (!(sweep_check && common_address == 9'(address)) && waited < 40) begin
+            @(negedge clk);
+            waited++;
+        end
+        checks++;
+        if (waited >= 40 || store.port_fixed[block] != secded29_encode(data) || store.port_clash[block / 2]
+            || store.read_cancel[block / 2]) begin
+            fail($sformatf("%s: visit of bin %0d not reached with its slot (register %h, expected %h)", place,
+                           bin % 8192, store.port_fixed[block], secded29_encode(data)));
+            return;
+        end
+
+        // Flip the bit while the register holds the slot for the write-back
+        corrected_before        = corrected_events;
+        uncorrectable_before    = uncorrectable_events;
+        store.port_fixed[block] = store.port_fixed[block] ^ (36'(1) << bit_number);
+        #1;
+        checks++;
+        if (!store.sweep_keep[block] || !store.a_write[block])
+            fail($sformatf("%s: the visit does not keep bin %0d", place, bin % 8192));
+        @(negedge clk);
+        checks++;
+        if (block_word(block, address) != (secded29_encode(data) ^ (36'(1) << bit_number)))
+            fail($sformatf("%s: bin %0d stored as %h, expected %h", place, bin % 8192, block_word(block, address),
+                           secded29_encode(data) ^ (36'(1) << bit_number)));
+
+        // Search the bin
+        search(bin, live, slots);
+        repeat (20) @(negedge clk);
+        checks++;
+        if (!live[block] || live[block + 1] || store_key(slots[block]) != key_of(fine, crystal, doi, energy))
+            fail($sformatf("%s: bin %0d reads live %b key %h, expected key %h", place, bin % 8192, live,
+                           store_key(slots[block]), key_of(fine, crystal, doi, energy)));
+        checks++;
+        if (corrected_events - corrected_before != 1 || uncorrectable_events != uncorrectable_before)
+            fail($sformatf("%s: search counted %0d corrected, %0d uncorrectable", place,
+                           corrected_events - corrected_before, uncorrectable_events - uncorrectable_before));
+
+        // The next visit finds the bin closed and clears it
+        next_visit(place, address, block, '0);
+        if (errors == errors_before)
+            $display("%s in bin %0d: stored with the bit in error, read back with its key, corrected", place,
+                     bin % 8192);
+    endtask
+
+    // Book two singles into one bin and flip one data bit of the first in the
+    // read register in the merge cycle of the second. The booking writes the
+    // first slot back from the register, in place or moved to slot 1, so it
+    // must reach its block with that bit in error and read back with its key.
+    task automatic upset_merged_slot(input int bit_number, input bit second_first);
+        longint      bin;
+        int          address, block, moved_to, waited, corrected_before, uncorrectable_before, errors_before;
+        int          fines [2], crystals [2];
+        logic [28:0] data [2];
+        logic [3:0]  live;
+        logic [28:0] slots [4];
+        string       place;
+
+        single_valid = 1'b0;
+        repeat (30) @(negedge clk);
+        errors_before = errors;
+        if (second_first) place = $sformatf("bit %0d of a slot moved by a booking", bit_number);
+        else              place = $sformatf("bit %0d of a slot kept by a booking", bit_number);
+
+        // Bin 5 of a slice never shares its word with the sweep of that slice
+        @(negedge clk);
+        while (slice_cycle != 4'd0) @(negedge clk);
+        bin      = 20 * longint'(slice_now) + 5;
+        address  = int'((bin % 1024) >> 1);
+        block    = 2 * int'(bin % 2);
+        fines    = second_first ? '{90, 30} : '{30, 90};
+        moved_to = second_first ? block + 1 : block;
+        for (int i = 0; i < 2; i++) begin
+            crystals[i] = $urandom_range(0, 511);
+            data[i]     = {6'd20, 3'd2, 9'(crystals[i]), 7'(fines[i]), 3'(bin >> 10), 1'b1};
+        end
+        set_block_word(block, address, '0);
+        set_block_word(block + 1, address, '0);
+
+        // Book the first, then flip the bit in the merge of the second
+        offer(bin, fines[0], crystals[0], 2, 20);
+        offer(bin, fines[1], crystals[1], 2, 20);
+        waited = 0;
+        while (!(store.book_merge && store.book_word[10:4] == 7'(fines[1])) && waited < 40) begin
+            @(negedge clk);
+            waited++;
+        end
+        checks++;
+        if (waited >= 40 || store.port_fixed[block] != secded29_encode(data[0])
+            || (sweep_check && common_address == 9'(address))) begin
+            fail($sformatf("%s: merge into bin %0d not reached with the first slot (register %h, expected %h)",
+                           place, bin % 8192, store.port_fixed[block], secded29_encode(data[0])));
+            return;
+        end
+        corrected_before        = corrected_events;
+        uncorrectable_before    = uncorrectable_events;
+        store.port_fixed[block] = store.port_fixed[block] ^ (36'(1) << bit_number);
+        @(negedge clk);
+        checks++;
+        if (block_word(moved_to, address) != (secded29_encode(data[0]) ^ (36'(1) << bit_number))
+            || block_word(second_first ? block : block + 1, address) != secded29_encode(data[1]))
+            fail($sformatf("%s: bin %0d stored as %h %h", place, bin % 8192, block_word(block, address),
+                           block_word(block + 1, address)));
+
+        // Search the bin
+        search(bin, live, slots);
+        repeat (20) @(negedge clk);
+        checks++;
+        if (!live[block] || !live[block + 1]
+            || store_key(slots[moved_to]) != key_of(fines[0], crystals[0], 2, 20)
+            || store_key(slots[second_first ? block : block + 1]) != key_of(fines[1], crystals[1], 2, 20))
+            fail($sformatf("%s: bin %0d reads live %b keys %h %h", place, bin % 8192, live,
+                           store_key(slots[block]), store_key(slots[block + 1])));
+        checks++;
+        if (corrected_events - corrected_before != 1 || uncorrectable_events != uncorrectable_before)
+            fail($sformatf("%s: counted %0d corrected, %0d uncorrectable", place,
+                           corrected_events - corrected_before, uncorrectable_events - uncorrectable_before));
+        if (errors == errors_before)
+            $display("%s in bin %0d: stored with the bit in error, read back with its key, corrected", place,
+                     bin % 8192);
+    endtask
+
     // Flip one bit in each of the four slots of a word away from the sweep
     // and search it: each slot is counted once
     task automatic four_corrections();
@@ -814,6 +1085,13 @@ module tb_sector_store;
             dropped_booking("queue", round % 2 == 1);
             dropped_booking("address", round % 2 == 1);
         end
+        // Upset the read register in its write-back cycles
+        for (int block = 0; block < 4; block++) upset_empty_slot(block);
+        upset_kept_slot(4);
+        upset_kept_slot(15);
+        upset_kept_slot(28);
+        upset_merged_slot(13, 1'b0);
+        upset_merged_slot(26, 1'b1);
         four_corrections();
         $display("%0d passed, %0d failed", checks - errors, errors);
         if (errors == 0) $display("PASS tb_sector_store");

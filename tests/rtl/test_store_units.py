@@ -89,6 +89,16 @@ FAULTS = {
         "tb_sector_store", "engine/store_common.sv",
         "if (clear_count == 9'd511) clear_state_next = CLEAR_DONE;",
         "if (clear_count == 9'd255) clear_state_next = CLEAR_DONE;"),
+    "write_back_reencodes_held_word": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "a_wdata[e] = ({36{take_own[e]}} & port_fixed[e]) | ({36{take_other[e]}} & port_fixed[e ^ 1])",
+        "a_wdata[e] = ({36{take_own[e]}} & secded29_encode(port_fixed[e][28:0]))"
+        " | ({36{take_other[e]}} & secded29_encode(port_fixed[e ^ 1][28:0]))"),
+    "moved_slot_reencoded": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "a_wdata[e] = ({36{take_own[e]}} & port_fixed[e]) | ({36{take_other[e]}} & port_fixed[e ^ 1])",
+        "a_wdata[e] = ({36{take_own[e]}} & port_fixed[e])"
+        " | ({36{take_other[e]}} & secded29_encode(port_fixed[e ^ 1][28:0]))"),
 }
 
 
