@@ -20,12 +20,16 @@ all: test
 # CI entry point
 test: lint model-test unit-test tool-test pins-test tb-test synth crossing-check pack fit-test faults-test
 
-# Lint the core and the top level
+# Lint the core and the restart sequencer
 lint:
 	@mkdir -p $(BUILD)/lint
 	@echo "lint: coinc_core"
 	verilator --lint-only -Wall -Wno-fatal -Wno-PINCONNECTEMPTY --top-module coinc_core $(RTL_CORE) 2>&1 | tee $(BUILD)/lint/core.log
 	@! grep -q '%Error' $(BUILD)/lint/core.log
+	@echo "lint: eclk_restart"
+	verilator --lint-only -Wall -Wno-fatal -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME --top-module eclk_restart \
+	  rtl/lib/secded_pkg.sv $(RTL_LIB) rtl/top/clocking.sv 2>&1 | tee $(BUILD)/lint/eclk_restart.log
+	@! grep -q '%Error' $(BUILD)/lint/eclk_restart.log
 
 # Model tests
 model-test:

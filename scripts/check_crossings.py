@@ -41,7 +41,6 @@ FLOP_SUFFIX = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
 # Library cells that own synchronizers, and the registers the crossing table names
 CROSSING_OWNERS = ("cdc_fifo", "cdc_reset_bridge", "cdc_pulse", "cdc_handshake", "register_bridge")
 CROSSING_CELLS = CROSSING_OWNERS + ("cdc_sync_bits", "tmr_reset_sync")
-HOLD_REGISTER = re.compile(r"\.g_hold\[\d+\]\.hold_reg\.copy\d(\[\d+\])?$")
 BIT_COUNT = re.compile(r"\.bit_count_reg\.copy\d(\[\d+\])?$")
 BEACON = re.compile(r"(^|\.)beacon_reg\.copy\d(\[\d+\])?$")
 REQUEST_CHECK = r"\.g_domain\[\d+\]\.request_intact"
@@ -570,7 +569,6 @@ class Classifier:
         self.first_stage = {}
         self.second_stage = {}
         self.reset_chain = {}
-        self.restart_first = {}
 
         # Find the stages of every synchronizer by its chain names
         for path, kind in self.netlist.scopes.items():
@@ -587,12 +585,6 @@ class Classifier:
                     half = len(bits) // 2
                     self.first_stage.update((bit, path) for bit in bits[:half])
                     self.second_stage.update((bit, path) for bit in bits[half:])
-            elif kind == "eclk_restart":
-                net = self.netlist.netnames.get(f"{path}.request_sync")
-                if net is None:
-                    crossings.errors.append(f"eclk_restart {path} has no request_sync in the netlist")
-                    continue
-                self.restart_first[net[0][0]] = path
 
     def q_bit(self, element):
         bits = self.netlist.cells[element["cell"]]["connections"].get("Q", [])
@@ -633,16 +625,17 @@ class Classifier:
             if pin == "LSR" and bit in self.reset_chain:
                 return "tmr_reset_sync set", self.reset_chain[bit]
 
-            # Exceptions of the crossing table
-            if pin == "DI" and bit in self.restart_first and HOLD_REGISTER.search(name):
-                return "restart request (exception)", name.rsplit(".copy", 1)[0]
+            # Exception of the crossing table
             if BIT_COUNT.search(endpoint["name"]) and BEACON.search(name):
                 return "beacon number (exception)", name.rsplit(".copy", 1)[0]
+        # Gearbox reset and edge clock stop, each from a copy of its sequencer output register
         restart, _ = self.library_cell(name, ("eclk_restart",))
-        if restart and kind in ("IDDRX2F", "CLKDIVF") and pin == "RST" and name == restart + ".divider_reset":
-            return "gearbox reset (exception)", name
-        if restart and kind == "ECLKSYNCB" and pin == "STOP" and name == restart + ".stop":
-            return "edge clock stop", name
+        if restart and kind in ("IDDRX2F", "CLKDIVF") and pin == "RST" \
+                and re.fullmatch(re.escape(restart) + r"\.divider_reset_reg\.copy\d", name):
+            return "gearbox reset (exception)", restart + ".divider_reset_reg"
+        if restart and kind == "ECLKSYNCB" and pin == "STOP" \
+                and re.fullmatch(re.escape(restart) + r"\.stop_reg\.copy\d", name):
+            return "edge clock stop", restart + ".stop_reg"
 
         # Memory of an asynchronous FIFO, read in the read domain
         if source["kind"] in ("TRELLIS_DPR16X4", "DP16KD", "PDPW16KD"):
@@ -857,7 +850,7 @@ def run(arguments):
                 unlisted[(pair, kind)] += 1
 
             # Refuse a synchronizer whose input combines registers of two domains
-            if kind.startswith(("cdc_sync_bits", "restart request")):
+            if kind.startswith("cdc_sync_bits"):
                 clocked = sorted(crossings.domains[domain] for domain in crossings.cone(bit) if domain >= 0)
                 if len(clocked) > 1:
                     mixed[endpoint["name"]] = clocked

@@ -144,32 +144,29 @@ module eclk_restart (
   typedef enum logic [2:0] {HOLD, RELEASE, START, RUN, STOPPING} step_t;
 
   step_t      step, next_step;
-  logic [3:0] count;
-  logic [1:0] reset_sync = '0;
-  logic [2:0] request_sync;
-  logic       request_edge;
+  logic [2:0] step_bits;
+  logic [3:0] count, next_count;
+  logic       hold;
+  /* verilator lint_off SYNCASYNCNET */
   logic       reset;
-  logic       hold_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic       request_now;
+  logic       request_last;
+  logic       request_edge;
 
   // Synchronize reset release
-  assign hold_n = pll_locked && rst_n_async;
+  assign hold = !(pll_locked && rst_n_async);
 
-  always_ff @(posedge clk or negedge hold_n)
-    if (!hold_n)
-      reset_sync <= '0;
-    else
-      reset_sync <= {reset_sync[0], 1'b1};
-
-  assign reset = !reset_sync[1];
+  tmr_reset_sync #(.STAGES(2)) reset_sync (.clk, .reset_async(hold), .reset);
 
   // Synchronize restart request
-  always_ff @(posedge clk or posedge reset)
-    if (reset)
-      request_sync <= '0;
-    else
-      request_sync <= {request_sync[1:0], request};
+  cdc_sync_bits #(.WIDTH(1)) request_sync (.clk, .reset, .d(request), .q(request_now));
 
-  assign request_edge = request_sync[1] && !request_sync[2];
+  tmr_reg #(.WIDTH(1)) request_last_reg (
+    .clk, .reset, .enable(1'b1), .d(request_now), .q(request_last)
+  );
+
+  assign request_edge = request_now && !request_last;
 
   // Step through stop, reset, release and start
   // The divider and gearboxes leave reset while the edge clock is stopped, so they all start
@@ -186,22 +183,71 @@ module eclk_restart (
     endcase
   end
 
+  assign next_count = next_step == step ? count + 4'd1 : '0;
+
+  tmr_reg #(.WIDTH(3), .RESET_VALUE(HOLD)) step_reg (
+    .clk, .reset, .enable(1'b1), .d(next_step), .q(step_bits)
+  );
+
+  assign step = step_t'(step_bits);
+
+  tmr_reg #(.WIDTH(4)) count_reg (.clk, .reset, .enable(1'b1), .d(next_count), .q(count));
+
   // Decode the outputs again on every cycle
-  // An upset in an output register therefore lasts one cycle, and an upset in the step
-  // register at worst runs the restart sequence once.
+  // The output registers keep the asynchronous reset of the edge clock controls, so a lost
+  // lock stops the clock and clears ready without a sequencer clock edge. The synchronous
+  // reset of the other registers covers at least the two edges before the release, so they
+  // leave reset on the same edge as the outputs.
+  eclk_restart_output #(.RESET_VALUE(1'b1)) stop_reg (
+    .clk, .reset, .d(next_step != START && next_step != RUN), .q(stop)
+  );
+
+  eclk_restart_output #(.RESET_VALUE(1'b1)) divider_reset_reg (
+    .clk, .reset, .d(next_step == HOLD), .q(divider_reset)
+  );
+
+  eclk_restart_output #(.RESET_VALUE(1'b0)) ready_reg (
+    .clk, .reset, .d(next_step == RUN), .q(ready)
+  );
+
+endmodule
+
+// Restart sequencer output register
+
+// A triplicated register like tmr_reg with enable tied high, but with an asynchronous reset.
+// The copies and the voter carry the library names, so the netlist check and the placement
+// scripts treat it like a tmr_reg.
+module eclk_restart_output #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic copy0 = RESET_VALUE;
+  (* keep *) logic copy1 = RESET_VALUE;
+  (* keep *) logic copy2 = RESET_VALUE;
+  /* verilator lint_on PROCASSINIT */
+
+  // Load the same next state into every copy
+  (* keep, tmr_copy = 0 *)
   always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      step          <= HOLD;
-      count         <= '0;
-      stop          <= 1'b1;
-      divider_reset <= 1'b1;
-      ready         <= 1'b0;
-    end else begin
-      step          <= next_step;
-      count         <= next_step == step ? count + 4'd1 : '0;
-      stop          <= next_step != START && next_step != RUN;
-      divider_reset <= next_step == HOLD;
-      ready         <= next_step == RUN;
-    end
+    if (reset) copy0 <= RESET_VALUE;
+    else       copy0 <= d;
+
+  (* keep, tmr_copy = 1 *)
+  always_ff @(posedge clk or posedge reset)
+    if (reset) copy1 <= RESET_VALUE;
+    else       copy1 <= d;
+
+  (* keep, tmr_copy = 2 *)
+  always_ff @(posedge clk or posedge reset)
+    if (reset) copy2 <= RESET_VALUE;
+    else       copy2 <= d;
+
+  tmr_vote #(.WIDTH(1)) voter0 (.a(copy0), .b(copy1), .c(copy2), .voted(q));
 
 endmodule

@@ -17,6 +17,7 @@ fi
 echo "Compiling"
 iverilog -g2012 -o "$out/top_smoke.vvp" -s top_smoke_tb \
   $models \
+  "$root/rtl/lib/tmr_vote.sv" "$root/rtl/lib/tmr_reg.sv" "$root/rtl/lib/tmr_reset_sync.sv" "$root/rtl/lib/cdc_sync_bits.sv" \
   "$root/rtl/io/lane_input.sv" "$root/rtl/io/lvds_output.sv" "$root/rtl/io/rgmii_io.sv" "$root/rtl/io/sdram_io.sv" \
   "$root/rtl/top/clocking.sv" "$root/rtl/top/coinc_top.sv" \
   "$root/tb/top_smoke/coinc_core_stub.sv" "$root/tb/top_smoke/clock_probe.sv" "$root/tb/top_smoke/top_smoke_tb.sv"

@@ -2,16 +2,16 @@
 
 `timescale 1ns / 1ps
 
-module tb_tmr_reset_sync;
-
-    localparam int RELEASE_CLOCKS = 3;
+module tb_tmr_reset_sync #(
+    parameter int RELEASE_CLOCKS = 3
+);
 
     logic clk = 1'b0;
     bit   clock_on = 1'b1;
     logic reset_async = 1'b0;
     logic reset;
 
-    tmr_reset_sync dut (.clk, .reset_async, .reset);
+    tmr_reset_sync #(.STAGES(RELEASE_CLOCKS)) dut (.clk, .reset_async, .reset);
 
     always #5 if (clock_on) clk = ~clk;
 
@@ -107,7 +107,7 @@ module tb_tmr_reset_sync;
         repeat (RELEASE_CLOCKS + 2) @(posedge clk);
         if (releases != 1) fail("no release after power-up");
 
-        $display("tmr_reset_sync: asynchronous pulses and releases");
+        $display("tmr_reset_sync: %0d stages, asynchronous pulses and releases", RELEASE_CLOCKS);
         for (int i = 0; i < 200; i++) begin
             pulse_reset(4);
             repeat ($urandom_range(8)) @(posedge clk);

@@ -31,6 +31,7 @@ class Bench:
     top: str
     runs: dict
     simulator: str = "verilator"
+    parameters: list = dataclasses.field(default_factory=list)
 
 
 @dataclasses.dataclass
@@ -49,6 +50,7 @@ P125, P90, P100, P200 = "8000", "11111.111", "10000", "5000"
 BENCH_LIST = [
     Bench("tmr_reg", "tb_tmr_reg", {"random": []}),
     Bench("tmr_reset_sync", "tb_tmr_reset_sync", {"random": []}),
+    Bench("tmr_reset_sync_two_stages", "tb_tmr_reset_sync", {"random": []}, parameters=["-GRELEASE_CLOCKS=2"]),
     Bench("tmr_lutram", "tb_tmr_lutram", {"random": []}),
     Bench("secded", "tb_secded", {"vectors": ["+vectors={vectors}"]}),
     Bench("cdc_fifo", "tb_cdc_fifo", {
@@ -84,7 +86,7 @@ FAULTS = [
           "assign read_data = staged[BITS-1] && staged[WIDTH +: ADDRESS_BITS] == read_address ? staged[WIDTH-1:0] : stored;",
           "assign read_data = stored;"),
     Fault("reset_sync_voter_input", "tmr_reset_sync", "random", "tmr_reset_sync.sv",
-          ".c(chain2[2]),", ".c(chain0[2]),"),
+          ".c(chain2[STAGES-1]),", ".c(chain0[STAGES-1]),"),
     Fault("secded_wrong_column", "secded", "vectors", "secded_pkg.sv",
           "flips[2] = syndrome == 7'b0001101;", "flips[2] = syndrome == 7'b0001110;"),
     Fault("fifo_pointer_bit", "cdc_fifo", "125_to_90", "cdc_fifo.sv",
@@ -140,7 +142,7 @@ def build(bench, library, work):
         command = [
             "verilator", "--binary", "--timing", "-Wno-fatal", "--build-jobs", "2",
             "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
-            "--top-module", bench.top, "-Mdir", str(objects), "-o", bench.top, *map(str, sources),
+            "--top-module", bench.top, *bench.parameters, "-Mdir", str(objects), "-o", bench.top, *map(str, sources),
         ]
     else:
         # Icarus needs only the RAMs, and keeps x where the model writes it

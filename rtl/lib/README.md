@@ -8,7 +8,7 @@ This library holds the cells that every unit of the coincidence processor builds
 | `tmr_vote` | `WIDTH` | Kept majority voter for consumers that vote locally |
 | `tmr_lutram` | `WIDTH`, `DEPTH`, `WRITE_STAGE` | Shallow memory with three LUT RAM copies read through one voter |
 | `tmr_delay` | `WIDTH`, `STAGES` | Data delay line in three chains, voted at the last stage |
-| `tmr_reset_sync` | | Reset synchronizer, asserted at power-up and asynchronously, released after 3 clocks |
+| `tmr_reset_sync` | `STAGES` | Reset synchronizer, asserted at power-up and asynchronously, released after `STAGES` clocks (3 by default) |
 | `cdc_sync_bits` | `WIDTH` | Triplicated two-flop synchronizer for slow levels and Gray codes, cleared by a synchronous `reset` |
 | `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE` | Asynchronous first-word-fall-through FIFO |
 | `cdc_handshake` | `WIDTH`, `ANSWER_WIDTH` | One request word across, one answer word back (the PAUSE crossing of `pause_detect`) |
