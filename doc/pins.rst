@@ -167,6 +167,40 @@ of that side is stopped or unstable while they are low. A restart request must s
 at least three sequencer cycles (60 ns) and is taken only in RUN. Holding it high does not
 repeat the restart.
 
+A lock loss of the side's PLL or a low ``rst_n`` takes the sequencer to HOLD at once, without
+a sequencer clock edge, so STOP and RST rise and ``locked_left`` falls even while the
+sequencer clock is stopped. The reset is released on the second sequencer clock edge after
+the lock and ``rst_n`` are both high again, and HOLD counts from the next edge.
+
+Every register of the sequencer is triplicated, so a single upset in any copy changes none of
+its outputs.
+
+=====================  =======================================  ====  ===================================
+Register               Cell                                     Bits  Reset
+=====================  =======================================  ====  ===================================
+``reset_sync``         ``tmr_reset_sync`` with ``STAGES`` of 2  2     set by a lock loss or low ``rst_n``
+``request_sync``       ``cdc_sync_bits``                        2     synchronous
+``request_last_reg``   ``tmr_reg``                              1     synchronous
+``step_reg``           ``tmr_reg``                              3     synchronous, to HOLD
+``count_reg``          ``tmr_reg``                              4     synchronous
+``stop_reg``           ``eclk_restart_output``                  1     asynchronous, to 1
+``divider_reset_reg``  ``eclk_restart_output``                  1     asynchronous, to 1
+``ready_reg``          ``eclk_restart_output``                  1     asynchronous, to 0
+=====================  =======================================  ====  ===================================
+
+The three output registers keep the asynchronous reset of the edge clock controls.
+``eclk_restart_output`` (in ``rtl/top/clocking.sv``) is a triplicated register with the copy
+and voter names of a ``tmr_reg`` whose enable is tied high, but with an asynchronous reset. The
+other registers are reset synchronously. They are held in reset on the two edges before the
+release, so they leave reset on the same edge as the outputs, and the sequence is the same
+as with asynchronous resets throughout. The triplication adds 30 flip-flops and 16 to 18 LUTs
+to each side.
+
+The unit bench ``tests/rtl/tb_eclk_restart.sv`` (``tests/rtl/test_clocking.py``) runs the
+sequencer beside a copy of the plain sequencer, under random requests, lock losses, some of
+them with the sequencer clock stopped, and board resets. It flips every copy bit at random
+times, one at a time, and fails on any difference between the outputs of the two.
+
 Hold
 ~~~~
 
@@ -184,8 +218,8 @@ Clock crossings
 
 Every signal that changes clock domain goes through one of the library's crossing cells
 (``rtl/lib``) or through ``register_bridge`` (``rtl/net``), which is built from them, and each
-crossing has the reset handshake of its two sides. The exceptions are the restart request
-into a sequencer clock and the gearbox reset out of it, described below. No path between two
+crossing has the reset handshake of its two sides. The exception is the gearbox reset out of
+a sequencer clock, described below. No path between two
 domains is timed by nextpnr against a clock, so the routed delay of each crossing is read from
 the analysis after routing and bounded there. ``flow/crossings.py`` takes the worst delay that
 nextpnr prints for every pair of clocks (``Max delay``), which bounds every path of that pair,
@@ -217,13 +251,13 @@ right side and ``out_clk``. The count is the number of crossing instances that m
    * - sequence_clk_left
      - lane_word_clk[0]
      - ``tmr_reset_sync`` set by ``locked_left`` (``core.resets.left_sync``), and the gearbox
-       reset (``clocks.restart_sequence_left.divider_reset`` to ``g_lane[0..15].receiver.gearbox``),
-       which is not synchronized
+       reset (``clocks.restart_sequence_left.divider_reset_reg`` to
+       ``g_lane[0..15].receiver.gearbox``), which is not synchronized
      - 2
    * - sequence_clk_right
      - lane_word_clk[1]
      - ``tmr_reset_sync`` set by ``locked_right`` (``core.resets.right_sync``), and the gearbox
-       reset (``clocks.restart_sequence_right.divider_reset`` to
+       reset (``clocks.restart_sequence_right.divider_reset_reg`` to
        ``g_lane[16..31].receiver.gearbox``), which is not synchronized
      - 2
    * - sequence_clk_left
@@ -236,13 +270,13 @@ right side and ``out_clk``. The count is the number of crossing instances that m
      - 2
    * - sys_clk
      - sequence_clk_left
-     - Restart request from ``core.resets.g_hold[1].hold_reg`` into the sequencer's own
-       two-stage synchronizer (``clocks.restart_sequence_left.request_sync``)
+     - Restart request from ``core.resets.g_hold[1].hold_reg`` into ``cdc_sync_bits``
+       (``clocks.restart_sequence_left.request_sync``)
      - 1
    * - sys_clk
      - sequence_clk_right
-     - Restart request from ``core.resets.g_hold[2].hold_reg`` into
-       ``clocks.restart_sequence_right.request_sync``
+     - Restart request from ``core.resets.g_hold[2].hold_reg`` into ``cdc_sync_bits``
+       (``clocks.restart_sequence_right.request_sync``)
      - 1
    * - lane_word_clk[0]
      - engine_clk
@@ -355,9 +389,8 @@ The ``tmr_reset_sync`` of each domain is set at once by the board pin, a lost lo
 soft reset and releases in its own clock, so its crossing is the asynchronous set.
 
 The restart request (``SOFT_RESET`` bits 1 and 2) is a voted ``sys_clk`` register that stays
-high for at least 512 cycles. It enters the sequencer through a plain two-stage synchronizer
-inside ``eclk_restart``, which is not a library cell and is not triplicated. An upset there at
-worst runs the restart sequence once.
+high for at least 512 cycles. It enters the sequencer through a ``cdc_sync_bits``
+(``request_sync``), and the sequencer takes its rising edge.
 
 The gearbox reset is not synchronized. In a restart the sequencer asserts ``divider_reset``
 four sequencer cycles after it stops the edge clock, and it releases the reset four cycles
@@ -417,7 +450,7 @@ crossing endpoints must be one of:
 - the read port of a ``cdc_fifo`` array,
 - a register that takes a held word of ``cdc_handshake`` or ``register_bridge`` and has a
   synchronized flag of the same crossing in its own fan-in, or ``request_intact``,
-- the restart request, the gearbox reset or the beacon number described above,
+- the gearbox reset or the beacon number described above,
 - the STOP input of an ECLKSYNCB, which the primitive synchronizes to the edge clock itself,
   so that pair needs no row in the table.
 
@@ -428,17 +461,17 @@ and PLL lock outputs are counted but not checked.
 
 ``make crossing-check`` runs the check on the netlist of ``make synth``, and ``make test`` runs it
 after synthesis.
-At e52ab3e it finds every pair of the table with its crossing count, and 2,311 endpoints, none
+At cbe7520 it finds every pair of the table with its crossing count, and 2,315 endpoints, none
 of them failing:
 
 =========================================  =========
 Kind                                       Endpoints
 =========================================  =========
-``cdc_sync_bits`` first stages             1,686
+``cdc_sync_bits`` first stages             1,692
 ``tmr_reset_sync`` sets                    63
 ``cdc_fifo`` arrays                        35
 Held words and ``request_intact``          375
-Gearbox reset, restart request, beacon     150
+Gearbox reset and beacon number            148
 ECLKSYNCB stop                             2
 =========================================  =========
 
@@ -716,6 +749,5 @@ Open points
 - The engine and system PLL references travel through general routing, which adds jitter.
   Two more reference pins (W2 in bank 6 and W25 in bank 3, both free) would give every PLL a
   dedicated input.
-- The restart sequencer decodes its outputs again on every cycle, but it is not triplicated.
 - The skew of the neighbour edge clock connection into the second bank of a side is not
   reported by nextpnr.

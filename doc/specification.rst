@@ -1122,6 +1122,14 @@ the die, and the copies of every other ``tmr_reg`` in three sets of column
 stripes, so two copies are never closer than two tiles (``doc/pins.rst``,
 "Floorplan").
 
+The edge clock restart sequencer of each side is triplicated as well. Its
+output registers (edge clock stop, gearbox reset and the side's lock) keep an
+asynchronous reset, so a lock loss or the board reset stops the edge clock and
+drops the lock at once, without a sequencer clock edge. Each is three copies
+read by one voter, like a ``tmr_reg`` whose enable is tied high. The step,
+count and request registers and the synchronizers are library cells
+(``doc/pins.rst``, "Edge clocks and the restart sequence").
+
 Lane latencies, the training scan record of each lane, the number of the
 latest mark pass of each sector and the ``LANE_ERRORS`` counts are kept in
 ``tmr_lutram`` memories, three LUT RAMs
