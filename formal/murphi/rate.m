@@ -1,17 +1,22 @@
 -- Rate counter read-modify-write pipeline
 
 -- One rule firing is one engine clock. The state variables are the registers
--- of rate_counter and the clearing control of rate_common, and each rule
--- computes their next values from the present ones, as the RTL does.
+-- of rate_counter, the read slot and clearing control of rate_common and the
+-- engine's cycle in the slice, and each rule computes their next values from
+-- the present ones, as the RTL does.
 
 const
   NADDR: 2;
   MAXC: 3;
+  SLICE_CYCLES: 9;
+  READ_CYCLE: 3;
+  FIRST_SEED_CYCLE: 4;
+  SECOND_SEED_CYCLE: 8;
 
 type
   addr_t: 0..NADDR-1;
   count_t: 0..MAXC;
-  source_t: enum { FROM_MEMORY, FROM_WRITE, FROM_WRITTEN, FROM_OLDEST };
+  cycle_t: 0..SLICE_CYCLES-1;
   clear_t: enum { CLEAR_IDLE, CLEAR_RUN, CLEAR_DONE };
   input_t: 0..NADDR;      -- NADDR means no request this cycle
   stage_t: record
@@ -25,6 +30,7 @@ type
 var
   memory: array [addr_t] of count_t;
   expected: array [addr_t] of count_t;
+  slice_cycle: cycle_t;
 
   stage1: stage_t;
   read_word: count_t;
@@ -32,16 +38,10 @@ var
   stage2: stage_t;
   stored: count_t;
   stored_poisoned: boolean;
-  source: source_t;
   stage3: stage_t;
   write_count: count_t;
-  written: boolean;
-  written_addr: addr_t;
-  written_count: count_t;
-  oldest_count: count_t;
 
-  scrub_pending: boolean;
-  scrub_addr: addr_t;
+  host_due: boolean;
   host_pending: boolean;
   host_waiting: boolean;
   host_crystal: addr_t;
@@ -72,21 +72,16 @@ begin
     memory[a] := 0;
     expected[a] := 0;
   endfor;
+  slice_cycle := 0;
   empty(stage1);
   undefine read_word;
   read_poisoned := false;
   empty(stage2);
   undefine stored;
   stored_poisoned := false;
-  undefine source;
   empty(stage3);
   write_count := 0;
-  written := false;
-  undefine written_addr;
-  undefine written_count;
-  undefine oldest_count;
-  scrub_pending := false;
-  scrub_addr := 0;
+  host_due := false;
   host_pending := false;
   host_waiting := false;
   undefine host_crystal;
@@ -96,44 +91,41 @@ begin
   clear_addr := 0;
 end;
 
-ruleset seed: input_t; token: input_t; host: input_t; start: boolean do
+-- The scrub address is chosen freely at every scrub, which covers the order
+-- in which rate_common steps it
+ruleset seed: input_t; scrub: addr_t; host: input_t; start: boolean do
   rule "engine clock"
-    -- The engine asks one crystal at a time and holds it until the answer.
-    -- It answers reads during the clearing itself, and a start cannot meet a
-    -- read, because the register port takes one request at a time.
-    (host = NADDR | (!engine_waiting & !clearing & !start)) & (!start | !engine_waiting)
+    -- Seeds leave a store only in two fixed cycles of the slice. The engine
+    -- asks one crystal at a time and holds it until the answer. It answers
+    -- reads during the clearing itself, and a start cannot meet a read,
+    -- because the register port takes one request at a time.
+    (seed = NADDR | slice_cycle = FIRST_SEED_CYCLE | slice_cycle = SECOND_SEED_CYCLE)
+    & (host = NADDR | (!engine_waiting & !clearing & !start)) & (!start | !engine_waiting)
   ==>
   var
-    increment, scrub_want, host_valid, host_want, issue_scrub, issue_host: boolean;
+    increment, read_slot, scrub_token, host_valid, issue_scrub, issue_host: boolean;
     clear_active, clear_done, write_enable, host_answered: boolean;
-    read_addr, next_scrub_addr: addr_t;
-    base, result: count_t;
+    read_addr: addr_t;
+    result: count_t;
     next1, next2, next3: stage_t;
-    next_source: source_t;
     next_read: count_t;
     next_poisoned: boolean;
   begin
-    -- inputs of this cycle
-    host_valid := host != NADDR;
-    next_scrub_addr := scrub_addr;
-    if token != NADDR then next_scrub_addr := token; endif;
+    -- shared read slot, taken by a host read before the scrub
+    read_slot := slice_cycle = READ_CYCLE & !clearing;
+    scrub_token := read_slot & !host_due;
 
     -- pick the operation
+    host_valid := host != NADDR;
     increment := seed != NADDR & !clearing;
-    scrub_want := scrub_pending | token != NADDR;
-    host_want := host_pending | host_valid;
-    issue_scrub := scrub_want & !increment & !clearing;
-    issue_host := host_want & !scrub_want & !increment & !clearing;
+    issue_host := host_pending & read_slot;
+    issue_scrub := scrub_token;
     if increment then
       read_addr := seed;
-    elsif scrub_want then
-      read_addr := next_scrub_addr;
-    elsif host_valid then
-      read_addr := host;
     elsif host_pending then
       read_addr := host_crystal;
     else
-      read_addr := 0;     -- read of an idle cycle, never used
+      read_addr := scrub;
     endif;
 
     -- write port
@@ -142,32 +134,12 @@ ruleset seed: input_t; token: input_t; host: input_t; start: boolean do
     write_enable := stage3.valid & !clear_active;
     host_answered := stage3.valid & stage3.host;
 
-    -- stage 1: forwarding source of the word read
-    if !stage1.valid then
-      undefine next_source;
-    elsif stage2.valid & stage1.addr = stage2.addr then
-      next_source := FROM_WRITE;
-    elsif stage3.valid & stage1.addr = stage3.addr then
-      next_source := FROM_WRITTEN;
-    elsif written & stage1.addr = written_addr then
-      next_source := FROM_OLDEST;
-    else
-      next_source := FROM_MEMORY;
-    endif;
-
-    -- stage 2: add the increment to the forwarded or stored word
+    -- stage 2: add the increment to the word read
     if stage2.valid then
-      switch source
-        case FROM_WRITE:   base := write_count;
-        case FROM_WRITTEN: base := written_count;
-        case FROM_OLDEST:  base := oldest_count;
-        else
-          if stored_poisoned then
-            error "a word read in the cycle of its write was used";
-          endif;
-          base := stored;
-      endswitch;
-      result := saturated_add(base, stage2.increment);
+      if stored_poisoned then
+        error "a word read in the cycle of its write was used";
+      endif;
+      result := saturated_add(stored, stage2.increment);
     else
       result := 0;
     endif;
@@ -207,24 +179,12 @@ ruleset seed: input_t; token: input_t; host: input_t; start: boolean do
     if write_enable then memory[stage3.addr] := write_count; endif;
     if clear_active then memory[clear_addr] := 0; endif;
 
-    if written then oldest_count := written_count; else undefine oldest_count; endif;
-    if write_enable then
-      written_addr := stage3.addr;
-      written_count := write_count;
-    else
-      undefine written_addr;
-      undefine written_count;
-    endif;
-    written := write_enable;
-
     if clearing | !stage2.valid then write_count := 0; else write_count := result; endif;
     stage3 := next3;
     if stage1.valid then
-      source := next_source;
       stored := read_word;
       stored_poisoned := read_poisoned;
     else
-      undefine source;
       undefine stored;
       stored_poisoned := false;
     endif;
@@ -238,14 +198,17 @@ ruleset seed: input_t; token: input_t; host: input_t; start: boolean do
     endif;
     stage1 := next1;
 
-    scrub_pending := scrub_want & !issue_scrub & !clearing;
-    scrub_addr := next_scrub_addr;
-    host_pending := host_want & !issue_host;
+    host_due := host_valid | (host_due & !read_slot);
+    host_pending := host_valid | (host_pending & !read_slot);
     host_waiting := (host_waiting | issue_host) & !host_answered & !clearing;
     if host_valid then
       host_crystal := host;
       engine_waiting := true;
+    elsif !host_pending & !host_waiting & !engine_waiting then
+      undefine host_crystal;
     endif;
+
+    if slice_cycle = SLICE_CYCLES - 1 then slice_cycle := 0; else slice_cycle := slice_cycle + 1; endif;
 
     -- clearing control and the run state's clearing flag
     switch clear_state
