@@ -432,12 +432,14 @@ tests.
        reads it in the next cycle and takes the forwarded value. If both
        counted, the word would be counted twice.
      - Medium to low
-     - The RTL already counts an error only for an operation that used the
-       block's word. The specification (Rate counters) and the interface now
-       state that an operation with a forwarded value counts nothing.
-     - Rate bench cases scrub after an increment and host read after an
-       increment, one correction each. Planted fault
-       ``rate_forwarded_counted``.
+     - The RTL already counted an error only for an operation that used the
+       block's word. The counters have since dropped forwarding for a fixed
+       schedule, on which the same pair meets the other way round: a scrub
+       or host read in cycle 3 and an increment of its word in cycle 4 both
+       decode the word. The increment compares its address with the
+       operation one cycle ahead and counts nothing on a match.
+     - Rate bench cases increment after a scrub and increment after a host
+       read, one correction each. Planted fault ``rate_repeat_counted``.
    * - S4
      - A bin-store read decodes four slots, but a store is one event input
        of the counter bank, so it was not stated whether several errors in

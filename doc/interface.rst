@@ -555,8 +555,8 @@ alone.
      - Bit 28 is the lost flag and bits 27:0 the count, saturating at
        2^28 - 1. Cleared only at run start, and 0 after configuration. An
        engine reset keeps the words (``rate_counter``). The read writes the
-       word back corrected and answers within 12 engine cycles of the decode
-       while the sector books at most two singles a slice. A read is answered BUSY when the held
+       word back corrected and answers within 14 engine cycles of the
+       decode. A read is answered BUSY when the held
        address or the counter's pipeline address fails its check, and
        UNKNOWN after 63 engine cycles without an answer, which only an upset
        of the answer flag causes. A write is BAD_ADDRESS.
@@ -770,12 +770,13 @@ Rate counters
 
 Each sector's counter block has one read and one write port
 (``rate_counter``). An operation reads its word in cycle ``k``, adds its
-increment in cycle ``k + 2`` and writes the word back in cycle ``k + 3``. A
-read cannot see the writes of cycles ``k`` to ``k + 2``, so the newest of
-them to its word is forwarded to it. An
-increment takes the port in the cycle in which its seed leaves the store. The
-scrub, offered every 16 engine cycles (``rate_common``), and a host read take
-the first cycle without an increment, the scrub first.
+increment in cycle ``k + 2`` and writes the word back in cycle ``k + 3``.
+Nothing is forwarded, so the operations keep to fixed cycles of the slice
+(``slice_cycle`` of ``engine_control``). An increment takes the port in the
+cycle in which its seed leaves the store, which is cycle 4 or 8. The scrub
+and the host reads take cycle 3, a waiting host read ahead of the scrub, and
+the scrub address (``rate_common``) steps only in a slot that the scrub
+takes.
 
 .. list-table::
    :header-rows: 1
@@ -783,16 +784,18 @@ the first cycle without an increment, the scrub first.
 
    * - Requests
      - Outcome
-   * - Increments of one crystal in consecutive cycles
-     - Every one is counted, at any spacing.
+   * - Increments of one crystal in every seed cycle, 4 and 5 cycles apart
+     - Every one is counted.
    * - Host read against increments of the same sector
      - The read returns a count that includes every single counted in
        ``SINGLES_ACCEPTED`` up to the engine cycle that decoded the read, and
-       possibly singles of the next cycles until the read takes the port.
+       possibly singles of the next 9 cycles until the read takes the port.
        Within a run, a later read of a counter never returns a smaller
        count, unless the word was found uncorrectable in between.
-   * - Scrub or host read of a word being incremented
-     - Same as an increment of zero in sequence. No increment is lost.
+   * - Scrub or host read of a word in cycle 3, and an increment of it in
+       cycle 4
+     - The read returns and writes back the count before the increment, and
+       the increment writes after it. No increment is lost.
    * - Read while ``RUN_STATE`` is 1 (clearing)
      - Answered OK with 0 at once, without reading the block. From the
        syncing state on, reads return the cleared words.
@@ -804,10 +807,11 @@ the first cycle without an increment, the scrub first.
      - The first of them corrects it or, for an uncorrectable word, writes
        count 0 with the lost flag and drops its own increment. The word is
        counted once in ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``.
-   * - Increment of a word with an error, then the scrub or a host read of
-       it in the next cycle
-     - The increment counts the error. The scrub or read takes the
-       forwarded value and counts nothing.
+   * - Scrub or host read of a word with an error in cycle 3, then an
+       increment of it in cycle 4
+     - The read counts the error. The increment decodes the same word and
+       counts nothing. For an uncorrectable word both write count 0 with the
+       lost flag, so the increment is dropped.
 
 Burst buffer
 ~~~~~~~~~~~~

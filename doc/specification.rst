@@ -849,28 +849,58 @@ The clearing writes one word of every block per engine cycle, so it takes 512
 cycles (5.7 us), and the run state stays in clearing until it is done. A single
 whose seed leaves its store while the run state is clearing is not counted,
 like the singles of ``SINGLES_ACCEPTED``. A reset of the engine leaves the
-words as they are, but the increments in flight at the reset (at most three a
-sector) are lost.
+words as they are, but the increment in flight at the reset (at most one a
+sector) is lost.
 
-Each increment is a read-modify-write of the block with forwarding, so
-increments of one crystal in consecutive cycles are all counted. The scrub
-passes every word through the same read-modify-write with an increment of
-zero, one address every 16 engine cycles, which visits all 512 words in 91 us.
-An increment never waits, so the scrub and host reads take the first cycle
-without one. Every operation writes its word back, so a word with an error is
-counted once, by the first increment, scrub or read that finds it. An
-operation that takes a forwarded value (a write of its word still in flight)
-counts nothing, even when its own read of the block decoded an error. A
-single-bit error is corrected in the write-back and counted in
-``ECC_CORRECTED``. A word found uncorrectable is counted in
+Each increment, scrub and host read is a read-modify-write of the block. An
+operation reads its word in cycle ``k``, corrects it and adds its increment in
+cycle ``k + 2`` and writes it back at the end of cycle ``k + 3``, so only an
+operation issued at least four cycles later reads the new word. The counter
+forwards nothing. Instead every operation has fixed cycles in the slice.
+
+=================  ==============================================
+Cycle of slice     Operation
+=================  ==============================================
+3                  scrub or host read (the read slot)
+4 and 8            increment
+=================  ==============================================
+
+A seed leaves its store only in cycles 4 and 8, two cycles after the store
+pops it in the booking slot of cycle 2 or 6, so the increments of a block are
+4 or 5 cycles apart and each reads the word that the one before wrote. The
+read slot is the only cycle that serves a read as well. A read in cycle 3
+sees the write of the increment of cycle 8 before it, which lands at the end
+of cycle 2. An increment of the same word in cycle 4 reads the word before the
+read writes it back, but it writes one cycle after the read, and its count is
+the read's count plus one. A read in any other cycle would either miss the
+write of an earlier increment or write its word back after a later increment
+and undo it. The cycle in the slice is the engine's voted time base, and the
+seed cycles follow from the stores' voted booking flags, so an upset moves
+neither an increment nor a read into another cycle. Note that the time base
+restarts at time zero, which comes only in the syncing state, when no single
+is booked.
+
+The scrub passes every word through the read-modify-write with an increment
+of zero. It takes the read slot of every slice that no host read takes, one
+address at a time, so it visits all 512 words in 512 slices (51.2 us) plus
+one slice for each host read in that time. A host read waits for the next
+read slot and takes it ahead of the scrub, and the scrub address holds until
+the next slot.
+
+Every operation writes its word back, so a word with an error is counted
+once, by the first increment, scrub or read that finds it. An increment in
+cycle 4 of the word read in cycle 3 decodes the same word as the read, so it
+counts nothing. A single-bit error is corrected in the write-back and counted
+in ``ECC_CORRECTED``. A word found uncorrectable is counted in
 ``ECC_UNCORRECTABLE`` and written back with a count of zero and ``lost`` set,
 so the loss stays visible until the next run start. The increment of the
-operation that found it is dropped with the rest of the count.
+operation that found it is dropped with the rest of the count, and so is an
+increment in cycle 4 that follows the read of that word.
 
 A host read of ``RATE_COUNT`` returns bits 28:0 of the word with the error
 corrected, and writes the word back like the scrub. It includes every single
 counted in ``SINGLES_ACCEPTED`` up to the engine cycle that decodes the read.
-Whether a single accepted in the 16 cycles after that is included is free. A
+Whether a single accepted in the 9 cycles after that is included is free. A
 read decoded in the clearing state returns 0 without reading the block.
 
 Register protocol
@@ -1277,14 +1307,15 @@ before the offset is added) leave one single a few steps off. A flipped
 corrected fine time waits in the bin line, so the single is dropped and
 counted.
 
-In the rate counters the clearing state and address, the scrub address and
-phase, the valid bits of the read-modify-write pipeline and the pending scrub
-and host read flags are ``tmr_reg`` cells. The word address of each pipeline
-stage carries a parity bit taken when the block is read. An address that
-fails it is neither written nor forwarded to a later operation, so an upset
-there costs at most the increment of one crystal. The counts in the pipeline
-and the two counts written last, which feed the forwarding, are plain
-registers, because an upset there changes one count. The engine takes a
+In the rate counters the clearing state and address, the scrub address, the
+pending host read flags (one for the scrub and one in each counter) and the
+valid bits of the read-modify-write pipeline are ``tmr_reg`` cells. The word
+address of each pipeline stage carries a parity bit taken when the block is
+read. An address that fails it is not written, so an upset there costs at
+most the increment of one crystal. The counts in the pipeline are plain
+registers, because an upset there changes one count. The flag that marks an
+increment after a read of its word is plain as well, and an upset of it
+counts one error twice or not at all. The engine takes a
 parity bit over the request address when a request arrives. A rate counter
 read is answered OK only when that address still passes its check and the
 counter's own pipeline address equals the crystal asked, so an upset never
@@ -1586,8 +1617,8 @@ Protocol models
 Four Murphi models are checked with rumur by ``make model``: the link, the
 bin-store bank pipeline, the rate counter pipeline and the register protocol.
 Each runs in a few minutes on 15 threads, and each is also run with planted
-faults (four in the bank model, two in the register model, one in each
-other), which it must report.
+faults (four in the bank model, three in the rate model, two in the register
+model and one in the link model), which it must report.
 
 The link model (``formal/murphi/link.m``) holds one sector with its two lanes,
 lane queues of two messages, mark numbers modulo 3 and at most two injected
@@ -1687,19 +1718,25 @@ and so does a sweep write-back cancelled by a booking write that was not
 made. Both are kept as planted faults.
 
 The rate model (``formal/murphi/rate.m``) runs the read-modify-write pipeline
-of one rate counter block cycle by cycle, with two addresses, counts
-saturating at 3, an increment, a scrub offer and a host read possible in
-every cycle, and the clearing at run start. A read of a word in the cycle of
-its write returns no defined value, and using it is an error. It checks that
-every write and every read answer carries exactly the increments issued
-before it, and that an idle block holds the expected counts. It relies on two
-rules of the design: the scrub and a host read wait for a cycle without an
-increment, and a read never meets a start, because the register port takes
-one request at a time and the engine answers reads during the clearing
-itself. The model was written after the RTL and found no fault in it. The
-write-enable gate of the clearing alone keeps a flushed operation from
-writing, so flushing stage 3 at run start is redundant. It leaves out SECDED,
-upsets, the address parity and the engine reset.
+of one rate counter block cycle by cycle, with the cycle in the slice, two
+addresses, counts saturating at 3, an increment possible in cycles 4 and 8, a
+host read request in any cycle, the scrub in every free read slot with its
+address chosen freely, and the clearing at run start. A read of a word in the
+cycle of its write returns no defined value, and using it is an error. It
+checks that every write and every read answer carries exactly the increments
+issued before it, and that an idle block holds the expected counts. It relies
+on two rules of the design: seeds leave the stores only in cycles 4 and 8,
+which the top-level testbench checks in every engine cycle, and a read never
+meets a start, because the register port takes one request at a time and the
+engine answers reads during the clearing itself. The write-enable gate of the
+clearing alone keeps a flushed operation from writing, so flushing stage 3 at
+run start is redundant. The model is also run with the read slot in cycle 6,
+where a read writes back its word after the increment of cycle 4 and the
+model reports a count without that increment, with the read slot in cycle 7
+and with increments in cycles 4 and 7, where a read meets the write of its
+word. It leaves out SECDED (and with it the error count of an increment after
+a read of its word), upsets, the address parity, the engine reset, the
+restart of the time base at time zero and the order of the scrub addresses.
 
 Model boundaries
 ----------------
