@@ -119,14 +119,14 @@ CAUSES = {
         "from the cluster collector ({collector.positions:,}) and hold only the best candidate so far, so "
         "the unit has no block RAM against the estimate's 8. The event merge takes {merge.positions:,}.",
     "Per-crystal rate counters":
-        "Each sector's 512 counts are 29-bit words with SECDED check bits in one block, as estimated. A count "
-        "can be incremented in every cycle while its read, correction and write take three, so the newest "
-        "value is forwarded from the writes in flight. The 16 counters take {counters.positions:,} positions, "
-        "of which {counter_syndromes.positions:,} decode the syndrome and {counter_states.positions:,} vote "
-        "the triplicated pipeline flags. The other {counter_updates.positions:,} compare the addresses in "
-        "flight, select the forwarded or corrected value, increment it with saturation, encode the new word "
-        "and answer the host read. The shared clearing and scrub sequencer (`rate_common.sv`) takes "
-        "{rate_common.positions:,}.",
+        "Each sector's 512 counts are 29-bit words with SECDED check bits in one block, as estimated. "
+        "Increments come in two fixed cycles of the slice and the scrub and host reads in a third, so no "
+        "read needs a write still in flight and nothing is forwarded. The 16 counters take "
+        "{counters.positions:,} positions, of which {counter_syndromes.positions:,} decode the syndrome and "
+        "{counter_states.positions:,} vote the triplicated pipeline flags. The other "
+        "{counter_updates.positions:,} select the address, correct the word, increment it with saturation, "
+        "encode the new word and answer the host read. The shared clearing, read slot and scrub sequencer "
+        "(`rate_common.sv`) takes {rate_common.positions:,}.",
     "Ethernet, list mode, registers":
         "{row.bits:,} bits of state are triplicated, which takes {row.voters:,} voter LUTs, and the register "
         "bridge, which carries every access to the four other clock domains, takes "

@@ -64,7 +64,7 @@ module engine_top
     logic [35:0] host_word;
 
     // Rate counter signals
-    logic        rate_clear_active, rate_clear_done, rate_scrub_token;
+    logic        rate_clear_active, rate_clear_done, rate_read_slot, rate_scrub_token;
     logic [8:0]  rate_clear_address, rate_scrub_address, rate_crystal;
     logic [15:0] rate_valid, rate_answer_valid, rate_answer_ok;
     logic [28:0] rate_answer_count [16];
@@ -135,9 +135,9 @@ module engine_top
     );
 
     rate_common rate_control (
-        .clk, .reset(reset_rate_common), .clearing,
+        .clk, .reset(reset_rate_common), .clearing, .slice_cycle, .host_request(rate_valid != '0),
         .clear_active(rate_clear_active), .clear_address(rate_clear_address), .clear_done(rate_clear_done),
-        .scrub_token(rate_scrub_token), .scrub_address(rate_scrub_address)
+        .read_slot(rate_read_slot), .scrub_token(rate_scrub_token), .scrub_address(rate_scrub_address)
     );
 
     assign clear_done = {16{stores_cleared && rate_clear_done}};
@@ -170,7 +170,7 @@ module engine_top
         rate_counter rate (
             .clk, .reset(reset_rate[s]), .clearing,
             .clear_active(rate_clear_active), .clear_address(rate_clear_address),
-            .scrub_token(rate_scrub_token), .scrub_address(rate_scrub_address),
+            .read_slot(rate_read_slot), .scrub_token(rate_scrub_token), .scrub_address(rate_scrub_address),
             .seed_valid(seed_valid[s]), .seed_crystal(seed[s].crystal),
             .host_valid(rate_valid[s]), .host_crystal(rate_crystal),
             .answer_valid(rate_answer_valid[s]), .answer_ok(rate_answer_ok[s]),

@@ -4,9 +4,12 @@ module rate_common (
     input  logic       clk,
     input  logic       reset,
     input  logic       clearing,
+    input  logic [3:0] slice_cycle,
+    input  logic       host_request,
     output logic       clear_active,
     output logic [8:0] clear_address,
     output logic       clear_done,
+    output logic       read_slot,
     output logic       scrub_token,
     output logic [8:0] scrub_address
 );
@@ -42,16 +45,22 @@ module rate_common (
     assign clear_active = clear_state == CLEAR_RUN;
     assign clear_done   = clear_state == CLEAR_DONE;
 
-    // Offer one scrub address every 16 cycles. The address holds for the
-    // 16 cycles, so a counter that is busy can take it a few cycles late.
-    logic [3:0] scrub_phase;
+    // Give the scrub and the host reads cycle 3 of the slice. Seeds leave the
+    // stores only in cycles 4 and 8, so a read in cycle 3 sees the write of the
+    // increment of cycle 8 before it, and its own write lands before that of
+    // an increment of its word in cycle 4.
+    assign read_slot = slice_cycle == 4'd3 && !clearing;
 
-    tmr_reg #(.WIDTH(9 + 4)) scrub_reg (
+    // Hold the scrub address through a slot that a host read takes, so every
+    // word is visited once in 512 slices plus the host reads
+    logic host_due;
+
+    assign scrub_token = read_slot && !host_due;
+
+    tmr_reg #(.WIDTH(1 + 9)) scrub_reg (
         .clk, .reset, .enable(1'b1),
-        .d({scrub_address, scrub_phase} + 13'd1),
-        .q({scrub_address, scrub_phase})
+        .d({host_request || (host_due && !read_slot), scrub_address + 9'(scrub_token)}),
+        .q({host_due, scrub_address})
     );
-
-    assign scrub_token = scrub_phase == 4'd0 && !clearing;
 
 endmodule

@@ -9,6 +9,7 @@ module rate_counter
     input  logic        clearing,
     input  logic        clear_active,
     input  logic [8:0]  clear_address,
+    input  logic        read_slot,
     input  logic        scrub_token,
     input  logic [8:0]  scrub_address,
 
@@ -25,33 +26,26 @@ module rate_counter
     output logic        ecc_uncorrectable
 );
 
-    // Forwarding sources of the stage-2 base value
-    localparam logic [1:0] FROM_MEMORY  = 2'd0;
-    localparam logic [1:0] FROM_WRITE   = 2'd1;
-    localparam logic [1:0] FROM_WRITTEN = 2'd2;
-    localparam logic [1:0] FROM_OLDEST  = 2'd3;
-
-    logic       valid1, valid2, valid3, written;
-    logic       scrub_pending, host_pending, host_waiting;
-    logic       intact2, intact3, write_enable;
-    logic [8:0] address1, address2, address3, written_address;
+    logic       valid1, valid2, valid3;
+    logic       host_pending, host_waiting;
+    logic       intact3, write_enable;
+    logic [8:0] address1, address2, address3;
     logic       parity1, parity2, parity3;
     logic       increment1, increment2;
     logic       host1, host2, host3;
 
-    // Pick the operation of this cycle. Increments cannot wait, so the scrub
-    // and the host read take the next cycle without one.
-    logic       increment, scrub_want, host_want, issue_scrub, issue_host, issue;
+    // Pick the operation of this cycle. Increments come in cycles 4 and 8 of
+    // the slice and the scrub and host reads in cycle 3 (read_slot), so no
+    // operation reads its word before the write of an earlier one has landed.
+    // The one exception is an increment right after a read of its word, which
+    // writes after the read and adds to the same count.
+    logic       increment, issue_host, issue;
     logic [8:0] read_address;
 
-    assign increment   = seed_valid && !clearing;
-    assign scrub_want  = scrub_pending || scrub_token;
-    assign host_want   = host_pending || host_valid;
-    assign issue_scrub = scrub_want && !increment && !clearing;
-    assign issue_host  = host_want && !scrub_want && !increment && !clearing;
-    assign issue       = increment || issue_scrub || issue_host;
-
-    assign read_address = increment ? seed_crystal : (scrub_want ? scrub_address : host_crystal);
+    assign increment    = seed_valid && !clearing;
+    assign issue_host   = host_pending && read_slot;
+    assign issue        = increment || scrub_token || issue_host;
+    assign read_address = increment ? seed_crystal : (host_pending ? host_crystal : scrub_address);
 
     // Track the operations in flight. A clearing drops them, and the
     // clearing writes start one cycle later.
@@ -59,17 +53,16 @@ module rate_counter
 
     assign host_answered = valid3 && host3;
 
-    tmr_reg #(.WIDTH(7)) control_reg (
+    tmr_reg #(.WIDTH(5)) control_reg (
         .clk, .reset, .enable(1'b1),
-        .d({issue, valid1 && !clearing, valid2 && !clearing, write_enable,
-            scrub_want && !issue_scrub && !clearing,
-            host_want && !issue_host,
+        .d({issue, valid1 && !clearing, valid2 && !clearing,
+            host_valid || (host_pending && !read_slot),
             (host_waiting || issue_host) && !host_answered && !clearing}),
-        .q({valid1, valid2, valid3, written, scrub_pending, host_pending, host_waiting})
+        .q({valid1, valid2, valid3, host_pending, host_waiting})
     );
 
-    // Keep a parity bit with each address, so that an upset address neither
-    // writes nor forwards
+    // Keep a parity bit with each address, so that an upset address is
+    // neither written nor answered
     always_ff @(posedge clk) begin
         address1   <= read_address;
         parity1    <= ^read_address;
@@ -86,12 +79,11 @@ module rate_counter
         host3      <= host2;
     end
 
-    assign intact2 = parity2 == ^address2;
     assign intact3 = parity3 == ^address3;
 
-    // Counter memory. A read in the cycle of a write to its word is never
-    // used, because the word is forwarded, so the read-old-data rule is
-    // dropped to keep Yosys from adding a bypass behind the block.
+    // Counter memory. A read in the cycle of a write to its word never
+    // happens on this schedule, so the read-old-data rule is dropped to keep
+    // Yosys from adding a bypass behind the block.
     (* no_rw_check *) logic [35:0] memory [512];
     logic [35:0] read_word;
     logic [8:0]  write_address;
@@ -113,9 +105,9 @@ module rate_counter
         read_word <= memory[read_address];
     end
 
-    // Take the syndrome of the read word and find the newest write of its
-    // address still in flight. Three writes can be ahead of a read: the one in
-    // its own cycle, whose word the read does not see, and two later ones.
+    // Take the syndrome of the read word. An increment that follows a read of
+    // its word in the next cycle reads the same word, so only the read counts
+    // its error.
     logic [6:0]    syndrome;
     weight_lines_t lines;
     logic          odd;
@@ -123,8 +115,7 @@ module rate_counter
     logic [6:0]    stored_syndrome;
     weight_lines_t stored_lines;
     logic          stored_odd;
-    logic [1:0]    source;
-    logic [28:0]   written_count, oldest_count;
+    logic          repeated;
 
     store_syndrome #(.CHECK_LINES(1'b0)) counter_syndrome (
         .codeword(read_word), .syndrome, .lines, .odd
@@ -135,31 +126,17 @@ module rate_counter
         stored_syndrome <= syndrome;
         stored_lines    <= lines;
         stored_odd      <= odd;
-
-        if (valid2 && intact2 && address1 == address2)      source <= FROM_WRITE;
-        else if (valid3 && intact3 && address1 == address3) source <= FROM_WRITTEN;
-        else if (written && address1 == written_address)    source <= FROM_OLDEST;
-        else                                                source <= FROM_MEMORY;
+        repeated        <= valid2 && address1 == address2;
     end
 
-    // Add the increment to the corrected or forwarded word, saturating at
-    // 2^28 - 1. An uncorrectable word restarts at zero with the lost bit set.
+    // Add the increment to the corrected word, saturating at 2^28 - 1. An
+    // uncorrectable word restarts at zero with the lost bit set.
     logic [28:0] base;
     logic [27:0] sum;
-    logic        forwarded, bad, saturated;
+    logic        bad, saturated;
 
-    assign forwarded = source != FROM_MEMORY;
-    assign bad       = !forwarded && uncorrectable_from(stored_odd, clean_from(stored_lines));
-
-    always_comb begin
-        case (source)
-            FROM_WRITE:   base = write_count;
-            FROM_WRITTEN: base = written_count;
-            FROM_OLDEST:  base = oldest_count;
-            default:      base = data_fix(stored_data, stored_syndrome);
-        endcase
-    end
-
+    assign bad       = uncorrectable_from(stored_odd, clean_from(stored_lines));
+    assign base      = data_fix(stored_data, stored_syndrome);
     assign saturated = base[27:0] == '1;
     assign sum       = base[27:0] + 28'(increment2 && !saturated);
 
@@ -167,10 +144,6 @@ module rate_counter
         if (clearing || bad) write_count[27:0] <= '0;
         else                 write_count[27:0] <= sum;
         write_count[28] <= !clearing && (bad || base[28]);
-
-        written_address <= address3;
-        written_count   <= write_count;
-        oldest_count    <= written_count;
     end
 
     // Count the errors of words read from the memory
@@ -179,8 +152,8 @@ module rate_counter
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
         end else begin
-            ecc_corrected     <= valid2 && !forwarded && stored_odd;
-            ecc_uncorrectable <= valid2 && bad;
+            ecc_corrected     <= valid2 && !repeated && stored_odd;
+            ecc_uncorrectable <= valid2 && !repeated && bad;
         end
     end
 

@@ -263,6 +263,7 @@ void Bench::sample_before_edge(Clock &clock) {
     sample_sdram();
   } else if (clock.id == ENGINE && observing_) {
     sample_taps(ENGINE);
+    sample_seed_phase();
   }
 }
 
@@ -567,6 +568,24 @@ void Bench::upset_answer_word(int domain, int bit) {
 }
 
 #define ENGINE_REQUEST(name) dut_->rootp->coinc_core__DOT__engine__DOT__control__DOT__##name
+#define ENGINE_TOP(name) dut_->rootp->coinc_core__DOT__engine__DOT__##name
+
+// The rate counters read and write a word without forwarding, which holds only while seeds leave the stores in
+// cycles 4 and 8 of the slice
+void Bench::sample_seed_phase() {
+  uint32_t valid = ENGINE_TOP(seed_valid);
+  if (!valid) return;
+  int cycle = ENGINE_TOP(slice_cycle);
+  int count = __builtin_popcount(valid);
+  seeds_seen += count;
+  if (cycle == 4 || cycle == 8) return;
+  seeds_misplaced += count;
+  if (seeds_misplaced <= 5)
+    misplaced_seeds.push_back(format("seed_valid 0x%04x in cycle %d of the slice at %.3f us", valid, cycle, now_ / 1e6));
+  if (seeds_misplaced == 1) log_at(now_, "seed in cycle %d of the slice (seed_valid 0x%04x)", cycle, valid);
+}
+
+bool Bench::seed_phase_watched() { return true; }
 
 int Bench::engine_request_state() { return ENGINE_REQUEST(request_state_bits); }
 
@@ -575,6 +594,8 @@ void Bench::upset_engine_request(bool address) {
   else ENGINE_REQUEST(request_parity) ^= 1;
 }
 #else
+void Bench::sample_seed_phase() {}
+bool Bench::seed_phase_watched() { return false; }
 bool Bench::answer_launching(int) { throw std::runtime_error("this core has no register bridge"); }
 void Bench::upset_answer_word(int, int) { throw std::runtime_error("this core has no register bridge"); }
 int Bench::engine_request_state() { throw std::runtime_error("this core has no engine request to watch"); }

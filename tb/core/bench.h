@@ -243,12 +243,19 @@ class Bench {
   // Called before every rising edge of the clocks
   std::function<void(ClockId, ps_t)> edge_probe;
 
+  // Seeds handed from the stores to the rate counters, and those outside cycles 4 and 8 of the slice
+  int64_t seeds_seen = 0;
+  int64_t seeds_misplaced = 0;
+  std::vector<std::string> misplaced_seeds;
+  bool seed_phase_watched();
+
  private:
   void sample_before_edge(Clock &clock);
   void drive_after_edge(Clock &clock);
   void sample_lanes(int first, ps_t edge);
   void sample_sdram();
   void sample_taps(ClockId clock);
+  void sample_seed_phase();
   void handle_commands();
   void handle_datagrams();
   void run_actions();

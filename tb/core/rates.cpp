@@ -330,7 +330,7 @@ void upset_rates(Bench &bench, int count) {
                     format("%zu of %d rate counter words hold a single-bit error", chosen.size() -
                            std::min(chosen.size(), unflipped.size()), count) + listed(unflipped));
 
-  // Let the scrub visit every word twice, 91 us a visit
+  // Let the scrub visit every word at least twice, 51.2 us a pass
   bench.run_for(200);
   bool ok_after = false, ok_lost = false;
   uint32_t after = bench.read(0x00A5, &ok_after);

@@ -367,6 +367,13 @@ void Bench::feed_checks_until(ps_t end) {
 }
 
 void Bench::final_checks() {
+  if (seed_phase_watched())
+    tally.check(seeds_misplaced == 0,
+                format("seeds left the stores only in cycles 4 and 8 of the slice (%lld seen, %lld in other cycles)",
+                       (long long)seeds_seen, (long long)seeds_misplaced) +
+                    first_lines(misplaced_seeds));
+  else
+    log_at(now_, "seed cycles not watched, the core has no engine internals");
   tally.check(phy.errors.empty(), format("Ethernet frames well formed (%d received)", phy.frames_received) +
                                       first_lines(phy.errors));
   tally.check(decoder.errors.empty(),

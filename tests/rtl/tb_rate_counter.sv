@@ -4,12 +4,14 @@ module tb_rate_counter;
     import secded_pkg::*;
 
     localparam logic [27:0] COUNT_MAX = '1;
-    localparam int SCRUB_PASS = 512 * 16;
+    localparam int SLICE_CYCLES = 9;
+    localparam int SCRUB_PASS = 512 * SLICE_CYCLES;
 
     logic        clk = 1'b0;
     logic        reset = 1'b1;
     logic        clearing = 1'b0;
-    logic        clear_active, clear_done, scrub_token;
+    logic [3:0]  slice_cycle = '0;
+    logic        clear_active, clear_done, read_slot, scrub_token;
     logic [8:0]  clear_address, scrub_address;
     logic        seed_valid = 1'b0;
     logic [8:0]  seed_crystal = '0;
@@ -21,12 +23,15 @@ module tb_rate_counter;
 
     always #5 clk = !clk;
 
+    always @(posedge clk) slice_cycle <= slice_cycle == 4'(SLICE_CYCLES - 1) ? 4'd0 : slice_cycle + 4'd1;
+
     rate_common control (
-        .clk, .reset, .clearing, .clear_active, .clear_address, .clear_done, .scrub_token, .scrub_address
+        .clk, .reset, .clearing, .slice_cycle, .host_request(host_valid),
+        .clear_active, .clear_address, .clear_done, .read_slot, .scrub_token, .scrub_address
     );
 
     rate_counter dut (
-        .clk, .reset, .clearing, .clear_active, .clear_address, .scrub_token, .scrub_address,
+        .clk, .reset, .clearing, .clear_active, .clear_address, .read_slot, .scrub_token, .scrub_address,
         .seed_valid, .seed_crystal, .host_valid, .host_crystal,
         .answer_valid, .answer_ok, .answer_count, .ecc_corrected, .ecc_uncorrectable
     );
@@ -59,9 +64,14 @@ module tb_rate_counter;
         return {word[28], word[27:0] == COUNT_MAX ? COUNT_MAX : word[27:0] + 28'd1};
     endfunction
 
-    // Follow the increments that the counter will sample at the next edge.
-    // A clearing drops every count and every increment made during it.
-    always @(negedge clk) begin
+    // Follow the increments that the counter samples at this edge. A
+    // clearing drops every count and every increment made during it. The
+    // count a host read must answer is taken in the cycle that issues it.
+    // The bench drives its inputs at the falling edge.
+    logic [28:0] read_expected;
+
+    always @(posedge clk) begin
+        if (dut.issue_host) read_expected = expected[host_crystal];
         if (clearing) begin
             for (int c = 0; c < 512; c++) expected[c] = '0;
         end else if (seed_valid) begin
@@ -69,37 +79,58 @@ module tb_rate_counter;
         end
     end
 
-    // Count the operations on a watched word that use a forwarded value
-    logic [8:0] watched = '0;
-    int         forwarded_scrubs = 0;
-    int         forwarded_reads = 0;
-    int         forwarded_increments = 0;
+    // Check the schedule: increments only in cycles 4 and 8, every other
+    // operation only in cycle 3
+    int misplaced = 0;
+    int scrubs = 0;
+    int host_reads = 0;
+    int scrub_visits [512];
 
     always @(posedge clk) begin
-        if (dut.valid2 && dut.forwarded && dut.address2 == watched) begin
-            if (dut.increment2) forwarded_increments++;
-            else if (dut.host2) forwarded_reads++;
-            else forwarded_scrubs++;
+        if (seed_valid && slice_cycle != 4'd4 && slice_cycle != 4'd8) begin
+            misplaced++;
+            if (misplaced <= 4) $display("FAIL increment in cycle %0d of the slice at %0t", slice_cycle, $time);
         end
+        if (dut.issue && !dut.increment && slice_cycle != 4'd3) begin
+            misplaced++;
+            if (misplaced <= 4) $display("FAIL read issued in cycle %0d of the slice at %0t", slice_cycle, $time);
+        end
+        if (dut.issue && !dut.increment && !dut.issue_host) begin
+            scrubs++;
+            scrub_visits[dut.read_address]++;
+        end
+        if (dut.issue_host) host_reads++;
     end
 
-    // Present one increment in the next cycle, or none
-    task automatic drive(input bit valid, input logic [8:0] crystal);
-        seed_valid   <= valid;
-        seed_crystal <= crystal;
-        @(posedge clk);
-        seed_valid <= 1'b0;
+    // Present one increment of a crystal in the next seed cycle
+    task automatic increment_next(input logic [8:0] crystal);
+        while (slice_cycle != 4'd4 && slice_cycle != 4'd8) @(negedge clk);
+        seed_valid   = 1'b1;
+        seed_crystal = crystal;
+        @(negedge clk);
+        seed_valid = 1'b0;
     endtask
 
-    task automatic host_read(input logic [8:0] crystal, output logic ok, output logic [28:0] value);
-        int waited;
-        host_valid   <= 1'b1;
-        host_crystal <= crystal;
-        @(posedge clk);
-        host_valid <= 1'b0;
-        waited = 0;
+    // Drive every seed cycle of a number of slices, each with the given chance of an increment
+    task automatic seed_slices(input int slices, input int percent, input logic [8:0] low, input logic [8:0] high);
+        repeat (2 * slices) begin
+            while (slice_cycle != 4'd4 && slice_cycle != 4'd8) @(negedge clk);
+            seed_valid   = $urandom_range(99) < percent;
+            seed_crystal = 9'($urandom_range(high, low));
+            @(negedge clk);
+            seed_valid = 1'b0;
+        end
+    endtask
+
+    task automatic host_read(input logic [8:0] crystal, output logic ok, output logic [28:0] value,
+                             output int waited);
+        host_valid   = 1'b1;
+        host_crystal = crystal;
+        @(negedge clk);
+        host_valid = 1'b0;
+        waited = 1;
         while (!answer_valid && waited < 64) begin
-            @(posedge clk);
+            @(negedge clk);
             waited++;
         end
         ok    = answer_valid && answer_ok;
@@ -107,17 +138,17 @@ module tb_rate_counter;
     endtask
 
     task automatic idle(input int cycles);
-        repeat (cycles) @(posedge clk);
+        repeat (cycles) @(negedge clk);
     endtask
 
     // Read every word and compare it with the expected counts
     task automatic read_all(input string label);
         logic        ok;
         logic [28:0] value;
-        int          wrong;
+        int          wrong, waited;
         wrong = 0;
         for (int c = 0; c < 512; c++) begin
-            host_read(9'(c), ok, value);
+            host_read(9'(c), ok, value, waited);
             if (!ok || value != expected[c]) begin
                 if (wrong < 4) $display("FAIL %s: crystal %0d read %h (ok %0b), expected %h", label, c, value, ok,
                                         expected[c]);
@@ -131,16 +162,16 @@ module tb_rate_counter;
 
     task automatic run_clearing(input string label);
         int cycles;
-        clearing <= 1'b1;
-        @(posedge clk);
+        clearing = 1'b1;
+        @(negedge clk);
         cycles = 0;
         while (!clear_done && cycles < 2000) begin
-            @(posedge clk);
+            @(negedge clk);
             cycles++;
         end
         check(clear_done && cycles >= 512, $sformatf("%s: clearing took %0d cycles", label, cycles));
-        clearing <= 1'b0;
-        @(posedge clk);
+        clearing = 1'b0;
+        @(negedge clk);
         $display("ok   %s: cleared in %0d cycles", label, cycles);
     endtask
 
@@ -151,13 +182,13 @@ module tb_rate_counter;
 
     logic        ok;
     logic [28:0] value;
+    int          waited, longest;
     int          before_corrected, before_uncorrectable;
-    logic [28:0] low_bound;
 
     initial begin
         for (int c = 0; c < 512; c++) expected[c] = '0;
         idle(4);
-        reset <= 1'b0;
+        reset = 1'b0;
         idle(4);
 
         // Clear a block holding old counts
@@ -166,69 +197,53 @@ module tb_rate_counter;
         run_clearing("first clearing");
         read_all("after clearing");
 
-        // Increment one crystal in consecutive cycles and at gaps of two to five
-        $display("rate counter: back-to-back increments");
-        for (int i = 0; i < 20; i++) drive(1'b1, 9'd5);
-        for (int gap = 2; gap <= 5; gap++) begin
-            for (int i = 0; i < 12; i++) begin
-                drive(1'b1, 9'(10 + gap));
-                for (int j = 1; j < gap; j++) drive(1'b1, 9'(20 + j));
-            end
-        end
-        for (int i = 0; i < 30; i++) begin
-            drive(1'b1, 9'd40);
-            drive(1'b1, 9'd41);
-            drive(1'b1, 9'd40);
-            drive(1'b0, 9'd0);
-        end
+        // Increment one crystal in every seed cycle, 4 and 5 cycles apart,
+        // then two crystals in turn and in pairs
+        $display("rate counter: increments in every seed cycle");
+        for (int i = 0; i < 40; i++) increment_next(9'd5);
+        for (int i = 0; i < 40; i++) increment_next(9'(10 + i % 2));
+        for (int i = 0; i < 40; i++) increment_next(9'(20 + (i / 2) % 2));
         idle(8);
-        for (int c = 0; c < 64; c++) begin
-            host_read(9'(c), ok, value);
+        for (int c = 0; c < 32; c++) begin
+            host_read(9'(c), ok, value, waited);
             check(ok && value == expected[c],
-                  $sformatf("back-to-back: crystal %0d read %h (ok %0b), expected %h", c, value, ok, expected[c]));
+                  $sformatf("seed cycles: crystal %0d read %h (ok %0b), expected %h", c, value, ok, expected[c]));
         end
-        $display("ok   back-to-back: crystals 0 to 63 read as expected, crystal 5 at %0d, crystal 40 at %0d",
-                 expected[5], expected[40]);
+        $display("ok   seed cycles: crystals 0 to 31 read as expected, crystal 5 at %0d, crystal 10 at %0d",
+                 expected[5], expected[10]);
 
-        // Random increments, with half of them on the word being scrubbed, and
-        // host reads in between whose values must lie between the counts at
-        // the request and at the answer
-        $display("rate counter: random increments against the scrub");
+        // Random increments, half of them on the word being scrubbed, with
+        // host reads of incremented crystals in between. Each read must
+        // answer exactly the increments issued before it.
+        $display("rate counter: random increments against the scrub and the host reads");
         before_corrected = corrected_total;
-        for (int round = 0; round < 120; round++) begin
-            for (int i = 0; i < 200; i++) begin
-                logic [8:0] crystal;
-                crystal = $urandom_range(1) ? scrub_address + 9'($urandom_range(2)) : 9'($urandom_range(300, 307));
-                drive($urandom_range(99) < 60, crystal);
+        longest = 0;
+        for (int round = 0; round < 150; round++) begin
+            repeat (24) begin
+                while (slice_cycle != 4'd4 && slice_cycle != 4'd8) @(negedge clk);
+                seed_valid   = $urandom_range(99) < 80;
+                seed_crystal = $urandom_range(1) == 1 ? scrub_address + 9'($urandom_range(1))
+                                                  : 9'($urandom_range(300, 303));
+                @(negedge clk);
+                seed_valid = 1'b0;
             end
-            begin
-                logic [8:0] crystal;
-                int         waited;
-                crystal = 9'($urandom_range(300, 307));
-                low_bound = expected[crystal] + 29'd1;
-                host_valid   <= 1'b1;
-                host_crystal <= crystal;
-                seed_valid   <= 1'b1;
-                seed_crystal <= crystal;
-                @(posedge clk);
-                host_valid <= 1'b0;
-                waited = 0;
-                while (!answer_valid && waited < 64) begin
-                    seed_valid <= 1'($urandom_range(1));
-                    @(posedge clk);
-                    waited++;
-                end
-                seed_valid <= 1'b0;
-                check(answer_valid && answer_ok && value_between(answer_count, low_bound, expected[crystal]),
-                      $sformatf("read during increments: crystal %0d read %h, expected %h to %h",
-                                crystal, answer_count, low_bound, expected[crystal]));
-            end
+            idle($urandom_range(8));
+            fork
+                host_read(9'($urandom_range(300, 303)), ok, value, waited);
+                seed_slices(2, 90, 9'd300, 9'd303);
+            join
+            longest = waited > longest ? waited : longest;
+            check(ok && value == read_expected,
+                  $sformatf("read during increments: crystal %0d read %h, expected %h", host_crystal, value,
+                            read_expected));
         end
         idle(8);
         check(corrected_total == before_corrected && uncorrectable_total == 0,
               $sformatf("random increments: %0d corrections and %0d uncorrectable words on clean words",
                         corrected_total - before_corrected, uncorrectable_total));
+        check(longest <= 13, $sformatf("host read answered after up to %0d cycles", longest));
         read_all("random increments");
+        $display("ok   host reads during increments: 150 exact answers, the slowest after %0d cycles", longest);
 
         // Saturate one word and carry the lost bit of another
         $display("rate counter: saturation");
@@ -236,16 +251,17 @@ module tb_rate_counter;
         expected[100] = {1'b0, COUNT_MAX - 28'd2};
         plant(9'd101, {1'b1, 28'd5}, '0);
         expected[101] = {1'b1, 28'd5};
-        for (int i = 0; i < 4; i++) drive(1'b1, 9'd100);
-        drive(1'b1, 9'd101);
+        for (int i = 0; i < 4; i++) increment_next(9'd100);
+        increment_next(9'd101);
         idle(8);
-        host_read(9'd100, ok, value);
+        host_read(9'd100, ok, value, waited);
         check(ok && value == {1'b0, COUNT_MAX}, $sformatf("saturation: read %h", value));
-        host_read(9'd101, ok, value);
+        host_read(9'd101, ok, value, waited);
         check(ok && value == {1'b1, 28'd6}, $sformatf("lost bit kept: read %h", value));
         $display("ok   saturation: read %h after four increments from 2^28 - 3", {1'b0, COUNT_MAX});
 
-        // Flip one bit in eight words, data and check bits, and let the scrub repair them
+        // Flip one bit in eight words, data and check bits, and let the scrub
+        // repair them within one pass
         $display("rate counter: scrub correction");
         idle(8);
         before_corrected = corrected_total;
@@ -254,7 +270,7 @@ module tb_rate_counter;
             crystal = 64 + 37 * k;
             plant(9'(crystal), expected[crystal], 36'(1) << (k * 5));
         end
-        idle(SCRUB_PASS + 64);
+        idle(SCRUB_PASS + 16);
         check(corrected_total - before_corrected == 8,
               $sformatf("scrub: %0d corrections for 8 upset words", corrected_total - before_corrected));
         for (int k = 0; k < 8; k++) begin
@@ -264,105 +280,139 @@ module tb_rate_counter;
                   $sformatf("scrub: word %0d holds %h after the pass", crystal, dut.memory[crystal]));
         end
         check(uncorrectable_total == 0, "scrub: an uncorrectable word was reported");
-        $display("ok   scrub: %0d corrections counted, words written back clean", corrected_total - before_corrected);
+        $display("ok   scrub: %0d corrections counted in one pass of %0d cycles, words written back clean",
+                 corrected_total - before_corrected, SCRUB_PASS);
 
         // Correct a word found by an increment, once
         before_corrected = corrected_total;
         plant(9'd77, expected[77], 36'(1) << 33);
-        drive(1'b1, 9'd77);
-        drive(1'b1, 9'd77);
+        increment_next(9'd77);
+        increment_next(9'd77);
         idle(8);
-        host_read(9'd77, ok, value);
+        host_read(9'd77, ok, value, waited);
         check(ok && value == expected[77] && corrected_total - before_corrected == 1,
               $sformatf("increment on an upset word: read %h, expected %h, %0d corrections",
                         value, expected[77], corrected_total - before_corrected));
 
-        // Increment an upset word in the cycle of its scrub token, so that the
-        // scrub takes the next cycle and uses the forwarded value. The error
-        // is counted once.
-        $display("rate counter: scrub after an increment of an upset word");
-        idle(20);
+        // Increment an upset word in the cycle after its scrub. Both read the
+        // word before either writes it, the error is counted once and the
+        // increment is written last.
+        $display("rate counter: increment right after the scrub of an upset word");
         before_corrected = corrected_total;
-        watched = control.scrub_address + 9'd1;
-        plant(watched, expected[watched], 36'(1) << 9);
-        while (control.scrub_address != watched) @(posedge clk);
-        drive(1'b1, watched);
-        idle(8);
-        check(forwarded_scrubs + forwarded_increments != 0, "scrub after increment: no operation used a forwarded value");
-        check(corrected_total - before_corrected == 1,
-              $sformatf("scrub after increment: %0d corrections for one upset word (%0d forwarded scrubs)",
-                        corrected_total - before_corrected, forwarded_scrubs));
-        check(dut.memory[watched] == secded29_encode(expected[watched]),
-              $sformatf("scrub after increment: word %0d holds %h", watched, dut.memory[watched]));
-        $display("ok   scrub after increment: one correction, %0d forwarded scrubs", forwarded_scrubs);
+        begin
+            logic [8:0] watched;
+            watched = scrub_address + 9'd1;
+            plant(watched, expected[watched], 36'(1) << 9);
+            while (!(scrub_address == watched && slice_cycle == 4'd3)) @(negedge clk);
+            @(negedge clk);
+            seed_valid   = 1'b1;
+            seed_crystal = watched;
+            @(negedge clk);
+            seed_valid = 1'b0;
+            idle(8);
+            check(corrected_total - before_corrected == 1,
+                  $sformatf("increment after scrub: %0d corrections for one upset word",
+                            corrected_total - before_corrected));
+            check(dut.memory[watched] == secded29_encode(expected[watched]),
+                  $sformatf("increment after scrub: word %0d holds %h, expected the count %h", watched,
+                            dut.memory[watched], expected[watched]));
+        end
+        $display("ok   increment after scrub: one correction, the increment kept");
 
-        // A host read of an upset word in the cycle of an increment waits
-        // for the next cycle and takes the forwarded value
+        // The same for a host read of an upset word
         before_corrected = corrected_total;
-        watched = 9'd150;
-        plant(watched, expected[watched], 36'(1) << 20);
-        while (control.scrub_phase < 4'd4 || control.scrub_phase > 4'd10) @(posedge clk);
-        host_valid   <= 1'b1;
-        host_crystal <= watched;
-        seed_valid   <= 1'b1;
-        seed_crystal <= watched;
-        @(posedge clk);
-        host_valid <= 1'b0;
-        seed_valid <= 1'b0;
-        while (!answer_valid) @(posedge clk);
+        plant(9'd150, expected[150], 36'(1) << 20);
+        while (slice_cycle != 4'd0) @(negedge clk);
+        fork
+            host_read(9'd150, ok, value, waited);
+            increment_next(9'd150);
+        join
         idle(8);
-        check(forwarded_reads == 1, $sformatf("read after increment: %0d forwarded reads", forwarded_reads));
+        check(ok && value == read_expected && value + 29'd1 == expected[150],
+              $sformatf("increment after read: read %h, expected %h before the increment", value, read_expected));
         check(corrected_total - before_corrected == 1,
-              $sformatf("read after increment: %0d corrections for one upset word", corrected_total - before_corrected));
-        $display("ok   read after increment: one correction, the read forwarded");
+              $sformatf("increment after read: %0d corrections for one upset word", corrected_total - before_corrected));
+        check(dut.memory[150] == secded29_encode(expected[150]),
+              $sformatf("increment after read: word 150 holds %h", dut.memory[150]));
+        $display("ok   increment after read: one correction, the read answered the count before the increment");
 
         // Two flipped bits: count zero with the lost bit set, counted once
         $display("rate counter: uncorrectable words");
         before_uncorrectable = uncorrectable_total;
         plant(9'd200, {1'b0, 28'd37}, 36'h0000_0_0011);
         expected[200] = {1'b1, 28'd0};
-        host_read(9'd200, ok, value);
+        host_read(9'd200, ok, value, waited);
         check(ok && value == {1'b1, 28'd0}, $sformatf("uncorrectable on read: read %h", value));
         plant(9'd201, {1'b0, 28'd99}, 36'h2_0000_0001);
         expected[201] = {1'b1, 28'd0};
-        drive(1'b1, 9'd201);
-        drive(1'b1, 9'd201);
+        increment_next(9'd201);
+        increment_next(9'd201);
         idle(2);
         expected[201] = {1'b1, 28'd1};
         plant(9'd202, {1'b0, 28'd12}, 36'h0_0300_0000);
         expected[202] = {1'b1, 28'd0};
-        idle(SCRUB_PASS + 64);
+        idle(SCRUB_PASS + 16);
         check(uncorrectable_total - before_uncorrectable == 3,
               $sformatf("uncorrectable: %0d counted for 3 words", uncorrectable_total - before_uncorrectable));
         for (int c = 200; c < 203; c++) begin
-            host_read(9'(c), ok, value);
+            host_read(9'(c), ok, value, waited);
             check(ok && value == expected[c], $sformatf("uncorrectable: crystal %0d read %h, expected %h",
                                                          c, value, expected[c]));
         end
         check(uncorrectable_total - before_uncorrectable == 3, "uncorrectable: a lost word was counted again");
         $display("ok   uncorrectable: three words read as lost with count 0 plus later increments");
 
-        // A host crystal that changes before the answer is not answered OK
+        // A host read that arrives in the read slot waits for the next one
+        while (slice_cycle != 4'd3) @(negedge clk);
+        host_read(9'd5, ok, value, waited);
+        check(ok && value == expected[5] && waited == 13,
+              $sformatf("read arriving in the read slot: read %h after %0d cycles", value, waited));
+        $display("ok   host read arriving in the read slot answered after %0d cycles", waited);
+
+        // A host crystal that changes after the read is issued is not answered OK
         $display("rate counter: host answer checks");
-        while (control.scrub_phase != 4'd5) @(posedge clk);
-        host_valid   <= 1'b1;
-        host_crystal <= 9'd5;
-        @(posedge clk);
-        host_valid   <= 1'b0;
-        host_crystal <= 9'd6;
-        while (!answer_valid) @(posedge clk);
+        host_valid   = 1'b1;
+        host_crystal = 9'd5;
+        @(negedge clk);
+        host_valid = 1'b0;
+        while (slice_cycle != 4'd4) @(negedge clk);
+        host_crystal = 9'd6;
+        while (!answer_valid) @(negedge clk);
         check(!answer_ok && answer_count == '0, $sformatf("changed crystal answered OK with %h", answer_count));
-        host_read(9'd5, ok, value);
+        host_read(9'd5, ok, value, waited);
         check(ok && value == expected[5], $sformatf("read after a refused answer: %h", value));
         $display("ok   host answer: refused when the crystal changed, then read %h", value);
+
+        // Host reads take read slots from the scrub, which then visits its
+        // word in the next slot, so a pass still visits every word once
+        $display("rate counter: scrub pass with host reads");
+        while (!(scrub_address == '0 && slice_cycle == 4'd0)) @(negedge clk);
+        scrubs = 0;
+        host_reads = 0;
+        for (int c = 0; c < 512; c++) scrub_visits[c] = 0;
+        while (scrubs < 512) begin
+            if ($urandom_range(3) == 0) host_read(9'($urandom_range(511)), ok, value, waited);
+            else idle($urandom_range(1, 20));
+        end
+        begin
+            int missed, twice;
+            missed = 0;
+            twice = 0;
+            for (int c = 0; c < 512; c++) begin
+                missed += scrub_visits[c] == 0;
+                twice += scrub_visits[c] > 1;
+            end
+            check(missed == 0 && twice == 0 && host_reads > 20,
+                  $sformatf("scrub pass: %0d words missed and %0d visited twice around %0d host reads",
+                            missed, twice, host_reads));
+            $display("ok   scrub pass: every word visited once in 512 scrubs around %0d host reads", host_reads);
+        end
 
         // Start a clearing in the middle of increments: those of the clearing
         // are dropped and counting resumes after it
         $display("rate counter: clearing during increments");
         fork
-            begin
-                for (int i = 0; i < 700; i++) drive(1'b1, 9'($urandom_range(8)));
-            end
+            seed_slices(200, 90, 9'd0, 9'd8);
             begin
                 idle(50);
                 run_clearing("clearing during increments");
@@ -371,14 +421,11 @@ module tb_rate_counter;
         idle(8);
         read_all("after the second clearing");
 
+        check(misplaced == 0, $sformatf("%0d operations outside their cycles of the slice", misplaced));
         $display("%0d checks", checks);
         if (errors == 0) $display("PASS tb_rate_counter");
         else $display("FAIL tb_rate_counter: %0d errors", errors);
         $finish;
     end
-
-    function automatic bit value_between(input logic [28:0] value, input logic [28:0] low, input logic [28:0] high);
-        return value >= low && value <= high;
-    endfunction
 
 endmodule
