@@ -878,7 +878,8 @@ and undo it. The cycle in the slice is the engine's voted time base, and the
 seed cycles follow from the stores' voted booking flags, so an upset moves
 neither an increment nor a read into another cycle. Note that the time base
 restarts at time zero, which comes only in the syncing state, when no single
-is booked.
+is booked, and that two read slots are at least four cycles apart even across
+the restart.
 
 The scrub passes every word through the read-modify-write with an increment
 of zero. It takes the read slot of every slice that no host read takes, one

@@ -714,9 +714,11 @@ def run_job(job, build_jobs):
     environment.pop("PYTHONPATH", None)
     with output_path.open("w") as output:
         try:
-            # Build the testbench first, so that a fault that does not build is told apart
+            # Build the testbench first, so that a fault that does not build is told apart. The folder is
+            # given, because a BUILD set on the calling make's command line reaches this make too.
             if kind == "rtl":
-                result = subprocess.run(["make", "-s", "-C", "tb/core", "CORE=real", f"JOBS={build_jobs}"],
+                result = subprocess.run(["make", "-s", "-C", "tb/core", "CORE=real", f"JOBS={build_jobs}",
+                                         f"BUILD={folder / 'build' / 'tb'}"],
                                         cwd=folder, stdout=output, stderr=subprocess.STDOUT,
                                         stdin=subprocess.DEVNULL, env=environment, timeout=TIME_LIMITS[kind])
                 if result.returncode != 0:
