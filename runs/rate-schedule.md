@@ -13,6 +13,8 @@ The rate counters forwarded the newest count from up to three writes in flight, 
 | rate.m, read slot in cycle 7 | 611 | 2,230 | < 1 s | "a word read in the cycle of its write was used", as required |
 | rate.m, increments in cycles 4 and 7 | 78 | 188 | < 1 s | "a word read in the cycle of its write was used", as required |
 
+The complete `make model` at 21fa323 then passed in 9 min 30 s while other builds ran (link 93 s, bank 117 s, rate under 1 s, register 289 s, every planted fault of the four models reported). The rate mutants stopped after 129, 157 and 132 states there, because the threads find a different first trace in each run.
+
 By hand the model also rejected the read slot in cycles 0, 1, 2, 4 and 8 and a host read issued in any cycle. It passed with three addresses (17,322 states) and with counts saturating at 5. It accepted the scrub issued in the slot of a host read, because the host read then takes the slot and the scrub only loses its visit, which the model does not count (the scrub address is chosen freely). The unit bench covers that case.
 
 ## Tests
@@ -21,6 +23,7 @@ By hand the model also rejected the read slot in cycles 0, 1, 2, 4 and 8 and a h
 |---|---|
 | `make lint` | clean, no warnings |
 | `python3 -m pytest -q tests/rtl/test_engine_units.py` | 23 passed, every planted fault caught |
+| `make unit-test` | 110 passed in 10 min 18 s |
 | `make tb-test` | 37 passed in 4 min 43 s |
 | `python3 tb/run_case.py smoke --rtl` with a store planted to pop in cycles 2 and 5 | failed, as required |
 
