@@ -783,7 +783,7 @@ late margin unchanged, so the model needs no change.
      - Severity
      - Fix
      - Covered by
-   * - D1
+   * - B1
      - A single waits in the store's booking queue, a LUT RAM with one
        parity bit an entry, for up to about four slices in a burst. A flipped
        crystal bit there fails the parity test at the pop, and the single is
@@ -798,7 +798,7 @@ late margin unchanged, so the model needs no change.
        about 3,500 LUTs, which the image at 95.5 % of its logic cells
        cannot hold. The upset campaign's ``ram every word`` runs flip the
        queue words but pass, because they seldom meet a live entry.
-   * - D2
+   * - B2
      - The specification emptied the register slice and the crossing FIFOs at
        run start, but said nothing of the store's six pipeline stages and its
        booking queue behind the slice, so a single of the previous run could
@@ -810,7 +810,7 @@ late margin unchanged, so the model needs no change.
      - Specification, "Sweep and clearing" (fix made in the text). The CI
        cases start runs with traffic flowing and keep ``LATE_SINGLES`` at
        zero; no case places a single in every stage at run start.
-   * - D3
+   * - B3
      - If a line's parity bit were taken from the output of its first stage,
        an upset of that stage would be covered by a matching parity and the
        single booked in a wrong bin.
@@ -820,7 +820,7 @@ late margin unchanged, so the model needs no change.
      - Specification, "Control state and upsets" (text).
        ``tests/rtl/test_store_units.py`` flips the parity and a field bit
        at stage 0 of each line.
-   * - D4
+   * - B4
      - The specification said that a flipped fine time, which only passes
        through, leaves a single a few steps off. The corrected fine time now
        waits in the bin line, where an upset drops the single.
@@ -828,7 +828,7 @@ late margin unchanged, so the model needs no change.
      - Name the raw fine time of stages 1 to 3 as the plain field, and the
        corrected fine time as covered by the line parity.
      - Specification, "Control state and upsets" (text).
-   * - D5
+   * - B5
      - A store can report up to six uncorrectable events in one cycle (four
        slots, the table word and a failed booking), where the specification
        said up to four and one.
@@ -837,7 +837,7 @@ late margin unchanged, so the model needs no change.
        of one slice.
      - Specification, "Sizes and margins" (text). No case makes all six in
        one cycle.
-   * - D6
+   * - B6
      - A word-side reset empties the sector FIFOs but not the engine-side
        register slice, so a single in the slice is still booked. The reset
        table did not say so, and a reset test's expected count depends on it.
@@ -845,3 +845,71 @@ late margin unchanged, so the model needs no change.
      - State it in the reset table.
      - Specification, "Resets" (text). The reset cases of the CI set compare
        every pair and counter with the model.
+
+Review of the rate counter schedule
+-----------------------------------
+
+The rate counters' fixed schedule (increments in cycles 4 and 8, one read
+slot in cycle 3, no forwarding) was reviewed from the requirements, the
+specification and the interface only. The review found no fault in the
+spacing of reads, increments and writes, in a read and an increment of one
+word counting its error once, in saturation and uncorrectable words, in the
+voted state that fixes the cycles, in host reads during a burst or in the
+scrub period (51.2 us, at most about 60 us with host reads at line rate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The specification said that the run start drops the increments in
+       flight, but not what the scrub and a host read do, so a scrub read
+       just before the start could write an old count back after the
+       clearing had written zero, and the scrub and the clearing could
+       share the write port.
+     - High
+     - The start of the clearing drops every operation in its first two
+       cycles, the operation in its write cycle writes one cycle before the
+       first clearing write, and no read slot is given while the clearing
+       runs (this was already the RTL's behaviour).
+     - Specification, "Rate counters" (text). The testbench compares all
+       8,192 counters with the model after every case, and the cases start
+       runs while singles flow; no case aims a start at each slice cycle.
+   * - C2
+     - The count register between the adder and the write is plain. Bit 27
+       flipped there writes 134,218,729 for a count of 1,000 as a valid
+       codeword, which no check counts and every later read returns.
+     - Medium
+     - Carry a second copy of the sum to the write and skip the write with
+       an uncorrectable count on a mismatch, or register the encoded
+       codeword at the adder.
+     - Open, listed in the README's known issues. The upset campaign does
+       not reach the register.
+   * - C3
+     - An increment whose pipeline address fails its parity check is not
+       written, and nothing counts the lost increment, so the counters of
+       the sector sum to one less than ``SINGLES_ACCEPTED``.
+     - Low
+     - Count the skipped write in ``ECC_UNCORRECTABLE``.
+     - Open, listed in the README's known issues.
+   * - C4
+     - A host read decoded just after the read slot while the slice counter
+       restarts at time zero is answered 17 cycles after the decode, where
+       the interface said 14.
+     - Low
+     - State 17 cycles for that case, and bound the guard's reasoning by the
+       read slot.
+     - Interface, ``RATE_COUNT``, and specification, "Outcome of an access"
+       (text). No case sweeps the decode cycle against time zero.
+   * - C5
+     - The interface said that an engine reset loses up to three increments
+       a sector, the specification at most one. One is right, because an
+       increment holds the block for four cycles.
+     - Low
+     - Correct the interface.
+     - Interface, reset table (text).

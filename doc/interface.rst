@@ -556,7 +556,8 @@ alone.
        2^28 - 1. Cleared only at run start, and 0 after configuration. An
        engine reset keeps the words (``rate_counter``). The read writes the
        word back corrected and answers within 14 engine cycles of the
-       decode. A read is answered BUSY when the held
+       decode, or 17 when the slice counter restarts at time zero in
+       between. A read is answered BUSY when the held
        address or the counter's pipeline address fails its check, and
        UNKNOWN after 63 engine cycles without an answer, which only an upset
        of the answer flag causes. A write is BAD_ADDRESS.
@@ -935,8 +936,8 @@ Domain resets at the ports
        engine counters are 0, and ``AUTO_SYNC``, the configuration
        registers and ``CORRECTION_ADDRESS`` hold their defaults
        (``engine_control``). Bin stores, correction tables and rate counters
-       keep their content, except for up to three increments a sector in
-       flight at the reset.
+       keep their content, except for the increment in flight at the reset
+       (at most one a sector).
    * - left or right
      - The side's lanes retrain. When the reset came from ``SOFT_RESET`` or
        a lock loss, the edge clock of the side restarts. The other side and

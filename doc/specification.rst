@@ -848,7 +848,11 @@ harmless. You get rates as differences between reads.
 The clearing writes one word of every block per engine cycle, so it takes 512
 cycles (5.7 us), and the run state stays in clearing until it is done. A single
 whose seed leaves its store while the run state is clearing is not counted,
-like the singles of ``SINGLES_ACCEPTED``. A reset of the engine leaves the
+like the singles of ``SINGLES_ACCEPTED``. The start of the clearing drops every
+operation in its first two cycles, scrub and host read included, and the one
+in its write cycle writes before the first clearing write, one cycle later.
+No read slot is given while the clearing runs, so the scrub holds its address
+and never meets the clearing on the write port. A reset of the engine leaves the
 words as they are, but the increment in flight at the reset (at most one a
 sector) is lost.
 
@@ -1065,9 +1069,10 @@ between the two.
 
 The engine gives up on a correction table or a rate counter that has not
 answered within 63 engine cycles. Both take an access within a few cycles,
-because the scrub blocks a table for one cycle at a time and increments take
-at most two cycles of a slice of nine, so the guard fires only after an upset
-of the done flag of an access that was made. A table write is judged by the
+because the scrub blocks a table for one cycle at a time and a rate counter
+reads in the fixed read slot, at most 12 cycles after the decode across a
+restart of the slice counter, so the guard fires only after an upset of the
+done flag of an access that was made. A table write is judged by the
 parity check of the cycle in which it is made, one cycle before its done
 flag, so an upset in the done cycle does not answer a made write BUSY.
 
