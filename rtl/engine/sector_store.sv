@@ -72,9 +72,15 @@ module sector_store
     localparam int QUEUE_DEPTH = 4;
     localparam int STAGES = 6;
 
-    // Accept singles while the queue has room for everything in flight
+    // Accept singles while the queue has room for everything in flight,
+    // counting a single whose pop is made again, and at most one every second
+    // cycle. The queue writes the copy of an entry in the cycle after the
+    // entry, so two singles must never reach stage 5 in consecutive cycles.
+    // The register slice in front already passes one single every two cycles.
 
     logic              accept;
+    logic              p1_valid, p4_valid;
+    logic              retry;
     logic              table_blocked;
     logic [2:0]        queue_count;
     logic [3:0]        in_flight;
@@ -89,7 +95,7 @@ module sector_store
     end
 
     assign single_ready = running && !reset && store_idle && !table_blocked
-                       && ({1'b0, queue_count} + in_flight) < 4'(QUEUE_DEPTH);
+                       && ({1'b0, queue_count} + {3'd0, retry} + in_flight) < 4'(QUEUE_DEPTH) && !p1_valid;
     assign accept = single_valid && single_ready;
 
     // Look up the correction table
@@ -112,7 +118,6 @@ module sector_store
     );
 
     // Take the single
-    logic        p1_valid;
     logic [15:0] p1_coarse;
     logic [6:0]  p1_fine;
     logic [9:0]  p1_energy;
@@ -126,6 +131,8 @@ module sector_store
     // Shift the fields that only pass through to stage 5, with their parity.
     // The parity goes into the queue entry's parity bit, so an upset in the
     // line fails the booking test and the single is dropped and counted.
+    // Stage 5 loads only with a single, so it still holds its single in the
+    // next cycle, when the queue writes the copy.
     logic [18:0] entry_fields;
     logic        entry_parity;
     logic [18:0] entry_taken;
@@ -136,7 +143,10 @@ module sector_store
     logic [4:0][19:0] entry_line = '0;
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge clk) entry_line <= {entry_line[3:0], {^entry_taken, entry_taken}};
+    always_ff @(posedge clk) begin
+        entry_line[3:0] <= {entry_line[2:0], {^entry_taken, entry_taken}};
+        if (p4_valid) entry_line[4] <= entry_line[3];
+    end
 
     assign {entry_parity, entry_fields} = entry_line[4];
 
@@ -185,7 +195,6 @@ module sector_store
     assign biased_time = {1'b0, p3_distance}
                        + {3'd0, !p3_carry[2], {11{p3_carry[2]}}, p3_carry[1:0]};
 
-    logic        p4_valid;
     logic [14:0] p4_division;
     logic [19:0] bin_fields;
 
@@ -201,7 +210,10 @@ module sector_store
     logic [1:0][20:0] bin_line = '0;
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge clk) bin_line <= {bin_line[0], {^bin_taken, bin_taken}};
+    always_ff @(posedge clk) begin
+        bin_line[0] <= {^bin_taken, bin_taken};
+        if (p4_valid) bin_line[1] <= bin_line[0];
+    end
 
     assign {bin_parity, bin_fields} = bin_line[1];
 
@@ -259,6 +271,11 @@ module sector_store
     // than four, so that slot is always free. A parity bit over each entry
     // goes along to the booking registers, and the bin write and the seed
     // test it.
+    //
+    // Every entry has a copy in the upper half of the LUT RAM, which the
+    // 16-word cells hold anyway. The copy is written in the cycle after its
+    // entry, while stage 6 holds the single, from the stage 5 fields and a
+    // register of the fields computed in stage 5.
     typedef struct packed {
         logic        parity;
         logic [15:0] slice;
@@ -268,10 +285,13 @@ module sector_store
         logic [24:0] fields;
     } queue_entry_t;
 
-    queue_entry_t queue [8];
-    queue_entry_t head;
+    // Declare the queue with plain words, so the upset testbench finds it
+    logic [$bits(queue_entry_t)-1:0] queue [16];
+    queue_entry_t head, entry_word, copy_word;
+    logic [3:0]  queue_address;
     logic [2:0]  write_pointer, read_pointer, entry_pointer;
     logic        push, pop;
+    logic        copy_select;
 
     assign queue_count = write_pointer - read_pointer;
 
@@ -281,17 +301,32 @@ module sector_store
 
     tmr_reg #(.WIDTH(6)) queue_reg (
         .clk, .reset, .enable(1'b1),
-        .d(flush ? 6'd0 : {write_pointer + {2'd0, push}, read_pointer + {2'd0, pop}}),
+        .d(flush ? 6'd0 : {write_pointer + {2'd0, push}, read_pointer + {{2{retry}}, pop || retry}}),
         .q({write_pointer, read_pointer})
     );
 
+    assign entry_word = '{parity: entry_parity ^ bin_parity
+                                  ^ (^{entry_slice_number, entry_small && entry_slice_number[15]}),
+                          slice: entry_slice_number, bin: p5_bin,
+                          negative: entry_small && entry_slice_number[15], lane: p5_lane,
+                          fields: {p5_energy_code, p5_doi, p5_crystal, p5_fine}};
+
+    // Hold the computed fields for the copy, since the entry slice can step
+    logic [15:0] copy_slice;
+    logic        copy_parity, copy_negative;
+
+    always_ff @(posedge clk) {copy_parity, copy_slice, copy_negative} <= {entry_word.parity, entry_word.slice,
+                                                                            entry_word.negative};
+
+    assign copy_word = '{parity: copy_parity, slice: copy_slice, bin: p5_bin, negative: copy_negative,
+                         lane: p5_lane, fields: {p5_energy_code, p5_doi, p5_crystal, p5_fine}};
+
+    // Write the entry, then its copy to the slot the entry took, which the
+    // write pointer then names
+    assign queue_address = p5_valid ? {1'b0, entry_pointer} : {1'b1, write_pointer};
+
     always_ff @(posedge clk) begin
-        if (p5_valid)
-            queue[entry_pointer] <= '{parity: entry_parity ^ bin_parity
-                                                ^ (^{entry_slice_number, entry_small && entry_slice_number[15]}),
-                                      slice: entry_slice_number, bin: p5_bin,
-                                      negative: entry_small && entry_slice_number[15], lane: p5_lane,
-                                      fields: {p5_energy_code, p5_doi, p5_crystal, p5_fine}};
+        if (p5_valid || p6_valid) queue[queue_address] <= p5_valid ? entry_word : copy_word;
     end
 
     logic [15:0] head_slice;
@@ -301,8 +336,25 @@ module sector_store
     logic        head_ahead, head_fits;
     logic        booking_slot;
 
+    // Read the head from the copy that the last parity test chose. The test
+    // runs in every cycle, so an upset that lands before the cycle of a
+    // booking slot never reaches its registers.
+    logic head_sound, head_present;
+
+    assign head         = queue[{copy_select, read_pointer}];
+    assign head_sound   = !(^head);
+    assign head_present = queue_count != '0 || push;
+
+    // Turn to the copy once the entry fails, and back to the entry for the
+    // next head. The choice is voted, because a flipped choice could read a
+    // copy that is not yet written.
+    tmr_reg #(.WIDTH(1)) copy_reg (
+        .clk, .reset, .enable(1'b1),
+        .d(!flush && !pop && head_present && (copy_select || !head_sound)),
+        .q(copy_select)
+    );
+
     // A single is late when R - C - 1 is not below its slice
-    assign head        = queue[read_pointer];
     assign head_slice  = head.slice;
     assign head_bin    = head.bin;
     assign head_margin = close_slice - head_slice;
@@ -334,6 +386,29 @@ module sector_store
 
     assign booking_slot = slice_cycle == 4'd2 || slice_cycle == 4'd6;
     assign pop          = booking_slot && queue_count != '0 && running && store_idle;
+
+    // Book the single only when the word read in the cycle before the pop and
+    // the word read in the pop both passed their parity test. An upset of the
+    // entry in either cycle passes the test ahead and reaches the booking, so
+    // the pop is then made again in the next booking slot from the copy. The
+    // booking read is still made and its sweep visit paid. A single already
+    // read from the copy is booked as it is, so two upsets drop it.
+    //
+    // The tests are registered and the read pointer is moved back in the
+    // cycle after such a pop, which keeps the parity tree out of the pointer
+    // and booking registers. The single then counts as queued for the ready.
+    logic place_sound, place_copy, pop_sound;
+    logic book_valid;
+
+    tmr_reg #(.WIDTH(2)) place_check_reg (
+        .clk, .reset, .enable(slice_cycle == 4'd1 || slice_cycle == 4'd5),
+        .d({head_sound, copy_select}),
+        .q({place_sound, place_copy})
+    );
+
+    tmr_reg #(.WIDTH(1)) pop_check_reg (
+        .clk, .reset, .enable(pop), .d(head_sound), .q(pop_sound)
+    );
 
     // Capture the popped single, its booking read is already in the RAM.
     // The late flag is voted, because it is derived and no parity covers it.
@@ -376,7 +451,9 @@ module sector_store
     // queue or in the registers never reaches a memory as a valid word
     assign book_word   = {book_fields, book_bin[12:10], 1'b1};
     assign book_intact = !(^{book_parity, book_slice, book_bin, book_negative, book_lane, book_fields});
-    assign book_accept = book_read && !book_late;
+    assign book_valid  = book_read && (place_copy || (place_sound && pop_sound));
+    assign retry       = book_read && !book_valid;
+    assign book_accept = book_valid && !book_late;
 
     // The seed fields are read from the booking registers, which hold until
     // the next pop, at least two cycles after seed_valid.
@@ -405,7 +482,7 @@ module sector_store
             count_energy_reject <= 1'b0;
         end else begin
             count_accepted      <= book_accept;
-            count_late          <= book_read && book_late;
+            count_late          <= book_valid && book_late;
             count_energy_reject <= p3_valid && !p3_table_bad && !p3_energy_ok && !flush;
         end
     end

@@ -265,10 +265,171 @@ module tb_sector_store;
         return {slot[10:4], slot[19:11], slot[22:20], slot[28:23]};
     endfunction
 
-    // Flip one bit of a single on its way to booking, in the queue or in the
-    // booking registers, and check that it is neither written to its bin nor
-    // handed out as a seed, and that it is counted as uncorrectable. A flip
-    // of the booking address only stops the write.
+    // Flip one bit of the entry (copy 0) or the copy (copy 1) of a queue slot
+    task automatic flip_queue(input int copy, input int slot, input int bit_number);
+        int word;
+        word = 8 * copy + slot;
+        store.queue[word] = store.queue[word] ^ 57'(longint'(1) << bit_number);
+    endtask
+
+    // Queue fields of a single offered with offset 0
+    function automatic logic [24:0] queue_fields(input int fine, input int crystal, input int doi, input int energy);
+        return {6'(energy), 3'(doi), 9'(crystal), 7'(fine)};
+    endfunction
+
+    // Offer three singles and upset the queue words of one of them, which is
+    // the target. In the fresh scenario the target is the first single,
+    // offered into the empty queue in slice cycle 4, so that it is written in
+    // cycle 0 and popped in cycle 2, two cycles later. The step scenario
+    // offers it in cycle 8, so that it is written in cycle 4 and popped in
+    // cycle 6. Its copy is written after the entry slice stepped, and the
+    // single behind it lies in the slice before, so the stage 5 fields that
+    // follow the target differ from its own. In the behind scenario it is the
+    // second single and waits behind the first. The flip lands at
+    // the negative edge `delay` cycles after the write of the target's entry
+    // (`delay` 1 is the first cycle in which the entry can be read), in one
+    // copy and one bit, or with double set in the entry at `delay` and in
+    // the copy at `copy_delay`. Unless double is set, every single must leave
+    // as a seed and be booked unchanged and nothing may be counted. With
+    // double set, the target must be dropped and counted once. landed is
+    // cleared when the target left the queue before a flip.
+    task automatic upset_queue(input string scenario, input int copy, input int bit_number, input int delay,
+                               input bit double, input int copy_bit, input int copy_delay, output bit landed,
+                               output string moment);
+        longint      stamps [3];
+        key_t        keys [3];
+        int          fines [3], crystals [3], dois [3], energies [3];
+        int          target, slot, waited, seen, first;
+        int          uncorrectable_before, corrected_before, late_before, errors_before;
+        string       place;
+        logic [3:0]  live;
+        logic [28:0] slots [4];
+
+        single_valid = 1'b0;
+        repeat (30) @(negedge clk);
+        while (slice_cycle != 4'd0) @(negedge clk);
+        errors_before        = errors;
+        uncorrectable_before = uncorrectable_events;
+        corrected_before     = corrected_events;
+        late_before          = late_events;
+        target               = scenario == "behind" ? 1 : 0;
+        for (int i = 0; i < 3; i++) begin
+            stamps[i]   = 20 * longint'(slice_now) + 2 + 6 * i;
+            fines[i]    = $urandom_range(0, 127);
+            crystals[i] = $urandom_range(0, 511);
+            dois[i]     = $urandom_range(0, 7);
+            energies[i] = $urandom_range(0, 63);
+            keys[i]     = key_of(fines[i], crystals[i], dois[i], energies[i]);
+        end
+        if (scenario == "step") stamps[1] -= 20;
+        if (double)
+            place = $sformatf("%s single, bit %0d of the entry at %0d and bit %0d of the copy at %0d", scenario,
+                              bit_number, delay, copy_bit, copy_delay);
+        else if (copy == 0)
+            place = $sformatf("%s single, bit %0d of the entry at %0d", scenario, bit_number, delay);
+        else
+            place = $sformatf("%s single, bit %0d of the copy at %0d", scenario, bit_number, delay);
+        if (scenario == "fresh") while (!(slice_cycle == 4'd4 && single_ready)) @(negedge clk);
+        if (scenario == "step") while (!(slice_cycle == 4'd8 && single_ready)) @(negedge clk);
+
+        landed = 1'b1;
+        moment = "waiting";
+        seen   = 0;
+        fork
+            for (int i = 0; i < 3; i++) offer(stamps[i], fines[i], crystals[i], dois[i], energies[i]);
+
+            // Follow the seeds in order
+            for (int wait_cycles = 0; wait_cycles < 120; wait_cycles++) begin
+                @(negedge clk);
+                if (seed_valid) begin
+                    int expected;
+                    expected = double && seen >= target ? seen + 1 : seen;
+                    checks++;
+                    if (expected > 2 || seed_bin != 13'(stamps[expected]) || seed_slice != 16'(stamps[expected] / 20)
+                        || seed_lane || {seed_fine, seed_crystal, seed_doi, seed_energy} != keys[expected])
+                        fail($sformatf("%s (%s): seed of slice %0d bin %0d lane %b key %h handed out", place, moment,
+                                       seed_slice, seed_bin, seed_lane,
+                                       {seed_fine, seed_crystal, seed_doi, seed_energy}));
+                    seen++;
+                end
+            end
+
+            begin
+                int last;
+
+                // Find the write of the target's entry, into the empty queue
+                // in cycle 0 or 4 for a fresh or a step single
+                waited = 0;
+                while (!(store.p5_valid && store.entry_word.fields
+                         == queue_fields(fines[target], crystals[target], dois[target], energies[target]))
+                       && waited < 40) begin
+                    @(negedge clk);
+                    waited++;
+                end
+                checks++;
+                if (waited >= 40 || (scenario != "behind" && (slice_cycle != (scenario == "fresh" ? 4'd0 : 4'd4)
+                                                              || store.queue_count != '0)))
+                    fail($sformatf("%s: entry written in cycle %0d with %0d queued", place, slice_cycle,
+                                   store.queue_count));
+                slot = int'(store.entry_pointer);
+                last = double ? (delay > copy_delay ? delay : copy_delay) : delay;
+
+                // Flip at the planned edges while the target waits. It waits
+                // while its slot lies within the queue or is pushed, and in
+                // the cycle after a pop that is made again.
+                for (int step = 1; step <= last; step++) begin
+                    @(negedge clk);
+                    if (((slot - int'(store.read_pointer)) & 7) >= int'(store.queue_count) + int'(store.push)
+                        && !(store.retry && ((int'(store.read_pointer) - slot) & 7) == 1)) begin
+                        landed = 1'b0;
+                        break;
+                    end
+                    if (step == delay) begin
+                        if (int'(store.read_pointer) == slot && slice_cycle inside {4'd1, 4'd5}) moment = "ahead";
+                        else if (int'(store.read_pointer) == slot && store.pop) moment = "pop";
+                    end
+                    if (double) begin
+                        if (step == delay) flip_queue(0, slot, bit_number);
+                        if (step == copy_delay) flip_queue(1, slot, copy_bit);
+                    end else if (step == delay) begin
+                        flip_queue(copy, slot, bit_number);
+                    end
+                end
+            end
+        join
+        if (!landed) return;
+        checks++;
+        if (seen != (double ? 2 : 3)) fail($sformatf("%s (%s): %0d seeds for 3 singles", place, moment, seen));
+        checks++;
+        if (uncorrectable_events - uncorrectable_before != (double ? 1 : 0)
+            || corrected_events != corrected_before || late_events != late_before)
+            fail($sformatf("%s (%s): counted %0d uncorrectable, %0d corrected, %0d late", place, moment,
+                           uncorrectable_events - uncorrectable_before, corrected_events - corrected_before,
+                           late_events - late_before));
+
+        // Search the bin of every single
+        for (int i = 0; i < 3; i++) begin
+            search(stamps[i], live, slots);
+            first = stamps[i] % 2 == 0 ? 0 : 2;
+            checks++;
+            if (double && i == target) begin
+                if (live[first] || live[first + 1])
+                    fail($sformatf("%s (%s): dropped single booked into bin %0d", place, moment, stamps[i] % 8192));
+            end else if (!live[first] || live[first + 1] || store_key(slots[first]) != keys[i]) begin
+                fail($sformatf("%s (%s): bin %0d reads live %b key %h, expected key %h", place, moment,
+                               stamps[i] % 8192, live, store_key(slots[first]), keys[i]));
+            end
+        end
+        if (errors == errors_before && double)
+            $display("%s (%s): dropped, counted once, the 2 singles around it served", place, moment);
+        else if (errors == errors_before)
+            $display("%s (%s): 3 singles seeded and booked unchanged, nothing counted", place, moment);
+    endtask
+
+    // Flip one bit of a single on its way to booking, in both queue words of
+    // its entry or in the booking registers, and check that it is neither
+    // written to its bin nor handed out as a seed, and that it is counted as
+    // uncorrectable. A flip of the booking address only stops the write.
     task automatic upset_booking(input string place, input int bit_number);
         longint     bin;
         int         seeds_before, uncorrectable_before;
@@ -284,7 +445,8 @@ module tb_sector_store;
 
         if (place == "queue") begin
             while (store.queue_count == '0) @(negedge clk);
-            store.queue[store.read_pointer] = store.queue[store.read_pointer] ^ 57'(longint'(1) << bit_number);
+            flip_queue(0, int'(store.read_pointer), bit_number);
+            flip_queue(1, int'(store.read_pointer), bit_number);
         end else if (place == "register") begin
             while (!store.book_read) @(negedge clk);
             store.book_fields = store.book_fields ^ 25'(1 << bit_number);
@@ -572,6 +734,9 @@ module tb_sector_store;
         @(negedge clk);
         search_read = 1'b0;
         store.stage_reg.copy1      = ~store.stage_reg.copy1;
+        store.copy_reg.copy1       = ~store.copy_reg.copy1;
+        store.place_check_reg.copy1 = ~store.place_check_reg.copy1;
+        store.pop_check_reg.copy1  = ~store.pop_check_reg.copy1;
         store.seed_reg.copy1       = ~store.seed_reg.copy1;
         store.merge_side_reg.copy1 = ~store.merge_side_reg.copy1;
         store.search_reg.copy1     = ~store.search_reg.copy1;
@@ -587,7 +752,7 @@ module tb_sector_store;
             fail($sformatf("flag upset: %0d seeds, %0d bookings, %0d queued", seed_events - seeds_before,
                            bookings - bookings_before, store.queue_count));
         else
-            $display("copy 1 of the stage, seed, merge side and search flags upset: nothing booked or handed out");
+            $display("copy 1 of the stage, queue copy, seed, merge side and search flags upset: nothing booked or handed out");
     endtask
 
     // Search the word that the booking write of cycle 8 writes, which the
@@ -629,7 +794,7 @@ module tb_sector_store;
     // Plant a slot two wraps old in slot 1 of a word that the sweep visits in
     // the next slice, and in slot 0 either another or one of the visit's own
     // epoch. Offer a single for that word and side that the store will drop:
-    // late, with a queue bit flipped, or with the held booking address
+    // late, with a bit flipped in both queue words, or with the held booking address
     // flipped after its read. Its booking read cancels the sweep write-back
     // of the side, and the old slots must still be cleared and the current
     // one kept.
@@ -676,7 +841,8 @@ module tb_sector_store;
         offer(bin, 60, 200, 3, 30);
         if (reason == "queue") begin
             while (store.queue_count == '0) @(negedge clk);
-            store.queue[store.read_pointer] = store.queue[store.read_pointer] ^ 57'(longint'(1) << 40);
+            flip_queue(0, int'(store.read_pointer), 40);
+            flip_queue(1, int'(store.read_pointer), 40);
         end else if (reason == "address") begin
             while (!store.book_read) @(negedge clk);
             store.booking_address = store.booking_address ^ 9'h010;
@@ -1065,6 +1231,59 @@ module tb_sector_store;
         // Upset the voted flags, the queue and the booking registers
         upset_flags();
         search_meets_booking();
+
+        // Upset every bit of the entry and of the copy of a queued single, one
+        // bit a run, at every edge from the write to the pop
+        begin
+            string scenarios [3] = '{"fresh", "step", "behind"};
+            string required_moments [6] = '{"fresh 0 ahead", "fresh 0 pop", "fresh 1 pop", "step 0 ahead",
+                                            "step 0 pop", "step 1 pop"};
+            string behind_moments [6] = '{"behind 0 waiting", "behind 0 ahead", "behind 0 pop", "behind 1 waiting",
+                                          "behind 1 ahead", "behind 1 pop"};
+            int    landed_runs [string];
+            foreach (scenarios[s]) begin
+                for (int copy = 0; copy < 2; copy++) begin
+                    for (int bit_number = 0; bit_number < 57; bit_number++) begin
+                        for (int delay = copy + 1; delay < 12; delay++) begin
+                            bit    landed;
+                            string moment;
+                            upset_queue(scenarios[s], copy, bit_number, delay, 1'b0, 0, 0, landed, moment);
+                            if (!landed) break;
+                            landed_runs[$sformatf("%s %0d %s", scenarios[s], copy, moment)]++;
+                        end
+                    end
+                end
+            end
+            foreach (landed_runs[key]) $display("queue upsets, scenario copy moment %s: %0d runs", key,
+                                                landed_runs[key]);
+
+            // Require every bit of a fresh and a step single in the cycle
+            // before the pop and in the pop, and a waiting single in each
+            // moment
+            foreach (required_moments[m]) begin
+                checks++;
+                if (!landed_runs.exists(required_moments[m]) || landed_runs[required_moments[m]] != 57)
+                    fail($sformatf("queue upsets: not 57 runs at %s", required_moments[m]));
+            end
+            foreach (behind_moments[m]) begin
+                checks++;
+                if (!landed_runs.exists(behind_moments[m]))
+                    fail($sformatf("queue upsets: no run at %s", behind_moments[m]));
+            end
+        end
+
+        // Upset both queue words of one single, also one of them in its retry
+        begin
+            int pairs [5][2] = '{'{0, 0}, '{56, 3}, '{12, 25}, '{30, 39}, '{24, 56}};
+            foreach (pairs[i]) begin
+                bit    landed;
+                string moment;
+                upset_queue("behind", 0, pairs[i][0], 2, 1'b1, pairs[i][1], 2, landed, moment);
+                upset_queue("fresh", 0, pairs[i][0], 1, 1'b1, pairs[i][1], 3 + 2 * (i % 2), landed, moment);
+                checks++;
+                if (!landed) fail($sformatf("double queue upset %0d: the single left before the flips", i));
+            end
+        end
         upset_booking("queue", 0);
         upset_booking("queue", 30);
         upset_booking("queue", 56);

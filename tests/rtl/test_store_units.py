@@ -71,12 +71,40 @@ FAULTS = {
         "corrected_sum = {3'd0, |corrected_events};"),
     "queue_parity_skips_entry_line": (
         "tb_sector_store", "engine/sector_store.sv",
-        "queue[entry_pointer] <= '{parity: entry_parity ^ bin_parity",
-        "queue[entry_pointer] <= '{parity: (^entry_fields) ^ bin_parity"),
+        "assign entry_word = '{parity: entry_parity ^ bin_parity",
+        "assign entry_word = '{parity: (^entry_fields) ^ bin_parity"),
     "queue_parity_skips_bin_line": (
         "tb_sector_store", "engine/sector_store.sv",
-        "queue[entry_pointer] <= '{parity: entry_parity ^ bin_parity",
-        "queue[entry_pointer] <= '{parity: entry_parity ^ (^bin_fields)"),
+        "assign entry_word = '{parity: entry_parity ^ bin_parity",
+        "assign entry_word = '{parity: entry_parity ^ (^bin_fields)"),
+    "queue_reads_entry_only": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "assign head         = queue[{copy_select, read_pointer}];",
+        "assign head         = queue[{1'b0, read_pointer}];"),
+    "queue_copy_not_written": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "if (p5_valid || p6_valid) queue[queue_address] <= p5_valid ? entry_word : copy_word;",
+        "if (p5_valid) queue[queue_address] <= entry_word;"),
+    "copy_takes_stage_6_fields": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "if (p4_valid) entry_line[4] <= entry_line[3];",
+        "entry_line[4] <= entry_line[3];"),
+    "copy_takes_current_slice": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "assign copy_word = '{parity: copy_parity, slice: copy_slice,",
+        "assign copy_word = '{parity: copy_parity, slice: entry_word.slice,"),
+    "pop_upset_booked": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "assign book_valid  = book_read && (place_copy || (place_sound && pop_sound));",
+        "assign book_valid  = book_read && (place_copy || place_sound);"),
+    "ahead_upset_booked": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "assign book_valid  = book_read && (place_copy || (place_sound && pop_sound));",
+        "assign book_valid  = book_read && (place_copy || pop_sound);"),
+    "copy_retried_forever": (
+        "tb_sector_store", "engine/sector_store.sv",
+        "assign book_valid  = book_read && (place_copy || (place_sound && pop_sound));",
+        "assign book_valid  = book_read && place_sound && pop_sound;"),
     "delay_voter_reads_chain0_twice": (
         "tb_sector_store", "lib/tmr_delay.sv",
         ".c(chain2[STAGES-1]),",
