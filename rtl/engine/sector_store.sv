@@ -397,18 +397,15 @@ module sector_store
     // The tests are registered and the read pointer is moved back in the
     // cycle after such a pop, which keeps the parity tree out of the pointer
     // and booking registers. The single then counts as queued for the ready.
+    // The test flags need no vote, because a flipped flag can only make a
+    // pop again, or pass a word that a second upset changed.
     logic place_sound, place_copy, pop_sound;
     logic book_valid;
 
-    tmr_reg #(.WIDTH(2)) place_check_reg (
-        .clk, .reset, .enable(slice_cycle == 4'd1 || slice_cycle == 4'd5),
-        .d({head_sound, copy_select}),
-        .q({place_sound, place_copy})
-    );
-
-    tmr_reg #(.WIDTH(1)) pop_check_reg (
-        .clk, .reset, .enable(pop), .d(head_sound), .q(pop_sound)
-    );
+    always_ff @(posedge clk) begin
+        if (slice_cycle == 4'd1 || slice_cycle == 4'd5) {place_sound, place_copy} <= {head_sound, copy_select};
+        if (pop) pop_sound <= head_sound;
+    end
 
     // Capture the popped single, its booking read is already in the RAM.
     // The late flag is voted, because it is derived and no parity covers it.

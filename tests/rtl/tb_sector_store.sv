@@ -103,6 +103,7 @@ module tb_sector_store;
     int write_cancels = 0;
     int booking_clashes = 0;
     int bookings = 0;
+    int retries = 0;
 
     always_ff @(posedge clk) begin
         if (!reset && (count_ecc_corrected || count_ecc_uncorrectable)) ecc_events++;
@@ -111,6 +112,7 @@ module tb_sector_store;
         if (!reset && seed_valid) seed_events++;
         if (!reset && count_late) late_events++;
         if (!reset && count_accepted) bookings++;
+        if (!reset && store.retry) retries++;
         if (!reset && sweep_check && store.read_cancel != '0) read_cancels++;
         if (!reset && sweep_check && store.sweep_cancel != '0) write_cancels++;
         if (!reset && store.book_merge && store.port_clash != '0) booking_clashes++;
@@ -289,7 +291,8 @@ module tb_sector_store;
     // the negative edge `delay` cycles after the write of the target's entry
     // (`delay` 1 is the first cycle in which the entry can be read), in one
     // copy and one bit, or with double set in the entry at `delay` and in
-    // the copy at `copy_delay`. Unless double is set, every single must leave
+    // the copy at `copy_delay`. Copy 2, 3 and 4 flip the plain test flags
+    // place_sound, place_copy and pop_sound instead. Unless double is set, every single must leave
     // as a seed and be booked unchanged and nothing may be counted. With
     // double set, the target must be dropped and counted once. landed is
     // cleared when the target left the queue before a flip.
@@ -327,8 +330,10 @@ module tb_sector_store;
                               bit_number, delay, copy_bit, copy_delay);
         else if (copy == 0)
             place = $sformatf("%s single, bit %0d of the entry at %0d", scenario, bit_number, delay);
-        else
+        else if (copy == 1)
             place = $sformatf("%s single, bit %0d of the copy at %0d", scenario, bit_number, delay);
+        else
+            place = $sformatf("%s single, test flag %0d at %0d", scenario, copy - 2, delay);
         if (scenario == "fresh") while (!(slice_cycle == 4'd4 && single_ready)) @(negedge clk);
         if (scenario == "step") while (!(slice_cycle == 4'd8 && single_ready)) @(negedge clk);
 
@@ -380,7 +385,8 @@ module tb_sector_store;
                 for (int step = 1; step <= last; step++) begin
                     @(negedge clk);
                     if (((slot - int'(store.read_pointer)) & 7) >= int'(store.queue_count) + int'(store.push)
-                        && !(store.retry && ((int'(store.read_pointer) - slot) & 7) == 1)) begin
+                        && !(store.retry && ((int'(store.read_pointer) - slot) & 7) == 1)
+                        && !(copy >= 2 && step == delay)) begin
                         landed = 1'b0;
                         break;
                     end
@@ -392,7 +398,12 @@ module tb_sector_store;
                         if (step == delay) flip_queue(0, slot, bit_number);
                         if (step == copy_delay) flip_queue(1, slot, copy_bit);
                     end else if (step == delay) begin
-                        flip_queue(copy, slot, bit_number);
+                        case (copy)
+                            0, 1:    flip_queue(copy, slot, bit_number);
+                            2:       store.place_sound = !store.place_sound;
+                            3:       store.place_copy = !store.place_copy;
+                            default: store.pop_sound = !store.pop_sound;
+                        endcase
                     end
                 end
             end
@@ -735,8 +746,6 @@ module tb_sector_store;
         search_read = 1'b0;
         store.stage_reg.copy1      = ~store.stage_reg.copy1;
         store.copy_reg.copy1       = ~store.copy_reg.copy1;
-        store.place_check_reg.copy1 = ~store.place_check_reg.copy1;
-        store.pop_check_reg.copy1  = ~store.pop_check_reg.copy1;
         store.seed_reg.copy1       = ~store.seed_reg.copy1;
         store.merge_side_reg.copy1 = ~store.merge_side_reg.copy1;
         store.search_reg.copy1     = ~store.search_reg.copy1;
@@ -1269,6 +1278,23 @@ module tb_sector_store;
                 checks++;
                 if (!landed_runs.exists(behind_moments[m]))
                     fail($sformatf("queue upsets: no run at %s", behind_moments[m]));
+            end
+        end
+
+        // Flip each test flag in the cycle after the pop of a fresh and a step
+        // single, which may only make the pop again
+        for (int s = 0; s < 2; s++) begin
+            for (int flag = 2; flag < 5; flag++) begin
+                bit    landed;
+                string moment;
+                int    retries_before;
+                retries_before = retries;
+                upset_queue(s == 0 ? "fresh" : "step", flag, 0, 3, 1'b0, 0, 0, landed, moment);
+                checks++;
+                if (!landed) fail($sformatf("test flag %0d: the single left before the flip", flag - 2));
+                checks++;
+                if (retries - retries_before != (flag == 3 ? 0 : 1))
+                    fail($sformatf("test flag %0d: %0d pops made again", flag - 2, retries - retries_before));
             end
         end
 
