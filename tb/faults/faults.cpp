@@ -45,7 +45,13 @@ struct Memory {
   std::vector<vpiHandle> words;
   int width = 0;
   int copy = -1;
+  bool halves = false;
 };
+
+// Arrays whose upper half holds a copy of every word of the lower half
+bool copied_halves(const std::string &module, const std::string &name) {
+  return module == "sector_store" && name == "queue";
+}
 
 struct Counts {
   int64_t items = 0;
@@ -156,6 +162,10 @@ class Injector {
 
  private:
   static bool single_copy(const Memory &memory, size_t index) {
+    if (memory.halves) {
+      size_t half = memory.words.size() / 2;
+      return index / half == index % half % 2;
+    }
     return memory.copy < 0 || int(index % 3) == memory.copy;
   }
 
@@ -178,6 +188,7 @@ class Injector {
         if (name.size() == 9 && name.rfind("copy", 0) == 0 && name.compare(5, 4, "_ram") == 0 && name[4] >= '0' &&
             name[4] <= '2')
           memory.copy = name[4] - '0';
+        memory.halves = copied_halves(module, name);
         collect_words(variable, memory);
         if (!memory.words.empty()) memories_.push_back(memory);
       } else if ((type == vpiReg || type == vpiBitVar) && is_copy_name(name, &copy)) {
@@ -370,7 +381,8 @@ class Injector {
       });
     } else if (faults.mode == "ram") {
       // Upset each word of a triplicated LUT RAM in one copy only, taking the
-      // copies in turn, because two copies of one word would defeat its voter
+      // copies in turn, because two copies of one word would defeat its voter.
+      // The same holds for a word and its copy in the other half of an array.
       for (const Memory &memory : memories_)
         if (selected(memory.path, memory.module))
           for (size_t index = 0; index < memory.words.size(); index++) planned_ += single_copy(memory, index);
