@@ -233,8 +233,9 @@ fault is still open, the row says so.
        check, so an upset after the CRC passed forwards a wrong single.
      - Medium
      - The frame buffer holds each single as a (56, 48) codeword, the
-       booking queue and registers carry a parity bit that the booking write
-       and the seed test, and the store's pass-through fields wait in plain
+       booking queue holds each single twice with a parity bit (row D1), the
+       booking registers carry that bit to the booking write and the seed
+       test, and the store's pass-through fields wait in plain
        delay lines whose parity bits, taken where each line starts, form the
        queue entry's parity (specification, "Control state and upsets").
      - Upset campaign ``smoke ram every word`` and ``peak_short ram every
@@ -789,13 +790,26 @@ late margin unchanged, so the model needs no change.
        against the model. The requirements ask that every RAM word be
        corrected, and the other LUT RAMs are corrected or voted.
      - High
-     - Hold each queue entry as a (64, 56) codeword, which fits the 56 bits
-       of an entry exactly, test the two line parities where the word is
-       encoded, and correct it at the pop.
-     - Open. An encoder and a corrector in each of the 16 stores would take
-       about 3,500 LUTs, which the image at 95.5 % of its logic cells
-       cannot hold. The upset campaign's ``ram every word`` runs flip the
-       queue words but pass, because they seldom meet a live entry.
+     - Keep a copy of every entry in the unused upper half of the queue's
+       LUT RAM cells, written in the cycle after the entry, and read the head
+       from the copy that a voted flag chooses after a parity test in every
+       cycle. A pop whose word failed the test in the cycle before the pop or
+       in the pop is made again from the copy in the next booking slot
+       (specification, "Control state and upsets"). A (64, 56) corrector in
+       each of the 16 stores would take about 3,500 LUTs, which the image at
+       95.5 % of its logic cells cannot hold.
+     - ``tests/rtl/test_store_units.py`` flips every bit of the entry and of
+       the copy, one a run, at every edge from the write to the pop, of a
+       single pushed into the empty queue two cycles before its pop in either
+       booking slot and of one that waits behind another. Every single is
+       booked and seeded unchanged and nothing is counted. One bit in each
+       word of an entry, also across a repeated pop, drops the single and
+       counts it once, and a flipped test flag only makes the pop again.
+       Seven planted faults of the copy, its write and the repeated pop are
+       caught. The upset campaign's memory runs did not reach the queue
+       before, because its array of a packed structure was not opened to
+       VPI. It is now a plain array, and ``smoke`` and ``peak_short ram every
+       word`` flip one word of each slot and pass.
    * - D2
      - The specification emptied the register slice and the crossing FIFOs at
        run start, but said nothing of the store's six pipeline stages and its

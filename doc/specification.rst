@@ -1214,7 +1214,9 @@ the same edge. The parity bit of a queue entry is formed from those two
 bits and the parity of the fields computed in stage 5 (slice and negative
 flag), so an upset in a line fails the parity test of the booking registers.
 The single is then neither booked nor handed out as a seed, and it is counted
-in ``ECC_UNCORRECTABLE``. The epochs and the lower-bin parity of a search read
+in ``ECC_UNCORRECTABLE``. An upset of stage 5 in the cycle after the entry is
+written reaches only the copy in the queue, which then fails its test and is
+not read. The epochs and the lower-bin parity of a search read
 wait for its two cycles in a ``tmr_delay`` cell, three delay chains without
 feedback voted at the last stage, so an upset there is outvoted. The valid bits of the six pipeline stages, the
 table and energy tests of stage 3, the read flags of a search, the seed flag
@@ -1234,16 +1236,55 @@ would insert a stale word.
 
 A single in the booking queue (LUT RAM) and in the booking registers carries
 one parity bit over its slice, bin, late sign, link lane and fields, taken
-when it enters the queue. The store tests it in the booking write, in the
-seed it hands out and in the cycle that the seed buffer writes a seed of
-sector ``m + 8``. A single that fails the test is neither written to its bin
-nor handed out as a seed (or not written to the seed memory), and it is
+when it enters the queue. The queue holds every single twice, as its entry
+and as a copy in the upper half of the same 16-word LUT RAM cells. The copy
+is written in the cycle after the entry, to the same slot, from the stage 5
+fields and from a register of the slice, late sign and parity that stage 5
+computed. Stage 5 loads only with a single, so it still holds the single in
+that cycle. This needs a free write cycle after every entry, so a store takes
+at most one single every two cycles, which the register slice in front of it
+already ensures.
+
+The head of the queue is read from the copy that a flag chooses, and the
+parity of the word read is tested in every cycle. The flag turns to the
+copy when the entry fails and returns to the entry for the next head. A
+booking takes the booking address and the placement fields from the head in
+slice cycle 1 or 5 and the rest of the single in the pop, cycle 2 or 6. It
+goes ahead only when the word read passed its test in both cycles, or when
+the copy was already read in cycle 1 or 5. Otherwise an upset landed in one of
+the two cycles, after the test that chose the word, and the pop is made again
+in the next booking slot from the copy. This holds for every upset of an
+entry that is written in the cycle before cycle 1 or 5 and popped two cycles
+later. The booking read of the first pop is still made and its sweep visit is
+paid, but the single is neither written nor handed out, and nothing is
+counted. The two test results are registered, and the read pointer steps back
+in the cycle after the pop, in which the single still counts as queued for
+the ready of the store.
+
+One upset of a queue word, in the entry or in its copy, therefore never loses
+or changes a single. An upset ahead of cycle 1 or 5 leaves its timing
+unchanged, and an upset in those two cycles delays the single and those
+behind it by one booking slot (four or five cycles). A pop made again from
+cycle 6 falls in the next slice, so a single whose slice closes at that step
+is counted in ``LATE_SINGLES`` instead of being booked. Two upsets in one
+entry, one in each word, can drop the single, which is then counted once in
+``ECC_UNCORRECTABLE``.
+
+The store tests the parity bit in the booking registers in the booking write,
+in the seed it hands out and in the cycle that the seed buffer writes a seed
+of sector ``m + 8``. A single that fails the test is neither written to its
+bin nor handed out as a seed (or not written to the seed memory), and it is
 counted once in ``ECC_UNCORRECTABLE``. The booking write also requires that
 the address and side held for the booking read still agree with the booking
 registers, and a booking that fails this is not written and is counted the
-same way. Its late flag, which is derived at the
-pop, is a ``tmr_reg``. One upset there therefore costs at most one single and
-never enters a memory as a valid word.
+same way. Its late flag, which is derived at the pop, is a ``tmr_reg``. One
+upset in the booking registers therefore costs at most one single and never
+enters a memory as a valid word. The choice of the copy is a ``tmr_reg``,
+because a flipped choice could read a copy that is not yet written. The flags
+that record the two tests and the copy read in cycle 1 or 5 are plain
+registers, because a flipped flag can only make the pop be made again, which
+delays the single by one booking slot, or pass a word that a second upset
+changed.
 
 The slice of a single is formed apart from its bin, from the distance to
 ``20 R`` and its quotient by 20, and those fields are plain. An upset there
