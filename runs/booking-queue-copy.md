@@ -37,6 +37,7 @@ A store spends the 24 flip-flops on the held slice, late sign and parity of the 
 | `make tb-test` | 37 passed, 19 minutes on the shared machine |
 | `make lint` | no warnings |
 | `tb/faults/campaign.py memories --jobs 4` at 0d69a4b | 4 of 4 as expected |
+| `tb/faults/campaign.py --jobs 4` at 0d69a4b (every set) | 28 of 28 as expected, 371 s |
 
 The store bench flips every bit of the entry and of the copy, one a run, at every negative edge from the write of the entry to its pop. A fresh single is written into the empty queue in cycle 0 and popped in cycle 2, a step single is written in cycle 4 and popped in cycle 6 after the entry slice stepped, and a third single waits behind another. Every single was booked and seeded unchanged and nothing was counted:
 
@@ -50,7 +51,7 @@ queue upsets, scenario copy moment behind 0 waiting: 342 runs
 
 One bit in each word of an entry, also with the copy flipped after a pop made again, dropped the single and counted it once. The planted fault `copy_takes_current_slice`, which writes the copy with the slice computed in its own cycle, passed the bench until the step scenario offered the next single from the slice before, because the pipeline's empty stage 5 otherwise repeats the target's fields.
 
-The memory runs flipped one bit in each of 62,768 words, 128 more than before (one word of each of the 128 queue slots), with 254 arrays against 238:
+The register runs took 1,460 triplicated registers of 8,695 bits a copy, the 16 copy choices among them. The memory runs flipped one bit in each of 62,768 words, 128 more than before (one word of each of the 128 queue slots), with 254 arrays against 238:
 
 ```
   sector_store               32 arrays      320 words     16896 bits
