@@ -233,7 +233,7 @@ fault is still open, the row says so.
        check, so an upset after the CRC passed forwards a wrong single.
      - Medium
      - The frame buffer holds each single as a (56, 48) codeword, the
-       booking queue holds each single twice with a parity bit (row D1), the
+       booking queue holds each single twice with a parity bit (row B1), the
        booking registers carry that bit to the booking write and the seed
        test, and the store's pass-through fields wait in plain
        delay lines whose parity bits, taken where each line starts, form the
