@@ -13,7 +13,8 @@ RTL_CORE    := $(RTL_PKGS) $(RTL_LIB) $(RTL_BLOCKS) rtl/core/coinc_core.sv
 RTL_TOP     := $(RTL_CORE) $(sort $(wildcard rtl/io/*.sv)) rtl/top/clocking.sv rtl/top/coinc_top.sv
 
 .PHONY: all test lint model-test unit-test tool-test tb-test long-test pins-test synth pack fit-test \
-        faults-test upset-test coverage netlist-smoke pnr release model sdram-burst print-rtl clean
+        faults-test upset-test coverage netlist-smoke four-state pnr release model sdram-burst print-rtl \
+        print-core clean
 
 all: test
 
@@ -67,6 +68,12 @@ coverage:
 netlist-smoke:
 	$(PYTHON) tb/netlist/run_netlist.py smoke --jobs 4
 
+# Four-state run of the core after reset in Icarus, and a dropped reset that it must catch, outside CI
+four-state:
+	$(PYTHON) tb/four_state/run_four_state.py --build $(BUILD)/four_state $(RTL_CORE)
+	FOUR_STATE_NETLIST=$(abspath $(BUILD))/four_state/coinc_core.v BUILD=$(abspath $(BUILD)) \
+	  $(PYTHON) -m pytest -q tests/tb/test_four_state.py
+
 # Synthesis of the whole image
 synth: $(BUILD)/synth/coinc_top.json
 
@@ -115,5 +122,8 @@ model:
 print-rtl:
 	@echo $(RTL_TOP)
 
+print-core:
+	@echo $(RTL_CORE)
+
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/murphi
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/murphi $(BUILD)/four_state*
