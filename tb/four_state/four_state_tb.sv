@@ -9,6 +9,7 @@ module four_state_tb;
   localparam int AllowCycles = 8;
 
   longint run_until;
+  string  dump_file;
   int     errors = 0;
 
   logic        rst_n_async = 1'b0;
@@ -91,6 +92,68 @@ module four_state_tb;
   always @(posedge word_clk_right) begin
     for (int lane = 16; lane < 32; lane++) lane_bits[127 - 4 * lane -: 4] <= idle_bits(lane, right_cycle);
     right_cycle <= right_cycle + 1;
+  end
+
+  // Send one ARP request for LOCAL_IP, so that the transmit path sends a reply
+  // The frame is the bench's own (tb/core/phy.cpp): host 02-00-00-00-00-02 at
+  // 192.168.1.1 asks for the default LOCAL_IP 192.168.1.10.
+  localparam longint ArpAt = 5_000_000;
+  localparam int LineBytes = 8 + 60 + 4;
+
+  logic [7:0] arp_line [LineBytes];
+  int         arp_index = LineBytes;
+
+  initial begin
+    logic [7:0]  frame [60];
+    logic [31:0] crc;
+    for (int i = 0; i < 60; i++) frame[i] = 8'h00;
+    for (int i = 0; i < 6; i++) frame[i] = 8'hFF;
+    {frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} = 48'h02_00_00_00_00_02;
+    {frame[12], frame[13], frame[14], frame[15], frame[16], frame[17]} = 48'h0806_0001_0800;
+    {frame[18], frame[19], frame[20], frame[21]} = 32'h06_04_0001;
+    {frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} = 48'h02_00_00_00_00_02;
+    {frame[28], frame[29], frame[30], frame[31]} = 32'hC0A80101;
+    {frame[38], frame[39], frame[40], frame[41]} = 32'hC0A8010A;
+
+    crc = '1;
+    for (int i = 0; i < 60; i++) begin
+      crc ^= 32'(frame[i]);
+      for (int k = 0; k < 8; k++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    crc = ~crc;
+
+    for (int i = 0; i < 7; i++) arp_line[i] = 8'h55;
+    arp_line[7] = 8'hD5;
+    for (int i = 0; i < 60; i++) arp_line[8 + i] = frame[i];
+    for (int i = 0; i < 4; i++) arp_line[68 + i] = crc[8 * i +: 8];
+
+    #(ArpAt);
+    @(posedge rx_clk);
+    arp_index = 0;
+    $display("four_state: %0t ps ARP request sent", $time);
+  end
+
+  always @(posedge rx_clk) begin
+    if (arp_index < LineBytes) begin
+      {rgmii_rxd_fall, rgmii_rxd_rise} <= arp_line[arp_index];
+      {rgmii_rx_ctl_rise, rgmii_rx_ctl_fall} <= 2'b11;
+      arp_index <= arp_index + 1;
+    end else begin
+      {rgmii_rxd_fall, rgmii_rxd_rise} <= '0;
+      {rgmii_rx_ctl_rise, rgmii_rx_ctl_fall} <= 2'b00;
+    end
+  end
+
+  // Count the frames sent
+  int   frames_sent = 0;
+  logic tx_last = 1'b0;
+
+  always @(posedge sys_clk) begin
+    if (rgmii_tx_ctl_rise === 1'b1 && tx_last !== 1'b1) begin
+      frames_sent++;
+      $display("four_state: %0t ps frame %0d starts on the transmit port", $time, frames_sent);
+    end
+    tx_last <= rgmii_tx_ctl_rise;
   end
 
   // Lock the PLLs, then release the board reset
@@ -235,6 +298,7 @@ module four_state_tb;
     for (longint t = 1_000_000; t < run_until; t += 1_000_000) begin
       #(t - $time);
       $display("four_state: %0t ps, %0d ports unknown after reset", $time, errors);
+      $fflush;
     end
     #(run_until - $time);
 
@@ -250,8 +314,16 @@ module four_state_tb;
       if (first_unknown[p] >= 0) unknown = $sformatf("%0d ps", first_unknown[p]);
       $display("four_state: %-22s %-8s %-15s %-8d %s", port_name[p], kind, known, changes[p], unknown);
     end
+    $display("four_state: %0d frames sent", frames_sent);
     if (errors == 0) $display("four_state: PASS no unknown output after reset up to %0t ps", $time);
     else $display("four_state: FAIL %0d ports unknown after reset", errors);
+
+    // Dump the final state of the core on request
+    if ($value$plusargs("final_dump=%s", dump_file)) begin
+      $dumpfile(dump_file);
+      $dumpvars(0, dut);
+      #1;
+    end
     $finish;
   end
 

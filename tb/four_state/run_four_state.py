@@ -20,7 +20,7 @@ HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "four_state"
 TOOLS = ["yosys", "yosys-config", "iverilog", "vvp"]
 MODELS = [ROOT / "tb" / "netlist" / "logic_cells.v", ROOT / "tb" / "netlist" / "block_cells.v"]
-RUN_PS = 30_000_000
+RUN_PS = 25_000_000
 
 
 def log(message):
@@ -47,6 +47,36 @@ def count_registers(netlist):
             continue
         width = abs(int(high) - int(low)) + 1 if high else 1
         counts["initial" if initial else "unknown"] += width
+    return counts
+
+
+def unknown_registers(dump):
+    """Register bits that are X or Z in a one-time VCD dump, by instance under the core"""
+    kinds, scopes, counts = {}, [], {}
+    with open(dump) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scopes.append((words[1], words[2]))
+            elif words[0] == "$upscope":
+                scopes.pop()
+            elif words[0] == "$var" and words[1] == "reg" and scopes[-1][0] == "module":
+                # Leave out the variables of the functions that write_verilog gives each $pmux
+                unit = scopes[2][1] if len(scopes) > 2 else "coinc_core"
+                kinds.setdefault(words[3], (unit, int(words[2])))
+            elif words[0][0] in "bB" and len(words) == 2 and words[1] in kinds:
+                unit, width = kinds[words[1]]
+                bits = words[0][1:].rjust(width, words[0][1] if words[0][1] in "xXzZ" else "0")
+                counts[unit] = counts.get(unit, [0, 0])
+                counts[unit][0] += sum(bit in "xXzZ" for bit in bits)
+                counts[unit][1] += width
+            elif words[0][0] in "01xXzZ" and len(words) == 1 and words[0][1:] in kinds:
+                unit, _ = kinds[words[0][1:]]
+                counts[unit] = counts.get(unit, [0, 0])
+                counts[unit][0] += words[0][0] in "xXzZ"
+                counts[unit][1] += 1
     return counts
 
 
@@ -96,6 +126,8 @@ def main(argv=None):
     parser.add_argument("--drop-reset", nargs=2, metavar=("MODULE", "REGISTER"),
                         help="run a copy with the reset of this register removed")
     parser.add_argument("--run-ps", type=int, default=RUN_PS)
+    parser.add_argument("--final-dump", action="store_true",
+                        help="dump the core's state at the end and count its unknown register bits")
     arguments = parser.parse_args(argv)
 
     missing = [tool for tool in TOOLS if not shutil.which(tool)]
@@ -143,13 +175,24 @@ def main(argv=None):
         began = time.time()
         run_log = build / "four_state.log"
         with open(run_log, "w") as handle:
-            process = subprocess.Popen(["vvp", "-n", str(binary), f"+run_ps={arguments.run_ps}"],
+            dump = build / "final.vcd"
+            plusargs = [f"+run_ps={arguments.run_ps}"] + ([f"+final_dump={dump}"] if arguments.final_dump else [])
+            process = subprocess.Popen(["vvp", "-n", str(binary)] + plusargs,
                                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             for line in process.stdout:
                 handle.write(line)
                 print(line, end="", flush=True)
             process.wait()
         log(f"vvp ran {arguments.run_ps / 1e6:.1f} us in {time.time() - began:.0f} s")
+
+        # Count the register bits left unknown, by instance
+        if arguments.final_dump:
+            counts = unknown_registers(dump)
+            total = [sum(count[0] for count in counts.values()), sum(count[1] for count in counts.values())]
+            log(f"{total[0]} of {total[1]} register bits unknown at the end of the run")
+            for unit, (unknown, width) in sorted(counts.items(), key=lambda item: -item[1][0]):
+                if unknown:
+                    log(f"  {unit:40s} {unknown:6d} of {width}")
     except RuntimeError as error:
         log(f"FAILED: {error}")
         return 1
