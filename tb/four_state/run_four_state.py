@@ -29,7 +29,7 @@ def log(message):
 
 def convert(files, output):
     """Elaborate the core as synthesis reads it and write it out after proc, without mapping"""
-    script = (f"{read_core(files)}; proc; bwmuxmap; delete t:$scopeinfo; "
+    script = (f"{read_core(files)}; proc; bwmuxmap; pmuxtree; delete t:$scopeinfo; "
               f"tee -q -o {output.with_suffix('.check')} check; write_verilog -noattr {output}")
     seconds = run_yosys(script, output.with_suffix(".yosys.log"))
     log(f"Yosys wrote {output} in {seconds:.0f} s")
