@@ -51,7 +51,7 @@ def count_registers(netlist):
 
 
 def unknown_registers(dump):
-    """Register bits that are X or Z in a one-time VCD dump, by instance under the core"""
+    """Register bits that are X or Z in a one-time VCD dump, by instance under the core, indices joined"""
     kinds, scopes, counts = {}, [], {}
     with open(dump) as handle:
         for line in handle:
@@ -64,7 +64,7 @@ def unknown_registers(dump):
                 scopes.pop()
             elif words[0] == "$var" and words[1] == "reg" and scopes[-1][0] == "module":
                 # Leave out the variables of the functions that write_verilog gives each $pmux
-                unit = scopes[2][1] if len(scopes) > 2 else "coinc_core"
+                unit = re.sub(r"\[\d+\]", "[*]", scopes[2][1]) if len(scopes) > 2 else "coinc_core"
                 kinds.setdefault(words[3], (unit, int(words[2])))
             elif words[0][0] in "bB" and len(words) == 2 and words[1] in kinds:
                 unit, width = kinds[words[1]]
