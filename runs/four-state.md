@@ -37,7 +37,7 @@ real	6m49.123s
 
 The first form kept `write_verilog`'s `casez` function for every `case` statement, which takes the default arm on an unknown select as the RTL does. The second turns them into `?:` trees, which give X wherever the arms differ, and it is the one that the check keeps. The machine had a load average of 20 to 55 on 15 cores during these runs.
 
-The 260 us runs reach the end of the SDRAM controller's wait at 201.5 us. Both forms then send PRECHARGE ALL, the eight AUTO REFRESH commands, LOAD MODE REGISTER and the periodic refreshes with every pin known (`sdram_ras_n` 34 changes, `sdram_cas_n` 32, `sdram_we_n` 4, `sdram_addr` 4), the lanes of each side retrain through 495 changes of `delay_move`, and both leave the same 26,299 register bits unknown as the 25 us run.
+The 260 us runs reach the end of the SDRAM controller's wait at about 201.5 us. Both forms then send PRECHARGE ALL, the eight AUTO REFRESH commands, LOAD MODE REGISTER and the periodic refreshes with every pin known. The counts of changes fit exactly that sequence with seven refreshes after it (`sdram_ras_n` 34, `sdram_cas_n` 32, `sdram_we_n` 4). Each side's `delay_move` changed 495 times and its `delay_loadn` 5 times, and both leave the same 26,299 register bits unknown as the 25 us run.
 
 ## State left unknown
 
