@@ -9,7 +9,7 @@ python3 tb/four_state/run_four_state.py --netlist build/four_state/coinc_core.v 
 
 ## Result
 
-No control output was unknown after reset. The conversion writes 7,215 modules, in which 28,359 register bits start at their initial value and 29,493 at X, and 129 of the 220 memory arrays start at X. Every domain's reset at its loads ended at the 4th rising edge of its clock after `rst_n_async` rose (3 synchronizer stages and the fan-out stage), and the check of each port started at the 8th. The `delay_move` bits of each side changed 48 times as the lanes trained, the ARP request at 5 us was answered with one frame at 5.69 us, and the SDRAM pins stayed deselected in the controller's 200 us wait.
+No control output was unknown after reset. The conversion writes 7,215 modules, in which 28,359 register bits start at their initial value and 29,493 at X, and 156 of the 220 memory arrays start at X. Every domain's reset at its loads ended at the 4th rising edge of its clock after `rst_n_async` rose (3 synchronizer stages and the fan-out stage), and the check of each port started at the 8th. The `delay_move` bits of each side changed 48 times as the lanes trained, the ARP request at 5 us was answered with one frame at 5.69 us, and the SDRAM pins stayed deselected in the controller's 200 us wait.
 
 ```
 run_four_state: Yosys wrote build/four_state/coinc_core.v in 44 s
