@@ -34,6 +34,13 @@ def convert(files, output):
     seconds = run_yosys(script, output.with_suffix(".yosys.log"))
     log(f"Yosys wrote {output} in {seconds:.0f} s")
 
+    # Refuse a core with undriven or multiply driven nets, which would show as Z or X
+    found = re.search(r"Found and reported (\d+) problems", output.with_suffix(".check").read_text())
+    if not found or found.group(1) != "0":
+        raise RuntimeError(f"Yosys check: {found.group(0) if found else 'no summary'}, see "
+                           f"{output.with_suffix('.check')}")
+    log("Yosys check: no undriven or multiply driven net")
+
 
 def count_registers(netlist):
     """Register bits with and without an initial value, from the reg declarations"""
