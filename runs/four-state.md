@@ -3,7 +3,7 @@
 The release sign-off asks for a short four-state run in Icarus that shows no unknown control output after reset. The run converts the real `coinc_core` to plain Verilog with Yosys (`read_slang` with the synthesis defines, `proc`, `bwmuxmap`, `pmuxtree`, `write_verilog`) and drives it from `tb/four_state/four_state_tb.sv`, as `tb/four_state/README.rst` describes. Every run used the RTL of `9df8d88`, which this branch leaves unchanged.
 
 ```
-make four-state BUILD=/var/cache/coinc-b6-fourstate          # at 2d44d54
+make four-state BUILD=/var/cache/coinc-b6-fourstate          # at 2d44d54 and a0e30a4
 python3 tb/four_state/run_four_state.py --netlist build/four_state/coinc_core.v --final-dump --run-ps N
 ```
 
@@ -12,9 +12,10 @@ python3 tb/four_state/run_four_state.py --netlist build/four_state/coinc_core.v 
 No control output was unknown after reset. The conversion writes 7,215 modules, in which 28,359 register bits start at their initial value and 29,493 at X, and 156 of the 220 memory arrays start at X. Every domain's reset at its loads ended at the 4th rising edge of its clock after `rst_n_async` rose (3 synchronizer stages and the fan-out stage), and the check of each port started at the 8th. The `delay_move` bits of each side changed 48 times as the lanes trained, the ARP request at 5 us was answered with one frame at 5.69 us, and the SDRAM pins stayed deselected in the controller's 200 us wait.
 
 ```
-run_four_state: Yosys wrote build/four_state/coinc_core.v in 44 s
+run_four_state: Yosys wrote build/four_state/coinc_core.v in 60 s
+run_four_state: Yosys check: no undriven or multiply driven net
 run_four_state: 28359 register bits start at their initial value, 29493 start unknown, 220 memory arrays
-run_four_state: iverilog compiled coinc_core.v in 33 s
+run_four_state: iverilog compiled coinc_core.v in 44 s
 four_state: 1500000 ps rst_n_async released
 four_state: 1526300 ps sys reset ended
 four_state: 1539588 ps engine reset ended
@@ -22,16 +23,17 @@ four_state: 5694300 ps frame 1 starts on the transmit port
 four_state: delay_move[15:0]       control  11300           48       none
 four_state: rgmii_txd_rise         data     5690300         31       none
 four_state: PASS no unknown output after reset up to 25000000 ps
-run_four_state: vvp ran 25.0 us in 235 s
-run_four_state: passed after 311 s
-1 passed in 95.51s (0:01:35)
-real	6m49.123s
+run_four_state: vvp ran 25.0 us in 228 s
+run_four_state: passed after 331 s
+1 passed in 78.86s (0:01:18)
+real	6m51.652s
 ```
 
 | Run | Commit | Simulated | Wall time | Result |
 |---|---|---|---|---|
 | `make four-state`, `case` as `casez` functions | ab8d7c6 | 25 us | 6 min 10 s | passed, dropped reset caught |
 | `make four-state`, `case` as `?:` trees | 2d44d54 | 25 us | 6 min 49 s | passed, dropped reset caught |
+| `make four-state`, with the Yosys check | a0e30a4 | 25 us | 6 min 52 s | passed, dropped reset caught |
 | `--run-ps 260000000 --final-dump`, `casez` functions | ab8d7c6 | 260 us | 36 min 27 s | passed |
 | `--run-ps 260000000 --final-dump`, `?:` trees | 2d44d54 | 260 us | 33 min 21 s | passed |
 
