@@ -9,7 +9,7 @@ python3 tb/four_state/run_four_state.py --netlist build/four_state/coinc_core.v 
 
 ## Result
 
-No control output was unknown after reset. The conversion writes 7,215 modules, in which 28,359 register bits start at their initial value and 29,493 at X, and 156 of the 220 memory arrays start at X. Every domain's reset at its loads ended at the 4th rising edge of its clock after `rst_n_async` rose (3 synchronizer stages and the fan-out stage), and the check of each port started at the 8th. The `delay_move` bits of each side changed 48 times as the lanes trained, the ARP request at 5 us was answered with one frame at 5.69 us, and the SDRAM pins stayed deselected in the controller's 200 us wait.
+No control output was unknown after reset. The conversion writes 7,215 modules, in which 28,359 register bits start at their initial value and 29,493 at X, and 156 of the 220 memory arrays start at X. Every domain's reset at its loads ended at the 4th rising edge of its clock after `rst_n_async` rose (3 synchronizer stages and the fan-out stage), and the check of each port started at the 8th. The `delay_move` bits of each side changed 48 times, the ARP request at 5 us was answered with one frame at 5.69 us, and the SDRAM pins stayed deselected in the controller's 200 us wait.
 
 ```
 run_four_state: Yosys wrote build/four_state/coinc_core.v in 60 s
@@ -31,6 +31,7 @@ real	6m51.652s
 
 | Run | Commit | Simulated | Wall time | Result |
 |---|---|---|---|---|
+| `make four-state`, 30 us, no ARP request | 501c7c5 | 30 us | 6 min 49 s | passed, dropped reset caught |
 | `make four-state`, `case` as `casez` functions | ab8d7c6 | 25 us | 6 min 10 s | passed, dropped reset caught |
 | `make four-state`, `case` as `?:` trees | 2d44d54 | 25 us | 6 min 49 s | passed, dropped reset caught |
 | `make four-state`, with the Yosys check | a0e30a4 | 25 us | 6 min 52 s | passed, dropped reset caught |
