@@ -37,10 +37,13 @@ real	6m51.652s
 | `make four-state`, with the Yosys check | a0e30a4 | 25 us | 6 min 52 s | passed, dropped reset caught |
 | `--run-ps 260000000 --final-dump`, `casez` functions | ab8d7c6 | 260 us | 36 min 27 s | passed |
 | `--run-ps 260000000 --final-dump`, `?:` trees | 2d44d54 | 260 us | 33 min 21 s | passed |
+| `--run-ps 1050000000 --final-dump`, `?:` trees | 2d44d54 | 1,050 us | 138 min 52 s | passed |
 
 The converted core of a0e30a4 is byte for byte that of 2d44d54, so the longer runs of 2d44d54 hold for it. The first form kept `write_verilog`'s `casez` function for every `case` statement, which takes the default arm on an unknown select as the RTL does. The second turns them into `?:` trees, which give X wherever the arms differ, and it is the one that the check keeps. The machine had a load average of 20 to 55 on 15 cores during these runs.
 
 The 260 us runs reach the end of the SDRAM controller's wait at about 201.5 us. Both forms then send PRECHARGE ALL, the eight AUTO REFRESH commands, LOAD MODE REGISTER and the periodic refreshes with every pin known. The counts of changes fit exactly that sequence with seven refreshes after it (`sdram_ras_n` 34, `sdram_cas_n` 32, `sdram_we_n` 4). Each side's `delay_move` changed 495 times and its `delay_loadn` 5 times, and both leave the same 26,299 register bits unknown as the 25 us run.
+
+The 1,050 us run also passes the release of `phy_reset_n` 1 ms after the reset, which lights `led[3]` (`phy_reset_n` 1 change, `led` 2). Its refreshes go on with every pin known (`sdram_ras_n` 246 changes, `sdram_cas_n` 244), and it ends with the same 26,299 unknown register bits.
 
 ## State left unknown
 
@@ -74,4 +77,4 @@ four_state: FAIL 1 ports unknown after reset
 
 ## Not covered
 
-The run starts from the device's power-up state and releases `rst_n_async` once. No domain is reset alone, by `SOFT_RESET` or a lock loss, and no run is started, so no command frame, single or pair passes. In the 25 us of `make four-state` the SDRAM controller is still in its 200 us wait, which only the 260 us runs pass, and `phy_reset_n` stays low (1 ms). The converted core is the RTL after `proc`, not the RTL's own event semantics: an `if` or `case` on an unknown condition merges its branches, a register with an unknown load condition merges its old and new value, and the simulation-only checks (`ifndef SYNTHESIS`) are left out. The memories that `proc` keeps as arrays start at X where the device starts them at 0. The lane inputs are ideal K28.5 without the DELAYF and IDDRX2F models of the Verilator testbench.
+The run starts from the device's power-up state and releases `rst_n_async` once. No domain is reset alone, by `SOFT_RESET` or a lock loss, and no run is started, so no command frame, single or pair passes. In the 25 us of `make four-state` the SDRAM controller is still in its 200 us wait and `phy_reset_n` stays low, which only the longer runs pass. No SDRAM write or read is made, because no pair reaches the burst buffer, so `sdram_dq_oe` never rises and the check of `sdram_dq_out` is never active. The converted core is the RTL after `proc`, not the RTL's own event semantics: an `if` or `case` on an unknown condition merges its branches, a register with an unknown load condition merges its old and new value, and the simulation-only checks (`ifndef SYNTHESIS`) are left out. The memories that `proc` keeps as arrays start at X where the device starts them at 0. The lane inputs are ideal K28.5 without the DELAYF and IDDRX2F models of the Verilator testbench.
