@@ -38,10 +38,13 @@ real	6m51.652s
 | `--run-ps 260000000 --final-dump`, `casez` functions | ab8d7c6 | 260 us | 36 min 27 s | passed |
 | `--run-ps 260000000 --final-dump`, `?:` trees | 2d44d54 | 260 us | 33 min 21 s | passed |
 | `--run-ps 1050000000 --final-dump`, `?:` trees | 2d44d54 | 1,050 us | 138 min 52 s | passed |
+| script of 5713b12 on the RTL of main at 104e520, `--final-dump` | 5713b12 | 25 us | 4 min 18 s | passed, dropped reset caught at 1.56 us |
 
 The converted core of a0e30a4 is byte for byte that of 2d44d54, so the longer runs of 2d44d54 hold for it. The first form kept `write_verilog`'s `casez` function for every `case` statement, which takes the default arm on an unknown select as the RTL does. The second turns them into `?:` trees, which give X wherever the arms differ, and it is the one that the check keeps. The machine had a load average of 20 to 55 on 15 cores during these runs.
 
 The 260 us runs reach the end of the SDRAM controller's wait at about 201.5 us. Both forms then send PRECHARGE ALL, the eight AUTO REFRESH commands, LOAD MODE REGISTER and the periodic refreshes with every pin known. The counts of changes fit exactly that sequence with seven refreshes after it (`sdram_ras_n` 34, `sdram_cas_n` 32, `sdram_we_n` 4). Each side's `delay_move` changed 495 times and its `delay_loadn` 5 times, and both leave the same 26,299 register bits unknown as the 25 us run.
+
+The last row took the `rtl/` tree of 104e520, which main reached while this branch was made (the triplicated restart sequencers and the rate counters' fixed schedule), and ran the script on it without a commit. Its converted core starts 28,254 register bits at their initial value and 28,405 at X, and it ends with the same 26,299 unknown register bits of 63,859.
 
 The 1,050 us run also passes the release of `phy_reset_n` 1 ms after the reset, which lights `led[3]` (`phy_reset_n` 1 change, `led` 2). Its refreshes go on with every pin known (`sdram_ras_n` 246 changes, `sdram_cas_n` 244), and it ends with the same 26,299 unknown register bits.
 
