@@ -1,6 +1,6 @@
 # Four-state run after reset
 
-The release sign-off asks for a short four-state run in Icarus that shows no unknown control output after reset. The run converts the real `coinc_core` to plain Verilog with Yosys (`read_slang` with the synthesis defines, `proc`, `bwmuxmap`, `pmuxtree`, `write_verilog`) and drives it from `tb/four_state/four_state_tb.sv`, as `tb/four_state/README.rst` describes. Every run used the RTL of `9df8d88`, which this branch leaves unchanged.
+The release sign-off asks for a short four-state run in Icarus that shows no unknown control output after reset. The run converts the real `coinc_core` to plain Verilog with Yosys (`read_slang` with the synthesis defines, `proc`, `bwmuxmap`, `pmuxtree`, `write_verilog`) and drives it from `tb/four_state/four_state_tb.sv`, as `tb/four_state/README.rst` describes. Every run but the last of the table below used the RTL of `9df8d88`, which this branch leaves unchanged.
 
 ```
 make four-state BUILD=/var/cache/coinc-b6-fourstate          # at 2d44d54 and a0e30a4
