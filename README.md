@@ -20,7 +20,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 | `rtl/` | SystemVerilog: `top` and `io` (device top level, PLLs, I/O cells), `core`, `link` (lane receivers), `engine` (stores, matchers, resolvers, control), `net` (Ethernet, list mode, registers), `control` (commands, resets), `lib` (TMR, SECDED, crossings, RAMs) |
 | `constraints/` | pin, standard and clock constraints |
 | `model/` | the bit-exact Python model, the case writer and the peak-rate run |
-| `tb/` | the top-level Verilator testbench, the fault-injection build, an Icarus smoke test of the top level |
+| `tb/` | the top-level Verilator testbench, the fault-injection build, an Icarus smoke test of the top level, an Icarus four-state run of the core |
 | `formal/murphi/` | the link and bin-store protocol models |
 | `flow/` | unit-by-unit synthesis, place and route, control regions, placement check, out-of-context unit flows |
 | `scripts/` | pin, TMR, flow and fit checks, the SECDED generator, the planted-fault harness |
@@ -51,6 +51,7 @@ Outside CI:
 | `make model` | the four Murphi models with rumur (`apt-get install rumur`), and one or two planted faults in each |
 | `make long-test` | the long testbench sequences (lane error, replay, R2, R7, R8, R9, lane skew, 170 ms at the peak rate), about 70 minutes when the peak-rate inputs are first written |
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
+| `make four-state` | the core converted by Yosys (`read_slang`, `proc`, no mapping) and run in Icarus for 25 us after reset with every control port checked for X or Z, and a copy with a dropped reset that it must catch, about 7 minutes |
 | `make coverage` | line coverage of the testbench's CI set, checked against 90 %, about 5 minutes |
 | `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions) |
 
@@ -76,6 +77,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Every clock met with real I/O | **not met** | at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Later images did not finish routing (`runs/pnr-full-6.md`) |
 | Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | `flow/crossings.py` requires exactly the 26 clock pairs of the crossing table and bounds each by the shorter period (`doc/pins.rst`, "Clock crossings"); in the placement estimates of 780c4f4 and 7892adc, `sys_clk` to `out_clk` (8.1 to 9.8 ns) and `rgmii_rxc` to `sys_clk` (8.0 to 9.0 ns) exceed their 8 ns bound |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); a third scheme, copies seated in bands beside their units, leaves 23 and 40 of 4,116 pairs closer than 2 tiles after placement and was not routed (`runs/pnr-regions-3.md`) |
+| No unknown control output after reset (four-state run) | met in simulation for the power-up reset | no control output X or Z in 25 us after reset (`make four-state` at a0e30a4), also in runs of 260 us and 1,050 us, and a dropped reset caught (`runs/four-state.md`) |
 | Testbench line coverage of 90 % | met | 91.85 % of the lines Verilator counts (1,725 of 1,878), CI set with `register_requests` and `link_faults` at a51902f (`make coverage`, `runs/coverage.md`) |
 | Pin plan | met | `make pins-test` |
 | Planted faults caught | met | all 7 active rows caught, F009 by `rate_upsets` on its rewritten line; F002 and F008 equivalent (`make faults-test` at 6fa7522, `runs/rate-schedule.md`; `runs/planted-faults.md`) |
@@ -92,7 +94,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 41 and `D_MAX` 160 meets `D <= 160` with nothing to spare. The CI case `dmax_last_slice` makes that read at `D_MAX` with its partner in bin 20n - `D_MAX` - 1 and passes, but it would catch only a read late by more than about 20 slices, because no case under the front-end rules can reuse that bin before about slice n + 47. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
-11. **Release checks not yet run**: the smoke test on the synthesized netlist, the four-state Icarus run after reset, and `make long-test` at the current commit.
+11. **Release checks not yet run**: the smoke test on the synthesized netlist, and `make long-test` at the current commit. The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
 12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`.
 13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
 14. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.
