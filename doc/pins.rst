@@ -556,10 +556,13 @@ nextpnr-ecp5 puts a whole CCU2C in front of a carry chain whose first carry in h
 constant included, and another behind a chain whose last carry out has a net, even an unread
 one. With Yosys's own adder map that cost 1,770 CCU2C, 3,540 logic cells, at 876c38b.
 ``flow/carry_map.v`` therefore makes each chain's carry in with the lower half of its first
-cell, whose LUT is 0 so that it ignores the carry arriving from the west, and taps the carry
-out from the half above the top bit. When the netlists are joined, ``flow/carry_ends.py``
-disconnects every constant carry in that the first half ignores and every last carry out
-that nothing reads. ``tests/flow/test_carry_map.py`` proves adder and comparator shapes equal
+cell, which takes the carry in on both A0 and B0, so that its sum LUT is 0 and it ignores the
+carry arriving from the west, and taps the carry out from the half above the top bit. Every
+half keeps Yosys's own INIT and gets constant inputs where it holds no bit, because abc9
+sees through the CCU2C model and folded a tap whose INIT copied the carry in to a constant
+on about half of its runs (``runs/netlist-smoke.md``). When the netlists are joined,
+``flow/carry_ends.py`` disconnects every constant carry in that the first half ignores and
+every last carry out that nothing reads. ``tests/flow/test_carry_map.py`` proves adder and comparator shapes equal
 to Yosys's gate mapping with the head's carry in left free. The hand-placed chains of the
 search lanes, the seed buffers and the stores fill their last cell, so a first half of their
 own would cost the same cell as the feed-in that nextpnr still puts in front of them. Only

@@ -21,6 +21,7 @@ def half_zero_ignores_carry(cell):
     init = init_value(cell["parameters"].get("INIT0", 0))
     connections = cell["connections"]
     tied = {}
+    nets = {}
     for index, pin in enumerate("ABCD"):
         bits = connections.get(pin + "0", [])
         bit = bits[0] if bits else "1"
@@ -28,8 +29,16 @@ def half_zero_ignores_carry(cell):
             tied[index] = int(bit)
         elif bit in ("x", "z"):
             tied[index] = 1
-    return all(not (init >> entry) & 1 for entry in range(16)
-               if all((entry >> index) & 1 == value for index, value in tied.items()))
+        else:
+            nets.setdefault(bit, []).append(index)
+
+    # Pins on one net always carry the same value
+    def reachable(entry):
+        if any((entry >> index) & 1 != value for index, value in tied.items()):
+            return False
+        return all(len({(entry >> index) & 1 for index in pins}) == 1 for pins in nets.values())
+
+    return all(not (init >> entry) & 1 for entry in range(16) if reachable(entry))
 
 
 def readers(module):

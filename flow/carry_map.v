@@ -2,10 +2,11 @@
 
 // nextpnr-ecp5 puts a whole CCU2C in front of a chain whose first carry in
 // has a net, a constant included, and another behind a chain whose last
-// carry out has one. Here the first half makes the carry in from A0 and
-// ignores the carry arriving from the west, and the half above the top bit
-// passes the carry out as its sum. flow/carry_ends.py then disconnects the
-// head's constant carry in and the unread last carry out.
+// carry out has one. Here the first half takes CI on both A0 and B0, so its
+// sum LUT is 0 and it passes CI on and ignores the carry arriving from the
+// west, and the half above the top bit passes the carry out as its sum.
+// flow/carry_ends.py then disconnects the head's constant carry in and the
+// unread last carry out.
 
 (* techmap_celltype = "$alu" *)
 module _90_chain_alu (A, B, CI, BI, X, Y, CO);
@@ -38,30 +39,25 @@ module _90_chain_alu (A, B, CI, BI, X, Y, CO);
 	localparam CELLS = (HALVES + 1) / 2;
 	localparam PAD = 2 * CELLS - Y_WIDTH - 1;
 
+	// Every half keeps the stock sum LUT and gets constant inputs where it
+	// holds no bit. abc9 sees through the CCU2C model, and a half whose INIT
+	// makes its sum a plain copy of the carry in can be folded to a constant
+	// there, on some runs and not on others.
 	(* force_downto *)
-	wire [2*CELLS-1:0] AH, BH, SH;
+	wire [2*CELLS-1:0] AH, BH, CH, SH;
 	(* force_downto *)
 	wire [CELLS:0] FCO;
 	assign AH = {{PAD{1'b0}}, A_buf, CI};
-	assign BH = {{PAD{1'b0}}, B_buf, 1'b0};
+	assign BH = {{PAD{1'b0}}, B_buf, CI};
+	assign CH = {{PAD{1'b0}}, {Y_WIDTH{BI}}, 1'b0};
 
 	genvar c;
 	generate for (c = 0; c < CELLS; c = c + 1) begin:slice
-		localparam [15:0] INIT_LOW = (c == 0) ? 16'h000A : (2 * c <= Y_WIDTH) ? 16'h96AA : 16'h0000;
-		localparam [15:0] INIT_HIGH = (2 * c + 1 <= Y_WIDTH) ? 16'h96AA : 16'h0000;
-		if (c == CELLS - 1) begin:last
-			CCU2C #(.INIT0(INIT_LOW), .INIT1(INIT_HIGH), .INJECT1_0("NO"), .INJECT1_1("NO")) ccu2c_i (
-				.CIN(FCO[c]),
-				.A0(AH[2*c]), .B0(BH[2*c]), .C0(BI), .D0(1'b1),
-				.A1(AH[2*c+1]), .B1(BH[2*c+1]), .C1(BI), .D1(1'b1),
-				.S0(SH[2*c]), .S1(SH[2*c+1]));
-		end else begin:body
-			CCU2C #(.INIT0(INIT_LOW), .INIT1(INIT_HIGH), .INJECT1_0("NO"), .INJECT1_1("NO")) ccu2c_i (
-				.CIN(c == 0 ? 1'b0 : FCO[c]),
-				.A0(AH[2*c]), .B0(BH[2*c]), .C0(BI), .D0(1'b1),
-				.A1(AH[2*c+1]), .B1(BH[2*c+1]), .C1(BI), .D1(1'b1),
-				.S0(SH[2*c]), .S1(SH[2*c+1]), .COUT(FCO[c+1]));
-		end
+		CCU2C #(.INIT0(16'h96AA), .INIT1(16'h96AA), .INJECT1_0("NO"), .INJECT1_1("NO")) ccu2c_i (
+			.CIN(c == 0 ? 1'b0 : FCO[c]),
+			.A0(AH[2*c]), .B0(BH[2*c]), .C0(CH[2*c]), .D0(1'b1),
+			.A1(AH[2*c+1]), .B1(BH[2*c+1]), .C1(CH[2*c+1]), .D1(1'b1),
+			.S0(SH[2*c]), .S1(SH[2*c+1]), .COUT(FCO[c+1]));
 	end endgenerate
 
 	// Inner carries from LUTs, kept only where something reads them

@@ -14,7 +14,9 @@ sys.path.insert(0, str(ROOT / "flow"))
 from carry_ends import open_carry_ends  # noqa: E402
 
 SHAPES = ["add_unsigned", "subtract_wide", "subtract_borrow", "less_unsigned", "less_signed",
-          "at_least_constant", "add_carry_in", "increment"]
+          "at_least_constant", "add_carry_in", "increment", "gated_taps"]
+STOCK_INIT = int("1001011010101010", 2)
+TAP_RUNS = 8
 
 
 def yosys(script, folder):
@@ -92,10 +94,34 @@ def test_shape_matches(shape, tmp_path):
     assert opened["carry in"] >= 1 and opened["carry out"] >= 1, opened
 
 
+@pytest.mark.parametrize("shape", SHAPES)
+def test_every_half_keeps_the_sum_lut(shape, tmp_path):
+    print(f"Checking the CCU2C INIT values of {shape}", flush=True)
+    gate = gate_netlist(shape, MAP, tmp_path)
+    inits = {(int(cell["parameters"]["INIT0"], 2), int(cell["parameters"]["INIT1"], 2))
+             for cell in gate["modules"][shape]["cells"].values() if cell["type"] == "CCU2C"}
+    assert inits == {(STOCK_INIT, STOCK_INIT)}, [(hex(low), hex(high)) for low, high in inits]
+
+
+def test_gated_taps_every_run(tmp_path):
+    # abc9 folded the carry tap of an odd-width comparator to 0 on about half
+    # of the runs while the tap half's INIT copied the carry in, so one proof
+    # is not enough
+    failed = []
+    for run in range(TAP_RUNS):
+        print(f"Proving gated_taps, run {run + 1} of {TAP_RUNS}", flush=True)
+        folder = tmp_path / f"run{run}"
+        folder.mkdir()
+        code, output, cells, opened = prove("gated_taps", MAP, folder)
+        if code != 0 or cells != 48:
+            failed.append((run, code, cells))
+    assert not failed, failed
+
+
 def test_propagating_head_fails(tmp_path):
     print("Proving a map whose chain head passes the carry on", flush=True)
     bad = tmp_path / "bad_map.v"
-    bad.write_text(MAP.read_text().replace("(c == 0) ? 16'h000A", "(c == 0) ? 16'hFF0A"))
+    bad.write_text(MAP.read_text().replace("B_buf, CI};", "B_buf, ~CI};"))
     assert bad.read_text() != MAP.read_text()
 
     # Kept carry in: the rule leaves the head alone and the tied carry is right
@@ -126,10 +152,21 @@ def test_chain_ends_kept_when_used():
                                               "COUT": "output"},
                           "connections": {"CIN": ["0"], "A0": [2], "D0": ["1"], "S0": [7], "COUT": [8]}},
         }}}}
+    shared = {"type": "CCU2C", "parameters": {"INIT0": "1001011010101010", "INIT1": "1001011010101010"},
+              "port_directions": {"CIN": "input", "A0": "input", "B0": "input", "C0": "input", "D0": "input",
+                                  "S0": "output", "COUT": "output"},
+              "connections": {"CIN": ["0"], "A0": [9], "B0": [9], "C0": ["0"], "D0": ["1"], "S0": [10],
+                              "COUT": [11]}}
+    apart = json.loads(json.dumps(shared))
+    apart["connections"].update({"A0": [12], "B0": [13], "S0": [14], "COUT": [15]})
+    netlist["modules"]["block"]["cells"].update({"shared": shared, "apart": apart})
+    netlist["modules"]["block"]["ports"]["z"] = {"direction": "output", "bits": [11, 15]}
     opened = open_carry_ends(netlist)
     cells = netlist["modules"]["block"]["cells"]
+    assert cells["shared"]["connections"]["CIN"] == ["x"], "a head with A0 and B0 on one net was kept"
+    assert cells["apart"]["connections"]["CIN"] == ["0"], "a head with A0 and B0 apart was opened"
     assert cells["head"]["connections"]["CIN"] == ["1"], "a head that passes its carry in was opened"
     assert cells["head"]["connections"]["COUT"] == [4], "a carry out read by the next cell was opened"
     assert cells["tail"]["connections"]["COUT"] == ["x"]
     assert cells["generator"]["connections"]["CIN"] == ["x"]
-    assert opened["carry in"] == 1 and opened["carry out"] == 2
+    assert opened["carry in"] == 2 and opened["carry out"] == 2

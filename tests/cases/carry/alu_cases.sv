@@ -31,3 +31,9 @@ endmodule
 module increment (input logic [10:0] a, output logic [10:0] y);
     assign y = a + 11'd1;
 endmodule
+
+module gated_taps (input logic [5:0] a [12], input logic [11:0] v, output logic [11:0] y);
+    for (genvar i = 0; i < 12; i++) begin : gen_tap
+        assign y[i] = v[i] && a[i] < 6'd58;
+    end
+endmodule
