@@ -43,8 +43,10 @@ def read_command(files):
             f"-v flow/lut4_blackbox.v {' '.join(files)} --top coinc_top")
 
 
-def synth_script(top, output):
+def synth_script(top, output, carry_map=True):
     """Unit synthesis with the carry map, as the image's units are built."""
+    if not carry_map:
+        return f"synth_ecp5 -top {top} -nowidelut -json {output}"
     return (f"synth_ecp5 -top {top} -nowidelut -run :map_gates; techmap -map flow/carry_map.v; "
             f"synth_ecp5 -top {top} -nowidelut -run map_gates: -json {output}")
 

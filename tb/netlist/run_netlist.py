@@ -32,11 +32,11 @@ def rtl_files():
     return files
 
 
-def synthesize(netlist, jobs):
+def synthesize(netlist, jobs, switches=()):
     log(f"synthesizing coinc_core into {netlist} with {jobs} jobs")
     began = time.time()
     result = subprocess.run([sys.executable, str(ROOT / "tb" / "netlist" / "synth_core.py"), "--jobs", str(jobs),
-                             "--output", str(netlist)] + rtl_files(), cwd=ROOT)
+                             "--output", str(netlist)] + list(switches) + rtl_files(), cwd=ROOT)
     if result.returncode != 0 or not netlist.exists():
         raise RuntimeError("synthesis of the core failed")
     log(f"synthesis took {time.time() - began:.0f} s")
@@ -75,6 +75,8 @@ def main(argv=None):
                         help="simulate a copy of the netlist with one INIT bit of this LUT4 inverted")
     parser.add_argument("--build", type=Path, default=BUILD)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--no-carry-map", action="store_true", help="synthesize adders with the stock Yosys map")
+    parser.add_argument("--no-carry-ends", action="store_true", help="keep every carry chain end connected")
     arguments = parser.parse_args(argv)
 
     missing = [tool for tool in TOOLS if not shutil.which(tool)]
@@ -91,7 +93,9 @@ def main(argv=None):
                 raise RuntimeError(f"no netlist {netlist}")
         else:
             netlist = build / "coinc_core.v"
-            synthesize(netlist, arguments.jobs)
+            switches = [flag for flag, wanted in (("--no-carry-map", arguments.no_carry_map),
+                                                  ("--no-carry-ends", arguments.no_carry_ends)) if wanted]
+            synthesize(netlist, arguments.jobs, switches)
 
         # Plant the changed LUT in a copy under the build folder
         if arguments.change_lut:

@@ -60,6 +60,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True, help="Verilog netlist to write")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--no-carry-map", action="store_true", help="map adders with the stock Yosys map")
+    parser.add_argument("--no-carry-ends", action="store_true", help="keep every carry chain end connected")
     parser.add_argument("files", nargs="+", help="sources of the whole image, as make synth reads them")
     arguments = parser.parse_args()
 
@@ -78,13 +80,15 @@ def main():
     # Synthesize each unit as the image does, and the core with the units as black boxes.
     # The units keep their names under coinc_top, because ABC maps the same logic
     # differently under other names, and these jobs must follow flow/synth_units.py.
+    carry_map = not arguments.no_carry_map
+    log(f"carry map {'on' if carry_map else 'off'}, chain ends {'kept' if arguments.no_carry_ends else 'opened'}")
     jobs = {}
     for unit in units:
         boxes = "blackbox sector_store$*; " if unit.startswith("engine_top$") else ""
         jobs[unit] = (f"{read_command(arguments.files)}; hierarchy -top {unit}; {boxes}"
-                      f"{synth_script(unit, build / (file_name(unit) + '.json'))}")
+                      f"{synth_script(unit, build / (file_name(unit) + '.json'), carry_map)}")
     jobs["coinc_core"] = (f"{read_core(arguments.files)}; blackbox link_side$* engine_top$* net_top$*; "
-                          f"{synth_script('coinc_core', build / 'coinc_core.json')}")
+                          f"{synth_script('coinc_core', build / 'coinc_core.json', carry_map)}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {pool.submit(run_yosys, script, build / (file_name(name) + ".log")): name
                    for name, script in jobs.items()}
@@ -117,8 +121,9 @@ def main():
     if unknown:
         raise SystemExit(f"synth_core: cells without a testbench model: {unknown}")
     # Open the carry chain ends as the image flow does
-    opened = open_carry_ends(merged)
-    log(f"{opened['carry in']} chain carry ins and {opened['carry out']} carry outs disconnected")
+    if not arguments.no_carry_ends:
+        opened = open_carry_ends(merged)
+        log(f"{opened['carry in']} chain carry ins and {opened['carry out']} carry outs disconnected")
 
     # Give each opened carry out a wire of its own, because write_verilog
     # refuses an output tied to x
