@@ -79,3 +79,45 @@ run_netlist: FAILED: no netlist /var/cache/coinc-b5-netsmoke/netlist/missing.v
 ## Not checked
 
 The simulation has no delays, so it checks the logic of the netlist and not its timing or its clock crossings at routed delays. Every flip-flop starts at its set or reset value and every block at its `INITVAL`, so this run is not a reset check from random state, as the RTL run is. The bench reads the rate counter words through a read-only view of the block models, so `rate_upsets` cannot run on the netlist. The stall and seed watches, the reset probes and the answer-word upsets of `register_outcomes` need RTL signals and are not built. Only `smoke` was run, and it sends singles from 4 of the 16 sectors at a low rate. The block RAM and multiplier models are the project's own, and a read that meets a write to the same word on the other port returns the old word, where the device gives an undefined one. The image flow of `876c38b` has no carry map and no carry-end step, so neither is in the netlist, and the check must be run again once `synth_core.py` takes them.
+
+## Rerun with the carry map
+
+The first netlist built with the carry map and the chain-end step (RTL of `831684e`, netlist of `1140d9e`) answered no register read, so the case stopped after its first check:
+
+```
+[    1.500 us] locks asserted, reset released
+[   43.000 us] no answer to read of 0x0000 (sequence 1), try 1 of 4
+FAIL BOARD_ID reads 0x43505231 (got 0xffffffff)
+[  163.000 us] the board does not answer register reads, giving up
+```
+
+The domain resets were released at 1.5 us and every request frame reached the frame parser without an error, but the parser classed none of them as a register request. All 464 flip-flops of its header register had their clock enable tied to 0 in the netlist, so the header stayed 0 and no address, port or checksum matched. The enable is `byte_valid && index < 58`, which Yosys turns into a 5-bit comparison (`index[5:1] < 29`) and the carry map into a chain of 4 CCU2C. In an odd-width chain the last cell held only the carry tap and a pad half, both with an INIT of 0, so the tap's sum was a plain copy of its carry in. abc9 sees through the CCU2C model and folded that tap to 0 on some runs. The same script on `v && a < 6'd58` gave a constant 0 on 5 of 10 runs, and of three builds of the same `net_top` sources, two image builds kept the enable and the netlist build lost it. The old netlist also held 68 CCU2C fewer in `net_top`, 14 in the engine and 7 in the right link side than the netlist of this branch, whose RTL differs from `1140d9e` only in the clocking and the reset synchronizer. The fault is in the image flow, so any `make synth` could carry it.
+
+The carry map now gives every half Yosys's own INIT (16'h96AA) and constant inputs where it holds no bit. The head takes CI on both A0 and B0, so its sum LUT is still 0, and `flow/carry_ends.py` treats pins on one net as equal when it asks whether a head ignores its carry in. The new proof shape `gated_taps` (12 gated 6-bit comparisons) is proved on 8 separate runs, and a check requires 16'h96AA in both halves of every CCU2C of every shape. The old map fails both, and in that run it also failed the proof of `less_signed`, which had passed before by chance (13 failed, 8 passed). With the new map `tests/flow/test_carry_map.py` passed (21 passed), `v && a < 6'd58` kept its chain on 10 of 10 runs and the frame parser kept its header enable on 3 of 3.
+
+```
+python3 -m pytest -q tests/flow/test_carry_map.py
+21 passed in 62.00s (0:01:02)
+python3 tb/netlist/synth_core.py --jobs 4 --output <build>/coinc_core.v $(make -s print-rtl)
+synth_core: 578 chain carry ins and 887 carry outs disconnected
+```
+
+The netlist of this branch (RTL of `9c3d21c`, carry map and chain ends as above) then passed all 41 checks. To finish in the time at hand, its bench was compiled at `-O0` (`OPT_FAST`, `OPT_SLOW` and `CFLAGS`) instead of the Makefile's `-O2`, which took the C++ build from about an hour to 268 s and the run from about 80 s to 345 s. The binary was then run through `run_netlist.py`, which found it up to date.
+
+```
+python3 tb/netlist/run_netlist.py smoke --netlist <build>/coinc_core.v --build <build>
+PASS 8192 rate counters in the memories agree with the model (0 differ, 397 expected not zero, 0 words corrected on the read)
+PASS run: 86 slices agree, 0 differ (92 pairs matched, 0 missing, 0 extra)
+41 passed, 0 failed
+```
+
+| Figure | Netlist of `1140d9e` | Netlist of this branch |
+|---|---|---|
+| Checks passed, failed | 1, 1 (stopped after BOARD_ID) | 41, 0 |
+| Header flip-flops of the frame parser with CE tied to 0 | 464 of 464 | 0 of 464 |
+| CCU2C in `net_top`, engine, right link side | 464, 2,296, 291 | 532, 2,310, 298 |
+| Register answers, datagrams, Ethernet frames | 0, 0, 0 | 198, 9, 208 |
+| Pairs matched, missing, extra | none sent | 92, 0, 0 |
+| Chain carry ins and carry outs disconnected | 566 and not counted | 578 and 887 |
+
+The image was not synthesized or packed again with the new map, so its cell count and the feed cells that nextpnr adds are not known for this change. `--no-carry-map` and `--no-carry-ends` were added to the netlist build but no netlist was built with them. Which property of the CCU2C model makes abc9 fold the tap, and why it does so only on some runs, was not found. The failures were seen only in odd-width chains, whose last cell had an INIT of 0 in both halves.
