@@ -120,4 +120,4 @@ PASS run: 86 slices agree, 0 differ (92 pairs matched, 0 missing, 0 extra)
 | Pairs matched, missing, extra | none sent | 92, 0, 0 |
 | Chain carry ins and carry outs disconnected | 566 and not counted | 578 and 887 |
 
-The image itself had lost chains as well. Its synthesis at `9ae3ed1` with the old map kept the header enable but held 490 CCU2C in `net_top`, 2,296 in the engine and 291 in the right link side, against 532, 2,310 and 298 with the new map (`flow/synth_units.py --jobs 4` on this branch, 303 s). The image of this branch packs into 80,161 logic cells (95.8 %) and 60,624 flip-flops, against 79,931 at `9ae3ed1`, so the figures of `831684e` in the README were taken on an image with missing logic. The TMR netlist check, the crossing check and place and route were not run on the new image, and which logic the lost chains held outside the frame parser was not traced. `--no-carry-map` and `--no-carry-ends` were added to the netlist build but no netlist was built with them. Which property of the CCU2C model makes abc9 fold the tap, and why it does so only on some runs, was not found. The failures were seen only in odd-width chains, whose last cell had an INIT of 0 in both halves.
+The image itself had lost chains as well. Its synthesis at `9ae3ed1` with the old map kept the header enable but held 490 CCU2C in `net_top`, 2,296 in the engine and 291 in the right link side, against 532, 2,310 and 298 with the new map (`flow/synth_units.py --jobs 4` on this branch, 303 s). The image of `831684e` that was placed and routed held 490 in `net_top`, 2,287 in the engine and 291 in each link side, so the losses differ from build to build. The image of this branch packs into 80,161 logic cells (95.8 %) and 60,624 flip-flops, against 79,931 at `9ae3ed1`, so the figures of `831684e` in the README were taken on an image with missing logic. The TMR netlist check, the crossing check and place and route were not run on the new image, and which logic the lost chains held outside the frame parser was not traced. `--no-carry-map` and `--no-carry-ends` were added to the netlist build but no netlist was built with them. Which property of the CCU2C model makes abc9 fold the tap, and why it does so only on some runs, was not found. The failures were seen only in odd-width chains, whose last cell had an INIT of 0 in both halves.
