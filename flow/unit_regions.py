@@ -17,6 +17,7 @@ COPY = re.compile(r"^(?P<path>.*)\.(?:copy|chain)(?P<index>[012])(?:_|\[|$)")
 # pushed up to 45 tiles away from their units.
 FILL = 0.75
 SITES_PER_TILE = 8
+SLICES_PER_TILE = 4
 
 # A unit with more copy flip-flops per copy than this is split by position
 CLUSTER_LIMIT = 160
@@ -38,6 +39,19 @@ def unit_label(cell_name):
 
 def tiles_needed(flip_flops):
     return max(1, math.ceil(flip_flops / (SITES_PER_TILE * FILL)))
+
+
+def control_tiles(controls):
+    """Tiles that one copy's flip-flops fill, given their (tile, slice) control keys.
+
+    The flip-flops of a tile share one clock and one set/reset, and the two of
+    a slice share one clock enable, so a band needs a tile per four slices of
+    every clock and reset.
+    """
+    slices = collections.Counter()
+    for (tile, _), count in collections.Counter(controls).items():
+        slices[tile] += math.ceil(count / 2)
+    return sum(math.ceil(count / SLICES_PER_TILE) for count in slices.values())
 
 
 def shapes(tiles):
@@ -139,7 +153,7 @@ def place_blocks(clusters, site_tiles):
     # Place the largest clusters first, each in the layout that lies nearest its anchor
     for cluster in sorted(clusters, key=lambda item: (-item["flip_flops"], item["name"])):
         used = prefix_sums(width, height, taken)
-        tiles = tiles_needed(cluster["flip_flops"])
+        tiles = cluster.get("tiles", tiles_needed(cluster["flip_flops"]))
         anchor_x, anchor_y = cluster["anchor"]
         best = None
         for band_width, band_height, side_by_side in shapes(tiles):
@@ -184,8 +198,12 @@ def place_blocks(clusters, site_tiles):
     return clusters
 
 
-def derive(copies, positions, site_tiles):
-    """Clusters and their regions from the copy flip-flops {name: copy} and their positions."""
+def derive(copies, positions, site_tiles, controls=None):
+    """Clusters and their regions from the copy flip-flops {name: copy} and their positions.
+
+    With the control keys of the flip-flops ({name: (tile key, slice key)}), a
+    band also holds a tile for every four slices of each clock and reset.
+    """
     registers = {}
     counts = collections.Counter()
     sums = collections.defaultdict(lambda: [0.0, 0.0, 0])
@@ -202,6 +220,15 @@ def derive(copies, positions, site_tiles):
         counts[key] = max(counts[key], 1)
     centre = {key: (total[0] / total[2], total[1] / total[2]) for key, total in sums.items()}
     clusters = make_clusters(registers, centre, counts)
+
+    # Size each cluster's bands for its flip-flops and their control sets
+    members = collections.defaultdict(lambda: ([], [], []))
+    for name, copy in copies.items():
+        members[register_key(name)][copy].append(controls[name] if controls else ("", ""))
+    for cluster in clusters:
+        needed = max(control_tiles([key for register in cluster["registers"] for key in members[register][copy]])
+                     for copy in range(3)) if controls else 0
+        cluster["tiles"] = max(tiles_needed(cluster["flip_flops"]), needed)
     return place_blocks(clusters, site_tiles)
 
 
@@ -271,34 +298,61 @@ def partner_lut(cell):
     return driver
 
 
-def seat_copies(ctx, cells, copies, bands, positions, strength):
+def control_keys(cell):
+    """Keys of the signals and modes that a flip-flop shares with its tile and with its slice."""
+    def net(port):
+        entry = lookup(cell.ports, port)
+        return str(entry.net.name) if entry is not None and entry.net is not None else ""
+
+    def mode(name, default):
+        value = lookup(cell.params, name)
+        return default if value is None else str(value)
+
+    tile = "|".join((net("CLK"), mode("CLKMUX", "CLK"), net("LSR"), mode("LSRMUX", "LSR"),
+                     mode("SRMODE", "LSR_OVER_CE")))
+    slice_key = "|".join((net("CE"), mode("CEMUX", "CE"), mode("GSR", "ENABLED")))
+    return tile, slice_key
+
+
+def seat_copies(ctx, cells, copies, bands, positions, strength, controls=None):
     """Bind every copy flip-flop (and its DI LUT) to a free site of its band, nearest its unregioned tile.
 
     The static placer treats bound cells as fixed while it spreads the rest,
     so the unit's logic gathers around its seated copies. Weakly seated copies
     can still be moved by the refinement, within their regions, and locked ones
-    are not moved at all.
+    are not moved at all. Returns the count seated and {name: reason} of those
+    left free.
     """
     sites = collections.defaultdict(list)
     for bel in ctx.getBels():
         if ctx.getBelType(bel) == "TRELLIS_FF":
             location = ctx.getBelLocation(bel)
             sites[(location.x, location.y)].append(bel)
+    controls = controls or {name: ("", "") for name in copies}
 
+    # Seat each band's copies by clock, reset and enable, so that they share tiles and slices
+    held = {}
     seated = 0
-    left_free = []
-    for name in sorted(copies, key=lambda item: (bands[item], positions[item], item)):
+    left_free = {}
+    for name in sorted(copies, key=lambda item: (bands[item], controls[item], positions[item], item)):
         cell = cells[name]
         lut = partner_lut(cell)
-        if lut is False or (lut is not None and lut.bel):
-            left_free.append(name)
+        if lut is False:
+            left_free[name] = "DI from a carry chain, LUT RAM or wide mux"
             continue
+        if lut is not None and lut.bel:
+            left_free[name] = "DI LUT already placed"
+            continue
+
+        # Try tiles that hold this clock and reset first, then empty ones, nearest first
+        tile_key = controls[name][0]
         x0, y0, x1, y1 = bands[name]
         x, y = positions[name]
-        tiles = sorted(((abs(tx - x) + abs(ty - y), tx, ty) for tx in range(x0, x1 + 1)
-                        for ty in range(y0, y1 + 1) if (tx, ty) in sites))
+        tiles = sorted((0 if held.get((tx, ty)) == tile_key else 1 if (tx, ty) not in held else 2,
+                        abs(tx - x) + abs(ty - y), tx, ty)
+                       for tx in range(x0, x1 + 1) for ty in range(y0, y1 + 1) if (tx, ty) in sites)
         done = False
-        for _, tx, ty in tiles:
+        for _, _, tx, ty in tiles:
             for bel in sites[(tx, ty)]:
                 lut_bel = bel.replace(".FF", ".K") if lut is not None else None
                 if not ctx.checkBelAvail(bel) or (lut_bel and not ctx.checkBelAvail(lut_bel)):
@@ -308,6 +362,7 @@ def seat_copies(ctx, cells, copies, bands, positions, strength):
                     ctx.bindBel(lut_bel, lut, strength)
                 if ctx.isBelLocationValid(bel, False) and (not lut_bel or ctx.isBelLocationValid(lut_bel, False)):
                     done = True
+                    held[(tx, ty)] = tile_key
                     break
                 ctx.unbindBel(bel)
                 if lut_bel:
@@ -316,7 +371,7 @@ def seat_copies(ctx, cells, copies, bands, positions, strength):
                 break
         seated += done
         if not done:
-            left_free.append(name)
+            left_free[name] = "no free site of its band fits"
     return seated, left_free
 
 
@@ -346,7 +401,8 @@ def apply(ctx, copy_index, placement, output, strength=None, constrain=True):
             location = ctx.getBelLocation(bel)
             site_tiles.add((location.x, location.y))
 
-    clusters = derive(copies, positions, site_tiles)
+    controls = {name: control_keys(cell) for name, cell in cells.items()}
+    clusters = derive(copies, positions, site_tiles, controls)
     write(clusters, output)
 
     # Create the regions and constrain the copies
@@ -359,8 +415,10 @@ def apply(ctx, copy_index, placement, output, strength=None, constrain=True):
     if strength is not None:
         bands = {name: tuple(clusters[cluster_of[register_key(name)]]["regions"][copy])
                  for name, copy in copies.items()}
-        seated, unseated = seat_copies(ctx, cells, copies, bands, positions, strength)
+        seated, unseated = seat_copies(ctx, cells, copies, bands, positions, strength, controls)
         print(f"unit_regions: {seated} copy flip-flops seated in their bands, {len(unseated)} left to the placer")
+        for reason, count in sorted(collections.Counter(unseated.values()).items()):
+            print(f"unit_regions:   {count} left free: {reason}")
 
     # Constrain the copies, unless they are locked
     # A copy fed through DI by a carry chain, LUT RAM or wide mux cannot be
@@ -370,8 +428,8 @@ def apply(ctx, copy_index, placement, output, strength=None, constrain=True):
         for name, copy in copies.items():
             ctx.constrainCellToRegion(name, region_name(cluster_of[register_key(name)], copy))
     else:
-        for name in unseated[:10]:
-            print(f"unit_regions: left free: {name}")
+        for name in list(unseated)[:10]:
+            print(f"unit_regions: left free: {name} ({unseated[name]})")
     print(f"unit_regions: {len(copies) if constrain else 0} copy flip-flops constrained to their regions")
 
     distances = sorted(cluster["distance"] for cluster in clusters)
