@@ -676,8 +676,16 @@ scheme.
 ``flow/unit_regions.py`` derives the regions inside nextpnr before placement and writes them
 to ``copy_regions.json`` in the seed's folder. It then binds every copy flip-flop, with the LUT
 that feeds it through DI, to a free site of its band nearest its tile in the placement without
-regions, so the placer spreads the rest of the logic around the seated copies. The
-environment variable ``COPY_SEAT`` selects what the placer is given:
+regions, so the placer spreads the rest of the logic around the seated copies.
+
+The eight flip-flops of a tile share one clock and one set/reset, and the two of a slice share
+one clock enable. The copies of a band are therefore seated grouped by clock, reset and
+enable, and each goes to a tile that already holds its clock and reset before an empty one.
+A band is also given at least one tile for every four slices of each clock and reset of its
+copy. Seated in the order of their tiles alone, a band's first copies took tiles that the
+rest of their clock or reset then could not share, and 39 copies on seed 1 and 57 on seed 2
+found no site in their band. The environment variable ``COPY_SEAT`` selects what the placer
+is given:
 
 =========  ==================================================================================
 Value      Placer input
@@ -691,9 +699,9 @@ Note that the static placer's strict legalisation does not finish in practice on
 is constrained to a region. It ran for more than 35 minutes with every copy constrained, for
 more than two hours with the copies seated weakly, and still for more than 8 minutes with
 only the 36 copies that could not be seated constrained, against about one minute without
-regions (``runs/pnr-regions-3.md``). With ``locked`` it finishes, but the copies that cannot
-be seated (36 on seed 1, mostly store ``late_reg`` and synchronizer copies) are placed freely,
-and the check fails on them.
+regions (``runs/pnr-regions-3.md``). With ``locked`` it finishes, and every copy is seated
+(``runs/pnr-regions-4.md``). A copy that still finds no site is placed freely, and
+``unit_regions`` prints it with the reason, so the check fails on it.
 
 A placement without regions (``free.json``) that is newer than the netlist is reused, so you
 must delete it after you change the floorplan, the constraints or the placer settings.
