@@ -168,6 +168,8 @@ def test_bands_hold_every_clock_and_reset():
     clusters, bands, seated, left_free = seat(cells, copies, positions, controls)
     print("tiles a band with them:", clusters[0]["tiles"], "seated:", seated, "left free:", left_free)
     assert clusters[0]["tiles"] == 5
+    for x0, y0, x1, y1 in clusters[0]["regions"]:
+        assert (x1 - x0 + 1) * (y1 - y0 + 1) >= 5
     assert seated == len(copies) and not left_free
     assert all(inside(cells[name], bands[name]) for name in copies)
 
@@ -182,6 +184,13 @@ def test_a_band_sized_by_count_alone_leaves_copies_free():
     assert set(left_free.values()) == {"no free site of its band fits"}
     # The same band seats them all once the copies are seated by control set
     assert unit_regions.control_tiles([controls[name] for name in copies if copies[name] == 0]) == 5
+
+
+def test_a_tile_takes_four_slices_of_one_clock_and_reset():
+    keys = [("a", "enable_1")] * 3 + [("a", "enable_2")] + [("b", "enable_1")] * 9
+    assert unit_regions.control_tiles(keys) == 3
+    assert unit_regions.control_tiles([("a", "enable_1")] * 8) == 1
+    assert unit_regions.control_tiles([("a", f"enable_{number}") for number in range(5)]) == 2
 
 
 def test_copies_share_tiles_and_slices_by_control_set():
