@@ -81,7 +81,7 @@ The runs without regions are the `make pnr` of the same commit, read from their 
 
 ## Not done
 
-- No seed finished routing, so there is no routed clock, hold, crossing or bitstream figure, and no placement check of a routed image. Run A and run B were stopped by their time limits of 280 and 225 minutes, set so that the record could be written in the session.
+- No seed finished routing, so there is no routed clock, hold, crossing or bitstream figure, and no placement check of a routed image. Run A and run B were given time limits of 280 and 225 minutes, so that the record could be written in the session, and the last readings above were taken before those limits.
 - Seed 2 of run A was stopped after 2 minutes of its regioned placement, to start run B.
 - No placement-only run (`--no-route`) was made. The placement figures of run B are those printed before routing by `flow/report_placement.py`, from the placement that the router then worked on.
 - The legalisation was not timed separately, because nextpnr's log has no time stamps. Only the time from the start of nextpnr to the start of routing was taken, from the seed folders' files.
