@@ -66,7 +66,7 @@ The legalisation of run B finished as that of a placement without seats does. Fr
 
 ## Router progress
 
-Router1 had 357,061 (A) and 357,250 (B) arcs to route. Arcs left in its queue by routing time, against the four seeds of the same netlist routed without regions on the same machine at the same time (`make pnr`, `--copy-regions none`):
+Router1 had 357,061 (A) and 357,250 (B) arcs to route. Arcs left in its queue by routing time, against the four seeds of the same RTL (831684e) placed and routed without regions on the same machine in the same hours (`make pnr`, `--copy-regions none`):
 
 | Run | after 0.5 h | after 1 h | after 1.5 h | after 2 h | after 2.5 h | after 3 h | Last reading |
 |---|---|---|---|---|---|---|---|
@@ -77,7 +77,7 @@ Router1 had 357,061 (A) and 357,250 (B) arcs to route. Arcs left in its queue by
 | no regions, seed 3 | 147,632 | 88,645 | 64,243 |  |  |  | 51,890 at 6,962 s |
 | no regions, seed 4 | 142,154 | 85,188 | 60,960 |  |  |  | 50,359 at 6,704 s |
 
-The runs without regions are the `make pnr` of the same commit, read from their logs. They began routing about 40 minutes before runs A and B, so the two sets did not share the same load at the same routing time, and the load average rose from about 25 to more than 60 while they ran. With that caveat, both placements with regions left about twice the arcs of the placements without regions after an hour, and the placement of run B routes no faster than that of run A.
+The runs without regions were read from their logs. They began routing 30 to 45 minutes before runs A and B, so the two sets did not share the same load at the same routing time, and the load average rose from about 25 to more than 60 while they ran. With that caveat, both placements with regions left about twice the arcs of the placements without regions after an hour, and the placement of run B routes no faster than that of run A.
 
 ## Not done
 
