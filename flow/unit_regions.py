@@ -421,9 +421,9 @@ def apply(ctx, copy_index, placement, output, strength=None, constrain=True):
             print(f"unit_regions:   {count} left free: {reason}")
 
     # Constrain the copies, unless they are locked
-    # A copy fed through DI by a carry chain, LUT RAM or wide mux cannot be
-    # seated, and constraining even these few kept the strict legalisation
-    # searching, so with locked seats they are left free and the check fails on them.
+    # Constraining even the few copies that could not be seated kept the strict
+    # legalisation searching, so with locked seats they are left free and the
+    # check fails on them.
     if constrain:
         for name, copy in copies.items():
             ctx.constrainCellToRegion(name, region_name(cluster_of[register_key(name)], copy))
