@@ -102,5 +102,5 @@ At 06:52:21 both nextpnr processes of runs A and B received SIGTERM from outside
 
 - No seed finished routing, so there is no routed clock, hold, crossing or bitstream figure, and no placement check of a routed image. The routing of runs A and B was ended from outside at 130,978 and 145,544 arcs left, and there was no time left in the session to route again.
 - Seed 2 of run A was stopped after 2 minutes of its regioned placement, to start run B, so seed 2 was placed with the new seating (run C) but never routed with regions.
-- The placement check fails on the voted LUT RAMs (24 of 24 copy pairs of 8 memories closer than 2 tiles), which no region scheme holds apart yet.
+- The placement check fails on the voted LUT RAMs (24 of 24 copy pairs of 8 memories closer than 2 tiles on seed 1, 22 of 24 on seed 2), which no region scheme holds apart yet.
 - Of the flow tests, `tests/flow/test_fit.py`, the netlist tests of `tests/flow/test_floorplan.py` and `test_image_crossings` need the products of `make synth` and `make pack` in the build folder and were not run with them. `test_shape_matches[less_signed]` of `tests/flow/test_carry_map.py` fails now and then with `proof did fail` from Yosys: in 6 of 11 runs on this branch and 1 of 4 on main's 9df8d88, with the carry map and the test unchanged. It stays in and is not explained here.
