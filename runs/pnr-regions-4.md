@@ -1,6 +1,6 @@
 # Unit copy regions with every copy seated: seed 1 of main at 9df8d88
 
-The image of main at 9df8d88 (RTL of 831684e, 79,905 of 83,640 logic cells) was placed and routed with `--copy-regions units` twice: once with the seating of `runs/pnr-regions-3.md` on seeds 1 and 2 (run A), and once on seed 1 with the seating of d8debc4, which seats every band's copies by clock, reset and enable (run B). Run B puts all 25,926 copy flip-flops of seed 1 in their bands, and its placement before routing has no copy outside its band and no copy pair closer than 2 tiles. Placement-only runs of seeds 1 and 2 with the same seating (run C) legalised in 6 seconds each. The placement check still fails on the voted LUT RAMs, which no scheme holds apart. Neither routing run finished, because both nextpnr processes were ended from outside the flow after 1.8 (A) and 1.6 hours (B) of routing.
+The image of main at 9df8d88 (RTL of 831684e, 79,905 of 83,640 logic cells) was placed and routed with `--copy-regions units` twice: once with the seating of `runs/pnr-regions-3.md` on seeds 1 and 2 (run A), and once on seed 1 with the seating of d8debc4, which seats every band's copies by clock, reset and enable (run B). Run B puts all 25,926 copy flip-flops of seed 1 in their bands, and its placement before routing has no copy outside its band and no copy pair closer than 2 tiles. Placement-only runs of seeds 1 and 2 with the same seating (run C) legalised in 6 seconds each. The placement check still fails on the voted LUT RAMs, which no scheme holds apart. Neither routing run finished, because both nextpnr processes were stopped after 1.8 (A) and 1.6 hours (B) of routing, to leave the machine to the four seeds of `runs/pnr-full-8.md`, which were further ahead.
 
 ## Runs
 
@@ -96,7 +96,7 @@ Router1 had 357,061 (A) and 357,250 (B) arcs to route. Arcs left in its queue by
 
 The runs without regions were read from their logs. They began routing 30 to 45 minutes before runs A and B, so the two sets did not share the same load at the same routing time, and the load average rose from about 25 to more than 60 while they ran. With that caveat, both placements with regions left about twice the arcs of the placements without regions after an hour and 2.2 to 2.7 times after 1.5 hours, and the placement of run B, with every copy seated, routed no faster than that of run A. The bands raise the placed wire length by 32 % (run A) and 35 % (run B) over the placement without regions.
 
-At 06:52:21 both nextpnr processes of runs A and B received SIGTERM from outside the flow (exit -15 in `summary.json`), well before their time limits of 280 and 225 minutes. `flow/run_pnr.py` then reported the seeds as stopped runs: no bitstream, hold not analysed, and the placement check of `placement.json` with the lines above.
+At 06:52:21 both nextpnr processes of runs A and B were stopped with SIGTERM (exit -15 in `summary.json`), well before their time limits of 280 and 225 minutes, to leave the machine to the four seeds of `runs/pnr-full-8.md`, which had about half as many arcs left. `flow/run_pnr.py` then reported the seeds as stopped runs: no bitstream, hold not analysed, and the placement check of `placement.json` with the lines above.
 
 ## Not done
 
