@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 12a9b98, in a fresh clone with an empty HOME, it passed in 9 minutes: model tests 333 and one skipped, unit tests 105, the tool checks, the testbench (37, the CI set of 27 cases among them), synthesis with the TMR check, the netlist crossing check (2,311 endpoints, none failing), pack (81,351 of 83,640 logic cells) and fit (100 flow tests and one expected failure) and the planted faults (all 7 caught). It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit a627f4e, in a fresh clone with an empty HOME, it passed in 24 minutes with four full-size nextpnr runs on the same machine: model tests 333 and one skipped, unit tests 122, the tool checks, the testbench (37, the CI set of 27 cases among them), synthesis with the TMR check (1,476 groups, 8,690 bits, none failing), the netlist crossing check (2,315 endpoints, none failing), pack (79,309 of 83,640 logic cells) and fit (111 flow tests and one expected failure) and the planted faults (all 7 caught). The commits after it change the unit region seating (its 27 tests pass), documents and run records. It runs:
 
 | Target | What it runs |
 |---|---|
@@ -59,7 +59,7 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The last routed figures come from `make pnr` at 775a74e (`runs/pnr-full-5.md`). The images of 780c4f4 and 7892adc, at 98 and 99 % of the logic cells, did not finish routing within the 4-hour limit (`runs/pnr-full-6.md`), and neither did that of e1fcdff at 97 % (`runs/pnr-full-7.md`), so the timing changes since 775a74e (540de14, 7892adc) were timed out of context only.
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The last routed figures come from `make pnr` at 775a74e (`runs/pnr-full-5.md`). The images of 780c4f4 and 7892adc, at 98 and 99 % of the logic cells, did not finish routing within the 4-hour limit (`runs/pnr-full-6.md`), and neither did those of e1fcdff at 97 % (`runs/pnr-full-7.md`) and 831684e at 95.5 % (`runs/pnr-full-8.md`, on a heavily loaded machine), so the timing changes since 775a74e (540de14, 7892adc) were timed out of context only. Images built before 24fed0d can lack logic (known issue 21).
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -72,8 +72,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Every upset in control state masked | met in simulation for the sets run, with exceptions | the upset campaign passes 28 of 28 at 0d69a4b, every register copy inverted (1,460 registers, 8,695 bits a copy, the LUT RAM write stages among them) and one random bit in each (`runs/booking-queue-copy.md`; 7 of 7 tests of `make upset-test` at 831684e, `runs/fault-injection.md`); the exceptions are in the known issues |
 | Every RAM word corrected | met in simulation | `smoke ram every word` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, the booking queue slots among them, and every other set pass, 28 of 28, at 0d69a4b (`runs/booking-queue-copy.md`, `runs/fault-injection.md`); the store's booking queue keeps a copy of every entry since d02c092 (design review row B1); plain fields left between protected stores are in the known issues |
 | Copies survive synthesis | met | 1,476 groups, 8,725 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth` at b9c3001, `runs/booking-queue-copy.md`) |
-| Image fits the LFE5U-85F | packs; **routing not finished** | packed 79,045 of 83,640 logic cells (94.5 %), 59,815 flip-flops (71 %), 155 of 208 EBRs at 340dc9e (`make pack`), with the rate counters' fixed schedule (-1,714 cells, `runs/rate-schedule.md`) and the booking queue's copies (+885, `runs/booking-queue-copy.md`); 79,905 cells at 831684e; the carry map removed 1,461 of the 1,770 carry feed cells that nextpnr adds (`runs/carry-chains.md`), and the store's plain delay lines and the singles' half-rate register slices (8be6db9, 831684e) 1,446 cells and 5,024 flip-flops; router1 on the netlist of e1fcdff at 97.3 % did not finish (`runs/pnr-full-7.md`) |
-| Image within the 47,200 LUT estimate | **not met** | 79,252 LUT positions in the netlist of 831684e (`runs/area-table.md`), 77,539 at 6fa7522 with the rate counters at 3,506 against 1,500 (`runs/rate-schedule.md`) |
+| Image fits the LFE5U-85F | packs; **routing not finished** | packed 79,309 of 83,640 logic cells (94.8 %), 59,815 flip-flops (71 %), 155 of 208 EBRs (`make pack` in CI at a627f4e, with the corrected carry map), after the rate counters' fixed schedule (-1,714 cells, `runs/rate-schedule.md`) and the booking queue's copies (+885, `runs/booking-queue-copy.md`); router1 on 831684e at 95.5 % did not finish (`runs/pnr-full-8.md`); the carry map removed 1,461 of the 1,770 carry feed cells that nextpnr adds (`runs/carry-chains.md`), and the store's plain delay lines and the singles' half-rate register slices (8be6db9, 831684e) 1,446 cells and 5,024 flip-flops; router1 on the netlist of e1fcdff at 97.3 % did not finish (`runs/pnr-full-7.md`) |
+| Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`) |
 | Every clock met with real I/O | **not met** | at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Later images did not finish routing (`runs/pnr-full-6.md`) |
 | Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | `flow/crossings.py` requires exactly the 26 clock pairs of the crossing table and bounds each by the shorter period (`doc/pins.rst`, "Clock crossings"); in the placement estimates of 780c4f4 and 7892adc, `sys_clk` to `out_clk` (8.1 to 9.8 ns) and `rgmii_rxc` to `sys_clk` (8.0 to 9.0 ns) exceed their 8 ns bound |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); a third scheme, copies seated in bands beside their units, leaves 23 and 40 of 4,116 pairs closer than 2 tiles after placement and was not routed (`runs/pnr-regions-3.md`) |
@@ -84,7 +84,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **No image since 775a74e has routed.** Packed, the image takes 79,045 of 83,640 logic cells (94.5 %) and 59,815 flip-flops at 340dc9e, and 79,905 cells (95.5 %) at 831684e, against the requirements' estimate of 47,200 LUTs. The area table of e1fcdff counts 80,730 LUT positions, the link receivers 24,701, the bin stores 20,743 and the matchers 13,140 among them (`runs/area-table.md`). At 97.3 % (e1fcdff) router1 still worked through the last arcs as slowly as at 98 % (`runs/pnr-full-7.md`), where the image at 96 % and 58,949 flip-flops routed in 2.2 hours (`runs/pnr-full-5.md`). Since then the store's triplicated delay lines became plain lines with a parity bit (8be6db9) and the singles' register slices lost their skid registers (831684e), which took 1,446 logic cells and 5,024 flip-flops out. Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
+1. **No image since 775a74e has routed.** The image of a627f4e packs into 79,309 of 83,640 logic cells (94.8 %) and 59,815 flip-flops (CI), against the requirements' estimate of 47,200 LUTs; its area table counts 78,656 LUT positions, the link receivers 23,885, the bin stores 20,919 and the matchers 13,110 among them (`runs/area-table.md`). Since e1fcdff (97.3 %, `runs/pnr-full-7.md`) the store's plain delay lines, the singles' half-rate register slices and the rate counters' fixed schedule took out about 3,200 logic cells and 6,000 flip-flops, and the booking queue's copies and the corrected carry map put about 1,100 cells back. The image of 831684e (95.5 %, with the faulty carry map) was placed and routed on four seeds on a machine loaded to 10 to 60 times its cores' worth of work: after 3.7 hours of router1 each seed still had 19,000 to 21,000 arcs left and was falling by a few hundred arcs in ten minutes (`runs/pnr-full-8.md`). The image at 96 % and 58,949 flip-flops routed in 2.2 hours on a quieter machine (`runs/pnr-full-5.md`). Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
 2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc) but its image did not finish routing (item 1).
 3. **Unit timing short of a third of margin** out of context: sector store 112.1 MHz against 120 (1bc5f5c, seed 1, `runs/store-placement-test.md`), matcher block 106.4, 104.8 and 101.9 MHz against 120 (c485718, `runs/ooc-matcher.md`), net_top sys_clk 123.9 to 130.2 MHz and rx_clk 135.1 to 146.5 MHz against 165, link side word clock 93.0 to 100.0 MHz against 133 (four seeds each, `runs/ooc-net-top.md`, `runs/ooc-link-side.md`). The limits are the store's read syndrome, the seed buffer head against the lanes' issue and the collector's grant loop, the SDRAM controller's next state and the IP header sum, the receive FIFO's full flag, and the mark check's first stage. The framer's ready still reaches the burst buffer's FIFO states in one cycle across about 100 tiles in the image.
 4. **Some state is left unprotected.** Each store's booking queue keeps a copy of every entry since d02c092 (design review row B1), but an upset that lands in the two cycles before a pop makes the pop again from the copy in the next booking slot, which delays that single and those behind it by 4 or 5 cycles, and a single whose slice closes in that step is counted in `LATE_SINGLES` instead of booked. The upset campaign's memory runs before 0d69a4b never reached the queue, because its array of a packed structure was not opened to VPI. The fields that pass through a store's correction pipeline wait in plain delay lines with a parity bit since 8be6db9, so an upset there is detected, not masked: the single is dropped and counted in `ECC_UNCORRECTABLE`. The upset campaign does not flip these lines, because it takes only registers named as copies and unpacked arrays; `tests/rtl/test_store_units.py` flips a parity and a field bit of each line at several stages. The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). An upset in a store's read register is written back as a single-bit error, because the register holds and writes back the whole codeword, and the next read or visit corrects it (design review row T2, `tests/rtl/test_store_units.py`); it can still change that cycle's keep or merge decision and lose one live slot. The rate counters' counts in flight and the flag that marks an increment right after a read of its word are plain: an upset of the count register writes a wrong count as a valid codeword, by up to 2^27 and without an error count (design review row C2), and an increment whose pipeline address fails its parity is lost without a count (row C3). The edge clock restart sequencers are triplicated since cbe7520 (`doc/pins.rst`, "Edge clocks and the restart sequence"); their unit bench masks every single upset of their 45 copy bits a side, but the upset campaign does not reach them, because they lie outside `coinc_core`, and their copies have not been checked in a routed placement. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line, and its flattener connects only the last outside net where one internal bit leaves a module on several port bits and leaves outputs tied to a constant undriven (149 joined nets and 323 constant outputs in the image), so it can miss a stray reader of a copy there.
