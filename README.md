@@ -64,7 +64,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), 23 seed searches dropped among 64.0 million singles with the RTL's seed timeout (`runs/model-peak-rate.md`, 2c2316e) |
-| RTL matches the model word for word | met in simulation | `make tb-test` at 831684e: 37 passed, the CI set of 27 cases among them. `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra, `SEED_DROPS` 16 in the RTL and the model (`runs/tb-peak-long.md`). `r2_bins` passes at 876c38b |
+| RTL matches the model word for word | met in simulation | `make tb-test` in CI at a627f4e: 37 passed, the CI set of 27 cases among them. `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra, `SEED_DROPS` 16 in the RTL and the model (`runs/tb-peak-long.md`). `r2_bins` passes at 876c38b |
 | SDRAM burst buffer | met in simulation | 20 million words a second for 1 s parked and drained in order, 5 of 5 checks (`make sdram-burst`, `runs/sdram-burst.md`, d27d615); the buffer cases of the CI set pass at 4bd5eb0 |
 | Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words (CI set at 4bd5eb0); since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
 | PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` passes at 4bd5eb0: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
