@@ -69,8 +69,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words (CI set at 4bd5eb0); since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
 | PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` passes at 4bd5eb0: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
 | Protocol models | met | link, bank, rate and register models pass, each planted fault caught (`make model` at 21fa323 with the rate counter's fixed schedule, `runs/rate-schedule.md`; earlier runs in `runs/murphi.md`) |
-| Every upset in control state masked | met in simulation for the sets run, with exceptions | the upset campaign passes 28 of 28 at 0d69a4b, every register copy inverted (1,460 registers, 8,695 bits a copy, the LUT RAM write stages among them) and one random bit in each (`runs/booking-queue-copy.md`; 7 of 7 tests of `make upset-test` at 831684e, `runs/fault-injection.md`); the exceptions are in the known issues |
-| Every RAM word corrected | met in simulation | `smoke ram every word` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, the booking queue slots among them, and every other set pass, 28 of 28, at 0d69a4b (`runs/booking-queue-copy.md`, `runs/fault-injection.md`); the store's booking queue keeps a copy of every entry since d02c092 (design review row B1); plain fields left between protected stores are in the known issues |
+| Every upset in control state masked | met in simulation for the sets run, with exceptions | `make upset-test` passes 7 of 7 at ae3ce1d, every register copy inverted (1,460 registers, 8,660 bits a copy, the LUT RAM write stages among them) and one random bit in each (`runs/fault-injection.md`); the exceptions are in the known issues |
+| Every RAM word corrected | met in simulation | `smoke ram every word` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, the booking queue slots among them, and every other set pass at ae3ce1d (`runs/fault-injection.md`, `runs/booking-queue-copy.md`); the store's booking queue keeps a copy of every entry since d02c092 (design review row B1); plain fields left between protected stores are in the known issues |
 | Copies survive synthesis | met | 1,476 groups, 8,725 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth` at b9c3001, `runs/booking-queue-copy.md`) |
 | Image fits the LFE5U-85F | packs; **routing not finished** | packed 79,309 of 83,640 logic cells (94.8 %), 59,815 flip-flops (71 %), 155 of 208 EBRs (`make pack` in CI at a627f4e, with the corrected carry map), after the rate counters' fixed schedule (-1,714 cells, `runs/rate-schedule.md`) and the booking queue's copies (+885, `runs/booking-queue-copy.md`); router1 on 831684e at 95.5 % did not finish (`runs/pnr-full-8.md`); the carry map removed 1,461 of the 1,770 carry feed cells that nextpnr adds (`runs/carry-chains.md`), and the store's plain delay lines and the singles' half-rate register slices (8be6db9, 831684e) 1,446 cells and 5,024 flip-flops; router1 on the netlist of e1fcdff at 97.3 % did not finish (`runs/pnr-full-7.md`) |
 | Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`) |

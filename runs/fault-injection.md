@@ -467,3 +467,7 @@ The write stages of the voted LUT RAMs (`stage0` to `stage2` of `tmr_lutram` wit
 | seed buffer upsets, smoke and peak_short | pass, only the losses of the counted seeds |
 
 The store's entry and bin lines are packed vectors without copies, so no set flips them; the store bench flips them (`tests/rtl/test_store_units.py`).
+
+## Every set at ae3ce1d
+
+`make upset-test` on the RTL of ae3ce1d, which adds the rate counters' fixed schedule, the booking queue's copies and the triplicated restart sequencers (outside the core, so not targets) to the RTL of 831684e: 7 of 7 tests passed in 642 s with the build. The targets were 1,460 triplicated registers of 8,660 bits a copy (`tmr_reg` 7,202, `cdc_sync_bits` 1,128, `tmr_delay` 224, `tmr_lutram` write stages 82, `tmr_reset_sync` 24) and 254 memory arrays. Every register copy inverted and one random bit in each passed on smoke and peak_short (45 and 46 checks), `smoke` and `peak_short ram every word` flipped one bit in each of 62,768 memory words, the booking queue slots among them, and passed (46 and 47 checks), the split, mark and seed buffer runs passed, and the two-copy negative run failed as it must (14 checks).
