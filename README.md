@@ -94,7 +94,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 41 and `D_MAX` 160 meets `D <= 160` with nothing to spare. The CI case `dmax_last_slice` makes that read at `D_MAX` with its partner in bin 20n - `D_MAX` - 1 and passes, but it would catch only a read late by more than about 20 slices, because no case under the front-end rules can reuse that bin before about slice n + 47. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
-11. **Release checks not complete**: the smoke case on the synthesized netlist passes 41 of 41 on the netlist of the RTL of 9c3d21c with the corrected carry map, but its bench was compiled at `-O0` to save time, and `make netlist-smoke` has not been run at the current commit (`runs/netlist-smoke.md`). `make long-test` at 1140d9e (RTL of 831684e) passed the 11 long cases from `replay` to `buffer_full`, failed the two netlist tests on the carry map fault of issue 21, and had not finished `peak_long` when the session's runs ended (`runs/long-test.md`); it has not been run on the RTL of the current head. The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
+11. **Release checks not complete**: the smoke case on the synthesized netlist passes 41 of 41 on the netlist of the RTL of 9c3d21c with the corrected carry map, but its bench was compiled at `-O0` to save time, and `make netlist-smoke` has not been run at the current commit (`runs/netlist-smoke.md`). `make long-test` at 1140d9e (RTL of 831684e) passed the 11 long cases from `replay` to `buffer_full`, failed the two netlist tests on the carry map fault of known issue 21, and had not finished `peak_long` when it was stopped (`runs/long-test.md`); it has not been run on the RTL of the current head. The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
 12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`.
 13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
 14. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.

@@ -1,6 +1,6 @@
 # Long testbench sequences at 1140d9e
 
-`make long-test` (`pytest -m "long and not faults"` in `tests/tb`) ran from a clean worktree at 1140d9e, whose RTL is that of 831684e: the store's plain delay lines with parity and the singles' half-rate register slices, but not yet the rate counters' fixed schedule, the booking queue's copies or the triplicated restart sequencers. The machine carried four to six full-size nextpnr runs and other builds at the same time, and the run had not finished when this record was written, 4.6 hours after it started.
+`make long-test` (`pytest -m "long and not faults"` in `tests/tb`) ran from a clean worktree at 1140d9e, whose RTL is that of 831684e: the store's plain delay lines with parity and the singles' half-rate register slices, but not yet the rate counters' fixed schedule, the booking queue's copies or the triplicated restart sequencers. The machine carried four to six full-size nextpnr runs and other builds at the same time, and the run was stopped unfinished 4.6 hours after it started.
 
 | Test | Result |
 |---|---|

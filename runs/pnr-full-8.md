@@ -32,6 +32,6 @@ At 800,000 router iterations the four seeds had 43,242 to 46,462 arcs left; the 
 
 ## Not done
 
-No seed finished routing before the end of the session, which stops every run. At the last readings, after 3.7 to 3.8 hours of routing on the loaded machine, 19,000 to 21,000 arcs were still in each router's queue, and the queue fell by only a few hundred arcs in the last ten minutes. So this run gives no routed clock figure, no hold figure, no routed crossing delays, no placement check of a routed image and no placement picture (nextpnr writes the placement only at the end). The last routed figures remain those of 775a74e (`runs/pnr-full-5.md`).
+No seed had finished routing when the runs were stopped. At the last readings, after 3.7 to 3.8 hours of routing on the loaded machine, 19,000 to 21,000 arcs were still in each router's queue, and the queue fell by only a few hundred arcs in the last ten minutes. So this run gives no routed clock figure, no hold figure, no routed crossing delays, no placement check of a routed image and no placement picture (nextpnr writes the placement only at the end). The last routed figures remain those of 775a74e (`runs/pnr-full-5.md`).
 
 Compared with the 96 % image of 775a74e, which routed in 2.2 hours on a quieter machine, this image is 593 logic cells smaller and has 1,615 more flip-flops. Whether it would route in the 4-hour limit on an idle machine was not measured. The image of the current head, with the corrected carry map, the rate counters' fixed schedule and the booking queue's copies, packs into 79,309 logic cells (94.8 %) and 59,815 flip-flops (CI at a627f4e) and has not been placed.
