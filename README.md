@@ -84,7 +84,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **No image since 775a74e has routed.** The image of a627f4e packs into 79,309 of 83,640 logic cells (94.8 %) and 59,815 flip-flops (CI), against the requirements' estimate of 47,200 LUTs; its area table counts 78,656 LUT positions, the link receivers 23,885, the bin stores 20,919 and the matchers 13,110 among them (`runs/area-table.md`). Since e1fcdff (97.3 %, `runs/pnr-full-7.md`) the store's plain delay lines, the singles' half-rate register slices and the rate counters' fixed schedule took out about 3,200 logic cells and 6,000 flip-flops, and the booking queue's copies and the corrected carry map put about 1,100 cells back. The image of 831684e (95.5 %, with the faulty carry map) was placed and routed on four seeds on a machine at a load average of 10 to 60 on its 15 cores: after 3.7 hours of router1 each seed still had 19,000 to 21,000 arcs left and was falling by a few hundred arcs in ten minutes (`runs/pnr-full-8.md`). The image at 96 % and 58,949 flip-flops routed in 2.2 hours on a quieter machine (`runs/pnr-full-5.md`). Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
+1. **No image since 775a74e has routed.** The image of a627f4e packs into 79,309 of 83,640 logic cells (94.8 %) and 59,815 flip-flops (CI), against the requirements' estimate of 47,200 LUTs; its area table counts 78,656 LUT positions, the link receivers 23,885, the bin stores 20,919 and the matchers 13,110 among them (`runs/area-table.md`). Since e1fcdff (97.3 %, `runs/pnr-full-7.md`) the store's plain delay lines, the singles' half-rate register slices and the rate counters' fixed schedule took out about 3,200 logic cells and 6,000 flip-flops, and the booking queue's copies and the corrected carry map put about 1,100 cells back. The image of 831684e (95.5 %, with the faulty carry map) was placed and routed on four seeds on a machine at a load average of 10 to 60 on its 15 cores: after 3.9 to 4.1 hours of router1 each seed still had 18,272 to 19,749 arcs left and was falling by about 1,000 arcs in 15 minutes when the runs were stopped (`runs/pnr-full-8.md`). The image at 96 % and 58,949 flip-flops routed in 2.2 hours on a quieter machine (`runs/pnr-full-5.md`). Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
 2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc) but its image did not finish routing (item 1).
 3. **Unit timing short of a third of margin** out of context: sector store 112.1 MHz against 120 (1bc5f5c, seed 1, `runs/store-placement-test.md`), matcher block 106.4, 104.8 and 101.9 MHz against 120 (c485718, `runs/ooc-matcher.md`), net_top sys_clk 123.9 to 130.2 MHz and rx_clk 135.1 to 146.5 MHz against 165, link side word clock 93.0 to 100.0 MHz against 133 (four seeds each, `runs/ooc-net-top.md`, `runs/ooc-link-side.md`). The limits are the store's read syndrome, the seed buffer head against the lanes' issue and the collector's grant loop, the SDRAM controller's next state and the IP header sum, the receive FIFO's full flag, and the mark check's first stage. The framer's ready still reaches the burst buffer's FIFO states in one cycle across about 100 tiles in the image.
 4. **Some state is left unprotected.** Each store's booking queue keeps a copy of every entry since d02c092 (design review row B1), but an upset that lands in the two cycles before a pop makes the pop again from the copy in the next booking slot, which delays that single and those behind it by 4 or 5 cycles, and a single whose slice closes in that step is counted in `LATE_SINGLES` instead of booked. The upset campaign's memory runs before 0d69a4b never reached the queue, because its array of a packed structure was not opened to VPI. The fields that pass through a store's correction pipeline wait in plain delay lines with a parity bit since 8be6db9, so an upset there is detected, not masked: the single is dropped and counted in `ECC_UNCORRECTABLE`. The upset campaign does not flip these lines, because it takes only registers named as copies and unpacked arrays; `tests/rtl/test_store_units.py` flips a parity and a field bit of each line at several stages. The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). An upset in a store's read register is written back as a single-bit error, because the register holds and writes back the whole codeword, and the next read or visit corrects it (design review row T2, `tests/rtl/test_store_units.py`); it can still change that cycle's keep or merge decision and lose one live slot. The rate counters' counts in flight and the flag that marks an increment right after a read of its word are plain: an upset of the count register writes a wrong count as a valid codeword, by up to 2^27 and without an error count (design review row C2), and an increment whose pipeline address fails its parity is lost without a count (row C3). The edge clock restart sequencers are triplicated since cbe7520 (`doc/pins.rst`, "Edge clocks and the restart sequence"); their unit bench masks every single upset of their 45 copy bits a side, but the upset campaign does not reach them, because they lie outside `coinc_core`, and their copies have not been checked in a routed placement. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line, and its flattener connects only the last outside net where one internal bit leaves a module on several port bits and leaves outputs tied to a constant undriven (149 joined nets and 323 constant outputs in the image), so it can miss a stray reader of a copy there.

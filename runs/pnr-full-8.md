@@ -22,16 +22,16 @@ Router1 had 357,475 arcs to route. Arcs left in its queue by routing time (the t
 
 | Seed | after 1 h | after 2 h | after 3 h | Last reading |
 |---|---|---|---|---|
-| 1 | 76,347 | 45,768 | 26,240 | 19,179 at 13,273 s |
-| 2 | 84,821 | 51,601 | 33,780 | 20,710 at 13,402 s |
-| 3 | 88,604 | 51,123 | 32,015 | 19,321 at 13,729 s |
-| 4 | 85,367 | 46,347 | 27,157 | 19,506 at 13,491 s |
+| 1 | 76,347 | 45,768 | 26,240 | 18,272 at 14,131 s |
+| 2 | 84,821 | 51,601 | 33,780 | 19,749 at 14,221 s |
+| 3 | 88,604 | 51,123 | 32,015 | 18,822 at 14,587 s |
+| 4 | 85,367 | 46,347 | 27,157 | 18,729 at 14,326 s |
 | 97.3 %, e1fcdff seed 1 (`runs/pnr-full-7.md`) | 50,237 | 27,968 | | 20,907 at 9,841 s |
 
 At 800,000 router iterations the four seeds had 43,242 to 46,462 arcs left; the log of `runs/pnr-full-7.md` was not kept, so the two runs cannot be compared by iterations. The placement estimates before routing: engine_clk 54.1 to 60.8 MHz, sys_clk 64.6 to 70.2, the word clocks 60.8 to 67.7, out_clk 58.3 to 69.0 and rgmii_rxc 93.8 to 114.5 MHz.
 
 ## Not done
 
-No seed had finished routing when the runs were stopped. At the last readings, after 3.7 to 3.8 hours of routing on the loaded machine, 19,000 to 21,000 arcs were still in each router's queue, and the queue fell by only a few hundred arcs in the last ten minutes. So this run gives no routed clock figure, no hold figure, no routed crossing delays, no placement check of a routed image and no placement picture (nextpnr writes the placement only at the end). The last routed figures remain those of 775a74e (`runs/pnr-full-5.md`).
+No seed had finished routing when the runs were stopped at 08:30 UTC. At the last readings, after 3.9 to 4.1 hours of routing on the loaded machine, 18,272 to 19,749 arcs were still in each router's queue, and the queue had fallen by about 1,000 arcs in the last 15 minutes. So this run gives no routed clock figure, no hold figure, no routed crossing delays, no placement check of a routed image and no placement picture (nextpnr writes the placement only at the end). The last routed figures remain those of 775a74e (`runs/pnr-full-5.md`).
 
 Compared with the 96 % image of 775a74e, which routed in 2.2 hours on a quieter machine, this image is 593 logic cells smaller and has 1,615 more flip-flops. Whether it would route in the 4-hour limit on an idle machine was not measured. The image of the current head, with the corrected carry map, the rate counters' fixed schedule and the booking queue's copies, packs into 79,309 logic cells (94.8 %) and 59,815 flip-flops (CI at a627f4e) and has not been placed.
