@@ -16,7 +16,8 @@ module cdc_handshake #(
     output logic                    dst_valid,
     output logic [WIDTH-1:0]        dst_data,
     input  logic                    dst_answer_valid,
-    input  logic [ANSWER_WIDTH-1:0] dst_answer
+    input  logic [ANSWER_WIDTH-1:0] dst_answer,
+    output logic                    dst_open
 );
 
     localparam int LOAD_GROUPS = (WIDTH + 15) / 16;
@@ -98,6 +99,7 @@ module cdc_handshake #(
         .q(request_seen)
     );
 
+    assign dst_open  = dst_active;
     assign dst_valid = dst_active && (request_seen != request_done);
     assign dst_data  = request_word;
 

@@ -2,7 +2,8 @@
 
 module reg_bridge #(
     parameter int ADDR_BITS = 16,
-    parameter int TIMEOUT = 64
+    parameter int TIMEOUT = 64,
+    parameter int ANSWER_LIMIT = 16 * TIMEOUT
 ) (
     input  logic                 sys_clk,
     input  logic                 sys_reset,
@@ -26,6 +27,8 @@ module reg_bridge #(
     localparam int REQUEST_BITS = 1 + ADDR_BITS + 32;
     localparam int TIMER_BITS = $clog2(TIMEOUT + 1);
     localparam logic [TIMER_BITS-1:0] TIMER_LAST = TIMER_BITS'(TIMEOUT - 1);
+    localparam int LIMIT_BITS = $clog2(ANSWER_LIMIT + 1);
+    localparam logic [LIMIT_BITS-1:0] LIMIT_LAST = LIMIT_BITS'(ANSWER_LIMIT - 1);
 
     if (TIMEOUT < 2) begin : gen_timeout_check
         $error("reg_bridge needs a TIMEOUT of at least 2");
@@ -42,6 +45,11 @@ module reg_bridge #(
     logic                    src_answer_valid;
     logic [31:0]             src_answer;
     logic [REQUEST_BITS-1:0] dst_data;
+    logic                    dst_open;
+    logic                    owed;
+    logic                    stale;
+    logic                    given_up;
+    logic [LIMIT_BITS-1:0]   owed_age;
 
     // Track the one outstanding access
     assign start    = req_valid && !pending;
@@ -77,11 +85,31 @@ module reg_bridge #(
         .src_answer_valid(src_answer_valid),
         .src_answer(src_answer),
         .dst_clk(target_clk),
-        .dst_reset(target_reset),
+        .dst_reset(target_reset || stale),
         .dst_valid(target_valid),
         .dst_data(dst_data),
         .dst_answer_valid(target_done),
-        .dst_answer(target_rdata)
+        .dst_answer(target_rdata),
+        .dst_open(dst_open)
+    );
+
+    // Hold the target side closed while an aborted access is owed
+    // The target keeps an access that the crossing dropped and may answer it
+    // later. Until that answer, or until ANSWER_LIMIT target cycles have passed
+    // without one, the target side stays in its reset round, so the late answer
+    // is absorbed there and no newer request reaches the target.
+    logic owed_next;
+
+    assign given_up  = owed && owed_age == LIMIT_LAST;
+    assign owed_next = target_valid ? !target_done : owed && !target_done && !given_up;
+
+    tmr_reg #(.WIDTH(2 + LIMIT_BITS)) owed_reg (
+        .clk(target_clk),
+        .reset(target_reset),
+        .enable(1'b1),
+        .d({owed_next, owed_next && (stale || !dst_open),
+            target_valid ? {LIMIT_BITS{1'b0}} : owed_age + LIMIT_BITS'(owed)}),
+        .q({owed, stale, owed_age})
     );
 
     assign {target_write, target_address, target_wdata} = dst_data;

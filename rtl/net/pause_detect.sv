@@ -85,7 +85,7 @@ module pause_detect (
     .src_valid(found), .src_ready, .src_data({capture.destination, capture.quanta}),
     .src_answer_valid, .src_answer(),
     .dst_clk(sys_clk), .dst_reset(sys_reset),
-    .dst_valid, .dst_data, .dst_answer_valid(dst_valid), .dst_answer(1'b1)
+    .dst_valid, .dst_data, .dst_answer_valid(dst_valid), .dst_answer(1'b1), .dst_open()
   );
 
   // Accept the reserved address or LOCAL_MAC in sys_clk

@@ -25,6 +25,7 @@ module tb_cdc_handshake;
     logic [WIDTH-1:0]        dst_data;
     logic                    dst_answer_valid;
     logic [ANSWER_WIDTH-1:0] dst_answer;
+    logic                    dst_open;
 
     cdc_handshake #(.WIDTH(WIDTH), .ANSWER_WIDTH(ANSWER_WIDTH)) dut (.*);
 

@@ -350,6 +350,7 @@ module tb_reg_bridge;
             busy_before = busy_answers;
             access(1'b0);
             if (busy_answers - busy_before != 1) fail("unanswered access not answered busy");
+            repeat (16 * TIMEOUT) @(posedge target_clk);
             settle();
             normal_traffic(300);
 

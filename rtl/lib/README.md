@@ -13,7 +13,7 @@ This library holds the cells that every unit of the coincidence processor builds
 | `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE` | Asynchronous first-word-fall-through FIFO |
 | `cdc_handshake` | `WIDTH`, `ANSWER_WIDTH` | One request word across, one answer word back (the PAUSE crossing of `pause_detect`) |
 | `cdc_pulse` | `WIDTH` | `WIDTH` pulse channels across on one reset handshake, each with a ready flag |
-| `reg_bridge` | `ADDR_BITS`, `TIMEOUT` | Register access from sys_clk into another domain (not used by the image) |
+| `reg_bridge` | `ADDR_BITS`, `TIMEOUT`, `ANSWER_LIMIT` | Register access from sys_clk into another domain (not used by the image) |
 | `cdc_reset_bridge` | | Reset handshake used inside every crossing, or shared by FIFOs on the same two resets |
 | `sdp_ram` | `WIDTH`, `ADDR_BITS` | One write port, one registered read port, two clocks |
 | `tdp_ram` | `WIDTH`, `ADDR_BITS` | Two read-first read/write ports on one clock |
@@ -106,7 +106,7 @@ The RAM enables do not wait for the reset handshake, because the array is placed
 
 ### cdc_handshake and cdc_pulse
 
-`src_ready` is high when the crossing is active and no request is outstanding. A request accepted with `src_valid` appears once at the destination as a one-cycle `dst_valid` with `dst_data`. The destination answers with a one-cycle `dst_answer_valid` (in the same cycle as `dst_valid` or later), and `src_answer_valid` then pulses once with `src_answer`. A `dst_answer_valid` without an outstanding request is ignored.
+`src_ready` is high when the crossing is active and no request is outstanding. A request accepted with `src_valid` appears once at the destination as a one-cycle `dst_valid` with `dst_data`. The destination answers with a one-cycle `dst_answer_valid` (in the same cycle as `dst_valid` or later), and `src_answer_valid` then pulses once with `src_answer`. A `dst_answer_valid` without an outstanding request is ignored. `dst_open` is high while the destination side is out of its reset round.
 
 `dst_data` is held from `dst_valid` until the answer has returned to the source, so the destination can still read it in the cycle of `dst_answer_valid`. While no request is outstanding, the request word follows `src_data` and `dst_data` changes with it. Its load enable is a register (`src_idle`), one copy for every group of about 16 bits, so the accept decode never drives the wide word. `src_answer` is held until the next answer is taken at the destination.
 
@@ -118,12 +118,12 @@ The image does not use `reg_bridge`, which stays in the library with its testben
 
 | Port | Direction | Domain | Meaning |
 |---|---|---|---|
-| `req_valid`, `req_write`, `req_address`, `req_wdata` | in | `sys_clk` | Access request, sampled when `req_valid` is high and no access is outstanding |
-| `resp_valid`, `resp_rdata`, `resp_busy` | out | `sys_clk` | One-cycle answer, `resp_rdata` is zero when busy |
+| `req_valid`, `req_write`, `req_address`, `req_wdata` | in | `sys_clk` | Access request, sampled when `req_valid` is high and no access is outstanding. A request is taken from the cycle after `resp_valid`; one in the cycle of `resp_valid` is ignored |
+| `resp_valid`, `resp_rdata`, `resp_busy` | out | `sys_clk` | One-cycle answer. `resp_rdata` is `target_rdata` of the completion, for a write too, and zero when busy |
 | `target_valid`, `target_write`, `target_address`, `target_wdata` | out | `target_clk` | One-cycle access in the target domain |
 | `target_done`, `target_rdata` | in | `target_clk` | One-cycle completion, also for writes |
 
-One access is outstanding at a time, and `req_valid` is ignored until `resp_valid` has been given. If the crossing is not active when the request arrives, it is not sent, and the access is answered busy after `TIMEOUT` cycles. A sent access that gets no answer within `TIMEOUT` cycles is answered busy and the source side of the crossing is reset one cycle later. That reset discards the late answer and keeps the target side inactive until its clock runs again, so a late answer is never taken for a newer request. The target must therefore answer well within `TIMEOUT` (64 sys_clk cycles by default), less the round trip of about three clocks of each side.
+One access is outstanding at a time, and `req_valid` is ignored until `resp_valid` has been given. If the crossing is not active when the request arrives, it is not sent, and the access is answered busy after `TIMEOUT` cycles. A sent access that gets no answer within `TIMEOUT` cycles is answered busy and the source side of the crossing is reset one cycle later. The target side keeps count of the access it was given and has not answered. When the reset round reaches it with that access still owed, it stays in the round until the target answers or until `ANSWER_LIMIT` target cycles (16 `TIMEOUT` by default) have passed since the access, and the late answer is absorbed there. Every request in the meantime is not sent and is answered busy, so a late answer is never taken for a newer request. A target must answer within `TIMEOUT` (64 sys_clk cycles by default), less the round trip of about three clocks of each side, to be answered normally, and within `ANSWER_LIMIT` of its own cycles or never. A target reset clears the owed access.
 
 A busy answer means that the outcome is unknown, and the host must treat a busy write as possibly done. There are two cases in which a busy access is carried out:
 
