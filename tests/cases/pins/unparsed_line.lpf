@@ -2,18 +2,16 @@
 # Bad: a LOCATE without quotes around the site.
 
 # Reference clock, one copy on the dedicated PLL input of each side
-FREQUENCY PORT "ref_clk_left" 100 MHz;
-FREQUENCY PORT "ref_clk_right" 100 MHz;
 LOCATE COMP "ref_clk_left" SITE "C2";
 IOBUF PORT "ref_clk_left" IO_TYPE=LVCMOS25;
 LOCATE COMP "ref_clk_right" SITE "C25";
 IOBUF PORT "ref_clk_right" IO_TYPE=LVCMOS25;
 
-# Receive PLLs, edge clocks and word clocks
-FREQUENCY NET "clocks.edge_clk_left" 200 MHz;
-FREQUENCY NET "clocks.edge_clk_right" 200 MHz;
-FREQUENCY NET "eclk_left" 200 MHz;
-FREQUENCY NET "eclk_right" 200 MHz;
+# Only the clocks that nextpnr times carry a FREQUENCY line, each the row of constraints/clock_targets.tsv
+# with the same net or port. The reference, edge and forwarded clocks clock no register that nextpnr
+# times, and a line for them would set a target that nothing checks.
+
+# Receive PLLs and word clocks
 FREQUENCY NET "word_clk_left" 100 MHz;
 FREQUENCY NET "word_clk_right" 100 MHz;
 FREQUENCY NET "clocks.sequence_clk_left" 50 MHz;
@@ -24,8 +22,6 @@ FREQUENCY NET "engine_clk" 90 MHz;
 
 # System PLL
 FREQUENCY NET "sys_clk" 125 MHz;
-FREQUENCY NET "tx_clk_shifted" 125 MHz;
-FREQUENCY NET "sdram_clk_shifted" 125 MHz;
 FREQUENCY NET "out_clk" 100 MHz;
 
 # Detector lanes on word_clk_left, sectors 0-3 in bank 7 and 4-7 in bank 6
