@@ -2,7 +2,6 @@
 
 BUILD   ?= build
 PYTHON  ?= python3
-SEED    ?= 1
 export TMPDIR ?= /tmp
 export PYTHONPATH := $(CURDIR)/model
 

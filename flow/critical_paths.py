@@ -35,11 +35,8 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from clock_targets import TABLE, TableError, read_table, short_name as short_clock  # noqa: E402
 from units import unit_of  # noqa: E402
-
-# Clocks of the image that carry register paths, by their net names
-CLOCKS = ["engine_clk", "sys_clk", "out_clk", "rgmii_rxc", "lane_word_clk[0]", "lane_word_clk[1]",
-          "clocks.sequence_clk_left", "clocks.sequence_clk_right"]
 
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "CLKW", "CLKR", "CLKI", "SCLK", "ECLK", "PCLK", "RCLK"}
 TOLERANCE_NS = 0.02
@@ -51,11 +48,6 @@ class PathError(Exception):
 
 def log(message):
     print(f"critical_paths: {message}", file=sys.stderr, flush=True)
-
-
-def short_clock(name):
-    name = re.sub(r"^\$glbnet\$", "", name)
-    return re.sub(r"\$TRELLIS_IO_IN$", "", name)
 
 
 def read_report(path):
@@ -71,18 +63,19 @@ def read_report(path):
     return report
 
 
-def report_clocks(report, required):
-    """Target and achieved figures of each required clock, keyed by report name."""
+def report_clocks(report, required, targets):
+    """Required target and achieved figure of each required clock, keyed by report name."""
     clocks = {}
     names = {short_clock(name): name for name in report["fmax"]}
     for clock in required:
         if clock not in names:
             raise PathError(f"constrained clock {clock} has no timing in the report "
                             f"(report has {', '.join(sorted(names)) or 'no clocks'})")
+        if clock not in targets:
+            raise PathError(f"clock {clock} has no target in the clock table")
         figures = report["fmax"][names[clock]]
         try:
-            clocks[names[clock]] = {"target": float(figures["constraint"]),
-                                    "achieved": float(figures["achieved"])}
+            clocks[names[clock]] = {"target": targets[clock], "achieved": float(figures["achieved"])}
         except (KeyError, TypeError, ValueError):
             raise PathError(f"fmax entry of {clock} cannot be parsed: {figures}")
     return clocks
@@ -469,7 +462,8 @@ def main():
     parser.add_argument("--sdf", help="nextpnr --sdf file of the same run")
     parser.add_argument("--netlist", help="routed netlist (nextpnr --write), needed with --sdf")
     parser.add_argument("--clock", action="append",
-                        help="clock that must be reported, by net name (default: the image's clocks)")
+                        help="clock that must be reported, by net name (default: every clock of the table)")
+    parser.add_argument("--clock-table", default=str(TABLE), help="required clock targets")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--output", help="write the table here as well as to stdout")
     parser.add_argument("--json", help="write the paths as JSON")
@@ -477,7 +471,11 @@ def main():
 
     try:
         report = read_report(arguments.report)
-        clocks = report_clocks(report, arguments.clock or CLOCKS)
+        try:
+            targets = {short_clock(clock): row["mhz"] for clock, row in read_table(arguments.clock_table).items()}
+        except TableError as error:
+            raise PathError(str(error))
+        clocks = report_clocks(report, arguments.clock or list(targets), targets)
         own = {clock: path_from_report(report_path(report, clock)) for clock in clocks}
         graph = tiles = None
         if arguments.sdf:

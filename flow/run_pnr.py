@@ -11,20 +11,15 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from clock_targets import TABLE, TableError, check_clocks, read_table  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
 LPF = ROOT / "constraints" / "coinc.lpf"
 
-# Clock targets in MHz, by the net names nextpnr reports
-TARGETS = {
-    "engine_clk": 90.0,
-    "sys_clk": 125.0,
-    "out_clk": 100.0,
-    "rx_clk": 125.0,
-    "word_clk_left": 100.0,
-    "word_clk_right": 100.0,
-}
-
+# Seed of the released image, which must meet every clock with at least one of the others
+COMMITTED_SEED = 1
 
 # Limit for the whole set of seeds, in seconds
 TIME_LIMIT = 4 * 3600
@@ -178,7 +173,7 @@ def parse_log(path):
             "hold_paths": hold_paths, "crossings": crossings, "errors": re.findall(r"ERROR: .*", text)}
 
 
-def critical_paths(folder, clocks=()):
+def critical_paths(folder, clock_table, clocks=()):
     """Ten worst paths of every clock, from the run's report, SDF and routed netlist."""
     files = [folder / "report.json", folder / "routed.sdf", folder / "routed.json"]
     missing = [path.name for path in files if not path.exists()]
@@ -188,6 +183,7 @@ def critical_paths(folder, clocks=()):
                              "--sdf", str(files[1]), "--netlist", str(files[2]),
                              "--output", str(folder / "critical_paths.md"),
                              "--json", str(folder / "critical_paths.json"),
+                             "--clock-table", str(clock_table),
                              *[option for clock in clocks for option in ("--clock", clock)]],
                             capture_output=True, text=True)
     if result.returncode != 0:
@@ -211,6 +207,10 @@ def pack_bitstream(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
+    parser.add_argument("--committed-seed", type=int, default=COMMITTED_SEED,
+                        help="seed that must meet every clock and check, for a test block")
+    parser.add_argument("--clock-table", default=str(TABLE),
+                        help="required clock targets under nextpnr's clock names, for a test block")
     parser.add_argument("--build", default=str(ROOT / "build" / "pnr"))
     parser.add_argument("--placer", default="static")
     parser.add_argument("--router", default="router2")
@@ -221,7 +221,7 @@ def main():
     parser.add_argument("--no-floorplan", action="store_true",
                         help="place without the image's floorplan and copy regions, for a test block")
     parser.add_argument("--clock", action="append", default=[],
-                        help="clock the path report must list (default: the image's clocks)")
+                        help="clock the path report must list (default: the clocks of the clock table)")
     parser.add_argument("--no-timing-driven", action="store_true",
                         help="place and route for wire length and congestion alone")
     parser.add_argument("--alt-weights", action="store_true",
@@ -239,6 +239,19 @@ def main():
 
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
+
+    # Refuse a run that could not be signed off before any nextpnr time is spent
+    if arguments.committed_seed not in arguments.seeds:
+        log(f"FAIL the committed seed {arguments.committed_seed} is not among the seeds "
+            f"{' '.join(map(str, arguments.seeds))}")
+        return 1
+    try:
+        arguments.table = read_table(arguments.clock_table)
+    except TableError as error:
+        log(f"FAIL {error}")
+        return 1
+    log(f"committed seed {arguments.committed_seed}, {len(arguments.table)} clocks in {arguments.clock_table}")
+
     if arguments.report_only:
         results = {seed: report_seed(build, seed, exit_from_log(build / f"seed{seed}" / "nextpnr.log"),
                                      None, arguments)
@@ -303,6 +316,9 @@ def report_seed(build, seed, code, started, arguments):
         result = parse_log(folder / "nextpnr.log")
     except ValueError as error:
         result = {"clocks": {}, "hold_violations": None, "errors": [f"log not parsed: {error}"]}
+    # Compare every routed clock with the table
+    text = (folder / "nextpnr.log").read_text(errors="replace") if (folder / "nextpnr.log").exists() else ""
+    result["clock_failures"] = check_clocks(text, arguments.table)
     result["exit_code"] = code
     result["minutes"] = round((time.time() - started) / 60, 1) if started else None
     # A run that misses a clock still writes its configuration, which is
@@ -328,7 +344,7 @@ def report_seed(build, seed, code, started, arguments):
     # Bound the routed delay of every clock crossing
     if code == 0 or (folder / "routed.json").exists():
         check = subprocess.run([sys.executable, str(ROOT / "flow" / "crossings.py"), str(folder / "nextpnr.log"),
-                                "--output", str(folder / "crossings.md"),
+                                "--output", str(folder / "crossings.md"), "--clock-table", arguments.clock_table,
                                 *(["--no-image-crossings"] if arguments.no_floorplan else [])],
                                capture_output=True, text=True)
         result["crossings_check"] = check.stdout.strip().splitlines()
@@ -337,13 +353,17 @@ def report_seed(build, seed, code, started, arguments):
             log(f"seed {seed}: crossing check failed")
     # Keep the worst paths of every clock with the seed
     if code == 0 or (folder / "routed.json").exists():
-        result["critical_paths"] = critical_paths(folder, arguments.clock)
+        result["critical_paths"] = critical_paths(folder, arguments.clock_table, arguments.clock)
         if "error" in result["critical_paths"]:
             log(f"seed {seed}: critical path report failed: {result['critical_paths']['error']}")
     log(f"seed {seed}: exit {code}, {result['minutes']} min, bitstream {result['bitstream']}")
     for clock, figures in sorted(result["clocks"].items()):
+        required = arguments.table.get(clock, {}).get("mhz")
         log(f"seed {seed}:   {clock:40s} {figures['achieved']:7.2f} MHz "
-            f"target {figures['target']:6.2f} {figures['verdict']}")
+            f"target {figures['target']:6.2f} {figures['verdict']}, "
+            f"{'not in the table' if required is None else f'table {required:.2f}'}")
+    for failure in result["clock_failures"]:
+        log(f"seed {seed}:   clock check: {failure}")
     hold = result["hold_violations"]
     log(f"seed {seed}:   hold violations {'not analysed' if hold is None else hold}")
     for path in result.get("hold_paths", []):
@@ -358,18 +378,49 @@ def report_seed(build, seed, code, started, arguments):
     return result
 
 
+def seed_failures(result, arguments):
+    """Reasons why one seed does not meet every clock and check."""
+    failures = []
+    if result["exit_code"] != 0:
+        failures.append(f"nextpnr exit {result['exit_code']}")
+    failures += result.get("clock_failures", ["clocks not checked"])
+    if result["hold_violations"] != 0:
+        failures.append("hold not analysed" if result["hold_violations"] is None
+                        else f"{result['hold_violations']} hold violations")
+    if not result.get("crossings_ok"):
+        failures.append("crossing check fails or did not run")
+    if not (result.get("placement_ok") or arguments.no_floorplan):
+        failures.append("placement check fails or did not run")
+    paths = result.get("critical_paths", {"error": "not run"})
+    if "error" in paths:
+        failures.append(f"critical path report: {paths['error']}")
+    return failures
+
+
 def summarize(build, results, arguments):
-    """Write the summary and pass when one seed meets every clock and check."""
-    (build / "summary.json").write_text(json.dumps(results, indent=2))
-    met = [seed for seed, result in results.items()
-           if result["exit_code"] == 0 and result["clocks"]
-           and all(figures["verdict"] == "PASS" for figures in result["clocks"].values())
-           and result["hold_violations"] == 0
-           and result.get("crossings_ok")
-           and (result.get("placement_ok") or arguments.no_floorplan)
-           and "error" not in result.get("critical_paths", {"error": None})]
-    log(f"seeds meeting every clock: {met or 'none'}")
-    return 0 if met else 1
+    """Pass when the committed seed and at least one other meet every clock and check."""
+    committed = arguments.committed_seed
+    for seed, result in results.items():
+        result["failures"] = seed_failures(result, arguments)
+        result["verdict"] = "fails" if result["failures"] else "meets"
+    met = [seed for seed, result in results.items() if result["verdict"] == "meets"]
+    others = [seed for seed in met if seed != committed]
+    passed = committed in met and bool(others)
+    summary = {"committed_seed": committed, "passed": passed, **{str(seed): result for seed, result in results.items()}}
+    (build / "summary.json").write_text(json.dumps(summary, indent=2))
+    for seed, result in results.items():
+        role = "committed seed" if seed == committed else "seed"
+        log(f"{role} {seed} {result['verdict']}")
+        for reason in result["failures"]:
+            log(f"  {reason}")
+    log(f"seeds meeting every clock and check: {' '.join(map(str, met)) or 'none'}")
+    if committed not in met:
+        log(f"FAIL the committed seed {committed} does not meet every clock and check")
+    elif not others:
+        log(f"FAIL no seed but the committed seed {committed} meets every clock and check")
+    else:
+        log(f"PASS the committed seed {committed} and seed {' '.join(map(str, others))} meet every clock and check")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
