@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from clock_targets import TABLE, TableError, read_table, short_name  # noqa: E402
+
 # Clock pairs of the image and the crossings that make them, as in the pin plan's table.
 # A clock name matches the log's name or the last part of its hierarchical name.
 IMAGE_CROSSINGS = {
@@ -39,7 +42,6 @@ IMAGE_CROSSINGS = {
     ("sys_clk", "rgmii_rxc"): "rx_fifo, pause crossing, rx_sync reset",
 }
 
-TARGET = re.compile(r"Max frequency for clock\s+'([^']+)': [0-9.]+ MHz \((?:PASS|FAIL) at ([0-9.]+) MHz\)")
 DELAY = re.compile(r"^Info: Max delay (.+?)\s*->\s*(.+?)\s*: (-?[0-9.]+) ns$")
 REPORT = re.compile(r"^Info: Critical path report for cross-domain path '([^']+)' -> '([^']+)':$")
 STEP = re.compile(r"^Info:\s+\S+\s+-?[0-9.]+\s+-?[0-9.]+ (Source|Sink) (\S+)$")
@@ -52,9 +54,7 @@ def clock_name(text):
     text = text.strip()
     if text == "<async>":
         return None
-    text = re.sub(r"^(posedge|negedge)\s+", "", text)
-    text = re.sub(r"^\$glbnet\$", "", text)
-    return re.sub(r"\$TRELLIS_IO_IN$", "", text)
+    return short_name(re.sub(r"^(posedge|negedge)\s+", "", text))
 
 
 def cell_name(pin):
@@ -107,12 +107,9 @@ def read_reports(lines):
 
 
 def read_log(path):
-    """Clock periods, the worst routed delay of every clock pair and its cross-domain report."""
+    """The worst routed delay of every clock pair and its cross-domain report."""
     section = routed_section(Path(path).read_text(errors="replace"))
     lines = section.splitlines()
-    periods = {}
-    for match in TARGET.finditer(section):
-        periods[clock_name(match.group(1))] = 1000.0 / float(match.group(2))
     pairs, ports = {}, []
     for line in lines:
         if not line.startswith("Info: Max delay"):
@@ -129,8 +126,6 @@ def read_log(path):
         known = pairs.get((source, destination))
         if known is None or delay > known["delay_ns"]:
             pairs[(source, destination)] = {"from": source, "to": destination, "delay_ns": delay}
-    if not periods:
-        raise ValueError("the routed analysis gives no clock target")
     if not pairs and not ports:
         raise ValueError("the routed analysis has no 'Max delay' section")
     reports = read_reports(lines)
@@ -138,7 +133,7 @@ def read_log(path):
         report = reports.get((crossing["from"], crossing["to"]))
         crossing["start"] = report["start"] if report else None
         crossing["end"] = report["end"] if report else None
-    return periods, list(pairs.values()), ports, bool(reports)
+    return list(pairs.values()), ports, bool(reports)
 
 
 def check(periods, crossings, table, reported):
@@ -187,7 +182,15 @@ def main():
     parser.add_argument("--pair", action="append", type=parse_pair, default=[], metavar="FROM:TO",
                         help="expect this clock pair instead of the image's table, for a test block")
     parser.add_argument("--output", help="write the table here as Markdown")
+    parser.add_argument("--clock-table", default=str(TABLE), help="required clock targets, which set the bounds")
     arguments = parser.parse_args()
+
+    # Take the bounds from the required targets, not from the log
+    try:
+        periods = {clock_name(clock): 1000.0 / row["mhz"] for clock, row in read_table(arguments.clock_table).items()}
+    except TableError as error:
+        print(f"crossings: FAIL {error}")
+        return 1
 
     if arguments.pair:
         table = {pair: "given" for pair in arguments.pair}
@@ -199,7 +202,7 @@ def main():
     for path in arguments.logs:
         print(f"crossings: reading {path}", flush=True)
         try:
-            periods, crossings, ports, reported = read_log(path)
+            crossings, ports, reported = read_log(path)
         except (OSError, ValueError) as error:
             print(f"crossings: FAIL {path}: {error}")
             failed = True

@@ -11,6 +11,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests" / "cases" / "crossings"
 SCRIPT = ROOT / "flow" / "crossings.py"
+BLOCK_TABLE = CASE / "clock_targets.tsv"
 PIN_PLAN = ROOT / "doc" / "pins.rst"
 
 
@@ -27,10 +28,12 @@ def routed_log(tmp_path_factory):
     return log.read_text()
 
 
-def run(tmp_path, text, *options):
+def run(tmp_path, text, *options, table=BLOCK_TABLE):
     path = tmp_path / "nextpnr.log"
     path.write_text(text)
-    result = subprocess.run([sys.executable, str(SCRIPT), str(path), *options], capture_output=True, text=True)
+    table_option = ["--clock-table", str(table)] if table else []
+    result = subprocess.run([sys.executable, str(SCRIPT), str(path), *table_option, *options],
+                            capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result.returncode, result.stdout
 
@@ -39,6 +42,33 @@ def test_block_crossing_within_bound(tmp_path, routed_log):
     code, output = run(tmp_path, routed_log, "--no-image-crossings")
     assert code == 0
     assert "clk_a" in output and "bound 8.0 ns within" in output
+
+
+def test_bound_comes_from_the_table_not_the_log(tmp_path, routed_log):
+    text = routed_log.replace("(PASS at 100.00 MHz)", "(PASS at 12.00 MHz)")
+    code, output = run(tmp_path, text, "--no-image-crossings")
+    assert code == 0
+    assert "bound 8.0 ns within" in output
+
+    faster = tmp_path / "faster.tsv"
+    faster.write_text(BLOCK_TABLE.read_text().replace("\t125\t", "\t2000\t"))
+    code, output = run(tmp_path, routed_log, "--no-image-crossings", table=faster)
+    assert code == 1
+    assert "over its bound of 0.50 ns" in output
+
+
+def test_clock_missing_from_the_table_fails(tmp_path, routed_log):
+    table = tmp_path / "clock_targets.tsv"
+    table.write_text("".join(line for line in BLOCK_TABLE.read_text().splitlines(True) if "clk_b" not in line))
+    code, output = run(tmp_path, routed_log, "--no-image-crossings", table=table)
+    assert code == 1
+    assert "clk_a -> clk_b: a clock has no target" in output
+
+
+def test_missing_table_fails(tmp_path, routed_log):
+    code, output = run(tmp_path, routed_log, "--no-image-crossings", table=tmp_path / "none.tsv")
+    assert code == 1
+    assert "cannot be read" in output
 
 
 def test_block_lacks_the_image_crossings(tmp_path, routed_log):
@@ -159,12 +189,12 @@ def test_image_pairs_match_with_the_log_decorations(tmp_path):
     lines += [f"Info: Max delay posedge {decorated.get(source, '$glbnet$' + source)} -> "
               f"posedge {decorated.get(destination, '$glbnet$' + destination)}: 1.50 ns"
               for source, destination in image_table()]
-    code, output = run(tmp_path, "\n".join(lines) + "\n")
+    code, output = run(tmp_path, "\n".join(lines) + "\n", table=None)
     assert code == 0
     assert f"{len(image_table())} clock pairs, 0 failing" in output
 
     # Drop one pair of the table from the log
-    code, output = run(tmp_path, "\n".join(lines[:-1]) + "\n")
+    code, output = run(tmp_path, "\n".join(lines[:-1]) + "\n", table=None)
     assert code == 1
     assert "no crossing from sys_clk to rgmii_rxc" in output
 
