@@ -9,6 +9,9 @@ from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+from clock_targets import TABLE, TableError, read_table  # noqa: E402
+
 DEFAULT_LPF = ROOT / "constraints" / "coinc.lpf"
 DEFAULT_TOP = ROOT / "rtl" / "top" / "coinc_top.sv"
 DEFAULT_IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
@@ -66,12 +69,13 @@ def read_ports(path, checker):
 
 
 def read_lpf(path, checker):
-    """Return LOCATE and IOBUF statements as lists of (port, value, line number)."""
+    """Return LOCATE, IOBUF and FREQUENCY statements as lists of (object, value, line number)."""
     locates = []
     iobufs = []
+    frequencies = []
     locate = re.compile(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"$')
     iobuf = re.compile(r'IOBUF\s+PORT\s+"([^"]+)"((?:\s+\w+=\w+)+)$')
-    frequency = re.compile(r'FREQUENCY\s+(PORT|NET)\s+"[^"]+"\s+[\d.]+\s+MHz$')
+    frequency = re.compile(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+(\d+(?:\.\d+)?)\s+MHz$')
     for number, raw in enumerate(path.read_text().splitlines(), 1):
         line = raw.split("#", 1)[0].strip()
         if not line:
@@ -85,11 +89,33 @@ def read_lpf(path, checker):
         elif match := iobuf.match(statement):
             attributes = dict(pair.split("=") for pair in match.group(2).split())
             iobufs.append((match.group(1), attributes, number))
-        elif frequency.match(statement):
-            continue
+        elif match := frequency.match(statement):
+            frequencies.append(((match.group(1), match.group(2)), float(match.group(3)), number))
         else:
             checker.fault(f"{path.name}:{number}: unparsed statement '{statement}'")
-    return locates, iobufs
+    return locates, iobufs, frequencies
+
+
+def check_frequencies(frequencies, table, ports, checker):
+    """Every FREQUENCY line sets one row of the clock table, and every row with an LPF object has its line."""
+    rows = {row["lpf"]: (clock, row["mhz"]) for clock, row in table.items() if row["lpf"]}
+    seen = set()
+    for (kind, name), mhz, number in frequencies:
+        if (kind, name) in seen:
+            checker.fault(f"line {number}: second FREQUENCY for {kind} {name}")
+        seen.add((kind, name))
+        if kind == "PORT" and name not in ports:
+            checker.fault(f"line {number}: FREQUENCY for unknown port {name}")
+        if (kind, name) not in rows:
+            checker.fault(f"line {number}: FREQUENCY {kind} {name} sets no clock of the clock table")
+            continue
+        clock, required = rows[(kind, name)]
+        if abs(mhz - required) > 0.005:
+            checker.fault(f"line {number}: FREQUENCY {kind} {name} is {mhz:g} MHz, "
+                          f"the clock table requires {required:g} MHz for {clock}")
+    for (kind, name), (clock, required) in sorted(rows.items()):
+        if (kind, name) not in seen:
+            checker.fault(f"clock {clock} has no FREQUENCY {kind} \"{name}\" {required:g} MHz line")
 
 
 def read_package(path, checker):
@@ -111,10 +137,11 @@ def main():
     parser.add_argument("--lpf", type=Path, default=DEFAULT_LPF)
     parser.add_argument("--top", type=Path, default=DEFAULT_TOP)
     parser.add_argument("--iodb", type=Path, default=DEFAULT_IODB)
+    parser.add_argument("--clock-table", type=Path, default=TABLE)
     args = parser.parse_args()
     checker = Checker()
 
-    for path in (args.lpf, args.top, args.iodb):
+    for path in (args.lpf, args.top, args.iodb, args.clock_table):
         if not path.is_file():
             print(f"FAIL missing input {path}")
             return 2
@@ -123,8 +150,15 @@ def main():
     ports = read_ports(args.top, checker)
     print(f"  {len(ports)} port bits")
     print(f"Reading constraints from {args.lpf}")
-    locates, iobufs = read_lpf(args.lpf, checker)
-    print(f"  {len(locates)} LOCATE and {len(iobufs)} IOBUF statements")
+    locates, iobufs, frequencies = read_lpf(args.lpf, checker)
+    print(f"  {len(locates)} LOCATE, {len(iobufs)} IOBUF and {len(frequencies)} FREQUENCY statements")
+    print(f"Reading clock targets from {args.clock_table}")
+    try:
+        table = read_table(args.clock_table)
+    except TableError as error:
+        print(f"FAIL {error}")
+        return 2
+    print(f"  {len(table)} clocks")
     print(f"Reading {PACKAGE} pins from {args.iodb}")
     pins = read_package(args.iodb, checker)
     print(f"  {len(pins)} package pins")
@@ -156,6 +190,9 @@ def main():
             checker.fault(f"{port} has no IO_TYPE")
         elif io_type[port] not in VCCIO:
             checker.fault(f"{port} has unsupported IO_TYPE {io_type[port]}")
+
+    print("Checking every FREQUENCY line against the clock table")
+    check_frequencies(frequencies, table, ports, checker)
 
     # Check each pin
     print("Checking pins, pairs and pin functions")

@@ -21,6 +21,9 @@ BAD_CASES = {
     "bank8_used.lpf": "which must stay free",
     "bus_iobuf.lpf": "lane[0] has no IO_TYPE",
     "unparsed_line.lpf": "unparsed statement",
+    "dropped_frequency.lpf": 'clock $glbnet$engine_clk has no FREQUENCY NET "engine_clk" 90 MHz line',
+    "misnamed_clock_net.lpf": "FREQUENCY NET engine_clock sets no clock of the clock table",
+    "frequency_differs.lpf": "FREQUENCY NET sys_clk is 100 MHz, the clock table requires 125 MHz",
 }
 
 
@@ -54,3 +57,26 @@ def test_missing_database_fails(tmp_path):
     result = run_check("--iodb", str(tmp_path / "iodb.json"))
     assert result.returncode != 0
     assert "missing input" in result.stdout
+
+
+def test_missing_clock_table_fails(tmp_path):
+    result = run_check("--clock-table", str(tmp_path / "clock_targets.tsv"))
+    assert result.returncode != 0
+    assert "missing input" in result.stdout
+
+
+def test_unreadable_clock_table_fails(tmp_path):
+    table = tmp_path / "clock_targets.tsv"
+    table.write_text("clock\tmhz\tlpf\n$glbnet$engine_clk\tninety\tNET engine_clk\n")
+    result = run_check("--clock-table", str(table))
+    assert result.returncode != 0
+    assert "'ninety' is not a frequency in MHz" in result.stdout
+
+
+def test_table_row_without_its_line_fails(tmp_path):
+    table = tmp_path / "clock_targets.tsv"
+    table.write_text((ROOT / "constraints" / "clock_targets.tsv").read_text()
+                     + "$glbnet$tx_clk_shifted\t125\tNET tx_clk_shifted\n")
+    result = run_check("--clock-table", str(table))
+    assert result.returncode == 1
+    assert 'clock $glbnet$tx_clk_shifted has no FREQUENCY NET "tx_clk_shifted" 125 MHz line' in result.stdout
