@@ -37,7 +37,12 @@ def main():
         over += used > available
         print(f"check_fit: {name:14s} {used:7d} of {available:7d} {100 * used / available:6.1f} %  {verdict}")
     print(f"check_fit: {'does not fit' if over else 'fits'} the device")
-    return 1 if over else 0
+
+    # Refuse a clock constraint that nextpnr dropped, because it then times that clock at 12 MHz
+    ignored = re.findall(r"^.*ignoring clock constraint.*$", text, re.M)
+    for line in ignored:
+        print(f"check_fit: FAIL {line.strip()}")
+    return 1 if over or ignored else 0
 
 
 if __name__ == "__main__":

@@ -15,14 +15,30 @@ def run_fit(log):
     return result.returncode
 
 
-def test_fit_check_rejects_overuse(tmp_path):
+ROWS = ["TRELLIS_COMB:  80000/  83640    95%", "TRELLIS_FF:  100/  83640     0%",
+        "TRELLIS_RAMW:  1/  10455     0%", "DP16KD:  1/    208     0%", "EHXPLLL:  1/  4  25%",
+        "TRELLIS_IO:  1/  365  0%", "IOLOGIC:  1/  224  0%", "SIOLOGIC:  1/  141  0%",
+        "CLKDIVF:  1/  4  25%", "ECLKSYNCB:  1/  10  10%", "DCCA:  1/  56  1%"]
+
+
+def pack_log(tmp_path, rows, head=""):
     log = tmp_path / "pack.log"
-    rows = ["TRELLIS_COMB:  90000/  83640   107%", "TRELLIS_FF:  100/  83640     0%",
-            "TRELLIS_RAMW:  1/  10455     0%", "DP16KD:  1/    208     0%", "EHXPLLL:  1/  4  25%",
-            "TRELLIS_IO:  1/  365  0%", "IOLOGIC:  1/  224  0%", "SIOLOGIC:  1/  141  0%",
-            "CLKDIVF:  1/  4  25%", "ECLKSYNCB:  1/  10  10%", "DCCA:  1/  56  1%"]
-    log.write_text("Info: Device utilisation:\n" + "".join(f"Info: \t {row}\n" for row in rows))
-    assert run_fit(log) == 1
+    log.write_text(head + "Info: Device utilisation:\n" + "".join(f"Info: \t {row}\n" for row in rows))
+    return log
+
+
+def test_fit_check_passes_a_fitting_log(tmp_path):
+    assert run_fit(pack_log(tmp_path, ROWS)) == 0
+
+
+def test_fit_check_rejects_overuse(tmp_path):
+    rows = ["TRELLIS_COMB:  90000/  83640   107%"] + ROWS[1:]
+    assert run_fit(pack_log(tmp_path, rows)) == 1
+
+
+def test_fit_check_rejects_an_ignored_clock_constraint(tmp_path):
+    head = "Warning: net 'engine_clock' does not exist in design, ignoring clock constraint\n"
+    assert run_fit(pack_log(tmp_path, ROWS, head)) == 1
 
 
 def test_fit_check_refuses_a_log_without_table(tmp_path):
