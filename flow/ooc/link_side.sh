@@ -20,4 +20,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed "$seed" 
   --sdf "$OOC_BUILD/routed.sdf" --write "$OOC_BUILD/routed.json" || true
 
 echo "link_side: results"
-python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/link_side.stat"
+python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/link_side.stat" \
+  "$root/flow/ooc/link_side_clocks.py" "$OOC_BUILD/nextpnr.log"

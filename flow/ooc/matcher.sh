@@ -18,4 +18,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed "$seed" 
   --report "$OOC_BUILD/report.json" --log "$OOC_BUILD/nextpnr.log"
 
 echo "matcher: results"
-python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/matcher.stat"
+python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/matcher.stat" \
+  "$root/flow/ooc/matcher_clocks.py" "$OOC_BUILD/nextpnr.log"

@@ -22,5 +22,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed "$seed" 
   --sdf "$OOC_BUILD/routed.sdf" --write "$OOC_BUILD/routed.json" || status=$?
 
 echo "ooc: results"
-python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/net_top.stat" || status=1
+python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/net_top.stat" \
+  "$root/flow/ooc/net_top_clocks.py" "$OOC_BUILD/nextpnr.log" || status=1
 exit $status

@@ -3,21 +3,56 @@
 import json
 import re
 import sys
+from pathlib import Path
 
-report_path, stat_path = sys.argv[1], sys.argv[2]
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from clock_targets import short_name  # noqa: E402
+
+if len(sys.argv) != 5:
+    sys.exit("usage: ooc_report.py REPORT STAT CLOCK_SCRIPT NEXTPNR_LOG")
+report_path, stat_path, clocks_path, log_path = sys.argv[1:]
 report = json.load(open(report_path))
+
+
+# Collect the targets that the unit's clock script gives nextpnr
+class Targets:
+    def __init__(self):
+        self.clocks = {}
+
+    def addClock(self, net, mhz):  # noqa: N802
+        self.clocks[net] = float(mhz)
+
+
+targets = Targets()
+exec(open(clocks_path).read(), {"ctx": targets})
+if not targets.clocks:
+    sys.exit(f"ooc: {clocks_path} sets no clock")
 
 frequencies = report.get("fmax")
 utilisation = report.get("utilization")
 if not frequencies or not utilisation:
     sys.exit(f"ooc: {report_path} has no fmax or utilization section")
 
+# Judge every clock by the script's target, because nextpnr times a clock it has no target for at 12 MHz
 failed = False
+for line in re.findall(r"^.*ignoring clock constraint.*$", open(log_path, errors="replace").read(), re.M):
+    print(f"ooc: FAIL {line.strip()}")
+    failed = True
 for clock, figures in sorted(frequencies.items()):
     achieved, constraint = figures["achieved"], figures["constraint"]
-    verdict = "met" if achieved >= constraint else "MISSED"
-    failed |= achieved < constraint
-    print(f"ooc: {clock:12s} {achieved:7.1f} MHz (target {constraint:.1f}) {verdict}")
+    target = targets.clocks.get(short_name(clock))
+    if target is None:
+        print(f"ooc: FAIL {clock} is timed at {constraint:.1f} MHz but has no target in {clocks_path}")
+        failed = True
+        continue
+    if abs(1e6 / constraint - 1e6 / target) > 1.0:
+        print(f"ooc: FAIL {clock} is timed at {constraint:.1f} MHz, its target is {target:.1f} MHz")
+        failed = True
+    verdict = "met" if achieved >= target else "MISSED"
+    failed |= achieved < target
+    print(f"ooc: {clock:12s} {achieved:7.1f} MHz (target {target:.1f}) {verdict}")
+for clock in sorted(set(targets.clocks) - {short_name(name) for name in frequencies}):
+    print(f"ooc: {clock:12s} not timed, no register path")
 
 for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW"):
     used = utilisation.get(cell, {}).get("used")

@@ -25,4 +25,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed "$seed" 
   --report "$OOC_BUILD/report.json" --log "$OOC_BUILD/nextpnr.log" --timing-allow-fail
 
 echo "rate_counter: results"
-python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/rate_counter.stat"
+python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/rate_counter.stat" \
+  "$root/flow/ooc/rate_counter_clocks.py" "$OOC_BUILD/nextpnr.log"

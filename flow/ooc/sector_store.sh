@@ -26,4 +26,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed "$seed" 
   --report "$OOC_BUILD/report.json" --log "$OOC_BUILD/nextpnr.log" --timing-allow-fail
 
 echo "sector_store: results"
-python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/sector_store.stat"
+python3 "$root/flow/ooc/ooc_report.py" "$OOC_BUILD/report.json" "$OOC_BUILD/sector_store.stat" \
+  "$root/flow/ooc/sector_store_clocks.py" "$OOC_BUILD/nextpnr.log"
