@@ -110,6 +110,43 @@ out_clk                  100 MHz    system PLL CLKOS2                ``ref_out``
 rx_clk                   125 MHz    PHY, ``rgmii_rxc``               Ethernet receive
 =======================  =========  ===============================  ========================
 
+Clock targets
+~~~~~~~~~~~~~
+
+nextpnr times eight of these clocks: the two word clocks, the two sequence clocks,
+``engine_clk``, ``sys_clk``, ``out_clk`` and ``rx_clk``. The reference clocks feed only PLLs,
+the edge clocks only the IDDRX2F edge inputs and the CLKDIVF, and the two shifted clocks one
+ODDRX1F each with constant data, so nextpnr times no register of theirs and their frequencies
+are set by the PLL settings below alone.
+
+``constraints/clock_targets.tsv`` holds the required target of every timed clock under the
+name that nextpnr prints in its ``Max frequency for clock`` line, and the LPF net or port whose
+``FREQUENCY`` line sets it. nextpnr moves the loads of a promoted clock to a net named
+``$glbnet$`` followed by the original name, the word clocks carry their alias ``lane_word_clk[0]``
+and ``lane_word_clk[1]`` from ``coinc_top``, and ``rx_clk`` is named after its input buffer
+(``$glbnet$rgmii_rxc$TRELLIS_IO_IN``). The LPF has one ``FREQUENCY`` line for each row and
+no other.
+
+Every check of a timing figure takes its target from this table, never from nextpnr's
+``PASS at`` value. nextpnr ignores a ``FREQUENCY`` line whose net does not exist, with the
+warning ``ignoring clock constraint``, and then times that clock at 12 MHz and reports it as
+passing. A clock without a line is timed at 12 MHz as well.
+
+==========================  ===========================================================
+Check                       Fails on
+==========================  ===========================================================
+``scripts/check_pins.py``   a ``FREQUENCY`` line that sets no row or another frequency,
+                            a row without its line
+``scripts/check_fit.py``    the ``ignoring clock constraint`` warning in the pack log
+``flow/run_pnr.py``         the warning in a seed's log, and any routed clock missing
+                            from the table, missing from the log, timed at another
+                            target than the table's or below it
+``flow/crossings.py``       a crossing over the shorter table period of its two clocks,
+                            a clock without a row
+``flow/critical_paths.py``  a required clock missing from the report or the table (its
+                            slacks use the table's period)
+==========================  ===========================================================
+
 PLL settings
 ~~~~~~~~~~~~
 
@@ -235,9 +272,9 @@ trace a pair over its bound to its crossing. A routed log that has such reports 
 for every pair, and a log without any is checked without the cells. ``make pnr`` runs the check
 on every seed. Paths from and to the pins are listed but not bounded by it.
 
-The clocks are named as nextpnr prints them: ``lane_word_clk[0]`` and ``lane_word_clk[1]`` are
-``word_clk_left`` and ``word_clk_right``, ``rgmii_rxc`` is ``rx_clk``, and the sequencer clocks
-carry the prefix ``clocks.`` in the log. Instance paths start below ``coinc_top``, and
+The clocks are named as in the clock target table without the ``$glbnet$`` prefix and the
+``$TRELLIS_IO_IN`` suffix, and each bound is the shorter of the two periods of that table
+(`Clock targets`_). Instance paths start below ``coinc_top``, and
 ``g_domain[0]`` to ``g_domain[3]`` of the register bridge serve the engine, the left side, the
 right side and ``out_clk``. The count is the number of crossing instances that make the pair.
 
@@ -572,7 +609,15 @@ their unread carry outs are disconnected. The place and route step is::
         --json coinc_top.json --textcfg coinc_top.config --report report.json
     ecppack --compress coinc_top.config --bit coinc_top.bit
 
-A clean run prints no nextpnr warning, and every clock in the report has a constraint.
+A clean run prints no nextpnr warning, and every clock in the report has its row in the clock
+target table.
+
+``make pnr`` runs seeds 1 to 4 side by side and passes only when the committed seed
+(``COMMITTED_SEED`` in ``flow/run_pnr.py``, seed 1) and at least one other seed each meet every
+clock of the table, hold included, and pass the crossing, placement and path checks. The log and
+``summary.json`` in the build folder name the committed seed and give every seed's verdict
+with its reasons. A test block names its own seed and table with ``--committed-seed`` and
+``--clock-table``.
 
 Pin check
 ~~~~~~~~~
@@ -599,7 +644,7 @@ IDDRX2F in a top bank            refused (``only supported for left and right IO
 one IOBUF for a whole bus        accepted silently, the bits stay LVCMOS33
 reference on a non-PLL pin       accepted, routed through fabric
 ``rgmii_rxc`` on a non-PCLK pin  accepted, routed through fabric
-FREQUENCY NET on a missing net   warning only
+FREQUENCY NET on a missing net   warning only, clock timed at 12 MHz
 ===============================  ==================================================
 
 Smoke test

@@ -36,12 +36,12 @@ The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) a
 | `make model-test` | 333 unit tests of the Python model, written from the specification, and one skipped test (known issues) |
 | `make unit-test` | unit benches of the RTL library and of the link, engine, store and network units, each with its planted faults caught |
 | `make tool-test` | the SECDED generator's self-check, the TMR check on good and bad registers and LUT RAMs, the synthesis and pack flow check |
-| `make pins-test` | pin plan against the Trellis database, with ten bad pin files that must fail |
+| `make pins-test` | pin plan against the Trellis database and the `FREQUENCY` lines against the clock target table (`constraints/clock_targets.tsv`), with thirteen bad pin files that must fail |
 | `make tb-test` | the top-level Verilator testbench against the model, word for word (CI set) |
 | `make synth` | whole-image synthesis unit by unit with the carry map, and the TMR netlist check |
 | `make crossing-check` | the netlist check of every clock crossing endpoint against the crossing table |
 | `make pack` | nextpnr packing of the whole image for the device |
-| `make fit-test` | device fit from the pack log, the fit check on two bad logs, and the flow scripts' tests (carry map, critical paths, crossings in the netlist and after routing, placement, hold) on small blocks and bad inputs |
+| `make fit-test` | device fit from the pack log, which must also hold no ignored clock constraint, the fit check on three bad logs, and the flow scripts' tests (carry map, critical paths, crossings in the netlist and after routing, placement, hold, the seed and clock checks of `make pnr`) on small blocks and bad inputs |
 | `make faults-test` | planted faults in copies of the design, the constraints and the flow, each of which a check must catch |
 
 Outside CI:
@@ -53,7 +53,7 @@ Outside CI:
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
 | `make four-state` | the core converted by Yosys (`read_slang`, `proc`, no mapping) and run in Icarus for 25 us after reset with every control port checked for X or Z, and a copy with a dropped reset that it must catch, about 7 minutes |
 | `make coverage` | line coverage of the testbench's CI set, checked against 90 %, about 5 minutes |
-| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions) |
+| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions). It passes only when the committed seed 1 and at least one other seed meet every clock of the clock target table, hold included, and every check (`doc/pins.rst`, "Build") |
 
 Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
