@@ -36,7 +36,7 @@ def test_fit_check_rejects_overuse(tmp_path):
     assert run_fit(pack_log(tmp_path, rows)) == 1
 
 
-def test_fit_check_rejects_an_ignored_clock_constraint(tmp_path):
+def test_fit_check_fails_on_an_ignored_clock_constraint(tmp_path):
     head = "Warning: net 'engine_clock' does not exist in design, ignoring clock constraint\n"
     assert run_fit(pack_log(tmp_path, ROWS, head)) == 1
 
