@@ -35,8 +35,8 @@ IMAGE_CROSSINGS = {
     ("sys_clk", "lane_word_clk[0]"): "register bridge, left_sync reset",
     ("sys_clk", "lane_word_clk[1]"): "register bridge, right_sync reset",
     ("sys_clk", "out_clk"): "register bridge, out_sync reset",
-    ("rgmii_rxc", "sys_clk"): "rx_fifo, pause crossing",
-    ("sys_clk", "rgmii_rxc"): "rx_fifo, pause crossing, rx_sync reset",
+    ("rgmii_rxc", "sys_clk"): "rx_fifo, pause crossing, refusal_to_sys",
+    ("sys_clk", "rgmii_rxc"): "rx_fifo, pause crossing, refusal_to_sys, rx_sync reset",
 }
 
 TARGET = re.compile(r"Max frequency for clock\s+'([^']+)': [0-9.]+ MHz \((?:PASS|FAIL) at ([0-9.]+) MHz\)")

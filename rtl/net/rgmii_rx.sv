@@ -10,7 +10,9 @@ module rgmii_rx #(
   input  logic       fifo_ready,
   output logic [9:0] fifo_data,
   output logic       tap_valid,
-  output logic [9:0] tap_data
+  output logic [9:0] tap_data,
+  output logic       refusal_valid,
+  input  logic       refusal_ready
 );
 
   // Residue of the CRC register after a frame and its correct FCS
@@ -57,6 +59,15 @@ module rgmii_rx #(
   logic lost;
 
   always_ff @(posedge clk) lost <= state.fifo_valid && !fifo_ready;
+
+  // Report the first refused entry of each frame
+  // A frame whose end entry is refused never reaches the parser, so the refusal also goes to
+  // sys_clk on its own crossing for LED 2. It is held while the crossing is in its reset round,
+  // because the FIFO refuses every entry then as well.
+  always_ff @(posedge clk) begin
+    if (reset) refusal_valid <= 1'b0;
+    else       refusal_valid <= (refusal_valid && !refusal_ready) || (lost && !state.overflow);
+  end
 
   // Frame state and FIFO entries
   // Only the first FORWARD_BYTES bytes go to sys_clk, which holds every header the board
