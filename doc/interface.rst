@@ -215,8 +215,8 @@ LED  Lit while
 ===  ==================================================================
 0    a frame was received or sent
 1    at least one sector is joined (not the run state)
-2    a received frame was discarded as bad (FCS, length, RX_ER or a
-     full receive FIFO)
+2    a received frame was discarded as bad (FCS, length, RX_ER, or an
+     entry refused by the receive FIFO when full or in its reset round)
 3    all four bits of ``CLOCK_STATUS`` are set and ``phy_reset_n`` is high
 ===  ==================================================================
 

@@ -1184,8 +1184,9 @@ lanes of a sector is held in two ``tmr_reg`` cells that swap every cycle.
 Errors gathered for a lane between two visits of its counter are held in plain
 registers for at most 16 cycles, because an upset there changes one count. A
 host read of a count waits for its lane's visit with the lane in a ``tmr_reg``,
-so an upset cannot answer with another lane's count. The LED counters steer no
-data and are plain registers.
+so an upset cannot answer with another lane's count. The LED counters and the
+receive MAC's flag of a frame that the receive FIFO refused steer no data and
+are plain registers.
 
 The mark record of a lane (``M``, the four bits of ``D``, the late flag and the
 symbol end in the parser, the wait stamp and the guard in the lane) waits up
