@@ -90,11 +90,11 @@ module coinc_core (
 
   // Time beacon to the word clocks
   // A side that was reset may have lost word cycles while its clock was
-  // stopped, and a written-back L only holds if A is the same as before. So
-  // out_clk counts on from time zero through its own resets, and every 1,024
-  // cycles it sends a beacon over a crossing of the same kind as the time-zero
-  // pulse, from which a side reloads A after its reset. The beacon number is
-  // held stable for the 1,024 cycles around its pulse.
+  // stopped. So out_clk counts on from time zero through its own resets, and
+  // every 1,024 cycles it sends a beacon from which a side reloads A after
+  // its reset. The beacon number is held stable for the 1,024 cycles around
+  // its pulse. The beacon can take one word cycle more or less to cross than
+  // time zero did, which the side's mark check absorbs.
   logic        beacon_reset, beacon_valid, beacon_out, beacon_left, beacon_right;
   logic [9:0]  beacon_cycle;
   logic [18:0] beacon_number;

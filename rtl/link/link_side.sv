@@ -93,8 +93,9 @@ module link_side #(
 
   // Side bit counter A
   // A side reset can stop the word clock, so A is taken from the next beacon
-  // after it. The beacon crosses like time zero, so it reloads A with exactly
-  // the count it would have reached.
+  // after it. The beacon and time zero cross on separate synchronizers, so
+  // the reload can land one word cycle off the count A would have reached,
+  // and the mark check re-anchors each lane's L once to absorb it.
   logic time_lost;
 
   tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) time_lost_reg (
@@ -344,9 +345,9 @@ module link_side #(
   // reads L into a register that cycle. A write lands on the same edge, so
   // the answer carries the value held before it. An error count is answered
   // when the counter unit next visits the lane. Both answers come within
-  // 19 cycles, or 35 when a calibration takes the latency write port. A
-  // latency write is never made in a reset cycle, and its answer follows
-  // one cycle later even if the reset comes then.
+  // 19 cycles, or 35 when a calibration or a re-anchor takes the latency
+  // write port. A latency write is never made in a reset cycle, and its
+  // answer follows one cycle later even if the reset comes then.
 
   assign unused_wdata = reg_wdata[30:16];
   assign latency_hit  = reg_address[15:4] == LATENCY_PAGE;

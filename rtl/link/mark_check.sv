@@ -41,7 +41,10 @@ module mark_check #(
   typedef struct packed {
     logic valid;
     logic enabled;
+    logic anchor;
   } flags_t;
+
+  localparam flags_t FLAGS_RESET = '{valid: 1'b0, enabled: 1'b0, anchor: 1'b1};
 
   flags_t                flags [LANES];
   logic [SLOT_BITS-1:0]  slot, slot_1, slot_2, slot_3, result_slot, excused_slot;
@@ -52,11 +55,12 @@ module mark_check #(
   logic [15:0]           latency_read, latency_2;
   logic                  latency_valid_2, latency_valid_3;
   logic                  enabled_2, enabled_3, open_1, open_2, open_3;
+  logic                  anchor_2, anchor_3, host_wrote_2, host_wrote_3;
   logic [30:0]           measured_2, error_2;
-  logic [15:0]           calibration_3, last_number;
-  logic                  fits_3, on_time_3;
+  logic [15:0]           latency_3, last_number;
+  logic                  fits_3, on_time_3, step_up_3, step_down_3;
   logic                  resync, guarded_now, on_time, fits, calibrated, pass_now, time_fail_now;
-  logic                  valid_at_3, calibrate_now, host_write_now;
+  logic                  valid_at_3, calibrate_now, anchor_now, latency_write_now, host_write_now;
   logic                  result_pass, result_fail, result_guarded, excused_any;
   logic [LANES-1:0]      sync_next;
 
@@ -101,10 +105,10 @@ module mark_check #(
 
   // Lane latencies
   // The lane of stage 1 is read every cycle and written back voted, so every
-  // word is scrubbed every LANES cycles. A calibration writes its own lane
-  // instead, and a host write takes the place of the scrub at its lane. The
-  // write is registered in the memory, because the reset and the host turn
-  // reach it from across the side.
+  // word is scrubbed every LANES cycles. A calibration or a re-anchor writes
+  // its own lane instead, and a host write takes the place of the scrub at
+  // its lane. The write is registered in the memory, because the reset and
+  // the host turn reach it from across the side.
   logic [SLOT_BITS-1:0] write_slot;
   logic [15:0]          write_value;
 
@@ -116,17 +120,18 @@ module mark_check #(
   always_comb begin
     write_slot  = slot_1;
     write_value = latency_read;
-    if (calibrate_now) begin
+    if (latency_write_now) begin
       write_slot  = slot_3;
-      write_value = calibration_3;
+      write_value = latency_3 + {{13{step_down_3}}, step_up_3 || step_down_3, 2'b00};
     end else if (host_write_now) begin
       write_value = host_value[15:0];
     end
   end
 
-  // Host access at the lane's turn in stage 1, unless a calibration writes
-  assign host_turn      = host_waiting && slot_1 == host_lane && !calibrate_now;
-  assign host_write_now = host_turn && host_write;
+  // Host access at the lane's turn in stage 1, unless stage 3 writes
+  assign latency_write_now = calibrate_now || anchor_now;
+  assign host_turn         = host_waiting && slot_1 == host_lane && !latency_write_now;
+  assign host_write_now    = host_turn && host_write;
 
   // Take D and M * 2^15 off the arrival bit
   // The low sum sets bit 15 when adding the negative adjust borrows from the
@@ -135,12 +140,16 @@ module mark_check #(
 
   assign low_sum = {1'b0, mark_base[14:0]} + {{7{adjust_1[8]}}, adjust_1};
 
-  tmr_reg #(.WIDTH(1 + SLOT_BITS + 16 + 31 + 16 + 4)) stage_2_reg (
+  // A host write lands in the cycle in which its lane is in stage 1, so
+  // host_wrote_2 marks the record whose L was replaced behind it.
+  tmr_reg #(.WIDTH(1 + SLOT_BITS + 16 + 31 + 16 + 6)) stage_2_reg (
     .clk, .reset, .enable(1'b1),
     .d({valid_1 && !reset && !time_zero, slot_1, number_1,
         mark_base[30:15] - number_1 - {15'd0, low_sum[15]}, low_sum[14:0], latency_read,
-        flags[slot_1].valid, flags[slot_1].enabled, open_1 && !resync, intact_1}),
-    .q({valid_2, slot_2, number_2, measured_2, latency_2, latency_valid_2, enabled_2, open_2, intact_2})
+        flags[slot_1].valid, flags[slot_1].enabled, flags[slot_1].anchor, host_write_now,
+        open_1 && !resync, intact_1}),
+    .q({valid_2, slot_2, number_2, measured_2, latency_2, latency_valid_2, enabled_2, anchor_2, host_wrote_2,
+        open_2, intact_2})
   );
 
   assign slot_latency       = latency_2;
@@ -172,15 +181,25 @@ module mark_check #(
   // writes the number memory in stage 3 starts from a register.
   assign error_2 = measured_2 - {{15{latency_2[15]}}, latency_2};
 
-  tmr_reg #(.WIDTH(1 + SLOT_BITS + 16 + 1 + 1 + 16 + 5)) stage_3_reg (
+  // Take a whole word cycle of A as a step while the lane re-anchors
+  // A side reset reloads A through a crossing whose latency can differ by
+  // one word cycle from that of the time-zero pulse, so an error within a
+  // bit of -4 or +4 moves L by 4 once. The staged value is then L instead
+  // of the measured calibration.
+  logic near_step;
+
+  assign near_step = latency_valid_2 && anchor_2 && error_2[2:0] >= 3'd3 && error_2[2:0] <= 3'd5;
+
+  tmr_reg #(.WIDTH(1 + SLOT_BITS + 16 + 1 + 1 + 16 + 9)) stage_3_reg (
     .clk, .reset, .enable(1'b1),
     .d({valid_2 && !reset && !time_zero, slot_2, number_2, error_2[30:1] == '0 || error_2 == '1, fits,
-        measured_2[15:0], latency_valid_2, enabled_2, open_2 && !resync, intact_2, valid_next_2}),
-    .q({valid_3, slot_3, number_3, on_time_3, fits_3, calibration_3, latency_valid_3, enabled_3, open_3, intact_3,
-        valid_at_3})
+        latency_valid_2 ? latency_2 : measured_2[15:0], latency_valid_2, enabled_2, open_2 && !resync, intact_2,
+        valid_next_2, anchor_2, host_wrote_2, near_step && error_2[30:3] == '0, near_step && error_2[30:3] == '1}),
+    .q({valid_3, slot_3, number_3, on_time_3, fits_3, latency_3, latency_valid_3, enabled_3, open_3, intact_3,
+        valid_at_3, anchor_3, host_wrote_3, step_up_3, step_down_3})
   );
 
-  assign on_time = on_time_3;
+  assign on_time = on_time_3 || step_up_3 || step_down_3;
 
   // A record that fails its parity fails like a mark with a bad CRC-8
   assign calibrated    = valid_3 && intact_3 && !latency_valid_3 && enabled_3 && open_3 && fits_3;
@@ -195,6 +214,11 @@ module mark_check #(
 `endif
 
   assign calibrate_now = calibrated && !valid_at_3 && !reset && !time_zero;
+
+  // Re-anchor a lane at its first on-time mark, unless the host has just
+  // replaced its L, which then re-anchors at the next mark instead
+  assign anchor_now = valid_3 && intact_3 && latency_valid_3 && anchor_3 && on_time && !host_wrote_3
+                   && !reset && !time_zero;
 
   // Number of the latest pass of each sector
   // The sector joins only on two passes of one number, so the check compares
@@ -236,11 +260,12 @@ module mark_check #(
   // restarts shows them.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     flags_t next;
-    logic   excused, counted, calibrate, host_here;
+    logic   excused, counted, calibrate, anchored, host_here;
 
     assign excused   = excused_any && excused_slot == SLOT_BITS'(l);
     assign counted   = lane_error[l] && !excused && !flags[l].valid && (lane_fatal[l] || guard_open[l / 2]);
     assign calibrate = calibrate_now && slot_3 == SLOT_BITS'(l);
+    assign anchored  = anchor_now && slot_3 == SLOT_BITS'(l);
     assign host_here = host_write_now && host_lane == SLOT_BITS'(l);
 
     always_comb begin
@@ -254,14 +279,18 @@ module mark_check #(
         next.enabled = 1'b0;
       end
       if (sync_executed[l / 2]) next.enabled = 1'b1;
+      if (anchored) next.anchor = 1'b0;
       if (time_zero) begin
         next.valid   = 1'b0;
         next.enabled = 1'b1;
+        next.anchor  = 1'b0;
       end
       if (host_here) next.valid = host_value[16];
     end
 
-    tmr_reg #(.WIDTH($bits(flags_t))) flags_reg (
+    // A side reset sets the re-anchor flag, because it can leave A one word
+    // cycle off the count that a written-back L was measured on
+    tmr_reg #(.WIDTH($bits(flags_t)), .RESET_VALUE(FLAGS_RESET)) flags_reg (
       .clk, .reset, .enable(1'b1), .d(next), .q(flags[l])
     );
 
