@@ -515,9 +515,14 @@ alone.
        clear, a lane that has not calibrated since the last global sync
        calibrates on its next mark (``mark_check``). Any other lane fails
        its marks, which masks its sector until a global sync or a write
-       with bit 31 set. An access waits for its lane's turn in the shared
-       mark check, which comes every 16 word cycles and is passed over when
-       a calibration writes in that cycle.
+       with bit 31 set. After a side reset, the first mark that a lane
+       passes with a written ``L`` re-anchors it (specification, "Mark
+       check"), and a read then returns ``L`` moved by -4, 0 or +4 with bit
+       31 set. A write that lands while a mark of its lane is in the check
+       keeps the written value, and the lane re-anchors at its next mark
+       instead (``mark_check``). An access waits for its lane's turn in the shared mark check,
+       which comes every 16 word cycles and is passed over when a
+       calibration or a re-anchor writes in that cycle.
    * - ``SINGLES_ACCEPTED`` to ``ENERGY_REJECTS``
      - R
      - 0 (engine)
@@ -547,8 +552,8 @@ alone.
      - 16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
        (``error_counts``). A read waits for the lane's next count update,
        which comes every 16 word cycles. A side answers every access within
-       19 word cycles, or 35 when a calibration takes the latency write port
-       at the lane's turn (``link_side``).
+       19 word cycles, or 35 when a calibration or a re-anchor takes the
+       latency write port at the lane's turn (``link_side``).
    * - ``RATE_COUNT``
      - R
      - not reset

@@ -202,11 +202,16 @@ the time-zero pulse and advances by 4 every word cycle. A triplicated counter
 in the ``out_clk`` domain also starts at time zero and sends a beacon to both
 sides every 1,024 cycles, with the beacon number held steady between beacons.
 After a reset of its side, which stops the word clock, a side reloads ``A``
-from the first beacon (beacon number times 4,096), so latencies written back
-by the host stay valid. The beacon counter runs through ``out`` resets but is
-lost with the system PLL or the board reset, and a side reset after that
-cannot restore ``A`` before the next global sync. The arrival bit of a
-mark is the value of ``A`` for the first bit of its K28.1 symbol. Each lane
+from the first beacon (beacon number times 4,096). The beacon and the
+time-zero pulse cross on separate synchronizers of 2 or 3 word cycles, and the
+phase of the word clock against ``out_clk`` can move between the global sync
+and the reset, so the reloaded ``A`` can be one word cycle (4 bits) off the
+count it would have reached. The lanes of the side re-anchor their ``L`` once
+to absorb that step (below), so latencies written back by the host stay
+valid. The beacon counter runs through ``out`` resets but is lost with the
+system PLL or the board reset, and a side reset after that cannot restore
+``A`` before the next global sync. The arrival bit of a mark is the value of
+``A`` for the first bit of its K28.1 symbol. Each lane
 has a latency ``L`` in bits and a valid flag. Each side has one check, which
 serves its 16 lanes in turn, one lane a word cycle, so a mark waits up to 16
 word cycles for it. A mark that completes before the check has answered the
@@ -222,6 +227,12 @@ previous mark of its lane fails.
   later than a short cable returns the first bits.
 * If ``L`` is valid, the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must
   be -1, 0 or +1 bit, or the mark fails.
+* If ``L`` is valid and the lane's re-anchor flag is set, the mark passes when
+  ``e`` lies within 1 bit of -4, 0 or +4. ``L`` then becomes ``L + e - e0``,
+  where ``e0`` is the remaining error of -1 to +1 bit, so ``L`` moves by the
+  whole word cycle, and the flag clears. Any other error fails the mark and
+  leaves the flag set. A reset of the side sets the flag of each of its lanes
+  and a global sync clears it.
 
 ``L`` is cleared at every global sync and at a reset of the side. Calibration
 is enabled for every lane at a global sync and for the lanes of a sector at an
@@ -238,6 +249,11 @@ protocol model assumes: a front end that loses its time (by a reset or a
 power cycle) restarts its serializer, so its lanes show code errors before
 any frame with the wrong time. A front end whose time changed while its lanes
 kept running would be caught only at its next mark, up to 81.92 us later.
+The re-anchor rests on the same property. A front end keeps its time through
+a reset of a board side, and one that loses its time restarts its serializer
+and comes back on a count unrelated to the board's, so an error of one word
+cycle at the first mark after a side reset can only come from the reload of
+``A``.
 
 Subtracting ``D`` removes the symbol phase of the front end, so a front end
 that is one bin (2 bits) or more off its time fails every mark, while a

@@ -100,7 +100,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 14. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.
 15. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error, and a returning lane waits up to 102.4 us for the next scan.
 16. **Calibration guard departs from the specification's wording** (`doc/interface.rst`, open points).
-17. **The link model assumes** that a front end which loses its time restarts its serializer (specification, "Mark check").
+17. **The link model assumes** that a front end which loses its time restarts its serializer (specification, "Mark check"). The re-anchor of a written-back `L` after a side reset rests on the same property, and the link model does not cover side resets or the re-anchor.
 18. **`LANE_ERRORS` and `LIST_ECC` are not cleared at run start**, and the words lost at a `sys` reset from the pair FIFO, the burst buffer and the list-mode buffers are not counted (design review row L8, `doc/interface.rst`, open points).
 19. **The lane skew cases cannot set a different symbol phase per lane**, so the skew margin's phase difference is stood in for by 22.5 ns more skew (`skew_limit`).
 20. **A PAUSE that ends while `sys_clk` is in reset is lost**, and the PAUSE crossing is not in an upset run.
