@@ -198,7 +198,7 @@ def register_script(folder):
     fields = {0x0020: "prompt_window", 0x0021: "delayed_offset", 0x0026: "policy"}
     trials = {
         0x0020: [32, 0, 64, 65, 100, 0xFFFFFFFF],
-        0x0021: [4, 160, 3, 161, 0, 1000],
+        0x0021: [4, 120, 3, 121, 160, 0, 1000],
         0x0026: [1, 2, 0, 3, 7],
     }
     current = {0x0020: 64, 0x0021: 40, 0x0023: 127 << 8, 0x0026: 0}

@@ -8,10 +8,10 @@ from .rates import count_accepted
 
 SECTORS = 16
 SLICE_BINS = 20
-C = 28
+C = 30
 W_MAX = 10
 D_MIN = 4
-D_MAX = 160
+D_MAX = 120
 W_LIMIT = 64
 DEFAULT_CORRECTION = (0, 0, 1023)
 

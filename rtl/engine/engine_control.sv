@@ -334,8 +334,8 @@ module engine_control
     assign above_one      = request_wdata[31:1] != '0;
     assign above_two      = request_wdata[31:2] != '0 || request_wdata[1:0] == 2'd3;
     assign above_window   = request_wdata[31:7] != '0 || (request_wdata[6] && request_wdata[5:0] != '0);
-    assign offset_bad     = request_wdata[31:8] != '0 || request_wdata[7:2] == '0
-                         || (request_wdata[7] && (request_wdata[6] || (request_wdata[5] && request_wdata[4:0] != '0)));
+    assign offset_bad     = request_wdata[31:7] != '0 || request_wdata[6:2] == '0
+                         || (request_wdata[6:3] == 4'hF && request_wdata[2:0] != '0);
     assign above_address  = request_wdata[31:13] != '0;
     assign config_address = request_address[15:3] == 13'h0004 && request_address[2:0] != 3'd7;
 

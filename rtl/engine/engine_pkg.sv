@@ -4,7 +4,7 @@ package engine_pkg;
 
     localparam int SECTORS = 16;
     localparam int LANES = 24;
-    localparam int CLOSE_SLICES = 28;
+    localparam int CLOSE_SLICES = 30;
     localparam int WAIT_SLICES = 10;
 
     typedef struct packed {

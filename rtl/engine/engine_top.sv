@@ -143,7 +143,7 @@ module engine_top
     assign clear_done = {16{stores_cleared && rate_clear_done}};
 
     for (genvar s = 0; s < SECTORS; s++) begin : gen_sector
-        sector_store #(.SECTOR(s)) store (
+        sector_store #(.SECTOR(s), .CLOSE_SLICES(CLOSE_SLICES)) store (
             .clk, .reset(reset_store[s]), .slice_cycle, .running,
             .store_idle, .clear_active, .sweep_fetch, .common_address,
             .twenty_r, .entry_slice, .entry_small, .close_slice,

@@ -6,8 +6,9 @@ module sector_store
 #(
     // Not used inside the store
     /* verilator lint_off UNUSEDPARAM */
-    parameter int SECTOR = 0
+    parameter int SECTOR = 0,
     /* verilator lint_on UNUSEDPARAM */
+    parameter int CLOSE_SLICES = 30
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -361,17 +362,21 @@ module sector_store
     assign head_late   = head.negative || !head_margin[15];
 
     // Test that the bin lies in the slice and that the slice is at most
-    // R + 2, which is R - C - 1 - head_slice above -32. A plain field of the
-    // pipeline can give a single a wrong slice under a good parity bit, and
-    // a seed far ahead would hold its link lane's seed queue. The bin test
-    // works on bin / 4 - 5 * slice modulo 2048, which is at most 4 exactly
-    // when bin - 20 * slice modulo 8192 lies in 0 to 19. Its product is
-    // taken in the cycle before the pop, like the booking address, so the
-    // multiplier and the subtraction fall in different cycles.
+    // R + 2, which is R - C - 1 - head_slice not below -(C + 3). A plain
+    // field of the pipeline can give a single a wrong slice under a good
+    // parity bit, and a seed far ahead would hold its link lane's seed
+    // queue. The bin test works on bin / 4 - 5 * slice modulo 2048, which is
+    // at most 4 exactly when bin - 20 * slice modulo 8192 lies in 0 to 19.
+    // Its product is taken in the cycle before the pop, like the booking
+    // address, so the multiplier and the subtraction fall in different
+    // cycles.
     logic [10:0] place_bin, place_fifth, place_offset;
     logic        place_ahead;
 
-    assign head_ahead = head_margin[15] && (head_margin[14:5] != '1 || head_margin[4:0] == '0);
+    // Compare the low six bits only, which is exact for C up to 60
+    localparam logic [5:0] AHEAD_LOW = 6'(64 - CLOSE_SLICES - 3);
+
+    assign head_ahead = head_margin[15] && (head_margin[14:6] != '1 || head_margin[5:0] < AHEAD_LOW);
 
     always_ff @(posedge clk) begin
         if (slice_cycle == 4'd1 || slice_cycle == 4'd5) begin

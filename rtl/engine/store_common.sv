@@ -3,7 +3,7 @@
 module store_common
     import secded_pkg::*;
 #(
-    parameter int CLOSE_SLICES = 28
+    parameter int CLOSE_SLICES = 30
 ) (
     input  logic        clk,
     input  logic        reset,

@@ -50,6 +50,7 @@ module link_side #(
   localparam logic [2:0] STATUS_OK          = 3'd0;
   localparam logic [2:0] STATUS_BUSY        = 3'd1;
   localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd3;
+  localparam logic [2:0] STATUS_BAD_VALUE   = 3'd4;
 
   logic [30:0] bit_count;
   logic [8:0]  window_cycle, window_cycle_next;
@@ -83,7 +84,7 @@ module link_side #(
   logic        latency_hit, errors_hit, request, request_write;
   logic        request_latency, request_errors, errors_read;
   logic        latency_waiting, latency_turn, latency_answer;
-  logic        request_parity, request_intact, answer_intact;
+  logic        request_parity, request_intact, answer_intact, request_refused, answer_refused;
   logic [3:0]  request_lane;
   logic [14:0] unused_wdata;
   logic [1:0]  frame_last [16];
@@ -121,7 +122,7 @@ module link_side #(
 
   // Mark period tick for the sync requests
   // The tick falls half a period after A passes a multiple of 2^15 bits,
-  // where no lane's mark arrives, because latencies lie in -1,024 to 3,071
+  // where no lane's mark arrives, because latencies lie in -1,024 to 96
   // bits.
   logic period_tick;
 
@@ -265,7 +266,8 @@ module link_side #(
     .pending_end(mark_end), .pending_wait(mark_stamp), .pending_guard(mark_guard), .guard_open,
     .pending_parity(mark_parity), .pending_seal(mark_seal),
     .lane_error, .lane_fatal,
-    .host_waiting(latency_waiting && !word_reset), .host_write(request_write && request_intact), .host_lane(request_lane),
+    .host_waiting(latency_waiting && !word_reset), .host_write(request_write && request_intact && !request_refused),
+    .host_lane(request_lane),
     .host_value(request_value), .host_turn(latency_turn),
     .taken(check_taken), .pass(check_pass), .fail(check_fail), .sync_want,
     .pass_matches(check_matches), .slot_latency, .slot_latency_valid
@@ -370,6 +372,13 @@ module link_side #(
   // fails the check writes nothing and is answered BUSY.
   assign request_intact = request_parity == ^{request_write, request_lane, request_value};
 
+  // Refuse a valid latency outside the calibration range
+  // The closing delay of the engine absorbs no more than 96 bits, so a
+  // written L must meet the same range as a calibrated one.
+  assign request_refused = request_write && request_value[16]
+                        && !((request_value[15:7] == '0 && !(request_value[6:5] == 2'b11 && request_value[4:0] != '0))
+                             || request_value[15:10] == '1);
+
   // Wait for the lane's turn
   always_ff @(posedge word_clk) begin
     if (word_reset) begin
@@ -380,7 +389,8 @@ module link_side #(
       if (latency_turn) latency_waiting <= 1'b0;
       latency_answer <= latency_turn;
     end
-    answer_intact <= request_intact;
+    answer_intact  <= request_intact;
+    answer_refused <= request_refused;
   end
 
   assign errors_read = request && request_errors && !request_write && !request_latency;
@@ -402,6 +412,7 @@ module link_side #(
     end else if (latency_answer) begin
       reg_rdata  <= {slot_latency_valid, 15'd0, slot_latency};
       reg_status <= answer_intact ? STATUS_OK : STATUS_BUSY;
+      if (answer_intact && answer_refused) reg_status <= STATUS_BAD_VALUE;
     end
   end
 

@@ -147,8 +147,9 @@ module mark_check #(
   assign slot_latency_valid = latency_valid_2;
 
   // Compare with L
-  // A new L must lie in -1,024 to 3,071
-  assign fits = (measured_2[30:12] == '0 && measured_2[11:10] != 2'b11) || measured_2[30:10] == '1;
+  // A new L must lie in -1,024 to 96
+  assign fits = (measured_2[30:7] == '0 && !(measured_2[6:5] == 2'b11 && measured_2[4:0] != '0))
+             || measured_2[30:10] == '1;
 
   // Take the valid flag of the lane as it will stand in stage 3
   // The flag that a stage-3 calibration tests is read here with this

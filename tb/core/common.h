@@ -10,6 +10,8 @@ typedef int64_t ps_t;
 constexpr ps_t BIT_PS = 2500;
 constexpr ps_t REFERENCE_PS = 10000;
 constexpr int64_t MARK_BINS = 16384;
+constexpr int64_t CLOSE_SLICES = 30;
+constexpr int64_t WAIT_SLICES = 10;
 
 // Small deterministic generator (splitmix64)
 struct Rng {

@@ -222,7 +222,7 @@ void Bench::load_expected() {
 }
 
 ps_t Bench::case_end() const {
-  int64_t last_bin = std::max(settings.end_bin, (expected.last_slice + 2 + 28 + 10) * 20);
+  int64_t last_bin = std::max(settings.end_bin, (expected.last_slice + 2 + CLOSE_SLICES + WAIT_SLICES) * 20);
   return bin_time(last_bin) + ps_t(settings.drain_us * 1e6);
 }
 

@@ -84,7 +84,7 @@ def injected_pairs(offset):
     return singles, expected
 
 
-@pytest.mark.parametrize("offset", [4, 160])
+@pytest.mark.parametrize("offset", [4, engine.D_MAX])
 def test_r6_largest_window_and_offset_limits_find_every_pair(offset):
     singles, expected = injected_pairs(offset)
     result = run(singles, prompt_window=64, delayed_offset=offset)
@@ -92,7 +92,7 @@ def test_r6_largest_window_and_offset_limits_find_every_pair(offset):
     assert result.counters["pairs_prompt"] == result.counters["pairs_delayed"] == len(expected) // 2
 
 
-@pytest.mark.parametrize("offset", [4, 40, 160])
+@pytest.mark.parametrize("offset", [4, 40, engine.D_MAX])
 def test_r5_delayed_window_lies_before_seed(offset):
     seed = make_single(0, 1000, 30, crystal=1)
     after = make_single(7, 1000 + offset, 30, crystal=2)
@@ -105,7 +105,7 @@ def test_r5_delayed_window_lies_before_seed(offset):
     dict(prompt_window=65),
     dict(prompt_window=-1),
     dict(delayed_offset=3),
-    dict(delayed_offset=161),
+    dict(delayed_offset=engine.D_MAX + 1),
     dict(policy=3),
     dict(energy_sum_low=100, energy_sum_high=99),
     dict(energy_sum_high=128),
@@ -123,7 +123,7 @@ def test_r6_illegal_settings_are_refused(settings):
     dict(prompt_window=64),
     dict(prompt_window=0),
     dict(delayed_offset=4),
-    dict(delayed_offset=160),
+    dict(delayed_offset=engine.D_MAX),
     dict(policy=2),
     dict(energy_sum_low=50, energy_sum_high=50),
     dict(correction={(15, 511): (255, 0, 1023), (0, 0): (-256, 1023, 1023)}),

@@ -100,7 +100,7 @@ module tb_link_host;
     // Write every lane
     $display("link host: writing the latency of every lane");
     for (int l = 0; l < 16; l++) begin
-      latency[l] = 32'h8000_0100 + 32'(l * 3);
+      latency[l] = 32'h8000_0010 + 32'(l * 5);
       access(1'b1, l, latency[l], -1, status, data);
       if (status != STATUS_OK) begin
         $display("FAIL write of lane %0d answered %0d", l, status);
@@ -114,7 +114,7 @@ module tb_link_host;
     for (int position = 0; position < HELD_BITS; position++) begin
       errors_before = errors;
       if (position == 0) access(1'b0, 5, 32'h0000_0BAD, position, status, data);
-      else               access(1'b1, 5, 32'h8000_0A5A, position, status, data);
+      else               access(1'b1, 5, 32'h8000_FC5A, position, status, data);
       if (status != STATUS_BUSY) begin
         $display("FAIL upset of held bit %0d answered %0d, expected BUSY", position, status);
         errors++;

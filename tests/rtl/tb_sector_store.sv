@@ -3,7 +3,7 @@
 module tb_sector_store;
     import secded_pkg::*;
 
-    localparam int CLOSE_SLICES = 28;
+    localparam int CLOSE_SLICES = engine_pkg::CLOSE_SLICES;
     localparam longint START_SLICE = 3000;
     localparam int BLOCK_WORDS = 512;
 
@@ -74,7 +74,7 @@ module tb_sector_store;
     logic        count_accepted, count_energy_reject, count_late, count_overflow;
     logic        count_ecc_corrected, count_ecc_uncorrectable;
 
-    sector_store #(.SECTOR(3)) store (
+    sector_store #(.SECTOR(3), .CLOSE_SLICES(CLOSE_SLICES)) store (
         .clk, .reset, .slice_cycle, .running, .store_idle, .clear_active,
         .twenty_r, .entry_slice, .entry_small, .close_slice, .sweep_fetch, .sweep_check, .common_address,
         .sweep_epoch, .scrub_read, .scrub_check, .scrub_write, .shared_read_address, .shared_write_address,

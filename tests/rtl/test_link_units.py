@@ -38,7 +38,7 @@ FAULTS = {
                                    "assign single_taken = refill && rd_valid && !flush;",
                                    "assign single_taken = engine_turn && rd_valid;"),
     "latency_write_unchecked": ("tb_link_host", "link/link_side.sv",
-                                ".host_write(request_write && request_intact),",
+                                ".host_write(request_write && request_intact && !request_refused),",
                                 ".host_write(request_write),"),
     "latency_answer_unchecked": ("tb_link_host", "link/link_side.sv",
                                  "reg_status <= answer_intact ? STATUS_OK : STATUS_BUSY;",

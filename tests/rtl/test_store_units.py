@@ -15,7 +15,7 @@ BUILD_TIMEOUT = 900
 
 # Bench name, then the design files it needs after the library
 BENCH_FILES = {
-    "tb_sector_store": ["engine/store_ecc_pkg.sv", "engine/store_syndrome.sv", "engine/store_table.sv",
+    "tb_sector_store": ["engine/engine_pkg.sv", "engine/store_ecc_pkg.sv", "engine/store_syndrome.sv", "engine/store_table.sv",
                         "engine/store_bin_ram.sv", "engine/store_common.sv", "engine/sector_store.sv"],
 }
 
@@ -55,7 +55,7 @@ FAULTS = {
         "assign head_fits    = !place_ahead;"),
     "slice_far_ahead_passes": (
         "tb_sector_store", "engine/sector_store.sv",
-        "assign head_ahead = head_margin[15] && (head_margin[14:5] != '1 || head_margin[4:0] == '0);",
+        "assign head_ahead = head_margin[15] && (head_margin[14:6] != '1 || head_margin[5:0] < AHEAD_LOW);",
         "assign head_ahead = 1'b0;"),
     "search_clash_ignored": (
         "tb_sector_store", "engine/sector_store.sv",
