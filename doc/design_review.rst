@@ -73,7 +73,7 @@ fault is still open, the row says so.
      - A window of 3 ns misses a partner in the third bin, and a late search
        reads rebooked bins, both silently.
      - High
-     - Prompt window at most 64 fine steps, delayed offset 4 to 160 bins, the
+     - Prompt window at most 64 fine steps, delayed offset 4 to 120 bins, the
        register interface refuses other values, and seed drops are counted.
      - Model tests of the largest legal values and of refused values.
        Testbench case ``r6_full_window`` and the refusal sequence.
@@ -525,8 +525,7 @@ timing and the sizes. It found the rows below.
      - The closing delay counted ``FE_DELAY`` on top of ``FE_AGE``, which
        already includes it.
      - Low
-     - The derivation counts it once (specification, Closing delay), and
-       ``C = 28`` leaves 40 ns.
+     - The derivation counts it once (specification, Closing delay).
      - None (text).
    * - L3
      - The block RAM count in the sizes left out units of the requirements.

@@ -278,6 +278,12 @@ behaviour). Each lane must meet these conditions at the pins.
   training, and slow drift is not followed. A drift that moves the eye off
   the tap shows up as code errors, which mask the sector and start a new
   training (102.4 us) before it can join again.
+* The latency ``L`` that a lane calibrates must lie in -1,024 to 96 bits. It
+  is the path of the command pair from the execution cycle to the front end,
+  plus the front end's serializer and the lane back to the pins, less the 30
+  to 40 ns that the time-zero pulse takes to reach the side, so a round trip
+  of up to about 270 ns is accepted. A lane beyond it fails every mark, and
+  its sector stays masked.
 * The latency of a lane (cable, front end and receiver) must stay within
   one bit (2.5 ns) of the value found at calibration, because a mark is
   checked against ``L`` with a tolerance of one bit.
@@ -511,7 +517,9 @@ alone.
      - Bits 30 to 16 of a write are ignored. The answer to a write carries
        the value held before it (``link_side``). A request whose held fields
        fail their parity at the lane's turn is not written and is answered
-       BUSY. After a write with bit 31
+       BUSY. A write with bit 31 set and a latency outside -1,024 to 96 is
+       BAD_VALUE and changes neither ``L`` nor its valid flag, so the lane
+       reads as before. After a write with bit 31
        clear, a lane that has not calibrated since the last global sync
        calibrates on its next mark (``mark_check``). Any other lane fails
        its marks, which masks its sector until a global sync or a write

@@ -31,13 +31,13 @@ Constants used below:
 =============  =======  ================================================
 Name           Value    Meaning
 =============  =======  ================================================
-``C``          28       slices between the end of a slice and its closing
+``C``          30       slices between the end of a slice and its closing
 ``W_MAX``      10       slices a seed may wait after its slice is searchable
 ``FE_AGE``     270      bins (1.35 us) a single may wait at the front end
 ``FE_DELAY``   40       bins (200 ns) from a single's time to its sector's queue
 ``MARK_BINS``  16384    bins between start marks (81.92 us)
 ``D_MIN``      4        smallest delayed offset in bins
-``D_MAX``      160      largest delayed offset in bins
+``D_MAX``      120      largest delayed offset in bins
 ``W_LIMIT``    64       largest prompt half-window in fine steps
 =============  =======  ================================================
 
@@ -217,9 +217,11 @@ previous mark of its lane fails.
 * If ``L`` is not valid, a well-formed mark sets ``L = arrival - D - 2 * M *
   MARK_BINS`` and passes, provided calibration is enabled for the lane, the
   mark arrives at least 2 us (800 bits) after the latest sync to its sector was
-  executed, and the result lies in -1,024 to 3,071. Otherwise it fails. The
-  range is not centred on zero because the time-zero pulse can reach the side
-  later than a short cable returns the first bits.
+  executed, and the result lies in -1,024 to 96. Otherwise it fails. The
+  upper limit is the largest latency that the closing delay absorbs (see
+  `Sizes and margins`_). The range is not centred on zero because the
+  time-zero pulse can reach the side later than a short cable returns the
+  first bits.
 * If ``L`` is valid, the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must
   be -1, 0 or +1 bit, or the mark fails.
 
@@ -330,8 +332,8 @@ rejected by energy (counted in ``ENERGY_REJECTS``) unless
 
 A single whose slice ``n`` has already closed when it reaches the booking
 stage (``R >= n + 1 + C``), or whose corrected time is negative, is dropped
-and counted in ``LATE_SINGLES``. With the front-end rules above this never
-happens.
+and counted in ``LATE_SINGLES``. With the front-end rules above and lane
+latencies that the mark check accepts, this never happens.
 
 Bin store
 ---------
@@ -1099,7 +1101,7 @@ Address        Name                 Access  Domain   Content
 0x0014         SECTOR_JOINED        R       engine   bit per sector
 0x0015         SLICE_NOW            R       engine   ``R``
 0x0020         PROMPT_WINDOW        RW      engine   0 to 64, default 64
-0x0021         DELAYED_OFFSET       RW      engine   4 to 160, default 40
+0x0021         DELAYED_OFFSET       RW      engine   4 to 120, default 40
 0x0022         DELAYED_ENABLE       RW      engine   bit 0, default 1
 0x0023         ENERGY_SUM           RW      engine   bits 6:0 low, 14:8 high,
                                                      low <= high, default 0 and 127
@@ -1109,7 +1111,8 @@ Address        Name                 Access  Domain   Content
 0x0030         CORRECTION_ADDRESS   RW      engine   bits 12:9 sector, 8:0 crystal
 0x0031         CORRECTION_DATA      RW      engine   correction word at that address
 0x0040-0x005F  LANE_LATENCY         RW      left or  lane ``L``: bits 15:0 latency
-                                            right    (two's complement), bit 31 valid
+                                            right    (two's complement, -1,024 to
+                                                     96 when valid), bit 31 valid
 0x0060-0x006F  SINGLES_ACCEPTED     R       engine   per sector
 0x0070-0x007F  LATE_SINGLES         R       engine   per sector
 0x0080-0x008F  OVERFLOW_DROPS       R       engine   per sector
@@ -1333,7 +1336,7 @@ the booking queue, together with the late test:
   must lie in 0 to 19 (a bin is kept modulo 8,192 and a slice modulo
   65,536, and ``20 * 2048`` is a multiple of 8,192), and
 * its slice must be at most ``R + 2``, that is ``R - C - 1 - slice`` modulo
-  65,536, taken as signed, must not be below -31.
+  65,536, taken as signed, must not be below ``-(C + 3)``.
 
 A single that fails is neither written to its bin nor handed out as a seed,
 and it is counted once in ``ECC_UNCORRECTABLE``, like a single that fails
@@ -1484,8 +1487,24 @@ Its frame takes at most 700 ns, the receiver, crossing FIFO and correction up
 to 200 ns, and a burst of eight singles that complete together on both lanes
 waits up to four slices (400 ns) for booking. The engine lags the front ends
 by at most one slice, and a negative time offset moves a single up to two
-bins (10 ns) towards its slice's closing. This is 2.76 us, so ``C = 28``
-slices leaves 40 ns.
+bins (10 ns) towards its slice's closing. This is 2.76 us on a link without
+latency.
+
+The link adds its latency to this. The front ends' time lags ``T_out`` by
+the command path, and their frames reach the pins one serializer and lane
+path later. The mark check measures the sum of the two as ``L``, less the
+time that the time-zero pulse takes to reach the side, because ``A`` starts
+there. ``R`` starts where the same pulse reaches the engine. Both crossings
+take one ``out_clk`` cycle and two to three cycles of their own clock (30 to
+45 ns), so ``R`` and ``A`` start within 15 ns of each other, which the
+slice of engine lag above covers. A negative ``L`` adds nothing beyond that
+slice. A single therefore reaches booking at most 2.76 us plus the positive
+part of ``L`` (2.5 ns a bit) after its slice ends. ``C = 30`` slices (3 us)
+absorbs an ``L`` of up to 96 bits (240 ns), so the mark check calibrates no
+latency above 96 bits and a host write refuses a valid one. Each slice of
+``C`` costs 20 bins of ``D_MAX`` (see the delayed offset below), which is
+120 bins with ``C = 30`` and has no margin left, so a longer link cannot be
+absorbed without lowering ``D_MAX``.
 
 Seed wait. A seed needs two reads with the delayed window enabled and one
 without. A lane of a store 8 to 15 gets five reads in every two slices, so it
@@ -1504,7 +1523,7 @@ must all be sent within ``j + 15.5`` slices, which bounds them to ``1.14 (j +
 not meet this, so the front-end rules allow bursts that drop seeds, for
 example 15 singles of one sector stamped within one slice. ``W_MAX`` cannot
 grow without lowering ``D_MAX`` (with ``W_MAX = 13`` the delayed offset below
-would allow at most 120 bins), and the read port leaves five search reads a
+would allow at most 60 bins), and the read port leaves five search reads a
 slice. ``W_MAX`` therefore stays 10, and the loss is taken from the peak-rate
 model run, which follows the seed service cycle by cycle. At 8 million
 singles a second per sector over 0.5 s, with the front-end rules and the
@@ -1516,9 +1535,9 @@ margin for the read pipeline is left at that rate.
 
 Seed queues. A link lane carries at most 0.57 singles a slice. A seed of slice
 ``n`` is queued no earlier than slice ``n`` and leaves by slice ``n + 2 + C +
-W_MAX = n + 40``, so a queue holds seeds of at most 40 consecutive slices.
-Their singles are sent within ``40 + 15.5 = 55.5`` slices, so a queue holds at
-most ``0.57 * 55.5``, about 32 seeds, against its 62. The coarse time is
+W_MAX = n + 42``, so a queue holds seeds of at most 42 consecutive slices.
+Their singles are sent within ``42 + 15.5 = 57.5`` slices, so a queue holds at
+most ``0.57 * 57.5``, about 33 seeds, against its 62. The coarse time is
 extended to within 32,768 bins of ``20 R`` and the offset moves a single by at
 most two bins, so a seed lies at most 1,639 slices ahead of ``R``. The age of
 a queued seed against the searchable slice therefore stays inside -2,048 to
@@ -1529,16 +1548,16 @@ cycle 0 of slice ``n + 3 + C + W_MAX`` (see `Seed rule and search`_), and its
 delayed read follows in the lane's next search cycle. A lane of a store 8 to
 15 reads again within that slice, and so does the lane of a store 0 to 7, so
 the delayed read is made at the latest at slice ``R = n + 3 + C + W_MAX = n +
-41``, provided that the lane has room for it there. The booking front is then
-at most bin ``20 (R + 2) + 2 = 20n + 862``. The oldest bin the read needs is
+43``, provided that the lane has room for it there. The booking front is then
+at most bin ``20 (R + 2) + 2 = 20n + 902``. The oldest bin the read needs is
 ``20n - D - 1``, which is still in the store while ``20n - D - 1 + 1024`` lies
-above the booking front, that is while ``1023 - D > 862``, so ``D <= 160``.
-``D_MAX = 160`` meets this exactly and leaves no margin. The 20 bins of
+above the booking front, that is while ``1023 - D > 902``, so ``D <= 120``.
+``D_MAX = 120`` meets this exactly and leaves no margin. The 20 bins of
 margin that a last read at slice ``n + 2 + C + W_MAX`` would leave (``D <=
-180``) are taken by the delayed read of a seed whose prompt read issues late
+140``) are taken by the delayed read of a seed whose prompt read issues late
 in slice ``n + 2 + C + W_MAX`` or in cycle 0 of the next one. If the lane had
 no room for the delayed read until the next slice, which the rules above do
-not bound, the read would need ``D <= 140``. No testbench case places a
+not bound, the read would need ``D <= 100``. No testbench case places a
 delayed read at ``D_MAX`` in the last slice of a seed's wait.
 
 Epoch aliasing. A slot's epoch repeats after eight wraps (40.96 us). The sweep
