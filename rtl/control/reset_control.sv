@@ -7,6 +7,7 @@ module reset_control #(
   input  logic engine_clk, left_clk, right_clk, sys_clk, out_clk, rx_clk,
   input  logic [4:0] soft_reset,
   output logic engine_reset, left_reset, right_reset, sys_reset, out_reset, rx_reset, board_reset_sys,
+  output logic sys_down_engine, engine_down_left, engine_down_right,
   output logic restart_left, restart_right
 );
 
@@ -68,14 +69,30 @@ module reset_control #(
     .clk(right_clk), .reset_async(board_reset | ~locked_right | hold[2]), .reset(right_reset)
   );
 
+  // Bring the engine and sys reset sources to the writers of their crossings
+  // A crossing closes its writing side only in a reset round, which needs
+  // the reading side's clock. These copies close the pair FIFO and the
+  // sector FIFOs while the reading clock is stopped.
+  tmr_reset_sync sys_to_engine_sync (
+    .clk(engine_clk), .reset_async(board_reset | ~locked_sys), .reset(sys_down_engine)
+  );
+  tmr_reset_sync engine_to_left_sync (
+    .clk(left_clk), .reset_async(board_reset | ~locked_engine | hold[0]), .reset(engine_down_left)
+  );
+  tmr_reset_sync engine_to_right_sync (
+    .clk(right_clk), .reset_async(board_reset | ~locked_engine | hold[0]), .reset(engine_down_right)
+  );
+
   // out_clk comes from the sys_clk PLL
   tmr_reset_sync out_sync (
     .clk(out_clk), .reset_async(board_reset | ~locked_sys | hold[3]), .reset(out_reset)
   );
 
   // rx_clk comes from the PHY and has no lock
+  // The receive path is held in reset with sys, so the receive FIFO and the
+  // PAUSE crossing take nothing while sys_clk may be stopped.
   tmr_reset_sync rx_sync (
-    .clk(rx_clk), .reset_async(board_reset | hold[4]), .reset(rx_reset)
+    .clk(rx_clk), .reset_async(board_reset | ~locked_sys | hold[4]), .reset(rx_reset)
   );
 
 endmodule

@@ -31,7 +31,7 @@ module coinc_core (
 
   // Domain resets
   logic engine_root, left_root, right_root, sys_root, out_root, rx_root;
-  logic board_reset_sys;
+  logic board_reset_sys, sys_down_engine, engine_down_left, engine_down_right;
   logic [4:0] soft_reset;
 
   reset_control resets (
@@ -41,7 +41,8 @@ module coinc_core (
     .soft_reset,
     .engine_reset(engine_root), .left_reset(left_root), .right_reset(right_root),
     .sys_reset(sys_root), .out_reset(out_root), .rx_reset(rx_root),
-    .board_reset_sys, .restart_left, .restart_right
+    .board_reset_sys, .sys_down_engine, .engine_down_left, .engine_down_right,
+    .restart_left, .restart_right
   );
 
   // Fan out each domain reset through one register stage per group of loads.
@@ -51,6 +52,7 @@ module coinc_core (
   logic left_reset, left_reset_side, left_reset_net;
   logic right_reset, right_reset_side, right_reset_net;
   logic sys_reset, sys_reset_net, out_reset, out_reset_net, rx_reset;
+  logic sys_down_pairs, engine_down_side_left, engine_down_side_right;
 
   reset_fanout #(.OUTPUTS(5)) engine_fanout (
     .clk(engine_clk), .reset_in(engine_root),
@@ -71,6 +73,17 @@ module coinc_core (
     .clk(out_clk), .reset_in(out_root), .reset_out({out_reset_net, out_reset})
   );
   reset_fanout #(.OUTPUTS(1)) rx_fanout (.clk(rx_clk), .reset_in(rx_root), .reset_out(rx_reset));
+
+  // Stage the far resets that close the writing sides of the FIFOs
+  reset_fanout #(.OUTPUTS(1)) pair_fanout (
+    .clk(engine_clk), .reset_in(sys_down_engine), .reset_out(sys_down_pairs)
+  );
+  reset_fanout #(.OUTPUTS(1)) engine_left_fanout (
+    .clk(word_clk_left), .reset_in(engine_down_left), .reset_out(engine_down_side_left)
+  );
+  reset_fanout #(.OUTPUTS(1)) engine_right_fanout (
+    .clk(word_clk_right), .reset_in(engine_down_right), .reset_out(engine_down_side_right)
+  );
 
   // Time zero to the word clocks and the engine
   logic time_zero_out, time_zero_left, time_zero_right, time_zero_engine;
@@ -212,7 +225,7 @@ module coinc_core (
   end
 
   link_side #(.SIDE(0), .SYNC_PULSES(1'b1)) left_side (
-    .word_clk(word_clk_left), .word_reset(left_reset_side),
+    .word_clk(word_clk_left), .word_reset(left_reset_side), .engine_down(engine_down_side_left),
     .lane_bits(lane_bits_left),
     .delay_loadn(delay_loadn[15:0]), .delay_move(delay_move[15:0]),
     .delay_direction(delay_direction[15:0]), .delay_cflag(delay_cflag[15:0]),
@@ -229,7 +242,7 @@ module coinc_core (
   );
 
   link_side #(.SIDE(1), .SYNC_PULSES(1'b1)) right_side (
-    .word_clk(word_clk_right), .word_reset(right_reset_side),
+    .word_clk(word_clk_right), .word_reset(right_reset_side), .engine_down(engine_down_side_right),
     .lane_bits(lane_bits_right),
     .delay_loadn(delay_loadn[31:16]), .delay_move(delay_move[31:16]),
     .delay_direction(delay_direction[31:16]), .delay_cflag(delay_cflag[31:16]),
@@ -265,8 +278,9 @@ module coinc_core (
   end
 
   // Engine
-  logic        pair_valid_engine, pair_ready_engine;
+  logic        pair_valid_engine, pair_ready_engine, pair_discard_valid;
   logic [63:0] pair_data_engine;
+  logic [9:0]  pair_discard_count;
 
   engine_top engine (
     .clk(engine_clk), .reset(engine_root),
@@ -278,25 +292,48 @@ module coinc_core (
     .sync_request(global_sync_engine), .time_zero(time_zero_engine),
     .auto_sync_enable(auto_sync_engine), .flush,
     .pair_valid(pair_valid_engine), .pair_data(pair_data_engine), .pair_ready(pair_ready_engine),
+    .pair_discard_valid, .pair_discard_count,
     .reg_valid(target_valid[0]), .reg_write(target_write[0]),
     .reg_address(target_address[0]), .reg_wdata(target_wdata[0]),
     .reg_done(target_done[0]), .reg_rdata(target_rdata[0]), .reg_status(target_status[0])
   );
 
   // Pair FIFO to sys_clk
+  // The write side closes on the sys reset source itself, so it takes no
+  // word while sys_clk is stopped. The FIFO counts the words that a sys
+  // reset discards, those of the register slice behind it included.
   logic        pair_valid_sys, pair_ready_sys, pair_fifo_valid, pair_fifo_ready;
+  logic        pair_wr_active, pair_rd_active, pair_discarded;
   logic [63:0] pair_data_sys, pair_fifo_data;
-  cdc_fifo #(.WIDTH(64), .ADDR_BITS(9)) pair_fifo (
-    .wr_clk(engine_clk), .wr_reset(engine_reset_pairs),
+  logic [9:0]  pair_discards;
+
+  cdc_fifo #(.WIDTH(64), .ADDR_BITS(9), .COUNT_DISCARDS(1'b1)) pair_fifo (
+    .wr_clk(engine_clk), .wr_reset(engine_reset_pairs || sys_down_pairs),
     .wr_valid(pair_valid_engine), .wr_ready(pair_ready_engine), .wr_data(pair_data_engine),
     .rd_clk(sys_clk), .rd_reset(sys_reset),
     .rd_valid(pair_fifo_valid), .rd_ready(pair_fifo_ready), .rd_data(pair_fifo_data),
-    .wr_active(), .rd_active()
+    .wr_active(pair_wr_active), .rd_active(pair_rd_active),
+    .rd_taken(pair_valid_sys && pair_ready_sys),
+    .wr_discard_valid(pair_discarded), .wr_discard_count(pair_discards)
   );
 
+  // Drop the count of a round that an engine reset joined
+  // The engine reset clears the counters, and the round ends only after it.
+  logic pair_engine_reset;
+
+  tmr_reg #(.WIDTH(1)) pair_engine_reset_reg (
+    .clk(engine_clk), .reset(1'b0), .enable(1'b1),
+    .d(engine_reset_pairs || (pair_engine_reset && !pair_wr_active)), .q(pair_engine_reset)
+  );
+
+  assign pair_discard_valid = pair_discarded && !pair_engine_reset;
+  assign pair_discard_count = pair_discards;
+
   // Register the pairs between the FIFO and the network block
+  // Empty the slice with the FIFO in every reset round, so that the words
+  // taken from it always belong to the FIFO's current round.
   pipe_stage #(.WIDTH(64)) pair_stage (
-    .clk(sys_clk), .reset(sys_reset), .clear(1'b0),
+    .clk(sys_clk), .reset(sys_reset), .clear(!pair_rd_active),
     .in_valid(pair_fifo_valid), .in_ready(pair_fifo_ready), .in_data(pair_fifo_data),
     .out_valid(pair_valid_sys), .out_ready(pair_ready_sys), .out_data(pair_data_sys)
   );

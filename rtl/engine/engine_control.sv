@@ -56,7 +56,7 @@ module engine_control
     input  logic        prompt_pair,
     input  logic        delayed_pair,
     input  logic [1:0]  cluster_rejected,
-    input  logic        pair_dropped,
+    input  logic [5:0]  pair_drops,
 
     output logic [31:0] status_value [6]
 );
@@ -227,21 +227,23 @@ module engine_control
     logic [51:0] corrected_held, uncorrectable_held;
     logic [23:0] lane_drop_held;
     logic [15:0] buffer_drop_held;
-    logic [6:0]  misc_held;
+    logic [5:0]  misc_held;
+    logic [5:0]  drops_held;
     logic [5:0]  event_next [TOTALS];
 
-    tmr_reg #(.WIDTH(64 + 52 + 52 + 24 + 16 + 7)) event_reg (
+    tmr_reg #(.WIDTH(64 + 52 + 52 + 24 + 16 + 6 + 6)) event_reg (
         .clk, .reset, .enable(1'b1),
         .d({count_energy_reject, count_overflow, count_late, count_accepted,
             ecc_corrected, ecc_uncorrectable, lane_seed_drop, buffer_seed_drop,
-            prompt_pair, delayed_pair, pair_dropped, cluster_rejected, bank_corrected, bank_uncorrectable}),
-        .q({pulse_held, corrected_held, uncorrectable_held, lane_drop_held, buffer_drop_held, misc_held})
+            prompt_pair, delayed_pair, pair_drops, cluster_rejected, bank_corrected, bank_uncorrectable}),
+        .q({pulse_held, corrected_held, uncorrectable_held, lane_drop_held, buffer_drop_held,
+            misc_held[5:4], drops_held, misc_held[3:0]})
     );
 
     always_comb begin
-        event_next[PAIRS_PROMPT]      = 6'(misc_held[6]);
-        event_next[PAIRS_DELAYED]     = 6'(misc_held[5]);
-        event_next[PAIR_FIFO_DROPS]   = 6'(misc_held[4]);
+        event_next[PAIRS_PROMPT]      = 6'(misc_held[5]);
+        event_next[PAIRS_DELAYED]     = 6'(misc_held[4]);
+        event_next[PAIR_FIFO_DROPS]   = drops_held;
         event_next[SEED_DROPS]        = ones({16'd0, lane_drop_held, buffer_drop_held}) + ones({48'd0, buffer_drop_held[7:0]});
         event_next[CLUSTERS_REJECTED] = 6'(misc_held[3]) + 6'(misc_held[2]);
         event_next[ECC_CORRECTED]     = ones({3'd0, misc_held[1], corrected_held});
@@ -258,7 +260,7 @@ module engine_control
     // Sector counters first, then the totals. The accepted, late and overflow
     // counters of the sectors are visited twice in a round of the bank.
     // A total must not see 2 ** bits events in one round of 128 cycles. The
-    // pair FIFO drops take 10 bits because a sys reset empties up to 512
+    // pair FIFO drops take 10 bits because a sys reset empties up to 515
     // words, which count as dropped on top of one drop a cycle.
     assign bank_index = 7'(request_address - 16'h0060);
 

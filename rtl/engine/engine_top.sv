@@ -21,6 +21,8 @@ module engine_top
     output logic        pair_valid,
     output logic [63:0] pair_data,
     input  logic        pair_ready,
+    input  logic        pair_discard_valid,
+    input  logic [9:0]  pair_discard_count,
 
     input  logic        reg_valid,
     input  logic        reg_write,
@@ -92,7 +94,7 @@ module engine_top
     logic        delayed_valid, delayed_ready, delayed_pair;
     logic [55:0] prompt_word, delayed_word;
     logic [1:0]  cluster_rejected;
-    logic        pair_dropped;
+    logic [5:0]  pair_drops;
 
     // Reset stages
     // Each unit takes its reset from a register of its own, so no reset route
@@ -120,7 +122,7 @@ module engine_top
         .ecc_corrected({rate_corrected, fifo_corrected, buffer_corrected, store_corrected}),
         .ecc_uncorrectable({rate_uncorrectable, fifo_uncorrectable, buffer_uncorrectable, store_uncorrectable}),
         .lane_seed_drop, .buffer_seed_drop(buffer_drop),
-        .prompt_pair, .delayed_pair, .cluster_rejected, .pair_dropped,
+        .prompt_pair, .delayed_pair, .cluster_rejected, .pair_drops,
         .status_value
     );
 
@@ -265,7 +267,8 @@ module engine_top
         .clk, .reset(reset_merge), .hold, .slice_search, .slice_start, .status_value,
         .prompt_valid, .prompt_word, .prompt_ready,
         .delayed_valid, .delayed_word, .delayed_ready,
-        .pair_valid, .pair_data, .pair_ready, .pair_dropped
+        .pair_valid, .pair_data, .pair_ready, .discard_valid(pair_discard_valid),
+        .discard_count(pair_discard_count), .pair_drops
     );
 
 endmodule

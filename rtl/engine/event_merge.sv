@@ -18,7 +18,9 @@ module event_merge (
     output logic        pair_valid,
     output logic [63:0] pair_data,
     input  logic        pair_ready,
-    output logic        pair_dropped
+    input  logic        discard_valid,
+    input  logic [9:0]  discard_count,
+    output logic [5:0]  pair_drops
 );
 
     logic clear;
@@ -106,6 +108,20 @@ module event_merge (
         pair_data <= secded_pkg::secded56_encode(chosen);
     end
 
-    assign pair_dropped = pair_valid && !pair_ready;
+    // Count refused words and the words a sys reset discarded from the FIFO
+    // The discards arrive as one count of up to 515 and are passed on 32 a
+    // cycle, because a counter increment has 6 bits.
+    logic [9:0] discard_left;
+    logic [5:0] discard_step;
+
+    assign discard_step = |discard_left[9:5] ? 6'd32 : {1'b0, discard_left[4:0]};
+
+    tmr_reg #(.WIDTH(10)) discard_reg (
+        .clk, .reset, .enable(1'b1),
+        .d(discard_left - 10'(discard_step) + (discard_valid ? discard_count : 10'd0)),
+        .q(discard_left)
+    );
+
+    assign pair_drops = 6'(pair_valid && !pair_ready) + discard_step;
 
 endmodule

@@ -5,7 +5,8 @@ module cdc_fifo #(
     parameter int ADDR_BITS = 9,
     parameter bit BINARY_POINTER = 1'b1,
     parameter bit OUTPUT_REGISTER = 1'b0,
-    parameter bit SHARED_BRIDGE = 1'b0
+    parameter bit SHARED_BRIDGE = 1'b0,
+    parameter bit COUNT_DISCARDS = 1'b0
 ) (
     input  logic             wr_clk,
     input  logic             wr_reset,
@@ -22,7 +23,10 @@ module cdc_fifo #(
     input  logic             shared_wr_active = 1'b0,
     input  logic             shared_wr_clear = 1'b0,
     input  logic             shared_rd_active = 1'b0,
-    input  logic             shared_rd_clear = 1'b0
+    input  logic             shared_rd_clear = 1'b0,
+    input  logic             rd_taken = 1'b0,
+    output logic             wr_discard_valid,
+    output logic [ADDR_BITS:0] wr_discard_count
 );
 
     localparam int PTR_BITS = ADDR_BITS + 1;
@@ -164,6 +168,59 @@ module cdc_fifo #(
         .d(rd_fetch ? to_gray(rd_binary_next) : rd_gray),
         .q(rd_gray)
     );
+
+    // Count the words that a reset of the read side discards
+    // The read side works the count out when it clears, from the write
+    // pointer it sees and the words its user has taken, so words held in the
+    // user's own stages count too. The write side takes the count when it
+    // clears, at least two of its clocks after the read side loaded it.
+    if (COUNT_DISCARDS) begin : gen_discards
+        logic [PTR_BITS-1:0] taken;
+        logic [PTR_BITS-1:0] taken_next;
+        logic [PTR_BITS-1:0] discard_word;
+        logic                reset_seen;
+
+        assign taken_next = taken + PTR_BITS'(rd_taken);
+
+        tmr_reg #(.WIDTH(PTR_BITS)) taken_reg (
+            .clk(rd_clk),
+            .reset(rd_clear),
+            .enable(1'b1),
+            .d(taken_next),
+            .q(taken)
+        );
+
+        // Remember a read-side reset until the round clears
+        tmr_reg #(.WIDTH(1)) reset_seen_reg (
+            .clk(rd_clk),
+            .reset(1'b0),
+            .enable(1'b1),
+            .d(rd_reset || (reset_seen && !rd_active && !rd_clear)),
+            .q(reset_seen)
+        );
+
+        tmr_reg #(.WIDTH(PTR_BITS)) discard_word_reg (
+            .clk(rd_clk),
+            .reset(1'b0),
+            .enable(1'b1),
+            .d(rd_clear ? ((reset_seen || rd_reset) ? from_gray(wr_gray_seen) - taken_next : '0) : discard_word),
+            .q(discard_word)
+        );
+
+        tmr_reg #(.WIDTH(PTR_BITS + 1)) discard_seen_reg (
+            .clk(wr_clk),
+            .reset(1'b0),
+            .enable(1'b1),
+            .d({wr_clear, wr_clear ? discard_word : '0}),
+            .q({wr_discard_valid, wr_discard_count})
+        );
+    end else begin : gen_discards
+        logic unused_taken;
+
+        assign unused_taken     = rd_taken;
+        assign wr_discard_valid = 1'b0;
+        assign wr_discard_count = '0;
+    end
 
     // Output stages and storage
     // The RAM enables leave out the handshake state, because the array sits

@@ -6,6 +6,7 @@ module link_side #(
 ) (
   input  logic        word_clk,
   input  logic        word_reset,
+  input  logic        engine_down = 1'b0,
   input  logic [3:0]  lane_bits [16],
   output logic [15:0] delay_loadn,
   output logic [15:0] delay_move,
@@ -278,11 +279,13 @@ module link_side #(
 
   // Sector FIFO reset handshake
   // All eight sector FIFOs share word_reset and engine_reset, so one bridge
-  // serves them all.
+  // serves them all. The word side also closes on engine_down, the engine's
+  // reset source in word_clk, because a stopped engine_clk never starts the
+  // round that would close it.
   logic fifo_word_active, fifo_word_clear, fifo_engine_active, fifo_engine_clear;
 
   cdc_reset_bridge fifo_bridge (
-    .a_clk(word_clk), .a_reset(word_reset), .a_active(fifo_word_active), .a_clear(fifo_word_clear),
+    .a_clk(word_clk), .a_reset(word_reset || engine_down), .a_active(fifo_word_active), .a_clear(fifo_word_clear),
     .b_clk(engine_clk), .b_reset(engine_reset), .b_active(fifo_engine_active), .b_clear(fifo_engine_clear)
   );
 

@@ -180,7 +180,8 @@ module sector_join (
     .rd_valid, .rd_ready, .rd_data,
     .wr_active(unused_wr_active), .rd_active(unused_rd_active),
     .shared_wr_active(word_active), .shared_wr_clear(word_clear),
-    .shared_rd_active(engine_active), .shared_rd_clear(engine_clear)
+    .shared_rd_active(engine_active), .shared_rd_clear(engine_clear),
+    .wr_discard_valid(), .wr_discard_count()
   );
 
   // Hold the corrected single

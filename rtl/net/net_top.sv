@@ -47,7 +47,8 @@ module net_top #(
     .wr_valid(rx_fifo_wr_valid), .wr_ready(rx_fifo_wr_ready), .wr_data(rx_fifo_wr_data),
     .rd_clk(sys_clk), .rd_reset(sys_reset),
     .rd_valid(rx_fifo_rd_valid), .rd_ready(rx_fifo_rd_ready), .rd_data(rx_fifo_rd_data),
-    .wr_active(rx_fifo_wr_active), .rd_active(rx_fifo_rd_active)
+    .wr_active(rx_fifo_wr_active), .rd_active(rx_fifo_rd_active),
+    .wr_discard_valid(), .wr_discard_count()
   );
 
   // Parse frames

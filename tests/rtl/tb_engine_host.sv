@@ -54,7 +54,7 @@ module tb_engine_host;
         .rate_valid, .rate_crystal, .rate_answer_valid, .rate_answer_ok, .rate_answer_count,
         .count_accepted('0), .count_energy_reject('0), .count_late('0), .count_overflow('0),
         .ecc_corrected('0), .ecc_uncorrectable('0), .lane_seed_drop('0), .buffer_seed_drop('0),
-        .prompt_pair(1'b0), .delayed_pair(1'b0), .cluster_rejected('0), .pair_dropped(1'b0),
+        .prompt_pair(1'b0), .delayed_pair(1'b0), .cluster_rejected('0), .pair_drops('0),
         .status_value
     );
 
