@@ -12,6 +12,7 @@ module tb_reg_bridge;
     realtime sys_period = 8000.0;
     realtime target_period = 11111.111;
     int seed = 1;
+    string scenario = "";
 
     logic sys_clk = 1'b0;
     logic target_clk = 1'b0;
@@ -39,6 +40,7 @@ module tb_reg_bridge;
         void'($value$plusargs("sys_period=%f", sys_period));
         void'($value$plusargs("target_period=%f", target_period));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("scenario=%s", scenario));
         void'($urandom(seed));
         forever #(sys_period / 2.0) sys_clk = ~sys_clk;
     end
@@ -161,6 +163,7 @@ module tb_reg_bridge;
     bit   drop_next = 1'b0;
     bit   hold_answers = 1'b0;
     int   last_target_id = 0;
+    int   late_behind_newer = 0;
     logic [31:0] memory[logic [ADDR_BITS-1:0]];
 
     always @(posedge target_clk) begin
@@ -201,6 +204,7 @@ module tb_reg_bridge;
             queue_wait.delete();
         end else if (queue_id.size() > 0 && !hold_answers) begin
             if (queue_wait[0] == 0) begin
+                if (next_id - 1 > queue_id[0] && !request_write[queue_id[0]]) late_behind_newer++;
                 target_done <= 1'b1;
                 target_rdata <= target_answer[queue_id[0]];
                 void'(queue_id.pop_front());
@@ -273,6 +277,75 @@ module tb_reg_bridge;
         outstanding_disturbed = 1'b1;
     endtask
 
+
+    // Late answer of a timed-out read while the next read is outstanding
+    // Read A is answered 30 target cycles after it reaches the target, so it times out
+    // either behind a stopped target clock (late_stopped) or in a slow target
+    // (late_running), and read B follows once the crossing is active again. The target
+    // answers A while B is outstanding, and B must then get its own data or busy.
+    task automatic late_answer_scenario();
+        int held_id;
+        int busy_before;
+        int rounds;
+        int restart_wait;
+        int answer_wait;
+        realtime stopped_at;
+        realtime stop_length;
+        bit stopped;
+
+        stopped = scenario == "late_stopped";
+        if (!stopped && scenario != "late_running") begin
+            fail($sformatf("unknown scenario %s", scenario));
+            return;
+        end
+        rounds = 24;
+        busy_before = busy_answers;
+
+        for (int round = 0; round < rounds; round++) begin
+            disturb();
+
+            // Send read A with a late answer
+            answer_wait = stopped ? 30 : int'(TIMEOUT * sys_period / target_period) + 12 + 2 * (round % 12);
+            late_wait = answer_wait;
+            access_no_wait(1'b0);
+            while (outstanding == 0) @(posedge sys_clk);
+            held_id = outstanding;
+            while (seen_at_target[held_id] == 0) @(posedge target_clk);
+
+            // Stop the target clock one target cycle later
+            if (stopped) begin
+                @(posedge target_clk);
+                #1 target_clock_on = 1'b0;
+                stopped_at = $realtime;
+            end
+
+            // Wait for the busy answer of A
+            wait_idle();
+
+            // Restart the clock after 1 to 3 us, then send read B
+            if (stopped) begin
+                stop_length = 1000000.0 + 2000000.0 * (round % 5) / 4.0;
+                if ($realtime < stopped_at + stop_length) #(stopped_at + stop_length - $realtime);
+                target_clock_on = 1'b1;
+                restart_wait = 6 + round % 6;
+                repeat (restart_wait) @(posedge target_clk);
+            end else begin
+                sys_cycles(8 + round % 8);
+            end
+            $display("reg_bridge: %s round %0d, read %0d answered %0d target cycles late, read %0d follows",
+                     scenario, round, held_id, answer_wait, next_id);
+            access(1'b0);
+            settle();
+        end
+
+        $display("reg_bridge: %0d OK, %0d busy, %0d late answers while a newer read was outstanding, %0d errors",
+                 ok_answers, busy_answers, late_behind_newer, errors);
+        if (busy_answers - busy_before < rounds) fail("a timed-out read was not answered busy");
+        if (late_behind_newer < rounds / 4) fail($sformatf("only %0d late answers met a newer read", late_behind_newer));
+        if (errors == 0) $display("PASS tb_reg_bridge");
+        else $display("FAIL tb_reg_bridge: %0d errors", errors);
+    endtask
+
     initial begin
         int busy_before;
         int held_id;
@@ -285,120 +358,124 @@ module tb_reg_bridge;
         #1 target_reset = 1'b0;
         settle();
 
-        $display("reg_bridge: reads and writes");
-        normal_traffic(6000);
-        $display("reg_bridge: %0d OK, %0d busy, %0d errors", ok_answers, busy_answers, errors);
+        if (scenario != "") begin
+            late_answer_scenario();
+        end else begin
+            $display("reg_bridge: reads and writes");
+            normal_traffic(6000);
+            $display("reg_bridge: %0d OK, %0d busy, %0d errors", ok_answers, busy_answers, errors);
 
-        for (int round = 0; round < 6; round++) begin
-            $display("reg_bridge: round %0d, target held in reset", round);
-            disturb();
-            @(posedge target_clk);
-            #1 target_reset = 1'b1;
-            busy_before = busy_answers;
-            repeat (3) access(round % 2 == 0);
-            if (busy_answers - busy_before != 3) fail("access to a target in reset not answered busy");
-            @(posedge target_clk);
-            #1 target_reset = 1'b0;
-            settle();
-            access(1'b0);
-            normal_traffic(300);
+            for (int round = 0; round < 6; round++) begin
+                $display("reg_bridge: round %0d, target held in reset", round);
+                disturb();
+                @(posedge target_clk);
+                #1 target_reset = 1'b1;
+                busy_before = busy_answers;
+                repeat (3) access(round % 2 == 0);
+                if (busy_answers - busy_before != 3) fail("access to a target in reset not answered busy");
+                @(posedge target_clk);
+                #1 target_reset = 1'b0;
+                settle();
+                access(1'b0);
+                normal_traffic(300);
 
-            $display("reg_bridge: round %0d, target clock stopped", round);
-            disturb();
-            traffic_on = 1'b1;
-            sys_cycles($urandom_range(0, 40));
-            traffic_on = 1'b0;
-            sys_cycles($urandom_range(0, 6));
-            target_clock_on = 1'b0;
-            wait_idle();
-            busy_before = busy_answers;
-            access(1'b1);
-            access(1'b0);
-            if (busy_answers - busy_before != 2) fail("access with the target clock stopped not answered busy");
-            sys_cycles($urandom_range(1, 100));
-            target_clock_on = 1'b1;
-            settle();
-            access(1'b0);
-            normal_traffic(300);
+                $display("reg_bridge: round %0d, target clock stopped", round);
+                disturb();
+                traffic_on = 1'b1;
+                sys_cycles($urandom_range(0, 40));
+                traffic_on = 1'b0;
+                sys_cycles($urandom_range(0, 6));
+                target_clock_on = 1'b0;
+                wait_idle();
+                busy_before = busy_answers;
+                access(1'b1);
+                access(1'b0);
+                if (busy_answers - busy_before != 2) fail("access with the target clock stopped not answered busy");
+                sys_cycles($urandom_range(1, 100));
+                target_clock_on = 1'b1;
+                settle();
+                access(1'b0);
+                normal_traffic(300);
 
-            $display("reg_bridge: round %0d, clock restarted with an answer due and a new request", round);
-            disturb();
-            hold_answers = 1'b1;
-            access_no_wait(1'b0);
-            while (outstanding == 0) @(posedge sys_clk);
-            held_id = outstanding;
-            while (seen_at_target[held_id] == 0) @(posedge target_clk);
-            repeat ($urandom_range(0, 2)) @(posedge target_clk);
-            #1 target_clock_on = 1'b0;
-            hold_answers = 1'b0;
-            wait_idle();
-            sys_cycles($urandom_range(1, 20));
-            if (queue_wait.size() == 0) fail("held answer lost from the target model");
-            else queue_wait[0] = 0;
-            force_read = 1'b1;
-            force_address = new_address();
-            force_next = 1'b1;
-            repeat ($urandom_range(0, 3)) @(posedge sys_clk);
-            target_clock_on = 1'b1;
-            wait_idle();
-            settle();
-            normal_traffic(300);
+                $display("reg_bridge: round %0d, clock restarted with an answer due and a new request", round);
+                disturb();
+                hold_answers = 1'b1;
+                access_no_wait(1'b0);
+                while (outstanding == 0) @(posedge sys_clk);
+                held_id = outstanding;
+                while (seen_at_target[held_id] == 0) @(posedge target_clk);
+                repeat ($urandom_range(0, 2)) @(posedge target_clk);
+                #1 target_clock_on = 1'b0;
+                hold_answers = 1'b0;
+                wait_idle();
+                sys_cycles($urandom_range(1, 20));
+                if (queue_wait.size() == 0) fail("held answer lost from the target model");
+                else queue_wait[0] = 0;
+                force_read = 1'b1;
+                force_address = new_address();
+                force_next = 1'b1;
+                repeat ($urandom_range(0, 3)) @(posedge sys_clk);
+                target_clock_on = 1'b1;
+                wait_idle();
+                settle();
+                normal_traffic(300);
 
-            $display("reg_bridge: round %0d, target never answers", round);
-            disturb();
-            drop_next = 1'b1;
-            busy_before = busy_answers;
-            access(1'b0);
-            if (busy_answers - busy_before != 1) fail("unanswered access not answered busy");
-            settle();
-            normal_traffic(300);
+                $display("reg_bridge: round %0d, target never answers", round);
+                disturb();
+                drop_next = 1'b1;
+                busy_before = busy_answers;
+                access(1'b0);
+                if (busy_answers - busy_before != 1) fail("unanswered access not answered busy");
+                settle();
+                normal_traffic(300);
 
-            $display("reg_bridge: round %0d, late answer", round);
-            disturb();
-            late_wait = int'((TIMEOUT + 10 + 8 * round) * sys_period / target_period);
-            busy_before = busy_answers;
-            access(1'b0);
-            if (busy_answers - busy_before != 1) fail("late answer not turned into a busy answer");
-            access(1'b0);
-            access(1'b0);
-            settle();
-            normal_traffic(300);
+                $display("reg_bridge: round %0d, late answer", round);
+                disturb();
+                late_wait = int'((TIMEOUT + 10 + 8 * round) * sys_period / target_period);
+                busy_before = busy_answers;
+                access(1'b0);
+                if (busy_answers - busy_before != 1) fail("late answer not turned into a busy answer");
+                access(1'b0);
+                access(1'b0);
+                settle();
+                normal_traffic(300);
 
-            $display("reg_bridge: round %0d, host reset in mid-access and an access right after it", round);
-            disturb();
-            wait_idle();
-            force_read = 1'b0;
-            force_address = new_address();
-            force_next = 1'b1;
-            sys_cycles($urandom_range(1, 30));
-            #1 sys_reset = 1'b1;
-            outstanding = 0;
-            force_next = 1'b0;
-            sys_cycles($urandom_range(1, 5));
-            #1 sys_reset = 1'b0;
-            force_read = 1'b1;
-            force_address = new_address();
-            force_next = 1'b1;
-            wait_idle();
-            settle();
-            normal_traffic(300);
+                $display("reg_bridge: round %0d, host reset in mid-access and an access right after it", round);
+                disturb();
+                wait_idle();
+                force_read = 1'b0;
+                force_address = new_address();
+                force_next = 1'b1;
+                sys_cycles($urandom_range(1, 30));
+                #1 sys_reset = 1'b1;
+                outstanding = 0;
+                force_next = 1'b0;
+                sys_cycles($urandom_range(1, 5));
+                #1 sys_reset = 1'b0;
+                force_read = 1'b1;
+                force_address = new_address();
+                force_next = 1'b1;
+                wait_idle();
+                settle();
+                normal_traffic(300);
 
-            $display("reg_bridge: round %0d, target reset in mid-access", round);
-            disturb();
-            traffic_on = 1'b1;
-            sys_cycles($urandom_range(1, 30));
-            @(posedge target_clk);
-            #1 target_reset = 1'b1;
-            repeat ($urandom_range(1, 8)) @(posedge target_clk);
-            #1 target_reset = 1'b0;
-            sys_cycles(100);
-            settle();
-            normal_traffic(300);
+                $display("reg_bridge: round %0d, target reset in mid-access", round);
+                disturb();
+                traffic_on = 1'b1;
+                sys_cycles($urandom_range(1, 30));
+                @(posedge target_clk);
+                #1 target_reset = 1'b1;
+                repeat ($urandom_range(1, 8)) @(posedge target_clk);
+                #1 target_reset = 1'b0;
+                sys_cycles(100);
+                settle();
+                normal_traffic(300);
+            end
+
+            $display("reg_bridge: %0d OK, %0d busy, %0d ignored offers, %0d errors", ok_answers, busy_answers, ignored_offers, errors);
+            if (errors == 0 && ok_answers > 1000 && busy_answers >= 48 && ignored_offers > 100) $display("PASS tb_reg_bridge");
+            else $display("FAIL tb_reg_bridge: %0d errors", errors);
         end
-
-        $display("reg_bridge: %0d OK, %0d busy, %0d ignored offers, %0d errors", ok_answers, busy_answers, ignored_offers, errors);
-        if (errors == 0 && ok_answers > 1000 && busy_answers >= 48 && ignored_offers > 100) $display("PASS tb_reg_bridge");
-        else $display("FAIL tb_reg_bridge: %0d errors", errors);
         $finish;
     end
 

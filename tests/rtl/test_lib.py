@@ -73,6 +73,8 @@ BENCH_LIST = [
     Bench("reg_bridge", "tb_reg_bridge", {
         "125_to_90": [f"+sys_period={P125}", f"+target_period={P90}", "+seed=1"],
         "125_to_200": [f"+sys_period={P125}", f"+target_period={P200}", "+seed=2"],
+        "late_stopped": [f"+sys_period={P100}", f"+target_period={P100}", "+scenario=late_stopped", "+seed=3"],
+        "late_running": [f"+sys_period={P100}", f"+target_period={P100}", "+scenario=late_running", "+seed=4"],
     }),
     Bench("ram", "tb_ram", {"random": []}),
     Bench("ram_four_state", "tb_ram", {"random": []}, simulator="icarus"),

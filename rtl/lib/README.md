@@ -132,6 +132,8 @@ A busy answer means that the outcome is unknown, and the host must treat a busy 
 
 The second case cannot be removed inside the crossing. The target side hears of the abort only through its own clock edges, so whatever it had decided before its clock stopped is carried out on the next edge. The abort does reach the target side before any later request, so such a late access is never answered and never taken for a newer one. In the bridge testbench, with the target clock stopped for 50 ns to 3 us about once in 60 accesses, up to two of about 3,000 accesses per run were carried out after their busy answer.
 
+Two further runs of the bridge testbench, `late_stopped` and `late_running`, put both clocks at 100 MHz and have the target answer each of their reads 30 target cycles after it arrives. In `late_stopped` the target clock stops one target cycle after the read arrives, for 1 to 3 us, and in `late_running` the target answers 12 to 34 cycles after the timeout. The next read is sent as soon as the crossing is active again, so the late answer arrives while that read is outstanding. A read answered with any data but its own fails the run, and so does a run in which fewer than a quarter of the late answers met a newer read.
+
 `register_bridge` (`rtl/net`), which the image uses instead, answers busy only for an access that is never carried out. It has no timeout and waits for the target's answer or for the end of a reset round that the target enters only after it has answered every access it saw (specification, "Register protocol").
 
 ## Block RAM
