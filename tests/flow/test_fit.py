@@ -25,6 +25,22 @@ def test_fit_check_rejects_overuse(tmp_path):
     assert run_fit(log) == 1
 
 
+def fitting_log(path, extra=""):
+    rows = ["TRELLIS_COMB:  900/  83640   1%", "TRELLIS_FF:  100/  83640     0%",
+            "TRELLIS_RAMW:  1/  10455     0%", "DP16KD:  1/    208     0%", "EHXPLLL:  1/  4  25%",
+            "TRELLIS_IO:  1/  365  0%", "IOLOGIC:  1/  224  0%", "SIOLOGIC:  1/  141  0%",
+            "CLKDIVF:  1/  4  25%", "ECLKSYNCB:  1/  10  10%", "DCCA:  1/  56  1%"]
+    path.write_text(extra + "Info: Device utilisation:\n" + "".join(f"Info: \t {row}\n" for row in rows))
+
+
+def test_fit_check_rejects_an_ignored_clock_constraint(tmp_path):
+    log = tmp_path / "pack.log"
+    fitting_log(log)
+    assert run_fit(log) == 0
+    fitting_log(log, "Warning: net 'engine_clock' does not exist in design, ignoring clock constraint\n")
+    assert run_fit(log) != 0
+
+
 def test_fit_check_refuses_a_log_without_table(tmp_path):
     log = tmp_path / "pack.log"
     log.write_text("Info: nothing here\n")

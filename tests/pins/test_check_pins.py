@@ -54,3 +54,24 @@ def test_missing_database_fails(tmp_path):
     result = run_check("--iodb", str(tmp_path / "iodb.json"))
     assert result.returncode != 0
     assert "missing input" in result.stdout
+
+
+# Edits of the image's clock constraints that nextpnr would accept while timing a clock at its default
+FREQUENCY_EDITS = {
+    "dropped_port_line": ('FREQUENCY PORT "rgmii_rxc" 125 MHz;\n', ""),
+    "dropped_net_line": ('FREQUENCY NET "word_clk_left" 100 MHz;\n', ""),
+    "misnamed_net": ('FREQUENCY NET "engine_clk" 90 MHz;', 'FREQUENCY NET "engine_clock" 90 MHz;'),
+    "other_frequency": ('FREQUENCY NET "sys_clk" 125 MHz;', 'FREQUENCY NET "sys_clk" 100 MHz;'),
+}
+
+
+@pytest.mark.parametrize("edit", sorted(FREQUENCY_EDITS))
+def test_frequency_line_against_the_clock_table(edit, tmp_path):
+    before, after = FREQUENCY_EDITS[edit]
+    text = (ROOT / "constraints" / "coinc.lpf").read_text()
+    assert text.count(before) == 1, f"{before.strip()} not found once in the image constraints"
+    lpf = tmp_path / f"{edit}.lpf"
+    lpf.write_text(text.replace(before, after))
+    result = run_check("--lpf", str(lpf))
+    assert result.returncode == 1
+    assert "PASS" not in result.stdout
