@@ -8,6 +8,7 @@
 #include "Vcoinc_core.h"
 #include "Vcoinc_core___024root.h"
 #include "codes.h"
+#include "probes.h"
 #include "verilated.h"
 #if VM_TRACE
 #include "verilated_fst_c.h"
@@ -264,6 +265,8 @@ void Bench::sample_before_edge(Clock &clock) {
   } else if (clock.id == ENGINE && observing_) {
     sample_taps(ENGINE);
     sample_seed_phase();
+  } else if (clock.id == RX && receive_watch) {
+    receive_watch->sample();
   }
 }
 
@@ -410,6 +413,8 @@ void Bench::run_until(ps_t time) {
 }
 
 void Bench::run_for(double microseconds) { run_until(now_ + ps_t(microseconds * 1e6)); }
+
+int Bench::leds() const { return dut_->led; }
 
 bool Bench::wait_for(const std::function<bool()> &done, double timeout_us) {
   ps_t deadline = now_ + ps_t(timeout_us * 1e6);

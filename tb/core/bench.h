@@ -13,6 +13,7 @@
 #include "sdram.h"
 #include "sector.h"
 
+class ReceiveWatch;
 class SeedWatch;
 class Vcoinc_core;
 class VerilatedContext;
@@ -188,6 +189,8 @@ class Bench {
   std::vector<std::pair<int64_t, std::function<void()>>> request_event(const std::string &line);
   Reply send_request(const std::vector<uint8_t> &payload, uint16_t sequence, double timeout_us, int error_byte = -1);
   void change_local_address(uint32_t high, uint32_t low, uint32_t ip);
+  void request_burst(int count);
+  int leds() const;
   void read_buffer(const std::string &label, bool held);
   void write_peak(const std::string &label);
   void reset_sys_in_case();
@@ -236,6 +239,9 @@ class Bench {
 
   // Last DELAYF load seen on each side, which marks the start of a shared scan
   ps_t scan_load_at[2] = {-1, -1};
+
+  // Receive FIFO entries watched on rx_clk, while a request burst runs
+  ReceiveWatch *receive_watch = nullptr;
 
   // Seed drops seen by the case sequence, when it watches them
   SeedWatch *seed_watch = nullptr;

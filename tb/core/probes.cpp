@@ -119,6 +119,38 @@ bool ResetProbe::find(const std::string &domain, std::string &problem) {
   return true;
 }
 
+bool ReceiveWatch::find(std::string &problem) {
+  std::vector<std::string> paths;
+  find_modules(nullptr, "net_top", paths);
+  if (paths.size() != 1) {
+    problem = format("%zu instances of net_top found, expected 1", paths.size());
+    return false;
+  }
+  valid_ = signal(paths[0] + ".rx_fifo_wr_valid");
+  ready_ = signal(paths[0] + ".rx_fifo_wr_ready");
+  data_ = signal(paths[0] + ".rx_fifo_wr_data");
+  if (!valid_ || !ready_ || !data_) {
+    problem = "rx_fifo_wr_valid, rx_fifo_wr_ready or rx_fifo_wr_data of " + paths[0] + " not public";
+    return false;
+  }
+  return true;
+}
+
+void ReceiveWatch::sample() {
+  if (!(value_of(valid_) & 1)) return;
+  bool taken = value_of(ready_) & 1;
+  bool end = (value_of(data_) >> 8) & 1;
+  offered++;
+  if (taken) taken_in_frame_ = true;
+  else refused++;
+  if (!end) return;
+
+  // An end entry closes the frame
+  if (!taken) ends_refused++;
+  if (!taken_in_frame_) frames_refused++;
+  taken_in_frame_ = false;
+}
+
 void ResetProbe::expect_request() {
   waiting_ = true;
   request_cycle_ = -1;

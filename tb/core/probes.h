@@ -55,6 +55,23 @@ class StallWatch {
   std::vector<Fifo> fifos_;
 };
 
+// Entries that rgmii_rx offers to the receive FIFO on rx_clk, those refused, and the frames of which every entry,
+// the end entry included, was refused
+class ReceiveWatch {
+ public:
+  bool find(std::string &problem);
+  void sample();
+
+  int64_t offered = 0;
+  int64_t refused = 0;
+  int64_t ends_refused = 0;
+  int64_t frames_refused = 0;
+
+ private:
+  void *valid_ = nullptr, *ready_ = nullptr, *data_ = nullptr;
+  bool taken_in_frame_ = false;
+};
+
 // Seed drops of the search lanes and of full seed queues, seen over VPI on every engine cycle, with a short
 // history of the heads, reads and seed writes for the timelines of the first drops
 class SeedWatch {

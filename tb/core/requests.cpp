@@ -4,6 +4,7 @@
 #include <sstream>
 
 #include "bench.h"
+#include "probes.h"
 
 namespace {
 
@@ -23,7 +24,7 @@ std::string describe_address(const uint8_t *mac, uint32_t ip) {
 
 const std::vector<std::string> &Bench::request_event_kinds() {
   static const std::vector<std::string> kinds = {"request", "local_address", "rx_error", "long_request",
-                                                 "lane_errors", "syncs", "engine_upset"};
+                                                 "lane_errors", "syncs", "engine_upset", "request_burst"};
   return kinds;
 }
 
@@ -212,7 +213,77 @@ std::vector<std::pair<int64_t, std::function<void()>>> Bench::request_event(cons
     }});
     return actions;
   }
+
+  // request_burst BIN COUNT: reads back to back, the frames lost to a full receive FIFO light LED 2
+  if (kind == "request_burst") {
+    int count = 0;
+    fields >> count;
+    if (!fields || count < 2 || count > 64) throw std::runtime_error("bench event '" + line + "' needs 2 to 64 reads");
+    actions.push_back({bin, [this, count] { request_burst(count); }});
+    return actions;
+  }
   throw std::runtime_error("unknown bench event '" + line + "'");
+}
+
+void Bench::request_burst(int count) {
+  ReceiveWatch watch;
+  std::string problem;
+  if (!watch.find(problem)) {
+    tally.check(false, "receive FIFO watch: " + problem);
+    return;
+  }
+  bool dark_before = !(leds() & 4);
+
+  // Queue every read on the line at once, so the frames follow each other at the minimum gap
+  receive_watch = &watch;
+  size_t first = phy.answers.size();
+  std::vector<uint16_t> sequences;
+  for (int i = 0; i < count; i++) {
+    sequences.push_back(next_sequence());
+    phy.send_udp(phy.host_port, 5000, register_request(sequences.back(), boot(), 1, 0x0000, 0));
+  }
+  log_at(now_, "PHY sends %d reads of BOARD_ID back to back, LED 2 %s", count, dark_before ? "dark" : "lit");
+  ps_t started = now_;
+  wait_for([&] { return !phy.busy(); }, 200);
+
+  // Wait until every read is answered or none has been for 40 us, and note when LED 2 lights
+  std::vector<int> status(count, NO_ANSWER);
+  std::vector<uint32_t> data(count, 0);
+  size_t scanned = first;
+  int answered = 0;
+  ps_t last_answer = now_, lit_at = -1;
+  wait_for(
+      [&] {
+        if (lit_at < 0 && (leds() & 4)) lit_at = now_;
+        for (; scanned < phy.answers.size(); scanned++)
+          for (int i = 0; i < count; i++)
+            if (phy.answers[scanned].sequence == sequences[i] && status[i] == NO_ANSWER) {
+              status[i] = phy.answers[scanned].status;
+              data[i] = phy.answers[scanned].data;
+              answered++;
+              last_answer = now_;
+            }
+        return answered == count || now_ - last_answer > 40000000;
+      },
+      1000);
+  receive_watch = nullptr;
+  log_at(now_, "request burst: receive FIFO refused %lld of %lld entries, %lld end entries, %lld whole frames",
+         (long long)watch.refused, (long long)watch.offered, (long long)watch.ends_refused,
+         (long long)watch.frames_refused);
+
+  // Every answer is a good one, and the lost reads are those the FIFO refused
+  std::string lost;
+  bool answers_ok = true;
+  for (int i = 0; i < count; i++) {
+    if (status[i] == NO_ANSWER) lost += format(" %d", i + 1);
+    else answers_ok &= status[i] == OK && data[i] == 0x43505231;
+  }
+  tally.check(answers_ok, format("%d of %d reads in the burst answered, every one OK with BOARD_ID", answered, count));
+  tally.check(answered < count, format("reads lost to the full receive FIFO:%s", lost.empty() ? " none" : lost.c_str()));
+  tally.check(dark_before && lit_at >= 0,
+              lit_at >= 0 ? format("LED 2 lit %.2f us after the burst began%s", (lit_at - started) / 1e6,
+                                   dark_before ? "" : ", but it was lit before the burst")
+                          : format("LED 2 still dark %.2f us after the burst began", (now_ - started) / 1e6));
 }
 
 void Bench::change_local_address(uint32_t high, uint32_t low, uint32_t ip) {
