@@ -105,3 +105,4 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 19. **The lane skew cases cannot set a different symbol phase per lane**, so the skew margin's phase difference is stood in for by 22.5 ns more skew (`skew_limit`).
 20. **A PAUSE that ends while `sys_clk` is in reset is lost**, and the PAUSE crossing is not in an upset run.
 21. **Images built before 24fed0d can lack logic.** The carry map left the last cell of an odd-width chain with an INIT of 0 in both halves, and abc9 folded its carry tap to a constant on some runs, which tied, for example, the clock enable of the frame parser's header register to 0 in the netlist of 1140d9e. Since 24fed0d every half takes the stock INIT and `tests/flow/test_carry_map.py` proves a gated comparison shape on 8 runs. The pack, area and routing figures of 4727f4c to 340dc9e (among them `runs/pnr-full-7.md`, `runs/pnr-full-8.md` and `runs/area-table.md`) were taken on images that had lost some carry chains, between 7 and 68 CCU2C a unit, so the image of the corrected map is about 230 logic cells larger. Why abc9 folds the tap only on some runs was not found.
+22. **Three faults have failing tests.** `reg_bridge` takes the late answer of a timed-out read as the answer to the next read, so the runs `late_stopped` and `late_running` of its library bench fail (`make unit-test`): 12 and 22 of 24 following reads got the data of the read before them. A frame whose end entry the full receive FIFO refuses never reaches the frame parser, so LED 2 stays dark and the testbench case `rx_fifo_full` fails (`make tb-test`): four reads were lost and LED 2 was still dark 140 us after the burst began. `make pnr` signs off when any one seed meets its clocks, names no committed seed and takes each clock's target from nextpnr's own report, so `tests/flow/test_pnr_signoff.py` fails in all 11 tests, because `flow/run_pnr.py` has no `--committed-seed` or `--clock-table` option, and `scripts/check_pins.py` and `scripts/check_fit.py` accept a dropped, misnamed or changed `FREQUENCY` line and a pack log in which nextpnr ignored a clock constraint (5 tests of `make pins-test` and `make fit-test`).
