@@ -27,10 +27,11 @@ GROUPS = {
     "resets": ["r8_engine", "r8_left", "r8_right", "r8_out", "r8_sys", "r8_rx"],
     "skew": ["skew_smoke", "skew_join", "skew_rejoin", "skew_limit", "skew_peak"],
     "buffer": ["buffer_park", "buffer_r4", "buffer_refresh", "buffer_reset", "pause_race"],
+    "pair_fifo": ["pair_fifo_reset", "pair_fifo_stop"],
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6", "register_outcomes", "buffer", "lane_error",
           "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults",
-          "dmax_last_slice"]
+          "dmax_last_slice", "pair_fifo"]
 LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew", "buffer_full", "peak_long"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
@@ -282,7 +283,7 @@ def expand(names):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run top-level testbench cases against the core")
-    parser.add_argument("tests", nargs="+", help="case names, groups (policies, r3, r6, resets, skew, buffer), ci or long")
+    parser.add_argument("tests", nargs="+", help="case names, groups (policies, r3, r6, resets, skew, buffer, pair_fifo), ci or long")
     parser.add_argument("--core", default="real", choices=("real", "stub"))
     parser.add_argument("--rtl", type=Path, help="RTL folder to build from instead of rtl/")
     parser.add_argument("--sdram-extra-read-cycles", type=int, default=0,

@@ -115,7 +115,8 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
     } else if (std::find(requests.begin(), requests.end(), kind) != requests.end()) {
       request_event(line);
     } else if (kind != "fe_restart" && kind != "pause" && kind != "pause_behind_read" && kind != "buffer_read" &&
-               kind != "buffer_hold" && kind != "buffer_peak" && kind != "sys_reset") {
+               kind != "buffer_hold" && kind != "buffer_peak" && kind != "sys_reset" &&
+               kind != "ref_right_stop") {
       throw std::runtime_error("unknown bench event '" + line + "'");
     }
   }
@@ -275,6 +276,7 @@ void Bench::sample_taps(ClockId clock) {
     uint64_t word = root->coinc_core__DOT__pair_data_engine;
     bool dropped = !root->coinc_core__DOT__pair_ready_engine;
     taps.engine.push_back(word);
+    taps.engine_at.push_back(now_);
     taps.dropped.push_back(dropped);
     taps.drops += dropped;
     engine_stream.add(word, now_);
@@ -429,19 +431,24 @@ Clock *find_clock(std::vector<Clock> &clocks, const std::string &name) {
 
 void Bench::stop_clock(const std::string &name, bool stopped) { find_clock(clocks_, name)->running = !stopped; }
 
+bool Bench::clock_running(const std::string &name) { return find_clock(clocks_, name)->running; }
+
+void Bench::reset_sdram_model() {
+  sdram.device.controller_reset();
+  const SdramDevice::Stats &stats = sdram.device.stats();
+  ring.offset_beats = stats.write_beats - stats.read_beats;
+  beats_at_reset = stats.write_beats;
+  log_at(now_, "SDRAM model: controller reset, contents dropped");
+}
+
 void Bench::set_lock(const std::string &domain, bool locked) {
   // A sys_clk reset initialises the SDRAM again; the model follows once the reset has reached the controller
+  // The reset needs 8 sys_clk cycles to get there, so whoever stopped sys_clk schedules the model's reset.
   if (!locked && (domain == "sys" || domain == "reset")) {
     sys_reset_times.push_back(now_);
     in_at_reset = int64_t(taps.buffer_in.size());
     received_at_reset = int64_t(received_words.size());
-    at(now_ + 64000, [this] {
-      sdram.device.controller_reset();
-      const SdramDevice::Stats &stats = sdram.device.stats();
-      ring.offset_beats = stats.write_beats - stats.read_beats;
-      beats_at_reset = stats.write_beats;
-      log_at(now_, "SDRAM model: controller reset, contents dropped");
-    });
+    if (clocks_[SYS].running) at(now_ + 64000, [this] { reset_sdram_model(); });
   }
   if (domain == "left") dut_->locked_left = locked;
   else if (domain == "right") dut_->locked_right = locked;

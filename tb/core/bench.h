@@ -61,6 +61,7 @@ struct Settings {
 // Words seen at the pair FIFO's two ports
 struct WordTaps {
   std::vector<uint64_t> engine;
+  std::vector<ps_t> engine_at;
   std::vector<uint8_t> dropped;
   std::vector<uint64_t> buffer_in;
   int64_t drops = 0;
@@ -68,6 +69,14 @@ struct WordTaps {
 };
 
 // What the SDRAM ring held, as seen at its pins
+// A sys_clk reset made by the case: the lock loss, the return of the clocks and of the lock
+struct SysReset {
+  ps_t lock_lost;
+  ps_t clock_back;
+  ps_t locked;
+  bool clock_stopped;
+};
+
 struct RingWatch {
   int64_t empties = 0;
   int64_t staged_empties = 0;
@@ -144,6 +153,8 @@ class Bench {
   void power_up();
   void set_lock(const std::string &domain, bool locked);
   void stop_clock(const std::string &name, bool stopped);
+  bool clock_running(const std::string &name);
+  void reset_sdram_model();
 
   // Register protocol
   Reply access(int operation, uint16_t address, uint32_t data, bool retry_busy = true, double timeout_us = 40,
@@ -190,7 +201,8 @@ class Bench {
   void change_local_address(uint32_t high, uint32_t low, uint32_t ip);
   void read_buffer(const std::string &label, bool held);
   void write_peak(const std::string &label);
-  void reset_sys_in_case();
+  void reset_sys_in_case(ps_t reference_stop = 0);
+  void check_pair_fifo_resets();
   void check_word_order();
   void check_buffer_end();
   void check_pauses();
@@ -228,11 +240,16 @@ class Bench {
   int64_t level_reads = 0;
   int64_t level_peak_read = 0;
   std::vector<ps_t> sys_reset_times;
+  std::vector<SysReset> case_resets;
+  bool stream_lossy = false;
+  bool aim_resets = false;
   int64_t in_at_reset = 0;
   int64_t received_at_reset = 0;
   int64_t beats_at_reset = 0;
   // Cases whose list-mode stream misses words on purpose; the reset sequences keep their own checks
-  bool lossy() const { return settings.drops_expected || (settings.buffer_checks && !sys_reset_times.empty()); }
+  bool lossy() const {
+    return settings.drops_expected || ((settings.buffer_checks || stream_lossy) && !sys_reset_times.empty());
+  }
 
   // Last DELAYF load seen on each side, which marks the start of a shared scan
   ps_t scan_load_at[2] = {-1, -1};

@@ -11,7 +11,7 @@ void usage() {
   printf(
       "usage: coinc_tb [options]\n"
       "  --test NAME            case, buffer, script, replay, restart_run, domain_resets, domain_reset,\n"
-      "                         rejoin, register_outcomes\n"
+      "                         rejoin, register_outcomes, pair_fifo_reset\n"
       "  --case DIR             case folder holding p0 .. p8\n"
       "  --script FILE          register script for --test script\n"
       "  --seed N               bench random seed\n"
@@ -35,7 +35,8 @@ void usage() {
       "  --seed-watch-ignore N  leave the first N seed drops out of the watch (check of the check)\n"
       "  --event LINE           bench event: lane_down LANE BIN BIN, fe_restart SECTOR BIN OFFSET,\n"
       "                         lane_error LANE SYMBOL\n"
-      "  --event LINE           also: pause BIN QUANTA, buffer_read BIN, buffer_hold BIN\n"
+      "  --event LINE           also: pause BIN QUANTA, buffer_read BIN, buffer_hold BIN, sys_reset BIN,\n"
+      "                         ref_right_stop BIN NS\n"
       "  --event LINE           also: lane_symbols LANE BIN SYMBOL..., request BIN OPERATION ADDRESS DATA STATUS\n"
       "                         [ANSWER [MAGIC]], local_address BIN MAC_HIGH MAC_LOW IP, rx_error BIN BYTE,\n"
       "                         long_request BIN BYTES, lane_errors LANE BIN BIN RISE, syncs BIN SECTOR COUNT,\n"

@@ -150,7 +150,12 @@ void Phy::sample(int txd_rise, int txd_fall, int ctl_rise, int ctl_fall, ps_t no
   in_frame_ = false;
   if (frame_error_) errors.push_back(format("%.3f us: transmit error asserted in a frame", now / 1e6));
   frame_error_ = false;
-  decode_frame(frame_, now);
+  if (frame_start_ < cut_from && now >= cut_from && now <= cut_until) {
+    frames_cut++;
+    log_at(now, "PHY: frame of %zu bytes cut by the sys_clk reset", frame_.size());
+  } else {
+    decode_frame(frame_, now);
+  }
   frame_.clear();
 }
 

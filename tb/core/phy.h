@@ -62,6 +62,11 @@ class Phy {
   void sample(int txd_rise, int txd_fall, int ctl_rise, int ctl_fall, ps_t now);
   void decode_frame(const std::vector<uint8_t> &bytes, ps_t now);
 
+  // A frame in progress at a sys_clk reset that ends inside this span is cut, not decoded
+  ps_t cut_from = -1;
+  ps_t cut_until = -1;
+  int frames_cut = 0;
+
   std::vector<RegisterAnswer> answers;
   std::vector<ListDatagram> datagrams;
   std::vector<PauseReceived> pauses;

@@ -313,10 +313,12 @@ void Bench::read_counters() {
                      seed_drops));
   report_seed_drops(ok, seed_drops);
   uint32_t fifo_drops = read(0xA2, &ok);
+  int64_t lost = int64_t(taps.engine.size()) - int64_t(taps.buffer_in.size());
   if (lossy())
-    tally.check(ok && (fifo_drops > 0 || !settings.drops_expected) && fifo_drops == taps.drops,
-                format("PAIR_FIFO_DROPS is %u, the words the engine offered to a full pair FIFO are %lld", fifo_drops,
-                       (long long)taps.drops));
+    tally.check(ok && (fifo_drops > 0 || !settings.drops_expected) && int64_t(fifo_drops) == lost,
+                format("PAIR_FIFO_DROPS is %u, the words offered to the pair FIFO that never left it are %lld (%lld "
+                       "refused, %lld taken and lost)",
+                       fifo_drops, (long long)lost, (long long)taps.drops, (long long)(lost - taps.drops)));
   else
     tally.check(ok && fifo_drops == 0, format("PAIR_FIFO_DROPS is 0 (%u)", fifo_drops));
 
@@ -442,6 +444,9 @@ void Bench::schedule_bench_steps() {
       at(bin_time(bin), [this, label] { write_peak(label); });
     } else if (kind == "sys_reset") {
       at(bin_time(bin), [this] { reset_sys_in_case(); });
+    } else if (kind == "ref_right_stop") {
+      ps_t stop = ps_t(value) * 1000;
+      at(bin_time(bin), [this, stop] { reset_sys_in_case(stop); });
     } else {
       const std::vector<std::string> &requests = request_event_kinds();
       if (std::find(requests.begin(), requests.end(), kind) == requests.end()) continue;
@@ -510,14 +515,42 @@ void Bench::write_peak(const std::string &label) {
                      label.c_str(), peak, level, still ? "yes" : "no"));
 }
 
-void Bench::reset_sys_in_case() {
-  // Drop the sys_clk lock for 3 us, then give list mode its destination again
+void Bench::reset_sys_in_case(ps_t reference_stop) {
+  // Drop the sys_clk lock for 3 us, or stop ref_clk_right, then give list mode its destination again
+  // An aimed reset waits for an engine cycle in which the pair FIFO takes a word, so that the word is still in
+  // the FIFO when the reset comes.
+  if (aim_resets) {
+    size_t offered = taps.engine.size();
+    bool taken = wait_for([&] { return taps.engine.size() > offered && !taps.dropped.back(); }, 20);
+    tally.check(taken, format("the pair FIFO took a word within 20 us of bin %lld, where the sys reset is aimed",
+                              (long long)((now_ - zero()) / 5000)));
+  }
   log_at(now_, "sys reset with %lld words in the burst buffer's care", (long long)backlog());
+  SysReset reset = {now_, now_, now_ + 3000000, reference_stop > 0};
+  if (reference_stop > 0) {
+    // Stop the clocks of both PLLs on the right reference, which lose lock at once and lock again 1 us after
+    // the reference returns
+    reset.clock_back = now_ + reference_stop;
+    reset.locked = reset.clock_back + 1000000;
+    log_at(now_, "ref_clk_right stops for %.3f us: word_clk_right, sys_clk and out_clk stop, locked_right and "
+           "locked_sys drop", reference_stop / 1e6);
+    for (const char *name : {"word_clk_right", "sys_clk", "out_clk"}) stop_clock(name, true);
+    set_lock("right", false);
+    at(reset.clock_back, [this] {
+      log_at(now_, "ref_clk_right runs again");
+      for (const char *name : {"word_clk_right", "sys_clk", "out_clk"}) stop_clock(name, false);
+    });
+    at(reset.clock_back + 64000, [this] { reset_sdram_model(); });
+    at(reset.locked, [this] { set_lock("right", true); });
+  }
   set_lock("sys", false);
+  phy.cut_from = now_;
+  phy.cut_until = reset.clock_back + 1000000;
+  case_resets.push_back(reset);
   allow_frame_restart = true;
   stream.resync();
-  at(now_ + 3000000, [this] { set_lock("sys", true); });
-  at(now_ + 20000000, [this] {
+  at(reset.locked, [this] { set_lock("sys", true); });
+  at(reset.locked + 17000000, [this] {
     bool ok[4] = {};
     uint32_t level = read(0x0110, &ok[0]);
     uint32_t peak = read(0x0111, &ok[1]);
@@ -593,6 +626,67 @@ void Bench::check_word_order() {
   tally.check(match == taps.buffer_in.size() && match == received_words.size(),
               format("list mode sends the %zu words that entered the burst buffer in order (%zu sent)%s",
                      taps.buffer_in.size(), received_words.size(), detail.c_str()));
+}
+
+// Engine cycles that a sys reset may take to close the pair FIFO's engine side after the lock loss, because the
+// reset crosses into engine_clk through a synchronizer
+constexpr int64_t CLOSING_CYCLES = 10;
+
+void Bench::check_pair_fifo_resets() {
+  // Follow each word the pair FIFO took to the burst buffer or to its loss, in order
+  std::vector<uint8_t> passed(taps.engine.size(), 0);
+  size_t next = 0;
+  for (size_t i = 0; i < taps.engine.size() && next < taps.buffer_in.size(); i++)
+    if (!taps.dropped[i] && taps.engine[i] == taps.buffer_in[next]) {
+      passed[i] = 1;
+      next++;
+    }
+  tally.check(next == taps.buffer_in.size(),
+              format("every word that entered the burst buffer was taken by the pair FIFO before, in order (%zu of "
+                     "%zu)",
+                     next, taps.buffer_in.size()));
+
+  const ps_t closing = ps_t(CLOSING_CYCLES * 50000.0 / 9.0 + 0.5);
+  for (size_t k = 0; k < case_resets.size(); k++) {
+    const SysReset &reset = case_resets[k];
+    int64_t offered = 0, pairs = 0, refused = 0, taken = 0, left = 0, taken_closed = 0, pairs_stopped = 0;
+    std::vector<std::string> closed;
+    for (size_t i = 0; i < taps.engine.size(); i++) {
+      ps_t at = taps.engine_at[i];
+      if (at < reset.lock_lost || at >= reset.locked) continue;
+      uint64_t data;
+      codes::secded_decode(taps.engine[i], 56, 8, data);
+      bool pair = !((data >> 55) & 1);
+      offered++;
+      pairs += pair;
+      pairs_stopped += pair && at < reset.clock_back;
+      refused += taps.dropped[i];
+      taken += !taps.dropped[i];
+      left += passed[i];
+      if (!taps.dropped[i] && at >= reset.lock_lost + closing) {
+        taken_closed++;
+        if (closed.size() < 5)
+          closed.push_back(format("%.3f us: %s, %s", at / 1e6, describe_word(taps.engine[i]).c_str(),
+                                  passed[i] ? "left the FIFO" : "lost"));
+      }
+    }
+    std::string label = format("sys reset %zu (%s)", k + 1, reset.clock_stopped ? "sys_clk stopped" : "sys_clk running");
+    log_at(now_, "%s: from the lock loss at %.3f us to the lock at %.3f us the engine offered %lld words (%lld pairs, "
+           "%lld of them while sys_clk was stopped), %lld refused, %lld taken, of which %lld left the FIFO",
+           label.c_str(), reset.lock_lost / 1e6, reset.locked / 1e6, (long long)offered, (long long)pairs,
+           (long long)pairs_stopped, (long long)refused, (long long)taken, (long long)left);
+    if (reset.clock_stopped)
+      tally.check(pairs_stopped > 0, format("%s: the engine made %lld pairs while sys_clk was stopped", label.c_str(),
+                                            (long long)pairs_stopped));
+    else
+      tally.check(offered > 0, format("%s: the engine offered %lld words during the reset", label.c_str(),
+                                      (long long)offered));
+    tally.check(taken_closed == 0,
+                format("%s: the pair FIFO took no word from %lld engine cycles after the lock loss until the lock "
+                       "returned (%lld taken)",
+                       label.c_str(), (long long)CLOSING_CYCLES, (long long)taken_closed) +
+                    first_lines(closed));
+  }
 }
 
 void Bench::check_buffer_end() {

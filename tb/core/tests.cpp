@@ -837,6 +837,68 @@ int test_domain_reset(Bench &bench) {
   return bench.finish();
 }
 
+// sys resets in mid-traffic from the case's events, and every word offered to the pair FIFO followed to its end
+int test_pair_fifo_reset(Bench &bench) {
+  bench.stream_lossy = true;
+  bench.aim_resets = true;
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) {
+    bench.final_checks();
+    return bench.finish();
+  }
+  bench.load_expected();
+  ps_t end = bench.case_end();
+  log_at(bench.now(), "playing the case until %.1f us", end / 1e6);
+  bench.run_until(end);
+  bench.tally.check(!bench.case_resets.empty(),
+                    format("the case made %zu sys resets", bench.case_resets.size()));
+
+  // Wait until the last word that entered the burst buffer has had 40 us to leave
+  bool drained = bench.wait_for([&] { return bench.now() - bench.taps.last_buffer_in > 40000000; }, 400);
+  bench.tally.check(drained, format("list mode quiet by %.1f us", bench.now() / 1e6));
+  bench.check_word_order();
+  bench.check_pair_fifo_resets();
+  bench.tally.check(bench.phy.frames_cut <= int(bench.case_resets.size()),
+                    format("the sys resets cut %d frames in progress, at most one each", bench.phy.frames_cut));
+
+  // Only the pair FIFO counts its losses, so every word offered is either in the burst buffer or counted
+  bool ok = false;
+  uint32_t fifo_drops = bench.read(0xA2, &ok);
+  int64_t offered = int64_t(bench.taps.engine.size()), entered = int64_t(bench.taps.buffer_in.size());
+  bench.tally.check(ok && int64_t(fifo_drops) == offered - entered,
+                    format("PAIR_FIFO_DROPS %u accounts for every word that did not leave the pair FIFO: %lld "
+                           "offered, %lld entered the burst buffer, %lld refused, %lld taken and lost",
+                           fifo_drops, (long long)offered, (long long)entered, (long long)bench.taps.drops,
+                           (long long)(offered - entered - bench.taps.drops)));
+  uint64_t late = 0;
+  for (int sector = 0; sector < 16 && ok; sector++) late += bench.read(uint16_t(0x70 + sector), &ok);
+  bench.tally.check(ok && late == 0, format("LATE_SINGLES is 0 in every sector (total %llu)", (unsigned long long)late));
+
+  // A stopped right reference also resets the right side, which cannot join again before the next global sync
+  bool stopped = false;
+  for (const SysReset &reset : bench.case_resets) stopped |= reset.clock_stopped;
+  uint32_t joined = bench.read(0x0014, &ok);
+  uint32_t wanted = stopped ? 0x00FF : 0xFFFF;
+  bench.tally.check(ok && joined == wanted, format("SECTOR_JOINED 0x%04x at the end, 0x%04x expected", joined, wanted));
+
+  // The engine's pairs are the model's, and list mode sends only pairs that the engine made
+  bench.tally.check(bench.engine_stream.runs.size() == 1,
+                    format("the engine's stream holds one run (%zu)", bench.engine_stream.runs.size()));
+  if (!bench.engine_stream.runs.empty()) {
+    bench.compare_run(bench.engine_stream.runs.back(), stopped, "engine");
+    check_marks(bench, bench.engine_stream.runs.back(), true);
+  }
+  for (size_t i = 0; i < bench.stream.runs.size(); i++)
+    bench.compare_run(bench.stream.runs[i], true, format("list mode %zu", i + 1));
+  bench.tally.check(bench.duplicate_frames == 0,
+                    format("no repeated or skipped list-mode frame (%lld)", (long long)bench.duplicate_frames));
+  bench.final_checks();
+  return bench.finish();
+}
+
 int test_rejoin(Bench &bench) {
   bench.load_setup();
   if (!bench.bring_up()) return bench.finish();
@@ -943,6 +1005,7 @@ int run_test(Bench &bench) {
   if (test == "domain_resets") return test_domain_resets(bench);
   if (test == "domain_reset") return test_domain_reset(bench);
   if (test == "rejoin") return test_rejoin(bench);
+  if (test == "pair_fifo_reset") return test_pair_fifo_reset(bench);
   if (test == "register_outcomes") return test_register_outcomes(bench);
   bench.tally.fail("unknown test " + test);
   return bench.finish();
