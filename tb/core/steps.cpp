@@ -521,9 +521,10 @@ void Bench::reset_sys_in_case(ps_t reference_stop) {
   // the FIFO when the reset comes.
   if (aim_resets) {
     size_t offered = taps.engine.size();
+    int64_t bin = (now_ - zero()) / 5000;
     bool taken = wait_for([&] { return taps.engine.size() > offered && !taps.dropped.back(); }, 20);
     tally.check(taken, format("the pair FIFO took a word within 20 us of bin %lld, where the sys reset is aimed",
-                              (long long)((now_ - zero()) / 5000)));
+                              (long long)bin));
   }
   log_at(now_, "sys reset with %lld words in the burst buffer's care", (long long)backlog());
   SysReset reset = {now_, now_, now_ + 3000000, reference_stop > 0};
@@ -646,7 +647,7 @@ void Bench::check_pair_fifo_resets() {
                      "%zu)",
                      next, taps.buffer_in.size()));
 
-  const ps_t closing = ps_t(CLOSING_CYCLES * 50000.0 / 9.0 + 0.5);
+  const ps_t closing = ps_t(CLOSING_CYCLES * 100000.0 / 9.0 + 0.5);
   for (size_t k = 0; k < case_resets.size(); k++) {
     const SysReset &reset = case_resets[k];
     int64_t offered = 0, pairs = 0, refused = 0, taken = 0, left = 0, taken_closed = 0, pairs_stopped = 0;
