@@ -30,7 +30,7 @@ GROUPS = {
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6", "register_outcomes", "buffer", "lane_error",
           "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults",
-          "dmax_last_slice"]
+          "dmax_last_slice", "late_cable", "cable_refused", "side_reset_phase"]
 LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew", "buffer_full", "peak_long"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
@@ -136,6 +136,14 @@ def bench_flags(case, bench):
     flags += ["--lane-delay", str(delay)]
     for sector, skew in sorted(bench.get("lane_skew_ps", {}).items(), key=lambda entry: int(entry[0])):
         flags += ["--lane-skew", str(sector), str(skew)]
+    for sector, cable in sorted(bench.get("sector_delay_ps", {}).items(), key=lambda entry: int(entry[0])):
+        flags += ["--sector-delay", str(sector), str(cable)]
+    for clock, phase in sorted(bench.get("clock_phase_ps", {}).items()):
+        flags += ["--clock-phase", clock, str(phase)]
+    if "latency_bits" in bench:
+        flags += ["--latency-bits"] + [str(value) for value in bench["latency_bits"]]
+    if "latency_write" in bench:
+        flags += ["--latency-write", str(bench["latency_write"])]
     flags += ["--symbol-offset", str(bench.get("symbol_offset", "random"))]
     flags += ["--drift-ppm", str(bench.get("drift_ppm", 0))]
     flags += ["--rx-ppm", str(bench.get("rx_clk_ppm", 0))]

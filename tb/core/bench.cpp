@@ -45,6 +45,12 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
       {OUT, "out_clk", &dut_->out_clk, 5000.0, 0},
       {RX, "rx_clk", &dut_->rx_clk, 4000.0 / (1.0 + settings.rx_ppm * 1e-6), 4100},
   };
+  for (const auto &[name, phase] : settings.clock_phase_ps) {
+    auto found = std::find_if(clocks_.begin(), clocks_.end(), [&](const Clock &clock) { return name == clock.name; });
+    if (found == clocks_.end()) throw std::runtime_error("no clock " + name);
+    found->phase = phase;
+    printf("%s: phase %lld ps\n", name.c_str(), (long long)phase);
+  }
   for (Clock &clock : clocks_) {
     clock.next = clock.time_of(0);
     *clock.pin = 0;
@@ -75,6 +81,18 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
     lane.drift_rate = settings.drift_ppm * 1e-6 * (rng.bit() ? 1 : -1);
     lane.drift_limit = settings.drift_limit_ps;
     lane.drift_start = rng.uniform() * 4;
+  }
+
+  // Give chosen sectors their own command and lane cables
+  // Like the skew, they are set after every random draw, so the rest of the bench matches the case without them.
+  for (const auto &[sector, cable] : settings.sector_delay_ps) {
+    FrontEnd &front_end = front_ends[sector];
+    front_end.command_delay = cable;
+    for (Lane *lane : {&lanes[2 * sector], &lanes[2 * sector + 1]}) {
+      lane->origin = out_clock_->phase + cable;
+      lane->return_delay = cable;
+    }
+    printf("sector %d: command and lane cables %.3f ns, round trip %.3f ns\n", sector, cable / 1e3, 2 * cable / 1e3);
   }
 
   // Skew the lanes of chosen sectors
@@ -112,6 +130,15 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
           throw std::runtime_error("bad symbol in bench event '" + line + "'");
       if (injection.symbols.empty()) throw std::runtime_error("bench event '" + line + "' gives no symbol");
       lanes[a].injections.push_back(injection);
+    } else if (kind == "clock_phase") {
+      // clock_phase BIN CLOCK PS
+      std::istringstream words(line);
+      std::string clock_name;
+      long long bin = 0, phase = 0;
+      words >> kind >> bin >> clock_name >> phase;
+      if (!words || std::none_of(clocks_.begin(), clocks_.end(),
+                                 [&](const Clock &clock) { return clock_name == clock.name; }))
+        throw std::runtime_error("bad bench event '" + line + "'");
     } else if (std::find(requests.begin(), requests.end(), kind) != requests.end()) {
       request_event(line);
     } else if (kind != "fe_restart" && kind != "pause" && kind != "pause_behind_read" && kind != "buffer_read" &&
@@ -428,6 +455,17 @@ Clock *find_clock(std::vector<Clock> &clocks, const std::string &name) {
 }
 
 void Bench::stop_clock(const std::string &name, bool stopped) { find_clock(clocks_, name)->running = !stopped; }
+
+void Bench::set_clock_phase(const std::string &name, ps_t phase) {
+  // Move every later edge, keeping the edge count, so the clock neither gains nor loses a cycle
+  Clock *clock = find_clock(clocks_, name);
+  ps_t before = clock->phase;
+  clock->phase = phase;
+  clock->next = std::max(now_ + 1, clock->time_of(clock->edge));
+  log_at(now_, "%s phase moved from %lld to %lld ps, next rising edge %lld ps after an out_clk edge", name.c_str(),
+         (long long)before, (long long)phase,
+         (long long)floor_mod(clock->time_of(clock->edge + (clock->level ? 1 : 0)) - out_clock_->phase, REFERENCE_PS));
+}
 
 void Bench::set_lock(const std::string &domain, bool locked) {
   // A sys_clk reset initialises the SDRAM again; the model follows once the reset has reached the controller

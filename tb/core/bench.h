@@ -25,6 +25,12 @@ struct Settings {
   int symbol_offset = -1;
   ps_t lane_delay_ps = -1;
   std::map<int, ps_t> lane_skew_ps;
+  std::map<int, ps_t> sector_delay_ps;
+  std::map<std::string, ps_t> clock_phase_ps;
+  bool latency_check = false;
+  int latency_low = 0;
+  int latency_high = 0;
+  int latency_write = -1;
   double drift_ppm = 0;
   double drift_limit_ps = 300;
   double rx_ppm = 0;
@@ -144,6 +150,7 @@ class Bench {
   void power_up();
   void set_lock(const std::string &domain, bool locked);
   void stop_clock(const std::string &name, bool stopped);
+  void set_clock_phase(const std::string &name, ps_t phase);
 
   // Register protocol
   Reply access(int operation, uint16_t address, uint32_t data, bool retry_busy = true, double timeout_us = 40,
@@ -171,6 +178,7 @@ class Bench {
   bool start_run(int64_t *sync_count = nullptr);
   void wait_scan_phase();
   void check_scan_phase();
+  void check_latencies();
   void load_setup();
   void load_expected();
   ps_t zero() const { return time_zero.empty() ? now_ : time_zero.back(); }

@@ -11,13 +11,17 @@ void usage() {
   printf(
       "usage: coinc_tb [options]\n"
       "  --test NAME            case, buffer, script, replay, restart_run, domain_resets, domain_reset,\n"
-      "                         rejoin, register_outcomes\n"
+      "                         rejoin, register_outcomes, latency_refused\n"
       "  --case DIR             case folder holding p0 .. p8\n"
       "  --script FILE          register script for --test script\n"
       "  --seed N               bench random seed\n"
       "  --symbol-offset N      front-end symbol offset (even), random (one for all) or mixed\n"
       "  --lane-delay PS        cable delay, or random\n"
       "  --lane-skew SECTOR PS  lane 1 of SECTOR returns PS after lane 0 (lane 0 later when negative)\n"
+      "  --sector-delay SECTOR PS  command and lane cables of SECTOR, in place of --lane-delay\n"
+      "  --clock-phase CLOCK PS phase of a clock at power-up (word_clk_left, out_clk, ...)\n"
+      "  --latency-bits LOW HIGH  lanes of every --sector-delay sector must calibrate inside LOW to HIGH after mark 1\n"
+      "  --latency-write L      latency that --test latency_refused writes with bit 31 set\n"
       "  --drift-ppm X          lane phase drift rate\n"
       "  --drift-limit-ps X     lane phase drift amplitude\n"
       "  --rx-ppm X             PHY oscillator offset\n"
@@ -34,7 +38,7 @@ void usage() {
       "  --watch-seed-drops     log every seed drop and explain differing pairs by them (--test case)\n"
       "  --seed-watch-ignore N  leave the first N seed drops out of the watch (check of the check)\n"
       "  --event LINE           bench event: lane_down LANE BIN BIN, fe_restart SECTOR BIN OFFSET,\n"
-      "                         lane_error LANE SYMBOL\n"
+      "                         lane_error LANE SYMBOL, clock_phase BIN CLOCK PS\n"
       "  --event LINE           also: pause BIN QUANTA, buffer_read BIN, buffer_hold BIN\n"
       "  --event LINE           also: lane_symbols LANE BIN SYMBOL..., request BIN OPERATION ADDRESS DATA STATUS\n"
       "                         [ANSWER [MAGIC]], local_address BIN MAC_HIGH MAC_LOW IP, rx_error BIN BYTE,\n"
@@ -80,6 +84,19 @@ int main(int argc, char **argv) {
         int sector = std::stoi(value());
         if (sector < 0 || sector > 15) throw std::runtime_error("lane skew sector must be 0 to 15");
         settings.lane_skew_ps[sector] = std::stoll(value());
+      } else if (option == "--sector-delay") {
+        int sector = std::stoi(value());
+        if (sector < 0 || sector > 15) throw std::runtime_error("sector delay sector must be 0 to 15");
+        settings.sector_delay_ps[sector] = std::stoll(value());
+      } else if (option == "--clock-phase") {
+        std::string clock = value();
+        settings.clock_phase_ps[clock] = std::stoll(value());
+      } else if (option == "--latency-bits") {
+        settings.latency_check = true;
+        settings.latency_low = std::stoi(value());
+        settings.latency_high = std::stoi(value());
+      } else if (option == "--latency-write") {
+        settings.latency_write = std::stoi(value());
       } else if (option == "--drift-ppm") settings.drift_ppm = std::stod(value());
       else if (option == "--drift-limit-ps") settings.drift_limit_ps = std::stod(value());
       else if (option == "--rx-ppm") settings.rx_ppm = std::stod(value());

@@ -192,6 +192,22 @@ void Bench::check_scan_phase() {
   }
 }
 
+void Bench::check_latencies() {
+  // Every lane of a sector with its own cables must have calibrated inside the range of the case
+  for (const auto &[sector, cable] : settings.sector_delay_ps) {
+    for (int lane = 2 * sector; lane < 2 * sector + 2; lane++) {
+      bool ok = false;
+      uint32_t value = read(uint16_t(0x0040 + lane), &ok);
+      int latency = int16_t(value & 0xFFFF);
+      bool valid = ok && (value >> 31);
+      tally.check(valid && latency >= settings.latency_low && latency <= settings.latency_high,
+                  format("LANE_LATENCY %d reads 0x%08x, %s %d bits, inside %d to %d, behind cables of %.3f ns", lane,
+                         value, valid ? "valid" : "not valid", latency, settings.latency_low, settings.latency_high,
+                         cable / 1e3));
+    }
+  }
+}
+
 void Bench::load_expected() {
   if (settings.case_folder.empty()) return;
   std::set<int> phases;
@@ -442,6 +458,12 @@ void Bench::schedule_bench_steps() {
       at(bin_time(bin), [this, label] { write_peak(label); });
     } else if (kind == "sys_reset") {
       at(bin_time(bin), [this] { reset_sys_in_case(); });
+    } else if (kind == "clock_phase") {
+      std::istringstream words(line);
+      std::string clock_name;
+      long long phase = 0;
+      words >> kind >> bin >> clock_name >> phase;
+      at(bin_time(bin), [this, clock_name, phase] { set_clock_phase(clock_name, phase); });
     } else {
       const std::vector<std::string> &requests = request_event_kinds();
       if (std::find(requests.begin(), requests.end(), kind) == requests.end()) continue;

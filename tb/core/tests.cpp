@@ -64,6 +64,8 @@ int test_case(Bench &bench) {
   bench.check_scan_phase();
   check_rates_cleared(bench);
   bench.schedule_case_events();
+  if (bench.settings.latency_check)
+    bench.at(bench.bin_time(MARK_BINS) + 10000000, [&bench] { bench.check_latencies(); });
 
   // Count the cycles in which the engine leaves a single waiting in a sector FIFO
   StallWatch stalls;
@@ -928,6 +930,90 @@ int test_rejoin(Bench &bench) {
   return bench.finish();
 }
 
+// Sectors whose cables the receiver must refuse: no calibration, no join, no late single
+int test_latency_refused(Bench &bench) {
+  uint32_t refused = 0;
+  for (const auto &entry : bench.settings.sector_delay_ps) refused |= 1u << entry.first;
+  if (!refused) {
+    bench.tally.fail("latency_refused needs at least one sector with its own cables");
+    return bench.finish();
+  }
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) return bench.finish();
+  bench.load_expected();
+
+  // Read every latency after mark 1
+  bench.run_until(bench.bin_time(MARK_BINS) + 10000000);
+  std::vector<std::string> wrong;
+  for (int lane = 0; lane < 32; lane++) {
+    bool ok = false;
+    uint32_t value = bench.read(uint16_t(0x0040 + lane), &ok);
+    bool far = (refused >> (lane / 2)) & 1;
+    if (far) log_at(bench.now(), "LANE_LATENCY %d reads 0x%08x", lane, value);
+    if (!ok || bool(value >> 31) == far)
+      wrong.push_back(format("LANE_LATENCY %d reads 0x%08x%s", lane, value, far ? " behind the long cables" : ""));
+  }
+  bench.tally.check(wrong.empty(), format("after mark 1 only the lanes of sectors 0x%04x have no valid latency",
+                                          refused) + (wrong.empty() ? "" : "\n    " + wrong.front()) +
+                                       (wrong.size() > 1 ? format(" and %zu more", wrong.size() - 1) : ""));
+  bool ok = false;
+  uint32_t joined = bench.read(0x0014, &ok);
+  bench.tally.check(ok && joined == (0xFFFF & ~refused),
+                    format("SECTOR_JOINED 0x%04x after mark 1, every sector but 0x%04x", joined, refused));
+
+  // A latency that the closing cannot absorb must not become valid when the host writes it
+  if (bench.settings.latency_write >= 0) {
+    uint32_t word = 0x80000000u | uint32_t(bench.settings.latency_write & 0xFFFF);
+    std::vector<std::string> taken;
+    for (int lane = 0; lane < 32; lane++) {
+      if (!((refused >> (lane / 2)) & 1)) continue;
+      Reply reply = bench.access(2, uint16_t(0x0040 + lane), word);
+      uint32_t value = bench.read(uint16_t(0x0040 + lane), &ok);
+      log_at(bench.now(), "LANE_LATENCY %d written 0x%08x, answered %s, reads 0x%08x", lane, word,
+             status_name(reply.status), value);
+      if (reply.status == NO_ANSWER || !ok || (value >> 31)) taken.push_back(format("lane %d reads 0x%08x", lane, value));
+    }
+    bench.tally.check(taken.empty(), format("a written latency of %d bits with bit 31 set is not taken as valid",
+                                            bench.settings.latency_write) +
+                                         (taken.empty() ? "" : "\n    " + taken.front()));
+  }
+
+  // Play the traffic to the end
+  log_at(bench.now(), "playing the case until %.1f us", bench.case_end() / 1e6);
+  bench.run_until(bench.case_end());
+  joined = bench.read(0x0014, &ok);
+  bench.tally.check(ok && joined == (0xFFFF & ~refused),
+                    format("SECTOR_JOINED 0x%04x at the end, every sector but 0x%04x", joined, refused));
+  std::vector<std::string> counts;
+  uint64_t late = 0;
+  for (int sector = 0; sector < 16; sector++) {
+    uint32_t value = bench.read(uint16_t(0x0070 + sector), &ok);
+    late += ok ? value : 1;
+    if (!ok || value) counts.push_back(format("LATE_SINGLES[%d] is %s", sector, ok ? std::to_string(value).c_str() : "unreadable"));
+  }
+  bench.tally.check(counts.empty(), format("LATE_SINGLES is 0 in every sector (total %llu)", (unsigned long long)late) +
+                                        (counts.empty() ? "" : "\n    " + counts.front()));
+  for (int sector = 0; sector < 16; sector++) {
+    if (!((refused >> sector) & 1)) continue;
+    uint32_t value = bench.read(uint16_t(0x0060 + sector), &ok);
+    bench.tally.check(ok && value == 0, format("SINGLES_ACCEPTED[%d] is %u, none booked", sector, value));
+  }
+
+  // The case sends traffic on the refused sectors alone, so no pair may leave
+  if (bench.stream.runs.size() == 1) {
+    const ListStream::Run &run = bench.stream.runs.back();
+    bench.tally.check(run.pair_words == 0, format("no pair received (%lld)", (long long)run.pair_words));
+    check_marks(bench, run, false);
+  } else {
+    bench.tally.fail(format("list-mode stream holds one run (%zu)", bench.stream.runs.size()));
+  }
+  bench.final_checks();
+  return bench.finish();
+}
+
 }  // namespace
 
 int run_test(Bench &bench) {
@@ -944,6 +1030,7 @@ int run_test(Bench &bench) {
   if (test == "domain_reset") return test_domain_reset(bench);
   if (test == "rejoin") return test_rejoin(bench);
   if (test == "register_outcomes") return test_register_outcomes(bench);
+  if (test == "latency_refused") return test_latency_refused(bench);
   bench.tally.fail("unknown test " + test);
   return bench.finish();
 }

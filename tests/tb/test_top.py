@@ -28,7 +28,8 @@ from coinc_model.stimulus import Generator  # noqa: E402
 CI_TESTS = ["smoke", "peak_short", "policies_best", "policies_reject", "delayed", "r3", "r6_registers",
             "r6_full_window", "register_outcomes", "buffer_park", "buffer_r4", "buffer_refresh",
             "buffer_reset", "pause_race", "lane_error", "drift_fast", "r8_engine", "r8_left", "r8_right", "r8_out",
-            "r8_sys", "r8_rx", "rate_upsets", "register_requests", "link_faults", "dmax_last_slice"]
+            "r8_sys", "r8_rx", "rate_upsets", "register_requests", "link_faults", "dmax_last_slice", "late_cable",
+            "cable_refused", "side_reset_phase"]
 LONG_TESTS = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew_smoke", "skew_join",
               "skew_rejoin", "skew_limit", "skew_peak", "buffer_full", "peak_long"]
 
