@@ -970,14 +970,17 @@ int test_latency_refused(Bench &bench) {
     std::vector<std::string> taken;
     for (int lane = 0; lane < 32; lane++) {
       if (!((refused >> (lane / 2)) & 1)) continue;
+      uint32_t before = bench.read(uint16_t(0x0040 + lane), &ok);
       Reply reply = bench.access(2, uint16_t(0x0040 + lane), word);
       uint32_t value = bench.read(uint16_t(0x0040 + lane), &ok);
       log_at(bench.now(), "LANE_LATENCY %d written 0x%08x, answered %s, reads 0x%08x", lane, word,
              status_name(reply.status), value);
-      if (reply.status == NO_ANSWER || !ok || (value >> 31)) taken.push_back(format("lane %d reads 0x%08x", lane, value));
+      if (reply.status != BAD_VALUE || !ok || value != before)
+        taken.push_back(format("lane %d answered %s, reads 0x%08x, was 0x%08x", lane, status_name(reply.status), value,
+                               before));
     }
-    bench.tally.check(taken.empty(), format("a written latency of %d bits with bit 31 set is not taken as valid",
-                                            bench.settings.latency_write) +
+    bench.tally.check(taken.empty(), format("a written latency of %d bits with bit 31 set is answered BAD_VALUE and "
+                                            "leaves the lane as it was", bench.settings.latency_write) +
                                          (taken.empty() ? "" : "\n    " + taken.front()));
   }
 
