@@ -26,6 +26,12 @@ struct Settings {
   int symbol_offset = -1;
   ps_t lane_delay_ps = -1;
   std::map<int, ps_t> lane_skew_ps;
+  std::map<int, ps_t> sector_delay_ps;
+  std::map<std::string, ps_t> clock_phase_ps;
+  bool latency_check = false;
+  int latency_low = 0;
+  int latency_high = 0;
+  int latency_write = -1;
   double drift_ppm = 0;
   double drift_limit_ps = 300;
   double rx_ppm = 0;
@@ -156,6 +162,7 @@ class Bench {
   void stop_clock(const std::string &name, bool stopped);
   bool clock_running(const std::string &name);
   void reset_sdram_model();
+  void set_clock_phase(const std::string &name, ps_t phase);
 
   // Register protocol
   Reply access(int operation, uint16_t address, uint32_t data, bool retry_busy = true, double timeout_us = 40,
@@ -183,6 +190,7 @@ class Bench {
   bool start_run(int64_t *sync_count = nullptr);
   void wait_scan_phase();
   void check_scan_phase();
+  void check_latencies();
   void load_setup();
   void load_expected();
   ps_t zero() const { return time_zero.empty() ? now_ : time_zero.back(); }
