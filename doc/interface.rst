@@ -282,8 +282,9 @@ behaviour). Each lane must meet these conditions at the pins.
   is the path of the command pair from the execution cycle to the front end,
   plus the front end's serializer and the lane back to the pins, less the 30
   to 40 ns that the time-zero pulse takes to reach the side, so a round trip
-  of up to about 270 ns is accepted. A lane beyond it fails every mark, and
-  its sector stays masked.
+  of up to about 270 ns is accepted. In the testbench, command and lane
+  cables of 121 ns each calibrate 92 and 93 bits. A lane beyond the range
+  fails every mark, and its sector stays masked.
 * The latency of a lane (cable, front end and receiver) must stay within
   one bit (2.5 ns) of the value found at calibration, because a mark is
   checked against ``L`` with a tolerance of one bit.

@@ -145,3 +145,31 @@ The run was made at commit `2c2316e` on 2 workers, in 233 s of wall time and 1.5
 | Largest queue of one link lane | 14 of 62 | 14 of 62 |
 
 The processor's loss is unchanged and is still all bin overflow. Roughly half of the old estimate's drops were reads that the RTL makes in cycle 0 of the timeout slice. Those reads now show up as a wait of 11 slices, on 13 of the 24 lanes. A wait of 11 is not a breach of `W_MAX`, because the wait counts the slice of the read and the read was issued in the last cycle that the timeout allows. The front-end age loss (0.0126 %) is as before. Only seed 1 was run, and the service still leaves out the three reads in flight, the time a lane's candidates take to leave and the fetch hold of an empty queue (specification, Model boundaries).
+
+## Run with a closing delay of 30 slices
+
+`C` is now 30 slices, which absorbs a lane latency of up to 96 bits (specification, Sizes and margins, Closing delay), and `D_MAX` is 120. A seed becomes searchable two slices later and times out two slices later, relative to its own slice.
+
+```
+PYTHONPATH=model python3 -m coinc_model.peak --slices 5000000 --seed 1 --workers 1 --out build/model/peak_5M_c30.json
+peak: cross-check passed: 381 true pairs, 1 lost in both, 51090 singles through the full model
+peak: 499321 true pairs, 63996489 singles, 1744.2 s
+peak: late                     0 lost  0.0000 %  95 % upper 0.0006 %
+peak: seed_drop                0 lost  0.0000 %  95 % upper 0.0006 %
+peak: processor              131 lost  0.0262 %  95 % upper 0.0303 %
+peak: booking: worst 8 arrivals in a slice, backlog 8, wait 3 slices, smallest closing margin 5 slices
+peak: seed lanes: queue peak 16 of 62 seeds, wait 11 slices against W_MAX 10, 23 seed searches dropped
+peak: processor loss target met: 95 % upper bound 0.0303 % against 0.1 %
+```
+
+The model code is that of commit `e9661f7`. The figures file names `deefa83`, the commit at the end of the run, which changed no model file. The run took 29 min of wall time and 21 min of CPU time on one worker, on a machine at a load average of about 140, and 1.5 GB of memory.
+
+| Figure | `C` = 28 (`2c2316e`) | `C` = 30 (`e9661f7`) |
+|---|---|---|
+| Processor loss (upper 95 %) | 0.0262 % (0.0303 %) | 0.0262 % (0.0303 %) |
+| True pairs lost to seed drops | 0 | 0 |
+| Seed searches dropped | 23 | 23 |
+| Longest seed wait | 11 slices | 11 slices |
+| Largest queue of one link lane | 14 of 62 | 16 of 62 |
+
+The losses and the seed drops are unchanged, because the seed service runs on the same singles two slices later. A queue holds each seed two slices longer, and its peak grows from 14 to 16 of its 62 seeds. The run models the link without latency, so its closing margin of 5 slices does not show the lane latency that the larger `C` absorbs. Only seed 1 was run.
