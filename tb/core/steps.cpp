@@ -313,10 +313,12 @@ void Bench::read_counters() {
                      seed_drops));
   report_seed_drops(ok, seed_drops);
   uint32_t fifo_drops = read(0xA2, &ok);
+  int64_t lost = int64_t(taps.engine.size()) - int64_t(taps.buffer_in.size());
   if (lossy())
-    tally.check(ok && (fifo_drops > 0 || !settings.drops_expected) && fifo_drops == taps.drops,
-                format("PAIR_FIFO_DROPS is %u, the words the engine offered to a full pair FIFO are %lld", fifo_drops,
-                       (long long)taps.drops));
+    tally.check(ok && (fifo_drops > 0 || !settings.drops_expected) && int64_t(fifo_drops) == lost,
+                format("PAIR_FIFO_DROPS is %u, the words offered to the pair FIFO that never left it are %lld (%lld "
+                       "refused, %lld taken and lost)",
+                       fifo_drops, (long long)lost, (long long)taps.drops, (long long)(lost - taps.drops)));
   else
     tally.check(ok && fifo_drops == 0, format("PAIR_FIFO_DROPS is 0 (%u)", fifo_drops));
 
