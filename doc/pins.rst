@@ -306,8 +306,8 @@ right side and ``out_clk``. The count is the number of crossing instances that m
      - 3
    * - sys_clk
      - engine_clk
-     - ``cdc_fifo`` read pointer (``core.pair_fifo``), register bridge request and reset
-       handshake (``core.network.bridge.g_domain[0]``), ``tmr_reset_sync``
+     - ``cdc_fifo`` read pointer and held discard count (``core.pair_fifo``), register bridge
+       request and reset handshake (``core.network.bridge.g_domain[0]``), ``tmr_reset_sync``
        (``core.resets.engine_sync``)
      - 3
    * - engine_clk
@@ -358,13 +358,13 @@ right side and ``out_clk``. The count is the number of crossing instances that m
    * - sys_clk
      - lane_word_clk[0]
      - Register bridge request and reset handshake (``core.network.bridge.g_domain[1]``),
-       ``tmr_reset_sync`` (``core.resets.left_sync``)
-     - 2
+       ``tmr_reset_sync`` (``core.resets.left_sync``, ``core.resets.engine_to_left_sync``)
+     - 3
    * - sys_clk
      - lane_word_clk[1]
      - Register bridge request and reset handshake (``core.network.bridge.g_domain[2]``),
-       ``tmr_reset_sync`` (``core.resets.right_sync``)
-     - 2
+       ``tmr_reset_sync`` (``core.resets.right_sync``, ``core.resets.engine_to_right_sync``)
+     - 3
    * - sys_clk
      - out_clk
      - Register bridge request and reset handshake (``core.network.bridge.g_domain[3]``),
@@ -386,7 +386,12 @@ The eight sector FIFOs of a side share one reset handshake (``core.left_side.fif
 drives all eight FIFOs of the side. The eight channels of a ``cdc_pulse`` share its reset
 handshake, and each channel keeps its own toggle, synchronizers and count of waiting pulses.
 The ``tmr_reset_sync`` of each domain is set at once by the board pin, a lost lock or a held
-soft reset and releases in its own clock, so its crossing is the asynchronous set.
+soft reset and releases in its own clock, so its crossing is the asynchronous set. Three more
+take the reset source of a FIFO's reading domain into its writing clock, so the writing side
+closes while the reading clock is stopped: ``core.resets.sys_to_engine_sync`` (pin and system
+PLL lock only, so it makes no clock pair) and ``core.resets.engine_to_left_sync`` and
+``engine_to_right_sync`` (with the engine's soft reset, a ``sys_clk`` register). The
+``rx_clk`` synchronizer also takes the system PLL lock.
 
 The restart request (``SOFT_RESET`` bits 1 and 2) is a voted ``sys_clk`` register that stays
 high for at least 512 cycles. It enters the sequencer through a ``cdc_sync_bits``
@@ -430,6 +435,10 @@ toggle crosses, and each path below is bounded in the routed delays like the syn
      - ``core.network.pause.crossing.g_request_group[n].request_word_reg`` (rx_clk, held
        until the answer returns)
      - address compare into ``core.network.transmitter.pause_reg`` at ``dst_valid``
+   * - Discard count
+     - ``core.pair_fifo.gen_discards.discard_word_reg`` (sys_clk, loaded when the read side
+       clears in a reset round, held until the next round)
+     - ``core.pair_fifo.gen_discards.discard_seen_reg``, loaded when the write side clears
 
 The beacon number (19 bits) is not synchronized. It is held for 1,024 ``out_clk`` cycles around
 each beacon pulse and sampled only after the pulse has crossed, so its bound is that the routed
@@ -448,8 +457,9 @@ crossing endpoints must be one of:
 - the first stage of a ``cdc_sync_bits`` chain whose input comes from one clock only, or a
   ``tmr_reset_sync`` chain at its asynchronous set,
 - the read port of a ``cdc_fifo`` array,
-- a register that takes a held word of ``cdc_handshake`` or ``register_bridge`` and has a
-  synchronized flag of the same crossing in its own fan-in, or ``request_intact``,
+- a register that takes a held word of ``cdc_handshake``, ``register_bridge`` or the discard
+  count of ``cdc_fifo`` and has a synchronized flag of the same crossing in its own fan-in, or
+  ``request_intact``,
 - the gearbox reset or the beacon number described above,
 - the STOP input of an ECLKSYNCB, which the primitive synchronizes to the edge clock itself,
   so that pair needs no row in the table.

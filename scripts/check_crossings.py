@@ -45,6 +45,7 @@ BIT_COUNT = re.compile(r"\.bit_count_reg\.copy\d(\[\d+\])?$")
 BEACON = re.compile(r"(^|\.)beacon_reg\.copy\d(\[\d+\])?$")
 REQUEST_CHECK = r"\.g_domain\[\d+\]\.request_intact"
 HELD_WORDS = {
+    "cdc_fifo": {"discard count": r"\.gen_discards\.discard_word_reg\.copy\d(\[\d+\])?"},
     "cdc_handshake": {"request word": r"\.g_request_group\[\d+\]\.request_word_reg\.copy\d(\[\d+\])?",
                       "answer word": r"\.answer_word_reg\.copy\d(\[\d+\])?"},
     "register_bridge": {"request word": r"\.request_(write|address|wdata|parity)(\[\d+\])?",
@@ -645,7 +646,7 @@ class Classifier:
             return None, None
 
         # Held words of a handshake, taken under a synchronized flag of the same crossing
-        path, owner = self.library_cell(name, ("cdc_handshake", "register_bridge"))
+        path, owner = self.library_cell(name, tuple(HELD_WORDS))
         if owner is None:
             return None, None
         words = HELD_WORDS[owner]

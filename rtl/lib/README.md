@@ -10,7 +10,7 @@ This library holds the cells that every unit of the coincidence processor builds
 | `tmr_delay` | `WIDTH`, `STAGES` | Data delay line in three chains, voted at the last stage |
 | `tmr_reset_sync` | `STAGES` | Reset synchronizer, asserted at power-up and asynchronously, released after `STAGES` clocks (3 by default) |
 | `cdc_sync_bits` | `WIDTH` | Triplicated two-flop synchronizer for slow levels and Gray codes, cleared by a synchronous `reset` |
-| `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE` | Asynchronous first-word-fall-through FIFO |
+| `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE`, `COUNT_DISCARDS` | Asynchronous first-word-fall-through FIFO |
 | `cdc_handshake` | `WIDTH`, `ANSWER_WIDTH` | One request word across, one answer word back (the PAUSE crossing of `pause_detect`) |
 | `cdc_pulse` | `WIDTH` | `WIDTH` pulse channels across on one reset handshake, each with a ready flag |
 | `reg_bridge` | `ADDR_BITS`, `TIMEOUT` | Register access from sys_clk into another domain (not used by the image) |
@@ -77,8 +77,9 @@ The following paths cross clock domains. They carry no timing constraint in next
 | Gray pointers and handshake states | voter outputs in the source domain | `<path>.chain<i>` first stage |
 | Request word | `<crossing>.g_request_group[<n>].request_word_reg` voter 0 | user logic sampling `dst_data` at `dst_valid` |
 | Answer word | `<crossing>.answer_word_reg` voter 0 | user logic sampling `src_answer` at `src_answer_valid` |
+| Discard count | `<fifo>.gen_discards.discard_word_reg` voter 0 | `<fifo>.gen_discards.discard_seen_reg` |
 
-The request and answer words are held stable for at least two destination clocks before they are used.
+The request and answer words and the discard count are held stable for at least two destination clocks before they are used.
 
 The image reaches its register targets through `register_bridge` in `rtl/net`, which keeps one access tracker for all four domains and one small crossing per domain, built from `cdc_reset_bridge` and `cdc_sync_bits`. It copies the request word and its parity, when the access starts, into one set of plain registers for all domains, which no reset clears, because a `sys` reset clears the protocol's word while a target may still be taking it. The request and answer words are checked by parity, and their paths also cross domains:
 
@@ -97,10 +98,14 @@ The image reaches its register targets through `register_bridge` in `rtl/net`, w
 | `wr_reset`, `rd_reset` | in | own clock | Synchronous, active high |
 | `wr_active`, `rd_active` | out | own clock | Side is out of the reset handshake |
 | `shared_wr_active`, `shared_wr_clear`, `shared_rd_active`, `shared_rd_clear` | in | own clock | Handshake from an outside `cdc_reset_bridge`, used only with `SHARED_BRIDGE` |
+| `rd_taken` | in | `rd_clk` | A word has left the user's own stages behind the read port, used only with `COUNT_DISCARDS` |
+| `wr_discard_valid`, `wr_discard_count` | out | `wr_clk` | One-cycle count of the words that a read-side reset discarded, only with `COUNT_DISCARDS` |
 
 `ADDR_BITS` must be at least 2. Without `OUTPUT_REGISTER` the FIFO holds `2**ADDR_BITS` words in RAM plus one in the RAM output register. A 512-deep FIFO infers block RAM, and a FIFO with `ADDR_BITS` of 5 or less infers LUT RAM. A word wider than 36 bits needs two DP16KD, so a 56-bit or 64-bit FIFO uses two blocks at any depth.
 
 Every pointer is a `tmr_reg` that loads each cycle. With `BINARY_POINTER` set (the default) each side also keeps a binary copy for the RAM address and the increment, which keeps the Gray decode out of the increment path above about 125 MHz. Without it, the binary address is decoded from the Gray pointer. With `OUTPUT_REGISTER` the FIFO instantiates PDPW16KD blocks with `REGMODE` "OUTREG", so it holds `2**ADDR_BITS` words plus two in the block, and `ADDR_BITS` must be at most 9. The simulation model has the same two output stages. With `SHARED_BRIDGE` the FIFO takes its handshake from the `shared_*` ports, driven by one `cdc_reset_bridge` for FIFOs on the same two resets.
+
+With `COUNT_DISCARDS` the FIFO counts the words that a reset of the read side discards. The read side counts the words its user has taken (`rd_taken`) since the last round, and when it clears in a round that its own reset caused or joined, it holds the write pointer it sees less that count. The write side takes the count when it clears and shows it for one cycle. The count therefore covers the words in the array and the output stages and the words still held in the user's own stages, which the user must empty whenever `rd_active` is low, so that every word it passes on was read in the current round. A round caused by the write side alone counts 0. To close the write side while the read clock may be stopped, give `wr_reset` the read domain's reset source, synchronized into `wr_clk`. The round then starts at once and ends only when both resets have been released.
 
 The RAM enables do not wait for the reset handshake, because the array is placed far from the pointer logic. The RAM is written whenever `wr_valid` is high and the FIFO is not full, which only ever overwrites the free slot that the next push writes again. The output register is reloaded whenever it holds no valid word or its word is taken, and with `OUTPUT_REGISTER` the array output stage moves on into it under the same rule. `rd_data` is therefore defined only while `rd_valid` is high.
 
