@@ -528,7 +528,9 @@ alone.
      - 32 bits, wrap. Cleared at run start. ``PAIRS_PROMPT`` and
        ``PAIRS_DELAYED`` count pairs leaving the resolvers, including those
        later dropped at the pair FIFO. ``PAIR_FIFO_DROPS`` counts each word
-       refused by the pair FIFO, time marks and status words included. The
+       refused by the pair FIFO and each word that a ``sys`` reset discards
+       from it or from the register slice behind it, time marks and status
+       words included. The
        ECC counters cover the bin stores, correction tables, seed memories,
        counter memory, sector FIFOs, rate counters and the frame buffers of
        the link sides. A frame buffer word is corrected and counted as the
@@ -964,9 +966,11 @@ Domain resets at the ports
      - No answer during the reset. Afterwards the boot number has increased,
        the replay cache is empty, the list-mode frame number starts at 0,
        ``LIST_ECC`` is 0, ``LOCAL_MAC_HIGH`` to ``LIST_ENABLE`` hold their defaults
-       (``register_protocol``), so list mode is off. The pair FIFO is
-       emptied and words offered during the reset count in
-       ``PAIR_FIFO_DROPS``. The burst buffer is emptied without counting,
+       (``register_protocol``), so list mode is off. The pair FIFO refuses
+       words from the lock loss until its reset round has ended, also while
+       ``sys_clk`` is stopped, and ``PAIR_FIFO_DROPS`` counts the refused
+       words and those that the reset discarded. The burst buffer is
+       emptied without counting,
        ``BUFFER_LEVEL``, ``BUFFER_PEAK``, ``BUFFER_STATUS`` and
        ``BUFFER_PARKED`` read 0, and a PAUSE in force ends.
    * - rx
@@ -1061,7 +1065,7 @@ The RTL differs from the specification in these points.
   requested addressed syncs to most sectors.
 * ``LANE_ERRORS`` and ``LIST_ECC`` are not cleared at run start, although
   the specification clears all counters then.
-* On a ``sys`` reset the words lost from the pair FIFO, from the burst
-  buffer (up to ``RING_WORDS + 1024``) and from the list-mode buffers are not
-  counted in ``PAIR_FIFO_DROPS``. Read ``BUFFER_LEVEL`` before you command a
+* On a ``sys`` reset the words lost from the burst buffer (up to
+  ``RING_WORDS + 1024``) and from the list-mode buffers are not counted in
+  ``PAIR_FIFO_DROPS``. Read ``BUFFER_LEVEL`` before you command a
   ``sys`` reset to learn how many words it will discard.

@@ -285,9 +285,10 @@ order. The FIFO holds 514 singles, 512 in two PDPW16KD blocks and two in the
 block output registers, each word protected by a (56, 48) SECDED code. A word
 is decoded when the engine takes it from the FIFO and counted then, once, in
 ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``. An uncorrectable word goes on as
-it was read. Words emptied by a flush or a reset are not counted. The
-eight sector FIFOs of a side enter and leave reset together through one shared
-reset handshake.
+it was read. Words emptied by a flush or a reset are not counted, and
+neither are the singles that arrive while the engine's reset keeps the FIFOs
+closed. The eight sector FIFOs of a side enter and leave reset together
+through one shared reset handshake.
 
 Engine time base
 ----------------
@@ -643,8 +644,8 @@ modulo 8,192 within 4,096 slices of the last time mark. The testbench and the
 model compare the pairs slice by slice as multisets.
 
 The output side never stalls the engine. When the pair FIFO (512 words,
-``engine_clk`` to ``sys_clk``) is full, a pair is dropped and counted in
-``PAIR_FIFO_DROPS``.
+``engine_clk`` to ``sys_clk``) is full or closed by a reset, a pair is dropped
+and counted in ``PAIR_FIFO_DROPS``.
 
 List mode
 ---------
@@ -1395,6 +1396,33 @@ Each clock domain can be reset alone, by its PLL losing lock or by
 releases them together, and no port accepts a transfer while the logic behind
 it is in reset.
 
+A crossing closes the side that is not reset only in a reset round, which
+needs both clocks. A lost lock can stop the reading clock of a FIFO while its
+writer runs on, so the writing side also takes the reset source of the
+reading domain (the board pin, the PLL lock and a held soft reset) through a
+synchronizer in its own clock and closes within two of its cycles, without
+the reading clock. It stays closed until both resets have been released and
+the round has ended.
+
+================  ===========  ==============================================
+FIFO              Writer       Closed by
+================  ===========  ==============================================
+pair FIFO         engine       the ``sys`` reset source in ``engine_clk``
+sector FIFOs      word side    the engine reset source in the side's word
+                               clock
+receive FIFO and  ``rx``       the ``rx`` reset, which the ``sys`` reset
+PAUSE crossing                 source also asserts
+================  ===========  ==============================================
+
+The other crossings are safe with a stopped reading clock. A ``cdc_pulse``
+(time zero, beacon, sync execution and sync request) carries events that the
+reset of the destination makes void, and no source waits for its ready. The
+levels of ``cdc_sync_bits`` carry no transfer. The register bridge hands a
+request only to a domain whose reset and lock it sees in ``sys_clk`` (see
+`Register protocol`_), and an answer that is left in a ``sys`` reset is lost
+with the request, which the host retries under the new boot number. The
+SDRAM and the burst buffer run on ``sys_clk`` alone.
+
 A domain reset leaves its synchronizer through one triplicated register for
 each group of loads (each engine unit, each link side, the pair FIFO, the
 network block), so no reset route spans the die within a cycle. Every load of
@@ -1431,9 +1459,12 @@ out            command frames in progress are abandoned and ``T_out`` becomes
                invalid until the next global sync, so addressed syncs are
                refused (BAD_VALUE). The reference output does not stop.
 sys            boot number increments, list-mode frame sequence restarts at 0,
-               the replay cache is emptied, the pair FIFO (both sides) is
-               emptied and counted as dropped. The burst buffer is emptied
-               without counting and the SDRAM is initialised again.
+               the replay cache is emptied, the pair FIFO (both sides) and the
+               register slice behind it are emptied and their words counted
+               as dropped, and so are the words that the closed pair FIFO
+               refuses. The burst buffer is emptied without counting and the
+               SDRAM is initialised again. The ``rx`` domain is held in reset
+               with ``sys``.
 rx             the receive path and its FIFO to ``sys_clk`` (both sides) are
                emptied. A request in flight is lost, and the host retries.
 =============  ===============================================================
@@ -1594,13 +1625,19 @@ Total                   Events a cycle        Events a round   Pending bits
 ======================  ====================  ===============  ============
 ``PAIRS_PROMPT``        1                     128              8
 ``PAIRS_DELAYED``       1                     128              8
-``PAIR_FIFO_DROPS``     1, and 512 at a       640              10
+``PAIR_FIFO_DROPS``     1, and 32 after a     643              10
                         ``sys`` reset
 ``SEED_DROPS``          48                    6,144            13
 ``CLUSTERS_REJECTED``   2                     256              9
 ``ECC_CORRECTED``       53                    6,784            13
 ``ECC_UNCORRECTABLE``   53                    6,784            13
 ======================  ====================  ===============  ============
+
+A ``sys`` reset discards up to 515 pair words (512 in the FIFO, one in its
+output register and two in the register slice behind it). Their count reaches
+the engine when the FIFO's write side clears and passes to the bank at most 32
+a cycle, on top of the refused words. A round that an engine reset joins
+counts none, because the engine reset clears the counters.
 
 A seed drop is counted once per search lane (24 lanes) and once per lane of
 its sector for a full queue (16 sectors, of which 0 to 7 count twice). The

@@ -101,7 +101,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 15. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error, and a returning lane waits up to 102.4 us for the next scan.
 16. **Calibration guard departs from the specification's wording** (`doc/interface.rst`, open points).
 17. **The link model assumes** that a front end which loses its time restarts its serializer (specification, "Mark check").
-18. **`LANE_ERRORS` and `LIST_ECC` are not cleared at run start**, and the words lost at a `sys` reset from the pair FIFO, the burst buffer and the list-mode buffers are not counted (design review row L8, `doc/interface.rst`, open points).
+18. **`LANE_ERRORS` and `LIST_ECC` are not cleared at run start**, and the words lost at a `sys` reset from the burst buffer and the list-mode buffers are not counted (design review row L8, `doc/interface.rst`, open points).
 19. **The lane skew cases cannot set a different symbol phase per lane**, so the skew margin's phase difference is stood in for by 22.5 ns more skew (`skew_limit`).
 20. **A PAUSE that ends while `sys_clk` is in reset is lost**, and the PAUSE crossing is not in an upset run.
 21. **Images built before 24fed0d can lack logic.** The carry map left the last cell of an odd-width chain with an INIT of 0 in both halves, and abc9 folded its carry tap to a constant on some runs, which tied, for example, the clock enable of the frame parser's header register to 0 in the netlist of 1140d9e. Since 24fed0d every half takes the stock INIT and `tests/flow/test_carry_map.py` proves a gated comparison shape on 8 runs. The pack, area and routing figures of 4727f4c to 340dc9e (among them `runs/pnr-full-7.md`, `runs/pnr-full-8.md` and `runs/area-table.md`) were taken on images that had lost some carry chains, between 7 and 68 CCU2C a unit, so the image of the corrected map is about 230 logic cells larger. Why abc9 folds the tap only on some runs was not found.
