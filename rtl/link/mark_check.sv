@@ -55,7 +55,7 @@ module mark_check #(
   logic [15:0]           latency_read, latency_2;
   logic                  latency_valid_2, latency_valid_3;
   logic                  enabled_2, enabled_3, open_1, open_2, open_3;
-  logic                  anchor_2, anchor_3, host_wrote_2, host_wrote_3;
+  logic                  anchor_2, host_wrote_2, anchor_pass_3;
   logic [30:0]           measured_2, error_2;
   logic [15:0]           latency_3, last_number;
   logic                  fits_3, on_time_3, step_up_3, step_down_3;
@@ -185,21 +185,26 @@ module mark_check #(
   // A side reset reloads A through a crossing whose latency can differ by
   // one word cycle from that of the time-zero pulse, so an error within a
   // bit of -4 or +4 moves L by 4 once. The staged value is then L instead
-  // of the measured calibration.
-  logic near_step;
+  // of the measured calibration. The decision is staged whole, so the host
+  // turn that it blocks starts from one register.
+  logic near_step, step_up_2, step_down_2, on_time_2;
 
-  assign near_step = latency_valid_2 && anchor_2 && error_2[2:0] >= 3'd3 && error_2[2:0] <= 3'd5;
+  assign near_step   = latency_valid_2 && anchor_2 && error_2[2:0] >= 3'd3 && error_2[2:0] <= 3'd5;
+  assign step_up_2   = near_step && error_2[30:3] == '0;
+  assign step_down_2 = near_step && error_2[30:3] == '1;
+  assign on_time_2   = error_2[30:1] == '0 || error_2 == '1 || step_up_2 || step_down_2;
 
-  tmr_reg #(.WIDTH(1 + SLOT_BITS + 16 + 1 + 1 + 16 + 9)) stage_3_reg (
+  tmr_reg #(.WIDTH(1 + SLOT_BITS + 16 + 1 + 1 + 16 + 8)) stage_3_reg (
     .clk, .reset, .enable(1'b1),
-    .d({valid_2 && !reset && !time_zero, slot_2, number_2, error_2[30:1] == '0 || error_2 == '1, fits,
+    .d({valid_2 && !reset && !time_zero, slot_2, number_2, on_time_2, fits,
         latency_valid_2 ? latency_2 : measured_2[15:0], latency_valid_2, enabled_2, open_2 && !resync, intact_2,
-        valid_next_2, anchor_2, host_wrote_2, near_step && error_2[30:3] == '0, near_step && error_2[30:3] == '1}),
+        valid_next_2, valid_2 && intact_2 && latency_valid_2 && anchor_2 && !host_wrote_2 && on_time_2,
+        step_up_2, step_down_2}),
     .q({valid_3, slot_3, number_3, on_time_3, fits_3, latency_3, latency_valid_3, enabled_3, open_3, intact_3,
-        valid_at_3, anchor_3, host_wrote_3, step_up_3, step_down_3})
+        valid_at_3, anchor_pass_3, step_up_3, step_down_3})
   );
 
-  assign on_time = on_time_3 || step_up_3 || step_down_3;
+  assign on_time = on_time_3;
 
   // A record that fails its parity fails like a mark with a bad CRC-8
   assign calibrated    = valid_3 && intact_3 && !latency_valid_3 && enabled_3 && open_3 && fits_3;
@@ -217,8 +222,7 @@ module mark_check #(
 
   // Re-anchor a lane at its first on-time mark, unless the host has just
   // replaced its L, which then re-anchors at the next mark instead
-  assign anchor_now = valid_3 && intact_3 && latency_valid_3 && anchor_3 && on_time && !host_wrote_3
-                   && !reset && !time_zero;
+  assign anchor_now = anchor_pass_3 && !reset && !time_zero;
 
   // Number of the latest pass of each sector
   // The sector joins only on two passes of one number, so the check compares
