@@ -199,7 +199,8 @@ module mark_check #(
     .clk, .reset, .enable(1'b1),
     .d({valid_2 && !reset && !time_zero, slot_2, number_2, on_time_2, fits,
         latency_valid_2 ? latency_2 : measured_2[15:0], latency_valid_2, enabled_2, open_2 && !resync, intact_2,
-        valid_next_2, valid_2 && intact_2 && latency_valid_2 && anchor_2 && !host_wrote_2 && on_time_2,
+        valid_next_2, valid_2 && !reset && !time_zero && intact_2 && latency_valid_2 && anchor_2 && !host_wrote_2
+        && on_time_2,
         step_up_2, step_down_2}),
     .q({valid_3, slot_3, number_3, on_time_3, fits_3, latency_3, latency_valid_3, enabled_3, open_3, intact_3,
         valid_at_3, anchor_pass_3, step_up_3, step_down_3})
