@@ -355,8 +355,8 @@ no options, and UDP checksums are zero.
 The ARP reply goes to the sender's hardware address. A register answer goes
 to the source MAC, IP address and UDP port of its request, from UDP port 5000,
 and carries the request's own destination MAC and IP address as its source.
-List-mode datagrams go to ``LIST_MAC``, ``LIST_IP`` and ``LIST_PORT`` from
-port 5001. The board sends no ARP requests, so you must write
+List-mode datagrams go from ``LOCAL_MAC``, ``LOCAL_IP`` and port 5001 to
+``LIST_MAC``, ``LIST_IP`` and ``LIST_PORT``. The board sends no ARP requests, so you must write
 ``LIST_MAC`` yourself.
 
 Register protocol
@@ -442,7 +442,7 @@ alone.
      - Always 0x43505231.
    * - ``BOOT_NUMBER``
      - R
-     - 1 after configuration
+     - 1 once the reset that follows configuration has ended
      - Increases by one whenever a ``sys_clk`` reset ends, including the one
        caused by ``rst_n``. No reset sets it back (``net_top``). Wraps at 16
        bits.
@@ -514,7 +514,7 @@ alone.
        and does not write it back.
    * - ``LANE_LATENCY``
      - RW
-     - invalid, 0 (side)
+     - bit 31 clear (side), bits 15:0 keep the last latency
      - Bits 30 to 16 of a write are ignored. The answer to a write carries
        the value held before it (``link_side``). A request whose held fields
        fail their parity at the lane's turn is not written and is answered
@@ -560,7 +560,10 @@ alone.
    * - ``LANE_ERRORS``
      - R
      - 0 (side)
-     - 16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
+     - One count for each word cycle in which the lane, in WAIT_MARK or
+       READY, shows an error of the Link receiver list, a failed mark check
+       included. A lane in TRAIN or ALIGN counts none.
+       16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
        (``error_counts``). A read waits for the lane's next count update,
        which comes every 16 word cycles. A side answers every access within
        19 word cycles, or 35 when a calibration or a re-anchor takes the
@@ -959,7 +962,7 @@ Domain resets at the ports
        a lock loss, the edge clock of the side restarts. The other side and
        the outputs carry on.
      - The side's addresses answer BUSY. Afterwards its ``LANE_LATENCY``
-       words read invalid and 0, its ``LANE_ERRORS`` read 0 and its
+       words read invalid, with their latency kept, its ``LANE_ERRORS`` read 0 and its
        ``SECTOR_JOINED`` bits are 0. Its sectors stay masked until a global
        sync or a ``LANE_LATENCY`` write with bit 31 set, and they request
        no addressed sync meanwhile.
@@ -1073,10 +1076,6 @@ Open points
 
 The RTL differs from the specification in these points.
 
-* A mark that fails only because it arrived inside the 2 us guard, and a
-  frame or mark error inside the guard, neither disable calibration nor
-  request a sync (``mark_check``). Without this, a global sync in mid-traffic
-  requested addressed syncs to most sectors.
 * ``LANE_ERRORS`` and ``LIST_ECC`` are not cleared at run start, although
   the specification clears all counters then.
 * On a ``sys`` reset the words lost from the burst buffer (up to

@@ -135,8 +135,8 @@ of the ODDR equal. The line idles at 0.
 
 A command frame is 49 bits, most significant first: a start bit 1, the opcode
 (3 bits), the sector (4 bits), the value (32 bits) and a CRC-8 (polynomial
-0x07, initial value 0) over the 40 bits of opcode, sector and value taken as
-five bytes, then a stop bit 0. At least 16 idle cycles separate frames.
+0x07, initial value 0) over a 0 bit followed by the 39 bits of opcode, sector
+and value, taken as five bytes, then a stop bit 0. At least 16 idle cycles separate frames.
 
 ======  ================  ===============================================
 Opcode  Command           Value
@@ -236,12 +236,16 @@ previous mark of its lane fails.
   leaves the flag set. A reset of the side sets the flag of each of its lanes
   and a global sync clears it.
 
-``L`` is cleared at every global sync and at a reset of the side. Calibration
-is enabled for every lane at a global sync and for the lanes of a sector at an
-addressed sync to it, and it is disabled again by any error on the lane while
-``L`` is not valid. A lane whose ``L`` is not valid and which has seen an error
-requests an addressed sync to its sector (when ``AUTO_SYNC`` is set), so that
-it can calibrate on the next mark. The guard of 2 us keeps a mark sent before
+``L`` becomes invalid at every global sync and at a reset of the side.
+Calibration is enabled for every lane at a global sync and for the lanes of a
+sector at an addressed sync to it. It is disabled again, while ``L`` is not
+valid, by a code or disparity error or a comma at a new position, and by any
+other error after the 2 us guard. A frame or mark error inside the guard, and
+a mark that arrives inside the guard or meets a sync during its check, come
+from traffic sent on the old time, so they leave calibration enabled and
+request no sync. A lane whose ``L`` is not valid and whose calibration such
+an error disabled requests an addressed sync to its sector (when
+``AUTO_SYNC`` is set), so that it can calibrate on the next mark. The guard of 2 us keeps a mark sent before
 the sync, on the old time, from being taken for calibration. To learn which
 syncs were executed, each side receives a pulse per sector from the
 ``out_clk`` domain at the execution cycle of every sync.
@@ -634,12 +638,13 @@ Bits     Field         Meaning
 A word with bit 55 set is a time mark or a status word, selected by bits
 54:52.
 
-=====  ===========  ========================================================
+=====  ===========  ==============================================================
 Kind   Word         Bits 51:0
-=====  ===========  ========================================================
-0      time mark    bits 47:0 hold the slice number
+=====  ===========  ==============================================================
+0      time mark    bits 47:0 hold the searchable slice, the multiple of 1,024
+                    that it reached, starting with 0 in every run
 1      status       bits 51:44 hold the status number, bits 31:0 the value
-=====  ===========  ========================================================
+=====  ===========  ==============================================================
 
 The event merge takes pairs from the prompt and the delayed resolver and emits
 a time mark each time the searchable slice (``R - 2 - C``) reaches a multiple of
@@ -656,8 +661,8 @@ Number  Value
 5       clusters rejected
 ======  =========================================================
 
-The order of pairs within a slice is free, and pairs of neighbouring slices
-may interleave. A pair belongs to the slice congruent to its slice field
+The order of pairs is free, and a pair can follow the time marks of later
+slices. A pair belongs to the slice congruent to its slice field
 modulo 8,192 within 4,096 slices of the last time mark. The testbench and the
 model compare the pairs slice by slice as multisets.
 
@@ -966,8 +971,8 @@ Status    Name            Meaning
                           or counter in the engine did not answer
 ========  ==============  ===============================================
 
-The answer carries the current boot number. The boot number starts at 1 after
-configuration and increments at every reset of the ``sys_clk`` domain,
+The answer carries the current boot number. The boot number is 1 once the
+reset that follows configuration has ended, and it increments at every reset of the ``sys_clk`` domain,
 including the one caused by the board reset pin. No reset returns it to 1,
 because a request retried across a reset with the old number would then be
 executed twice. The
