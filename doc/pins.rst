@@ -471,16 +471,16 @@ and PLL lock outputs are counted but not checked.
 
 ``make crossing-check`` runs the check on the netlist of ``make synth``, and ``make test`` runs it
 after synthesis.
-At cbe7520 it finds every pair of the table with its crossing count, and 2,315 endpoints, none
+At dd407b0 it finds every pair of the table with its crossing count, and 2,363 endpoints, none
 of them failing:
 
 =========================================  =========
 Kind                                       Endpoints
 =========================================  =========
 ``cdc_sync_bits`` first stages             1,692
-``tmr_reset_sync`` sets                    63
+``tmr_reset_sync`` sets                    81
 ``cdc_fifo`` arrays                        35
-Held words and ``request_intact``          375
+Held words and ``request_intact``          405
 Gearbox reset and beacon number            148
 ECLKSYNCB stop                             2
 =========================================  =========
