@@ -926,3 +926,126 @@ scrub period (51.2 us, at most about 60 us with host reads at line rate).
      - Low
      - Correct the interface.
      - Interface, reset table (text).
+
+Review of the link latency, pair FIFO and reload changes
+--------------------------------------------------------
+
+Three faults of the plan led to changes: singles late behind a long link,
+pairs taken by the pair FIFO while ``sys_clk`` was stopped, and a reload of
+``A`` one word cycle off after a side reset. The changed plan was then
+reviewed from the requirements, the specification and the interface only.
+The review found the 96-bit latency bound sound and conservative (the exact
+closing condition gives ``L`` below 130 bits), and found the recomputed seed
+queues, seed age, epoch aliasing and the ``PAIR_FIFO_DROPS`` pending counter
+sound with ``C = 30``. Rows E4 to E10 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A sector at 1.4 singles a slice behind cables of 0.4 us round trip
+       calibrates and joins, and singles whose frames start near ``FE_AGE``
+       reach booking after their slice has closed, because the closing delay
+       had no term for the link latency and the mark check took any ``L`` up
+       to 3,071 bits.
+     - High
+     - ``C = 30``, the mark check calibrates and the host may write only
+       ``L`` up to 96 bits, and ``D_MAX`` falls to 120 (specification, Mark
+       check and Sizes and margins).
+     - Testbench cases ``late_cable`` (``L`` of 92 and 93 bits, no late
+       single) and ``cable_refused`` (0.4 and 0.6 us refused).
+   * - E2
+     - With ``sys_clk`` stopped by a lock loss of the system PLL, the engine
+       kept writing the pair FIFO, whose writing side closed only in a reset
+       round that needs ``sys_clk``, and the round then discarded the words
+       uncounted. The sector FIFOs had the same fault against a stopped
+       engine clock, and the receive FIFO against a stopped ``sys_clk``.
+     - High
+     - Each writing side closes on the reading side's reset source crossed
+       into its own clock, and the words a ``sys`` reset discards from the
+       pair FIFO are counted in ``PAIR_FIFO_DROPS`` (specification, Resets).
+     - Testbench cases ``pair_fifo_stop`` and ``pair_fifo_reset``. No case
+       stops the engine clock while the word clocks run.
+   * - E3
+     - Time zero and the beacon cross on separate synchronizers, so after a
+       side reset ``A`` can be reloaded one word cycle off, and every
+       written-back latency then fails its marks.
+     - High
+     - Each lane re-anchors its written-back ``L`` once by exactly one word
+       cycle at its first mark after a side reset (specification, Mark
+       check).
+     - Testbench cases ``phase_left`` and ``phase_right``. Rows E5 and E6
+       remain open against this fix.
+   * - E4
+     - The lower bound of -1,024 bits accepts a front end whose time runs
+       ahead of the board. A correctly synced front end gives ``L`` of at
+       least about -18 bits. At ``L`` of -218 bits bins above the booking
+       front are booked, at -252 bits singles of slice ``R + 3`` fail the
+       store's slice test and count as uncorrectable, and at -1,024 bits
+       singles arrive up to 22 slices ahead of ``R``.
+     - Medium
+     - A lower bound near -24 bits (18 for the time-zero pulse, 4 for the
+       reload step and 1 of tolerance), derived under Sizes and margins.
+     - Open, listed in the README's known issues.
+   * - E5
+     - After a side reset a front end that came back exactly 2 bins ahead
+       of its time gives ``e = -4`` with its written-back ``L``, passes the
+       re-anchor and joins, so its singles are paired 256 fine steps off the
+       other sectors. The rule relies on a front end that lost its time
+       coming back on an unrelated count, which no front-end rule states.
+     - Medium
+     - One step per side, since ``A`` is one counter a side, set only when
+       lanes of at least two sectors agree on it; every other lane must
+       then pass within 1 bit of that step.
+     - Open, listed in the README's known issues.
+   * - E6
+     - The re-anchored ``L`` that the host reads back is in the frame of the
+       reloaded ``A``. Written back after a second side reset whose step is
+       the opposite one, every mark of the side fails by 8 bits and the
+       side's sectors stay masked until a global sync. A latency of 94 bits
+       re-anchored by +4 reads 98, which a write refuses.
+     - Medium
+     - Keep ``L`` in the frame of time zero and hold the side's step in a
+       register of its own, used in the check.
+     - Open, listed in the README's known issues.
+   * - E7
+     - The delayed offset derivation takes the booking front at
+       ``20 (R + 2) + 2``, while the store's slice test admits singles up to
+       slice ``R + 2``, bins up to ``20 R + 59``. A time stamp moved by an
+       upset that lands there overwrites the oldest bin of a pending
+       delayed read at ``D = 120``.
+     - Low
+     - Tighten the slice test to ``R + 1``, which gives ``D <= 123``, or
+       lower ``D_MAX`` to 103.
+     - Open, listed in the README's known issues.
+   * - E8
+     - A lane whose collector turn waits behind 23 lanes of four-candidate
+       clusters (about 20 slices) issues its prompt read in cycle 0 of
+       slice ``n + 43`` and its delayed read about 20 slices later, after
+       bin ``20 n - 121`` may have been rebooked. Its delayed pairs are lost
+       uncounted.
+     - Low
+     - Give the delayed read a deadline and count a missed one in
+       ``SEED_DROPS``.
+     - Open, listed in the README's known issues (seed service margin).
+   * - E9
+     - The interface's stop write still gave the last 30 slices or so as
+       the searches in flight, from ``C = 28``.
+     - Low
+     - 32 slices (3.2 us).
+     - Interface, Run control (text).
+   * - E10
+     - When the writing clock stops, the reading side of its FIFO is not
+       reset, because its reset round needs the stopped clock. The words
+       written before the stop still leave, where the reset tables said the
+       FIFOs are emptied on both sides.
+     - Low
+     - State that the reading side drains the words written before the
+       stop.
+     - Specification, Resets, and the interface's reset table (text).

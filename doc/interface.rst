@@ -645,7 +645,7 @@ A start write is acted on in the engine cycle that decodes it
 join at the first or second start mark, which takes up to 164 us.
 
 A stop write sets ``RUN_STATE`` to 0 at once from any state. Booking, searching
-and the output stop, and seeds not yet searched (the last 30 slices or so) give
+and the output stop, and seeds not yet searched (the last 32 slices) give
 no pairs. Counters keep their values, and words already in the list-mode
 buffers still leave. If you stop while syncing and the global sync frame has
 already started, it still executes, and its time-zero pulse resets ``R`` and
@@ -949,7 +949,8 @@ Domain resets at the ports
      - At the registers
    * - engine
      - ``ref_out`` and ``cmd_out`` carry on. Pairs, time marks and status
-       words stop, and datagrams already buffered still leave. Singles
+       words stop, and datagrams already buffered still leave, as do pairs
+       already in the pair FIFO when the engine clock stopped. Singles
        queued in the sector FIFOs are lost.
      - Engine addresses answer BUSY. Afterwards ``RUN_STATE`` is 0, the
        engine counters are 0, and ``AUTO_SYNC``, the configuration

@@ -1494,6 +1494,10 @@ rx             the receive path and its FIFO to ``sys_clk`` (both sides) are
                emptied. A request in flight is lost, and the host retries.
 =============  ===============================================================
 
+A reset whose clock has stopped reaches the writing side of each of its
+FIFOs at once, but their reading sides only once the clock runs again, so the
+reading side of a FIFO still delivers the words written before the stop.
+
 SECDED code
 -----------
 
