@@ -225,8 +225,9 @@ previous mark of its lane fails.
   executed, and the result lies in -1,024 to 3,071. Otherwise it fails. The
   range is not centred on zero because the time-zero pulse can reach the side
   later than a short cable returns the first bits.
-* If ``L`` is valid, the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must
-  be -1, 0 or +1 bit, or the mark fails.
+* If ``L`` is valid and the lane's re-anchor flag is clear, the error ``e =
+  arrival - D - 2 * M * MARK_BINS - L`` must be -1, 0 or +1 bit, or the mark
+  fails.
 * If ``L`` is valid and the lane's re-anchor flag is set, the mark passes when
   ``e`` lies within 1 bit of -4, 0 or +4. ``L`` then becomes ``L + e - e0``,
   where ``e0`` is the remaining error of -1 to +1 bit, so ``L`` moves by the
@@ -256,8 +257,9 @@ cycle at the first mark after a side reset can only come from the reload of
 ``A``.
 
 Subtracting ``D`` removes the symbol phase of the front end, so a front end
-that is one bin (2 bits) or more off its time fails every mark, while a
-correct front end passes every mark whatever its symbol phase. The host can
+that is one bin (2 bits) or more off its time fails every mark except at a
+re-anchor, while a correct front end passes every mark whatever its symbol
+phase. The host can
 read and write ``L`` (``LANE_LATENCY``), so a lane that missed the first mark
 after a global sync can be given its latency.
 
