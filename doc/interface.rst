@@ -215,8 +215,8 @@ LED  Lit while
 ===  ==================================================================
 0    a frame was received or sent
 1    at least one sector is joined (not the run state)
-2    a received frame was discarded as bad (FCS, length, RX_ER or a
-     full receive FIFO)
+2    a received frame was discarded as bad (FCS, length, RX_ER, or an
+     entry refused by the receive FIFO when full or in its reset round)
 3    all four bits of ``CLOCK_STATUS`` are set and ``phy_reset_n`` is high
 ===  ==================================================================
 
@@ -278,6 +278,13 @@ behaviour). Each lane must meet these conditions at the pins.
   training, and slow drift is not followed. A drift that moves the eye off
   the tap shows up as code errors, which mask the sector and start a new
   training (102.4 us) before it can join again.
+* The latency ``L`` that a lane calibrates must lie in -1,024 to 96 bits. It
+  is the path of the command pair from the execution cycle to the front end,
+  plus the front end's serializer and the lane back to the pins, less the 30
+  to 40 ns that the time-zero pulse takes to reach the side, so a round trip
+  of up to about 270 ns is accepted. In the testbench, command and lane
+  cables of 121 ns each calibrate 92 and 93 bits. A lane beyond the range
+  fails every mark, and its sector stays masked.
 * The latency of a lane (cable, front end and receiver) must stay within
   one bit (2.5 ns) of the value found at calibration, because a mark is
   checked against ``L`` with a tolerance of one bit.
@@ -348,8 +355,8 @@ no options, and UDP checksums are zero.
 The ARP reply goes to the sender's hardware address. A register answer goes
 to the source MAC, IP address and UDP port of its request, from UDP port 5000,
 and carries the request's own destination MAC and IP address as its source.
-List-mode datagrams go to ``LIST_MAC``, ``LIST_IP`` and ``LIST_PORT`` from
-port 5001. The board sends no ARP requests, so you must write
+List-mode datagrams go from ``LOCAL_MAC``, ``LOCAL_IP`` and port 5001 to
+``LIST_MAC``, ``LIST_IP`` and ``LIST_PORT``. The board sends no ARP requests, so you must write
 ``LIST_MAC`` yourself.
 
 Register protocol
@@ -435,7 +442,7 @@ alone.
      - Always 0x43505231.
    * - ``BOOT_NUMBER``
      - R
-     - 1 after configuration
+     - 1 once the reset that follows configuration has ended
      - Increases by one whenever a ``sys_clk`` reset ends, including the one
        caused by ``rst_n``. No reset sets it back (``net_top``). Wraps at 16
        bits.
@@ -507,22 +514,25 @@ alone.
        and does not write it back.
    * - ``LANE_LATENCY``
      - RW
-     - invalid, 0 (side)
+     - bit 31 clear (side), bits 15:0 keep the last latency
      - Bits 30 to 16 of a write are ignored. The answer to a write carries
        the value held before it (``link_side``). A request whose held fields
        fail their parity at the lane's turn is not written and is answered
-       BUSY. After a write with bit 31
+       BUSY. A write with bit 31 set and a latency outside -1,024 to 96 is
+       BAD_VALUE and changes neither ``L`` nor its valid flag, so the lane
+       reads as before. After a write with bit 31
        clear, a lane that has not calibrated since the last global sync
        calibrates on its next mark (``mark_check``). Any other lane fails
        its marks, which masks its sector until a global sync or a write
        with bit 31 set. After a side reset, the first mark that a lane
        passes with a written ``L`` re-anchors it (specification, "Mark
        check"), and a read then returns ``L`` moved by -4, 0 or +4 with bit
-       31 set. A write that lands while a mark of its lane is in the check
-       keeps the written value, and the lane re-anchors at its next mark
-       instead (``mark_check``). An access waits for its lane's turn in the shared mark check,
-       which comes every 16 word cycles and is passed over when a
-       calibration or a re-anchor writes in that cycle.
+       31 set, which can lie up to 4 bits outside -1,024 to 96. A write
+       that lands while a mark of its lane is in the check keeps the
+       written value, and the lane re-anchors at its next mark instead
+       (``mark_check``). An access waits for its lane's turn in the shared
+       mark check, which comes every 16 word cycles and is passed over when
+       a calibration or a re-anchor writes in that cycle.
    * - ``SINGLES_ACCEPTED`` to ``ENERGY_REJECTS``
      - R
      - 0 (engine)
@@ -533,7 +543,9 @@ alone.
      - 32 bits, wrap. Cleared at run start. ``PAIRS_PROMPT`` and
        ``PAIRS_DELAYED`` count pairs leaving the resolvers, including those
        later dropped at the pair FIFO. ``PAIR_FIFO_DROPS`` counts each word
-       refused by the pair FIFO, time marks and status words included. The
+       refused by the pair FIFO and each word that a ``sys`` reset discards
+       from it or from the register slice behind it, time marks and status
+       words included. The
        ECC counters cover the bin stores, correction tables, seed memories,
        counter memory, sector FIFOs, rate counters and the frame buffers of
        the link sides. A frame buffer word is corrected and counted as the
@@ -549,7 +561,10 @@ alone.
    * - ``LANE_ERRORS``
      - R
      - 0 (side)
-     - 16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
+     - One count for each word cycle in which the lane, in WAIT_MARK or
+       READY, shows an error of the Link receiver list, a failed mark check
+       included. A lane in TRAIN or ALIGN counts none.
+       16 bits, saturating at 0xFFFF. Cleared only by a reset of the side
        (``error_counts``). A read waits for the lane's next count update,
        which comes every 16 word cycles. A side answers every access within
        19 word cycles, or 35 when a calibration or a re-anchor takes the
@@ -948,7 +963,7 @@ Domain resets at the ports
        a lock loss, the edge clock of the side restarts. The other side and
        the outputs carry on.
      - The side's addresses answer BUSY. Afterwards its ``LANE_LATENCY``
-       words read invalid and 0, its ``LANE_ERRORS`` read 0 and its
+       words read invalid, with their latency kept, its ``LANE_ERRORS`` read 0 and its
        ``SECTOR_JOINED`` bits are 0. Its sectors stay masked until a global
        sync or a ``LANE_LATENCY`` write with bit 31 set, and they request
        no addressed sync meanwhile.
@@ -969,9 +984,11 @@ Domain resets at the ports
      - No answer during the reset. Afterwards the boot number has increased,
        the replay cache is empty, the list-mode frame number starts at 0,
        ``LIST_ECC`` is 0, ``LOCAL_MAC_HIGH`` to ``LIST_ENABLE`` hold their defaults
-       (``register_protocol``), so list mode is off. The pair FIFO is
-       emptied and words offered during the reset count in
-       ``PAIR_FIFO_DROPS``. The burst buffer is emptied without counting,
+       (``register_protocol``), so list mode is off. The pair FIFO refuses
+       words from the lock loss until its reset round has ended, also while
+       ``sys_clk`` is stopped, and ``PAIR_FIFO_DROPS`` counts the refused
+       words and those that the reset discarded. The burst buffer is
+       emptied without counting,
        ``BUFFER_LEVEL``, ``BUFFER_PEAK``, ``BUFFER_STATUS`` and
        ``BUFFER_PARKED`` read 0, and a PAUSE in force ends.
    * - rx
@@ -1060,13 +1077,9 @@ Open points
 
 The RTL differs from the specification in these points.
 
-* A mark that fails only because it arrived inside the 2 us guard, and a
-  frame or mark error inside the guard, neither disable calibration nor
-  request a sync (``mark_check``). Without this, a global sync in mid-traffic
-  requested addressed syncs to most sectors.
 * ``LANE_ERRORS`` and ``LIST_ECC`` are not cleared at run start, although
   the specification clears all counters then.
-* On a ``sys`` reset the words lost from the pair FIFO, from the burst
-  buffer (up to ``RING_WORDS + 1024``) and from the list-mode buffers are not
-  counted in ``PAIR_FIFO_DROPS``. Read ``BUFFER_LEVEL`` before you command a
+* On a ``sys`` reset the words lost from the burst buffer (up to
+  ``RING_WORDS + 1024``) and from the list-mode buffers are not counted in
+  ``PAIR_FIFO_DROPS``. Read ``BUFFER_LEVEL`` before you command a
   ``sys`` reset to learn how many words it will discard.

@@ -110,6 +110,43 @@ out_clk                  100 MHz    system PLL CLKOS2                ``ref_out``
 rx_clk                   125 MHz    PHY, ``rgmii_rxc``               Ethernet receive
 =======================  =========  ===============================  ========================
 
+Clock targets
+~~~~~~~~~~~~~
+
+nextpnr times eight of these clocks: the two word clocks, the two sequence clocks,
+``engine_clk``, ``sys_clk``, ``out_clk`` and ``rx_clk``. The reference clocks feed only PLLs,
+the edge clocks only the IDDRX2F edge inputs and the CLKDIVF, and the two shifted clocks one
+ODDRX1F each with constant data, so nextpnr times no register of theirs and their frequencies
+are set by the PLL settings below alone.
+
+``constraints/clock_targets.tsv`` holds the required target of every timed clock under the
+name that nextpnr prints in its ``Max frequency for clock`` line, and the LPF net or port whose
+``FREQUENCY`` line sets it. nextpnr moves the loads of a promoted clock to a net named
+``$glbnet$`` followed by the original name, the word clocks carry their alias ``lane_word_clk[0]``
+and ``lane_word_clk[1]`` from ``coinc_top``, and ``rx_clk`` is named after its input buffer
+(``$glbnet$rgmii_rxc$TRELLIS_IO_IN``). The LPF has one ``FREQUENCY`` line for each row and
+no other.
+
+Every check of a timing figure takes its target from this table, never from nextpnr's
+``PASS at`` value. nextpnr ignores a ``FREQUENCY`` line whose net does not exist, with the
+warning ``ignoring clock constraint``, and then times that clock at 12 MHz and reports it as
+passing. A clock without a line is timed at 12 MHz as well.
+
+==========================  ===========================================================
+Check                       Fails on
+==========================  ===========================================================
+``scripts/check_pins.py``   a ``FREQUENCY`` line that sets no row or another frequency,
+                            a row without its line
+``scripts/check_fit.py``    the ``ignoring clock constraint`` warning in the pack log
+``flow/run_pnr.py``         the warning in a seed's log, and any routed clock missing
+                            from the table, missing from the log, timed at another
+                            target than the table's or below it
+``flow/crossings.py``       a crossing over the shorter table period of its two clocks,
+                            a clock without a row
+``flow/critical_paths.py``  a required clock missing from the report or the table (its
+                            slacks use the table's period)
+==========================  ===========================================================
+
 PLL settings
 ~~~~~~~~~~~~
 
@@ -235,9 +272,9 @@ trace a pair over its bound to its crossing. A routed log that has such reports 
 for every pair, and a log without any is checked without the cells. ``make pnr`` runs the check
 on every seed. Paths from and to the pins are listed but not bounded by it.
 
-The clocks are named as nextpnr prints them: ``lane_word_clk[0]`` and ``lane_word_clk[1]`` are
-``word_clk_left`` and ``word_clk_right``, ``rgmii_rxc`` is ``rx_clk``, and the sequencer clocks
-carry the prefix ``clocks.`` in the log. Instance paths start below ``coinc_top``, and
+The clocks are named as in the clock target table without the ``$glbnet$`` prefix and the
+``$TRELLIS_IO_IN`` suffix, and each bound is the shorter of the two periods of that table
+(`Clock targets`_). Instance paths start below ``coinc_top``, and
 ``g_domain[0]`` to ``g_domain[3]`` of the register bridge serve the engine, the left side, the
 right side and ``out_clk``. The count is the number of crossing instances that make the pair.
 
@@ -306,8 +343,8 @@ right side and ``out_clk``. The count is the number of crossing instances that m
      - 3
    * - sys_clk
      - engine_clk
-     - ``cdc_fifo`` read pointer (``core.pair_fifo``), register bridge request and reset
-       handshake (``core.network.bridge.g_domain[0]``), ``tmr_reset_sync``
+     - ``cdc_fifo`` read pointer and held discard count (``core.pair_fifo``), register bridge
+       request and reset handshake (``core.network.bridge.g_domain[0]``), ``tmr_reset_sync``
        (``core.resets.engine_sync``)
      - 3
    * - engine_clk
@@ -358,13 +395,13 @@ right side and ``out_clk``. The count is the number of crossing instances that m
    * - sys_clk
      - lane_word_clk[0]
      - Register bridge request and reset handshake (``core.network.bridge.g_domain[1]``),
-       ``tmr_reset_sync`` (``core.resets.left_sync``)
-     - 2
+       ``tmr_reset_sync`` (``core.resets.left_sync``, ``core.resets.engine_to_left_sync``)
+     - 3
    * - sys_clk
      - lane_word_clk[1]
      - Register bridge request and reset handshake (``core.network.bridge.g_domain[2]``),
-       ``tmr_reset_sync`` (``core.resets.right_sync``)
-     - 2
+       ``tmr_reset_sync`` (``core.resets.right_sync``, ``core.resets.engine_to_right_sync``)
+     - 3
    * - sys_clk
      - out_clk
      - Register bridge request and reset handshake (``core.network.bridge.g_domain[3]``),
@@ -373,20 +410,27 @@ right side and ``out_clk``. The count is the number of crossing instances that m
    * - rgmii_rxc
      - sys_clk
      - ``cdc_fifo`` (``core.network.rx_fifo``), ``cdc_handshake`` for a received PAUSE
-       (``core.network.pause.crossing``)
-     - 2
+       (``core.network.pause.crossing``), ``cdc_pulse`` for a frame that the receive FIFO
+       refused (``core.network.refusal_to_sys``)
+     - 3
    * - sys_clk
      - rgmii_rxc
      - ``cdc_fifo`` read pointer (``core.network.rx_fifo``), ``cdc_handshake`` answer and reset
-       handshake (``core.network.pause.crossing``), ``tmr_reset_sync`` (``core.resets.rx_sync``)
-     - 3
+       handshake (``core.network.pause.crossing``), ``cdc_pulse`` acknowledge and reset
+       handshake (``core.network.refusal_to_sys``), ``tmr_reset_sync`` (``core.resets.rx_sync``)
+     - 4
 
 The eight sector FIFOs of a side share one reset handshake (``core.left_side.fifo_bridge``,
 ``core.right_side.fifo_bridge``), because they have the same two resets. Each of its outputs
 drives all eight FIFOs of the side. The eight channels of a ``cdc_pulse`` share its reset
 handshake, and each channel keeps its own toggle, synchronizers and count of waiting pulses.
 The ``tmr_reset_sync`` of each domain is set at once by the board pin, a lost lock or a held
-soft reset and releases in its own clock, so its crossing is the asynchronous set.
+soft reset and releases in its own clock, so its crossing is the asynchronous set. Three more
+take the reset source of a FIFO's reading domain into its writing clock, so the writing side
+closes while the reading clock is stopped: ``core.resets.sys_to_engine_sync`` (pin and system
+PLL lock only, so it makes no clock pair) and ``core.resets.engine_to_left_sync`` and
+``engine_to_right_sync`` (with the engine's soft reset, a ``sys_clk`` register). The
+``rx_clk`` synchronizer also takes the system PLL lock.
 
 The restart request (``SOFT_RESET`` bits 1 and 2) is a voted ``sys_clk`` register that stays
 high for at least 512 cycles. It enters the sequencer through a ``cdc_sync_bits``
@@ -430,6 +474,10 @@ toggle crosses, and each path below is bounded in the routed delays like the syn
      - ``core.network.pause.crossing.g_request_group[n].request_word_reg`` (rx_clk, held
        until the answer returns)
      - address compare into ``core.network.transmitter.pause_reg`` at ``dst_valid``
+   * - Discard count
+     - ``core.pair_fifo.gen_discards.discard_word_reg`` (sys_clk, loaded when the read side
+       clears in a reset round, held until the next round)
+     - ``core.pair_fifo.gen_discards.discard_seen_reg``, loaded when the write side clears
 
 The beacon number (19 bits) is not synchronized. It is held for 1,024 ``out_clk`` cycles around
 each beacon pulse and sampled only after the pulse has crossed, so its bound is that the routed
@@ -448,8 +496,9 @@ crossing endpoints must be one of:
 - the first stage of a ``cdc_sync_bits`` chain whose input comes from one clock only, or a
   ``tmr_reset_sync`` chain at its asynchronous set,
 - the read port of a ``cdc_fifo`` array,
-- a register that takes a held word of ``cdc_handshake`` or ``register_bridge`` and has a
-  synchronized flag of the same crossing in its own fan-in, or ``request_intact``,
+- a register that takes a held word of ``cdc_handshake``, ``register_bridge`` or the discard
+  count of ``cdc_fifo`` and has a synchronized flag of the same crossing in its own fan-in, or
+  ``request_intact``,
 - the gearbox reset or the beacon number described above,
 - the STOP input of an ECLKSYNCB, which the primitive synchronizes to the edge clock itself,
   so that pair needs no row in the table.
@@ -461,16 +510,16 @@ and PLL lock outputs are counted but not checked.
 
 ``make crossing-check`` runs the check on the netlist of ``make synth``, and ``make test`` runs it
 after synthesis.
-At cbe7520 it finds every pair of the table with its crossing count, and 2,315 endpoints, none
+At dd407b0 it finds every pair of the table with its crossing count, and 2,363 endpoints, none
 of them failing:
 
 =========================================  =========
 Kind                                       Endpoints
 =========================================  =========
 ``cdc_sync_bits`` first stages             1,692
-``tmr_reset_sync`` sets                    63
+``tmr_reset_sync`` sets                    81
 ``cdc_fifo`` arrays                        35
-Held words and ``request_intact``          375
+Held words and ``request_intact``          405
 Gearbox reset and beacon number            148
 ECLKSYNCB stop                             2
 =========================================  =========
@@ -572,7 +621,15 @@ their unread carry outs are disconnected. The place and route step is::
         --json coinc_top.json --textcfg coinc_top.config --report report.json
     ecppack --compress coinc_top.config --bit coinc_top.bit
 
-A clean run prints no nextpnr warning, and every clock in the report has a constraint.
+A clean run prints no nextpnr warning, and every clock in the report has its row in the clock
+target table.
+
+``make pnr`` runs seeds 1 to 4 side by side and passes only when the committed seed
+(``COMMITTED_SEED`` in ``flow/run_pnr.py``, seed 1) and at least one other seed each meet every
+clock of the table, hold included, and pass the crossing, placement and path checks. The log and
+``summary.json`` in the build folder name the committed seed and give every seed's verdict
+with its reasons. A test block names its own seed and table with ``--committed-seed`` and
+``--clock-table``.
 
 Pin check
 ~~~~~~~~~
@@ -599,7 +656,7 @@ IDDRX2F in a top bank            refused (``only supported for left and right IO
 one IOBUF for a whole bus        accepted silently, the bits stay LVCMOS33
 reference on a non-PLL pin       accepted, routed through fabric
 ``rgmii_rxc`` on a non-PCLK pin  accepted, routed through fabric
-FREQUENCY NET on a missing net   warning only
+FREQUENCY NET on a missing net   warning only, clock timed at 12 MHz
 ===============================  ==================================================
 
 Smoke test

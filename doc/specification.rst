@@ -31,13 +31,13 @@ Constants used below:
 =============  =======  ================================================
 Name           Value    Meaning
 =============  =======  ================================================
-``C``          28       slices between the end of a slice and its closing
+``C``          30       slices between the end of a slice and its closing
 ``W_MAX``      10       slices a seed may wait after its slice is searchable
 ``FE_AGE``     270      bins (1.35 us) a single may wait at the front end
 ``FE_DELAY``   40       bins (200 ns) from a single's time to its sector's queue
 ``MARK_BINS``  16384    bins between start marks (81.92 us)
 ``D_MIN``      4        smallest delayed offset in bins
-``D_MAX``      160      largest delayed offset in bins
+``D_MAX``      120      largest delayed offset in bins
 ``W_LIMIT``    64       largest prompt half-window in fine steps
 =============  =======  ================================================
 
@@ -135,8 +135,8 @@ of the ODDR equal. The line idles at 0.
 
 A command frame is 49 bits, most significant first: a start bit 1, the opcode
 (3 bits), the sector (4 bits), the value (32 bits) and a CRC-8 (polynomial
-0x07, initial value 0) over the 40 bits of opcode, sector and value taken as
-five bytes, then a stop bit 0. At least 16 idle cycles separate frames.
+0x07, initial value 0) over a 0 bit followed by the 39 bits of opcode, sector
+and value, taken as five bytes, then a stop bit 0. At least 16 idle cycles separate frames.
 
 ======  ================  ===============================================
 Opcode  Command           Value
@@ -222,9 +222,11 @@ previous mark of its lane fails.
 * If ``L`` is not valid, a well-formed mark sets ``L = arrival - D - 2 * M *
   MARK_BINS`` and passes, provided calibration is enabled for the lane, the
   mark arrives at least 2 us (800 bits) after the latest sync to its sector was
-  executed, and the result lies in -1,024 to 3,071. Otherwise it fails. The
-  range is not centred on zero because the time-zero pulse can reach the side
-  later than a short cable returns the first bits.
+  executed, and the result lies in -1,024 to 96. Otherwise it fails. The
+  upper limit is the largest latency that the closing delay absorbs (see
+  `Sizes and margins`_). The range is not centred on zero because the
+  time-zero pulse can reach the side later than a short cable returns the
+  first bits.
 * If ``L`` is valid and the lane's re-anchor flag is clear, the error ``e =
   arrival - D - 2 * M * MARK_BINS - L`` must be -1, 0 or +1 bit, or the mark
   fails.
@@ -233,14 +235,19 @@ previous mark of its lane fails.
   where ``e0`` is the remaining error of -1 to +1 bit, so ``L`` moves by the
   whole word cycle, and the flag clears. Any other error fails the mark and
   leaves the flag set. A reset of the side sets the flag of each of its lanes
-  and a global sync clears it.
+  and a global sync clears it. A re-anchored ``L`` can lie up to 4 bits
+  outside the calibration range, because only ``A`` moved, not the link.
 
-``L`` is cleared at every global sync and at a reset of the side. Calibration
-is enabled for every lane at a global sync and for the lanes of a sector at an
-addressed sync to it, and it is disabled again by any error on the lane while
-``L`` is not valid. A lane whose ``L`` is not valid and which has seen an error
-requests an addressed sync to its sector (when ``AUTO_SYNC`` is set), so that
-it can calibrate on the next mark. The guard of 2 us keeps a mark sent before
+``L`` becomes invalid at every global sync and at a reset of the side.
+Calibration is enabled for every lane at a global sync and for the lanes of a
+sector at an addressed sync to it. It is disabled again, while ``L`` is not
+valid, by a code or disparity error or a comma at a new position, and by any
+other error after the 2 us guard. A frame or mark error inside the guard, and
+a mark that arrives inside the guard or meets a sync during its check, come
+from traffic sent on the old time, so they leave calibration enabled and
+request no sync. A lane whose ``L`` is not valid and whose calibration such
+an error disabled requests an addressed sync to its sector (when
+``AUTO_SYNC`` is set), so that it can calibrate on the next mark. The guard of 2 us keeps a mark sent before
 the sync, on the old time, from being taken for calibration. To learn which
 syncs were executed, each side receives a pulse per sector from the
 ``out_clk`` domain at the execution cycle of every sync.
@@ -303,9 +310,10 @@ order. The FIFO holds 514 singles, 512 in two PDPW16KD blocks and two in the
 block output registers, each word protected by a (56, 48) SECDED code. A word
 is decoded when the engine takes it from the FIFO and counted then, once, in
 ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``. An uncorrectable word goes on as
-it was read. Words emptied by a flush or a reset are not counted. The
-eight sector FIFOs of a side enter and leave reset together through one shared
-reset handshake.
+it was read. Words emptied by a flush or a reset are not counted, and
+neither are the singles that arrive while the engine's reset keeps the FIFOs
+closed. The eight sector FIFOs of a side enter and leave reset together
+through one shared reset handshake.
 
 Engine time base
 ----------------
@@ -348,8 +356,8 @@ rejected by energy (counted in ``ENERGY_REJECTS``) unless
 
 A single whose slice ``n`` has already closed when it reaches the booking
 stage (``R >= n + 1 + C``), or whose corrected time is negative, is dropped
-and counted in ``LATE_SINGLES``. With the front-end rules above this never
-happens.
+and counted in ``LATE_SINGLES``. With the front-end rules above and lane
+latencies that the mark check accepts, this never happens.
 
 Bin store
 ---------
@@ -633,12 +641,13 @@ Bits     Field         Meaning
 A word with bit 55 set is a time mark or a status word, selected by bits
 54:52.
 
-=====  ===========  ========================================================
+=====  ===========  ==============================================================
 Kind   Word         Bits 51:0
-=====  ===========  ========================================================
-0      time mark    bits 47:0 hold the slice number
+=====  ===========  ==============================================================
+0      time mark    bits 47:0 hold the searchable slice, the multiple of 1,024
+                    that it reached, starting with 0 in every run
 1      status       bits 51:44 hold the status number, bits 31:0 the value
-=====  ===========  ========================================================
+=====  ===========  ==============================================================
 
 The event merge takes pairs from the prompt and the delayed resolver and emits
 a time mark each time the searchable slice (``R - 2 - C``) reaches a multiple of
@@ -655,14 +664,14 @@ Number  Value
 5       clusters rejected
 ======  =========================================================
 
-The order of pairs within a slice is free, and pairs of neighbouring slices
-may interleave. A pair belongs to the slice congruent to its slice field
+The order of pairs is free, and a pair can follow the time marks of later
+slices. A pair belongs to the slice congruent to its slice field
 modulo 8,192 within 4,096 slices of the last time mark. The testbench and the
 model compare the pairs slice by slice as multisets.
 
 The output side never stalls the engine. When the pair FIFO (512 words,
-``engine_clk`` to ``sys_clk``) is full, a pair is dropped and counted in
-``PAIR_FIFO_DROPS``.
+``engine_clk`` to ``sys_clk``) is full or closed by a reset, a pair is dropped
+and counted in ``PAIR_FIFO_DROPS``.
 
 List mode
 ---------
@@ -965,8 +974,8 @@ Status    Name            Meaning
                           or counter in the engine did not answer
 ========  ==============  ===============================================
 
-The answer carries the current boot number. The boot number starts at 1 after
-configuration and increments at every reset of the ``sys_clk`` domain,
+The answer carries the current boot number. The boot number is 1 once the
+reset that follows configuration has ended, and it increments at every reset of the ``sys_clk`` domain,
 including the one caused by the board reset pin. No reset returns it to 1,
 because a request retried across a reset with the old number would then be
 executed twice. The
@@ -1117,7 +1126,7 @@ Address        Name                 Access  Domain   Content
 0x0014         SECTOR_JOINED        R       engine   bit per sector
 0x0015         SLICE_NOW            R       engine   ``R``
 0x0020         PROMPT_WINDOW        RW      engine   0 to 64, default 64
-0x0021         DELAYED_OFFSET       RW      engine   4 to 160, default 40
+0x0021         DELAYED_OFFSET       RW      engine   4 to 120, default 40
 0x0022         DELAYED_ENABLE       RW      engine   bit 0, default 1
 0x0023         ENERGY_SUM           RW      engine   bits 6:0 low, 14:8 high,
                                                      low <= high, default 0 and 127
@@ -1127,7 +1136,8 @@ Address        Name                 Access  Domain   Content
 0x0030         CORRECTION_ADDRESS   RW      engine   bits 12:9 sector, 8:0 crystal
 0x0031         CORRECTION_DATA      RW      engine   correction word at that address
 0x0040-0x005F  LANE_LATENCY         RW      left or  lane ``L``: bits 15:0 latency
-                                            right    (two's complement), bit 31 valid
+                                            right    (two's complement, -1,024 to
+                                                     96 when valid), bit 31 valid
 0x0060-0x006F  SINGLES_ACCEPTED     R       engine   per sector
 0x0070-0x007F  LATE_SINGLES         R       engine   per sector
 0x0080-0x008F  OVERFLOW_DROPS       R       engine   per sector
@@ -1202,8 +1212,9 @@ lanes of a sector is held in two ``tmr_reg`` cells that swap every cycle.
 Errors gathered for a lane between two visits of its counter are held in plain
 registers for at most 16 cycles, because an upset there changes one count. A
 host read of a count waits for its lane's visit with the lane in a ``tmr_reg``,
-so an upset cannot answer with another lane's count. The LED counters steer no
-data and are plain registers.
+so an upset cannot answer with another lane's count. The LED counters and the
+receive MAC's flag of a frame that the receive FIFO refused steer no data and
+are plain registers.
 
 The mark record of a lane (``M``, the four bits of ``D``, the late flag and the
 symbol end in the parser, the wait stamp and the guard in the lane) waits up
@@ -1351,7 +1362,7 @@ the booking queue, together with the late test:
   must lie in 0 to 19 (a bin is kept modulo 8,192 and a slice modulo
   65,536, and ``20 * 2048`` is a multiple of 8,192), and
 * its slice must be at most ``R + 2``, that is ``R - C - 1 - slice`` modulo
-  65,536, taken as signed, must not be below -31.
+  65,536, taken as signed, must not be below ``-(C + 3)``.
 
 A single that fails is neither written to its bin nor handed out as a seed,
 and it is counted once in ``ECC_UNCORRECTABLE``, like a single that fails
@@ -1413,6 +1424,33 @@ Each clock domain can be reset alone, by its PLL losing lock or by
 releases them together, and no port accepts a transfer while the logic behind
 it is in reset.
 
+A crossing closes the side that is not reset only in a reset round, which
+needs both clocks. A lost lock can stop the reading clock of a FIFO while its
+writer runs on, so the writing side also takes the reset source of the
+reading domain (the board pin, the PLL lock and a held soft reset) through a
+synchronizer in its own clock and closes within two of its cycles, without
+the reading clock. It stays closed until both resets have been released and
+the round has ended.
+
+================  ===========  ==============================================
+FIFO              Writer       Closed by
+================  ===========  ==============================================
+pair FIFO         engine       the ``sys`` reset source in ``engine_clk``
+sector FIFOs      word side    the engine reset source in the side's word
+                               clock
+receive FIFO and  ``rx``       the ``rx`` reset, which the ``sys`` reset
+PAUSE crossing                 source also asserts
+================  ===========  ==============================================
+
+The other crossings are safe with a stopped reading clock. A ``cdc_pulse``
+(time zero, beacon, sync execution and sync request) carries events that the
+reset of the destination makes void, and no source waits for its ready. The
+levels of ``cdc_sync_bits`` carry no transfer. The register bridge hands a
+request only to a domain whose reset and lock it sees in ``sys_clk`` (see
+`Register protocol`_), and an answer that is left in a ``sys`` reset is lost
+with the request, which the host retries under the new boot number. The
+SDRAM and the burst buffer run on ``sys_clk`` alone.
+
 A domain reset leaves its synchronizer through one triplicated register for
 each group of loads (each engine unit, each link side, the pair FIFO, the
 network block), so no reset route spans the die within a cycle. Every load of
@@ -1449,9 +1487,12 @@ out            command frames in progress are abandoned and ``T_out`` becomes
                invalid until the next global sync, so addressed syncs are
                refused (BAD_VALUE). The reference output does not stop.
 sys            boot number increments, list-mode frame sequence restarts at 0,
-               the replay cache is emptied, the pair FIFO (both sides) is
-               emptied and counted as dropped. The burst buffer is emptied
-               without counting and the SDRAM is initialised again.
+               the replay cache is emptied, the pair FIFO (both sides) and the
+               register slice behind it are emptied and their words counted
+               as dropped, and so are the words that the closed pair FIFO
+               refuses. The burst buffer is emptied without counting and the
+               SDRAM is initialised again. The ``rx`` domain is held in reset
+               with ``sys``.
 rx             the receive path and its FIFO to ``sys_clk`` (both sides) are
                emptied. A request in flight is lost, and the host retries.
 =============  ===============================================================
@@ -1502,8 +1543,24 @@ Its frame takes at most 700 ns, the receiver, crossing FIFO and correction up
 to 200 ns, and a burst of eight singles that complete together on both lanes
 waits up to four slices (400 ns) for booking. The engine lags the front ends
 by at most one slice, and a negative time offset moves a single up to two
-bins (10 ns) towards its slice's closing. This is 2.76 us, so ``C = 28``
-slices leaves 40 ns.
+bins (10 ns) towards its slice's closing. This is 2.76 us on a link without
+latency.
+
+The link adds its latency to this. The front ends' time lags ``T_out`` by
+the command path, and their frames reach the pins one serializer and lane
+path later. The mark check measures the sum of the two as ``L``, less the
+time that the time-zero pulse takes to reach the side, because ``A`` starts
+there. ``R`` starts where the same pulse reaches the engine. Both crossings
+take one ``out_clk`` cycle and two to three cycles of their own clock (30 to
+45 ns), so ``R`` and ``A`` start within 15 ns of each other, which the
+slice of engine lag above covers. A negative ``L`` adds nothing beyond that
+slice. A single therefore reaches booking at most 2.76 us plus the positive
+part of ``L`` (2.5 ns a bit) after its slice ends. ``C = 30`` slices (3 us)
+absorbs an ``L`` of up to 96 bits (240 ns), so the mark check calibrates no
+latency above 96 bits and a host write refuses a valid one. Each slice of
+``C`` costs 20 bins of ``D_MAX`` (see the delayed offset below), which is
+120 bins with ``C = 30`` and has no margin left, so a longer link cannot be
+absorbed without lowering ``D_MAX``.
 
 Seed wait. A seed needs two reads with the delayed window enabled and one
 without. A lane of a store 8 to 15 gets five reads in every two slices, so it
@@ -1522,7 +1579,7 @@ must all be sent within ``j + 15.5`` slices, which bounds them to ``1.14 (j +
 not meet this, so the front-end rules allow bursts that drop seeds, for
 example 15 singles of one sector stamped within one slice. ``W_MAX`` cannot
 grow without lowering ``D_MAX`` (with ``W_MAX = 13`` the delayed offset below
-would allow at most 120 bins), and the read port leaves five search reads a
+would allow at most 60 bins), and the read port leaves five search reads a
 slice. ``W_MAX`` therefore stays 10, and the loss is taken from the peak-rate
 model run, which follows the seed service cycle by cycle. At 8 million
 singles a second per sector over 0.5 s, with the front-end rules and the
@@ -1534,9 +1591,9 @@ margin for the read pipeline is left at that rate.
 
 Seed queues. A link lane carries at most 0.57 singles a slice. A seed of slice
 ``n`` is queued no earlier than slice ``n`` and leaves by slice ``n + 2 + C +
-W_MAX = n + 40``, so a queue holds seeds of at most 40 consecutive slices.
-Their singles are sent within ``40 + 15.5 = 55.5`` slices, so a queue holds at
-most ``0.57 * 55.5``, about 32 seeds, against its 62. The coarse time is
+W_MAX = n + 42``, so a queue holds seeds of at most 42 consecutive slices.
+Their singles are sent within ``42 + 15.5 = 57.5`` slices, so a queue holds at
+most ``0.57 * 57.5``, about 33 seeds, against its 62. The coarse time is
 extended to within 32,768 bins of ``20 R`` and the offset moves a single by at
 most two bins, so a seed lies at most 1,639 slices ahead of ``R``. The age of
 a queued seed against the searchable slice therefore stays inside -2,048 to
@@ -1547,16 +1604,16 @@ cycle 0 of slice ``n + 3 + C + W_MAX`` (see `Seed rule and search`_), and its
 delayed read follows in the lane's next search cycle. A lane of a store 8 to
 15 reads again within that slice, and so does the lane of a store 0 to 7, so
 the delayed read is made at the latest at slice ``R = n + 3 + C + W_MAX = n +
-41``, provided that the lane has room for it there. The booking front is then
-at most bin ``20 (R + 2) + 2 = 20n + 862``. The oldest bin the read needs is
+43``, provided that the lane has room for it there. The booking front is then
+at most bin ``20 (R + 2) + 2 = 20n + 902``. The oldest bin the read needs is
 ``20n - D - 1``, which is still in the store while ``20n - D - 1 + 1024`` lies
-above the booking front, that is while ``1023 - D > 862``, so ``D <= 160``.
-``D_MAX = 160`` meets this exactly and leaves no margin. The 20 bins of
+above the booking front, that is while ``1023 - D > 902``, so ``D <= 120``.
+``D_MAX = 120`` meets this exactly and leaves no margin. The 20 bins of
 margin that a last read at slice ``n + 2 + C + W_MAX`` would leave (``D <=
-180``) are taken by the delayed read of a seed whose prompt read issues late
+140``) are taken by the delayed read of a seed whose prompt read issues late
 in slice ``n + 2 + C + W_MAX`` or in cycle 0 of the next one. If the lane had
 no room for the delayed read until the next slice, which the rules above do
-not bound, the read would need ``D <= 140``. No testbench case places a
+not bound, the read would need ``D <= 100``. No testbench case places a
 delayed read at ``D_MAX`` in the last slice of a seed's wait.
 
 Epoch aliasing. A slot's epoch repeats after eight wraps (40.96 us). The sweep
@@ -1612,13 +1669,19 @@ Total                   Events a cycle        Events a round   Pending bits
 ======================  ====================  ===============  ============
 ``PAIRS_PROMPT``        1                     128              8
 ``PAIRS_DELAYED``       1                     128              8
-``PAIR_FIFO_DROPS``     1, and 512 at a       640              10
+``PAIR_FIFO_DROPS``     1, and 32 after a     643              10
                         ``sys`` reset
 ``SEED_DROPS``          48                    6,144            13
 ``CLUSTERS_REJECTED``   2                     256              9
 ``ECC_CORRECTED``       53                    6,784            13
 ``ECC_UNCORRECTABLE``   53                    6,784            13
 ======================  ====================  ===============  ============
+
+A ``sys`` reset discards up to 515 pair words (512 in the FIFO, one in its
+output register and two in the register slice behind it). Their count reaches
+the engine when the FIFO's write side clears and passes to the bank at most 32
+a cycle, on top of the refused words. A round that an engine reset joins
+counts none, because the engine reset clears the counters.
 
 A seed drop is counted once per search lane (24 lanes) and once per lane of
 its sector for a full queue (16 sectors, of which 0 to 7 count twice). The

@@ -27,10 +27,12 @@ GROUPS = {
     "resets": ["r8_engine", "r8_left", "r8_right", "r8_out", "r8_sys", "r8_rx"],
     "skew": ["skew_smoke", "skew_join", "skew_rejoin", "skew_limit", "skew_peak"],
     "buffer": ["buffer_park", "buffer_r4", "buffer_refresh", "buffer_reset", "pause_race"],
+    "pair_fifo": ["pair_fifo_reset", "pair_fifo_stop"],
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6", "register_outcomes", "buffer", "lane_error",
           "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults",
-          "dmax_last_slice"]
+          "dmax_last_slice", "rx_fifo_full", "pair_fifo", "late_cable", "cable_refused", "phase_left",
+          "phase_right"]
 LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew", "buffer_full", "peak_long"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
@@ -136,6 +138,14 @@ def bench_flags(case, bench):
     flags += ["--lane-delay", str(delay)]
     for sector, skew in sorted(bench.get("lane_skew_ps", {}).items(), key=lambda entry: int(entry[0])):
         flags += ["--lane-skew", str(sector), str(skew)]
+    for sector, cable in sorted(bench.get("sector_delay_ps", {}).items(), key=lambda entry: int(entry[0])):
+        flags += ["--sector-delay", str(sector), str(cable)]
+    for clock, phase in sorted(bench.get("clock_phase_ps", {}).items()):
+        flags += ["--clock-phase", clock, str(phase)]
+    if "latency_bits" in bench:
+        flags += ["--latency-bits"] + [str(value) for value in bench["latency_bits"]]
+    if "latency_write" in bench:
+        flags += ["--latency-write", str(bench["latency_write"])]
     flags += ["--symbol-offset", str(bench.get("symbol_offset", "random"))]
     flags += ["--drift-ppm", str(bench.get("drift_ppm", 0))]
     flags += ["--rx-ppm", str(bench.get("rx_clk_ppm", 0))]
@@ -198,7 +208,7 @@ def register_script(folder):
     fields = {0x0020: "prompt_window", 0x0021: "delayed_offset", 0x0026: "policy"}
     trials = {
         0x0020: [32, 0, 64, 65, 100, 0xFFFFFFFF],
-        0x0021: [4, 160, 3, 161, 0, 1000],
+        0x0021: [4, 120, 3, 121, 160, 0, 1000],
         0x0026: [1, 2, 0, 3, 7],
     }
     current = {0x0020: 64, 0x0021: 40, 0x0023: 127 << 8, 0x0026: 0}
@@ -282,7 +292,7 @@ def expand(names):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run top-level testbench cases against the core")
-    parser.add_argument("tests", nargs="+", help="case names, groups (policies, r3, r6, resets, skew, buffer), ci or long")
+    parser.add_argument("tests", nargs="+", help="case names, groups (policies, r3, r6, resets, skew, buffer, pair_fifo), ci or long")
     parser.add_argument("--core", default="real", choices=("real", "stub"))
     parser.add_argument("--rtl", type=Path, help="RTL folder to build from instead of rtl/")
     parser.add_argument("--sdram-extra-read-cycles", type=int, default=0,

@@ -156,8 +156,9 @@ module mark_check #(
   assign slot_latency_valid = latency_valid_2;
 
   // Compare with L
-  // A new L must lie in -1,024 to 3,071
-  assign fits = (measured_2[30:12] == '0 && measured_2[11:10] != 2'b11) || measured_2[30:10] == '1;
+  // A new L must lie in -1,024 to 96
+  assign fits = (measured_2[30:7] == '0 && !(measured_2[6:5] == 2'b11 && measured_2[4:0] != '0))
+             || measured_2[30:10] == '1;
 
   // Take the valid flag of the lane as it will stand in stage 3
   // The flag that a stage-3 calibration tests is read here with this
@@ -198,7 +199,8 @@ module mark_check #(
     .clk, .reset, .enable(1'b1),
     .d({valid_2 && !reset && !time_zero, slot_2, number_2, on_time_2, fits,
         latency_valid_2 ? latency_2 : measured_2[15:0], latency_valid_2, enabled_2, open_2 && !resync, intact_2,
-        valid_next_2, valid_2 && intact_2 && latency_valid_2 && anchor_2 && !host_wrote_2 && on_time_2,
+        valid_next_2, valid_2 && !reset && !time_zero && intact_2 && latency_valid_2 && anchor_2 && !host_wrote_2
+        && on_time_2,
         step_up_2, step_down_2}),
     .q({valid_3, slot_3, number_3, on_time_3, fits_3, latency_3, latency_valid_3, enabled_3, open_3, intact_3,
         valid_at_3, anchor_pass_3, step_up_3, step_down_3})

@@ -8,6 +8,7 @@
 #include "Vcoinc_core.h"
 #include "Vcoinc_core___024root.h"
 #include "codes.h"
+#include "probes.h"
 #include "verilated.h"
 #if VM_TRACE
 #include "verilated_fst_c.h"
@@ -45,6 +46,12 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
       {OUT, "out_clk", &dut_->out_clk, 5000.0, 0},
       {RX, "rx_clk", &dut_->rx_clk, 4000.0 / (1.0 + settings.rx_ppm * 1e-6), 4100},
   };
+  for (const auto &[name, phase] : settings.clock_phase_ps) {
+    auto found = std::find_if(clocks_.begin(), clocks_.end(), [&](const Clock &clock) { return name == clock.name; });
+    if (found == clocks_.end()) throw std::runtime_error("no clock " + name);
+    found->phase = phase;
+    printf("%s: phase %lld ps\n", name.c_str(), (long long)phase);
+  }
   for (Clock &clock : clocks_) {
     clock.next = clock.time_of(0);
     *clock.pin = 0;
@@ -75,6 +82,18 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
     lane.drift_rate = settings.drift_ppm * 1e-6 * (rng.bit() ? 1 : -1);
     lane.drift_limit = settings.drift_limit_ps;
     lane.drift_start = rng.uniform() * 4;
+  }
+
+  // Give chosen sectors their own command and lane cables
+  // Like the skew, they are set after every random draw, so the rest of the bench matches the case without them.
+  for (const auto &[sector, cable] : settings.sector_delay_ps) {
+    FrontEnd &front_end = front_ends[sector];
+    front_end.command_delay = cable;
+    for (Lane *lane : {&lanes[2 * sector], &lanes[2 * sector + 1]}) {
+      lane->origin = out_clock_->phase + cable;
+      lane->return_delay = cable;
+    }
+    printf("sector %d: command and lane cables %.3f ns, round trip %.3f ns\n", sector, cable / 1e3, 2 * cable / 1e3);
   }
 
   // Skew the lanes of chosen sectors
@@ -112,10 +131,20 @@ Bench::Bench(const Settings &given) : settings(given), rng(given.seed * 0x51ED27
           throw std::runtime_error("bad symbol in bench event '" + line + "'");
       if (injection.symbols.empty()) throw std::runtime_error("bench event '" + line + "' gives no symbol");
       lanes[a].injections.push_back(injection);
+    } else if (kind == "clock_phase") {
+      // clock_phase BIN CLOCK PS
+      std::istringstream words(line);
+      std::string clock_name;
+      long long bin = 0, phase = 0;
+      words >> kind >> bin >> clock_name >> phase;
+      if (!words || std::none_of(clocks_.begin(), clocks_.end(),
+                                 [&](const Clock &clock) { return clock_name == clock.name; }))
+        throw std::runtime_error("bad bench event '" + line + "'");
     } else if (std::find(requests.begin(), requests.end(), kind) != requests.end()) {
       request_event(line);
     } else if (kind != "fe_restart" && kind != "pause" && kind != "pause_behind_read" && kind != "buffer_read" &&
-               kind != "buffer_hold" && kind != "buffer_peak" && kind != "sys_reset") {
+               kind != "buffer_hold" && kind != "buffer_peak" && kind != "sys_reset" &&
+               kind != "ref_right_stop") {
       throw std::runtime_error("unknown bench event '" + line + "'");
     }
   }
@@ -264,6 +293,8 @@ void Bench::sample_before_edge(Clock &clock) {
   } else if (clock.id == ENGINE && observing_) {
     sample_taps(ENGINE);
     sample_seed_phase();
+  } else if (clock.id == RX && receive_watch) {
+    receive_watch->sample();
   }
 }
 
@@ -275,6 +306,7 @@ void Bench::sample_taps(ClockId clock) {
     uint64_t word = root->coinc_core__DOT__pair_data_engine;
     bool dropped = !root->coinc_core__DOT__pair_ready_engine;
     taps.engine.push_back(word);
+    taps.engine_at.push_back(now_);
     taps.dropped.push_back(dropped);
     taps.drops += dropped;
     engine_stream.add(word, now_);
@@ -411,6 +443,8 @@ void Bench::run_until(ps_t time) {
 
 void Bench::run_for(double microseconds) { run_until(now_ + ps_t(microseconds * 1e6)); }
 
+int Bench::leds() const { return dut_->led; }
+
 bool Bench::wait_for(const std::function<bool()> &done, double timeout_us) {
   ps_t deadline = now_ + ps_t(timeout_us * 1e6);
   while (!done()) {
@@ -429,19 +463,35 @@ Clock *find_clock(std::vector<Clock> &clocks, const std::string &name) {
 
 void Bench::stop_clock(const std::string &name, bool stopped) { find_clock(clocks_, name)->running = !stopped; }
 
+bool Bench::clock_running(const std::string &name) { return find_clock(clocks_, name)->running; }
+
+void Bench::reset_sdram_model() {
+  sdram.device.controller_reset();
+  const SdramDevice::Stats &stats = sdram.device.stats();
+  ring.offset_beats = stats.write_beats - stats.read_beats;
+  beats_at_reset = stats.write_beats;
+  log_at(now_, "SDRAM model: controller reset, contents dropped");
+}
+
+void Bench::set_clock_phase(const std::string &name, ps_t phase) {
+  // Move every later edge, keeping the edge count, so the clock neither gains nor loses a cycle
+  Clock *clock = find_clock(clocks_, name);
+  ps_t before = clock->phase;
+  clock->phase = phase;
+  clock->next = std::max(now_ + 1, clock->time_of(clock->edge));
+  log_at(now_, "%s phase moved from %lld to %lld ps, next rising edge %lld ps after an out_clk edge", name.c_str(),
+         (long long)before, (long long)phase,
+         (long long)floor_mod(clock->time_of(clock->edge + (clock->level ? 1 : 0)) - out_clock_->phase, REFERENCE_PS));
+}
+
 void Bench::set_lock(const std::string &domain, bool locked) {
   // A sys_clk reset initialises the SDRAM again; the model follows once the reset has reached the controller
+  // The reset needs 8 sys_clk cycles to get there, so whoever stopped sys_clk schedules the model's reset.
   if (!locked && (domain == "sys" || domain == "reset")) {
     sys_reset_times.push_back(now_);
     in_at_reset = int64_t(taps.buffer_in.size());
     received_at_reset = int64_t(received_words.size());
-    at(now_ + 64000, [this] {
-      sdram.device.controller_reset();
-      const SdramDevice::Stats &stats = sdram.device.stats();
-      ring.offset_beats = stats.write_beats - stats.read_beats;
-      beats_at_reset = stats.write_beats;
-      log_at(now_, "SDRAM model: controller reset, contents dropped");
-    });
+    if (clocks_[SYS].running) at(now_ + 64000, [this] { reset_sdram_model(); });
   }
   if (domain == "left") dut_->locked_left = locked;
   else if (domain == "right") dut_->locked_right = locked;

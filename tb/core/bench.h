@@ -13,6 +13,7 @@
 #include "sdram.h"
 #include "sector.h"
 
+class ReceiveWatch;
 class SeedWatch;
 class Vcoinc_core;
 class VerilatedContext;
@@ -25,6 +26,12 @@ struct Settings {
   int symbol_offset = -1;
   ps_t lane_delay_ps = -1;
   std::map<int, ps_t> lane_skew_ps;
+  std::map<int, ps_t> sector_delay_ps;
+  std::map<std::string, ps_t> clock_phase_ps;
+  bool latency_check = false;
+  int latency_low = 0;
+  int latency_high = 0;
+  int latency_write = -1;
   double drift_ppm = 0;
   double drift_limit_ps = 300;
   double rx_ppm = 0;
@@ -61,6 +68,7 @@ struct Settings {
 // Words seen at the pair FIFO's two ports
 struct WordTaps {
   std::vector<uint64_t> engine;
+  std::vector<ps_t> engine_at;
   std::vector<uint8_t> dropped;
   std::vector<uint64_t> buffer_in;
   int64_t drops = 0;
@@ -68,6 +76,14 @@ struct WordTaps {
 };
 
 // What the SDRAM ring held, as seen at its pins
+// A sys_clk reset made by the case: the lock loss, the return of the clocks and of the lock
+struct SysReset {
+  ps_t lock_lost;
+  ps_t clock_back;
+  ps_t locked;
+  bool clock_stopped;
+};
+
 struct RingWatch {
   int64_t empties = 0;
   int64_t staged_empties = 0;
@@ -144,6 +160,9 @@ class Bench {
   void power_up();
   void set_lock(const std::string &domain, bool locked);
   void stop_clock(const std::string &name, bool stopped);
+  bool clock_running(const std::string &name);
+  void reset_sdram_model();
+  void set_clock_phase(const std::string &name, ps_t phase);
 
   // Register protocol
   Reply access(int operation, uint16_t address, uint32_t data, bool retry_busy = true, double timeout_us = 40,
@@ -171,6 +190,7 @@ class Bench {
   bool start_run(int64_t *sync_count = nullptr);
   void wait_scan_phase();
   void check_scan_phase();
+  void check_latencies();
   void load_setup();
   void load_expected();
   ps_t zero() const { return time_zero.empty() ? now_ : time_zero.back(); }
@@ -188,9 +208,12 @@ class Bench {
   std::vector<std::pair<int64_t, std::function<void()>>> request_event(const std::string &line);
   Reply send_request(const std::vector<uint8_t> &payload, uint16_t sequence, double timeout_us, int error_byte = -1);
   void change_local_address(uint32_t high, uint32_t low, uint32_t ip);
+  void request_burst(int count);
+  int leds() const;
   void read_buffer(const std::string &label, bool held);
   void write_peak(const std::string &label);
-  void reset_sys_in_case();
+  void reset_sys_in_case(ps_t reference_stop = 0);
+  void check_pair_fifo_resets();
   void check_word_order();
   void check_buffer_end();
   void check_pauses();
@@ -228,14 +251,22 @@ class Bench {
   int64_t level_reads = 0;
   int64_t level_peak_read = 0;
   std::vector<ps_t> sys_reset_times;
+  std::vector<SysReset> case_resets;
+  bool stream_lossy = false;
+  bool aim_resets = false;
   int64_t in_at_reset = 0;
   int64_t received_at_reset = 0;
   int64_t beats_at_reset = 0;
   // Cases whose list-mode stream misses words on purpose; the reset sequences keep their own checks
-  bool lossy() const { return settings.drops_expected || (settings.buffer_checks && !sys_reset_times.empty()); }
+  bool lossy() const {
+    return settings.drops_expected || ((settings.buffer_checks || stream_lossy) && !sys_reset_times.empty());
+  }
 
   // Last DELAYF load seen on each side, which marks the start of a shared scan
   ps_t scan_load_at[2] = {-1, -1};
+
+  // Receive FIFO entries watched on rx_clk, while a request burst runs
+  ReceiveWatch *receive_watch = nullptr;
 
   // Seed drops seen by the case sequence, when it watches them
   SeedWatch *seed_watch = nullptr;

@@ -64,6 +64,8 @@ int test_case(Bench &bench) {
   bench.check_scan_phase();
   check_rates_cleared(bench);
   bench.schedule_case_events();
+  if (bench.settings.latency_check)
+    bench.at(bench.bin_time(MARK_BINS) + 10000000, [&bench] { bench.check_latencies(); });
 
   // Count the cycles in which the engine leaves a single waiting in a sector FIFO
   StallWatch stalls;
@@ -837,6 +839,68 @@ int test_domain_reset(Bench &bench) {
   return bench.finish();
 }
 
+// sys resets in mid-traffic from the case's events, and every word offered to the pair FIFO followed to its end
+int test_pair_fifo_reset(Bench &bench) {
+  bench.stream_lossy = true;
+  bench.aim_resets = true;
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) {
+    bench.final_checks();
+    return bench.finish();
+  }
+  bench.load_expected();
+  ps_t end = bench.case_end();
+  log_at(bench.now(), "playing the case until %.1f us", end / 1e6);
+  bench.run_until(end);
+  bench.tally.check(!bench.case_resets.empty(),
+                    format("the case made %zu sys resets", bench.case_resets.size()));
+
+  // Wait until the last word that entered the burst buffer has had 40 us to leave
+  bool drained = bench.wait_for([&] { return bench.now() - bench.taps.last_buffer_in > 40000000; }, 400);
+  bench.tally.check(drained, format("list mode quiet by %.1f us", bench.now() / 1e6));
+  bench.check_word_order();
+  bench.check_pair_fifo_resets();
+  bench.tally.check(bench.phy.frames_cut <= int(bench.case_resets.size()),
+                    format("the sys resets cut %d frames in progress, at most one each", bench.phy.frames_cut));
+
+  // Only the pair FIFO counts its losses, so every word offered is either in the burst buffer or counted
+  bool ok = false;
+  uint32_t fifo_drops = bench.read(0xA2, &ok);
+  int64_t offered = int64_t(bench.taps.engine.size()), entered = int64_t(bench.taps.buffer_in.size());
+  bench.tally.check(ok && int64_t(fifo_drops) == offered - entered,
+                    format("PAIR_FIFO_DROPS %u accounts for every word that did not leave the pair FIFO: %lld "
+                           "offered, %lld entered the burst buffer, %lld refused, %lld taken and lost",
+                           fifo_drops, (long long)offered, (long long)entered, (long long)bench.taps.drops,
+                           (long long)(offered - entered - bench.taps.drops)));
+  uint64_t late = 0;
+  for (int sector = 0; sector < 16 && ok; sector++) late += bench.read(uint16_t(0x70 + sector), &ok);
+  bench.tally.check(ok && late == 0, format("LATE_SINGLES is 0 in every sector (total %llu)", (unsigned long long)late));
+
+  // A stopped right reference also resets the right side, which cannot join again before the next global sync
+  bool stopped = false;
+  for (const SysReset &reset : bench.case_resets) stopped |= reset.clock_stopped;
+  uint32_t joined = bench.read(0x0014, &ok);
+  uint32_t wanted = stopped ? 0x00FF : 0xFFFF;
+  bench.tally.check(ok && joined == wanted, format("SECTOR_JOINED 0x%04x at the end, 0x%04x expected", joined, wanted));
+
+  // The engine's pairs are the model's, and list mode sends only pairs that the engine made
+  bench.tally.check(bench.engine_stream.runs.size() == 1,
+                    format("the engine's stream holds one run (%zu)", bench.engine_stream.runs.size()));
+  if (!bench.engine_stream.runs.empty()) {
+    bench.compare_run(bench.engine_stream.runs.back(), stopped, "engine");
+    check_marks(bench, bench.engine_stream.runs.back(), true);
+  }
+  for (size_t i = 0; i < bench.stream.runs.size(); i++)
+    bench.compare_run(bench.stream.runs[i], true, format("list mode %zu", i + 1));
+  bench.tally.check(bench.duplicate_frames == 0,
+                    format("no repeated or skipped list-mode frame (%lld)", (long long)bench.duplicate_frames));
+  bench.final_checks();
+  return bench.finish();
+}
+
 int test_rejoin(Bench &bench) {
   bench.load_setup();
   if (!bench.bring_up()) return bench.finish();
@@ -928,6 +992,93 @@ int test_rejoin(Bench &bench) {
   return bench.finish();
 }
 
+// Sectors whose cables the receiver must refuse: no calibration, no join, no late single
+int test_latency_refused(Bench &bench) {
+  uint32_t refused = 0;
+  for (const auto &entry : bench.settings.sector_delay_ps) refused |= 1u << entry.first;
+  if (!refused) {
+    bench.tally.fail("latency_refused needs at least one sector with its own cables");
+    return bench.finish();
+  }
+  bench.load_setup();
+  if (!bench.bring_up()) return bench.finish();
+  bench.configure_case();
+  bench.wait_training();
+  if (!bench.start_run()) return bench.finish();
+  bench.load_expected();
+
+  // Read every latency after mark 1
+  bench.run_until(bench.bin_time(MARK_BINS) + 10000000);
+  std::vector<std::string> wrong;
+  for (int lane = 0; lane < 32; lane++) {
+    bool ok = false;
+    uint32_t value = bench.read(uint16_t(0x0040 + lane), &ok);
+    bool far = (refused >> (lane / 2)) & 1;
+    if (far) log_at(bench.now(), "LANE_LATENCY %d reads 0x%08x", lane, value);
+    if (!ok || bool(value >> 31) == far)
+      wrong.push_back(format("LANE_LATENCY %d reads 0x%08x%s", lane, value, far ? " behind the long cables" : ""));
+  }
+  bench.tally.check(wrong.empty(), format("after mark 1 only the lanes of sectors 0x%04x have no valid latency",
+                                          refused) + (wrong.empty() ? "" : "\n    " + wrong.front()) +
+                                       (wrong.size() > 1 ? format(" and %zu more", wrong.size() - 1) : ""));
+  bool ok = false;
+  uint32_t joined = bench.read(0x0014, &ok);
+  bench.tally.check(ok && joined == (0xFFFF & ~refused),
+                    format("SECTOR_JOINED 0x%04x after mark 1, every sector but 0x%04x", joined, refused));
+
+  // A latency that the closing cannot absorb must not become valid when the host writes it
+  if (bench.settings.latency_write >= 0) {
+    uint32_t word = 0x80000000u | uint32_t(bench.settings.latency_write & 0xFFFF);
+    std::vector<std::string> taken;
+    for (int lane = 0; lane < 32; lane++) {
+      if (!((refused >> (lane / 2)) & 1)) continue;
+      uint32_t before = bench.read(uint16_t(0x0040 + lane), &ok);
+      Reply reply = bench.access(2, uint16_t(0x0040 + lane), word);
+      uint32_t value = bench.read(uint16_t(0x0040 + lane), &ok);
+      log_at(bench.now(), "LANE_LATENCY %d written 0x%08x, answered %s, reads 0x%08x", lane, word,
+             status_name(reply.status), value);
+      if (reply.status != BAD_VALUE || !ok || value != before)
+        taken.push_back(format("lane %d answered %s, reads 0x%08x, was 0x%08x", lane, status_name(reply.status), value,
+                               before));
+    }
+    bench.tally.check(taken.empty(), format("a written latency of %d bits with bit 31 set is answered BAD_VALUE and "
+                                            "leaves the lane as it was", bench.settings.latency_write) +
+                                         (taken.empty() ? "" : "\n    " + taken.front()));
+  }
+
+  // Play the traffic to the end
+  log_at(bench.now(), "playing the case until %.1f us", bench.case_end() / 1e6);
+  bench.run_until(bench.case_end());
+  joined = bench.read(0x0014, &ok);
+  bench.tally.check(ok && joined == (0xFFFF & ~refused),
+                    format("SECTOR_JOINED 0x%04x at the end, every sector but 0x%04x", joined, refused));
+  std::vector<std::string> counts;
+  uint64_t late = 0;
+  for (int sector = 0; sector < 16; sector++) {
+    uint32_t value = bench.read(uint16_t(0x0070 + sector), &ok);
+    late += ok ? value : 1;
+    if (!ok || value) counts.push_back(format("LATE_SINGLES[%d] is %s", sector, ok ? std::to_string(value).c_str() : "unreadable"));
+  }
+  bench.tally.check(counts.empty(), format("LATE_SINGLES is 0 in every sector (total %llu)", (unsigned long long)late) +
+                                        (counts.empty() ? "" : "\n    " + counts.front()));
+  for (int sector = 0; sector < 16; sector++) {
+    if (!((refused >> sector) & 1)) continue;
+    uint32_t value = bench.read(uint16_t(0x0060 + sector), &ok);
+    bench.tally.check(ok && value == 0, format("SINGLES_ACCEPTED[%d] is %u, none booked", sector, value));
+  }
+
+  // The case sends traffic on the refused sectors alone, so no pair may leave
+  if (bench.stream.runs.size() == 1) {
+    const ListStream::Run &run = bench.stream.runs.back();
+    bench.tally.check(run.pair_words == 0, format("no pair received (%lld)", (long long)run.pair_words));
+    check_marks(bench, run, false);
+  } else {
+    bench.tally.fail(format("list-mode stream holds one run (%zu)", bench.stream.runs.size()));
+  }
+  bench.final_checks();
+  return bench.finish();
+}
+
 }  // namespace
 
 int run_test(Bench &bench) {
@@ -943,7 +1094,9 @@ int run_test(Bench &bench) {
   if (test == "domain_resets") return test_domain_resets(bench);
   if (test == "domain_reset") return test_domain_reset(bench);
   if (test == "rejoin") return test_rejoin(bench);
+  if (test == "pair_fifo_reset") return test_pair_fifo_reset(bench);
   if (test == "register_outcomes") return test_register_outcomes(bench);
+  if (test == "latency_refused") return test_latency_refused(bench);
   bench.tally.fail("unknown test " + test);
   return bench.finish();
 }

@@ -10,10 +10,10 @@ This library holds the cells that every unit of the coincidence processor builds
 | `tmr_delay` | `WIDTH`, `STAGES` | Data delay line in three chains, voted at the last stage |
 | `tmr_reset_sync` | `STAGES` | Reset synchronizer, asserted at power-up and asynchronously, released after `STAGES` clocks (3 by default) |
 | `cdc_sync_bits` | `WIDTH` | Triplicated two-flop synchronizer for slow levels and Gray codes, cleared by a synchronous `reset` |
-| `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE` | Asynchronous first-word-fall-through FIFO |
+| `cdc_fifo` | `WIDTH`, `ADDR_BITS`, `BINARY_POINTER`, `OUTPUT_REGISTER`, `SHARED_BRIDGE`, `COUNT_DISCARDS` | Asynchronous first-word-fall-through FIFO |
 | `cdc_handshake` | `WIDTH`, `ANSWER_WIDTH` | One request word across, one answer word back (the PAUSE crossing of `pause_detect`) |
 | `cdc_pulse` | `WIDTH` | `WIDTH` pulse channels across on one reset handshake, each with a ready flag |
-| `reg_bridge` | `ADDR_BITS`, `TIMEOUT` | Register access from sys_clk into another domain (not used by the image) |
+| `reg_bridge` | `ADDR_BITS`, `TIMEOUT`, `ANSWER_LIMIT` | Register access from sys_clk into another domain (not used by the image) |
 | `cdc_reset_bridge` | | Reset handshake used inside every crossing, or shared by FIFOs on the same two resets |
 | `sdp_ram` | `WIDTH`, `ADDR_BITS` | One write port, one registered read port, two clocks |
 | `tdp_ram` | `WIDTH`, `ADDR_BITS` | Two read-first read/write ports on one clock |
@@ -77,8 +77,9 @@ The following paths cross clock domains. They carry no timing constraint in next
 | Gray pointers and handshake states | voter outputs in the source domain | `<path>.chain<i>` first stage |
 | Request word | `<crossing>.g_request_group[<n>].request_word_reg` voter 0 | user logic sampling `dst_data` at `dst_valid` |
 | Answer word | `<crossing>.answer_word_reg` voter 0 | user logic sampling `src_answer` at `src_answer_valid` |
+| Discard count | `<fifo>.gen_discards.discard_word_reg` voter 0 | `<fifo>.gen_discards.discard_seen_reg` |
 
-The request and answer words are held stable for at least two destination clocks before they are used.
+The request and answer words and the discard count are held stable for at least two destination clocks before they are used.
 
 The image reaches its register targets through `register_bridge` in `rtl/net`, which keeps one access tracker for all four domains and one small crossing per domain, built from `cdc_reset_bridge` and `cdc_sync_bits`. It copies the request word and its parity, when the access starts, into one set of plain registers for all domains, which no reset clears, because a `sys` reset clears the protocol's word while a target may still be taking it. The request and answer words are checked by parity, and their paths also cross domains:
 
@@ -97,16 +98,20 @@ The image reaches its register targets through `register_bridge` in `rtl/net`, w
 | `wr_reset`, `rd_reset` | in | own clock | Synchronous, active high |
 | `wr_active`, `rd_active` | out | own clock | Side is out of the reset handshake |
 | `shared_wr_active`, `shared_wr_clear`, `shared_rd_active`, `shared_rd_clear` | in | own clock | Handshake from an outside `cdc_reset_bridge`, used only with `SHARED_BRIDGE` |
+| `rd_taken` | in | `rd_clk` | A word has left the user's own stages behind the read port, used only with `COUNT_DISCARDS` |
+| `wr_discard_valid`, `wr_discard_count` | out | `wr_clk` | One-cycle count of the words that a read-side reset discarded, only with `COUNT_DISCARDS` |
 
 `ADDR_BITS` must be at least 2. Without `OUTPUT_REGISTER` the FIFO holds `2**ADDR_BITS` words in RAM plus one in the RAM output register. A 512-deep FIFO infers block RAM, and a FIFO with `ADDR_BITS` of 5 or less infers LUT RAM. A word wider than 36 bits needs two DP16KD, so a 56-bit or 64-bit FIFO uses two blocks at any depth.
 
 Every pointer is a `tmr_reg` that loads each cycle. With `BINARY_POINTER` set (the default) each side also keeps a binary copy for the RAM address and the increment, which keeps the Gray decode out of the increment path above about 125 MHz. Without it, the binary address is decoded from the Gray pointer. With `OUTPUT_REGISTER` the FIFO instantiates PDPW16KD blocks with `REGMODE` "OUTREG", so it holds `2**ADDR_BITS` words plus two in the block, and `ADDR_BITS` must be at most 9. The simulation model has the same two output stages. With `SHARED_BRIDGE` the FIFO takes its handshake from the `shared_*` ports, driven by one `cdc_reset_bridge` for FIFOs on the same two resets.
 
+With `COUNT_DISCARDS` the FIFO counts the words that a reset of the read side discards. The read side counts the words its user has taken (`rd_taken`) since the last round, and when it clears in a round that its own reset caused or joined, it holds the write pointer it sees less that count. The write side takes the count when it clears and shows it for one cycle. The count therefore covers the words in the array and the output stages and the words still held in the user's own stages, which the user must empty whenever `rd_active` is low, so that every word it passes on was read in the current round. A round caused by the write side alone counts 0. To close the write side while the read clock may be stopped, give `wr_reset` the read domain's reset source, synchronized into `wr_clk`. The round then starts at once and ends only when both resets have been released.
+
 The RAM enables do not wait for the reset handshake, because the array is placed far from the pointer logic. The RAM is written whenever `wr_valid` is high and the FIFO is not full, which only ever overwrites the free slot that the next push writes again. The output register is reloaded whenever it holds no valid word or its word is taken, and with `OUTPUT_REGISTER` the array output stage moves on into it under the same rule. `rd_data` is therefore defined only while `rd_valid` is high.
 
 ### cdc_handshake and cdc_pulse
 
-`src_ready` is high when the crossing is active and no request is outstanding. A request accepted with `src_valid` appears once at the destination as a one-cycle `dst_valid` with `dst_data`. The destination answers with a one-cycle `dst_answer_valid` (in the same cycle as `dst_valid` or later), and `src_answer_valid` then pulses once with `src_answer`. A `dst_answer_valid` without an outstanding request is ignored.
+`src_ready` is high when the crossing is active and no request is outstanding. A request accepted with `src_valid` appears once at the destination as a one-cycle `dst_valid` with `dst_data`. The destination answers with a one-cycle `dst_answer_valid` (in the same cycle as `dst_valid` or later), and `src_answer_valid` then pulses once with `src_answer`. A `dst_answer_valid` without an outstanding request is ignored. `dst_open` is high while the destination side is out of its reset round.
 
 `dst_data` is held from `dst_valid` until the answer has returned to the source, so the destination can still read it in the cycle of `dst_answer_valid`. While no request is outstanding, the request word follows `src_data` and `dst_data` changes with it. Its load enable is a register (`src_idle`), one copy for every group of about 16 bits, so the accept decode never drives the wide word. `src_answer` is held until the next answer is taken at the destination.
 
@@ -118,12 +123,12 @@ The image does not use `reg_bridge`, which stays in the library with its testben
 
 | Port | Direction | Domain | Meaning |
 |---|---|---|---|
-| `req_valid`, `req_write`, `req_address`, `req_wdata` | in | `sys_clk` | Access request, sampled when `req_valid` is high and no access is outstanding |
-| `resp_valid`, `resp_rdata`, `resp_busy` | out | `sys_clk` | One-cycle answer, `resp_rdata` is zero when busy |
+| `req_valid`, `req_write`, `req_address`, `req_wdata` | in | `sys_clk` | Access request, sampled when `req_valid` is high and no access is outstanding. A request is taken from the cycle after `resp_valid`; one in the cycle of `resp_valid` is ignored |
+| `resp_valid`, `resp_rdata`, `resp_busy` | out | `sys_clk` | One-cycle answer. `resp_rdata` is `target_rdata` of the completion, for a write too, and zero when busy |
 | `target_valid`, `target_write`, `target_address`, `target_wdata` | out | `target_clk` | One-cycle access in the target domain |
 | `target_done`, `target_rdata` | in | `target_clk` | One-cycle completion, also for writes |
 
-One access is outstanding at a time, and `req_valid` is ignored until `resp_valid` has been given. If the crossing is not active when the request arrives, it is not sent, and the access is answered busy after `TIMEOUT` cycles. A sent access that gets no answer within `TIMEOUT` cycles is answered busy and the source side of the crossing is reset one cycle later. That reset discards the late answer and keeps the target side inactive until its clock runs again, so a late answer is never taken for a newer request. The target must therefore answer well within `TIMEOUT` (64 sys_clk cycles by default), less the round trip of about three clocks of each side.
+One access is outstanding at a time, and `req_valid` is ignored until `resp_valid` has been given. If the crossing is not active when the request arrives, it is not sent, and the access is answered busy after `TIMEOUT` cycles. A sent access that gets no answer within `TIMEOUT` cycles is answered busy and the source side of the crossing is reset one cycle later. The target side keeps count of the access it was given and has not answered. When the reset round reaches it with that access still owed, it stays in the round until the target answers or until `ANSWER_LIMIT` target cycles (16 `TIMEOUT` by default) have passed since the access, and the late answer is absorbed there. Every request in the meantime is not sent and is answered busy, so a late answer is never taken for a newer request. A target must answer within `TIMEOUT` (64 sys_clk cycles by default), less the round trip of about three clocks of each side, to be answered normally, and within `ANSWER_LIMIT` of its own cycles or never. A target reset clears the owed access.
 
 A busy answer means that the outcome is unknown, and the host must treat a busy write as possibly done. There are two cases in which a busy access is carried out:
 
@@ -131,6 +136,8 @@ A busy answer means that the outcome is unknown, and the host must treat a busy 
 - The target clock stopped after the first synchronizer stage had sampled the request toggle, and before the clock edge that takes the access (two target clocks in all). The clock then stayed stopped past the timeout. The access is taken on the first or second target clock edge after the clock restarts, long after the busy answer.
 
 The second case cannot be removed inside the crossing. The target side hears of the abort only through its own clock edges, so whatever it had decided before its clock stopped is carried out on the next edge. The abort does reach the target side before any later request, so such a late access is never answered and never taken for a newer one. In the bridge testbench, with the target clock stopped for 50 ns to 3 us about once in 60 accesses, up to two of about 3,000 accesses per run were carried out after their busy answer.
+
+Two further runs of the bridge testbench, `late_stopped` and `late_running`, put both clocks at 100 MHz and have the target answer each of their reads 30 target cycles after it arrives. In `late_stopped` the target clock stops one target cycle after the read arrives, for 1 to 3 us, and in `late_running` the target answers 12 to 34 cycles after the timeout. The next read is sent as soon as the crossing is active again, so the late answer arrives while that read is outstanding. A read answered with any data but its own fails the run, and so does a run in which fewer than a quarter of the late answers met a newer read.
 
 `register_bridge` (`rtl/net`), which the image uses instead, answers busy only for an access that is never carried out. It has no timeout and waits for the target's answer or for the end of a reset round that the target enters only after it has answered every access it saw (specification, "Register protocol").
 
