@@ -2,18 +2,18 @@
 
 After a reset of a link side, the side reloads its bit counter `A` from the first beacon. Time zero and the beacon reach the side on two separate `cdc_pulse` crossings, each 2 or 3 word cycles long depending on where the toggle falls against the sampling edge. `out_clk` and the word clocks come from separate PLLs, so on a board whose phase puts the toggle near the sampling edge, time zero could cross in 3 cycles and a later beacon in 2. `A` then came back 4 bits off the count that it would have reached, every latency written back with bit 31 set failed every mark against the 1-bit tolerance, and the eight sectors of the side stayed masked. With `AUTO_SYNC` set they asked for an addressed sync every mark period, which does not change `L`.
 
-No reload through a crossing can be exact while the phase may move between the global sync and the side reset, so the mark check now takes up the step (specification, "Mark check"). Each lane holds a re-anchor flag, triplicated with its valid and enable flags, that a side reset sets and a global sync clears. The first mark checked with `L` valid and the flag set passes when its error lies within 1 bit of -4, 0 or +4, `L` moves by that whole word cycle and the flag clears. The new `L` is written through the calibration's port in stage 3 (e8da908). Out of context the first version added a word-clock path from the staged step flag into the valid flags of the lanes, so 2c4ca98 stages the whole decision in stage 2.
+No reload through a crossing can be exact while the phase may move between the global sync and the side reset, so the mark check now takes up the step (specification, "Mark check"). Each lane holds a re-anchor flag, triplicated with its valid and enable flags, that a side reset sets and a global sync clears. The first mark checked with `L` valid and the flag set passes when its error lies within 1 bit of -4, 0 or +4, `L` moves by that whole word cycle and the flag clears. The new `L` is written through the calibration's port in stage 3 (e8da908). Out of context the first version added a word-clock path from the staged step flag into the valid flags of the lanes, so 2c4ca98 stages the whole decision in stage 2, and 811bcfc gives that staged decision the reset and time-zero terms of stage 2, which 2c4ca98 had dropped.
 
 ## Runs
 
-The testbench case `side_reset_phase` (commit 056547e) runs `r8_left` with `word_clk_left` 50 ps before the `out_clk` edge at the global sync and 50 ps after it from bin 17,000. It was run on a merge of that commit with the RTL before and after. The two `r8` runs below used copies of the RTL with one extra flip-flop on the left beacon (the reload one word cycle late, so `e` is -4) and on the right time-zero pulse (`e` is +4). The mark check bench is not kept in the repository. It calibrates a lane, resets the side, writes `L` back and checks each outcome of the rule, including a host write that meets the mark's record in stage 1.
+The testbench case `phase_left`, committed as `side_reset_phase` in 056547e, runs `r8_left` with `word_clk_left` 50 ps before the `out_clk` edge at the global sync and 50 ps after it from bin 17,000. It was run on a merge of that commit with the RTL before and after. `phase_right` moves `word_clk_right` the other way, from 50 ps after to 50 ps before, and both pass on 8b810fc (the RTL of 811bcfc). The two `r8` runs below used copies of the RTL with one extra flip-flop on the left beacon (the reload one word cycle late, so `e` is -4) and on the right time-zero pulse (`e` is +4). The mark check bench is not kept in the repository. It calibrates a lane, resets the side, writes `L` back and checks each outcome of the rule, including a host write that meets the mark's record in stage 1.
 
 | Run | 6486d97 | 2c4ca98 |
 |---|---|---|
 | `side_reset_phase` | 22 passed, 2 failed: sectors not joined 300 us after the reset, no pair from slice 4099 | 24 passed, joined 190.1 us after the reset, at mark 4 |
 | `r8_left`, beacon one word cycle late | 22 passed, 2 failed, as above | 24 passed, joined after 189.8 us |
 | `r8_right`, time zero one word cycle late | 22 passed, 2 failed, as above | 24 passed, joined after 190.4 us |
-| mark check bench, 25 checks | 13 failed, each a step of 4 bits or a check after one | 25 passed |
+| mark check bench, 25 checks | 13 failed, each a step of 4 bits or a check after one | 25 passed, also on 8b810fc |
 
 ```
 FAIL every sector joined again 300.0 us after the last left reset
