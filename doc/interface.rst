@@ -527,11 +527,12 @@ alone.
        with bit 31 set. After a side reset, the first mark that a lane
        passes with a written ``L`` re-anchors it (specification, "Mark
        check"), and a read then returns ``L`` moved by -4, 0 or +4 with bit
-       31 set. A write that lands while a mark of its lane is in the check
-       keeps the written value, and the lane re-anchors at its next mark
-       instead (``mark_check``). An access waits for its lane's turn in the shared mark check,
-       which comes every 16 word cycles and is passed over when a
-       calibration or a re-anchor writes in that cycle.
+       31 set, which can lie up to 4 bits outside -1,024 to 96. A write
+       that lands while a mark of its lane is in the check keeps the
+       written value, and the lane re-anchors at its next mark instead
+       (``mark_check``). An access waits for its lane's turn in the shared
+       mark check, which comes every 16 word cycles and is passed over when
+       a calibration or a re-anchor writes in that cycle.
    * - ``SINGLES_ACCEPTED`` to ``ENERGY_REJECTS``
      - R
      - 0 (engine)

@@ -227,14 +227,16 @@ previous mark of its lane fails.
   `Sizes and margins`_). The range is not centred on zero because the
   time-zero pulse can reach the side later than a short cable returns the
   first bits.
-* If ``L`` is valid, the error ``e = arrival - D - 2 * M * MARK_BINS - L`` must
-  be -1, 0 or +1 bit, or the mark fails.
+* If ``L`` is valid and the lane's re-anchor flag is clear, the error ``e =
+  arrival - D - 2 * M * MARK_BINS - L`` must be -1, 0 or +1 bit, or the mark
+  fails.
 * If ``L`` is valid and the lane's re-anchor flag is set, the mark passes when
   ``e`` lies within 1 bit of -4, 0 or +4. ``L`` then becomes ``L + e - e0``,
   where ``e0`` is the remaining error of -1 to +1 bit, so ``L`` moves by the
   whole word cycle, and the flag clears. Any other error fails the mark and
   leaves the flag set. A reset of the side sets the flag of each of its lanes
-  and a global sync clears it.
+  and a global sync clears it. A re-anchored ``L`` can lie up to 4 bits
+  outside the calibration range, because only ``A`` moved, not the link.
 
 ``L`` becomes invalid at every global sync and at a reset of the side.
 Calibration is enabled for every lane at a global sync and for the lanes of a
@@ -262,8 +264,9 @@ cycle at the first mark after a side reset can only come from the reload of
 ``A``.
 
 Subtracting ``D`` removes the symbol phase of the front end, so a front end
-that is one bin (2 bits) or more off its time fails every mark, while a
-correct front end passes every mark whatever its symbol phase. The host can
+that is one bin (2 bits) or more off its time fails every mark except at a
+re-anchor, while a correct front end passes every mark whatever its symbol
+phase. The host can
 read and write ``L`` (``LANE_LATENCY``), so a lane that missed the first mark
 after a global sync can be given its latency.
 
