@@ -1006,10 +1006,11 @@ sound with ``C = 30``. Rows E4 to E10 are its findings.
      - Open, listed in the README's known issues.
    * - E6
      - The re-anchored ``L`` that the host reads back is in the frame of the
-       reloaded ``A``. Written back after a second side reset whose step is
-       the opposite one, every mark of the side fails by 8 bits and the
-       side's sectors stay masked until a global sync. A latency of 94 bits
-       re-anchored by +4 reads 98, which a write refuses.
+       reloaded ``A`` and can lie 4 bits above the range a write accepts. A
+       latency of 94 bits re-anchored by +4 reads 98, and writing it back
+       after the next side reset is refused as BAD_VALUE. (Steps of opposite
+       sign after two side resets cannot both occur, because each is measured
+       against the one time-zero crossing.)
      - Medium
      - Keep ``L`` in the frame of time zero and hold the side's step in a
        register of its own, used in the check.
