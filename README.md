@@ -59,7 +59,7 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The last routed figures come from `make pnr` at 775a74e (`runs/pnr-full-5.md`). The images of 780c4f4 and 7892adc, at 98 and 99 % of the logic cells, did not finish routing within the 4-hour limit (`runs/pnr-full-6.md`), and neither did those of e1fcdff at 97 % (`runs/pnr-full-7.md`) and 831684e at 95.5 % (`runs/pnr-full-8.md`, on a heavily loaded machine), so the timing changes since 775a74e (540de14, 7892adc) were timed out of context only. Images built before 24fed0d can lack logic (known issue 21).
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The last routed figures come from `make pnr` at 775a74e (`runs/pnr-full-5.md`). The images of 780c4f4 and 7892adc, at 98 and 99 % of the logic cells, did not finish routing within the 4-hour limit (`runs/pnr-full-6.md`), and neither did those of e1fcdff at 97 % (`runs/pnr-full-7.md`) and 831684e at 95.5 % (`runs/pnr-full-8.md`, on a heavily loaded machine), so the timing changes since 775a74e (540de14, 7892adc) were timed out of context only. Images built before 24fed0d can lack logic (known issue 20).
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -91,18 +91,23 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` checks the distance between the three LUT RAM copies of every voted memory and fails the image on it: with unit regions 22 to 24 of the 24 LUT RAM copy pairs are closer than 2 tiles (`runs/pnr-regions-4.md`).
 6. **The copies are not in their regions in a routed image** (design review row T4). Central blocks and column stripes given to the placer did not route (`runs/pnr-full-2.md`), and the stripes held after placement slowed router1 to 50,000 overused arcs against 12,000 and were stopped (`runs/pnr-full-4.md`). The third scheme gives each unit three copy bands beside it (`--copy-regions units`) and seats every copy in its band before placement. Since the copies of a band are seated by clock, reset and enable (d8debc4), all 25,926 copy flip-flops are seated on seeds 1 and 2, and placement legalises in seconds with 0 copies outside their bands and 0 of 4,320 pairs closer than 2 tiles (`runs/pnr-regions-4.md`). That placement has not been routed to the end: after 1.6 hours of router1 on the loaded machine it still had 145,544 arcs left, about twice the image without regions at the same routing time, and the run was stopped. The bands add 32 to 35 % of placed wire length. `make pnr` runs without regions and its placement check fails.
 7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a triplicated `cdc_sync_bits` since cbe7520. `scripts/check_crossings.py`, run by `make test` (`make crossing-check`), now finds every crossing endpoint of the netlist and passes at cbe7520 (2,315 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
-8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail (Top-level testbench, "Delayed read in a seed's last slice"). Its RTL run fails too: the RTL drops the search of the seed of slice 838 in bin 16,765 on lane (8, 15) in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0, one of the service's omissions below. Even at the limit it could not show a read late by a few slices, because no case under the front-end rules can reuse that bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
+8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail (Top-level testbench, "Delayed read in a seed's last slice"). These three tests stay in the CI set marked as strict expected failures, so CI fails if one of them passes again. Its RTL run fails too: the RTL drops the search of the seed of slice 838 in bin 16,765 on lane (8, 15) in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0, one of the service's omissions below. Even at the limit it could not show a read late by a few slices, because no case under the front-end rules can reuse that bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
-11. **Release checks not complete**: the smoke case on the synthesized netlist passes 41 of 41 on the netlist of the RTL of 9c3d21c with the corrected carry map, but its bench was compiled at `-O0` to save time, and `make netlist-smoke` has not been run at the current commit (`runs/netlist-smoke.md`). `make long-test` at 1140d9e (RTL of 831684e) passed the 11 long cases from `replay` to `buffer_full`, failed the two netlist tests on the carry map fault of known issue 21, and had not finished `peak_long` when it was stopped (`runs/long-test.md`); it has not been run on the RTL of the current head. The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
-12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`.
+11. **Release checks not complete**: the smoke case on the synthesized netlist passes 41 of 41 on the netlist of the RTL of 9c3d21c with the corrected carry map, but its bench was compiled at `-O0` to save time, and `make netlist-smoke` has not been run at the current commit (`runs/netlist-smoke.md`). `make long-test` at 1140d9e (RTL of 831684e) passed the 11 long cases from `replay` to `buffer_full`, failed the two netlist tests on the carry map fault of known issue 20, and had not finished `peak_long` when it was stopped (`runs/long-test.md`); it has not been run on the RTL of the current head. The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
+12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`. The calibration range of `L` (-1,024 to 96 bits) is likewise enforced in the RTL only.
 13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
 14. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.
 15. **The lane DELAYF tap is never retrained for slow drift**; a lane is retrained only after an error, and a returning lane waits up to 102.4 us for the next scan.
-16. **Calibration guard departs from the specification's wording** (`doc/interface.rst`, open points).
-17. **The link model assumes** that a front end which loses its time restarts its serializer (specification, "Mark check"). The re-anchor of a written-back `L` after a side reset rests on the same property, and the link model does not cover side resets or the re-anchor.
-18. **`LANE_ERRORS` and `LIST_ECC` are not cleared at run start**, and the words lost at a `sys` reset from the burst buffer and the list-mode buffers are not counted (design review row L8, `doc/interface.rst`, open points).
-19. **The lane skew cases cannot set a different symbol phase per lane**, so the skew margin's phase difference is stood in for by 22.5 ns more skew (`skew_limit`).
-20. **A PAUSE that ends while `sys_clk` is in reset is lost**, and the PAUSE crossing is not in an upset run.
-21. **Images built before 24fed0d can lack logic.** The carry map left the last cell of an odd-width chain with an INIT of 0 in both halves, and abc9 folded its carry tap to a constant on some runs, which tied, for example, the clock enable of the frame parser's header register to 0 in the netlist of 1140d9e. Since 24fed0d every half takes the stock INIT and `tests/flow/test_carry_map.py` proves a gated comparison shape on 8 runs. The pack, area and routing figures of 4727f4c to 340dc9e (among them `runs/pnr-full-7.md`, `runs/pnr-full-8.md` and `runs/area-table.md`) were taken on images that had lost some carry chains, between 7 and 68 CCU2C a unit, so the image of the corrected map is about 230 logic cells larger. Why abc9 folds the tap only on some runs was not found.
-22. **Three faults have failing tests.** `reg_bridge` takes the late answer of a timed-out read as the answer to the next read, so the runs `late_stopped` and `late_running` of its library bench fail (`make unit-test`): 12 and 22 of 24 following reads got the data of the read before them. A frame whose end entry the full receive FIFO refuses never reaches the frame parser, so LED 2 stays dark and the testbench case `rx_fifo_full` fails (`make tb-test`): four reads were lost and LED 2 was still dark 140 us after the burst began. `make pnr` signs off when any one seed meets its clocks, names no committed seed and takes each clock's target from nextpnr's own report, so `tests/flow/test_pnr_signoff.py` fails in all 11 tests, because `flow/run_pnr.py` has no `--committed-seed` or `--clock-table` option, and `scripts/check_pins.py` and `scripts/check_fit.py` accept a dropped, misnamed or changed `FREQUENCY` line and a pack log in which nextpnr ignored a clock constraint (5 tests of `make pins-test` and `make fit-test`).
+16. **The link model assumes** that a front end which loses its time restarts its serializer (specification, "Mark check"). The re-anchor of a written-back `L` after a side reset rests on the same property, and the link model does not cover side resets or the re-anchor.
+17. **`LANE_ERRORS` and `LIST_ECC` are not cleared at run start**, and the words lost at a `sys` reset from the burst buffer and the list-mode buffers are not counted (design review row L8, `doc/interface.rst`, open points).
+18. **The lane skew cases cannot set a different symbol phase per lane**, so the skew margin's phase difference is stood in for by 22.5 ns more skew (`skew_limit`).
+19. **A PAUSE that ends while `sys_clk` is in reset is lost**, and the PAUSE crossing is not in an upset run.
+20. **Images built before 24fed0d can lack logic.** The carry map left the last cell of an odd-width chain with an INIT of 0 in both halves, and abc9 folded its carry tap to a constant on some runs, which tied, for example, the clock enable of the frame parser's header register to 0 in the netlist of 1140d9e. Since 24fed0d every half takes the stock INIT and `tests/flow/test_carry_map.py` proves a gated comparison shape on 8 runs. The pack, area and routing figures of 4727f4c to 340dc9e (among them `runs/pnr-full-7.md`, `runs/pnr-full-8.md` and `runs/area-table.md`) were taken on images that had lost some carry chains, between 7 and 68 CCU2C a unit, so the image of the corrected map is about 230 logic cells larger. Why abc9 folds the tap only on some runs was not found.
+21. **Open review rows against the link latency and re-anchor changes** (design review rows E4 to E8). The calibration range still accepts `L` down to -1,024 bits, far below the about -18 bits of a correctly synced front end, so a front end whose time runs ahead of the board can book singles above the booking front (E4). After a side reset a front end that came back exactly 2 bins off its time passes the re-anchor and joins (E5). A re-anchored `L` reads up to 4 bits above the range that a write accepts, so writing it back after the next side reset is refused (E6). The store's slice test admits singles up to slice `R + 2`, above the booking front that the `D_MAX` derivation assumes (E7), and a delayed read that waits behind the collector has no deadline (E8).
+22. **Resets at a stopped clock.** When a stopped clock runs again, its domain runs one cycle before its reset stages have sampled the reset, so a port can take a transfer in that cycle (the pair FIFO counts such a word). No case stops `engine_clk` while the word clocks run, so the sector FIFOs' closing on the engine reset source is untested, and no case holds the `rx` domain in reset through the system PLL's lock. The library bench of `cdc_fifo` has no case with `COUNT_DISCARDS`. When the engine and `sys` reset together, the words the pair FIFO discards are not counted, and `PAIR_FIFO_DROPS` takes up to about 145 engine cycles after the reset round to include a discard count. `SOFT_RESET` has no `sys` bit, so the `sys` reset with its clock running is tested by dropping `locked_sys`.
+23. **`reg_bridge` relies on its target's answer limit.** After a timed-out access the target side stays closed until the target answers or `ANSWER_LIMIT` target cycles pass, so every request meanwhile is answered busy, and an answer that comes later than that can still be taken for a newer request (`rtl/lib/README.md`).
+24. **LED 2 and the receive path.** A frame with RX_ER or a bad byte in its preamble is dropped before its start delimiter, writes no FIFO entry and does not light LED 2, although the LED table names RX_ER. The refusal flag of the receive MAC is a plain register that the upset campaign does not reach (an upset lights LED 2 once or loses one LED event). LED 0 also lights for a frame that the receive FIFO refused whole, and a frame refused during a long `sys` reset lights LED 2 only after the reset ends.
+25. **Weak spots of the new tests.** `late_cable` fails on the RTL before the closing change by only 2 and 3 late singles, and only with time offsets of -256 to -240 fine steps and marks inside the traffic, so a change of RTL latency could let that RTL pass it. `test_skew_beyond_limit_fails` still passes but no longer tests the skew rule, because with 1 us of skew five sectors never join on their refused latency. The phase cases move the word clock by one 100 ps step and model no metastability. The refusal of a host-written latency outside the range has no unit test. Run under the `buffer` sequence, `rx_fifo_full` read `BUFFER_PEAK` 1,238 against the bench's bound of 1,239 (not investigated), so it runs the `case` sequence. `tests/rtl/test_lib.py` and `tb/run_case.py` build under `build/` and ignore `BUILD`.
+26. **The clock table is taken on trust for the PLL outputs.** Nothing compares the PLL divider settings with `constraints/clock_targets.tsv`, and nextpnr does not time the edge clocks or the forwarded clocks, so the IDDRX2F transfer from the edge clock to the word clock has no timing check.
+27. **The image uses 32 MULT18X18D**, where the specification's Sizes and margins counts 16 (one a store); the second multiplier of each store was not traced.
