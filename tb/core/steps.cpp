@@ -592,6 +592,13 @@ void Bench::reset_sys_in_case(ps_t reference_stop) {
   });
 }
 
+// Compare words by their corrected codeword, because the upset runs flip single bits in the FIFO memory
+static uint64_t corrected(uint64_t word) {
+  uint64_t data;
+  if (codes::secded_decode(word, 56, 8, data) != codes::Ecc::corrected) return word;
+  return codes::secded_encode(data, 56, 8);
+}
+
 void Bench::check_word_order() {
   // The pair FIFO passes the words it accepted, in order
   std::vector<uint64_t> accepted;
@@ -599,7 +606,7 @@ void Bench::check_word_order() {
     if (!taps.dropped[i]) accepted.push_back(taps.engine[i]);
   auto first_difference = [](const std::vector<uint64_t> &a, const std::vector<uint64_t> &b) {
     size_t i = 0;
-    while (i < a.size() && i < b.size() && a[i] == b[i]) i++;
+    while (i < a.size() && i < b.size() && corrected(a[i]) == corrected(b[i])) i++;
     return i;
   };
   if (!sys_reset_times.empty()) {
@@ -613,7 +620,9 @@ void Bench::check_word_order() {
     // After it a run of the words that entered since, in order, up to the last
     std::vector<uint64_t> since(taps.buffer_in.begin() + in_at_reset, taps.buffer_in.end());
     std::vector<uint64_t> sent(received_words.begin() + received_at_reset, received_words.end());
-    size_t start = sent.empty() ? since.size() : size_t(std::find(since.begin(), since.end(), sent[0]) - since.begin());
+    size_t start = sent.empty() ? since.size() : size_t(std::find_if(since.begin(), since.end(), [&](uint64_t word) {
+                                                     return corrected(word) == corrected(sent[0]);
+                                                   }) - since.begin());
     std::vector<uint64_t> run(since.begin() + std::min(start, since.size()), since.end());
     size_t match = first_difference(run, sent);
     std::string where;
@@ -660,7 +669,7 @@ void Bench::check_pair_fifo_resets() {
   std::vector<uint8_t> passed(taps.engine.size(), 0);
   size_t next = 0;
   for (size_t i = 0; i < taps.engine.size() && next < taps.buffer_in.size(); i++)
-    if (!taps.dropped[i] && taps.engine[i] == taps.buffer_in[next]) {
+    if (!taps.dropped[i] && corrected(taps.engine[i]) == corrected(taps.buffer_in[next])) {
       passed[i] = 1;
       next++;
     }
