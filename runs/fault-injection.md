@@ -471,3 +471,14 @@ The store's entry and bin lines are packed vectors without copies, so no set fli
 ## Every set at ae3ce1d
 
 `make upset-test` on the RTL of ae3ce1d, which adds the rate counters' fixed schedule, the booking queue's copies and the triplicated restart sequencers (outside the core, so not targets) to the RTL of 831684e: 7 of 7 tests passed in 642 s with the build. The targets were 1,460 triplicated registers of 8,660 bits a copy (`tmr_reg` 7,202, `cdc_sync_bits` 1,128, `tmr_delay` 224, `tmr_lutram` write stages 82, `tmr_reset_sync` 24) and 254 memory arrays. Every register copy inverted and one random bit in each passed on smoke and peak_short (45 and 46 checks), `smoke` and `peak_short ram every word` flipped one bit in each of 62,768 memory words, the booking queue slots among them, and passed (46 and 47 checks), the split, mark and seed buffer runs passed, and the two-copy negative run failed as it must (14 checks).
+
+## Every set at c86b014
+
+`make upset-test` on the RTL of 811bcfc (the pair FIFO's closing and discard count, the sector FIFOs' closing, the receive refusal crossing, the re-anchor flags and the link latency bound) ran from a clean worktree at 7a1332b in 11 minutes with the build. The targets were 1,482 triplicated registers of 8,786 bits a copy (`tmr_reg` 7,305, `cdc_sync_bits` 1,142, `tmr_delay` 224, `tmr_lutram` write stages 82, `tmr_reset_sync` 33) and 254 memory arrays. The register, negative and mark sets and both seed upset tests passed (5 of 7): every register copy inverted and one random bit in each passed on smoke and peak_short (45 and 46 checks), and the two-copy negative run failed as it must (14 checks). The memory and split sets failed in three runs, `smoke` and `peak_short ram every word` and `smoke ram sdp_ram`, each on the two word order checks that came with the pair FIFO cases:
+
+```
+FAIL pair FIFO passes the 113 words it accepted in order (113 offered, 0 dropped; 113 leave, first difference at 48)
+    word 48: in ed041861847b050b ... ecc=corrected, out ed0418618473050b ...
+```
+
+The word had taken the flipped bit in the pair FIFO memory and was corrected before list mode, as the design intends, but the checks compared raw codewords. Since c86b014 they compare corrected codewords, and the memory and split sets then passed (`pytest -m faults -k "memories or split"` at c86b014, 3.5 minutes): `smoke` and `peak_short ram every word` flipped one bit in each of 62,768 memory words and passed 46 and 47 checks, and `smoke ram sdp_ram` passed 46.
