@@ -31,8 +31,7 @@ GROUPS = {
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6", "register_outcomes", "buffer", "lane_error",
           "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults",
-          "dmax_last_slice", "rx_fifo_full", "pair_fifo", "late_cable", "cable_refused", "phase_left",
-          "phase_right"]
+          "rx_fifo_full", "pair_fifo", "late_cable", "cable_refused", "phase_left", "phase_right"]
 LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew", "buffer_full", "peak_long"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

@@ -91,7 +91,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` checks the distance between the three LUT RAM copies of every voted memory and fails the image on it: with unit regions 22 to 24 of the 24 LUT RAM copy pairs are closer than 2 tiles (`runs/pnr-regions-4.md`).
 6. **The copies are not in their regions in a routed image** (design review row T4). Central blocks and column stripes given to the placer did not route (`runs/pnr-full-2.md`), and the stripes held after placement slowed router1 to 50,000 overused arcs against 12,000 and were stopped (`runs/pnr-full-4.md`). The third scheme gives each unit three copy bands beside it (`--copy-regions units`) and seats every copy in its band before placement. Since the copies of a band are seated by clock, reset and enable (d8debc4), all 25,926 copy flip-flops are seated on seeds 1 and 2, and placement legalises in seconds with 0 copies outside their bands and 0 of 4,320 pairs closer than 2 tiles (`runs/pnr-regions-4.md`). That placement has not been routed to the end: after 1.6 hours of router1 on the loaded machine it still had 145,544 arcs left, about twice the image without regions at the same routing time, and the run was stopped. The bands add 32 to 35 % of placed wire length. `make pnr` runs without regions and its placement check fails.
 7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a triplicated `cdc_sync_bits` since cbe7520. `scripts/check_crossings.py`, run by `make test` (`make crossing-check`), now finds every crossing endpoint of the netlist and passes at cbe7520 (2,315 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
-8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail (Top-level testbench, "Delayed read in a seed's last slice"). These three tests stay in the CI set marked as strict expected failures, so CI fails if one of them passes again. Its RTL run fails too: the RTL drops the search of the seed of slice 838 in bin 16,765 on lane (8, 15) in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0, one of the service's omissions below. Even at the limit it could not show a read late by a few slices, because no case under the front-end rules can reuse that bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
+8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail (Top-level testbench, "Delayed read in a seed's last slice"). These three tests stay in `make tb-test` marked as strict expected failures, so CI fails if one of them passes again, and the runner's `ci` group, which the planted-fault harness and `make coverage` run, leaves the case out. Its RTL run fails too: the RTL drops the search of the seed of slice 838 in bin 16,765 on lane (8, 15) in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0, one of the service's omissions below. Even at the limit it could not show a read late by a few slices, because no case under the front-end rules can reuse that bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
 11. **Release checks not complete**: the smoke case on the synthesized netlist passes 41 of 41 on the netlist of the RTL of 9c3d21c with the corrected carry map, but its bench was compiled at `-O0` to save time, and `make netlist-smoke` has not been run at the current commit (`runs/netlist-smoke.md`). `make long-test` at 1140d9e (RTL of 831684e) passed the 11 long cases from `replay` to `buffer_full`, failed the two netlist tests on the carry map fault of known issue 20, and had not finished `peak_long` when it was stopped (`runs/long-test.md`); it has not been run on the RTL of the current head. The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
