@@ -121,3 +121,20 @@ PASS run: 86 slices agree, 0 differ (92 pairs matched, 0 missing, 0 extra)
 | Chain carry ins and carry outs disconnected | 566 and not counted | 578 and 887 |
 
 The image itself had lost chains as well. Its synthesis at `9ae3ed1` with the old map kept the header enable but held 490 CCU2C in `net_top`, 2,296 in the engine and 291 in the right link side, against 532, 2,310 and 298 with the new map (`flow/synth_units.py --jobs 4` on this branch, 303 s). The image of `831684e` that was placed and routed held 490 in `net_top`, 2,287 in the engine and 291 in each link side, so the losses differ from build to build. The image of this branch packs into 80,161 logic cells (95.8 %) and 60,624 flip-flops, against 79,931 at `9ae3ed1`, so the figures of `831684e` in the README were taken on an image with missing logic. The TMR netlist check, the crossing check and place and route were not run on the new image, and which logic the lost chains held outside the frame parser was not traced. `--no-carry-map` and `--no-carry-ends` were added to the netlist build but no netlist was built with them. Which property of the CCU2C model makes abc9 fold the tap, and why it does so only on some runs, was not found. The failures were seen only in odd-width chains, whose last cell had an INIT of 0 in both halves.
+
+## At the RTL of 811bcfc, bench at -O2
+
+`make netlist-smoke` ran from a clean worktree at d609598, whose RTL is that of 811bcfc (the pair FIFO's closing and discard count, the sector FIFOs' closing, the receive refusal crossing, the re-anchor and the link latency bound), with the bench built at the Makefile's `-O2`. The machine carried four full-size nextpnr runs and test builds at the same time, so the times are long.
+
+| Figure | Netlist of 811bcfc |
+|---|---|
+| Checks passed, failed | 41, 0 |
+| Pairs matched, missing, extra | 92, 0, 0 |
+| List-mode words, datagrams, Ethernet frames, register answers | 127, 9, 208, 198 |
+| Rate counters that differ from the model | 0 of 8,192 |
+| Synthesis, 4 jobs | 518 s |
+| Bench build, 4 jobs | 4,038 s |
+| Run, 597.5 us simulated | 359.1 s |
+| Whole make target | 81 min 57 s |
+
+The check of the check above was not repeated on this netlist.
