@@ -136,7 +136,8 @@ of the ODDR equal. The line idles at 0.
 A command frame is 49 bits, most significant first: a start bit 1, the opcode
 (3 bits), the sector (4 bits), the value (32 bits) and a CRC-8 (polynomial
 0x07, initial value 0) over a 0 bit followed by the 39 bits of opcode, sector
-and value, taken as five bytes, then a stop bit 0. At least 16 idle cycles separate frames.
+and value, taken as five bytes, then a stop bit 0. At least 16 idle cycles
+separate frames.
 
 ======  ================  ===============================================
 Opcode  Command           Value
@@ -245,12 +246,12 @@ valid, by a code or disparity error or a comma at a new position, and by any
 other error after the 2 us guard. A frame or mark error inside the guard, and
 a mark that arrives inside the guard or meets a sync during its check, come
 from traffic sent on the old time, so they leave calibration enabled and
-request no sync. A lane whose ``L`` is not valid and whose calibration such
-an error disabled requests an addressed sync to its sector (when
-``AUTO_SYNC`` is set), so that it can calibrate on the next mark. The guard of 2 us keeps a mark sent before
-the sync, on the old time, from being taken for calibration. To learn which
-syncs were executed, each side receives a pulse per sector from the
-``out_clk`` domain at the execution cycle of every sync.
+request no sync. A lane whose ``L`` is not valid and whose calibration such an
+error disabled requests an addressed sync to its sector (when ``AUTO_SYNC`` is
+set), so that it can calibrate on the next mark. The guard of 2 us keeps a
+mark sent before the sync, on the old time, from being taken for calibration.
+To learn which syncs were executed, each side receives a pulse per sector from
+the ``out_clk`` domain at the execution cycle of every sync.
 
 The mark check relies on one property of the front end, which the link
 protocol model assumes: a front end that loses its time (by a reset or a
@@ -975,10 +976,10 @@ Status    Name            Meaning
 ========  ==============  ===============================================
 
 The answer carries the current boot number. The boot number is 1 once the
-reset that follows configuration has ended, and it increments at every reset of the ``sys_clk`` domain,
-including the one caused by the board reset pin. No reset returns it to 1,
-because a request retried across a reset with the old number would then be
-executed twice. The
+reset that follows configuration has ended, and it increments at every reset
+of the ``sys_clk`` domain, including the one caused by the board reset pin. No
+reset returns it to 1, because a request retried across a reset with the old
+number would then be executed twice. The
 board keeps the sequence number and answer of the last executed request. A
 request with that sequence number and the same content is answered from this
 cache and not executed again. The cache is triplicated like the control

@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit a627f4e, in a fresh clone with an empty HOME, it passed in 24 minutes with four full-size nextpnr runs on the same machine: model tests 333 and one skipped, unit tests 122, the tool checks, the testbench (37, the CI set of 27 cases among them), synthesis with the TMR check (1,476 groups, 8,690 bits, none failing), the netlist crossing check (2,315 endpoints, none failing), pack (79,309 of 83,640 logic cells) and fit (111 flow tests and one expected failure) and the planted faults (all 7 caught). The commits after it change the unit region seating (its 27 tests pass), documents and run records. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 1a9ab14, in a fresh clone with an empty HOME, it passed in 21 minutes with four full-size nextpnr runs on the same machine: model tests 333 and one skipped, unit tests 124, the tool checks, the testbench (41 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 34 cases among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (144 flow tests and one expected failure) and the planted faults (all 7 caught). The commits after it change documents and run records. It runs:
 
 | Target | What it runs |
 |---|---|
