@@ -13,3 +13,7 @@
 | `test_skew_beyond_limit_fails` and the four seed-service tests | not reached |
 
 The netlist smoke case was then run on a netlist with the corrected carry map and passed 41 of 41 (`runs/netlist-smoke.md`). `peak_long` last passed at 876c38b (`runs/tb-peak-long.md`). None of these sequences has been run on the RTL of the current head.
+
+## On the RTL of 811bcfc
+
+`python3 -m pytest -q tests/tb/test_top.py -m long -k "not peak_long"` ran from a clean worktree at a2a95d1, whose RTL is that of 811bcfc, in 6 min 18 s: the 11 long cases from `replay` to `buffer_full` passed (`buffer_full` 59 of 59 checks), and so did `test_skew_beyond_limit_fails` and the four seed watch tests. `peak_long` and the two netlist tests of `make long-test` were not run; the netlist smoke case was run by `make netlist-smoke` on the same RTL instead (`runs/netlist-smoke.md`). A first `make long-test` was stopped after 32 minutes in the netlist tests' bench build.
