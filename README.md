@@ -59,33 +59,35 @@ Set `BUILD` to move the build folder (default `build/`). The flows run from a cl
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The last routed figures come from `make pnr` at 775a74e (`runs/pnr-full-5.md`). The images of 780c4f4 and 7892adc, at 98 and 99 % of the logic cells, did not finish routing within the 4-hour limit (`runs/pnr-full-6.md`), and neither did those of e1fcdff at 97 % (`runs/pnr-full-7.md`) and 831684e at 95.5 % (`runs/pnr-full-8.md`, on a heavily loaded machine), so the timing changes since 775a74e (540de14, 7892adc) were timed out of context only. Images built before 24fed0d can lack logic (known issue 20).
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The RTL of the current head is that of 811bcfc, which holds the mends of the register access crossing, the link latency bound, the receive FIFO refusals, the pair FIFO at a stopped `sys_clk` and the reload of `A` after a side reset. `make pnr` ran on 811bcfc from a clean worktree and was stopped before routing finished (placed on four seeds, with 38,287 to 48,547 arcs left after about 2 hours of router1, `runs/pnr-full-9.md`). The last routed figures therefore still come from `make pnr` at 775a74e (`runs/pnr-full-5.md`); the images of 780c4f4, 7892adc, e1fcdff and 831684e did not finish routing either (`runs/pnr-full-6.md` to `runs/pnr-full-8.md`). Images built before 24fed0d can lack logic (known issue 20).
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), 23 seed searches dropped among 64.0 million singles with the RTL's seed timeout (`runs/model-peak-rate.md`, 2c2316e, and the same figures with `C` = 30 at e9661f7) |
-| RTL matches the model word for word | met in simulation | `make tb-test` in CI at a627f4e: 37 passed, the CI set of 27 cases among them. `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra, `SEED_DROPS` 16 in the RTL and the model (`runs/tb-peak-long.md`). `r2_bins` passes at 876c38b |
-| SDRAM burst buffer | met in simulation | 20 million words a second for 1 s parked and drained in order, 5 of 5 checks (`make sdram-burst`, `runs/sdram-burst.md`, d27d615); the buffer cases of the CI set pass at 4bd5eb0 |
-| Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words (CI set at 4bd5eb0); since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
-| PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` passes at 4bd5eb0: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
-| Protocol models | met | link, bank, rate and register models pass, each planted fault caught (`make model` at 21fa323 with the rate counter's fixed schedule, `runs/rate-schedule.md`; earlier runs in `runs/murphi.md`) |
-| Every upset in control state masked | met in simulation for the sets run, with exceptions | `make upset-test` passes 7 of 7 at ae3ce1d, every register copy inverted (1,460 registers, 8,660 bits a copy, the LUT RAM write stages among them) and one random bit in each (`runs/fault-injection.md`); the exceptions are in the known issues |
-| Every RAM word corrected | met in simulation | `smoke ram every word` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, the booking queue slots among them, and every other set pass at ae3ce1d (`runs/fault-injection.md`, `runs/booking-queue-copy.md`); the store's booking queue keeps a copy of every entry since d02c092 (design review row B1); plain fields left between protected stores are in the known issues |
-| Copies survive synthesis | met | 1,476 groups, 8,725 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth` at b9c3001, `runs/booking-queue-copy.md`) |
-| Image fits the LFE5U-85F | packs; **routing not finished** | packed 79,309 of 83,640 logic cells (94.8 %), 59,815 flip-flops (71 %), 155 of 208 EBRs (`make pack` in CI at a627f4e, with the corrected carry map), after the rate counters' fixed schedule (-1,714 cells, `runs/rate-schedule.md`) and the booking queue's copies (+885, `runs/booking-queue-copy.md`); router1 on 831684e at 95.5 % did not finish (`runs/pnr-full-8.md`); the carry map removed 1,461 of the 1,770 carry feed cells that nextpnr adds (`runs/carry-chains.md`), and the store's plain delay lines and the singles' half-rate register slices (8be6db9, 831684e) 1,446 cells and 5,024 flip-flops; router1 on the netlist of e1fcdff at 97.3 % did not finish (`runs/pnr-full-7.md`) |
-| Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`) |
-| Every clock met with real I/O | **not met** | at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Later images did not finish routing (`runs/pnr-full-6.md`) |
-| Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | `flow/crossings.py` requires exactly the 26 clock pairs of the crossing table and bounds each by the shorter period (`doc/pins.rst`, "Clock crossings"); in the placement estimates of 780c4f4 and 7892adc, `sys_clk` to `out_clk` (8.1 to 9.8 ns) and `rgmii_rxc` to `sys_clk` (8.0 to 9.0 ns) exceed their 8 ns bound |
-| Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); a third scheme, copies seated in bands beside their units, leaves 23 and 40 of 4,116 pairs closer than 2 tiles after placement and was not routed (`runs/pnr-regions-3.md`) |
-| No unknown control output after reset (four-state run) | met in simulation for the power-up reset | no control output X or Z in 25 us after reset (`make four-state` at a0e30a4), also in runs of 260 us and 1,050 us, and a dropped reset caught (`runs/four-state.md`) |
-| Testbench line coverage of 90 % | met | 91.85 % of the lines Verilator counts (1,725 of 1,878), CI set with `register_requests` and `link_faults` at a51902f (`make coverage`, `runs/coverage.md`) |
-| Pin plan | met | `make pins-test` |
-| Planted faults caught | met | all 7 active rows caught, F009 by `rate_upsets` on its rewritten line; F002 and F008 equivalent (`make faults-test` at 6fa7522, `runs/rate-schedule.md`; `runs/planted-faults.md`) |
+| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 1a9ab14: 41 passed, the CI set of 34 cases among them. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
+| SDRAM burst buffer | met in simulation | 20 million words a second for 1 s parked and drained in order, 5 of 5 checks (`make sdram-burst`, `runs/sdram-burst.md`, d27d615); the buffer cases of the CI set pass |
+| Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words; since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
+| PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` in the CI set: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
+| No port takes a transfer in reset, each reset alone tested | met in simulation for the cases run, with exceptions | the pair FIFO, the sector FIFOs and the receive path close on the reading side's reset source, and `pair_fifo_stop` (`sys_clk` stopped 5 us, 61 of 61 words counted) and `pair_fifo_reset` pass (`runs/pair-fifo-sys-reset.md`); the six r8_DOMAIN cases pass; the exceptions are in known issue 22 |
+| Protocol models | met | link, bank, rate and register models pass, each planted fault caught (`make model` at 21fa323, `runs/rate-schedule.md`; earlier runs in `runs/murphi.md`); the link model does not cover side resets or the re-anchor (known issue 16) |
+| Every upset in control state masked | met in simulation for the sets run, with exceptions | `make upset-test` on the RTL of 811bcfc: every register copy inverted and one random bit in each, 1,482 registers of 8,786 bits a copy, passed, and the two-copy negative run failed as it must (`runs/fault-injection.md`); the exceptions are in the known issues |
+| Every RAM word corrected | met in simulation | `smoke` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, and the other memory and split runs pass at c86b014 (`runs/fault-injection.md`); plain fields left between protected stores are in the known issues |
+| Copies survive synthesis | met | 1,498 groups, 8,816 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth`, CI at 1a9ab14) |
+| Image fits the LFE5U-85F | packs and places; **routing not finished** | 79,835 of 83,640 logic cells (95.5 %), 60,213 flip-flops (72 %), 155 of 208 EBRs, placed on four seeds at 811bcfc (`runs/pnr-full-9.md`); `make pack` gives the same 79,835 cells in CI at 1a9ab14 |
+| Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`); the netlist of 811bcfc has 64,126 LUT4, 5,367 CCU2C and 60,213 flip-flops |
+| Every clock met with real I/O | **not met** | routed at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Placement estimates at 811bcfc: engine_clk 51.2 to 59.4 MHz, word clocks 53.7 to 65.5, out_clk 62.8 to 85.0, sys_clk 68.7 to 72.1, rgmii_rxc 92.7 to 109.1, the sequence clocks met (`runs/pnr-full-9.md`). `make pnr` now signs off only on the committed seed 1 and one other, with every clock checked against `constraints/clock_targets.tsv` (`runs/clock-targets.md`) |
+| Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | the netlist check finds 2,384 crossing endpoints in 28 clock pairs, none failing, on the netlist of `make pnr` at 811bcfc; `flow/crossings.py` bounds each routed crossing by the shorter period of the clock table; no routed image of the current RTL exists |
+| Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); copies seated in bands beside their units leave 0 of 4,320 pairs closer than 2 tiles after placement but were not routed (`runs/pnr-regions-4.md`) |
+| No unknown control output after reset (four-state run) | met in simulation for the power-up reset | no control output X or Z in 25 us after reset, and a dropped reset caught (`make four-state` on the RTL of 811bcfc, `runs/four-state.md`) |
+| Testbench line coverage of 90 % | met | 91.85 % of the lines Verilator counts (1,735 of 1,889) with the 33 passing runs of the CI set on the RTL of 811bcfc (`runs/coverage.md`) |
+| Smoke test on the synthesized netlist | met | 41 of 41 checks on the netlist of 811bcfc, bench at `-O2` (`make netlist-smoke`, `runs/netlist-smoke.md`) |
+| Pin plan | met | `make pins-test`, which also checks every `FREQUENCY` line against the clock table |
+| Planted faults caught | met | all 7 active rows caught, F002 and F008 equivalent (`make faults-test`, CI at 1a9ab14; `runs/planted-faults.md`) |
 
 ## Known issues
 
-1. **No image since 775a74e has routed.** The image of a627f4e packs into 79,309 of 83,640 logic cells (94.8 %) and 59,815 flip-flops (CI), against the requirements' estimate of 47,200 LUTs; its area table counts 78,656 LUT positions, the link receivers 23,885, the bin stores 20,919 and the matchers 13,110 among them (`runs/area-table.md`). Since e1fcdff (97.3 %, `runs/pnr-full-7.md`) the store's plain delay lines, the singles' half-rate register slices and the rate counters' fixed schedule took out about 3,200 logic cells and 6,000 flip-flops, and the booking queue's copies and the corrected carry map put about 1,100 cells back. The image of 831684e (95.5 %, with the faulty carry map) was placed and routed on four seeds on a machine at a load average of 10 to 60 on its 15 cores: after 3.9 to 4.1 hours of router1 each seed still had 18,272 to 19,749 arcs left and was falling by about 1,000 arcs in 15 minutes when the runs were stopped (`runs/pnr-full-8.md`). The image at 96 % and 58,949 flip-flops routed in 2.2 hours on a quieter machine (`runs/pnr-full-5.md`). Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
-2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc) but its image did not finish routing (item 1).
+1. **No image since 775a74e has routed.** The image of 811bcfc, with the corrected carry map and the mends of this round, packs into 79,835 of 83,640 logic cells (95.5 %) and 60,213 flip-flops, against the requirements' estimate of 47,200 LUTs; the area table of a627f4e counts 78,656 LUT positions, the link receivers 23,885, the bin stores 20,919 and the matchers 13,110 among them (`runs/area-table.md`). `make pnr` on 811bcfc placed all four seeds (simulated annealing 2,351 s on seed 1) and routed them with router1 at a load average of about 8 to 30 on the 15 cores: after 2 hours of routing each seed still had 38,287 to 48,547 arcs left when the runs were stopped, on the same course as the 95.5 % image of 831684e, which had 18,272 to 19,749 left after 4 hours (`runs/pnr-full-9.md`, `runs/pnr-full-8.md`). The image at 96 % and 58,949 flip-flops routed in 2.2 hours (`runs/pnr-full-5.md`). At this size router1 needs more than the 4 hours after which `flow/run_pnr.py` stops a seed. Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
+2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc), but no image since has finished routing (item 1). The placement estimates of 811bcfc are engine_clk 51.2 to 59.4 MHz, the word clocks 53.7 to 65.5, out_clk 62.8 to 85.0, sys_clk 68.7 to 72.1 and rgmii_rxc 92.7 to 109.1 MHz (`runs/pnr-full-9.md`).
 3. **Unit timing short of a third of margin** out of context: sector store 112.1 MHz against 120 (1bc5f5c, seed 1, `runs/store-placement-test.md`), matcher block 106.4, 104.8 and 101.9 MHz against 120 (c485718, `runs/ooc-matcher.md`), net_top sys_clk 123.9 to 130.2 MHz and rx_clk 135.1 to 146.5 MHz against 165, link side word clock 93.0 to 100.0 MHz against 133 (four seeds each, `runs/ooc-net-top.md`, `runs/ooc-link-side.md`). The limits are the store's read syndrome, the seed buffer head against the lanes' issue and the collector's grant loop, the SDRAM controller's next state and the IP header sum, the receive FIFO's full flag, and the mark check's first stage. The framer's ready still reaches the burst buffer's FIFO states in one cycle across about 100 tiles in the image.
 4. **Some state is left unprotected.** Each store's booking queue keeps a copy of every entry since d02c092 (design review row B1), but an upset that lands in the two cycles before a pop makes the pop again from the copy in the next booking slot, which delays that single and those behind it by 4 or 5 cycles, and a single whose slice closes in that step is counted in `LATE_SINGLES` instead of booked. The upset campaign's memory runs before 0d69a4b never reached the queue, because its array of a packed structure was not opened to VPI. The fields that pass through a store's correction pipeline wait in plain delay lines with a parity bit since 8be6db9, so an upset there is detected, not masked: the single is dropped and counted in `ECC_UNCORRECTABLE`. The upset campaign does not flip these lines, because it takes only registers named as copies and unpacked arrays; `tests/rtl/test_store_units.py` flips a parity and a field bit of each line at several stages. The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). An upset in a store's read register is written back as a single-bit error, because the register holds and writes back the whole codeword, and the next read or visit corrects it (design review row T2, `tests/rtl/test_store_units.py`); it can still change that cycle's keep or merge decision and lose one live slot. The rate counters' counts in flight and the flag that marks an increment right after a read of its word are plain: an upset of the count register writes a wrong count as a valid codeword, by up to 2^27 and without an error count (design review row C2), and an increment whose pipeline address fails its parity is lost without a count (row C3). The edge clock restart sequencers are triplicated since cbe7520 (`doc/pins.rst`, "Edge clocks and the restart sequence"); their unit bench masks every single upset of their 45 copy bits a side, but the upset campaign does not reach them, because they lie outside `coinc_core`, and their copies have not been checked in a routed placement. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line, and its flattener connects only the last outside net where one internal bit leaves a module on several port bits and leaves outputs tied to a constant undriven (149 joined nets and 323 constant outputs in the image), so it can miss a stray reader of a copy there.
 5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` checks the distance between the three LUT RAM copies of every voted memory and fails the image on it: with unit regions 22 to 24 of the 24 LUT RAM copy pairs are closer than 2 tiles (`runs/pnr-regions-4.md`).
@@ -94,7 +96,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail (Top-level testbench, "Delayed read in a seed's last slice"). These three tests stay in `make tb-test` marked as strict expected failures, so CI fails if one of them passes again, and the runner's `ci` group, which the planted-fault harness and `make coverage` run, leaves the case out. Its RTL run fails too: the RTL drops the search of the seed of slice 838 in bin 16,765 on lane (8, 15) in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0, one of the service's omissions below. Even at the limit it could not show a read late by a few slices, because no case under the front-end rules can reuse that bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
-11. **Release checks not complete**: the smoke case on the synthesized netlist passes 41 of 41 on the netlist of the RTL of 9c3d21c with the corrected carry map, but its bench was compiled at `-O0` to save time, and `make netlist-smoke` has not been run at the current commit (`runs/netlist-smoke.md`). `make long-test` at 1140d9e (RTL of 831684e) passed the 11 long cases from `replay` to `buffer_full`, failed the two netlist tests on the carry map fault of known issue 20, and had not finished `peak_long` when it was stopped (`runs/long-test.md`); it has not been run on the RTL of the current head. The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
+11. **Release checks not complete**: no routed image of the current RTL exists, so the routed clocks, hold, crossing delays and placement check of a release are missing (item 1). On the RTL of 811bcfc, `make netlist-smoke` passes 41 of 41 with the bench at `-O2` (`runs/netlist-smoke.md`), `make four-state` passes (`runs/four-state.md`), and `make coverage` exits 1 while `dmax_last_slice` was in the runner's CI set, so its figure comes from the 33 other runs (`runs/coverage.md`). The 11 long cases from `replay` to `buffer_full` and the five check tests of `make long-test` pass on the same RTL, but `peak_long` (last passed at 876c38b) and the two netlist tests were not run (`runs/long-test.md`). The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
 12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`. The calibration range of `L` (-1,024 to 96 bits) is likewise enforced in the RTL only.
 13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
 14. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.
