@@ -34,7 +34,7 @@ CHECKS = {
     "constraints": "python3 scripts/check_pins.py && python3 -m pytest -q tests/pins",
     "flow": "python3 scripts/check_flow.py",
 }
-TIME_LIMITS = {"rtl": 900, "constraints": 300, "flow": 300}
+TIME_LIMITS = {"rtl": 1800, "constraints": 300, "flow": 300}
 
 OPERATORS = {
     "rtl": ["invert_condition", "swap_relational", "swap_plus_minus", "change_literal", "negate_rhs", "zero_rhs",
@@ -712,6 +712,12 @@ def run_job(job, build_jobs):
     output_path = folder / "check.log"
     environment = dict(os.environ, TMPDIR="/tmp", PYTHONDONTWRITEBYTECODE="1")
     environment.pop("PYTHONPATH", None)
+    # A planted fault is caught by its first failing case, so the testbench runner stops there. The
+    # clean tree runs every case.
+    if job["row"] is not None:
+        environment["RUN_CASE_STOP_AT_FAILURE"] = "1"
+    else:
+        environment.pop("RUN_CASE_STOP_AT_FAILURE", None)
     with output_path.open("w") as output:
         try:
             # Build the testbench first, so that a fault that does not build is told apart. The folder is

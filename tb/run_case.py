@@ -37,6 +37,9 @@ LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew",
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 SKIP = re.compile(r"^SKIP (.*)$")
 
+# Set to 1 to run no further case after the first failure: a planted fault needs one
+STOP_VARIABLE = "RUN_CASE_STOP_AT_FAILURE"
+
 # Comparisons that a run skipped, as (label, reason)
 SKIPPED = []
 
@@ -300,7 +303,10 @@ def main(argv=None):
     parser.add_argument("--binary", type=Path, help="run this testbench binary as it is, for example a coverage build")
     parser.add_argument("--zero-init", action="store_true",
                         help="start the design from zero instead of random state (skips the reset check)")
+    parser.add_argument("--stop-at-failure", action="store_true",
+                        help=f"run no further case after the first that fails (also set by {STOP_VARIABLE}=1)")
     args = parser.parse_args(argv)
+    stop_at_failure = args.stop_at_failure or os.environ.get(STOP_VARIABLE) == "1"
     if args.zero_init:
         EXTRA_FLAGS.append("--no-random-init")
     if args.sdram_extra_read_cycles:
@@ -321,12 +327,17 @@ def main(argv=None):
             binary = binary_folder(RTL_DIR) / f"coinc_tb_{args.core}"
         else:
             binary = build_binary(args.core, RTL_DIR)
-        for name in expand(args.tests):
+        names = expand(args.tests)
+        for index, name in enumerate(names):
             try:
                 results += run_named(binary, name)
             except RuntimeError as error:
                 log(f"{name}: {error}")
                 results.append((name, False, 0.0))
+            if stop_at_failure and not all(ok for _, ok, _ in results) and index + 1 < len(names):
+                log(f"stopped at the first failure, {len(names) - index - 1} cases not run: "
+                    f"{', '.join(names[index + 1:])}")
+                break
     except RuntimeError as error:
         log(str(error))
         results.append(("build", False, 0.0))

@@ -125,3 +125,47 @@ def test_planted_faults_are_caught():
     for line in process.stdout:
         print(line, end="", flush=True)
     assert process.wait() == 0, "a planted fault was not caught, or a check could not run"
+
+
+def load_run_case():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("run_case_under_test", ROOT / "tb" / "run_case.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+@pytest.mark.parametrize("stop", [False, True])
+def test_run_case_stops_at_first_failure(monkeypatch, capsys, stop):
+    """With RUN_CASE_STOP_AT_FAILURE=1 the runner runs no case after the first failing one."""
+    run_case = load_run_case()
+    ran = []
+
+    def fake_run(binary, name):
+        ran.append(name)
+        return [(name, name != "second", 0.0)]
+
+    monkeypatch.setattr(run_case, "build_binary", lambda core, rtl_dir=None, build=None: Path("/nonexistent"))
+    monkeypatch.setattr(run_case, "run_named", fake_run)
+    if stop:
+        monkeypatch.setenv("RUN_CASE_STOP_AT_FAILURE", "1")
+    else:
+        monkeypatch.delenv("RUN_CASE_STOP_AT_FAILURE", raising=False)
+    assert run_case.main(["first", "second", "third", "fourth"]) == 1
+    output = capsys.readouterr().out
+    if stop:
+        assert ran == ["first", "second"]
+        assert "2 cases not run: third, fourth" in output
+        assert "1 passed, 1 failed" in output
+    else:
+        assert ran == ["first", "second", "third", "fourth"]
+        assert "3 passed, 1 failed" in output
+
+
+def test_fault_trees_stop_at_first_failure(tmp_path):
+    """A planted-fault tree runs its check with the stop switch set, the clean tree without it."""
+    check = 'test "${RUN_CASE_STOP_AT_FAILURE:-}" = 1'
+    fault = {"folder": tmp_path, "kind": "constraints", "check": check, "row": {"id": "F900"}}
+    clean = {"folder": tmp_path, "kind": "constraints", "check": check, "row": None}
+    assert plant_faults.run_job(fault, 2)[0] == "passed"
+    assert plant_faults.run_job(clean, 2)[0] == "failed"
