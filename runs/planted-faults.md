@@ -37,3 +37,22 @@ Commit 9188748 adds the `rate_upsets` case to the CI testbench set. After the sm
 | F009 | caught | ECC_CORRECTED rose by 0 for 24 corrected rate counter words (0 to 0) |
 
 `plant_faults: PASS all 7 planted faults caught`. F002 and F008 stay marked equivalent.
+
+## F007 past the time limit, and the stop at the first failure
+
+The RTL trees have grown with the CI set (34 cases in 33 runs at 1a9ab14). At 3c5d829 the CI run failed in `make faults-test` because F007 gave no result within the 900 s limit, which covers the testbench build and the check. The clean tree took 682 s and the caught RTL faults 756 to 775 s on that machine. With the SDRAM buffer's read pop zeroed, nine cases of the set wait out their drain limits, about 20 s each on an idle machine, so F007 is the slowest tree.
+
+One failing case is enough to catch a fault. Since e2aa549 `tb/run_case.py` stops after the first failing case when `RUN_CASE_STOP_AT_FAILURE=1`, and `scripts/plant_faults.py` sets it in fault trees only, so the clean tree still runs every case. The RTL limit is 1,800 s. `tests/faults` holds a test of each, and both failed on the scripts of 3c5d829.
+
+`.ci/run` at e2aa549, in a fresh clone with an empty HOME beside four full-size nextpnr placements:
+
+| Row | Wall (s) | Check output |
+|---|---|---|
+| baseline-rtl | 630 | 33 passed, 0 failed |
+| F001 | 349 | 71 case register writes answered OK (1 not) |
+| F003 | 360 | counter PAIRS_PROMPT as expected failed |
+| F006 | 374 | 71 case register writes answered OK (71 not) |
+| F007 | 368 | list mode drained by 688.6 us (-6415 words taken in and not sent) |
+| F009 | 569 | ECC_CORRECTED rose by 0 for 24 corrected rate counter words (0 to 0) |
+
+F004 and F005 were caught in 0 and 6 s. The whole CI run took 1,400 s.
