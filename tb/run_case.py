@@ -30,7 +30,7 @@ GROUPS = {
     "pair_fifo": ["pair_fifo_reset", "pair_fifo_stop"],
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6", "register_outcomes", "buffer", "lane_error",
-          "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults",
+          "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults", "dmax_limit",
           "rx_fifo_full", "pair_fifo", "late_cable", "cable_refused", "phase_left", "phase_right"]
 LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew", "buffer_full", "peak_long"]
 
@@ -276,6 +276,15 @@ def run_named(binary, name):
         if FIXED_BINARY:
             raise RuntimeError("the case builds its own ring variant, which --binary cannot replace")
         binary = ring_variant(bench["ring_words"])
+
+    # Play the case once in each symbol offset that it lists
+    if "symbol_offsets" in bench:
+        results = []
+        for offset in bench["symbol_offsets"]:
+            label = f"{name} offset {offset}"
+            flags = ["--case", str(folder)] + bench_flags(case, dict(bench, symbol_offset=offset))
+            results.append((label,) + run_binary(binary, flags, label))
+        return results
     flags = ["--case", str(folder)] + bench_flags(case, bench)
     return [(name,) + run_binary(binary, flags, name)]
 

@@ -29,8 +29,8 @@ CI_TESTS = ["smoke", "peak_short", "policies_best", "policies_reject", "delayed"
             "r6_full_window", "register_outcomes", "buffer_park", "buffer_r4", "buffer_refresh",
             "buffer_reset", "pause_race", "lane_error", "drift_fast", "r8_engine", "r8_left", "r8_right", "r8_out",
             "r8_sys", "r8_rx", "rate_upsets", "register_requests", "link_faults", "dmax_last_slice",
-            "rx_fifo_full", "pair_fifo_reset", "pair_fifo_stop", "late_cable", "cable_refused", "phase_left",
-            "phase_right"]
+            "dmax_limit", "rx_fifo_full", "pair_fifo_reset", "pair_fifo_stop", "late_cable", "cable_refused",
+            "phase_left", "phase_right"]
 LONG_TESTS = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew_smoke", "skew_join",
               "skew_rejoin", "skew_limit", "skew_peak", "buffer_full", "peak_long"]
 
@@ -446,26 +446,31 @@ def check_last_slice_read(case):
             f"phase {phase}: no delayed read at D_MAX in a seed's last slice reaches bin 20 n - D_MAX - 1"
 
 
-@DMAX_MISS
-def test_last_slice_read_in_the_model():
-    _, case = run_case.load_case("dmax_last_slice")
+# Cases of the last-slice read
+LAST_SLICE_CASES = [pytest.param("dmax_last_slice", marks=DMAX_MISS), "dmax_limit"]
+
+
+@pytest.mark.parametrize("name", LAST_SLICE_CASES)
+def test_last_slice_read_in_the_model(name):
+    _, case = run_case.load_case(name)
     check_last_slice_read(case)
 
 
-def test_last_slice_read_check_fails_without_the_burst():
-    # At two thirds of the pair rate no seed waits until its last slice
-    _, case = run_case.load_case("dmax_last_slice")
-    case["true_pair_rate"] = 20e6
+# Pair rates at which phase 0 has no read at the limit
+@pytest.mark.parametrize("name, rate", [("dmax_last_slice", 20e6), ("dmax_limit", 10e6)])
+def test_last_slice_read_check_fails_without_the_burst(name, rate):
+    _, case = run_case.load_case(name)
+    case["true_pair_rate"] = rate
     with pytest.raises(AssertionError, match="no delayed read at D_MAX"):
         check_last_slice_read(case)
 
 
-@DMAX_MISS
-def test_last_slice_pair_missing_fails(binary, tmp_path):
+@pytest.mark.parametrize("name", LAST_SLICE_CASES)
+def test_last_slice_pair_missing_fails(binary, tmp_path, name):
     # Remove the expected pairs of the last-slice reads; the RTL must then show them as extra
-    _, case = run_case.load_case("dmax_last_slice")
-    folder = tmp_path / "dmax_last_slice"
-    shutil.copytree(run_case.build_case("dmax_last_slice"), folder)
+    _, case = run_case.load_case(name)
+    folder = tmp_path / name
+    shutil.copytree(run_case.build_case(name), folder)
     removed = 0
     for phase in PHASES:
         words = {f"pair {read['slice']} {word:016x}"
@@ -478,7 +483,7 @@ def test_last_slice_pair_missing_fails(binary, tmp_path):
     assert removed, "no expected pair of a last-slice read was found to remove"
 
     flags = ["--case", str(folder)] + run_case.bench_flags(case, case["bench"])
-    print(f"running dmax_last_slice without {removed} expected pairs: {' '.join(flags)}", flush=True)
+    print(f"running {name} without {removed} expected pairs: {' '.join(flags)}", flush=True)
     result = subprocess.run([str(binary)] + flags, capture_output=True, text=True, timeout=600)
     print(result.stdout)
     assert result.returncode != 0
