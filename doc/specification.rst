@@ -1618,8 +1618,9 @@ margin that a last read at slice ``n + 2 + C + W_MAX`` would leave (``D <=
 140``) are taken by the delayed read of a seed whose prompt read issues late
 in slice ``n + 2 + C + W_MAX`` or in cycle 0 of the next one. If the lane had
 no room for the delayed read until the next slice, which the rules above do
-not bound, the read would need ``D <= 100``. No testbench case places a
-delayed read at ``D_MAX`` in the last slice of a seed's wait.
+not bound, the read would need ``D <= 100``. The testbench case
+``dmax_limit`` places a delayed read at ``D_MAX`` in the last slice of a
+seed's wait, in a lane that has room for it.
 
 Epoch aliasing. A slot's epoch repeats after eight wraps (40.96 us). The sweep
 visits every bin every five wraps (25.6 us) and clears every slot more than one

@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 1a9ab14, in a fresh clone with an empty HOME, it passed in 21 minutes with four full-size nextpnr runs on the same machine: model tests 333 and one skipped, unit tests 124, the tool checks, the testbench (41 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 34 cases among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (144 flow tests and one expected failure) and the planted faults (all 7 caught). The commits after it change documents and run records. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 1a9ab14, in a fresh clone with an empty HOME, it passed in 21 minutes with four full-size nextpnr runs on the same machine: model tests 333 and one skipped, unit tests 124, the tool checks, the testbench (41 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 34 cases among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (144 flow tests and one expected failure) and the planted faults (all 7 caught). The commits after it change documents and run records, and 4f0b883 adds the testbench case `dmax_limit` (`make tb-test` at 4f0b883: 45 passed and the same 3 strict expected failures). It runs:
 
 | Target | What it runs |
 |---|---|
@@ -64,7 +64,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), 23 seed searches dropped among 64.0 million singles with the RTL's seed timeout (`runs/model-peak-rate.md`, 2c2316e, and the same figures with `C` = 30 at e9661f7) |
-| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 1a9ab14: 41 passed, the CI set of 34 cases among them. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
+| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 1a9ab14: 41 passed, the CI set of 34 cases among them. At 4f0b883 `make tb-test` gives 45 passed and `tb/run_case.py ci` 38 of 38 runs, among them `dmax_limit` in each of the five symbol phases, which makes the delayed read at `D_MAX` in a seed's last slice. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
 | SDRAM burst buffer | met in simulation | 20 million words a second for 1 s parked and drained in order, 5 of 5 checks (`make sdram-burst`, `runs/sdram-burst.md`, d27d615); the buffer cases of the CI set pass |
 | Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words; since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
 | PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` in the CI set: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
@@ -93,7 +93,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` checks the distance between the three LUT RAM copies of every voted memory and fails the image on it: with unit regions 22 to 24 of the 24 LUT RAM copy pairs are closer than 2 tiles (`runs/pnr-regions-4.md`).
 6. **The copies are not in their regions in a routed image** (design review row T4). Central blocks and column stripes given to the placer did not route (`runs/pnr-full-2.md`), and the stripes held after placement slowed router1 to 50,000 overused arcs against 12,000 and were stopped (`runs/pnr-full-4.md`). The third scheme gives each unit three copy bands beside it (`--copy-regions units`) and seats every copy in its band before placement. Since the copies of a band are seated by clock, reset and enable (d8debc4), all 25,926 copy flip-flops are seated on seeds 1 and 2, and placement legalises in seconds with 0 copies outside their bands and 0 of 4,320 pairs closer than 2 tiles (`runs/pnr-regions-4.md`). That placement has not been routed to the end: after 1.6 hours of router1 on the loaded machine it still had 145,544 arcs left, about twice the image without regions at the same routing time, and the run was stopped. The bands add 32 to 35 % of placed wire length. `make pnr` runs without regions and its placement check fails.
 7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a triplicated `cdc_sync_bits` since cbe7520. `scripts/check_crossings.py`, run by `make test` (`make crossing-check`), now finds every crossing endpoint of the netlist and passes at cbe7520 (2,315 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
-8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail (Top-level testbench, "Delayed read in a seed's last slice"). These three tests stay in `make tb-test` marked as strict expected failures, so CI fails if one of them passes again, and the runner's `ci` group, which the planted-fault harness and `make coverage` run, leaves the case out. Its RTL run fails too: the RTL drops the search of the seed of slice 838 in bin 16,765 on lane (8, 15) in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0, one of the service's omissions below. Even at the limit it could not show a read late by a few slices, because no case under the front-end rules can reuse that bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
+8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_limit` makes that read in the RTL and the model in all five symbol phases. The seed of slice 838 in bin 16,760 (fine time 32) issues its prompt read on lane (8, 15) in cycle 0 of slice 881, and its delayed read in cycle 5 of that slice finds its partner in bin 16,639 (20 n - 121), which sector 15 books again at bin 17,663. Each of the five runs passes 44 of 44 checks with the model's 2 seed drops (Top-level testbench, "Delayed read in a seed's last slice"). The case seed was found by a search with the model, and the RTL agrees with it only because lane (8, 15) has room for every read there. The service does not model that room, so a change of the stimulus generator, the front-end model or the service can move the case off the limit, which its model check then reports, or into cycles in which the RTL lacks room, which its RTL run then reports. The older case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail. These two tests and its run stay in `make tb-test` marked as strict expected failures, so CI fails if one of them passes again, and the runner's `ci` group, which the planted-fault harness and `make coverage` run, leaves the case out. Its RTL run fails because lane (8, 15) has no room for a read in cycle 7 of slice 867, while clusters of earlier reads wait for the collector, and runs one search cycle behind the service from then on. The RTL therefore drops the search of the seed of slice 838 in bin 16,765 in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0. Neither case can show a read late by a few slices, because no case under the front-end rules can reuse the oldest bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight, the time its candidates take to leave and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
 10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
 11. **Release checks not complete**: no routed image of the current RTL exists, so the routed clocks, hold, crossing delays and placement check of a release are missing (item 1). On the RTL of 811bcfc, `make netlist-smoke` passes 41 of 41 with the bench at `-O2` (`runs/netlist-smoke.md`), `make four-state` passes (`runs/four-state.md`), and `make coverage` exits 1 while `dmax_last_slice` was in the runner's CI set, so its figure comes from the 33 other runs (`runs/coverage.md`). The 11 long cases from `replay` to `buffer_full` and the five check tests of `make long-test` pass on the same RTL, but `peak_long` (last passed at 876c38b) and the two netlist tests were not run (`runs/long-test.md`). The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
