@@ -1655,8 +1655,11 @@ The image therefore needs 155 of the device's 208 blocks, which leaves 53
 free.
 
 Multipliers. Each sector store divides its slice count by 5 as a multiply by
-52,429 and a shift by 18 in one MULT18X18D, exact for every value below 2^15,
-so the image uses 16 of the 156 multipliers.
+52,429 and a shift by 18 in one MULT18X18D, exact for every value below 2^15.
+The booking head test multiplies the head's slice by 5 to compare it with
+its bin, and synthesis maps that product to a second MULT18X18D, which
+spares the logic cells of an adder. The image therefore uses 32 of the 156
+multipliers.
 
 Counter bank. The bank visits one counter every engine cycle in a fixed
 round of 128 cycles. The accepted, late and overflow counters of each sector

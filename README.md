@@ -112,4 +112,3 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 24. **LED 2 and the receive path.** A frame with RX_ER or a bad byte in its preamble is dropped before its start delimiter, writes no FIFO entry and does not light LED 2, although the LED table names RX_ER. The refusal flag of the receive MAC is a plain register that the upset campaign does not reach (an upset lights LED 2 once or loses one LED event). LED 0 also lights for a frame that the receive FIFO refused whole, and a frame refused during a long `sys` reset lights LED 2 only after the reset ends.
 25. **Weak spots of the new tests.** `late_cable` fails on the RTL before the closing change by only 2 and 3 late singles, and only with time offsets of -256 to -240 fine steps and marks inside the traffic, so a change of RTL latency could let that RTL pass it. `test_skew_beyond_limit_fails` still passes but no longer tests the skew rule, because with 1 us of skew five sectors never join on their refused latency. The phase cases move the word clock by one 100 ps step and model no metastability. The refusal of a host-written latency outside the range has no unit test. Run under the `buffer` sequence, `rx_fifo_full` read `BUFFER_PEAK` 1,238 against the bench's bound of 1,239 (not investigated), so it runs the `case` sequence. `tests/rtl/test_lib.py` and `tb/run_case.py` build under `build/` and ignore `BUILD`.
 26. **The clock table is taken on trust for the PLL outputs.** Nothing compares the PLL divider settings with `constraints/clock_targets.tsv`, and nextpnr does not time the edge clocks or the forwarded clocks, so the IDDRX2F transfer from the edge clock to the word clock has no timing check.
-27. **The image uses 32 MULT18X18D**, where the specification's Sizes and margins counts 16 (one a store); the second multiplier of each store was not traced.
