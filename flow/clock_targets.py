@@ -4,7 +4,9 @@ import re
 from pathlib import Path
 
 TABLE = Path(__file__).resolve().parent.parent / "constraints" / "clock_targets.tsv"
+REFERENCES = TABLE.with_name("reference_clocks.tsv")
 HEADER = ["clock", "mhz", "lpf"]
+REFERENCE_HEADER = ["port", "mhz"]
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 IGNORED = re.compile(r"^.*ignoring clock constraint.*$", re.M)
 TOLERANCE_MHZ = 0.005
@@ -57,6 +59,35 @@ def read_table(path=TABLE):
     if not table:
         raise TableError(f"{path}: the table lists no clock")
     return table
+
+
+def read_references(path=REFERENCES):
+    """Board reference frequencies as {port: MHz}."""
+    path = Path(path)
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise TableError(f"reference table {path} cannot be read: {error}")
+    if not lines or lines[0].split("\t") != REFERENCE_HEADER:
+        raise TableError(f"{path}: the first line must be the header {' '.join(REFERENCE_HEADER)}")
+    references = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 2 or not all(fields):
+            raise TableError(f"{path}:{number}: expected two tab-separated fields, got '{line}'")
+        port, mhz = fields
+        try:
+            frequency = float(mhz)
+        except ValueError:
+            frequency = 0.0
+        if frequency <= 0:
+            raise TableError(f"{path}:{number}: '{mhz}' is not a frequency in MHz")
+        if port in references:
+            raise TableError(f"{path}:{number}: port {port} is listed twice")
+        references[port] = frequency
+    if not references:
+        raise TableError(f"{path}: the table lists no reference")
+    return references
 
 
 def routed_clocks(text):
