@@ -145,14 +145,28 @@ Check                       Fails on
                             a clock without a row
 ``flow/critical_paths.py``  a required clock missing from the report or the table (its
                             slacks use the table's period)
+``flow/pll_settings.py``    a row that its PLL or divider makes at another frequency, or
+                            that neither they nor the pin of its LPF row drive
+                            (`PLL check`_)
 ==========================  ===========================================================
 
 PLL settings
 ~~~~~~~~~~~~
 
-Every PLL feeds back from CLKOP, so f(out) = 100 MHz x CLKFB_DIV / CLKI_DIV for CLKOP,
-f(VCO) = f(CLKOP) x CLKOP_DIV must lie between 400 and 800 MHz, and each other output runs
-at f(VCO) / DIV. A phase offset of n VCO periods is set with CPHASE = DIV - 1 + n.
+Every PLL feeds back from CLKOP. With f(in) the reference at its CLKI, the phase detector
+runs at f(PFD) = f(in) / CLKI_DIV, CLKOP at f(PFD) x CLKFB_DIV and the VCO at f(CLKOP) x
+CLKOP_DIV, and each other output runs at f(VCO) / DIV. A phase offset of n VCO periods is set
+with CPHASE = DIV - 1 + n. The frequencies must stay within these ranges:
+
+=========  ================  ===============================================================
+Quantity   Range             Source
+=========  ================  ===============================================================
+f(in)      8 to 400 MHz      ECP5 and ECP5-5G Family Data Sheet, "sysCLOCK PLL Timing"
+f(PFD)     3.125 to 400 MHz  Project Trellis PLL calculator (``ecppll``), not checked
+                             against the data sheet
+f(VCO)     400 to 800 MHz    ECP5 and ECP5-5G Family Data Sheet, "sysCLOCK PLL Timing"
+output     3.125 to 400 MHz  ECP5 and ECP5-5G Family Data Sheet, "sysCLOCK PLL Timing"
+=========  ================  ===============================================================
 
 ===========  ========  =========  =======  =======  ============================================
 PLL          CLKI_DIV  CLKFB_DIV  PFD      VCO      Outputs (DIV, CPHASE)
@@ -173,6 +187,43 @@ nextpnr places the receive PLLs at UL and UR next to their input pins and the en
 system PLLs at LL and LR. The engine PLL takes ``ref_clk_left`` and the system PLL takes
 ``ref_clk_right`` through general routing down the side of the die, because each reference
 pin has a dedicated path into one PLL only.
+
+PLL check
+~~~~~~~~~
+
+``flow/pll_settings.py`` checks the settings above in the synthesized netlist against the
+clock target table. The frequency of each reference pin is given in
+``constraints/reference_clocks.tsv`` (100 MHz on ``ref_clk_left`` and ``ref_clk_right``). The
+script reads every EHXPLLL and CLKDIVF of ``coinc_top`` and traces each PLL's CLKI to its
+reference pin. It derives the phase detector, the VCO and every output in use, and the word
+clocks from CLKOP through the ECLKSYNCB and the CLKDIVF's DIV. A row of the clock target table
+passes in two cases. Either its net is made at the table's frequency to within 0.005 MHz and
+its LPF row names that net, or it comes straight from the pin that its LPF row names
+(``rgmii_rxc``). Run it on your netlist with::
+
+    python3 flow/pll_settings.py build/synth/coinc_top.json
+
+It prints every PLL with its reference, phase detector and VCO, every output with its net,
+and every row with the cells that make it. It exits with 1 on any of these faults, and with 2
+when the netlist or a table cannot be read:
+
+- a row made at another frequency than the table's, for example ``out_clk`` at 125 MHz with
+  CLKOS2_DIV of 4
+- an input, phase detector, VCO or output frequency outside its range, or a divider outside
+  1 to 128
+- an output in use that is disabled or has no DIV, a FEEDBK_PATH other than CLKOP, or a
+  CLKFB that is not the PLL's own CLKOP
+- a CLKI that no reference pin drives, a reference pin that is missing or feeds no PLL, and a
+  clock cell below the top level
+- a row that names no net of the netlist, that logic drives, or whose LPF row names another
+  net or port
+
+``make fit-test`` runs it on the netlist of ``make synth`` and on a copy with CLKOS2_DIV of 4
+(``tests/flow/test_pll_settings.py``). The same tests plant every fault above in a small
+netlist of the clocking alone (``tests/cases/flow/pll_clocking.json``). Note that
+``tx_clk_shifted`` and ``sdram_clk_shifted`` have no row, so their frequency is printed but
+not compared, and that CPHASE and FPHASE are not read. Their periods and lags are checked only
+by the smoke test (`Smoke test`_), which CI does not run.
 
 Edge clocks and the restart sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

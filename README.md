@@ -18,7 +18,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog: `top` and `io` (device top level, PLLs, I/O cells), `core`, `link` (lane receivers), `engine` (stores, matchers, resolvers, control), `net` (Ethernet, list mode, registers), `control` (commands, resets), `lib` (TMR, SECDED, crossings, RAMs) |
-| `constraints/` | pin, standard and clock constraints |
+| `constraints/` | pin, standard and clock constraints, the clock target table and the reference clock table |
 | `model/` | the bit-exact Python model, the case writer and the peak-rate run |
 | `tb/` | the top-level Verilator testbench, the fault-injection build, an Icarus smoke test of the top level, an Icarus four-state run of the core |
 | `formal/murphi/` | the link and bin-store protocol models |
@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit e2aa549, in a fresh clone with an empty HOME, it passed in 23 minutes with four full-size nextpnr placements on the same machine: model tests 333 and one skipped, unit tests 124, the tool checks, the testbench (41 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 34 cases among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (144 flow tests and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). The commits after it change documents and run records, and 4f0b883 adds the testbench case `dmax_limit` (`make tb-test` at 4f0b883: 45 passed and the same 3 strict expected failures). It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit e2aa549, in a fresh clone with an empty HOME, it passed in 23 minutes with four full-size nextpnr placements on the same machine: model tests 333 and one skipped, unit tests 124, the tool checks, the testbench (41 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 34 cases among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (144 flow tests and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). The commits after it change documents and run records, and 4f0b883 adds the testbench case `dmax_limit` (`make tb-test` at 4f0b883: 45 passed and the same 3 strict expected failures). 32456fe adds the PLL check to `make fit-test`, whose flow tests then gave 177 passed and one expected failure after `make synth` and `make pack` of the same RTL. It runs:
 
 | Target | What it runs |
 |---|---|
@@ -41,7 +41,7 @@ The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) a
 | `make synth` | whole-image synthesis unit by unit with the carry map, and the TMR netlist check |
 | `make crossing-check` | the netlist check of every clock crossing endpoint against the crossing table |
 | `make pack` | nextpnr packing of the whole image for the device |
-| `make fit-test` | device fit from the pack log, which must also hold no ignored clock constraint, the fit check on three bad logs, and the flow scripts' tests (carry map, critical paths, crossings in the netlist and after routing, placement, hold, the seed and clock checks of `make pnr`) on small blocks and bad inputs |
+| `make fit-test` | device fit from the pack log, which must also hold no ignored clock constraint, the fit check on three bad logs, the PLL and divider settings of the netlist against the clock target table, and the flow scripts' tests (carry map, critical paths, crossings in the netlist and after routing, placement, hold, the seed and clock checks of `make pnr`) on small blocks and bad inputs |
 | `make faults-test` | planted faults in copies of the design, the constraints and the flow, each of which a check must catch |
 
 Outside CI:
@@ -111,4 +111,4 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 23. **`reg_bridge` relies on its target's answer limit.** After a timed-out access the target side stays closed until the target answers or `ANSWER_LIMIT` target cycles pass, so every request meanwhile is answered busy, and an answer that comes later than that can still be taken for a newer request (`rtl/lib/README.md`).
 24. **LED 2 and the receive path.** A frame with RX_ER or a bad byte in its preamble is dropped before its start delimiter, writes no FIFO entry and does not light LED 2, although the LED table names RX_ER. The refusal flag of the receive MAC is a plain register that the upset campaign does not reach (an upset lights LED 2 once or loses one LED event). LED 0 also lights for a frame that the receive FIFO refused whole, and a frame refused during a long `sys` reset lights LED 2 only after the reset ends.
 25. **Weak spots of the new tests.** `late_cable` fails on the RTL before the closing change by only 2 and 3 late singles, and only with time offsets of -256 to -240 fine steps and marks inside the traffic, so a change of RTL latency could let that RTL pass it. `test_skew_beyond_limit_fails` still passes but no longer tests the skew rule, because with 1 us of skew five sectors never join on their refused latency. The phase cases move the word clock by one 100 ps step and model no metastability. The refusal of a host-written latency outside the range has no unit test. Run under the `buffer` sequence, `rx_fifo_full` read `BUFFER_PEAK` 1,238 against the bench's bound of 1,239 (not investigated), so it runs the `case` sequence. `tests/rtl/test_lib.py` and `tb/run_case.py` build under `build/` and ignore `BUILD`.
-26. **The clock table is taken on trust for the PLL outputs.** Nothing compares the PLL divider settings with `constraints/clock_targets.tsv`, and nextpnr does not time the edge clocks or the forwarded clocks, so the IDDRX2F transfer from the edge clock to the word clock has no timing check.
+26. **The edge and forwarded clocks have no timing check.** nextpnr does not time the edge clocks or the forwarded clocks, so the IDDRX2F transfer from the edge clock to the word clock has no timing check. `flow/pll_settings.py` (`make fit-test`) derives every PLL and divider output of the synthesized netlist from the reference clock table and checks each row of `constraints/clock_targets.tsv` against it (Pins and clocks, "PLL check"). The shifted clocks `tx_clk_shifted` and `sdram_clk_shifted` have no row, so it checks only their output range, and it does not read CPHASE or FPHASE. Their periods and lags are checked only by the Icarus smoke test of the top level (`tb/top_smoke/run.sh`), which CI does not run. The phase detector range that it applies (3.125 to 400 MHz) is that of the Project Trellis PLL calculator and has not been checked against the data sheet.
