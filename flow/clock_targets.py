@@ -22,27 +22,38 @@ def short_name(name):
     return re.sub(r"\$TRELLIS_IO_IN$", "", name)
 
 
-def read_table(path=TABLE):
-    """Rows of the table as {clock: {"mhz": float, "lpf": (kind, name) or None}}."""
-    path = Path(path)
+def table_rows(path, what, header):
+    """Numbered rows of a tab-separated table under its header, each field stripped and non-empty."""
     try:
         lines = path.read_text().splitlines()
     except OSError as error:
-        raise TableError(f"clock table {path} cannot be read: {error}")
-    if not lines or lines[0].split("\t") != HEADER:
-        raise TableError(f"{path}: the first line must be the header {' '.join(HEADER)}")
-    table, objects = {}, {}
+        raise TableError(f"{what} {path} cannot be read: {error}")
+    if not lines or lines[0].split("\t") != header:
+        raise TableError(f"{path}: the first line must be the header {' '.join(header)}")
+    count = {2: "two", 3: "three"}.get(len(header), str(len(header)))
     for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != 3 or not all(field.strip() for field in fields):
-            raise TableError(f"{path}:{number}: expected three tab-separated fields, got '{line}'")
-        clock, mhz, lpf = (field.strip() for field in fields)
-        try:
-            frequency = float(mhz)
-        except ValueError:
-            frequency = 0.0
-        if frequency <= 0:
-            raise TableError(f"{path}:{number}: '{mhz}' is not a frequency in MHz")
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != len(header) or not all(fields):
+            raise TableError(f"{path}:{number}: expected {count} tab-separated fields, got '{line}'")
+        yield number, fields
+
+
+def frequency_mhz(path, number, text):
+    try:
+        frequency = float(text)
+    except ValueError:
+        frequency = 0.0
+    if frequency <= 0:
+        raise TableError(f"{path}:{number}: '{text}' is not a frequency in MHz")
+    return frequency
+
+
+def read_table(path=TABLE):
+    """Rows of the table as {clock: {"mhz": float, "lpf": (kind, name) or None}}."""
+    path = Path(path)
+    table, objects = {}, {}
+    for number, (clock, mhz, lpf) in table_rows(path, "clock table", HEADER):
+        frequency = frequency_mhz(path, number, mhz)
         if lpf == "derived":
             source = None
         else:
@@ -64,24 +75,9 @@ def read_table(path=TABLE):
 def read_references(path=REFERENCES):
     """Board reference frequencies as {port: MHz}."""
     path = Path(path)
-    try:
-        lines = path.read_text().splitlines()
-    except OSError as error:
-        raise TableError(f"reference table {path} cannot be read: {error}")
-    if not lines or lines[0].split("\t") != REFERENCE_HEADER:
-        raise TableError(f"{path}: the first line must be the header {' '.join(REFERENCE_HEADER)}")
     references = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = [field.strip() for field in line.split("\t")]
-        if len(fields) != 2 or not all(fields):
-            raise TableError(f"{path}:{number}: expected two tab-separated fields, got '{line}'")
-        port, mhz = fields
-        try:
-            frequency = float(mhz)
-        except ValueError:
-            frequency = 0.0
-        if frequency <= 0:
-            raise TableError(f"{path}:{number}: '{mhz}' is not a frequency in MHz")
+    for number, (port, mhz) in table_rows(path, "reference table", REFERENCE_HEADER):
+        frequency = frequency_mhz(path, number, mhz)
         if port in references:
             raise TableError(f"{path}:{number}: port {port} is listed twice")
         references[port] = frequency
