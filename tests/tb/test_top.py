@@ -113,23 +113,93 @@ def test_long(binary, name):
     run(binary, name)
 
 
-@pytest.mark.long
-def test_skew_beyond_limit_fails(binary):
-    # Run skew_rejoin with ten times its skew. Sector 11 must then miss the join at mark 3 and lose its singles
+# Calibration test of the mark check as the RTL writes it, and the same test opened to -1,024 to 1,023 bits
+CALIBRATION_RANGE = ("assign fits = (measured_2[30:7] == '0 && !(measured_2[6:5] == 2'b11 && measured_2[4:0] != '0))\n"
+                     "             || measured_2[30:10] == '1;")
+OPEN_RANGE = "assign fits = measured_2[30:10] == '0 || measured_2[30:10] == '1;"
+SKEW_SECTOR = 11
+SKEW_CABLE_PS = 15000
+LATENCY = re.compile(r"^(PASS|FAIL) LANE_LATENCY (\d+) reads 0x[0-9a-f]{8}, (valid|not valid) (-?\d+) bits")
+
+
+def open_calibration_binary():
+    """Testbench on a copy of the RTL whose mark check calibrates any L from -1,024 to 1,023 bits"""
+    folder = run_case.BUILD / "open_calibration"
+    copy = folder / "rtl"
+    wanted = {path.relative_to(run_case.RTL_DIR): path.read_text() for path in run_case.RTL_DIR.rglob("*.sv")}
+    check = Path("link") / "mark_check.sv"
+    count = wanted[check].count(CALIBRATION_RANGE)
+    assert count == 1, f"the calibration range test found {count} times in {check}, the copy would not open it"
+    wanted[check] = wanted[check].replace(CALIBRATION_RANGE, OPEN_RANGE)
+
+    # Rewrite only the files that differ, so that make rebuilds only after a change
+    for relative, text in wanted.items():
+        target = copy / relative
+        if not target.exists() or target.read_text() != text:
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_text(text)
+    for stale in [path for path in copy.rglob("*.sv") if path.relative_to(copy) not in wanted]:
+        stale.unlink()
+    print(f"calibration range opened in {copy / check}", flush=True)
+    return run_case.build_binary("real", copy, folder)
+
+
+def run_skewed(binary, label, skew_ps):
+    """skew_rejoin with sector 11 behind cables of 15 ns and its lane 23 skew_ps behind lane 22"""
     folder = run_case.build_case("skew_rejoin")
     _, case = run_case.load_case("skew_rejoin")
     bench = dict(case["bench"])
-    bench["lane_skew_ps"] = {sector: 10 * skew for sector, skew in bench["lane_skew_ps"].items()}
-    flags = ["--case", str(folder)] + run_case.bench_flags(case, bench)
-    print(f"running skew_rejoin with 1 us of lane skew: {' '.join(flags)}", flush=True)
+    bench["lane_skew_ps"] = dict(bench["lane_skew_ps"], **{str(SKEW_SECTOR): skew_ps})
+    bench["sector_delay_ps"] = {str(SKEW_SECTOR): SKEW_CABLE_PS}
+    bench["latency_bits"] = [-1024, 1023]
+    flags = ["--case", str(folder)] + run_case.bench_flags(case, bench) + ["--watch-joined-us", "5"]
+    print(f"running skew_rejoin on {label} with {skew_ps / 1000:.0f} ns of skew on sector "
+          f"{SKEW_SECTOR}: {' '.join(flags)}", flush=True)
     result = subprocess.run([str(binary)] + flags, capture_output=True, text=True, timeout=600)
     print(result.stdout)
     summary = [run_case.SUMMARY.match(line.strip()) for line in result.stdout.splitlines()]
     summary = [match for match in summary if match]
     assert summary, "no summary line"
-    assert result.returncode != 0 and int(summary[-1].group(2)) > 0
-    assert "FAIL sector 11 joined after mark 3" in result.stdout, "sector 11 did not miss the join at mark 3"
-    assert "SINGLES_ACCEPTED[11] is" in result.stdout, "the loss is not the one of sector 11"
+    latencies = {}
+    for line in result.stdout.splitlines():
+        match = LATENCY.match(line)
+        if match:
+            latencies[int(match.group(2))] = (match.group(3) == "valid", int(match.group(4)))
+    assert sorted(latencies) == [2 * SKEW_SECTOR, 2 * SKEW_SECTOR + 1], f"latencies read: {latencies}"
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    return result.returncode, int(summary[-1].group(2)), failures, latencies, result.stdout
+
+
+@pytest.mark.long
+def test_skew_beyond_limit_fails(binary):
+    # The image refuses L above 96 bits, about 250 ns of skew behind a short cable, and skew_rejoin loses a frame
+    # only beyond about 500 ns. The skew is therefore tried on a copy with the calibration range opened.
+    opened = open_calibration_binary()
+    early, late = 2 * SKEW_SECTOR, 2 * SKEW_SECTOR + 1
+
+    # Within the limit the copy passes the case
+    code, failed, failures, latencies, _ = run_skewed(opened, "the opened copy", 100000)
+    assert code == 0 and failed == 0, f"the opened copy fails with 100 ns of skew: {failures[:3]}"
+    assert latencies[early][0] and latencies[late][0]
+
+    # With 1 us both lanes calibrate, and sector 11 misses mark 3 and joins at the next mark
+    code, failed, failures, latencies, output = run_skewed(opened, "the opened copy", 1000000)
+    assert code != 0 and failed > 0
+    assert latencies[early][0] and latencies[late][0], f"a lane of sector {SKEW_SECTOR} did not calibrate"
+    assert abs(latencies[late][1] - latencies[early][1] - 400) <= 1, f"latencies {latencies} are not 400 bits apart"
+    assert f"FAIL sector {SKEW_SECTOR} joined after mark 3 (SECTOR_JOINED 0xf7ff)" in failures
+    assert f"SINGLES_ACCEPTED[{SKEW_SECTOR}] is" in output, f"the loss is not the one of sector {SKEW_SECTOR}"
+    assert "PASS every sector joined at the end (SECTOR_JOINED 0xffff)" in output
+    assert "PASS LATE_SINGLES is 0 in every sector (total 0)" in output
+    print(f"opened copy: lanes {early} and {late} calibrated to {latencies[early][1]} and {latencies[late][1]} bits, "
+          f"sector {SKEW_SECTOR} missed mark 3 and joined later", flush=True)
+
+    # The image refuses the late lane at calibration instead
+    code, failed, failures, latencies, _ = run_skewed(binary, "the image", 1000000)
+    assert code != 0
+    assert latencies[early][0] and not latencies[late][0], f"the image took latencies {latencies}"
+    assert f"FAIL LANE_LATENCY {late} reads" in "\n".join(failures)
+    print(f"image: lane {late} left without a latency, lane {early} at {latencies[early][1]} bits", flush=True)
 
 
 def test_reset_access_needs_its_tries(binary):
