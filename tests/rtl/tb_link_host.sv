@@ -20,6 +20,7 @@ module tb_link_host;
 
   localparam logic [2:0] STATUS_OK   = 3'd0;
   localparam logic [2:0] STATUS_BUSY = 3'd1;
+  localparam logic [2:0] STATUS_BAD_VALUE = 3'd4;
 
   // Held request bits: 0 the write flag, 1 to 4 the lane, 5 to 21 the value
   localparam int HELD_BITS = 22;
@@ -87,6 +88,28 @@ module tb_link_host;
     errors += wrong;
   endtask
 
+  // Write a valid latency and check the answer and every lane after it
+  task automatic range_write(input int lane, input logic [31:0] value, input logic accepted);
+    logic [2:0]  status;
+    logic [31:0] data;
+    logic [31:0] held;
+    int          errors_before;
+    errors_before = errors;
+    held = latency[lane];
+    access(1'b1, lane, value, -1, status, data);
+    if (status != (accepted ? STATUS_OK : STATUS_BAD_VALUE) || data != held) begin
+      $display("FAIL write of %h to lane %0d answered %0d with %h, expected %0d with %h", value, lane, status, data,
+               accepted ? STATUS_OK : STATUS_BAD_VALUE, held);
+      errors++;
+    end
+    if (accepted) latency[lane] = value;
+    check_all($sformatf("after the write of %h to lane %0d", value, lane));
+    if (errors == errors_before && accepted)
+      $display("ok   write of %h to lane %0d accepted, lane reads %h", value, lane, latency[lane]);
+    else if (errors == errors_before)
+      $display("ok   write of %h to lane %0d refused BAD_VALUE, lane reads %h", value, lane, latency[lane]);
+  endtask
+
   initial begin
     logic [2:0]  status;
     logic [31:0] data;
@@ -132,6 +155,17 @@ module tb_link_host;
     end
     check_all("write after the upsets");
     $display("link host: write after the upsets checked");
+
+    // Write each end of the calibration range and one bit past it
+    $display("link host: writing latencies at and past -1,024 and 96 bits");
+    range_write(9, 32'h8000_0060, 1'b1);
+    range_write(9, 32'h8000_0061, 1'b0);
+    range_write(9, 32'h8000_FC00, 1'b1);
+    range_write(9, 32'h8000_FBFF, 1'b0);
+
+    // Refuse a valid latency on a lane whose flag is clear
+    range_write(5, 32'h8000_0061, 1'b0);
+    range_write(5, 32'h8000_FBFF, 1'b0);
 
     if (errors == 0) $display("PASS tb_link_host");
     else $display("FAIL tb_link_host: %0d errors", errors);

@@ -43,6 +43,21 @@ FAULTS = {
     "latency_answer_unchecked": ("tb_link_host", "link/link_side.sv",
                                  "reg_status <= answer_intact ? STATUS_OK : STATUS_BUSY;",
                                  "reg_status <= STATUS_OK;"),
+    "latency_range_to_97": ("tb_link_host", "link/link_side.sv",
+                            "request_value[6:5] == 2'b11 && request_value[4:0] != '0",
+                            "request_value[6:5] == 2'b11 && request_value[4:0] > 5'd1"),
+    "latency_range_from_minus_1025": ("tb_link_host", "link/link_side.sv",
+                                      "|| request_value[15:10] == '1);",
+                                      "|| request_value[15:0] >= 16'hFBFF);"),
+    "latency_range_to_95": ("tb_link_host", "link/link_side.sv",
+                            "request_value[6:5] == 2'b11 && request_value[4:0] != '0",
+                            "request_value[6:5] == 2'b11"),
+    "latency_range_from_minus_1023": ("tb_link_host", "link/link_side.sv",
+                                      "|| request_value[15:10] == '1);",
+                                      "|| request_value[15:0] > 16'hFC00);"),
+    "latency_refusal_written": ("tb_link_host", "link/link_side.sv",
+                                ".host_write(request_write && request_intact && !request_refused),",
+                                ".host_write(request_write && request_intact),"),
 }
 
 
