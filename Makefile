@@ -37,7 +37,7 @@ model-test:
 
 # Unit tests of RTL blocks
 unit-test:
-	$(PYTHON) -m pytest -q tests/rtl
+	BUILD=$(abspath $(BUILD)) $(PYTHON) -m pytest -q tests/rtl
 
 # Checks of the project's own scripts, each shown failing on a bad input
 tool-test:
@@ -53,10 +53,10 @@ pins-test:
 
 # Top-level testbench against the model
 tb-test:
-	$(PYTHON) -m pytest -q tests/tb -m "not long and not faults"
+	BUILD=$(abspath $(BUILD)) $(PYTHON) -m pytest -q tests/tb -m "not long and not faults"
 
 long-test:
-	$(PYTHON) -m pytest -q tests/tb -m "long and not faults"
+	BUILD=$(abspath $(BUILD)) $(PYTHON) -m pytest -q tests/tb -m "long and not faults"
 
 # Fault injection into every triplicated register and every RAM, outside CI
 upset-test:
@@ -104,7 +104,7 @@ fit-test: pack
 # Planted faults, each of which a check must catch
 faults-test:
 	$(PYTHON) -m pytest -q tests/faults -m "not faults"
-	$(PYTHON) scripts/plant_faults.py run
+	$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults
 
 # Full place and route, outside CI
 # Place with timing on the block RAM floorplan and route with router1, the

@@ -712,6 +712,9 @@ def run_job(job, build_jobs):
     output_path = folder / "check.log"
     environment = dict(os.environ, TMPDIR="/tmp", PYTHONDONTWRITEBYTECODE="1")
     environment.pop("PYTHONPATH", None)
+
+    # Give every tree its own build folder, because the checks honour a BUILD inherited from the calling make
+    environment["BUILD"] = str(folder / "build")
     # A planted fault is caught by its first failing case, so the testbench runner stops there. The
     # clean tree runs every case.
     if job["row"] is not None:

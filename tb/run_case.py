@@ -15,7 +15,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "tb"
 MODEL = ROOT / "model"
-BUILD = ROOT / "build" / "tb"
+# BUILD as make passes it, relative to the checkout unless absolute
+BUILD = ROOT / (os.environ.get("BUILD") or "build") / "tb"
 
 sys.path.insert(0, str(MODEL))
 

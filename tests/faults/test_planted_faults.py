@@ -169,3 +169,13 @@ def test_fault_trees_stop_at_first_failure(tmp_path):
     clean = {"folder": tmp_path, "kind": "constraints", "check": check, "row": None}
     assert plant_faults.run_job(fault, 2)[0] == "passed"
     assert plant_faults.run_job(clean, 2)[0] == "failed"
+
+
+def test_fault_trees_build_in_their_own_folder(tmp_path, monkeypatch):
+    """A tree's check sees BUILD set to the tree's own build folder, whatever BUILD the caller has."""
+    monkeypatch.setenv("BUILD", str(tmp_path / "elsewhere"))
+    check = f'echo "BUILD=$BUILD"; test "$BUILD" = "{tmp_path / "build"}"'
+    job = {"folder": tmp_path, "kind": "constraints", "check": check, "row": None}
+    outcome, _, summary = plant_faults.run_job(job, 2)
+    print(summary)
+    assert outcome == "passed", summary

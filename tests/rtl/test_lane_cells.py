@@ -1,5 +1,6 @@
 """Hand-placed cells of the search lane, simulated with the vendor-neutral Yosys cell models"""
 
+import os
 import re
 import shutil
 import subprocess
@@ -10,7 +11,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 LANE = ROOT / "rtl" / "engine" / "search_lane.sv"
 BENCH = Path(__file__).resolve().parent / "tb_lane_cells.v"
-BUILD = ROOT / "build" / "rtltests" / "lane_cells"
+BUILD = ROOT / (os.environ.get("BUILD") or "build") / "rtltests" / "lane_cells"
 TIMEOUT = 300
 VECTORS = 100000
 DONE = re.compile(r"^tb_lane_cells: done, (\d+) vectors, (\d+) errors$", re.M)

@@ -19,7 +19,8 @@ import secded_reference  # noqa: E402
 ROOT = Path(__file__).resolve().parents[2]
 LIBRARY = ROOT / "rtl" / "lib"
 BENCHES = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "rtltests"
+# BUILD as make passes it, relative to the checkout unless absolute
+BUILD = ROOT / (os.environ.get("BUILD") or "build") / "rtltests"
 
 BUILD_TIMEOUT = 600
 RUN_TIMEOUT = 300

@@ -7,9 +7,9 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from unit_benches import ROOT, RTL, UnitBenches  # noqa: E402
+from unit_benches import RTL, UNIT_BUILD, UnitBenches  # noqa: E402
 
-BUILD = ROOT / "build" / "rtltests" / "link_units"
+BUILD = UNIT_BUILD / "link_units"
 
 BUILD_TIMEOUT = 900
 

@@ -7,9 +7,9 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from unit_benches import ROOT, UnitBenches  # noqa: E402
+from unit_benches import UNIT_BUILD, UnitBenches  # noqa: E402
 
-BUILD = ROOT / "build" / "rtltests" / "net_units"
+BUILD = UNIT_BUILD / "net_units"
 
 BUILD_TIMEOUT = 600
 

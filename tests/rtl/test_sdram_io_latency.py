@@ -1,5 +1,6 @@
 """SDRAM pin latencies of sdram_io with the ECP5 DDR cell models"""
 
+import os
 import re
 import shutil
 import subprocess
@@ -11,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BENCH = Path(__file__).resolve().parent / "tb_sdram_io_latency.sv"
 SOURCES = [ROOT / "rtl" / "io" / "sdram_io.sv", ROOT / "sim" / "ecp5" / "ODDRX1F.v",
            ROOT / "sim" / "ecp5" / "IDDRX1F.v", BENCH]
-BUILD = ROOT / "build" / "rtltests" / "sdram_io"
+BUILD = ROOT / (os.environ.get("BUILD") or "build") / "rtltests" / "sdram_io"
 TIMEOUT = 120
 RESULT = re.compile(r"^tb_sdram_io_latency: t_out (\d+) ps: WRITE at device edge (-?\d+) with data (\w+), "
                     r"READ at device edge (-?\d+), read word first sampled from dq_in on core edge (-?\d+)$", re.M)

@@ -2,13 +2,14 @@
 """Seed buffer upset bench"""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "rtltests" / "seed_buffer"
+BUILD = ROOT / (os.environ.get("BUILD") or "build") / "rtltests" / "seed_buffer"
 SOURCES = ["lib/secded_pkg.sv", "engine/engine_pkg.sv", "engine/seed_buffer.sv", "engine/search_lane.sv",
            "lib/sdp_ram.sv", "lib/tmr_reg.sv", "lib/tmr_vote.sv"]
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

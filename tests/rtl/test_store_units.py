@@ -7,9 +7,9 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from unit_benches import ROOT, UnitBenches  # noqa: E402
+from unit_benches import UNIT_BUILD, UnitBenches  # noqa: E402
 
-BUILD = ROOT / "build" / "rtltests" / "store_units"
+BUILD = UNIT_BUILD / "store_units"
 
 BUILD_TIMEOUT = 900
 

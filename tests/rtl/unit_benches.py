@@ -2,12 +2,16 @@
 
 import concurrent.futures
 import hashlib
+import os
 import shutil
 import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl"
+
+# BUILD as make passes it, relative to the checkout unless absolute
+UNIT_BUILD = ROOT / (os.environ.get("BUILD") or "build") / "rtltests"
 BENCHES = Path(__file__).resolve().parent
 RUN_TIMEOUT = 300
 
