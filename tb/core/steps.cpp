@@ -477,8 +477,10 @@ void Bench::schedule_bench_steps() {
   }
 }
 
-// The framer holds up to two datagrams between the burst buffer and the PHY, one of them on the line
-constexpr int64_t FRAMER_WORDS = 2 * 182;
+// The framer holds up to two datagrams between the burst buffer and the PHY, one of them on the line. It frees
+// the buffer of a sent frame while the frame's last FCS byte is still in the transmitter's output register, so it
+// can take one more word before the bench has received that frame.
+constexpr int64_t FRAMER_WORDS = 2 * 182 + 1;
 
 void Bench::read_buffer(const std::string &label, bool held) {
   int64_t in_before = int64_t(taps.buffer_in.size()), received_before = int64_t(received_words.size());
