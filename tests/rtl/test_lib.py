@@ -229,7 +229,7 @@ def results(pytestconfig):
         built, message = build(bench, LIBRARY, work)
         if not built:
             return {run_name: ("fail", message) for run_name in bench.runs}
-        with concurrent.futures.ThreadPoolExecutor(len(bench.runs)) as pool:
+        with concurrent.futures.ThreadPoolExecutor(min(len(bench.runs), workers)) as pool:
             runs = {name: pool.submit(run, bench, work, name) for name in bench.runs}
             return {name: future.result() for name, future in runs.items()}
 
@@ -245,7 +245,8 @@ def results(pytestconfig):
             return "unbuilt", message
         return run(bench, work, fault.run)
 
-    workers = max(2, (os.cpu_count() or 2) // 2)
+    # UNIT_JOBS caps the benches built and run at once, each build taking two compile jobs
+    workers = int(os.environ.get("UNIT_JOBS") or 0) or max(2, (os.cpu_count() or 2) // 2)
     with concurrent.futures.ThreadPoolExecutor(workers) as pool:
         jobs = {pool.submit(bench_job, bench): ("bench", bench.name) for bench in BENCH_LIST}
         jobs.update({pool.submit(fault_job, fault): ("fault", fault.name) for fault in FAULTS})

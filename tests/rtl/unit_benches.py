@@ -104,7 +104,9 @@ class UnitBenches:
                 return "unplanted", str(error)
             return self.build_and_run(rtl, self.faults[name][0], work)
 
-        with concurrent.futures.ThreadPoolExecutor(len(self.bench_files) + len(self.faults)) as pool:
+        # UNIT_JOBS caps the benches built and run at once, each build taking two compile jobs
+        workers = int(os.environ.get("UNIT_JOBS") or 0) or len(self.bench_files) + len(self.faults)
+        with concurrent.futures.ThreadPoolExecutor(workers) as pool:
             jobs = {pool.submit(self.build_and_run, RTL, bench, self.build / bench): ("bench", bench)
                     for bench in self.bench_files}
             jobs.update({pool.submit(fault_job, name): ("fault", name) for name in self.faults})

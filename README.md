@@ -55,7 +55,7 @@ Outside CI:
 | `make coverage` | line coverage of the testbench's CI set, checked against 90 %, about 5 minutes |
 | `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions). It passes only when the committed seed 1 and at least one other seed meet every clock of the clock target table, hold included, and every check (`doc/pins.rst`, "Build") |
 
-Set `BUILD` to move the build folder (default `build/`). The flows run from a clean checkout and read nothing outside it except the installed tools.
+Set `BUILD` to move the build folder (default `build/`). Set `UNIT_JOBS` to limit the unit benches that `make unit-test` builds and runs at once (each build takes two compile jobs). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
 ## Status
 
