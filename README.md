@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit e2aa549, in a fresh clone with an empty HOME, it passed in 23 minutes with four full-size nextpnr placements on the same machine: model tests 333 and one skipped, unit tests 124, the tool checks, the testbench (41 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 34 cases among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (144 flow tests and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). The commits after it change documents and run records, and 4f0b883 adds the testbench case `dmax_limit` (`make tb-test` at 4f0b883: 45 passed and the same 3 strict expected failures). 32456fe adds the PLL check to `make fit-test`, whose flow tests then gave 177 passed and one expected failure after `make synth` and `make pack` of the same RTL. It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 229c255, in a fresh clone with an empty HOME, it passed in 27 minutes with four full-size nextpnr routings and the `peak_long` case on the same machine: model tests 333 and one skipped, unit tests 129, the tool checks, the testbench (45 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 38 runs among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (178 flow tests, the PLL check among them, and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). It runs:
 
 | Target | What it runs |
 |---|---|
@@ -64,7 +64,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), 23 seed searches dropped among 64.0 million singles with the RTL's seed timeout (`runs/model-peak-rate.md`, 2c2316e, and the same figures with `C` = 30 at e9661f7) |
-| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at e2aa549: 41 passed, the CI set of 34 cases among them. At 4f0b883 `make tb-test` gives 45 passed and `tb/run_case.py ci` 38 of 38 runs, among them `dmax_limit` in each of the five symbol phases, which makes the delayed read at `D_MAX` in a seed's last slice. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
+| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 229c255: 45 passed, the CI set of 38 runs among them, with `dmax_limit` in each of the five symbol phases, which makes the delayed read at `D_MAX` in a seed's last slice. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) at 876c38b: 43 of 43 checks, 2,803,063 pairs matched, none missing or extra (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
 | SDRAM burst buffer | met in simulation | 20 million words a second for 1 s parked and drained in order, 5 of 5 checks (`make sdram-burst`, `runs/sdram-burst.md`, d27d615); the buffer cases of the CI set pass |
 | Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words; since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
 | PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` in the CI set: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
@@ -72,7 +72,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Protocol models | met | link, bank, rate and register models pass, each planted fault caught (`make model` at 21fa323, `runs/rate-schedule.md`; earlier runs in `runs/murphi.md`); the link model does not cover side resets or the re-anchor (known issue 16) |
 | Every upset in control state masked | met in simulation for the sets run, with exceptions | `make upset-test` on the RTL of 811bcfc: every register copy inverted and one random bit in each, 1,482 registers of 8,786 bits a copy, passed, and the two-copy negative run failed as it must (`runs/fault-injection.md`); the exceptions are in the known issues |
 | Every RAM word corrected | met in simulation | `smoke` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, and the other memory and split runs pass at c86b014 (`runs/fault-injection.md`); plain fields left between protected stores are in the known issues |
-| Copies survive synthesis | met | 1,498 groups, 8,816 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth`, CI at e2aa549) |
+| Copies survive synthesis | met | 1,498 groups, 8,816 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth`, CI at 229c255) |
 | Image fits the LFE5U-85F | packs and places; **routing not finished** | 79,835 of 83,640 logic cells (95.5 %), 60,213 flip-flops (72 %), 155 of 208 EBRs, placed on four seeds at 811bcfc (`runs/pnr-full-9.md`); `make pack` gives the same 79,835 cells in CI at 1a9ab14 |
 | Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`); the netlist of 811bcfc has 64,126 LUT4, 5,367 CCU2C and 60,213 flip-flops |
 | Every clock met with real I/O | **not met** | routed at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Placement estimates at 811bcfc: engine_clk 51.2 to 59.4 MHz, word clocks 53.7 to 65.5, out_clk 62.8 to 85.0, sys_clk 68.7 to 72.1, rgmii_rxc 92.7 to 109.1, the sequence clocks met (`runs/pnr-full-9.md`). `make pnr` now signs off only on the committed seed 1 and one other, with every clock checked against `constraints/clock_targets.tsv` (`runs/clock-targets.md`) |
@@ -82,7 +82,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Testbench line coverage of 90 % | met | 91.85 % of the lines Verilator counts (1,735 of 1,889) with the 33 passing runs of the CI set on the RTL of 811bcfc (`runs/coverage.md`) |
 | Smoke test on the synthesized netlist | met | 41 of 41 checks on the netlist of 811bcfc, bench at `-O2` (`make netlist-smoke`, `runs/netlist-smoke.md`) |
 | Pin plan | met | `make pins-test`, which also checks every `FREQUENCY` line against the clock table |
-| Planted faults caught | met | all 7 active rows caught, F002 and F008 equivalent (`make faults-test`, CI at e2aa549; `runs/planted-faults.md`) |
+| Planted faults caught | met | all 7 active rows caught, F002 and F008 equivalent (`make faults-test`, CI at 229c255; `runs/planted-faults.md`) |
 
 ## Known issues
 
