@@ -155,3 +155,27 @@ seed_service: 16 drops in both, 0 in the RTL only, 0 in the model only
 ```
 
 Every sector found symbol phase 8 again. The burst buffer held 287,984 words when the traffic ended and sent the whole stream of 2,816,041 words in 15,476 datagrams in order, and the SDRAM model refused no command. The testbench took 1,413 s.
+
+## Rerun on the RTL of 811bcfc
+
+The mends of the link latency bound (`C` = 30), the pair FIFO, the receive FIFO and the re-anchor after a side reset came after the run above, and `C` changes the expected results, so the case files were written again. `python3 tb/run_case.py peak_long` ran from a clean worktree at 2880ccd, whose RTL is that of 811bcfc, at nice 10 beside four full-size nextpnr runs, CI and two other test builds (load average about 6 to 8 on 15 cores). Writing the five phase folders took the model 7,147 s (1,267 to 1,478 s a phase) and the testbench 2,939 s.
+
+| Phase | Singles forwarded | Lost at the front end | Prompt pairs | Delayed pairs | Seed drops |
+|---|---|---|---|---|---|
+| 0 | 21,762,846 | 1,427 | 1,486,994 | 1,316,068 | 8 |
+| 2 | 21,762,824 | 1,449 | 1,486,979 | 1,316,069 | 9 |
+| 4 | 21,762,827 | 1,446 | 1,486,979 | 1,316,071 | 6 |
+| 6 | 21,762,863 | 1,410 | 1,486,980 | 1,316,076 | 12 |
+| 8 | 21,762,848 | 1,425 | 1,486,978 | 1,316,085 | 16 |
+
+Every sector found symbol phase 8, as before, so the run is compared with the folder of phase 8:
+
+```
+PASS SEED_DROPS is the model's 16 (16)
+PASS the seed watch saw the model's seed drops (16 seen, 16 in the model)
+PASS run: 1289077 slices agree, 0 differ (2803063 pairs matched, 0 missing, 0 extra)
+PASS list-mode stream in order, every word clean (2816041 words, 15476 datagrams)
+44 passed, 0 failed
+```
+
+`LATE_SINGLES` and `PAIR_FIFO_DROPS` read 0, and none of the 16 seed drops cost a pair. `tb/seed_service.py` was not run on the log, because the seed watch of the bench already matched every drop to the model's list. The other four phases were not run.
