@@ -15,6 +15,17 @@ check_coverage: line coverage 91.85 % (1735/1889) meets 90 %
 
 The new cases add the lines of the pair FIFO's discard count, the receive refusal crossing and the re-anchor, and the figure is that of `a51902f` to two decimals. `rtl/link/decode_8b10b.sv` still misses the most lines (64).
 
+## With dmax_limit, at bd3cc30
+
+`make coverage` from a clean worktree at bd3cc30 (RTL of 811bcfc) ran the 38 runs of the CI set, `dmax_limit` in its five symbol offsets among them, on the coverage binary, and every run passed, so the check gave its figure directly with exit status 0:
+
+```
+check_coverage: line coverage 91.85 % (1735/1889) meets 90 %
+check_coverage: PASS
+```
+
+The five `dmax_limit` runs reach no line that the 33 runs above missed.
+
 ## Register and link cases
 
 ```
