@@ -95,7 +95,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a triplicated `cdc_sync_bits` since cbe7520. `scripts/check_crossings.py`, run by `make test` (`make crossing-check`), now finds every crossing endpoint of the netlist and passes at cbe7520 (2,315 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_limit` makes that read in the RTL and the model in all five symbol phases. The seed of slice 838 in bin 16,760 (fine time 32) issues its prompt read on lane (8, 15) in cycle 0 of slice 881, and its delayed read in cycle 5 of that slice finds its partner in bin 16,639 (20 n - 121), which sector 15 books again at bin 17,663. Each of the five runs passes 44 of 44 checks with the model's 2 seed drops (Top-level testbench, "Delayed read in a seed's last slice"). The case seed was found by a search with the model, and the RTL agrees with it only because lane (8, 15) has room for every read there. The service does not model that room, so a change of the stimulus generator, the front-end model or the service can move the case off the limit, which its model check then reports, or into cycles in which the RTL lacks room, which its RTL run then reports. The older case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail. These two tests and its run stay in `make tb-test` marked as strict expected failures, so CI fails if one of them passes again, and the runner's `ci` group, which the planted-fault harness and `make coverage` run, leaves the case out. Its RTL run fails because lane (8, 15) has no room for a read in cycle 7 of slice 867, while clusters of earlier reads wait for the collector, and runs one search cycle behind the service from then on. The RTL therefore drops the search of the seed of slice 838 in bin 16,765 in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0. Neither case can show a read late by a few slices, because no case under the front-end rules can reuse the oldest bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight, the time its candidates take to leave and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
-10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at a51902f, above the 90 % target (`runs/coverage.md`). 111 of the 153 missed lines are function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
+10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at bd3cc30 (154 of 1,889 lines missed), above the 90 % target (`runs/coverage.md`). At a51902f 111 of the 153 missed lines were function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
 11. **Release checks not complete**: no routed image of the current RTL exists, so the routed clocks, hold, crossing delays and placement check of a release are missing (item 1). On the RTL of 811bcfc, `make netlist-smoke` passes 41 of 41 with the bench at `-O2` (`runs/netlist-smoke.md`), `make four-state` passes (`runs/four-state.md`), and `make coverage` passes with 91.85 % at bd3cc30 (`runs/coverage.md`). The 11 long cases from `replay` to `buffer_full` and the five check tests of `make long-test` pass on the same RTL (`runs/long-test.md`), and so does `peak_long` in phase 8 (`runs/tb-peak-long.md`), but the two netlist tests of `make long-test` were not run, and the reworked `test_skew_beyond_limit_fails` ran only on its own (passed at 12ac263). The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
 12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`. The calibration range of `L` (-1,024 to 96 bits) is likewise enforced in the RTL only.
 13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
