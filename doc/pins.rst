@@ -168,6 +168,9 @@ f(VCO)     400 to 800 MHz    ECP5 and ECP5-5G Family Data Sheet, "sysCLOCK PLL T
 output     3.125 to 400 MHz  ECP5 and ECP5-5G Family Data Sheet, "sysCLOCK PLL Timing"
 =========  ================  ===============================================================
 
+The data sheet ranges were taken from public documentation that quotes that table. The data
+sheet itself was not read.
+
 ===========  ========  =========  =======  =======  ============================================
 PLL          CLKI_DIV  CLKFB_DIV  PFD      VCO      Outputs (DIV, CPHASE)
 ===========  ========  =========  =======  =======  ============================================
