@@ -32,7 +32,7 @@ GROUPS = {
 }
 CI_SET = ["smoke", "peak_short", "policies", "delayed", "r3", "r6", "register_outcomes", "buffer", "lane_error",
           "drift_fast", "resets", "rate_upsets", "register_requests", "link_faults", "dmax_limit",
-          "rx_fifo_full", "pair_fifo", "late_cable", "cable_refused", "phase_left", "phase_right"]
+          "rx_fifo_full", "rx_error_led", "pair_fifo", "late_cable", "cable_refused", "phase_left", "phase_right"]
 LONG_SET = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew", "buffer_full", "peak_long"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
@@ -284,6 +284,15 @@ def run_named(binary, name):
         for offset in bench["symbol_offsets"]:
             label = f"{name} offset {offset}"
             flags = ["--case", str(folder)] + bench_flags(case, dict(bench, symbol_offset=offset))
+            results.append((label,) + run_binary(binary, flags, label))
+        return results
+
+    # Play the case once for each entry of runs, whose settings replace the bench's own
+    if "runs" in bench:
+        results = []
+        for run, settings in bench["runs"].items():
+            label = f"{name} {run}"
+            flags = ["--case", str(folder)] + bench_flags(case, dict(bench, **settings))
             results.append((label,) + run_binary(binary, flags, label))
         return results
     flags = ["--case", str(folder)] + bench_flags(case, bench)

@@ -42,7 +42,7 @@ void usage() {
       "  --event LINE           also: pause BIN QUANTA, buffer_read BIN, buffer_hold BIN, sys_reset BIN,\n"
       "                         ref_right_stop BIN NS\n"
       "  --event LINE           also: lane_symbols LANE BIN SYMBOL..., request BIN OPERATION ADDRESS DATA STATUS\n"
-      "                         [ANSWER [MAGIC]], local_address BIN MAC_HIGH MAC_LOW IP, rx_error BIN BYTE,\n"
+      "                         [ANSWER [MAGIC]], local_address BIN MAC_HIGH MAC_LOW IP, rx_error BIN BYTE [led],\n"
       "                         long_request BIN BYTES, lane_errors LANE BIN BIN RISE, syncs BIN SECTOR COUNT,\n"
       "                         engine_upset BIN OPERATION ADDRESS DATA STATUS\n"
       "  --drops-expected       the pair FIFO must drop words, counted word for word\n"

@@ -48,7 +48,9 @@ void Phy::send_frame(std::vector<uint8_t> frame, bool bad_fcs, int error_byte) {
   line_.push_back(0xD5);
   for (uint8_t byte : frame) line_.push_back(byte);
   if (error_byte >= 0 && error_byte < 8 + int(frame.size())) line_[line_.size() - 8 - frame.size() + error_byte] |= 0x100;
+  last_frame_first = bytes_queued_ + 1;
   bytes_queued_ += 8 + int64_t(frame.size());
+  last_frame_last = bytes_queued_;
   for (int i = 0; i < 12; i++) line_.push_back(-1);
   bytes_queued_ += 12;
   frames_sent++;

@@ -52,6 +52,11 @@ class Phy {
   void send_frame(std::vector<uint8_t> frame, bool bad_fcs = false, int error_byte = -1);
   void drive(uint8_t &rxd_rise, uint8_t &rxd_fall, uint8_t &ctl_rise, uint8_t &ctl_fall, ps_t now = 0);
   bool busy() const { return !line_.empty(); }
+
+  // Line bytes driven so far, and the counts at the first and the last byte of the last frame queued
+  int64_t bytes_driven() const { return bytes_driven_; }
+  int64_t last_frame_first = 0;
+  int64_t last_frame_last = 0;
   void flush_line() {
     line_.clear();
     pause_ends_.clear();

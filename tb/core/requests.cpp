@@ -102,19 +102,57 @@ std::vector<std::pair<int64_t, std::function<void()>>> Bench::request_event(cons
     return actions;
   }
 
-  // rx_error BIN BYTE: a read whose frame carries RX_ER on one byte gets no answer
+  // rx_error BIN BYTE [led]: a read whose frame carries RX_ER on one byte gets no answer
   if (kind == "rx_error") {
     int byte = -1;
+    std::string option;
     fields >> byte;
     if (!fields || byte < 0) throw std::runtime_error("bench event '" + line + "' needs a byte index");
-    actions.push_back({bin, [this, byte] {
+    fields >> option;
+    if (!option.empty() && option != "led") throw std::runtime_error("bench event '" + line + "' has an unknown option");
+    bool watch_led = option == "led";
+    actions.push_back({bin, [this, byte, watch_led] {
       uint16_t sequence = next_sequence();
-      Reply reply = send_request(register_request(sequence, boot(), 1, 0x0000, 0), sequence, 20, byte);
-      tally.check(reply.status == NO_ANSWER,
-                  format("read with RX_ER on line byte %d got %s, expected no answer", byte,
-                         status_name(reply.status)));
+      size_t first = phy.answers.size();
+      ps_t queued = now_;
+      phy.send_udp(phy.host_port, 5000, register_request(sequence, boot(), 1, 0x0000, 0), false, byte);
+      int64_t first_byte = phy.last_frame_first, last_byte = phy.last_frame_last;
+
+      // Watch LED 2 from the first line byte of the frame until 10 us after its last FCS byte
+      ps_t started = -1, ended = -1, lit_at = -1;
+      bool dark_at_start = false;
+      wait_for(
+          [&] {
+            if (started < 0 && phy.bytes_driven() >= first_byte) {
+              started = now_;
+              dark_at_start = !(leds() & 4);
+            }
+            if (ended < 0 && phy.bytes_driven() >= last_byte) ended = now_;
+            if (started >= 0 && lit_at < 0 && (leds() & 4)) lit_at = now_;
+            return ended >= 0 && now_ - ended >= 10000000 && now_ - queued >= 20000000;
+          },
+          200);
+      int status = NO_ANSWER;
+      for (size_t i = first; i < phy.answers.size(); i++)
+        if (phy.answers[i].sequence == sequence) status = phy.answers[i].status;
+      tally.check(status == NO_ANSWER,
+                  format("read with RX_ER on line byte %d got %s, expected no answer", byte, status_name(status)));
+
+      // LED 2 lights for this frame alone
+      if (watch_led) {
+        std::string seen = ended < 0             ? "the frame did not leave the PHY within 200 us"
+                           : !dark_at_start      ? "LED 2 already lit when the frame started"
+                           : lit_at < 0          ? format("LED 2 still dark %.2f us after the last byte",
+                                                          (now_ - ended) / 1e6)
+                                                 : format("LED 2 lit %.3f us after the last byte",
+                                                          (lit_at - ended) / 1e6);
+        tally.check(ended >= 0 && dark_at_start && lit_at >= 0 && lit_at - ended <= 10000000,
+                    format("frame with RX_ER on line byte %d: %s, expected dark at its start and lit within "
+                           "10 us after its last byte", byte, seen.c_str()));
+      }
+
       sequence = next_sequence();
-      reply = send_request(register_request(sequence, boot(), 1, 0x0000, 0), sequence, 20);
+      Reply reply = send_request(register_request(sequence, boot(), 1, 0x0000, 0), sequence, 20);
       tally.check(reply.status == OK && reply.data == 0x43505231,
                   format("next read of BOARD_ID answered %s with 0x%08x", status_name(reply.status), reply.data));
     }});

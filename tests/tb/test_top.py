@@ -29,7 +29,7 @@ CI_TESTS = ["smoke", "peak_short", "policies_best", "policies_reject", "delayed"
             "r6_full_window", "register_outcomes", "buffer_park", "buffer_r4", "buffer_refresh",
             "buffer_reset", "pause_race", "lane_error", "drift_fast", "r8_engine", "r8_left", "r8_right", "r8_out",
             "r8_sys", "r8_rx", "rate_upsets", "register_requests", "link_faults", "dmax_last_slice",
-            "dmax_limit", "rx_fifo_full", "pair_fifo_reset", "pair_fifo_stop", "late_cable", "cable_refused",
+            "dmax_limit", "rx_fifo_full", "rx_error_led", "pair_fifo_reset", "pair_fifo_stop", "late_cable", "cable_refused",
             "phase_left", "phase_right"]
 LONG_TESTS = ["replay", "r2_bins", "r7_restart", "r8_resets", "r9_rejoin", "skew_smoke", "skew_join",
               "skew_rejoin", "skew_limit", "skew_peak", "buffer_full", "peak_long"]
