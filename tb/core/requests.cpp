@@ -144,6 +144,8 @@ std::vector<std::pair<int64_t, std::function<void()>>> Bench::request_event(cons
                            : !dark_at_start      ? "LED 2 already lit when the frame started"
                            : lit_at < 0          ? format("LED 2 still dark %.2f us after the last byte",
                                                           (now_ - ended) / 1e6)
+                           : lit_at < ended      ? format("LED 2 lit %.3f us before the last byte",
+                                                          (ended - lit_at) / 1e6)
                                                  : format("LED 2 lit %.3f us after the last byte",
                                                           (lit_at - ended) / 1e6);
         tally.check(ended >= 0 && dark_at_start && lit_at >= 0 && lit_at - ended <= 10000000,
