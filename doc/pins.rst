@@ -464,14 +464,14 @@ right side and ``out_clk``. The count is the number of crossing instances that m
    * - rgmii_rxc
      - sys_clk
      - ``cdc_fifo`` (``core.network.rx_fifo``), ``cdc_handshake`` for a received PAUSE
-       (``core.network.pause.crossing``), ``cdc_pulse`` for a frame that the receive FIFO
-       refused (``core.network.refusal_to_sys``)
+       (``core.network.pause.crossing``), ``cdc_pulse`` for a frame that the receive MAC
+       discarded unseen by the parser (``core.network.discard_to_sys``)
      - 3
    * - sys_clk
      - rgmii_rxc
      - ``cdc_fifo`` read pointer (``core.network.rx_fifo``), ``cdc_handshake`` answer and reset
        handshake (``core.network.pause.crossing``), ``cdc_pulse`` acknowledge and reset
-       handshake (``core.network.refusal_to_sys``), ``tmr_reset_sync`` (``core.resets.rx_sync``)
+       handshake (``core.network.discard_to_sys``), ``tmr_reset_sync`` (``core.resets.rx_sync``)
      - 4
 
 The eight sector FIFOs of a side share one reset handshake (``core.left_side.fifo_bridge``,

@@ -1214,8 +1214,8 @@ Errors gathered for a lane between two visits of its counter are held in plain
 registers for at most 16 cycles, because an upset there changes one count. A
 host read of a count waits for its lane's visit with the lane in a ``tmr_reg``,
 so an upset cannot answer with another lane's count. The LED counters and the
-receive MAC's flag of a frame that the receive FIFO refused steer no data and
-are plain registers.
+receive MAC's report of a discarded frame steer no data and are plain
+registers.
 
 The mark record of a lane (``M``, the four bits of ``D``, the late flag and the
 symbol end in the parser, the wait stamp and the guard in the lane) waits up

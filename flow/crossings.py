@@ -38,8 +38,8 @@ IMAGE_CROSSINGS = {
     ("sys_clk", "lane_word_clk[0]"): "register bridge, left_sync and engine_to_left_sync resets",
     ("sys_clk", "lane_word_clk[1]"): "register bridge, right_sync and engine_to_right_sync resets",
     ("sys_clk", "out_clk"): "register bridge, out_sync reset",
-    ("rgmii_rxc", "sys_clk"): "rx_fifo, pause crossing, refusal_to_sys",
-    ("sys_clk", "rgmii_rxc"): "rx_fifo, pause crossing, refusal_to_sys, rx_sync reset",
+    ("rgmii_rxc", "sys_clk"): "rx_fifo, pause crossing, discard_to_sys",
+    ("sys_clk", "rgmii_rxc"): "rx_fifo, pause crossing, discard_to_sys, rx_sync reset",
 }
 
 DELAY = re.compile(r"^Info: Max delay (.+?)\s*->\s*(.+?)\s*: (-?[0-9.]+) ns$")

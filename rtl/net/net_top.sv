@@ -33,7 +33,7 @@ module net_top #(
   logic       rx_fifo_wr_active, rx_fifo_rd_active;
   logic       rx_tap_valid;
   logic [9:0] rx_tap_data;
-  logic       rx_refusal_valid, rx_refusal_ready, frame_refused;
+  logic       rx_discard_valid, rx_discard_ready, frame_discarded;
 
   rgmii_rx receiver (
     .clk(rx_clk), .reset(rx_reset),
@@ -41,7 +41,7 @@ module net_top #(
     .rx_ctl_rise(rgmii_rx_ctl_rise), .rx_ctl_fall(rgmii_rx_ctl_fall),
     .fifo_valid(rx_fifo_wr_valid), .fifo_ready(rx_fifo_wr_ready), .fifo_data(rx_fifo_wr_data),
     .tap_valid(rx_tap_valid), .tap_data(rx_tap_data),
-    .refusal_valid(rx_refusal_valid), .refusal_ready(rx_refusal_ready)
+    .discard_valid(rx_discard_valid), .discard_ready(rx_discard_ready)
   );
 
   cdc_fifo #(.WIDTH(10), .ADDR_BITS(9)) rx_fifo (
@@ -53,11 +53,11 @@ module net_top #(
     .wr_discard_valid(), .wr_discard_count()
   );
 
-  // Cross the FIFO refusals for the LEDs
-  cdc_pulse refusal_to_sys (
+  // Cross the discard reports for the LEDs
+  cdc_pulse discard_to_sys (
     .src_clk(rx_clk), .src_reset(rx_reset),
-    .src_pulse(rx_refusal_valid), .src_ready(rx_refusal_ready),
-    .dst_clk(sys_clk), .dst_reset(sys_reset), .dst_pulse(frame_refused)
+    .src_pulse(rx_discard_valid), .src_ready(rx_discard_ready),
+    .dst_clk(sys_clk), .dst_reset(sys_reset), .dst_pulse(frame_discarded)
   );
 
   // Parse frames
@@ -202,7 +202,7 @@ module net_top #(
   logic                     tick, activity;
 
   assign tick     = prescaler == '0;
-  assign activity = frame_received || frame_refused || arp_sent || answer_sent || frame_sent;
+  assign activity = frame_received || frame_discarded || arp_sent || answer_sent || frame_sent;
 
   // The LED counters steer no data, so they are plain registers
   always_ff @(posedge sys_clk) begin
@@ -213,7 +213,7 @@ module net_top #(
     end else begin
       prescaler      <= prescaler + 1'b1;
       activity_count <= activity ? 6'd63 : activity_count - 6'(tick && activity_count > 6'd31);
-      error_count    <= frame_error || frame_refused ? 6'd63 : error_count - 6'(tick && error_count > 6'd31);
+      error_count    <= frame_error || frame_discarded ? 6'd63 : error_count - 6'(tick && error_count > 6'd31);
     end
   end
 

@@ -11,8 +11,8 @@ module rgmii_rx #(
   output logic [9:0] fifo_data,
   output logic       tap_valid,
   output logic [9:0] tap_data,
-  output logic       refusal_valid,
-  input  logic       refusal_ready
+  output logic       discard_valid,
+  input  logic       discard_ready
 );
 
   // Residue of the CRC register after a frame and its correct FCS
@@ -60,13 +60,22 @@ module rgmii_rx #(
 
   always_ff @(posedge clk) lost <= state.fifo_valid && !fifo_ready;
 
-  // Report the first refused entry of each frame
-  // A frame whose end entry is refused never reaches the parser, so the refusal also goes to
-  // sys_clk on its own crossing for LED 2. It is held while the crossing is in its reset round,
-  // because the FIFO refuses every entry then as well.
+  // Note RX_ER in a frame dropped before its start delimiter
+  // Such a frame writes no FIFO entry, and error marks a dropped frame whose RX_ER has been
+  // noted, so each frame is reported once.
+  logic early_error;
+
+  assign early_error = rx_valid && rx_error &&
+                       (state.phase inside {IDLE, PREAMBLE} || (state.phase == DISCARD && !state.error));
+
+  // Report discarded frames that the parser never sees
+  // A frame whose end entry is refused never reaches the parser either, so the first refused
+  // entry of each frame and every early RX_ER go to sys_clk on their own crossing for LED 2.
+  // The report is held while the crossing is in its reset round, because the FIFO refuses
+  // every entry then as well.
   always_ff @(posedge clk) begin
-    if (reset) refusal_valid <= 1'b0;
-    else       refusal_valid <= (refusal_valid && !refusal_ready) || (lost && !state.overflow);
+    if (reset) discard_valid <= 1'b0;
+    else       discard_valid <= (discard_valid && !discard_ready) || (lost && !state.overflow) || early_error;
   end
 
   // Frame state and FIFO entries
@@ -91,7 +100,10 @@ module rgmii_rx #(
     case (state.phase)
       IDLE, PREAMBLE:
         if (!rx_valid)                          next.phase = IDLE;
-        else if (rx_error)                      next.phase = DISCARD;
+        else if (rx_error) begin
+          next.phase    = DISCARD;
+          next.error    = 1'b1;
+        end
         else if (rx_byte == 8'hD5) begin
           next.phase    = DATA;
           next.length   = '0;
@@ -99,7 +111,10 @@ module rgmii_rx #(
           next.overflow = 1'b0;
         end
         else if (rx_byte == 8'h55)              next.phase = PREAMBLE;
-        else                                    next.phase = DISCARD;
+        else begin
+          next.phase    = DISCARD;
+          next.error    = 1'b0;
+        end
 
       DATA:
         if (rx_valid) begin
@@ -120,7 +135,8 @@ module rgmii_rx #(
       end
 
       default:
-        if (!rx_valid) next.phase = IDLE;
+        if (!rx_valid)     next.phase = IDLE;
+        else if (rx_error) next.error = 1'b1;
     endcase
   end
 
