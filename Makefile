@@ -107,10 +107,11 @@ faults-test:
 	$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults
 
 # Full place and route, outside CI
-# Place with timing on the block RAM floorplan and route with router1, the
-# settings that routed the image in runs/pnr-full-5.md
+# Place with timing on the block RAM floorplan, then route each placement with
+# router1 in a run of its own without timing weights
 pnr:
-	$(PYTHON) flow/run_pnr.py --seeds 1 2 3 4 --router router1 --copy-regions none --build $(BUILD)/pnr
+	$(PYTHON) flow/run_pnr.py --seeds 1 2 3 4 --router router1 --copy-regions none --route-without-timing \
+	  --build $(BUILD)/pnr
 
 release: test pnr
 

@@ -685,6 +685,18 @@ clock of the table, hold included, and pass the crossing, placement and path che
 with its reasons. A test block names its own seed and table with ``--committed-seed`` and
 ``--clock-table``.
 
+``make pnr`` places and routes each seed in two nextpnr runs (``--route-without-timing``). The
+first places with timing and writes ``placed.json`` (``--no-route``). The second reads it with
+``--no-pack --no-place --no-tmdriv`` and routes with router1. Router1 multiplies the rip-up cost
+that an arc pays by one minus the arc's criticality, down to a twentieth. Six of the eight
+clocks miss their targets by 20 to 45 % in the placement, so the critical arcs rip up their
+neighbours at little cost, and at 95 % fill the timing-driven router's queue fell too slowly
+to finish in 4.5 hours (``runs/pnr-full-10.md``). A run without packing also
+loses the clock constraints that the packer carries to the global nets and derives for the PLL
+outputs, so the second run reads ``route.lpf``, which adds a ``FREQUENCY NET`` line for every
+clock that the placement was timed against. The clock check then compares the routed targets
+with the table as before. ``nextpnr.log`` holds the two logs, placement first.
+
 Pin check
 ~~~~~~~~~
 

@@ -123,6 +123,116 @@ def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, t
     return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT, env=environment)
 
 
+def start_placement(build, netlist, seed, placer, threads, lpf=LPF, floorplan=True):
+    """Timing-driven placement of a seed without copy regions, written for a routing run of its own."""
+    folder = build / f"seed{seed}"
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in ("placed.json", "place.log", "route.log", "nextpnr.log", "routed.json"):
+        (folder / name).unlink(missing_ok=True)
+    command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(lpf), "--json", str(netlist),
+               "--write", str(folder / "placed.json"), "--seed", str(seed),
+               "--placer", placer, "--threads", str(threads), "--no-route",
+               *(["--pre-place", str(ROOT / "flow" / "regions.py")] if floorplan else []),
+               "--log", str(folder / "place.log")]
+    log(f"seed {seed}: placing")
+    stdout = open(folder / "place.out", "w")
+    environment = dict(os.environ, PLACE_CENTRAL_REGIONS="0", COPY_REGIONS="none")
+    return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT, env=environment)
+
+
+def start_routing(build, seed, router, threads, lpf=LPF):
+    """Routing of a written placement without timing weights.
+
+    Router1 scales the rip-up cost of an arc by one minus its criticality, down
+    to 5 %, so with the clocks far from their targets the critical arcs rip up
+    their neighbours at little cost.
+    """
+    folder = build / f"seed{seed}"
+    constraints = routing_constraints(folder, lpf)
+    if constraints is None:
+        log(f"seed {seed}: the placement log names no clock to constrain")
+        return None
+    command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(constraints), "--json", str(folder / "placed.json"),
+               "--no-pack", "--no-place", "--no-tmdriv",
+               "--write", str(folder / "routed.json"), "--textcfg", str(folder / "coinc_top.config"),
+               "--report", str(folder / "report.json"), "--sdf", str(folder / "routed.sdf"),
+               "--seed", str(seed), "--router", router, "--threads", str(threads),
+               "--log", str(folder / "route.log")]
+    log(f"seed {seed}: routing the placement without timing weights")
+    stdout = open(folder / "route.out", "w")
+    return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT)
+
+
+def routing_constraints(folder, lpf):
+    """Pin file of a routing run, with a FREQUENCY line for every clock net of the placement.
+
+    The packer carries each clock constraint to the global net that it makes and derives
+    the PLL outputs' constraints, and a run that skips packing does neither, so the
+    routing run constrains the packed clock nets by name, at the targets the placement
+    was timed against.
+    """
+    text = (folder / "place.log").read_text(errors="replace") if (folder / "place.log").exists() else ""
+    clocks = dict(re.findall(r"Max frequency for clock\s+'([^']+)': [0-9.]+ MHz \((?:PASS|FAIL) at ([0-9.]+) MHz\)",
+                             text))
+    if not clocks:
+        return None
+    lines = [f'FREQUENCY NET "{net}" {mhz} MHz;' for net, mhz in sorted(clocks.items())]
+    path = folder / "route.lpf"
+    path.write_text(Path(lpf).read_text() + "\n# Packed clock nets of the placement\n" + "\n".join(lines) + "\n")
+    return path
+
+
+def join_logs(folder):
+    """One log of a seed placed and routed in two runs, placement first."""
+    parts = [folder / name for name in ("place.log", "route.log") if (folder / name).exists()]
+    (folder / "nextpnr.log").write_text("".join(path.read_text(errors="replace") for path in parts))
+
+
+def stop(process, seed, limit):
+    process.kill()
+    code = process.wait()
+    log(f"seed {seed}: stopped at the {limit:.0f} minute limit")
+    return code
+
+
+def place_then_route(build, netlist, arguments, started):
+    """Place every seed with timing, then route each placement as soon as it is written."""
+    placing = {seed: start_placement(build, netlist, seed, arguments.placer, arguments.threads, arguments.lpf,
+                                     not arguments.no_floorplan)
+               for seed in arguments.seeds}
+    routing = {}
+    codes = {}
+    while placing or routing:
+        time.sleep(1 if arguments.time_limit < 1 else 10)
+        over = time.time() - started > arguments.time_limit * 60
+        for seed, process in list(placing.items()):
+            code = process.poll()
+            if code is None and not over:
+                continue
+            del placing[seed]
+            if code is None:
+                codes[seed] = stop(process, seed, arguments.time_limit)
+            elif code != 0:
+                log(f"seed {seed}: placement exit {code}")
+                codes[seed] = code
+            else:
+                log(f"seed {seed}: placed after {(time.time() - started) / 60:.1f} min")
+                process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf)
+                if process is None:
+                    codes[seed] = 1
+                else:
+                    routing[seed] = process
+        for seed, process in list(routing.items()):
+            code = process.poll()
+            if code is None and not over:
+                continue
+            del routing[seed]
+            codes[seed] = stop(process, seed, arguments.time_limit) if code is None else code
+    for seed in arguments.seeds:
+        join_logs(build / f"seed{seed}")
+    return codes
+
+
 def parse_hold(text):
     """Hold violations of the analysis after routing, by clock pair.
 
@@ -224,6 +334,9 @@ def main():
                         help="clock the path report must list (default: the clocks of the clock table)")
     parser.add_argument("--no-timing-driven", action="store_true",
                         help="place and route for wire length and congestion alone")
+    parser.add_argument("--route-without-timing", action="store_true",
+                        help="place with timing, then route each placement in a run of its own without "
+                             "timing weights (no copy regions)")
     parser.add_argument("--alt-weights", action="store_true",
                         help="router2 with its alternate congestion weights")
     parser.add_argument("--copy-regions", choices=("all", "central", "stripes", "units", "none"),
@@ -252,10 +365,19 @@ def main():
         return 1
     log(f"committed seed {arguments.committed_seed}, {len(arguments.table)} clocks in {arguments.clock_table}")
 
+    if arguments.route_without_timing and (arguments.no_timing_driven or
+                                           arguments.copy_regions != "none" and not arguments.no_floorplan):
+        log("FAIL --route-without-timing places with timing and without copy regions")
+        return 1
+
     if arguments.report_only:
-        results = {seed: report_seed(build, seed, exit_from_log(build / f"seed{seed}" / "nextpnr.log"),
-                                     None, arguments)
-                   for seed in arguments.seeds}
+        results = {}
+        for seed in arguments.seeds:
+            folder = build / f"seed{seed}"
+            # Join the logs of a split run that was stopped before it joined them
+            if (folder / "route.log").exists() and not (folder / "nextpnr.log").exists():
+                join_logs(folder)
+            results[seed] = report_seed(build, seed, exit_from_log(folder), None, arguments)
         return summarize(build, results, arguments)
     if arguments.netlist:
         netlist = Path(arguments.netlist)
@@ -284,6 +406,11 @@ def main():
             if code != 0:
                 return 1
 
+    if arguments.route_without_timing:
+        codes = place_then_route(build, netlist, arguments, started)
+        results = {seed: report_seed(build, seed, codes[seed], started, arguments) for seed in arguments.seeds}
+        return summarize(build, results, arguments)
+
     runs = {seed: start_seed(build, netlist, seed, arguments.placer, arguments.router, arguments.threads,
                              arguments.parallel_refine, not arguments.no_timing_driven, arguments.alt_weights,
                              arguments.copy_regions, arguments.lpf, not arguments.no_floorplan)
@@ -301,8 +428,9 @@ def main():
     return summarize(build, results, arguments)
 
 
-def exit_from_log(path):
-    """Exit status of a finished nextpnr run, read from its log."""
+def exit_from_log(folder):
+    """Exit status of a seed's finished nextpnr run, read from its log (the routing run's of a split run)."""
+    path = folder / "route.log" if (folder / "route.log").exists() else folder / "nextpnr.log"
     text = path.read_text(errors="replace") if path.exists() else ""
     if "Program finished normally" in text:
         return 0
@@ -326,8 +454,9 @@ def report_seed(build, seed, code, started, arguments):
     result["bitstream"] = pack_bitstream(folder)
     # Check the routed placement, or the one handed to the router when routing failed
     placed = folder / "routed.json"
-    if not placed.exists():
-        placed = folder / "placement.json"
+    for handed in ("placed.json", "placement.json"):
+        if not placed.exists():
+            placed = folder / handed
     if placed.exists():
         table = (["--regions", str(folder / "copy_regions.json")]
                  if arguments.copy_regions == "units" else [])

@@ -174,3 +174,58 @@ def test_flow_fails_without_the_path_report(block_run, tmp_path):
     code, output, summary = report_again(block_run, tmp_path, "--clock", "engine_clk")
     assert code != 0
     assert "constrained clock engine_clk has no timing" in summary["1"]["critical_paths"]["error"]
+
+
+@pytest.fixture(scope="module")
+def split_run(tmp_path_factory):
+    """Two seeds of the test block, placed with timing and routed in runs of their own."""
+    build = tmp_path_factory.mktemp("pnr_split")
+    return build, run_flow(build, "--clock", "clk", "--route-without-timing")
+
+
+def test_split_run_on_the_test_block(split_run):
+    build, (code, output, summary) = split_run
+    assert code == 0, "the block placed and routed in two runs must meet its clock on both seeds"
+    for seed in (1, 2):
+        folder = build / f"seed{seed}"
+        assert "routing the placement without timing weights" in output
+        assert (folder / "placed.json").exists() and (folder / "routed.json").exists()
+        text = (folder / "nextpnr.log").read_text()
+        assert text.index("Max frequency for clock") < text.index("Info: Routing..") < text.rindex("Max frequency for clock")
+        assert summary[str(seed)]["clocks"], f"seed {seed} has no routed clock figure"
+
+
+def test_split_run_report_again(split_run, tmp_path):
+    build = tmp_path / "pnr"
+    shutil.copytree(split_run[0], build)
+    for seed in (1, 2):
+        (build / f"seed{seed}" / "nextpnr.log").unlink()
+    code, output, summary = run_flow(build, "--report-only", "--clock", "clk", netlist=build / "pnr_block.json")
+    assert code == 0, "the logs of a split run must be joined again for a report"
+
+
+def test_split_run_with_unfinished_routing_fails(split_run, tmp_path):
+    build = tmp_path / "pnr"
+    shutil.copytree(split_run[0], build)
+    log = build / "seed2" / "route.log"
+    log.write_text(log.read_text().split("Info: Routing complete")[0])
+    (build / "seed2" / "nextpnr.log").unlink()
+    code, output, summary = run_flow(build, "--report-only", "--clock", "clk", netlist=build / "pnr_block.json")
+    assert code != 0
+    assert summary["2"]["exit_code"] != 0
+
+
+def test_split_run_stopped_at_its_limit_fails(tmp_path):
+    code, output, summary = run_flow(tmp_path, "--clock", "clk", "--route-without-timing", "--time-limit", "0.01")
+    assert code != 0
+    assert "stopped at the 0 minute limit" in output
+
+
+def test_split_run_refuses_copy_regions(tmp_path):
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "run_pnr.py"), "--seeds", "1", "2",
+                             "--netlist", str(tmp_path / "none.json"), "--build", str(tmp_path),
+                             "--route-without-timing", "--copy-regions", "units"],
+                            capture_output=True, text=True, timeout=60)
+    print(result.stdout, result.stderr)
+    assert result.returncode != 0
+    assert "--route-without-timing places with timing and without copy regions" in result.stdout
