@@ -464,14 +464,14 @@ right side and ``out_clk``. The count is the number of crossing instances that m
    * - rgmii_rxc
      - sys_clk
      - ``cdc_fifo`` (``core.network.rx_fifo``), ``cdc_handshake`` for a received PAUSE
-       (``core.network.pause.crossing``), ``cdc_pulse`` for a frame that the receive FIFO
-       refused (``core.network.refusal_to_sys``)
+       (``core.network.pause.crossing``), ``cdc_pulse`` for a frame that the receive MAC
+       discarded unseen by the parser (``core.network.discard_to_sys``)
      - 3
    * - sys_clk
      - rgmii_rxc
      - ``cdc_fifo`` read pointer (``core.network.rx_fifo``), ``cdc_handshake`` answer and reset
        handshake (``core.network.pause.crossing``), ``cdc_pulse`` acknowledge and reset
-       handshake (``core.network.refusal_to_sys``), ``tmr_reset_sync`` (``core.resets.rx_sync``)
+       handshake (``core.network.discard_to_sys``), ``tmr_reset_sync`` (``core.resets.rx_sync``)
      - 4
 
 The eight sector FIFOs of a side share one reset handshake (``core.left_side.fifo_bridge``,
@@ -684,6 +684,18 @@ clock of the table, hold included, and pass the crossing, placement and path che
 ``summary.json`` in the build folder name the committed seed and give every seed's verdict
 with its reasons. A test block names its own seed and table with ``--committed-seed`` and
 ``--clock-table``.
+
+``make pnr`` places and routes each seed in two nextpnr runs (``--route-without-timing``). The
+first places with timing and writes ``placed.json`` (``--no-route``). The second reads it with
+``--no-pack --no-place --no-tmdriv`` and routes with router1. Router1 multiplies the rip-up cost
+that an arc pays by one minus the arc's criticality, down to a twentieth. Six of the eight
+clocks miss their targets by 20 to 45 % in the placement, so the critical arcs rip up their
+neighbours at little cost, and at 95 % fill the timing-driven router's queue fell too slowly
+to finish in 4.5 hours (``runs/pnr-full-10.md``). A run without packing also
+loses the clock constraints that the packer carries to the global nets and derives for the PLL
+outputs, so the second run reads ``route.lpf``, which adds a ``FREQUENCY NET`` line for every
+clock that the placement was timed against. The clock check then compares the routed targets
+with the table as before. ``nextpnr.log`` holds the two logs, placement first.
 
 Pin check
 ~~~~~~~~~
