@@ -109,6 +109,6 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 21. **Open review rows against the link latency and re-anchor changes** (design review rows E4 to E8). The calibration range still accepts `L` down to -1,024 bits, far below the about -18 bits of a correctly synced front end, so a front end whose time runs ahead of the board can book singles above the booking front (E4). After a side reset a front end that came back exactly 2 bins off its time passes the re-anchor and joins (E5). A re-anchored `L` reads up to 4 bits above the range that a write accepts, so writing it back after the next side reset is refused (E6). The store's slice test admits singles up to slice `R + 2`, above the booking front that the `D_MAX` derivation assumes (E7), and a delayed read that waits behind the collector has no deadline (E8).
 22. **Resets at a stopped clock.** When a stopped clock runs again, its domain runs one cycle before its reset stages have sampled the reset, so a port can take a transfer in that cycle (the pair FIFO counts such a word). No case stops `engine_clk` while the word clocks run, so the sector FIFOs' closing on the engine reset source is untested, and no case holds the `rx` domain in reset through the system PLL's lock. The library bench of `cdc_fifo` has no case with `COUNT_DISCARDS`. When the engine and `sys` reset together, the words the pair FIFO discards are not counted, and `PAIR_FIFO_DROPS` takes up to about 145 engine cycles after the reset round to include a discard count. `SOFT_RESET` has no `sys` bit, so the `sys` reset with its clock running is tested by dropping `locked_sys`.
 23. **`reg_bridge` relies on its target's answer limit.** After a timed-out access the target side stays closed until the target answers or `ANSWER_LIMIT` target cycles pass, so every request meanwhile is answered busy, and an answer that comes later than that can still be taken for a newer request (`rtl/lib/README.md`).
-24. **LED 2 and the receive path.** A frame with RX_ER or a bad byte in its preamble is dropped before its start delimiter and writes no FIFO entry. The receive MAC reports RX_ER in such a frame on its discard crossing, so LED 2 lights for it, and `rx_error_led` checks that for RX_ER on preamble bytes 1 to 5, the start delimiter and data byte 30, each in a run of its own. RX_ER on the first and the last preamble byte is not run. A bad preamble byte without RX_ER lights no LED 2, because the LED table does not name it. The discard report of the receive MAC is a plain register that the upset campaign does not reach (an upset lights LED 2 once or loses one LED event). LED 0 also lights for a frame that the receive FIFO refused whole or that the MAC dropped for RX_ER, and a frame refused during a long `sys` reset lights LED 2 only after the reset ends.
+24. **LED 2 and the receive path.** A frame with a bad byte in its preamble and no RX_ER is dropped before its start delimiter without lighting LED 2, because the LED table names no such cause. `rx_error_led` runs RX_ER on preamble bytes 1 to 5, the start delimiter and data byte 30, each in a run of its own, but not on the first or the last preamble byte, nor a bad preamble byte followed by RX_ER, and it accepts LED 2 lit up to 10 us after the last byte, where about 0.5 us before it is seen. The discard report of the receive MAC is a plain register that the upset campaign does not reach (an upset lights LED 2 once or loses one LED event). LED 0 also lights for a frame that the receive FIFO refused whole or that was dropped for RX_ER before its start delimiter, which no case checks, and a frame discarded during a long `sys` reset lights LED 2 only after the reset ends.
 25. **Weak spots of the new tests.** `late_cable` fails on the RTL before the closing change by only 2 and 3 late singles, and only with time offsets of -256 to -240 fine steps and marks inside the traffic, so a change of RTL latency could let that RTL pass it. The phase cases move the word clock by one 100 ps step and model no metastability. The image refuses a lane more than about 250 ns behind its partner, because its `L` would calibrate above 96 bits, and that is about where the specification's skew margin ends for the shortest frames, so no case can show a frame lost to skew on the image. `test_skew_beyond_limit_fails` therefore runs `skew_rejoin` on a copy of the RTL whose calibration accepts up to 1,023 bits. There sector 11 joins at mark 3 with 500 ns of skew and misses it with 600 ns and 1 us, and the test fails if the text of the range test in `mark_check` changes. The buffer checks allow one word beyond the framer's two datagrams, the word that the framer takes while the last FCS byte of a sent frame is still leaving. `rx_fifo_full` reaches that bound exactly and `buffer_park`, `buffer_refresh` and `pause_race` lie one word above it, so a change of the transmitter's output stages can fail them without a fault in the buffer. `make coverage`, `make upset-test`, `make netlist-smoke` and the flow check of `make tool-test` still build under `build/` whatever `BUILD` is, and a testbench build takes 8 compile jobs unless `JOBS` is set. At 12ac263, with `BUILD` outside the worktree, `make -j2 tb-test` passed 45 tests and the 3 strict expected failures of `dmax_last_slice` in 358 s, `make -j2 unit-test UNIT_JOBS=1` passed 129 in 3,022 s, neither created `build/`, and `test_skew_beyond_limit_fails` passed in 290 s. `make long-test` and `make faults-test` were not run.
 26. **The edge and forwarded clocks have no timing check.** nextpnr does not time the edge clocks or the forwarded clocks, so the IDDRX2F transfer from the edge clock to the word clock has no timing check. `flow/pll_settings.py` (`make fit-test`) derives every PLL and divider output of the synthesized netlist from the reference clock table and checks each row of `constraints/clock_targets.tsv` against it (Pins and clocks, "PLL check"). The shifted clocks `tx_clk_shifted` and `sdram_clk_shifted` have no row, so it checks only their output range, and it does not read CPHASE or FPHASE. Their periods and lags are checked only by the Icarus smoke test of the top level (`tb/top_smoke/run.sh`), which CI does not run. The phase detector range that it applies (3.125 to 400 MHz) is that of the Project Trellis PLL calculator and has not been checked against the data sheet.
