@@ -123,17 +123,42 @@ def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, t
     return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT, env=environment)
 
 
+def placement_command(build, netlist, seed, placer, threads, lpf=LPF, floorplan=True):
+    folder = build / f"seed{seed}"
+    return ["nextpnr-ecp5", *DEVICE, "--lpf", str(lpf), "--json", str(netlist),
+            "--write", str(folder / "placed.json"), "--seed", str(seed),
+            "--placer", placer, "--threads", str(threads), "--no-route",
+            *(["--pre-place", str(ROOT / "flow" / "regions.py")] if floorplan else []),
+            "--log", str(folder / "place.log")]
+
+
+def placement_stamp(command, netlist, lpf, floorplan):
+    """Hash of a placement's options and the contents of its inputs, wherever the build folder lies."""
+    paths = {str(netlist), str(lpf)} | {value for value in command if "/" in value}
+    digest = hashlib.sha256(" ".join(value for value in command if value not in paths).encode())
+    inputs = [Path(netlist), Path(lpf), *([ROOT / "flow" / name for name in ("regions.py", "floorplan.py",
+                                                                             "tmr_regions.py")]
+                                          if floorplan else [])]
+    for path in inputs:
+        digest.update(path.read_bytes() if path.exists() else b"missing")
+    digest.update(tool_versions().encode())
+    return digest.hexdigest()
+
+
+def placement_reusable(folder, stamp):
+    """A written placement whose stamp matches, with the log that names its clocks."""
+    files = [folder / name for name in ("placed.json", "place.log", "placed.stamp")]
+    return all(path.exists() for path in files) and (folder / "placed.stamp").read_text() == stamp and \
+        "Program finished normally" in (folder / "place.log").read_text(errors="replace")
+
+
 def start_placement(build, netlist, seed, placer, threads, lpf=LPF, floorplan=True):
     """Timing-driven placement of a seed without copy regions, written for a routing run of its own."""
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
-    for name in ("placed.json", "place.log", "route.log", "nextpnr.log", "routed.json"):
+    for name in ("placed.json", "placed.stamp", "place.log", "route.log", "nextpnr.log", "routed.json"):
         (folder / name).unlink(missing_ok=True)
-    command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(lpf), "--json", str(netlist),
-               "--write", str(folder / "placed.json"), "--seed", str(seed),
-               "--placer", placer, "--threads", str(threads), "--no-route",
-               *(["--pre-place", str(ROOT / "flow" / "regions.py")] if floorplan else []),
-               "--log", str(folder / "place.log")]
+    command = placement_command(build, netlist, seed, placer, threads, lpf, floorplan)
     log(f"seed {seed}: placing")
     stdout = open(folder / "place.out", "w")
     environment = dict(os.environ, PLACE_CENTRAL_REGIONS="0", COPY_REGIONS="none")
@@ -176,9 +201,11 @@ def routing_constraints(folder, lpf):
                              text))
     if not clocks:
         return None
+    # Drop the pin file's own FREQUENCY lines, whose nets the packer has replaced
+    kept = [line for line in Path(lpf).read_text().splitlines() if not line.lstrip().upper().startswith("FREQUENCY")]
     lines = [f'FREQUENCY NET "{net}" {mhz} MHz;' for net, mhz in sorted(clocks.items())]
     path = folder / "route.lpf"
-    path.write_text(Path(lpf).read_text() + "\n# Packed clock nets of the placement\n" + "\n".join(lines) + "\n")
+    path.write_text("\n".join(kept) + "\n\n# Packed clock nets of the placement\n" + "\n".join(lines) + "\n")
     return path
 
 
@@ -197,11 +224,29 @@ def stop(process, seed, limit):
 
 def place_then_route(build, netlist, arguments, started):
     """Place every seed with timing, then route each placement as soon as it is written."""
-    placing = {seed: start_placement(build, netlist, seed, arguments.placer, arguments.threads, arguments.lpf,
-                                     not arguments.no_floorplan)
-               for seed in arguments.seeds}
+    floorplan = not arguments.no_floorplan
+    placing = {}
     routing = {}
     codes = {}
+    stamps = {}
+    for seed in arguments.seeds:
+        folder = build / f"seed{seed}"
+        command = placement_command(build, netlist, seed, arguments.placer, arguments.threads, arguments.lpf,
+                                    floorplan)
+        stamps[seed] = placement_stamp(command, netlist, arguments.lpf, floorplan)
+        # Keep a placement whose command and inputs are unchanged, and route it again
+        if placement_reusable(folder, stamps[seed]):
+            log(f"seed {seed}: placement reused from {folder / 'placed.json'}")
+            for name in ("route.log", "nextpnr.log", "routed.json"):
+                (folder / name).unlink(missing_ok=True)
+            process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf)
+            if process is None:
+                codes[seed] = 1
+            else:
+                routing[seed] = process
+        else:
+            placing[seed] = start_placement(build, netlist, seed, arguments.placer, arguments.threads,
+                                            arguments.lpf, floorplan)
     while placing or routing:
         time.sleep(1 if arguments.time_limit < 1 else 10)
         over = time.time() - started > arguments.time_limit * 60
@@ -217,6 +262,7 @@ def place_then_route(build, netlist, arguments, started):
                 codes[seed] = code
             else:
                 log(f"seed {seed}: placed after {(time.time() - started) / 60:.1f} min")
+                (build / f"seed{seed}" / "placed.stamp").write_text(stamps[seed])
                 process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf)
                 if process is None:
                     codes[seed] = 1

@@ -192,6 +192,8 @@ def test_split_run_on_the_test_block(split_run):
         assert (folder / "placed.json").exists() and (folder / "routed.json").exists()
         text = (folder / "nextpnr.log").read_text()
         assert text.index("Max frequency for clock") < text.index("Info: Routing..") < text.rindex("Max frequency for clock")
+        assert "ignoring clock constraint" not in text
+        assert 'FREQUENCY NET "$glbnet$clk$TRELLIS_IO_IN" 100.00 MHz;' in (folder / "route.lpf").read_text()
         assert summary[str(seed)]["clocks"], f"seed {seed} has no routed clock figure"
 
 
@@ -213,6 +215,30 @@ def test_split_run_with_unfinished_routing_fails(split_run, tmp_path):
     code, output, summary = run_flow(build, "--report-only", "--clock", "clk", netlist=build / "pnr_block.json")
     assert code != 0
     assert summary["2"]["exit_code"] != 0
+
+
+def test_split_run_reuses_an_unchanged_placement(split_run, tmp_path):
+    build = tmp_path / "pnr"
+    shutil.copytree(split_run[0], build)
+    placed = {seed: (build / f"seed{seed}" / "placed.json").read_bytes() for seed in (1, 2)}
+    code, output, summary = run_flow(build, "--clock", "clk", "--route-without-timing",
+                                     netlist=build / "pnr_block.json")
+    assert code == 0
+    assert "seed 1: placement reused" in output and "seed 2: placement reused" in output
+    assert "seed 1: placing" not in output
+    assert all((build / f"seed{seed}" / "placed.json").read_bytes() == placed[seed] for seed in (1, 2))
+
+
+def test_split_run_places_again_after_a_constraint_change(split_run, tmp_path):
+    build = tmp_path / "pnr"
+    shutil.copytree(split_run[0], build)
+    lpf = tmp_path / "changed.lpf"
+    lpf.write_text((BLOCK / "pnr_block.lpf").read_text() + "\n# changed\n")
+    code, output, summary = run_flow(build, "--clock", "clk", "--route-without-timing",
+                                     netlist=build / "pnr_block.json", lpf=lpf)
+    assert code == 0
+    assert "placement reused" not in output
+    assert "seed 1: placing" in output and "seed 2: placing" in output
 
 
 def test_split_run_stopped_at_its_limit_fails(tmp_path):
