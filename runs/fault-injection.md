@@ -482,3 +482,7 @@ FAIL pair FIFO passes the 113 words it accepted in order (113 offered, 0 dropped
 ```
 
 The word had taken the flipped bit in the pair FIFO memory and was corrected before list mode, as the design intends, but the checks compared raw codewords. Since c86b014 they compare corrected codewords, and the memory and split sets then passed (`pytest -m faults -k "memories or split"` at c86b014, 3.5 minutes): `smoke` and `peak_short ram every word` flipped one bit in each of 62,768 memory words and passed 46 and 47 checks, and `smoke ram sdp_ram` passed 46.
+
+## Every set at 8a3ca23
+
+`make upset-test` ran from a clean worktree at 8a3ca23, whose RTL adds the receive MAC's discard report (1657448) to that of 811bcfc: 7 of 7 tests passed in 738 s with the build, beside four full-size placements and a CI run. The targets were the same 1,482 triplicated registers of 8,786 bits a copy and 254 memory arrays as at c86b014, because the discard report reuses the MAC's triplicated frame state and adds a plain register. Every register copy inverted and one random bit in each passed on `smoke` and `peak_short` (45 and 46 checks), the two-copy negative run failed as it must (14 of 45 checks), `smoke` and `peak_short ram every word` passed 46 and 47 checks, and the two seed upset tests and the mark and calibration record sets ended as their tests require.

@@ -40,6 +40,7 @@ real	6m51.652s
 | `--run-ps 1050000000 --final-dump`, `?:` trees | 2d44d54 | 1,050 us | 138 min 52 s | passed |
 | script of 5713b12 on the RTL of main at 104e520, `--final-dump` | 5713b12 | 25 us | 4 min 18 s | passed, dropped reset caught at 1.56 us |
 | `make four-state` on the RTL of 811bcfc (the mends of the pair FIFO closing, the re-anchor, the receive refusal and the link latency bound) | d609598 | 25 us | 7 min 3 s | passed in 342 s, dropped reset caught |
+| `make four-state` on the RTL of 1657448 (the receive MAC's discard report) | 8a3ca23 | 25 us | 7 min 42 s | passed in 353 s, 28,680 register bits at their initial value and 28,744 unknown at the start, dropped reset caught |
 
 The converted core of a0e30a4 is byte for byte that of 2d44d54, so the longer runs of 2d44d54 hold for it. The first form kept `write_verilog`'s `casez` function for every `case` statement, which takes the default arm on an unknown select as the RTL does. The second turns them into `?:` trees, which give X wherever the arms differ, and it is the one that the check keeps. The machine had a load average of 20 to 55 on 15 cores during these runs.
 
