@@ -685,17 +685,21 @@ clock of the table, hold included, and pass the crossing, placement and path che
 with its reasons. A test block names its own seed and table with ``--committed-seed`` and
 ``--clock-table``.
 
-``make pnr`` places and routes each seed in two nextpnr runs (``--route-without-timing``). The
-first places with timing and writes ``placed.json`` (``--no-route``). The second reads it with
-``--no-pack --no-place --no-tmdriv`` and routes with router1. Router1 multiplies the rip-up cost
-that an arc pays by one minus the arc's criticality, down to a twentieth. Six of the eight
-clocks miss their targets by 20 to 45 % in the placement, so the critical arcs rip up their
-neighbours at little cost, and at 95 % fill the timing-driven router's queue fell too slowly
-to finish in 4.5 hours (``runs/pnr-full-10.md``). A run without packing also
-loses the clock constraints that the packer carries to the global nets and derives for the PLL
-outputs, so the second run reads ``route.lpf``, which adds a ``FREQUENCY NET`` line for every
-clock that the placement was timed against. The clock check then compares the routed targets
-with the table as before. ``nextpnr.log`` holds the two logs, placement first.
+``make pnr`` places and routes each seed in two nextpnr runs (``--split-run``). The first
+places without timing (``--no-tmdriv --no-route``) and writes ``placed.json``. The second reads
+it with ``--no-pack --no-place`` and routes with router1 and timing. On the timing-driven
+placement at 95 % fill, router1 still had 16,261 to 18,009 of its 356,256 arcs left after
+4.5 hours (``runs/pnr-full-10.md``), at the same pace with or without timing weights in the
+router. On the placement without timing it rips up a small fraction of the arcs and
+finishes sooner, at the cost of slower clocks (``runs/pnr-full-11.md``). A
+seed whose ``placed.json`` carries a stamp of the same placement options, netlist, pin file,
+floorplan scripts and tool versions (``placed.stamp``) is routed again without placing.
+
+A run without packing loses the clock constraints that the packer carries to the global nets
+and derives for the PLL outputs, so the routing run reads ``route.lpf``. It holds the pin file
+without its ``FREQUENCY`` lines and a ``FREQUENCY NET`` line for every clock that the placement
+was timed against, and the clock check then compares the routed targets with the table as
+before. ``nextpnr.log`` holds the two logs, placement first.
 
 Pin check
 ~~~~~~~~~

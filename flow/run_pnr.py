@@ -123,11 +123,12 @@ def start_seed(build, netlist, seed, placer, router, threads, parallel_refine, t
     return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT, env=environment)
 
 
-def placement_command(build, netlist, seed, placer, threads, lpf=LPF, floorplan=True):
+def placement_command(build, netlist, seed, placer, threads, lpf=LPF, floorplan=True, timing_driven=True):
     folder = build / f"seed{seed}"
     return ["nextpnr-ecp5", *DEVICE, "--lpf", str(lpf), "--json", str(netlist),
             "--write", str(folder / "placed.json"), "--seed", str(seed),
             "--placer", placer, "--threads", str(threads), "--no-route",
+            *([] if timing_driven else ["--no-tmdriv"]),
             *(["--pre-place", str(ROOT / "flow" / "regions.py")] if floorplan else []),
             "--log", str(folder / "place.log")]
 
@@ -152,38 +153,33 @@ def placement_reusable(folder, stamp):
         "Program finished normally" in (folder / "place.log").read_text(errors="replace")
 
 
-def start_placement(build, netlist, seed, placer, threads, lpf=LPF, floorplan=True):
-    """Timing-driven placement of a seed without copy regions, written for a routing run of its own."""
+def start_placement(build, netlist, seed, placer, threads, lpf=LPF, floorplan=True, timing_driven=True):
+    """Placement of a seed without copy regions, written for a routing run of its own."""
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
     for name in ("placed.json", "placed.stamp", "place.log", "route.log", "nextpnr.log", "routed.json"):
         (folder / name).unlink(missing_ok=True)
-    command = placement_command(build, netlist, seed, placer, threads, lpf, floorplan)
-    log(f"seed {seed}: placing")
+    command = placement_command(build, netlist, seed, placer, threads, lpf, floorplan, timing_driven)
+    log(f"seed {seed}: placing {'with' if timing_driven else 'without'} timing")
     stdout = open(folder / "place.out", "w")
     environment = dict(os.environ, PLACE_CENTRAL_REGIONS="0", COPY_REGIONS="none")
     return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT, env=environment)
 
 
-def start_routing(build, seed, router, threads, lpf=LPF):
-    """Routing of a written placement without timing weights.
-
-    Router1 scales the rip-up cost of an arc by one minus its criticality, down
-    to 5 %, so with the clocks far from their targets the critical arcs rip up
-    their neighbours at little cost.
-    """
+def start_routing(build, seed, router, threads, lpf=LPF, timing_driven=True):
+    """Routing of a written placement."""
     folder = build / f"seed{seed}"
     constraints = routing_constraints(folder, lpf)
     if constraints is None:
         log(f"seed {seed}: the placement log names no clock to constrain")
         return None
     command = ["nextpnr-ecp5", *DEVICE, "--lpf", str(constraints), "--json", str(folder / "placed.json"),
-               "--no-pack", "--no-place", "--no-tmdriv",
+               "--no-pack", "--no-place", *([] if timing_driven else ["--no-tmdriv"]),
                "--write", str(folder / "routed.json"), "--textcfg", str(folder / "coinc_top.config"),
                "--report", str(folder / "report.json"), "--sdf", str(folder / "routed.sdf"),
                "--seed", str(seed), "--router", router, "--threads", str(threads),
                "--log", str(folder / "route.log")]
-    log(f"seed {seed}: routing the placement without timing weights")
+    log(f"seed {seed}: routing the placement {'with' if timing_driven else 'without'} timing")
     stdout = open(folder / "route.out", "w")
     return subprocess.Popen(command, cwd=ROOT, stdout=stdout, stderr=subprocess.STDOUT)
 
@@ -223,7 +219,7 @@ def stop(process, seed, limit):
 
 
 def place_then_route(build, netlist, arguments, started):
-    """Place every seed with timing, then route each placement as soon as it is written."""
+    """Place every seed, then route each placement as soon as it is written."""
     floorplan = not arguments.no_floorplan
     placing = {}
     routing = {}
@@ -232,21 +228,22 @@ def place_then_route(build, netlist, arguments, started):
     for seed in arguments.seeds:
         folder = build / f"seed{seed}"
         command = placement_command(build, netlist, seed, arguments.placer, arguments.threads, arguments.lpf,
-                                    floorplan)
+                                    floorplan, arguments.placement_timing == "on")
         stamps[seed] = placement_stamp(command, netlist, arguments.lpf, floorplan)
         # Keep a placement whose command and inputs are unchanged, and route it again
         if placement_reusable(folder, stamps[seed]):
             log(f"seed {seed}: placement reused from {folder / 'placed.json'}")
             for name in ("route.log", "nextpnr.log", "routed.json"):
                 (folder / name).unlink(missing_ok=True)
-            process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf)
+            process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf,
+                                    arguments.routing_timing == "on")
             if process is None:
                 codes[seed] = 1
             else:
                 routing[seed] = process
         else:
             placing[seed] = start_placement(build, netlist, seed, arguments.placer, arguments.threads,
-                                            arguments.lpf, floorplan)
+                                            arguments.lpf, floorplan, arguments.placement_timing == "on")
     while placing or routing:
         time.sleep(1 if arguments.time_limit < 1 else 10)
         over = time.time() - started > arguments.time_limit * 60
@@ -263,7 +260,8 @@ def place_then_route(build, netlist, arguments, started):
             else:
                 log(f"seed {seed}: placed after {(time.time() - started) / 60:.1f} min")
                 (build / f"seed{seed}" / "placed.stamp").write_text(stamps[seed])
-                process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf)
+                process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf,
+                                        arguments.routing_timing == "on")
                 if process is None:
                     codes[seed] = 1
                 else:
@@ -380,9 +378,13 @@ def main():
                         help="clock the path report must list (default: the clocks of the clock table)")
     parser.add_argument("--no-timing-driven", action="store_true",
                         help="place and route for wire length and congestion alone")
-    parser.add_argument("--route-without-timing", action="store_true",
-                        help="place with timing, then route each placement in a run of its own without "
-                             "timing weights (no copy regions)")
+    parser.add_argument("--split-run", action="store_true",
+                        help="place, then route each placement in a run of its own, and route an unchanged "
+                             "placement again without placing (no copy regions)")
+    parser.add_argument("--placement-timing", choices=("on", "off"), default="on",
+                        help="timing-driven placement in a split run")
+    parser.add_argument("--routing-timing", choices=("on", "off"), default="on",
+                        help="timing-driven routing in a split run")
     parser.add_argument("--alt-weights", action="store_true",
                         help="router2 with its alternate congestion weights")
     parser.add_argument("--copy-regions", choices=("all", "central", "stripes", "units", "none"),
@@ -411,9 +413,9 @@ def main():
         return 1
     log(f"committed seed {arguments.committed_seed}, {len(arguments.table)} clocks in {arguments.clock_table}")
 
-    if arguments.route_without_timing and (arguments.no_timing_driven or
-                                           arguments.copy_regions != "none" and not arguments.no_floorplan):
-        log("FAIL --route-without-timing places with timing and without copy regions")
+    if arguments.split_run and (arguments.no_timing_driven or
+                                arguments.copy_regions != "none" and not arguments.no_floorplan):
+        log("FAIL --split-run takes --placement-timing and --routing-timing, and no copy regions")
         return 1
 
     if arguments.report_only:
@@ -452,7 +454,7 @@ def main():
             if code != 0:
                 return 1
 
-    if arguments.route_without_timing:
+    if arguments.split_run:
         codes = place_then_route(build, netlist, arguments, started)
         results = {seed: report_seed(build, seed, codes[seed], started, arguments) for seed in arguments.seeds}
         return summarize(build, results, arguments)

@@ -180,7 +180,7 @@ def test_flow_fails_without_the_path_report(block_run, tmp_path):
 def split_run(tmp_path_factory):
     """Two seeds of the test block, placed with timing and routed in runs of their own."""
     build = tmp_path_factory.mktemp("pnr_split")
-    return build, run_flow(build, "--clock", "clk", "--route-without-timing")
+    return build, run_flow(build, "--clock", "clk", "--split-run", "--routing-timing", "off")
 
 
 def test_split_run_on_the_test_block(split_run):
@@ -188,7 +188,7 @@ def test_split_run_on_the_test_block(split_run):
     assert code == 0, "the block placed and routed in two runs must meet its clock on both seeds"
     for seed in (1, 2):
         folder = build / f"seed{seed}"
-        assert "routing the placement without timing weights" in output
+        assert "routing the placement without timing" in output
         assert (folder / "placed.json").exists() and (folder / "routed.json").exists()
         text = (folder / "nextpnr.log").read_text()
         assert text.index("Max frequency for clock") < text.index("Info: Routing..") < text.rindex("Max frequency for clock")
@@ -221,7 +221,7 @@ def test_split_run_reuses_an_unchanged_placement(split_run, tmp_path):
     build = tmp_path / "pnr"
     shutil.copytree(split_run[0], build)
     placed = {seed: (build / f"seed{seed}" / "placed.json").read_bytes() for seed in (1, 2)}
-    code, output, summary = run_flow(build, "--clock", "clk", "--route-without-timing",
+    code, output, summary = run_flow(build, "--clock", "clk", "--split-run", "--routing-timing", "off",
                                      netlist=build / "pnr_block.json")
     assert code == 0
     assert "seed 1: placement reused" in output and "seed 2: placement reused" in output
@@ -234,7 +234,7 @@ def test_split_run_places_again_after_a_constraint_change(split_run, tmp_path):
     shutil.copytree(split_run[0], build)
     lpf = tmp_path / "changed.lpf"
     lpf.write_text((BLOCK / "pnr_block.lpf").read_text() + "\n# changed\n")
-    code, output, summary = run_flow(build, "--clock", "clk", "--route-without-timing",
+    code, output, summary = run_flow(build, "--clock", "clk", "--split-run", "--routing-timing", "off",
                                      netlist=build / "pnr_block.json", lpf=lpf)
     assert code == 0
     assert "placement reused" not in output
@@ -242,7 +242,7 @@ def test_split_run_places_again_after_a_constraint_change(split_run, tmp_path):
 
 
 def test_split_run_stopped_at_its_limit_fails(tmp_path):
-    code, output, summary = run_flow(tmp_path, "--clock", "clk", "--route-without-timing", "--time-limit", "0.01")
+    code, output, summary = run_flow(tmp_path, "--clock", "clk", "--split-run", "--routing-timing", "off", "--time-limit", "0.01")
     assert code != 0
     assert "stopped at the 0 minute limit" in output
 
@@ -250,8 +250,18 @@ def test_split_run_stopped_at_its_limit_fails(tmp_path):
 def test_split_run_refuses_copy_regions(tmp_path):
     result = subprocess.run([sys.executable, str(ROOT / "flow" / "run_pnr.py"), "--seeds", "1", "2",
                              "--netlist", str(tmp_path / "none.json"), "--build", str(tmp_path),
-                             "--route-without-timing", "--copy-regions", "units"],
+                             "--split-run", "--copy-regions", "units"],
                             capture_output=True, text=True, timeout=60)
     print(result.stdout, result.stderr)
     assert result.returncode != 0
-    assert "--route-without-timing places with timing and without copy regions" in result.stdout
+    assert "--split-run takes --placement-timing and --routing-timing, and no copy regions" in result.stdout
+
+
+def test_split_run_placing_without_timing(split_run, tmp_path):
+    build = tmp_path / "pnr"
+    shutil.copytree(split_run[0], build)
+    code, output, summary = run_flow(build, "--clock", "clk", "--split-run", "--placement-timing", "off",
+                                     netlist=build / "pnr_block.json")
+    assert code == 0
+    assert "placement reused" not in output, "a placement with timing must not stand in for one without"
+    assert "seed 1: placing without timing" in output and "seed 1: routing the placement with timing" in output
