@@ -138,3 +138,20 @@ The image itself had lost chains as well. Its synthesis at `9ae3ed1` with the ol
 | Whole make target | 81 min 57 s |
 
 The check of the check above was not repeated on this netlist.
+
+## At the RTL of 1657448
+
+`make netlist-smoke` ran from a clean worktree at 8a3ca23, whose RTL adds the receive MAC's discard report to that of 811bcfc, with the bench at `-O2`. The machine carried four to eight full-size nextpnr runs, a CI run and other test builds at the same time.
+
+| Figure | Netlist of 1657448 |
+|---|---|
+| Checks passed, failed | 41, 0 |
+| Pairs matched, missing, extra | 92, 0, 0 |
+| List-mode words, datagrams, Ethernet frames, register answers | 127, 9, 208, 198 |
+| Rate counters that differ from the model | 0 of 8,192 |
+| Synthesis | 425 s |
+| Bench build, 4 jobs | 4,542 s |
+| Run, 597.5 us simulated | 300.7 s |
+| Whole make target | 87 min 47 s |
+
+The check of the check was not repeated on this netlist.
