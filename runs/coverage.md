@@ -26,6 +26,18 @@ check_coverage: PASS
 
 The five `dmax_limit` runs reach no line that the 33 runs above missed.
 
+## With rx_error_led, at 858e49f
+
+`make coverage` from a clean worktree at 858e49f (RTL of 1657448, the receive MAC's discard report) ran the 45 runs of the CI set, the seven `rx_error_led` runs among them, and every run passed, in 1,415 s beside four to six full-size routings and a CI run:
+
+```
+check_coverage: 5230 points on 1894 lines in 50 files
+check_coverage: line coverage 91.82 % (1739/1894) meets 90 %
+check_coverage: PASS
+```
+
+Against bd3cc30 the count rose by 5 lines and the covered lines by 4, and `rtl/net/rgmii_rx.sv` has 48 of its 49 lines covered.
+
 ## Register and link cases
 
 ```
