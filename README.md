@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 229c255, in a fresh clone with an empty HOME, it passed in 27 minutes with four full-size nextpnr routings and the `peak_long` case on the same machine: model tests 333 and one skipped, unit tests 129, the tool checks, the testbench (45 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 38 runs among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,835 of 83,640 logic cells) and fit (178 flow tests, the PLL check among them, and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 858e49f, in a fresh clone with an empty HOME, it passed in 30 minutes with six full-size nextpnr routings and `make coverage` on the same machine: model tests 333 and one skipped, unit tests 129, the tool checks, the testbench (46 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 45 runs among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,843 of 83,640 logic cells) and fit (186 flow tests, the PLL check and the split place and route flow among them, and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). It runs:
 
 | Target | What it runs |
 |---|---|
@@ -53,7 +53,7 @@ Outside CI:
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
 | `make four-state` | the core converted by Yosys (`read_slang`, `proc`, no mapping) and run in Icarus for 25 us after reset with every control port checked for X or Z, and a copy with a dropped reset that it must catch, about 7 minutes |
 | `make coverage` | line coverage of the testbench's CI set, checked against 90 %, about 5 minutes |
-| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan, placed and routed with timing by the static placer and router1 without copy regions, bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions). It passes only when the committed seed 1 and at least one other seed meet every clock of the clock target table, hold included, and every check (`doc/pins.rst`, "Build") |
+| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan and without copy regions: the static placer places each seed without timing, and router1 routes the written placement with timing in a second nextpnr run, and a seed whose placement is unchanged is only routed again (`doc/pins.rst`, "Build"); bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions). It passes only when the committed seed 1 and at least one other seed meet every clock of the clock target table, hold included, and every check (`doc/pins.rst`, "Build") |
 
 Set `BUILD` to move the build folder (default `build/`), which the targets that known issue 25 names still ignore. Set `UNIT_JOBS` to limit the unit benches that `make unit-test` builds and runs at once (each build takes two compile jobs). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
@@ -64,25 +64,25 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), 23 seed searches dropped among 64.0 million singles with the RTL's seed timeout (`runs/model-peak-rate.md`, 2c2316e, and the same figures with `C` = 30 at e9661f7) |
-| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 229c255: 45 passed, the CI set of 38 runs among them, with `dmax_limit` in each of the five symbol phases, which makes the delayed read at `D_MAX` in a seed's last slice. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) on the RTL of 811bcfc (run at 2880ccd): 44 of 44 checks, 2,803,063 pairs matched, none missing or extra, the model's 16 seed drops (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
+| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 858e49f: 46 passed, the CI set of 45 runs among them, with `rx_error_led` (RX_ER in the preamble, the start delimiter and a data byte must light LED 2) and `dmax_limit` in each of the five symbol phases, which makes the delayed read at `D_MAX` in a seed's last slice. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) on the RTL of 811bcfc, which differs from the head's only in the receive MAC's discard report (run at 2880ccd): 44 of 44 checks, 2,803,063 pairs matched, none missing or extra, the model's 16 seed drops (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
 | SDRAM burst buffer | met in simulation | 20 million words a second for 1 s parked and drained in order, 5 of 5 checks (`make sdram-burst`, `runs/sdram-burst.md`, d27d615); the buffer cases of the CI set pass |
 | Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words; since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
 | PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` in the CI set: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
 | No port takes a transfer in reset, each reset alone tested | met in simulation for the cases run, with exceptions | the pair FIFO, the sector FIFOs and the receive path close on the reading side's reset source, and `pair_fifo_stop` (`sys_clk` stopped 5 us, 61 of 61 words counted) and `pair_fifo_reset` pass (`runs/pair-fifo-sys-reset.md`); the six r8_DOMAIN cases pass; the exceptions are in known issue 22 |
 | Protocol models | met | link, bank, rate and register models pass, each planted fault caught (`make model` at 21fa323, `runs/rate-schedule.md`; earlier runs in `runs/murphi.md`); the link model does not cover side resets or the re-anchor (known issue 16) |
-| Every upset in control state masked | met in simulation for the sets run, with exceptions | `make upset-test` on the RTL of 811bcfc: every register copy inverted and one random bit in each, 1,482 registers of 8,786 bits a copy, passed, and the two-copy negative run failed as it must (`runs/fault-injection.md`); the exceptions are in the known issues |
+| Every upset in control state masked | met in simulation for the sets run, with exceptions | `make upset-test` on the RTL of 1657448 (run at 8a3ca23): every register copy inverted and one random bit in each, 1,482 registers of 8,786 bits a copy, passed, and the two-copy negative run failed as it must (`runs/fault-injection.md`); the exceptions are in the known issues |
 | Every RAM word corrected | met in simulation | `smoke` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, and the other memory and split runs pass at c86b014 (`runs/fault-injection.md`); plain fields left between protected stores are in the known issues |
 | Copies survive synthesis | met | 1,498 groups, 8,816 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth`, CI at 229c255) |
 | Image fits the LFE5U-85F | packs and places; **routing not finished** | 79,835 of 83,640 logic cells (95.5 %), 60,213 flip-flops (72 %), 155 of 208 EBRs, placed on four seeds at 811bcfc, and 16,261 to 18,009 arcs still unrouted after 4.5 hours of router1 (`runs/pnr-full-9.md`, `runs/pnr-full-10.md`); `make pack` gives the same 79,835 cells in CI at 229c255 |
 | Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`); the netlist of 811bcfc has 64,126 LUT4, 5,367 CCU2C and 60,213 flip-flops |
 | Every clock met with real I/O | **not met** | routed at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Placement estimates at 811bcfc: engine_clk 51.2 to 59.4 MHz, word clocks 53.7 to 65.5, out_clk 62.8 to 85.0, sys_clk 68.7 to 72.1, rgmii_rxc 92.7 to 109.1, the sequence clocks met (`runs/pnr-full-9.md`). `make pnr` now signs off only on the committed seed 1 and one other, with every clock checked against `constraints/clock_targets.tsv` (`runs/clock-targets.md`) |
-| Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | the netlist check finds 2,384 crossing endpoints in 28 clock pairs, none failing, on the netlist of `make pnr` at 811bcfc; `flow/crossings.py` bounds each routed crossing by the shorter period of the clock table; no routed image of the current RTL exists |
+| Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | the netlist check finds 2,384 crossing endpoints in 28 clock pairs, none failing, on the netlist of 1657448 (CI at 858e49f); `flow/crossings.py` bounds each routed crossing by the shorter period of the clock table; no routed image of the current RTL exists |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); copies seated in bands beside their units leave 0 of 4,320 pairs closer than 2 tiles after placement but were not routed (`runs/pnr-regions-4.md`) |
-| No unknown control output after reset (four-state run) | met in simulation for the power-up reset | no control output X or Z in 25 us after reset, and a dropped reset caught (`make four-state` on the RTL of 811bcfc, `runs/four-state.md`) |
-| Testbench line coverage of 90 % | met | 91.85 % of the lines Verilator counts (1,735 of 1,889), `make coverage` at bd3cc30 with all 38 runs of the CI set passing, on the RTL of 811bcfc (`runs/coverage.md`) |
-| Smoke test on the synthesized netlist | met | 41 of 41 checks on the netlist of 811bcfc, bench at `-O2` (`make netlist-smoke`, `runs/netlist-smoke.md`) |
+| No unknown control output after reset (four-state run) | met in simulation for the power-up reset | no control output X or Z in 25 us after reset, and a dropped reset caught (`make four-state` on the RTL of 1657448, `runs/four-state.md`) |
+| Testbench line coverage of 90 % | met | 91.82 % of the lines Verilator counts (1,739 of 1,894), `make coverage` at 858e49f with all 45 runs of the CI set passing, on the RTL of 1657448 (`runs/coverage.md`) |
+| Smoke test on the synthesized netlist | met | 41 of 41 checks on the netlist of 1657448, bench at `-O2` (`make netlist-smoke`, `runs/netlist-smoke.md`) |
 | Pin plan | met | `make pins-test`, which also checks every `FREQUENCY` line against the clock table |
-| Planted faults caught | met | all 7 active rows caught, F002 and F008 equivalent (`make faults-test`, CI at 229c255; `runs/planted-faults.md`) |
+| Planted faults caught | met | all 7 active rows caught, F002 and F008 equivalent (`make faults-test`, CI at 858e49f; `runs/planted-faults.md`) |
 
 ## Known issues
 
@@ -95,8 +95,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 7. **Clock crossings**: in the placement estimates, `sys_clk` to `out_clk` and `rgmii_rxc` to `sys_clk` exceed their 8 ns bound, and no routed image has been checked with the complete crossing table. The gearbox and divider reset of each side crosses from the sequence clock to the word clock without a synchronizer; it is safe only because the restart sequence stops the edge clock first, which no test covers. The restart request into the sequence clock goes through a triplicated `cdc_sync_bits` since cbe7520. `scripts/check_crossings.py`, run by `make test` (`make crossing-check`), now finds every crossing endpoint of the netlist and passes at cbe7520 (2,315 endpoints, `doc/pins.rst`, "Netlist check"), after it found the command unit's register status sampling the `sys_clk` request word in every `out_clk` cycle. Its held-word rule only asks for a synchronized flag of the same crossing in the endpoint's fan-in and does not prove that the register loads only under that flag, the table's exceptions are matched by register name, and paths from pins, PLL lock outputs and the DELAYF controls are not checked.
 8. **The seed service has no margin left.** The RTL's prompt read may still issue in cycle 0 of the slice in which its seed times out, so the latest delayed read is at slice n + 43 and `D_MAX` 120 meets `D <= 120` with nothing to spare. The CI case `dmax_limit` makes that read in the RTL and the model in all five symbol phases. The seed of slice 838 in bin 16,760 (fine time 32) issues its prompt read on lane (8, 15) in cycle 0 of slice 881, and its delayed read in cycle 5 of that slice finds its partner in bin 16,639 (20 n - 121), which sector 15 books again at bin 17,663. Each of the five runs passes 44 of 44 checks with the model's 2 seed drops (Top-level testbench, "Delayed read in a seed's last slice"). The case seed was found by a search with the model, and the RTL agrees with it only because lane (8, 15) has room for every read there. The service does not model that room, so a change of the stimulus generator, the front-end model or the service can move the case off the limit, which its model check then reports, or into cycles in which the RTL lacks room, which its RTL run then reports. The older case `dmax_last_slice` was chosen for `C` = 28 and `D_MAX` = 160 and no longer makes that read, so its model check `test_last_slice_read_in_the_model` and `test_last_slice_pair_missing_fails` fail. These two tests and its run stay in `make tb-test` marked as strict expected failures, so CI fails if one of them passes again, and the runner's `ci` group, which the planted-fault harness and `make coverage` run, leaves the case out. Its RTL run fails because lane (8, 15) has no room for a read in cycle 7 of slice 867, while clusters of earlier reads wait for the collector, and runs one search cycle behind the service from then on. The RTL therefore drops the search of the seed of slice 838 in bin 16,765 in cycle 1 of its timeout slice, where the model's service issues its prompt read in cycle 0. Neither case can show a read late by a few slices, because no case under the front-end rules can reuse the oldest bin before about slice n + 49. The specification's bound counts a single as booked at its own time stamp, not `FE_DELAY` and one frame later, so the real margin is likely a few slices larger (not measured). A burst that the front-end rules allow can drop seeds (design review rows P3 and F3), and `W_MAX` cannot grow without lowering `D_MAX`. The model's seed service leaves out the lane's limit of three reads in flight, the time its candidates take to leave and the fetch hold of an empty queue, and refuses a case in which a seed queue could fill. The expected drops depend on the symbol phase (`peak_long` gives 6 to 16 in phases 0 to 8), and only phase 8 was run at the peak rate.
 9. **Interface timing**: the RGMII and SDRAM pins have no timing budget, because nextpnr has no input or output delay constraints. The engine and system PLLs reach `ref_clk` through general routing (`doc/pins.rst`).
-10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.85 % at bd3cc30 (154 of 1,889 lines missed), above the 90 % target (`runs/coverage.md`). At a51902f 111 of the 153 missed lines were function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
-11. **Release checks not complete**: no routed image of the current RTL exists, so the routed clocks, hold, crossing delays and placement check of a release are missing (item 1). On the RTL of 811bcfc, `make netlist-smoke` passes 41 of 41 with the bench at `-O2` (`runs/netlist-smoke.md`), `make four-state` passes (`runs/four-state.md`), and `make coverage` passes with 91.85 % at bd3cc30 (`runs/coverage.md`). The 11 long cases from `replay` to `buffer_full` and the five check tests of `make long-test` pass on the same RTL (`runs/long-test.md`), and so does `peak_long` in phase 8 (`runs/tb-peak-long.md`), but the two netlist tests of `make long-test` were not run, and the reworked `test_skew_beyond_limit_fails` ran only on its own (passed at 12ac263). The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
+10. **Line coverage leaves some lines unreached.** `make coverage` gives 91.82 % at 858e49f (155 of 1,894 lines missed), above the 90 % target (`runs/coverage.md`). At a51902f 111 of the 153 missed lines were function return items and constant functions that Verilator 5.046 never counts, and Verilator's line coverage leaves out plain continuous assignments and package functions. The UNKNOWN answers of a table or rate counter access were never produced, and their lines count as covered only because the status expression is evaluated in every waiting cycle.
+11. **Release checks not complete**: no routed image of the current RTL exists, so the routed clocks, hold, crossing delays and placement check of a release are missing (item 1). On the RTL of 1657448, `make netlist-smoke` passes 41 of 41 with the bench at `-O2` (`runs/netlist-smoke.md`), `make four-state` and `make upset-test` pass (`runs/four-state.md`, `runs/fault-injection.md`), and `make coverage` passes with 91.82 % at 858e49f (`runs/coverage.md`). The 11 long cases from `replay` to `buffer_full` and the five check tests of `make long-test` pass on the RTL of 811bcfc (`runs/long-test.md`), and so does `peak_long` in phase 8 (`runs/tb-peak-long.md`). They were not run again on the RTL of 1657448, whose only change is the receive MAC's discard report: a `make long-test` on it was stopped after 86 minutes, still in the netlist tests' bench build, to leave the cores to the routing runs. The two netlist tests of `make long-test` have therefore still not been run, and the reworked `test_skew_beyond_limit_fails` ran only on its own (passed at 12ac263). The four-state run covers the power-up reset only, in Yosys's `proc` netlist rather than the RTL's own semantics; no single-domain reset, run start, pair or SDRAM transfer is in it, and 26,299 register bits are still X at its end without reaching a port (`runs/four-state.md`).
 12. **A model test is skipped**: `test_no_calibration_on_mark_before_latest_sync` in `tests/model/test_model_review.py`, because the model has no receiver calibration interface. The rule is checked in the link protocol model (design review row M1) and exercised by `r9_rejoin`. The calibration range of `L` (-1,024 to 96 bits) is likewise enforced in the RTL only.
 13. **Front-end age loss**: at the peak rate the front-end rules discard 0.013 % of true pairs before they reach the board (`runs/model-front-end-loss.md`), outside the processor's budget.
 14. **A register access can end UNKNOWN** when its target PLL stays unlocked for 8.2 us or the engine lost a done flag (design review rows F5 and L7). A clock that stops while its lock stays high still holds every access until it returns, and that a parked access is answered inside the domain's reset rests on timing that no RTL assertion checks.
