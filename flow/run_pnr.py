@@ -225,6 +225,15 @@ def place_then_route(build, netlist, arguments, started):
     routing = {}
     codes = {}
     stamps = {}
+
+    def route(seed):
+        process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf,
+                                arguments.routing_timing == "on")
+        if process is None:
+            codes[seed] = 1
+        else:
+            routing[seed] = process
+
     for seed in arguments.seeds:
         folder = build / f"seed{seed}"
         command = placement_command(build, netlist, seed, arguments.placer, arguments.threads, arguments.lpf,
@@ -235,12 +244,7 @@ def place_then_route(build, netlist, arguments, started):
             log(f"seed {seed}: placement reused from {folder / 'placed.json'}")
             for name in ("route.log", "nextpnr.log", "routed.json"):
                 (folder / name).unlink(missing_ok=True)
-            process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf,
-                                    arguments.routing_timing == "on")
-            if process is None:
-                codes[seed] = 1
-            else:
-                routing[seed] = process
+            route(seed)
         else:
             placing[seed] = start_placement(build, netlist, seed, arguments.placer, arguments.threads,
                                             arguments.lpf, floorplan, arguments.placement_timing == "on")
@@ -260,12 +264,7 @@ def place_then_route(build, netlist, arguments, started):
             else:
                 log(f"seed {seed}: placed after {(time.time() - started) / 60:.1f} min")
                 (build / f"seed{seed}" / "placed.stamp").write_text(stamps[seed])
-                process = start_routing(build, seed, arguments.router, arguments.threads, arguments.lpf,
-                                        arguments.routing_timing == "on")
-                if process is None:
-                    codes[seed] = 1
-                else:
-                    routing[seed] = process
+                route(seed)
         for seed, process in list(routing.items()):
             code = process.poll()
             if code is None and not over:
