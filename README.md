@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 858e49f, in a fresh clone with an empty HOME, it passed in 30 minutes with six full-size nextpnr routings and `make coverage` on the same machine: model tests 333 and one skipped, unit tests 129, the tool checks, the testbench (46 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 45 runs among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,843 of 83,640 logic cells) and fit (186 flow tests, the PLL check and the split place and route flow among them, and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 8e46b4a, in a fresh clone with an empty HOME, it passed in 28 minutes with six full-size nextpnr routings on the same machine (and at 858e49f in 30 minutes with the same counts): model tests 333 and one skipped, unit tests 129, the tool checks, the testbench (46 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 45 runs among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,843 of 83,640 logic cells) and fit (186 flow tests, the PLL check and the split place and route flow among them, and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). It runs:
 
 | Target | What it runs |
 |---|---|
@@ -64,7 +64,7 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Requirement | State | Figure and run |
 |---|---|---|
 | Bit-exact model, loss at peak rate under 0.1 % | met in the model | 0.0262 % of true pairs lost (95 % upper bound 0.0303 %), 23 seed searches dropped among 64.0 million singles with the RTL's seed timeout (`runs/model-peak-rate.md`, 2c2316e, and the same figures with `C` = 30 at e9661f7) |
-| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 858e49f: 46 passed, the CI set of 45 runs among them, with `rx_error_led` (RX_ER in the preamble, the start delimiter and a data byte must light LED 2) and `dmax_limit` in each of the five symbol phases, which makes the delayed read at `D_MAX` in a seed's last slice. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) on the RTL of 811bcfc, which differs from the head's only in the receive MAC's discard report (run at 2880ccd): 44 of 44 checks, 2,803,063 pairs matched, none missing or extra, the model's 16 seed drops (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
+| RTL matches the model word for word | met in simulation, one case excepted | `make tb-test` in CI at 8e46b4a: 46 passed, the CI set of 45 runs among them, with `rx_error_led` (RX_ER in the preamble, the start delimiter and a data byte must light LED 2) and `dmax_limit` in each of the five symbol phases, which makes the delayed read at `D_MAX` in a seed's last slice. `dmax_last_slice` fails since `C` became 30, and its 3 tests run as strict expected failures (known issue 8). `peak_long` (170 ms at the peak rate) on the RTL of 811bcfc, which differs from the head's only in the receive MAC's discard report (run at 2880ccd): 44 of 44 checks, 2,803,063 pairs matched, none missing or extra, the model's 16 seed drops (`runs/tb-peak-long.md`). The 11 long cases from `replay` to `buffer_full` pass on the RTL of 811bcfc (`runs/long-test.md`) |
 | SDRAM burst buffer | met in simulation | 20 million words a second for 1 s parked and drained in order, 5 of 5 checks (`make sdram-burst`, `runs/sdram-burst.md`, d27d615); the buffer cases of the CI set pass |
 | Per-crystal rate counters | met in simulation | 8,192 counters compared with the model after every testbench case; `rate_upsets` corrects and counts 24 upset counter words; since 6fa7522 increments come only in cycles 4 and 8 of the slice and scrub and host reads in cycle 3, without forwarding, which every testbench case checks (`runs/rate-schedule.md`) |
 | PAUSE honoured within 1,024 bit times | met in simulation | `pause_race` in the CI set: no datagram started inside 3 PAUSE windows received behind a register read (design review row F4) |
@@ -76,13 +76,13 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Image fits the LFE5U-85F | packs and places; **routing not finished** | 79,835 of 83,640 logic cells (95.5 %), 60,213 flip-flops (72 %), 155 of 208 EBRs, placed on four seeds at 811bcfc, and 16,261 to 18,009 arcs still unrouted after 4.5 hours of router1 (`runs/pnr-full-9.md`, `runs/pnr-full-10.md`); `make pack` gives the same 79,835 cells in CI at 229c255 |
 | Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`); the netlist of 811bcfc has 64,126 LUT4, 5,367 CCU2C and 60,213 flip-flops |
 | Every clock met with real I/O | **not met** | routed at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Placement estimates at 811bcfc: engine_clk 51.2 to 59.4 MHz, word clocks 53.7 to 65.5, out_clk 62.8 to 85.0, sys_clk 68.7 to 72.1, rgmii_rxc 92.7 to 109.1, the sequence clocks met (`runs/pnr-full-9.md`). `make pnr` now signs off only on the committed seed 1 and one other, with every clock checked against `constraints/clock_targets.tsv` (`runs/clock-targets.md`) |
-| Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | the netlist check finds 2,384 crossing endpoints in 28 clock pairs, none failing, on the netlist of 1657448 (CI at 858e49f); `flow/crossings.py` bounds each routed crossing by the shorter period of the clock table; no routed image of the current RTL exists |
+| Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | the netlist check finds 2,384 crossing endpoints in 28 clock pairs, none failing, on the netlist of 1657448 (CI at 8e46b4a); `flow/crossings.py` bounds each routed crossing by the shorter period of the clock table; no routed image of the current RTL exists |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); copies seated in bands beside their units leave 0 of 4,320 pairs closer than 2 tiles after placement but were not routed (`runs/pnr-regions-4.md`) |
 | No unknown control output after reset (four-state run) | met in simulation for the power-up reset | no control output X or Z in 25 us after reset, and a dropped reset caught (`make four-state` on the RTL of 1657448, `runs/four-state.md`) |
 | Testbench line coverage of 90 % | met | 91.82 % of the lines Verilator counts (1,739 of 1,894), `make coverage` at 858e49f with all 45 runs of the CI set passing, on the RTL of 1657448 (`runs/coverage.md`) |
 | Smoke test on the synthesized netlist | met | 41 of 41 checks on the netlist of 1657448, bench at `-O2` (`make netlist-smoke`, `runs/netlist-smoke.md`) |
 | Pin plan | met | `make pins-test`, which also checks every `FREQUENCY` line against the clock table |
-| Planted faults caught | met | all 7 active rows caught, F002 and F008 equivalent (`make faults-test`, CI at 858e49f; `runs/planted-faults.md`) |
+| Planted faults caught | met | all 7 active rows caught, F002 and F008 equivalent (`make faults-test`, CI at 8e46b4a; `runs/planted-faults.md`) |
 
 ## Known issues
 
