@@ -107,11 +107,11 @@ faults-test:
 	$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults
 
 # Full place and route, outside CI
-# Place without timing on the block RAM floorplan, then route each placement
-# with timing by router1 in a run of its own
+# Place with timing on the block RAM floorplan, then route each placement with
+# timing by router1 in a run of its own
 pnr:
 	$(PYTHON) flow/run_pnr.py --seeds 1 2 3 4 --router router1 --copy-regions none --split-run \
-	  --placement-timing off --build $(BUILD)/pnr
+	  --build $(BUILD)/pnr
 
 release: test pnr
 

@@ -686,12 +686,11 @@ with its reasons. A test block names its own seed and table with ``--committed-s
 ``--clock-table``.
 
 ``make pnr`` places and routes each seed in two nextpnr runs (``--split-run``). The first
-places without timing (``--no-tmdriv --no-route``) and writes ``placed.json``. The second reads
-it with ``--no-pack --no-place`` and routes with router1 and timing. On the timing-driven
-placement at 95 % fill, router1 still had 16,261 to 18,009 of its 356,256 arcs left after
-4.5 hours (``runs/pnr-full-10.md``), at the same pace with or without timing weights in the
-router. On the placement without timing it rips up a small fraction of the arcs and
-finishes sooner, at the cost of slower clocks (``runs/pnr-full-11.md``). A
+places with timing (``--no-route``) and writes ``placed.json``. The second reads it with
+``--no-pack --no-place`` and routes with router1 and timing. At 95 % fill router1 runs the
+same course with or without timing weights, and on a placement without timing
+(``--placement-timing off``) it rips up far fewer arcs but needs as long per routing hour,
+while every clock estimate falls by 10 to 35 % (``runs/pnr-full-11.md``). A
 seed whose ``placed.json`` carries a stamp of the same placement options, netlist, pin file,
 floorplan scripts and tool versions (``placed.stamp``) is routed again without placing.
 

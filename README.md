@@ -59,7 +59,7 @@ Set `BUILD` to move the build folder (default `build/`), which the targets that 
 
 ## Status
 
-Figures below name the run that made them. Each record in `runs/` gives its command and commit. The RTL of the current head is that of 811bcfc, which holds the mends of the register access crossing, the link latency bound, the receive FIFO refusals, the pair FIFO at a stopped `sys_clk` and the reload of `A` after a side reset. `make pnr` ran twice on this netlist from clean worktrees, at 811bcfc and at 3c5d829, and neither run finished routing: the second routed the same placement for 4.5 hours and still had 16,261 to 18,009 arcs left on the four seeds (`runs/pnr-full-9.md`, `runs/pnr-full-10.md`). The last routed figures therefore still come from `make pnr` at 775a74e (`runs/pnr-full-5.md`); the images of 780c4f4, 7892adc, e1fcdff and 831684e did not finish routing either (`runs/pnr-full-6.md` to `runs/pnr-full-8.md`). Images built before 24fed0d can lack logic (known issue 20).
+Figures below name the run that made them. Each record in `runs/` gives its command and commit. The RTL of the current head is that of 1657448, which adds the receive MAC's discard report (LED 2 for a frame dropped for RX_ER before its start delimiter) to the RTL of 811bcfc. `make pnr` ran on this netlist at b9f52f9 with the placement without timing, beside a timing-driven placement of the same netlist and a run without timing at all, and no seed finished routing before the end of the session: after 2.6 hours of routing the four seeds of `make pnr` still had 38,303 to 46,074 arcs left, and after 3.2 hours the run without timing 30,493 and 31,341 (`runs/pnr-full-11.md`). The last routed figures therefore still come from `make pnr` at 775a74e (`runs/pnr-full-5.md`); the images of 780c4f4 to 811bcfc did not finish routing either (`runs/pnr-full-6.md` to `runs/pnr-full-10.md`). Images built before 24fed0d can lack logic (known issue 20).
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -73,9 +73,9 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 | Every upset in control state masked | met in simulation for the sets run, with exceptions | `make upset-test` on the RTL of 1657448 (run at 8a3ca23): every register copy inverted and one random bit in each, 1,482 registers of 8,786 bits a copy, passed, and the two-copy negative run failed as it must (`runs/fault-injection.md`); the exceptions are in the known issues |
 | Every RAM word corrected | met in simulation | `smoke` and `peak_short ram every word`, each flipping one bit in all 62,768 memory words, and the other memory and split runs pass at c86b014 (`runs/fault-injection.md`); plain fields left between protected stores are in the known issues |
 | Copies survive synthesis | met | 1,498 groups, 8,816 triplicated bits, three copies and their voters each, 0 failing (`scripts/check_tmr.py` in `make synth`, CI at 229c255) |
-| Image fits the LFE5U-85F | packs and places; **routing not finished** | 79,835 of 83,640 logic cells (95.5 %), 60,213 flip-flops (72 %), 155 of 208 EBRs, placed on four seeds at 811bcfc, and 16,261 to 18,009 arcs still unrouted after 4.5 hours of router1 (`runs/pnr-full-9.md`, `runs/pnr-full-10.md`); `make pack` gives the same 79,835 cells in CI at 229c255 |
+| Image fits the LFE5U-85F | packs and places; **routing not finished** | 79,843 of 83,640 logic cells (95 %), 60,213 flip-flops (72 %), 155 of 208 EBRs, placed on four seeds at 8a3ca23 with timing and at b9f52f9 without, and 30,493 to 46,074 arcs still unrouted after 2.6 to 3.2 hours of router1 (`runs/pnr-full-11.md`); the netlist of 811bcfc had 16,261 to 18,009 arcs left after 4.5 hours (`runs/pnr-full-10.md`); `make pack` gives the same 79,843 cells in CI at 8e46b4a |
 | Image within the 47,200 LUT estimate | **not met** | 78,656 LUT positions in the netlist of a627f4e, the rate counters at 3,480 against 1,500 (`runs/area-table.md`); the netlist of 811bcfc has 64,126 LUT4, 5,367 CCU2C and 60,213 flip-flops |
-| Every clock met with real I/O | **not met** | routed at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Placement estimates at 811bcfc: engine_clk 51.2 to 59.4 MHz, word clocks 53.7 to 65.5, out_clk 62.8 to 85.0, sys_clk 68.7 to 72.1, rgmii_rxc 92.7 to 109.1, the sequence clocks met (`runs/pnr-full-9.md`). `make pnr` now signs off only on the committed seed 1 and one other, with every clock checked against `constraints/clock_targets.tsv` (`runs/clock-targets.md`) |
+| Every clock met with real I/O | **not met** | routed at 775a74e: engine_clk 67.7 to 73.8 MHz against 90, word clocks 77.3 to 85.0 against 100, out_clk 84.1 to 99.7 against 100, sys_clk 88.8 to 94.7 against 125; rgmii_rxc and the sequence clocks met; no hold violation (four seeds, `runs/pnr-full-5.md`). Placement estimates of 1657448 with timing: engine_clk 56.9 to 62.6 MHz, word clocks 55.9 to 65.5, sys_clk 66.2 to 73.4, rgmii_rxc 97.2 to 118.7, the sequence clocks met; without timing 10 to 35 % lower (`runs/pnr-full-11.md`). `make pnr` now signs off only on the committed seed 1 and one other, with every clock checked against `constraints/clock_targets.tsv` (`runs/clock-targets.md`) |
 | Clock crossings bounded in the routed delays | check complete, not yet run on a routed image | the netlist check finds 2,384 crossing endpoints in 28 clock pairs, none failing, on the netlist of 1657448 (CI at 8e46b4a); `flow/crossings.py` bounds each routed crossing by the shorter period of the clock table; no routed image of the current RTL exists |
 | Copies in three separate regions | **not met** | 3,836 of 4,056 copy pairs closer than 2 tiles on seed 2 of 775a74e (`runs/pnr-full-5.md`); copies seated in bands beside their units leave 0 of 4,320 pairs closer than 2 tiles after placement but were not routed (`runs/pnr-regions-4.md`) |
 | No unknown control output after reset (four-state run) | met in simulation for the power-up reset | no control output X or Z in 25 us after reset, and a dropped reset caught (`make four-state` on the RTL of 1657448, `runs/four-state.md`) |
@@ -86,8 +86,8 @@ Figures below name the run that made them. Each record in `runs/` gives its comm
 
 ## Known issues
 
-1. **No image since 775a74e has routed.** The image of 811bcfc, with the corrected carry map and the mends of this round, packs into 79,835 of 83,640 logic cells (95.5 %) and 60,213 flip-flops, against the requirements' estimate of 47,200 LUTs; the area table of a627f4e counts 78,656 LUT positions, the link receivers 23,885, the bin stores 20,919 and the matchers 13,110 among them (`runs/area-table.md`). `make pnr` on 811bcfc placed all four seeds (simulated annealing 2,351 s on seed 1) and routed them with router1 at a load average of about 8 to 30 on the 15 cores: after 2 hours of routing each seed still had 38,287 to 48,547 arcs left when the runs were stopped, on the same course as the 95.5 % image of 831684e, which had 18,272 to 19,749 left after 4 hours (`runs/pnr-full-9.md`, `runs/pnr-full-8.md`). The image at 96 % and 58,949 flip-flops routed in 2.2 hours (`runs/pnr-full-5.md`). `make pnr` from 3c5d829 routed the same netlist and placement on a machine loaded to about 5 to 8 for 4.5 hours, with `flow/run_pnr.py` stopped before its 4-hour limit, and still had 16,261 to 18,009 arcs left, falling by 2 to 4 arcs a second over the last hour (`runs/pnr-full-10.md`). Router1 follows the same rows iteration by iteration on this netlist, so only the wall time varies between runs. At this size router1 needs more than the 4 hours after which `flow/run_pnr.py` stops a seed, and more than a working session. Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
-2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc), but no image since has finished routing (item 1). The placement estimates of 811bcfc are engine_clk 51.2 to 59.4 MHz, the word clocks 53.7 to 65.5, out_clk 62.8 to 85.0, sys_clk 68.7 to 72.1 and rgmii_rxc 92.7 to 109.1 MHz (`runs/pnr-full-9.md`).
+1. **No image since 775a74e has routed.** The image of 1657448 packs into 79,843 of 83,640 logic cells (95 %) and 60,213 flip-flops, against the requirements' estimate of 47,200 LUTs; the area table of a627f4e counts 78,656 LUT positions, the link receivers 23,885, the bin stores 20,919 and the matchers 13,110 among them (`runs/area-table.md`). At this fill router1 needs more than the 4.5 hours that the four seeds of `runs/pnr-full-10.md` routed the netlist of 811bcfc and still had 16,261 to 18,009 of 356,256 arcs left, falling by 2 to 4 arcs a second. The image at 96 % and 58,949 flip-flops routed in 2.2 hours (`runs/pnr-full-5.md`). Three attempts on the router's side did not shorten it (`runs/pnr-full-11.md`): routing without timing weights ran the same course within 1 % for 475,000 iterations, and a placement without timing needs far fewer rip-ups per iteration but leaves as many arcs per routing hour (30,493 and 31,341 after 3.2 hours) and lowers every clock estimate by 10 to 35 %. `make pnr` therefore places with timing again, in two nextpnr runs, so that a seed whose placement is unchanged is only routed again: the timing-driven placements of 1657448 from `runs/pnr-full-11.md` can be routed again without their 35 minutes of placement, but the course of `runs/pnr-full-10.md` suggests that router1 still needs about six hours or more. A smaller image is the other way. Rewriting the hand-placed carry chains saved nothing, and other synthesis settings (wide LUTs, the old ABC flow, two ABC passes) packed into no fewer cells (`runs/carry-chains.md`).
+2. **No clock but rgmii_rxc meets its target in a routed image** (`runs/pnr-full-5.md`, 775a74e). Three timing-driven rounds were routed: the best engine_clk is 73.8 MHz against 90, limited by the search lanes' queue decision into other lanes' `presented` resets and by the booking fields into the seed buffer; sys_clk 88.8 to 94.7 MHz, limited by the burst buffer's occupancy state into the staging FIFO and framer; the word clocks by the reset stages and window registers into voted LUT RAMs. A fourth round removes each of those paths (540de14, 7892adc), but no image since has finished routing (item 1). The timing-driven placement estimates of 1657448 are engine_clk 56.9 to 62.6 MHz, the word clocks 55.9 to 65.5, sys_clk 66.2 to 73.4 and rgmii_rxc 97.2 to 118.7 MHz (`runs/pnr-full-11.md`).
 3. **Unit timing short of a third of margin** out of context: sector store 112.1 MHz against 120 (1bc5f5c, seed 1, `runs/store-placement-test.md`), matcher block 106.4, 104.8 and 101.9 MHz against 120 (c485718, `runs/ooc-matcher.md`), net_top sys_clk 123.9 to 130.2 MHz and rx_clk 135.1 to 146.5 MHz against 165, link side word clock 93.0 to 100.0 MHz against 133 (four seeds each, `runs/ooc-net-top.md`, `runs/ooc-link-side.md`). The limits are the store's read syndrome, the seed buffer head against the lanes' issue and the collector's grant loop, the SDRAM controller's next state and the IP header sum, the receive FIFO's full flag, and the mark check's first stage. The framer's ready still reaches the burst buffer's FIFO states in one cycle across about 100 tiles in the image.
 4. **Some state is left unprotected.** Each store's booking queue keeps a copy of every entry since d02c092 (design review row B1), but an upset that lands in the two cycles before a pop makes the pop again from the copy in the next booking slot, which delays that single and those behind it by 4 or 5 cycles, and a single whose slice closes in that step is counted in `LATE_SINGLES` instead of booked. The upset campaign's memory runs before 0d69a4b never reached the queue, because its array of a packed structure was not opened to VPI. The fields that pass through a store's correction pipeline wait in plain delay lines with a parity bit since 8be6db9, so an upset there is detected, not masked: the single is dropped and counted in `ECC_UNCORRECTABLE`. The upset campaign does not flip these lines, because it takes only registers named as copies and unpacked arrays; `tests/rtl/test_store_units.py` flips a parity and a field bit of each line at several stages. The computed fields of the store's correction pipeline (about 150 bits a store) and its corrected read words (144 bits) are not voted, because the image has no cells left for their voters; an upset there changes one single or one search answer. An upset of a whole time stamp before stage 1 moves bin and slice together, passes the booking-pop test and can hold a seed queue for up to 30 slices, so later seeds can exceed `W_MAX` (design review row T1). An upset in a store's read register is written back as a single-bit error, because the register holds and writes back the whole codeword, and the next read or visit corrects it (design review row T2, `tests/rtl/test_store_units.py`); it can still change that cycle's keep or merge decision and lose one live slot. The rate counters' counts in flight and the flag that marks an increment right after a read of its word are plain: an upset of the count register writes a wrong count as a valid codeword, by up to 2^27 and without an error count (design review row C2), and an increment whose pipeline address fails its parity is lost without a count (row C3). The edge clock restart sequencers are triplicated since cbe7520 (`doc/pins.rst`, "Edge clocks and the restart sequence"); their unit bench masks every single upset of their 45 copy bits a side, but the upset campaign does not reach them, because they lie outside `coinc_core`, and their copies have not been checked in a routed placement. `scripts/check_tmr.py` does not catch a delay chain read by anything but its voter in mid-line, and its flattener connects only the last outside net where one internal bit leaves a module on several port bits and leaves outputs tied to a constant undriven (149 joined nets and 323 constant outputs in the image), so it can miss a stray reader of a copy there.
 5. **The LUT RAM copies of `tmr_lutram` and the voters are not held apart** by any region scheme, so one clustered upset can hit two copies (design review row T3). `flow/check_placement.py` checks the distance between the three LUT RAM copies of every voted memory and fails the image on it: with unit regions 22 to 24 of the 24 LUT RAM copy pairs are closer than 2 tiles (`runs/pnr-regions-4.md`).
