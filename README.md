@@ -28,7 +28,7 @@ This repository holds the FPGA image of a coincidence processor for an in-beam P
 
 ## Running the checks
 
-The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 8e46b4a, in a fresh clone with an empty HOME, it passed in 28 minutes with six full-size nextpnr routings on the same machine (and at 858e49f in 30 minutes with the same counts): model tests 333 and one skipped, unit tests 129, the tool checks, the testbench (46 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 45 runs among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,843 of 83,640 logic cells) and fit (186 flow tests, the PLL check and the split place and route flow among them, and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). It runs:
+The test command is `make test`, which `.ci/run` calls (as `make -j3 -O test`) after installing what it needs. At commit 43eea58, in a fresh clone with an empty HOME, it passed in 26 minutes (and at 858e49f and 8e46b4a, beside six full-size nextpnr routings, in 30 and 28 minutes with the same counts): model tests 333 and one skipped, unit tests 129, the tool checks, the testbench (46 passed and the 3 tests of `dmax_last_slice` as strict expected failures, the CI set of 45 runs among them), synthesis with the TMR check (1,498 groups, 8,816 bits, none failing), the netlist crossing check (2,384 endpoints in 28 clock pairs, none failing), pack (79,843 of 83,640 logic cells) and fit (186 flow tests, the PLL check and the split place and route flow among them, and one expected failure) and the planted faults (all 7 caught, each RTL fault by its first failing case). It runs:
 
 | Target | What it runs |
 |---|---|
