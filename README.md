@@ -53,7 +53,7 @@ Outside CI:
 | `make upset-test` | fault injection into every triplicated register, every held mark record and every RAM word |
 | `make four-state` | the core converted by Yosys (`read_slang`, `proc`, no mapping) and run in Icarus for 25 us after reset with every control port checked for X or Z, and a copy with a dropped reset that it must catch, about 7 minutes |
 | `make coverage` | line coverage of the testbench's CI set, checked against 90 %, about 5 minutes |
-| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan and without copy regions: the static placer places each seed without timing, and router1 routes the written placement with timing in a second nextpnr run, and a seed whose placement is unchanged is only routed again (`doc/pins.rst`, "Build"); bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions). It passes only when the committed seed 1 and at least one other seed meet every clock of the clock target table, hold included, and every check (`doc/pins.rst`, "Build") |
+| `make pnr` | full place and route on four seeds side by side, with every block RAM locked to the floorplan and without copy regions: the static placer places each seed with timing, and router1 routes the written placement with timing in a second nextpnr run, and a seed whose placement is unchanged is only routed again (`doc/pins.rst`, "Build"); bitstreams, placement checks and pictures (`flow/run_pnr.py --copy-regions` selects the regions). It passes only when the committed seed 1 and at least one other seed meet every clock of the clock target table, hold included, and every check (`doc/pins.rst`, "Build") |
 
 Set `BUILD` to move the build folder (default `build/`), which the targets that known issue 25 names still ignore. Set `UNIT_JOBS` to limit the unit benches that `make unit-test` builds and runs at once (each build takes two compile jobs). The flows run from a clean checkout and read nothing outside it except the installed tools.
 
